@@ -1,0 +1,165 @@
+===========================
+sapote-nfe design review
+===========================
+
+The plan was reviewed twice against the requirements by reviewers who had
+no part in it. Each finding below comes with the case that fails, and the
+plan was fixed before the RTL. Findings R1 to R16 are from the first
+review and S1 to S6 from the second. A serious finding stays open until the
+run that covers it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A single-plane cache program of 16 KiB pages overran the ring on its
+       third page, because data-in and drain shared port 0.
+     - serious
+     - Port 0 only writes (fill, data-in) and port 1 only reads (data-out,
+       drain), each about 52% busy.
+     - program
+   * - R2
+     - The first ``31h`` after ``30h`` skipped page N, so every cache read
+       ran one page ahead.
+     - serious
+     - Data and cache register per plane. Each move restarts the window on
+       the cache register's page at column 0.
+     - workload, ``make model`` (cache_protocol)
+   * - R3
+     - After a plane switch and back, words already read into the FIFO had
+       been freed, and the bus got wrong words.
+     - serious
+     - Slots are freed only up to the NAND side's consumed position, and a
+       restart rewinds to any held column.
+     - column, ``make model`` (window_pipeline)
+   * - R4
+     - A change to a column outside the window sent about 78 wrong words
+       without a mark.
+     - serious
+     - ``tCCS`` is stated for held columns. A missing word goes out as DEADh
+       with the underrun flag, interrupt and log entry.
+     - column
+   * - R5
+     - The idle gate closed during ``tADL``, and data-in was packed a half
+       word out of place.
+     - serious
+     - A low chip enable is a wake source, the data-in pack is on the free
+       branch, and FIFO non-empty flags wake the core.
+     - gating
+   * - R6
+     - APB polls opened the root gates, and idle power reached about 38% of
+       full load.
+     - serious
+     - Banks, command log and handshakes are on the free branch behind
+       load-enable gates.
+     - idle
+   * - R7
+     - A reset of one domain let the other side read 3 phantom FIFO
+       entries.
+     - serious
+     - Both ends of every crossing are reset from the AND of both resets,
+       each released through its own synchroniser.
+     - reset_random
+   * - R8
+     - ``core_rst_n`` in mid-burst left the AXI write channel waiting for the
+       rest of the burst.
+     - serious
+     - ``core_rst_n`` also resets the fabric port, and the bench's AXI model
+       resets with it.
+     - resets
+   * - R9
+     - Stale fill beats of an earlier page landed as the first columns of a
+       new page.
+     - serious
+     - Each window drops as many returning beats as it had in flight at the
+       restart.
+     - axi
+   * - R10
+     - Two column changes 4 cycles apart wrapped a 1-bit epoch, and stale
+       words were accepted.
+     - serious
+     - 3-bit epoch on every data-out word.
+     - column, ``make model`` (window_pipeline)
+   * - R11
+     - All dies mapped to the same DRAM page, so programming die 1 overwrote
+       die 0.
+     - serious
+     - The die is part of the DRAM address and of the injector key.
+     - injector
+   * - R12
+     - About one burst per 4 KiB of each page crossed a 4 KiB boundary.
+     - serious
+     - Bursts split at every 4 KiB boundary and at the page end.
+     - axi, and the AXI assertions in every run
+   * - R13
+     - Clock insertion was about 4.1 ns at the slow corner against 3.5 ns.
+     - serious
+     - One gate and one mux per branch, clock pins below the domain
+       centroids, trunks on met4 and met5.
+     - clock tree trial
+   * - R14
+     - Two columns of four SRAM rows did not fit the outline, nor five rows
+       at ten planes.
+     - serious
+     - Three SRAM columns with two to four rows, placed by scripts that
+       handle every accepted plane count.
+     - floorplan at 6, 8 and 10 planes
+   * - R15
+     - A 12 ns crossing bound let Gray pointer bits pass each other.
+     - minor
+     - Crossings and asynchronous inputs are bounded at 10 ns.
+     - sign-off crossings and sdc
+   * - R16
+     - XOR of colliding flips broke the subset rule between read-retry
+       offsets.
+     - minor
+     - The eight one-hot masks are ORed.
+     - injector
+   * - S1
+     - ``80h`` and 16 KiB of data followed by ``FFh`` instead of ``10h``
+       leaves most of the old page overwritten in DRAM.
+     - serious
+     - Open in this version and listed. The planned fix drains data-in to
+       staging pages in DRAM and copies them to the row after the confirm.
+     - none yet
+   * - S2
+     - Software clears an erased block late and destroys a page programmed
+       after ``tBERS``.
+     - serious
+     - The plane stays busy until ``tBERS`` has elapsed and software has
+       acknowledged the erase.
+     - misc, gating
+   * - S3
+     - The free branch had no scan clock, or saw the free-running clock
+       throughout capture.
+     - serious
+     - Two gate-and-mux pairs per fast domain, one pulse generator driving
+       both.
+     - clock controller simulation (RTL and netlist)
+   * - S4
+     - A one-domain reset changed crossing signals inside the other
+       domain's setup window.
+     - serious
+     - Crossing-end resets asserted and released synchronously to their own
+       clock, read end first.
+     - reset_random
+   * - S5
+     - ``D0h`` with CE high in the next cycle let the gate close before the
+       busy flag rose, and R/B# stayed low.
+     - serious
+     - The root gate is held open for 16 cycles after the last wake source
+       falls.
+     - gating
+   * - S6
+     - Fills for three other dies starved the plane being read out, which
+       underran.
+     - serious
+     - The stream plane has AR priority, and ``FILL_CTRL`` caps the other
+       planes' outstanding beats.
+     - starvation

@@ -1,0 +1,811 @@
+=========================
+sapote-nfe specification
+=========================
+
+sapote-nfe emulates one NV-DDR2/Toggle NAND channel for an SSD-controller
+tester. The controller under test sees four dies of two planes each behind a
+NAND PHY. Page contents live in tester DRAM, which the block reaches over a
+64-bit AXI4 master. Each plane has a 2 KiB SRAM window that carries its page
+traffic between DRAM and the NAND bus, and an error injector flips bits on
+the way in. The tester ASIC carries eight instances, one per channel.
+
+The block is hardened flat as ``sapote_nfe`` in sky130hd at 80 MHz (ss,
+1.60 V, 100 C). It has about 36,000 cells and eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The ports and registers are
+specified in the interface document.
+
+The design is parameterized by ``NUM_PLANES`` (8 planned, 6, 8 and 10
+accepted). There are two planes per die, and die ``d`` answers on chip
+enable ``d mod 4`` as LUN ``d div 4``. Each plane has an SRAM, a timer and
+a window.
+
+Units
+=====
+
+The cell counts are estimates made before synthesis. The first synthesis
+counts the real figure, and ``NUM_PLANES`` is then set within its range to
+come nearest 36,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 48 10
+
+   * - Unit
+     - Clock
+     - Branch
+     - Function
+     - Cells
+   * - ``nfe_phy_if``
+     - nand
+     - free
+     - Input and output registers at the PHY pins
+     - 600
+   * - ``nfe_cmd_decoder``
+     - nand
+     - free
+     - Command and address cycles, features, ID bytes, status mux, requests,
+       log entries
+     - 2,500
+   * - ``nfe_plane_timer`` (x8)
+     - nand
+     - gated
+     - Busy timer, data and cache register, status bits of one plane
+     - 4,400
+   * - ``nfe_nand_stream`` and ``nfe_datain_pack``
+     - nand
+     - gated, free
+     - Data-out unpack (32 to 16 bits) at fixed latency, data-in pack
+     - 800
+   * - ``nfe_async_fifo`` (x4)
+     - both
+     - free
+     - Request, event, data-out and data-in crossings
+     - 2,400
+   * - ``nfe_window`` (x8)
+     - core
+     - gated
+     - Ring pointers, consumed position, SRAM wrapper and its I/O registers
+     - 7,400
+   * - ``nfe_page_cache``
+     - core
+     - gated
+     - The windows, data-out select, data-in route, request dispatch
+     - 1,200
+   * - ``nfe_host_engine``
+     - core
+     - gated
+     - AXI4 master, DRAM addresses, burst splits, drop counts, events
+     - 4,200
+   * - ``nfe_injector``
+     - core
+     - gated
+     - Keyed 64-bit generators, rate compares, bit flips
+     - 6,000
+   * - ``nfe_apb_regs``, banks and command log
+     - apb, core, nand
+     - free
+     - APB slave, register banks in the domains that use them, command log
+     - 5,500
+   * - Clock and reset control
+     - all
+     - free
+     - Clock controllers, wake logic, reset synchronisers
+     - 400
+
+The sum is about 35,500 cells. The plane timers and windows scale with
+``NUM_PLANES`` at about 1,500 cells a plane.
+
+Data paths
+==========
+
+Addresses
+---------
+
+Each page of each die has a place of its own in DRAM, at
+``image_base + (die * rows_per_die + page_row) * page_stride + column``.
+The die is part of the address and of the injector key, and the four dies
+therefore differ in data and in errors. The page stride is not a power of two (18,592
+bytes for a 16 KiB page with spare) and change-column addresses are not
+burst aligned, so the host engine splits bursts at every 4 KiB boundary and
+at the page end.
+
+The page base is a product of two register values. We compute it with one
+shared sequential multiplier when a window restarts on a new page, which
+keeps the multiply off the 80 MHz path. A burst address is then the sum of
+the page base and the column.
+
+Read and fill
+-------------
+
+A page read (``00h``, five address cycles, ``30h``) starts the plane's array
+timer and sends a fill request through the request FIFO. The window restarts
+at the start column. The host engine reads DRAM in bursts of up to 16 beats
+with the plane index as the AXI ID, which lets planes return out of order. Beats
+pass the injector and are written two 32-bit words per beat through SRAM
+port 0. A plane reports ready only when its array time has elapsed and its
+window holds the lesser of 2 KiB and the rest of the page. Because the NAND
+bus cannot stall, DRAM latency is absorbed by R/B#, where the protocol
+allows it.
+
+Data-out
+--------
+
+The data-out engine reads the stream plane's window through SRAM port 1.
+Read data appears after the falling edge of ``core_clk`` and is registered
+beside the SRAM on the next rising edge. It then passes an AND-OR select by
+plane, is registered again and enters the data-out FIFO with its epoch. The
+NAND side splits each 32-bit word into two 16-bit words and answers each
+read at a fixed latency. The data-out engine pushes only on
+credit, and the FIFO cannot overflow.
+
+Window rules
+------------
+
+A window is a ring of 512 words. Its positions count 32-bit words from the
+start of its page and keep counting into the next row, and a position's slot
+is the position mod 512. The window holds the words from its consumed
+position up to its fill position. The window pipeline model checks the
+rules below.
+
+* A slot is freed only when the NAND side has consumed its word, not when
+  the data-out engine has read it. The NAND side counts consumed 32-bit
+  words of the current stream in a 12-bit counter, which crosses back Gray
+  coded. The data-out engine's read pointer runs ahead of the consumed
+  position by at most the FIFO and pipeline depth (about 19 words).
+* The request that moves the stream to a plane carries the NAND side's
+  consumed count at that moment as a base. The old window's consumed
+  position is then fixed, and the new window counts from the base.
+* A restart at a word that the window holds is a hit. The consumed and read
+  positions move to that word, nothing is refetched, and the fill goes on.
+  Any other restart is a miss. The window empties, records its outstanding
+  read beats as a drop count and fetches from the new column.
+* The fill never overwrites a slot that is not yet consumed, and bursts are
+  only requested when the ring has room for the whole burst.
+* Once the current page has been fetched to its end, the fill goes on into
+  word 0 of the next row (``page_row + 1``) as long as the ring has room.
+  A move to the next page after a full read is then a hit.
+* Each restart carries a 3-bit epoch. The core echoes it on each data-out
+  word, and the NAND side drops words of any other epoch.
+* Returning read beats of a window's ID are dropped while its drop count is
+  not zero. Because AXI returns the beats of one ID in order, the dropped
+  beats are the stale ones.
+
+For example, a plane is read from column 0 to word 1,000, and the host then
+sends ``05h`` to column 2,400 (word 600). Word 600 is behind the consumed
+position, so the window misses and refetches from word 600. Had the host
+sent column 4,200 (word 1,050) while the fill stood at word 1,300, the
+window would hit, free words 1,000 to 1,049 and serve word 1,050 at once.
+
+Cache reads
+-----------
+
+Each plane's timer keeps a data register and a cache register, as the NAND
+datasheets describe them. ``31h`` waits for the array, moves the page in the
+data register to the cache register and starts the array on the next page.
+``3Fh`` does the same without a new array read. Each move restarts the
+window on the page now in the cache register at column 0, under
+``tRCBSY``. The first ``31h`` after ``30h`` therefore returns page N again,
+which is a miss unless page N is still held from column 0. Later moves find
+the head of the next page already prefetched. In a two-plane cache read the
+second plane's window fills while the first is read out, which gives one
+word per ``nand_clk`` cycle across the whole sequence.
+
+The cache protocol model checks these moves for two planes of one die with
+the core's fill-ready events and their tags. Each event carries the tag of
+the restart that asked for it, and a plane ignores events of an older tag,
+so an event that crosses a later restart cannot make the plane ready early.
+
+Program
+-------
+
+Data-in words are packed to 32 bits on the free branch, cross in the
+data-in FIFO and are written through port 0. The host engine drains the
+ring to DRAM through port 1, which data-out leaves idle on a plane that is
+taking data-in. Port 0 thus only writes and port 1 only reads, and each is
+busy about 52% of the cycles during a program (41.7 M words/s against
+80 M cycles/s). The ring covers about 12 us of AXI write back-pressure. A
+program completes when its array time has elapsed and all its writes have
+their B responses.
+
+Program data goes to the addressed row in DRAM as it arrives. A program cut
+short by ``FFh`` or a reset therefore leaves the drained columns changed in
+DRAM, while a real array changes only after the confirm. This weakness is
+open in this version and is listed in the design review. The planned fix
+drains data-in to two staging pages per plane in DRAM and copies the
+written columns to the addressed row after the confirm.
+
+Erase and others
+----------------
+
+Erase only times ``tBERS``. Software keeps the DRAM image from the command
+log, which it reads over APB, and clears the erased block there. The plane
+stays busy until ``tBERS`` has elapsed and software has acknowledged the
+erase in ``ERASE_ACK``. A program or read after the erase then cannot meet
+the old image. Read ID, features and reset are decoded as the interface
+document lists them.
+
+Status
+------
+
+Each die's status byte is a register on the free branch, updated every cycle
+from its planes. The status path has three stages: input register, decode
+and die select register, and status mux into the output register. For a
+last command or address cycle in cycle c, the byte is on the pins from cycle
+c+3. A read in cycle c+1, the first the host can make, is answered in cycle
+c+4, one cycle inside the limit of 5. The limit is set by the bus's
+command-to-data time, and the status path must not gain a stage.
+
+Injector
+--------
+
+The injector sits on the fill path. Four 64-bit add-rotate-xor lanes run one
+round per pipeline stage and give 256 random bits per beat. They form eight
+candidate flips, each a 26-bit value compared with the rate for the page
+type and read-retry offset, and a 6-bit bit position. The eight one-hot
+masks are ORed, not XORed, so that a lower rate flips a subset of the bits
+that a higher rate flips even when two candidates share a position. The
+pipeline has one stall enable so that the R channel can be held. The exact
+function is in the interface document.
+
+Sizes and margins
+=================
+
+Window size
+-----------
+
+A window is one macro of 512 x 32 bits. The bus drains it at 2 bytes per
+``nand_clk`` cycle, 166.7 MB/s, so a full window lasts
+2,048 B / 166.7 MB/s = 12.3 us. It refills through port 0 at 4 bytes per
+``core_clk`` cycle (320 MB/s), and the AXI bus carries 640 MB/s. A refill
+therefore keeps well ahead of the drain once data flows. A full window thus covers
+about 12 us of DRAM latency. We keep one macro per plane, and the kit's
+1 KiB macro would halve that cover.
+
+Fill cap
+--------
+
+The stream plane has priority for AR. The other planes together may have at
+most ``FILL_CTRL`` read beats outstanding (64 after reset). With 64 beats
+queued ahead of it, the stream plane's next burst waits at most
+64 x 12.5 ns = 0.8 us more on the R channel, which is small against the
+window's 12 us. At a DRAM latency of 1 us the cap still lets the other
+planes fill at 64 x 8 B / 1 us = 512 MB/s. Without it, six windows of three
+other dies could queue 12,288 bytes, which take 19.2 us at 640 MB/s, and
+the stream plane would underrun.
+
+FIFO depths
+-----------
+
+The four FIFOs have Gray pointers and flop storage, so each depth is a
+power of two. The loop from a pop on the NAND side to a new word becoming visible
+there is about 13 cycles (estimate). It is made of the read pointer's
+register and synchroniser (about 4 core cycles), the credit decision, the
+SRAM read and select (about 4 core cycles), and the write pointer's register
+and synchroniser (about 4 nand cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 12 64
+
+   * - FIFO
+     - Depth
+     - Width
+     - Reason
+   * - Data-out
+     - 16
+     - 35
+     - The bus takes one 32-bit word every 2 cycles and consumes about 7
+       words during one loop. Eight entries would leave no margin, and 16
+       give twice the need.
+   * - Data-in
+     - 16
+     - 36
+     - The bus packs one 32-bit word every 2 cycles and cannot be stalled.
+       The same loop plus the core's wake (2 cycles) and dispatch need about
+       9 entries, and an overrun sets FAIL.
+   * - Request
+     - 4
+     - 82
+     - The shortest command sequence that sends a request (``05h C1 C2
+       E0h``) takes 4 cycles, so about 4 requests can be in flight during
+       one loop. The decoder holds a request when the FIFO is full, and the
+       depth sets speed, not correctness.
+   * - Event
+     - 4
+     - 10
+     - There is at most one event per request, and the host engine holds an
+       event while the FIFO is full.
+
+The data-out FIFO depth also sets the cost of a restart. At a restart the
+NAND side drops up to 16 queued words and about 3 more from the core's
+pipeline, one per cycle.
+
+Restart latency
+---------------
+
+After the ``E0h`` of a change read column, the controller must wait
+``tCCS`` before its first read. The budget below is for a column that the
+window holds. The cycle counts are estimates in ``nand_clk`` cycles, to be
+confirmed by the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15
+
+   * - Step
+     - Cycles
+   * - ``E0h`` into the input register, decode, request push
+     - 2
+   * - Request FIFO crossing (pointer register, synchroniser, first word)
+     - 4
+   * - Core root gate opening, when it had closed
+     - 2
+   * - Core restart (pop, hit decision, read pointer)
+     - 2
+   * - SRAM read (address register, read after the falling edge, I/O
+       register)
+     - 2
+   * - Select register and FIFO write
+     - 2
+   * - Data-out FIFO crossing
+     - 3
+   * - NAND-side prefetch (pop, epoch check, unpack register)
+     - 2
+   * - Sum of the path
+     - 19
+
+The worst case is a restart in the middle of a read, when the core root
+gate is open but the data-out FIFO is full of old words. The core keeps
+pushing old words until the restart reaches it, about 8 cycles after
+``E0h``. Up to 16 old words then sit in the FIFO and about 3 in the
+pipeline, and the NAND side drops them one per cycle. The first new word is
+taken about 27 cycles after ``E0h``, and with the prefetch about 29. We ask
+the controller for a ``tCCS`` of 40 cycles (480 ns), which leaves 11 cycles
+for the phase of the two crossings and for the core clock, which runs 4%
+slower than ``nand_clk``.
+
+A column that the window does not hold needs a DRAM refetch. The AR leaves
+about 11 cycles after ``E0h``, and the beats need about 14 more through the
+injector, the SRAM and the data-out path. The refetch is in time only when
+DRAM answers within about 150 ns (estimate). When it does not, the NAND
+side sends the underrun pattern and flags it, and no wrong word goes out
+unmarked.
+
+Epoch width
+-----------
+
+A stale word lives at most about 27 cycles after the restart that obsoletes
+it. Restarts are at least 4 cycles apart, so at most 7 restarts can occur
+in that time, and a 3-bit epoch only repeats after 8. A 1-bit epoch
+wrapped after two column changes 4 cycles apart.
+
+Clocks and budgets
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 16 44
+
+   * - Clock
+     - Period
+     - Source
+     - Setup uncertainty
+     - Domain
+   * - ``core_clk``
+     - 12.5 ns
+     - chip PLL
+     - 0.375 ns
+     - Windows, SRAMs, host engine, injector, core bank
+   * - ``nand_clk``
+     - 12.0 ns
+     - PHY
+     - 0.36 ns
+     - PHY registers, decoder, plane timers, NAND ends of the crossings
+   * - ``apb_clk``
+     - 40 ns
+     - chip
+     - 1.2 ns
+     - APB slave and its ends of the register handshakes
+   * - ``scan_clk``
+     - 50 ns
+     - tester pins
+     - 1.5 ns
+     - Every scan flop in shift, the APB domain in capture
+
+The three functional clocks are asynchronous to each other. Setup
+uncertainty is 3% of each period and hold uncertainty is 50 ps. Timing uses
+5% derates on cells and nets, and 10% on the SRAM, whose only view is
+typical.
+
+Each crossing is a synchroniser, a handshake or a FIFO, bounded by
+``set_max_delay -ignore_clock_latency`` of 10 ns. The bound keeps the bits
+of a Gray pointer less than one ``nand_clk`` period apart (10 ns plus
+0.6 ns of launch skew against 12 ns). A bound of 12 ns let the reader see a
+pointer two ahead.
+
+Port budgets
+------------
+
+Each port is registered at the block edge, and no path runs from an input
+to an output. The external delays count from the mean clock arrival at the
+port registers, so the insertion delay cancels and the port registers must
+sit close to the mean. The table gives what remains of the period after the
+external delay and the setup uncertainty, for the input wire, buffer and
+setup, or for clock-to-output, buffer and wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 10 14 14 14 14
+
+   * - Interface
+     - Clock
+     - Period
+     - Input delay
+     - Input path
+     - Output delay
+     - Output path
+   * - NAND PHY, west
+     - ``nand_clk``
+     - 12.0 ns
+     - 4.2 ns
+     - 7.44 ns
+     - 4.8 ns
+     - 6.84 ns
+   * - AXI4, east
+     - ``core_clk``
+     - 12.5 ns
+     - 6.0 ns
+     - 6.13 ns
+     - 6.5 ns
+     - 5.63 ns
+   * - APB, south
+     - ``apb_clk``
+     - 40 ns
+     - 16 ns
+     - 22.8 ns
+     - 16 ns
+     - 22.8 ns
+   * - Scan and test, south
+     - ``scan_clk``
+     - 50 ns
+     - 16 ns
+     - 32.5 ns
+     - 16 ns
+     - 32.5 ns
+
+The AXI output path is the tightest. Its registers sit beside the east pins,
+and only an AXI ready may steer the register that holds the channel's next
+value. Minimum delays are 0 ns, and each port is driven by
+``sky130_fd_sc_hd__buf_2`` and loaded with 10 fF. Scan ports are timed in
+shift only.
+
+Clock tree
+----------
+
+Both fast domains must reach every flop within 3.5 ns of insertion and
+0.6 ns of skew, port to flop. At the slow corner the controller's gate and
+mux take about 1.1 ns, which leaves 2.4 ns for the buffered tree. Each clock
+pin sits on the south edge straight below its domain's centroid, the
+controller sits at the centroid, and the tree fans out from there on met4
+and met5 with strong buffers. The farthest ``core_clk`` sink is then about
+3.3 mm of wire from the pin (1.0 mm up to the centroid, then 1.3 mm across
+and 1.0 mm up). A clock tree trial on the first placed database reads the
+insertion at the slow corner before the floorplan is settled.
+
+Clocking
+========
+
+Clock controllers
+-----------------
+
+Each fast domain has one clock controller, ``nfe_occ``, with two outputs.
+Each output goes through one clock gate (``sky130_fd_sc_hd__sdlclkp``) and
+one clock mux.
+
+* ``clk_gated`` has the idle enable as its functional enable and clocks the
+  gated branch.
+* ``clk_free`` has its functional enable tied high and clocks the free
+  branch.
+
+One pulse generator drives both gates in capture. It synchronises
+``scan_en`` to the functional clock, and for each fall it enables both gates
+for exactly two cycles, which gives a launch and a capture pulse at
+functional rate on the flops of the domain. In shift both muxes pass
+``scan_clk``. Two pairs are needed because a free branch behind a plain mux
+would see the free-running clock throughout capture, and its captured state
+would be overwritten. Both branches are balanced as one tree, and the
+controller simulation counts pulses at flops on each branch.
+
+``apb_clk`` has no gate. It is muxed to ``scan_clk`` when ``test_mode`` is
+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Domain
+     - Gated branch
+     - Free branch
+   * - core
+     - Windows, SRAMs, page cache, host engine, injector
+     - Core bank, FIFO ends, wake logic
+   * - nand
+     - Plane timers, data-out stream
+     - PHY registers, decoder, status registers, data-in pack, NAND bank,
+       command log, FIFO ends, wake logic
+
+Idle enable
+-----------
+
+The idle enable is the OR of the wake sources of the domain:
+
+* the registered busy flags of the units on its gated branch,
+* the synchronised non-empty flags of the FIFOs into the domain,
+* in the NAND domain, any chip enable low.
+
+The sources are ORed in a registered tree, and a hold-open counter keeps the
+enable high for 16 cycles after the last source falls. The result is
+registered once more beside the gate on the free branch, where it meets
+the gate's early clock. The gate opens within 2 cycles of a wake
+source.
+
+The hold-open counter covers the gap between a falling wake source and the
+busy flag that takes over from it. For example, after an erase confirm
+``D0h`` with CE high in the next cycle, ``D0h`` reaches the input register
+at edge 1, the decoder at 2, the plane timer at 3 and its busy flag at 4.
+The OR tree and the gate register need edges 5 and 6. CE high reaches the
+gate register at edge 3, so without the counter the gate would close before
+the busy flag arrives, and the timer would never run. The core has the same
+gap when a request pop clears the FIFO's non-empty flag. The longest such
+path is about 6 cycles, and 16 covers it with margin. Idle periods last
+microseconds, and the 16 extra cycles cost nothing measurable.
+
+A free unit passes events to a gated unit in a register that holds until
+the gated unit has taken them. An event that comes while the gate is still
+opening is then not lost. A gated unit passes its outputs to free units in
+registers that simply hold while its clock is stopped. The wake logic holds
+the gate open while its domain is in reset and for 16 cycles after, because
+the gated units reset synchronously. A crossing-end reset is a wake source
+for the same reason, because the gated units need edges to abort.
+
+The free branch holds the register banks, the command log and their APB
+handshakes, each group behind a clock gate on its load enable. An APB
+access therefore does not open a root gate. With the root gates closed only the free
+branches, about a quarter of the cells (estimate), see clock edges, and most
+of those sit behind load-enable gates. The idle run measures the idle power
+against the 14% limit.
+
+Resets
+======
+
+There are three resets, ``core_rst_n``, ``nand_rst_n`` and ``apb_rst_n``.
+Each is asserted asynchronously and released through a two-stage
+synchroniser in its own domain. In test mode the resets come straight from
+their pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset alone
+     - Its own domain
+     - The other domains
+   * - ``nand_rst_n``
+     - Decoder, plane timers (idle, RDY=1 after reset), command log cleared,
+       NAND bank to its reset values
+     - Core crossing ends reset. Every window aborts, in-flight read beats
+       are dropped when they return, and a write burst under way finishes
+       its beats with WSTRB=0.
+   * - ``core_rst_n``
+     - Core domain and the AXI interface, whose fabric port is reset with it
+     - NAND crossing ends reset. A plane waiting for a core event finishes
+       with FAIL (program) or an underrun (read). While the core is in
+       reset, new reads and programs fail the same way and send no
+       request.
+   * - ``apb_rst_n``
+     - APB slave and the APB ends of the register handshakes
+     - Bank ends of the handshakes reset. The banks keep their values.
+
+Crossing ends
+-------------
+
+Each end of a crossing (FIFO, Gray count, register handshake) has a reset
+of its own, made in its own domain by ``nfe_crossing_reset`` from the AND of
+the two domains' raw resets. It is asserted and released synchronously to
+the local clock. Were it asserted asynchronously, flops of the other domain
+that are not in reset could sample an empty flag or a request payload
+changing inside their setup window. The write end's chain is longer than
+the read end's, so the read end enters reset first and no
+reader ever sees a pointer move backwards. While one side of a crossing is
+in reset, the other side refuses new work.
+
+Minimum length
+--------------
+
+Every reset reaches the APB domain through a register handshake, and its
+minimum length is counted in the slowest clock. The longest chain that a
+reset must clear is about 10 ``apb_clk`` cycles (estimate). It is made of
+the synchroniser and the longer write-end chain of a crossing-end reset
+(about 4 cycles), the far end of a register handshake (about 4), and the
+gated branches, which reset synchronously once their gates have opened
+(under 2). We set the minimum at 32 ``apb_clk`` cycles, 1.28 us, for each
+of the three resets. That is about three times the chain and about 100
+cycles of either fast clock, well past the hold-open counter and the
+pipelines. The reset_random run asserts the resets at this length.
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks timed
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk``, ``nand_clk``, ``apb_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` at every flop, ``core_clk`` and ``nand_clk`` inside the
+       controllers
+   * - ``capture``
+     - 1
+     - 0
+     - ``core_clk`` and ``nand_clk`` through the controllers, ``scan_clk``
+       for the APB domain
+
+Scan uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by
+the flow after placement. Each domain gets a whole number of chains in
+proportion to its flops, and its chains are balanced by flop count. No chain
+mixes domains or ends on a synchroniser's first stage. The SRAMs are not on
+the chains, and their I/O registers are.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The starting utilization of 45% counts the SRAMs, as the flow's
+``CORE_UTILIZATION`` does. The outline is a 1.5:1 landscape rectangle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - Eight SRAMs of 683.1 x 416.5 um
+     - 2.28 mm2
+   * - Cells (35,500 at about 11 um2, estimate)
+     - 0.40 mm2
+   * - Core at 45% utilization
+     - 5.95 mm2
+   * - Core outline at 1.5:1
+     - about 3.0 x 2.0 mm
+
+The first synthesis fixes the figure. Figures from the first synthesis are
+in the runs record.
+
+Placement
+---------
+
+* The west strip, about 400 um wide, holds the ``nand_clk`` domain, packed
+  around the PHY pins at mid height of the west edge.
+* The centre holds the SRAMs in three columns of 683 um with vertical
+  channels of about 100 um between them. Eight planes take three rows, with
+  one slot left for logic. Six planes take two rows and ten take four.
+* Rows alternate R0 and MX. A macro has its port 0 pins on the bottom edge
+  and its port 1 pins on the top edge, so the port 1 edges of rows 0 and 1
+  face one channel and the port 0 edges of rows 1 and 2 face the next.
+  Horizontal channels are at least 80 um, and each window's logic sits in
+  the channel beside its SRAM's pins.
+* The east strip holds the host engine, the injector and the AXI
+  registers, with the AXI pins along the middle of the east edge.
+* The south band holds the APB pins and logic below the west strip, and the
+  clock and scan pins.
+
+At eight planes the three columns and their channels take
+3 x 683 + 2 x 100 = 2,250 um, which leaves about 350 um for the east strip.
+Three rows take 1,250 um of SRAM height and two channels 160 um, which
+leaves about 590 um for the south band and the top edge. Two columns of
+four rows would need 1,966 um of height with their channels, which leaves
+no room for the south band in a 2,000 um core, so we do not stack the SRAMs
+four high. At six planes the outline
+shrinks to about 2.6 x 1.75 mm, and the two side strips share only about
+380 um. That is the tightest of the accepted sizes, and the floorplan run at
+6, 8 and 10 planes checks that the macros are legal.
+
+Each SRAM's top edge is placed 0.8 um above a multiple of 6.9 um. Channel
+mouths get soft blockages where the placer would crowd them. Macro and pin
+placement are Tcl scripts that find the SRAMs and ports by query.
+
+Power grid
+----------
+
+The grid uses met4 straps and met5 straps (``vccd1``, ``vssd1``). The met5
+straps run east to west, cross the SRAMs and join their met4 rings. The
+block is fed at the met5 strap ends on the west and east edges, where the
+chip grid joins it, and those points are the sources for the static drop.
+Signals route on met1 to met5.
+
+The static drop must stay within 3% per rail, 54 mV at 1.8 V, with each
+SRAM taken as 5 mW (2.8 mA). A strap fed at both ends and loaded evenly
+drops ``I R / 8`` at its middle. A met5 strap of 3.2 um across the 3.0 mm
+core has ``R = 0.0285 x 3000 / 3.2 = 27 ohm``. For example, if the logic
+draws as much as the eight SRAMs, 44 mA in all, and 20 straps per rail share
+it, each carries 2.2 mA and drops about 7 mV at the middle. The met4 straps
+and vias then have most of the budget. The grid figure is an estimate
+because the SRAM current is.
+
+Memories
+========
+
+Each window owns one ``sky130_sram_2kbyte_1rw1r_32x512_8``
+(683.1 x 416.5 um) behind the wrapper ``nfe_sram_512x32``. Port 0 is used
+only for writes, from the fill and from data-in. Port 1 serves data-out and
+the program drain. Both ports run on the gated ``core_clk``, and the chip
+selects are released when the window is idle.
+
+Read data comes only after the falling edge and is registered at once, so
+the macro's read has half a cycle, on a typical-only model. The macro has
+no slow or fast view, and timing derates it by 10%. Each figure that rests
+on its model (SRAM read timing, the power grid and idle power) is an
+estimate.
+
+Verification
+============
+
+The reference model (``model/nfe_model.py``) is written from this
+specification, apart from the RTL. The top-level testbench is written from
+the specification by someone other than the RTL's author and checks at the
+ports only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - workload
+     - Sustained two-plane cache read, data and errors, words per kcycle
+   * - status
+     - ``70h`` and ``78h`` latency during cache operations and plane
+       switches
+   * - program
+     - Programs, multi-plane and cache programs, ``85h``, DRAM image
+   * - column
+     - Column changes held and not held, underrun, back-to-back restarts
+   * - injector
+     - Error positions per die, repeatability, subset across offsets, vectors
+   * - axi
+     - Error responses, interleaved IDs, restarts with bursts in flight, AXI
+       protocol
+   * - idle
+     - Channel idle with APB polls, activity for idle power
+   * - resets
+     - Each reset alone in mid-traffic, access in the first cycle after
+   * - reset_random
+     - Resets at minimum length, alone and together, in every cycle of a
+       crossing
+   * - gating
+     - Idle gate closing, data-in after ``tADL``, erase confirm with CE high
+   * - misc
+     - ID, features, ``FFh``, erase and log, registers, PSLVERR
+   * - starvation
+     - Die 0 read out while three other dies fill
+
+The cache protocol and the window pipeline are model-checked in Murphi by
+``make model`` (``cache_protocol`` and ``window_pipeline``) at the smallest
+size at which requests collide, and each counterexample becomes a bench
+case. Findings from the model runs are in the runs record.
+
+The project's own scripts cover the scan shift through every chain, a
+four-state Icarus run with no unknown control output after reset, the clock
+controllers' pulses in RTL and netlist simulation, skew and insertion port
+to flop, idle power against full load, and the starting utilization.

@@ -1,0 +1,987 @@
+// AXI4 master between the windows and tester DRAM.
+// Reads fill the windows in bursts of up to 16 beats that stop at every 4 KiB
+// boundary and at the page end, with the stream plane served first. Returning
+// beats are routed by RID, pass the injector and are written two words per
+// beat. Program data is drained from the windows in bursts with word strobes,
+// and a program is reported done once every burst has its B response.
+module nfe_host_engine
+  import nfe_pkg::*;
+#(
+  parameter int NUM_PLANES = 8
+) (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  core_config_t                          core_config,
+  input  logic                                  crossing_reset,
+
+  // AXI4 master
+  output logic [AXI_ID_BITS-1:0]                axi_arid,
+  output logic [AXI_ADDR_BITS-1:0]              axi_araddr,
+  output logic [7:0]                            axi_arlen,
+  output logic                                  axi_arvalid,
+  input  logic                                  axi_arready,
+  input  logic [AXI_ID_BITS-1:0]                axi_rid,
+  input  logic [63:0]                           axi_rdata,
+  input  logic [1:0]                            axi_rresp,
+  input  logic                                  axi_rlast,
+  input  logic                                  axi_rvalid,
+  output logic                                  axi_rready,
+  output logic [AXI_ID_BITS-1:0]                axi_awid,
+  output logic [AXI_ADDR_BITS-1:0]              axi_awaddr,
+  output logic [7:0]                            axi_awlen,
+  output logic                                  axi_awvalid,
+  input  logic                                  axi_awready,
+  output logic [63:0]                           axi_wdata,
+  output logic [7:0]                            axi_wstrb,
+  output logic                                  axi_wlast,
+  output logic                                  axi_wvalid,
+  input  logic                                  axi_wready,
+  input  logic [AXI_ID_BITS-1:0]                axi_bid,
+  input  logic [1:0]                            axi_bresp,
+  input  logic                                  axi_bvalid,
+  output logic                                  axi_bready,
+
+  // Plane commands from the dispatcher
+  input  logic                                  command_valid,
+  input  logic [1:0]                            command_kind,
+  input  logic [3:0]                            command_plane,
+  input  logic [PAGE_ROW_BITS-1:0]              command_row,
+  input  logic [COL_WORD_BITS-1:0]              command_col_word,
+  input  logic [COL_WORD_BITS-1:0]              command_page_words,
+  input  logic [2:0]                            command_retry,
+  output logic                                  command_ready,
+
+  // Fill side of the windows
+  input  logic                                  stream_valid,
+  input  logic [3:0]                            stream_plane,
+  input  logic [NUM_PLANES-1:0][4:0]            fetch_room,
+  input  logic [NUM_PLANES-1:0]                 fetch_top_off,
+  input  logic [NUM_PLANES-1:0][1:0]            window_generation,
+  output logic                                  fetch_commit,
+  output logic [3:0]                            fetch_commit_plane,
+  output logic [4:0]                            fetch_commit_beats,
+  output logic                                  fill_a_valid,
+  output logic [3:0]                            fill_a_plane,
+  output logic [1:0]                            fill_a_generation,
+  output logic [31:0]                           fill_a_data,
+  output logic                                  fill_a_error,
+  output logic                                  fill_b_valid,
+  output logic [3:0]                            fill_b_plane,
+  output logic [1:0]                            fill_b_generation,
+  output logic [31:0]                           fill_b_data,
+  output logic                                  fill_b_error,
+  input  logic [NUM_PLANES-1:0]                 fill_ready_request,
+  input  logic [NUM_PLANES-1:0][TAG_BITS-1:0]   fill_ready_tag,
+  input  logic [NUM_PLANES-1:0]                 fill_ready_fail,
+  output logic [NUM_PLANES-1:0]                 fill_ready_ack,
+
+  // Drain side of the windows
+  input  logic [NUM_PLANES-1:0][9:0]            drain_available,
+  input  logic [NUM_PLANES-1:0]                 drain_closed,
+  input  logic [NUM_PLANES-1:0]                 segment_done,
+  input  logic [NUM_PLANES-1:0]                 segment_commit,
+  input  logic [NUM_PLANES-1:0][TAG_BITS-1:0]   segment_tag,
+  input  logic [NUM_PLANES-1:0]                 segment_fail,
+  output logic [NUM_PLANES-1:0]                 segment_pop,
+  output logic                                  drain_read_valid,
+  output logic [3:0]                            drain_read_plane,
+  output logic [3:0]                            drain_read_tag,
+  input  logic                                  drain_data_valid,
+  input  logic [3:0]                            drain_data_tag,
+  input  logic [31:0]                           drain_data,
+
+  // Events and flags
+  output event_t                                evt_data,
+  output logic                                  evt_push,
+  input  logic                                  evt_full,
+  input  logic                                  ring_overrun,
+  output logic [2:0]                            flag_set,
+  output logic                                  busy
+);
+
+  localparam logic [1:0] COMMAND_FILL = 2'd0;
+  localparam logic [1:0] COMMAND_HEAD = 2'd1;
+  localparam logic [1:0] COMMAND_TAIL = 2'd2;
+  localparam logic [1:0] COMMAND_ABORT = 2'd3;
+
+  localparam int INFLIGHT_BITS = 10;
+  localparam int TOTAL_BITS = 12;
+  localparam int RESPONSE_BITS = 8;
+
+  function automatic logic [4:0] beats_to_boundary(logic [AXI_ADDR_BITS-1:0] byte_address);
+    if (byte_address[11:7] == 5'h1F) begin
+      return 5'd16 - {1'b0, byte_address[6:3]};
+    end
+    return 5'd16;
+  endfunction
+
+  // Per-plane state
+  logic [NUM_PLANES-1:0][AXI_ADDR_BITS-1:0] head_address;
+  logic [NUM_PLANES-1:0]                    address_valid;
+  logic [NUM_PLANES-1:0][AXI_ADDR_BITS-1:0] tail_address;
+  logic [NUM_PLANES-1:0]                    tail_valid;
+  logic [NUM_PLANES-1:0][BEAT_BITS-1:0]     beats_left;
+  logic [NUM_PLANES-1:0][INFLIGHT_BITS-1:0] inflight;
+  logic [NUM_PLANES-1:0][INFLIGHT_BITS-1:0] drop;
+  logic [NUM_PLANES-1:0][BEAT_BITS-1:0]     arrival_beat;
+  logic [NUM_PLANES-1:0][PAGE_ROW_BITS-1:0] arrival_row;
+  logic [NUM_PLANES-1:0][2:0]               plane_retry;
+  logic [NUM_PLANES-1:0][RESPONSE_BITS-1:0] responses_due;
+  logic [NUM_PLANES-1:0]                    response_fail;
+  logic [NUM_PLANES-1:0]                    done_valid;
+  logic [NUM_PLANES-1:0][TAG_BITS-1:0]      done_tag;
+  logic [NUM_PLANES-1:0]                    done_fail;
+  logic [NUM_PLANES-1:0][RESPONSE_BITS-1:0] done_remaining;
+  logic [TOTAL_BITS-1:0]                    total_inflight;
+  logic [BEAT_BITS-1:0]                     page_beats;
+  logic [23:0]                              stride_gap;
+
+  // Command decode
+  logic                  command_accept;
+  logic [NUM_PLANES-1:0] command_hit;
+  logic [NUM_PLANES-1:0] plane_drop;
+  logic [NUM_PLANES-1:0] plane_abort;
+
+  assign command_accept = command_valid && command_ready;
+
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      command_hit[plane] = command_accept && command_plane == 4'(plane);
+      plane_drop[plane] = crossing_reset || (command_hit[plane] && command_kind != COMMAND_TAIL);
+      plane_abort[plane] = crossing_reset || (command_hit[plane] && command_kind == COMMAND_ABORT);
+    end
+  end
+
+  // Address unit
+  logic                     address_busy;
+  logic                     address_done;
+  logic [AXI_ADDR_BITS-1:0] address_result;
+  logic [3:0]               address_plane;
+  logic [1:0]               address_kind;
+  logic                     address_start;
+  logic [15:0]              address_column;
+  logic                     address_start_q;
+
+  assign address_start = command_accept && command_kind != COMMAND_ABORT;
+  assign command_ready = !address_busy && !address_start_q && !crossing_reset;
+
+  always_comb begin
+    if (command_kind == COMMAND_FILL) begin
+      address_column = {command_col_word[COL_WORD_BITS-1:1], 3'b000};
+    end else begin
+      address_column = {command_col_word, 2'b00};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_start_q <= 1'b0;
+      address_plane <= '0;
+      address_kind <= '0;
+    end else begin
+      address_start_q <= address_start;
+      if (address_start) begin
+        address_plane <= command_plane;
+        address_kind <= command_kind;
+      end
+    end
+  end
+
+  nfe_address_unit u_address (
+    .clk(clk),
+    .rst_n(rst_n),
+    .abort(crossing_reset),
+    .image_base(core_config.image_base),
+    .page_stride(core_config.page_stride),
+    .rows_per_die(core_config.rows_per_die),
+    .start(address_start),
+    .die(command_plane >> 1),
+    .page_row(command_row),
+    .column_bytes(address_column),
+    .busy(address_busy),
+    .done(address_done),
+    .address(address_result)
+  );
+
+  // Page geometry for the fetch
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      page_beats <= '0;
+      stride_gap <= '0;
+    end else if (command_accept && command_kind == COMMAND_FILL) begin
+      page_beats <= command_page_words[COL_WORD_BITS-1:1];
+      stride_gap <= core_config.page_stride - {8'd0, command_page_words, 2'b00};
+    end
+  end
+
+  // R input buffer
+  logic [1:0]            rbuf_count;
+  logic [1:0][69:0]      rbuf_entry;
+  logic                  rbuf_take;
+  logic [69:0]           rbuf_head;
+  logic                  r_accept;
+  logic [1:0]            rbuf_count_next;
+
+  assign r_accept = axi_rvalid && axi_rready;
+  assign rbuf_head = rbuf_entry[0];
+  assign rbuf_count_next = rbuf_count + {1'b0, r_accept} - {1'b0, rbuf_take};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rbuf_count <= '0;
+      axi_rready <= 1'b0;
+    end else begin
+      rbuf_count <= rbuf_count_next;
+      axi_rready <= rbuf_count_next < 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rbuf_take) begin
+      rbuf_entry[0] <= rbuf_entry[1];
+    end
+    if (r_accept) begin
+      if (rbuf_count == 2'd0 || (rbuf_count == 2'd1 && rbuf_take)) begin
+        rbuf_entry[0] <= {axi_rid, axi_rresp, axi_rdata};
+      end else begin
+        rbuf_entry[1] <= {axi_rid, axi_rresp, axi_rdata};
+      end
+    end
+  end
+
+  // Beat routing by RID
+  logic                     advance;
+  logic [3:0]               route_plane;
+  logic                     route_known;
+  logic                     route_error;
+  logic                     route_deliver;
+  logic                     lookup_valid;
+  logic [63:0]              lookup_data;
+  logic [3:0]               lookup_die;
+  logic [PAGE_ROW_BITS-1:0] lookup_row;
+  logic [BEAT_BITS-1:0]     lookup_beat;
+  logic [2:0]               lookup_retry;
+  logic [6:0]               lookup_side;
+
+  assign rbuf_take = rbuf_count != 2'd0 && advance;
+  assign route_plane = rbuf_head[69:66];
+  assign route_error = rbuf_head[65:64] != 2'b00;
+  assign route_known = route_plane < 4'(NUM_PLANES);
+  assign route_deliver = rbuf_take && route_known && drop[route_plane] == '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+    end else if (advance) begin
+      lookup_valid <= route_deliver;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && route_deliver) begin
+      lookup_data <= rbuf_head[63:0];
+      lookup_die <= route_plane >> 1;
+      lookup_row <= arrival_row[route_plane];
+      lookup_beat <= arrival_beat[route_plane];
+      lookup_retry <= plane_retry[route_plane];
+      lookup_side <= {route_plane, window_generation[route_plane], route_error};
+    end
+  end
+
+  // Injector
+  logic        injector_valid;
+  logic [63:0] injector_data;
+  logic [6:0]  injector_side;
+  logic        injector_busy;
+
+  nfe_injector #(
+    .SIDE_BITS(7)
+  ) u_injector (
+    .clk(clk),
+    .rst_n(rst_n),
+    .advance(advance),
+    .inj_enable(core_config.inj_enable),
+    .inj_seed(core_config.inj_seed),
+    .rate(core_config.rate),
+    .in_valid(lookup_valid),
+    .in_data(lookup_data),
+    .in_die(lookup_die),
+    .in_page_row(lookup_row),
+    .in_beat(lookup_beat),
+    .in_retry(lookup_retry),
+    .in_side(lookup_side),
+    .out_valid(injector_valid),
+    .out_data(injector_data),
+    .out_side(injector_side),
+    .busy(injector_busy)
+  );
+
+  // Beat to words. The low word goes out at once and the high word one
+  // cycle later from a holding register, so two windows can take beats in
+  // alternate cycles while one window takes a beat every other cycle.
+  logic        hold_valid;
+  logic [3:0]  hold_plane;
+  logic [1:0]  hold_generation;
+  logic [31:0] hold_data;
+  logic        can_emit;
+
+  assign can_emit = injector_valid && !(hold_valid && hold_plane == injector_side[6:3]);
+  assign advance = !injector_valid || can_emit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= can_emit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (can_emit) begin
+      hold_plane <= injector_side[6:3];
+      hold_generation <= injector_side[2:1];
+      hold_data <= injector_data[63:32];
+    end
+  end
+
+  assign fill_b_valid = can_emit;
+  assign fill_b_plane = injector_side[6:3];
+  assign fill_b_generation = injector_side[2:1];
+  assign fill_b_data = injector_data[31:0];
+  assign fill_b_error = injector_side[0];
+  assign fill_a_valid = hold_valid;
+  assign fill_a_plane = hold_plane;
+  assign fill_a_generation = hold_generation;
+  assign fill_a_data = hold_data;
+  assign fill_a_error = 1'b0;
+
+  // AR engine
+  typedef enum logic [2:0] {
+    AR_PICK,
+    AR_SIZE,
+    AR_NEXT,
+    AR_WRAP,
+    AR_ISSUE
+  } ar_state_t;
+
+  ar_state_t                ar_state;
+  logic [3:0]               ar_scan;
+  logic [3:0]               ar_plane;
+  logic                     ar_for_stream;
+  logic [4:0]               ar_beats;
+  logic                     ar_wraps;
+  logic                     ar_stale;
+  logic [AXI_ADDR_BITS-1:0] ar_next_address;
+  logic [BEAT_BITS-1:0]     ar_next_left;
+  logic [TOTAL_BITS-1:0]    other_inflight;
+  logic                     stream_wants;
+  logic                     ar_commit;
+  logic                     ar_stale_now;
+
+  logic [AXI_ADDR_BITS-1:0] size_address;
+  logic [BEAT_BITS-1:0]     size_left;
+  logic [4:0]               size_room;
+  logic [4:0]               size_boundary;
+  logic [4:0]               size_beats;
+  logic                     size_cap_ok;
+  logic                     size_eligible;
+
+  assign stream_wants = stream_valid && stream_plane < 4'(NUM_PLANES) && address_valid[stream_plane]
+                        && fetch_room[stream_plane] != '0;
+  assign ar_stale_now = ar_stale || plane_drop[ar_plane];
+  assign ar_commit = ar_state == AR_ISSUE && axi_arready;
+
+  assign size_address = head_address[ar_plane];
+  assign size_left = beats_left[ar_plane];
+  assign size_room = fetch_room[ar_plane];
+  assign size_boundary = beats_to_boundary(size_address);
+
+  // Normal bursts wait for room for the whole length. A window still short
+  // of its fill-ready tops the ring off with a shorter burst, because full
+  // length may never fit in the last few free slots.
+  always_comb begin
+    size_beats = size_boundary;
+    if (size_left < BEAT_BITS'(size_beats)) begin
+      size_beats = size_left[4:0];
+    end
+    if (fetch_top_off[ar_plane] && size_room < size_beats) begin
+      size_beats = size_room;
+    end
+  end
+
+  assign size_cap_ok = core_config.max_other_beats == '0 || ar_for_stream
+                       || other_inflight + TOTAL_BITS'(size_beats) <= TOTAL_BITS'(core_config.max_other_beats);
+  assign size_eligible = address_valid[ar_plane] && size_beats != '0 && size_room >= size_beats
+                         && size_cap_ok && !ar_stale_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      other_inflight <= '0;
+    end else if (stream_valid && stream_plane < 4'(NUM_PLANES)) begin
+      other_inflight <= total_inflight - TOTAL_BITS'(inflight[stream_plane]);
+    end else begin
+      other_inflight <= total_inflight;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_state <= AR_PICK;
+      ar_scan <= '0;
+      ar_plane <= '0;
+      ar_for_stream <= 1'b0;
+      ar_stale <= 1'b0;
+      axi_arvalid <= 1'b0;
+      axi_arid <= '0;
+      axi_araddr <= '0;
+      axi_arlen <= '0;
+    end else begin
+      if (plane_drop[ar_plane]) begin
+        ar_stale <= 1'b1;
+      end
+      case (ar_state)
+        AR_PICK: begin
+          ar_stale <= 1'b0;
+          if (stream_wants) begin
+            ar_plane <= stream_plane;
+            ar_for_stream <= 1'b1;
+          end else begin
+            ar_plane <= ar_scan;
+            ar_for_stream <= stream_valid && ar_scan == stream_plane;
+            ar_scan <= (ar_scan == 4'(NUM_PLANES - 1)) ? '0 : ar_scan + 4'd1;
+          end
+          ar_state <= AR_SIZE;
+        end
+
+        AR_SIZE: begin
+          ar_beats <= size_beats;
+          ar_wraps <= size_left == BEAT_BITS'(size_beats);
+          ar_next_left <= size_left - BEAT_BITS'(size_beats);
+          ar_next_address <= size_address + {{(AXI_ADDR_BITS-8){1'b0}}, size_beats, 3'b000};
+          axi_araddr <= size_address;
+          axi_arlen <= {4'd0, size_beats[3:0] - 4'd1};
+          axi_arid <= ar_plane;
+          ar_state <= size_eligible ? AR_NEXT : AR_PICK;
+        end
+
+        // At the page end the fetch runs on into the next row
+        AR_NEXT: begin
+          if (ar_wraps) begin
+            ar_next_address <= ar_next_address + {{(AXI_ADDR_BITS-24){1'b0}}, stride_gap};
+            ar_next_left <= page_beats;
+          end
+          if (ar_stale_now) begin
+            ar_state <= AR_PICK;
+          end else begin
+            ar_state <= AR_WRAP;
+          end
+        end
+
+        AR_WRAP: begin
+          if (ar_stale_now) begin
+            ar_state <= AR_PICK;
+          end else begin
+            axi_arvalid <= 1'b1;
+            ar_state <= AR_ISSUE;
+          end
+        end
+
+        AR_ISSUE: begin
+          if (axi_arready) begin
+            axi_arvalid <= 1'b0;
+            ar_state <= AR_PICK;
+          end
+        end
+
+        default: begin
+          ar_state <= AR_PICK;
+        end
+      endcase
+    end
+  end
+
+  assign fetch_commit = ar_commit && !ar_stale_now;
+  assign fetch_commit_plane = ar_plane;
+  assign fetch_commit_beats = ar_beats;
+
+  // W engine
+  typedef enum logic [2:0] {
+    W_PICK,
+    W_SIZE,
+    W_NEXT,
+    W_ADDRESS,
+    W_DATA
+  } w_state_t;
+
+  w_state_t                 w_state;
+  logic [3:0]               w_scan;
+  logic [3:0]               w_plane;
+  logic [4:0]               w_beats;
+  logic [5:0]               w_lane;
+  logic [5:0]               w_lane_end;
+  logic                     w_aborted;
+  logic                     w_first_lane;
+  logic                     w_lanes_issued;
+  logic                     w_last_sent;
+  logic [AXI_ADDR_BITS-1:0] w_next_address;
+  logic [2:0]               w_reserved;
+
+  logic [AXI_ADDR_BITS-1:0] drain_address;
+  logic [9:0]               drain_words;
+  logic                     drain_is_closed;
+  logic                     drain_odd_start;
+  logic [4:0]               drain_boundary;
+  logic [10:0]              drain_lanes;
+  logic [4:0]               drain_beats;
+  logic [5:0]               drain_burst_words;
+  logic                     drain_eligible;
+
+  assign drain_address = head_address[w_plane];
+  assign drain_words = drain_available[w_plane];
+  assign drain_is_closed = drain_closed[w_plane];
+  assign drain_odd_start = drain_address[2];
+  assign drain_boundary = beats_to_boundary(drain_address);
+  assign drain_lanes = {1'b0, drain_words} + {10'd0, drain_odd_start};
+
+  always_comb begin
+    drain_beats = drain_boundary;
+    drain_eligible = address_valid[w_plane] && !plane_drop[w_plane];
+    if (drain_is_closed) begin
+      if (drain_lanes[10:1] + {9'd0, drain_lanes[0]} < 10'(drain_boundary)) begin
+        drain_beats = drain_lanes[5:1] + {4'd0, drain_lanes[0]};
+      end
+      drain_eligible = drain_eligible && drain_words != '0;
+    end else begin
+      drain_eligible = drain_eligible && drain_lanes >= {5'd0, drain_boundary, 1'b0};
+    end
+    drain_burst_words = {drain_beats, 1'b0} - {5'd0, drain_odd_start};
+    if (drain_words < 10'(drain_burst_words)) begin
+      drain_burst_words = drain_words[5:0];
+    end
+  end
+
+  // Lane walk: lane 2k is the low word of beat k and lane 2k+1 the high word
+  logic lane_issue;
+  logic lane_starts_beat;
+  logic lane_is_last;
+  logic beat_ends;
+  logic w_handshake;
+  logic aw_commit;
+
+  assign lane_starts_beat = !w_lane[0] || w_first_lane;
+  assign lane_is_last = w_lane + 6'd1 == w_lane_end;
+  assign beat_ends = w_lane[0] || lane_is_last;
+  assign lane_issue = w_state == W_DATA && !w_lanes_issued && (!lane_starts_beat || w_reserved < 3'd4);
+  assign w_handshake = axi_wvalid && axi_wready;
+  assign aw_commit = w_state == W_ADDRESS && axi_awready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_state <= W_PICK;
+      w_scan <= '0;
+      w_plane <= '0;
+      w_beats <= '0;
+      w_lane <= '0;
+      w_lane_end <= '0;
+      w_aborted <= 1'b0;
+      w_first_lane <= 1'b0;
+      w_lanes_issued <= 1'b0;
+      w_last_sent <= 1'b0;
+      axi_awvalid <= 1'b0;
+      axi_awid <= '0;
+      axi_awaddr <= '0;
+      axi_awlen <= '0;
+    end else begin
+      if (plane_drop[w_plane]) begin
+        w_aborted <= 1'b1;
+      end
+      case (w_state)
+        W_PICK: begin
+          w_plane <= w_scan;
+          w_scan <= (w_scan == 4'(NUM_PLANES - 1)) ? '0 : w_scan + 4'd1;
+          w_aborted <= 1'b0;
+          w_state <= W_SIZE;
+        end
+
+        W_SIZE: begin
+          w_beats <= drain_beats;
+          w_lane <= {5'd0, drain_odd_start};
+          w_lane_end <= drain_burst_words + {5'd0, drain_odd_start};
+          w_next_address <= drain_address + {{(AXI_ADDR_BITS-8){1'b0}}, drain_burst_words, 2'b00};
+          axi_awaddr <= {drain_address[AXI_ADDR_BITS-1:3], 3'b000};
+          axi_awlen <= {4'd0, drain_beats[3:0] - 4'd1};
+          axi_awid <= w_plane;
+          w_state <= drain_eligible ? W_NEXT : W_PICK;
+        end
+
+        // A burst that lost its plane before AW went out is dropped here
+        W_NEXT: begin
+          if (w_aborted || plane_drop[w_plane]) begin
+            w_state <= W_PICK;
+          end else begin
+            axi_awvalid <= 1'b1;
+            w_state <= W_ADDRESS;
+          end
+        end
+
+        W_ADDRESS: begin
+          if (axi_awready) begin
+            axi_awvalid <= 1'b0;
+            w_first_lane <= 1'b1;
+            w_lanes_issued <= 1'b0;
+            w_last_sent <= 1'b0;
+            w_state <= W_DATA;
+          end
+        end
+
+        W_DATA: begin
+          if (lane_issue) begin
+            w_lane <= w_lane + 6'd1;
+            w_first_lane <= 1'b0;
+            if (lane_is_last) begin
+              w_lanes_issued <= 1'b1;
+            end
+          end
+          if (w_handshake && axi_wlast) begin
+            w_last_sent <= 1'b1;
+          end
+          if (w_lanes_issued && (w_last_sent || (w_handshake && axi_wlast))) begin
+            w_state <= W_PICK;
+          end
+        end
+
+        default: begin
+          w_state <= W_PICK;
+        end
+      endcase
+    end
+  end
+
+  // Lanes of an aborted burst are walked without reading, so their strobes stay 0
+  assign drain_read_valid = lane_issue;
+  assign drain_read_plane = w_plane;
+  assign drain_read_tag = {!w_aborted && !plane_drop[w_plane], w_lane[0], beat_ends,
+                           beat_ends && w_lane[5:1] == w_beats - 5'd1};
+
+  // Beat assembly
+  logic [63:0] assembly_data;
+  logic [7:0]  assembly_strobe;
+  logic [63:0] beat_data;
+  logic [7:0]  beat_strobe;
+  logic        beat_push;
+  logic        beat_last;
+
+  always_comb begin
+    beat_data = assembly_data;
+    beat_strobe = assembly_strobe;
+    if (drain_data_tag[2]) begin
+      beat_data[63:32] = drain_data;
+      beat_strobe[7:4] = drain_data_tag[3] ? 4'hF : 4'h0;
+    end else begin
+      beat_data[31:0] = drain_data;
+      beat_strobe[3:0] = drain_data_tag[3] ? 4'hF : 4'h0;
+    end
+  end
+
+  assign beat_push = drain_data_valid && drain_data_tag[1];
+  assign beat_last = drain_data_tag[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assembly_data <= '0;
+      assembly_strobe <= '0;
+    end else if (drain_data_valid) begin
+      if (beat_push) begin
+        assembly_data <= '0;
+        assembly_strobe <= '0;
+      end else begin
+        assembly_data <= beat_data;
+        assembly_strobe <= beat_strobe;
+      end
+    end
+  end
+
+  // W queue and output register
+  logic [2:0][72:0] w_queue;
+  logic [1:0]       w_queue_count;
+  logic             w_queue_pop;
+  logic [72:0]      w_queue_head;
+
+  assign w_queue_head = beat_push && w_queue_count == 2'd0 ? {beat_last, beat_strobe, beat_data} : w_queue[0];
+  assign w_queue_pop = (w_queue_count != 2'd0 || beat_push) && (!axi_wvalid || axi_wready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_queue_count <= '0;
+    end else begin
+      w_queue_count <= w_queue_count + {1'b0, beat_push} - {1'b0, w_queue_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 3; slot++) begin
+      if (w_queue_pop) begin
+        if (beat_push && 2'(slot) == w_queue_count - 2'd1) begin
+          w_queue[slot] <= {beat_last, beat_strobe, beat_data};
+        end else if (slot < 2) begin
+          w_queue[slot] <= w_queue[(slot < 2) ? slot + 1 : slot];
+        end
+      end else if (beat_push && 2'(slot) == w_queue_count) begin
+        w_queue[slot] <= {beat_last, beat_strobe, beat_data};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_wvalid <= 1'b0;
+      axi_wdata <= '0;
+      axi_wstrb <= '0;
+      axi_wlast <= 1'b0;
+    end else if (w_queue_pop) begin
+      axi_wvalid <= 1'b1;
+      axi_wlast <= w_queue_head[72];
+      axi_wstrb <= w_queue_head[71:64];
+      axi_wdata <= w_queue_head[63:0];
+    end else if (axi_wready) begin
+      axi_wvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_reserved <= '0;
+    end else begin
+      w_reserved <= w_reserved + {2'd0, lane_issue && lane_starts_beat} - {2'd0, w_handshake};
+    end
+  end
+
+  // B responses
+  logic                  b_valid_q;
+  logic [3:0]            b_plane_q;
+  logic                  b_error_q;
+  logic [NUM_PLANES-1:0] b_hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_bready <= 1'b0;
+      b_valid_q <= 1'b0;
+      b_plane_q <= '0;
+      b_error_q <= 1'b0;
+    end else begin
+      axi_bready <= 1'b1;
+      b_valid_q <= axi_bvalid && axi_bready;
+      b_plane_q <= axi_bid;
+      b_error_q <= axi_bresp != 2'b00;
+    end
+  end
+
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      b_hit[plane] = b_valid_q && b_plane_q == 4'(plane);
+    end
+  end
+
+  // Per-plane bookkeeping
+  logic [NUM_PLANES-1:0]                    r_hit;
+  logic [NUM_PLANES-1:0]                    r_dropped;
+  logic [NUM_PLANES-1:0]                    ar_hit;
+  logic [NUM_PLANES-1:0]                    aw_hit;
+  logic [NUM_PLANES-1:0]                    pop_allowed;
+  logic [NUM_PLANES-1:0][INFLIGHT_BITS-1:0] inflight_next;
+  logic [NUM_PLANES-1:0][RESPONSE_BITS-1:0] responses_next;
+  logic [NUM_PLANES-1:0]                    done_request;
+  logic [NUM_PLANES-1:0]                    done_ack;
+
+  // The head hands over only once any tail address is known
+  function automatic logic tail_address_settled(int plane);
+    return !((address_busy || address_start_q) && address_plane == 4'(plane));
+  endfunction
+
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      r_hit[plane] = rbuf_take && route_plane == 4'(plane);
+      r_dropped[plane] = r_hit[plane] && drop[plane] != '0;
+      ar_hit[plane] = ar_commit && ar_plane == 4'(plane);
+      aw_hit[plane] = aw_commit && w_plane == 4'(plane);
+      inflight_next[plane] = inflight[plane] + (ar_hit[plane] ? INFLIGHT_BITS'(ar_beats) : '0)
+                             - INFLIGHT_BITS'(r_hit[plane]);
+      responses_next[plane] = responses_due[plane] + RESPONSE_BITS'(aw_hit[plane])
+                              - RESPONSE_BITS'(b_hit[plane]);
+      pop_allowed[plane] = segment_done[plane] && !plane_drop[plane] && tail_address_settled(plane)
+                           && !(segment_commit[plane] && done_valid[plane]);
+    end
+  end
+
+  assign segment_pop = pop_allowed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_valid <= '0;
+      tail_valid <= '0;
+      inflight <= '0;
+      drop <= '0;
+      responses_due <= '0;
+      response_fail <= '0;
+      done_valid <= '0;
+      total_inflight <= '0;
+    end else begin
+      total_inflight <= total_inflight + (ar_commit ? TOTAL_BITS'(ar_beats) : '0) - TOTAL_BITS'(rbuf_take && route_known);
+      for (int plane = 0; plane < NUM_PLANES; plane++) begin
+        inflight[plane] <= inflight_next[plane];
+        responses_due[plane] <= responses_next[plane];
+
+        // Beats of a restarted fill are dropped as they return
+        if (plane_drop[plane]) begin
+          drop[plane] <= inflight_next[plane];
+        end else begin
+          drop[plane] <= drop[plane] - INFLIGHT_BITS'(r_dropped[plane])
+                         + ((ar_hit[plane] && ar_stale_now) ? INFLIGHT_BITS'(ar_beats) : '0);
+        end
+
+        // Addresses
+        if (plane_drop[plane]) begin
+          address_valid[plane] <= 1'b0;
+        end else if (address_done && address_plane == 4'(plane) && address_kind != COMMAND_TAIL) begin
+          address_valid[plane] <= 1'b1;
+        end else if (pop_allowed[plane]) begin
+          address_valid[plane] <= tail_valid[plane];
+        end
+        if (plane_abort[plane] || (command_hit[plane] && command_kind == COMMAND_HEAD)) begin
+          tail_valid[plane] <= 1'b0;
+        end else if (address_done && address_plane == 4'(plane) && address_kind == COMMAND_TAIL) begin
+          tail_valid[plane] <= 1'b1;
+        end else if (pop_allowed[plane]) begin
+          tail_valid[plane] <= 1'b0;
+        end
+
+        // Program completion
+        if (plane_abort[plane]) begin
+          done_valid[plane] <= 1'b0;
+          response_fail[plane] <= 1'b0;
+        end else if (pop_allowed[plane] && segment_commit[plane]) begin
+          done_valid[plane] <= 1'b1;
+          response_fail[plane] <= 1'b0;
+        end else begin
+          if (done_ack[plane]) begin
+            done_valid[plane] <= 1'b0;
+          end
+          if (b_hit[plane] && b_error_q && !(done_valid[plane] && done_remaining[plane] != '0)) begin
+            response_fail[plane] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      if (address_done && address_plane == 4'(plane)) begin
+        if (address_kind == COMMAND_TAIL) begin
+          tail_address[plane] <= address_result;
+        end else begin
+          head_address[plane] <= address_result;
+        end
+      end else if (pop_allowed[plane]) begin
+        head_address[plane] <= tail_address[plane];
+      end else if (ar_hit[plane] && !ar_stale_now) begin
+        head_address[plane] <= ar_next_address;
+      end else if (aw_hit[plane] && !w_aborted && !plane_drop[plane]) begin
+        head_address[plane] <= w_next_address;
+      end
+
+      if (command_hit[plane] && command_kind == COMMAND_FILL) begin
+        beats_left[plane] <= command_page_words[COL_WORD_BITS-1:1] - BEAT_BITS'(command_col_word[COL_WORD_BITS-1:1]);
+        arrival_beat[plane] <= BEAT_BITS'(command_col_word[COL_WORD_BITS-1:1]);
+        arrival_row[plane] <= command_row;
+        plane_retry[plane] <= command_retry;
+      end else begin
+        if (ar_hit[plane] && !ar_stale_now) begin
+          beats_left[plane] <= ar_next_left;
+        end
+        if (r_hit[plane] && !r_dropped[plane] && advance) begin
+          if (arrival_beat[plane] + BEAT_BITS'(1) == page_beats) begin
+            arrival_beat[plane] <= '0;
+            arrival_row[plane] <= arrival_row[plane] + PAGE_ROW_BITS'(1);
+          end else begin
+            arrival_beat[plane] <= arrival_beat[plane] + BEAT_BITS'(1);
+          end
+        end
+      end
+
+      if (pop_allowed[plane] && segment_commit[plane]) begin
+        done_tag[plane] <= segment_tag[plane];
+        done_fail[plane] <= segment_fail[plane] || response_fail[plane] || (b_hit[plane] && b_error_q);
+        done_remaining[plane] <= responses_next[plane];
+      end else if (done_valid[plane] && b_hit[plane] && done_remaining[plane] != '0) begin
+        done_remaining[plane] <= done_remaining[plane] - RESPONSE_BITS'(1);
+        if (b_error_q) begin
+          done_fail[plane] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      done_request[plane] = done_valid[plane] && done_remaining[plane] == '0;
+    end
+  end
+
+  // Events, at most one every third cycle so the registered push never
+  // outruns the FIFO's full flag
+  logic [3:0] event_scan;
+  logic       event_push_previous;
+  logic       event_allowed;
+  logic       event_fill;
+  logic       event_done;
+
+  assign event_allowed = !evt_full && !evt_push && !event_push_previous && !crossing_reset;
+  assign event_fill = event_allowed && fill_ready_request[event_scan];
+  assign event_done = event_allowed && !fill_ready_request[event_scan] && done_request[event_scan];
+
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      fill_ready_ack[plane] = event_fill && event_scan == 4'(plane);
+      done_ack[plane] = event_done && event_scan == 4'(plane);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_scan <= '0;
+      evt_push <= 1'b0;
+      event_push_previous <= 1'b0;
+      evt_data <= '0;
+    end else begin
+      event_push_previous <= evt_push;
+      evt_push <= event_fill || event_done;
+      if (event_fill) begin
+        evt_data <= '{kind: EVT_FILL_READY, plane: event_scan, tag: fill_ready_tag[event_scan],
+                      fail: fill_ready_fail[event_scan]};
+      end else if (event_done) begin
+        evt_data <= '{kind: EVT_PROGRAM_DONE, plane: event_scan, tag: done_tag[event_scan],
+                      fail: done_fail[event_scan]};
+      end
+      event_scan <= (event_scan == 4'(NUM_PLANES - 1)) ? '0 : event_scan + 4'd1;
+    end
+  end
+
+  // Flags and busy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flag_set <= '0;
+      busy <= 1'b0;
+    end else begin
+      flag_set[CORE_FLAG_AXI_READ] <= rbuf_take && route_error;
+      flag_set[CORE_FLAG_AXI_WRITE] <= b_valid_q && b_error_q;
+      flag_set[CORE_FLAG_RING_OVERRUN] <= ring_overrun;
+      busy <= total_inflight != '0 || rbuf_count != '0 || lookup_valid || injector_busy || hold_valid
+              || ar_state == AR_NEXT || ar_state == AR_WRAP || ar_state == AR_ISSUE
+              || w_state == W_NEXT || w_state == W_ADDRESS || w_state == W_DATA
+              || axi_wvalid || w_queue_count != '0 || address_busy || address_start_q
+              || responses_due != '0 || done_valid != '0 || b_valid_q;
+    end
+  end
+
+endmodule

@@ -1,0 +1,332 @@
+// NAND-side units of one channel, free and gated branches wired together
+module nfe_nand_side
+  import nfe_pkg::*;
+#(
+  parameter int NUM_PLANES = 8
+) (
+  input  logic                     clk_free,
+  input  logic                     clk_gated,
+  input  logic                     rst_n,
+  input  logic                     crossing_reset,
+  input  nand_config_t             nand_config,
+  input  logic [NUM_PLANES-1:0]    erase_ack,
+
+  // PHY pins
+  input  logic [3:0]               phy_ce_n,
+  input  logic                     phy_cle,
+  input  logic                     phy_ale,
+  input  logic                     phy_wr_valid,
+  input  logic [15:0]              phy_dq_in,
+  input  logic                     phy_rd_req,
+  output logic [15:0]              phy_dq_out,
+  output logic                     phy_dq_out_valid,
+  output logic [3:0]               phy_rb_n,
+
+  // request FIFO write side
+  output request_t                 req_data,
+  output logic                     req_push,
+  input  logic                     req_full,
+
+  // event FIFO read side
+  input  event_t                   evt_data,
+  input  logic                     evt_valid,
+  output logic                     evt_pop,
+
+  // data-out FIFO read side
+  input  dataout_t                 dout_data,
+  input  logic                     dout_valid,
+  output logic                     dout_pop,
+
+  // data-in FIFO write side
+  output datain_t                  din_data,
+  output logic                     din_push,
+  input  logic                     din_full,
+
+  output logic [CONSUMED_BITS-1:0] consumed_gray,
+
+  // command log and flags
+  output logic                     log_valid,
+  output log_entry_t               log_entry,
+  output logic                     underrun_set,
+
+  // wake sources: chip enable and the busy flags of the gated units
+  output logic                     chip_enabled,
+  output logic [NUM_PLANES:0]      busy
+);
+
+  // PHY registers
+  logic [3:0]  ce_n;
+  logic        cle;
+  logic        ale;
+  logic        wr_valid;
+  logic [15:0] dq_in;
+  logic        rd_req;
+  logic [15:0] dq_out_next;
+  logic        dq_out_load;
+  logic        dq_out_valid_next;
+  logic [3:0]  rb_n_next;
+
+  nfe_phy_if phy (
+    .clk_free(clk_free),
+    .rst_n(rst_n),
+    .phy_ce_n(phy_ce_n),
+    .phy_cle(phy_cle),
+    .phy_ale(phy_ale),
+    .phy_wr_valid(phy_wr_valid),
+    .phy_dq_in(phy_dq_in),
+    .phy_rd_req(phy_rd_req),
+    .phy_dq_out(phy_dq_out),
+    .phy_dq_out_valid(phy_dq_out_valid),
+    .phy_rb_n(phy_rb_n),
+    .ce_n(ce_n),
+    .cle(cle),
+    .ale(ale),
+    .wr_valid(wr_valid),
+    .dq_in(dq_in),
+    .rd_req(rd_req),
+    .chip_enabled(chip_enabled),
+    .dq_out_next(dq_out_next),
+    .dq_out_load(dq_out_load),
+    .dq_out_valid_next(dq_out_valid_next),
+    .rb_n_next(rb_n_next)
+  );
+
+  // Decoder to plane timers
+  logic [NUM_PLANES-1:0]                    plane_read;
+  logic [NUM_PLANES-1:0]                    plane_move;
+  logic [NUM_PLANES-1:0]                    plane_program;
+  logic [NUM_PLANES-1:0]                    plane_erase;
+  logic [NUM_PLANES-1:0]                    plane_release;
+  logic [NUM_PLANES-1:0]                    plane_feature;
+  logic [NUM_PLANES-1:0]                    plane_reset;
+  logic                                     operation_queued;
+  logic                                     operation_last;
+  logic                                     operation_fail;
+  logic [ROW_BITS-1:0]                      operation_row;
+  logic [15:0]                              operation_column;
+  logic [TAG_BITS-1:0]                      operation_tag;
+  logic                                     program_queued;
+  logic                                     program_cache;
+  logic                                     program_fail;
+  logic [ROW_BITS-1:0]                      program_row;
+  logic [15:0]                              program_column;
+  logic [TAG_BITS-1:0]                      program_tag;
+  logic [NUM_PLANES-1:0]                    tag_load;
+  logic [TAG_BITS-1:0]                      tag_value;
+  logic [NUM_PLANES-1:0]                    plane_rdy;
+  logic [NUM_PLANES-1:0]                    plane_ardy;
+  logic [NUM_PLANES-1:0]                    plane_fail;
+  logic [NUM_PLANES-1:0]                    plane_fail_cache;
+  logic [NUM_PLANES-1:0][PAGE_ROW_BITS-1:0] plane_output_page;
+  logic [NUM_PLANES-1:0]                    plane_log_request;
+  logic [NUM_PLANES-1:0]                    plane_log_done;
+  logic [NUM_PLANES-1:0][3:0]               plane_log_kind;
+  logic [NUM_PLANES-1:0]                    plane_log_fail;
+  logic [NUM_PLANES-1:0][ROW_BITS-1:0]      plane_log_row;
+  logic [NUM_PLANES-1:0][15:0]              plane_log_column;
+  logic [NUM_PLANES-1:0]                    plane_evt_pop;
+
+  // Decoder to stream and pack
+  logic                     stream_restart;
+  logic [TAG_BITS-1:0]      stream_epoch;
+  logic [15:0]              stream_column;
+  logic [3:0]               stream_plane;
+  logic [ROW_BITS-1:0]      stream_row;
+  logic                     stream_read;
+  logic [15:0]              stream_answer;
+  logic [CONSUMED_BITS-1:0] stream_consumed;
+  logic                     stream_underrun_toggle;
+  logic                     stream_log_request;
+  logic                     stream_log_done;
+  logic [3:0]               stream_log_plane;
+  logic [ROW_BITS-1:0]      stream_log_row;
+  logic [15:0]              stream_log_column;
+  logic                     pack_word_valid;
+  logic [15:0]              pack_word;
+  logic                     pack_flush;
+  logic                     pack_discard;
+  logic                     pack_start;
+  logic [3:0]               pack_plane;
+  logic [COUNT_BITS-1:0]    pack_count;
+  logic                     pack_overrun;
+
+  nfe_cmd_decoder #(
+    .NUM_PLANES(NUM_PLANES)
+  ) decoder (
+    .clk_free(clk_free),
+    .rst_n(rst_n),
+    .crossing_reset(crossing_reset),
+    .nand_config(nand_config),
+    .ce_n(ce_n),
+    .cle(cle),
+    .ale(ale),
+    .wr_valid(wr_valid),
+    .dq_in(dq_in),
+    .rd_req(rd_req),
+    .dq_out_next(dq_out_next),
+    .dq_out_load(dq_out_load),
+    .dq_out_valid_next(dq_out_valid_next),
+    .rb_n_next(rb_n_next),
+    .plane_read(plane_read),
+    .plane_move(plane_move),
+    .plane_program(plane_program),
+    .plane_erase(plane_erase),
+    .plane_release(plane_release),
+    .plane_feature(plane_feature),
+    .plane_reset(plane_reset),
+    .operation_queued(operation_queued),
+    .operation_last(operation_last),
+    .operation_fail(operation_fail),
+    .operation_row(operation_row),
+    .operation_column(operation_column),
+    .operation_tag(operation_tag),
+    .program_queued(program_queued),
+    .program_cache(program_cache),
+    .program_fail(program_fail),
+    .program_row(program_row),
+    .program_column(program_column),
+    .program_tag(program_tag),
+    .tag_load(tag_load),
+    .tag_value(tag_value),
+    .plane_rdy(plane_rdy),
+    .plane_ardy(plane_ardy),
+    .plane_fail(plane_fail),
+    .plane_fail_cache(plane_fail_cache),
+    .plane_output_page(plane_output_page),
+    .plane_log_request(plane_log_request),
+    .plane_log_done(plane_log_done),
+    .plane_log_kind(plane_log_kind),
+    .plane_log_fail(plane_log_fail),
+    .plane_log_row(plane_log_row),
+    .plane_log_column(plane_log_column),
+    .stream_restart(stream_restart),
+    .stream_epoch(stream_epoch),
+    .stream_column(stream_column),
+    .stream_plane(stream_plane),
+    .stream_row(stream_row),
+    .stream_read(stream_read),
+    .stream_answer(stream_answer),
+    .stream_consumed(stream_consumed),
+    .stream_underrun_toggle(stream_underrun_toggle),
+    .stream_log_request(stream_log_request),
+    .stream_log_done(stream_log_done),
+    .stream_log_plane(stream_log_plane),
+    .stream_log_row(stream_log_row),
+    .stream_log_column(stream_log_column),
+    .pack_word_valid(pack_word_valid),
+    .pack_word(pack_word),
+    .pack_flush(pack_flush),
+    .pack_discard(pack_discard),
+    .pack_start(pack_start),
+    .pack_plane(pack_plane),
+    .pack_count(pack_count),
+    .pack_overrun(pack_overrun),
+    .req_data(req_data),
+    .req_push(req_push),
+    .req_full(req_full),
+    .log_valid(log_valid),
+    .log_entry(log_entry),
+    .underrun_set(underrun_set)
+  );
+
+  // Plane timers on the gated branch
+  for (genvar p = 0; p < NUM_PLANES; p++) begin : planes
+    log_kind_t kind;
+
+    nfe_plane_timer #(
+      .PLANE(p)
+    ) timer (
+      .clk_gated(clk_gated),
+      .rst_n(rst_n),
+      .crossing_reset(crossing_reset),
+      .nand_config(nand_config),
+      .command_read(plane_read[p]),
+      .command_move(plane_move[p]),
+      .command_program(plane_program[p]),
+      .command_erase(plane_erase[p]),
+      .command_release(plane_release[p]),
+      .command_feature(plane_feature[p]),
+      .command_reset(plane_reset[p]),
+      .operation_queued(operation_queued),
+      .operation_last(operation_last),
+      .operation_fail(operation_fail),
+      .operation_row(operation_row),
+      .operation_column(operation_column),
+      .operation_tag(operation_tag),
+      .program_queued(program_queued),
+      .program_cache(program_cache),
+      .program_fail(program_fail),
+      .program_row(program_row),
+      .program_column(program_column),
+      .program_tag(program_tag),
+      .tag_load(tag_load[p]),
+      .tag_value(tag_value),
+      .evt_data(evt_data),
+      .evt_valid(evt_valid),
+      .evt_pop(plane_evt_pop[p]),
+      .erase_ack(erase_ack[p]),
+      .rdy(plane_rdy[p]),
+      .ardy(plane_ardy[p]),
+      .fail(plane_fail[p]),
+      .fail_cache(plane_fail_cache[p]),
+      .output_page(plane_output_page[p]),
+      .log_request(plane_log_request[p]),
+      .log_done(plane_log_done[p]),
+      .log_kind(kind),
+      .log_fail(plane_log_fail[p]),
+      .log_row(plane_log_row[p]),
+      .log_column(plane_log_column[p]),
+      .busy(busy[p])
+    );
+
+    assign plane_log_kind[p] = kind;
+  end
+
+  assign evt_pop = |plane_evt_pop;
+
+  // Data-out stream on the gated branch
+  nfe_nand_stream stream (
+    .clk_gated(clk_gated),
+    .rst_n(rst_n),
+    .crossing_reset(crossing_reset),
+    .nand_config(nand_config),
+    .restart(stream_restart),
+    .restart_epoch(stream_epoch),
+    .restart_column(stream_column),
+    .restart_plane(stream_plane),
+    .restart_row(stream_row),
+    .data_read(stream_read),
+    .answer_data(stream_answer),
+    .dout_data(dout_data),
+    .dout_valid(dout_valid),
+    .dout_pop(dout_pop),
+    .consumed_count(stream_consumed),
+    .consumed_gray(consumed_gray),
+    .underrun_toggle(stream_underrun_toggle),
+    .log_request(stream_log_request),
+    .log_done(stream_log_done),
+    .log_plane(stream_log_plane),
+    .log_row(stream_log_row),
+    .log_column(stream_log_column),
+    .busy(busy[NUM_PLANES])
+  );
+
+  // Data-in pack on the free branch
+  nfe_datain_pack pack (
+    .clk_free(clk_free),
+    .rst_n(rst_n),
+    .crossing_reset(crossing_reset),
+    .word_valid(pack_word_valid),
+    .word(pack_word),
+    .flush(pack_flush),
+    .discard(pack_discard),
+    .start(pack_start),
+    .plane(pack_plane),
+    .din_data(din_data),
+    .din_push(din_push),
+    .din_full(din_full),
+    .word_count(pack_count),
+    .overrun(pack_overrun)
+  );
+
+endmodule

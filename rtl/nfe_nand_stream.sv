@@ -1,0 +1,230 @@
+// Data-out stream: answers DATA-mode reads from words of the data-out FIFO
+//
+// Each 32-bit word of the current epoch is taken into a two-word buffer
+// and answered as two 16-bit halves, low half first. The stream position
+// advances on every read inside the page, whether or not its word has
+// arrived, so a missing word is answered with the underrun pattern and a
+// late word for a position already passed is dropped. Past the page end a
+// read gets FFFFh and takes nothing from the FIFO.
+module nfe_nand_stream
+  import nfe_pkg::*;
+(
+  input  logic                     clk_gated,
+  input  logic                     rst_n,
+  input  logic                     crossing_reset,
+  input  nand_config_t             nand_config,
+
+  // restart from the decoder
+  input  logic                     restart,
+  input  logic [TAG_BITS-1:0]      restart_epoch,
+  input  logic [15:0]              restart_column,
+  input  logic [3:0]               restart_plane,
+  input  logic [ROW_BITS-1:0]      restart_row,
+
+  // DATA-mode reads
+  input  logic                     data_read,
+  output logic [15:0]              answer_data,
+
+  // data-out FIFO read side
+  input  dataout_t                 dout_data,
+  input  logic                     dout_valid,
+  output logic                     dout_pop,
+
+  // consumed words
+  output logic [CONSUMED_BITS-1:0] consumed_count,
+  output logic [CONSUMED_BITS-1:0] consumed_gray,
+
+  // underrun flag and log
+  output logic                     underrun_toggle,
+  output logic                     log_request,
+  input  logic                     log_done,
+  output logic [3:0]               log_plane,
+  output logic [ROW_BITS-1:0]      log_row,
+  output logic [15:0]              log_column,
+
+  output logic                     busy
+);
+
+  logic [TAG_BITS-1:0]      epoch;
+  logic [14:0]              position;
+  logic [13:0]              arrival;
+  logic [1:0]               held;
+  logic [31:0]              head_word;
+  logic [31:0]              next_word;
+  logic                     want;
+  logic [3:0]               stream_plane;
+  logic [ROW_BITS-1:0]      stream_row;
+  logic                     logged;
+
+  logic [14:0]              page_halves;
+  logic [13:0]              page_words;
+  logic                     in_page;
+  logic                     hit;
+  logic                     miss;
+  logic                     consume;
+  logic [14:0]              position_next;
+  logic                     match;
+  logic                     beyond;
+  logic                     passing;
+  logic                     take;
+  logic                     late;
+  logic                     accept;
+  logic [1:0]               held_next;
+  logic [13:0]              arrival_next;
+  logic [CONSUMED_BITS-1:0] consumed_next;
+  logic                     want_next;
+
+  assign page_halves = nand_config.page_bytes[15:1];
+  assign page_words = nand_config.page_bytes[15:2];
+
+  // Read side
+  assign in_page = position < page_halves;
+  assign hit = data_read & in_page & (held != 2'd0);
+  assign miss = data_read & in_page & (held == 2'd0);
+  assign consume = hit & position[0];
+  assign position_next = (data_read && in_page) ? position + 15'd1 : position;
+
+  // FIFO side. Words of another epoch, and words past the page end, are
+  // popped at once and dropped. That is safe while this branch is stopped
+  // because nothing here changes for them. Words of this epoch inside the
+  // page are popped only while want is set, and want is part of busy, so
+  // the clock is running whenever one is taken.
+  assign match = dout_valid & (dout_data.epoch == epoch);
+  assign beyond = ~(arrival < page_words);
+  // A word is late when the position has already left it. The lateness
+  // test uses the registered position to keep the read strobe off this
+  // path, and a word that arrives while a high-half read passes it
+  // unanswered is dropped as well.
+  assign take = match & want & ~restart;
+  assign late = arrival < position[14:1];
+  assign passing = miss & position[0];
+  assign accept = take & ~late & ~passing;
+  assign dout_pop = (dout_valid & ~match) | (match & want) | (match & beyond);
+
+  // Buffer occupancy and positions
+  always_comb begin
+    held_next = held;
+    if (consume) begin
+      held_next = held_next - 2'd1;
+    end
+    if (accept) begin
+      held_next = held_next + 2'd1;
+    end
+  end
+
+  // No word can come while the core end is in reset, so the stream stops
+  // waiting for them. Reads inside the page still get the underrun
+  // pattern.
+  assign arrival_next = crossing_reset ? 14'h3FFF : (take ? arrival + 14'd1 : arrival);
+  assign consumed_next = (match & want) ? consumed_count + 1'b1 : consumed_count;
+  assign want_next = (arrival_next < page_words) & (held_next != 2'd2);
+
+  // Stream state
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      epoch <= '0;
+      position <= 15'h7FFF;
+      arrival <= 14'h3FFF;
+      held <= 2'd0;
+      want <= 1'b0;
+    end else if (restart) begin
+      epoch <= restart_epoch;
+      position <= restart_column[15:1];
+      arrival <= crossing_reset ? 14'h3FFF : restart_column[15:2];
+      held <= 2'd0;
+      want <= ~crossing_reset & (restart_column[15:2] < page_words);
+    end else begin
+      position <= position_next;
+      arrival <= arrival_next;
+      held <= held_next;
+      want <= want_next;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (restart) begin
+      stream_plane <= restart_plane;
+      stream_row <= restart_row;
+    end
+  end
+
+  // Two-word buffer
+  always_ff @(posedge clk_gated) begin
+    if (consume) begin
+      head_word <= next_word;
+    end
+    if (accept) begin
+      if (held_next == 2'd1) begin
+        head_word <= dout_data.data;
+      end else begin
+        next_word <= dout_data.data;
+      end
+    end
+  end
+
+  // Answer register
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      answer_data <= 16'h0000;
+    end else if (data_read) begin
+      if (!in_page) begin
+        answer_data <= PAST_PAGE_PATTERN;
+      end else if (miss) begin
+        answer_data <= UNDERRUN_PATTERN;
+      end else if (position[0]) begin
+        answer_data <= head_word[31:16];
+      end else begin
+        answer_data <= head_word[15:0];
+      end
+    end
+  end
+
+  // Consumed count, Gray coded for the crossing
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      consumed_count <= '0;
+      consumed_gray <= '0;
+    end else begin
+      consumed_count <= consumed_next;
+      consumed_gray <= consumed_next ^ (consumed_next >> 1);
+    end
+  end
+
+  // Underrun flag and one log entry per restart
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      underrun_toggle <= 1'b0;
+      log_request <= 1'b0;
+      logged <= 1'b0;
+    end else begin
+      if (miss) begin
+        underrun_toggle <= ~underrun_toggle;
+      end
+      if (restart) begin
+        logged <= 1'b0;
+      end else if (miss && !logged && (log_request == log_done)) begin
+        logged <= 1'b1;
+        log_request <= ~log_request;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (miss && !logged && (log_request == log_done)) begin
+      log_plane <= stream_plane;
+      log_row <= stream_row;
+      log_column <= {position, 1'b0};
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else if (restart) begin
+      busy <= ~crossing_reset & (restart_column[15:2] < page_words);
+    end else begin
+      busy <= want_next;
+    end
+  end
+
+endmodule

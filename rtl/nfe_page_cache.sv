@@ -1,0 +1,586 @@
+// Page cache: the plane windows and the paths around them.
+// Requests from the NAND side are taken one at a time. A read or column
+// change restarts its window at the requested column, keeping the ring when
+// the column is still held and refetching otherwise. The data-out engine
+// reads the stream plane through port 1 into the data-out FIFO, data-in words
+// are written through port 0, and the host engine drains programs through
+// port 1 of the other windows.
+module nfe_page_cache
+  import nfe_pkg::*;
+#(
+  parameter int NUM_PLANES = 8
+) (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  crossing_reset,
+
+  // NAND-side FIFOs
+  input  request_t                              req_data,
+  input  logic                                  req_valid,
+  output logic                                  req_pop,
+  input  datain_t                               din_data,
+  input  logic                                  din_valid,
+  output logic                                  din_pop,
+  output dataout_t                              dout_data,
+  output logic                                  dout_push,
+  input  logic [4:0]                            dout_used,
+  input  logic [CONSUMED_BITS-1:0]              consumed_count,
+
+  // Plane commands to the host engine
+  output logic                                  command_valid,
+  output logic [1:0]                            command_kind,
+  output logic [3:0]                            command_plane,
+  output logic [PAGE_ROW_BITS-1:0]              command_row,
+  output logic [COL_WORD_BITS-1:0]              command_col_word,
+  output logic [COL_WORD_BITS-1:0]              command_page_words,
+  output logic [2:0]                            command_retry,
+  input  logic                                  command_ready,
+
+  // Fill side
+  output logic                                  stream_valid,
+  output logic [3:0]                            stream_plane,
+  output logic [NUM_PLANES-1:0][4:0]            fetch_room,
+  output logic [NUM_PLANES-1:0]                 fetch_top_off,
+  output logic [NUM_PLANES-1:0][1:0]            window_generation,
+  input  logic                                  fetch_commit,
+  input  logic [3:0]                            fetch_commit_plane,
+  input  logic [4:0]                            fetch_commit_beats,
+  input  logic                                  fill_a_valid,
+  input  logic [3:0]                            fill_a_plane,
+  input  logic [1:0]                            fill_a_generation,
+  input  logic [31:0]                           fill_a_data,
+  input  logic                                  fill_a_error,
+  input  logic                                  fill_b_valid,
+  input  logic [3:0]                            fill_b_plane,
+  input  logic [1:0]                            fill_b_generation,
+  input  logic [31:0]                           fill_b_data,
+  input  logic                                  fill_b_error,
+  output logic [NUM_PLANES-1:0]                 fill_ready_request,
+  output logic [NUM_PLANES-1:0][TAG_BITS-1:0]   fill_ready_tag,
+  output logic [NUM_PLANES-1:0]                 fill_ready_fail,
+  input  logic [NUM_PLANES-1:0]                 fill_ready_ack,
+
+  // Drain side
+  output logic [NUM_PLANES-1:0][9:0]            drain_available,
+  output logic [NUM_PLANES-1:0]                 drain_closed,
+  output logic [NUM_PLANES-1:0]                 segment_done,
+  output logic [NUM_PLANES-1:0]                 segment_commit,
+  output logic [NUM_PLANES-1:0][TAG_BITS-1:0]   segment_tag,
+  output logic [NUM_PLANES-1:0]                 segment_fail,
+  input  logic [NUM_PLANES-1:0]                 segment_pop,
+  input  logic                                  drain_read_valid,
+  input  logic [3:0]                            drain_read_plane,
+  input  logic [3:0]                            drain_read_tag,
+  output logic                                  drain_data_valid,
+  output logic [3:0]                            drain_data_tag,
+  output logic [31:0]                           drain_data,
+
+  output logic                                  ring_overrun,
+  output logic                                  busy
+);
+
+  localparam logic [1:0] MODE_READ = 2'd1;
+  localparam logic [1:0] MODE_PROGRAM = 2'd2;
+
+  localparam logic [1:0] COMMAND_FILL = 2'd0;
+  localparam logic [1:0] COMMAND_HEAD = 2'd1;
+  localparam logic [1:0] COMMAND_TAIL = 2'd2;
+  localparam logic [1:0] COMMAND_ABORT = 2'd3;
+
+  // Window array
+  logic [NUM_PLANES-1:0]                     window_restart_miss;
+  logic [NUM_PLANES-1:0]                     window_restart_hit;
+  logic [NUM_PLANES-1:0]                     window_program_open;
+  logic [NUM_PLANES-1:0]                     window_segment_close;
+  logic [NUM_PLANES-1:0]                     window_abort;
+  logic [NUM_PLANES-1:0]                     window_free_load;
+  logic [15:0]                               window_free_value;
+  logic [NUM_PLANES-1:0]                     window_read;
+  logic [NUM_PLANES-1:0]                     window_datain;
+  logic [NUM_PLANES-1:0][31:0]               window_read_data;
+  logic [NUM_PLANES-1:0][1:0]                window_mode;
+  logic [NUM_PLANES-1:0][PAGE_ROW_BITS-1:0]  window_frame_row;
+  logic [NUM_PLANES-1:0][2:0]                window_retry;
+  logic [NUM_PLANES-1:0][15:0]               window_row_start;
+  logic [NUM_PLANES-1:0][15:0]               window_page_end;
+  logic [NUM_PLANES-1:0][15:0]               window_request_position;
+  logic [NUM_PLANES-1:0][9:0]                window_fill_span;
+  logic [NUM_PLANES-1:0]                     window_available_one;
+  logic [NUM_PLANES-1:0]                     window_available_two;
+  logic [NUM_PLANES-1:0]                     window_before_end_one;
+  logic [NUM_PLANES-1:0]                     window_before_end_two;
+  logic [NUM_PLANES-1:0][COUNT_BITS-1:0]     window_written_count;
+  logic [NUM_PLANES-1:0]                     window_segment_free;
+  logic [NUM_PLANES-1:0]                     window_head_valid;
+  logic [NUM_PLANES-1:0]                     window_overrun;
+  logic [NUM_PLANES-1:0]                     window_busy;
+
+  logic [PAGE_ROW_BITS-1:0] apply_row;
+  logic [COL_WORD_BITS-1:0] apply_col_word;
+  logic [COL_WORD_BITS-1:0] apply_page_words;
+  logic [15:0]              apply_position;
+  logic                     apply_rebase;
+  logic                     apply_wants_ready;
+  logic [TAG_BITS-1:0]      apply_tag;
+  logic [2:0]               apply_retry;
+
+  for (genvar plane = 0; plane < NUM_PLANES; plane++) begin : g_window
+    nfe_window u_window (
+      .clk(clk),
+      .rst_n(rst_n),
+      .restart_miss(window_restart_miss[plane]),
+      .restart_hit(window_restart_hit[plane]),
+      .program_open(window_program_open[plane]),
+      .segment_close(window_segment_close[plane]),
+      .abort(window_abort[plane]),
+      .command_row(apply_row),
+      .command_col_word(apply_col_word),
+      .command_page_words(apply_page_words),
+      .command_position(apply_position),
+      .command_rebase(apply_rebase),
+      .command_wants_ready(apply_wants_ready),
+      .command_tag(apply_tag),
+      .command_retry(apply_retry),
+      .free_load(window_free_load[plane]),
+      .free_value(window_free_value),
+      .fill_a_write(fill_a_valid && fill_a_plane == 4'(plane)),
+      .fill_a_generation(fill_a_generation),
+      .fill_a_data(fill_a_data),
+      .fill_a_error(fill_a_error),
+      .fill_b_write(fill_b_valid && fill_b_plane == 4'(plane)),
+      .fill_b_generation(fill_b_generation),
+      .fill_b_data(fill_b_data),
+      .fill_b_error(fill_b_error),
+      .datain_write(window_datain[plane]),
+      .datain_data(din_data.data),
+      .read_request(window_read[plane]),
+      .read_data(window_read_data[plane]),
+      .fetch_commit(fetch_commit && fetch_commit_plane == 4'(plane)),
+      .fetch_commit_beats(fetch_commit_beats),
+      .fill_ready_ack(fill_ready_ack[plane]),
+      .segment_pop(segment_pop[plane]),
+      .mode(window_mode[plane]),
+      .generation(window_generation[plane]),
+      .frame_row(window_frame_row[plane]),
+      .retry(window_retry[plane]),
+      .row_start(window_row_start[plane]),
+      .page_end(window_page_end[plane]),
+      .request_position(window_request_position[plane]),
+      .fill_span(window_fill_span[plane]),
+      .available_one(window_available_one[plane]),
+      .available_two(window_available_two[plane]),
+      .before_end_one(window_before_end_one[plane]),
+      .before_end_two(window_before_end_two[plane]),
+      .fetch_room(fetch_room[plane]),
+      .fetch_top_off(fetch_top_off[plane]),
+      .fill_ready_request(fill_ready_request[plane]),
+      .fill_ready_tag(fill_ready_tag[plane]),
+      .fill_ready_fail(fill_ready_fail[plane]),
+      .written_count(window_written_count[plane]),
+      .segment_free(window_segment_free[plane]),
+      .head_valid(window_head_valid[plane]),
+      .drain_available(drain_available[plane]),
+      .drain_closed(drain_closed[plane]),
+      .segment_done(segment_done[plane]),
+      .segment_commit(segment_commit[plane]),
+      .segment_tag(segment_tag[plane]),
+      .segment_fail(segment_fail[plane]),
+      .overrun(window_overrun[plane]),
+      .busy(window_busy[plane])
+    );
+  end
+
+  // Stream plane
+  logic [NUM_PLANES-1:0]    stream_onehot;
+  logic [TAG_BITS-1:0]      stream_epoch;
+  logic [CONSUMED_BITS-1:0] stream_last_count;
+  logic [15:0]              stream_free;
+
+  // Dispatcher
+  typedef enum logic [2:0] {
+    DISPATCH_IDLE,
+    DISPATCH_SELECT,
+    DISPATCH_CHECK,
+    DISPATCH_DECIDE,
+    DISPATCH_APPLY
+  } dispatch_state_t;
+
+  dispatch_state_t          dispatch_state;
+  request_t                 request;
+  logic [1:0]               selected_mode;
+  logic [PAGE_ROW_BITS-1:0] selected_row;
+  logic [2:0]               selected_retry;
+  logic [15:0]              selected_row_start;
+  logic [15:0]              selected_page_end;
+  logic [15:0]              selected_request_position;
+  logic [9:0]               selected_fill_span;
+  logic [COUNT_BITS-1:0]    selected_written_count;
+  logic                     selected_segment_free;
+  logic                     selected_head_valid;
+  logic [15:0]              position_same_row;
+  logic [15:0]              position_next_row;
+  logic                     row_same;
+  logic                     row_next;
+  logic [15:0]              decided_position;
+  logic                     decided_hit;
+  logic [15:0]              old_stream_free;
+
+  logic                     request_known;
+  logic [15:0]              candidate_position;
+  logic [15:0]              candidate_distance;
+  logic                     candidate_hit;
+  logic                     candidate_wait;
+  logic [CONSUMED_BITS-1:0] consumed_at_switch;
+  logic                     request_is_read;
+  logic                     request_to_stream;
+  logic                     needs_command;
+  logic [1:0]               needed_kind;
+  logic                     apply_fire;
+
+  assign request_known = request.plane < 4'(NUM_PLANES);
+  assign request_is_read = request.kind == REQ_READ || request.kind == REQ_COLUMN;
+  assign request_to_stream = request.kind == REQ_COLUMN || (request.kind == REQ_READ && request.stream);
+  assign candidate_position = row_same ? position_same_row : position_next_row;
+  assign candidate_distance = selected_request_position - candidate_position;
+  assign candidate_hit = selected_mode == MODE_READ && (row_same || row_next)
+                         && (request.kind == REQ_COLUMN || request.retry == selected_retry)
+                         && !candidate_distance[15] && candidate_distance <= {6'd0, selected_fill_span};
+  assign consumed_at_switch = request.count[CONSUMED_BITS-1:0] - stream_last_count;
+  assign consumed_step = consumed_count - stream_last_count;
+
+  always_comb begin
+    candidate_wait = 1'b0;
+    case (request.kind)
+      REQ_READ, REQ_COLUMN: candidate_wait = selected_mode == MODE_PROGRAM && selected_head_valid;
+      REQ_PROGRAM: candidate_wait = selected_mode == MODE_PROGRAM && !selected_segment_free;
+      REQ_COMMIT: candidate_wait = selected_written_count != request.count && selected_mode == MODE_PROGRAM;
+      default: candidate_wait = 1'b0;
+    endcase
+  end
+
+  always_comb begin
+    needs_command = 1'b0;
+    needed_kind = COMMAND_ABORT;
+    case (request.kind)
+      REQ_READ, REQ_COLUMN: begin
+        needs_command = !decided_hit;
+        needed_kind = COMMAND_FILL;
+      end
+      REQ_PROGRAM: begin
+        needs_command = 1'b1;
+        needed_kind = (selected_mode == MODE_PROGRAM && selected_head_valid) ? COMMAND_TAIL : COMMAND_HEAD;
+      end
+      REQ_ABORT: begin
+        needs_command = 1'b1;
+        needed_kind = COMMAND_ABORT;
+      end
+      default: begin
+        needs_command = 1'b0;
+      end
+    endcase
+  end
+
+  assign apply_fire = dispatch_state == DISPATCH_APPLY && !crossing_reset && (!needs_command || command_ready);
+  assign req_pop = dispatch_state == DISPATCH_IDLE && req_valid && !crossing_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || crossing_reset) begin
+      dispatch_state <= DISPATCH_IDLE;
+    end else begin
+      case (dispatch_state)
+        DISPATCH_IDLE: begin
+          if (req_valid) begin
+            request <= req_data;
+            dispatch_state <= DISPATCH_SELECT;
+          end
+        end
+
+        DISPATCH_SELECT: begin
+          selected_mode <= window_mode[request.plane];
+          selected_row <= window_frame_row[request.plane];
+          selected_retry <= window_retry[request.plane];
+          selected_row_start <= window_row_start[request.plane];
+          selected_page_end <= window_page_end[request.plane];
+          selected_request_position <= window_request_position[request.plane];
+          selected_fill_span <= window_fill_span[request.plane];
+          selected_written_count <= window_written_count[request.plane];
+          selected_segment_free <= window_segment_free[request.plane];
+          selected_head_valid <= window_head_valid[request.plane];
+          dispatch_state <= request_known ? DISPATCH_CHECK : DISPATCH_IDLE;
+        end
+
+        DISPATCH_CHECK: begin
+          position_same_row <= selected_row_start + {2'd0, request.col_word};
+          position_next_row <= selected_page_end + {2'd0, request.col_word};
+          row_same <= request.page_row == selected_row;
+          row_next <= request.page_row == selected_row + PAGE_ROW_BITS'(1);
+          dispatch_state <= DISPATCH_DECIDE;
+        end
+
+        DISPATCH_DECIDE: begin
+          decided_hit <= candidate_hit;
+          decided_position <= candidate_hit ? candidate_position : {2'd0, request.col_word};
+          old_stream_free <= stream_free
+                             + (consumed_at_switch[CONSUMED_BITS-1] ? 16'd0 : {4'd0, consumed_at_switch});
+          dispatch_state <= candidate_wait ? DISPATCH_SELECT : DISPATCH_APPLY;
+        end
+
+        DISPATCH_APPLY: begin
+          if (apply_fire) begin
+            dispatch_state <= DISPATCH_IDLE;
+          end
+        end
+
+        default: begin
+          dispatch_state <= DISPATCH_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Window and host commands
+  assign apply_row = request.page_row;
+  assign apply_col_word = request.col_word;
+  assign apply_page_words = request.page_words;
+  assign apply_position = decided_position;
+  assign apply_rebase = row_next && !row_same;
+  assign apply_wants_ready = request.kind == REQ_READ;
+  assign apply_tag = request.tag;
+  assign apply_retry = (request.kind == REQ_COLUMN && selected_mode == MODE_READ) ? selected_retry : request.retry;
+
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      window_restart_miss[plane] = apply_fire && request.plane == 4'(plane) && request_is_read && !decided_hit;
+      window_restart_hit[plane] = apply_fire && request.plane == 4'(plane) && request_is_read && decided_hit;
+      window_program_open[plane] = apply_fire && request.plane == 4'(plane) && request.kind == REQ_PROGRAM;
+      window_segment_close[plane] = apply_fire && request.plane == 4'(plane) && request.kind == REQ_COMMIT;
+      window_abort[plane] = crossing_reset || (apply_fire && request.plane == 4'(plane) && request.kind == REQ_ABORT);
+    end
+  end
+
+  assign command_valid = apply_fire && needs_command;
+  assign command_kind = needed_kind;
+  assign command_plane = request.plane;
+  assign command_row = request.page_row;
+  assign command_col_word = request.col_word;
+  assign command_page_words = request.page_words;
+  assign command_retry = apply_retry;
+
+  // Stream plane and its consumed position
+  logic                     stream_change;
+  logic                     stream_stop;
+  logic [CONSUMED_BITS-1:0] consumed_step;
+  logic [1:0]               stream_settle;
+  logic [NUM_PLANES-1:0]    freeze_old;
+
+  assign stream_change = apply_fire && request_is_read && request_to_stream;
+  assign stream_stop = apply_fire && stream_valid && request.plane == stream_plane
+                       && (request.kind == REQ_PROGRAM || request.kind == REQ_ABORT
+                           || (request.kind == REQ_READ && !request.stream));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || crossing_reset) begin
+      stream_valid <= 1'b0;
+      stream_plane <= '0;
+      stream_onehot <= '0;
+      stream_epoch <= '0;
+    end else if (stream_change) begin
+      stream_valid <= 1'b1;
+      stream_plane <= request.plane;
+      stream_epoch <= request.tag;
+      for (int plane = 0; plane < NUM_PLANES; plane++) begin
+        stream_onehot[plane] <= request.plane == 4'(plane);
+      end
+    end else if (stream_stop) begin
+      stream_valid <= 1'b0;
+      stream_onehot <= '0;
+    end
+  end
+
+  // The free position follows the consumed count by its small step each
+  // cycle, because the 12-bit count wraps within a long page. Right after a
+  // switch the synchronised count can still trail the count in the request,
+  // so a negative step is ignored until it catches up.
+  always_ff @(posedge clk) begin
+    if (!rst_n || crossing_reset) begin
+      stream_free <= '0;
+      stream_last_count <= '0;
+    end else if (stream_change) begin
+      stream_free <= decided_position;
+      stream_last_count <= request.count[CONSUMED_BITS-1:0];
+    end else if (!consumed_step[CONSUMED_BITS-1]) begin
+      stream_free <= stream_free + {4'd0, consumed_step};
+      stream_last_count <= consumed_count;
+    end
+  end
+
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      freeze_old[plane] = stream_change && stream_valid && stream_plane == 4'(plane) && request.plane != 4'(plane);
+      window_free_load[plane] = freeze_old[plane] || (stream_valid && stream_onehot[plane] && !stream_change);
+    end
+  end
+
+  assign window_free_value = stream_change ? old_stream_free : stream_free;
+
+  // Data-out engine
+  logic                  read_last;
+  logic                  read_fire;
+  logic                  read_room;
+  logic                  stream_available;
+  logic [5:0]            fifo_estimate;
+  logic [2:0]            pipe_valid;
+  logic [2:0][TAG_BITS-1:0]   pipe_epoch;
+  logic [2:0][NUM_PLANES-1:0] pipe_onehot;
+  logic                  stream_available_one;
+  logic                  stream_available_two;
+
+  assign stream_available_one = |(stream_onehot & window_available_one & window_before_end_one);
+  assign stream_available_two = |(stream_onehot & window_available_two & window_before_end_two);
+  assign stream_available = read_last ? stream_available_two : stream_available_one;
+  assign fifo_estimate = {1'b0, dout_used} + 6'(pipe_valid[0]) + 6'(pipe_valid[1]) + 6'(pipe_valid[2])
+                         + 6'(dout_push);
+  assign read_room = fifo_estimate < 6'd16;
+  assign read_fire = stream_valid && stream_settle == '0 && stream_available && read_room
+                     && !stream_change && !stream_stop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || crossing_reset) begin
+      stream_settle <= '0;
+      read_last <= 1'b0;
+      pipe_valid <= '0;
+      dout_push <= 1'b0;
+    end else begin
+      if (stream_change) begin
+        stream_settle <= 2'd2;
+      end else if (stream_settle != '0) begin
+        stream_settle <= stream_settle - 2'd1;
+      end
+      read_last <= read_fire;
+      pipe_valid <= {pipe_valid[1:0], read_fire};
+      dout_push <= pipe_valid[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pipe_epoch <= {pipe_epoch[1:0], stream_epoch};
+    pipe_onehot <= {pipe_onehot[1:0], stream_onehot};
+  end
+
+  // Select by plane beside the FIFO input register
+  logic [31:0] dataout_selected;
+
+  always_comb begin
+    dataout_selected = '0;
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      dataout_selected = dataout_selected | (window_read_data[plane] & {32{pipe_onehot[2][plane]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dout_data <= '0;
+    end else if (pipe_valid[2]) begin
+      dout_data <= '{epoch: pipe_epoch[2], data: dataout_selected};
+    end
+  end
+
+  // Drain reads
+  logic [2:0]                 drain_pipe_valid;
+  logic [2:0][3:0]            drain_pipe_tag;
+  logic [2:0][NUM_PLANES-1:0] drain_pipe_onehot;
+  logic [NUM_PLANES-1:0]      drain_onehot;
+  logic [31:0]                drain_selected;
+
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      drain_onehot[plane] = drain_read_valid && drain_read_tag[3] && drain_read_plane == 4'(plane);
+      window_read[plane] = (read_fire && stream_onehot[plane]) || drain_onehot[plane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_pipe_valid <= '0;
+      drain_data_valid <= 1'b0;
+    end else begin
+      drain_pipe_valid <= {drain_pipe_valid[1:0], drain_read_valid};
+      drain_data_valid <= drain_pipe_valid[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_pipe_tag <= {drain_pipe_tag[1:0], drain_read_tag};
+    drain_pipe_onehot <= {drain_pipe_onehot[1:0], drain_onehot};
+  end
+
+  always_comb begin
+    drain_selected = '0;
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      drain_selected = drain_selected | (window_read_data[plane] & {32{drain_pipe_onehot[2][plane]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_data <= '0;
+      drain_data_tag <= '0;
+    end else if (drain_pipe_valid[2]) begin
+      drain_data <= drain_selected;
+      drain_data_tag <= drain_pipe_tag[2];
+    end
+  end
+
+  // Data-in route. Words of a plane wait while a request that starts a new
+  // segment on that plane is pending, and once a commit has all its words,
+  // so no word lands in the wrong segment.
+  logic                        din_known;
+  logic                        din_hold;
+  logic [COUNT_BITS-1:0]       din_written;
+  logic                        dispatch_busy;
+
+  assign dispatch_busy = dispatch_state != DISPATCH_IDLE;
+  assign din_known = din_data.plane < 4'(NUM_PLANES);
+  assign din_written = window_written_count[din_data.plane];
+
+  always_comb begin
+    din_hold = 1'b0;
+    if (req_valid && req_data.plane == din_data.plane) begin
+      if (req_data.kind == REQ_PROGRAM) begin
+        din_hold = 1'b1;
+      end
+      if (req_data.kind == REQ_COMMIT && din_written >= req_data.count) begin
+        din_hold = 1'b1;
+      end
+    end
+    if (dispatch_busy && request.plane == din_data.plane) begin
+      if (request.kind == REQ_PROGRAM) begin
+        din_hold = 1'b1;
+      end
+      if (request.kind == REQ_COMMIT && din_written >= request.count) begin
+        din_hold = 1'b1;
+      end
+    end
+  end
+
+  assign din_pop = din_valid && !din_hold && !crossing_reset;
+
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      window_datain[plane] = din_pop && din_known && din_data.plane == 4'(plane);
+    end
+  end
+
+  // Status
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_overrun <= 1'b0;
+      busy <= 1'b0;
+    end else begin
+      ring_overrun <= |window_overrun;
+      busy <= dispatch_busy || req_valid || |window_busy || (stream_valid && stream_available_one)
+              || pipe_valid != '0 || dout_push || drain_pipe_valid != '0 || drain_data_valid;
+    end
+  end
+
+endmodule

@@ -1,0 +1,411 @@
+// Ring window of one plane.
+// In read mode the window holds a run of page words at linear positions that
+// may run past the page end into the next row. Fill beats land at the write
+// position, data-out reads from the read position, and a slot is reused only
+// once the NAND side has consumed it (free position). In program mode the
+// same ring carries data-in words to the drain, as up to two segments.
+module nfe_window
+  import nfe_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  // Dispatcher commands, at most one per cycle
+  input  logic                     restart_miss,
+  input  logic                     restart_hit,
+  input  logic                     program_open,
+  input  logic                     segment_close,
+  input  logic                     abort,
+  input  logic [PAGE_ROW_BITS-1:0] command_row,
+  input  logic [COL_WORD_BITS-1:0] command_col_word,
+  input  logic [COL_WORD_BITS-1:0] command_page_words,
+  input  logic [15:0]              command_position,
+  input  logic                     command_rebase,
+  input  logic                     command_wants_ready,
+  input  logic [TAG_BITS-1:0]      command_tag,
+  input  logic [2:0]               command_retry,
+
+  // Consumed position
+  input  logic                     free_load,
+  input  logic [15:0]              free_value,
+
+  // Port 0 sources
+  input  logic                     fill_a_write,
+  input  logic [1:0]               fill_a_generation,
+  input  logic [31:0]              fill_a_data,
+  input  logic                     fill_a_error,
+  input  logic                     fill_b_write,
+  input  logic [1:0]               fill_b_generation,
+  input  logic [31:0]              fill_b_data,
+  input  logic                     fill_b_error,
+  input  logic                     datain_write,
+  input  logic [31:0]              datain_data,
+
+  // Port 1
+  input  logic                     read_request,
+  output logic [31:0]              read_data,
+
+  // Fetch progress from the host engine
+  input  logic                     fetch_commit,
+  input  logic [4:0]               fetch_commit_beats,
+
+  // Handshakes
+  input  logic                     fill_ready_ack,
+  input  logic                     segment_pop,
+
+  // Read-mode state for the dispatcher
+  output logic [1:0]               mode,
+  output logic [1:0]               generation,
+  output logic [PAGE_ROW_BITS-1:0] frame_row,
+  output logic [2:0]               retry,
+  output logic [15:0]              row_start,
+  output logic [15:0]              page_end,
+  output logic [15:0]              request_position,
+  output logic [9:0]               fill_span,
+
+  // Registered flags for data-out and fetch
+  output logic                     available_one,
+  output logic                     available_two,
+  output logic                     before_end_one,
+  output logic                     before_end_two,
+  output logic [4:0]               fetch_room,
+  output logic                     fetch_top_off,
+  output logic                     fill_ready_request,
+  output logic [TAG_BITS-1:0]      fill_ready_tag,
+  output logic                     fill_ready_fail,
+
+  // Program-mode state
+  output logic [COUNT_BITS-1:0]    written_count,
+  output logic                     segment_free,
+  output logic                     head_valid,
+  output logic [9:0]               drain_available,
+  output logic                     drain_closed,
+  output logic                     segment_done,
+  output logic                     segment_commit,
+  output logic [TAG_BITS-1:0]      segment_tag,
+  output logic                     segment_fail,
+  output logic                     overrun,
+
+  output logic                     busy
+);
+
+  localparam logic [1:0] MODE_IDLE = 2'd0;
+  localparam logic [1:0] MODE_READ = 2'd1;
+  localparam logic [1:0] MODE_PROGRAM = 2'd2;
+
+  logic [15:0]              write_position;
+  logic [15:0]              read_position;
+  logic [15:0]              free_position;
+  logic                     ready_pending;
+  logic [TAG_BITS-1:0]      ready_tag;
+  logic                     fill_fail;
+  logic [COL_WORD_BITS-1:0] words_left;
+  logic [TAG_BITS-1:0]      program_tag;
+
+  logic                     head_closed;
+  logic                     head_commit;
+  logic [9:0]               head_end;
+  logic [TAG_BITS-1:0]      head_tag;
+  logic                     head_fail;
+  logic                     tail_valid;
+  logic                     tail_closed;
+  logic                     tail_commit;
+  logic [9:0]               tail_end;
+  logic [TAG_BITS-1:0]      tail_tag;
+  logic                     tail_fail;
+
+  // Port 0 arbitration
+  logic        fill_a_accept;
+  logic        fill_b_accept;
+  logic        receiving_open;
+  logic [9:0]  occupancy;
+  logic        datain_accept;
+  logic        datain_overrun;
+  logic        write_enable;
+  logic [31:0] write_data;
+
+  assign fill_a_accept = fill_a_write && mode == MODE_READ && fill_a_generation == generation;
+  assign fill_b_accept = fill_b_write && mode == MODE_READ && fill_b_generation == generation;
+  assign receiving_open = tail_valid ? !tail_closed : (head_valid && !head_closed);
+  assign occupancy = write_position[9:0] - read_position[9:0];
+  assign datain_overrun = datain_write && mode == MODE_PROGRAM && receiving_open && words_left != '0 && occupancy[9];
+  assign datain_accept = datain_write && mode == MODE_PROGRAM && receiving_open && words_left != '0 && !occupancy[9];
+  assign write_enable = fill_a_accept || fill_b_accept || datain_accept;
+
+  always_comb begin
+    if (fill_a_accept) begin
+      write_data = fill_a_data;
+    end else if (fill_b_accept) begin
+      write_data = fill_b_data;
+    end else begin
+      write_data = datain_data;
+    end
+  end
+
+  nfe_sram_512x32 u_sram (
+    .clk(clk),
+    .rst_n(rst_n),
+    .write_enable(write_enable),
+    .write_address(write_position[8:0]),
+    .write_data(write_data),
+    .read_enable(read_request),
+    .read_address(read_position[8:0]),
+    .read_data(read_data)
+  );
+
+  // Fetch progress
+  logic [15:0] request_next;
+  logic [10:0] span_next;
+
+  assign request_next = request_position + {10'd0, fetch_commit_beats, 1'b0};
+  assign span_next = {1'b0, fill_span} + {5'd0, fetch_commit_beats, 1'b0};
+
+  // Positions
+  logic command_restart;
+
+  assign command_restart = restart_miss || restart_hit || program_open || abort;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mode <= MODE_IDLE;
+      generation <= '0;
+      ready_pending <= 1'b0;
+      fill_fail <= 1'b0;
+    end else if (abort) begin
+      mode <= MODE_IDLE;
+      generation <= generation + 2'd1;
+      ready_pending <= 1'b0;
+    end else if (restart_miss) begin
+      mode <= MODE_READ;
+      generation <= generation + 2'd1;
+      ready_pending <= command_wants_ready;
+      fill_fail <= 1'b0;
+    end else if (restart_hit) begin
+      if (command_wants_ready) begin
+        ready_pending <= 1'b1;
+      end
+    end else if (program_open) begin
+      if (mode != MODE_PROGRAM) begin
+        generation <= generation + 2'd1;
+      end
+      mode <= MODE_PROGRAM;
+      ready_pending <= 1'b0;
+    end else begin
+      if (fill_ready_ack) begin
+        ready_pending <= 1'b0;
+      end
+      if ((fill_a_accept && fill_a_error) || (fill_b_accept && fill_b_error)) begin
+        fill_fail <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_row <= '0;
+      retry <= '0;
+      ready_tag <= '0;
+      row_start <= '0;
+      page_end <= '0;
+      request_position <= '0;
+      write_position <= '0;
+      read_position <= '0;
+      free_position <= '0;
+      fill_span <= '0;
+    end else if (restart_miss) begin
+      frame_row <= command_row;
+      retry <= command_retry;
+      ready_tag <= command_tag;
+      row_start <= '0;
+      page_end <= {2'd0, command_page_words};
+      request_position <= {2'd0, command_col_word[COL_WORD_BITS-1:1], 1'b0};
+      write_position <= {2'd0, command_col_word[COL_WORD_BITS-1:1], 1'b0};
+      read_position <= {2'd0, command_col_word};
+      free_position <= {2'd0, command_col_word};
+      fill_span <= '0;
+    end else if (program_open && mode != MODE_PROGRAM) begin
+      write_position <= '0;
+      read_position <= '0;
+    end else begin
+      if (fetch_commit) begin
+        request_position <= request_next;
+        fill_span <= span_next > 11'd512 ? 10'd512 : span_next[9:0];
+      end
+      if (write_enable) begin
+        write_position <= write_position + 16'd1;
+      end
+      if (restart_hit) begin
+        if (command_wants_ready) begin
+          ready_tag <= command_tag;
+        end
+        if (command_rebase) begin
+          frame_row <= frame_row + PAGE_ROW_BITS'(1);
+          row_start <= page_end;
+          page_end <= page_end + {2'd0, command_page_words};
+        end
+        read_position <= command_position;
+        free_position <= command_position;
+      end else begin
+        if (read_request) begin
+          read_position <= read_position + 16'd1;
+        end
+        if (free_load) begin
+          free_position <= free_value;
+        end
+      end
+    end
+  end
+
+  // Program segments
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      program_tag <= '0;
+      written_count <= '0;
+      words_left <= '0;
+      head_valid <= 1'b0;
+      head_closed <= 1'b0;
+      head_commit <= 1'b0;
+      head_end <= '0;
+      head_tag <= '0;
+      head_fail <= 1'b0;
+      tail_valid <= 1'b0;
+      tail_closed <= 1'b0;
+      tail_commit <= 1'b0;
+      tail_end <= '0;
+      tail_tag <= '0;
+      tail_fail <= 1'b0;
+    end else if (abort || restart_miss) begin
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+    end else if (program_open) begin
+      program_tag <= command_tag;
+      written_count <= '0;
+      words_left <= command_page_words - command_col_word;
+      if (mode != MODE_PROGRAM || !head_valid) begin
+        head_valid <= 1'b1;
+        head_closed <= 1'b0;
+        head_commit <= 1'b0;
+        head_fail <= 1'b0;
+        head_tag <= command_tag;
+      end else begin
+        if (!head_closed) begin
+          head_closed <= 1'b1;
+          head_end <= write_position[9:0];
+        end
+        tail_valid <= 1'b1;
+        tail_closed <= 1'b0;
+        tail_commit <= 1'b0;
+        tail_fail <= 1'b0;
+        tail_tag <= command_tag;
+      end
+    end else begin
+      if (datain_write && mode == MODE_PROGRAM && receiving_open) begin
+        written_count <= written_count + COUNT_BITS'(1);
+      end
+      if (datain_accept) begin
+        words_left <= words_left - COL_WORD_BITS'(1);
+      end
+
+      // Close the receiving segment at a commit
+      if (segment_close && tail_valid && !tail_closed) begin
+        tail_closed <= 1'b1;
+        tail_commit <= 1'b1;
+        tail_end <= write_position[9:0];
+        tail_tag <= program_tag;
+      end else if (segment_close && head_valid && !head_closed && !tail_valid) begin
+        head_closed <= 1'b1;
+        head_commit <= 1'b1;
+        head_end <= write_position[9:0];
+        head_tag <= program_tag;
+      end
+
+      // Overrun marks the receiving segment
+      if (datain_overrun) begin
+        if (tail_valid) begin
+          tail_fail <= 1'b1;
+        end else begin
+          head_fail <= 1'b1;
+        end
+      end
+
+      // A drained head hands over to the tail, and an overrun inside a
+      // program carries across its 85h segments.
+      if (segment_pop) begin
+        head_valid <= tail_valid;
+        head_closed <= tail_closed || (segment_close && tail_valid && !tail_closed);
+        head_commit <= tail_commit || (segment_close && tail_valid && !tail_closed);
+        head_end <= (segment_close && tail_valid && !tail_closed) ? write_position[9:0] : tail_end;
+        head_tag <= (segment_close && tail_valid && !tail_closed) ? program_tag : tail_tag;
+        head_fail <= tail_fail || datain_overrun || (head_fail && !head_commit);
+        tail_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign segment_free = !tail_valid;
+
+  // Registered flags
+  logic [15:0] fill_distance;
+  logic [15:0] end_distance;
+  logic [15:0] room_distance;
+  logic [15:0] page_distance;
+  logic [15:0] held_distance;
+  logic [9:0]  drain_limit;
+  logic        reached_page_end;
+  logic        ring_full;
+
+  assign fill_distance = write_position - read_position;
+  assign end_distance = page_end - read_position;
+  assign room_distance = free_position + 16'd512 - request_position;
+  assign page_distance = write_position - page_end;
+  assign held_distance = write_position - free_position;
+  assign reached_page_end = !page_distance[15];
+  assign ring_full = !held_distance[15] && held_distance > 16'd510;
+  assign drain_limit = head_closed ? head_end : write_position[9:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      available_one <= 1'b0;
+      available_two <= 1'b0;
+      before_end_one <= 1'b0;
+      before_end_two <= 1'b0;
+      fetch_room <= '0;
+      fetch_top_off <= 1'b0;
+      fill_ready_request <= 1'b0;
+      drain_available <= '0;
+      drain_closed <= 1'b0;
+      segment_done <= 1'b0;
+      overrun <= 1'b0;
+      busy <= 1'b0;
+    end else begin
+      available_one <= !fill_distance[15] && fill_distance != '0;
+      available_two <= !fill_distance[15] && fill_distance[15:1] != '0;
+      before_end_one <= !end_distance[15] && end_distance != '0;
+      before_end_two <= !end_distance[15] && end_distance[15:1] != '0;
+      if (mode != MODE_READ || room_distance[15]) begin
+        fetch_room <= '0;
+      end else if (room_distance[15:5] != '0) begin
+        fetch_room <= 5'd16;
+      end else begin
+        fetch_room <= {1'b0, room_distance[4:1]};
+      end
+      fetch_top_off <= ready_pending && mode == MODE_READ;
+      fill_ready_request <= !command_restart && !fill_ready_ack && ready_pending && mode == MODE_READ
+                            && (reached_page_end || ring_full);
+      drain_available <= head_valid ? drain_limit - read_position[9:0] : '0;
+      drain_closed <= head_closed;
+      segment_done <= !segment_pop && !command_restart && mode == MODE_PROGRAM && head_valid && head_closed
+                      && drain_limit == read_position[9:0];
+      overrun <= datain_overrun;
+      busy <= (mode == MODE_PROGRAM && head_valid) || ready_pending
+              || (mode == MODE_READ && room_distance[15:5] != '0 && !room_distance[15]);
+    end
+  end
+
+  assign fill_ready_tag = ready_tag;
+  assign fill_ready_fail = fill_fail;
+  assign segment_commit = head_commit;
+  assign segment_tag = head_tag;
+  assign segment_fail = head_fail;
+
+endmodule
