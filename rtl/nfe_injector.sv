@@ -57,7 +57,7 @@ module nfe_injector
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_start[lane] = inj_seed ^ key ^ INJ_LANE[lane];
+      lane_start[lane] = inj_seed ^ key ^ inj_lane(lane);
     end
   end
 
@@ -76,14 +76,14 @@ module nfe_injector
       stage_side[0] <= in_side;
       stage_rate[0] <= selected_rate;
       for (int lane = 0; lane < LANES; lane++) begin
-        stage_lanes[0][lane] <= mix_round(lane_start[lane], INJ_ROTATE[0], INJ_ROUND_KEY[0]);
+        stage_lanes[0][lane] <= mix_round(lane_start[lane], inj_rotate(0), inj_round_key(0));
       end
       for (int round = 1; round < ROUNDS; round++) begin
         stage_data[round] <= stage_data[round - 1];
         stage_side[round] <= stage_side[round - 1];
         stage_rate[round] <= stage_rate[round - 1];
         for (int lane = 0; lane < LANES; lane++) begin
-          stage_lanes[round][lane] <= mix_round(stage_lanes[round - 1][lane], INJ_ROTATE[round], INJ_ROUND_KEY[round]);
+          stage_lanes[round][lane] <= mix_round(stage_lanes[round - 1][lane], inj_rotate(round), inj_round_key(round));
         end
       end
     end

@@ -153,19 +153,33 @@ package nfe_pkg;
   localparam logic [11:0] REG_IRQ_STATUS = 12'h808;
   localparam logic [31:0] VERSION_VALUE = 32'h4E46_0100;
 
-  // Injector hash constants
-  localparam logic [3:0][63:0] INJ_LANE = {
-    64'hD6E8FEB86659FD93,
-    64'h94D049BB133111EB,
-    64'hBF58476D1CE4E5B9,
-    64'h9E3779B97F4A7C15
-  };
-  localparam logic [3:0][63:0] INJ_ROUND_KEY = {
-    64'h082EFA98EC4E6C89,
-    64'hA4093822299F31D0,
-    64'h13198A2E03707344,
-    64'h243F6A8885A308D3
-  };
-  localparam int INJ_ROTATE [4] = '{13, 29, 41, 7};
+  // Injector hash constants. Functions rather than array parameters keep
+  // the package readable by every simulator that the project uses.
+  function automatic logic [63:0] inj_lane(input int index);
+    case (index)
+      0: return 64'h9E3779B97F4A7C15;
+      1: return 64'hBF58476D1CE4E5B9;
+      2: return 64'h94D049BB133111EB;
+      default: return 64'hD6E8FEB86659FD93;
+    endcase
+  endfunction
+
+  function automatic logic [63:0] inj_round_key(input int index);
+    case (index)
+      0: return 64'h243F6A8885A308D3;
+      1: return 64'h13198A2E03707344;
+      2: return 64'hA4093822299F31D0;
+      default: return 64'h082EFA98EC4E6C89;
+    endcase
+  endfunction
+
+  function automatic int inj_rotate(input int index);
+    case (index)
+      0: return 13;
+      1: return 29;
+      2: return 41;
+      default: return 7;
+    endcase
+  endfunction
 
 endpackage

@@ -576,14 +576,33 @@ module sapote_nfe
     .busy(core_busy)
   );
 
+  // A stalled data-out stream resumes when the NAND side consumes words or
+  // frees FIFO entries, and the core is not busy meanwhile, so both are
+  // watched here on the free branch.
+  logic [CONSUMED_BITS-1:0] consumed_count_previous;
+  logic [4:0]               dataout_used_previous;
+  logic                     stream_progress;
+
+  always_ff @(posedge core_clk_free) begin
+    if (!core_reset_n) begin
+      consumed_count_previous <= '0;
+      dataout_used_previous <= '0;
+      stream_progress <= 1'b0;
+    end else begin
+      consumed_count_previous <= consumed_count;
+      dataout_used_previous <= dataout_used;
+      stream_progress <= (consumed_count != consumed_count_previous) || (dataout_used < dataout_used_previous);
+    end
+  end
+
   // Idle enables. A FIFO into a gated domain wakes it from its non-empty
   // flag, and a crossing reset wakes it so that its units can abort.
   nfe_wake #(
-    .WIDTH(4)
+    .WIDTH(5)
   ) u_core_wake (
     .clk(core_clk_free),
     .rst_n(core_reset_n),
-    .wake({core_crossing_reset, datain_valid, request_valid, core_busy}),
+    .wake({stream_progress, core_crossing_reset, datain_valid, request_valid, core_busy}),
     .enable(core_enable)
   );
 

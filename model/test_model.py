@@ -1,0 +1,152 @@
+"""Self-checks of the reference model and the generated cases."""
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import gen_cases
+import nfe_model as nfe
+
+VECTORS = os.path.join(gen_cases.CASES, "injector_vectors.hex")
+
+
+def load_vectors():
+    with open(VECTORS) as source:
+        return [int(line, 16) for line in source if line.strip() and not line.startswith("//")]
+
+
+class InjectorTest(unittest.TestCase):
+
+    # Hand check of candidate 0 of lane 0 for seed 0, key 0, so a changed
+    # constant in the model cannot also move the reference.
+    def test_first_round_by_hand(self):
+        value = 0x9E3779B97F4A7C15
+        value = (value + ((value << 13 | value >> 51) & nfe.MASK64)) & nfe.MASK64
+        value ^= 0x243F6A8885A308D3
+        for amount, round_key in ((29, 0x13198A2E03707344), (41, 0xA4093822299F31D0),
+                                  (7, 0x082EFA98EC4E6C89)):
+            value = (value + ((value << amount | value >> (64 - amount)) & nfe.MASK64)) & nfe.MASK64
+            value ^= round_key
+        self.assertEqual(nfe.injector_random(0, 0) & nfe.MASK64, value)
+        self.assertEqual(nfe.injector_candidates(0, 0)[0], (value & 0x3FFFFFF, (value >> 26) & 63))
+
+    def test_vectors_file_matches_model(self):
+        vectors = load_vectors()
+        self.assertEqual(len(vectors), 64)
+        self.assertEqual(gen_cases.injector_vectors(),
+                         [f"{vector:064x}" for vector in vectors])
+        for vector in vectors:
+            seed = vector >> 192
+            key = (vector >> 128) & nfe.MASK64
+            rate = (vector >> 102) & nfe.RATE_MAX
+            self.assertEqual((vector >> 64) & ((1 << 38) - 1), 0)
+            self.assertEqual(key >> 37, 0)
+            self.assertEqual(nfe.flip_mask(seed, key, rate), vector & nfe.MASK64)
+
+    def test_vectors_cover_the_corners(self):
+        vectors = load_vectors()
+        rates = {(vector >> 102) & nfe.RATE_MAX for vector in vectors}
+        types = {(vector >> 141) & 3 for vector in vectors}
+        collisions = 0
+        for vector in vectors:
+            seed = vector >> 192
+            key = (vector >> 128) & nfe.MASK64
+            rate = (vector >> 102) & nfe.RATE_MAX
+            flipped = [position for uniform, position in nfe.injector_candidates(seed, key)
+                       if uniform < rate]
+            collisions += len(flipped) != len(set(flipped))
+        self.assertIn(0, rates)
+        self.assertIn(nfe.RATE_MAX, rates)
+        self.assertEqual(types, {0, 1, 2, 3})
+        self.assertGreaterEqual(collisions, 4)
+
+    def test_lower_rate_flips_a_subset(self):
+        for beat in range(200):
+            key = nfe.injector_key(2, 0x1234, beat)
+            low = nfe.flip_mask(7, key, 0x0800000)
+            high = nfe.flip_mask(7, key, 0x3000000)
+            self.assertEqual(low & ~high, 0)
+
+    def test_disabled_injector_flips_nothing(self):
+        self.assertEqual(nfe.flip_mask(1, 2, nfe.RATE_MAX, enable=False), 0)
+
+
+class AddressTest(unittest.TestCase):
+
+    def test_die_is_part_of_the_address(self):
+        config = nfe.Config(image_base=0x1000, page_stride=18592, rows_per_die=1 << 20)
+        self.assertEqual(nfe.dram_address(config, 0, 5, 8), 0x1000 + 5 * 18592 + 8)
+        self.assertEqual(nfe.dram_address(config, 1, 5, 0), 0x1000 + ((1 << 20) + 5) * 18592)
+
+    def test_bursts_stay_inside_4k_and_the_page(self):
+        config = nfe.Config()
+        for page_row in range(8):
+            bursts = nfe.read_bursts(config, 0, page_row, 3, config.page_bytes // 8)
+            self.assertEqual(sum(beats for _, beats in bursts), config.page_bytes // 8 - 3)
+            for address, beats in bursts:
+                self.assertTrue(nfe.burst_is_legal(address, beats))
+
+
+class StreamTest(unittest.TestCase):
+
+    def test_halves_and_patterns(self):
+        words = [0x11110000, 0x33332222]
+        self.assertEqual(nfe.stream_words(words, 0, 5), [0x0000, 0x1111, 0x2222, 0x3333, 0xFFFF])
+        self.assertEqual(nfe.stream_words(words, 2, 2), [0x1111, 0x2222])
+        self.assertEqual(nfe.stream_words(words, 0, 4, delivered=1), [0x0000, 0x1111, 0xDEAD, 0xDEAD])
+
+    def test_data_in_packing(self):
+        self.assertEqual(nfe.pack_data_in([0x1234, 0x5678, 0x9ABC]), [0x56781234, 0xFFFF9ABC])
+
+
+class CacheReadTest(unittest.TestCase):
+
+    def test_first_31h_returns_page_n(self):
+        channel = nfe.Channel()
+        channel.page_read(0, 0x100)
+        channel.settle()
+        channel.read(100)
+        channel.cache_read(0)
+        self.assertEqual(channel.planes[0].output_row, 0x100)
+        self.assertFalse(channel.restarts[-1].hit)
+        channel.settle()
+        channel.read(channel.config.page_bytes // 2)
+        channel.cache_read(0)
+        self.assertEqual(channel.planes[0].output_row, 0x101)
+        self.assertTrue(channel.restarts[-1].hit)
+        channel.settle()
+        channel.cache_read(0, last=True)
+        self.assertEqual(channel.planes[0].output_row, 0x102)
+
+    def test_restart_where_reading_stopped_hits(self):
+        channel = nfe.Channel()
+        channel.page_read(0, 0x100)
+        channel.settle()
+        channel.read(3001)
+        channel.change_column(6000)
+        self.assertTrue(channel.restarts[-1].hit)
+        channel.change_column(4000)
+        self.assertFalse(channel.restarts[-1].hit)
+
+    def test_erase_waits_for_acknowledge(self):
+        channel = nfe.Channel()
+        channel.erase(1, 0x80)
+        channel.settle()
+        self.assertEqual(channel.status(1) & 0x40, 0)
+        channel.erase_ack(3)
+        channel.settle()
+        self.assertEqual(channel.status(1) & 0x60, 0x60)
+
+    def test_sequences_file_is_current(self):
+        path = os.path.join(gen_cases.CASES, "cache_read_sequences.txt")
+        with open(path) as source:
+            text = source.read()
+        expected = gen_cases.CACHE_READ_HEADER + "".join(
+            "\n" + case for case in gen_cases.cache_read_sequences())
+        self.assertEqual(text, expected)
+
+
+if __name__ == "__main__":
+    unittest.main()
