@@ -2,8 +2,8 @@
 //
 // Command and address cycles from the PHY input registers are decoded in
 // one cycle, and every action is registered: plane commands, data-out
-// stream restarts, requests into a four-entry queue in front of the request
-// FIFO, and output mode changes per chip enable. A read is answered through
+// stream restarts, per-plane request slots in front of the request FIFO,
+// and output mode changes per chip enable. A read is answered through
 // one stage register here (or the stream's answer register) into the PHY
 // output register, three cycles after its read cycle. Log entries from the
 // planes, the stream and FFh are taken one per cycle through toggle
@@ -52,8 +52,12 @@ module nfe_cmd_decoder
   output logic [ROW_BITS-1:0]                   program_row,
   output logic [15:0]                           program_column,
   output logic [TAG_BITS-1:0]                   program_tag,
-  output logic [NUM_PLANES-1:0]                 tag_load,
-  output logic [TAG_BITS-1:0]                   tag_value,
+
+  // short busy timers of the dies
+  output logic [NUM_PLANES/2-1:0]               die_short_start,
+  output logic [NUM_PLANES/2-1:0]               die_commit_start,
+  output logic [23:0]                           short_time,
+  output logic [23:0]                           commit_time,
 
   // plane status and log requests
   input  logic [NUM_PLANES-1:0]                 plane_rdy,
@@ -90,7 +94,9 @@ module nfe_cmd_decoder
   output logic                                  pack_flush,
   output logic                                  pack_discard,
   output logic                                  pack_start,
+  output logic                                  pack_release,
   output logic [3:0]                            pack_plane,
+  input  logic                                  pack_drained,
   input  logic [COUNT_BITS-1:0]                 pack_count,
   input  logic                                  pack_overrun,
 
@@ -106,7 +112,6 @@ module nfe_cmd_decoder
 );
 
   localparam int NUM_DIES = NUM_PLANES / 2;
-  localparam int QUEUE_DEPTH = 4;
   localparam int LOG_SOURCES = NUM_PLANES + 2;
 
   localparam logic [2:0] MODE_DATA = 3'd0;
@@ -136,26 +141,6 @@ module nfe_cmd_decoder
     CTX_FEATURE_DATA,
     CTX_GET_FEATURE
   } context_t;
-
-  typedef struct packed {
-    request_kind_t            kind;
-    logic [3:0]               plane;
-    logic [PAGE_ROW_BITS-1:0] page_row;
-    logic [COL_WORD_BITS-1:0] col_word;
-    logic [TAG_BITS-1:0]      tag;
-    logic [2:0]               retry;
-    logic                     stream;
-    logic [COUNT_BITS-1:0]    count;
-  } queued_request_t;
-
-  function automatic logic [3:0] lowest_plane(input logic [NUM_PLANES-1:0] mask);
-    lowest_plane = 4'd0;
-    for (int i = NUM_PLANES - 1; i >= 0; i--) begin
-      if (mask[i]) begin
-        lowest_plane = 4'(i);
-      end
-    end
-  endfunction
 
   function automatic logic [NUM_PLANES-1:0] die_planes(input logic [2:0] die);
     die_planes = '0;
@@ -370,11 +355,23 @@ module nfe_cmd_decoder
           8'h05: sequence_context <= CTX_COLUMN;
           8'h06: sequence_context <= CTX_COLUMN_PLANE;
           8'h80: sequence_context <= CTX_PROGRAM;
-          8'h85: sequence_context <= program_active ? CTX_PROGRAM_COLUMN : CTX_NONE;
+          8'h85: begin
+            if (program_active) begin
+              sequence_context <= CTX_PROGRAM_COLUMN;
+            end else begin
+              sequence_context <= CTX_NONE;
+            end
+          end
           8'h60: sequence_context <= CTX_ERASE;
           8'h78: sequence_context <= CTX_STATUS_LUN;
           8'h90: sequence_context <= CTX_ID;
-          8'hEF: sequence_context <= selected_die_ready ? CTX_SET_FEATURE : CTX_NONE;
+          8'hEF: begin
+            if (selected_die_ready) begin
+              sequence_context <= CTX_SET_FEATURE;
+            end else begin
+              sequence_context <= CTX_NONE;
+            end
+          end
           8'hEE: sequence_context <= CTX_GET_FEATURE;
           8'h70: sequence_context <= sequence_context;
           default: sequence_context <= CTX_NONE;
@@ -491,17 +488,18 @@ module nfe_cmd_decoder
       read_queue <= '0;
       read_group <= '0;
     end else begin
-      if (do_set_feature && feature_address == 8'h89) begin
-        retry[selected_die] <= feature_value_p1;
-      end
-      if (do_read && do_read_queued) begin
-        read_queue[row_die][row_now[7]] <= 1'b1;
-      end
-      if (do_read && !do_read_queued) begin
-        read_group[row_die] <= read_queue[row_die] | (2'b01 << row_now[7]);
-        read_queue[row_die] <= 2'b00;
-      end
       for (int d = 0; d < NUM_DIES; d++) begin
+        if (do_read && int'(row_die) == d) begin
+          if (do_read_queued) begin
+            read_queue[d] <= read_queue[d] | (2'b01 << row_now[7]);
+          end else begin
+            read_group[d] <= read_queue[d] | (2'b01 << row_now[7]);
+            read_queue[d] <= 2'b00;
+          end
+        end
+        if (do_set_feature && feature_address == 8'h89 && int'(selected_die) == d) begin
+          retry[d] <= feature_value_p1;
+        end
         if (reset_dies[d]) begin
           retry[d] <= 3'd0;
           read_queue[d] <= 2'b00;
@@ -547,17 +545,24 @@ module nfe_cmd_decoder
   logic [7:0]  list_byte;
   logic [2:0]  index_now;
   logic [15:0] status_word;
+  logic [39:0] id_bytes;
 
   assign stream_read = read_cycle & (mode_now == MODE_DATA);
+  assign id_bytes = nand_config.id_bytes;
   assign index_now = list_index[ce_index];
 
   always_comb begin
     list_byte = 8'h00;
     case (mode_now)
       MODE_ID: begin
-        if (index_now < 3'd5) begin
-          list_byte = nand_config.id_bytes[8*index_now +: 8];
-        end
+        case (index_now)
+          3'd0: list_byte = id_bytes[7:0];
+          3'd1: list_byte = id_bytes[15:8];
+          3'd2: list_byte = id_bytes[23:16];
+          3'd3: list_byte = id_bytes[31:24];
+          3'd4: list_byte = id_bytes[39:32];
+          default: list_byte = 8'h00;
+        endcase
       end
       MODE_ONFI: begin
         case (index_now)
@@ -633,7 +638,7 @@ module nfe_cmd_decoder
 
   assign dq_out_valid_next = answer_valid;
 
-  // Plane commands, program state and single requests
+  // Plane commands and program state
 
   logic [TAG_BITS-1:0]      tag_counter;
   logic                     commit_stage1;
@@ -646,105 +651,116 @@ module nfe_cmd_decoder
   logic [NUM_PLANES-1:0]    row_die_mask;
   logic [NUM_PLANES-1:0]    selected_die_mask;
   logic [NUM_PLANES-1:0]    group_mask;
+  logic [NUM_PLANES-1:0]    stream_mask;
+  logic [NUM_PLANES-1:0]    program_mask;
+  logic [NUM_PLANES-1:0]    program_die_mask;
   logic                     park_stream;
   logic                     program_cancel;
   logic                     do_commit;
-  logic [NUM_PLANES-1:0]    program_mask;
-  logic [NUM_PLANES-1:0]    step_mask;
+  logic                     program_channel_busy;
+  logic                     new_window;
+  logic                     stream_command;
+  logic [NUM_PLANES-1:0]    read_group_bits;
 
-  logic                     single_valid;
-  queued_request_t          single_request;
-  logic                     single_new_window;
+  assign read_group_bits = read_group;
+
+  logic [NUM_PLANES-1:0]               read_pending;
+  logic [NUM_PLANES-1:0]               read_young;
+  logic [NUM_PLANES-1:0]               read_column;
+  logic [NUM_PLANES-1:0]               read_stream;
+  logic [NUM_PLANES-1:0][TAG_BITS-1:0] read_tag;
+  logic [NUM_PLANES-1:0][2:0]          read_retry;
+  logic [NUM_PLANES-1:0][13:0]         read_col_word;
+  logic [NUM_PLANES-1:0]               abort_pending;
+  logic [NUM_PLANES-1:0]               read_create;
+  logic                                create_column;
+  logic                                create_stream;
+  logic [2:0]                          create_retry;
+  logic [13:0]                         create_col_word;
+
+  logic                                segment_armed;
+  logic                                segment_pending;
+  logic                                segment_first;
+  logic [COUNT_BITS-1:0]               segment_previous_count;
+  logic [13:0]                         segment_col_word;
+  logic [1:0]                          release_delay;
+  logic                                commit_armed;
+  logic [3:0]                          commit_plane;
+  logic [TAG_BITS-1:0]                 commit_tag;
+  logic                                segment_open;
+  logic                                segment_send;
+  logic                                commit_send;
+  logic                                program_blocked;
+  logic                                commit_blocked;
+
+  logic [NUM_PLANES-1:0]               abort_ready;
+  logic [NUM_PLANES-1:0]               read_ready;
+  logic [NUM_PLANES-1:0]               abort_grant;
+  logic [NUM_PLANES-1:0]               read_grant;
+  logic                                load;
+  logic                                out_valid;
+  logic                                out_segment;
+  logic                                out_program;
+  request_t                            next_request;
+  logic                                send_program;
+  logic                                choose_program;
+  logic [NUM_PLANES-1:0]               abort_first;
+  logic [NUM_PLANES-1:0]               read_first;
+  logic                                send_abort;
+  logic [3:0]                          send_plane;
+  logic [NUM_PLANES-1:0]               send_mask;
+
+  logic                                move_stream_arm;
+  logic                                move_stream_go;
+  logic [TAG_BITS-1:0]                 move_tag;
+  logic [NUM_PLANES-1:0]               move_young;
+  logic [NUM_PLANES-1:0]               move_young_late;
+  logic [2:0]                          retry_row_die;
+  logic [2:0]                          retry_stream_die;
+  logic [2:0]                          retry_selected_die;
+  logic [PAGE_ROW_BITS-1:0]            restart_page;
+  logic                                restart_candidate;
 
   always_comb begin
     reset_planes = '0;
+    row_plane_mask = '0;
+    row_die_mask = '0;
+    selected_die_mask = '0;
+    group_mask = '0;
+    stream_mask = '0;
+    program_mask = '0;
+    program_die_mask = '0;
     for (int i = 0; i < NUM_PLANES; i++) begin
       reset_planes[i] = reset_dies[i / 2];
+      row_plane_mask[i] = row_die_exists && (int'(row_plane) == i);
+      row_die_mask[i] = row_die_exists && (int'(row_die) == i / 2);
+      selected_die_mask[i] = selected_die_exists && (int'(selected_die) == i / 2);
+      group_mask[i] = selected_die_exists && (int'(selected_die) == i / 2) && read_group_bits[i];
+      stream_mask[i] = int'(stream_plane) == i;
+      program_mask[i] = int'(program_plane) == i;
+      program_die_mask[i] = int'(program_plane[3:1]) == i / 2;
     end
   end
 
-  always_comb begin
-    row_plane_mask = row_die_exists ? (NUM_PLANES'(1) << row_plane) : '0;
-    row_die_mask = row_die_exists ? die_planes(row_die) : '0;
-    selected_die_mask = selected_die_exists ? die_planes(selected_die) : '0;
-    group_mask = '0;
-    if (selected_die_exists) begin
-      group_mask[2*selected_die] = read_group[selected_die][0];
-      group_mask[2*selected_die+1] = read_group[selected_die][1];
-    end
-  end
-
-  assign park_stream = |(reset_planes & (NUM_PLANES'(1) << stream_plane));
-  assign program_mask = NUM_PLANES'(1) << program_plane;
+  assign park_stream = |(reset_planes & stream_mask);
   assign program_cancel = program_active & (|(reset_planes & program_mask));
   assign do_commit = commit_stage2;
-
-  // Single requests: at most one per cycle, because every sequence that
-  // makes one is at least three bus cycles away from the commit of 10h
-  always_comb begin
-    single_valid = 1'b0;
-    single_new_window = 1'b0;
-    single_request = '0;
-    single_request.plane = row_plane;
-    single_request.page_row = row_now[PAGE_ROW_BITS-1:0];
-    single_request.col_word = column_now[15:2];
-    single_request.tag = tag_counter;
-    single_request.retry = retry[row_die];
-    if (do_read) begin
-      single_valid = 1'b1;
-      single_new_window = 1'b1;
-      single_request.kind = REQ_READ;
-      single_request.stream = ~do_read_queued;
-    end
-    if (do_column) begin
-      single_valid = 1'b1;
-      single_new_window = 1'b1;
-      single_request.kind = REQ_COLUMN;
-      single_request.plane = stream_plane;
-      single_request.page_row = plane_output_page[stream_plane];
-      single_request.retry = retry[stream_plane_die];
-      single_request.stream = 1'b1;
-    end
-    if (do_column_plane) begin
-      single_valid = 1'b1;
-      single_new_window = 1'b1;
-      single_request.kind = REQ_COLUMN;
-      single_request.page_row = plane_output_page[row_plane];
-      single_request.stream = 1'b1;
-    end
-    if (do_program_start && nand_config.wp_n) begin
-      single_valid = 1'b1;
-      single_new_window = 1'b1;
-      single_request.kind = REQ_PROGRAM;
-    end
-    if (do_program_column && program_sends) begin
-      single_valid = 1'b1;
-      single_request.kind = REQ_PROGRAM;
-      single_request.plane = program_plane;
-      single_request.page_row = program_row[PAGE_ROW_BITS-1:0];
-      single_request.tag = program_tag;
-      single_request.count = pack_count;
-    end
-    if (do_commit && program_sends) begin
-      single_valid = 1'b1;
-      single_request.kind = REQ_COMMIT;
-      single_request.plane = program_plane;
-      single_request.page_row = program_row[PAGE_ROW_BITS-1:0];
-      single_request.col_word = program_column[15:2];
-      single_request.tag = program_tag;
-      single_request.count = pack_count;
-    end
-  end
+  assign new_window = do_read | do_column | do_column_plane | (do_move & (|group_mask)) | park_stream
+                    | (do_program_start & nand_config.wp_n);
+  assign stream_command = (do_read & ~do_read_queued) | do_column | do_column_plane;
 
   // Data-in words and segment control to the pack
   assign pack_word_valid = data_cycle & program_active & program_sends & (sequence_context != CTX_FEATURE_DATA);
   assign pack_word = dq_in;
   assign pack_flush = (do_program_confirm | (command_cycle & (bus_byte == 8'h85))) & program_active;
   assign pack_discard = program_cancel;
-  assign pack_start = (do_program_start & nand_config.wp_n & ~crossing_reset) | (do_program_column & program_sends);
   assign pack_plane = program_plane;
 
-  // Program sequence
+  // Program sequence. The pack's overrun flag belongs to the segment before
+  // while a segment is armed, so it is not sampled then. A program that
+  // starts while the previous program's
+  // requests are still waiting for the request FIFO is failed at once,
+  // because its words could not be kept apart from the earlier ones.
   always_ff @(posedge clk_free) begin
     if (!rst_n) begin
       program_active <= 1'b0;
@@ -762,16 +778,19 @@ module nfe_cmd_decoder
         commit_queued <= (bus_byte == 8'h11);
         commit_cache <= (bus_byte == 8'h15);
       end
+      if (program_active && pack_overrun && !segment_armed) begin
+        program_fail_sticky <= 1'b1;
+      end
+      if (do_program_column && program_channel_busy) begin
+        program_fail_sticky <= 1'b1;
+      end
       if (do_program_start) begin
         program_active <= 1'b1;
-        program_sends <= nand_config.wp_n & ~crossing_reset;
+        program_sends <= nand_config.wp_n & ~crossing_reset & ~program_channel_busy;
         program_plane <= row_plane;
-        program_fail_sticky <= ~nand_config.wp_n | crossing_reset;
+        program_fail_sticky <= ~nand_config.wp_n | crossing_reset | program_channel_busy;
       end else if (command_cycle && bus_byte == 8'h80) begin
         program_active <= 1'b0;
-      end
-      if (do_program_column) begin
-        program_fail_sticky <= program_fail_sticky | pack_overrun;
       end
       if (do_program_confirm || program_cancel) begin
         program_active <= 1'b0;
@@ -787,7 +806,8 @@ module nfe_cmd_decoder
     end
   end
 
-  // Plane command registers
+  // Plane command registers. Releases of different dies can fall in one
+  // cycle (a commit and a 30h or D0h), so their masks are ORed.
   always_ff @(posedge clk_free) begin
     if (!rst_n) begin
       plane_read <= '0;
@@ -803,20 +823,9 @@ module nfe_cmd_decoder
       plane_erase <= do_erase ? row_plane_mask : '0;
       plane_feature <= (do_set_feature | do_get_feature) ? selected_die_mask : '0;
       plane_reset <= reset_planes;
-      plane_release <= '0;
-      if (do_read && !do_read_queued) begin
-        plane_release <= row_die_mask & ~row_plane_mask;
-      end
-      if (do_erase && bus_byte == 8'hD0) begin
-        plane_release <= row_die_mask & ~row_plane_mask;
-      end
-      plane_program <= '0;
-      if (do_commit) begin
-        plane_program <= program_mask;
-        if (!commit_queued) begin
-          plane_release <= die_planes(program_plane[3:1]) & ~program_mask;
-        end
-      end
+      plane_program <= do_commit ? program_mask : '0;
+      plane_release <= (((do_read & ~do_read_queued) | (do_erase & (bus_byte == 8'hD0))) ? (row_die_mask & ~row_plane_mask) : '0)
+                     | ((do_commit & ~commit_queued) ? (program_die_mask & ~program_mask) : '0);
     end
   end
 
@@ -833,188 +842,347 @@ module nfe_cmd_decoder
     if (do_commit) begin
       program_queued <= commit_queued;
       program_cache <= commit_cache;
-      program_fail <= program_fail_sticky | pack_overrun | crossing_reset;
+      program_fail <= program_fail_sticky | (pack_overrun & ~segment_armed) | crossing_reset;
     end
   end
 
-  // Request queue, move and abort sequencer, stream restarts
+  // Short busy times of the dies, valid with the command strobes. The
+  // commit has a die timer start of its own, because it can fall in the
+  // cycle of another command.
+  always_ff @(posedge clk_free) begin
+    if (!rst_n) begin
+      die_short_start <= '0;
+      die_commit_start <= '0;
+    end else begin
+      for (int d = 0; d < NUM_DIES; d++) begin
+        die_short_start[d] <= reset_dies[d]
+                            | (selected_die_exists && int'(selected_die) == d && (do_set_feature || do_get_feature))
+                            | (row_die_exists && int'(row_die) == d && ((do_read && do_read_queued) || (do_erase && bus_byte == 8'hD1)));
+        die_commit_start[d] <= do_commit && (commit_queued || commit_cache) && int'(program_plane[3:1]) == d;
+      end
+    end
+  end
 
-  queued_request_t [QUEUE_DEPTH-1:0] queue;
-  logic [1:0]                        queue_head;
-  logic [1:0]                        queue_tail;
-  logic [2:0]                        queue_used;
-  logic                              queue_space;
-  logic                              enqueue;
-  queued_request_t                   enqueue_request;
-  logic                              dequeue;
-  queued_request_t                   head_request;
+  always_ff @(posedge clk_free) begin
+    if (do_reset) begin
+      short_time <= nand_config.t_rst;
+    end else if (do_set_feature || do_get_feature) begin
+      short_time <= nand_config.t_feat;
+    end else begin
+      short_time <= nand_config.t_dbsy;
+    end
+    if (do_commit) begin
+      commit_time <= commit_cache ? nand_config.t_cbsy : nand_config.t_dbsy;
+    end
+  end
 
-  logic [NUM_PLANES-1:0]             move_arm;
-  logic [NUM_PLANES-1:0]             move_mask;
-  logic [NUM_PLANES-1:0]             abort_mask;
-  logic                              step_move;
-  logic                              step_abort;
-  logic [3:0]                        step_plane;
-  logic                              step_stream;
-  logic                              hold_valid;
-  queued_request_t                   hold_request;
-  logic [TAG_BITS-1:0]               step_tag;
-  logic [TAG_BITS-1:0]               park_tag;
+  // Requests. Every plane has one read slot (REQ_READ or REQ_COLUMN) and
+  // one abort bit, and the program channel holds one data-in segment
+  // (REQ_PROGRAM) and one REQ_COMMIT. A newer request on a plane replaces
+  // the one in its slot, and a new stream request takes the stream flag from
+  // every other slot, so a REQ_COLUMN that has lost it is withdrawn. Nothing
+  // else is ever dropped, and the arbiter sends one request per cycle.
 
-  assign queue_space = queue_used != 3'(QUEUE_DEPTH);
-  // A single request waits one cycle in the hold register, so the
-  // sequencer decides from registers only and stays off the decode path.
-  // The tags of a single, a step and a park in one cycle are consecutive.
-  assign step_move = ~hold_valid & (|move_mask) & queue_space;
-  assign step_abort = ~hold_valid & ~(|move_mask) & (|abort_mask) & queue_space;
-  assign step_tag = tag_counter + TAG_BITS'(single_new_window);
-  assign park_tag = step_tag + TAG_BITS'(step_move);
-  assign step_plane = step_move ? lowest_plane(move_mask) : lowest_plane(abort_mask);
-  assign step_stream = step_move & (step_plane == stream_plane);
-  assign step_mask = NUM_PLANES'(1) << step_plane;
+  assign retry_row_die = retry[row_die];
+  assign retry_stream_die = retry[stream_plane_die];
+  assign retry_selected_die = retry[selected_die];
+  assign restart_page = (sequence_context == CTX_READ) ? row_now[PAGE_ROW_BITS-1:0]
+                      : plane_output_page[(sequence_context == CTX_COLUMN) ? stream_plane : row_plane];
+
+  // New read slots
+  always_comb begin
+    read_create = '0;
+    create_column = 1'b0;
+    create_stream = 1'b1;
+    create_retry = retry_row_die;
+    create_col_word = column_now[15:2];
+    if (do_read) begin
+      read_create = row_plane_mask;
+      create_stream = ~do_read_queued;
+    end
+    if (do_column) begin
+      read_create = stream_mask;
+      create_column = 1'b1;
+      create_retry = retry_stream_die;
+    end
+    if (do_column_plane) begin
+      read_create = row_plane_mask;
+      create_column = 1'b1;
+    end
+    if (do_move) begin
+      read_create = group_mask;
+      create_retry = retry_selected_die;
+      create_col_word = 14'd0;
+    end
+    read_create = read_create & ~reset_planes;
+  end
+
+  always_ff @(posedge clk_free) begin
+    if (!rst_n || crossing_reset) begin
+      read_pending <= '0;
+      read_young <= '0;
+      move_young <= '0;
+      move_young_late <= '0;
+      read_stream <= '0;
+      abort_pending <= '0;
+    end else begin
+      read_young <= read_create | move_young | move_young_late;
+      move_young <= do_move ? read_create : '0;
+      move_young_late <= move_young;
+      for (int i = 0; i < NUM_PLANES; i++) begin
+        if (read_create[i]) begin
+          read_pending[i] <= 1'b1;
+          read_stream[i] <= do_move ? (int'(stream_plane) == i) : create_stream;
+        end else begin
+          if (stream_command && read_column[i]) begin
+            read_pending[i] <= 1'b0;
+          end
+          if (stream_command || (do_move && (|(group_mask & stream_mask)))) begin
+            read_stream[i] <= 1'b0;
+          end
+          if (read_grant[i] || reset_planes[i]) begin
+            read_pending[i] <= 1'b0;
+          end
+        end
+        if (reset_planes[i]) begin
+          abort_pending[i] <= 1'b1;
+        end else if (abort_grant[i]) begin
+          abort_pending[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_free) begin
+    for (int i = 0; i < NUM_PLANES; i++) begin
+      if (read_create[i]) begin
+        read_column[i] <= create_column;
+        read_tag[i] <= tag_counter;
+        read_retry[i] <= create_retry;
+        read_col_word[i] <= create_col_word;
+      end
+    end
+  end
+
+  // Program channel. A segment is armed at its address and becomes
+  // pending once the pack has pushed every word of the one before. Its
+  // words are held until two cycles after the push, which keeps them behind
+  // the request across the two crossings. The commit follows the last word.
+  assign program_channel_busy = segment_armed | segment_pending | commit_armed | (release_delay != 2'd0)
+                              | (out_valid & out_program);
+  assign segment_open = segment_armed & pack_drained & ~commit_armed & (release_delay == 2'd0)
+                      & ~(out_valid & out_segment);
+  assign program_blocked = read_pending[program_plane] | abort_pending[program_plane];
+  assign commit_blocked = read_pending[commit_plane] | abort_pending[commit_plane];
+  assign segment_send = segment_pending & ~program_blocked;
+  assign commit_send = commit_armed & ~segment_armed & ~segment_pending & (release_delay == 2'd0)
+                     & ~(out_valid & out_segment) & pack_drained & ~commit_blocked;
+  assign pack_start = segment_open;
+  assign pack_release = release_delay == 2'd1;
+
+  always_ff @(posedge clk_free) begin
+    if (!rst_n || crossing_reset) begin
+      segment_armed <= 1'b0;
+      segment_pending <= 1'b0;
+      release_delay <= 2'd0;
+      commit_armed <= 1'b0;
+    end else begin
+      if (segment_open) begin
+        segment_armed <= 1'b0;
+        segment_pending <= 1'b1;
+      end
+      if (send_program && !commit_send) begin
+        segment_pending <= 1'b0;
+      end
+      if (req_push && out_segment) begin
+        release_delay <= 2'd2;
+      end else if (release_delay != 2'd0) begin
+        release_delay <= release_delay - 2'd1;
+      end
+      if (send_program && commit_send) begin
+        commit_armed <= 1'b0;
+      end
+      if ((do_program_start && nand_config.wp_n && !program_channel_busy)
+          || (do_program_column && program_sends && !program_channel_busy)) begin
+        segment_armed <= 1'b1;
+      end
+      if (program_cancel) begin
+        segment_armed <= 1'b0;
+        segment_pending <= 1'b0;
+      end
+      if (do_commit && program_sends) begin
+        commit_armed <= 1'b1;
+      end
+      if (commit_armed && (|(reset_planes & (NUM_PLANES'(1) << commit_plane)))) begin
+        commit_armed <= 1'b0;
+      end
+    end
+  end
+
+  // REQ_PROGRAM after 85h tells the core how many words the segment
+  // before it had, since those words may still wait in the data-in FIFO.
+  always_ff @(posedge clk_free) begin
+    if (segment_open) begin
+      segment_previous_count <= segment_first ? '0 : pack_count;
+    end
+  end
+
+  always_ff @(posedge clk_free) begin
+    if (do_program_start || do_program_column) begin
+      segment_first <= do_program_start;
+      segment_col_word <= column_now[15:2];
+    end
+    if (do_commit) begin
+      commit_plane <= program_plane;
+      commit_tag <= program_tag;
+    end
+  end
+
+  // Arbiter: program channel, then aborts, then reads, lowest plane first.
+  // A read slot waits a cycle after it is made (three after a move), so
+  // that the plane's output page holds the page of the request and the
+  // stream has left the old epoch. A stream request carries the consumed
+  // count of the moment it is loaded, and no word of its own epoch can be
+  // consumed before the core has it.
+  assign abort_ready = abort_pending;
+  assign read_ready = read_pending & ~read_young & ~abort_pending;
+  // The choice is made from registers only, and the FIFO's full flag
+  // only enables the load, to keep it off the field muxes.
+  assign load = ~out_valid | ~req_full;
+  assign choose_program = segment_send | commit_send;
+  assign abort_first = abort_ready & ~(abort_ready - 1'b1);
+  assign read_first = read_ready & ~(read_ready - 1'b1);
+  assign abort_grant = abort_first & {NUM_PLANES{~choose_program & load}};
+  assign read_grant = read_first & {NUM_PLANES{~choose_program & ~(|abort_ready) & load}};
+  assign send_program = choose_program & load;
+  assign send_abort = |abort_ready;
 
   always_comb begin
-    enqueue_request = hold_request;
-    if (!hold_valid) begin
-      enqueue_request = '0;
-      enqueue_request.plane = step_plane;
-      enqueue_request.page_row = plane_output_page[step_plane];
-      enqueue_request.tag = step_tag;
-      enqueue_request.retry = retry[step_plane[3:1]];
-      enqueue_request.stream = step_stream;
-      enqueue_request.kind = step_move ? REQ_READ : REQ_ABORT;
+    send_plane = 4'd0;
+    for (int i = 0; i < NUM_PLANES; i++) begin
+      if ((send_abort && abort_first[i]) || (!send_abort && read_first[i])) begin
+        send_plane = 4'(i);
+      end
+    end
+  end
+
+  // Output register, so that the FIFO sees the request straight from flops
+  assign req_push = out_valid & ~req_full & ~crossing_reset;
+
+  always_ff @(posedge clk_free) begin
+    if (!rst_n || crossing_reset) begin
+      out_valid <= 1'b0;
+      out_segment <= 1'b0;
+      out_program <= 1'b0;
+    end else if (load) begin
+      out_valid <= choose_program | (|abort_ready) | (|read_ready);
+      out_segment <= choose_program & ~commit_send;
+      out_program <= choose_program;
     end
   end
 
   always_ff @(posedge clk_free) begin
-    if (!rst_n) begin
-      hold_valid <= 1'b0;
-    end else begin
-      hold_valid <= single_valid & ~crossing_reset;
+    if (load) begin
+      req_data <= next_request;
     end
   end
-
-  always_ff @(posedge clk_free) begin
-    if (single_valid) begin
-      hold_request <= single_request;
-    end
-  end
-
-  // Requests made while the core end is in reset are not sent. The planes
-  // and the stream then finish them as failed or underrun.
-  assign enqueue = (hold_valid | step_move | step_abort) & queue_space & ~crossing_reset;
-
-  // The count of a stream request is the live consumed count, so it is
-  // held back in the cycle in which the stream switches epochs.
-  assign head_request = queue[queue_head];
-  assign dequeue = (queue_used != 3'd0) & ~req_full & ~stream_restart & ~crossing_reset;
-  assign req_push = dequeue;
 
   always_comb begin
-    req_data.kind = head_request.kind;
-    req_data.plane = head_request.plane;
-    req_data.die = {1'b0, head_request.plane[3:1]};
-    req_data.page_row = head_request.page_row;
-    req_data.col_word = head_request.col_word;
-    req_data.page_words = nand_config.page_bytes[15:2];
-    req_data.tag = head_request.tag;
-    req_data.retry = head_request.retry;
-    req_data.stream = head_request.stream;
-    req_data.count = head_request.stream ? COUNT_BITS'(stream_consumed) : head_request.count;
-  end
-
-  always_ff @(posedge clk_free) begin
-    if (enqueue) begin
-      queue[queue_tail] <= enqueue_request;
-    end
-  end
-
-  always_ff @(posedge clk_free) begin
-    if (!rst_n) begin
-      queue_head <= 2'd0;
-      queue_tail <= 2'd0;
-      queue_used <= 3'd0;
-    end else if (crossing_reset) begin
-      queue_head <= 2'd0;
-      queue_tail <= 2'd0;
-      queue_used <= 3'd0;
-    end else begin
-      if (enqueue) begin
-        queue_tail <= queue_tail + 2'd1;
-      end
-      if (dequeue) begin
-        queue_head <= queue_head + 2'd1;
-      end
-      queue_used <= queue_used + {2'd0, enqueue} - {2'd0, dequeue};
-    end
-  end
-
-  // Moves wait one cycle after the plane command, so the planes' output
-  // pages already hold the pages that 31h or 3Fh moved in
-  always_ff @(posedge clk_free) begin
-    if (!rst_n) begin
-      move_arm <= '0;
-      move_mask <= '0;
-      abort_mask <= '0;
-    end else begin
-      move_arm <= (do_move ? group_mask : '0) & ~reset_planes;
-      move_mask <= (move_mask | move_arm) & ~reset_planes & ~(step_move ? step_mask : '0);
-      if (crossing_reset) begin
-        abort_mask <= '0;
+    next_request = '0;
+    next_request.page_words = nand_config.page_bytes[15:2];
+    next_request.tag = tag_counter;
+    if (choose_program) begin
+      if (commit_send) begin
+        next_request.kind = REQ_COMMIT;
+        next_request.plane = commit_plane;
+        next_request.tag = commit_tag;
+        next_request.count = pack_count;
       end else begin
-        abort_mask <= (abort_mask | reset_planes) & ~(step_abort ? step_mask : '0);
+        next_request.kind = REQ_PROGRAM;
+        next_request.plane = program_plane;
+        next_request.page_row = program_row[PAGE_ROW_BITS-1:0];
+        next_request.col_word = segment_col_word;
+        next_request.tag = program_tag;
+        next_request.count = segment_previous_count;
+      end
+    end else begin
+      next_request.plane = send_plane;
+      next_request.page_row = plane_output_page[send_plane];
+      if (send_abort) begin
+        next_request.kind = REQ_ABORT;
+      end else begin
+        if (read_column[send_plane]) begin
+          next_request.kind = REQ_COLUMN;
+        end else begin
+          next_request.kind = REQ_READ;
+        end
+        next_request.col_word = read_col_word[send_plane];
+        next_request.tag = read_tag[send_plane];
+        next_request.retry = read_retry[send_plane];
+        next_request.stream = read_stream[send_plane];
+        if (read_stream[send_plane]) begin
+          next_request.count = COUNT_BITS'(stream_consumed);
+        end
       end
     end
+    next_request.die = {1'b0, choose_program ? (commit_send ? commit_plane[3:1] : program_plane[3:1]) : send_plane[3:1]};
   end
 
-  // Tags, tag loads for moves and stream restarts
+  // Tags and stream restarts. A move restarts the stream two cycles after
+  // 31h or 3Fh, when the stream plane's output page holds the moved page.
   always_ff @(posedge clk_free) begin
     if (!rst_n) begin
       tag_counter <= '0;
-      tag_load <= '0;
       stream_restart <= 1'b0;
       stream_plane <= 4'd0;
+      move_stream_arm <= 1'b0;
+      move_stream_go <= 1'b0;
     end else begin
-      tag_load <= '0;
       stream_restart <= 1'b0;
-      tag_counter <= park_tag + TAG_BITS'(park_stream);
-      if (step_move) begin
-        tag_load <= step_mask;
+      move_stream_arm <= do_move & (|(group_mask & stream_mask)) & ~park_stream;
+      move_stream_go <= move_stream_arm & ~park_stream;
+      if (new_window) begin
+        tag_counter <= tag_counter + 1'b1;
       end
       if ((do_read && !do_read_queued) || do_column_plane) begin
         stream_restart <= 1'b1;
         stream_plane <= row_plane;
       end
-      if (do_column || step_stream || park_stream) begin
+      if (do_column || park_stream || (move_stream_go && !park_stream)) begin
         stream_restart <= 1'b1;
       end
     end
   end
 
-  // Restart arguments, valid with stream_restart. A command decoded in the
-  // same cycle as a step is newer and wins.
+  // Restart arguments. They matter only with stream_restart, so a command
+  // that may restart the stream loads them before its die is known to be
+  // ready, which keeps the ready mux off their enables. The row's upper bits
+  // carry over to 05h and moves, and are loaded only on a real restart.
+  assign restart_candidate = command_cycle
+                           & (((bus_byte == 8'h30) & (sequence_context == CTX_READ) & (address_count == 3'd5))
+                              | ((bus_byte == 8'hE0) & (sequence_context == CTX_COLUMN) & (address_count == 3'd2))
+                              | ((bus_byte == 8'hE0) & (sequence_context == CTX_COLUMN_PLANE) & (address_count == 3'd5)));
+
   always_ff @(posedge clk_free) begin
-    if (step_stream) begin
-      stream_epoch <= step_tag;
+    if (do_move) begin
+      move_tag <= tag_counter;
+    end
+    if (move_stream_go) begin
+      stream_epoch <= move_tag;
       stream_column <= 16'h0000;
-      stream_row <= {stream_row[ROW_BITS-1:PAGE_ROW_BITS], plane_output_page[step_plane]};
+      stream_row[PAGE_ROW_BITS-1:0] <= plane_output_page[stream_plane];
     end
-    if (step_move) begin
-      tag_value <= step_tag;
-    end
-    if ((do_read && !do_read_queued) || do_column_plane) begin
+    if (restart_candidate) begin
       stream_epoch <= tag_counter;
       stream_column <= column_now;
-      stream_row <= {row_now[ROW_BITS-1:PAGE_ROW_BITS], single_request.page_row};
-    end
-    if (do_column) begin
-      stream_epoch <= tag_counter;
-      stream_column <= column_now;
-      stream_row <= {stream_row[ROW_BITS-1:PAGE_ROW_BITS], single_request.page_row};
+      stream_row[PAGE_ROW_BITS-1:0] <= restart_page;
     end
     if (park_stream) begin
-      stream_epoch <= park_tag;
+      stream_epoch <= tag_counter;
       stream_column <= PARK_COLUMN;
+    end
+    if ((do_read && !do_read_queued) || do_column_plane) begin
+      stream_row[ROW_BITS-1:PAGE_ROW_BITS] <= row_now[ROW_BITS-1:PAGE_ROW_BITS];
     end
   end
 

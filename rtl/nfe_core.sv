@@ -67,18 +67,15 @@ module nfe_core
   logic [3:0]                          stream_plane;
   logic [NUM_PLANES-1:0][4:0]          fetch_room;
   logic [NUM_PLANES-1:0]               fetch_top_off;
-  logic [NUM_PLANES-1:0][1:0]          window_generation;
   logic                                fetch_commit;
   logic [3:0]                          fetch_commit_plane;
   logic [4:0]                          fetch_commit_beats;
   logic                                fill_a_valid;
   logic [3:0]                          fill_a_plane;
-  logic [1:0]                          fill_a_generation;
   logic [31:0]                         fill_a_data;
   logic                                fill_a_error;
   logic                                fill_b_valid;
   logic [3:0]                          fill_b_plane;
-  logic [1:0]                          fill_b_generation;
   logic [31:0]                         fill_b_data;
   logic                                fill_b_error;
   logic [NUM_PLANES-1:0]               fill_ready_request;
@@ -130,18 +127,15 @@ module nfe_core
     .stream_plane(stream_plane),
     .fetch_room(fetch_room),
     .fetch_top_off(fetch_top_off),
-    .window_generation(window_generation),
     .fetch_commit(fetch_commit),
     .fetch_commit_plane(fetch_commit_plane),
     .fetch_commit_beats(fetch_commit_beats),
     .fill_a_valid(fill_a_valid),
     .fill_a_plane(fill_a_plane),
-    .fill_a_generation(fill_a_generation),
     .fill_a_data(fill_a_data),
     .fill_a_error(fill_a_error),
     .fill_b_valid(fill_b_valid),
     .fill_b_plane(fill_b_plane),
-    .fill_b_generation(fill_b_generation),
     .fill_b_data(fill_b_data),
     .fill_b_error(fill_b_error),
     .fill_ready_request(fill_ready_request),
@@ -209,18 +203,15 @@ module nfe_core
     .stream_plane(stream_plane),
     .fetch_room(fetch_room),
     .fetch_top_off(fetch_top_off),
-    .window_generation(window_generation),
     .fetch_commit(fetch_commit),
     .fetch_commit_plane(fetch_commit_plane),
     .fetch_commit_beats(fetch_commit_beats),
     .fill_a_valid(fill_a_valid),
     .fill_a_plane(fill_a_plane),
-    .fill_a_generation(fill_a_generation),
     .fill_a_data(fill_a_data),
     .fill_a_error(fill_a_error),
     .fill_b_valid(fill_b_valid),
     .fill_b_plane(fill_b_plane),
-    .fill_b_generation(fill_b_generation),
     .fill_b_data(fill_b_data),
     .fill_b_error(fill_b_error),
     .fill_ready_request(fill_ready_request),

@@ -56,18 +56,15 @@ module nfe_host_engine
   input  logic [3:0]                            stream_plane,
   input  logic [NUM_PLANES-1:0][4:0]            fetch_room,
   input  logic [NUM_PLANES-1:0]                 fetch_top_off,
-  input  logic [NUM_PLANES-1:0][1:0]            window_generation,
   output logic                                  fetch_commit,
   output logic [3:0]                            fetch_commit_plane,
   output logic [4:0]                            fetch_commit_beats,
   output logic                                  fill_a_valid,
   output logic [3:0]                            fill_a_plane,
-  output logic [1:0]                            fill_a_generation,
   output logic [31:0]                           fill_a_data,
   output logic                                  fill_a_error,
   output logic                                  fill_b_valid,
   output logic [3:0]                            fill_b_plane,
-  output logic [1:0]                            fill_b_generation,
   output logic [31:0]                           fill_b_data,
   output logic                                  fill_b_error,
   input  logic [NUM_PLANES-1:0]                 fill_ready_request,
@@ -107,6 +104,7 @@ module nfe_host_engine
   localparam int INFLIGHT_BITS = 10;
   localparam int TOTAL_BITS = 12;
   localparam int RESPONSE_BITS = 8;
+  localparam int TOTAL_RESPONSE_BITS = RESPONSE_BITS + 1;
 
   function automatic logic [4:0] beats_to_boundary(logic [AXI_ADDR_BITS-1:0] byte_address);
     if (byte_address[11:7] == 5'h1F) begin
@@ -115,24 +113,29 @@ module nfe_host_engine
     return 5'd16;
   endfunction
 
-  // Per-plane state
+  // Per-plane state. Every register here is loaded from one shared value,
+  // so there is no arithmetic per plane.
   logic [NUM_PLANES-1:0][AXI_ADDR_BITS-1:0] head_address;
   logic [NUM_PLANES-1:0]                    address_valid;
   logic [NUM_PLANES-1:0][AXI_ADDR_BITS-1:0] tail_address;
   logic [NUM_PLANES-1:0]                    tail_valid;
   logic [NUM_PLANES-1:0][BEAT_BITS-1:0]     beats_left;
-  logic [NUM_PLANES-1:0][INFLIGHT_BITS-1:0] inflight;
-  logic [NUM_PLANES-1:0][INFLIGHT_BITS-1:0] drop;
+  logic [NUM_PLANES-1:0][INFLIGHT_BITS-1:0] issued;
+  logic [NUM_PLANES-1:0][INFLIGHT_BITS-1:0] returned;
+  logic [NUM_PLANES-1:0][INFLIGHT_BITS-1:0] stale_mark;
+  logic [NUM_PLANES-1:0]                    dropping;
   logic [NUM_PLANES-1:0][BEAT_BITS-1:0]     arrival_beat;
   logic [NUM_PLANES-1:0][PAGE_ROW_BITS-1:0] arrival_row;
   logic [NUM_PLANES-1:0][2:0]               plane_retry;
-  logic [NUM_PLANES-1:0][RESPONSE_BITS-1:0] responses_due;
+  logic [NUM_PLANES-1:0][RESPONSE_BITS-1:0] aw_count;
+  logic [NUM_PLANES-1:0][RESPONSE_BITS-1:0] b_count;
+  logic [NUM_PLANES-1:0][RESPONSE_BITS-1:0] done_mark;
   logic [NUM_PLANES-1:0]                    response_fail;
   logic [NUM_PLANES-1:0]                    done_valid;
   logic [NUM_PLANES-1:0][TAG_BITS-1:0]      done_tag;
   logic [NUM_PLANES-1:0]                    done_fail;
-  logic [NUM_PLANES-1:0][RESPONSE_BITS-1:0] done_remaining;
   logic [TOTAL_BITS-1:0]                    total_inflight;
+  logic [TOTAL_RESPONSE_BITS-1:0]           total_responses;
   logic [BEAT_BITS-1:0]                     page_beats;
   logic [23:0]                              stride_gap;
 
@@ -158,6 +161,7 @@ module nfe_host_engine
   logic [AXI_ADDR_BITS-1:0] address_result;
   logic [3:0]               address_plane;
   logic [1:0]               address_kind;
+  logic [BEAT_BITS-1:0]     address_beats;
   logic                     address_start;
   logic [15:0]              address_column;
   logic                     address_start_q;
@@ -176,14 +180,16 @@ module nfe_host_engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       address_start_q <= 1'b0;
-      address_plane <= '0;
-      address_kind <= '0;
     end else begin
       address_start_q <= address_start;
-      if (address_start) begin
-        address_plane <= command_plane;
-        address_kind <= command_kind;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (address_start) begin
+      address_plane <= command_plane;
+      address_kind <= command_kind;
+      address_beats <= command_page_words[COL_WORD_BITS-1:1] - BEAT_BITS'(command_col_word[COL_WORD_BITS-1:1]);
     end
   end
 
@@ -205,10 +211,7 @@ module nfe_host_engine
 
   // Page geometry for the fetch
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      page_beats <= '0;
-      stride_gap <= '0;
-    end else if (command_accept && command_kind == COMMAND_FILL) begin
+    if (command_accept && command_kind == COMMAND_FILL) begin
       page_beats <= command_page_words[COL_WORD_BITS-1:1];
       stride_gap <= core_config.page_stride - {8'd0, command_page_words, 2'b00};
     end
@@ -249,70 +252,89 @@ module nfe_host_engine
     end
   end
 
-  // Beat routing by RID
+  // Beat routing by RID. Beats of a fill that was restarted are dropped
+  // here while they are older than the stale mark taken at the restart.
   logic                     advance;
   logic [3:0]               route_plane;
   logic                     route_known;
   logic                     route_error;
+  logic                     route_stale;
   logic                     route_deliver;
+  logic [INFLIGHT_BITS-1:0] route_returned;
+  logic [BEAT_BITS-1:0]     route_beat;
+  logic [PAGE_ROW_BITS-1:0] route_row;
+  logic                     route_row_end;
   logic                     lookup_valid;
+  logic [3:0]               lookup_plane;
+  logic                     lookup_error;
   logic [63:0]              lookup_data;
   logic [3:0]               lookup_die;
   logic [PAGE_ROW_BITS-1:0] lookup_row;
   logic [BEAT_BITS-1:0]     lookup_beat;
   logic [2:0]               lookup_retry;
-  logic [6:0]               lookup_side;
 
   assign rbuf_take = rbuf_count != 2'd0 && advance;
   assign route_plane = rbuf_head[69:66];
   assign route_error = rbuf_head[65:64] != 2'b00;
   assign route_known = route_plane < 4'(NUM_PLANES);
-  assign route_deliver = rbuf_take && route_known && drop[route_plane] == '0;
+  assign route_returned = returned[route_plane];
+  assign route_stale = dropping[route_plane] && route_returned != stale_mark[route_plane];
+  assign route_deliver = rbuf_take && route_known && !route_stale;
+  assign route_beat = arrival_beat[route_plane];
+  assign route_row = arrival_row[route_plane];
+  assign route_row_end = route_beat + BEAT_BITS'(1) == page_beats;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_valid <= 1'b0;
     end else if (advance) begin
-      lookup_valid <= route_deliver;
+      lookup_valid <= route_deliver && !plane_drop[route_plane];
+    end else if (plane_drop[lookup_plane]) begin
+      lookup_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance && route_deliver) begin
       lookup_data <= rbuf_head[63:0];
+      lookup_plane <= route_plane;
+      lookup_error <= route_error;
       lookup_die <= route_plane >> 1;
-      lookup_row <= arrival_row[route_plane];
-      lookup_beat <= arrival_beat[route_plane];
+      lookup_row <= route_row;
+      lookup_beat <= route_beat;
       lookup_retry <= plane_retry[route_plane];
-      lookup_side <= {route_plane, window_generation[route_plane], route_error};
     end
   end
 
   // Injector
   logic        injector_valid;
   logic [63:0] injector_data;
-  logic [6:0]  injector_side;
+  logic [3:0]  injector_plane;
+  logic        injector_error;
   logic        injector_busy;
 
   nfe_injector #(
-    .SIDE_BITS(7)
+    .NUM_PLANES(NUM_PLANES)
   ) u_injector (
     .clk(clk),
     .rst_n(rst_n),
     .advance(advance),
+    .cancel(plane_drop),
     .inj_enable(core_config.inj_enable),
     .inj_seed(core_config.inj_seed),
     .rate(core_config.rate),
     .in_valid(lookup_valid),
     .in_data(lookup_data),
+    .in_plane(lookup_plane),
+    .in_error(lookup_error),
     .in_die(lookup_die),
     .in_page_row(lookup_row),
     .in_beat(lookup_beat),
     .in_retry(lookup_retry),
-    .in_side(lookup_side),
     .out_valid(injector_valid),
     .out_data(injector_data),
-    .out_side(injector_side),
+    .out_plane(injector_plane),
+    .out_error(injector_error),
     .busy(injector_busy)
   );
 
@@ -321,47 +343,55 @@ module nfe_host_engine
   // alternate cycles while one window takes a beat every other cycle.
   logic        hold_valid;
   logic [3:0]  hold_plane;
-  logic [1:0]  hold_generation;
   logic [31:0] hold_data;
   logic        can_emit;
 
-  assign can_emit = injector_valid && !(hold_valid && hold_plane == injector_side[6:3]);
+  assign can_emit = injector_valid && !(hold_valid && hold_plane == injector_plane);
   assign advance = !injector_valid || can_emit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
     end else begin
-      hold_valid <= can_emit;
+      hold_valid <= can_emit && !plane_drop[injector_plane];
     end
   end
 
   always_ff @(posedge clk) begin
     if (can_emit) begin
-      hold_plane <= injector_side[6:3];
-      hold_generation <= injector_side[2:1];
+      hold_plane <= injector_plane;
       hold_data <= injector_data[63:32];
     end
   end
 
   assign fill_b_valid = can_emit;
-  assign fill_b_plane = injector_side[6:3];
-  assign fill_b_generation = injector_side[2:1];
+  assign fill_b_plane = injector_plane;
   assign fill_b_data = injector_data[31:0];
-  assign fill_b_error = injector_side[0];
+  assign fill_b_error = injector_error;
   assign fill_a_valid = hold_valid;
   assign fill_a_plane = hold_plane;
-  assign fill_a_generation = hold_generation;
   assign fill_a_data = hold_data;
   assign fill_a_error = 1'b0;
+
+  // Shared head address write port. The address unit always wins, and the
+  // AR update, the W update and a segment pop wait their turn.
+  logic                     ar_update_fire;
+  logic                     w_update_pending;
+  logic                     w_update_fire;
+  logic                     pop_fire;
+  logic [3:0]               pop_plane;
+  logic [AXI_ADDR_BITS-1:0] head_write_value;
+  logic [BEAT_BITS-1:0]     left_write_value;
 
   // AR engine
   typedef enum logic [2:0] {
     AR_PICK,
+    AR_LOAD,
     AR_SIZE,
     AR_NEXT,
     AR_WRAP,
-    AR_ISSUE
+    AR_ISSUE,
+    AR_UPDATE
   } ar_state_t;
 
   ar_state_t                ar_state;
@@ -377,48 +407,71 @@ module nfe_host_engine
   logic                     stream_wants;
   logic                     ar_commit;
   logic                     ar_stale_now;
+  logic [INFLIGHT_BITS-1:0] issued_sum;
 
   logic [AXI_ADDR_BITS-1:0] size_address;
   logic [BEAT_BITS-1:0]     size_left;
   logic [4:0]               size_room;
   logic [4:0]               size_boundary;
   logic [4:0]               size_beats;
+  logic                     size_room_ok;
   logic                     size_cap_ok;
+  logic [INFLIGHT_BITS-1:0] size_inflight;
   logic                     size_eligible;
 
+  // The stream plane jumps the scan only when a burst for it can go, so
+  // it never starves the others while it waits for room
   assign stream_wants = stream_valid && stream_plane < 4'(NUM_PLANES) && address_valid[stream_plane]
-                        && fetch_room[stream_plane] != '0;
+                        && (fetch_room[stream_plane] == 5'd16
+                            || (fetch_top_off[stream_plane] && fetch_room[stream_plane] != '0));
   assign ar_stale_now = ar_stale || plane_drop[ar_plane];
   assign ar_commit = ar_state == AR_ISSUE && axi_arready;
+  assign issued_sum = issued[ar_plane] + INFLIGHT_BITS'(ar_beats);
 
-  assign size_address = head_address[ar_plane];
-  assign size_left = beats_left[ar_plane];
-  assign size_room = fetch_room[ar_plane];
+  logic                     size_top_off;
+  logic                     size_valid;
+
+  // The chosen plane's state is registered in AR_LOAD, so the 8:1 selects
+  // and the sizing arithmetic sit in separate cycles
+  always_ff @(posedge clk) begin
+    if (ar_state == AR_LOAD) begin
+      size_address <= head_address[ar_plane];
+      size_left <= beats_left[ar_plane];
+      size_room <= fetch_room[ar_plane];
+      size_top_off <= fetch_top_off[ar_plane];
+      size_valid <= address_valid[ar_plane];
+      size_inflight <= issued[ar_plane] - returned[ar_plane];
+    end
+  end
+
   assign size_boundary = beats_to_boundary(size_address);
 
-  // Normal bursts wait for room for the whole length. A window still short
-  // of its fill-ready tops the ring off with a shorter burst, because full
-  // length may never fit in the last few free slots.
+  // A normal burst waits for room for 16 beats, which is also what a
+  // window reports as busy, so the clock never stops with a burst that
+  // could go. A window still short of its fill-ready tops the ring off
+  // with a shorter burst, because full length may never fit in the last
+  // few free slots.
   always_comb begin
     size_beats = size_boundary;
     if (size_left < BEAT_BITS'(size_beats)) begin
       size_beats = size_left[4:0];
     end
-    if (fetch_top_off[ar_plane] && size_room < size_beats) begin
+    if (size_top_off && size_room < size_beats) begin
       size_beats = size_room;
     end
   end
 
+  assign size_room_ok = size_top_off ? size_room >= size_beats : size_room == 5'd16;
   assign size_cap_ok = core_config.max_other_beats == '0 || ar_for_stream
                        || other_inflight + TOTAL_BITS'(size_beats) <= TOTAL_BITS'(core_config.max_other_beats);
-  assign size_eligible = address_valid[ar_plane] && size_beats != '0 && size_room >= size_beats
-                         && size_cap_ok && !ar_stale_now;
+  assign size_eligible = size_valid && size_beats != '0 && size_room_ok && size_cap_ok
+                         && !ar_stale_now && !size_inflight[INFLIGHT_BITS-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       other_inflight <= '0;
     end else if (stream_valid && stream_plane < 4'(NUM_PLANES)) begin
-      other_inflight <= total_inflight - TOTAL_BITS'(inflight[stream_plane]);
+      other_inflight <= total_inflight - TOTAL_BITS'(issued[stream_plane] - returned[stream_plane]);
     end else begin
       other_inflight <= total_inflight;
     end
@@ -429,11 +482,9 @@ module nfe_host_engine
       ar_state <= AR_PICK;
       ar_scan <= '0;
       ar_plane <= '0;
-      ar_for_stream <= 1'b0;
       ar_stale <= 1'b0;
       axi_arvalid <= 1'b0;
       axi_arid <= '0;
-      axi_araddr <= '0;
       axi_arlen <= '0;
     end else begin
       if (plane_drop[ar_plane]) begin
@@ -444,32 +495,28 @@ module nfe_host_engine
           ar_stale <= 1'b0;
           if (stream_wants) begin
             ar_plane <= stream_plane;
-            ar_for_stream <= 1'b1;
           end else begin
             ar_plane <= ar_scan;
-            ar_for_stream <= stream_valid && ar_scan == stream_plane;
             ar_scan <= (ar_scan == 4'(NUM_PLANES - 1)) ? '0 : ar_scan + 4'd1;
           end
+          ar_state <= AR_LOAD;
+        end
+
+        AR_LOAD: begin
           ar_state <= AR_SIZE;
         end
 
         AR_SIZE: begin
-          ar_beats <= size_beats;
-          ar_wraps <= size_left == BEAT_BITS'(size_beats);
-          ar_next_left <= size_left - BEAT_BITS'(size_beats);
-          ar_next_address <= size_address + {{(AXI_ADDR_BITS-8){1'b0}}, size_beats, 3'b000};
-          axi_araddr <= size_address;
-          axi_arlen <= {4'd0, size_beats[3:0] - 4'd1};
-          axi_arid <= ar_plane;
-          ar_state <= size_eligible ? AR_NEXT : AR_PICK;
+          if (size_eligible) begin
+            axi_arlen <= {4'd0, size_beats[3:0] - 4'd1};
+            axi_arid <= ar_plane;
+            ar_state <= AR_NEXT;
+          end else begin
+            ar_state <= AR_PICK;
+          end
         end
 
-        // At the page end the fetch runs on into the next row
         AR_NEXT: begin
-          if (ar_wraps) begin
-            ar_next_address <= ar_next_address + {{(AXI_ADDR_BITS-24){1'b0}}, stride_gap};
-            ar_next_left <= page_beats;
-          end
           if (ar_stale_now) begin
             ar_state <= AR_PICK;
           end else begin
@@ -489,6 +536,12 @@ module nfe_host_engine
         AR_ISSUE: begin
           if (axi_arready) begin
             axi_arvalid <= 1'b0;
+            ar_state <= AR_UPDATE;
+          end
+        end
+
+        AR_UPDATE: begin
+          if (ar_stale_now || !address_done) begin
             ar_state <= AR_PICK;
           end
         end
@@ -500,6 +553,37 @@ module nfe_host_engine
     end
   end
 
+  always_ff @(posedge clk) begin
+    case (ar_state)
+      AR_PICK: begin
+        ar_for_stream <= stream_wants || (stream_valid && ar_scan == stream_plane);
+      end
+
+      AR_SIZE: begin
+        ar_beats <= size_beats;
+        ar_wraps <= size_left == BEAT_BITS'(size_beats);
+        ar_next_left <= size_left - BEAT_BITS'(size_beats);
+        axi_araddr <= size_address;
+      end
+
+      AR_NEXT: begin
+        ar_next_address <= axi_araddr + {{(AXI_ADDR_BITS-8){1'b0}}, ar_beats, 3'b000};
+      end
+
+      // At the page end the fetch runs on into the next row
+      AR_WRAP: begin
+        if (ar_wraps) begin
+          ar_next_address <= ar_next_address + {{(AXI_ADDR_BITS-24){1'b0}}, stride_gap};
+          ar_next_left <= page_beats;
+        end
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  assign ar_update_fire = ar_state == AR_UPDATE && !ar_stale_now && !address_done;
   assign fetch_commit = ar_commit && !ar_stale_now;
   assign fetch_commit_plane = ar_plane;
   assign fetch_commit_beats = ar_beats;
@@ -507,6 +591,7 @@ module nfe_host_engine
   // W engine
   typedef enum logic [2:0] {
     W_PICK,
+    W_LOAD,
     W_SIZE,
     W_NEXT,
     W_ADDRESS,
@@ -524,6 +609,7 @@ module nfe_host_engine
   logic                     w_lanes_issued;
   logic                     w_last_sent;
   logic [AXI_ADDR_BITS-1:0] w_next_address;
+  logic [5:0]               w_burst_words;
   logic [2:0]               w_reserved;
 
   logic [AXI_ADDR_BITS-1:0] drain_address;
@@ -534,25 +620,37 @@ module nfe_host_engine
   logic [10:0]              drain_lanes;
   logic [4:0]               drain_beats;
   logic [5:0]               drain_burst_words;
+  logic [RESPONSE_BITS-1:0] drain_responses;
   logic                     drain_eligible;
 
-  assign drain_address = head_address[w_plane];
-  assign drain_words = drain_available[w_plane];
-  assign drain_is_closed = drain_closed[w_plane];
+  logic drain_valid;
+
+  always_ff @(posedge clk) begin
+    if (w_state == W_LOAD) begin
+      drain_address <= head_address[w_plane];
+      drain_words <= drain_available[w_plane];
+      drain_is_closed <= drain_closed[w_plane];
+      drain_valid <= address_valid[w_plane];
+      drain_responses <= aw_count[w_plane] - b_count[w_plane];
+    end
+  end
+
   assign drain_odd_start = drain_address[2];
   assign drain_boundary = beats_to_boundary(drain_address);
   assign drain_lanes = {1'b0, drain_words} + {10'd0, drain_odd_start};
 
+  // An open segment drains only in bursts of 32 words, the same rule that
+  // its window reports as busy
   always_comb begin
     drain_beats = drain_boundary;
-    drain_eligible = address_valid[w_plane] && !plane_drop[w_plane];
+    drain_eligible = drain_valid && !w_aborted && !plane_drop[w_plane] && drain_responses != '1;
     if (drain_is_closed) begin
       if (drain_lanes[10:1] + {9'd0, drain_lanes[0]} < 10'(drain_boundary)) begin
         drain_beats = drain_lanes[5:1] + {4'd0, drain_lanes[0]};
       end
       drain_eligible = drain_eligible && drain_words != '0;
     end else begin
-      drain_eligible = drain_eligible && drain_lanes >= {5'd0, drain_boundary, 1'b0};
+      drain_eligible = drain_eligible && drain_words >= 10'd32;
     end
     drain_burst_words = {drain_beats, 1'b0} - {5'd0, drain_odd_start};
     if (drain_words < 10'(drain_burst_words)) begin
@@ -580,38 +678,42 @@ module nfe_host_engine
       w_state <= W_PICK;
       w_scan <= '0;
       w_plane <= '0;
-      w_beats <= '0;
-      w_lane <= '0;
-      w_lane_end <= '0;
       w_aborted <= 1'b0;
-      w_first_lane <= 1'b0;
-      w_lanes_issued <= 1'b0;
-      w_last_sent <= 1'b0;
+      w_update_pending <= 1'b0;
       axi_awvalid <= 1'b0;
       axi_awid <= '0;
-      axi_awaddr <= '0;
       axi_awlen <= '0;
     end else begin
       if (plane_drop[w_plane]) begin
         w_aborted <= 1'b1;
       end
+      if (aw_commit) begin
+        w_update_pending <= !w_aborted && !plane_drop[w_plane];
+      end else if (w_update_fire || plane_drop[w_plane]) begin
+        w_update_pending <= 1'b0;
+      end
       case (w_state)
         W_PICK: begin
-          w_plane <= w_scan;
-          w_scan <= (w_scan == 4'(NUM_PLANES - 1)) ? '0 : w_scan + 4'd1;
-          w_aborted <= 1'b0;
+          if (!w_update_pending) begin
+            w_plane <= w_scan;
+            w_scan <= (w_scan == 4'(NUM_PLANES - 1)) ? '0 : w_scan + 4'd1;
+            w_aborted <= 1'b0;
+            w_state <= W_LOAD;
+          end
+        end
+
+        W_LOAD: begin
           w_state <= W_SIZE;
         end
 
         W_SIZE: begin
-          w_beats <= drain_beats;
-          w_lane <= {5'd0, drain_odd_start};
-          w_lane_end <= drain_burst_words + {5'd0, drain_odd_start};
-          w_next_address <= drain_address + {{(AXI_ADDR_BITS-8){1'b0}}, drain_burst_words, 2'b00};
-          axi_awaddr <= {drain_address[AXI_ADDR_BITS-1:3], 3'b000};
-          axi_awlen <= {4'd0, drain_beats[3:0] - 4'd1};
-          axi_awid <= w_plane;
-          w_state <= drain_eligible ? W_NEXT : W_PICK;
+          if (drain_eligible) begin
+            axi_awlen <= {4'd0, drain_beats[3:0] - 4'd1};
+            axi_awid <= w_plane;
+            w_state <= W_NEXT;
+          end else begin
+            w_state <= W_PICK;
+          end
         end
 
         // A burst that lost its plane before AW went out is dropped here
@@ -627,24 +729,11 @@ module nfe_host_engine
         W_ADDRESS: begin
           if (axi_awready) begin
             axi_awvalid <= 1'b0;
-            w_first_lane <= 1'b1;
-            w_lanes_issued <= 1'b0;
-            w_last_sent <= 1'b0;
             w_state <= W_DATA;
           end
         end
 
         W_DATA: begin
-          if (lane_issue) begin
-            w_lane <= w_lane + 6'd1;
-            w_first_lane <= 1'b0;
-            if (lane_is_last) begin
-              w_lanes_issued <= 1'b1;
-            end
-          end
-          if (w_handshake && axi_wlast) begin
-            w_last_sent <= 1'b1;
-          end
           if (w_lanes_issued && (w_last_sent || (w_handshake && axi_wlast))) begin
             w_state <= W_PICK;
           end
@@ -656,6 +745,46 @@ module nfe_host_engine
       endcase
     end
   end
+
+  always_ff @(posedge clk) begin
+    case (w_state)
+      W_SIZE: begin
+        w_beats <= drain_beats;
+        w_lane <= {5'd0, drain_odd_start};
+        w_lane_end <= drain_burst_words + {5'd0, drain_odd_start};
+        w_burst_words <= drain_burst_words;
+        axi_awaddr <= {drain_address[AXI_ADDR_BITS-1:3], 3'b000};
+      end
+
+      W_NEXT: begin
+        w_next_address <= drain_address + {{(AXI_ADDR_BITS-8){1'b0}}, w_burst_words, 2'b00};
+      end
+
+      W_ADDRESS: begin
+        w_first_lane <= 1'b1;
+        w_lanes_issued <= 1'b0;
+        w_last_sent <= 1'b0;
+      end
+
+      W_DATA: begin
+        if (lane_issue) begin
+          w_lane <= w_lane + 6'd1;
+          w_first_lane <= 1'b0;
+          if (lane_is_last) begin
+            w_lanes_issued <= 1'b1;
+          end
+        end
+        if (w_handshake && axi_wlast) begin
+          w_last_sent <= 1'b1;
+        end
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  assign w_update_fire = w_update_pending && !address_done && ar_state != AR_UPDATE;
 
   // Lanes of an aborted burst are walked without reading, so their strobes stay 0
   assign drain_read_valid = lane_issue;
@@ -688,16 +817,19 @@ module nfe_host_engine
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      assembly_data <= '0;
       assembly_strobe <= '0;
     end else if (drain_data_valid) begin
       if (beat_push) begin
-        assembly_data <= '0;
         assembly_strobe <= '0;
       end else begin
-        assembly_data <= beat_data;
         assembly_strobe <= beat_strobe;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_data_valid) begin
+      assembly_data <= beat_data;
     end
   end
 
@@ -719,32 +851,43 @@ module nfe_host_engine
   end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 3; slot++) begin
-      if (w_queue_pop) begin
-        if (beat_push && 2'(slot) == w_queue_count - 2'd1) begin
-          w_queue[slot] <= {beat_last, beat_strobe, beat_data};
-        end else if (slot < 2) begin
-          w_queue[slot] <= w_queue[(slot < 2) ? slot + 1 : slot];
-        end
-      end else if (beat_push && 2'(slot) == w_queue_count) begin
-        w_queue[slot] <= {beat_last, beat_strobe, beat_data};
+    if (w_queue_pop) begin
+      if (beat_push && w_queue_count == 2'd2) begin
+        w_queue[1] <= {beat_last, beat_strobe, beat_data};
+      end else begin
+        w_queue[1] <= w_queue[2];
       end
+      if (beat_push && w_queue_count == 2'd1) begin
+        w_queue[0] <= {beat_last, beat_strobe, beat_data};
+      end else begin
+        w_queue[0] <= w_queue[1];
+      end
+    end else if (beat_push) begin
+      case (w_queue_count)
+        2'd0: w_queue[0] <= {beat_last, beat_strobe, beat_data};
+        2'd1: w_queue[1] <= {beat_last, beat_strobe, beat_data};
+        default: w_queue[2] <= {beat_last, beat_strobe, beat_data};
+      endcase
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_wvalid <= 1'b0;
-      axi_wdata <= '0;
-      axi_wstrb <= '0;
       axi_wlast <= 1'b0;
+      axi_wstrb <= '0;
     end else if (w_queue_pop) begin
       axi_wvalid <= 1'b1;
       axi_wlast <= w_queue_head[72];
       axi_wstrb <= w_queue_head[71:64];
-      axi_wdata <= w_queue_head[63:0];
     end else if (axi_wready) begin
       axi_wvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_queue_pop) begin
+      axi_wdata <= w_queue_head[63:0];
     end
   end
 
@@ -757,101 +900,141 @@ module nfe_host_engine
   end
 
   // B responses
-  logic                  b_valid_q;
-  logic [3:0]            b_plane_q;
-  logic                  b_error_q;
-  logic [NUM_PLANES-1:0] b_hit;
+  logic                     b_valid_q;
+  logic [3:0]               b_plane_q;
+  logic                     b_error_q;
+  logic                     b_for_done;
+  logic [RESPONSE_BITS-1:0] b_count_sum;
+  logic [RESPONSE_BITS-1:0] aw_count_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_bready <= 1'b0;
       b_valid_q <= 1'b0;
-      b_plane_q <= '0;
-      b_error_q <= 1'b0;
     end else begin
       axi_bready <= 1'b1;
       b_valid_q <= axi_bvalid && axi_bready;
-      b_plane_q <= axi_bid;
-      b_error_q <= axi_bresp != 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_plane_q <= axi_bid;
+    b_error_q <= axi_bresp != 2'b00;
+  end
+
+  // A response counts against the committed program while that program
+  // still waits for its marked responses, and against the next otherwise
+  assign b_for_done = done_valid[b_plane_q] && b_count[b_plane_q] != done_mark[b_plane_q];
+  assign b_count_sum = b_count[b_plane_q] + RESPONSE_BITS'(1);
+  assign aw_count_sum = aw_count[w_plane] + RESPONSE_BITS'(1);
+
+  // Segment pops, one plane per cycle in scan order
+  logic [3:0] event_scan;
+  logic       pop_request;
+
+  assign pop_plane = event_scan;
+  assign pop_request = segment_done[pop_plane] && !plane_drop[pop_plane] && !w_update_pending
+                       && !((address_busy || address_start_q) && address_plane == pop_plane)
+                       && !(segment_commit[pop_plane] && done_valid[pop_plane]);
+  assign pop_fire = pop_request && !address_done && ar_state != AR_UPDATE;
+
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      segment_pop[plane] = pop_fire && pop_plane == 4'(plane);
     end
   end
 
   always_comb begin
-    for (int plane = 0; plane < NUM_PLANES; plane++) begin
-      b_hit[plane] = b_valid_q && b_plane_q == 4'(plane);
+    if (address_done) begin
+      head_write_value = address_result;
+    end else if (ar_state == AR_UPDATE) begin
+      head_write_value = ar_next_address;
+    end else if (w_update_pending) begin
+      head_write_value = w_next_address;
+    end else begin
+      head_write_value = tail_address[pop_plane];
     end
+    left_write_value = address_done ? address_beats : ar_next_left;
   end
 
   // Per-plane bookkeeping
-  logic [NUM_PLANES-1:0]                    r_hit;
-  logic [NUM_PLANES-1:0]                    r_dropped;
-  logic [NUM_PLANES-1:0]                    ar_hit;
-  logic [NUM_PLANES-1:0]                    aw_hit;
-  logic [NUM_PLANES-1:0]                    pop_allowed;
-  logic [NUM_PLANES-1:0][INFLIGHT_BITS-1:0] inflight_next;
-  logic [NUM_PLANES-1:0][RESPONSE_BITS-1:0] responses_next;
-  logic [NUM_PLANES-1:0]                    done_request;
-  logic [NUM_PLANES-1:0]                    done_ack;
-
-  // The head hands over only once any tail address is known
-  function automatic logic tail_address_settled(int plane);
-    return !((address_busy || address_start_q) && address_plane == 4'(plane));
-  endfunction
+  logic [NUM_PLANES-1:0] r_hit;
+  logic [NUM_PLANES-1:0] ar_hit;
+  logic [NUM_PLANES-1:0] aw_hit;
+  logic [NUM_PLANES-1:0] b_hit;
+  logic [NUM_PLANES-1:0] head_write;
+  logic [NUM_PLANES-1:0] left_write;
+  logic [NUM_PLANES-1:0] address_hit;
+  logic [NUM_PLANES-1:0] done_ack;
 
   always_comb begin
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
       r_hit[plane] = rbuf_take && route_plane == 4'(plane);
-      r_dropped[plane] = r_hit[plane] && drop[plane] != '0;
       ar_hit[plane] = ar_commit && ar_plane == 4'(plane);
       aw_hit[plane] = aw_commit && w_plane == 4'(plane);
-      inflight_next[plane] = inflight[plane] + (ar_hit[plane] ? INFLIGHT_BITS'(ar_beats) : '0)
-                             - INFLIGHT_BITS'(r_hit[plane]);
-      responses_next[plane] = responses_due[plane] + RESPONSE_BITS'(aw_hit[plane])
-                              - RESPONSE_BITS'(b_hit[plane]);
-      pop_allowed[plane] = segment_done[plane] && !plane_drop[plane] && tail_address_settled(plane)
-                           && !(segment_commit[plane] && done_valid[plane]);
+      b_hit[plane] = b_valid_q && b_plane_q == 4'(plane);
+      address_hit[plane] = address_done && address_plane == 4'(plane);
+      head_write[plane] = (address_hit[plane] && address_kind != COMMAND_TAIL)
+                          || (ar_update_fire && ar_plane == 4'(plane))
+                          || (w_update_fire && w_plane == 4'(plane))
+                          || segment_pop[plane];
+      left_write[plane] = (address_hit[plane] && address_kind == COMMAND_FILL)
+                          || (ar_update_fire && ar_plane == 4'(plane));
     end
   end
-
-  assign segment_pop = pop_allowed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       address_valid <= '0;
       tail_valid <= '0;
-      inflight <= '0;
-      drop <= '0;
-      responses_due <= '0;
+      issued <= '0;
+      returned <= '0;
+      stale_mark <= '0;
+      dropping <= '0;
+      aw_count <= '0;
+      b_count <= '0;
       response_fail <= '0;
       done_valid <= '0;
       total_inflight <= '0;
+      total_responses <= '0;
     end else begin
       total_inflight <= total_inflight + (ar_commit ? TOTAL_BITS'(ar_beats) : '0) - TOTAL_BITS'(rbuf_take && route_known);
+      total_responses <= total_responses + TOTAL_RESPONSE_BITS'(aw_commit) - TOTAL_RESPONSE_BITS'(b_valid_q);
       for (int plane = 0; plane < NUM_PLANES; plane++) begin
-        inflight[plane] <= inflight_next[plane];
-        responses_due[plane] <= responses_next[plane];
-
-        // Beats of a restarted fill are dropped as they return
-        if (plane_drop[plane]) begin
-          drop[plane] <= inflight_next[plane];
-        end else begin
-          drop[plane] <= drop[plane] - INFLIGHT_BITS'(r_dropped[plane])
-                         + ((ar_hit[plane] && ar_stale_now) ? INFLIGHT_BITS'(ar_beats) : '0);
+        if (ar_hit[plane]) begin
+          issued[plane] <= issued_sum;
+        end
+        if (r_hit[plane]) begin
+          returned[plane] <= route_returned + INFLIGHT_BITS'(1);
+        end
+        if (aw_hit[plane]) begin
+          aw_count[plane] <= aw_count_sum;
+        end
+        if (b_hit[plane]) begin
+          b_count[plane] <= b_count_sum;
         end
 
-        // Addresses
+        // Every beat issued before a restart is stale
+        if (plane_drop[plane]) begin
+          stale_mark[plane] <= ar_hit[plane] ? issued_sum : issued[plane];
+          dropping[plane] <= 1'b1;
+        end else if (r_hit[plane] && !route_stale) begin
+          dropping[plane] <= 1'b0;
+        end
+
         if (plane_drop[plane]) begin
           address_valid[plane] <= 1'b0;
-        end else if (address_done && address_plane == 4'(plane) && address_kind != COMMAND_TAIL) begin
+        end else if (address_hit[plane] && address_kind != COMMAND_TAIL) begin
           address_valid[plane] <= 1'b1;
-        end else if (pop_allowed[plane]) begin
+        end else if (segment_pop[plane]) begin
           address_valid[plane] <= tail_valid[plane];
         end
+
         if (plane_abort[plane] || (command_hit[plane] && command_kind == COMMAND_HEAD)) begin
           tail_valid[plane] <= 1'b0;
-        end else if (address_done && address_plane == 4'(plane) && address_kind == COMMAND_TAIL) begin
+        end else if (address_hit[plane] && address_kind == COMMAND_TAIL) begin
           tail_valid[plane] <= 1'b1;
-        end else if (pop_allowed[plane]) begin
+        end else if (segment_pop[plane]) begin
           tail_valid[plane] <= 1'b0;
         end
 
@@ -859,14 +1042,14 @@ module nfe_host_engine
         if (plane_abort[plane]) begin
           done_valid[plane] <= 1'b0;
           response_fail[plane] <= 1'b0;
-        end else if (pop_allowed[plane] && segment_commit[plane]) begin
+        end else if (segment_pop[plane] && segment_commit[plane]) begin
           done_valid[plane] <= 1'b1;
           response_fail[plane] <= 1'b0;
         end else begin
           if (done_ack[plane]) begin
             done_valid[plane] <= 1'b0;
           end
-          if (b_hit[plane] && b_error_q && !(done_valid[plane] && done_remaining[plane] != '0)) begin
+          if (b_hit[plane] && b_error_q && !b_for_done) begin
             response_fail[plane] <= 1'b1;
           end
         end
@@ -876,69 +1059,47 @@ module nfe_host_engine
 
   always_ff @(posedge clk) begin
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
-      if (address_done && address_plane == 4'(plane)) begin
-        if (address_kind == COMMAND_TAIL) begin
-          tail_address[plane] <= address_result;
-        end else begin
-          head_address[plane] <= address_result;
-        end
-      end else if (pop_allowed[plane]) begin
-        head_address[plane] <= tail_address[plane];
-      end else if (ar_hit[plane] && !ar_stale_now) begin
-        head_address[plane] <= ar_next_address;
-      end else if (aw_hit[plane] && !w_aborted && !plane_drop[plane]) begin
-        head_address[plane] <= w_next_address;
+      if (head_write[plane]) begin
+        head_address[plane] <= head_write_value;
+      end
+      if (left_write[plane]) begin
+        beats_left[plane] <= left_write_value;
+      end
+      if (address_hit[plane] && address_kind == COMMAND_TAIL) begin
+        tail_address[plane] <= address_result;
       end
 
       if (command_hit[plane] && command_kind == COMMAND_FILL) begin
-        beats_left[plane] <= command_page_words[COL_WORD_BITS-1:1] - BEAT_BITS'(command_col_word[COL_WORD_BITS-1:1]);
         arrival_beat[plane] <= BEAT_BITS'(command_col_word[COL_WORD_BITS-1:1]);
         arrival_row[plane] <= command_row;
         plane_retry[plane] <= command_retry;
-      end else begin
-        if (ar_hit[plane] && !ar_stale_now) begin
-          beats_left[plane] <= ar_next_left;
-        end
-        if (r_hit[plane] && !r_dropped[plane] && advance) begin
-          if (arrival_beat[plane] + BEAT_BITS'(1) == page_beats) begin
-            arrival_beat[plane] <= '0;
-            arrival_row[plane] <= arrival_row[plane] + PAGE_ROW_BITS'(1);
-          end else begin
-            arrival_beat[plane] <= arrival_beat[plane] + BEAT_BITS'(1);
-          end
-        end
+      end else if (r_hit[plane] && route_deliver) begin
+        arrival_beat[plane] <= route_row_end ? '0 : route_beat + BEAT_BITS'(1);
+        arrival_row[plane] <= route_row_end ? route_row + PAGE_ROW_BITS'(1) : route_row;
       end
 
-      if (pop_allowed[plane] && segment_commit[plane]) begin
+      if (segment_pop[plane] && segment_commit[plane]) begin
         done_tag[plane] <= segment_tag[plane];
         done_fail[plane] <= segment_fail[plane] || response_fail[plane] || (b_hit[plane] && b_error_q);
-        done_remaining[plane] <= responses_next[plane];
-      end else if (done_valid[plane] && b_hit[plane] && done_remaining[plane] != '0) begin
-        done_remaining[plane] <= done_remaining[plane] - RESPONSE_BITS'(1);
-        if (b_error_q) begin
-          done_fail[plane] <= 1'b1;
-        end
+        done_mark[plane] <= aw_hit[plane] ? aw_count_sum : aw_count[plane];
+      end else if (b_hit[plane] && b_error_q && b_for_done) begin
+        done_fail[plane] <= 1'b1;
       end
-    end
-  end
-
-  always_comb begin
-    for (int plane = 0; plane < NUM_PLANES; plane++) begin
-      done_request[plane] = done_valid[plane] && done_remaining[plane] == '0;
     end
   end
 
   // Events, at most one every third cycle so the registered push never
   // outruns the FIFO's full flag
-  logic [3:0] event_scan;
-  logic       event_push_previous;
-  logic       event_allowed;
-  logic       event_fill;
-  logic       event_done;
+  logic event_push_previous;
+  logic event_allowed;
+  logic event_fill;
+  logic event_done;
+  logic done_request;
 
+  assign done_request = done_valid[event_scan] && b_count[event_scan] == done_mark[event_scan];
   assign event_allowed = !evt_full && !evt_push && !event_push_previous && !crossing_reset;
   assign event_fill = event_allowed && fill_ready_request[event_scan];
-  assign event_done = event_allowed && !fill_ready_request[event_scan] && done_request[event_scan];
+  assign event_done = event_allowed && !fill_ready_request[event_scan] && done_request;
 
   always_comb begin
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
@@ -952,18 +1113,24 @@ module nfe_host_engine
       event_scan <= '0;
       evt_push <= 1'b0;
       event_push_previous <= 1'b0;
-      evt_data <= '0;
     end else begin
       event_push_previous <= evt_push;
       evt_push <= event_fill || event_done;
-      if (event_fill) begin
-        evt_data <= '{kind: EVT_FILL_READY, plane: event_scan, tag: fill_ready_tag[event_scan],
-                      fail: fill_ready_fail[event_scan]};
-      end else if (event_done) begin
-        evt_data <= '{kind: EVT_PROGRAM_DONE, plane: event_scan, tag: done_tag[event_scan],
-                      fail: done_fail[event_scan]};
-      end
       event_scan <= (event_scan == 4'(NUM_PLANES - 1)) ? '0 : event_scan + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_fill) begin
+      evt_data.kind <= EVT_FILL_READY;
+      evt_data.plane <= event_scan;
+      evt_data.tag <= fill_ready_tag[event_scan];
+      evt_data.fail <= fill_ready_fail[event_scan];
+    end else if (event_done) begin
+      evt_data.kind <= EVT_PROGRAM_DONE;
+      evt_data.plane <= event_scan;
+      evt_data.tag <= done_tag[event_scan];
+      evt_data.fail <= done_fail[event_scan];
     end
   end
 
@@ -977,10 +1144,10 @@ module nfe_host_engine
       flag_set[CORE_FLAG_AXI_WRITE] <= b_valid_q && b_error_q;
       flag_set[CORE_FLAG_RING_OVERRUN] <= ring_overrun;
       busy <= total_inflight != '0 || rbuf_count != '0 || lookup_valid || injector_busy || hold_valid
-              || ar_state == AR_NEXT || ar_state == AR_WRAP || ar_state == AR_ISSUE
-              || w_state == W_NEXT || w_state == W_ADDRESS || w_state == W_DATA
+              || (ar_state != AR_PICK && ar_state != AR_LOAD && ar_state != AR_SIZE)
+              || (w_state != W_PICK && w_state != W_LOAD && w_state != W_SIZE) || w_update_pending
               || axi_wvalid || w_queue_count != '0 || address_busy || address_start_q
-              || responses_due != '0 || done_valid != '0 || b_valid_q;
+              || total_responses != '0 || done_valid != '0 || b_valid_q;
     end
   end
 

@@ -3,15 +3,17 @@
 // lanes over die, page row and beat index, one round per stage. The bits form
 // eight candidates of a 26-bit value and a 6-bit position, and a candidate
 // flips its bit when its value is below the rate of the page type and retry
-// offset. The whole pipeline holds when advance is low.
+// offset. The pipeline holds when advance is low, and a beat whose plane is
+// cancelled is invalidated at whatever stage it has reached.
 module nfe_injector
   import nfe_pkg::*;
 #(
-  parameter int SIDE_BITS = 8
+  parameter int NUM_PLANES = 8
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     advance,
+  input  logic [NUM_PLANES-1:0]    cancel,
 
   input  logic                     inj_enable,
   input  logic [63:0]              inj_seed,
@@ -19,21 +21,24 @@ module nfe_injector
 
   input  logic                     in_valid,
   input  logic [63:0]              in_data,
+  input  logic [3:0]               in_plane,
+  input  logic                     in_error,
   input  logic [3:0]               in_die,
   input  logic [PAGE_ROW_BITS-1:0] in_page_row,
   input  logic [BEAT_BITS-1:0]     in_beat,
   input  logic [2:0]               in_retry,
-  input  logic [SIDE_BITS-1:0]     in_side,
 
   output logic                     out_valid,
   output logic [63:0]              out_data,
-  output logic [SIDE_BITS-1:0]     out_side,
+  output logic [3:0]               out_plane,
+  output logic                     out_error,
   output logic                     busy
 );
 
   localparam int ROUNDS = 4;
   localparam int LANES = 4;
   localparam int CANDIDATES = 8;
+  localparam int STAGES = ROUNDS + 2;
 
   function automatic logic [63:0] mix_round(logic [63:0] value, int rotate, logic [63:0] round_key);
     logic [63:0] rotated;
@@ -41,19 +46,45 @@ module nfe_injector
     return (value + rotated) ^ round_key;
   endfunction
 
-  // Stage registers, index 0 holds the result of round 0
-  logic [ROUNDS-1:0]                  stage_valid;
-  logic [ROUNDS-1:0][63:0]            stage_data;
-  logic [ROUNDS-1:0][SIDE_BITS-1:0]   stage_side;
-  logic [ROUNDS-1:0][LANES-1:0][63:0] stage_lanes;
-  logic [ROUNDS-1:0][25:0]            stage_rate;
+  // Valid and plane of every stage, rounds first, then compare and output
+  logic [STAGES-1:0] stage_valid;
+  logic [3:0]        stage_plane [STAGES];
+  logic [STAGES-1:0] stage_live;
 
+  always_comb begin
+    for (int stage = 0; stage < STAGES; stage++) begin
+      stage_live[stage] = stage_valid[stage] && !cancel[stage_plane[stage]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else if (advance) begin
+      stage_valid <= {stage_live[STAGES-2:0], in_valid && !cancel[in_plane]};
+    end else begin
+      stage_valid <= stage_live;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      stage_plane[0] <= in_plane;
+      for (int stage = 1; stage < STAGES; stage++) begin
+        stage_plane[stage] <= stage_plane[stage - 1];
+      end
+    end
+  end
+
+  // Rounds. The data and the rate select ride along with the lanes.
   logic [63:0]            key;
   logic [LANES-1:0][63:0] lane_start;
-  logic [25:0]            selected_rate;
+  logic [LANES-1:0][63:0] lanes [ROUNDS];
+  logic [63:0]            round_data [ROUNDS];
+  logic                   round_error [ROUNDS];
+  logic [4:0]             round_select [ROUNDS];
 
   assign key = {27'd0, in_die, in_page_row, in_beat};
-  assign selected_rate = rate[in_page_row[1:0]][in_retry];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -61,58 +92,51 @@ module nfe_injector
     end
   end
 
-  // Rounds
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_valid <= '0;
-    end else if (advance) begin
-      stage_valid <= {stage_valid[ROUNDS-2:0], in_valid};
+    if (advance) begin
+      round_data[0] <= in_data;
+      round_error[0] <= in_error;
+      round_select[0] <= {in_page_row[1:0], in_retry};
+      for (int lane = 0; lane < LANES; lane++) begin
+        lanes[0][lane] <= mix_round(lane_start[lane], inj_rotate(0), inj_round_key(0));
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      stage_data[0] <= in_data;
-      stage_side[0] <= in_side;
-      stage_rate[0] <= selected_rate;
-      for (int lane = 0; lane < LANES; lane++) begin
-        stage_lanes[0][lane] <= mix_round(lane_start[lane], inj_rotate(0), inj_round_key(0));
-      end
-      for (int round = 1; round < ROUNDS; round++) begin
-        stage_data[round] <= stage_data[round - 1];
-        stage_side[round] <= stage_side[round - 1];
-        stage_rate[round] <= stage_rate[round - 1];
+  for (genvar round = 1; round < ROUNDS; round++) begin : g_round
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        round_data[round] <= round_data[round - 1];
+        round_error[round] <= round_error[round - 1];
+        round_select[round] <= round_select[round - 1];
         for (int lane = 0; lane < LANES; lane++) begin
-          stage_lanes[round][lane] <= mix_round(stage_lanes[round - 1][lane], inj_rotate(round), inj_round_key(round));
+          lanes[round][lane] <= mix_round(lanes[round - 1][lane], inj_rotate(round), inj_round_key(round));
         end
       end
     end
   end
 
   // Rate compare
-  logic [255:0]                random_bits;
-  logic                        compare_valid;
-  logic [63:0]                 compare_data;
-  logic [SIDE_BITS-1:0]        compare_side;
-  logic [CANDIDATES-1:0]       compare_flip;
-  logic [CANDIDATES-1:0][5:0]  compare_position;
+  logic [255:0]               random_bits;
+  logic [32*26-1:0]           rate_flat;
+  logic [25:0]                selected_rate;
+  logic [63:0]                compare_data;
+  logic                       compare_error;
+  logic [CANDIDATES-1:0]      compare_flip;
+  logic [CANDIDATES-1:0][5:0] compare_position;
 
-  assign random_bits = stage_lanes[ROUNDS - 1];
+  assign random_bits = lanes[ROUNDS - 1];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      compare_valid <= 1'b0;
-    end else if (advance) begin
-      compare_valid <= stage_valid[ROUNDS - 1];
-    end
-  end
+  // Rates in one vector, entry 8 * type + offset
+  assign rate_flat = rate;
+  assign selected_rate = rate_flat[26 * round_select[ROUNDS - 1] +: 26];
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      compare_data <= stage_data[ROUNDS - 1];
-      compare_side <= stage_side[ROUNDS - 1];
+      compare_data <= round_data[ROUNDS - 1];
+      compare_error <= round_error[ROUNDS - 1];
       for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-        compare_flip[candidate] <= inj_enable && (random_bits[32 * candidate +: 26] < stage_rate[ROUNDS - 1]);
+        compare_flip[candidate] <= inj_enable && (random_bits[32 * candidate +: 26] < selected_rate);
         compare_position[candidate] <= random_bits[32 * candidate + 26 +: 6];
       end
     end
@@ -133,20 +157,14 @@ module nfe_injector
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else if (advance) begin
-      out_valid <= compare_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (advance) begin
       out_data <= compare_data ^ flip_mask;
-      out_side <= compare_side;
+      out_error <= compare_error;
     end
   end
 
-  assign busy = stage_valid != '0 || compare_valid || out_valid;
+  assign out_valid = stage_valid[STAGES - 1];
+  assign out_plane = stage_plane[STAGES - 1];
+  assign busy = stage_valid != '0;
 
 endmodule

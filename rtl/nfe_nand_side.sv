@@ -111,8 +111,12 @@ module nfe_nand_side
   logic [ROW_BITS-1:0]                      program_row;
   logic [15:0]                              program_column;
   logic [TAG_BITS-1:0]                      program_tag;
-  logic [NUM_PLANES-1:0]                    tag_load;
-  logic [TAG_BITS-1:0]                      tag_value;
+  logic [NUM_PLANES/2-1:0]                  die_short_start;
+  logic [NUM_PLANES/2-1:0]                  die_commit_start;
+  logic [23:0]                              short_time;
+  logic [23:0]                              commit_time;
+  logic [NUM_PLANES/2-1:0]                  die_short_active;
+  logic [NUM_PLANES-1:0]                    plane_move_start;
   logic [NUM_PLANES-1:0]                    plane_rdy;
   logic [NUM_PLANES-1:0]                    plane_ardy;
   logic [NUM_PLANES-1:0]                    plane_fail;
@@ -146,6 +150,8 @@ module nfe_nand_side
   logic                     pack_flush;
   logic                     pack_discard;
   logic                     pack_start;
+  logic                     pack_release;
+  logic                     pack_drained;
   logic [3:0]               pack_plane;
   logic [COUNT_BITS-1:0]    pack_count;
   logic                     pack_overrun;
@@ -186,8 +192,10 @@ module nfe_nand_side
     .program_row(program_row),
     .program_column(program_column),
     .program_tag(program_tag),
-    .tag_load(tag_load),
-    .tag_value(tag_value),
+    .die_short_start(die_short_start),
+    .die_commit_start(die_commit_start),
+    .short_time(short_time),
+    .commit_time(commit_time),
     .plane_rdy(plane_rdy),
     .plane_ardy(plane_ardy),
     .plane_fail(plane_fail),
@@ -218,7 +226,9 @@ module nfe_nand_side
     .pack_flush(pack_flush),
     .pack_discard(pack_discard),
     .pack_start(pack_start),
+    .pack_release(pack_release),
     .pack_plane(pack_plane),
+    .pack_drained(pack_drained),
     .pack_count(pack_count),
     .pack_overrun(pack_overrun),
     .req_data(req_data),
@@ -259,8 +269,8 @@ module nfe_nand_side
       .program_row(program_row),
       .program_column(program_column),
       .program_tag(program_tag),
-      .tag_load(tag_load[p]),
-      .tag_value(tag_value),
+      .short_active(die_short_active[p / 2]),
+      .move_start(plane_move_start[p]),
       .evt_data(evt_data),
       .evt_valid(evt_valid),
       .evt_pop(plane_evt_pop[p]),
@@ -283,6 +293,34 @@ module nfe_nand_side
   end
 
   assign evt_pop = |plane_evt_pop;
+
+  // Short busy timers, one per die. Commands that start one can only reach
+  // a ready die, so the two planes never need different short times at
+  // once, and a move on each plane restarts the same tRCBSY.
+  for (genvar d = 0; d < NUM_PLANES / 2; d++) begin : dies
+    logic        start;
+    logic [23:0] cycles;
+
+    assign start = die_short_start[d] | die_commit_start[d] | plane_move_start[2*d] | plane_move_start[2*d+1];
+
+    always_comb begin
+      cycles = nand_config.t_rcbsy;
+      if (die_short_start[d]) begin
+        cycles = short_time;
+      end else if (die_commit_start[d]) begin
+        cycles = commit_time;
+      end
+    end
+
+    nfe_busy_timer short_timer (
+      .clk(clk_gated),
+      .rst_n(rst_n),
+      .start(start),
+      .stop(1'b0),
+      .cycles(cycles),
+      .active(die_short_active[d])
+    );
+  end
 
   // Data-out stream on the gated branch
   nfe_nand_stream stream (
@@ -321,10 +359,12 @@ module nfe_nand_side
     .flush(pack_flush),
     .discard(pack_discard),
     .start(pack_start),
+    .release_words(pack_release),
     .plane(pack_plane),
     .din_data(din_data),
     .din_push(din_push),
     .din_full(din_full),
+    .drained(pack_drained),
     .word_count(pack_count),
     .overrun(pack_overrun)
   );

@@ -1,7 +1,8 @@
 // Data-out stream: answers DATA-mode reads from words of the data-out FIFO
 //
-// Each 32-bit word of the current epoch is taken into a two-word buffer
-// and answered as two 16-bit halves, low half first. The stream position
+// The FIFO head is registered first, and each 32-bit word of the current
+// epoch then goes into a two-word buffer and is answered as two 16-bit
+// halves, low half first. The stream position
 // advances on every read inside the page, whether or not its word has
 // arrived, so a missing word is answered with the underrun pattern and a
 // late word for a position already passed is dropped. Past the page end a
@@ -73,6 +74,9 @@ module nfe_nand_stream
   logic [13:0]              arrival_next;
   logic [CONSUMED_BITS-1:0] consumed_next;
   logic                     want_next;
+  logic                     incoming_valid;
+  dataout_t                 incoming;
+  logic                     incoming_free;
 
   assign page_halves = nand_config.page_bytes[15:1];
   assign page_words = nand_config.page_bytes[15:2];
@@ -84,12 +88,12 @@ module nfe_nand_stream
   assign consume = hit & position[0];
   assign position_next = (data_read && in_page) ? position + 15'd1 : position;
 
-  // FIFO side. Words of another epoch, and words past the page end, are
-  // popped at once and dropped. That is safe while this branch is stopped
-  // because nothing here changes for them. Words of this epoch inside the
-  // page are popped only while want is set, and want is part of busy, so
-  // the clock is running whenever one is taken.
-  assign match = dout_valid & (dout_data.epoch == epoch);
+  // FIFO side. The head word is registered in incoming before any use, to
+  // keep the FIFO read data off the buffer enables. Words of another epoch,
+  // and words past the page end, are dropped there. The FIFO is popped only
+  // while busy is set, because busy holds the gate open and a pop without a
+  // clock edge here would lose the word. A non-empty FIFO sets busy.
+  assign match = incoming_valid & (incoming.epoch == epoch);
   assign beyond = ~(arrival < page_words);
   // A word is late when the position has already left it. The lateness
   // test uses the registered position to keep the read strobe off this
@@ -99,7 +103,22 @@ module nfe_nand_stream
   assign late = arrival < position[14:1];
   assign passing = miss & position[0];
   assign accept = take & ~late & ~passing;
-  assign dout_pop = (dout_valid & ~match) | (match & want) | (match & beyond);
+  assign incoming_free = ~incoming_valid | ~match | want | beyond;
+  assign dout_pop = dout_valid & incoming_free & busy;
+
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      incoming_valid <= 1'b0;
+    end else if (incoming_free) begin
+      incoming_valid <= dout_pop;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (dout_pop) begin
+      incoming <= dout_data;
+    end
+  end
 
   // Buffer occupancy and positions
   always_comb begin
@@ -155,9 +174,9 @@ module nfe_nand_stream
     end
     if (accept) begin
       if (held_next == 2'd1) begin
-        head_word <= dout_data.data;
+        head_word <= incoming.data;
       end else begin
-        next_word <= dout_data.data;
+        next_word <= incoming.data;
       end
     end
   end
@@ -221,9 +240,9 @@ module nfe_nand_stream
     if (!rst_n) begin
       busy <= 1'b0;
     end else if (restart) begin
-      busy <= ~crossing_reset & (restart_column[15:2] < page_words);
+      busy <= (~crossing_reset & (restart_column[15:2] < page_words)) | incoming_valid | dout_valid;
     end else begin
-      busy <= want_next;
+      busy <= want_next | incoming_valid | dout_valid;
     end
   end
 

@@ -41,18 +41,15 @@ module nfe_page_cache
   output logic [3:0]                            stream_plane,
   output logic [NUM_PLANES-1:0][4:0]            fetch_room,
   output logic [NUM_PLANES-1:0]                 fetch_top_off,
-  output logic [NUM_PLANES-1:0][1:0]            window_generation,
   input  logic                                  fetch_commit,
   input  logic [3:0]                            fetch_commit_plane,
   input  logic [4:0]                            fetch_commit_beats,
   input  logic                                  fill_a_valid,
   input  logic [3:0]                            fill_a_plane,
-  input  logic [1:0]                            fill_a_generation,
   input  logic [31:0]                           fill_a_data,
   input  logic                                  fill_a_error,
   input  logic                                  fill_b_valid,
   input  logic [3:0]                            fill_b_plane,
-  input  logic [1:0]                            fill_b_generation,
   input  logic [31:0]                           fill_b_data,
   input  logic                                  fill_b_error,
   output logic [NUM_PLANES-1:0]                 fill_ready_request,
@@ -105,10 +102,8 @@ module nfe_page_cache
   logic [NUM_PLANES-1:0][15:0]               window_page_end;
   logic [NUM_PLANES-1:0][15:0]               window_request_position;
   logic [NUM_PLANES-1:0][9:0]                window_fill_span;
-  logic [NUM_PLANES-1:0]                     window_available_one;
-  logic [NUM_PLANES-1:0]                     window_available_two;
-  logic [NUM_PLANES-1:0]                     window_before_end_one;
-  logic [NUM_PLANES-1:0]                     window_before_end_two;
+  logic [NUM_PLANES-1:0][15:0]               window_write_position;
+  logic [NUM_PLANES-1:0][15:0]               window_read_position;
   logic [NUM_PLANES-1:0][COUNT_BITS-1:0]     window_written_count;
   logic [NUM_PLANES-1:0]                     window_segment_free;
   logic [NUM_PLANES-1:0]                     window_head_valid;
@@ -144,11 +139,9 @@ module nfe_page_cache
       .free_load(window_free_load[plane]),
       .free_value(window_free_value),
       .fill_a_write(fill_a_valid && fill_a_plane == 4'(plane)),
-      .fill_a_generation(fill_a_generation),
       .fill_a_data(fill_a_data),
       .fill_a_error(fill_a_error),
       .fill_b_write(fill_b_valid && fill_b_plane == 4'(plane)),
-      .fill_b_generation(fill_b_generation),
       .fill_b_data(fill_b_data),
       .fill_b_error(fill_b_error),
       .datain_write(window_datain[plane]),
@@ -160,17 +153,14 @@ module nfe_page_cache
       .fill_ready_ack(fill_ready_ack[plane]),
       .segment_pop(segment_pop[plane]),
       .mode(window_mode[plane]),
-      .generation(window_generation[plane]),
       .frame_row(window_frame_row[plane]),
       .retry(window_retry[plane]),
       .row_start(window_row_start[plane]),
       .page_end(window_page_end[plane]),
       .request_position(window_request_position[plane]),
       .fill_span(window_fill_span[plane]),
-      .available_one(window_available_one[plane]),
-      .available_two(window_available_two[plane]),
-      .before_end_one(window_before_end_one[plane]),
-      .before_end_two(window_before_end_two[plane]),
+      .write_position(window_write_position[plane]),
+      .read_position(window_read_position[plane]),
       .fetch_room(fetch_room[plane]),
       .fetch_top_off(fetch_top_off[plane]),
       .fill_ready_request(fill_ready_request[plane]),
@@ -231,6 +221,7 @@ module nfe_page_cache
   logic                     candidate_hit;
   logic                     candidate_wait;
   logic [CONSUMED_BITS-1:0] consumed_at_switch;
+  logic [CONSUMED_BITS-1:0] consumed_step;
   logic                     request_is_read;
   logic                     request_to_stream;
   logic                     needs_command;
@@ -252,7 +243,8 @@ module nfe_page_cache
     candidate_wait = 1'b0;
     case (request.kind)
       REQ_READ, REQ_COLUMN: candidate_wait = selected_mode == MODE_PROGRAM && selected_head_valid;
-      REQ_PROGRAM: candidate_wait = selected_mode == MODE_PROGRAM && !selected_segment_free;
+      REQ_PROGRAM: candidate_wait = (selected_mode == MODE_PROGRAM && !selected_segment_free)
+                                    || selected_written_count < request.count;
       REQ_COMMIT: candidate_wait = selected_written_count != request.count && selected_mode == MODE_PROGRAM;
       default: candidate_wait = 1'b0;
     endcase
@@ -290,39 +282,28 @@ module nfe_page_cache
       case (dispatch_state)
         DISPATCH_IDLE: begin
           if (req_valid) begin
-            request <= req_data;
             dispatch_state <= DISPATCH_SELECT;
           end
         end
 
         DISPATCH_SELECT: begin
-          selected_mode <= window_mode[request.plane];
-          selected_row <= window_frame_row[request.plane];
-          selected_retry <= window_retry[request.plane];
-          selected_row_start <= window_row_start[request.plane];
-          selected_page_end <= window_page_end[request.plane];
-          selected_request_position <= window_request_position[request.plane];
-          selected_fill_span <= window_fill_span[request.plane];
-          selected_written_count <= window_written_count[request.plane];
-          selected_segment_free <= window_segment_free[request.plane];
-          selected_head_valid <= window_head_valid[request.plane];
-          dispatch_state <= request_known ? DISPATCH_CHECK : DISPATCH_IDLE;
+          if (request_known) begin
+            dispatch_state <= DISPATCH_CHECK;
+          end else begin
+            dispatch_state <= DISPATCH_IDLE;
+          end
         end
 
         DISPATCH_CHECK: begin
-          position_same_row <= selected_row_start + {2'd0, request.col_word};
-          position_next_row <= selected_page_end + {2'd0, request.col_word};
-          row_same <= request.page_row == selected_row;
-          row_next <= request.page_row == selected_row + PAGE_ROW_BITS'(1);
           dispatch_state <= DISPATCH_DECIDE;
         end
 
         DISPATCH_DECIDE: begin
-          decided_hit <= candidate_hit;
-          decided_position <= candidate_hit ? candidate_position : {2'd0, request.col_word};
-          old_stream_free <= stream_free
-                             + (consumed_at_switch[CONSUMED_BITS-1] ? 16'd0 : {4'd0, consumed_at_switch});
-          dispatch_state <= candidate_wait ? DISPATCH_SELECT : DISPATCH_APPLY;
+          if (candidate_wait) begin
+            dispatch_state <= DISPATCH_SELECT;
+          end else begin
+            dispatch_state <= DISPATCH_APPLY;
+          end
         end
 
         DISPATCH_APPLY: begin
@@ -336,6 +317,44 @@ module nfe_page_cache
         end
       endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    case (dispatch_state)
+      DISPATCH_IDLE: begin
+        request <= req_data;
+      end
+
+      DISPATCH_SELECT: begin
+        selected_mode <= window_mode[request.plane];
+        selected_row <= window_frame_row[request.plane];
+        selected_retry <= window_retry[request.plane];
+        selected_row_start <= window_row_start[request.plane];
+        selected_page_end <= window_page_end[request.plane];
+        selected_request_position <= window_request_position[request.plane];
+        selected_fill_span <= window_fill_span[request.plane];
+        selected_written_count <= window_written_count[request.plane];
+        selected_segment_free <= window_segment_free[request.plane];
+        selected_head_valid <= window_head_valid[request.plane];
+      end
+
+      DISPATCH_CHECK: begin
+        position_same_row <= selected_row_start + {2'd0, request.col_word};
+        position_next_row <= selected_page_end + {2'd0, request.col_word};
+        row_same <= request.page_row == selected_row;
+        row_next <= request.page_row == selected_row + PAGE_ROW_BITS'(1);
+      end
+
+      DISPATCH_DECIDE: begin
+        decided_hit <= candidate_hit;
+        decided_position <= candidate_hit ? candidate_position : {2'd0, request.col_word};
+        old_stream_free <= stream_free
+                           + (consumed_at_switch[CONSUMED_BITS-1] ? 16'd0 : {4'd0, consumed_at_switch});
+      end
+
+      default: begin
+      end
+    endcase
   end
 
   // Window and host commands
@@ -369,7 +388,6 @@ module nfe_page_cache
   // Stream plane and its consumed position
   logic                     stream_change;
   logic                     stream_stop;
-  logic [CONSUMED_BITS-1:0] consumed_step;
   logic [1:0]               stream_settle;
   logic [NUM_PLANES-1:0]    freeze_old;
 
@@ -434,9 +452,41 @@ module nfe_page_cache
   logic [2:0][NUM_PLANES-1:0] pipe_onehot;
   logic                  stream_available_one;
   logic                  stream_available_two;
+  logic [15:0]           stream_write_position;
+  logic [15:0]           stream_read_position;
+  logic [15:0]           stream_page_end;
+  logic [10:0]           stream_fill_distance;
+  logic [15:0]           stream_end_distance;
 
-  assign stream_available_one = |(stream_onehot & window_available_one & window_before_end_one);
-  assign stream_available_two = |(stream_onehot & window_available_two & window_before_end_two);
+  // Words held and words left in the page, for the stream window only.
+  // The flags are a cycle old when used, so a read in the last cycle asks
+  // for two words.
+  always_comb begin
+    stream_write_position = '0;
+    stream_read_position = '0;
+    stream_page_end = '0;
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      stream_write_position = stream_write_position | (window_write_position[plane] & {16{stream_onehot[plane]}});
+      stream_read_position = stream_read_position | (window_read_position[plane] & {16{stream_onehot[plane]}});
+      stream_page_end = stream_page_end | (window_page_end[plane] & {16{stream_onehot[plane]}});
+    end
+  end
+
+  assign stream_fill_distance = stream_write_position[10:0] - stream_read_position[10:0];
+  assign stream_end_distance = stream_page_end - stream_read_position;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_available_one <= 1'b0;
+      stream_available_two <= 1'b0;
+    end else begin
+      stream_available_one <= !stream_fill_distance[10] && stream_fill_distance != '0
+                              && !stream_end_distance[15] && stream_end_distance != '0;
+      stream_available_two <= !stream_fill_distance[10] && stream_fill_distance[10:1] != '0
+                              && !stream_end_distance[15] && stream_end_distance[15:1] != '0;
+    end
+  end
+
   assign stream_available = read_last ? stream_available_two : stream_available_one;
   assign fifo_estimate = {1'b0, dout_used} + 6'(pipe_valid[0]) + 6'(pipe_valid[1]) + 6'(pipe_valid[2])
                          + 6'(dout_push);
@@ -478,10 +528,9 @@ module nfe_page_cache
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dout_data <= '0;
-    end else if (pipe_valid[2]) begin
-      dout_data <= '{epoch: pipe_epoch[2], data: dataout_selected};
+    if (pipe_valid[2]) begin
+      dout_data.epoch <= pipe_epoch[2];
+      dout_data.data <= dataout_selected;
     end
   end
 
@@ -522,44 +571,36 @@ module nfe_page_cache
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drain_data <= '0;
-      drain_data_tag <= '0;
-    end else if (drain_pipe_valid[2]) begin
+    if (drain_pipe_valid[2]) begin
       drain_data <= drain_selected;
       drain_data_tag <= drain_pipe_tag[2];
     end
   end
 
-  // Data-in route. Words of a plane wait while a request that starts a new
-  // segment on that plane is pending, and once a commit has all its words,
-  // so no word lands in the wrong segment.
-  logic                        din_known;
-  logic                        din_hold;
-  logic [COUNT_BITS-1:0]       din_written;
-  logic                        dispatch_busy;
+  // Data-in route. A word may pass only while no request is pending, or
+  // while the pending request is a program or commit of its own plane that
+  // still expects words (its count, the words of the segment before it, is
+  // not yet reached). This keeps every word in its own segment however the
+  // two FIFOs are skewed.
+  logic                  din_known;
+  logic                  din_hold;
+  logic [COUNT_BITS-1:0] din_written;
+  logic                  dispatch_busy;
+  request_t              pending_request;
+  logic                  pending_valid;
 
   assign dispatch_busy = dispatch_state != DISPATCH_IDLE;
   assign din_known = din_data.plane < 4'(NUM_PLANES);
   assign din_written = window_written_count[din_data.plane];
+  assign pending_valid = dispatch_busy || req_valid;
+  assign pending_request = dispatch_busy ? request : req_data;
 
   always_comb begin
-    din_hold = 1'b0;
-    if (req_valid && req_data.plane == din_data.plane) begin
-      if (req_data.kind == REQ_PROGRAM) begin
-        din_hold = 1'b1;
-      end
-      if (req_data.kind == REQ_COMMIT && din_written >= req_data.count) begin
-        din_hold = 1'b1;
-      end
-    end
-    if (dispatch_busy && request.plane == din_data.plane) begin
-      if (request.kind == REQ_PROGRAM) begin
-        din_hold = 1'b1;
-      end
-      if (request.kind == REQ_COMMIT && din_written >= request.count) begin
-        din_hold = 1'b1;
-      end
+    din_hold = pending_valid;
+    if (pending_valid && pending_request.plane == din_data.plane
+        && (pending_request.kind == REQ_PROGRAM || pending_request.kind == REQ_COMMIT)
+        && din_written < pending_request.count) begin
+      din_hold = 1'b0;
     end
   end
 
@@ -578,7 +619,8 @@ module nfe_page_cache
       busy <= 1'b0;
     end else begin
       ring_overrun <= |window_overrun;
-      busy <= dispatch_busy || req_valid || |window_busy || (stream_valid && stream_available_one)
+      busy <= dispatch_busy || req_valid || din_valid || |window_busy
+              || (stream_valid && (stream_settle != '0 || (stream_available && read_room)))
               || pipe_valid != '0 || dout_push || drain_pipe_valid != '0 || drain_data_valid;
     end
   end

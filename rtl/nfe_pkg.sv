@@ -5,7 +5,7 @@ package nfe_pkg;
   localparam int PAGE_ROW_BITS = 20;
   localparam int COL_WORD_BITS = 14;
   localparam int BEAT_BITS = 13;
-  localparam int TAG_BITS = 3;
+  localparam int TAG_BITS = 4;
   localparam int COUNT_BITS = 16;
   localparam int CONSUMED_BITS = 12;
   localparam int RING_WORDS = 512;

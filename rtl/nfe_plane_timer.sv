@@ -2,8 +2,8 @@
 //
 // A plane has one array operation at a time (read, program or erase) and,
 // for cache programs, one program waiting behind it. The array timer
-// times tR, tPROG or tBERS, and a second timer times the short busy periods
-// (tRCBSY, tCBSY, tDBSY, tFEAT, tRST). Reads also wait for FILL_READY and
+// times tR, tPROG or tBERS, and the die's shared timer times the short busy
+// periods (tRCBSY, tCBSY, tDBSY, tFEAT, tRST). Reads also wait for FILL_READY and
 // programs for PROGRAM_DONE of their own tag, while erases wait for the
 // software acknowledgement. Operations queued by 32h, 11h or D1h hold RDY
 // only after the release by the final command of the die.
@@ -37,8 +37,10 @@ module nfe_plane_timer
   input  logic [ROW_BITS-1:0]      program_row,
   input  logic [15:0]              program_column,
   input  logic [TAG_BITS-1:0]      program_tag,
-  input  logic                     tag_load,
-  input  logic [TAG_BITS-1:0]      tag_value,
+
+  // short busy timer of the die
+  input  logic                     short_active,
+  output logic                     move_start,
 
   // event FIFO read side, shared by all planes
   input  event_t                   evt_data,
@@ -108,9 +110,6 @@ module nfe_plane_timer
   logic                  array_start;
   logic [23:0]           array_cycles;
   logic                  array_active;
-  logic                  short_start;
-  logic [23:0]           short_cycles;
-  logic                  short_active;
 
   logic                  event_here;
   logic                  fill_event;
@@ -119,11 +118,11 @@ module nfe_plane_timer
   logic                  log_pending;
   logic                  array_finish;
   logic                  pend_enter;
-  logic                  move_start;
   logic                  release_start;
   logic                  erase_log;
   logic                  program_log;
   logic                  error_log;
+  logic                  error_wait;
 
   nfe_busy_timer array_timer (
     .clk(clk_gated),
@@ -132,15 +131,6 @@ module nfe_plane_timer
     .stop(command_reset),
     .cycles(array_cycles),
     .active(array_active)
-  );
-
-  nfe_busy_timer short_timer (
-    .clk(clk_gated),
-    .rst_n(rst_n),
-    .start(short_start),
-    .stop(1'b0),
-    .cycles(short_cycles),
-    .active(short_active)
   );
 
   // Events addressed to this plane, one every other cycle
@@ -178,7 +168,7 @@ module nfe_plane_timer
   assign release_start = command_release & queued & ~array_started & ((array_op == ARRAY_PROGRAM) | (array_op == ARRAY_ERASE));
   assign erase_log = (command_erase & ~operation_queued) | (release_start & (array_op == ARRAY_ERASE));
   assign program_log = array_finish & (array_op == ARRAY_PROGRAM);
-  assign error_log = fill_event & evt_data.fail & ~log_pending;
+  assign error_log = error_wait & ~log_pending & ~erase_log & ~program_log;
 
   // Array timer start
   always_comb begin
@@ -202,29 +192,6 @@ module nfe_plane_timer
     end else if (move_start && !move_last) begin
       array_start = 1'b1;
       array_cycles = nand_config.t_r;
-    end
-  end
-
-  // Short busy start
-  always_comb begin
-    short_start = 1'b0;
-    short_cycles = nand_config.t_dbsy;
-    if (command_reset) begin
-      short_start = 1'b1;
-      short_cycles = nand_config.t_rst;
-    end else if (command_feature) begin
-      short_start = 1'b1;
-      short_cycles = nand_config.t_feat;
-    end else if ((command_read || command_erase) && operation_queued) begin
-      short_start = 1'b1;
-    end else if (command_program && program_queued) begin
-      short_start = 1'b1;
-    end else if (command_program && program_cache) begin
-      short_start = 1'b1;
-      short_cycles = nand_config.t_cbsy;
-    end else if (move_start) begin
-      short_start = 1'b1;
-      short_cycles = nand_config.t_rcbsy;
     end
   end
 
@@ -377,10 +344,8 @@ module nfe_plane_timer
       slot_row <= {slot_row[ROW_BITS-1:PAGE_ROW_BITS], output_page + data_ahead};
       slot_column <= 16'h0000;
     end
-    if (command_read) begin
+    if (command_read || command_move) begin
       fill_tag <= operation_tag;
-    end else if (tag_load) begin
-      fill_tag <= tag_value;
     end
   end
 
@@ -438,6 +403,18 @@ module nfe_plane_timer
 
   // Log requests, fields taken from the slot that stays put until the
   // entry is taken
+  // A READ_ERROR waits here while another entry is pending, and RDY stays
+  // low meanwhile so that the slot fields cannot change under it.
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n || command_reset) begin
+      error_wait <= 1'b0;
+    end else if (fill_event && evt_data.fail) begin
+      error_wait <= 1'b1;
+    end else if (error_log) begin
+      error_wait <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk_gated) begin
     if (!rst_n) begin
       log_request <= 1'b0;
@@ -475,13 +452,15 @@ module nfe_plane_timer
            & ~move_pending
            & ~((array_op != ARRAY_IDLE) & rdy_hold & ~queued)
            & ~(pend_valid & ~pend_queued)
-           & ~log_pending;
+           & ~log_pending
+           & ~error_wait;
       ardy <= ~short_active
             & ~(fill_wait & ~queued)
             & ~move_pending
             & (array_op == ARRAY_IDLE)
             & ~pend_valid
-            & ~log_pending;
+            & ~log_pending
+            & ~error_wait;
       fail <= fail_last;
       fail_cache <= fail_previous;
       busy <= short_active
@@ -492,6 +471,7 @@ module nfe_plane_timer
             | pend_valid
             | ack_wait
             | log_pending
+            | error_wait
             | evt_pop;
     end
   end

@@ -1,4 +1,4 @@
-// Window SRAM with flopped inputs and read data; port 0 writes, port 1 reads
+// Window SRAM: port 0 writes straight from the window, port 1 reads through flopped inputs
 module nfe_sram_512x32 (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,45 +12,39 @@ module nfe_sram_512x32 (
   output logic [31:0] read_data
 );
 
-  logic        write_select_n;
-  logic [8:0]  write_address_q;
-  logic [31:0] write_data_q;
   logic        read_select_n;
   logic [8:0]  read_address_q;
   logic        read_sampled;
   logic [31:0] macro_read_data;
   logic [31:0] macro_port0_data;
 
-  // Input registers
+  // Read inputs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_select_n <= 1'b1;
       read_select_n <= 1'b1;
       read_sampled <= 1'b0;
     end else begin
-      write_select_n <= !write_enable;
       read_select_n <= !read_enable;
       read_sampled <= !read_select_n;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_enable) begin
-      write_address_q <= write_address;
-      write_data_q <= write_data;
-    end
     if (read_enable) begin
       read_address_q <= read_address;
     end
   end
 
+  // The macro registers its own port 0 inputs and needs only 0.1 ns of
+  // setup, so the write select, address and data come unflopped from the
+  // window's registers and the short write-source mux.
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
     .clk0(clk),
-    .csb0(write_select_n),
+    .csb0(!write_enable),
     .web0(1'b0),
     .wmask0(4'hF),
-    .addr0(write_address_q),
-    .din0(write_data_q),
+    .addr0(write_address),
+    .din0(write_data),
     .dout0(macro_port0_data),
     .clk1(clk),
     .csb1(read_select_n),

@@ -31,11 +31,9 @@ module nfe_window
 
   // Port 0 sources
   input  logic                     fill_a_write,
-  input  logic [1:0]               fill_a_generation,
   input  logic [31:0]              fill_a_data,
   input  logic                     fill_a_error,
   input  logic                     fill_b_write,
-  input  logic [1:0]               fill_b_generation,
   input  logic [31:0]              fill_b_data,
   input  logic                     fill_b_error,
   input  logic                     datain_write,
@@ -55,19 +53,16 @@ module nfe_window
 
   // Read-mode state for the dispatcher
   output logic [1:0]               mode,
-  output logic [1:0]               generation,
   output logic [PAGE_ROW_BITS-1:0] frame_row,
   output logic [2:0]               retry,
   output logic [15:0]              row_start,
   output logic [15:0]              page_end,
   output logic [15:0]              request_position,
   output logic [9:0]               fill_span,
+  output logic [15:0]              write_position,
+  output logic [15:0]              read_position,
 
-  // Registered flags for data-out and fetch
-  output logic                     available_one,
-  output logic                     available_two,
-  output logic                     before_end_one,
-  output logic                     before_end_two,
+  // Registered flags for the fetch
   output logic [4:0]               fetch_room,
   output logic                     fetch_top_off,
   output logic                     fill_ready_request,
@@ -93,8 +88,6 @@ module nfe_window
   localparam logic [1:0] MODE_READ = 2'd1;
   localparam logic [1:0] MODE_PROGRAM = 2'd2;
 
-  logic [15:0]              write_position;
-  logic [15:0]              read_position;
   logic [15:0]              free_position;
   logic                     ready_pending;
   logic [TAG_BITS-1:0]      ready_tag;
@@ -124,8 +117,8 @@ module nfe_window
   logic        write_enable;
   logic [31:0] write_data;
 
-  assign fill_a_accept = fill_a_write && mode == MODE_READ && fill_a_generation == generation;
-  assign fill_b_accept = fill_b_write && mode == MODE_READ && fill_b_generation == generation;
+  assign fill_a_accept = fill_a_write && mode == MODE_READ;
+  assign fill_b_accept = fill_b_write && mode == MODE_READ;
   assign receiving_open = tail_valid ? !tail_closed : (head_valid && !head_closed);
   assign occupancy = write_position[9:0] - read_position[9:0];
   assign datain_overrun = datain_write && mode == MODE_PROGRAM && receiving_open && words_left != '0 && occupancy[9];
@@ -160,7 +153,7 @@ module nfe_window
   assign request_next = request_position + {10'd0, fetch_commit_beats, 1'b0};
   assign span_next = {1'b0, fill_span} + {5'd0, fetch_commit_beats, 1'b0};
 
-  // Positions
+  // Mode and fill-ready
   logic command_restart;
 
   assign command_restart = restart_miss || restart_hit || program_open || abort;
@@ -168,51 +161,36 @@ module nfe_window
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode <= MODE_IDLE;
-      generation <= '0;
       ready_pending <= 1'b0;
-      fill_fail <= 1'b0;
     end else if (abort) begin
       mode <= MODE_IDLE;
-      generation <= generation + 2'd1;
       ready_pending <= 1'b0;
     end else if (restart_miss) begin
       mode <= MODE_READ;
-      generation <= generation + 2'd1;
       ready_pending <= command_wants_ready;
-      fill_fail <= 1'b0;
     end else if (restart_hit) begin
       if (command_wants_ready) begin
         ready_pending <= 1'b1;
       end
     end else if (program_open) begin
-      if (mode != MODE_PROGRAM) begin
-        generation <= generation + 2'd1;
-      end
       mode <= MODE_PROGRAM;
       ready_pending <= 1'b0;
-    end else begin
-      if (fill_ready_ack) begin
-        ready_pending <= 1'b0;
-      end
-      if ((fill_a_accept && fill_a_error) || (fill_b_accept && fill_b_error)) begin
-        fill_fail <= 1'b1;
-      end
+    end else if (fill_ready_ack) begin
+      ready_pending <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      frame_row <= '0;
-      retry <= '0;
-      ready_tag <= '0;
-      row_start <= '0;
-      page_end <= '0;
-      request_position <= '0;
-      write_position <= '0;
-      read_position <= '0;
-      free_position <= '0;
-      fill_span <= '0;
-    end else if (restart_miss) begin
+    if (restart_miss) begin
+      fill_fail <= 1'b0;
+    end else if ((fill_a_accept && fill_a_error) || (fill_b_accept && fill_b_error)) begin
+      fill_fail <= 1'b1;
+    end
+  end
+
+  // Positions
+  always_ff @(posedge clk) begin
+    if (restart_miss) begin
       frame_row <= command_row;
       retry <= command_retry;
       ready_tag <= command_tag;
@@ -257,32 +235,44 @@ module nfe_window
   end
 
   // Program segments
+  logic segment_closing;
+
+  assign segment_closing = segment_close && tail_valid && !tail_closed;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      program_tag <= '0;
-      written_count <= '0;
-      words_left <= '0;
       head_valid <= 1'b0;
-      head_closed <= 1'b0;
-      head_commit <= 1'b0;
-      head_end <= '0;
-      head_tag <= '0;
-      head_fail <= 1'b0;
       tail_valid <= 1'b0;
-      tail_closed <= 1'b0;
-      tail_commit <= 1'b0;
-      tail_end <= '0;
-      tail_tag <= '0;
-      tail_fail <= 1'b0;
     end else if (abort || restart_miss) begin
       head_valid <= 1'b0;
       tail_valid <= 1'b0;
     end else if (program_open) begin
-      program_tag <= command_tag;
-      written_count <= '0;
-      words_left <= command_page_words - command_col_word;
       if (mode != MODE_PROGRAM || !head_valid) begin
         head_valid <= 1'b1;
+      end else begin
+        tail_valid <= 1'b1;
+      end
+    end else if (segment_pop) begin
+      head_valid <= tail_valid;
+      tail_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_count <= '0;
+    end else if (program_open) begin
+      written_count <= '0;
+    end else if (!abort && !restart_miss && datain_write && mode == MODE_PROGRAM && receiving_open) begin
+      written_count <= written_count + COUNT_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (program_open) begin
+      program_tag <= command_tag;
+      words_left <= command_page_words - command_col_word;
+      if (mode != MODE_PROGRAM || !head_valid) begin
         head_closed <= 1'b0;
         head_commit <= 1'b0;
         head_fail <= 1'b0;
@@ -292,22 +282,18 @@ module nfe_window
           head_closed <= 1'b1;
           head_end <= write_position[9:0];
         end
-        tail_valid <= 1'b1;
         tail_closed <= 1'b0;
         tail_commit <= 1'b0;
         tail_fail <= 1'b0;
         tail_tag <= command_tag;
       end
-    end else begin
-      if (datain_write && mode == MODE_PROGRAM && receiving_open) begin
-        written_count <= written_count + COUNT_BITS'(1);
-      end
+    end else if (!abort && !restart_miss) begin
       if (datain_accept) begin
         words_left <= words_left - COL_WORD_BITS'(1);
       end
 
       // Close the receiving segment at a commit
-      if (segment_close && tail_valid && !tail_closed) begin
+      if (segment_closing) begin
         tail_closed <= 1'b1;
         tail_commit <= 1'b1;
         tail_end <= write_position[9:0];
@@ -329,46 +315,39 @@ module nfe_window
       end
 
       // A drained head hands over to the tail, and an overrun inside a
-      // program carries across its 85h segments.
+      // program carries across its 85h segments
       if (segment_pop) begin
-        head_valid <= tail_valid;
-        head_closed <= tail_closed || (segment_close && tail_valid && !tail_closed);
-        head_commit <= tail_commit || (segment_close && tail_valid && !tail_closed);
-        head_end <= (segment_close && tail_valid && !tail_closed) ? write_position[9:0] : tail_end;
-        head_tag <= (segment_close && tail_valid && !tail_closed) ? program_tag : tail_tag;
+        head_closed <= tail_closed || segment_closing;
+        head_commit <= tail_commit || segment_closing;
+        head_end <= segment_closing ? write_position[9:0] : tail_end;
+        head_tag <= segment_closing ? program_tag : tail_tag;
         head_fail <= tail_fail || datain_overrun || (head_fail && !head_commit);
-        tail_valid <= 1'b0;
       end
     end
   end
 
   assign segment_free = !tail_valid;
 
-  // Registered flags
-  logic [15:0] fill_distance;
-  logic [15:0] end_distance;
-  logic [15:0] room_distance;
+  // Registered flags. Ring distances never exceed 512 words, so they are
+  // taken modulo 2048.
+  logic [10:0] room_distance;
+  logic [10:0] held_distance;
   logic [15:0] page_distance;
-  logic [15:0] held_distance;
   logic [9:0]  drain_limit;
+  logic [9:0]  drain_words;
   logic        reached_page_end;
   logic        ring_full;
 
-  assign fill_distance = write_position - read_position;
-  assign end_distance = page_end - read_position;
-  assign room_distance = free_position + 16'd512 - request_position;
+  assign room_distance = free_position[10:0] + 11'd512 - request_position[10:0];
+  assign held_distance = write_position[10:0] - free_position[10:0];
   assign page_distance = write_position - page_end;
-  assign held_distance = write_position - free_position;
   assign reached_page_end = !page_distance[15];
-  assign ring_full = !held_distance[15] && held_distance > 16'd510;
+  assign ring_full = !held_distance[10] && held_distance > 11'd510;
   assign drain_limit = head_closed ? head_end : write_position[9:0];
+  assign drain_words = drain_limit - read_position[9:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      available_one <= 1'b0;
-      available_two <= 1'b0;
-      before_end_one <= 1'b0;
-      before_end_two <= 1'b0;
       fetch_room <= '0;
       fetch_top_off <= 1'b0;
       fill_ready_request <= 1'b0;
@@ -378,13 +357,9 @@ module nfe_window
       overrun <= 1'b0;
       busy <= 1'b0;
     end else begin
-      available_one <= !fill_distance[15] && fill_distance != '0;
-      available_two <= !fill_distance[15] && fill_distance[15:1] != '0;
-      before_end_one <= !end_distance[15] && end_distance != '0;
-      before_end_two <= !end_distance[15] && end_distance[15:1] != '0;
-      if (mode != MODE_READ || room_distance[15]) begin
+      if (mode != MODE_READ || room_distance[10]) begin
         fetch_room <= '0;
-      end else if (room_distance[15:5] != '0) begin
+      end else if (room_distance[10:5] != '0) begin
         fetch_room <= 5'd16;
       end else begin
         fetch_room <= {1'b0, room_distance[4:1]};
@@ -392,13 +367,17 @@ module nfe_window
       fetch_top_off <= ready_pending && mode == MODE_READ;
       fill_ready_request <= !command_restart && !fill_ready_ack && ready_pending && mode == MODE_READ
                             && (reached_page_end || ring_full);
-      drain_available <= head_valid ? drain_limit - read_position[9:0] : '0;
-      drain_closed <= head_closed;
+      drain_available <= head_valid ? drain_words : '0;
+      drain_closed <= head_valid && head_closed;
       segment_done <= !segment_pop && !command_restart && mode == MODE_PROGRAM && head_valid && head_closed
-                      && drain_limit == read_position[9:0];
+                      && drain_words == '0;
       overrun <= datain_overrun;
-      busy <= (mode == MODE_PROGRAM && head_valid) || ready_pending
-              || (mode == MODE_READ && room_distance[15:5] != '0 && !room_distance[15]);
+
+      // Busy only while the window can move by itself: a fill with room
+      // for a full burst, a fill-ready still to report, or a segment that
+      // is closed or holds a full drain burst
+      busy <= (mode == MODE_PROGRAM && head_valid && (head_closed || drain_words >= 10'd32)) || ready_pending
+              || (mode == MODE_READ && room_distance[10:5] != '0 && !room_distance[10]);
     end
   end
 
