@@ -229,7 +229,9 @@ module nfe_host_engine
   assign rbuf_head = rbuf_entry[0];
   assign rbuf_count_next = rbuf_count + {1'b0, r_accept} - {1'b0, rbuf_take};
 
-  always_ff @(posedge clk) begin
+  // The AXI handshake outputs clear as soon as the reset asserts, because
+  // the gated clock may be stopped then and AXI wants the valids low at once.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rbuf_count <= '0;
       axi_rready <= 1'b0;
@@ -477,7 +479,7 @@ module nfe_host_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ar_state <= AR_PICK;
       ar_scan <= '0;
@@ -673,7 +675,7 @@ module nfe_host_engine
   assign w_handshake = axi_wvalid && axi_wready;
   assign aw_commit = w_state == W_ADDRESS && axi_awready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       w_state <= W_PICK;
       w_scan <= '0;
@@ -871,7 +873,7 @@ module nfe_host_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_wvalid <= 1'b0;
       axi_wlast <= 1'b0;
@@ -907,7 +909,7 @@ module nfe_host_engine
   logic [RESPONSE_BITS-1:0] b_count_sum;
   logic [RESPONSE_BITS-1:0] aw_count_sum;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_bready <= 1'b0;
       b_valid_q <= 1'b0;

@@ -85,6 +85,15 @@ module sapote_nfe
   logic core_reset_n;
   logic nand_reset_n;
   logic apb_reset_n;
+  logic core_gated_edge;
+  logic nand_gated_edge;
+
+  // A strobe from a gated unit into the free branch counts only at an edge
+  // that the gated branch also receives. The gate passes the next edge
+  // exactly when its registered enable is high now, and in the test modes
+  // both branches see the same edges.
+  assign core_gated_edge = core_enable || test_mode;
+  assign nand_gated_edge = nand_enable || test_mode;
 
   nfe_occ u_core_occ (
     .clk(core_clk),
@@ -259,7 +268,7 @@ module sapote_nfe
     .rd_rst_n(core_read_end_rst_n),
     .rd_data(request_read_data),
     .rd_valid(request_valid),
-    .rd_pop(request_pop),
+    .rd_pop(request_pop && core_gated_edge),
     .scan_en(scan_en)
   );
 
@@ -285,7 +294,7 @@ module sapote_nfe
     .rd_rst_n(core_read_end_rst_n),
     .rd_data(datain_read_data),
     .rd_valid(datain_valid),
-    .rd_pop(datain_pop),
+    .rd_pop(datain_pop && core_gated_edge),
     .scan_en(scan_en)
   );
 
@@ -304,14 +313,14 @@ module sapote_nfe
     .wr_clk(core_clk_free),
     .wr_rst_n(core_write_end_rst_n),
     .wr_data(event_write_data),
-    .wr_push(event_push),
+    .wr_push(event_push && core_gated_edge),
     .wr_full(event_full),
     .wr_used(),
     .rd_clk(nand_clk_free),
     .rd_rst_n(nand_read_end_rst_n),
     .rd_data(event_read_data),
     .rd_valid(event_valid),
-    .rd_pop(event_pop),
+    .rd_pop(event_pop && nand_gated_edge),
     .scan_en(scan_en)
   );
 
@@ -331,14 +340,14 @@ module sapote_nfe
     .wr_clk(core_clk_free),
     .wr_rst_n(core_write_end_rst_n),
     .wr_data(dataout_write_data),
-    .wr_push(dataout_push),
+    .wr_push(dataout_push && core_gated_edge),
     .wr_full(dataout_full),
     .wr_used(dataout_used),
     .rd_clk(nand_clk_free),
     .rd_rst_n(nand_read_end_rst_n),
     .rd_data(dataout_read_data),
     .rd_valid(dataout_valid),
-    .rd_pop(dataout_pop),
+    .rd_pop(dataout_pop && nand_gated_edge),
     .scan_en(scan_en)
   );
 
@@ -442,7 +451,7 @@ module sapote_nfe
     .write_data(core_access_wdata),
     .read_data(core_access_rdata),
     .core_config(core_config),
-    .flag_set(core_flag_set),
+    .flag_set(core_flag_set & {3{core_gated_edge}}),
     .flags(core_flags)
   );
 

@@ -1,0 +1,2281 @@
+`timescale 1ns / 1ps
+
+// Top-level testbench of sapote_nfe
+module sapote_nfe_tb;
+
+  import nfe_pkg::*;
+  import nfe_tb_pkg::*;
+
+  // Bus timing the host keeps
+  localparam int T_WB_CYCLES = 10;
+  localparam int T_WHR_CYCLES = 6;
+  localparam int T_ADL_CYCLES = 6;
+  localparam realtime RESET_LENGTH_NS = 1280.0;
+  localparam int NAND_FLAG_UNDERRUN = 0;
+  localparam int IRQ_UNDERRUN = 0;
+  localparam int IRQ_AXI_ERROR = 1;
+  localparam int IRQ_RING_OVERRUN = 2;
+  localparam int IRQ_LOG = 3;
+
+  // Clocks and resets
+  real  core_period = 12.5;
+  real  nand_period = 12.0;
+  real  apb_period = 40.0;
+  real  scan_period = 50.0;
+  logic core_clk = 0;
+  logic nand_clk = 0;
+  logic apb_clk = 0;
+  logic scan_clk = 0;
+  logic core_rst_n = 0;
+  logic nand_rst_n = 0;
+  logic apb_rst_n = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = 0;
+  logic [7:0] scan_out;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #1.7;
+    forever #(nand_period / 2.0) nand_clk = ~nand_clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #(apb_period / 2.0) apb_clk = ~apb_clk;
+  end
+
+  initial begin
+    #5.9;
+    forever #(scan_period / 2.0) scan_clk = ~scan_clk;
+  end
+
+  // Ports
+  logic [3:0]  phy_ce_n;
+  logic        phy_cle;
+  logic        phy_ale;
+  logic        phy_wr_valid;
+  logic [15:0] phy_dq_in;
+  logic        phy_rd_req;
+  logic [15:0] phy_dq_out;
+  logic        phy_dq_out_valid;
+  logic [3:0]  phy_rb_n;
+
+  logic [3:0]  axi_arid;
+  logic [39:0] axi_araddr;
+  logic [7:0]  axi_arlen;
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [3:0]  axi_rid;
+  logic [63:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic        axi_rlast;
+  logic        axi_rvalid;
+  logic        axi_rready;
+  logic [3:0]  axi_awid;
+  logic [39:0] axi_awaddr;
+  logic [7:0]  axi_awlen;
+  logic        axi_awvalid;
+  logic        axi_awready;
+  logic [63:0] axi_wdata;
+  logic [7:0]  axi_wstrb;
+  logic        axi_wlast;
+  logic        axi_wvalid;
+  logic        axi_wready;
+  logic [3:0]  axi_bid;
+  logic [1:0]  axi_bresp;
+  logic        axi_bvalid;
+  logic        axi_bready;
+
+  logic [11:0] apb_paddr;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        apb_irq;
+
+  sapote_nfe dut (
+    .core_clk         (core_clk),
+    .nand_clk         (nand_clk),
+    .apb_clk          (apb_clk),
+    .scan_clk         (scan_clk),
+    .core_rst_n       (core_rst_n),
+    .nand_rst_n       (nand_rst_n),
+    .apb_rst_n        (apb_rst_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .phy_ce_n         (phy_ce_n),
+    .phy_cle          (phy_cle),
+    .phy_ale          (phy_ale),
+    .phy_wr_valid     (phy_wr_valid),
+    .phy_dq_in        (phy_dq_in),
+    .phy_rd_req       (phy_rd_req),
+    .phy_dq_out       (phy_dq_out),
+    .phy_dq_out_valid (phy_dq_out_valid),
+    .phy_rb_n         (phy_rb_n),
+    .axi_arid         (axi_arid),
+    .axi_araddr       (axi_araddr),
+    .axi_arlen        (axi_arlen),
+    .axi_arvalid      (axi_arvalid),
+    .axi_arready      (axi_arready),
+    .axi_rid          (axi_rid),
+    .axi_rdata        (axi_rdata),
+    .axi_rresp        (axi_rresp),
+    .axi_rlast        (axi_rlast),
+    .axi_rvalid       (axi_rvalid),
+    .axi_rready       (axi_rready),
+    .axi_awid         (axi_awid),
+    .axi_awaddr       (axi_awaddr),
+    .axi_awlen        (axi_awlen),
+    .axi_awvalid      (axi_awvalid),
+    .axi_awready      (axi_awready),
+    .axi_wdata        (axi_wdata),
+    .axi_wstrb        (axi_wstrb),
+    .axi_wlast        (axi_wlast),
+    .axi_wvalid       (axi_wvalid),
+    .axi_wready       (axi_wready),
+    .axi_bid          (axi_bid),
+    .axi_bresp        (axi_bresp),
+    .axi_bvalid       (axi_bvalid),
+    .axi_bready       (axi_bready),
+    .apb_paddr        (apb_paddr),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr),
+    .apb_irq          (apb_irq)
+  );
+
+  // Background activity of the R1 case
+  bit          r1_running = 0;
+  longint      r1_start_in;
+  longint      r1_start_out;
+  longint      r1_peak_occupancy;
+
+  nfe_tb_nand host (
+    .clk              (nand_clk),
+    .rst_n            (nand_rst_n),
+    .phy_ce_n         (phy_ce_n),
+    .phy_cle          (phy_cle),
+    .phy_ale          (phy_ale),
+    .phy_wr_valid     (phy_wr_valid),
+    .phy_dq_in        (phy_dq_in),
+    .phy_rd_req       (phy_rd_req),
+    .phy_dq_out       (phy_dq_out),
+    .phy_dq_out_valid (phy_dq_out_valid),
+    .phy_rb_n         (phy_rb_n)
+  );
+
+  nfe_tb_dram dram (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .axi_arid    (axi_arid),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rid     (axi_rid),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_awid    (axi_awid),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awlen   (axi_awlen),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wlast   (axi_wlast),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_bid     (axi_bid),
+    .axi_bresp   (axi_bresp),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready)
+  );
+
+  nfe_tb_apb apb (
+    .clk         (apb_clk),
+    .rst_n       (apb_rst_n),
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  // Register values as the bench has written them
+  logic [39:0] image_base = '0;
+  longint      page_stride = 18592;
+  longint      rows_per_die = 1 << 20;
+  logic        inj_enable = 0;
+  logic [63:0] inj_seed = '0;
+  int          fill_cap = 64;
+  logic [25:0] rate [4][8];
+  int          retry_offset [16];
+
+  int          t_r = 2083;
+  int          t_prog = 16667;
+  int          t_bers = 250000;
+  int          t_rcbsy = 250;
+  int          t_cbsy = 250;
+  int          t_dbsy = 42;
+  int          t_rst = 417;
+  int          t_feat = 83;
+  int          page_bytes = 18592;
+  logic [39:0] id_bytes = '0;
+  logic        wp_n = 1;
+
+  // Results
+  string       test_name = "workload";
+  int          error_count = 0;
+  int          log_sequence = 0;
+  longint      figure_correct_words = 0;
+  longint      figure_cycles = 0;
+  int          last_correct = 0;
+  int          last_dead = 0;
+  int          last_wrong = 0;
+  int          last_past_end = 0;
+  int          last_first_dead = -1;
+  logic [15:0] last_error_bits [$];
+  logic [7:0]  last_status;
+  int          last_latency;
+
+  answer_t     answers [$];
+
+  function automatic void fail(input string message);
+    error_count++;
+    $display("ERROR %0t ns %s: %s", $realtime, test_name, message);
+  endfunction
+
+  function automatic int total_errors();
+    return error_count + host.error_count + dram.error_count + apb.error_count;
+  endfunction
+
+  function automatic void note(input string message);
+    $display("NOTE %0t ns %s: %s", $realtime, test_name, message);
+  endfunction
+
+  // Addresses and expected data
+  function automatic logic [39:0] page_address(input int die, input logic [19:0] page_row);
+    return image_base + 40'((longint'(die) * rows_per_die + longint'(page_row)) * page_stride);
+  endfunction
+
+  function automatic logic [63:0] beat_mask(input int die, input logic [19:0] page_row, input int beat,
+                                            input int retry);
+    return injector_mask(inj_seed, injector_key(die, page_row, beat), rate[page_row[1:0]][retry], inj_enable);
+  endfunction
+
+  function automatic logic [15:0] raw_word(input int die, input logic [19:0] page_row, input int column);
+    logic [63:0] beat;
+    logic [31:0] word;
+    beat = dram.peek_beat(page_address(die, page_row) + 40'(8 * (column / 8)));
+    word = column[2] ? beat[63:32] : beat[31:0];
+    return column[1] ? word[31:16] : word[15:0];
+  endfunction
+
+  function automatic logic [15:0] expected_word(input int die, input logic [19:0] page_row, input int column,
+                                                input int retry);
+    logic [63:0] beat;
+    logic [31:0] word;
+    if (column >= page_bytes) return PAST_PAGE_PATTERN;
+    beat = dram.peek_beat(page_address(die, page_row) + 40'(8 * (column / 8)));
+    beat ^= beat_mask(die, page_row, column / 8, retry);
+    word = column[2] ? beat[63:32] : beat[31:0];
+    return column[1] ? word[31:16] : word[15:0];
+  endfunction
+
+  function automatic logic [15:0] program_word(input int salt, input int index);
+    logic [63:0] mixed;
+    mixed = background_beat(40'(salt) * 40'h1_0001 + 40'(index));
+    return mixed[15:0] ^ mixed[47:32];
+  endfunction
+
+  function automatic logic [39:0] word_address(input int die, input logic [19:0] page_row, input int column,
+                                               input int pair);
+    return page_address(die, page_row) + 40'(4 * (column / 4) + 4 * pair);
+  endfunction
+
+  function automatic logic [31:0] packed_pair(input int salt, input int count, input int pair);
+    logic [15:0] low;
+    logic [15:0] high;
+    low = program_word(salt, 2 * pair);
+    high = (2 * pair + 1 < count) ? program_word(salt, 2 * pair + 1) : 16'hFFFF;
+    return {high, low};
+  endfunction
+
+  // Register setup
+  task automatic configure_core();
+    apb.write(REG_IMAGE_BASE_LO, {image_base[31:3], 3'b000});
+    apb.write(REG_IMAGE_BASE_HI, {24'h0, image_base[39:32]});
+    apb.write(REG_PAGE_STRIDE, 32'(page_stride));
+    apb.write(REG_ROWS_PER_DIE, 32'(rows_per_die));
+    apb.write(REG_INJ_SEED_LO, inj_seed[31:0]);
+    apb.write(REG_INJ_SEED_HI, inj_seed[63:32]);
+    apb.write(REG_FILL_CTRL, 32'(fill_cap));
+    apb.write(REG_INJ_CTRL, {31'h0, inj_enable});
+    dram.image_base = image_base;
+    dram.page_stride = page_stride;
+  endtask
+
+  task automatic write_rates();
+    for (int t = 0; t < 4; t++) begin
+      for (int o = 0; o < 8; o++) begin
+        apb.write(REG_RATE_BASE + 12'(4 * (8 * t + o)), {6'h0, rate[t][o]});
+      end
+    end
+  endtask
+
+  task automatic configure_nand();
+    apb.write(REG_T_R, 32'(t_r));
+    apb.write(REG_T_PROG, 32'(t_prog));
+    apb.write(REG_T_BERS, 32'(t_bers));
+    apb.write(REG_T_RCBSY, 32'(t_rcbsy));
+    apb.write(REG_T_CBSY, 32'(t_cbsy));
+    apb.write(REG_T_DBSY, 32'(t_dbsy));
+    apb.write(REG_T_RST, 32'(t_rst));
+    apb.write(REG_T_FEAT, 32'(t_feat));
+    apb.write(REG_PAGE_BYTES, 32'(page_bytes));
+    apb.write(REG_ID_LO, id_bytes[31:0]);
+    apb.write(REG_ID_HI, {24'h0, id_bytes[39:32]});
+    apb.write(REG_NAND_CTRL, {31'h0, wp_n});
+    dram.page_bytes = page_bytes;
+    host.wp_expected = wp_n;
+  endtask
+
+  task automatic set_page_bytes(input int bytes);
+    page_bytes = bytes;
+    apb.write(REG_PAGE_BYTES, 32'(bytes));
+    dram.page_bytes = bytes;
+  endtask
+
+  task automatic fast_timing();
+    t_r = 300;
+    t_prog = 400;
+    t_bers = 800;
+    t_rcbsy = 60;
+    t_cbsy = 40;
+    t_dbsy = 42;
+    t_rst = 100;
+    t_feat = 30;
+  endtask
+
+  // Resets at their minimum length
+  task automatic pulse_resets(input bit core, input bit nand_domain, input bit apb_domain);
+    if (core) core_rst_n = 0;
+    if (nand_domain) nand_rst_n = 0;
+    if (apb_domain) apb_rst_n = 0;
+    #(RESET_LENGTH_NS);
+    if (core) core_rst_n = 1;
+    if (nand_domain) nand_rst_n = 1;
+    if (apb_domain) apb_rst_n = 1;
+  endtask
+
+  // Bookkeeping after a reset, as software would redo it
+  task automatic after_nand_reset();
+    host.schedule.clear();
+    log_sequence = 0;
+    for (int d = 0; d < 16; d++) retry_offset[d] = 0;
+  endtask
+
+  task automatic core_defaults();
+    image_base = '0;
+    page_stride = 18592;
+    rows_per_die = 1 << 20;
+    inj_enable = 0;
+    inj_seed = '0;
+    fill_cap = 64;
+    for (int t = 0; t < 4; t++) for (int o = 0; o < 8; o++) rate[t][o] = '0;
+    dram.image_base = image_base;
+    dram.page_stride = page_stride;
+  endtask
+
+  task automatic nand_defaults();
+    t_r = 2083;
+    t_prog = 16667;
+    t_bers = 250000;
+    t_rcbsy = 250;
+    t_cbsy = 250;
+    t_dbsy = 42;
+    t_rst = 417;
+    t_feat = 83;
+    page_bytes = 18592;
+    id_bytes = '0;
+    wp_n = 1;
+    dram.page_bytes = page_bytes;
+    host.wp_expected = 1;
+  endtask
+
+  task automatic wait_rb_high(input int ce, input int limit_cycles);
+    int waited;
+    waited = 0;
+    @(negedge nand_clk);
+    while (!phy_rb_n[ce] && waited < limit_cycles) begin
+      waited++;
+      @(negedge nand_clk);
+    end
+    if (!phy_rb_n[ce]) fail($sformatf("R/B# %0d still low after %0d cycles", ce, limit_cycles));
+  endtask
+
+  // NAND sequences
+  task automatic page_read(input int ce, input logic [23:0] row, input int column, input logic [7:0] confirm);
+    host.command(ce, CMD_READ);
+    host.column_address(ce, 16'(column));
+    host.row_address(ce, row);
+    host.command(ce, confirm);
+  endtask
+
+  task automatic change_column(input int ce, input int column);
+    host.command(ce, CMD_CHANGE_COLUMN);
+    host.column_address(ce, 16'(column));
+    host.command(ce, CMD_COLUMN_CONFIRM);
+    host.idle(ce, T_CCS_CYCLES - 1);
+  endtask
+
+  task automatic change_column_enhanced(input int ce, input logic [23:0] row, input int column);
+    host.command(ce, CMD_CHANGE_COLUMN_ENHANCED);
+    host.column_address(ce, 16'(column));
+    host.row_address(ce, row);
+    host.command(ce, CMD_COLUMN_CONFIRM);
+    host.idle(ce, T_CCS_CYCLES - 1);
+  endtask
+
+  task automatic poll(input int ce, input logic [7:0] mask, input logic [7:0] value,
+                      input bit enhanced = 0, input logic [23:0] row = '0);
+    host.status_poll(ce, enhanced, row, mask, value, last_status, last_latency);
+  endtask
+
+  task automatic wait_ready(input int ce);
+    host.idle(ce, T_WB_CYCLES);
+    poll(ce, 8'h40, 8'h40);
+  endtask
+
+  task automatic wait_array_ready(input int ce);
+    host.idle(ce, T_WB_CYCLES);
+    poll(ce, 8'h60, 8'h60);
+  endtask
+
+  task automatic back_to_data(input int ce);
+    host.command(ce, CMD_READ);
+  endtask
+
+  // Stream checks run in a process of their own, which keeps the code generated for each caller small
+  bit          check_pending = 0;
+  int          check_ce;
+  int          check_die;
+  logic [19:0] check_page_row;
+  int          check_column;
+  int          check_count;
+  string       check_label;
+  int          check_retry;
+  bit          check_allow_underrun;
+  bit          check_measure;
+  bit          check_scheduled;
+
+  // Reads and checks count words of one page from column on
+  task automatic read_check(input int ce, input int die, input logic [19:0] page_row, input int column,
+                            input int count, input string label, input int retry = 0,
+                            input bit allow_underrun = 0, input bit measure = 0, input bit scheduled = 0);
+    wait (!check_pending);
+    check_ce = ce;
+    check_die = die;
+    check_page_row = page_row;
+    check_column = column;
+    check_count = count;
+    check_label = label;
+    check_retry = retry;
+    check_allow_underrun = allow_underrun;
+    check_measure = measure;
+    check_scheduled = scheduled;
+    check_pending = 1;
+    wait (!check_pending);
+  endtask
+
+  initial begin
+    logic [15:0] expected;
+    logic [15:0] raw;
+    int column;
+    int reported;
+    forever begin
+      wait (check_pending);
+      if (!check_scheduled) host.reads(check_ce, check_count);
+      host.finish();
+      host.take_answers(check_count, answers);
+      last_correct = 0;
+      last_dead = 0;
+      last_wrong = 0;
+      last_past_end = 0;
+      last_first_dead = -1;
+      last_error_bits.delete();
+      reported = 0;
+      foreach (answers[k]) begin
+        column = check_column + 2 * k;
+        expected = expected_word(check_die, check_page_row, column, check_retry);
+        raw = (column < page_bytes) ? raw_word(check_die, check_page_row, column) : 16'hFFFF;
+        last_error_bits.push_back(answers[k].data ^ raw);
+        if (column >= page_bytes) last_past_end++;
+        if (answers[k].data == expected) begin
+          last_correct++;
+        end else if (answers[k].data == UNDERRUN_PATTERN) begin
+          last_dead++;
+          if (last_first_dead < 0) last_first_dead = column;
+          if (!check_allow_underrun && reported < 4) begin
+            fail($sformatf("%s: underrun pattern at column %0d", check_label, column));
+            reported++;
+          end
+        end else begin
+          last_wrong++;
+          if (reported < 4) begin
+            fail($sformatf("%s: column %0d reads %h, expected %h (raw %h)", check_label, column,
+                           answers[k].data, expected, raw));
+            reported++;
+          end
+        end
+      end
+      if (!check_allow_underrun && last_dead > 0) fail($sformatf("%s: %0d underrun words", check_label, last_dead));
+      if (last_wrong > 0) fail($sformatf("%s: %0d wrong words of %0d", check_label, last_wrong, check_count));
+      if (check_measure && answers.size() > 0) begin
+        figure_correct_words += last_correct;
+        figure_cycles += answers[answers.size() - 1].cycle - answers[0].cycle + 1;
+      end
+      check_pending = 0;
+    end
+  end
+
+  // Programs count data words from column, and records what DRAM must then hold
+  task automatic program_data(input int ce, input int count, input int salt, input int gap = T_ADL_CYCLES,
+                              input int gap_ce = -2);
+    host.idle((gap_ce == -2) ? ce : gap_ce, gap - 1);
+    for (int i = 0; i < count; i++) host.data_word(ce, program_word(salt, i));
+  endtask
+
+  task automatic expect_program(input int die, input logic [23:0] row, input int column, input int count,
+                                input int salt);
+    for (int p = 0; p < (count + 1) / 2; p++) begin
+      dram.expect_word(word_address(die, row[19:0], column, p), packed_pair(salt, count, p));
+    end
+  endtask
+
+  task automatic program_page(input int ce, input logic [23:0] row, input int column, input int count,
+                              input int salt, input logic [7:0] confirm, input bit expect_written = 1);
+    host.command(ce, CMD_PROGRAM);
+    host.column_address(ce, 16'(column));
+    host.row_address(ce, row);
+    program_data(ce, count, salt);
+    host.command(ce, confirm);
+    if (expect_written) expect_program(ce + 4 * row[20], row, column, count, salt);
+  endtask
+
+  // Classifies each word of an interrupted program as old or new and takes DRAM as it stands
+  task automatic check_partial_program(input int die, input logic [23:0] row, input int column, input int count,
+                                       input int salt, input string label, input bit prefix = 1);
+    logic [39:0] address;
+    logic [31:0] actual;
+    logic [31:0] new_value;
+    int written;
+    bit seen_old;
+    written = 0;
+    seen_old = 0;
+    for (int p = 0; p < (count + 1) / 2; p++) begin
+      address = word_address(die, row[19:0], column, p);
+      actual = dram.peek_word(address);
+      new_value = packed_pair(salt, count, p);
+      if (actual == new_value) begin
+        written++;
+        if (seen_old && prefix) fail($sformatf("%s: word %0d written after an unwritten one", label, p));
+      end else if (actual == dram.expected_word(address)) begin
+        seen_old = 1;
+      end else begin
+        fail($sformatf("%s: word %0d holds %h, neither old %h nor new %h", label, p, actual,
+                       dram.expected_word(address), new_value));
+      end
+      dram.expect_word(address, actual);
+    end
+    note($sformatf("%s: %0d of %0d words reached DRAM", label, written, (count + 1) / 2));
+  endtask
+
+  task automatic compare_dram(input string label);
+    int mismatches;
+    mismatches = dram.compare_image(8);
+    if (mismatches > 0) fail($sformatf("%s: %0d DRAM words differ from the expected image", label, mismatches));
+  endtask
+
+  // Command log
+  task automatic log_pop(output logic [63:0] entry, output bit valid);
+    logic [31:0] status;
+    apb.read(REG_LOG_STATUS, status);
+    valid = (status[4:0] != 0);
+    if (!valid) begin
+      entry = '0;
+      return;
+    end
+    apb.read(REG_LOG_DATA_LO, entry[31:0]);
+    apb.read(REG_LOG_DATA_HI, entry[63:32]);
+  endtask
+
+  task automatic log_expect(input int kind, input int die, input int plane, input logic [23:0] row,
+                            input int column, input int failed, input string label);
+    logic [63:0] entry;
+    bit valid;
+    int tries;
+    tries = 0;
+    do begin
+      log_pop(entry, valid);
+      if (valid && entry[63:60] == LOG_RESET && kind != LOG_RESET) begin
+        if (entry[7:0] != 8'(log_sequence)) fail($sformatf("%s: reset entry sequence %0d", label, entry[7:0]));
+        log_sequence = entry[7:0] + 1;
+        valid = 0;
+        continue;
+      end
+      if (!valid) #(200ns);
+      tries++;
+    end while (!valid && tries < 50);
+    if (!valid) begin
+      fail($sformatf("%s: no log entry", label));
+      return;
+    end
+    // The plane of an operation follows from its row
+    if (kind != LOG_RESET) plane = plane_of_row(die, row);
+    if (entry[63:60] != 4'(kind) || entry[59:56] != 4'(die) || entry[55:52] != 4'(plane) ||
+        (failed >= 0 && entry[51] != failed[0]) || entry[50:48] != 0 || entry[47:24] != row ||
+        (column >= 0 && entry[23:8] != 16'(column))) begin
+      fail($sformatf("%s: log entry %h, expected kind %0d die %0d plane %0d fail %0d row %h column %0d",
+                     label, entry, kind, die, plane, failed, row, column));
+    end
+    if (entry[7:0] != 8'(log_sequence)) begin
+      fail($sformatf("%s: log sequence %0d, expected %0d", label, entry[7:0], log_sequence));
+    end
+    log_sequence = entry[7:0] + 1;
+  endtask
+
+  task automatic log_drain();
+    logic [63:0] entry;
+    bit valid;
+    do begin
+      log_pop(entry, valid);
+      if (valid) log_sequence = entry[7:0] + 1;
+    end while (valid);
+  endtask
+
+  // Reads of repeated beat addresses since the last clear of the DRAM request log
+  function automatic int refetch_count(input int id);
+    bit seen [longint];
+    int repeats;
+    repeats = 0;
+    foreach (dram.read_log[k]) begin
+      if (dram.read_log[k].id == id) begin
+        for (int b = 0; b < dram.read_log[k].length; b++) begin
+          longint beat_address;
+          beat_address = longint'(dram.read_log[k].address) + 8 * b;
+          if (seen.exists(beat_address)) repeats++;
+          seen[beat_address] = 1;
+        end
+      end
+    end
+    return repeats;
+  endfunction
+
+  // Common start: every reset, then the register setup of the run
+  task automatic start_up();
+    core_rst_n = 0;
+    nand_rst_n = 0;
+    apb_rst_n = 0;
+    #(RESET_LENGTH_NS);
+    core_rst_n = 1;
+    nand_rst_n = 1;
+    apb_rst_n = 1;
+    #(200ns);
+    for (int t = 0; t < 4; t++) for (int o = 0; o < 8; o++) rate[t][o] = '0;
+    for (int d = 0; d < 16; d++) retry_offset[d] = 0;
+    dram.read_latency = $rtoi($ceil(200.0 / core_period));
+  endtask
+
+  task automatic print_status_figure();
+    if (host.status_poll_count > 0) begin
+      $display("FIGURE status_latency_cycles %0d", host.worst_status_latency);
+      note($sformatf("%0d status polls", host.status_poll_count));
+    end
+  endtask
+
+  // Sustained two-plane cache read
+  task automatic test_workload();
+    logic [23:0] row [2];
+    int words;
+    page_bytes = 18592;
+    inj_enable = 1;
+    inj_seed = 64'h0123_4567_89AB_CDEF;
+    for (int t = 0; t < 4; t++) rate[t][0] = 26'((t + 1) << 20);
+    configure_core();
+    write_rates();
+    configure_nand();
+    words = page_bytes / 2;
+
+    row[0] = make_row(0, 10, 4);
+    row[1] = make_row(0, 11, 4);
+    page_read(0, row[0], 0, CMD_MULTI_PLANE_READ);
+    wait_ready(0);
+    page_read(0, row[1], 0, CMD_READ_CONFIRM);
+    wait_ready(0);
+
+    for (int step = 0; step < 3; step++) begin
+      host.command(0, (step < 2) ? CMD_CACHE_READ : CMD_LAST_CACHE_READ);
+      wait_ready(0);
+      for (int plane = 0; plane < 2; plane++) begin
+        change_column_enhanced(0, row[plane], 0);
+        read_check(0, 0, row[plane][19:0] + 20'(step), 0, words,
+                   $sformatf("cache read step %0d plane %0d", step, plane), 0, 0, 1);
+      end
+    end
+
+    if (figure_cycles > 0) begin
+      $display("FIGURE dataout_words_per_kcycle %0d", (1000 * figure_correct_words) / figure_cycles);
+    end else begin
+      fail("no data-out bursts measured");
+    end
+  endtask
+
+  // Status and enhanced status during multi-plane cache reads
+  task automatic test_status();
+    logic [23:0] row [2];
+    logic [23:0] other_row;
+    longint confirm_cycle;
+    fast_timing();
+    t_r = 600;
+    page_bytes = 4096;
+    configure_core();
+    configure_nand();
+    row[0] = make_row(0, 20, 0);
+    row[1] = make_row(0, 21, 0);
+    other_row = make_row(1, 30, 0);
+
+    // Busy periods seen by 70h and 78h
+    page_read(0, row[0], 0, CMD_MULTI_PLANE_READ);
+    wait_ready(0);
+    if (host.first_status[STATUS_RDY]) fail("die 0 ready right after 32h");
+    page_read(0, row[1], 0, CMD_READ_CONFIRM);
+    host.idle(0, T_WB_CYCLES);
+    poll(0, 8'h60, 8'h60, 1, row[1]);
+    if (host.first_status[STATUS_RDY]) fail("die 0 ready right after 30h");
+
+    page_read(1, other_row, 0, CMD_READ_CONFIRM);
+    host.command(0, CMD_CACHE_READ);
+    wait_ready(0);
+    if (host.first_status[STATUS_RDY]) fail("die 0 ready right after 31h");
+    if (last_status[STATUS_ARDY]) fail($sformatf("ARDY high with the array reading ahead (status %h)", last_status));
+    if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("FAIL bits in %h", last_status));
+
+    poll(1, 8'h00, 8'h00);
+    if (last_status[STATUS_RDY]) fail("die 1 ready during its tR");
+    poll(1, 8'h60, 8'h60);
+
+    // 78h in the middle of a page, then back to data
+    change_column_enhanced(0, row[0], 0);
+    read_check(0, 0, row[0][19:0], 0, 1024, "plane 0 first half");
+    poll(0, 8'h40, 8'h40, 1, row[1]);
+    back_to_data(0);
+    read_check(0, 0, row[0][19:0], 2048, 1024, "plane 0 second half after 78h");
+
+    // 70h inside tCCS of a plane switch
+    host.command(0, CMD_CHANGE_COLUMN_ENHANCED);
+    host.column_address(0, 16'h0);
+    host.row_address(0, row[1]);
+    host.command(0, CMD_COLUMN_CONFIRM);
+    host.finish();
+    confirm_cycle = host.last_command_cycle;
+    poll(0, 8'h40, 8'h40);
+    back_to_data(0);
+    host.finish();
+    while (host.cycle < confirm_cycle + T_CCS_CYCLES - 1) @(negedge nand_clk);
+    read_check(0, 0, row[1][19:0], 0, 2048, "plane 1 after switch with 70h");
+
+    host.command(0, CMD_CACHE_READ);
+    host.idle(0, T_WB_CYCLES);
+    poll(0, 8'h40, 8'h40, 1, row[0]);
+    for (int plane = 0; plane < 2; plane++) begin
+      change_column_enhanced(0, row[plane], 0);
+      read_check(0, 0, row[plane][19:0] + 20'd1, 0, 2048, $sformatf("page N+1 plane %0d", plane));
+    end
+
+    host.command(0, CMD_LAST_CACHE_READ);
+    host.idle(0, T_WB_CYCLES);
+    poll(0, 8'h60, 8'h60, 1, row[1]);
+    for (int plane = 0; plane < 2; plane++) begin
+      change_column_enhanced(0, row[plane], 0);
+      read_check(0, 0, row[plane][19:0] + 20'd2, 0, 2048, $sformatf("page N+2 plane %0d", plane));
+    end
+
+    change_column_enhanced(1, other_row, 0);
+    read_check(1, 1, other_row[19:0], 0, 2048, "die 1 page");
+  endtask
+
+  // Programs, multi-plane and cache programs, and review case R1
+  task automatic test_program();
+    logic [23:0] row;
+    logic [23:0] pair_row [2];
+    logic [31:0] flags;
+    fast_timing();
+    page_bytes = 4096;
+    configure_core();
+    configure_nand();
+
+    // Full page
+    row = make_row(0, 40, 3);
+    program_page(0, row, 0, 2048, 1, CMD_PROGRAM_CONFIRM);
+    wait_array_ready(0);
+    if (last_status[STATUS_FAIL]) fail("program failed");
+    compare_dram("full page program");
+    log_expect(LOG_PROGRAM, 0, 0, row, 0, 0, "full page program");
+    page_read(0, row, 0, CMD_READ_CONFIRM);
+    wait_ready(0);
+    back_to_data(0);
+    read_check(0, 0, row[19:0], 0, 2048, "read back of the programmed page");
+
+    // Change write column, odd word count
+    row = make_row(1, 41, 5);
+    host.command(1, CMD_PROGRAM);
+    host.column_address(1, 16'd8);
+    host.row_address(1, row);
+    program_data(1, 100, 2);
+    host.command(1, CMD_CHANGE_WRITE_COLUMN);
+    host.column_address(1, 16'd1000);
+    program_data(1, 51, 3);
+    host.command(1, CMD_PROGRAM_CONFIRM);
+    expect_program(1, row, 8, 100, 2);
+    expect_program(1, row, 1000, 51, 3);
+    wait_array_ready(1);
+    if (last_status[STATUS_FAIL]) fail("program with 85h failed");
+    compare_dram("program with 85h");
+    log_expect(LOG_PROGRAM, 1, 2, row, 8, 0, "program with 85h");
+
+    // Two planes
+    pair_row[0] = make_row(2, 42, 1);
+    pair_row[1] = make_row(2, 43, 1);
+    program_page(2, pair_row[0], 0, 300, 4, CMD_MULTI_PLANE_PROGRAM);
+    wait_ready(2);
+    program_page(2, pair_row[1], 0, 300, 5, CMD_PROGRAM_CONFIRM);
+    wait_array_ready(2);
+    if (last_status[STATUS_FAIL]) fail("multi-plane program failed");
+    compare_dram("multi-plane program");
+    begin
+      logic [63:0] entry [2];
+      bit valid;
+      for (int k = 0; k < 2; k++) begin
+        log_pop(entry[k], valid);
+        if (!valid) fail("multi-plane program: log entry missing");
+      end
+      if (!((entry[0][55:52] == 4 && entry[1][55:52] == 5) || (entry[0][55:52] == 5 && entry[1][55:52] == 4))) begin
+        fail($sformatf("multi-plane program: log entries %h %h", entry[0], entry[1]));
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (entry[k][63:60] != LOG_PROGRAM || entry[k][59:56] != 2 || entry[k][51]) begin
+          fail($sformatf("multi-plane program: log entry %h", entry[k]));
+        end
+        if (entry[k][47:24] != pair_row[entry[k][52]]) fail($sformatf("multi-plane program: row in %h", entry[k]));
+        if (entry[k][7:0] != 8'(log_sequence + k)) fail($sformatf("multi-plane program: sequence in %h", entry[k]));
+      end
+      log_sequence += 2;
+    end
+
+    // Cache program
+    for (int page = 0; page < 3; page++) begin
+      row = make_row(3, 44, page);
+      program_page(3, row, 0, 600, 10 + page, (page < 2) ? CMD_CACHE_PROGRAM : CMD_PROGRAM_CONFIRM);
+      if (page < 2) begin
+        wait_ready(3);
+        if (page == 1 && last_status[STATUS_ARDY]) fail("ARDY high during a cache program");
+      end
+    end
+    wait_array_ready(3);
+    if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("cache program status %h", last_status));
+    compare_dram("cache program");
+    for (int page = 0; page < 3; page++) begin
+      log_expect(LOG_PROGRAM, 3, 6, make_row(3, 44, page), 0, 0, $sformatf("cache program page %0d", page));
+    end
+
+    // R1: four full pages at bus rate with W held off for 10 us at a time
+    t_cbsy = 0;
+    t_prog = 2000;
+    page_bytes = 18592;
+    configure_nand();
+    r1_running = 1;
+    r1_start_in = host.data_in_count;
+    r1_start_out = dram.w_word_count;
+    r1_peak_occupancy = 0;
+    fork
+      while (r1_running) begin
+        dram.hold_w = 1;
+        #(10us);
+        dram.hold_w = 0;
+        #(4us);
+      end
+      while (r1_running) begin
+        #(50ns);
+        if ((host.data_in_count - r1_start_in) / 2 - (dram.w_word_count - r1_start_out) > r1_peak_occupancy) begin
+          r1_peak_occupancy = (host.data_in_count - r1_start_in) / 2 - (dram.w_word_count - r1_start_out);
+        end
+      end
+    join_none
+    for (int page = 0; page < 4; page++) begin
+      row = make_row(0, 51, page);
+      host.command(0, CMD_PROGRAM);
+      host.column_address(0, 16'h0);
+      host.row_address(0, row);
+      program_data(0, page_bytes / 2, 20 + page);
+      host.command(0, (page < 3) ? CMD_CACHE_PROGRAM : CMD_PROGRAM_CONFIRM);
+      expect_program(0, row, 0, page_bytes / 2, 20 + page);
+      if (page < 3) begin
+        wait_ready(0);
+        if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("R1 page %0d status %h", page, last_status));
+      end
+    end
+    wait_array_ready(0);
+    r1_running = 0;
+    dram.hold_w = 0;
+    if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("R1 final status %h", last_status));
+    apb.read(REG_CORE_FLAGS, flags);
+    if (flags != 0) fail($sformatf("R1 core flags %h", flags));
+    compare_dram("R1 cache program");
+    for (int page = 0; page < 4; page++) begin
+      log_expect(LOG_PROGRAM, 0, 1, make_row(0, 51, page), 0, 0, $sformatf("R1 page %0d", page));
+    end
+    note($sformatf("R1 peak words held inside the block (bench estimate): %0d", r1_peak_occupancy));
+  endtask
+
+  // Column changes: R3, R4 and R10
+  task automatic test_column();
+    logic [23:0] row [2];
+    logic [23:0] single;
+    logic [31:0] value;
+    int words;
+    int position;
+    int first;
+    int second;
+    fast_timing();
+    page_bytes = 8192;
+    configure_core();
+    configure_nand();
+    words = page_bytes / 2;
+
+    // R3: back and forth between planes, no refetch of held columns
+    row[0] = make_row(0, 60, 0);
+    row[1] = make_row(0, 61, 0);
+    page_read(0, row[0], 0, CMD_MULTI_PLANE_READ);
+    wait_ready(0);
+    page_read(0, row[1], 0, CMD_READ_CONFIRM);
+    wait_ready(0);
+    for (int step = 0; step < 3; step++) begin
+      host.command(0, (step < 2) ? CMD_CACHE_READ : CMD_LAST_CACHE_READ);
+      wait_ready(0);
+      dram.clear_logs();
+      change_column_enhanced(0, row[0], 0);
+      read_check(0, 0, row[0][19:0] + 20'(step), 0, 700, "R3 plane 0 start");
+      change_column_enhanced(0, row[1], 0);
+      read_check(0, 0, row[1][19:0] + 20'(step), 0, 700, "R3 plane 1 start");
+      change_column_enhanced(0, row[0], 1400);
+      read_check(0, 0, row[0][19:0] + 20'(step), 1400, 700, "R3 plane 0 resumed");
+      change_column(0, 2800);
+      read_check(0, 0, row[0][19:0] + 20'(step), 2800, words - 1400, "R3 plane 0 after 05h");
+      change_column_enhanced(0, row[1], 1400);
+      read_check(0, 0, row[1][19:0] + 20'(step), 1400, words - 700, "R3 plane 1 resumed");
+      for (int id = 0; id < 2; id++) begin
+        if (refetch_count(id) > 0) fail($sformatf("R3 step %0d: plane %0d refetched %0d beats", step, id, refetch_count(id)));
+      end
+    end
+
+    // R4: column outside the window with long and with short DRAM latency
+    apb.write(REG_IRQ_ENABLE, 32'h1);
+    single = make_row(1, 62, 0);
+    dram.read_latency = $rtoi($ceil(4000.0 / core_period));
+    page_read(1, single, 0, CMD_READ_CONFIRM);
+    wait_ready(1);
+    back_to_data(1);
+    read_check(1, 1, single[19:0], 0, 200, "R4 start");
+    change_column(1, 6000);
+    read_check(1, 1, single[19:0], 6000, 600, "R4 far column, long latency", 0, 1);
+    if (last_dead == 0) fail("R4: no underrun pattern with 4 us DRAM latency");
+    if (last_correct < 100) fail($sformatf("R4: only %0d words correct after the underrun", last_correct));
+    apb.read(REG_NAND_FLAGS, value);
+    if (!value[NAND_FLAG_UNDERRUN]) fail("R4: underrun flag not set");
+    apb.read(REG_IRQ_STATUS, value);
+    if (!value[IRQ_UNDERRUN]) fail("R4: IRQ_STATUS underrun not set");
+    if (!apb_irq) fail("R4: apb_irq low");
+    log_expect(LOG_UNDERRUN, 1, 2, single, last_first_dead, 0, "R4 underrun");
+    apb.write(REG_NAND_FLAGS, 32'h1);
+    #(500ns);
+    apb.read(REG_NAND_FLAGS, value);
+    if (value[NAND_FLAG_UNDERRUN]) fail("R4: underrun flag not cleared");
+    if (apb_irq) fail("R4: apb_irq still high after the flag was cleared");
+
+    dram.read_latency = 2;
+    change_column(1, 3000);
+    read_check(1, 1, single[19:0], 3000, 400, "R4 far column, short latency");
+    apb.read(REG_NAND_FLAGS, value);
+    if (value[NAND_FLAG_UNDERRUN]) fail("R4: underrun flag with short latency");
+    apb.write(REG_IRQ_ENABLE, 32'h0);
+    dram.read_latency = $rtoi($ceil(200.0 / core_period));
+
+    // R10: two column changes four cycles apart, nine times to wrap the epoch
+    single = make_row(2, 64, 0);
+    page_read(2, single, 0, CMD_READ_CONFIRM);
+    wait_ready(2);
+    back_to_data(2);
+    read_check(2, 2, single[19:0], 0, 100, "R10 start");
+    position = 200;
+    for (int pair = 0; pair < 9; pair++) begin
+      first = position + 100;
+      second = position + 300;
+      host.command(2, CMD_CHANGE_COLUMN);
+      host.column_address(2, 16'(first));
+      host.command(2, CMD_COLUMN_CONFIRM);
+      change_column(2, second);
+      read_check(2, 2, single[19:0], second, 50, $sformatf("R10 pair %0d", pair));
+      position = second + 100;
+    end
+
+    // Eight column changes back to back, all to held columns
+    single = make_row(2, 65, 0);
+    page_read(2, single, 0, CMD_READ_CONFIRM);
+    wait_ready(2);
+    back_to_data(2);
+    for (int change = 1; change <= 8; change++) begin
+      host.command(2, CMD_CHANGE_COLUMN);
+      host.column_address(2, 16'(64 * change));
+      host.command(2, CMD_COLUMN_CONFIRM);
+    end
+    host.idle(2, T_CCS_CYCLES - 1);
+    read_check(2, 2, single[19:0], 512, 256, "eight column changes");
+
+    // First 31h after 30h, with a partial read, on plane 1
+    single = make_row(0, 67, 0);
+    page_read(0, single, 0, CMD_READ_CONFIRM);
+    wait_ready(0);
+    back_to_data(0);
+    read_check(0, 0, single[19:0], 0, 100, "R2 partial read of N");
+    for (int step = 0; step < 3; step++) begin
+      host.command(0, (step < 2) ? CMD_CACHE_READ : CMD_LAST_CACHE_READ);
+      wait_ready(0);
+      back_to_data(0);
+      read_check(0, 0, single[19:0] + 20'(step), 0, words, $sformatf("R2 partial, cache step %0d", step));
+    end
+
+    // The same after a full read of N
+    single = make_row(1, 68, 0);
+    page_read(1, single, 0, CMD_READ_CONFIRM);
+    wait_ready(1);
+    back_to_data(1);
+    read_check(1, 1, single[19:0], 0, words, "R2 full read of N");
+    for (int step = 0; step < 3; step++) begin
+      host.command(1, (step < 2) ? CMD_CACHE_READ : CMD_LAST_CACHE_READ);
+      wait_ready(1);
+      back_to_data(1);
+      read_check(1, 1, single[19:0] + 20'(step), 0, words, $sformatf("R2 full, cache step %0d", step));
+    end
+
+    // Restart at the column where reading stopped, in the next cycle
+    set_page_bytes(18592);
+    single = make_row(3, 66, 0);
+    page_read(3, single, 0, CMD_READ_CONFIRM);
+    wait_ready(3);
+    back_to_data(3);
+    host.reads(3, 1000);
+    host.command(3, CMD_CHANGE_COLUMN);
+    host.column_address(3, 16'd2000);
+    host.command(3, CMD_COLUMN_CONFIRM);
+    host.idle(3, T_CCS_CYCLES - 1);
+    read_check(3, 3, single[19:0], 0, 1000, "read before the restart", 0, 0, 0, 1);
+    dram.clear_logs();
+    read_check(3, 3, single[19:0], 2000, 4000, "restart where reading stopped");
+    foreach (dram.read_log[k]) begin
+      if (dram.read_log[k].id == 6 && dram.read_log[k].address < page_address(3, single[19:0]) + 40'd4048) begin
+        fail($sformatf("held column refetched at %h after the restart", dram.read_log[k].address));
+      end
+    end
+  endtask
+
+  // Injector: reference against the vector file, R11 and R16
+  task automatic test_injector();
+    logic [255:0] vectors [0:63];
+    logic [63:0] mask;
+    int file;
+    int checked;
+    logic [23:0] row;
+    logic [15:0] die_errors [4][$];
+    logic [15:0] low_errors [$];
+    int low_count;
+    int high_count;
+    bit differ;
+
+    // Vector file
+    for (int i = 0; i < 64; i++) vectors[i] = '1;
+    file = $fopen("tests/cases/injector_vectors.hex", "r");
+    if (file == 0) begin
+      fail("tests/cases/injector_vectors.hex cannot be opened");
+    end else begin
+      $fclose(file);
+      $readmemh("tests/cases/injector_vectors.hex", vectors);
+      checked = 0;
+      for (int i = 0; i < 64; i++) begin
+        if (vectors[i] === '1 || $isunknown(vectors[i])) begin
+          fail($sformatf("injector vector %0d missing", i));
+          continue;
+        end
+        if (vectors[i][101:64] != 0) fail($sformatf("injector vector %0d has bits in its zero field", i));
+        mask = injector_mask(vectors[i][255:192], vectors[i][191:128], vectors[i][127:102], 1'b1);
+        if (mask != vectors[i][63:0]) begin
+          fail($sformatf("injector vector %0d: reference mask %h, file %h", i, mask, vectors[i][63:0]));
+        end
+        checked++;
+      end
+      note($sformatf("%0d injector vectors checked", checked));
+    end
+
+    fast_timing();
+    page_bytes = 2048;
+    inj_enable = 1;
+    inj_seed = 64'hFEED_0000_1234_5678;
+    rate[2][0] = 26'(1 << 21);
+    rate[2][1] = 26'(1 << 20);
+    rate[2][2] = 26'(1 << 22);
+    configure_core();
+    write_rates();
+    configure_nand();
+
+    // R11: the same row on every die
+    row = make_row(0, 70, 2);
+    for (int die = 0; die < 4; die++) begin
+      program_page(die, row, 0, page_bytes / 2, 40 + die, CMD_PROGRAM_CONFIRM);
+      wait_array_ready(die);
+      if (last_status[STATUS_FAIL]) fail($sformatf("R11 program on die %0d failed", die));
+    end
+    compare_dram("R11 programs");
+    log_drain();
+    for (int die = 0; die < 4; die++) begin
+      page_read(die, row, 0, CMD_READ_CONFIRM);
+      wait_ready(die);
+      back_to_data(die);
+      read_check(die, die, row[19:0], 0, page_bytes / 2, $sformatf("R11 die %0d", die));
+      die_errors[die] = last_error_bits;
+    end
+    for (int a = 0; a < 4; a++) begin
+      for (int b = a + 1; b < 4; b++) begin
+        differ = 0;
+        foreach (die_errors[a][k]) if (die_errors[a][k] != die_errors[b][k]) differ = 1;
+        if (!differ) fail($sformatf("R11: dies %0d and %0d have the same error positions", a, b));
+      end
+    end
+    high_count = 0;
+    foreach (die_errors[0][k]) high_count += $countones(die_errors[0][k]);
+    if (high_count == 0) fail("R11: no injected errors on die 0");
+    page_read(0, row, 0, CMD_READ_CONFIRM);
+    wait_ready(0);
+    back_to_data(0);
+    read_check(0, 0, row[19:0], 0, page_bytes / 2, "R11 die 0 again");
+    foreach (last_error_bits[k]) begin
+      if (last_error_bits[k] != die_errors[0][k]) begin
+        fail($sformatf("R11: repeated read differs at column %0d", 2 * k));
+        break;
+      end
+    end
+
+    // R16: read-retry offsets 1 and 2
+    for (int offset = 1; offset <= 2; offset++) begin
+      host.command(1, CMD_SET_FEATURES);
+      host.address(1, FEATURE_READ_RETRY);
+      host.idle(1, T_ADL_CYCLES - 1);
+      host.data_word(1, 16'(offset));
+      host.data_word(1, 16'h0);
+      host.data_word(1, 16'h0);
+      host.data_word(1, 16'h0);
+      wait_ready(1);
+      retry_offset[1] = offset;
+      page_read(1, row, 0, CMD_READ_CONFIRM);
+      wait_ready(1);
+      back_to_data(1);
+      read_check(1, 1, row[19:0], 0, page_bytes / 2, $sformatf("R16 offset %0d", offset), offset);
+      if (offset == 1) low_errors = last_error_bits;
+    end
+    low_count = 0;
+    high_count = 0;
+    foreach (low_errors[k]) begin
+      low_count += $countones(low_errors[k]);
+      high_count += $countones(last_error_bits[k]);
+      if ((low_errors[k] & ~last_error_bits[k]) != 0) begin
+        fail($sformatf("R16: error bits %h at offset 1 not among %h at offset 2 (column %0d)",
+                       low_errors[k], last_error_bits[k], 2 * k));
+      end
+    end
+    if (low_count == 0 || low_count >= high_count) begin
+      fail($sformatf("R16: %0d flips at the lower rate against %0d at the higher", low_count, high_count));
+    end
+    note($sformatf("R16: %0d flips at offset 1, %0d at offset 2", low_count, high_count));
+  endtask
+
+  // AXI responses, ordering, restarts and burst rules
+  task automatic test_axi();
+    logic [23:0] row;
+    logic [23:0] pair_row [2];
+    logic [31:0] value;
+    int bursts;
+    int boundary_bursts;
+    fast_timing();
+    page_bytes = 4096;
+    image_base = 40'h12_3456_7A88;
+    rows_per_die = 1000;
+    configure_core();
+    configure_nand();
+    apb.write(REG_IRQ_ENABLE, 32'h2);
+
+    // RRESP error
+    row = make_row(0, 80, 0);
+    dram.read_error_low = page_address(0, row[19:0]) + 40'd512;
+    dram.read_error_high = page_address(0, row[19:0]) + 40'd640;
+    page_read(0, row, 0, CMD_READ_CONFIRM);
+    wait_ready(0);
+    if (last_status[STATUS_FAIL]) fail("a read error set FAIL");
+    back_to_data(0);
+    read_check(0, 0, row[19:0], 0, page_bytes / 2, "page with a read error");
+    dram.read_error_low = '1;
+    dram.read_error_high = '0;
+    apb.read(REG_CORE_FLAGS, value);
+    if (value[2:0] != 3'b001) fail($sformatf("core flags %h after a read error", value));
+    apb.read(REG_IRQ_STATUS, value);
+    if (!value[IRQ_AXI_ERROR]) fail("IRQ_STATUS without the AXI error");
+    if (!apb_irq) fail("apb_irq low after a read error");
+    log_expect(LOG_READ_ERROR, 0, 0, row, -1, -1, "read error");
+    apb.write(REG_CORE_FLAGS, 32'h1);
+    #(500ns);
+    apb.read(REG_CORE_FLAGS, value);
+    if (value != 0) fail($sformatf("core flags %h after clearing", value));
+    if (apb_irq) fail("apb_irq high after clearing the read error");
+
+    // BRESP error, then FAILC on the next program
+    row = make_row(1, 81, 0);
+    dram.write_error_low = page_address(1, row[19:0]);
+    dram.write_error_high = page_address(1, row[19:0]) + 40'd4096;
+    program_page(1, row, 0, 200, 60, CMD_PROGRAM_CONFIRM);
+    wait_array_ready(1);
+    dram.write_error_low = '1;
+    dram.write_error_high = '0;
+    if (!last_status[STATUS_FAIL]) fail($sformatf("no FAIL after a write error (status %h)", last_status));
+    apb.read(REG_CORE_FLAGS, value);
+    if (value[2:0] != 3'b010) fail($sformatf("core flags %h after a write error", value));
+    log_expect(LOG_PROGRAM, 1, 2, row, 0, 1, "program with a write error");
+    apb.write(REG_CORE_FLAGS, 32'h2);
+    compare_dram("program with a write error");
+    row = make_row(1, 81, 1);
+    program_page(1, row, 0, 200, 61, CMD_PROGRAM_CONFIRM);
+    wait_array_ready(1);
+    if (last_status[STATUS_FAIL] || !last_status[STATUS_FAILC]) fail($sformatf("status %h after a good program following a failed one", last_status));
+    log_expect(LOG_PROGRAM, 1, 2, row, 0, 0, "program after the failed one");
+    program_page(1, make_row(1, 81, 2), 0, 200, 62, CMD_PROGRAM_CONFIRM);
+    wait_array_ready(1);
+    if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("status %h after two good programs", last_status));
+    log_expect(LOG_PROGRAM, 1, 2, make_row(1, 81, 2), 0, 0, "second good program");
+    apb.write(REG_IRQ_ENABLE, 32'h0);
+
+    // Out-of-order returns and random stalls on every channel
+    dram.out_of_order = 1;
+    dram.ready_percent = 70;
+    pair_row[0] = make_row(0, 82, 3);
+    pair_row[1] = make_row(0, 83, 3);
+    page_read(1, make_row(1, 84, 3), 502, CMD_READ_CONFIRM);
+    page_read(2, make_row(2, 85, 3), 1234, CMD_READ_CONFIRM);
+    page_read(0, pair_row[0], 4094, CMD_MULTI_PLANE_READ);
+    host.idle(0, T_WB_CYCLES);
+    poll(0, 8'h40, 8'h40);
+    page_read(0, pair_row[1], 0, CMD_READ_CONFIRM);
+    wait_ready(0);
+    wait_ready(1);
+    wait_ready(2);
+    change_column_enhanced(1, make_row(1, 84, 3), 502);
+    read_check(1, 1, 20'(make_row(1, 84, 3)), 502, 1700, "die 1 from column 502");
+    change_column_enhanced(2, make_row(2, 85, 3), 1234);
+    read_check(2, 2, 20'(make_row(2, 85, 3)), 1234, 1400, "die 2 from column 1234");
+    change_column_enhanced(0, pair_row[0], 4094);
+    read_check(0, 0, pair_row[0][19:0], 4094, 4, "plane 0 last word and past the end");
+    if (last_past_end != 3) fail($sformatf("%0d words past the page end, expected 3", last_past_end));
+    change_column_enhanced(0, pair_row[1], 0);
+    read_check(0, 0, pair_row[1][19:0], 0, 2048, "plane 1 whole page");
+    program_page(3, make_row(3, 86, 7), 1236, 1001, 63, CMD_MULTI_PLANE_PROGRAM);
+    wait_ready(3);
+    program_page(3, make_row(3, 87, 7), 12, 1500, 64, CMD_PROGRAM_CONFIRM);
+    wait_array_ready(3);
+    if (last_status[STATUS_FAIL]) fail("programs with random stalls failed");
+    compare_dram("programs with random stalls");
+    log_drain();
+    dram.out_of_order = 0;
+    dram.ready_percent = 100;
+
+    // R9: restart with the stream plane's bursts in flight
+    dram.read_latency = $rtoi($ceil(4000.0 / core_period));
+    row = make_row(2, 88, 0);
+    dram.clear_logs();
+    page_read(2, row, 0, CMD_READ_CONFIRM);
+    for (int waited = 0; waited < 1000 && dram.outstanding_bursts[4] < 16; waited++) @(negedge core_clk);
+    bursts = dram.outstanding_bursts[4];
+    if (bursts < 16) fail($sformatf("R9: only %0d bursts in flight before FFh", bursts));
+    host.command(2, CMD_RESET);
+    wait_ready(2);
+    row = make_row(2, 88, 1);
+    page_read(2, row, 0, CMD_READ_CONFIRM);
+    wait_ready(2);
+    back_to_data(2);
+    read_check(2, 2, row[19:0], 0, 300, "R9 first columns after FFh and a new page");
+
+    // R9 again with a new 30h on a ready plane whose refills are in flight
+    read_check(2, 2, row[19:0], 600, 600, "R9 drain to start refills");
+    bursts = dram.outstanding_bursts[4];
+    if (bursts == 0) fail("R9: no refill in flight before the new 30h");
+    note($sformatf("R9: %0d refill bursts in flight at the new 30h", bursts));
+    row = make_row(2, 88, 2);
+    page_read(2, row, 0, CMD_READ_CONFIRM);
+    wait_ready(2);
+    back_to_data(2);
+    read_check(2, 2, row[19:0], 0, 300, "R9 first columns after a new 30h");
+
+    // A miss restart swept across the cycles of refill requests
+    set_page_bytes(18592);
+    dram.read_latency = $rtoi($ceil(2000.0 / core_period));
+    for (int shift = 0; shift < 16; shift++) begin
+      row = make_row(1, 95, shift);
+      page_read(1, row, 0, CMD_READ_CONFIRM);
+      wait_ready(1);
+      back_to_data(1);
+      host.reads(1, 200);
+      host.idle(1, shift);
+      host.command(1, CMD_CHANGE_COLUMN);
+      host.column_address(1, 16'd12288);
+      host.command(1, CMD_COLUMN_CONFIRM);
+      host.idle(1, T_CCS_CYCLES - 1);
+      read_check(1, 1, row[19:0], 0, 200, $sformatf("miss restart %0d, before", shift), 0, 0, 0, 1);
+      read_check(1, 1, row[19:0], 12288, 512, $sformatf("miss restart %0d", shift), 0, 1);
+      if (last_dead > 0) begin
+        apb.read(REG_NAND_FLAGS, value);
+        if (!value[NAND_FLAG_UNDERRUN]) fail($sformatf("miss restart %0d: underrun words without the flag", shift));
+        apb.write(REG_NAND_FLAGS, 32'h1);
+      end
+      if (last_correct == 0) fail($sformatf("miss restart %0d: no correct word", shift));
+    end
+    log_drain();
+    set_page_bytes(4096);
+    dram.read_latency = $rtoi($ceil(200.0 / core_period));
+
+    // R12: bursts around 4 KiB boundaries with unaligned columns
+    for (int page = 0; page < 4; page++) begin
+      row = make_row(page, 89, page);
+      page_read(page, row, 2 * (page * 777 % 2000), CMD_READ_CONFIRM);
+      wait_ready(page);
+      back_to_data(page);
+      read_check(page, page, row[19:0], 2 * (page * 777 % 2000), 900, $sformatf("R12 read %0d", page));
+    end
+    boundary_bursts = 0;
+    foreach (dram.read_log[k]) begin
+      if (((dram.read_log[k].address + 40'(8 * dram.read_log[k].length)) & 40'hFFF) == 0) boundary_bursts++;
+    end
+    if (boundary_bursts == 0) fail("R12: no read burst ended on a 4 KiB boundary");
+    note($sformatf("R12: %0d read bursts ended on a 4 KiB boundary", boundary_bursts));
+  endtask
+
+  // Idle channel with APB polls of both banks
+  task automatic test_idle();
+    longint requests;
+    realtime start_ns;
+    fast_timing();
+    page_bytes = 4096;
+    configure_core();
+    configure_nand();
+    page_read(0, make_row(0, 5, 0), 0, CMD_READ_CONFIRM);
+    wait_ready(0);
+    back_to_data(0);
+    read_check(0, 0, 20'(make_row(0, 5, 0)), 0, 64, "read before idle");
+    #(3us);
+
+    requests = dram.ar_count + dram.aw_count;
+    start_ns = $realtime;
+    $display("FIGURE idle_start_ns %0d", longint'(start_ns));
+    while ($realtime - start_ns < 40000.0) begin
+      apb.read_check(REG_PAGE_STRIDE, 32'(page_stride));
+      apb.read_check(REG_T_R, 32'(t_r));
+    end
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    if (dram.ar_count + dram.aw_count != requests) fail("AXI requests while idle");
+    if (phy_rb_n != 4'hF) fail($sformatf("R/B# %b while idle", phy_rb_n));
+    note($sformatf("%0d APB accesses in the idle window", apb.access_count));
+  endtask
+
+  // Each reset alone in mid-traffic, then an access in the first cycle after it
+  task automatic test_resets();
+    logic [23:0] row;
+    logic [31:0] value;
+    longint target;
+    int written;
+    fast_timing();
+    page_bytes = 4096;
+    configure_nand();
+
+    // core_rst_n in each beat of a write burst (R8)
+    for (int beat = 0; beat < 16; beat++) begin
+      row = make_row(0, 90, beat);
+      host.command(0, CMD_PROGRAM);
+      host.column_address(0, 16'h0);
+      host.row_address(0, row);
+      program_data(0, 128, 100 + beat);
+      host.command(0, CMD_PROGRAM_CONFIRM);
+      target = dram.w_beat_count + 16 + beat + 1;
+      for (int waited = 0; waited < 4000 && dram.w_beat_count < target; waited++) @(dram.w_beat_count or negedge core_clk);
+      if (dram.w_beat_count < target) fail($sformatf("R8: beat %0d of the second write burst never came", beat));
+      @(posedge core_clk);
+      #1;
+      pulse_resets(1, 0, 0);
+      if (beat < 2) begin
+        // First-cycle access after the release
+        logic [23:0] early_row;
+        early_row = make_row(1, 92, beat);
+        if (beat == 0) begin
+          program_page(1, early_row, 0, 64, 200, CMD_PROGRAM_CONFIRM, 0);
+          wait_array_ready(1);
+          check_partial_program(1, early_row, 0, 64, 200, "program right after core reset", 1);
+          written = 0;
+          for (int p = 0; p < 32; p++) begin
+            if (dram.peek_word(word_address(1, early_row[19:0], 0, p)) == packed_pair(200, 64, p)) written++;
+          end
+          if (last_status[STATUS_FAIL] || written != 32) begin
+            fail($sformatf("program confirmed late after core reset: status %h, %0d of 32 words written", last_status, written));
+          end
+          note($sformatf("program right after core reset: status %h", last_status));
+        end else begin
+          page_read(2, early_row, 0, CMD_READ_CONFIRM);
+          wait_ready(2);
+          back_to_data(2);
+          read_check(2, 2, early_row[19:0], 0, 200, "read right after core reset", 0, 1);
+          if (last_dead != 0 && last_dead != 200) fail($sformatf("read right after core reset served in part: %0d underrun words", last_dead));
+          if (last_dead > 0) begin
+            apb.read(REG_NAND_FLAGS, value);
+            if (!value[NAND_FLAG_UNDERRUN]) fail("underrun words without the flag");
+            apb.write(REG_NAND_FLAGS, 32'h1);
+          end
+          note($sformatf("read right after core reset: %0d correct, %0d underrun", last_correct, last_dead));
+        end
+      end
+      wait_array_ready(0);
+      if (!last_status[STATUS_FAIL]) fail($sformatf("program cut by core reset at beat %0d did not fail", beat));
+      check_partial_program(0, row, 0, 128, 100 + beat, $sformatf("program cut at beat %0d", beat), 0);
+      log_drain();
+    end
+
+    // A program and a read after the core reset must work normally
+    row = make_row(1, 93, 0);
+    program_page(1, row, 0, 256, 300, CMD_PROGRAM_CONFIRM);
+    wait_array_ready(1);
+    if (last_status[STATUS_FAIL]) fail("program after the core resets failed");
+    compare_dram("after the core resets");
+    log_drain();
+
+    // core_rst_n with the read queue full
+    dram.read_latency = $rtoi($ceil(4000.0 / core_period));
+    row = make_row(2, 91, 0);
+    page_read(2, row, 0, CMD_READ_CONFIRM);
+    for (int waited = 0; waited < 1000 && dram.total_outstanding_bursts() < 16; waited++) @(negedge core_clk);
+    note($sformatf("%0d read bursts outstanding at the core reset", dram.total_outstanding_bursts()));
+    pulse_resets(1, 0, 0);
+    dram.read_latency = $rtoi($ceil(200.0 / core_period));
+    wait_ready(2);
+    back_to_data(2);
+    read_check(2, 2, row[19:0], 0, 200, "read cut by core reset", 0, 1);
+    if (last_dead > 0) begin
+      apb.read(REG_NAND_FLAGS, value);
+      if (!value[NAND_FLAG_UNDERRUN]) fail("read cut by core reset: underrun words without the flag");
+    end
+    apb.write(REG_NAND_FLAGS, 32'h1);
+    log_drain();
+    page_read(2, row, 0, CMD_READ_CONFIRM);
+    wait_ready(2);
+    back_to_data(2);
+    read_check(2, 2, row[19:0], 0, 2048, "read after the core reset");
+
+    // apb_rst_n alone during a data-out stream
+    apb.write(REG_IRQ_ENABLE, 32'h5);
+    row = make_row(0, 94, 0);
+    page_read(0, row, 0, CMD_READ_CONFIRM);
+    wait_ready(0);
+    back_to_data(0);
+    host.reads(0, 2048);
+    #(3us);
+    pulse_resets(0, 0, 1);
+    apb.read_check(REG_VERSION, VERSION_VALUE);
+    host.finish();
+    host.take_answers(2048, answers);
+    foreach (answers[k]) begin
+      if (answers[k].data != expected_word(0, row[19:0], 2 * k, 0)) begin
+        fail($sformatf("stream across apb reset: column %0d reads %h", 2 * k, answers[k].data));
+        break;
+      end
+    end
+    apb.read_check(REG_IRQ_ENABLE, 32'h0);
+    apb.read_check(REG_T_R, 32'(t_r));
+    apb.read_check(REG_PAGE_STRIDE, 32'(page_stride));
+    apb.read_check(REG_PAGE_BYTES, 32'(page_bytes));
+
+    // nand_rst_n alone during data-in, with a fill in flight on another plane
+    dram.read_latency = $rtoi($ceil(8000.0 / core_period));
+    page_read(2, make_row(2, 95, 0), 0, CMD_READ_CONFIRM);
+    row = make_row(3, 96, 0);
+    host.command(3, CMD_PROGRAM);
+    host.column_address(3, 16'h0);
+    host.row_address(3, row);
+    program_data(3, 1024, 400);
+    host.command(3, CMD_PROGRAM_CONFIRM);
+    target_data_in(500);
+    nand_reset_with_checks();
+    fork
+      begin
+        #(16 * nand_period);
+        if (!phy_rb_n[3]) fail("R/B# 3 still low 16 cycles after nand reset");
+      end
+    join_none
+    wait (phy_rb_n[3]);
+    page_read(3, make_row(3, 97, 0), 0, CMD_READ_CONFIRM);
+    wait_ready(3);
+    if (last_status != 8'hE0) fail($sformatf("status %h after the first read following nand reset", last_status));
+    back_to_data(3);
+    read_check(3, 3, 20'(make_row(3, 97, 0)), 0, 256, "read in the first cycle after nand reset");
+    poll(3, 8'h63, 8'h60);
+    dram.read_latency = $rtoi($ceil(200.0 / core_period));
+    check_partial_program(3, row, 0, 1024, 400, "program cut by nand reset");
+    #(500ns);
+    apb.read_check(REG_T_R, 32'd2083);
+    apb.read_check(REG_PAGE_BYTES, 32'd18592);
+    apb.read_check(REG_LOG_STATUS, 32'h0);
+    configure_nand();
+    row = make_row(2, 95, 0);
+    page_read(2, row, 0, CMD_READ_CONFIRM);
+    wait_ready(2);
+    back_to_data(2);
+    read_check(2, 2, row[19:0], 0, 2048, "read after nand reset");
+    row = make_row(3, 96, 1);
+    program_page(3, row, 0, 300, 401, CMD_PROGRAM_CONFIRM);
+    wait_array_ready(3);
+    if (last_status[STATUS_FAIL]) fail("program after nand reset failed");
+    compare_dram("after nand reset");
+    log_expect(LOG_PROGRAM, 3, 6, row, 0, 0, "program after nand reset");
+  endtask
+
+  // Resets at minimum length: across crossing transfers (R7) and from random states
+  task automatic test_reset_random();
+    int seed;
+    logic [23:0] row;
+    logic [23:0] probe;
+    int kind;
+    int wait_cycles;
+    bit core;
+    bit nand_domain;
+    bit apb_domain;
+    int salt;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    fast_timing();
+    t_prog = 200;
+    page_bytes = 2048;
+    configure_nand();
+
+    // nand_rst_n swept across data-in words
+    for (int sweep = 0; sweep < 12; sweep++) begin
+      row = make_row(sweep % 4, 120, sweep);
+      salt = 500 + sweep;
+      host.command(sweep % 4, CMD_PROGRAM);
+      host.column_address(sweep % 4, 16'h0);
+      host.row_address(sweep % 4, row);
+      program_data(sweep % 4, 160, salt);
+      host.command(sweep % 4, CMD_PROGRAM_CONFIRM);
+      target_data_in(40 + sweep / 2);
+      #(0.9 * (sweep % 2) * nand_period + 0.5 * sweep);
+      nand_reset_with_checks();
+      check_partial_program(sweep % 4, row, 0, 160, salt, $sformatf("R7 data-in sweep %0d", sweep));
+      reconfigure_after_nand_reset();
+    end
+
+    // nand_rst_n and core_rst_n swept across the request transfer of a page read
+    for (int sweep = 0; sweep < 12; sweep++) begin
+      row = make_row(sweep % 4, 121, sweep);
+      page_read(sweep % 4, row, 0, CMD_READ_CONFIRM);
+      host.finish();
+      repeat (sweep % 6) @(negedge nand_clk);
+      #(1.1 * (sweep / 6));
+      if (sweep % 2 == 0) begin
+        nand_reset_with_checks();
+        reconfigure_after_nand_reset();
+      end else begin
+        pulse_resets(1, 0, 0);
+        wait_ready(sweep % 4);
+        log_drain();
+        apb.write(REG_NAND_FLAGS, 32'h1);
+      end
+      page_read(sweep % 4, row, 0, CMD_READ_CONFIRM);
+      wait_ready(sweep % 4);
+      back_to_data(sweep % 4);
+      read_check(sweep % 4, sweep % 4, row[19:0], 0, 256, $sformatf("R7 request sweep %0d", sweep));
+    end
+
+    // Random traffic, then resets alone and together
+    for (int trial = 0; trial < 10; trial++) begin
+      kind = trial % 5;
+      core = (kind == 0) || (kind == 3) || (kind == 4);
+      nand_domain = (kind == 1) || (kind == 3) || (kind == 4);
+      apb_domain = (kind == 2) || (kind == 3);
+      row = make_row(trial % 4, 122, trial);
+      salt = 600 + trial;
+      page_read((trial + 1) % 4, make_row((trial + 1) % 4, 123, trial), 0, CMD_READ_CONFIRM);
+      host.command(trial % 4, CMD_PROGRAM);
+      host.column_address(trial % 4, 16'h0);
+      host.row_address(trial % 4, row);
+      program_data(trial % 4, 400, salt);
+      host.command(trial % 4, CMD_PROGRAM_CONFIRM);
+      wait_cycles = $urandom_range(50, 450);
+      repeat (wait_cycles) @(negedge nand_clk);
+      #($urandom_range(0, 11));
+      note($sformatf("trial %0d: resets core %0d nand %0d apb %0d after %0d cycles", trial, core,
+                     nand_domain, apb_domain, wait_cycles));
+      if (nand_domain) begin
+        host.schedule.clear();
+        if (core) core_rst_n = 0;
+        if (apb_domain) apb_rst_n = 0;
+        nand_reset_with_checks();
+        core_rst_n = 1;
+        apb_rst_n = 1;
+        reconfigure_after_nand_reset();
+      end else begin
+        pulse_resets(core, 0, apb_domain);
+        wait_ready(trial % 4);
+        wait_ready((trial + 1) % 4);
+        log_drain();
+        apb.write(REG_NAND_FLAGS, 32'h1);
+      end
+      if (core) begin
+        apb.write(REG_CORE_FLAGS, 32'h7);
+      end
+      check_partial_program(trial % 4, row, 0, 400, salt, $sformatf("random trial %0d", trial), !core);
+
+      probe = make_row(trial % 4, 124, trial);
+      program_page(trial % 4, probe, 0, 128, 700 + trial, CMD_PROGRAM_CONFIRM);
+      wait_array_ready(trial % 4);
+      if (last_status[STATUS_FAIL]) fail($sformatf("trial %0d: program after the reset failed", trial));
+      page_read(trial % 4, probe, 0, CMD_READ_CONFIRM);
+      wait_ready(trial % 4);
+      back_to_data(trial % 4);
+      read_check(trial % 4, trial % 4, probe[19:0], 0, 128, $sformatf("trial %0d read back", trial));
+      log_drain();
+    end
+    compare_dram("random resets");
+  endtask
+
+  task automatic target_data_in(input int index);
+    longint start;
+    start = host.data_in_count;
+    while (host.data_in_count < start + index) @(negedge nand_clk);
+  endtask
+
+  // nand_rst_n with its port checks: no new AXI request and no written W beat after the assertion
+  task automatic nand_reset_with_checks();
+    nand_rst_n = 0;
+    host.schedule.clear();
+    fork
+      begin
+        #(16 * core_period);
+        if (!nand_rst_n) begin
+          dram.forbid_requests = 1;
+          dram.forbid_write_data = 1;
+        end
+      end
+    join_none
+    #(RESET_LENGTH_NS);
+    dram.forbid_requests = 0;
+    dram.forbid_write_data = 0;
+    nand_rst_n = 1;
+    after_nand_reset();
+  endtask
+
+  // The APB side sees the NAND bank leave reset a few apb_clk cycles after R/B# rises
+  task automatic reconfigure_after_nand_reset();
+    for (int ce = 0; ce < 4; ce++) wait_rb_high(ce, 16);
+    #(500ns);
+    configure_nand();
+    #(2us);
+  endtask
+
+  // R5 and the erase confirm followed by CE high
+  task automatic test_gating();
+    logic [23:0] row;
+    longint confirm_cycle;
+    longint low_cycle;
+    longint high_cycle;
+    fast_timing();
+    t_prog = 100;
+    t_bers = 600;
+    page_bytes = 2048;
+    configure_core();
+    configure_nand();
+
+    // R5 with CE low through tADL
+    for (int gap = 6; gap <= 20; gap++) begin
+      #(1.5us);
+      row = make_row(gap % 4, 100, gap);
+      host.command(gap % 4, CMD_PROGRAM);
+      host.column_address(gap % 4, 16'h0);
+      host.row_address(gap % 4, row);
+      program_data(gap % 4, 16, 800 + gap, gap);
+      host.command(gap % 4, CMD_PROGRAM_CONFIRM);
+      expect_program(gap % 4, row, 0, 16, 800 + gap);
+      wait_array_ready(gap % 4);
+      if (dram.peek_word(word_address(gap % 4, row[19:0], 0, 0)) != packed_pair(800 + gap, 16, 0)) begin
+        fail($sformatf("R5: DRAM word 0 wrong with tADL %0d", gap));
+      end
+    end
+
+    // R5 with CE high in the gap, sweeping the first word across the fall of the enable
+    for (int gap = 6; gap <= 40; gap++) begin
+      #(1.5us);
+      row = make_row(gap % 4, 101, gap);
+      host.command(gap % 4, CMD_PROGRAM);
+      host.column_address(gap % 4, 16'h0);
+      host.row_address(gap % 4, row);
+      program_data(gap % 4, 16, 900 + gap, gap, -1);
+      host.command(gap % 4, CMD_PROGRAM_CONFIRM);
+      expect_program(gap % 4, row, 0, 16, 900 + gap);
+      wait_array_ready(gap % 4);
+      if (dram.peek_word(word_address(gap % 4, row[19:0], 0, 0)) != packed_pair(900 + gap, 16, 0)) begin
+        fail($sformatf("R5: DRAM word 0 wrong with CE high for %0d cycles", gap));
+      end
+    end
+    compare_dram("R5 programs");
+    log_drain();
+
+    // Erase confirm, then CE high at once, from a closed gate
+    for (int trial = 0; trial < 4; trial++) begin
+      #(1.5us + trial * 3.1ns);
+      row = make_row(trial, 110, 0);
+      host.command(trial, CMD_ERASE);
+      host.row_address(trial, row);
+      host.command(trial, CMD_ERASE_CONFIRM);
+      host.finish();
+      confirm_cycle = host.last_command_cycle;
+      while (phy_rb_n[trial] && host.cycle < confirm_cycle + 20) @(negedge nand_clk);
+      if (phy_rb_n[trial]) fail($sformatf("erase on die %0d: R/B# did not fall", trial));
+      low_cycle = host.cycle;
+      while (!phy_rb_n[trial] && host.cycle < confirm_cycle + 2 * t_bers + 200) @(negedge nand_clk);
+      if (phy_rb_n[trial]) fail($sformatf("erase on die %0d: ready without the acknowledge", trial));
+      log_expect(LOG_ERASE, trial, 2 * trial, row, 0, 0, $sformatf("erase on die %0d", trial));
+      apb.write(REG_ERASE_ACK, 32'(1 << (2 * trial)));
+      while (!phy_rb_n[trial] && host.cycle < confirm_cycle + 2 * t_bers + 2000) @(negedge nand_clk);
+      if (!phy_rb_n[trial]) fail($sformatf("erase on die %0d: R/B# still low after the acknowledge", trial));
+      high_cycle = host.cycle;
+      if (high_cycle - low_cycle < t_bers) fail($sformatf("erase on die %0d: busy for %0d cycles", trial, high_cycle - low_cycle));
+    end
+  endtask
+
+  // ID, features, FFh, erase, log, registers
+  task automatic test_misc();
+    logic [23:0] row;
+    logic [23:0] pair_row [2];
+    logic [31:0] value;
+    logic [63:0] entry;
+    bit valid;
+    logic [7:0] expected_id [6];
+    logic [7:0] signature [5];
+    int first_sequence;
+
+    // Reset values
+    apb.read_check(REG_VERSION, VERSION_VALUE);
+    apb.read_check(REG_IMAGE_BASE_LO, 32'h0);
+    apb.read_check(REG_IMAGE_BASE_HI, 32'h0);
+    apb.read_check(REG_PAGE_STRIDE, 32'd18592);
+    apb.read_check(REG_ROWS_PER_DIE, 32'h0010_0000, 32'h001F_FFFF);
+    apb.read_check(REG_INJ_CTRL, 32'h0);
+    apb.read_check(REG_INJ_SEED_LO, 32'h0);
+    apb.read_check(REG_INJ_SEED_HI, 32'h0);
+    apb.read_check(REG_FILL_CTRL, 32'd64);
+    apb.read_check(REG_CORE_FLAGS, 32'h0);
+    apb.read_check(REG_RATE_BASE + 12'h07C, 32'h0);
+    apb.read_check(REG_T_R, 32'd2083);
+    apb.read_check(REG_T_PROG, 32'd16667);
+    apb.read_check(REG_T_BERS, 32'd250000);
+    apb.read_check(REG_T_RCBSY, 32'd250);
+    apb.read_check(REG_T_CBSY, 32'd250);
+    apb.read_check(REG_T_DBSY, 32'd42);
+    apb.read_check(REG_T_RST, 32'd417);
+    apb.read_check(REG_T_FEAT, 32'd83);
+    apb.read_check(REG_PAGE_BYTES, 32'd18592);
+    apb.read_check(REG_ID_LO, 32'h0);
+    apb.read_check(REG_ID_HI, 32'h0);
+    apb.read_check(REG_NAND_CTRL, 32'h1);
+    apb.read_check(REG_NAND_FLAGS, 32'h0);
+    apb.read_check(REG_LOG_STATUS, 32'h0);
+    apb.read_check(REG_LOG_DATA_LO, 32'h0);
+    apb.read_check(REG_ERASE_ACK, 32'h0);
+    apb.read_check(REG_IRQ_ENABLE, 32'h0);
+    apb.read_check(REG_IRQ_STATUS, 32'h0);
+
+    // Field widths
+    apb.write(REG_IMAGE_BASE_LO, 32'hFFFF_FFFF);
+    apb.read_check(REG_IMAGE_BASE_LO, 32'hFFFF_FFF8);
+    apb.write(REG_PAGE_STRIDE, 32'hFFFF_FFFF);
+    apb.read_check(REG_PAGE_STRIDE, 32'h00FF_FFF8);
+    apb.write(REG_PAGE_BYTES, 32'hFFFF_FFFF);
+    apb.read_check(REG_PAGE_BYTES, 32'h0000_FFF8);
+    apb.write(REG_T_R, 32'hFFFF_FFFF);
+    apb.read_check(REG_T_R, 32'h00FF_FFFF);
+    apb.write(REG_RATE_BASE + 12'h044, 32'hFFFF_FFFF);
+    apb.read_check(REG_RATE_BASE + 12'h044, 32'h03FF_FFFF);
+    apb.write(REG_RATE_BASE + 12'h044, 32'h0);
+
+    // Unmapped addresses
+    apb.expect_error(0, 12'h024);
+    apb.expect_error(0, 12'h180);
+    apb.expect_error(1, 12'h3FC);
+    apb.expect_error(0, 12'h444);
+    apb.expect_error(0, 12'h80C);
+    apb.expect_error(1, 12'hFFC);
+
+    fast_timing();
+    t_bers = 500;
+    page_bytes = 2048;
+    id_bytes = 40'h72_9384_D798;
+    configure_core();
+    configure_nand();
+
+    // Read ID and ONFI signature
+    expected_id = '{8'h98, 8'hD7, 8'h84, 8'h93, 8'h72, 8'h00};
+    signature = '{8'h4F, 8'h4E, 8'h46, 8'h49, 8'h00};
+    for (int ce = 0; ce < 4; ce += 2) begin
+      host.command(ce, CMD_READ_ID);
+      host.address(ce, 8'h00);
+      host.idle(ce, T_WHR_CYCLES);
+      host.reads(ce, 6);
+      host.finish();
+      host.take_answers(6, answers);
+      foreach (answers[k]) begin
+        if (answers[k].data != {8'h00, expected_id[k]}) fail($sformatf("ID byte %0d on CE %0d reads %h", k, ce, answers[k].data));
+      end
+      host.command(ce, CMD_READ_ID);
+      host.address(ce, 8'h20);
+      host.idle(ce, T_WHR_CYCLES);
+      host.reads(ce, 5);
+      host.finish();
+      host.take_answers(5, answers);
+      foreach (answers[k]) begin
+        if (answers[k].data != {8'h00, signature[k]}) fail($sformatf("signature byte %0d on CE %0d reads %h", k, ce, answers[k].data));
+      end
+    end
+
+    // Set and get features
+    set_feature(0, FEATURE_READ_RETRY, 8'h05);
+    get_feature(0, FEATURE_READ_RETRY, 8'h05);
+    set_feature(0, 8'h01, 8'h03);
+    get_feature(0, 8'h01, 8'h00);
+    get_feature(0, FEATURE_READ_RETRY, 8'h05);
+    get_feature(1, FEATURE_READ_RETRY, 8'h00);
+
+    // FFh during tR clears the retry offset
+    row = make_row(0, 130, 0);
+    page_read(0, row, 0, CMD_READ_CONFIRM);
+    host.idle(0, 20);
+    host.command(0, CMD_RESET);
+    wait_ready(0);
+    if (last_status != 8'hE0) fail($sformatf("status %h after FFh during tR", last_status));
+    log_expect(LOG_RESET, 0, 0, 24'h0, 0, 0, "FFh during tR");
+    get_feature(0, FEATURE_READ_RETRY, 8'h00);
+    page_read(0, row, 0, CMD_READ_CONFIRM);
+    wait_ready(0);
+    back_to_data(0);
+    read_check(0, 0, row[19:0], 0, 300, "read after FFh during tR");
+
+    // FFh during data-out
+    host.command(0, CMD_RESET);
+    wait_ready(0);
+    row = make_row(0, 130, 1);
+    page_read(0, row, 0, CMD_READ_CONFIRM);
+    wait_ready(0);
+    back_to_data(0);
+    read_check(0, 0, row[19:0], 0, 1024, "read after FFh during data-out");
+
+    // FFh during data-in and during tPROG
+    row = make_row(1, 131, 0);
+    host.command(1, CMD_PROGRAM);
+    host.column_address(1, 16'h0);
+    host.row_address(1, row);
+    program_data(1, 600, 1000);
+    host.command(1, CMD_RESET);
+    wait_ready(1);
+    if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("status %h after FFh during data-in", last_status));
+    check_partial_program(1, row, 0, 600, 1000, "program cut by FFh during data-in");
+    row = make_row(1, 131, 1);
+    program_page(1, row, 0, 600, 1001, CMD_PROGRAM_CONFIRM, 0);
+    host.idle(1, 30);
+    host.command(1, CMD_RESET);
+    wait_array_ready(1);
+    if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("status %h after FFh during tPROG", last_status));
+    check_partial_program(1, row, 0, 600, 1001, "program cut by FFh during tPROG");
+    log_drain();
+    row = make_row(1, 131, 2);
+    program_page(1, row, 0, 600, 1002, CMD_PROGRAM_CONFIRM);
+    wait_array_ready(1);
+    if (last_status[STATUS_FAIL]) fail("program after FFh failed");
+    compare_dram("program after FFh");
+    log_expect(LOG_PROGRAM, 1, 2, row, 0, 0, "program after FFh");
+
+    // An acknowledge with no erase pending is ignored
+    apb.write(REG_ERASE_ACK, 32'h01);
+    row = make_row(0, 133, 0);
+    host.command(0, CMD_ERASE);
+    host.row_address(0, row);
+    host.command(0, CMD_ERASE_CONFIRM);
+    host.finish();
+    log_expect(LOG_ERASE, 0, 0, row, 0, 0, "erase after a stray acknowledge");
+    #(2 * t_bers * nand_period);
+    if (phy_rb_n[0]) fail("an acknowledge written before the erase was kept");
+    apb.write(REG_ERASE_ACK, 32'h01);
+    wait_rb_high(0, 400);
+
+    // Erase with the acknowledge before tBERS has elapsed
+    row = make_row(2, 132, 0);
+    host.command(2, CMD_ERASE);
+    host.row_address(2, row);
+    host.command(2, CMD_ERASE_CONFIRM);
+    host.idle(-1, 20);
+    host.finish();
+    log_expect(LOG_ERASE, 2, 4, row, 0, 0, "erase entry at the confirm");
+    apb.write(REG_ERASE_ACK, 32'h10);
+    host.idle(2, T_WB_CYCLES);
+    poll(2, 8'h00, 8'h00);
+    if (last_status[STATUS_RDY]) fail("erase ready before tBERS");
+    poll(2, 8'h40, 8'h40);
+
+    // Multi-plane erase, each plane acknowledged on its own
+    pair_row[0] = make_row(3, 134, 0);
+    pair_row[1] = make_row(3, 135, 0);
+    host.command(3, CMD_ERASE);
+    host.row_address(3, pair_row[0]);
+    host.command(3, CMD_MULTI_PLANE_ERASE);
+    host.idle(3, T_WB_CYCLES);
+    poll(3, 8'h40, 8'h40);
+    host.command(3, CMD_ERASE);
+    host.row_address(3, pair_row[1]);
+    host.command(3, CMD_ERASE_CONFIRM);
+    host.finish();
+    for (int k = 0; k < 2; k++) begin
+      log_pop(entry, valid);
+      if (!valid || entry[63:60] != LOG_ERASE || entry[59:56] != 3 || entry[23:8] != 0 ||
+          entry[47:24] != pair_row[entry[52]] || entry[55:52] != 6 + entry[52] || entry[7:0] != 8'(log_sequence)) begin
+        fail($sformatf("multi-plane erase: log entry %h", entry));
+      end
+      log_sequence++;
+    end
+    #(2 * t_bers * nand_period);
+    if (phy_rb_n[3]) fail("multi-plane erase ready without the acknowledges");
+    apb.write(REG_ERASE_ACK, 32'h40);
+    #(1us);
+    if (phy_rb_n[3]) fail("multi-plane erase ready with one plane acknowledged");
+    apb.write(REG_ERASE_ACK, 32'h80);
+    wait_rb_high(3, 400);
+
+    // Log overflow and its interrupt
+    apb.write(REG_IRQ_ENABLE, 32'h8);
+    t_prog = 20;
+    configure_nand();
+    first_sequence = log_sequence;
+    for (int k = 0; k < 18; k++) begin
+      program_page(k % 4, make_row(k % 4, 140, k), 0, 2, 1100 + k, CMD_PROGRAM_CONFIRM);
+      wait_array_ready(k % 4);
+    end
+    apb.read(REG_LOG_STATUS, value);
+    if (value[4:0] != 16 || !value[8]) fail($sformatf("LOG_STATUS %h after 18 entries", value));
+    if (!apb_irq) fail("apb_irq low with log entries pending");
+    apb.write(REG_LOG_STATUS, 32'h100);
+    apb.read(REG_LOG_STATUS, value);
+    if (value[8]) fail("log overflow not cleared");
+    for (int k = 0; k < 16; k++) begin
+      log_pop(entry, valid);
+      if (!valid || entry[63:60] != LOG_PROGRAM || entry[7:0] != 8'(first_sequence + k)) begin
+        fail($sformatf("log entry %0d after overflow: %h", k, entry));
+      end
+    end
+    apb.read_check(REG_LOG_STATUS, 32'h0, 32'h1F);
+    apb.read_check(REG_LOG_DATA_LO, 32'h0);
+    #(500ns);
+    if (apb_irq) fail("apb_irq high with the log empty");
+    apb.write(REG_IRQ_ENABLE, 32'h0);
+    compare_dram("log programs");
+
+    // WP_n low: status bit 7 clear, program fails and writes nothing
+    wp_n = 0;
+    configure_nand();
+    row = make_row(0, 141, 0);
+    program_page(0, row, 0, 64, 1200, CMD_PROGRAM_CONFIRM, 0);
+    wait_array_ready(0);
+    if (!last_status[STATUS_FAIL]) fail("program with WP_n low did not fail");
+    wp_n = 1;
+    configure_nand();
+    compare_dram("program with WP_n low");
+
+    // A LUN without a die ignores the command
+    row = make_row(4, 142, 0);
+    page_read(0, row, 0, CMD_READ_CONFIRM);
+    host.idle(0, T_WB_CYCLES);
+    poll(0, 8'h00, 8'h00);
+    if (!last_status[STATUS_RDY]) fail("read of LUN 1 made die 0 busy");
+  endtask
+
+  task automatic set_feature(input int ce, input logic [7:0] feature, input logic [7:0] parameter_byte);
+    host.command(ce, CMD_SET_FEATURES);
+    host.address(ce, feature);
+    host.idle(ce, T_ADL_CYCLES - 1);
+    host.data_word(ce, {8'h00, parameter_byte});
+    host.data_word(ce, 16'h0);
+    host.data_word(ce, 16'h0);
+    host.data_word(ce, 16'h0);
+    host.finish();
+    for (int waited = 0; waited < T_WB_CYCLES && phy_rb_n[ce]; waited++) @(negedge nand_clk);
+    if (phy_rb_n[ce]) fail("R/B# did not fall after set features");
+    wait_rb_high(ce, 2 * t_feat + 100);
+    if (feature == FEATURE_READ_RETRY) retry_offset[ce] = parameter_byte[2:0];
+  endtask
+
+  task automatic get_feature(input int ce, input logic [7:0] feature, input logic [7:0] expected);
+    host.command(ce, CMD_GET_FEATURES);
+    host.address(ce, feature);
+    host.finish();
+    for (int waited = 0; waited < T_WB_CYCLES && phy_rb_n[ce]; waited++) @(negedge nand_clk);
+    wait_rb_high(ce, 2 * t_feat + 100);
+    host.idle(ce, 2);
+    host.reads(ce, 4);
+    host.finish();
+    host.take_answers(4, answers);
+    foreach (answers[k]) begin
+      if (answers[k].data != ((k == 0) ? {8'h00, expected} : 16'h0)) begin
+        fail($sformatf("get features %h on CE %0d: byte %0d reads %h", feature, ce, k, answers[k].data));
+      end
+    end
+  endtask
+
+  // Review case: fills for other dies must not starve the stream plane
+  task automatic test_starvation();
+    logic [23:0] row [2];
+    logic [23:0] other [3][2];
+    logic [31:0] value;
+    int words;
+    fast_timing();
+    page_bytes = 18592;
+    configure_core();
+    configure_nand();
+    words = page_bytes / 2;
+    dram.read_latency = $rtoi($ceil(6000.0 / core_period));
+
+    row[0] = make_row(0, 150, 0);
+    row[1] = make_row(0, 151, 0);
+    page_read(0, row[0], 0, CMD_MULTI_PLANE_READ);
+    wait_ready(0);
+    page_read(0, row[1], 0, CMD_READ_CONFIRM);
+    wait_ready(0);
+    host.command(0, CMD_CACHE_READ);
+    wait_ready(0);
+    change_column_enhanced(0, row[0], 0);
+    read_check(0, 0, row[0][19:0], 0, 1000, "die 0 plane 0 head");
+    #(20us);
+
+    for (int die = 1; die < 4; die++) begin
+      other[die - 1][0] = make_row(die, 152, 0);
+      other[die - 1][1] = make_row(die, 153, 0);
+      page_read(die, other[die - 1][0], 0, CMD_MULTI_PLANE_READ);
+      host.idle(die, T_WB_CYCLES);
+      poll(die, 8'h40, 8'h40);
+      page_read(die, other[die - 1][1], 0, CMD_READ_CONFIRM);
+    end
+
+    change_column_enhanced(0, row[0], 2000);
+    read_check(0, 0, row[0][19:0], 2000, words - 1000, "die 0 plane 0 resumed", 0, 0, 1);
+    change_column_enhanced(0, row[1], 0);
+    read_check(0, 0, row[1][19:0], 0, words, "die 0 plane 1", 0, 0, 1);
+    apb.read(REG_NAND_FLAGS, value);
+    if (value[NAND_FLAG_UNDERRUN]) fail("underrun flag set");
+    note($sformatf("die 0 data-out: %0d words per kilocycle", (1000 * figure_correct_words) / figure_cycles));
+
+    dram.read_latency = $rtoi($ceil(200.0 / core_period));
+    for (int die = 1; die < 4; die++) begin
+      wait_ready(die);
+      change_column_enhanced(die, other[die - 1][1], 0);
+      read_check(die, die, other[die - 1][1][19:0], 0, 512, $sformatf("die %0d plane 1", die));
+    end
+  endtask
+
+  // Interrupt while the APB domain is in reset
+  always @(negedge apb_clk) begin
+    if (!apb_rst_n && apb_irq) fail("apb_irq high during apb reset");
+  end
+
+  // A run that has gone wrong ends early, to keep failing runs short
+  initial begin
+    forever begin
+      #(1us);
+      if (total_errors() >= 40) begin
+        $display("NOTE %0d errors, run stopped", total_errors());
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  // Watchdog
+  initial begin
+    real limit_us;
+    limit_us = 3000.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    $display("ERROR watchdog: %s still running after %0.0f us", test_name, limit_us);
+    $display("NOTE pending: apb %0d (address %h), status poll %0d, stream check %0d, bus cycles %0d, R/B# %b",
+             apb.request_pending, apb.request_address, host.poll_pending, check_pending, host.schedule.size(),
+             phy_rb_n);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Each run in its own process, which keeps every generated coroutine small
+  bit started = 0;
+  bit test_done = 0;
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "status") begin
+      test_status();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "program") begin
+      test_program();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "column") begin
+      test_column();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "injector") begin
+      test_injector();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "axi") begin
+      test_axi();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "idle") begin
+      test_idle();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "resets") begin
+      test_resets();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_random") begin
+      test_reset_random();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "gating") begin
+      test_gating();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "misc") begin
+      test_misc();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "starvation") begin
+      test_starvation();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    $timeformat(-9, 1, "", 0);
+    void'($value$plusargs("test=%s", test_name));
+    $display("NOTE test %s, core_clk period %0.3f ns", test_name, core_period);
+    if (!(test_name inside {"workload", "status", "program", "column", "injector", "axi", "idle", "resets", "reset_random", "gating", "misc", "starvation"})) begin
+      $display("ERROR unknown test %s", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    start_up();
+    started = 1;
+    wait (test_done);
+    host.finish();
+    print_status_figure();
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("NOTE %0d errors", total_errors());
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
