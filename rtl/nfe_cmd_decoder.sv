@@ -526,12 +526,28 @@ module nfe_cmd_decoder
     end
   end
 
+  // R/B# stays low after the NAND reset until the crossing ends have left
+  // reset as well, because a read or program taken before then would fail.
+  // A later core reset alone does not pull R/B# low.
+  logic crossing_settled;
+
+  always_ff @(posedge clk_free) begin
+    if (!rst_n) begin
+      crossing_settled <= 1'b0;
+    end else if (!crossing_reset) begin
+      crossing_settled <= 1'b1;
+    end
+  end
+
   always_comb begin
     rb_n_next = 4'hF;
     for (int d = 0; d < NUM_DIES; d++) begin
       if (!die_rdy[d]) begin
         rb_n_next[d % 4] = 1'b0;
       end
+    end
+    if (!crossing_settled) begin
+      rb_n_next = 4'h0;
     end
   end
 
@@ -784,6 +800,16 @@ module nfe_cmd_decoder
       if (do_program_column && program_channel_busy) begin
         program_fail_sticky <= 1'b1;
       end
+
+      // A crossing reset in the middle of data-in loses the segment on the
+      // core side, so the rest of the program sends nothing and fails. Its
+      // words would otherwise wait in the pack for a release that never
+      // comes, and the commit would hold the program channel for good.
+      if (program_active && crossing_reset) begin
+        program_sends <= 1'b0;
+        program_fail_sticky <= 1'b1;
+      end
+
       if (do_program_start) begin
         program_active <= 1'b1;
         program_sends <= nand_config.wp_n & ~crossing_reset & ~program_channel_busy;

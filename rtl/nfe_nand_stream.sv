@@ -135,7 +135,13 @@ module nfe_nand_stream
   // waiting for them. Reads inside the page still get the underrun
   // pattern.
   assign arrival_next = crossing_reset ? 14'h3FFF : (take ? arrival + 14'd1 : arrival);
-  assign consumed_next = (match & want) ? consumed_count + 1'b1 : consumed_count;
+
+  // A word counts as consumed when its high half is read, or when it is
+  // dropped late after the bus has passed it. Words still in the buffer are
+  // not counted, so the window keeps them and a restart to the column where
+  // reading stopped stays a hit. The count never runs ahead of the words
+  // that have arrived, so the window never frees a slot not yet read.
+  assign consumed_next = (consume | (take & ~accept)) ? consumed_count + 1'b1 : consumed_count;
   assign want_next = (arrival_next < page_words) & (held_next != 2'd2);
 
   // Stream state

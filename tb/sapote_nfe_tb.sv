@@ -1023,6 +1023,8 @@ module sapote_nfe_tb;
     if (value[NAND_FLAG_UNDERRUN]) fail("R4: underrun flag not cleared");
     if (apb_irq) fail("R4: apb_irq still high after the flag was cleared");
 
+    // Reads issued under the long latency still return first on this ID
+    wait (dram.outstanding_beats[2] == 0);
     dram.read_latency = 2;
     change_column(1, 3000);
     read_check(1, 1, single[19:0], 3000, 400, "R4 far column, short latency");
@@ -1091,6 +1093,7 @@ module sapote_nfe_tb;
     // Restart at the column where reading stopped, in the next cycle
     set_page_bytes(18592);
     single = make_row(3, 66, 0);
+    dram.clear_logs();
     page_read(3, single, 0, CMD_READ_CONFIRM);
     wait_ready(3);
     back_to_data(3);
@@ -1100,13 +1103,8 @@ module sapote_nfe_tb;
     host.command(3, CMD_COLUMN_CONFIRM);
     host.idle(3, T_CCS_CYCLES - 1);
     read_check(3, 3, single[19:0], 0, 1000, "read before the restart", 0, 0, 0, 1);
-    dram.clear_logs();
     read_check(3, 3, single[19:0], 2000, 4000, "restart where reading stopped");
-    foreach (dram.read_log[k]) begin
-      if (dram.read_log[k].id == 6 && dram.read_log[k].address < page_address(3, single[19:0]) + 40'd4048) begin
-        fail($sformatf("held column refetched at %h after the restart", dram.read_log[k].address));
-      end
-    end
+    if (refetch_count(6) > 0) fail($sformatf("restart where reading stopped: %0d beats refetched", refetch_count(6)));
   endtask
 
   // Injector: reference against the vector file, R11 and R16
@@ -1546,7 +1544,7 @@ module sapote_nfe_tb;
     nand_reset_with_checks();
     fork
       begin
-        #(16 * nand_period);
+        for (int waited = 0; waited < 16 && !phy_rb_n[3]; waited++) @(negedge nand_clk);
         if (!phy_rb_n[3]) fail("R/B# 3 still low 16 cycles after nand reset");
       end
     join_none
@@ -1942,7 +1940,7 @@ module sapote_nfe_tb;
 
     // An acknowledge with no erase pending is ignored
     apb.write(REG_ERASE_ACK, 32'h01);
-    row = make_row(0, 133, 0);
+    row = make_row(0, 136, 0);
     host.command(0, CMD_ERASE);
     host.row_address(0, row);
     host.command(0, CMD_ERASE_CONFIRM);
