@@ -16,7 +16,7 @@ package nfe_pkg;
 
   // PHY timing
   localparam int READ_LATENCY = 3;
-  localparam int T_CCS_CYCLES = 40;
+  localparam int T_CCS_CYCLES = 80;
   localparam logic [15:0] UNDERRUN_PATTERN = 16'hDEAD;
   localparam logic [15:0] PAST_PAGE_PATTERN = 16'hFFFF;
 

@@ -1,0 +1,32 @@
+# sapote_nfe scan shift mode
+source constraints/sapote_nfe_common.sdc
+
+# Clocks
+# The fast clocks still run the pulse generators inside the clock controllers.
+define_clock core_clk 12.5
+define_clock nand_clk 12.0
+define_clock scan_clk 50.0
+propagate_after_tree
+
+# Test pins
+# Shift mode by definition: every clock mux passes scan_clk.
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode by definition: scan flops take their scan inputs.
+set_case_analysis 1 [get_ports scan_en]
+# The tester holds apb_clk low in test, and no mux selects it.
+set_case_analysis 0 [get_ports apb_clk]
+# The timer traces clocks through arcs that case analysis holds still, and would see the
+# functional clock beside scan_clk at every flop. The functional side of the controller muxes is cut here.
+set_disable_timing -from A0 -to X [clock_controller_muxes]
+
+set_environment
+
+# Tester pins on scan_clk
+constrain_interface scan_clk 16.0 16.0 [interface_inputs scan_in*] [interface_outputs scan_out*]
+constrain_interface scan_clk 16.0 16.0 [interface_inputs apb_p*] [interface_outputs {apb_p* apb_irq}]
+constrain_interface scan_clk 16.0 16.0 [interface_inputs phy_*] [interface_outputs phy_*]
+constrain_interface scan_clk 16.0 16.0 [interface_inputs axi_*] [interface_outputs axi_*]
+
+# Resets and crossings
+constrain_resets {core_rst_n scan_clk nand_rst_n scan_clk apb_rst_n scan_clk}
+bound_crossings {core_clk nand_clk scan_clk}

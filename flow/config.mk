@@ -1,0 +1,79 @@
+# sapote_nfe on sky130hd, OpenROAD-flow-scripts settings by stage
+
+export DESIGN_NAME = sapote_nfe
+export PLATFORM = sky130hd
+
+PROJECT_DIR := $(realpath $(dir $(DESIGN_CONFIG))/..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+MACRO_DIR := $(WORK_HOME)/macros
+NUM_PLANES ?= 8
+
+# Design
+# The file list is design.json's once the top-level RTL exists, the stand-in before that.
+ifneq ($(wildcard $(PROJECT_DIR)/rtl/sapote_nfe.sv),)
+  export VERILOG_FILES = $(foreach file,$(shell python3 $(FLOW_DIR)/design_files.py $(PROJECT_DIR)/design.json),$(PROJECT_DIR)/$(file))
+else
+  export VERILOG_FILES = $(WORK_HOME)/stub/sapote_nfe_stub.sv
+endif
+export VERILOG_TOP_PARAMS = NUM_PLANES $(NUM_PLANES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/sapote_nfe_func.sdc
+
+# Libraries and macros
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIB = $(MACRO_DIR)/$(SRAM)_TT_1p8V_25C.lib
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export ADDITIONAL_LEFS = $(MACRO_DIR)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
+export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_DIR)/scripts/synth.tcl
+export SYNTH_ARGS = -noabc
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 12000
+
+# Floorplan
+export CORE_UTILIZATION = 45
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 10
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pin_placement.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_placement.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/check_macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/supply_pins.tcl
+
+# Scan
+# Flops become scan flops after the floorplan. The chains are not stitched in this flow yet.
+export SCAN_CHAINS = 8
+export SCAN_STITCH = 0
+
+# Placement
+# The I/O step places the pins again under the constraints kept in the database, so it gets
+# the same spacing as the floorplan.
+export PLACE_PINS_ARGS = -min_distance 1 -corner_avoidance 20
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export HOLD_SLACK_MARGIN = 0.15
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/clock_pins.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/cell_padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/check_grid.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5
+
+# Reports
+export SKIP_REPORT_METRICS = 1
+
+# Shared with the hook scripts
+export NFE_FLOW_DIR = $(FLOW_DIR)
+export NFE_SRAM = $(SRAM)

@@ -1,0 +1,2 @@
+# A tie cell abutting some kit cells breaks npc.2, so it keeps one site free on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -1,0 +1,65 @@
+# OpenROAD-flow-scripts for sapote_nfe, through detailed placement
+
+FLOW_CORES ?= 6
+NUM_PLANES ?= 8
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/sapote_nfe/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/sky130hd/sapote_nfe/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) NUM_PLANES=$(NUM_PLANES)
+
+.PHONY: macros synth floorplan place flow-ci flow-report flow-check floorplan-check floorplan-check-case cts-trial early clean-flow
+
+PLATFORM_LEFS := $(addprefix $(FLOW_HOME)/platforms/sky130hd/lef/,sky130_fd_sc_hd.tlef sky130_fd_sc_hd_merged.lef)
+SRAM_VIEWS := $(FLOW_WORK)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+$(SRAM_VIEWS): flow/prepare_macros.py
+	python3 flow/prepare_macros.py $(FLOW_WORK)/macros
+
+macros: $(SRAM_VIEWS)
+
+synth: macros
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+# Slack per clock at the slow corner and the placed DEF
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+
+# A picture of the placement
+flow-report: place $(FLOW_RESULTS)/3_place.def
+	klayout -zz -r flow/placement_image.py -rd layout_file=$(FLOW_RESULTS)/3_place.def \
+		-rd lef_files="$(PLATFORM_LEFS) $(SRAM_VIEWS)" -rd image_file=$(FLOW_WORK)/placement.png
+
+# Every mode's constraints against the placed design
+flow-check: place
+	python3 flow/check_modes.py $(FLOW_RESULTS)/3_place.odb --macros $(FLOW_WORK)/macros --logs $(FLOW_REPORTS)
+
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk \
+	--lef $(SRAM_VIEWS) --synth-stat $(FLOW_REPORTS)/synth_stat.txt --planes $(NUM_PLANES)
+
+floorplan-check: place $(FLOW_RESULTS)/3_place.def
+	$(FLOORPLAN_CHECK)
+
+# The committed bad case moves a PHY pin to the east edge. The check must fail, and on that pin.
+floorplan-check-case: place $(FLOW_RESULTS)/3_place.def
+	$(FLOORPLAN_CHECK) --pins tests/cases/floorplan_pin_east.def > $(FLOW_REPORTS)/floorplan_case.log || true
+	cat $(FLOW_REPORTS)/floorplan_case.log
+	grep -q '^FAIL  pins .*phy_dq_in\[3\] on the east edge' $(FLOW_REPORTS)/floorplan_case.log
+
+# Clock tree trial from the controller outputs, outside the placement flow
+cts-trial: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_trial.tcl RUN_LOG_NAME_STEM=4_cts_trial
+
+early: place
+	signoff run signoff/sapote_nfe.toml --early $(FLOW_RESULTS)/3_place.odb
+
+flow-ci: place flow-check floorplan-check floorplan-check-case early
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects

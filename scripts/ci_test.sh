@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# The project's test command: every check that CI holds a landing to.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+step "signoff function checks" signoff run signoff/sapote_nfe.toml --only lock,design,bench --out build/signoff/ci_function
+step "model self-test" python3 -m unittest discover -s model -p "test_*.py"
+step "flow to placement" make place
+step "mode constraints on the placed design" make flow-check
+step "floorplan targets" make floorplan-check
+step "floorplan check rejects a pin on the wrong edge" make floorplan-check-case
+step "early sign-off" make early
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
