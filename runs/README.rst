@@ -1,0 +1,61 @@
+Runs
+====
+
+One line per run that decided something. Slack is at the slow corner for
+setup and the fast corner for hold, in the functional mode; "placed" runs
+use ideal clocks and placement parasitics. Area is the standard-cell area
+without the SRAMs (2,276,308 um2 for eight).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synth-1
+     - tree of 09:32, before ``f84d64b``
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 694,535
+     - ``first_synthesis.rst``
+   * - place-1
+     - same
+     - detailed placement
+     - -0.710 (core_clk)
+     - -17.29
+     - +0.13
+     - not routed
+     - not routed
+     - n/a
+     - ``first_placement.rst``
+   * - place-3
+     - same
+     - detailed placement
+     - -1.236 (core_clk)
+     - -47.04
+     - +0.127
+     - not routed
+     - not routed
+     - n/a
+     - ``first_placement.rst``
+   * - cts-trial-1
+     - same
+     - clock tree trial
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - n/a
+     - ``clock_tree_trial.rst``

@@ -1,0 +1,90 @@
+# sapote-nfe
+
+sapote-nfe emulates one NV-DDR2/Toggle NAND flash channel for an
+SSD-controller tester: four dies of two planes behind a NAND PHY, with page
+data kept in tester DRAM and reached over a 64-bit AXI4 master. Each plane
+has a 2 KiB SRAM window between DRAM and the NAND bus, a timing model
+answers status polls and ready/busy, and an error injector flips bits on
+the fill path at rates set per page type and read-retry offset. The block
+is one flat level, `sapote_nfe`, in sky130hd at 80 MHz (ss, 1.60 V, 100 C),
+built with OpenROAD-flow-scripts and our own Tcl hooks.
+
+![Placement of sapote_nfe](doc/images/placement.png)
+
+The picture is the placed design of run place-2 (eight SRAMs in three
+columns, NAND logic west, AXI logic east, the centre slot for shared logic).
+
+## Targets and results
+
+The design is **not signed off**, and no full sign-off run has been made yet.
+Bench figures come from commit e88af84; layout figures come from the runs
+that `runs/README.rst` lists, on the RTL of that table.
+
+| target | limit | measured | from |
+|---|---|---|---|
+| setup and hold, three modes, ss and ff | no negative slack | placed, func, ss: core_clk -1.24 ns, nand_clk +1.89 ns, apb_clk +7.16 ns; hold +0.127 ns; shift and capture not yet timed | place-3 |
+| status byte after the last command or address cycle | at most 5 nand_clk cycles | 4 | bench, status run |
+| data-out across two-plane cache reads | at least 1000 words per 1000 nand_clk cycles | 1000 | bench, workload run |
+| clock skew, core_clk and nand_clk | at most 0.6 ns | 2.84 and 1.00 ns (stock tree builder) | cts-trial-1 |
+| clock insertion, core_clk and nand_clk | at most 3.5 ns | 8.09 and 5.00 ns (stock tree builder) | cts-trial-1 |
+| idle standard-cell power against full load | at most 14% | not measured | |
+| clock controller pulses per capture request, none in shift | exactly 2, 0 | 2 and 0 in RTL (`make occ-sim`); netlist not yet | occ-sim |
+| static IR drop per rail, 5 mW per SRAM | at most 3% | not measured | |
+| starting utilization, outline | 45%, 1.5:1 | 45.09%, 3145.9 x 2094.4 um core | place-3 |
+| cells | about 36,000 planned, ceiling 108,000 for synthesis | 100,897 | synth-1 |
+
+## What is closed and what is open
+
+Closed: the full-size RTL of every unit, the specification, interface and
+review documents, the reference and Murphi models, the self-checking bench
+of twelve runs, constraints for the three modes, and the flow through
+detailed placement with its floorplan, pin, macro and grid scripts.
+
+Open, each listed in `tb/pending` or `signoff/pending` where sign-off
+judges it:
+
+* Two bench runs fail: `program` (ring overrun while AXI W is held off,
+  because the drain is slower than data-in) and `column` (a refetch after a
+  column change misses tCCS).
+* Placed setup misses on core_clk by 1.24 ns, from two RTL paths (the
+  `axi_arready` input through about 25 levels, and the address unit into
+  the windows).
+* The clock trees miss skew and insertion with the stock tree builder; our
+  own trunk is the next stage.
+* A program cut short by FFh or a reset has already changed the columns
+  drained to DRAM (the staging design is planned, not built).
+* Scan chains are not stitched, nothing is routed, and no full sign-off
+  run, power, IR drop or netlist simulation has been made.
+* Coverage and mutants are not yet in CI.
+
+## Using the repository
+
+| command | what it does |
+|---|---|
+| `make test` | the CI checks: sign-off's lock, design and bench checks, the model self-test, the flow through placement, every mode's constraints on the placed design, the floorplan target check and its failing case, and sign-off's early run |
+| `make place` | synthesis, floorplan and placement in `build/flow` |
+| `make cts-trial` | the clock tree trial on the placed database |
+| `make model` | the Murphi models of the cache protocol and the window pipeline (needs the Debian package rumur; outside CI) |
+
+`.ci/run` installs what it needs and calls `make test`.
+
+The project needs these tools on the machine: the `signoff` command, which
+is the project's sign-off (only its SIGNOFF PASS signs the design off),
+OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with
+read_slang), Verilator, Icarus Verilog, KLayout, Python 3.11 and the
+sky130A PDK with its SRAM macros in `$PDK_ROOT`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `sapote_nfe.sv`, types in `nfe_pkg.sv` |
+| `tb/` | the self-checking top-level testbench (twelve runs) |
+| `model/` | the Python reference model, the case generator and the Murphi models |
+| `tests/cases/` | generated cases and the floorplan check's failing case |
+| `constraints/` | SDC per mode: `func`, `shift`, `capture` |
+| `flow/` | ORFS settings and hook scripts |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | the runs table and a record of each run that decided something |
+| `scripts/` | the CI driver and the floorplan target check |
