@@ -5,8 +5,10 @@ sapote-nfe design review
 The plan was reviewed twice against the requirements by reviewers who had
 no part in it. Each finding below comes with the case that fails, and the
 plan was fixed before the RTL. Findings R1 to R16 are from the first
-review and S1 to S6 from the second. A serious finding stays open until the
-run that covers it passes.
+review and S1 to S6 from the second. D1 to D4 are the design's own
+findings, made by the Murphi models and the first bench runs, and the
+architecture changes that they brought are reviewed in the same way. A
+serious finding stays open until the run that covers it passes.
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +24,10 @@ run that covers it passes.
        third page, because data-in and drain shared port 0.
      - serious
      - Port 0 only writes (fill, data-in) and port 1 only reads (data-out,
-       drain), each about 52% busy.
-     - program
+       drain), each about 52% busy. The drain must sustain at least
+       68.5 M words/s, so that the ring takes ``WREADY`` held 10 us at a
+       time with 12 us of release between holds.
+     - program (W held 10 us, released 12 us)
    * - R2
      - The first ``31h`` after ``30h`` skipped page N, so every cache read
        ran one page ahead.
@@ -42,9 +46,10 @@ run that covers it passes.
      - A change to a column outside the window sent about 78 wrong words
        without a mark.
      - serious
-     - ``tCCS`` is stated for held columns. A missing word goes out as DEADh
-       with the underrun flag, interrupt and log entry.
-     - column
+     - ``tCCS`` is 80 cycles for held and refetched columns, and a refetch
+       is in time at a DRAM latency of up to 400 ns. A missing word goes
+       out as DEADh with the underrun flag, interrupt and log entry.
+     - column (latency at 400 ns, one cycle over, and 4 us)
    * - R5
      - The idle gate closed during ``tADL``, and data-in was packed a half
        word out of place.
@@ -77,14 +82,15 @@ run that covers it passes.
      - Stale fill beats of an earlier page landed as the first columns of a
        new page.
      - serious
-     - Each window drops as many returning beats as it had in flight at the
-       restart.
-     - axi
+     - A restart marks every beat already issued for its plane as stale,
+       including a burst whose ``ARVALID`` is up, and the stale beats are
+       dropped.
+     - axi, ``make model`` (window_pipeline)
    * - R10
      - Two column changes 4 cycles apart wrapped a 1-bit epoch, and stale
        words were accepted.
      - serious
-     - 3-bit epoch on every data-out word.
+     - An epoch on every data-out word, now 4 bits wide (D1).
      - column, ``make model`` (window_pipeline)
    * - R11
      - All dies mapped to the same DRAM page, so programming die 1 overwrote
@@ -101,8 +107,11 @@ run that covers it passes.
      - Clock insertion was about 4.1 ns at the slow corner against 3.5 ns.
      - serious
      - One gate and one mux per branch, clock pins below the domain
-       centroids, trunks on met4 and met5.
-     - clock tree trial
+       centroids, trunks on met4 and met5. The stock tree of the trial
+       missed (``core_clk`` 5.25 to 8.09 ns, skew 2.84 ns), so we build the
+       trunk ourselves, keep each mux beside its gate and add no delay
+       buffers for balancing.
+     - clock tree trial (open)
    * - R14
      - Two columns of four SRAM rows did not fit the outline, nor five rows
        at ten planes.
@@ -163,3 +172,41 @@ run that covers it passes.
      - The stream plane has AR priority, and ``FILL_CTRL`` caps the other
        planes' outstanding beats.
      - starvation
+   * - D1
+     - Eight column changes 4 cycles apart, within 28 cycles, brought a
+       3-bit epoch back while words of its first use could still be
+       queued, and such a word would be accepted for the new column.
+     - serious
+     - The epoch is 4 bits, and the NAND side drops a stale head word in
+       every cycle.
+     - column (eight column changes), ``make model`` (window_pipeline)
+   * - D2
+     - The NAND side counted a word consumed when it left the FIFO, so the
+       window freed slots not yet read. The first ``31h`` missed and RDY
+       came back only after ``tR``. A restart whose base was ahead of the
+       synchronised count would have freed the whole ring.
+     - serious
+     - A word counts as consumed when the bus reads its high half or when
+       it is dropped late. The core follows the count with a signed
+       compare, so a count behind the base frees nothing.
+     - status, workload, column, ``make model`` (window_pipeline)
+   * - D3
+     - No read was served once the idle gate had closed. A gated unit's pop
+       reached the free-branch FIFO while the gated clock was stopped, and
+       the request left the FIFO unseen.
+     - serious
+     - Every strobe from a gated unit into the free branch is qualified
+       with the gate's registered enable or ``test_mode``.
+     - gating, idle, and every run that lets the gate close
+   * - D4
+     - ``core_rst_n`` asserted while the gated core clock was stopped left
+       the AXI valid and ready outputs at their old values until the next
+       gated edge.
+     - serious
+     - These outputs clear asynchronously at the assertion, and every
+       other flop resets synchronously.
+     - resets, reset_random
+
+R1 and R4 stay open until the program and column runs pass at the drain
+rate and refetch latency given above. R13 stays open until a clock tree
+meets 3.5 ns of insertion and 0.6 ns of skew, and S1 is open by decision.

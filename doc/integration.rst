@@ -2,7 +2,7 @@
 sapote-nfe integration notes
 =============================
 
-sapote-nfe is one flat hard block of about 3.0 x 2.0 mm, and the tester ASIC
+sapote-nfe is one flat hard block of 3166.2 x 2117.6 um, and the tester ASIC
 places eight of them, one per channel of the controller under test. The NAND
 PHY pins are on the west edge, the AXI4 pins on the east edge, and the APB,
 clock, reset and scan pins on the south edge. The ports and registers are
@@ -38,10 +38,10 @@ Clocks
 
 The three functional clocks need no phase relation. Each fast clock pin
 sits on the south edge below its domain's centroid, and the block's own
-controller gates and muxes it behind the pin. Both fast domains are built
-to the insertion and skew limits of the specification, port to flop. The
-chip balances its tree to each pin against the insertion that the Liberty
-view states.
+controller gates and muxes it behind the pin. Both fast domains are
+designed to the insertion and skew limits of the specification, port to
+flop. The chip balances its tree to each pin against the insertion that
+the Liberty view states.
 
 Resets
 ======

@@ -413,8 +413,16 @@ page N from column 0 as above. The output page is the cache register's
 page, so the first ``31h`` after ``30h`` returns page N again. ``3Fh`` does
 the same without a new array read.
 
+After ``31h`` or ``3Fh`` the data-out stream stays on its plane and starts
+at column 0 of that plane's new output page. The other planes of the group
+move to their new output pages too, and the host reaches them with
+``06h``. ``31h`` at the last page of a block (row[6:0] = 127) is not
+supported, because ``page_row + 1`` would enter the other plane's block.
+
 For example, ``30h`` on page 10, a read, ``31h``, a read, ``31h``, a read
-and ``3Fh``, a read return pages 10, 10, 11 and 12.
+and ``3Fh``, a read return pages 10, 10, 11 and 12. After a single-plane
+``30h`` on plane 1 and a partial read, ``31h`` returns that page again
+from column 0 on plane 1.
 
 A read error in a fill (an AXI error response) does not set FAIL. It is
 reported in ``CORE_FLAGS``, the interrupt and a ``READ_ERROR`` log entry,
@@ -436,14 +444,20 @@ k (k even) carries byte k on ``phy_dq_out[7:0]`` and byte k+1 on
   late for skipped positions are dropped, and later words stay at their
   columns.
 * After the ``E0h`` of ``05h`` or ``06h``, the host makes its first read no
-  earlier than 40 cycles later (``tCCS``). A column that the window still
-  holds is then always served in time. A window holds the words from the
-  stream's consumed position up to its fill position, and a restart to a
-  held column never refetches. Any other column is refetched from DRAM and
-  is in time only when DRAM latency is short.
+  earlier than 80 cycles later (``tCCS``, 960 ns). A column that the window
+  still holds is then always served in time. A window holds the words from
+  the stream's consumed position up to its fill position, and a restart to
+  a held column never refetches.
+* Any other column is refetched from DRAM. The refetch is in time when the
+  DRAM read latency is at most 400 ns and the plane has no older read beats
+  in flight, since AXI returns the beats of one ID in order.
+* After an underrun, correct data resumes once the refetch has caught up
+  with the stream position. No count of correct words is promised before
+  then.
 
 A word that the stream returns is either the right word for its column,
-FFFFh past the page end, or DEADh with the underrun flag set.
+FFFFh past the page end, or DEADh with the underrun flag set. No word goes
+out wrong and unmarked.
 
 Program
 -------
@@ -453,6 +467,10 @@ low half. A trailing half word at ``10h``, ``11h``, ``15h`` or ``85h`` is
 padded with FFFFh, and the padded word is written. The host leaves at least
 6 cycles between the last address cycle of ``80h``, ``85h`` or ``EFh`` and
 the first data-in cycle. Data-in must stay within the page.
+
+A program whose ``80h`` comes while the previous program's requests are
+still waiting for the request FIFO is failed at once. Nothing of it is
+written to DRAM, and it completes with FAIL.
 
 Page word w of a program goes to DRAM byte address
 ``IMAGE_BASE + (die * ROWS_PER_DIE + page_row) * PAGE_STRIDE + 4 * w``. The
@@ -557,7 +575,10 @@ Writes
 
 The slave may hold ``ARREADY``, ``AWREADY`` and ``WREADY`` low and delay R
 and B beats for any time, and the block neither loses nor repeats a
-transfer.
+transfer. A program at the full bus rate completes without FAIL while
+``WREADY`` is held low for at most 10 us at a time with at least 12 us of
+release between holds. Longer holds can overrun the ring, which sets FAIL
+and ``CORE_FLAGS[2]``.
 
 APB and registers
 =================
@@ -852,7 +873,8 @@ transfer while the logic behind it is in reset.
      - Ports
    * - ``core_rst_n``
      - ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_rready`` and
-       ``axi_bready`` are 0. APB accesses to the core bank give PSLVERR.
+       ``axi_bready`` are 0 from the assertion on, without waiting for a
+       clock edge. APB accesses to the core bank give PSLVERR.
        Reads and programs that the NAND side takes meanwhile fail.
    * - ``nand_rst_n``
      - ``phy_rb_n`` is 0 on every chip enable, ``phy_dq_out_valid`` is 0 and
@@ -877,7 +899,8 @@ A reset during a transfer ends it as follows.
 
 The first cycle after each reset behaves as follows.
 
-* After ``nand_rst_n``, ``phy_rb_n`` rises once the NAND domain and its
+* After ``nand_rst_n``, while ``core_rst_n`` is high, ``phy_rb_n`` rises
+  within 8 ``nand_clk`` cycles of the release, once the NAND domain and its
   crossing ends have left reset. A command in the first cycle after
   ``phy_rb_n`` rises is served normally.
 * After ``core_rst_n``, a read or program confirmed within 8 ``nand_clk``
@@ -944,9 +967,10 @@ Where requests meet
    * - Status poll during a multi-plane operation
      - The byte combines every plane of the die as it is in the cycle of
        the read.
-   * - Two column changes before a read
+   * - Several column changes before a read
      - Only the last restart's words are delivered, and the first read is
-       at least ``tCCS`` after the last ``E0h``.
+       at least ``tCCS`` after the last ``E0h``. This holds for any number
+       of changes back to back.
    * - Restart with read beats in flight
      - Exactly the stale beats of that ID are dropped, and the new page's
        first columns are correct.

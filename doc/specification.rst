@@ -10,8 +10,8 @@ traffic between DRAM and the NAND bus, and an error injector flips bits on
 the way in. The tester ASIC carries eight instances, one per channel.
 
 The block is hardened flat as ``sapote_nfe`` in sky130hd at 80 MHz (ss,
-1.60 V, 100 C). It has about 36,000 cells and eight
-``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The ports and registers are
+1.60 V, 100 C). It has eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros,
+and its first synthesis counted 100,897 cells. The ports and registers are
 specified in the interface document.
 
 The design is parameterized by ``NUM_PLANES`` (8 planned, 6, 8 and 10
@@ -22,9 +22,8 @@ a window.
 Units
 =====
 
-The cell counts are estimates made before synthesis. The first synthesis
-counts the real figure, and ``NUM_PLANES`` is then set within its range to
-come nearest 36,000.
+The cell counts in this table are the estimates made before synthesis.
+The synthesized counts follow below.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +73,7 @@ come nearest 36,000.
    * - ``nfe_host_engine``
      - core
      - gated
-     - AXI4 master, DRAM addresses, burst splits, drop counts, events
+     - AXI4 master, DRAM addresses, burst splits, stale-beat marks, events
      - 4,200
    * - ``nfe_injector``
      - core
@@ -92,8 +91,46 @@ come nearest 36,000.
      - Clock controllers, wake logic, reset synchronisers
      - 400
 
-The sum is about 35,500 cells. The plane timers and windows scale with
-``NUM_PLANES`` at about 1,500 cells a plane.
+The sum is about 35,500 cells.
+
+The first synthesis at ``NUM_PLANES`` = 8 counted 100,897 cells, the SRAMs
+included, with 14,195 flip-flops and 252 clock gates. The hierarchy report
+compares with the estimates as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Group
+     - Estimate
+     - First synthesis
+   * - Injector
+     - 6,000
+     - 22,431
+   * - Host engine without the injector
+     - 4,200
+     - 16,445
+   * - NAND side (PHY registers, decoder, plane timers, stream, pack)
+     - 8,300
+     - 15,287
+   * - Windows (eight)
+     - 7,400
+     - 23,944
+   * - Register banks and command log
+     - 5,500
+     - about 6,200
+
+Plain Yosys counts of the units one at a time, without mapping for speed,
+add up to about 61,600 cells for the same RTL, so roughly 40% of the count
+comes from mapping for 80 MHz at ss. The unit reworks after that synthesis
+cut the plain count of the core side from 37,500 to 30,700 cells and of
+the NAND side from 14,400 to 13,900.
+
+The plan allowed ``NUM_PLANES`` to be set within 6 to 10 to come nearest
+36,000 cells. We keep eight planes. Six would save only about 8,000 cells,
+still leave more than twice the estimate, and give three dies instead of
+the four dies of two planes that the function names. The estimate is
+missed, and the runs record gives the synthesis in full.
 
 Data paths
 ==========
@@ -150,25 +187,37 @@ rules below.
 * A slot is freed only when the NAND side has consumed its word, not when
   the data-out engine has read it. The NAND side counts consumed 32-bit
   words of the current stream in a 12-bit counter, which crosses back Gray
-  coded. The data-out engine's read pointer runs ahead of the consumed
-  position by at most the FIFO and pipeline depth (about 19 words).
+  coded. A word counts as consumed when the bus reads its high half, or
+  when a word of the current epoch arrives late and is dropped. Words in
+  the NAND side's head register and two-word buffer are not counted, so
+  the count never runs ahead of the words that the bus has been given.
+* The data-out engine's read pointer can run up to about 22 words ahead of
+  the consumed position: 16 in the FIFO, about 3 in the core's pipeline and
+  3 on the NAND side.
 * The request that moves the stream to a plane carries the NAND side's
   consumed count at that moment as a base. The old window's consumed
-  position is then fixed, and the new window counts from the base.
+  position is then fixed, and the new window counts from the base. The
+  core follows the synchronised count step by step and compares it with
+  the base as a signed value. A count that still lags the base, because
+  the last increments had not crossed when the request did, frees nothing.
+  An unsigned difference would wrap there and free the whole ring.
 * A restart at a word that the window holds is a hit. The consumed and read
   positions move to that word, nothing is refetched, and the fill goes on.
-  Any other restart is a miss. The window empties, records its outstanding
-  read beats as a drop count and fetches from the new column.
+  Any other restart is a miss. The window empties and fetches from the new
+  column, and the host engine marks every beat already issued for the
+  plane as stale, including a burst whose ``ARVALID`` is already up.
 * The fill never overwrites a slot that is not yet consumed, and bursts are
   only requested when the ring has room for the whole burst.
 * Once the current page has been fetched to its end, the fill goes on into
   word 0 of the next row (``page_row + 1``) as long as the ring has room.
   A move to the next page after a full read is then a hit.
-* Each restart carries a 3-bit epoch. The core echoes it on each data-out
-  word, and the NAND side drops words of any other epoch.
-* Returning read beats of a window's ID are dropped while its drop count is
-  not zero. Because AXI returns the beats of one ID in order, the dropped
-  beats are the stale ones.
+* Each restart carries a 4-bit epoch. The core echoes it on each data-out
+  word. The NAND side drops a head word of any other epoch in every cycle,
+  whether or not the bus reads.
+* Returning read beats of a window's ID are dropped until its returned
+  count reaches the stale mark, and stale beats already inside the fill
+  pipeline are cancelled at every stage. Because AXI returns the beats of
+  one ID in order, the dropped beats are exactly the stale ones.
 
 For example, a plane is read from column 0 to word 1,000, and the host then
 sends ``05h`` to column 2,400 (word 600). Word 600 is behind the consumed
@@ -190,6 +239,16 @@ the head of the next page already prefetched. In a two-plane cache read the
 second plane's window fills while the first is read out, which gives one
 word per ``nand_clk`` cycle across the whole sequence.
 
+A move sends one restart for every plane of the group. Only the stream
+plane's restart moves the stream, with a new epoch, so the stream stays on
+its plane and continues at column 0 of that plane's new output page. The
+other planes restart their windows without the stream and wait for
+``06h``. For example, after a single-plane read on plane 1, ``31h`` must
+restart the stream on plane 1 and not on plane 0 of the die. The next page
+is ``page_row + 1``. At the last page of a block that would enter the other
+plane's block, which is why the interface document excludes ``31h``
+there.
+
 The cache protocol model checks these moves for two planes of one die with
 the core's fill-ready events and their tags. Each event carries the tag of
 the restart that asked for it, and a plane ignores events of an older tag,
@@ -203,9 +262,28 @@ data-in FIFO and are written through port 0. The host engine drains the
 ring to DRAM through port 1, which data-out leaves idle on a plane that is
 taking data-in. Port 0 thus only writes and port 1 only reads, and each is
 busy about 52% of the cycles during a program (41.7 M words/s against
-80 M cycles/s). The ring covers about 12 us of AXI write back-pressure. A
-program completes when its array time has elapsed and all its writes have
-their B responses.
+80 M cycles/s). A program completes when its array time has elapsed and
+all its writes have their B responses.
+
+The ring covers about 12 us of AXI write back-pressure, because data-in
+fills its 512 words in 512 / 41.7 M words/s = 12.3 us. A hold of ``WREADY``
+for 10 us fills 417 words. For the next hold of 10 us to fit, the drain must
+bring the ring back to 95 words or fewer within the 12 us of release, a net
+gain of 322 words. The drain must therefore sustain about 68.5 M words/s
+while ``WREADY`` is high, which keeps port 1 about 86% busy during the
+catch-up. It reads two words per beat from the ring and prepares the next
+burst while the current one is on W to reach this rate.
+
+Data-in arrives in segments, one per ``80h`` or ``85h``. The decoder sends
+a ``REQ_PROGRAM`` at the start of each segment, and after ``85h`` the
+request carries the word count of the segment before it, because those
+words may still wait in the data-in FIFO. The NAND side holds a program's
+data-in words until its ``REQ_PROGRAM`` has gone into the request FIFO, and
+the core holds them until the window expects them. A word therefore never
+overtakes the request that places it. A program that starts while the
+previous program's requests still wait for the request FIFO cannot be kept
+apart from it in this way, so it is failed at once, as the interface
+document states.
 
 Program data goes to the addressed row in DRAM as it arrives. A program cut
 short by ``FFh`` or a reset therefore leaves the drained columns changed in
@@ -324,60 +402,99 @@ Restart latency
 ---------------
 
 After the ``E0h`` of a change read column, the controller must wait
-``tCCS`` before its first read. The budget below is for a column that the
-window holds. The cycle counts are estimates in ``nand_clk`` cycles, to be
-confirmed by the bench.
+``tCCS`` before its first read. We set ``tCCS`` to 80 ``nand_clk`` cycles
+(960 ns) for held and refetched columns alike. The budget below gives both
+paths. Its cycle counts are estimates in ``nand_clk`` cycles, with core
+steps converted at 12.5 / 12, and the column run measures the total.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 15
+   :widths: 60 20 20
 
    * - Step
-     - Cycles
+     - Held
+     - Refetched
    * - ``E0h`` into the input register, decode, request push
+     - 2
      - 2
    * - Request FIFO crossing (pointer register, synchroniser, first word)
      - 4
+     - 4
    * - Core root gate opening, when it had closed
      - 2
-   * - Core restart (pop, hit decision, read pointer)
      - 2
+   * - Dispatch to the window (select, hit or miss decision, apply)
+     - 4
+     - 4
+   * - Burst address from the kept page base
+     -
+     - 2
+   * - AR pick, size and issue
+     -
+     - 3
+   * - DRAM read latency at the bound (400 ns)
+     -
+     - 34
+   * - R register and injector rounds
+     -
+     - 6
+   * - Fill write through port 0
+     -
+     - 1
    * - SRAM read (address register, read after the falling edge, I/O
        register)
      - 2
+     - 2
    * - Select register and FIFO write
+     - 2
      - 2
    * - Data-out FIFO crossing
      - 3
-   * - NAND-side prefetch (pop, epoch check, unpack register)
-     - 2
+     - 3
+   * - NAND-side head register, epoch check, two-word buffer
+     - 3
+     - 3
    * - Sum of the path
-     - 19
+     - 22
+     - 68
 
-The worst case is a restart in the middle of a read, when the core root
-gate is open but the data-out FIFO is full of old words. The core keeps
-pushing old words until the restart reaches it, about 8 cycles after
-``E0h``. Up to 16 old words then sit in the FIFO and about 3 in the
-pipeline, and the NAND side drops them one per cycle. The first new word is
-taken about 27 cycles after ``E0h``, and with the prefetch about 29. We ask
-the controller for a ``tCCS`` of 40 cycles (480 ns), which leaves 11 cycles
-for the phase of the two crossings and for the core clock, which runs 4%
-slower than ``nand_clk``.
+A held column has a worse case than its path, a restart in the middle of a
+read. The core keeps pushing old words until the restart reaches it, about
+12 cycles after ``E0h``. Up to 16 old words then sit in the FIFO and about 3
+in the pipeline, and the NAND side drops one per cycle, so the first new
+word is in the buffer about 35 cycles after ``E0h``. On a miss the old
+words are dropped while the refetch waits for DRAM, and the refetch path
+is the longest at about 68 cycles, which leaves about 12 cycles for the
+phase of the two crossings.
 
-A column that the window does not hold needs a DRAM refetch. The AR leaves
-about 11 cycles after ``E0h``, and the beats need about 14 more through the
-injector, the SRAM and the data-out path. The refetch is in time only when
-DRAM answers within about 150 ns (estimate). When it does not, the NAND
-side sends the underrun pattern and flags it, and no wrong word goes out
-unmarked.
+The host engine keeps the page base of each plane's last fill. A column
+change on the window's own row then needs one add and no multiply, which
+would otherwise take about 18 core cycles at a stride of 18,592 bytes and
+push the refetch past 80 cycles.
+
+A refetch is in time when the DRAM read latency is at most 400 ns and the
+plane has no older read beats in flight. Older beats of the same ID return
+first, because AXI returns one ID in order, and they are dropped as stale.
+When the refetch is late, the first words go out as DEADh with the
+underrun flag. The fill then runs at up to 320 MB/s against the bus's
+167 MB/s, and correct data resumes once it has caught up with the bus
+position. For example, at 4 us of DRAM latency the bus passes about 670
+bytes before the first beat arrives, and the fill closes that gap in about
+4.4 us, so correct words resume roughly 1,400 bytes past the new column.
+No count of correct words is promised before that point, but no word goes
+out wrong and unmarked.
 
 Epoch width
 -----------
 
-A stale word lives at most about 27 cycles after the restart that obsoletes
-it. Restarts are at least 4 cycles apart, so at most 7 restarts can occur
-in that time, and a 3-bit epoch only repeats after 8. A 1-bit epoch
-wrapped after two column changes 4 cycles apart.
+A stale word can live about 35 cycles after the restart that obsoletes it,
+in the held-column case above. Restarts are at least 4 cycles apart
+(``05h C1 C2 E0h``), so eight of them fit in 28 cycles. The window pipeline
+model showed that a 3-bit epoch then comes back while words of its earlier
+use can still be queued, and such a word is accepted for the new column.
+With 4 bits an epoch repeats only after 16 restarts, which take at least
+60 cycles, well beyond the life of a stale word. A 1-bit epoch had wrapped
+after two column changes 4 cycles apart.
 
 Clocks and budgets
 ==================
@@ -489,8 +606,39 @@ pin sits on the south edge straight below its domain's centroid, the
 controller sits at the centroid, and the tree fans out from there on met4
 and met5 with strong buffers. The farthest ``core_clk`` sink is then about
 3.3 mm of wire from the pin (1.0 mm up to the centroid, then 1.3 mm across
-and 1.0 mm up). A clock tree trial on the first placed database reads the
-insertion at the slow corner before the floorplan is settled.
+and 1.0 mm up).
+
+The clock tree trial on the first placed database built stock trees from
+the two outputs of each controller and missed both targets by far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Trial at ss
+     - ``core_clk`` insertion / skew
+     - ``nand_clk`` insertion / skew
+   * - Controllers where the placer left them
+     - 6.85 to 9.56 / 2.71 ns
+     - 4.87 to 6.15 / 1.27 ns
+   * - Controllers beside their clock pins
+     - 5.25 to 8.09 / 2.84 ns
+     - 3.99 to 5.00 / 1.00 ns
+
+In ``core_clk`` the stock tree added eight delay buffers after the root mux
+to balance the gated and free branches (about 1.7 ns). It also moved each
+controller mux to the root of its tree, which left 0.22 pF on the gate
+output (1.0 ns) on top of the mux's own 1.07 ns, and it used seven levels
+of ``clkbuf_16`` (about 2.8 ns). The 1.1 ns for the gate and mux holds only
+with a short, strong net between them.
+
+The planned structure follows from these causes. Each mux stays beside its
+gate, with the controller at its domain's centroid and the clock pin below
+it. We build the trunk from the controller ourselves on met4 and met5 with
+strong buffers, and the tool builds only the leaf trees below the trunk's
+taps. The gated and free branches are balanced only as far as skew needs,
+so no delay buffers are added for latency. The floorplan and the root
+placement stay as they are.
 
 Clocking
 ========
@@ -562,11 +710,22 @@ microseconds, and the 16 extra cycles cost nothing measurable.
 
 A free unit passes events to a gated unit in a register that holds until
 the gated unit has taken them. An event that comes while the gate is still
-opening is then not lost. A gated unit passes its outputs to free units in
-registers that simply hold while its clock is stopped. The wake logic holds
-the gate open while its domain is in reset and for 16 cycles after, because
-the gated units reset synchronously. A crossing-end reset is a wake source
-for the same reason, because the gated units need edges to abort.
+opening is then not lost. A gated unit passes its levels to free units in
+registers that simply hold while its clock is stopped.
+
+Strobes from a gated unit into the free branch, such as FIFO pops and
+pushes and flag pulses, need more care. The free branch sees every edge,
+and a strobe that stays high while the gated clock is stopped would count
+at edges that the gated unit never sees. Each such strobe is therefore
+qualified with the gate's registered enable, or with ``test_mode``, so that
+it counts only at an edge that the gated branch also receives. The first
+bench run found this case. Without the qualifier a request left the FIFO
+while the gated core clock was stopped and was never served.
+
+The wake logic holds the gate open while its domain is in reset and for 16
+cycles after, because the gated units reset synchronously. A crossing-end
+reset is a wake source for the same reason, because the gated units need
+edges to abort.
 
 The free branch holds the register banks, the command log and their APB
 handshakes, each group behind a clock gate on its load enable. An APB
@@ -583,6 +742,13 @@ Each is asserted asynchronously and released through a two-stage
 synchroniser in its own domain. In test mode the resets come straight from
 their pins.
 
+Every flop resets synchronously, except the AXI valid and ready outputs
+(``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_rready`` and
+``axi_bready``). These clear asynchronously as soon as ``core_rst_n``
+asserts, because the gated core clock may be stopped then, and a
+synchronous clear would leave a channel open to the fabric until the gate
+gives an edge.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 42 42
@@ -595,7 +761,8 @@ their pins.
        NAND bank to its reset values
      - Core crossing ends reset. Every window aborts, in-flight read beats
        are dropped when they return, and a write burst under way finishes
-       its beats with WSTRB=0.
+       its beats with WSTRB=0. R/B# stays low after the release until the
+       NAND crossing ends have left reset too.
    * - ``core_rst_n``
      - Core domain and the AXI interface, whose fabric port is reset with it
      - NAND crossing ends reset. A plane waiting for a core event finishes
@@ -672,25 +839,34 @@ Outline
 -------
 
 The starting utilization of 45% counts the SRAMs, as the flow's
-``CORE_UTILIZATION`` does. The outline is a 1.5:1 landscape rectangle.
+``CORE_UTILIZATION`` does. The outline is a 1.5:1 landscape rectangle. The
+plan sized it from the cell estimate, and the first synthesis fixed it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
    * - Item
-     - Area
+     - Plan estimate
+     - First synthesis
    * - Eight SRAMs of 683.1 x 416.5 um
      - 2.28 mm2
-   * - Cells (35,500 at about 11 um2, estimate)
-     - 0.40 mm2
+     - 2.276 mm2
+   * - Cells
+     - 0.40 mm2 (35,500 at about 11 um2)
+     - 0.695 mm2 (100,897 cells)
    * - Core at 45% utilization
      - 5.95 mm2
-   * - Core outline at 1.5:1
+     - 6.589 mm2 (45.09%)
+   * - Core outline
      - about 3.0 x 2.0 mm
+     - 3145.9 x 2094.4 um
+   * - Die outline
+     -
+     - 3166.2 x 2117.6 um
 
-The first synthesis fixes the figure. Figures from the first synthesis are
-in the runs record.
+The cells came out smaller on average than estimated (about 6.9 um2), so
+almost three times the cell count grew the core by only 11%.
 
 Placement
 ---------
@@ -711,12 +887,13 @@ Placement
   clock and scan pins.
 
 At eight planes the three columns and their channels take
-3 x 683 + 2 x 100 = 2,250 um, which leaves about 350 um for the east strip.
-Three rows take 1,250 um of SRAM height and two channels 160 um, which
-leaves about 590 um for the south band and the top edge. Two columns of
-four rows would need 1,966 um of height with their channels, which leaves
-no room for the south band in a 2,000 um core, so we do not stack the SRAMs
-four high. At six planes the outline
+3 x 683 + 2 x 100 = 2,250 um of the 3,146 um core width, which leaves about
+500 um for the east strip beside the 400 um west strip. Three rows take
+1,250 um of SRAM height and two channels 160 um, which leaves about 680 um
+of the 2,094 um core height for the south band and the top edge. Two
+columns of four rows would need 1,966 um of height with their channels and
+leave about 130 um for the south band, so we do not stack the SRAMs four
+high. At six planes the outline
 shrinks to about 2.6 x 1.75 mm, and the two side strips share only about
 380 um. That is the tightest of the accepted sizes, and the floorplan run at
 6, 8 and 10 planes checks that the macros are legal.
@@ -736,10 +913,10 @@ Signals route on met1 to met5.
 
 The static drop must stay within 3% per rail, 54 mV at 1.8 V, with each
 SRAM taken as 5 mW (2.8 mA). A strap fed at both ends and loaded evenly
-drops ``I R / 8`` at its middle. A met5 strap of 3.2 um across the 3.0 mm
-core has ``R = 0.0285 x 3000 / 3.2 = 27 ohm``. For example, if the logic
+drops ``I R / 8`` at its middle. A met5 strap of 3.2 um across the 3.15 mm
+core has ``R = 0.0285 x 3146 / 3.2 = 28 ohm``. For example, if the logic
 draws as much as the eight SRAMs, 44 mA in all, and 20 straps per rail share
-it, each carries 2.2 mA and drops about 7 mV at the middle. The met4 straps
+it, each carries 2.2 mA and drops about 8 mV at the middle. The met4 straps
 and vias then have most of the budget. The grid figure is an estimate
 because the SRAM current is.
 
@@ -778,9 +955,11 @@ ports only.
      - ``70h`` and ``78h`` latency during cache operations and plane
        switches
    * - program
-     - Programs, multi-plane and cache programs, ``85h``, DRAM image
+     - Programs, multi-plane and cache programs, ``85h``, DRAM image, W
+       held for 10 us with 12 us of release
    * - column
-     - Column changes held and not held, underrun, back-to-back restarts
+     - Column changes held and refetched, refetch at the 400 ns bound,
+       underrun and recovery, back-to-back restarts
    * - injector
      - Error positions per die, repeatability, subset across offsets, vectors
    * - axi
@@ -801,9 +980,57 @@ ports only.
      - Die 0 read out while three other dies fill
 
 The cache protocol and the window pipeline are model-checked in Murphi by
-``make model`` (``cache_protocol`` and ``window_pipeline``) at the smallest
-size at which requests collide, and each counterexample becomes a bench
-case. Findings from the model runs are in the runs record.
+``make model`` at the smallest size at which requests collide. Both pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Model
+     - Size
+     - States
+     - Time
+   * - ``cache_protocol``
+     - One die of two planes, 4 pages of 2 words, a ring of 1 word, 4
+       tags, FIFOs of depth 2
+     - 1,409,561
+     - 27 s
+   * - ``window_pipeline``
+     - One window, a ring of 4 slots, 8 positions, 4 epochs, a data-out
+       FIFO and request FIFO of depth 2, 2 beats in flight
+     - 59,829
+     - 10 s
+
+The cache protocol model checks that each window of the group serves the
+output page that the datasheet gives and that the die becomes ready again.
+The window pipeline model runs both clocks one edge at a time and checks
+that every delivered word is the right one, that no stale fill beat is
+written and that the fill stays within one ring of the consumed position.
+Variants of the models with a rule removed gave the counterexamples in
+``tests/cases/murphi_counterexamples.txt``, each reduced to bus commands
+and an expected result for the testbench. Two
+of them changed the design. The 3-bit epoch wrap widened the epoch to 4
+bits, and the count that lags the request's base is why the core's compare
+is signed.
+
+The models assume or leave out the following.
+
+* A restart never takes an epoch or tag that still has words or requests
+  in flight. Both models take this as a rule of the environment, because
+  the design gets it only from timing (see Epoch width).
+* The host issues only legal sequences, and the cache protocol model
+  allows at most two ``31h`` per sequence and reads a word only when one is
+  there, so it has no underrun.
+* The window pipeline model moves 32-bit words only, without the 16-bit
+  halves, and allows one underrun word and a count lag of at most 2 at a
+  time.
+* Programs, erases, resets, AXI errors, the injector and the fill cap are
+  not modelled. The bench covers them.
+
+The first bench runs found three faults in the RTL, which the models
+could not show or did not reach: the unqualified gated strobes, the AXI
+outputs in reset and a consumed count that ran ahead of the bus. The design
+review table lists them as D2 to D4 with their runs.
 
 The project's own scripts cover the scan shift through every chain, a
 four-state Icarus run with no unknown control output after reset, the clock

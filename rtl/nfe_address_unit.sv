@@ -15,9 +15,14 @@ module nfe_address_unit
   input  logic [PAGE_ROW_BITS-1:0] page_row,
   input  logic [15:0]              column_bytes,
 
+  // A known page base skips the multiply, and the address is one add
+  input  logic                     base_known,
+  input  logic [AXI_ADDR_BITS-1:0] known_base,
+
   output logic                     busy,
   output logic                     done,
-  output logic [AXI_ADDR_BITS-1:0] address
+  output logic [AXI_ADDR_BITS-1:0] address,
+  output logic                     base_ready
 );
 
   typedef enum logic [2:0] {
@@ -40,6 +45,10 @@ module nfe_address_unit
   always_comb begin
     adder_a = address;
     case (state)
+      STATE_IDLE: begin
+        adder_a = known_base;
+        adder_b = {24'd0, column_bytes};
+      end
       STATE_BASE: begin
         adder_a = {address[AXI_ADDR_BITS-4:0], 3'b000};
         adder_b = image_base;
@@ -56,6 +65,9 @@ module nfe_address_unit
   assign adder_sum = adder_a + adder_b;
   assign busy = state != STATE_IDLE;
 
+  // The address holds the page base in the cycle before the column add
+  assign base_ready = state == STATE_COLUMN;
+
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       state <= STATE_IDLE;
@@ -64,7 +76,10 @@ module nfe_address_unit
       done <= 1'b0;
       case (state)
         STATE_IDLE: begin
-          if (start) begin
+          if (start && base_known) begin
+            address <= adder_sum;
+            done <= 1'b1;
+          end else if (start) begin
             address <= {20'd0, page_row};
             multiplicand <= {19'd0, rows_per_die};
             multiplier <= {17'd0, die};

@@ -62,6 +62,7 @@ module nfe_core
   logic [COL_WORD_BITS-1:0]            command_col_word;
   logic [COL_WORD_BITS-1:0]            command_page_words;
   logic [2:0]                          command_retry;
+  logic                                command_base_known;
   logic                                command_ready;
   logic                                stream_valid;
   logic [3:0]                          stream_plane;
@@ -70,6 +71,9 @@ module nfe_core
   logic                                fetch_commit;
   logic [3:0]                          fetch_commit_plane;
   logic [4:0]                          fetch_commit_beats;
+  logic                                drain_commit;
+  logic [3:0]                          drain_commit_plane;
+  logic [5:0]                          drain_commit_words;
   logic                                fill_a_valid;
   logic [3:0]                          fill_a_plane;
   logic [31:0]                         fill_a_data;
@@ -122,6 +126,7 @@ module nfe_core
     .command_col_word(command_col_word),
     .command_page_words(command_page_words),
     .command_retry(command_retry),
+    .command_base_known(command_base_known),
     .command_ready(command_ready),
     .stream_valid(stream_valid),
     .stream_plane(stream_plane),
@@ -130,6 +135,9 @@ module nfe_core
     .fetch_commit(fetch_commit),
     .fetch_commit_plane(fetch_commit_plane),
     .fetch_commit_beats(fetch_commit_beats),
+    .drain_commit(drain_commit),
+    .drain_commit_plane(drain_commit_plane),
+    .drain_commit_words(drain_commit_words),
     .fill_a_valid(fill_a_valid),
     .fill_a_plane(fill_a_plane),
     .fill_a_data(fill_a_data),
@@ -198,6 +206,7 @@ module nfe_core
     .command_col_word(command_col_word),
     .command_page_words(command_page_words),
     .command_retry(command_retry),
+    .command_base_known(command_base_known),
     .command_ready(command_ready),
     .stream_valid(stream_valid),
     .stream_plane(stream_plane),
@@ -206,6 +215,9 @@ module nfe_core
     .fetch_commit(fetch_commit),
     .fetch_commit_plane(fetch_commit_plane),
     .fetch_commit_beats(fetch_commit_beats),
+    .drain_commit(drain_commit),
+    .drain_commit_plane(drain_commit_plane),
+    .drain_commit_words(drain_commit_words),
     .fill_a_valid(fill_a_valid),
     .fill_a_plane(fill_a_plane),
     .fill_a_data(fill_a_data),

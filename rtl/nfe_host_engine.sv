@@ -49,6 +49,7 @@ module nfe_host_engine
   input  logic [COL_WORD_BITS-1:0]              command_col_word,
   input  logic [COL_WORD_BITS-1:0]              command_page_words,
   input  logic [2:0]                            command_retry,
+  input  logic                                  command_base_known,
   output logic                                  command_ready,
 
   // Fill side of the windows
@@ -59,6 +60,9 @@ module nfe_host_engine
   output logic                                  fetch_commit,
   output logic [3:0]                            fetch_commit_plane,
   output logic [4:0]                            fetch_commit_beats,
+  output logic                                  drain_commit,
+  output logic [3:0]                            drain_commit_plane,
+  output logic [5:0]                            drain_commit_words,
   output logic                                  fill_a_valid,
   output logic [3:0]                            fill_a_plane,
   output logic [31:0]                           fill_a_data,
@@ -165,6 +169,14 @@ module nfe_host_engine
   logic                     address_start;
   logic [15:0]              address_column;
   logic                     address_start_q;
+  logic                     address_base_ready;
+
+  // Page base of the row of each plane's last fill, so a later column
+  // change on that row needs no multiply
+  logic [NUM_PLANES-1:0][AXI_ADDR_BITS-4:0] page_base;
+  logic [AXI_ADDR_BITS-1:0]                 known_base;
+
+  assign known_base = {page_base[command_plane], 3'b000};
 
   assign address_start = command_accept && command_kind != COMMAND_ABORT;
   assign command_ready = !address_busy && !address_start_q && !crossing_reset;
@@ -204,10 +216,21 @@ module nfe_host_engine
     .die(command_plane >> 1),
     .page_row(command_row),
     .column_bytes(address_column),
+    .base_known(command_base_known && command_plane < 4'(NUM_PLANES)),
+    .known_base(known_base),
     .busy(address_busy),
     .done(address_done),
-    .address(address_result)
+    .address(address_result),
+    .base_ready(address_base_ready)
   );
+
+  always_ff @(posedge clk) begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      if (address_base_ready && address_kind == COMMAND_FILL && address_plane == 4'(plane)) begin
+        page_base[plane] <= address_result[AXI_ADDR_BITS-1:3];
+      end
+    end
+  end
 
   // Page geometry for the fetch
   always_ff @(posedge clk) begin
@@ -385,14 +408,31 @@ module nfe_host_engine
   logic [AXI_ADDR_BITS-1:0] head_write_value;
   logic [BEAT_BITS-1:0]     left_write_value;
 
+  // Round-robin pick of the first requesting plane at or after start. Bit 4
+  // is set when there is one.
+  function automatic logic [4:0] round_robin(logic [NUM_PLANES-1:0] requests, logic [3:0] start);
+    logic [4:0] choice;
+    int         plane;
+    choice = '0;
+    for (int offset = NUM_PLANES - 1; offset >= 0; offset--) begin
+      plane = int'(start) + offset;
+      if (plane >= NUM_PLANES) begin
+        plane = plane - NUM_PLANES;
+      end
+      if (requests[plane]) begin
+        choice = {1'b1, 4'(plane)};
+      end
+    end
+    return choice;
+  endfunction
+
   // AR engine
   typedef enum logic [2:0] {
     AR_PICK,
     AR_LOAD,
     AR_SIZE,
-    AR_NEXT,
-    AR_WRAP,
     AR_ISSUE,
+    AR_WRAP,
     AR_UPDATE
   } ar_state_t;
 
@@ -406,10 +446,15 @@ module nfe_host_engine
   logic [AXI_ADDR_BITS-1:0] ar_next_address;
   logic [BEAT_BITS-1:0]     ar_next_left;
   logic [TOTAL_BITS-1:0]    other_inflight;
+  logic [NUM_PLANES-1:0]    fetch_wants;
+  logic [NUM_PLANES-1:0][4:0] pace_count;
+  logic [4:0]               fetch_choice;
   logic                     stream_wants;
   logic                     ar_commit;
   logic                     ar_stale_now;
   logic [INFLIGHT_BITS-1:0] issued_sum;
+  logic                     ar_load;
+  logic [3:0]               load_plane;
 
   logic [AXI_ADDR_BITS-1:0] size_address;
   logic [BEAT_BITS-1:0]     size_left;
@@ -421,11 +466,36 @@ module nfe_host_engine
   logic [INFLIGHT_BITS-1:0] size_inflight;
   logic                     size_eligible;
 
-  // The stream plane jumps the scan only when a burst for it can go, so
-  // it never starves the others while it waits for room
-  assign stream_wants = stream_valid && stream_plane < 4'(NUM_PLANES) && address_valid[stream_plane]
-                        && (fetch_room[stream_plane] == 5'd16
-                            || (fetch_top_off[stream_plane] && fetch_room[stream_plane] != '0));
+  // A plane asks for a burst when it has room for 16 beats or tops off.
+  // The stream plane jumps the scan only when a burst for it can go, so it
+  // never starves the others while it waits for room.
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      fetch_wants[plane] = address_valid[plane] && pace_count[plane] == '0
+                           && (fetch_room[plane] == 5'd16 || (fetch_top_off[plane] && fetch_room[plane] != '0));
+    end
+  end
+
+  // A plane gets its next burst only after R could have carried the last
+  // one. Without this pace a stream plane queues a whole window of beats
+  // within a microsecond, and after a switch the next stream plane waits
+  // behind them on R.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pace_count <= '0;
+    end else begin
+      for (int plane = 0; plane < NUM_PLANES; plane++) begin
+        if (ar_commit && ar_plane == 4'(plane)) begin
+          pace_count[plane] <= ar_beats;
+        end else if (pace_count[plane] != '0) begin
+          pace_count[plane] <= pace_count[plane] - 5'd1;
+        end
+      end
+    end
+  end
+
+  assign fetch_choice = round_robin(fetch_wants, ar_scan);
+  assign stream_wants = stream_valid && stream_plane < 4'(NUM_PLANES) && fetch_wants[stream_plane];
   assign ar_stale_now = ar_stale || plane_drop[ar_plane];
   assign ar_commit = ar_state == AR_ISSUE && axi_arready;
   assign issued_sum = issued[ar_plane] + INFLIGHT_BITS'(ar_beats);
@@ -433,16 +503,20 @@ module nfe_host_engine
   logic                     size_top_off;
   logic                     size_valid;
 
-  // The chosen plane's state is registered in AR_LOAD, so the 8:1 selects
-  // and the sizing arithmetic sit in separate cycles
+  // The chosen plane's state is registered before it is sized, so the 8:1
+  // selects and the sizing arithmetic sit in separate cycles. The stream
+  // plane is registered straight from the pick, the others one cycle later.
+  assign ar_load = (ar_state == AR_PICK && stream_wants) || ar_state == AR_LOAD;
+  assign load_plane = (ar_state == AR_PICK) ? stream_plane : ar_plane;
+
   always_ff @(posedge clk) begin
-    if (ar_state == AR_LOAD) begin
-      size_address <= head_address[ar_plane];
-      size_left <= beats_left[ar_plane];
-      size_room <= fetch_room[ar_plane];
-      size_top_off <= fetch_top_off[ar_plane];
-      size_valid <= address_valid[ar_plane];
-      size_inflight <= issued[ar_plane] - returned[ar_plane];
+    if (ar_load) begin
+      size_address <= head_address[load_plane];
+      size_left <= beats_left[load_plane];
+      size_room <= fetch_room[load_plane];
+      size_top_off <= fetch_top_off[load_plane];
+      size_valid <= address_valid[load_plane];
+      size_inflight <= issued[load_plane] - returned[load_plane];
     end
   end
 
@@ -479,6 +553,8 @@ module nfe_host_engine
     end
   end
 
+  // ARVALID rises straight from the sizing. A plane that restarts after
+  // that still gets its burst, and the beats are dropped as stale.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ar_state <= AR_PICK;
@@ -494,14 +570,16 @@ module nfe_host_engine
       end
       case (ar_state)
         AR_PICK: begin
-          ar_stale <= 1'b0;
           if (stream_wants) begin
             ar_plane <= stream_plane;
-          end else begin
-            ar_plane <= ar_scan;
-            ar_scan <= (ar_scan == 4'(NUM_PLANES - 1)) ? '0 : ar_scan + 4'd1;
+            ar_stale <= plane_drop[stream_plane];
+            ar_state <= AR_SIZE;
+          end else if (fetch_choice[4]) begin
+            ar_plane <= fetch_choice[3:0];
+            ar_scan <= (fetch_choice[3:0] == 4'(NUM_PLANES - 1)) ? '0 : fetch_choice[3:0] + 4'd1;
+            ar_stale <= 1'b0;
+            ar_state <= AR_LOAD;
           end
-          ar_state <= AR_LOAD;
         end
 
         AR_LOAD: begin
@@ -512,34 +590,22 @@ module nfe_host_engine
           if (size_eligible) begin
             axi_arlen <= {4'd0, size_beats[3:0] - 4'd1};
             axi_arid <= ar_plane;
-            ar_state <= AR_NEXT;
-          end else begin
-            ar_state <= AR_PICK;
-          end
-        end
-
-        AR_NEXT: begin
-          if (ar_stale_now) begin
-            ar_state <= AR_PICK;
-          end else begin
-            ar_state <= AR_WRAP;
-          end
-        end
-
-        AR_WRAP: begin
-          if (ar_stale_now) begin
-            ar_state <= AR_PICK;
-          end else begin
             axi_arvalid <= 1'b1;
             ar_state <= AR_ISSUE;
+          end else begin
+            ar_state <= AR_PICK;
           end
         end
 
         AR_ISSUE: begin
           if (axi_arready) begin
             axi_arvalid <= 1'b0;
-            ar_state <= AR_UPDATE;
+            ar_state <= ar_wraps ? AR_WRAP : AR_UPDATE;
           end
+        end
+
+        AR_WRAP: begin
+          ar_state <= AR_UPDATE;
         end
 
         AR_UPDATE: begin
@@ -558,7 +624,7 @@ module nfe_host_engine
   always_ff @(posedge clk) begin
     case (ar_state)
       AR_PICK: begin
-        ar_for_stream <= stream_wants || (stream_valid && ar_scan == stream_plane);
+        ar_for_stream <= stream_wants || (stream_valid && fetch_choice[3:0] == stream_plane);
       end
 
       AR_SIZE: begin
@@ -568,16 +634,14 @@ module nfe_host_engine
         axi_araddr <= size_address;
       end
 
-      AR_NEXT: begin
+      AR_ISSUE: begin
         ar_next_address <= axi_araddr + {{(AXI_ADDR_BITS-8){1'b0}}, ar_beats, 3'b000};
       end
 
       // At the page end the fetch runs on into the next row
       AR_WRAP: begin
-        if (ar_wraps) begin
-          ar_next_address <= ar_next_address + {{(AXI_ADDR_BITS-24){1'b0}}, stride_gap};
-          ar_next_left <= page_beats;
-        end
+        ar_next_address <= ar_next_address + {{(AXI_ADDR_BITS-24){1'b0}}, stride_gap};
+        ar_next_left <= page_beats;
       end
 
       default: begin
@@ -590,29 +654,27 @@ module nfe_host_engine
   assign fetch_commit_plane = ar_plane;
   assign fetch_commit_beats = ar_beats;
 
-  // W engine
-  typedef enum logic [2:0] {
+  // W engine. The planner sizes a burst and sends its AW while the walker
+  // still reads the lanes of the one before, so bursts follow each other
+  // on W without a gap. One sized burst waits in the queue at most.
+  typedef enum logic [1:0] {
     W_PICK,
     W_LOAD,
     W_SIZE,
-    W_NEXT,
-    W_ADDRESS,
-    W_DATA
+    W_ADDRESS
   } w_state_t;
 
   w_state_t                 w_state;
   logic [3:0]               w_scan;
   logic [3:0]               w_plane;
-  logic [4:0]               w_beats;
-  logic [5:0]               w_lane;
-  logic [5:0]               w_lane_end;
   logic                     w_aborted;
-  logic                     w_first_lane;
-  logic                     w_lanes_issued;
-  logic                     w_last_sent;
-  logic [AXI_ADDR_BITS-1:0] w_next_address;
+  logic [4:0]               w_beats;
+  logic                     w_odd_start;
   logic [5:0]               w_burst_words;
+  logic [AXI_ADDR_BITS-1:0] w_next_address;
   logic [2:0]               w_reserved;
+  logic [NUM_PLANES-1:0]    drain_wants;
+  logic [4:0]               drain_choice;
 
   logic [AXI_ADDR_BITS-1:0] drain_address;
   logic [9:0]               drain_words;
@@ -624,8 +686,17 @@ module nfe_host_engine
   logic [5:0]               drain_burst_words;
   logic [RESPONSE_BITS-1:0] drain_responses;
   logic                     drain_eligible;
+  logic                     drain_valid;
 
-  logic drain_valid;
+  // Planes with words not yet given to a burst
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      drain_wants[plane] = address_valid[plane]
+                           && (drain_closed[plane] ? drain_available[plane] != '0 : drain_available[plane][9:5] != '0);
+    end
+  end
+
+  assign drain_choice = round_robin(drain_wants, w_scan);
 
   always_ff @(posedge clk) begin
     if (w_state == W_LOAD) begin
@@ -660,7 +731,22 @@ module nfe_host_engine
     end
   end
 
-  // Lane walk: lane 2k is the low word of beat k and lane 2k+1 the high word
+  // Walker. Lane 2k is the low word of beat k and lane 2k+1 the high word.
+  logic       walk_active;
+  logic [3:0] walk_plane;
+  logic [4:0] walk_beats;
+  logic [5:0] walk_lane;
+  logic [5:0] walk_lane_end;
+  logic       walk_aborted;
+  logic       walk_first_lane;
+  logic       queued_valid;
+  logic [3:0] queued_plane;
+  logic [4:0] queued_beats;
+  logic       queued_odd_start;
+  logic [5:0] queued_lane_end;
+  logic       queued_aborted;
+  logic       walk_take;
+
   logic lane_issue;
   logic lane_starts_beat;
   logic lane_is_last;
@@ -668,13 +754,15 @@ module nfe_host_engine
   logic w_handshake;
   logic aw_commit;
 
-  assign lane_starts_beat = !w_lane[0] || w_first_lane;
-  assign lane_is_last = w_lane + 6'd1 == w_lane_end;
-  assign beat_ends = w_lane[0] || lane_is_last;
-  assign lane_issue = w_state == W_DATA && !w_lanes_issued && (!lane_starts_beat || w_reserved < 3'd4);
+  assign lane_starts_beat = !walk_lane[0] || walk_first_lane;
+  assign lane_is_last = walk_lane + 6'd1 == walk_lane_end;
+  assign beat_ends = walk_lane[0] || lane_is_last;
+  assign lane_issue = walk_active && (!lane_starts_beat || w_reserved < 3'd4);
+  assign walk_take = queued_valid && (!walk_active || (lane_issue && lane_is_last));
   assign w_handshake = axi_wvalid && axi_wready;
   assign aw_commit = w_state == W_ADDRESS && axi_awready;
 
+  // Planner
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       w_state <= W_PICK;
@@ -696,9 +784,9 @@ module nfe_host_engine
       end
       case (w_state)
         W_PICK: begin
-          if (!w_update_pending) begin
-            w_plane <= w_scan;
-            w_scan <= (w_scan == 4'(NUM_PLANES - 1)) ? '0 : w_scan + 4'd1;
+          if (!w_update_pending && !queued_valid && drain_choice[4]) begin
+            w_plane <= drain_choice[3:0];
+            w_scan <= (drain_choice[3:0] == 4'(NUM_PLANES - 1)) ? '0 : drain_choice[3:0] + 4'd1;
             w_aborted <= 1'b0;
             w_state <= W_LOAD;
           end
@@ -708,35 +796,22 @@ module nfe_host_engine
           w_state <= W_SIZE;
         end
 
+        // A burst that lost its plane before AW is dropped here, and one
+        // that loses it later is walked with empty strobes
         W_SIZE: begin
           if (drain_eligible) begin
             axi_awlen <= {4'd0, drain_beats[3:0] - 4'd1};
             axi_awid <= w_plane;
-            w_state <= W_NEXT;
-          end else begin
-            w_state <= W_PICK;
-          end
-        end
-
-        // A burst that lost its plane before AW went out is dropped here
-        W_NEXT: begin
-          if (w_aborted || plane_drop[w_plane]) begin
-            w_state <= W_PICK;
-          end else begin
             axi_awvalid <= 1'b1;
             w_state <= W_ADDRESS;
+          end else begin
+            w_state <= W_PICK;
           end
         end
 
         W_ADDRESS: begin
           if (axi_awready) begin
             axi_awvalid <= 1'b0;
-            w_state <= W_DATA;
-          end
-        end
-
-        W_DATA: begin
-          if (w_lanes_issued && (w_last_sent || (w_handshake && axi_wlast))) begin
             w_state <= W_PICK;
           end
         end
@@ -752,33 +827,13 @@ module nfe_host_engine
     case (w_state)
       W_SIZE: begin
         w_beats <= drain_beats;
-        w_lane <= {5'd0, drain_odd_start};
-        w_lane_end <= drain_burst_words + {5'd0, drain_odd_start};
+        w_odd_start <= drain_odd_start;
         w_burst_words <= drain_burst_words;
         axi_awaddr <= {drain_address[AXI_ADDR_BITS-1:3], 3'b000};
       end
 
-      W_NEXT: begin
-        w_next_address <= drain_address + {{(AXI_ADDR_BITS-8){1'b0}}, w_burst_words, 2'b00};
-      end
-
       W_ADDRESS: begin
-        w_first_lane <= 1'b1;
-        w_lanes_issued <= 1'b0;
-        w_last_sent <= 1'b0;
-      end
-
-      W_DATA: begin
-        if (lane_issue) begin
-          w_lane <= w_lane + 6'd1;
-          w_first_lane <= 1'b0;
-          if (lane_is_last) begin
-            w_lanes_issued <= 1'b1;
-          end
-        end
-        if (w_handshake && axi_wlast) begin
-          w_last_sent <= 1'b1;
-        end
+        w_next_address <= drain_address + {{(AXI_ADDR_BITS-8){1'b0}}, w_burst_words, 2'b00};
       end
 
       default: begin
@@ -787,12 +842,63 @@ module nfe_host_engine
   end
 
   assign w_update_fire = w_update_pending && !address_done && ar_state != AR_UPDATE;
+  assign drain_commit = aw_commit && !w_aborted && !plane_drop[w_plane];
+  assign drain_commit_plane = w_plane;
+  assign drain_commit_words = w_burst_words;
+
+  // Queue and walker
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued_valid <= 1'b0;
+      walk_active <= 1'b0;
+    end else begin
+      if (aw_commit) begin
+        queued_valid <= 1'b1;
+      end else if (walk_take) begin
+        queued_valid <= 1'b0;
+      end
+      if (walk_take) begin
+        walk_active <= 1'b1;
+      end else if (lane_issue && lane_is_last) begin
+        walk_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_commit) begin
+      queued_plane <= w_plane;
+      queued_beats <= w_beats;
+      queued_odd_start <= w_odd_start;
+      queued_lane_end <= w_burst_words + {5'd0, w_odd_start};
+      queued_aborted <= w_aborted || plane_drop[w_plane];
+    end else if (plane_drop[queued_plane]) begin
+      queued_aborted <= 1'b1;
+    end
+
+    if (walk_take) begin
+      walk_plane <= queued_plane;
+      walk_beats <= queued_beats;
+      walk_lane <= {5'd0, queued_odd_start};
+      walk_lane_end <= queued_lane_end;
+      walk_first_lane <= 1'b1;
+      walk_aborted <= queued_aborted || plane_drop[queued_plane];
+    end else begin
+      if (lane_issue) begin
+        walk_lane <= walk_lane + 6'd1;
+        walk_first_lane <= 1'b0;
+      end
+      if (plane_drop[walk_plane]) begin
+        walk_aborted <= 1'b1;
+      end
+    end
+  end
 
   // Lanes of an aborted burst are walked without reading, so their strobes stay 0
   assign drain_read_valid = lane_issue;
-  assign drain_read_plane = w_plane;
-  assign drain_read_tag = {!w_aborted && !plane_drop[w_plane], w_lane[0], beat_ends,
-                           beat_ends && w_lane[5:1] == w_beats - 5'd1};
+  assign drain_read_plane = walk_plane;
+  assign drain_read_tag = {!walk_aborted && !plane_drop[walk_plane], walk_lane[0], beat_ends,
+                           beat_ends && walk_lane[5:1] == walk_beats - 5'd1};
 
   // Beat assembly
   logic [63:0] assembly_data;
@@ -1016,9 +1122,13 @@ module nfe_host_engine
           b_count[plane] <= b_count_sum;
         end
 
-        // Every beat issued before a restart is stale
+        // Every beat issued before a restart is stale, and so is a burst
+        // whose ARVALID was already up when its plane restarted
         if (plane_drop[plane]) begin
           stale_mark[plane] <= ar_hit[plane] ? issued_sum : issued[plane];
+          dropping[plane] <= 1'b1;
+        end else if (ar_hit[plane] && ar_stale) begin
+          stale_mark[plane] <= issued_sum;
           dropping[plane] <= 1'b1;
         end else if (r_hit[plane] && !route_stale) begin
           dropping[plane] <= 1'b0;
@@ -1147,7 +1257,7 @@ module nfe_host_engine
       flag_set[CORE_FLAG_RING_OVERRUN] <= ring_overrun;
       busy <= total_inflight != '0 || rbuf_count != '0 || lookup_valid || injector_busy || hold_valid
               || (ar_state != AR_PICK && ar_state != AR_LOAD && ar_state != AR_SIZE)
-              || (w_state != W_PICK && w_state != W_LOAD && w_state != W_SIZE) || w_update_pending
+              || w_state == W_ADDRESS || walk_active || queued_valid || w_update_pending
               || axi_wvalid || w_queue_count != '0 || address_busy || address_start_q
               || total_responses != '0 || done_valid != '0 || b_valid_q;
     end

@@ -34,6 +34,7 @@ module nfe_page_cache
   output logic [COL_WORD_BITS-1:0]              command_col_word,
   output logic [COL_WORD_BITS-1:0]              command_page_words,
   output logic [2:0]                            command_retry,
+  output logic                                  command_base_known,
   input  logic                                  command_ready,
 
   // Fill side
@@ -44,6 +45,9 @@ module nfe_page_cache
   input  logic                                  fetch_commit,
   input  logic [3:0]                            fetch_commit_plane,
   input  logic [4:0]                            fetch_commit_beats,
+  input  logic                                  drain_commit,
+  input  logic [3:0]                            drain_commit_plane,
+  input  logic [5:0]                            drain_commit_words,
   input  logic                                  fill_a_valid,
   input  logic [3:0]                            fill_a_plane,
   input  logic [31:0]                           fill_a_data,
@@ -150,6 +154,8 @@ module nfe_page_cache
       .read_data(window_read_data[plane]),
       .fetch_commit(fetch_commit && fetch_commit_plane == 4'(plane)),
       .fetch_commit_beats(fetch_commit_beats),
+      .drain_commit(drain_commit && drain_commit_plane == 4'(plane)),
+      .drain_commit_words(drain_commit_words),
       .fill_ready_ack(fill_ready_ack[plane]),
       .segment_pop(segment_pop[plane]),
       .mode(window_mode[plane]),
@@ -190,7 +196,6 @@ module nfe_page_cache
   typedef enum logic [2:0] {
     DISPATCH_IDLE,
     DISPATCH_SELECT,
-    DISPATCH_CHECK,
     DISPATCH_DECIDE,
     DISPATCH_APPLY
   } dispatch_state_t;
@@ -198,10 +203,7 @@ module nfe_page_cache
   dispatch_state_t          dispatch_state;
   request_t                 request;
   logic [1:0]               selected_mode;
-  logic [PAGE_ROW_BITS-1:0] selected_row;
   logic [2:0]               selected_retry;
-  logic [15:0]              selected_row_start;
-  logic [15:0]              selected_page_end;
   logic [15:0]              selected_request_position;
   logic [9:0]               selected_fill_span;
   logic [COUNT_BITS-1:0]    selected_written_count;
@@ -216,6 +218,7 @@ module nfe_page_cache
   logic [15:0]              old_stream_free;
 
   logic                     request_known;
+  logic [PAGE_ROW_BITS-1:0] request_row_before;
   logic [15:0]              candidate_position;
   logic [15:0]              candidate_distance;
   logic                     candidate_hit;
@@ -229,6 +232,7 @@ module nfe_page_cache
   logic                     apply_fire;
 
   assign request_known = request.plane < 4'(NUM_PLANES);
+  assign request_row_before = request.page_row - PAGE_ROW_BITS'(1);
   assign request_is_read = request.kind == REQ_READ || request.kind == REQ_COLUMN;
   assign request_to_stream = request.kind == REQ_COLUMN || (request.kind == REQ_READ && request.stream);
   assign candidate_position = row_same ? position_same_row : position_next_row;
@@ -288,14 +292,10 @@ module nfe_page_cache
 
         DISPATCH_SELECT: begin
           if (request_known) begin
-            dispatch_state <= DISPATCH_CHECK;
+            dispatch_state <= DISPATCH_DECIDE;
           end else begin
             dispatch_state <= DISPATCH_IDLE;
           end
-        end
-
-        DISPATCH_CHECK: begin
-          dispatch_state <= DISPATCH_DECIDE;
         end
 
         DISPATCH_DECIDE: begin
@@ -327,22 +327,16 @@ module nfe_page_cache
 
       DISPATCH_SELECT: begin
         selected_mode <= window_mode[request.plane];
-        selected_row <= window_frame_row[request.plane];
         selected_retry <= window_retry[request.plane];
-        selected_row_start <= window_row_start[request.plane];
-        selected_page_end <= window_page_end[request.plane];
         selected_request_position <= window_request_position[request.plane];
         selected_fill_span <= window_fill_span[request.plane];
         selected_written_count <= window_written_count[request.plane];
         selected_segment_free <= window_segment_free[request.plane];
         selected_head_valid <= window_head_valid[request.plane];
-      end
-
-      DISPATCH_CHECK: begin
-        position_same_row <= selected_row_start + {2'd0, request.col_word};
-        position_next_row <= selected_page_end + {2'd0, request.col_word};
-        row_same <= request.page_row == selected_row;
-        row_next <= request.page_row == selected_row + PAGE_ROW_BITS'(1);
+        position_same_row <= window_row_start[request.plane] + {2'd0, request.col_word};
+        position_next_row <= window_page_end[request.plane] + {2'd0, request.col_word};
+        row_same <= request.page_row == window_frame_row[request.plane];
+        row_next <= request_row_before == window_frame_row[request.plane];
       end
 
       DISPATCH_DECIDE: begin
@@ -358,6 +352,8 @@ module nfe_page_cache
   end
 
   // Window and host commands
+  logic [NUM_PLANES-1:0] base_current;
+
   assign apply_row = request.page_row;
   assign apply_col_word = request.col_word;
   assign apply_page_words = request.page_words;
@@ -384,6 +380,24 @@ module nfe_page_cache
   assign command_col_word = request.col_word;
   assign command_page_words = request.page_words;
   assign command_retry = apply_retry;
+  assign command_base_known = request.kind == REQ_COLUMN && row_same && base_current[request.plane];
+
+  // The host engine keeps the page base of each plane's last fill. It
+  // stays the base of the window's row until the window moves on to the
+  // next row or leaves read mode.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base_current <= '0;
+    end else begin
+      for (int plane = 0; plane < NUM_PLANES; plane++) begin
+        if (window_restart_miss[plane]) begin
+          base_current[plane] <= 1'b1;
+        end else if (window_abort[plane] || window_program_open[plane] || (window_restart_hit[plane] && apply_rebase)) begin
+          base_current[plane] <= 1'b0;
+        end
+      end
+    end
+  end
 
   // Stream plane and its consumed position
   logic                     stream_change;

@@ -43,9 +43,11 @@ module nfe_window
   input  logic                     read_request,
   output logic [31:0]              read_data,
 
-  // Fetch progress from the host engine
+  // Fetch and drain progress from the host engine
   input  logic                     fetch_commit,
   input  logic [4:0]               fetch_commit_beats,
+  input  logic                     drain_commit,
+  input  logic [5:0]               drain_commit_words,
 
   // Handshakes
   input  logic                     fill_ready_ack,
@@ -94,6 +96,7 @@ module nfe_window
   logic                     fill_fail;
   logic [COL_WORD_BITS-1:0] words_left;
   logic [TAG_BITS-1:0]      program_tag;
+  logic [9:0]               drain_position;
 
   logic                     head_closed;
   logic                     head_commit;
@@ -328,6 +331,18 @@ module nfe_window
 
   assign segment_free = !tail_valid;
 
+  // The drain position counts the words already given to a write burst. It
+  // runs ahead of the read position while a burst waits in the queue.
+  always_ff @(posedge clk) begin
+    if (program_open && mode != MODE_PROGRAM) begin
+      drain_position <= '0;
+    end else if (program_open && !head_valid) begin
+      drain_position <= read_position[9:0];
+    end else if (drain_commit) begin
+      drain_position <= drain_position + {4'd0, drain_commit_words};
+    end
+  end
+
   // Registered flags. Ring distances never exceed 512 words, so they are
   // taken modulo 2048.
   logic [10:0] room_distance;
@@ -335,6 +350,7 @@ module nfe_window
   logic [15:0] page_distance;
   logic [9:0]  drain_limit;
   logic [9:0]  drain_words;
+  logic [9:0]  drain_unclaimed;
   logic        reached_page_end;
   logic        ring_full;
 
@@ -345,6 +361,7 @@ module nfe_window
   assign ring_full = !held_distance[10] && held_distance > 11'd510;
   assign drain_limit = head_closed ? head_end : write_position[9:0];
   assign drain_words = drain_limit - read_position[9:0];
+  assign drain_unclaimed = drain_limit - drain_position;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -367,7 +384,7 @@ module nfe_window
       fetch_top_off <= ready_pending && mode == MODE_READ;
       fill_ready_request <= !command_restart && !fill_ready_ack && ready_pending && mode == MODE_READ
                             && (reached_page_end || ring_full);
-      drain_available <= head_valid ? drain_words : '0;
+      drain_available <= head_valid ? drain_unclaimed : '0;
       drain_closed <= head_valid && head_closed;
       segment_done <= !segment_pop && !command_restart && mode == MODE_PROGRAM && head_valid && head_closed
                       && drain_words == '0;
