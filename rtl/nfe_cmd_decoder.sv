@@ -672,6 +672,7 @@ module nfe_cmd_decoder
   logic [NUM_PLANES-1:0]    program_die_mask;
   logic                     park_stream;
   logic                     program_cancel;
+  logic                     commit_cancel;
   logic                     do_commit;
   logic                     program_channel_busy;
   logic                     new_window;
@@ -760,6 +761,7 @@ module nfe_cmd_decoder
 
   assign park_stream = |(reset_planes & stream_mask);
   assign program_cancel = program_active & (|(reset_planes & program_mask));
+  assign commit_cancel = |(reset_planes & program_mask);
   assign do_commit = commit_stage2;
   assign new_window = do_read | do_column | do_column_plane | (do_move & (|group_mask)) | park_stream
                     | (do_program_start & nand_config.wp_n);
@@ -788,8 +790,11 @@ module nfe_cmd_decoder
       commit_queued <= 1'b0;
       commit_cache <= 1'b0;
     end else begin
-      commit_stage1 <= do_program_confirm & ~program_cancel;
-      commit_stage2 <= commit_stage1 & ~program_cancel;
+      // FFh in the cycles right after a confirm also stops the commit that
+      // is still on its way to the plane, or the plane would take a program
+      // after its reset and wait for a PROGRAM_DONE that never comes.
+      commit_stage1 <= do_program_confirm & ~program_cancel & ~commit_cancel;
+      commit_stage2 <= commit_stage1 & ~commit_cancel;
       if (do_program_confirm) begin
         commit_queued <= (bus_byte == 8'h11);
         commit_cache <= (bus_byte == 8'h15);

@@ -17,6 +17,10 @@ module nfe_tb_apb (
   int     error_count = 0;
   int     timeout_cycles = 400;
   longint access_count = 0;
+  int     longest_access = 0;
+
+  // Setup phase to the cycle that ends the access
+  localparam int ACCESS_LIMIT_CYCLES = 12;
 
   initial begin
     apb_paddr = 0;
@@ -85,6 +89,10 @@ module nfe_tb_apb (
         @(negedge clk);
       end
       if (!apb_pready) fail($sformatf("no PREADY for %s of %h", request_write ? "write" : "read", request_address));
+      if (waited + 2 > longest_access) longest_access = waited + 2;
+      if (waited + 2 > ACCESS_LIMIT_CYCLES && rst_n) begin
+        fail($sformatf("%s of %h took %0d cycles", request_write ? "write" : "read", request_address, waited + 2));
+      end
       response_data = apb_prdata;
       response_error = apb_pslverr;
       @(negedge clk);

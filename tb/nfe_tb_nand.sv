@@ -15,7 +15,6 @@ module nfe_tb_nand (
   input  logic [3:0]  phy_rb_n
 );
 
-  import nfe_pkg::*;
   import nfe_tb_pkg::*;
 
   int          error_count = 0;

@@ -1,9 +1,87 @@
 `timescale 1ns / 1ps
 
-// Reference functions shared by the testbench components
+// Constants and reference functions shared by the testbench components
 package nfe_tb_pkg;
 
-  import nfe_pkg::*;
+  // Bus timing and fixed patterns
+  localparam int READ_LATENCY = 3;
+  localparam int T_CCS_CYCLES = 80;
+  localparam realtime REFETCH_LATENCY_NS = 400.0;
+  localparam int RB_RELEASE_CYCLES = 8;
+  localparam logic [15:0] UNDERRUN_PATTERN = 16'hDEAD;
+  localparam logic [15:0] PAST_PAGE_PATTERN = 16'hFFFF;
+
+  // Core bank
+  localparam logic [11:0] REG_IMAGE_BASE_LO = 12'h000;
+  localparam logic [11:0] REG_IMAGE_BASE_HI = 12'h004;
+  localparam logic [11:0] REG_PAGE_STRIDE = 12'h008;
+  localparam logic [11:0] REG_ROWS_PER_DIE = 12'h00C;
+  localparam logic [11:0] REG_INJ_CTRL = 12'h010;
+  localparam logic [11:0] REG_INJ_SEED_LO = 12'h014;
+  localparam logic [11:0] REG_INJ_SEED_HI = 12'h018;
+  localparam logic [11:0] REG_FILL_CTRL = 12'h01C;
+  localparam logic [11:0] REG_CORE_FLAGS = 12'h020;
+  localparam logic [11:0] REG_RATE_BASE = 12'h100;
+
+  // NAND bank
+  localparam logic [11:0] REG_T_R = 12'h400;
+  localparam logic [11:0] REG_T_PROG = 12'h404;
+  localparam logic [11:0] REG_T_BERS = 12'h408;
+  localparam logic [11:0] REG_T_RCBSY = 12'h40C;
+  localparam logic [11:0] REG_T_CBSY = 12'h410;
+  localparam logic [11:0] REG_T_DBSY = 12'h414;
+  localparam logic [11:0] REG_T_RST = 12'h418;
+  localparam logic [11:0] REG_T_FEAT = 12'h41C;
+  localparam logic [11:0] REG_PAGE_BYTES = 12'h420;
+  localparam logic [11:0] REG_ID_LO = 12'h424;
+  localparam logic [11:0] REG_ID_HI = 12'h428;
+  localparam logic [11:0] REG_NAND_CTRL = 12'h42C;
+  localparam logic [11:0] REG_NAND_FLAGS = 12'h430;
+  localparam logic [11:0] REG_LOG_STATUS = 12'h434;
+  localparam logic [11:0] REG_LOG_DATA_LO = 12'h438;
+  localparam logic [11:0] REG_LOG_DATA_HI = 12'h43C;
+  localparam logic [11:0] REG_ERASE_ACK = 12'h440;
+
+  // APB-local registers
+  localparam logic [11:0] REG_VERSION = 12'h800;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h804;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h808;
+  localparam logic [31:0] VERSION_VALUE = 32'h4E46_0100;
+
+  // Log entry kinds
+  localparam int LOG_PROGRAM = 1;
+  localparam int LOG_ERASE = 2;
+  localparam int LOG_UNDERRUN = 3;
+  localparam int LOG_RESET = 4;
+  localparam int LOG_READ_ERROR = 5;
+
+  // Injector hash constants
+  function automatic logic [63:0] injector_lane(input int index);
+    case (index)
+      0: return 64'h9E37_79B9_7F4A_7C15;
+      1: return 64'hBF58_476D_1CE4_E5B9;
+      2: return 64'h94D0_49BB_1331_11EB;
+      default: return 64'hD6E8_FEB8_6659_FD93;
+    endcase
+  endfunction
+
+  function automatic logic [63:0] injector_round_key(input int index);
+    case (index)
+      0: return 64'h243F_6A88_85A3_08D3;
+      1: return 64'h1319_8A2E_0370_7344;
+      2: return 64'hA409_3822_299F_31D0;
+      default: return 64'h082E_FA98_EC4E_6C89;
+    endcase
+  endfunction
+
+  function automatic int injector_rotation(input int index);
+    case (index)
+      0: return 13;
+      1: return 29;
+      2: return 41;
+      default: return 7;
+    endcase
+  endfunction
 
   // Commands
   localparam logic [7:0] CMD_READ = 8'h00;
@@ -100,9 +178,9 @@ package nfe_tb_pkg;
       logic [63:0] mask;
 
       for (int i = 0; i < 4; i++) begin
-        lane = seed ^ key ^ inj_lane(i);
+        lane = seed ^ key ^ injector_lane(i);
         for (int r = 0; r < 4; r++) begin
-          lane = (lane + rotate_left(lane, inj_rotate(r))) ^ inj_round_key(r);
+          lane = (lane + rotate_left(lane, injector_rotation(r))) ^ injector_round_key(r);
         end
         random_bits[64*i +: 64] = lane;
       end

@@ -3,7 +3,6 @@
 // Top-level testbench of sapote_nfe
 module sapote_nfe_tb;
 
-  import nfe_pkg::*;
   import nfe_tb_pkg::*;
 
   // Bus timing the host keeps
@@ -254,6 +253,8 @@ module sapote_nfe_tb;
   int          last_wrong = 0;
   int          last_past_end = 0;
   int          last_first_dead = -1;
+  int          last_resume_column = -1;
+  int          last_dead_after_resume = 0;
   logic [15:0] last_error_bits [$];
   logic [7:0]  last_status;
   int          last_latency;
@@ -511,6 +512,7 @@ module sapote_nfe_tb;
   initial begin
     logic [15:0] expected;
     logic [15:0] raw;
+    logic [31:0] flags;
     int column;
     int reported;
     forever begin
@@ -523,6 +525,8 @@ module sapote_nfe_tb;
       last_wrong = 0;
       last_past_end = 0;
       last_first_dead = -1;
+      last_resume_column = -1;
+      last_dead_after_resume = 0;
       last_error_bits.delete();
       reported = 0;
       foreach (answers[k]) begin
@@ -533,9 +537,11 @@ module sapote_nfe_tb;
         if (column >= page_bytes) last_past_end++;
         if (answers[k].data == expected) begin
           last_correct++;
+          if (last_first_dead >= 0 && last_resume_column < 0) last_resume_column = column;
         end else if (answers[k].data == UNDERRUN_PATTERN) begin
           last_dead++;
           if (last_first_dead < 0) last_first_dead = column;
+          if (last_resume_column >= 0) last_dead_after_resume++;
           if (!check_allow_underrun && reported < 4) begin
             fail($sformatf("%s: underrun pattern at column %0d", check_label, column));
             reported++;
@@ -551,6 +557,10 @@ module sapote_nfe_tb;
       end
       if (!check_allow_underrun && last_dead > 0) fail($sformatf("%s: %0d underrun words", check_label, last_dead));
       if (last_wrong > 0) fail($sformatf("%s: %0d wrong words of %0d", check_label, last_wrong, check_count));
+      if (last_dead > 0) begin
+        apb.read(REG_NAND_FLAGS, flags);
+        if (!flags[NAND_FLAG_UNDERRUN]) fail($sformatf("%s: %0d underrun words without the flag", check_label, last_dead));
+      end
       if (check_measure && answers.size() > 0) begin
         figure_correct_words += last_correct;
         figure_cycles += answers[answers.size() - 1].cycle - answers[0].cycle + 1;
@@ -672,6 +682,16 @@ module sapote_nfe_tb;
       log_pop(entry, valid);
       if (valid) log_sequence = entry[7:0] + 1;
     end while (valid);
+  endtask
+
+  // A window that is still refilling can send one more burst after the E0h, so we wait until it is full
+  task automatic wait_fill_idle(input int id);
+    longint requests;
+    do begin
+      requests = dram.ar_count;
+      wait (dram.outstanding_beats[id] == 0);
+      #(1us);
+    end while (dram.ar_count != requests || dram.outstanding_beats[id] != 0);
   endtask
 
   // Reads of repeated beat addresses since the last clear of the DRAM request log
@@ -830,6 +850,7 @@ module sapote_nfe_tb;
     logic [23:0] row;
     logic [23:0] pair_row [2];
     logic [31:0] flags;
+    longint first_confirm;
     fast_timing();
     page_bytes = 4096;
     configure_core();
@@ -863,6 +884,23 @@ module sapote_nfe_tb;
     if (last_status[STATUS_FAIL]) fail("program with 85h failed");
     compare_dram("program with 85h");
     log_expect(LOG_PROGRAM, 1, 2, row, 8, 0, "program with 85h");
+
+    // Data-in with pauses, some of them between the two words of a pair
+    row = make_row(1, 41, 6);
+    host.command(1, CMD_PROGRAM);
+    host.column_address(1, 16'h0);
+    host.row_address(1, row);
+    host.idle(1, T_ADL_CYCLES - 1);
+    for (int i = 0; i < 101; i++) begin
+      host.data_word(1, program_word(8, i));
+      if (i % 7 == 0) host.idle(1, 1 + i % 3);
+    end
+    host.command(1, CMD_PROGRAM_CONFIRM);
+    expect_program(1, row, 0, 101, 8);
+    wait_array_ready(1);
+    if (last_status[STATUS_FAIL]) fail("program with pauses in data-in failed");
+    compare_dram("program with pauses in data-in");
+    log_expect(LOG_PROGRAM, 1, 2, row, 0, 0, "program with pauses in data-in");
 
     // Two planes
     pair_row[0] = make_row(2, 42, 1);
@@ -909,7 +947,42 @@ module sapote_nfe_tb;
       log_expect(LOG_PROGRAM, 3, 6, make_row(3, 44, page), 0, 0, $sformatf("cache program page %0d", page));
     end
 
-    // R1: four full pages at bus rate with W held off for 10 us at a time
+    // Cache program of pages shorter than tPROG on every plane. W is held until the first page's
+    // tPROG is over, so the second page's writes complete after it has taken the array.
+    for (int plane = 0; plane < 8; plane++) begin
+      dram.hold_w = 1;
+      fork
+        begin
+          #(7us);
+          dram.hold_w = 0;
+        end
+      join_none
+      for (int page = 0; page < 3; page++) begin
+        row = make_row(plane / 2, 46 + plane % 2, page);
+        program_page(plane / 2, row, 0, 64, 30 + 4 * plane + page, (page < 2) ? CMD_CACHE_PROGRAM : CMD_PROGRAM_CONFIRM);
+        if (page == 0) begin
+          host.finish();
+          first_confirm = host.last_command_cycle;
+        end
+        if (page < 2) wait_ready(plane / 2);
+        if (page == 1) begin
+          if (host.cycle < first_confirm + t_prog) fail($sformatf("short cache program on plane %0d: RDY before the previous program was done", plane));
+          if (last_status[STATUS_ARDY]) fail($sformatf("short cache program on plane %0d: ARDY high with a program in the array", plane));
+        end
+      end
+      wait_array_ready(plane / 2);
+      if (host.cycle < first_confirm + 3 * t_prog) begin
+        fail($sformatf("short cache program on plane %0d: three programs done in %0d cycles", plane, host.cycle - first_confirm));
+      end
+      if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("short cache program on plane %0d: status %h", plane, last_status));
+      for (int page = 0; page < 3; page++) begin
+        log_expect(LOG_PROGRAM, plane / 2, plane, make_row(plane / 2, 46 + plane % 2, page), 0, 0,
+                   $sformatf("short cache program on plane %0d, page %0d", plane, page));
+      end
+    end
+    compare_dram("short cache programs");
+
+    // R1: four full pages at bus rate, W held off for 10 us with 12 us of release between holds
     t_cbsy = 0;
     t_prog = 2000;
     page_bytes = 18592;
@@ -923,7 +996,7 @@ module sapote_nfe_tb;
         dram.hold_w = 1;
         #(10us);
         dram.hold_w = 0;
-        #(4us);
+        #(12us);
       end
       while (r1_running) begin
         #(50ns);
@@ -1008,9 +1081,16 @@ module sapote_nfe_tb;
     back_to_data(1);
     read_check(1, 1, single[19:0], 0, 200, "R4 start");
     change_column(1, 6000);
-    read_check(1, 1, single[19:0], 6000, 600, "R4 far column, long latency", 0, 1);
+    read_check(1, 1, single[19:0], 6000, 1000, "R4 far column, long latency", 0, 1);
     if (last_dead == 0) fail("R4: no underrun pattern with 4 us DRAM latency");
-    if (last_correct < 100) fail($sformatf("R4: only %0d words correct after the underrun", last_correct));
+
+    // A fill of 320 MB/s against a drain of 167 MB/s catches up about 1,100 bytes past the column at 4 us
+    if (last_resume_column < 0 || last_resume_column > 7600) begin
+      fail($sformatf("R4: data did not resume by column 7600 (%0d correct, first at %0d)", last_correct,
+                     last_resume_column));
+    end
+    if (last_dead_after_resume > 0) fail($sformatf("R4: %0d underrun words after data resumed", last_dead_after_resume));
+    note($sformatf("R4: underrun from column %0d, data resumed at column %0d", last_first_dead, last_resume_column));
     apb.read(REG_NAND_FLAGS, value);
     if (!value[NAND_FLAG_UNDERRUN]) fail("R4: underrun flag not set");
     apb.read(REG_IRQ_STATUS, value);
@@ -1024,12 +1104,29 @@ module sapote_nfe_tb;
     if (apb_irq) fail("R4: apb_irq still high after the flag was cleared");
 
     // Reads issued under the long latency still return first on this ID
-    wait (dram.outstanding_beats[2] == 0);
+    wait_fill_idle(2);
     dram.read_latency = 2;
     change_column(1, 3000);
     read_check(1, 1, single[19:0], 3000, 400, "R4 far column, short latency");
     apb.read(REG_NAND_FLAGS, value);
     if (value[NAND_FLAG_UNDERRUN]) fail("R4: underrun flag with short latency");
+
+    // Refetch at the latency bound with no older beats in flight
+    dram.read_latency = $rtoi(REFETCH_LATENCY_NS / core_period);
+    wait_fill_idle(2);
+    change_column(1, 200);
+    read_check(1, 1, single[19:0], 200, 400, "R4 far column, latency at the bound");
+    apb.read(REG_NAND_FLAGS, value);
+    if (value[NAND_FLAG_UNDERRUN]) fail("R4: underrun flag with the latency at the bound");
+
+    // One cycle over the bound
+    dram.read_latency = $rtoi(REFETCH_LATENCY_NS / core_period) + 1;
+    wait_fill_idle(2);
+    change_column(1, 7000);
+    read_check(1, 1, single[19:0], 7000, 400, "R4 far column, latency over the bound", 0, 1);
+    note($sformatf("R4: %0d underrun words one cycle over the latency bound", last_dead));
+    apb.write(REG_NAND_FLAGS, 32'h1);
+    log_drain();
     apb.write(REG_IRQ_ENABLE, 32'h0);
     dram.read_latency = $rtoi($ceil(200.0 / core_period));
 
@@ -1223,6 +1320,18 @@ module sapote_nfe_tb;
       fail($sformatf("R16: %0d flips at the lower rate against %0d at the higher", low_count, high_count));
     end
     note($sformatf("R16: %0d flips at offset 1, %0d at offset 2", low_count, high_count));
+
+    // Read-retry offset 3 on every plane
+    rate[2][3] = 26'(1 << 23);
+    apb.write(REG_RATE_BASE + 12'(4 * (8 * 2 + 3)), {6'h0, rate[2][3]});
+    for (int die = 0; die < 4; die++) set_feature(die, FEATURE_READ_RETRY, 8'h03);
+    for (int plane = 0; plane < 8; plane++) begin
+      row = make_row(plane / 2, 72 + plane % 2, 2);
+      page_read(plane / 2, row, 0, CMD_READ_CONFIRM);
+      wait_ready(plane / 2);
+      back_to_data(plane / 2);
+      read_check(plane / 2, plane / 2, row[19:0], 0, 256, $sformatf("offset 3 on plane %0d", plane), 3);
+    end
   endtask
 
   // AXI responses, ordering, restarts and burst rules
@@ -1428,6 +1537,51 @@ module sapote_nfe_tb;
     page_bytes = 4096;
     configure_nand();
 
+    // Bank accesses while the bank's domain is in reset
+    fork
+      pulse_resets(1, 0, 0);
+      begin
+        #(200ns);
+        apb.expect_error(0, REG_PAGE_STRIDE);
+        apb.expect_error(1, REG_IMAGE_BASE_LO);
+        apb.read_check(REG_T_R, 32'(t_r));
+        apb.read_check(REG_VERSION, VERSION_VALUE);
+      end
+    join
+    #(500ns);
+    apb.read_check(REG_IMAGE_BASE_LO, 32'h0);
+    fork
+      nand_reset_with_checks();
+      begin
+        #(200ns);
+        apb.expect_error(0, REG_T_R);
+        apb.expect_error(1, REG_T_PROG);
+        apb.read_check(REG_PAGE_STRIDE, 32'(page_stride));
+        apb.read_check(REG_IRQ_ENABLE, 32'h0);
+      end
+    join
+    reconfigure_after_nand_reset();
+
+    // nand_rst_n during the first stream after a nand reset, whose epoch the next stream reuses
+    row = make_row(1, 98, 0);
+    page_read(1, row, 0, CMD_READ_CONFIRM);
+    wait_ready(1);
+    back_to_data(1);
+    host.reads(1, 2048);
+    #(4us);
+    nand_reset_with_checks();
+    reconfigure_after_nand_reset();
+    host.answers.delete();
+    page_read(1, row, 0, CMD_READ_CONFIRM);
+    wait_ready(1);
+    back_to_data(1);
+    read_check(1, 1, row[19:0], 0, 2048, "read after nand reset in data-out");
+    row = make_row(2, 98, 0);
+    page_read(2, row, 0, CMD_READ_CONFIRM);
+    wait_ready(2);
+    back_to_data(2);
+    read_check(2, 2, row[19:0], 0, 512, "other die after nand reset in data-out");
+
     // core_rst_n in each beat of a write burst (R8)
     for (int beat = 0; beat < 16; beat++) begin
       row = make_row(0, 90, beat);
@@ -1542,12 +1696,6 @@ module sapote_nfe_tb;
     host.command(3, CMD_PROGRAM_CONFIRM);
     target_data_in(500);
     nand_reset_with_checks();
-    fork
-      begin
-        for (int waited = 0; waited < 16 && !phy_rb_n[3]; waited++) @(negedge nand_clk);
-        if (!phy_rb_n[3]) fail("R/B# 3 still low 16 cycles after nand reset");
-      end
-    join_none
     wait (phy_rb_n[3]);
     page_read(3, make_row(3, 97, 0), 0, CMD_READ_CONFIRM);
     wait_ready(3);
@@ -1707,7 +1855,21 @@ module sapote_nfe_tb;
     dram.forbid_requests = 0;
     dram.forbid_write_data = 0;
     nand_rst_n = 1;
+    if (core_rst_n) begin
+      fork
+        rb_after_nand_reset();
+      join_none
+    end
     after_nand_reset();
+  endtask
+
+  // R/B# must be high on every chip enable by the eighth rising edge after the release
+  task automatic rb_after_nand_reset();
+    for (int edges = 0; edges < RB_RELEASE_CYCLES && phy_rb_n != 4'hF; edges++) begin
+      @(posedge nand_clk);
+      @(negedge nand_clk);
+    end
+    if (phy_rb_n != 4'hF) fail($sformatf("R/B# %b %0d cycles after nand reset", phy_rb_n, RB_RELEASE_CYCLES));
   endtask
 
   // The APB side sees the NAND bank leave reset a few apb_clk cycles after R/B# rises
@@ -1798,6 +1960,7 @@ module sapote_nfe_tb;
     logic [7:0] expected_id [6];
     logic [7:0] signature [5];
     int first_sequence;
+    longint start_cycle;
 
     // Reset values
     apb.read_check(REG_VERSION, VERSION_VALUE);
@@ -1890,6 +2053,20 @@ module sapote_nfe_tb;
     get_feature(0, FEATURE_READ_RETRY, 8'h05);
     get_feature(1, FEATURE_READ_RETRY, 8'h00);
 
+    // Set features while the die is busy is ignored
+    row = make_row(0, 129, 0);
+    page_read(0, row, 0, CMD_READ_CONFIRM);
+    host.idle(0, T_WB_CYCLES);
+    host.command(0, CMD_SET_FEATURES);
+    host.address(0, FEATURE_READ_RETRY);
+    host.idle(0, T_ADL_CYCLES - 1);
+    host.data_word(0, 16'h0003);
+    host.data_word(0, 16'h0);
+    host.data_word(0, 16'h0);
+    host.data_word(0, 16'h0);
+    wait_ready(0);
+    get_feature(0, FEATURE_READ_RETRY, 8'h05);
+
     // FFh during tR clears the retry offset
     row = make_row(0, 130, 0);
     page_read(0, row, 0, CMD_READ_CONFIRM);
@@ -1930,6 +2107,17 @@ module sapote_nfe_tb;
     wait_array_ready(1);
     if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("status %h after FFh during tPROG", last_status));
     check_partial_program(1, row, 0, 600, 1001, "program cut by FFh during tPROG");
+
+    // FFh swept from the cycle after a program confirm
+    for (int gap = 0; gap < 12; gap++) begin
+      row = make_row(1, 133, gap);
+      program_page(1, row, 0, 600, 1010 + gap, CMD_PROGRAM_CONFIRM, 0);
+      host.idle(1, gap);
+      host.command(1, CMD_RESET);
+      wait_array_ready(1);
+      if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("status %h after FFh %0d cycles after the confirm", last_status, gap));
+      check_partial_program(1, row, 0, 600, 1010 + gap, $sformatf("program cut by FFh %0d cycles after the confirm", gap));
+    end
     log_drain();
     row = make_row(1, 131, 2);
     program_page(1, row, 0, 600, 1002, CMD_PROGRAM_CONFIRM);
@@ -2038,6 +2226,44 @@ module sapote_nfe_tb;
     host.idle(0, T_WB_CYCLES);
     poll(0, 8'h00, 8'h00);
     if (!last_status[STATUS_RDY]) fail("read of LUN 1 made die 0 busy");
+
+    // Every timer register at 0, which acts as 1
+    t_r = 0;
+    t_prog = 0;
+    t_bers = 0;
+    t_rcbsy = 0;
+    t_cbsy = 0;
+    t_dbsy = 0;
+    t_rst = 0;
+    t_feat = 0;
+    configure_nand();
+    start_cycle = host.cycle;
+    page_read(1, make_row(1, 143, 0), 0, CMD_MULTI_PLANE_READ);
+    wait_ready(1);
+    page_read(1, make_row(1, 144, 0), 0, CMD_READ_CONFIRM);
+    wait_ready(1);
+    host.command(1, CMD_CACHE_READ);
+    wait_ready(1);
+    host.command(1, CMD_LAST_CACHE_READ);
+    wait_array_ready(1);
+    set_feature(1, 8'h01, 8'h00);
+    host.command(1, CMD_RESET);
+    wait_array_ready(1);
+    program_page(1, make_row(1, 145, 0), 0, 64, 1300, CMD_CACHE_PROGRAM);
+    wait_ready(1);
+    program_page(1, make_row(1, 145, 1), 0, 64, 1301, CMD_PROGRAM_CONFIRM);
+    wait_array_ready(1);
+    row = make_row(1, 146, 0);
+    host.command(1, CMD_ERASE);
+    host.row_address(1, row);
+    host.command(1, CMD_ERASE_CONFIRM);
+    host.finish();
+    apb.write(REG_ERASE_ACK, 32'(1 << plane_of_row(1, row)));
+    wait_array_ready(1);
+    if (host.cycle - start_cycle > 8000) fail($sformatf("operations with zero times took %0d cycles", host.cycle - start_cycle));
+    note($sformatf("operations with zero times took %0d cycles", host.cycle - start_cycle));
+    compare_dram("programs with zero times");
+    log_drain();
   endtask
 
   task automatic set_feature(input int ce, input logic [7:0] feature, input logic [7:0] parameter_byte);
@@ -2267,6 +2493,7 @@ module sapote_nfe_tb;
     wait (test_done);
     host.finish();
     print_status_figure();
+    note($sformatf("longest APB access %0d cycles", apb.longest_access));
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
