@@ -170,6 +170,7 @@ module nfe_host_engine
   logic [15:0]              address_column;
   logic                     address_start_q;
   logic                     address_base_ready;
+  logic                     address_ready;
 
   // Page base of the row of each plane's last fill, so a later column
   // change on that row needs no multiply
@@ -179,7 +180,7 @@ module nfe_host_engine
   assign known_base = {page_base[command_plane], 3'b000};
 
   assign address_start = command_accept && command_kind != COMMAND_ABORT;
-  assign command_ready = !address_busy && !address_start_q && !crossing_reset;
+  assign command_ready = address_ready && !crossing_reset;
 
   always_comb begin
     if (command_kind == COMMAND_FILL) begin
@@ -194,6 +195,17 @@ module nfe_host_engine
       address_start_q <= 1'b0;
     end else begin
       address_start_q <= address_start;
+    end
+  end
+
+  // Command ready comes from a flop, because it gates the restart of every
+  // window in the page cache. It is high when the address unit will be idle
+  // and took no start in the cycle before.
+  always_ff @(posedge clk) begin
+    if (!rst_n || crossing_reset) begin
+      address_ready <= 1'b1;
+    end else begin
+      address_ready <= !address_start && (!address_busy || address_base_ready);
     end
   end
 
@@ -337,6 +349,8 @@ module nfe_host_engine
   logic [3:0]  injector_plane;
   logic        injector_error;
   logic        injector_busy;
+  logic        injector_follow_valid;
+  logic [3:0]  injector_follow_plane;
 
   nfe_injector #(
     .NUM_PLANES(NUM_PLANES)
@@ -360,6 +374,8 @@ module nfe_host_engine
     .out_data(injector_data),
     .out_plane(injector_plane),
     .out_error(injector_error),
+    .follow_valid(injector_follow_valid),
+    .follow_plane(injector_follow_plane),
     .busy(injector_busy)
   );
 
@@ -371,8 +387,20 @@ module nfe_host_engine
   logic [31:0] hold_data;
   logic        can_emit;
 
-  assign can_emit = injector_valid && !(hold_valid && hold_plane == injector_plane);
-  assign advance = !injector_valid || can_emit;
+  assign can_emit = injector_valid && advance;
+
+  // The pipeline stalls for one cycle when the beat behind an emitted beat
+  // is for the same plane, since the high word then still sits in the hold
+  // register. Advance is that test a cycle early, kept in a flop because it
+  // enables every stage of the lookup and the injector.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance <= 1'b1;
+    end else begin
+      advance <= !(can_emit && !plane_drop[injector_plane] && injector_follow_valid
+                   && injector_follow_plane == injector_plane);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -497,8 +525,19 @@ module nfe_host_engine
   assign fetch_choice = round_robin(fetch_wants, ar_scan);
   assign stream_wants = stream_valid && stream_plane < 4'(NUM_PLANES) && fetch_wants[stream_plane];
   assign ar_stale_now = ar_stale || plane_drop[ar_plane];
-  assign ar_commit = ar_state == AR_ISSUE && axi_arready;
   assign issued_sum = issued[ar_plane] + INFLIGHT_BITS'(ar_beats);
+
+  // The AR handshake is registered before it reaches the per-plane counts
+  // and the windows, because ARREADY arrives late in the cycle. The burst
+  // is committed in the cycle after the handshake, while the engine sits
+  // in AR_WRAP or AR_UPDATE and ar_plane, ar_beats and ar_stale still hold.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_commit <= 1'b0;
+    end else begin
+      ar_commit <= ar_state == AR_ISSUE && axi_arready;
+    end
+  end
 
   logic                     size_top_off;
   logic                     size_valid;
@@ -650,7 +689,9 @@ module nfe_host_engine
   end
 
   assign ar_update_fire = ar_state == AR_UPDATE && !ar_stale_now && !address_done;
-  assign fetch_commit = ar_commit && !ar_stale_now;
+  // A drop in the commit cycle is left out here, since the window's own
+  // restart or abort in that cycle outranks the fetch update.
+  assign fetch_commit = ar_commit && !ar_stale;
   assign fetch_commit_plane = ar_plane;
   assign fetch_commit_beats = ar_beats;
 
@@ -760,7 +801,16 @@ module nfe_host_engine
   assign lane_issue = walk_active && (!lane_starts_beat || w_reserved < 3'd4);
   assign walk_take = queued_valid && (!walk_active || (lane_issue && lane_is_last));
   assign w_handshake = axi_wvalid && axi_wready;
-  assign aw_commit = w_state == W_ADDRESS && axi_awready;
+
+  // The AW handshake is registered like the AR one, and the planner waits
+  // in W_PICK through the commit cycle so that w_plane and its burst hold.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_commit <= 1'b0;
+    end else begin
+      aw_commit <= w_state == W_ADDRESS && axi_awready;
+    end
+  end
 
   // Planner
   always_ff @(posedge clk or negedge rst_n) begin
@@ -784,7 +834,7 @@ module nfe_host_engine
       end
       case (w_state)
         W_PICK: begin
-          if (!w_update_pending && !queued_valid && drain_choice[4]) begin
+          if (!aw_commit && !w_update_pending && !queued_valid && drain_choice[4]) begin
             w_plane <= drain_choice[3:0];
             w_scan <= (drain_choice[3:0] == 4'(NUM_PLANES - 1)) ? '0 : drain_choice[3:0] + 4'd1;
             w_aborted <= 1'b0;
@@ -842,7 +892,7 @@ module nfe_host_engine
   end
 
   assign w_update_fire = w_update_pending && !address_done && ar_state != AR_UPDATE;
-  assign drain_commit = aw_commit && !w_aborted && !plane_drop[w_plane];
+  assign drain_commit = aw_commit && !w_aborted;
   assign drain_commit_plane = w_plane;
   assign drain_commit_words = w_burst_words;
 
@@ -1257,7 +1307,7 @@ module nfe_host_engine
       flag_set[CORE_FLAG_RING_OVERRUN] <= ring_overrun;
       busy <= total_inflight != '0 || rbuf_count != '0 || lookup_valid || injector_busy || hold_valid
               || (ar_state != AR_PICK && ar_state != AR_LOAD && ar_state != AR_SIZE)
-              || w_state == W_ADDRESS || walk_active || queued_valid || w_update_pending
+              || w_state == W_ADDRESS || aw_commit || walk_active || queued_valid || w_update_pending
               || axi_wvalid || w_queue_count != '0 || address_busy || address_start_q
               || total_responses != '0 || done_valid != '0 || b_valid_q;
     end

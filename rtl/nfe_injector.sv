@@ -32,6 +32,8 @@ module nfe_injector
   output logic [63:0]              out_data,
   output logic [3:0]               out_plane,
   output logic                     out_error,
+  output logic                     follow_valid,
+  output logic [3:0]               follow_plane,
   output logic                     busy
 );
 
@@ -165,6 +167,11 @@ module nfe_injector
 
   assign out_valid = stage_valid[STAGES - 1];
   assign out_plane = stage_plane[STAGES - 1];
+
+  // The beat one stage behind the output
+  assign follow_valid = stage_valid[STAGES - 2];
+  assign follow_plane = stage_plane[STAGES - 2];
+
   assign busy = stage_valid != '0;
 
 endmodule
