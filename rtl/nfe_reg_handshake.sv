@@ -6,6 +6,7 @@
 module nfe_reg_handshake (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        bank_ready,
 
   input  logic        request,
   input  logic [9:0]  request_address,
@@ -31,7 +32,9 @@ module nfe_reg_handshake (
     .q(request_synced)
   );
 
-  assign pending = (request_synced != acknowledge) && !access;
+  // The bank resets a few cycles before this end does, and a request served
+  // then would be answered from a bank in reset, so it waits instead.
+  assign pending = (request_synced != acknowledge) && !access && bank_ready;
 
   // Capture the request fields, which the APB side holds until acknowledged
   always_ff @(posedge clk) begin
@@ -47,13 +50,20 @@ module nfe_reg_handshake (
     if (!rst_n) begin
       access <= 1'b0;
       acknowledge <= 1'b0;
-      response <= '0;
     end else begin
       access <= pending;
       if (access) begin
         acknowledge <= !acknowledge;
-        response <= write ? 32'd0 : read_data;
       end
+    end
+  end
+
+  // The response keeps its value through a reset, because the APB side may
+  // be taking an answer that crossed just before the reset cleared the
+  // acknowledge.
+  always_ff @(posedge clk) begin
+    if (rst_n && access) begin
+      response <= write ? 32'd0 : read_data;
     end
   end
 

@@ -428,6 +428,7 @@ module sapote_nfe
   nfe_reg_handshake u_core_handshake (
     .clk(core_clk_free),
     .rst_n(core_bank_end_rst_n),
+    .bank_ready(core_reset_n),
     .request(core_bank_request),
     .request_address(request_address),
     .request_write(request_write),
@@ -458,6 +459,7 @@ module sapote_nfe
   nfe_reg_handshake u_nand_handshake (
     .clk(nand_clk_free),
     .rst_n(nand_bank_end_rst_n),
+    .bank_ready(nand_reset_n),
     .request(nand_bank_request),
     .request_address(request_address),
     .request_write(request_write),

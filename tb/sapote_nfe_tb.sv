@@ -1531,6 +1531,7 @@ module sapote_nfe_tb;
   task automatic test_resets();
     logic [23:0] row;
     logic [31:0] value;
+    logic error;
     longint target;
     int written;
     fast_timing();
@@ -1561,6 +1562,32 @@ module sapote_nfe_tb;
       end
     join
     reconfigure_after_nand_reset();
+
+    // Bank reset while an access to the bank is under way, which ends with PSLVERR or the old value
+    for (int delay = 0; delay < 4; delay++) begin
+      fork
+        begin
+          apb.transfer(1'b0, REG_PAGE_STRIDE, 32'h0, value, error);
+          if (!error && value != 32'(page_stride)) fail($sformatf("PAGE_STRIDE read across a core reset gave %h", value));
+        end
+        begin
+          #((1.0 + delay) * apb_period);
+          pulse_resets(1, 0, 0);
+        end
+      join
+      #(500ns);
+      fork
+        begin
+          apb.transfer(1'b0, REG_T_R, 32'h0, value, error);
+          if (!error && value != 32'(t_r)) fail($sformatf("T_R read across a nand reset gave %h", value));
+        end
+        begin
+          #((1.0 + delay) * apb_period);
+          nand_reset_with_checks();
+        end
+      join
+      reconfigure_after_nand_reset();
+    end
 
     // nand_rst_n during the first stream after a nand reset, whose epoch the next stream reuses
     row = make_row(1, 98, 0);
