@@ -59,3 +59,13 @@ without the SRAMs (2,276,308 um2 for eight).
      - not routed
      - n/a
      - ``clock_tree_trial.rst``
+   * - place-4
+     - ``8251190``
+     - detailed placement
+     - +0.780 (core_clk)
+     - 0.000
+     - +0.066
+     - not routed
+     - not routed
+     - n/a
+     - ``placement_after_rtl_fixes.rst``

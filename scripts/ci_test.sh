@@ -19,7 +19,7 @@ step() {
   fi
 }
 
-step "signoff function checks" signoff run signoff/sapote_nfe.toml --only lock,design,bench --out build/signoff/ci_function
+step "signoff function checks" signoff run signoff/sapote_nfe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step "model self-test" python3 -m unittest discover -s model -p "test_*.py"
 step "clock controller pulses" make occ-sim
 step "pulse check rejects a controller with extra pulses" make occ-sim-case

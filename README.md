@@ -11,18 +11,18 @@ built with OpenROAD-flow-scripts and our own Tcl hooks.
 
 ![Placement of sapote_nfe](doc/images/placement.png)
 
-The picture is the placed design of run place-2 (eight SRAMs in three
+The picture is the placed design of run place-4 (eight SRAMs in three
 columns, NAND logic west, AXI logic east, the centre slot for shared logic).
 
 ## Targets and results
 
 The design is **not signed off**, and no full sign-off run has been made yet.
-Bench figures come from commit e88af84; layout figures come from the runs
-that `runs/README.rst` lists, on the RTL of that table.
+Bench figures come from commit a8eb0dd; layout figures come from the runs
+that `runs/README.rst` lists, on the RTL that table names.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup and hold, three modes, ss and ff | no negative slack | placed, func, ss: core_clk -1.24 ns, nand_clk +1.89 ns, apb_clk +7.16 ns; hold +0.127 ns; shift and capture not yet timed | place-3 |
+| setup and hold, three modes, ss and ff | no negative slack | placed, func, ideal clocks: core_clk +0.780 ns, nand_clk +2.140 ns, apb_clk +6.719 ns; hold +0.066 ns; shift and capture not yet timed | place-4 |
 | status byte after the last command or address cycle | at most 5 nand_clk cycles | 4 | bench, status run |
 | data-out across two-plane cache reads | at least 1000 words per 1000 nand_clk cycles | 1000 | bench, workload run |
 | clock skew, core_clk and nand_clk | at most 0.6 ns | 2.84 and 1.00 ns (stock tree builder) | cts-trial-1 |
@@ -31,37 +31,35 @@ that `runs/README.rst` lists, on the RTL of that table.
 | clock controller pulses per capture request, none in shift | exactly 2, 0 | 2 and 0 in RTL (`make occ-sim`); netlist not yet | occ-sim |
 | static IR drop per rail, 5 mW per SRAM | at most 3% | not measured | |
 | starting utilization, outline | 45%, 1.5:1 | 45.09%, 3145.9 x 2094.4 um core | place-3 |
-| cells | about 36,000 planned, ceiling 108,000 for synthesis | 100,897 | synth-1 |
+| cells | about 36,000 planned, ceiling 108,000 for synthesis | 92,854 | place-4 |
 
 ## What is closed and what is open
 
 Closed: the full-size RTL of every unit, the specification, interface and
 review documents, the reference and Murphi models, the self-checking bench
-of twelve runs, constraints for the three modes, and the flow through
-detailed placement with its floorplan, pin, macro and grid scripts.
+(all twelve runs pass, 98.1% of lines and 96.8% of branches covered),
+constraints for the three modes, and the flow through detailed placement
+with its floorplan, pin, macro and grid scripts, with setup met at
+placement in every domain.
 
 Open, each listed in `tb/pending` or `signoff/pending` where sign-off
 judges it:
 
-* Two bench runs fail: `program` (ring overrun while AXI W is held off,
-  because the drain is slower than data-in) and `column` (a refetch after a
-  column change misses tCCS).
-* Placed setup misses on core_clk by 1.24 ns, from two RTL paths (the
-  `axi_arready` input through about 25 levels, and the address unit into
-  the windows).
+* Mutants: 22 of 30 caught against a bar of 26 (`tb/pending` lists the
+  survivors); the control-logic draw passes (15 of 20).
 * The clock trees miss skew and insertion with the stock tree builder; our
   own trunk is the next stage.
 * A program cut short by FFh or a reset has already changed the columns
   drained to DRAM (the staging design is planned, not built).
 * Scan chains are not stitched, nothing is routed, and no full sign-off
   run, power, IR drop or netlist simulation has been made.
-* Coverage and mutants are not yet in CI.
+* The cell count is 2.6 times the plan's estimate (see `runs/first_synthesis.rst`).
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: sign-off's lock, design and bench checks, the model self-test, the flow through placement, every mode's constraints on the placed design, the floorplan target check and its failing case, and sign-off's early run |
+| `make test` | the CI checks: sign-off's lock, design, bench, coverage and mutants checks, the model self-test, the clock controller pulse check and its failing case, the flow through placement, every mode's constraints on the placed design, the floorplan target check and its failing case, and sign-off's early run |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make cts-trial` | the clock tree trial on the placed database |
 | `make model` | the Murphi models of the cache protocol and the window pipeline (needs the Debian package rumur; outside CI) |
