@@ -639,7 +639,11 @@ module nfe_host_engine
         AR_ISSUE: begin
           if (axi_arready) begin
             axi_arvalid <= 1'b0;
-            ar_state <= ar_wraps ? AR_WRAP : AR_UPDATE;
+            if (ar_wraps) begin
+              ar_state <= AR_WRAP;
+            end else begin
+              ar_state <= AR_UPDATE;
+            end
           end
         end
 
@@ -733,7 +737,7 @@ module nfe_host_engine
   always_comb begin
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
       drain_wants[plane] = address_valid[plane]
-                           && (drain_closed[plane] ? drain_available[plane] != '0 : drain_available[plane][9:5] != '0);
+                           && (drain_closed[plane] ? drain_available[plane] != '0 : drain_available[plane] >= 10'd32);
     end
   end
 

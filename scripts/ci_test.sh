@@ -23,6 +23,8 @@ step "signoff function checks" signoff run signoff/sapote_nfe.toml --only lock,d
 step "model self-test" python3 -m unittest discover -s model -p "test_*.py"
 step "clock controller pulses" make occ-sim
 step "pulse check rejects a controller with extra pulses" make occ-sim-case
+step "four-state reset check" make xcheck
+step "reset check rejects an output without reset" make xcheck-case
 step "flow to placement" make place
 step "mode constraints on the placed design" make flow-check
 step "floorplan targets" make floorplan-check
