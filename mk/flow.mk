@@ -52,7 +52,7 @@ floorplan-check-case: place $(FLOW_RESULTS)/3_place.def
 	cat $(FLOW_REPORTS)/floorplan_case.log
 	grep -q '^FAIL  pins .*phy_dq_in\[3\] on the east edge' $(FLOW_REPORTS)/floorplan_case.log
 
-# Clock tree trial from the controller outputs, outside the placement flow
+# Clock tree trial on the placed database: own trunks, stock tree below the taps
 cts-trial: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_trial.tcl RUN_LOG_NAME_STEM=4_cts_trial
 

@@ -69,3 +69,13 @@ without the SRAMs (2,276,308 um2 for eight).
      - not routed
      - n/a
      - ``placement_after_rtl_fixes.rst``
+   * - cts-trial-g
+     - ``db89eee``
+     - own clock trunk trial
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - n/a
+     - ``clock_tree_trial.rst``

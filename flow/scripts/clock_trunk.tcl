@@ -1,0 +1,211 @@
+# Clock controllers at their domain centroids and buffered trunks down to tap nets
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Pin locations are read often while trunks are split, and sinks do not move meanwhile.
+proc pin_location {pin} {
+  global pin_locations
+  if {![info exists pin_locations($pin)]} {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set pin_locations($pin) [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  return $pin_locations($pin)
+}
+
+proc net_loads {net} {
+  return [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]
+}
+
+proc output_net {cell pin} {
+  return [get_name [get_nets -of_objects [get_pins [get_name $cell]/$pin]]]
+}
+
+proc is_clock_gate {pin} {
+  return [string match "*dlclkp*" [get_property [get_cells -of_objects $pin] ref_name]]
+}
+
+proc centroid {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [pin_location $pin] pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+}
+
+# Half perimeter of the box around some pins, in microns
+proc span {pins} {
+  set xs [lsort -real [lmap pin $pins {lindex [pin_location $pin] 0}]]
+  set ys [lsort -real [lmap pin $pins {lindex [pin_location $pin] 1}]]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
+# SRAM outlines in microns, read once
+proc macro_boxes {} {
+  global macro_outlines
+  if {![info exists macro_outlines]} {
+    set macro_outlines {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lappend macro_outlines [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+  }
+  return $macro_outlines
+}
+
+# A point moved out of any SRAM, onto the nearest free side
+proc free_point {x y} {
+  foreach box [macro_boxes] {
+    lassign $box left bottom right top
+    if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+    set sides [list [list [expr {$x - $left}] [expr {$left - 5}] $y] \
+      [list [expr {$right - $x}] [expr {$right + 5}] $y] \
+      [list [expr {$y - $bottom}] $x [expr {$bottom - 5}]] \
+      [list [expr {$top - $y}] $x [expr {$top + 5}]]]
+    lassign [lindex [lsort -real -index 0 $sides] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+# Two halves of a pin list, cut at the median across the longer side
+proc bisect {pins} {
+  if {[llength $pins] < 2} {
+    return [list {} $pins]
+  }
+  set points [lmap pin $pins {list {*}[pin_location $pin] $pin}]
+  set xs [lsort -real [lmap point $points {lindex $point 0}]]
+  set ys [lsort -real [lmap point $points {lindex $point 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lmap point [lrange $sorted 0 $half-1] {lindex $point 2}] \
+    [lmap point [lrange $sorted $half end] {lindex $point 2}]]
+}
+
+# Parts of at most size pins and reach microns
+proc partition {pins size reach} {
+  set parts [list $pins]
+  set done {}
+  while {[llength $parts]} {
+    set part [lindex $parts 0]
+    set parts [lrange $parts 1 end]
+    if {[llength $part] <= $size && ([llength $part] < 2 || [span $part] <= $reach)} {
+      lappend done $part
+    } else {
+      lappend parts {*}[bisect $part]
+    }
+  }
+  return $done
+}
+
+# A buffer driving the given loads of a net, placed at their centroid unless a location is given
+proc tap_buffer {net pins cell name {location {}}} {
+  if {$location eq {}} {
+    set location [free_point {*}[centroid $pins]]
+  }
+  set buffer [insert_buffer -net $net -load_pins $pins -buffer_cell $cell -location $location \
+    -buffer_name $name -net_name $name]
+  return [output_net $buffer X]
+}
+
+# Splits some loads of a net four ways until each part has at most leaf_size loads, and
+# returns the leaf nets. Each quarter buffer sits at the centroid of its loads. From a root,
+# a launch buffer beside the driver takes each quarter's long wire.
+proc split_trunk {net pins trunk_cell leaf_cell name leaf_size {launch {}}} {
+  set leaves {}
+  set index 0
+  foreach half [bisect $pins] {
+    foreach quarter [bisect $half] {
+      if {![llength $quarter]} continue
+      set from $net
+      if {$launch ne {}} {
+        set from [tap_buffer $net $quarter $trunk_cell ${name}_${index}_launch $launch]
+      }
+      if {[llength $quarter] > $leaf_size} {
+        set quarter_net [tap_buffer $from $quarter $trunk_cell ${name}_$index]
+        lappend leaves {*}[split_trunk $quarter_net $quarter $trunk_cell $leaf_cell ${name}_$index $leaf_size]
+      } else {
+        lappend leaves [tap_buffer $from $quarter $leaf_cell ${name}_$index]
+      }
+      incr index
+    }
+  }
+  return $leaves
+}
+
+# Copies of a load-enable gate, one for each part of its sinks
+proc clone_gate {gate size reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set original [sta::sta_to_db_inst $gate]
+  set parts [partition [net_loads [output_net $gate GCLK]] $size $reach]
+  set index 0
+  foreach part [lrange $parts 1 end] {
+    set name [$original getName]_copy$index
+    set copy [odb::dbInst_create $block [$original getMaster] $name]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$original findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_clock]
+    [$copy findITerm GCLK] connect $net
+    foreach pin $part {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [free_point {*}[centroid $part]] x y
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  lassign [free_point {*}[centroid [lindex $parts 0]]] x y
+  $original setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  return [llength $parts]
+}
+
+# Controller cells of a clock port: its own flops, then each gate with the mux behind it
+proc controller_cells {port} {
+  set flops {}
+  set pairs {}
+  foreach pin [net_loads $port] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match "*sdlclkp*" [get_property $cell ref_name]]} {
+      lappend pairs $cell [get_cells -of_objects [net_loads [output_net $cell GCLK]]]
+    } else {
+      lappend flops $cell
+    }
+  }
+  return [concat $flops $pairs]
+}
+
+# Moves the controller of a clock to its domain centroid, straight above the clock pin
+proc place_controller {port} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set flops [all_registers -clock [get_clocks $port] -cells]
+  set sum 0.0
+  foreach flop $flops {
+    set box [[sta::sta_to_db_inst $flop] getBBox]
+    set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  set pin_box [[$block findBTerm $port] getBBox]
+  set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  lassign [free_point $x [expr {$sum / [llength $flops]}]] x y
+
+  set cells [controller_cells $port]
+  set offset 0.0
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    $inst setLocation [expr {round(($x + $offset) * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set offset [expr {$offset + [microns [[$inst getMaster] getWidth]]}]
+  }
+  puts [format "Controller of %s: %d cells at (%.1f, %.1f) um" $port [llength $cells] $x $y]
+  return [list $x $y]
+}

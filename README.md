@@ -25,8 +25,8 @@ that `runs/README.rst` lists, on the RTL that table names.
 | setup and hold, three modes, ss and ff | no negative slack | placed, func, ideal clocks: core_clk +0.780 ns, nand_clk +2.140 ns, apb_clk +6.719 ns; hold +0.066 ns; shift and capture not yet timed | place-4 |
 | status byte after the last command or address cycle | at most 5 nand_clk cycles | 4 | bench, status run |
 | data-out across two-plane cache reads | at least 1000 words per 1000 nand_clk cycles | 1000 | bench, workload run |
-| clock skew, core_clk and nand_clk | at most 0.6 ns | 2.84 and 1.00 ns (stock tree builder) | cts-trial-1 |
-| clock insertion, core_clk and nand_clk | at most 3.5 ns | 8.09 and 5.00 ns (stock tree builder) | cts-trial-1 |
+| clock skew, core_clk and nand_clk | at most 0.6 ns | 1.50 and 1.07 ns (own trunk, placement parasitics) | cts-trial-g |
+| clock insertion, core_clk and nand_clk | at most 3.5 ns | 4.96 and 3.91 ns (own trunk, placement parasitics) | cts-trial-g |
 | idle standard-cell power against full load | at most 14% | not measured | |
 | clock controller pulses per capture request, none in shift | exactly 2, 0 | 2 and 0 in RTL (`make occ-sim`); netlist not yet | occ-sim |
 | static IR drop per rail, 5 mW per SRAM | at most 3% | not measured | |
@@ -47,8 +47,10 @@ judges it:
 
 * Mutants: 22 of 30 caught against a bar of 26 (`tb/pending` lists the
   survivors); the control-logic draw passes (15 of 20).
-* The clock trees miss skew and insertion with the stock tree builder; our
-  own trunk is the next stage.
+* The clock trees miss skew and insertion, 1.50 and 4.96 ns on core_clk
+  with our own trunk (`runs/clock_tree_trial.rst` gives the causes).
+* Tie cells drive shared nets with up to 8.3 ns of slew on clock-gate test
+  pins and SRAM inputs, which sign-off's electrical check will reject.
 * A program cut short by FFh or a reset has already changed the columns
   drained to DRAM (the staging design is planned, not built).
 * Scan chains are not stitched, nothing is routed, and no full sign-off
