@@ -1086,7 +1086,17 @@ module nfe_host_engine
 
   // A response counts against the committed program while that program
   // still waits for its marked responses, and against the next otherwise
-  assign b_for_done = done_valid[b_plane_q] && b_count[b_plane_q] != done_mark[b_plane_q];
+  // Responses of a later program can arrive before the event scan comes
+  // round, so a program is done once the responses still owed are no more
+  // than those issued after its mark, not only when the count equals it.
+  function automatic logic responses_reached(input logic [RESPONSE_BITS-1:0] issued_count,
+                                             input logic [RESPONSE_BITS-1:0] answered_count,
+                                             input logic [RESPONSE_BITS-1:0] mark);
+    return (issued_count - answered_count) <= (issued_count - mark);
+  endfunction
+
+  assign b_for_done = done_valid[b_plane_q]
+                      && !responses_reached(aw_count[b_plane_q], b_count[b_plane_q], done_mark[b_plane_q]);
   assign b_count_sum = b_count[b_plane_q] + RESPONSE_BITS'(1);
   assign aw_count_sum = aw_count[w_plane] + RESPONSE_BITS'(1);
 
@@ -1262,7 +1272,8 @@ module nfe_host_engine
   logic event_done;
   logic done_request;
 
-  assign done_request = done_valid[event_scan] && b_count[event_scan] == done_mark[event_scan];
+  assign done_request = done_valid[event_scan]
+                        && responses_reached(aw_count[event_scan], b_count[event_scan], done_mark[event_scan]);
   assign event_allowed = !evt_full && !evt_push && !event_push_previous && !crossing_reset;
   assign event_fill = event_allowed && fill_ready_request[event_scan];
   assign event_done = event_allowed && !fill_ready_request[event_scan] && done_request;

@@ -16,6 +16,7 @@ module nfe_tb_apb (
 
   int     error_count = 0;
   int     timeout_cycles = 400;
+  bit     limit_check = 1;
   longint access_count = 0;
   int     longest_access = 0;
 
@@ -89,8 +90,8 @@ module nfe_tb_apb (
         @(negedge clk);
       end
       if (!apb_pready) fail($sformatf("no PREADY for %s of %h", request_write ? "write" : "read", request_address));
-      if (waited + 2 > longest_access) longest_access = waited + 2;
-      if (waited + 2 > ACCESS_LIMIT_CYCLES && rst_n) begin
+      if (limit_check && waited + 2 > longest_access) longest_access = waited + 2;
+      if (waited + 2 > ACCESS_LIMIT_CYCLES && rst_n && limit_check) begin
         fail($sformatf("%s of %h took %0d cycles", request_write ? "write" : "read", request_address, waited + 2));
       end
       response_data = apb_prdata;

@@ -207,8 +207,12 @@ module sapote_nfe_tb;
     .axi_bready  (axi_bready)
   );
 
+  // The APB domain runs on scan_clk in test mode, and so does its master
+  logic apb_bus_clk;
+  assign apb_bus_clk = test_mode ? scan_clk : apb_clk;
+
   nfe_tb_apb apb (
-    .clk         (apb_clk),
+    .clk         (apb_bus_clk),
     .rst_n       (apb_rst_n),
     .apb_paddr   (apb_paddr),
     .apb_psel    (apb_psel),
@@ -851,6 +855,9 @@ module sapote_nfe_tb;
     logic [23:0] pair_row [2];
     logic [31:0] flags;
     longint first_confirm;
+    logic [63:0] entry;
+    bit valid;
+    int failed_at_once;
     fast_timing();
     page_bytes = 4096;
     configure_core();
@@ -981,6 +988,52 @@ module sapote_nfe_tb;
       end
     end
     compare_dram("short cache programs");
+
+    // A program that starts right after the confirm of another either fails at once with nothing
+    // written or runs normally, and never disturbs the program before it
+    failed_at_once = 0;
+    for (int gap = 0; gap < 10; gap++) begin
+      pair_row[0] = make_row(0, 52, gap);
+      pair_row[1] = make_row(1, 53, gap);
+      program_page(0, pair_row[0], 0, 8, 1500 + gap, CMD_PROGRAM_CONFIRM);
+      if (gap > 0) host.idle(1, gap);
+      program_page(1, pair_row[1], 0, 8, 1600 + gap, CMD_PROGRAM_CONFIRM, 0);
+      wait_array_ready(0);
+      if (last_status[STATUS_FAIL]) fail($sformatf("program followed %0d cycles later by another failed", gap));
+      wait_array_ready(1);
+      if (last_status[STATUS_FAIL]) begin
+        failed_at_once++;
+      end else begin
+        expect_program(1, pair_row[1], 0, 8, 1600 + gap);
+      end
+      compare_dram($sformatf("program %0d cycles after another", gap));
+      for (int k = 0; k < 2; k++) begin
+        log_pop(entry, valid);
+        if (!valid || entry[63:60] != LOG_PROGRAM || entry[7:0] != 8'(log_sequence) ||
+            entry[47:24] != pair_row[entry[59:56]] || entry[51] != (entry[59:56] == 1 && last_status[STATUS_FAIL])) begin
+          fail($sformatf("program %0d cycles after another: log entry %h", gap, entry));
+        end
+        log_sequence = entry[7:0] + 1;
+      end
+    end
+    note($sformatf("%0d of 10 programs right after another failed at once", failed_at_once));
+
+    // Two programs per plane complete with their write responses back to back
+    dram.hold_b = 1;
+    for (int die = 0; die < 4; die++) begin
+      program_page(die, make_row(die, 54, 0), 0, 64, 1700 + 2 * die, CMD_CACHE_PROGRAM);
+      wait_ready(die);
+      program_page(die, make_row(die, 54, 1), 0, 64, 1701 + 2 * die, CMD_PROGRAM_CONFIRM);
+    end
+    host.finish();
+    #(2.0 * t_prog * nand_period);
+    dram.hold_b = 0;
+    for (int die = 0; die < 4; die++) begin
+      wait_array_ready(die);
+      if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("programs with held responses on die %0d: status %h", die, last_status));
+    end
+    compare_dram("programs with held responses");
+    log_drain();
 
     // R1: four full pages at bus rate, W held off for 10 us with 12 us of release between holds
     t_cbsy = 0;
@@ -1202,6 +1255,48 @@ module sapote_nfe_tb;
     read_check(3, 3, single[19:0], 0, 1000, "read before the restart", 0, 0, 0, 1);
     read_check(3, 3, single[19:0], 2000, 4000, "restart where reading stopped");
     if (refetch_count(6) > 0) fail($sformatf("restart where reading stopped: %0d beats refetched", refetch_count(6)));
+
+    // Cache reads on another die right after a column change leave the stream where it is
+    row[1] = make_row(1, 70, 0);
+    single = make_row(0, 71, 0);
+    page_read(1, row[1], 0, CMD_READ_CONFIRM);
+    wait_ready(1);
+    page_read(0, single, 0, CMD_READ_CONFIRM);
+    wait_ready(0);
+    back_to_data(0);
+    read_check(0, 0, single[19:0], 0, 200, "stream before cache reads on another die");
+    for (int delay = 0; delay < 4; delay++) begin
+      position = 400 * (delay + 1);
+      host.command(0, CMD_CHANGE_COLUMN);
+      host.column_address(0, 16'(position));
+      host.command(0, CMD_COLUMN_CONFIRM);
+      if (delay > 0) host.idle(0, delay);
+      host.command(1, (delay < 3) ? CMD_CACHE_READ : CMD_LAST_CACHE_READ);
+      host.idle(0, T_CCS_CYCLES - 2 - delay);
+      read_check(0, 0, single[19:0], position, 100, $sformatf("stream with a cache read on another die %0d cycles after E0h", delay));
+      wait_ready(1);
+    end
+    change_column_enhanced(1, row[1], 0);
+    read_check(1, 1, row[1][19:0] + 20'd3, 0, 300, "other die after its cache reads");
+
+    // An underrun after a move logs the new output page
+    single = make_row(3, 72, 0);
+    page_read(3, single, 0, CMD_READ_CONFIRM);
+    wait_ready(3);
+    for (int step = 0; step < 2; step++) begin
+      wait_array_ready(3);
+      host.command(3, CMD_CACHE_READ);
+      wait_ready(3);
+    end
+    log_drain();
+    dram.read_latency = $rtoi($ceil(20000.0 / core_period));
+    back_to_data(3);
+    read_check(3, 3, single[19:0] + 20'd1, 0, 2000, "read after the second 31h, 20 us DRAM latency", 0, 1);
+    if (last_dead == 0) fail("no underrun after the second 31h with 20 us DRAM latency");
+    log_expect(LOG_UNDERRUN, 3, 6, single + 24'd1, last_first_dead, 0, "underrun after the second 31h");
+    wait_fill_idle(6);
+    apb.write(REG_NAND_FLAGS, 32'h1);
+    dram.read_latency = $rtoi($ceil(200.0 / core_period));
   endtask
 
   // Injector: reference against the vector file, R11 and R16
@@ -2291,6 +2386,29 @@ module sapote_nfe_tb;
     note($sformatf("operations with zero times took %0d cycles", host.cycle - start_cycle));
     compare_dram("programs with zero times");
     log_drain();
+
+    // Capture mode without a fall of scan_en passes no clock pulse, so a bank access must wait
+    for (int bank = 0; bank < 2; bank++) begin
+      logic [31:0] expected;
+      apb.read((bank == 0) ? REG_PAGE_STRIDE : REG_T_R, expected);
+      // Switch the APB clock only while both clocks are low, which keeps it free of glitches
+      do @(negedge apb_clk or negedge scan_clk); while (apb_clk || scan_clk);
+      test_mode = 1;
+      apb.limit_check = 0;
+      apb.request_write = 0;
+      apb.request_address = (bank == 0) ? REG_PAGE_STRIDE : REG_T_R;
+      apb.request_pending = 1;
+      repeat (40) @(posedge scan_clk);
+      if (!apb.request_pending) fail($sformatf("%s bank access ended in capture mode with scan_en low", (bank == 0) ? "core" : "NAND"));
+      do @(negedge apb_clk or negedge scan_clk); while (apb_clk || scan_clk);
+      test_mode = 0;
+      wait (!apb.request_pending);
+      apb.limit_check = 1;
+      if (apb.response_error || apb.response_data != expected) begin
+        fail($sformatf("%s bank read after capture mode gave %h, error %0b, expected %h", (bank == 0) ? "core" : "NAND",
+                       apb.response_data, apb.response_error, expected));
+      end
+    end
   endtask
 
   task automatic set_feature(input int ce, input logic [7:0] feature, input logic [7:0] parameter_byte);
