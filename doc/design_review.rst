@@ -5,10 +5,11 @@ sapote-nfe design review
 The plan was reviewed twice against the requirements by reviewers who had
 no part in it. Each finding below comes with the case that fails, and the
 plan was fixed before the RTL. Findings R1 to R16 are from the first
-review and S1 to S6 from the second. D1 to D4 are the design's own
-findings, made by the Murphi models and the first bench runs, and the
-architecture changes that they brought are reviewed in the same way. A
-serious finding stays open until the run that covers it passes.
+review and S1 to S6 from the second. D1 to D5 are the design's own
+findings, made by the Murphi models and the first bench runs. The
+architecture changes that D1 to D5 and S2 to S6 brought have not yet had
+an independent review of their own. A serious finding stays open until
+the run that covers it passes.
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +208,16 @@ serious finding stays open until the run that covers it passes.
        other flop resets synchronously.
      - resets, reset_random
 
-R1 and R4 stay open until the program and column runs pass at the drain
-rate and refetch latency given above. R13 stays open until a clock tree
+   * - D5
+     - With the B channel held while a plane ran a cache program and a
+       program, both programs' responses arrived before the event scan
+       reached the plane, the response count passed the first program's
+       mark, and no PROGRAM_DONE came.
+     - serious
+     - A program is done once the responses still owed are no more than
+       those issued after its mark.
+     - program (B held across two programs on every plane)
+
+The program and column runs pass at the drain rate and refetch latency
+given above, so R1 and R4 are closed. R13 stays open until a clock tree
 meets 3.5 ns of insertion and 0.6 ns of skew, and S1 is open by decision.
