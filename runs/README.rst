@@ -79,3 +79,13 @@ without the SRAMs (2,276,308 um2 for eight).
      - not routed
      - n/a
      - ``clock_tree_trial.rst``
+   * - place-5
+     - ``ca2f08a``
+     - detailed placement
+     - +1.051 (core_clk)
+     - 0.000
+     - +0.113
+     - not routed
+     - not routed
+     - n/a
+     - ``placement_after_rtl_fixes.rst``

@@ -17,12 +17,12 @@ columns, NAND logic west, AXI logic east, the centre slot for shared logic).
 ## Targets and results
 
 The design is **not signed off**, and no full sign-off run has been made yet.
-Bench figures come from commit a8eb0dd; layout figures come from the runs
+Bench and mutant figures come from commit 4cc271c; layout figures come from the runs
 that `runs/README.rst` lists, on the RTL that table names.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup and hold, three modes, ss and ff | no negative slack | placed, func, ideal clocks: core_clk +0.780 ns, nand_clk +2.140 ns, apb_clk +6.719 ns; hold +0.066 ns; shift and capture not yet timed | place-4 |
+| setup and hold, three modes, ss and ff | no negative slack | placed, func, ideal clocks: core_clk +1.051 ns, nand_clk +2.463 ns, apb_clk +7.478 ns; hold +0.113 ns; shift and capture not yet timed for slack | place-5 |
 | status byte after the last command or address cycle | at most 5 nand_clk cycles | 4 | bench, status run |
 | data-out across two-plane cache reads | at least 1000 words per 1000 nand_clk cycles | 1000 | bench, workload run |
 | clock skew, core_clk and nand_clk | at most 0.6 ns | 1.50 and 1.07 ns (own trunk, placement parasitics) | cts-trial-g |
@@ -30,8 +30,8 @@ that `runs/README.rst` lists, on the RTL that table names.
 | idle standard-cell power against full load | at most 14% | not measured | |
 | clock controller pulses per capture request, none in shift | exactly 2, 0 | 2 and 0 in RTL (`make occ-sim`); netlist not yet | occ-sim |
 | static IR drop per rail, 5 mW per SRAM | at most 3% | not measured | |
-| starting utilization, outline | 45%, 1.5:1 | 45.09%, 3145.9 x 2094.4 um core | place-3 |
-| cells | about 36,000 planned, ceiling 108,000 for synthesis | 92,854 | place-4 |
+| starting utilization, outline | 45%, 1.5:1 | 45.07%, core 3131.2 x 2086.2 um (width/height 1.501), by `make floorplan-check` | place-5 |
+| cells | about 36,000 planned, ceiling 108,000 for synthesis | 92,834 | place-5 |
 
 ## What is closed and what is open
 
@@ -45,8 +45,9 @@ placement in every domain.
 Open, each listed in `tb/pending` or `signoff/pending` where sign-off
 judges it:
 
-* Mutants: 22 of 30 caught against a bar of 26 (`tb/pending` lists the
-  survivors); the control-logic draw passes (15 of 20).
+* Mutants: 23 of 30 caught against a bar of 26 (`tb/pending` lists the
+  survivors and why each survives); the control-logic draw passes (15 of
+  20).
 * The clock trees miss skew and insertion, 1.50 and 4.96 ns on core_clk
   with our own trunk (`runs/clock_tree_trial.rst` gives the causes).
 * Tie cells drive shared nets with up to 8.3 ns of slew on clock-gate test
