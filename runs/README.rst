@@ -89,3 +89,13 @@ without the SRAMs (2,276,308 um2 for eight).
      - not routed
      - n/a
      - ``placement_after_rtl_fixes.rst``
+   * - route-trial-1
+     - ``8251190``
+     - global route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - not cleared after 30 extra iterations
+     - not routed
+     - n/a
+     - ``route_trial.rst``

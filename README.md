@@ -54,8 +54,10 @@ judges it:
   pins and SRAM inputs, which sign-off's electrical check will reject.
 * A program cut short by FFh or a reset has already changed the columns
   drained to DRAM (the staging design is planned, not built).
-* Scan chains are not stitched, nothing is routed, and no full sign-off
-  run, power, IR drop or netlist simulation has been made.
+* Scan chains are not stitched. A first route trial with stock settings
+  did not clear global-routing overflow and was stopped
+  (`runs/route_trial.rst`). No full sign-off run, power, IR drop or
+  netlist simulation has been made.
 * The cell count is 2.6 times the plan's estimate (see `runs/first_synthesis.rst`).
 
 ## Using the repository
