@@ -42,8 +42,8 @@ constraints for the three modes, and the flow through detailed placement
 with its floorplan, pin, macro and grid scripts, with setup met at
 placement in every domain.
 
-Open, each listed in `tb/pending` or `signoff/pending` where sign-off
-judges it:
+Open (of these, only the mutants check runs in CI, and `tb/pending` lists
+it; the rest wait for the first full sign-off run):
 
 * Mutants: 23 of 30 caught against a bar of 26 (`tb/pending` lists the
   survivors and why each survives); the control-logic draw passes (15 of
@@ -64,9 +64,11 @@ judges it:
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: sign-off's lock, design, bench, coverage and mutants checks, the model self-test, the clock controller pulse check and its failing case, the flow through placement, every mode's constraints on the placed design, the floorplan target check and its failing case, and sign-off's early run |
+| `make test` | the CI checks: sign-off's lock, design, bench, coverage and mutants checks, the model self-test, the clock controller pulse check and the four-state reset check with their failing cases, the flow through placement, every mode's constraints on the placed design, the floorplan target check and its failing case, and sign-off's early run |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make cts-trial` | the clock tree trial on the placed database |
+| `make occ-sim` | the clock controllers' pulse count in RTL simulation |
+| `make xcheck` | the four-state reset check in Icarus |
 | `make model` | the Murphi models of the cache protocol and the window pipeline (needs the Debian package rumur; outside CI) |
 
 `.ci/run` installs what it needs and calls `make test`.
@@ -84,10 +86,10 @@ sky130A PDK with its SRAM macros in `$PDK_ROOT`.
 | `rtl/` | SystemVerilog, one module per file, top `sapote_nfe.sv`, types in `nfe_pkg.sv` |
 | `tb/` | the self-checking top-level testbench (twelve runs) |
 | `model/` | the Python reference model, the case generator and the Murphi models |
-| `tests/cases/` | generated cases and the floorplan check's failing case |
+| `tests/` | generated cases, the failing cases of our own checks, and their testbenches |
 | `constraints/` | SDC per mode: `func`, `shift`, `capture` |
 | `flow/` | ORFS settings and hook scripts |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the runs table and a record of each run that decided something |
-| `scripts/` | the CI driver and the floorplan target check |
+| `scripts/` | the CI driver, the floorplan target check, the pulse and reset checks |
