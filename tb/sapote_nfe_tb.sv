@@ -1279,6 +1279,30 @@ module sapote_nfe_tb;
     change_column_enhanced(1, row[1], 0);
     read_check(1, 1, row[1][19:0] + 20'd3, 0, 300, "other die after its cache reads");
 
+    // Same, to columns outside the window, read past its length
+    row[1] = make_row(1, 73, 0);
+    single = make_row(0, 75, 0);
+    page_read(1, row[1], 0, CMD_READ_CONFIRM);
+    wait_ready(1);
+    page_read(0, single, 0, CMD_READ_CONFIRM);
+    wait_ready(0);
+    back_to_data(0);
+    read_check(0, 0, single[19:0], 0, 300, "stream before far column changes");
+    for (int delay = 0; delay < 4; delay++) begin
+      position = (delay % 2 == 0) ? 5600 - 400 * delay : 200 * delay;
+      host.command(0, CMD_CHANGE_COLUMN);
+      host.column_address(0, 16'(position));
+      host.command(0, CMD_COLUMN_CONFIRM);
+      if (delay > 0) host.idle(0, delay);
+      host.command(1, (delay < 3) ? CMD_CACHE_READ : CMD_LAST_CACHE_READ);
+      host.idle(0, T_CCS_CYCLES - 2 - delay);
+      read_check(0, 0, single[19:0], position, 1200,
+                 $sformatf("refetched column with a cache read on another die %0d cycles after E0h", delay));
+      wait_ready(1);
+    end
+    change_column_enhanced(1, row[1], 0);
+    read_check(1, 1, row[1][19:0] + 20'd3, 0, 300, "other die after its cache reads to far columns");
+
     // An underrun after a move logs the new output page
     single = make_row(3, 72, 0);
     page_read(3, single, 0, CMD_READ_CONFIRM);
@@ -1625,6 +1649,8 @@ module sapote_nfe_tb;
   // Each reset alone in mid-traffic, then an access in the first cycle after it
   task automatic test_resets();
     logic [23:0] row;
+    longint ar_before;
+    longint aw_before;
     logic [31:0] value;
     logic error;
     longint target;
@@ -1843,6 +1869,40 @@ module sapote_nfe_tb;
     if (last_status[STATUS_FAIL]) fail("program after nand reset failed");
     compare_dram("after nand reset");
     log_expect(LOG_PROGRAM, 3, 6, row, 0, 0, "program after nand reset");
+
+    // core_rst_n alone must not replay requests or data-in words sent before it
+    row = make_row(1, 99, 0);
+    program_page(1, row, 0, 150, 450, CMD_PROGRAM_CONFIRM);
+    wait_array_ready(1);
+    log_drain();
+    quiet_requests(ar_before, aw_before);
+    pulse_resets(1, 0, 0);
+    #(4us);
+    if (dram.ar_count != ar_before || dram.aw_count != aw_before) begin
+      fail($sformatf("%0d AR and %0d AW after core_rst_n with no command", dram.ar_count - ar_before,
+                     dram.aw_count - aw_before));
+    end
+    apb.write(REG_NAND_FLAGS, 32'h1);
+    log_drain();
+    row = make_row(2, 99, 1);
+    program_page(2, row, 0, 90, 451, CMD_PROGRAM_CONFIRM);
+    wait_array_ready(2);
+    if (last_status[STATUS_FAIL]) fail("program after core_rst_n alone failed");
+    page_read(1, make_row(1, 99, 0), 0, CMD_READ_CONFIRM);
+    wait_ready(1);
+    back_to_data(1);
+    read_check(1, 1, 20'(make_row(1, 99, 0)), 0, 600, "read after core_rst_n alone");
+    compare_dram("after core_rst_n alone");
+  endtask
+
+  // Waits until the DRAM port has seen no new AR or AW for 2 us
+  task automatic quiet_requests(output longint ar_seen, output longint aw_seen);
+    for (int round = 0; round < 20; round++) begin
+      ar_seen = dram.ar_count;
+      aw_seen = dram.aw_count;
+      #(2us);
+      if (dram.ar_count == ar_seen && dram.aw_count == aw_seen) break;
+    end
   endtask
 
   // Resets at minimum length: across crossing transfers (R7) and from random states
