@@ -17,7 +17,7 @@ columns, NAND logic west, AXI logic east, the centre slot for shared logic).
 ## Targets and results
 
 The design is **not signed off**, and no full sign-off run has been made yet.
-Bench and mutant figures come from commit 4cc271c; layout figures come from the runs
+Bench and mutant figures come from commit a9097c8; layout figures come from the runs
 that `runs/README.rst` lists, on the RTL that table names.
 
 | target | limit | measured | from |
@@ -45,9 +45,8 @@ placement in every domain.
 Open (of these, only the mutants check runs in CI, and `tb/pending` lists
 it; the rest wait for the first full sign-off run):
 
-* Mutants: 23 of 30 caught against a bar of 26 (`tb/pending` lists the
-  survivors and why each survives); the control-logic draw passes (15 of
-  20).
+* Mutants: 24 of 30 caught against a bar of 26 (`tb/pending` lists the
+  six survivors and why each survives); the control-logic draw passes.
 * The clock trees miss skew and insertion, 1.50 and 4.96 ns on core_clk
   with our own trunk (`runs/clock_tree_trial.rst` gives the causes).
 * Tie cells drive shared nets with up to 8.3 ns of slew on clock-gate test
