@@ -31,7 +31,10 @@ constrain_interface core_clk 6.0 6.5 [interface_inputs axi_*] [interface_outputs
 constrain_interface scan_clk 16.0 16.0 [interface_inputs apb_p*] [interface_outputs {apb_p* apb_irq}]
 
 # Scan outputs
-# Scan outputs only carry data in shift mode and are timed there.
+# The tester reads scan_out only in shift mode, where it is timed. Here the ports get the south
+# edge's budget, so that the cut below has paths to match, and the cut keeps the functional
+# flops at the chain ends free of a test-pin budget.
+constrain_interface scan_clk 16.0 16.0 {} [interface_outputs scan_out*]
 set_false_path -to [get_ports scan_out*]
 
 # Resets and crossings

@@ -1,7 +1,7 @@
 # Shared by the three mode files of sapote_nfe
 source /opt/signoff/sdc.tcl
 
-set sram_cell sky130_sram_2kbyte_1rw1r_32x512_8
+set ::sram_cell sky130_sram_2kbyte_1rw1r_32x512_8
 
 # Clock at its port
 proc define_clock {name period} {

@@ -10,8 +10,11 @@ propagate_after_tree
 # Test pins held off
 # Functional mode by definition: the clock muxes pass the functional clocks.
 set_case_analysis 0 [get_ports test_mode]
-# Functional mode by definition: scan flops take their functional inputs.
-set_case_analysis 0 [get_ports scan_en]
+# Functional mode by definition: scan flops take their functional inputs. The flow's copy
+# leaves scan_en free, so that hold repair also sees the shift paths between chain neighbours.
+if {![info exists ::flow_scan_enable_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 # The tester holds scan_clk and the scan inputs low outside test, and no mux selects them.
 set_case_analysis 0 [get_ports {scan_clk scan_in*}]
 
@@ -27,7 +30,10 @@ constrain_interface core_clk 6.0 6.5 [interface_inputs axi_*] [interface_outputs
 constrain_interface apb_clk 16.0 16.0 [interface_inputs apb_p*] [interface_outputs {apb_p* apb_irq}]
 
 # Scan outputs
-# Scan outputs only carry data in shift mode and are timed there.
+# The tester reads scan_out only in shift mode, where it is timed. Here the ports get the south
+# edge's budget, so that the cut below has paths to match, and the cut keeps the functional
+# flops at the chain ends free of a test-pin budget.
+constrain_interface apb_clk 16.0 16.0 {} [interface_outputs scan_out*]
 set_false_path -to [get_ports scan_out*]
 
 # Resets and crossings

@@ -16,7 +16,7 @@ else
   export VERILOG_FILES = $(WORK_HOME)/stub/sapote_nfe_stub.sv
 endif
 export VERILOG_TOP_PARAMS = NUM_PLANES $(NUM_PLANES)
-export SDC_FILE = $(PROJECT_DIR)/constraints/sapote_nfe_func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/sapote_nfe_flow.sdc
 
 # Libraries and macros
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
@@ -52,9 +52,8 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/supply_pins.tcl
 
 # Scan
-# Flops become scan flops after the floorplan. The chains are not stitched in this flow yet.
-export SCAN_CHAINS = 8
-export SCAN_STITCH = 0
+# Flops become scan flops after the floorplan, and our own script stitches the chains after
+# global placement, by domain and location.
 
 # Placement
 # The I/O step places the pins again under the constraints kept in the database, so it gets
@@ -63,17 +62,27 @@ export PLACE_PINS_ARGS = -min_distance 1 -corner_avoidance 20
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export HOLD_SLACK_MARGIN = 0.15
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/clock_pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_hooks.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/cell_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/check_grid.tcl
+
+# Clock tree
+# Our own trunks run from each controller, and the tree builder takes only the nets below them.
+# Timing is repaired after the SDC is read again with the tree in place.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree_repair.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_hooks.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/antenna_repair.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1
 
 # Shared with the hook scripts
 export NFE_FLOW_DIR = $(FLOW_DIR)
+export NFE_FLOW_SDC = $(PROJECT_DIR)/constraints/sapote_nfe_flow.sdc
 export NFE_SRAM = $(SRAM)

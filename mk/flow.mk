@@ -8,7 +8,7 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/sky130hd/sapote_nfe/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) NUM_PLANES=$(NUM_PLANES)
 
-.PHONY: macros synth floorplan place flow-ci flow-report flow-check floorplan-check floorplan-check-case cts-trial early clean-flow
+.PHONY: macros synth floorplan place cts route finish flow-ci flow-report flow-check floorplan-check floorplan-check-case cts-trial early clean-flow
 
 PLATFORM_LEFS := $(addprefix $(FLOW_HOME)/platforms/sky130hd/lef/,sky130_fd_sc_hd.tlef sky130_fd_sc_hd_merged.lef)
 SRAM_VIEWS := $(FLOW_WORK)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -63,3 +63,13 @@ flow-ci: place flow-check floorplan-check floorplan-check-case early
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# Clock trees, routing and the final layout
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish

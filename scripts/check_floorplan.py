@@ -33,6 +33,12 @@ CLOCK_THROUGH = (
 )
 CLOCK_SINK = re.compile(r"__(s?df|s?ed)")
 
+# Scan flops, the flops of the clock controllers that stay off the chains, and synchroniser first stages
+SCAN_FLOP = re.compile(r"__s(ed)?df")
+CONTROLLER_FLOP = re.compile(r"^u_(core|nand)_occ\.")
+FIRST_STAGE = re.compile(r"sync\.stage\\\[0\\\]")
+DOMAIN_CLOCKS = ("core_clk", "nand_clk", "apb_clk")
+
 
 class Report:
     def __init__(self):
@@ -256,17 +262,89 @@ def check_clock_pins(report, design):
         report.item(verdict, "clock pins", f"{clock} at x = {x:.0f} um, centroid of {len(sinks)} sinks at x = {centroid:.0f} um")
 
 
+def scan_loads(design, outputs, net, end_pin):
+    """SCD pins and the scan output reached from a net, through buffers and delay cells."""
+    flops = []
+    reaches_end = False
+    pending = [net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in design["nets"].get(net, []):
+            master = design["components"].get(instance, ("",))[0]
+            if instance == "PIN" and pin == end_pin:
+                reaches_end = True
+            elif pin == "SCD":
+                flops.append(instance)
+            elif pin == "A" and CLOCK_THROUGH[0][0].search(master) and "X" in outputs.get(instance, {}):
+                pending.append(outputs[instance]["X"])
+    return flops, reaches_end
+
+
+def chain_walk(design, outputs, net, end_pin):
+    """Scan flops from a net to the scan output, in chain order."""
+    flops = []
+    seen = set()
+    while True:
+        following, reaches_end = scan_loads(design, outputs, net, end_pin)
+        if reaches_end and not following:
+            return flops, None
+        if len(following) != 1 or reaches_end:
+            return flops, f"{len(following)} scan loads on net {net}" + (" beside the scan output" if reaches_end else "")
+        flop = following[0]
+        if flop in seen:
+            return flops, f"loop at {flop}"
+        seen.add(flop)
+        flops.append(flop)
+        net = outputs.get(flop, {}).get("Q")
+        if net is None:
+            return flops, f"{flop} has no Q net"
+
+
 def check_scan(report, design, settings):
-    scan_data = {instance for pins in design["nets"].values() for instance, pin in pins if pin == "SCD"}
-    stitched = [name for name in design["pins"] if name.startswith("scan_in")
-                and any(instance != "PIN" and pin == "SCD" for net, pins in design["nets"].items() if ("PIN", name) in pins for instance, pin in pins)]
-    claimed = settings.get("SCAN_STITCH", "0") not in ("", "0")
-    if not scan_data:
-        verdict = "FAIL" if claimed else "SKIP"
-        report.item(verdict, "scan", "not yet stitched" + (", but SCAN_STITCH claims the chains" if claimed else ", chain count not checked"))
+    outputs = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            outputs.setdefault(instance, {})[pin] = net
+    scan_flops = {instance for instance, (master, *_) in design["components"].items() if SCAN_FLOP.search(master)}
+    if not any(pin == "SCD" for pins in design["nets"].values() for instance, pin in pins):
+        report.item("FAIL", "scan", "no scan flop has its SCD connected, so no chain is stitched")
         return
-    verdict = "PASS" if len(stitched) == SCAN_CHAINS else "FAIL"
-    report.item(verdict, "scan", f"{len(stitched)} chains from scan_in (target {SCAN_CHAINS})")
+    domain_of = {}
+    for clock in DOMAIN_CLOCKS:
+        for sink in clock_sinks(design, clock):
+            domain_of.setdefault(sink, set()).add(clock)
+
+    chains = {}
+    for index in range(SCAN_CHAINS):
+        start = next((net for net, pins in design["nets"].items() if ("PIN", f"scan_in[{index}]") in pins), None)
+        if start is None:
+            report.item("FAIL", "scan", f"scan_in[{index}] drives nothing")
+            continue
+        flops, fault = chain_walk(design, outputs, start, f"scan_out[{index}]")
+        if fault:
+            report.item("FAIL", "scan", f"chain {index} broken after {len(flops)} flops: {fault}")
+            continue
+        domains = set().union(*(domain_of.get(flop, {"none"}) for flop in flops)) if flops else {"none"}
+        verdict = "PASS" if len(domains) == 1 and "none" not in domains else "FAIL"
+        report.item(verdict, "scan", f"chain {index}: {len(flops)} flops, {' and '.join(sorted(domains))}")
+        if flops and FIRST_STAGE.search(flops[-1]):
+            report.item("FAIL", "scan", f"chain {index} ends on the synchroniser first stage {flops[-1]}")
+        chains[index] = (flops, domains)
+
+    chained = {flop for flops, _ in chains.values() for flop in flops}
+    left_out = sorted(flop for flop in scan_flops - chained if not CONTROLLER_FLOP.search(flop))
+    verdict = "PASS" if not left_out and len(chains) == SCAN_CHAINS else "FAIL"
+    report.item(verdict, "scan", f"{len(chains)} chains of {SCAN_CHAINS}, {len(chained)} flops chained, "
+                f"{len(left_out)} scan flops off every chain" + (f", first {left_out[0]}" if left_out else ""))
+    for clock in DOMAIN_CLOCKS:
+        lengths = [len(flops) for flops, domains in chains.values() if domains == {clock}]
+        if lengths:
+            verdict = "PASS" if max(lengths) - min(lengths) <= 1 else "FAIL"
+            report.item(verdict, "scan", f"{clock}: {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops")
 
 
 def synthesis_area(path):
