@@ -66,7 +66,9 @@ module nfe_tb_dram (
   int          write_latency = 8;
   int          ready_percent = 100;
   bit          out_of_order = 0;
+  bit          round_robin = 0;
   bit          hold_ar = 0;
+  bit          hold_r = 0;
   bit          hold_aw = 0;
   bit          hold_w = 0;
   bit          hold_b = 0;
@@ -127,6 +129,7 @@ module nfe_tb_dram (
   logic        w_last_held;
   bit          r_presenting = 0;
   int          r_id_presenting = 0;
+  int          r_id_previous = 0;
   bit          b_presenting = 0;
 
   function automatic void fail(input string message);
@@ -354,7 +357,8 @@ module nfe_tb_dram (
     ar_length_held = axi_arlen;
   endtask
 
-  // R channel, beats of one ID in order, IDs interleaved when out_of_order is set
+  // R channel. Beats of one ID stay in order, and IDs interleave at random
+  // (out_of_order) or one beat each in falling ID order (round_robin).
   task automatic step_read_data();
     int candidates [$];
     int chosen;
@@ -366,9 +370,14 @@ module nfe_tb_dram (
       for (int i = 0; i < 16; i++) begin
         if (read_queue[i].size() > 0 && read_queue[i][0].ready_cycle <= cycle) candidates.push_back(i);
       end
-      if (candidates.size() > 0 && chance()) begin
+      if (candidates.size() > 0 && !hold_r && chance()) begin
         if (out_of_order) begin
           chosen = candidates[$urandom_range(candidates.size() - 1)];
+        end else if (round_robin) begin
+          chosen = candidates[candidates.size() - 1];
+          foreach (candidates[k]) begin
+            if (candidates[k] < r_id_previous) chosen = candidates[k];
+          end
         end else begin
           chosen = candidates[0];
           oldest = read_queue[chosen][0].order;
@@ -388,6 +397,7 @@ module nfe_tb_dram (
         axi_rlast = (burst.beat == burst.length - 1);
         r_presenting = 1;
         r_id_presenting = chosen;
+        r_id_previous = chosen;
       end else begin
         axi_rvalid = 0;
       end

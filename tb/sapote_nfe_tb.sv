@@ -2062,12 +2062,14 @@ module sapote_nfe_tb;
     #(2us);
   endtask
 
-  // R5 and the erase confirm followed by CE high
+  // R5, the erase confirm followed by CE high, and fill reports that outlast the AXI traffic
   task automatic test_gating();
     logic [23:0] row;
+    logic [23:0] queued_row;
     longint confirm_cycle;
     longint low_cycle;
     longint high_cycle;
+    longint requests;
     fast_timing();
     t_prog = 100;
     t_bers = 600;
@@ -2130,6 +2132,45 @@ module sapote_nfe_tb;
       high_cycle = host.cycle;
       if (high_cycle - low_cycle < t_bers) fail($sformatf("erase on die %0d: busy for %0d cycles", trial, high_cycle - low_cycle));
     end
+
+    // Fill-ready of all eight planes at once
+    // R is held until every window has asked for its whole page and is then
+    // answered one beat per plane in turn, so all eight reports are still
+    // queued when the AXI side goes quiet. We poll status before any other
+    // command, because a command would wake the core again.
+    fill_cap = 0;
+    apb.write(REG_FILL_CTRL, 32'(fill_cap));
+    dram.round_robin = 1;
+    for (int trial = 0; trial < 2; trial++) begin
+      #(1.5us);
+      dram.hold_r = 1;
+      requests = dram.ar_count;
+      for (int die = 0; die < 4; die++) begin
+        page_read(die, make_row(die, 120 + 2 * trial, 5), 0, CMD_MULTI_PLANE_READ);
+        wait_ready(die);
+        page_read(die, make_row(die, 121 + 2 * trial, 5), 0, CMD_READ_CONFIRM);
+      end
+      host.finish();
+      while (dram.ar_count < requests + 128 && host.cycle < host.last_command_cycle + 4000) @(negedge core_clk);
+      if (dram.ar_count != requests + 128) fail($sformatf("eight planes: %0d read bursts", dram.ar_count - requests));
+      #(200ns);
+      dram.hold_r = 0;
+      wait (dram.outstanding_bursts.sum() == 0);
+      for (int die = 3; die >= 0; die--) begin
+        host.idle(die, T_WB_CYCLES);
+        host.status_poll(die, 0, '0, 8'h40, 8'h40, last_status, last_latency, 1000);
+        if (!last_status[STATUS_RDY]) fail($sformatf("eight planes, trial %0d: die %0d never ready", trial, die));
+      end
+      for (int die = 0; die < 4; die++) begin
+        row = make_row(die, 121 + 2 * trial, 5);
+        queued_row = make_row(die, 120 + 2 * trial, 5);
+        change_column_enhanced(die, row, page_bytes - 8);
+        read_check(die, die, row[19:0], page_bytes - 8, 4, $sformatf("eight planes, die %0d plane 1", die));
+        change_column_enhanced(die, queued_row, page_bytes - 8);
+        read_check(die, die, queued_row[19:0], page_bytes - 8, 4, $sformatf("eight planes, die %0d plane 0", die));
+      end
+    end
+    dram.round_robin = 0;
   endtask
 
   // ID, features, FFh, erase, log, registers
