@@ -4,12 +4,14 @@ SIGNOFF_CONFIG := signoff/sapote_nfe.toml
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: help test bench model occ-sim occ-sim-case xcheck xcheck-case clean
+.PHONY: help test bench model occ-sim occ-sim-case xcheck xcheck-case signoff clean
 
 help:
 	@echo "make test             CI: lock, design, bench and mutants, flow to global placement, early sign-off, floorplan check"
 	@echo "make bench            sign-off's design and bench checks only"
 	@echo "make place            ORFS through detailed placement"
+	@echo "make finish           ORFS through routing to the GDS"
+	@echo "make signoff          the GDS from a clean build, the full sign-off run and our own checks"
 	@echo "make model            Murphi models (outside CI)"
 	@echo "make occ-sim          clock controller pulse count in RTL"
 	@echo "make xcheck           four-state reset check in Icarus"
@@ -18,6 +20,10 @@ include mk/flow.mk
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Takes hours, so it stays outside CI. The steps and their logs are in build/signoff_all.
+signoff:
+	bash scripts/signoff_all.sh
 
 test:
 	bash scripts/ci_test.sh
@@ -53,3 +59,56 @@ xcheck-case:
 
 clean:
 	rm -rf build/flow build/signoff
+
+# Netlist checks: a pattern through every scan chain, and the clock controller pulses
+NETSIM_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+NETSIM_CASES := build/netsim/cases
+
+.PHONY: scan-shift scan-shift-case occ-netlist occ-netlist-case
+
+scan-shift:
+	bash scripts/scan_shift.sh $(NETSIM_NETLIST)
+
+# One chain cut at its input, and the APB clock mux held on apb_clk: each must fail on its own chain
+scan-shift-case:
+	rm -rf $(NETSIM_CASES)/scan
+	mkdir -p $(NETSIM_CASES)/scan
+	sed -f tests/cases/scan_chain3_cut.sed $(NETSIM_NETLIST) > $(NETSIM_CASES)/scan/chain3_cut.v
+	! cmp -s $(NETSIM_NETLIST) $(NETSIM_CASES)/scan/chain3_cut.v
+	! bash scripts/scan_shift.sh $(NETSIM_CASES)/scan/chain3_cut.v > $(NETSIM_CASES)/scan/chain3_cut.log 2>&1
+	grep -q "^SCAN FAIL chain 3 broken" $(NETSIM_CASES)/scan/chain3_cut.log
+	! grep -q "^SCAN FAIL chain [0-24-7]" $(NETSIM_CASES)/scan/chain3_cut.log
+	sed -f tests/cases/scan_apb_mux_held.sed $(NETSIM_NETLIST) > $(NETSIM_CASES)/scan/apb_mux_held.v
+	! cmp -s $(NETSIM_NETLIST) $(NETSIM_CASES)/scan/apb_mux_held.v
+	! bash scripts/scan_shift.sh $(NETSIM_CASES)/scan/apb_mux_held.v > $(NETSIM_CASES)/scan/apb_mux_held.log 2>&1
+	grep -q "^SCAN FAIL chain 7:" $(NETSIM_CASES)/scan/apb_mux_held.log
+	! grep -q "^SCAN FAIL chain [0-6]" $(NETSIM_CASES)/scan/apb_mux_held.log
+
+occ-netlist:
+	bash scripts/occ_netlist.sh $(NETSIM_NETLIST)
+
+# The NAND controller's gated branch held open: its pulse count must fail
+occ-netlist-case:
+	rm -rf $(NETSIM_CASES)/occ
+	mkdir -p $(NETSIM_CASES)/occ
+	sed -f tests/cases/occ_nand_gate_open.sed $(NETSIM_NETLIST) > $(NETSIM_CASES)/occ/nand_gate_open.v
+	! cmp -s $(NETSIM_NETLIST) $(NETSIM_CASES)/occ/nand_gate_open.v
+	! bash scripts/occ_netlist.sh $(NETSIM_CASES)/occ/nand_gate_open.v > $(NETSIM_CASES)/occ/nand_gate_open.log 2>&1
+	grep -qE "^OCC FAIL capture 0: .*nand gated [0-9]{2,}," $(NETSIM_CASES)/occ/nand_gate_open.log
+
+# Clock figures port to flop on the final layout, at every corner and mode
+.PHONY: clock-figures clock-figures-case idle-power
+
+clock-figures:
+	bash scripts/clock_figures.sh $(FLOW_RESULTS)/6_final.odb
+
+# One core_clk register behind four delay buffers: the check must fail and name it as latest
+clock-figures-case:
+	mkdir -p build/clkpow
+	! bash scripts/clock_figures.sh $(FLOW_RESULTS)/6_final.odb tests/cases/clock_late_register.tcl > build/clkpow/clock_case.log 2>&1
+	register=$$(sed -n 's/^CASE \(.*\) behind .*/\1/p' build/clkpow/clock_case.log); \
+	  test -n "$$register" && grep -F "latest $$register " build/clkpow/clock_case.log | grep -q " FAIL "
+
+# Standard-cell idle power against full load on the final netlist and its SPEF
+idle-power:
+	bash scripts/idle_power.sh $(FLOW_RESULTS)/6_final.v

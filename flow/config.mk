@@ -77,6 +77,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree_repair.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_hooks.tcl
+# Global routing does not clear its overflow on this floorplan (runs/route_trial.rst). The
+# first full pass routes with what is left, in a bounded number of rounds, so that every
+# later check has a layout to read. Its routing violations are listed as open items.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 8
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/antenna_repair.tcl
 
 # Reports

@@ -27,12 +27,27 @@ foreach clock $fast_clocks {
     [list $pin_x [expr {$core_bottom + 5}]]]
 }
 
+# Test clock and APB clock
+# scan_clk runs from its south pin to the muxes of both controllers and the APB mux, and
+# apb_clk to the APB mux. Each group of muxes gets its own buffer, with repeaters on the way.
+foreach port {scan_clk apb_clk} {
+  set groups [dict create]
+  foreach pin [net_loads $port] {
+    dict lappend groups [lindex [split [get_name [get_cells -of_objects $pin]] .] 0] $pin
+  }
+  dict for {group pins} $groups {
+    tap_buffer $port $pins $trunk_buffer ${port}_${group}
+  }
+}
+
 # Load-enable gates split by region
 # A gate that clocks flops across half the block would need a deep tree of its own, so
 # each gate gets copies until every copy has a small and compact group of sinks, and
 # every gate moves to the middle of its group.
-set gate_size 24
-set gate_reach 150
+# Every copy hangs on the free branch, which runs in idle too, so copies are kept few and
+# larger groups get a local tree behind their gate instead.
+set gate_size 64
+set gate_reach 300
 foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__*dlclkp*"] {
   if {[string match "*_occ.*" [get_name $gate]]} continue
   clone_gate $gate $gate_size $gate_reach

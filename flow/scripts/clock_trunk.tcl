@@ -104,13 +104,38 @@ proc partition {pins size reach} {
   return $done
 }
 
-# A buffer driving the given loads of a net, placed at their centroid unless a location is given
+# Where a net is driven from, a cell's output pin or a port
+proc driver_location {net} {
+  set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+  if {$driver ne ""} {
+    return [pin_location $driver]
+  }
+  set port [get_ports -quiet -of_objects [get_nets $net]]
+  set box [[[ord::get_db_block] findBTerm [get_name $port]] getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# A buffer driving the given loads of a net, placed at their centroid unless a location is given.
+# A wire longer than repeat_distance gets repeaters along the straight line from its driver, so
+# that no clock edge slows past the slew limit on the way.
+set ::repeat_distance 350.0
 proc tap_buffer {net pins cell name {location {}}} {
   if {$location eq {}} {
     set location [free_point {*}[centroid $pins]]
   }
+  lassign [driver_location $net] from_x from_y
   set buffer [insert_buffer -net $net -load_pins $pins -buffer_cell $cell -location $location \
     -buffer_name $name -net_name $name]
+  lassign $location to_x to_y
+  set repeats [expr {int((abs($to_x - $from_x) + abs($to_y - $from_y)) / $::repeat_distance)}]
+  set load [get_pins [get_name $buffer]/A]
+  for {set step $repeats} {$step > 0} {incr step -1} {
+    set fraction [expr {double($step) / ($repeats + 1)}]
+    set point [free_point [expr {$from_x + $fraction * ($to_x - $from_x)}] [expr {$from_y + $fraction * ($to_y - $from_y)}]]
+    set repeater [insert_buffer -net $net -load_pins $load -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+      -location $point -buffer_name ${name}_repeat$step -net_name ${name}_repeat$step]
+    set load [get_pins [get_name $repeater]/A]
+  }
   return [output_net $buffer X]
 }
 

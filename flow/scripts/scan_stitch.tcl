@@ -166,10 +166,13 @@ foreach clock $domains {
   }
 }
 
-# Clock gates that synthesis added have their test enable tied low, and take scan_en instead
+# Clock gates that synthesis added have their test enable tied low, and take scan_en instead.
+# The controllers' own gates keep theirs low, or a capture would start on a functional edge
+# that the gate let through during shift.
 set gates 0
 foreach inst [$block getInsts] {
   if {![string match "*sdlclkp*" [[$inst getMaster] getName]]} continue
+  if {[regexp $controller_pattern [$inst getName]]} continue
   set net [[$inst findITerm SCE] getNet]
   if {$net eq $scan_enable} continue
   set driver ""
