@@ -111,8 +111,10 @@ the run that covers it passes.
        centroids, trunks on met4 and met5. The stock tree of the trial
        missed (``core_clk`` 5.25 to 8.09 ns, skew 2.84 ns), so we build the
        trunk ourselves, keep each mux beside its gate and add no delay
-       buffers for balancing.
-     - clock tree trial (open)
+       buffers for balancing. The first full pass still missed (``core_clk``
+       5.97 ns, skew 2.29 ns at ss), because the core ends of the crossings
+       sit in the west strip.
+     - clock tree trial, ``make clock-figures`` (open)
    * - R14
      - Two columns of four SRAM rows did not fit the outline, nor five rows
        at ten planes.

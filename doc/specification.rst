@@ -640,6 +640,35 @@ taps. The gated and free branches are balanced only as far as skew needs,
 so no delay buffers are added for latency. The floorplan and the root
 placement stay as they are.
 
+The first full pass built this structure: repeaters every 350 um on the
+trunk wires, a strong buffer at each clock pin (also for ``scan_clk`` and
+``apb_clk``), copies of a load-enable gate only for groups of more than 64
+flops or wider than 300 um, and a local tree behind each gate that drives
+more than 16. It still misses both targets, measured by
+``scripts/clock_figures.sh`` on the tree stage's database with placement
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - First full pass, func
+     - ``core_clk`` insertion / skew
+     - ``nand_clk`` insertion / skew
+   * - ss
+     - 5.97 / 2.29 ns
+     - 4.35 / 1.51 ns
+   * - ff
+     - 2.37 / 0.97 ns
+     - 1.68 / 0.62 ns
+
+The latest ``core_clk`` sinks are the write rows of the data-out FIFO,
+which sit in the west strip beside the NAND logic, about 1.7 mm west and
+0.4 mm north of the controller. So the domain spans the whole die and no
+tree from its centroid reaches 3.5 ns. Moving the core ends of the
+crossings toward the array, or a second ``core_clk`` root near them, is the
+next step.
+
 Clocking
 ========
 
@@ -827,10 +856,28 @@ Modes and scan
        for the APB domain
 
 Scan uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by
-the flow after placement. Each domain gets a whole number of chains in
-proportion to its flops, and its chains are balanced by flop count. No chain
-mixes domains or ends on a synchroniser's first stage. The SRAMs are not on
-the chains, and their I/O registers are.
+the flow after global placement. Each domain starts with one chain, and each
+further chain goes to the domain whose chains are then longest, which keeps
+the longest chain as short as it can be. With 9,222 core flops, 5,074 NAND
+flops and 114 APB flops this gives four core chains of 2,305 flops, three
+NAND chains of 1,692 and one APB chain of 114, so a full shift takes 2,305
+``scan_clk`` cycles. Within a domain the flops are taken in the order of a
+Hilbert curve over the die and cut into equal slices, so each chain covers
+one compact region and neighbours on a chain are neighbours on the die. No
+chain mixes domains or ends on a synchroniser's first stage. The SRAMs are
+not on the chains, and their I/O registers are.
+
+The ten flops of each clock controller run on the functional clock in
+shift too, so they stay off the chains with their test inputs held low. The
+clock gates that synthesis puts on load enables take ``scan_en`` on their
+test enable, so every gated flop shifts. The controllers' own gates keep
+their test enable low, because a gate held open through shift would let a
+functional edge through at the start of a capture (the netlist pulse check
+counted three pulses per capture until this was so).
+
+The flow times the functional mode with ``scan_en`` left free. The shift path
+from each flop to its chain neighbour then runs under the same clock tree as
+the functional paths, and hold repair covers it.
 
 Floorplan
 =========

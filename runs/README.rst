@@ -99,3 +99,13 @@ without the SRAMs (2,276,308 um2 for eight).
      - not routed
      - n/a
      - ``route_trial.rst``
+   * - route-trial-2
+     - ``5403bc7``
+     - global route, stopped
+     - +0.004 after the tree (placement parasitics)
+     - 0.000
+     - +0.150
+     - 75,230 after three extra iterations; not cleared after 30
+     - not routed
+     - n/a
+     - ``route_trial.rst``

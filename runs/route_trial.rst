@@ -85,3 +85,8 @@ leaves after ten extra iterations (``-allow_congestion``) and bounds
 detailed routing at eight iterations. Its violations are open items. The
 floorplan itself, three SRAM columns whose channels carry every vertical
 wire between the rows, is what the next pass has to change.
+
+As a pointer for the next pass, the same quick global route on a placement
+with 200 um channels between the SRAM columns (100 um before, the strips
+narrowed to match) gave 59,866 units of overflow against 75,230, with met5
+overflow up from 1,270 to 8,395. Wider channels alone do not clear it.

@@ -31,12 +31,15 @@ foreach clock $fast_clocks {
 # scan_clk runs from its south pin to the muxes of both controllers and the APB mux, and
 # apb_clk to the APB mux. Each group of muxes gets its own buffer, with repeaters on the way.
 foreach port {scan_clk apb_clk} {
+  set pin_box [[[ord::get_db_block] findBTerm $port] getBBox]
+  set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set port_net [tap_buffer $port [net_loads $port] $trunk_buffer ${port}_port [list $pin_x [expr {$core_bottom + 5}]]]
   set groups [dict create]
-  foreach pin [net_loads $port] {
+  foreach pin [net_loads $port_net] {
     dict lappend groups [lindex [split [get_name [get_cells -of_objects $pin]] .] 0] $pin
   }
   dict for {group pins} $groups {
-    tap_buffer $port $pins $trunk_buffer ${port}_${group}
+    tap_buffer $port_net $pins $trunk_buffer ${port}_${group}
   }
 }
 
@@ -86,12 +89,14 @@ foreach clock $fast_clocks {
   }
 }
 
-# Nets behind the load-enable gates that still need a tree
+# Nets behind the load-enable gates that need a tree of their own
+# A gate drives up to 16 flops directly, and a larger group gets a local tree.
+set gate_drive 16
 set gate_nets {}
 foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__*dlclkp*"] {
   if {[string match "*_occ.*" [get_name $gate]]} continue
   set net [output_net $gate GCLK]
-  if {[llength [net_loads $net]] > $gate_size} {
+  if {[llength [net_loads $net]] > $gate_drive} {
     lappend gate_nets $net
   }
 }

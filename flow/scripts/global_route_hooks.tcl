@@ -5,3 +5,28 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3-met5 0.10
 source $::env(NFE_FLOW_DIR)/scripts/cell_padding.tcl
+
+# Clock nets route without the tree's non-default rules
+# With overflow left, global routing takes the rules off one clock net a round, ten iterations
+# each, and never ends on this floorplan. The clock nets keep their own layers.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Non-default rules taken off $ndr_nets nets"
+
+# Overflow allowed in every call
+# The stage's own incremental reroutes call global_route without -allow_congestion and stop
+# on the overflow that this floorplan leaves (GRT-0116), so each call gets the flag.
+if {[info commands stock_global_route] eq ""} {
+  rename global_route stock_global_route
+  proc global_route {args} {
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    stock_global_route {*}$args
+  }
+}
