@@ -81,7 +81,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_hooks.tcl
 # first full pass routes with what is left, in a bounded number of rounds, so that every
 # later check has a layout to read. Its routing violations are listed as open items.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 3
+export DETAILED_ROUTE_END_ITERATION = 1
 # Every incremental reroute under this overflow runs for half an hour or more (the one after
 # repair_design had not ended after 22 minutes), so the first pass leaves out the repairs on
 # global-route parasitics and antenna repair, both of which reroute incrementally.

@@ -1,6 +1,7 @@
-# OpenROAD-flow-scripts for sapote_nfe, through detailed placement
+# OpenROAD-flow-scripts for sapote_nfe
 
-FLOW_CORES ?= 6
+# Runs repeat exactly only at one thread count, so it is pinned here.
+FLOW_CORES ?= 8
 NUM_PLANES ?= 8
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/sapote_nfe/base
