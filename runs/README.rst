@@ -109,3 +109,13 @@ without the SRAMs (2,276,308 um2 for eight).
      - not routed
      - n/a
      - ``route_trial.rst``
+   * - full-1
+     - ``5403bc7`` (flow ``e440b5c``)
+     - GDS, routing stopped after one repair round
+     - -6.040 (func, ss); -8.208 (shift and capture, ss)
+     - -1,949 (func, ss)
+     - -0.239 (func, ss); -3.145 (shift, ss)
+     - 91,285 (kept)
+     - 78,697 (sign-off's checker)
+     - 1,110,106 with fill and taps
+     - ``first_full_pass.rst``

@@ -36,11 +36,24 @@ module nfe_tb_apb (
     $display("ERROR %0t ns apb: %s", $realtime, message);
   endfunction
 
+  // The first reset, from time zero, is judged only from its fourth clock edge on: a netlist
+  // starts in any state and has seen no reset edge yet. Later resets are judged at once.
+  bit reset_released = 0;
+  int reset_edges = 0;
+
+  always @(posedge rst_n) begin
+    reset_released = 1;
+  end
+
+  always @(posedge clk) begin
+    reset_edges <= rst_n ? 0 : (reset_edges < 4 ? reset_edges + 1 : 4);
+  end
+
   // Slave outputs while the APB domain is in reset, reported once per reset
   bit reset_reported = 0;
 
   always @(negedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n && (reset_released || reset_edges == 4)) begin
       if ((apb_pready || apb_pslverr || apb_prdata != 0) && !reset_reported) begin
         fail($sformatf("PREADY %0b PSLVERR %0b PRDATA %h during apb reset", apb_pready, apb_pslverr, apb_prdata));
         reset_reported = 1;

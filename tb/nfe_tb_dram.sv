@@ -283,6 +283,19 @@ module nfe_tb_dram (
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // The first reset, from time zero, is judged only from its fourth clock edge on: a netlist
+  // starts in any state and has seen no reset edge yet. Later resets are judged at once.
+  bit reset_released = 0;
+  int reset_edges = 0;
+
+  always @(posedge rst_n) begin
+    reset_released = 1;
+  end
+
+  always @(posedge clk) begin
+    reset_edges <= rst_n ? 0 : (reset_edges < 4 ? reset_edges + 1 : 4);
+  end
+
   // Master outputs while the fabric is in reset, reported once per reset
   bit reset_reported = 0;
 
@@ -290,7 +303,7 @@ module nfe_tb_dram (
   // reached the outputs
   always @(negedge clk) begin
     #(1ps);
-    if (!rst_n) begin
+    if (!rst_n && (reset_released || reset_edges == 4)) begin
       if ((axi_arvalid || axi_awvalid || axi_wvalid || axi_rready || axi_bready) && !reset_reported) begin
         fail($sformatf("ARVALID %0b AWVALID %0b WVALID %0b RREADY %0b BREADY %0b during core reset",
                        axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready));

@@ -74,11 +74,24 @@ module nfe_tb_nand (
     end
   end
 
+  // The first reset, from time zero, is judged only from its fourth clock edge on: a netlist
+  // starts in any state and has seen no reset edge yet. Later resets are judged at once.
+  bit reset_released = 0;
+  int reset_edges = 0;
+
+  always @(posedge rst_n) begin
+    reset_released = 1;
+  end
+
+  always @(posedge clk) begin
+    reset_edges <= rst_n ? 0 : (reset_edges < 4 ? reset_edges + 1 : 4);
+  end
+
   // Answers, with the fixed read latency
   always @(negedge clk) begin
     answer_t answer;
     if (!rst_n) begin
-      if (was_in_reset && (phy_rb_n != 4'h0 || phy_dq_out_valid)) begin
+      if (was_in_reset && (reset_released || reset_edges == 4) && (phy_rb_n != 4'h0 || phy_dq_out_valid)) begin
         fail("R/B# high or answer valid during nand reset");
       end
       read_requests.delete();

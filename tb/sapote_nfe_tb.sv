@@ -2594,9 +2594,20 @@ module sapote_nfe_tb;
     end
   endtask
 
-  // Interrupt while the APB domain is in reset
+  // Interrupt while the APB domain is in reset, from the fourth edge of the first reset on
+  bit apb_reset_released = 0;
+  int apb_reset_edges = 0;
+
+  always @(posedge apb_rst_n) begin
+    apb_reset_released = 1;
+  end
+
+  always @(posedge apb_clk) begin
+    apb_reset_edges <= apb_rst_n ? 0 : (apb_reset_edges < 4 ? apb_reset_edges + 1 : 4);
+  end
+
   always @(negedge apb_clk) begin
-    if (!apb_rst_n && apb_irq) fail("apb_irq high during apb reset");
+    if (!apb_rst_n && (apb_reset_released || apb_reset_edges == 4) && apb_irq) fail("apb_irq high during apb reset");
   end
 
   // A run that has gone wrong ends early, to keep failing runs short

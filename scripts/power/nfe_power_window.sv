@@ -8,7 +8,7 @@ module nfe_power_window;
   bit data_out_seen = 0;
 
   initial begin
-    // Verilator records the whole bench whatever the scope says, and the window script keeps the dut.
+    // The whole bench is recorded whatever the scope says, and the window script keeps the dut.
     if ($value$plusargs("saif=%s", file_name)) begin
       $dumpfile(file_name);
       $dumpvars(0, sapote_nfe_tb.dut);
