@@ -158,7 +158,14 @@ module nfe_nand_bank
     .overflow_clear(write_strobe && (word == REG_LOG_STATUS[9:2]) && write_data[8])
   );
 
-  assign log_pending = (log_count != 5'd0);
+  // The flag crosses to the APB side, so it leaves a flop and never the count's decode.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      log_pending <= 1'b0;
+    end else begin
+      log_pending <= (log_count != 5'd0);
+    end
+  end
 
   // Configuration out
   assign nand_config.t_r = time_used[0];
