@@ -949,6 +949,18 @@ Each SRAM's top edge is placed 0.8 um above a multiple of 6.9 um. Channel
 mouths get soft blockages where the placer would crowd them. Macro and pin
 placement are Tcl scripts that find the SRAMs and ports by query.
 
+The first full pass showed that this array cannot be routed at the size
+the design has grown to (92,800 cells against the 36,000 planned). Each
+SRAM obstructs met1 and met2 completely and met3 and met4 over 97% of its
+area, so only met5 crosses the array, and only east to west. Every
+vertical wire between the rows must pass through the two 100 um channels,
+and global routing left 91,285 units of overflow, mostly over the SRAMs
+(``runs/first_full_pass.rst``). Channels of 200 um removed only a fifth of
+it. The next floorplan puts the SRAMs in rows along the north and south
+edges, with a routing channel outside each row, so that the logic forms one
+band across the middle with every layer open. That change gets its own
+review before it is built.
+
 Power grid
 ----------
 
