@@ -159,7 +159,11 @@ Our own scripts on the same pass: ``make scan-shift`` passes (eight chains,
 2,433 shift cycles), ``make occ-netlist`` passes (two pulses per capture,
 none in shift), ``make clock-figures`` fails with the figures above,
 ``make floorplan-check`` passes, and each failing case fails as it should.
-IDLE_RECORD
+``make idle-power`` on the final netlist with its SPEF at tt gave 22.758 mW
+of standard-cell power in the idle run against 61.500 mW in the workload
+run, 37.0% against the limit of 14%, with activity on every pin. The
+NAND stream stays parked on a full data-out FIFO after the idle run's
+partial page read, and its busy flag keeps the nand_clk gate open.
 
 Diagnosis and next step
 -----------------------
