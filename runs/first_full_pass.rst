@@ -149,7 +149,7 @@ on the pass's database, side by side, with the results in
      - the bench judged outputs at time zero, before the first reset had acted; with that check moved to the fourth clock edge of the first reset, all 24 runs pass on both netlists from three random starts and from all ones
    * - drc, lvs
      - not finished
-     - the KLayout deck runs were still going after 60 minutes on the 248 MB GDS when the work stopped, so no result was read
+     - the deck runs on the 248 MB GDS were stopped unfinished after 37 minutes, when the work for this pass ended, so no result was read
    * - goals
      - error in the group run
      - the goals read the bench's figures, which only a run with the bench

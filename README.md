@@ -84,7 +84,7 @@ without a colon):
   and both pass the bench (24 of 24 gatesim runs from three random starts
   and from all ones). The next synthesis keeps state machines as written.
 * DRC and LVS: sign-off's deck runs were started on the pass's GDS and had
-  not finished when this work stopped, so they have no result yet.
+  were stopped unfinished after 37 minutes, so they have no result yet.
 * Mutants: 25 of 30 caught against a bar of 26; the five survivors change
   no function at the ports (`signoff/pending` gives each reason).
 * Sign-off ran one group of checks at a time on the first pass, not as one
