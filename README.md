@@ -83,7 +83,7 @@ without a colon):
   matched to the RTL. The synthesised and final netlists are proved equal,
   and both pass the bench (24 of 24 gatesim runs from three random starts
   and from all ones). The next synthesis keeps state machines as written.
-* DRC and LVS: sign-off's deck runs were started on the pass's GDS and had
+* DRC and LVS: sign-off's deck runs were started on the pass's GDS and
   were stopped unfinished after 37 minutes, so they have no result yet.
 * Mutants: 25 of 30 caught against a bar of 26; the five survivors change
   no function at the ports (`signoff/pending` gives each reason).
