@@ -8,7 +8,10 @@ plan was fixed before the RTL. Findings R1 to R16 are from the first
 review and S1 to S6 from the second. D1 to D5 are the design's own
 findings, made by the Murphi models and the first bench runs. The
 architecture changes that D1 to D5 and S2 to S6 brought have not yet had
-an independent review of their own. A serious finding stays open until
+an independent review of their own. F1 to F3 are from the review of the
+floorplan change after the first full pass, which moved the SRAMs from
+three columns in the middle of the die to two rows along its south and
+north edges. A serious finding stays open until
 the run that covers it passes.
 
 .. list-table::
@@ -219,6 +222,31 @@ the run that covers it passes.
      - A program is done once the responses still owed are no more than
        those issued after its mark.
      - program (B held across two programs on every plane)
+   * - F1
+     - With the SRAMs in two edge rows, the ``core_clk`` controller at its
+       flops' centroid (x about 1,910 um) puts 4.1 mm of trunk between the
+       pin and the farthest sink, about 5.0 ns of insertion at 350 um
+       repeater spacing against 3.5 ns.
+     - serious
+     - The controller sits in the band straight above its pin, on a
+       shortest path to every flop, the trunks repeat every 900 um, and
+       the early taps are padded to the latest one.
+     - ``make clock-figures`` on the routed layout
+   * - F2
+     - ``nand_clk`` entering through the south row's middle gap puts 928 um
+       more wire ahead of its controller than the west end gap.
+     - serious
+     - Each clock pin takes the free spot in a south gap nearest its
+       domain's centroid, which for ``nand_clk`` is the west end gap.
+     - ``make floorplan-check`` (clock pins)
+   * - F3
+     - Ten planes do not fit in two rows: a row of five SRAMs needs at
+       least 3,655 um against a core of at most 3,435 um.
+     - serious
+     - The block is built at eight planes. Ten planes would need a short
+       third row at the east end of the band, which the macro script does
+       not build. It stops with an error instead of overlapping macros.
+     - macro placement at ten planes (stops)
 
 The program and column runs pass at the drain rate and refetch latency
 given above, so R1 and R4 are closed. R13 stays open until a clock tree

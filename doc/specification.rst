@@ -918,48 +918,51 @@ almost three times the cell count grew the core by only 11%.
 Placement
 ---------
 
-* The west strip, about 400 um wide, holds the ``nand_clk`` domain, packed
-  around the PHY pins at mid height of the west edge.
-* The centre holds the SRAMs in three columns of 683 um with vertical
-  channels of about 100 um between them. Eight planes take three rows, with
-  one slot left for logic. Six planes take two rows and ten take four.
-* Rows alternate R0 and MX. A macro has its port 0 pins on the bottom edge
-  and its port 1 pins on the top edge, so the port 1 edges of rows 0 and 1
-  face one channel and the port 0 edges of rows 1 and 2 face the next.
-  Horizontal channels are at least 80 um, and each window's logic sits in
-  the channel beside its SRAM's pins.
-* The east strip holds the host engine, the injector and the AXI
-  registers, with the AXI pins along the middle of the east edge.
-* The south band holds the APB pins and logic below the west strip, and the
-  clock and scan pins.
+The SRAMs stand in two rows along the south and north core edges, and all
+logic sits in one band between them. An SRAM blocks met1 to met3 and most
+of met4, so a net between two logic regions on opposite sides of an SRAM
+must go around it. With the band, no such net exists: every unit reaches
+every other one over all five layers.
 
-At eight planes the three columns and their channels take
-3 x 683 + 2 x 100 = 2,250 um of the 3,146 um core width, which leaves about
-500 um for the east strip beside the 400 um west strip. Three rows take
-1,250 um of SRAM height and two channels 160 um, which leaves about 680 um
-of the 2,094 um core height for the south band and the top edge. Two
-columns of four rows would need 1,966 um of height with their channels and
-leave about 130 um for the south band, so we do not stack the SRAMs four
-high. At six planes the outline
-shrinks to about 2.6 x 1.75 mm, and the two side strips share only about
-380 um. That is the tightest of the accepted sizes, and the floorplan run at
-6, 8 and 10 planes checks that the macros are legal.
+* Each row holds four SRAMs, the two planes of a die in one column (even
+  plane south). Columns start 60 um from the west core edge and keep 60 um
+  between them, except the middle gap of about 158 um.
+* The south row is R0 and the north row MX, so each read port (port 1, on
+  the macro's top edge) faces the band. The read data is registered at once
+  beside the macro, so the half-cycle read path stays short.
+* The write port (port 0) faces the core edge. Its nets run through the
+  gaps and along an outer strip of about 55 um between each row and its core
+  edge. Soft blockages cover the gaps and strips, so the placer leaves them
+  to the wires.
+* The NAND side packs around the PHY pins at mid height of the west edge,
+  and the host engine, injector and AXI registers around the AXI pins at
+  mid height of the east edge. Each window's logic lies along its SRAM's
+  read edge.
+* The APB pins enter through the middle gap of the south row, and the
+  reset, test and scan pins through the gap east of it. Each clock pin
+  takes the free spot in a gap nearest the middle of its flops' x range,
+  and its controller sits in the band straight above the pin.
 
-Each SRAM's top edge is placed 0.8 um above a multiple of 6.9 um. Channel
-mouths get soft blockages where the placer would crowd them. Macro and pin
-placement are Tcl scripts that find the SRAMs and ports by query.
+The sizes at eight planes follow from the macro. Four SRAMs and five gaps
+take 4 x 683.1 + 4 x 60 + 158 = 3,131 um, the core width. Each row takes
+416.5 um of height and its strip about 55 um, so the band is
+2,086 - 2 x 471.5 = 1,143 um high and 3.58 mm2 in area. The cells take
+0.69 mm2 after synthesis, so the band starts at about 19% density and leaves
+room for the tree, repair and the placer's spreading. At six planes the
+rows hold three SRAMs each, and at ten they would need 3.7 mm of width,
+more than the core has, so ten planes would need a third row or a wider
+outline.
 
-The first full pass showed that this array cannot be routed at the size
-the design has grown to (92,800 cells against the 36,000 planned). Each
-SRAM obstructs met1 and met2 completely and met3 and met4 over 97% of its
-area, so only met5 crosses the array, and only east to west. Every
-vertical wire between the rows must pass through the two 100 um channels,
-and global routing left 91,285 units of overflow, mostly over the SRAMs
-(``runs/first_full_pass.rst``). Channels of 200 um removed only a fifth of
-it. The next floorplan puts the SRAMs in rows along the north and south
-edges, with a routing channel outside each row, so that the logic forms one
-band across the middle with every layer open. That change gets its own
-review before it is built.
+Each SRAM's top edge is placed 0.8 um above a multiple of 6.9 um, on which
+SRAM rows have routed. Macro and pin placement are Tcl scripts that find the
+SRAMs and ports by query.
+
+The first full pass used the plan's array of three columns in the middle of
+the die. Each SRAM obstructs met1 and met2 completely and met3 and met4 over
+97% of its area, so only met5 crossed the array, and only east to west.
+Global routing left 91,285 units of overflow, mostly over the SRAMs
+(``runs/first_full_pass.rst``), and channels of 200 um removed only a fifth
+of it. That result moved the SRAMs to the edges.
 
 Power grid
 ----------

@@ -77,17 +77,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree_repair.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_hooks.tcl
-# Global routing does not clear its overflow on this floorplan (runs/route_trial.rst). The
-# first full pass routes with what is left, in a bounded number of rounds, so that every
-# later check has a layout to read. Its routing violations are listed as open items.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 1
-# Every incremental reroute under this overflow runs for half an hour or more (the one after
-# repair_design had not ended after 22 minutes), so the first pass leaves out the repairs on
-# global-route parasitics and antenna repair, both of which reroute incrementally.
-export SKIP_INCREMENTAL_REPAIR = 1
-export SKIP_ANTENNA_REPAIR = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Overflow is allowed so that a layout always reaches the checks, which then report it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Antenna repair after global routing, with the ratio margin set in the hook, and two rounds
+# after detailed routing for what is left.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # Reports
 export SKIP_REPORT_METRICS = 1

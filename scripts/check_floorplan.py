@@ -11,9 +11,10 @@ UTILIZATION_PCT = 45.0
 UTILIZATION_TOLERANCE_PCT = 1.0
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.02
-COLUMN_CHANNEL_MIN_UM = 90.0
-ROW_CHANNEL_MIN_UM = 80.0
-TAP_ROW_MIN_UM = 14.0
+SRAM_ROWS = 2
+SRAM_GAP_MIN_UM = 59.5
+OUTER_STRIP_MIN_UM = 45.0
+BAND_MIN_UM = 800.0
 SRAM_TOP_GRID_UM = 6.9
 SRAM_TOP_OFFSET_UM = 0.8
 CLOCK_PIN_TOLERANCE_UM = 50.0
@@ -160,35 +161,37 @@ def check_macros(report, design, size, planes):
     report.item(verdict, "macros", f"{len(srams)} SRAMs for {planes} planes")
 
     row_bottoms = sorted({round(y, 3) for x, y, orientation, name in srams})
-    column_lefts = sorted({round(x, 3) for x, y, orientation, name in srams})
     faults = []
+    if len(row_bottoms) != SRAM_ROWS:
+        faults.append(f"{len(row_bottoms)} rows of SRAMs, not {SRAM_ROWS}")
     for x, y, orientation, name in srams:
         row = row_bottoms.index(round(y, 3))
-        expected = "N" if row % 2 == 0 else "FS"
+        expected = "N" if row == 0 else "FS"
         if orientation != expected:
             faults.append(f"{name} in row {row} is {orientation}, not {expected}")
         offset = (y + sram_height - SRAM_TOP_OFFSET_UM) / SRAM_TOP_GRID_UM
         if abs(offset - round(offset)) * SRAM_TOP_GRID_UM > 0.005:
             faults.append(f"{name} top edge {y + sram_height:.3f} um is off the 6.9 um grid plus 0.8 um")
-        for gap, side in ((x - left, "west"), (right - x - sram_width, "east"), (y - bottom, "south"), (top - y - sram_height, "north")):
-            if gap < -0.001:
-                faults.append(f"{name} lies outside the core on its {side} side")
-            elif 0.001 < gap < TAP_ROW_MIN_UM:
-                faults.append(f"{name} leaves {gap:.2f} um to the core edge on its {side} side, too short for taps")
-    for first, second in zip(row_bottoms, row_bottoms[1:]):
-        channel = second - first - sram_height
-        if channel < ROW_CHANNEL_MIN_UM:
-            faults.append(f"row channel of {channel:.1f} um above y = {first:.1f} um")
-    for first, second in zip(column_lefts, column_lefts[1:]):
-        channel = second - first - sram_width
-        if channel < COLUMN_CHANNEL_MIN_UM:
-            faults.append(f"column channel of {channel:.1f} um east of x = {first:.1f} um")
+        if row == 0 and y - bottom < OUTER_STRIP_MIN_UM:
+            faults.append(f"{name} leaves {y - bottom:.1f} um to the south core edge")
+        if row == len(row_bottoms) - 1 and top - y - sram_height < OUTER_STRIP_MIN_UM:
+            faults.append(f"{name} leaves {top - y - sram_height:.1f} um to the north core edge")
+    for row_bottom in row_bottoms:
+        lefts = sorted(x for x, y, orientation, name in srams if round(y, 3) == row_bottom)
+        edges = [left] + [edge for x in lefts for edge in (x, x + sram_width)] + [right]
+        for first, second in zip(edges[0::2], edges[1::2]):
+            if second - first < SRAM_GAP_MIN_UM:
+                faults.append(f"gap of {second - first:.1f} um at x = {first:.1f} um in the row at y = {row_bottom:.1f} um")
+    if len(row_bottoms) == SRAM_ROWS:
+        band = row_bottoms[1] - row_bottoms[0] - sram_height
+        if band < BAND_MIN_UM:
+            faults.append(f"logic band of {band:.1f} um between the rows")
     for index, (x, y, orientation, name) in enumerate(srams):
         for other_x, other_y, other_orientation, other in srams[index + 1:]:
             if abs(x - other_x) < sram_width and abs(y - other_y) < sram_height:
                 faults.append(f"{name} overlaps {other}")
     report.item("FAIL" if faults else "PASS", "macros",
-                f"{len(row_bottoms)} rows, {len(column_lefts)} columns, R0 and MX by row, channels and edges" +
+                f"{len(row_bottoms)} rows along the south and north edges, R0 south and MX north, gaps and strips" +
                 ("" if not faults else ": " + "; ".join(faults)))
 
 
@@ -247,7 +250,21 @@ def clock_sinks(design, clock):
     return sinks
 
 
-def check_clock_pins(report, design):
+def south_gaps(design, sram_width):
+    """Intervals of the south edge that no SRAM of the south row covers."""
+    left, bottom, right, top = core_area(design)
+    srams = [(x, y) for master, x, y, orientation in design["components"].values() if master == SRAM]
+    if not srams:
+        return [(left, right)]
+    south = min(y for x, y in srams)
+    lefts = sorted(x for x, y in srams if abs(y - south) < 0.001)
+    edges = [left] + [edge for x in lefts for edge in (x, x + sram_width)] + [right]
+    return list(zip(edges[0::2], edges[1::2]))
+
+
+def check_clock_pins(report, design, sram_width):
+    # A clock pin sits in a gap of the south SRAM row, as near the middle of its sinks' x range as a gap allows.
+    gaps = south_gaps(design, sram_width)
     for clock in CLOCKS:
         if clock not in design["pins"]:
             report.item("FAIL", "clock pins", f"{clock} has no pin")
@@ -256,10 +273,15 @@ def check_clock_pins(report, design):
         if not sinks:
             report.item("FAIL", "clock pins", f"{clock} reaches no flop through buffers, gates and muxes")
             continue
-        centroid = sum(design["components"][sink][1] for sink in sinks) / len(sinks)
+        xs = sorted(design["components"][sink][1] for sink in sinks)
+        cut = len(xs) // 50
+        middle = (xs[cut] + xs[-1 - cut]) / 2
         x = design["pins"][clock][0]
-        verdict = "PASS" if abs(x - centroid) <= CLOCK_PIN_TOLERANCE_UM and pin_edge(design, clock) == "south" else "FAIL"
-        report.item(verdict, "clock pins", f"{clock} at x = {x:.0f} um, centroid of {len(sinks)} sinks at x = {centroid:.0f} um")
+        nearest = min(max(first - middle, 0.0, middle - second) for first, second in gaps)
+        in_gap = any(first <= x <= second for first, second in gaps)
+        verdict = "PASS" if in_gap and abs(x - middle) <= nearest + CLOCK_PIN_TOLERANCE_UM and pin_edge(design, clock) == "south" else "FAIL"
+        report.item(verdict, "clock pins", f"{clock} at x = {x:.0f} um, middle of {len(sinks)} sinks at x = {middle:.0f} um, nearest gap {nearest:.0f} um from it" +
+                    ("" if in_gap else ", pin under an SRAM"))
 
 
 def scan_loads(design, outputs, net, end_pin):
@@ -375,7 +397,7 @@ def main():
     check_supply_layers(report, design)
     check_macros(report, design, sram_size(args.lef), args.planes)
     check_pins(report, design)
-    check_clock_pins(report, design)
+    check_clock_pins(report, design, sram_size(args.lef)[0])
     check_scan(report, design, settings)
 
     print(f"floorplan check: {'FAIL' if report.failed else 'PASS'}, {report.failed} failed")

@@ -1,4 +1,6 @@
-# Each clock pin moves under the centroid of its flops, as placed, and its controller sits at the pin
+# Each clock pin moves below the middle of its flops as near as the south gaps allow, and its controller sits above the pin
+source $::env(NFE_FLOW_DIR)/scripts/sram_array.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
@@ -19,18 +21,35 @@ proc south_pins {skip} {
   return $centres
 }
 
-# The first x at or east of the target that keeps 2 um from every other south pin
+# The x nearest the target in a gap of the south SRAM row that keeps 2 um from every other south pin
 proc free_south_x {clock target} {
-  set taken [lsort -real [south_pins $clock]]
-  set x $target
-  foreach centre $taken {
-    if {abs($centre - $x) < 2.0} {
-      set x [expr {$centre + 2.0}]
+  set array [sram_array [llength [sram_instances]]]
+  set block [ord::get_db_block]
+  set left [to_microns [[$block getCoreArea] xMin]]
+  set right [to_microns [[$block getCoreArea] xMax]]
+  set width [dict get $array width]
+  set taken [south_pins $clock]
+  set best {}
+  foreach column_left [concat [dict get $array column_x] $right] {
+    for {set x [expr {$left + 5}]} {$x <= $column_left - 5} {set x [expr {$x + 0.5}]} {
+      set clear 1
+      foreach centre $taken {
+        if {abs($centre - $x) < 2.0} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear && ($best eq {} || abs($x - $target) < abs($best - $target))} {
+        set best $x
+      }
     }
+    set left [expr {$column_left + $width}]
   }
-  return $x
+  return $best
 }
 
+# Each pin aims at the middle of its flops' x range, which gives the shortest way to the
+# farthest flop. The range leaves out the outer 2% on each side.
 # scan_clk is no clock under the functional constraints, but in shift it reaches every flop.
 foreach name {core_clk nand_clk apb_clk scan_clk} {
   if {$name eq "scan_clk"} {
@@ -39,17 +58,20 @@ foreach name {core_clk nand_clk apb_clk scan_clk} {
     set flops [all_registers -clock [get_clocks $name] -cells]
   }
   if {![llength $flops]} continue
-  set sum 0.0
+  set xs {}
   foreach flop $flops {
-    set inst [sta::sta_to_db_inst $flop]
-    set box [$inst getBBox]
-    set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set box [[sta::sta_to_db_inst $flop] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   }
-  set centroid [expr {$sum / [llength $flops]}]
-  set x [free_south_x $name [expr {min(max($centroid, 20.0), $die_width - 20.0)}]]
+  set xs [lsort -real $xs]
+  set cut [expr {[llength $xs] / 50}]
+  set low [lindex $xs $cut]
+  set high [lindex $xs end-$cut]
+  set middle [expr {($low + $high) / 2}]
+  set x [free_south_x $name $middle]
   place_pin -pin_name $name -layer met2 -location [list $x 0] \
     -pin_size {0.28 2.0} -force_to_die_boundary
-  puts "Clock pin $name at x = [format %.1f $x] um, centroid of [llength $flops] flops at [format %.1f $centroid] um"
+  puts "Clock pin $name at x = [format %.1f $x] um, [llength $flops] flops from [format %.1f $low] to [format %.1f $high] um"
 }
 
 # Controllers beside their pins

@@ -17,14 +17,19 @@ foreach clock $fast_clocks {
 }
 
 # Port buffers
-# The outside driver is a buf_2, too weak for the wire from the south edge up to the
-# controller, so a strong buffer takes the port net over just inside the core.
+# The outside driver is a buf_2, too weak for the wire from the south edge, so a strong buffer
+# takes the port net over just inside the core. A second one sits beside the controller, with
+# repeaters on the way from the pin.
 set port_nets {}
 set core_bottom [microns [[[ord::get_db_block] getCoreArea] yMin]]
 foreach clock $fast_clocks {
-  set pin_x [lindex [dict get $controllers $clock] 0]
-  dict set port_nets $clock [tap_buffer $clock [net_loads $clock] $trunk_buffer ${clock}_port \
+  set pin_box [[[ord::get_db_block] findBTerm $clock] getBBox]
+  set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set port_net [tap_buffer $clock [net_loads $clock] $trunk_buffer ${clock}_port \
     [list $pin_x [expr {$core_bottom + 5}]]]
+  lassign [dict get $controllers $clock] controller_x controller_y
+  dict set port_nets $clock [tap_buffer $port_net [net_loads $port_net] $trunk_buffer ${clock}_root \
+    [list [expr {$controller_x - 10}] $controller_y]]
 }
 
 # Test clock and APB clock
@@ -64,6 +69,7 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__*dlc
 set flop_leaf 100
 set gate_leaf 16
 set tap_nets {}
+set domain_taps {}
 foreach clock $fast_clocks {
   foreach gate [get_cells -of_objects [net_loads [dict get $port_nets $clock]]] {
     if {![string match "*sdlclkp*" [get_property $gate ref_name]]} continue
@@ -81,12 +87,19 @@ foreach clock $fast_clocks {
       }
     }
     set leaves [split_trunk $branch $flops $trunk_buffer $tap_buffer ${branch}_flops $flop_leaf $launch]
+    set gate_taps {}
     if {[llength $gates]} {
-      split_trunk $branch $gates $trunk_buffer $trunk_buffer ${branch}_gates $gate_leaf $launch
+      set gate_taps [split_trunk $branch $gates $trunk_buffer $trunk_buffer ${branch}_gates $gate_leaf $launch]
     }
     puts "$branch: [llength $flops] flops and SRAM pins in [llength $leaves] taps, [llength $gates] gates"
     lappend tap_nets {*}$leaves
+    dict lappend domain_taps $clock {*}$leaves {*}$gate_taps
   }
+}
+
+# Taps balanced within each domain
+foreach clock $fast_clocks {
+  balance_taps [dict get $domain_taps $clock] sky130_fd_sc_hd__clkbuf_8 0.2
 }
 
 # Nets behind the load-enable gates that need a tree of their own

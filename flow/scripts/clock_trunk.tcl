@@ -116,9 +116,10 @@ proc driver_location {net} {
 }
 
 # A buffer driving the given loads of a net, placed at their centroid unless a location is given.
-# A wire longer than repeat_distance gets repeaters along the straight line from its driver, so
-# that no clock edge slows past the slew limit on the way.
-set ::repeat_distance 350.0
+# A wire longer than repeat_distance gets repeaters along the straight line from its driver.
+# At the slow corner a clkbuf_16 stage costs about 0.93 ns a millimetre at 350 um spacing and
+# 0.48 ns at 1 mm, with 0.26 ns of slew, so the trunks take long stages.
+set ::repeat_distance 900.0
 proc tap_buffer {net pins cell name {location {}}} {
   if {$location eq {}} {
     set location [free_point {*}[centroid $pins]]
@@ -209,19 +210,23 @@ proc controller_cells {port} {
   return [concat $flops $pairs]
 }
 
-# Moves the controller of a clock to its domain centroid, straight above the clock pin
+# Moves the controller of a clock into the logic band, straight above its pin
+# There it lies on a shortest path from the pin to every flop of the band, so that no sink
+# pays for a detour through the domain's centroid. Skew is balanced at the taps.
 proc place_controller {port} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set flops [all_registers -clock [get_clocks $port] -cells]
-  set sum 0.0
-  foreach flop $flops {
-    set box [[sta::sta_to_db_inst $flop] getBBox]
-    set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set core [$block getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set band_bottom [$core yMin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] < $middle} {
+      set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax])}]
+    }
   }
   set pin_box [[$block findBTerm $port] getBBox]
   set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-  lassign [free_point $x [expr {$sum / [llength $flops]}]] x y
+  set y [expr {[microns $band_bottom] + 10}]
 
   set cells [controller_cells $port]
   set offset 0.0
@@ -233,4 +238,45 @@ proc place_controller {port} {
   }
   puts [format "Controller of %s: %d cells at (%.1f, %.1f) um" $port [llength $cells] $x $y]
   return [list $x $y]
+}
+
+# Pads the early taps of a domain with buffers, up to the latest tap's arrival at the slow corner.
+# The trunks fan out from the controller over very different lengths, and the tree builder
+# balances only below each tap. Two rounds, since a padding buffer's delay depends on its load.
+proc balance_taps {nets cell step} {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  set added 0
+  for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    set inputs {}
+    set latest 0.0
+    foreach net $nets {
+      set driver [get_pins -quiet -of_objects [get_nets -quiet $net] -filter "direction == output"]
+      if {$driver eq ""} {
+        utl::error FLW 902 "Tap net $net has no driver"
+      }
+      set input [get_pins [get_name [get_cells -of_objects $driver]]/A]
+      if {$input eq ""} {
+        utl::error FLW 903 "No input pin found for driver [get_full_name $driver] of $net"
+      }
+      set arrival [get_property $input arrival_max_rise]
+      lappend inputs [list $input $arrival]
+      set latest [expr {max($latest, $arrival)}]
+    }
+    foreach entry $inputs {
+      lassign $entry input arrival
+      set count [expr {int(($latest - $arrival) / $step)}]
+      for {set index 0} {$index < $count} {incr index} {
+        set name [string map {/ _ . _ [ _ ] _} [get_full_name $input]]_pad${round}_$index
+        set buffer [insert_buffer -load_pins $input -buffer_cell $cell \
+          -location [pin_location $input] -buffer_name $name -net_name $name]
+        set input [get_pins [get_name $buffer]/A]
+        incr added
+      }
+    }
+    puts [format "Tap balance round %d: latest tap at %.3f ns, %d padding buffers so far" $round $latest $added]
+  }
+  unset_propagated_clock [all_clocks]
+  return $added
 }

@@ -1,12 +1,11 @@
-# SRAM placement in three columns, rows alternating R0 and MX
+# SRAM placement in two rows along the south and north edges, read ports facing the logic band
 source $::env(NFE_FLOW_DIR)/scripts/sram_array.tcl
 
 set srams [sram_instances]
 set array [sram_array [llength $srams]]
 
 # Slots in plane order
-# An MX row puts port 1 at the bottom, so rows 0 and 1 share the port 1 channel and
-# rows 1 and 2 the port 0 channel.
+# R0 puts the read port on the top edge, so the south row is R0 and the north row MX.
 foreach sram $srams slot [dict get $array slots] {
   lassign $slot row column
   set x [lindex [dict get $array column_x] $column]
@@ -16,33 +15,28 @@ foreach sram $srams slot [dict get $array slots] {
   puts "SRAM [$sram getName]: row $row, column $column, ($x, $y) $orientation"
 }
 
-# Soft blockages at the channel mouths
-# Without them the placer fills the channel ends with logic and global routing overflows there.
+# Soft blockages over the gaps and outer strips
+# They carry the write ports' nets around each SRAM. Without blockages the placer fills them
+# with logic and global routing overflows at their mouths.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [to_microns [$core xMin]]
+set core_right [to_microns [$core xMax]]
+set core_bottom [to_microns [$core yMin]]
+set core_top [to_microns [$core yMax]]
 set width [dict get $array width]
 set height [dict get $array height]
 set column_x [dict get $array column_x]
-set row_y [dict get $array row_y]
-set array_bottom [lindex $row_y 0]
-set array_top [expr {[lindex $row_y end] + $height}]
-set depth 100.0
 
-for {set column 0} {$column < [llength $column_x] - 1} {incr column} {
-  set x1 [expr {[lindex $column_x $column] + $width}]
-  set x2 [lindex $column_x [expr {$column + 1}]]
-  create_blockage -region [list $x1 $array_bottom $x2 [expr {$array_bottom + $depth}]] -soft
-  create_blockage -region [list $x1 [expr {$array_top - $depth}] $x2 $array_top] -soft
-}
-
-set array_left [dict get $array left]
-set array_right [dict get $array right]
-for {set row 0} {$row < [llength $row_y] - 1} {incr row} {
-  set y1 [expr {[lindex $row_y $row] + $height}]
-  set y2 [lindex $row_y [expr {$row + 1}]]
-  create_blockage -region [list $array_left $y1 [expr {$array_left + $depth}] $y2] -soft
-  create_blockage -region [list [expr {$array_right - $depth}] $y1 $array_right $y2] -soft
-  for {set column 0} {$column < [llength $column_x] - 1} {incr column} {
-    set x1 [expr {[lindex $column_x $column] + $width}]
-    set x2 [lindex $column_x [expr {$column + 1}]]
-    create_blockage -region [list $x1 $y1 $x2 $y2] -soft
+foreach y [dict get $array row_y] {
+  set x1 $core_left
+  foreach x2 [concat $column_x $core_right] {
+    create_blockage -region [list $x1 $y $x2 [expr {$y + $height}]] -soft
+    set x1 [expr {$x2 + $width}]
   }
 }
+
+set south_row [lindex [dict get $array row_y] 0]
+set north_top [expr {[lindex [dict get $array row_y] 1] + $height}]
+create_blockage -region [list $core_left $core_bottom $core_right $south_row] -soft
+create_blockage -region [list $core_left $north_top $core_right $core_top] -soft

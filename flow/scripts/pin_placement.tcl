@@ -11,9 +11,10 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set middle [expr {$die_height / 2}]
 
-# Edge length for a group of pins 1 um apart, with half again for the placer to choose from
+# Edge length for a group of pins, one slot each
+# A slot is three met2 tracks (1.38 um) with the placer's 1 um minimum distance.
 proc span {pins} {
-  return [expr {1.5 * [llength $pins] + 10}]
+  return [expr {1.4 * [llength $pins] + 4}]
 }
 
 proc port_names {pattern} {
@@ -26,15 +27,17 @@ proc port_names {pattern} {
   return [lsort -dictionary $names]
 }
 
-# Clock pins, below the planned centre of each domain
-# These are first guesses. After global placement each pin moves under the centroid of its flops.
+# South pins go into the gaps of the south SRAM row, and nand_clk into the west end gap.
+# These are first guesses. After global placement each clock pin moves as near the centroid of
+# its flops as the gaps allow.
 set array [sram_array [llength [sram_instances]]]
-set west_strip_centre [expr {($core_left + [dict get $array left]) / 2}]
+lassign [dict get $array middle_gap] gap_left gap_right
+set gap_centre [expr {($gap_left + $gap_right) / 2}]
 set clock_guess [dict create \
-  core_clk [expr {$die_width / 2}] \
-  scan_clk [expr {$die_width / 2 + 40}] \
-  nand_clk $west_strip_centre \
-  apb_clk [expr {$west_strip_centre + 60}]]
+  apb_clk [expr {$gap_left + 4}] \
+  core_clk [expr {$gap_right - 8}] \
+  scan_clk [expr {$gap_right - 4}] \
+  nand_clk [expr {$core_left + [dict get $array gap] / 2}]]
 dict for {clock x} $clock_guess {
   place_pin -pin_name $clock -layer met2 -location [list $x 0] \
     -pin_size {0.28 2.0} -force_to_die_boundary
@@ -54,15 +57,15 @@ set_io_pin_constraint -region right:[expr {$middle - $axi_span / 2}]-[expr {$mid
   -pin_names $axi_pins
 set_io_pin_constraint -group -order -pin_names $axi_pins
 
-# APB, south edge under the west strip
+# APB in the middle gap, then resets, test controls and scan in the next gap east
 set apb_pins [concat [port_names apb_p*] apb_irq]
-set apb_start [expr {$core_left + 20}]
+set apb_start [expr {$gap_centre - [span $apb_pins] / 2}]
 set_io_pin_constraint -region bottom:$apb_start-[expr {$apb_start + [span $apb_pins]}] -pin_names $apb_pins
 set_io_pin_constraint -group -order -pin_names $apb_pins
 
-# Resets, test controls and scan, south edge east of the APB pins
 set test_pins [concat [port_names *_rst_n] test_mode scan_en [port_names scan_in*] [port_names scan_out*]]
-set test_start [expr {$apb_start + [span $apb_pins] + 10}]
+set east_gap_centre [expr {$gap_right + [dict get $array width] + [dict get $array gap] / 2}]
+set test_start [expr {$east_gap_centre - [span $test_pins] / 2}]
 set_io_pin_constraint -region bottom:$test_start-[expr {$test_start + [span $test_pins]}] -pin_names $test_pins
 set_io_pin_constraint -group -order -pin_names $test_pins
 

@@ -12,12 +12,13 @@ set fast_adders [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_st
 
 # Coarse synthesis
 # Larger modules keep their boundary, so that equal registers in different windows or lanes
-# are not merged into one flop that serves the whole die.
-synth -run :fine
+# are not merged into one flop that serves the whole die. State machines keep their RTL
+# encoding, because a recoded one no longer matches its RTL register by register.
+synth -nofsm -run :fine
 convert_liberty_areas
 keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
-synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS) {*}$fast_adders
-synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS) {*}$fast_adders
+synth -nofsm -flatten -run coarse:fine {*}$::env(SYNTH_ARGS) {*}$fast_adders
+synth -nofsm -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS) {*}$fast_adders
 
 chformal -remove
 delete t:\$print
