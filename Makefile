@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/sapote_nfe.toml
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: help test bench model occ-sim occ-sim-case xcheck xcheck-case signoff clean
+.PHONY: help test bench model occ-sim occ-sim-case xcheck xcheck-case gate-checks gate-checks-case signoff clean
 
 help:
 	@echo "make test             CI: lock, design, bench and mutants, flow to global placement, early sign-off, floorplan check"
@@ -15,6 +15,7 @@ help:
 	@echo "make model            Murphi models (outside CI)"
 	@echo "make occ-sim          clock controller pulse count in RTL"
 	@echo "make xcheck           four-state reset check in Icarus"
+	@echo "make gate-checks      root clock gate rules on the bench's gating and reset runs"
 
 include mk/flow.mk
 
@@ -56,6 +57,21 @@ xcheck-case:
 	patch -s -d build/xcheck_case -p1 < tests/cases/xcheck_pready_without_reset.patch
 	! bash scripts/xcheck.sh build/xcheck_case > build/xcheck_case/check.log 2>&1
 	grep -q "^XCHECK FAIL" build/xcheck_case/check.log
+
+# Root clock gate checks on the bench's gating and reset runs, and the same checks on copies
+# with a wrong NAND hold-open time and with plane 4's array timer left out of the NAND reset,
+# which they must reject
+gate-checks:
+	bash scripts/gate_checks.sh rtl gating reset_random
+
+gate-checks-case:
+	rm -rf build/gate_case
+	for case in gates_nand_hold_24 gates_plane4_timer_reset; do \
+	  mkdir -p build/gate_case/$$case && cp -r rtl build/gate_case/$$case/rtl && \
+	  patch -s -d build/gate_case/$$case -p1 < tests/cases/$$case.patch && \
+	  ! bash scripts/gate_checks.sh build/gate_case/$$case/rtl gating > build/gate_case/$$case.log 2>&1 && \
+	  grep -q "^ERROR .* gates: " build/gate_case/$$case.log || exit 1; \
+	done
 
 clean:
 	rm -rf build/flow build/signoff

@@ -1003,7 +1003,14 @@ Verification
 The reference model (``model/nfe_model.py``) is written from this
 specification, apart from the RTL. The top-level testbench is written from
 the specification by someone other than the RTL's author and checks at the
-ports only.
+ports only, with one exception. Built with ``NFE_TB_GATE_CHECKS``, it also
+watches the two root clock gates and holds them to the rules of the idle
+enable (open in and 16 cycles after each reset, a chip enable opens the
+``nand_clk`` gate within 3 edges of the pins, exactly 16 cycles of
+hold-open, every AXI transfer on a passed edge, both gates closed within 48
+edges of an idle reset). These checks run in ``make gate-checks`` and as a
+second bench of the sign-off configuration, which counts for coverage and
+mutants.
 
 .. list-table::
    :header-rows: 1
@@ -1035,7 +1042,9 @@ ports only.
      - Resets at minimum length, alone and together, in every cycle of a
        crossing
    * - gating
-     - Idle gate closing, data-in after ``tADL``, erase confirm with CE high
+     - Idle gate closing, data-in after ``tADL``, erase confirm with CE high,
+       erases on every plane cut by a NAND reset, chip-enable pulses with no
+       bus cycle from closed gates
    * - misc
      - ID, features, ``FFh``, erase and log, registers, PSLVERR
    * - starvation

@@ -274,8 +274,7 @@ def check_clock_pins(report, design, sram_width):
             report.item("FAIL", "clock pins", f"{clock} reaches no flop through buffers, gates and muxes")
             continue
         xs = sorted(design["components"][sink][1] for sink in sinks)
-        cut = len(xs) // 50
-        middle = (xs[cut] + xs[-1 - cut]) / 2
+        middle = (xs[0] + xs[-1]) / 2
         x = design["pins"][clock][0]
         nearest = min(max(first - middle, 0.0, middle - second) for first, second in gaps)
         in_gap = any(first <= x <= second for first, second in gaps)

@@ -25,6 +25,8 @@ step "clock controller pulses" make occ-sim
 step "pulse check rejects a controller with extra pulses" make occ-sim-case
 step "four-state reset check" make xcheck
 step "reset check rejects an output without reset" make xcheck-case
+step "root clock gate checks" make gate-checks
+step "gate checks reject a long hold-open and a timer without reset" make gate-checks-case
 step "flow to placement" make place
 step "mode constraints on the placed design" make flow-check
 step "floorplan targets" make floorplan-check

@@ -241,4 +241,15 @@ package nfe_tb_pkg;
     return 2 * die + row[7];
   endfunction
 
+  // Edges passed by each kit clock gate, counted by the probes that the
+  // gate checker places in them
+  string  clock_gate_paths [$];
+  longint clock_gate_edges [$];
+
+  function automatic int add_clock_gate(input string path);
+    clock_gate_paths.push_back(path);
+    clock_gate_edges.push_back(0);
+    return clock_gate_paths.size() - 1;
+  endfunction
+
 endpackage

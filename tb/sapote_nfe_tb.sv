@@ -224,6 +224,30 @@ module sapote_nfe_tb;
     .apb_pslverr (apb_pslverr)
   );
 
+`ifdef NFE_TB_GATE_CHECKS
+  nfe_tb_gates gates (
+    .core_clk     (core_clk),
+    .nand_clk     (nand_clk),
+    .core_rst_n   (core_rst_n),
+    .nand_rst_n   (nand_rst_n),
+    .test_mode    (test_mode),
+    .phy_ce_n     (phy_ce_n),
+    .phy_wr_valid (phy_wr_valid),
+    .phy_rd_req   (phy_rd_req),
+    .axi_arlen    (axi_arlen),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_rvalid   (axi_rvalid),
+    .axi_rready   (axi_rready),
+    .axi_awvalid  (axi_awvalid),
+    .axi_awready  (axi_awready),
+    .axi_wvalid   (axi_wvalid),
+    .axi_wready   (axi_wready),
+    .axi_bvalid   (axi_bvalid),
+    .axi_bready   (axi_bready)
+  );
+`endif
+
   // Register values as the bench has written them
   logic [39:0] image_base = '0;
   longint      page_stride = 18592;
@@ -271,7 +295,12 @@ module sapote_nfe_tb;
   endfunction
 
   function automatic int total_errors();
-    return error_count + host.error_count + dram.error_count + apb.error_count;
+    int total;
+    total = error_count + host.error_count + dram.error_count + apb.error_count;
+`ifdef NFE_TB_GATE_CHECKS
+    total += gates.error_count;
+`endif
+    return total;
   endfunction
 
   function automatic void note(input string message);
@@ -2066,6 +2095,8 @@ module sapote_nfe_tb;
   task automatic test_gating();
     logic [23:0] row;
     logic [23:0] queued_row;
+    longint ar_before;
+    longint aw_before;
     longint confirm_cycle;
     longint low_cycle;
     longint high_cycle;
@@ -2171,6 +2202,43 @@ module sapote_nfe_tb;
       end
     end
     dram.round_robin = 0;
+
+    // Erases on all eight planes cut by a nand reset, then no traffic. The
+    // reset leaves every plane timer idle, so both root gates must close,
+    // which the gate checks watch.
+    quiet_requests(ar_before, aw_before);
+    wait (dram.outstanding_bursts.sum() == 0);
+    t_bers = 20000;
+    configure_nand();
+    for (int die = 0; die < 4; die++) begin
+      host.command(die, CMD_ERASE);
+      host.row_address(die, make_row(die, 130, 0));
+      host.command(die, CMD_MULTI_PLANE_ERASE);
+      wait_ready(die);
+      host.command(die, CMD_ERASE);
+      host.row_address(die, make_row(die, 131, 0));
+      host.command(die, CMD_ERASE_CONFIRM);
+    end
+    host.finish();
+    #(1us);
+    if (phy_rb_n != 4'h0) fail($sformatf("erases on every plane: R/B# %b before the nand reset", phy_rb_n));
+    nand_reset_with_checks();
+    #(2us);
+    reconfigure_after_nand_reset();
+
+    // Chip-enable pulses without a bus cycle, each from closed gates, on
+    // which the gate checks measure the hold-open time. The last trial has
+    // two pulses closer than the hold-open time, which count as one.
+    for (int trial = 0; trial < 6; trial++) begin
+      #(1us);
+      host.idle(trial % 4, 1 + trial * trial);
+      if (trial == 5) begin
+        host.idle(-1, 10);
+        host.idle(1, 4);
+      end
+      host.finish();
+    end
+    #(1us);
   endtask
 
   // ID, features, FFh, erase, log, registers
@@ -2751,6 +2819,9 @@ module sapote_nfe_tb;
     host.finish();
     print_status_figure();
     note($sformatf("longest APB access %0d cycles", apb.longest_access));
+`ifdef NFE_TB_GATE_CHECKS
+    gates.summary();
+`endif
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin

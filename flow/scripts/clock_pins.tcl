@@ -48,8 +48,8 @@ proc free_south_x {clock target} {
   return $best
 }
 
-# Each pin aims at the middle of its flops' x range, which gives the shortest way to the
-# farthest flop. The range leaves out the outer 2% on each side.
+# Each pin aims at the middle of its sinks' x range, which gives the shortest way to the
+# farthest sink. SRAMs count by their west edge, as the floorplan check reads them.
 # scan_clk is no clock under the functional constraints, but in shift it reaches every flop.
 foreach name {core_clk nand_clk apb_clk scan_clk} {
   if {$name eq "scan_clk"} {
@@ -63,10 +63,14 @@ foreach name {core_clk nand_clk apb_clk scan_clk} {
     set box [[sta::sta_to_db_inst $flop] getBBox]
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   }
+  if {$name in {core_clk scan_clk}} {
+    foreach sram [sram_instances] {
+      lappend xs [expr {[[$sram getBBox] xMin] / double($dbu)}]
+    }
+  }
   set xs [lsort -real $xs]
-  set cut [expr {[llength $xs] / 50}]
-  set low [lindex $xs $cut]
-  set high [lindex $xs end-$cut]
+  set low [lindex $xs 0]
+  set high [lindex $xs end]
   set middle [expr {($low + $high) / 2}]
   set x [free_south_x $name $middle]
   place_pin -pin_name $name -layer met2 -location [list $x 0] \

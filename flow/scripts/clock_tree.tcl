@@ -17,19 +17,27 @@ foreach clock $fast_clocks {
 }
 
 # Port buffers
-# The outside driver is a buf_2, too weak for the wire from the south edge, so a strong buffer
-# takes the port net over just inside the core. A second one sits beside the controller, with
-# repeaters on the way from the pin.
+# The outside driver is a buf_2, too weak for the wire from the south edge up to the
+# controller, so a strong buffer takes the port net over just inside the core.
 set port_nets {}
 set core_bottom [microns [[[ord::get_db_block] getCoreArea] yMin]]
 foreach clock $fast_clocks {
   set pin_box [[[ord::get_db_block] findBTerm $clock] getBBox]
   set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-  set port_net [tap_buffer $clock [net_loads $clock] $trunk_buffer ${clock}_port \
+  dict set port_nets $clock [tap_buffer $clock [net_loads $clock] $trunk_buffer ${clock}_port \
     [list $pin_x [expr {$core_bottom + 5}]]]
-  lassign [dict get $controllers $clock] controller_x controller_y
-  dict set port_nets $clock [tap_buffer $port_net [net_loads $port_net] $trunk_buffer ${clock}_root \
-    [list [expr {$controller_x - 10}] $controller_y]]
+}
+
+# Controller muxes at the strongest drive
+# Each mux drives the launch buffers of its branch, and a mux2_4 took 0.55 ns there at the
+# slow corner.
+foreach clock $fast_clocks {
+  foreach gate [get_cells -of_objects [net_loads [dict get $port_nets $clock]]] {
+    if {![string match "*sdlclkp*" [get_property $gate ref_name]]} continue
+    foreach mux [get_cells -of_objects [net_loads [output_net $gate GCLK]]] {
+      replace_cell $mux sky130_fd_sc_hd__mux2_8
+    }
+  }
 }
 
 # Test clock and APB clock
