@@ -27,8 +27,8 @@ if [ ${#failed[@]} -ne 0 ]; then
   exit 1
 fi
 
-# Sign-off
-step signoff signoff run signoff/sapote_nfe.toml
+# Sign-off, with its figures written to runs/signoff.csv
+step signoff signoff run signoff/sapote_nfe.toml --record
 
 # Scan, resets and clock controllers
 step scan_shift make scan-shift
@@ -37,6 +37,8 @@ step reset_xcheck make xcheck
 step reset_xcheck_case make xcheck-case
 step occ_rtl make occ-sim
 step occ_rtl_case make occ-sim-case
+step gate_checks make gate-checks
+step gate_checks_case make gate-checks-case
 step occ_netlist make occ-netlist
 step occ_netlist_case make occ-netlist-case
 
