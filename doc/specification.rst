@@ -644,30 +644,24 @@ The first full pass built this structure: repeaters every 350 um on the
 trunk wires, a strong buffer at each clock pin (also for ``scan_clk`` and
 ``apb_clk``), copies of a load-enable gate only for groups of more than 64
 flops or wider than 300 um, and a local tree behind each gate that drives
-more than 16. It still misses both targets, measured by
-``scripts/clock_figures.sh`` on the tree stage's database with placement
-parasitics:
+more than 16. On the tree stage's database it gave 5.97 ns of insertion and
+2.29 ns of skew on ``core_clk`` at ss, and 4.35 and 1.51 ns on
+``nand_clk``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - First full pass, func
-     - ``core_clk`` insertion / skew
-     - ``nand_clk`` insertion / skew
-   * - ss
-     - 5.97 / 2.29 ns
-     - 4.35 / 1.51 ns
-   * - ff
-     - 2.37 / 0.97 ns
-     - 1.68 / 0.62 ns
-
-The latest ``core_clk`` sinks are the write rows of the data-out FIFO,
-which sit in the west strip beside the NAND logic, about 1.7 mm west and
-0.4 mm north of the controller. So the domain spans the whole die and no
-tree from its centroid reaches 3.5 ns. Moving the core ends of the
-crossings toward the array, or a second ``core_clk`` root near them, is the
-next step.
+With the SRAMs in edge rows every flop lies in the band, so the controller
+now sits in the band straight above its clock pin, on a shortest path to
+every flop, and the pin aims at the middle of its sinks' x range. The
+trunks repeat every 900 um, where a ``clkbuf_16`` stage costs about 0.48 ns
+a millimetre at ss against 0.93 ns at 350 um. The tree builder balances
+only below each tap, so the early taps of a domain are padded with
+``clkbuf_8`` stages of about 0.2 ns up to the latest tap. The controller
+muxes are ``mux2_8``. On the placed edge-row design this gave 5.58 ns and
+1.48 ns on ``core_clk`` and 3.73 and 0.94 ns on ``nand_clk``
+(``runs/edge_rows.rst``). ``core_clk`` spans the whole band, about 3 mm
+from the west SRAMs' windows to the host engine. Its latest path spends
+1.15 ns in the controller, 1.5 ns in the trunk, 1.5 ns in padding and the
+tap buffer and 1.0 ns in a local tree of three levels, so neither target is
+met yet.
 
 Clocking
 ========

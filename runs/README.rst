@@ -119,3 +119,13 @@ without the SRAMs (2,276,308 um2 for eight).
      - 78,697 (sign-off's checker)
      - 1,110,106 with fill and taps
      - ``first_full_pass.rst``
+   * - edge-rows-1
+     - ``7ad366c`` (flow ``6fd0314``)
+     - detailed route, stopped in the antenna round
+     - +1.379 placed; +0.011 after global-route repair (core_clk, ss)
+     - 0.000
+     - +0.137 placed (fast)
+     - 0
+     - 0 after ten rounds, then 63 in the antenna round
+     - 1,052,060 at placement (3,328,368 with the SRAMs)
+     - ``edge_rows.rst``
