@@ -21,6 +21,16 @@ set_disable_timing -from A0 -to X [clock_controller_muxes]
 
 set_environment
 
+# Functional data inputs of chained flops
+# With scan_en at 1 every chained flop takes its scan input, so nothing on its D input is
+# captured in shift. The kit's scan flops check D against CLK with no condition on SCE, so the
+# timer would still time the functional paths, between trees of different domains that only
+# scan_clk joins. make scan-shift shows the cut holds: a random pattern leaves every chain intact
+# after the full shift. The controllers' own flops are off the chains and keep their D checks.
+set chained_flops [get_cells -hierarchical -filter \
+  "(ref_name =~ sky130_fd_sc_hd__sdf* || ref_name =~ sky130_fd_sc_hd__sedf*) && full_name !~ u_core_occ.* && full_name !~ u_nand_occ.*"]
+set_false_path -to [get_pins -of_objects $chained_flops -filter "lib_pin_name == D"]
+
 # Tester pins on scan_clk
 constrain_interface scan_clk 16.0 16.0 [interface_inputs scan_in*] [interface_outputs scan_out*]
 constrain_interface scan_clk 16.0 16.0 [interface_inputs apb_p*] [interface_outputs {apb_p* apb_irq}]
