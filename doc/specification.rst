@@ -701,9 +701,10 @@ controller simulation counts pulses at flops on each branch.
      - Windows, SRAMs, page cache, host engine, injector
      - Core bank, FIFO ends, wake logic
    * - nand
-     - Plane timers, data-out stream
-     - PHY registers, decoder, status registers, data-in pack, NAND bank,
-       command log, FIFO ends, wake logic
+     - Plane timers, short busy timers of the dies
+     - PHY registers, decoder, status registers, data-in pack and data-out
+       stream (each behind its own gate), NAND bank, command log, FIFO ends,
+       wake logic
 
 Idle enable
 -----------
@@ -711,8 +712,11 @@ Idle enable
 The idle enable is the OR of the wake sources of the domain:
 
 * the registered busy flags of the units on its gated branch,
-* the synchronised non-empty flags of the FIFOs into the domain,
+* the synchronised non-empty flags of the FIFOs into its gated branch,
 * in the NAND domain, any chip enable low.
+
+The data-out FIFO is not among them, because its reader, the data-out
+stream, is on the free branch.
 
 The sources are ORed in a registered tree, and a hold-open counter keeps the
 enable high for 16 cycles after the last source falls. The result is
@@ -736,6 +740,16 @@ the gated unit has taken them. An event that comes while the gate is still
 opening is then not lost. A gated unit passes its levels to free units in
 registers that simply hold while its clock is stopped.
 
+The decoder's plane commands and die timer starts are such registers. A
+one-cycle command whose chip enable falls in its own cycle, such as
+``FFh`` or ``31h`` after a pause, is decoded at edge 2, while the root gate
+passes its first edge at about edge 4. Each strobe therefore stays up until
+an edge at which the gate's registered enable is high, and the short busy
+time that goes with it is loaded only by the commands that start a die
+timer, so it is still valid then. The command then takes effect about two
+cycles later than with the gate open, and R/B# falls as for any other busy
+command.
+
 Strobes from a gated unit into the free branch, such as FIFO pops and
 pushes and flag pulses, need more care. The free branch sees every edge,
 and a strobe that stays high while the gated clock is stopped would count
@@ -745,6 +759,31 @@ it counts only at an edge that the gated branch also receives. The first
 bench run found this case. Without the qualifier a request left the FIFO
 while the gated core clock was stopped and was never served.
 
+The data-out stream has a clock gate of its own on the free branch. After a
+partial page read the rest of the window's words wait in the data-out FIFO
+and the stream's buffer until the controller reads again, which can be
+milliseconds later. On the gated branch the stream would hold the NAND
+root gate open for that whole time. Its own gate opens only for an edge at
+which its state can change, that is a DATA-mode read, a restart, a reset or
+crossing reset, or a FIFO word that it can take or must drop. A word parked
+in front of a full two-word buffer changes nothing, so the gate stays shut
+while the bus is idle.
+
+The read strobe wakes the stream in time, which the root gate could not do.
+For a read in cycle r the stream must take the read at edge r+2, while a
+chip enable that falls with the read reaches the root gate's register only
+at edge r+3. The stream's gate takes its enable from the decoder's read
+strobe in cycle r+1 and passes edge r+2, so the first read after an idle
+period keeps the 3-cycle latency. A pop of the data-out FIFO is part of the
+same enable and always comes with an edge of the stream, so it needs no
+qualifier.
+
+The data-in pack has a gate of its own in the same way. It opens for a
+data-in word, a flush, the start, release or discard of a segment, a push
+into the data-in FIFO, and a reset or crossing reset. The decoder raises these in the cycle
+before the edge that needs them, so the first data-in word after an idle
+bus is packed in its place.
+
 The wake logic holds the gate open while its domain is in reset and for 16
 cycles after, because the gated units reset synchronously. A crossing-end
 reset is a wake source for the same reason, because the gated units need
@@ -752,10 +791,23 @@ edges to abort.
 
 The free branch holds the register banks, the command log and their APB
 handshakes, each group behind a clock gate on its load enable. An APB
-access therefore does not open a root gate. With the root gates closed only the free
-branches, about a quarter of the cells (estimate), see clock edges, and most
-of those sit behind load-enable gates. The idle run measures the idle power
-against the 14% limit.
+access therefore does not open a root gate. Synthesis also gates every group
+of four or more flops that share a plain load enable. Flops with a
+synchronous reset, and flops loaded in every cycle, see every edge of the
+free branch, and with the root gates closed they draw most of the idle
+power. The idle run measures the idle power against the 14% limit.
+
+We keep such flops on the free branch few:
+
+* The output word of each crossing FIFO and the decoder's request register
+  have no reset and load only with a new word or request. Their readers
+  look at them only together with the valid flag, which is reset.
+* Where a reset matters, as for the decoder's plane commands, output
+  modes, retry offsets and read groups, it goes through the load enable, so
+  that the flops stay gated while no command arrives.
+* Registers that copied a slowly changing source in every cycle (the die
+  status bits in the decoder, and the consumed count and FIFO level that
+  the core watches for stream progress) load only when the source changes.
 
 Resets
 ======

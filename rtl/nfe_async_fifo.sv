@@ -120,14 +120,20 @@ module nfe_async_fifo #(
       rd_pointer <= '0;
       rd_gray <= '0;
       rd_valid <= 1'b0;
-      rd_data <= '0;
     end else if (rd_load) begin
       rd_pointer <= rd_pointer_next;
       rd_gray <= to_gray(rd_pointer_next);
       rd_valid <= 1'b1;
-      rd_data <= storage[rd_pointer[ADDR_BITS-1:0]];
     end else if (rd_pop) begin
       rd_valid <= 1'b0;
+    end
+  end
+
+  // The output word has no reset, so that synthesis can gate it on its
+  // load. Readers take it only with rd_valid.
+  always_ff @(posedge rd_clk) begin
+    if (rd_load) begin
+      rd_data <= storage[rd_pointer[ADDR_BITS-1:0]];
     end
   end
 

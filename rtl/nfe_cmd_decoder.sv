@@ -16,6 +16,7 @@ module nfe_cmd_decoder
   input  logic                                  clk_free,
   input  logic                                  rst_n,
   input  logic                                  crossing_reset,
+  input  logic                                  gated_edge,
   input  nand_config_t                          nand_config,
 
   // PHY input registers
@@ -461,67 +462,93 @@ module nfe_cmd_decoder
     end
   end
 
+  // Here and in the blocks below the reset goes through the load enable,
+  // so that synthesis can gate the flops while the bus is idle.
   always_ff @(posedge clk_free) begin
-    if (!rst_n) begin
-      output_mode <= '0;
-      list_index <= '0;
-      feature_value <= '0;
-      selected_lun <= 4'h0;
-    end else if (ce_valid) begin
-      output_mode[ce_index] <= mode_next;
-      selected_lun[ce_index] <= lun_next;
-      if (do_id || do_get_feature) begin
-        list_index[ce_index] <= 3'd0;
-      end else if (read_cycle && mode_now != MODE_DATA && mode_now != MODE_STATUS && list_index[ce_index] != 3'd7) begin
-        list_index[ce_index] <= list_index[ce_index] + 3'd1;
-      end
-      if (do_get_feature) begin
-        feature_value[ce_index] <= (bus_byte == 8'h89) ? retry[selected_die] : 3'd0;
+    if (!rst_n || ce_valid) begin
+      if (!rst_n) begin
+        output_mode <= '0;
+        list_index <= '0;
+        feature_value <= '0;
+        selected_lun <= 4'h0;
+      end else begin
+        output_mode[ce_index] <= mode_next;
+        selected_lun[ce_index] <= lun_next;
+        if (do_id || do_get_feature) begin
+          list_index[ce_index] <= 3'd0;
+        end else if (read_cycle && mode_now != MODE_DATA && mode_now != MODE_STATUS && list_index[ce_index] != 3'd7) begin
+          list_index[ce_index] <= list_index[ce_index] + 3'd1;
+        end
+        if (do_get_feature) begin
+          feature_value[ce_index] <= (bus_byte == 8'h89) ? retry[selected_die] : 3'd0;
+        end
       end
     end
   end
 
   // Read-retry offsets and read groups per die
   always_ff @(posedge clk_free) begin
-    if (!rst_n) begin
-      retry <= '0;
-      read_queue <= '0;
-      read_group <= '0;
-    end else begin
-      for (int d = 0; d < NUM_DIES; d++) begin
-        if (do_read && int'(row_die) == d) begin
-          if (do_read_queued) begin
-            read_queue[d] <= read_queue[d] | (2'b01 << row_now[7]);
-          end else begin
-            read_group[d] <= read_queue[d] | (2'b01 << row_now[7]);
-            read_queue[d] <= 2'b00;
+    if (!rst_n || do_read || do_set_feature || do_reset) begin
+      if (!rst_n) begin
+        retry <= '0;
+        read_queue <= '0;
+        read_group <= '0;
+      end else begin
+        for (int d = 0; d < NUM_DIES; d++) begin
+          if (do_read && int'(row_die) == d) begin
+            if (do_read_queued) begin
+              read_queue[d] <= read_queue[d] | (2'b01 << row_now[7]);
+            end else begin
+              read_group[d] <= read_queue[d] | (2'b01 << row_now[7]);
+              read_queue[d] <= 2'b00;
+            end
           end
-        end
-        if (do_set_feature && feature_address == 8'h89 && int'(selected_die) == d) begin
-          retry[d] <= feature_value_p1;
-        end
-        if (reset_dies[d]) begin
-          retry[d] <= 3'd0;
-          read_queue[d] <= 2'b00;
-          read_group[d] <= 2'b00;
+          if (do_set_feature && feature_address == 8'h89 && int'(selected_die) == d) begin
+            retry[d] <= feature_value_p1;
+          end
+          if (reset_dies[d]) begin
+            retry[d] <= 3'd0;
+            read_queue[d] <= 2'b00;
+            read_group[d] <= 2'b00;
+          end
         end
       end
     end
   end
 
-  // Die status, one register per die from its planes
+  // Die status, one register per die from its planes, loaded when a plane
+  // status changes
+  logic [NUM_DIES-1:0] die_rdy_next;
+  logic [NUM_DIES-1:0] die_ardy_next;
+  logic [NUM_DIES-1:0] die_fail_next;
+  logic [NUM_DIES-1:0] die_fail_cache_next;
+  logic                die_status_load;
+
+  always_comb begin
+    for (int d = 0; d < NUM_DIES; d++) begin
+      die_rdy_next[d] = plane_rdy[2*d] & plane_rdy[2*d+1];
+      die_ardy_next[d] = plane_ardy[2*d] & plane_ardy[2*d+1];
+      die_fail_next[d] = plane_fail[2*d] | plane_fail[2*d+1];
+      die_fail_cache_next[d] = plane_fail_cache[2*d] | plane_fail_cache[2*d+1];
+    end
+  end
+
+  assign die_status_load = ~rst_n
+                         | ({die_rdy_next, die_ardy_next, die_fail_next, die_fail_cache_next}
+                            != {die_rdy, die_ardy, die_fail, die_fail_cache});
+
   always_ff @(posedge clk_free) begin
-    if (!rst_n) begin
-      die_rdy <= '1;
-      die_ardy <= '1;
-      die_fail <= '0;
-      die_fail_cache <= '0;
-    end else begin
-      for (int d = 0; d < NUM_DIES; d++) begin
-        die_rdy[d] <= plane_rdy[2*d] & plane_rdy[2*d+1];
-        die_ardy[d] <= plane_ardy[2*d] & plane_ardy[2*d+1];
-        die_fail[d] <= plane_fail[2*d] | plane_fail[2*d+1];
-        die_fail_cache[d] <= plane_fail_cache[2*d] | plane_fail_cache[2*d+1];
+    if (die_status_load) begin
+      if (!rst_n) begin
+        die_rdy <= '1;
+        die_ardy <= '1;
+        die_fail <= '0;
+        die_fail_cache <= '0;
+      end else begin
+        die_rdy <= die_rdy_next;
+        die_ardy <= die_ardy_next;
+        die_fail <= die_fail_next;
+        die_fail_cache <= die_fail_cache_next;
       end
     end
   end
@@ -721,6 +748,7 @@ module nfe_cmd_decoder
   request_t                            next_request;
   logic                                send_program;
   logic                                choose_program;
+  logic                                request_ready;
   logic [NUM_PLANES-1:0]               abort_first;
   logic [NUM_PLANES-1:0]               read_first;
   logic                                send_abort;
@@ -839,24 +867,45 @@ module nfe_cmd_decoder
 
   // Plane command registers. Releases of different dies can fall in one
   // cycle (a commit and a 30h or D0h), so their masks are ORed.
+  //
+  // The plane timers and die timers are on the gated branch. A command that
+  // falls together with the chip enable comes before the root gate has
+  // opened, so each strobe here holds until an edge that the gated branch
+  // receives.
+  // These registers and the die timer starts below load only while a
+  // command strobe or a held strobe is up.
+  logic [NUM_PLANES-1:0] plane_keep;
+  logic [NUM_DIES-1:0]   die_keep;
+  logic                  command_load;
+
+  assign plane_keep = {NUM_PLANES{~gated_edge}};
+  assign die_keep = {NUM_DIES{~gated_edge}};
+  assign command_load = ~rst_n
+                      | do_read | do_move | do_erase | do_set_feature | do_get_feature | do_reset | do_commit
+                      | (|{plane_read, plane_move, plane_program, plane_erase, plane_release, plane_feature, plane_reset})
+                      | (|{die_short_start, die_commit_start});
+
   always_ff @(posedge clk_free) begin
-    if (!rst_n) begin
-      plane_read <= '0;
-      plane_move <= '0;
-      plane_program <= '0;
-      plane_erase <= '0;
-      plane_release <= '0;
-      plane_feature <= '0;
-      plane_reset <= '0;
-    end else begin
-      plane_read <= do_read ? row_plane_mask : '0;
-      plane_move <= do_move ? group_mask : '0;
-      plane_erase <= do_erase ? row_plane_mask : '0;
-      plane_feature <= (do_set_feature | do_get_feature) ? selected_die_mask : '0;
-      plane_reset <= reset_planes;
-      plane_program <= do_commit ? program_mask : '0;
-      plane_release <= (((do_read & ~do_read_queued) | (do_erase & (bus_byte == 8'hD0))) ? (row_die_mask & ~row_plane_mask) : '0)
-                     | ((do_commit & ~commit_queued) ? (program_die_mask & ~program_mask) : '0);
+    if (command_load) begin
+      if (!rst_n) begin
+        plane_read <= '0;
+        plane_move <= '0;
+        plane_program <= '0;
+        plane_erase <= '0;
+        plane_release <= '0;
+        plane_feature <= '0;
+        plane_reset <= '0;
+      end else begin
+        plane_read <= (do_read ? row_plane_mask : '0) | (plane_read & plane_keep);
+        plane_move <= (do_move ? group_mask : '0) | (plane_move & plane_keep);
+        plane_erase <= (do_erase ? row_plane_mask : '0) | (plane_erase & plane_keep);
+        plane_feature <= ((do_set_feature | do_get_feature) ? selected_die_mask : '0) | (plane_feature & plane_keep);
+        plane_reset <= reset_planes | (plane_reset & plane_keep);
+        plane_program <= (do_commit ? program_mask : '0) | (plane_program & plane_keep);
+        plane_release <= (((do_read & ~do_read_queued) | (do_erase & (bus_byte == 8'hD0))) ? (row_die_mask & ~row_plane_mask) : '0)
+                       | ((do_commit & ~commit_queued) ? (program_die_mask & ~program_mask) : '0)
+                       | (plane_release & plane_keep);
+      end
     end
   end
 
@@ -881,25 +930,31 @@ module nfe_cmd_decoder
   // commit has a die timer start of its own, because it can fall in the
   // cycle of another command.
   always_ff @(posedge clk_free) begin
-    if (!rst_n) begin
-      die_short_start <= '0;
-      die_commit_start <= '0;
-    end else begin
-      for (int d = 0; d < NUM_DIES; d++) begin
-        die_short_start[d] <= reset_dies[d]
-                            | (selected_die_exists && int'(selected_die) == d && (do_set_feature || do_get_feature))
-                            | (row_die_exists && int'(row_die) == d && ((do_read && do_read_queued) || (do_erase && bus_byte == 8'hD1)));
-        die_commit_start[d] <= do_commit && (commit_queued || commit_cache) && int'(program_plane[3:1]) == d;
+    if (command_load) begin
+      if (!rst_n) begin
+        die_short_start <= '0;
+        die_commit_start <= '0;
+      end else begin
+        for (int d = 0; d < NUM_DIES; d++) begin
+          die_short_start[d] <= reset_dies[d]
+                              | (selected_die_exists && int'(selected_die) == d && (do_set_feature || do_get_feature))
+                              | (row_die_exists && int'(row_die) == d && ((do_read && do_read_queued) || (do_erase && bus_byte == 8'hD1)))
+                              | (die_short_start[d] & die_keep[d]);
+          die_commit_start[d] <= (do_commit && (commit_queued || commit_cache) && int'(program_plane[3:1]) == d)
+                               | (die_commit_start[d] & die_keep[d]);
+        end
       end
     end
   end
 
+  // The short time is loaded only by the commands that start a die timer,
+  // so it stays valid while their start is held.
   always_ff @(posedge clk_free) begin
     if (do_reset) begin
       short_time <= nand_config.t_rst;
     end else if (do_set_feature || do_get_feature) begin
       short_time <= nand_config.t_feat;
-    end else begin
+    end else if ((do_read && do_read_queued) || (do_erase && bus_byte == 8'hD1)) begin
       short_time <= nand_config.t_dbsy;
     end
     if (do_commit) begin
@@ -1081,6 +1136,7 @@ module nfe_cmd_decoder
   // only enables the load, to keep it off the field muxes.
   assign load = ~out_valid | ~req_full;
   assign choose_program = segment_send | commit_send;
+  assign request_ready = choose_program | (|abort_ready) | (|read_ready);
   assign abort_first = abort_ready & ~(abort_ready - 1'b1);
   assign read_first = read_ready & ~(read_ready - 1'b1);
   assign abort_grant = abort_first & {NUM_PLANES{~choose_program & load}};
@@ -1106,14 +1162,16 @@ module nfe_cmd_decoder
       out_segment <= 1'b0;
       out_program <= 1'b0;
     end else if (load) begin
-      out_valid <= choose_program | (|abort_ready) | (|read_ready);
+      out_valid <= request_ready;
       out_segment <= choose_program & ~commit_send;
       out_program <= choose_program;
     end
   end
 
+  // The request fields load only with a request, so that they stay gated
+  // while the channel is idle.
   always_ff @(posedge clk_free) begin
-    if (load) begin
+    if (load && request_ready) begin
       req_data <= next_request;
     end
   end

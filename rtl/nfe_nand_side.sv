@@ -7,7 +7,9 @@ module nfe_nand_side
   input  logic                     clk_free,
   input  logic                     clk_gated,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     crossing_reset,
+  input  logic                     gated_edge,
   input  nand_config_t             nand_config,
   input  logic [NUM_PLANES-1:0]    erase_ack,
 
@@ -49,9 +51,9 @@ module nfe_nand_side
   output log_entry_t               log_entry,
   output logic                     underrun_set,
 
-  // wake sources: chip enable and the busy flags of the gated units
+  // wake sources: chip enable and the busy flags of the plane timers
   output logic                     chip_enabled,
-  output logic [NUM_PLANES:0]      busy
+  output logic [NUM_PLANES-1:0]    busy
 );
 
   // PHY registers
@@ -162,6 +164,7 @@ module nfe_nand_side
     .clk_free(clk_free),
     .rst_n(rst_n),
     .crossing_reset(crossing_reset),
+    .gated_edge(gated_edge),
     .nand_config(nand_config),
     .ce_n(ce_n),
     .cle(cle),
@@ -322,10 +325,11 @@ module nfe_nand_side
     );
   end
 
-  // Data-out stream on the gated branch
+  // Data-out stream on the free branch, behind its own gate
   nfe_nand_stream stream (
-    .clk_gated(clk_gated),
+    .clk_free(clk_free),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .crossing_reset(crossing_reset),
     .nand_config(nand_config),
     .restart(stream_restart),
@@ -345,13 +349,28 @@ module nfe_nand_side
     .log_done(stream_log_done),
     .log_plane(stream_log_plane),
     .log_row(stream_log_row),
-    .log_column(stream_log_column),
-    .busy(busy[NUM_PLANES])
+    .log_column(stream_log_column)
   );
 
-  // Data-in pack on the free branch
+  // Data-in pack on the free branch, behind its own gate. The enable is
+  // every condition under which a pack register can change, and it comes
+  // from the decoder in the cycle before the edge, so the first data-in
+  // word after an idle bus is still caught.
+  logic pack_clock_enable;
+  logic pack_clk;
+
+  assign pack_clock_enable = ~rst_n | crossing_reset | pack_discard | pack_start | pack_release
+                           | pack_word_valid | pack_flush | din_push;
+
+  nfe_clock_gate pack_gate (
+    .clk(clk_free),
+    .enable(pack_clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(pack_clk)
+  );
+
   nfe_datain_pack pack (
-    .clk_free(clk_free),
+    .clk_free(pack_clk),
     .rst_n(rst_n),
     .crossing_reset(crossing_reset),
     .word_valid(pack_word_valid),

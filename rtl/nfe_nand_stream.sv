@@ -6,12 +6,15 @@
 // advances on every read inside the page, whether or not its word has
 // arrived, so a missing word is answered with the underrun pattern and a
 // late word for a position already passed is dropped. Past the page end a
-// read gets FFFFh and takes nothing from the FIFO.
+// read gets FFFFh and takes nothing from the FIFO. The stream sits on the
+// free branch behind its own clock gate, which passes only the edges at
+// which a read, a restart or a FIFO word can change its state.
 module nfe_nand_stream
   import nfe_pkg::*;
 (
-  input  logic                     clk_gated,
+  input  logic                     clk_free,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     crossing_reset,
   input  nand_config_t             nand_config,
 
@@ -41,9 +44,7 @@ module nfe_nand_stream
   input  logic                     log_done,
   output logic [3:0]               log_plane,
   output logic [ROW_BITS-1:0]      log_row,
-  output logic [15:0]              log_column,
-
-  output logic                     busy
+  output logic [15:0]              log_column
 );
 
   logic [TAG_BITS-1:0]      epoch;
@@ -77,6 +78,8 @@ module nfe_nand_stream
   logic                     incoming_valid;
   dataout_t                 incoming;
   logic                     incoming_free;
+  logic                     clock_enable;
+  logic                     clk;
 
   assign page_halves = nand_config.page_bytes[15:1];
   assign page_words = nand_config.page_bytes[15:2];
@@ -90,9 +93,7 @@ module nfe_nand_stream
 
   // FIFO side. The head word is registered in incoming before any use, to
   // keep the FIFO read data off the buffer enables. Words of another epoch,
-  // and words past the page end, are dropped there. The FIFO is popped only
-  // while busy is set, because busy holds the gate open and a pop without a
-  // clock edge here would lose the word. A non-empty FIFO sets busy.
+  // and words past the page end, are dropped there.
   assign match = incoming_valid & (incoming.epoch == epoch);
   assign beyond = ~(arrival < page_words);
   // A word is late when the position has already left it. The lateness
@@ -104,9 +105,21 @@ module nfe_nand_stream
   assign passing = miss & position[0];
   assign accept = take & ~late & ~passing;
   assign incoming_free = ~incoming_valid | ~match | want | beyond;
-  assign dout_pop = dout_valid & incoming_free & busy;
+  assign dout_pop = dout_valid & incoming_free;
 
-  always_ff @(posedge clk_gated) begin
+  // Stream clock gate. A word parked in incoming with the buffer full
+  // changes nothing until the next read, so the gate stays shut through an
+  // idle bus, and a pop always comes with an edge here.
+  assign clock_enable = ~rst_n | restart | crossing_reset | data_read | ((dout_valid | incoming_valid) & incoming_free);
+
+  nfe_clock_gate u_gate (
+    .clk(clk_free),
+    .enable(clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(clk)
+  );
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       incoming_valid <= 1'b0;
     end else if (incoming_free) begin
@@ -114,7 +127,7 @@ module nfe_nand_stream
     end
   end
 
-  always_ff @(posedge clk_gated) begin
+  always_ff @(posedge clk) begin
     if (dout_pop) begin
       incoming <= dout_data;
     end
@@ -145,7 +158,7 @@ module nfe_nand_stream
   assign want_next = (arrival_next < page_words) & (held_next != 2'd2);
 
   // Stream state
-  always_ff @(posedge clk_gated) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       epoch <= '0;
       position <= 15'h7FFF;
@@ -166,7 +179,7 @@ module nfe_nand_stream
     end
   end
 
-  always_ff @(posedge clk_gated) begin
+  always_ff @(posedge clk) begin
     if (restart) begin
       stream_plane <= restart_plane;
       stream_row <= restart_row;
@@ -174,7 +187,7 @@ module nfe_nand_stream
   end
 
   // Two-word buffer
-  always_ff @(posedge clk_gated) begin
+  always_ff @(posedge clk) begin
     if (consume) begin
       head_word <= next_word;
     end
@@ -188,7 +201,7 @@ module nfe_nand_stream
   end
 
   // Answer register
-  always_ff @(posedge clk_gated) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       answer_data <= 16'h0000;
     end else if (data_read) begin
@@ -205,7 +218,7 @@ module nfe_nand_stream
   end
 
   // Consumed count, Gray coded for the crossing
-  always_ff @(posedge clk_gated) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       consumed_count <= '0;
       consumed_gray <= '0;
@@ -216,7 +229,7 @@ module nfe_nand_stream
   end
 
   // Underrun flag and one log entry per restart
-  always_ff @(posedge clk_gated) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       underrun_toggle <= 1'b0;
       log_request <= 1'b0;
@@ -234,21 +247,11 @@ module nfe_nand_stream
     end
   end
 
-  always_ff @(posedge clk_gated) begin
+  always_ff @(posedge clk) begin
     if (miss && !logged && (log_request == log_done)) begin
       log_plane <= stream_plane;
       log_row <= stream_row;
       log_column <= {position, 1'b0};
-    end
-  end
-
-  always_ff @(posedge clk_gated) begin
-    if (!rst_n) begin
-      busy <= 1'b0;
-    end else if (restart) begin
-      busy <= (~crossing_reset & (restart_column[15:2] < page_words)) | incoming_valid | dout_valid;
-    end else begin
-      busy <= want_next | incoming_valid | dout_valid;
     end
   end
 

@@ -324,7 +324,9 @@ module sapote_nfe
     .scan_en(scan_en)
   );
 
-  // Data-out FIFO, core to NAND
+  // Data-out FIFO, core to NAND. The stream that pops it sits on the free
+  // branch behind its own gate, which opens for every pop, so the pop needs
+  // no qualifier.
   dataout_t dataout_write_data;
   logic     dataout_push;
   logic     dataout_full;
@@ -347,7 +349,7 @@ module sapote_nfe
     .rd_rst_n(nand_read_end_rst_n),
     .rd_data(dataout_read_data),
     .rd_valid(dataout_valid),
-    .rd_pop(dataout_pop && nand_gated_edge),
+    .rd_pop(dataout_pop),
     .scan_en(scan_en)
   );
 
@@ -495,7 +497,7 @@ module sapote_nfe
 
   // NAND side
   logic                  chip_enabled;
-  logic [NUM_PLANES:0]   nand_busy;
+  logic [NUM_PLANES-1:0] nand_busy;
 
   nfe_nand_side #(
     .NUM_PLANES(NUM_PLANES)
@@ -503,7 +505,9 @@ module sapote_nfe
     .clk_free(nand_clk_free),
     .clk_gated(nand_clk_gated),
     .rst_n(nand_reset_n),
+    .scan_en(scan_en),
     .crossing_reset(nand_crossing_reset),
+    .gated_edge(nand_gated_edge),
     .nand_config(nand_config),
     .erase_ack(erase_ack),
     .phy_ce_n(phy_ce_n),
@@ -594,20 +598,34 @@ module sapote_nfe
   logic [4:0]               dataout_used_previous;
   logic                     stream_progress;
 
+  logic consumed_changed;
+  logic dataout_used_changed;
+
+  assign consumed_changed = consumed_count != consumed_count_previous;
+  assign dataout_used_changed = dataout_used != dataout_used_previous;
+
   always_ff @(posedge core_clk_free) begin
     if (!core_reset_n) begin
-      consumed_count_previous <= '0;
-      dataout_used_previous <= '0;
       stream_progress <= 1'b0;
     end else begin
-      consumed_count_previous <= consumed_count;
-      dataout_used_previous <= dataout_used;
-      stream_progress <= (consumed_count != consumed_count_previous) || (dataout_used < dataout_used_previous);
+      stream_progress <= consumed_changed || (dataout_used < dataout_used_previous);
+    end
+  end
+
+  // The copies load only on a change, and their reset goes through the
+  // load enable, so that synthesis can gate them while the stream is idle.
+  always_ff @(posedge core_clk_free) begin
+    if (!core_reset_n || consumed_changed) begin
+      consumed_count_previous <= core_reset_n ? consumed_count : '0;
+    end
+    if (!core_reset_n || dataout_used_changed) begin
+      dataout_used_previous <= core_reset_n ? dataout_used : '0;
     end
   end
 
   // Idle enables. A FIFO into a gated domain wakes it from its non-empty
-  // flag, and a crossing reset wakes it so that its units can abort.
+  // flag, and a crossing reset wakes it so that its units can abort. The
+  // data-out FIFO feeds the stream on the free branch and wakes nothing.
   nfe_wake #(
     .WIDTH(5)
   ) u_core_wake (
@@ -618,11 +636,11 @@ module sapote_nfe
   );
 
   nfe_wake #(
-    .WIDTH(NUM_PLANES + 5)
+    .WIDTH(NUM_PLANES + 3)
   ) u_nand_wake (
     .clk(nand_clk_free),
     .rst_n(nand_reset_n),
-    .wake({nand_crossing_reset, event_valid, dataout_valid, chip_enabled, nand_busy}),
+    .wake({nand_crossing_reset, event_valid, chip_enabled, nand_busy}),
     .enable(nand_enable)
   );
 

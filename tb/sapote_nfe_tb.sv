@@ -2239,6 +2239,44 @@ module sapote_nfe_tb;
       host.finish();
     end
     #(1us);
+
+    // Single-cycle commands and reads from a closed nand_clk gate
+    closed_gate_reset(1);
+    row = make_row(0, 150, 0);
+    page_read(0, row, 0, CMD_READ_CONFIRM);
+    wait_ready(0);
+    back_to_data(0);
+    read_check(0, 0, row[19:0], 0, page_bytes / 2, "page read before a pause");
+    #(2us);
+    read_check(0, 0, row[19:0], page_bytes, 8, "read past the page end after a pause with CE high");
+    #(2us);
+    host.command(0, CMD_CACHE_READ);
+    host.finish();
+    confirm_cycle = host.last_command_cycle;
+    while (phy_rb_n[0] && host.cycle < confirm_cycle + T_WB_CYCLES) @(negedge nand_clk);
+    if (phy_rb_n[0]) fail("31h after a pause with CE high: R/B# did not fall within tWB");
+    wait_ready(0);
+    back_to_data(0);
+    read_check(0, 0, row[19:0], 0, 64, "31h after a pause: page N again");
+  endtask
+
+  // FFh after a pause with CE high must keep R/B# low for T_RST
+  task automatic closed_gate_reset(input int ce);
+    longint confirm_cycle;
+    longint low_cycle;
+    #(2us);
+    host.command(ce, CMD_RESET);
+    host.finish();
+    confirm_cycle = host.last_command_cycle;
+    while (phy_rb_n[ce] && host.cycle < confirm_cycle + T_WB_CYCLES) @(negedge nand_clk);
+    if (phy_rb_n[ce]) begin
+      fail("FFh after a pause with CE high: R/B# did not fall within tWB");
+    end else begin
+      low_cycle = host.cycle;
+      while (!phy_rb_n[ce] && host.cycle < low_cycle + 2 * t_rst + 100) @(negedge nand_clk);
+      if (host.cycle - low_cycle < t_rst) fail($sformatf("FFh after a pause with CE high: busy for %0d cycles", host.cycle - low_cycle));
+    end
+    log_drain();
   endtask
 
   // ID, features, FFh, erase, log, registers
