@@ -5,9 +5,9 @@ sapote-nfe design review
 The plan was reviewed twice against the requirements by reviewers who had
 no part in it. Each finding below comes with the case that fails, and the
 plan was fixed before the RTL. Findings R1 to R16 are from the first
-review and S1 to S6 from the second. D1 to D5 are the design's own
-findings, made by the Murphi models and the first bench runs. The
-architecture changes that D1 to D5 and S2 to S6 brought have not yet had
+review and S1 to S6 from the second. D1 to D6 are the design's own
+findings, made by the Murphi models and the bench runs. The
+architecture changes that D1 to D6 and S2 to S6 brought have not yet had
 an independent review of their own. F1 to F3 are from the review of the
 floorplan change after the first full pass, which moved the SRAMs from
 three columns in the middle of the die to two rows along its south and
@@ -222,6 +222,16 @@ the run that covers it passes.
      - A program is done once the responses still owed are no more than
        those issued after its mark.
      - program (B held across two programs on every plane)
+   * - D6
+     - ``FFh``, or ``31h`` after a whole page, from a closed ``nand_clk``
+       gate after a pause with CE high: the decoder's one-cycle plane strobe
+       was gone before the gate passed its first edge, so R/B# never fell
+       and the next read of page N gave 64 underrun words.
+     - serious
+     - Plane command strobes and die timer starts are held until an edge
+       at which the gate's registered enable is high.
+     - gating (reads, ``FFh`` and ``31h`` from closed gates), ``make
+       gate-checks``
    * - F1
      - With the SRAMs in two edge rows, the ``core_clk`` controller at its
        flops' centroid (x about 1,910 um) puts 4.1 mm of trunk between the
