@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/sapote_nfe.toml
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: help test bench model occ-sim occ-sim-case xcheck xcheck-case gate-checks gate-checks-case signoff clean
+.PHONY: help test bench model occ-sim occ-sim-case xcheck xcheck-case gate-checks gate-checks-case signoff handoff clean
 
 help:
 	@echo "make test             CI: lock, design, bench and mutants, flow to global placement, early sign-off, floorplan check"
@@ -12,6 +12,7 @@ help:
 	@echo "make place            ORFS through detailed placement"
 	@echo "make finish           ORFS through routing to the GDS"
 	@echo "make signoff          the GDS from a clean build, the full sign-off run and our own checks"
+	@echo "make handoff          GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode in build/handoff"
 	@echo "make model            Murphi models (outside CI)"
 	@echo "make occ-sim          clock controller pulse count in RTL"
 	@echo "make xcheck           four-state reset check in Icarus"
@@ -72,6 +73,10 @@ gate-checks-case:
 	  ! bash scripts/gate_checks.sh build/gate_case/$$case/rtl gating > build/gate_case/$$case.log 2>&1 && \
 	  grep -q "^ERROR .* gates: " build/gate_case/$$case.log || exit 1; \
 	done
+
+# Hand-off views of the final layout in build/handoff
+handoff:
+	bash scripts/handoff.sh $(FLOW_RESULTS)
 
 clean:
 	rm -rf build/flow build/signoff

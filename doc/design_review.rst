@@ -11,7 +11,9 @@ architecture changes that D1 to D6 and S2 to S6 brought have not yet had
 an independent review of their own. F1 to F3 are from the review of the
 floorplan change after the first full pass, which moved the SRAMs from
 three columns in the middle of the die to two rows along its south and
-north edges. A serious finding stays open until
+north edges. C1 to C3 are from the review of the idle-power change to the
+NAND clocking (the data-out stream behind its own gate and the held plane
+strobes). A serious finding stays open until
 the run that covers it passes.
 
 .. list-table::
@@ -257,6 +259,32 @@ the run that covers it passes.
        third row at the east end of the band, which the macro script does
        not build. It stops with an error instead of overlapping macros.
      - macro placement at ten planes (stops)
+
+   * - C1
+     - From a closed ``nand_clk`` gate, ``31h`` on CE0 and then ``31h`` or
+       ``3Fh`` on CE1 one cycle later: die 0's held move was taken after
+       die 1's command had reloaded the move's tag and last-page flag, so
+       die 0 waited for a fill that never came and stayed busy until
+       ``FFh``.
+     - serious
+     - Open: found by the review of the held strobes, fix in progress.
+     - review's directed run, to join the gating run
+   * - C2
+     - After a move from a closed gate, the stream took its row one edge
+       before the plane timer moved its output page, so an ``UNDERRUN``
+       log entry named the previous page.
+     - minor
+     - Open, as C1.
+     - review's directed run
+   * - C3
+     - With the gate open, ``31h`` on the die that holds the stream plane
+       and ``31h`` on another die one cycle later: the second command
+       reloaded the move tag before the stream restarted, so the stream
+       took the wrong epoch and answered the underrun pattern. This fault
+       predates the held strobes.
+     - serious
+     - Open, as C1.
+     - review's directed run
 
 The program and column runs pass at the drain rate and refetch latency
 given above, so R1 and R4 are closed. R13 stays open until a clock tree
