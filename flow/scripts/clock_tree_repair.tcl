@@ -28,27 +28,29 @@ proc domain_muxes {clock} {
   return [get_cells -filter "ref_name =~ sky130_fd_sc_hd__mux2*" $controller.*]
 }
 
-set shift_clocks {core_clk nand_clk apb_clk}
-foreach clock $shift_clocks {
+# The flow sources this script inside a procedure, so the tables that shift_mean reads are global.
+set ::flop_mean {}
+set ::functional_input {}
+set ::muxes {}
+foreach clock {core_clk nand_clk apb_clk} {
   set flops [all_registers -clock [get_clocks $clock] -cells]
-  dict set flop_mean $clock [mean_arrival [get_pins -of_objects $flops -filter "lib_pin_name == CLK"]]
-  dict set muxes $clock [domain_muxes $clock]
-  dict set functional_input $clock [mean_arrival [get_pins -of_objects [dict get $muxes $clock] -filter "lib_pin_name == A0"]]
+  dict set ::flop_mean $clock [mean_arrival [get_pins -of_objects $flops -filter "lib_pin_name == CLK"]]
+  dict set ::muxes $clock [domain_muxes $clock]
+  dict set ::functional_input $clock [mean_arrival [get_pins -of_objects [dict get $::muxes $clock] -filter "lib_pin_name == A0"]]
 }
 
 unset_case_analysis [get_ports scan_clk]
 create_clock -name shift_probe -period 50 [get_ports scan_clk]
 set_propagated_clock [get_clocks shift_probe]
 proc shift_mean {clock} {
-  global flop_mean functional_input muxes
-  set scan_input [mean_arrival [get_pins -of_objects [dict get $muxes $clock] -filter "lib_pin_name == A1"]]
-  return [expr {[dict get $flop_mean $clock] - [dict get $functional_input $clock] + $scan_input}]
+  set scan_input [mean_arrival [get_pins -of_objects [dict get $::muxes $clock] -filter "lib_pin_name == A1"]]
+  return [expr {[dict get $::flop_mean $clock] - [dict get $::functional_input $clock] + $scan_input}]
 }
 
 set target [shift_mean core_clk]
 foreach clock {nand_clk apb_clk} {
   set added 0
-  set loads [get_pins -of_objects [dict get $muxes $clock] -filter "lib_pin_name == A1"]
+  set loads [get_pins -of_objects [dict get $::muxes $clock] -filter "lib_pin_name == A1"]
   # A clkdlybuf4s50_1 adds about 0.9 ns at the slow corner and a clkbuf_2 about 0.2 ns.
   while {[set gap [expr {$target - [shift_mean $clock]}]] > 0.1 && $added < 30} {
     set cell [expr {$gap > 1.0 ? "sky130_fd_sc_hd__clkdlybuf4s50_1" : "sky130_fd_sc_hd__clkbuf_2"}]
