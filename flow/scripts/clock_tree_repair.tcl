@@ -51,10 +51,10 @@ set target [shift_mean core_clk]
 foreach clock {nand_clk apb_clk} {
   set added 0
   set loads [get_pins -of_objects [dict get $::muxes $clock] -filter "lib_pin_name == A1"]
-  # A clkdlybuf4s50_1 adds about 0.9 ns at the slow corner and a clkbuf_2 about 0.2 ns.
-  while {[set gap [expr {$target - [shift_mean $clock]}]] > 0.1 && $added < 30} {
-    set cell [expr {$gap > 1.0 ? "sky130_fd_sc_hd__clkdlybuf4s50_1" : "sky130_fd_sc_hd__clkbuf_2"}]
-    set buffer [insert_buffer -load_pins $loads -buffer_cell $cell \
+  # A clkbuf_2 adds about 0.2 ns at the slow corner. The delay cells (clkdlybuf4s50) would
+  # take fewer steps, but their output edge took 1.5 ns at ss, over the clock slew limits.
+  while {[expr {$target - [shift_mean $clock]}] > 0.1 && $added < 40} {
+    set buffer [insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
       -location [pin_location [lindex $loads 0]] -buffer_name ${clock}_shift_delay$added \
       -net_name ${clock}_shift_delay$added]
     set loads [get_pins [get_name $buffer]/A]
