@@ -13,7 +13,7 @@ floorplan change after the first full pass, which moved the SRAMs from
 three columns in the middle of the die to two rows along its south and
 north edges. C1 to C3 are from the review of the idle-power change to the
 NAND clocking (the data-out stream behind its own gate and the held plane
-strobes). A serious finding stays open until
+strobes), and C4 and C5 were found while fixing them. A serious finding stays open until
 the run that covers it passes.
 
 .. list-table::
@@ -267,15 +267,18 @@ the run that covers it passes.
        die 0 waited for a fill that never came and stayed busy until
        ``FFh``.
      - serious
-     - Open: found by the review of the held strobes, fix in progress.
-     - review's directed run, to join the gating run
+     - The move's tag and last-page flag are kept per die, and the
+       remaining operation registers load only at multi-cycle confirms.
+     - gating (``31h`` then ``31h`` or ``3Fh`` on two dies from a closed
+       gate)
    * - C2
      - After a move from a closed gate, the stream took its row one edge
        before the plane timer moved its output page, so an ``UNDERRUN``
        log entry named the previous page.
      - minor
-     - Open, as C1.
-     - review's directed run
+     - The plane timer gives the moved page, and the stream takes its row
+       from it while the move is armed.
+     - gating (the underrun log row after a move from a closed gate)
    * - C3
      - With the gate open, ``31h`` on the die that holds the stream plane
        and ``31h`` on another die one cycle later: the second command
@@ -283,8 +286,25 @@ the run that covers it passes.
        took the wrong epoch and answered the underrun pattern. This fault
        predates the held strobes.
      - serious
-     - Open, as C1.
-     - review's directed run
+     - The move tag loads only for a move that includes the stream plane.
+     - column (``31h`` on the stream die, then on die 0 a cycle later)
+   * - C4
+     - Found while fixing C1: ``30h`` from a closed gate with CE high
+       before it sent the read request one cycle before the plane timer
+       took the read, so the request carried the plane's old page and the
+       bus returned the wrong data.
+     - serious
+     - A read request waits while a read or move strobe of its plane is
+       held.
+     - gating (``30h`` from a closed gate, then ``31h`` on die 1)
+   * - C5
+     - Found while fixing C1: ``FFh`` on another CE one cycle after a
+       ``32h`` from a closed gate overwrote the shared short busy time with
+       tRST before die 0's timer started.
+     - serious
+     - ``FFh`` starts each die's tRST with a strobe of its own and no
+       longer loads the shared time.
+     - gating (``32h``, then ``FFh`` on die 1)
 
 The program and column runs pass at the drain rate and refetch latency
 given above, so R1 and R4 are closed. R13 stays open until a clock tree

@@ -849,7 +849,9 @@ entries are dropped and ``LOG_STATUS.overflow`` is set. Software reads
      - The plane's row, column 0
    * - ``UNDERRUN``
      - At the first underrun after a stream restart
-     - The stream page and the column of the first missing word
+     - The stream page and the column of the first missing word. After a
+       move the stream page is the page that the move put in the cache
+       register.
    * - ``RESET``
      - At ``FFh``, once for every die on the chip enable (plane field 2d)
      - Row 0, column 0
@@ -977,3 +979,8 @@ Where requests meet
    * - Commands to two dies on one chip enable
      - A busy LUN does not block the other, and ``phy_rb_n`` is low while
        either is busy.
+   * - Commands to two dies in consecutive cycles
+     - Each is served as if it came alone, whether or not the channel was
+       idle before. For example, ``31h`` on CE0 and ``31h`` or ``3Fh`` on CE1
+       in the next cycle move both dies, each with its own command, and the
+       data-out stream returns the moved page from column 0.

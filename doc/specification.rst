@@ -744,11 +744,40 @@ The decoder's plane commands and die timer starts are such registers. A
 one-cycle command whose chip enable falls in its own cycle, such as
 ``FFh`` or ``31h`` after a pause, is decoded at edge 2, while the root gate
 passes its first edge at about edge 4. Each strobe therefore stays up until
-an edge at which the gate's registered enable is high, and the short busy
-time that goes with it is loaded only by the commands that start a die
-timer, so it is still valid then. The command then takes effect about two
-cycles later than with the gate open, and R/B# falls as for any other busy
-command.
+an edge at which the gate's registered enable is high. The command then
+takes effect about two cycles later than with the gate open, and R/B# falls
+as for any other busy command.
+
+A held strobe brings a rule with it. Every argument that its plane or die
+timer reads at that later edge must still be the one of its own command.
+Arguments load at the last cycle of a command, and a command whose last
+cycle is two or more bus cycles after the held one loads at the edge where
+the strobe is taken, which still sees the old value. So only the next bus
+cycle matters, and in it only a one-cycle command on another chip enable
+can end (``31h``, ``3Fh``, ``FFh``, ``70h`` or ``00h``), because a longer
+sequence would have to start before the held command ended. We check what
+those commands load:
+
+* ``31h`` and ``3Fh`` load the tag and the last flag of a move, and these
+  are kept per die. The queued flag, row, column and fail flag of reads and
+  erases load only at ``30h``, ``32h``, ``D0h`` and ``D1h``.
+* ``FFh`` starts its die timer with a strobe of its own that takes
+  ``T_RST`` straight from the NAND bank, so the shared short time is loaded
+  only by ``32h``, ``D1h`` and the features, which end longer sequences.
+* Program arguments, the commit time and the cache flag that a release
+  reads load only at the commit, two cycles after a confirm that itself
+  needs address and data cycles, so no other commit can come in between.
+* The stream's move tag loads only for a move of the stream plane, and the
+  moved page is taken from the timer as output page plus the data-ahead
+  bit while the move strobe is still up.
+
+The decoder also reads plane state back after a held strobe. A read slot
+is sent only once its plane holds no read or move strobe, so the request
+carries the page that the timer has taken. Without these rules ``31h`` on
+CE0 after a pause and ``31h`` on CE1 in the next cycle moved die 0 with die
+1's tag, and die 0 waited for a fill report that never came. With the gate
+open the same pair in the other order gave the stream die 0's epoch, and
+every word was answered as an underrun.
 
 Strobes from a gated unit into the free branch, such as FIFO pops and
 pushes and flag pulses, need more care. The free branch sees every edge,
@@ -1074,7 +1103,8 @@ mutants.
        held for 10 us with 12 us of release
    * - column
      - Column changes held and refetched, refetch at the 400 ns bound,
-       underrun and recovery, back-to-back restarts
+       underrun and recovery, back-to-back restarts, ``31h`` on two dies
+       in consecutive cycles
    * - injector
      - Error positions per die, repeatability, subset across offsets, vectors
    * - axi
@@ -1090,7 +1120,8 @@ mutants.
    * - gating
      - Idle gate closing, data-in after ``tADL``, erase confirm with CE high,
        erases on every plane cut by a NAND reset, chip-enable pulses with no
-       bus cycle from closed gates
+       bus cycle from closed gates, commands on two dies in consecutive
+       cycles from a closed gate, the underrun log row after a move
    * - misc
      - ID, features, ``FFh``, erase and log, registers, PSLVERR
    * - starvation

@@ -42,11 +42,11 @@ module nfe_cmd_decoder
   output logic [NUM_PLANES-1:0]                 plane_feature,
   output logic [NUM_PLANES-1:0]                 plane_reset,
   output logic                                  operation_queued,
-  output logic                                  operation_last,
+  output logic [NUM_PLANES/2-1:0]               operation_last,
   output logic                                  operation_fail,
   output logic [ROW_BITS-1:0]                   operation_row,
   output logic [15:0]                           operation_column,
-  output logic [TAG_BITS-1:0]                   operation_tag,
+  output logic [NUM_PLANES/2-1:0][TAG_BITS-1:0] operation_tag,
   output logic                                  program_queued,
   output logic                                  program_cache,
   output logic                                  program_fail,
@@ -57,6 +57,7 @@ module nfe_cmd_decoder
   // short busy timers of the dies
   output logic [NUM_PLANES/2-1:0]               die_short_start,
   output logic [NUM_PLANES/2-1:0]               die_commit_start,
+  output logic [NUM_PLANES/2-1:0]               die_reset_start,
   output logic [23:0]                           short_time,
   output logic [23:0]                           commit_time,
 
@@ -66,6 +67,7 @@ module nfe_cmd_decoder
   input  logic [NUM_PLANES-1:0]                 plane_fail,
   input  logic [NUM_PLANES-1:0]                 plane_fail_cache,
   input  logic [NUM_PLANES-1:0][PAGE_ROW_BITS-1:0] plane_output_page,
+  input  logic [NUM_PLANES-1:0][PAGE_ROW_BITS-1:0] plane_move_page,
   input  logic [NUM_PLANES-1:0]                 plane_log_request,
   output logic [NUM_PLANES-1:0]                 plane_log_done,
   input  logic [NUM_PLANES-1:0][3:0]            plane_log_kind,
@@ -883,7 +885,7 @@ module nfe_cmd_decoder
   assign command_load = ~rst_n
                       | do_read | do_move | do_erase | do_set_feature | do_get_feature | do_reset | do_commit
                       | (|{plane_read, plane_move, plane_program, plane_erase, plane_release, plane_feature, plane_reset})
-                      | (|{die_short_start, die_commit_start});
+                      | (|{die_short_start, die_commit_start, die_reset_start});
 
   always_ff @(posedge clk_free) begin
     if (command_load) begin
@@ -909,15 +911,23 @@ module nfe_cmd_decoder
     end
   end
 
-  // Arguments, valid with the command strobes
+  // Arguments, valid with the command strobes. A strobe from a closed gate
+  // is taken up to two cycles after it is registered, and 31h, 3Fh or FFh on
+  // another die can be decoded in between. So the tag and the last flag,
+  // which a move loads, are kept per die, and every shared argument here is
+  // loaded only at the end of a sequence of several cycles.
   always_ff @(posedge clk_free) begin
-    if (do_read || do_erase || do_move) begin
+    if (do_read || do_erase) begin
       operation_queued <= do_read ? do_read_queued : (bus_byte == 8'hD1);
-      operation_last <= (bus_byte == 8'h3F);
       operation_fail <= ~nand_config.wp_n;
       operation_row <= row_now;
       operation_column <= column_now;
-      operation_tag <= tag_counter;
+    end
+    for (int d = 0; d < NUM_DIES; d++) begin
+      if ((do_read && row_die_exists && int'(row_die) == d) || (do_move && int'(selected_die) == d)) begin
+        operation_tag[d] <= tag_counter;
+        operation_last[d] <= (bus_byte == 8'h3F);
+      end
     end
     if (do_commit) begin
       program_queued <= commit_queued;
@@ -934,10 +944,11 @@ module nfe_cmd_decoder
       if (!rst_n) begin
         die_short_start <= '0;
         die_commit_start <= '0;
+        die_reset_start <= '0;
       end else begin
         for (int d = 0; d < NUM_DIES; d++) begin
-          die_short_start[d] <= reset_dies[d]
-                              | (selected_die_exists && int'(selected_die) == d && (do_set_feature || do_get_feature))
+          die_reset_start[d] <= reset_dies[d] | (die_reset_start[d] & die_keep[d]);
+          die_short_start[d] <= (selected_die_exists && int'(selected_die) == d && (do_set_feature || do_get_feature))
                               | (row_die_exists && int'(row_die) == d && ((do_read && do_read_queued) || (do_erase && bus_byte == 8'hD1)))
                               | (die_short_start[d] & die_keep[d]);
           die_commit_start[d] <= (do_commit && (commit_queued || commit_cache) && int'(program_plane[3:1]) == d)
@@ -948,11 +959,10 @@ module nfe_cmd_decoder
   end
 
   // The short time is loaded only by the commands that start a die timer,
-  // so it stays valid while their start is held.
+  // so it stays valid while their start is held. FFh has a start of its own
+  // with tRST, because it can follow another die's start in the next cycle.
   always_ff @(posedge clk_free) begin
-    if (do_reset) begin
-      short_time <= nand_config.t_rst;
-    end else if (do_set_feature || do_get_feature) begin
+    if (do_set_feature || do_get_feature) begin
       short_time <= nand_config.t_feat;
     end else if ((do_read && do_read_queued) || (do_erase && bus_byte == 8'hD1)) begin
       short_time <= nand_config.t_dbsy;
@@ -1131,7 +1141,9 @@ module nfe_cmd_decoder
   // count of the moment it is loaded, and no word of its own epoch can be
   // consumed before the core has it.
   assign abort_ready = abort_pending;
-  assign read_ready = read_pending & ~read_young & ~abort_pending;
+  // A slot also waits while its plane still holds a read or move strobe,
+  // which after a closed gate is taken a cycle late.
+  assign read_ready = read_pending & ~read_young & ~abort_pending & ~plane_read & ~plane_move;
   // The choice is made from registers only, and the FIFO's full flag
   // only enables the load, to keep it off the field muxes.
   assign load = ~out_valid | ~req_full;
@@ -1218,7 +1230,7 @@ module nfe_cmd_decoder
   end
 
   // Tags and stream restarts. A move restarts the stream two cycles after
-  // 31h or 3Fh, when the stream plane's output page holds the moved page.
+  // 31h or 3Fh, once the plane timers have taken the move.
   always_ff @(posedge clk_free) begin
     if (!rst_n) begin
       tag_counter <= '0;
@@ -1253,13 +1265,18 @@ module nfe_cmd_decoder
                               | ((bus_byte == 8'hE0) & (sequence_context == CTX_COLUMN_PLANE) & (address_count == 3'd5)));
 
   always_ff @(posedge clk_free) begin
-    if (do_move) begin
+    // Only a move of the stream plane loads the tag, so that a move on
+    // another die in the next cycle cannot change the epoch. The page is
+    // taken while the move strobe is still held, before the timer moves.
+    if (do_move && (|(group_mask & stream_mask))) begin
       move_tag <= tag_counter;
+    end
+    if (move_stream_arm) begin
+      stream_row[PAGE_ROW_BITS-1:0] <= plane_move_page[stream_plane];
     end
     if (move_stream_go) begin
       stream_epoch <= move_tag;
       stream_column <= 16'h0000;
-      stream_row[PAGE_ROW_BITS-1:0] <= plane_output_page[stream_plane];
     end
     if (restart_candidate) begin
       stream_epoch <= tag_counter;

@@ -102,11 +102,11 @@ module nfe_nand_side
   logic [NUM_PLANES-1:0]                    plane_feature;
   logic [NUM_PLANES-1:0]                    plane_reset;
   logic                                     operation_queued;
-  logic                                     operation_last;
+  logic [NUM_PLANES/2-1:0]                  operation_last;
   logic                                     operation_fail;
   logic [ROW_BITS-1:0]                      operation_row;
   logic [15:0]                              operation_column;
-  logic [TAG_BITS-1:0]                      operation_tag;
+  logic [NUM_PLANES/2-1:0][TAG_BITS-1:0]    operation_tag;
   logic                                     program_queued;
   logic                                     program_cache;
   logic                                     program_fail;
@@ -115,6 +115,7 @@ module nfe_nand_side
   logic [TAG_BITS-1:0]                      program_tag;
   logic [NUM_PLANES/2-1:0]                  die_short_start;
   logic [NUM_PLANES/2-1:0]                  die_commit_start;
+  logic [NUM_PLANES/2-1:0]                  die_reset_start;
   logic [23:0]                              short_time;
   logic [23:0]                              commit_time;
   logic [NUM_PLANES/2-1:0]                  die_short_active;
@@ -124,6 +125,7 @@ module nfe_nand_side
   logic [NUM_PLANES-1:0]                    plane_fail;
   logic [NUM_PLANES-1:0]                    plane_fail_cache;
   logic [NUM_PLANES-1:0][PAGE_ROW_BITS-1:0] plane_output_page;
+  logic [NUM_PLANES-1:0][PAGE_ROW_BITS-1:0] plane_move_page;
   logic [NUM_PLANES-1:0]                    plane_log_request;
   logic [NUM_PLANES-1:0]                    plane_log_done;
   logic [NUM_PLANES-1:0][3:0]               plane_log_kind;
@@ -197,6 +199,7 @@ module nfe_nand_side
     .program_tag(program_tag),
     .die_short_start(die_short_start),
     .die_commit_start(die_commit_start),
+    .die_reset_start(die_reset_start),
     .short_time(short_time),
     .commit_time(commit_time),
     .plane_rdy(plane_rdy),
@@ -204,6 +207,7 @@ module nfe_nand_side
     .plane_fail(plane_fail),
     .plane_fail_cache(plane_fail_cache),
     .plane_output_page(plane_output_page),
+    .plane_move_page(plane_move_page),
     .plane_log_request(plane_log_request),
     .plane_log_done(plane_log_done),
     .plane_log_kind(plane_log_kind),
@@ -261,11 +265,11 @@ module nfe_nand_side
       .command_feature(plane_feature[p]),
       .command_reset(plane_reset[p]),
       .operation_queued(operation_queued),
-      .operation_last(operation_last),
+      .operation_last(operation_last[p / 2]),
       .operation_fail(operation_fail),
       .operation_row(operation_row),
       .operation_column(operation_column),
-      .operation_tag(operation_tag),
+      .operation_tag(operation_tag[p / 2]),
       .program_queued(program_queued),
       .program_cache(program_cache),
       .program_fail(program_fail),
@@ -283,6 +287,7 @@ module nfe_nand_side
       .fail(plane_fail[p]),
       .fail_cache(plane_fail_cache[p]),
       .output_page(plane_output_page[p]),
+      .move_page(plane_move_page[p]),
       .log_request(plane_log_request[p]),
       .log_done(plane_log_done[p]),
       .log_kind(kind),
@@ -304,11 +309,13 @@ module nfe_nand_side
     logic        start;
     logic [23:0] cycles;
 
-    assign start = die_short_start[d] | die_commit_start[d] | plane_move_start[2*d] | plane_move_start[2*d+1];
+    assign start = die_reset_start[d] | die_short_start[d] | die_commit_start[d] | plane_move_start[2*d] | plane_move_start[2*d+1];
 
     always_comb begin
       cycles = nand_config.t_rcbsy;
-      if (die_short_start[d]) begin
+      if (die_reset_start[d]) begin
+        cycles = nand_config.t_rst;
+      end else if (die_short_start[d]) begin
         cycles = short_time;
       end else if (die_commit_start[d]) begin
         cycles = commit_time;

@@ -55,6 +55,7 @@ module nfe_plane_timer
   output logic                     fail,
   output logic                     fail_cache,
   output logic [PAGE_ROW_BITS-1:0] output_page,
+  output logic [PAGE_ROW_BITS-1:0] move_page,
 
   // log request, toggled to post
   output logic                     log_request,
@@ -341,7 +342,7 @@ module nfe_plane_timer
       end
     end
     if (command_move) begin
-      slot_row <= {slot_row[ROW_BITS-1:PAGE_ROW_BITS], output_page + data_ahead};
+      slot_row <= {slot_row[ROW_BITS-1:PAGE_ROW_BITS], move_page};
       slot_column <= 16'h0000;
     end
     if (command_read || command_move) begin
@@ -350,6 +351,8 @@ module nfe_plane_timer
   end
 
   // Cache register and fill wait
+  assign move_page = output_page + data_ahead;
+
   always_ff @(posedge clk_gated) begin
     if (!rst_n) begin
       output_page <= '0;
@@ -378,7 +381,7 @@ module nfe_plane_timer
       // decoder can read it for the request while the array may still be
       // busy with the page before.
       if (command_move) begin
-        output_page <= output_page + data_ahead;
+        output_page <= move_page;
         data_ahead <= ~operation_last;
         fill_wait <= ~crossing_reset;
         move_pending <= 1'b1;

@@ -1350,6 +1350,11 @@ module sapote_nfe_tb;
     wait_fill_idle(6);
     apb.write(REG_NAND_FLAGS, 32'h1);
     dram.read_latency = $rtoi($ceil(200.0 / core_period));
+
+    // 31h on the die with the stream plane, then 31h on another die in the next cycle
+    moves_on_two_dies(0, CMD_CACHE_READ, 180, "31h on the stream die, then 31h on die 0");
+    apb.read(REG_NAND_FLAGS, value);
+    if (value[NAND_FLAG_UNDERRUN]) fail("31h on two dies one cycle apart: underrun flag set");
   endtask
 
   // Injector: reference against the vector file, R11 and R16
@@ -2092,6 +2097,54 @@ module sapote_nfe_tb;
   endtask
 
   // R5, the erase confirm followed by CE high, and fill reports that outlast the AXI traffic
+  // Cache reads on two dies in consecutive bus cycles, each of which must be served.
+  // From a closed gate die 0 goes first, with the gate open die 1, which holds
+  // the stream plane.
+  task automatic moves_on_two_dies(input bit pause, input logic [7:0] second_command, input int block,
+                                   input string label);
+    logic [23:0] row [2];
+    int first;
+    longint start_cycle;
+    first = pause ? 0 : 1;
+    row[0] = make_row(0, block, 0);
+    row[1] = make_row(1, block, 0);
+    page_read(0, row[0], 0, CMD_READ_CONFIRM);
+    wait_ready(0);
+    page_read(1, row[1], 0, CMD_READ_CONFIRM);
+    wait_ready(1);
+    if (pause) begin
+      host.finish();
+      #(3us);
+    end
+    host.command(first, CMD_CACHE_READ);
+    host.command(1 - first, second_command);
+    host.finish();
+    start_cycle = host.cycle;
+    while (phy_rb_n[1:0] != 2'b11 || host.cycle < start_cycle + T_WB_CYCLES) begin
+      @(negedge nand_clk);
+      if (host.cycle > start_cycle + 20000) break;
+    end
+    if (phy_rb_n[1:0] != 2'b11) begin
+      fail($sformatf("%s: R/B# %b after the two cache reads", label, phy_rb_n[1:0]));
+      return;
+    end
+
+    // Both dies return page N, and the one that took 31h holds N+1 for 3Fh
+    back_to_data(1);
+    read_check(1, 1, row[1][19:0], 0, 64, {label, ": die 1 page N"});
+    change_column_enhanced(0, row[0], 0);
+    read_check(0, 0, row[0][19:0], 0, 64, {label, ": die 0 page N"});
+    for (int die = 0; die < 2; die++) begin
+      if (die == first || second_command == CMD_CACHE_READ) begin
+        change_column_enhanced(die, row[die], 0);
+        host.command(die, CMD_LAST_CACHE_READ);
+        wait_ready(die);
+        back_to_data(die);
+        read_check(die, die, row[die][19:0] + 20'd1, 0, 64, $sformatf("%s: die %0d page N+1", label, die));
+      end
+    end
+  endtask
+
   task automatic test_gating();
     logic [23:0] row;
     logic [23:0] queued_row;
@@ -2258,6 +2311,79 @@ module sapote_nfe_tb;
     wait_ready(0);
     back_to_data(0);
     read_check(0, 0, row[19:0], 0, 64, "31h after a pause: page N again");
+
+    // Cache reads on two dies one cycle apart from a closed gate
+    moves_on_two_dies(1, CMD_CACHE_READ, 160, "31h then 31h from a closed gate");
+    moves_on_two_dies(1, CMD_LAST_CACHE_READ, 162, "31h then 3Fh from a closed gate");
+
+    // 30h after a pause with CE high, then 31h on another die in the next cycle
+    row = make_row(1, 164, 0);
+    page_read(1, row, 0, CMD_READ_CONFIRM);
+    wait_ready(1);
+    queued_row = make_row(0, 166, 3);
+    host.command(0, CMD_READ);
+    host.column_address(0, 16'h0);
+    host.row_address(0, queued_row);
+    host.finish();
+    #(3us);
+    host.command(0, CMD_READ_CONFIRM);
+    host.command(1, CMD_CACHE_READ);
+    wait_ready(0);
+    wait_ready(1);
+    back_to_data(0);
+    read_check(0, 0, queued_row[19:0], 0, 64, "30h from a closed gate, 31h on die 1 next");
+    change_column_enhanced(1, row, 0);
+    read_check(1, 1, row[19:0], 0, 64, "31h on die 1 right after 30h on die 0");
+
+    // 32h after a pause, then FFh on another die: die 0 stays busy for tDBSY only
+    queued_row = make_row(0, 168, 0);
+    host.command(0, CMD_READ);
+    host.column_address(0, 16'h0);
+    host.row_address(0, queued_row);
+    host.finish();
+    #(3us);
+    host.command(0, CMD_MULTI_PLANE_READ);
+    host.command(1, CMD_RESET);
+    host.finish();
+    confirm_cycle = host.last_command_cycle;
+    while (phy_rb_n[0] && host.cycle < confirm_cycle + T_WB_CYCLES) @(negedge nand_clk);
+    low_cycle = host.cycle;
+    while (!phy_rb_n[0] && host.cycle < low_cycle + 2 * t_rst) @(negedge nand_clk);
+    if (host.cycle - low_cycle >= t_rst) fail($sformatf("32h then FFh on die 1: die 0 busy for %0d cycles", host.cycle - low_cycle));
+    wait_ready(1);
+    log_drain();
+    page_read(0, make_row(0, 169, 0), 0, CMD_READ_CONFIRM);
+    wait_ready(0);
+    change_column_enhanced(0, queued_row, 0);
+    read_check(0, 0, queued_row[19:0], 0, 64, "32h before FFh on die 1");
+
+    // An underrun after a move from a closed gate logs the moved page
+    set_page_bytes(4096);
+    configure_nand();
+    row = make_row(0, 170, 0);
+    page_read(0, row, 0, CMD_READ_CONFIRM);
+    wait_ready(0);
+    back_to_data(0);
+    read_check(0, 0, row[19:0], 0, page_bytes / 2, "page N before two 31h");
+    host.command(0, CMD_CACHE_READ);
+    wait_ready(0);
+    back_to_data(0);
+    read_check(0, 0, row[19:0], 0, page_bytes / 2, "page N after the first 31h");
+    log_drain();
+    host.finish();
+    #(3us);
+    host.command(0, CMD_CACHE_READ);
+    wait_ready(0);
+    back_to_data(0);
+    host.finish();
+    #(2us);
+    dram.hold_r = 1;
+    read_check(0, 0, row[19:0] + 20'd1, 0, page_bytes / 2, "page N+1 with R held", 0, 1);
+    dram.hold_r = 0;
+    if (last_dead == 0) fail("second 31h from a closed gate: no underrun with R held");
+    log_expect(LOG_UNDERRUN, 0, 0, row + 24'd1, last_first_dead, 0, "underrun after the second 31h from a closed gate");
+    wait_fill_idle(0);
+    apb.write(REG_NAND_FLAGS, 32'h1);
   endtask
 
   // FFh after a pause with CE high must keep R/B# low for T_RST
