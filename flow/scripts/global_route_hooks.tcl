@@ -43,3 +43,21 @@ if {[info commands stock_repair_antennas] eq ""} {
     stock_repair_antennas {*}$args
   }
 }
+
+# Parasitics after antenna repair
+# In one run the stage stopped after its last round of antenna repair with EST-0005 (no global
+# route to estimate from), while the same settings passed on an equal design the run before. If
+# that happens, the whole design is routed again, diodes included, and the estimate repeated.
+if {[info commands stock_estimate_parasitics] eq ""} {
+  rename estimate_parasitics stock_estimate_parasitics
+  proc estimate_parasitics {args} {
+    if {[catch {stock_estimate_parasitics {*}$args} message]} {
+      if {"-global_routing" ni $args} {
+        error $message
+      }
+      puts "estimate_parasitics failed ($message); routing the design again"
+      global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+      stock_estimate_parasitics {*}$args
+    }
+  }
+}
