@@ -36,9 +36,10 @@ Clocks
      - tester pins
      - Shift in every domain, and capture in the APB domain
 
-The three functional clocks need no phase relation. Each fast clock pin
-sits on the south edge below its domain's centroid, and the block's own
-controller gates and muxes it behind the pin. Both fast domains are
+The three functional clocks need no phase relation. Each clock pin sits
+on the south edge, in a gap of the south SRAM row, near the middle of its
+domain's flops, and the block's own controller gates and muxes it just
+inside the logic band above the pin. Both fast domains are
 designed to the insertion and skew limits of the specification, port to
 flop. The chip balances its tree to each pin against the insertion that
 the Liberty view states.
@@ -130,6 +131,11 @@ Handed-off views
    * - Netlist
      - Final routed Verilog netlist with the scan chains
    * - SPEF
-     - Extracted parasitics at minimum and maximum RC
+     - Extracted parasitics of each corner from the sign-off run, and the
+       flow's own extraction
    * - SDC
      - Constraints for func, shift and capture, one file per mode
+
+``make handoff`` writes these views into ``build/handoff`` from the final
+database. Each timing model and each mode's SDC is written in an OpenROAD
+session of its own.

@@ -17,7 +17,9 @@ OUTER_STRIP_MIN_UM = 45.0
 BAND_MIN_UM = 800.0
 SRAM_TOP_GRID_UM = 6.9
 SRAM_TOP_OFFSET_UM = 0.8
-CLOCK_PIN_TOLERANCE_UM = 50.0
+# Clock pins are placed after global placement, and the flops move after that. Pins also have
+# to keep clear of the APB pin group, which takes 119 um of the middle gap.
+CLOCK_PIN_TOLERANCE_UM = 120.0
 SCAN_CHAINS = 8
 ROUTING_LAYERS = ("met1", "met5")
 SUPPLY_LAYERS = {"met1", "met4", "met5"}
