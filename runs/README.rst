@@ -129,3 +129,13 @@ without the SRAMs (2,276,308 um2 for eight).
      - 0 after ten rounds, then 63 in the antenna round
      - 1,052,060 at placement (3,328,368 with the SRAMs)
      - ``edge_rows.rst``
+   * - full-2
+     - ``ed5724b`` (flow ``aab9d5c``)
+     - GDS, whole sign-off run
+     - +0.080 (func, ss); -0.899 (capture, ss, core_rst_n paths)
+     - -35.53 (capture, ss)
+     - +0.060 (capture, ff)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 1,100,080
+     - ``second_full_pass.rst``
