@@ -960,9 +960,13 @@ Floorplan
 Outline
 -------
 
-The starting utilization of 45% counts the SRAMs, as the flow's
-``CORE_UTILIZATION`` does. The outline is a 1.5:1 landscape rectangle. The
-plan sized it from the cell estimate, and the first synthesis fixed it.
+The outline is a 1.5:1 landscape rectangle, sized from the first synthesis
+at a starting utilization of 45% that counts the SRAMs. It was fixed at RTL
+freeze and is now given to the flow in microns (``DIE_AREA`` and
+``CORE_AREA``), so later RTL and flow changes move the utilization and leave
+the outline where it is. The die is 3153.115 x 2108.85 um (6,649,450 um2,
+within the 6,650,000 um2 goal) and the core 3132.6 x 2086.2 um inside a
+10 um margin.
 
 .. list-table::
    :header-rows: 1

@@ -40,9 +40,10 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 12000
 
 # Floorplan
-export CORE_UTILIZATION = 45
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN = 10
+# The outline was fixed at RTL freeze (45.09% starting utilization, 1.5:1), so it is given
+# here in microns and utilization is a result of later changes.
+export DIE_AREA = 0 0 3153.115 2108.85
+export CORE_AREA = 10.12 10.88 3142.72 2097.12
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pin_placement.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_placement.tcl

@@ -7,8 +7,9 @@ import re
 import sys
 
 # Targets of the specification's floorplan
-UTILIZATION_PCT = 45.0
-UTILIZATION_TOLERANCE_PCT = 1.0
+DIE_AREA_UM = (0.0, 0.0, 3153.115, 2108.85)
+CORE_AREA_UM = (10.12, 10.88, 3142.72, 2097.12)
+DIE_AREA_MAX_UM2 = 6650000.0
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.02
 SRAM_ROWS = 2
@@ -124,12 +125,16 @@ def core_area(design):
 
 
 def check_settings(report, settings):
-    utilization = float(settings.get("CORE_UTILIZATION", "nan"))
-    verdict = "PASS" if abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT else "FAIL"
-    report.item(verdict, "settings", f"CORE_UTILIZATION {utilization:g} (target {UTILIZATION_PCT:g} +-{UTILIZATION_TOLERANCE_PCT:g})")
-    ratio = float(settings.get("CORE_ASPECT_RATIO", "nan"))
-    verdict = "PASS" if abs(ratio * ASPECT - 1.0) <= ASPECT_TOLERANCE else "FAIL"
-    report.item(verdict, "settings", f"CORE_ASPECT_RATIO {ratio:g}, so width/height {1 / ratio:.3f} (target {ASPECT:g} +-2%)")
+    for name, target in (("DIE_AREA", DIE_AREA_UM), ("CORE_AREA", CORE_AREA_UM)):
+        try:
+            box = tuple(float(value) for value in settings.get(name, "").split())
+        except ValueError:
+            box = ()
+        verdict = "PASS" if len(box) == 4 and all(abs(a - b) < 0.001 for a, b in zip(box, target)) else "FAIL"
+        report.item(verdict, "settings", f"{name} {' '.join(f'{v:g}' for v in box) or 'not set'} (target {' '.join(f'{v:g}' for v in target)})")
+    for name in ("CORE_UTILIZATION", "CORE_ASPECT_RATIO"):
+        if name in settings:
+            report.item("FAIL", "settings", f"{name} is set, so the outline would follow the netlist")
     layers = (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER"))
     verdict = "PASS" if layers == ROUTING_LAYERS else "FAIL"
     report.item(verdict, "layers", f"signal routing {layers[0]} to {layers[1]} (target {ROUTING_LAYERS[0]} to {ROUTING_LAYERS[1]})")
@@ -145,8 +150,11 @@ def check_outline(report, design, synth_area):
         report.item("FAIL", "utilization", "no synthesis area given, so the starting utilization is unknown")
         return
     utilization = 100.0 * synth_area / (width * height)
-    verdict = "PASS" if abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT else "FAIL"
-    report.item(verdict, "utilization", f"starting {utilization:.2f}% ({synth_area:.0f} um2 of cells and SRAMs in {width * height:.0f} um2)")
+    report.item("INFO", "utilization", f"starting {utilization:.2f}% ({synth_area:.0f} um2 of cells and SRAMs in {width * height:.0f} um2)")
+    die_left, die_bottom, die_right, die_top = design["die"]
+    die_area = (die_right - die_left) * (die_top - die_bottom)
+    verdict = "PASS" if die_area <= DIE_AREA_MAX_UM2 else "FAIL"
+    report.item(verdict, "outline", f"die {die_right - die_left:.3f} x {die_top - die_bottom:.3f} um, {die_area:.0f} um2 (at most {DIE_AREA_MAX_UM2:.0f})")
 
 
 def check_supply_layers(report, design):

@@ -94,3 +94,8 @@ min = 1000
 [[goal]]
 figure = "bench_max_status_latency_cycles"
 max = 5
+
+# outline fixed at RTL freeze: 1.5:1 at 45% starting utilization (die 6,649,450 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 6650000
