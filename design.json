@@ -89,7 +89,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=status",
+   "+test=status,starvation",
    "+test=program",
    "+test=column",
    "+test=injector",
@@ -99,7 +99,7 @@
    "+test=reset_random",
    "+test=gating",
    "+test=misc",
-   "+test=starvation"
+   "+test=staging"
   ]
  },
  "spec": "doc/specification.rst",

@@ -7,13 +7,19 @@ no part in it. Each finding below comes with the case that fails, and the
 plan was fixed before the RTL. Findings R1 to R16 are from the first
 review and S1 to S6 from the second. D1 to D6 are the design's own
 findings, made by the Murphi models and the bench runs. The
-architecture changes that D1 to D6 and S2 to S6 brought have not yet had
-an independent review of their own. F1 to F3 are from the review of the
+architecture changes that D1 to D6 and S2 to S6 brought had their own
+independent review later (G1 to G5 and M1 to M5 below). F1 to F3 are from the review of the
 floorplan change after the first full pass, which moved the SRAMs from
 three columns in the middle of the die to two rows along its south and
 north edges. C1 to C3 are from the review of the idle-power change to the
 NAND clocking (the data-out stream behind its own gate and the held plane
-strobes), and C4 and C5 were found while fixing them. A serious finding stays open until
+strobes), and C4 and C5 were found while fixing them. G1 to G5 and M1 to
+M5 are from the review of the architecture changes made since the plan's
+review (the controller gate pairs, the hold-open, the erase acknowledgement,
+the crossing-end resets, the stream's AR priority and fill cap) and of the
+program staging and the die busy rule, which was made before their RTL. The later move of the segment lists from two per
+window to one per window and four job slots, made to fit the cell ceiling,
+has not yet had an independent review. A serious finding stays open until
 the run that covers it passes.
 
 .. list-table::
@@ -142,9 +148,17 @@ the run that covers it passes.
      - ``80h`` and 16 KiB of data followed by ``FFh`` instead of ``10h``
        leaves most of the old page overwritten in DRAM.
      - serious
-     - Open in this version and listed. The planned fix drains data-in to
-       staging pages in DRAM and copies them to the row after the confirm.
-     - none yet
+     - Data-in drains to one of two staging pages per plane past the
+       image, and the host engine copies the recorded segments (up to
+       eight) to the row after the confirm and the staged words' B
+       responses. Each window records one segment list, which moves to
+       one of four job slots in the host engine when the commit leaves the
+       window. RDY after ``11h`` or ``15h`` waits for that move. A cut program, a failed one and a ninth segment leave
+       the row unchanged.
+     - staging (full page cut by ``FFh``, a new ``80h`` before the
+       confirm, each reset in data-in, cache programs with a short
+       ``tPROG``, ``11h`` and ``10h``, two planes cut by ``FFh``, nine and
+       eight segments), program
    * - S2
      - Software clears an erased block late and destroys a page programmed
        after ``tBERS``.
@@ -306,6 +320,78 @@ the run that covers it passes.
        longer loads the shared time.
      - gating (``32h``, then ``FFh`` on die 1)
 
+   * - G1
+     - A cache program's copy of page N filled the plane's ring while page
+       N+1 streamed into the same ring with ``WREADY`` held 10 us, and
+       data-in overran. Copy and data-in words 512 positions apart would
+       also need one slot.
+     - serious
+     - The copy bypasses the ring. One copy engine reads the staging page
+       into a buffer of two 8-beat bursts in the host engine and writes the
+       row from there, and data-in drains keep priority on W.
+     - staging (cache programs), program (R1 with the copy running)
+   * - G2
+     - An erase cut by ``FFh`` and acknowledged afterwards: the late
+       acknowledgement completed the plane's next erase before software had
+       cleared that block.
+     - serious
+     - A cut erase drops its pending state and latched acknowledgement and
+       logs a second ``ERASE`` entry with Fail set, and software must not
+       acknowledge it. The acknowledgement still carries no identity.
+     - none yet
+   * - G3
+     - A two-plane cache read streams plane 0 while plane 1 fills. One
+       16-beat burst of plane 1 already on R ahead of a refetch adds about
+       17 cycles to the refetch's 68, past ``tCCS``, so the first words go
+       out as DEADh with the underrun flag.
+     - serious
+     - No RTL change. The specification and the interface document now
+       count each read beat of another plane outstanding at the ``E0h``
+       against the 400 ns bound, and state that a late refetch is marked,
+       never wrong. The stream plane's AR priority keeps new bursts behind
+       the refetch.
+     - none yet (the column run measures the bound with no other plane
+       filling)
+   * - G4
+     - A page read sent during ``core_rst_n`` alone left a busy mark that
+       waited for a core busy flag, which never came, so die 0 stayed busy.
+     - serious
+     - The mark ends two edges after the gated branch takes a strobe of
+       the die, which every accepted command produces. ``FFh`` marks its
+       dies afresh and a crossing reset clears all marks.
+     - staging (second ``31h`` or ``3Fh`` one to three cycles after a
+       ``31h``). No run yet sends a command during ``core_rst_n`` alone.
+   * - G5
+     - A trailing half word or an ``85h`` at a column of 2 mod 4 would make
+       the copy write a stale half word from the staging page.
+     - minor
+     - No change. Program columns are multiples of 4, and the pack pads a
+       trailing half word with FFFFh, which is staged and copied as the
+       interface document states.
+     - program (odd word counts)
+   * - M1 to M4
+     - The specification left open whether the functional enables of the
+       controller gates apply in test mode (M1), which test enable the
+       design's own gates take (M2), whether a reset of one end of a
+       register handshake can look like a request (M3), and what
+       ``FILL_CTRL`` below 16 does and whether stale beats count (M4).
+     - minor
+     - Written down. Both controller gates take only the pulse with
+       ``test_mode`` at 1, every own gate takes ``scan_en``, the minimum
+       reset length keeps the handshake's toggles equal through a reset,
+       stale beats count, and a cap from 1 to 15 must not be written. No
+       RTL changed.
+     - occ-sim and occ-netlist (M1), scan shift (M2), resets and
+       reset_random (M3); M4 none
+   * - M5
+     - ``FFh`` during the copy readied the die while copy writes could
+       still reach the row.
+     - minor
+     - The plane stays busy after ``FFh`` until the core reports that the
+       copy has stopped and every write of the plane has its B response.
+     - staging (``FFh`` in a cache program's second page while the first
+       is copied, on each plane of a die)
+
 The program and column runs pass at the drain rate and refetch latency
 given above, so R1 and R4 are closed. R13 stays open until a clock tree
-meets 3.5 ns of insertion and 0.6 ns of skew, and S1 is open by decision.
+meets 3.5 ns of insertion and 0.6 ns of skew.

@@ -280,8 +280,11 @@ Commands
 
 A command that arrives while its die is busy (RDY = 0) is ignored, except
 ``70h``, ``78h``, ``FFh`` and ``00h`` back to DATA. ``31h``, ``3Fh`` and
-``15h`` need RDY = 1 and are accepted while ARDY = 0. The times in the
-table are the NAND bank registers of the same names.
+``15h`` need RDY = 1 and are accepted while ARDY = 0. A die is busy from
+the cycle after the command that makes it busy, in its status byte and on
+R/B# alike. For example, a second ``31h`` or ``3Fh`` on the same die one to
+three cycles after a ``31h`` is ignored, and only the first moves the page.
+The times in the table are the NAND bank registers of the same names.
 
 .. list-table::
    :header-rows: 1
@@ -322,10 +325,10 @@ table are the NAND bank registers of the same names.
    * - ``80h`` ... ``11h``
      - Multi-plane program. Plane p is queued, and the array starts at the
        final ``10h`` or ``15h``.
-     - ``T_DBSY``
+     - ``T_DBSY`` and the segment list
    * - ``80h`` ... ``15h``
      - Cache program
-     - ``T_CBSY``
+     - ``T_CBSY`` and the segment list
    * - ``60h R1 R2 R3 D0h``
      - Block erase of plane p (timing only)
      - ``T_BERS`` and ``ERASE_ACK``
@@ -356,8 +359,9 @@ table are the NAND bank registers of the same names.
      - ``T_FEAT``
    * - ``FFh``
      - Reset every die on this chip enable. Their operations are aborted,
-       FAIL and FAILC cleared and retry offsets set to 0.
-     - ``T_RST``
+       a program copy under way stops, FAIL and FAILC are cleared and retry
+       offsets set to 0.
+     - ``T_RST`` and the stop of the copy
 
 The bench issues only legal sequences. A page read or an erase is issued
 only while ARDY = 1, and the outcome otherwise is not specified. A program
@@ -450,7 +454,9 @@ k (k even) carries byte k on ``phy_dq_out[7:0]`` and byte k+1 on
   a held column never refetches.
 * Any other column is refetched from DRAM. The refetch is in time when the
   DRAM read latency is at most 400 ns and the plane has no older read beats
-  in flight, since AXI returns the beats of one ID in order.
+  in flight, since AXI returns the beats of one ID in order. Each read beat
+  of another plane still outstanding at the ``E0h`` takes 12.5 ns of that
+  bound, because the fabric may return it first.
 * After an underrun, correct data resumes once the refetch has caught up
   with the stream position. No count of correct words is promised before
   then.
@@ -472,16 +478,59 @@ A program whose ``80h`` comes while the previous program's requests are
 still waiting for the request FIFO is failed at once. Nothing of it is
 written to DRAM, and it completes with FAIL.
 
-Page word w of a program goes to DRAM byte address
-``IMAGE_BASE + (die * ROWS_PER_DIE + page_row) * PAGE_STRIDE + 4 * w``. The
-program completes (RDY = ARDY = 1) when ``T_PROG`` has elapsed and every
-write has its B response. FAIL is set for an error response, an overrun of
-the ring or of the data-in FIFO, or WP_n = 0, and with WP_n = 0 nothing is
-written. After ``15h``, RDY returns after ``T_CBSY`` and after the plane's
-previous program is done, and ARDY stays 0 until this program is done.
+Program data goes first to a staging page of the plane and reaches the
+addressed row only after the confirm. Each plane p has two staging pages,
+at row indices ``NUM_DIES * ROWS_PER_DIE + 2p`` and ``+ 2p + 1`` of the
+image, where ``NUM_DIES`` is ``NUM_PLANES / 2``. Software must reserve
+these ``2 * NUM_PLANES`` pages after the image (16 pages of
+``PAGE_STRIDE`` bytes with 8 planes) and must not rely on their contents.
+Consecutive programs of a plane alternate between its two pages.
 
-Data goes to the addressed row as it arrives. A program cut short by
-``FFh`` or a reset leaves the columns already drained changed in DRAM.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Page
+     - DRAM byte address of page word w
+   * - Row of die d
+     - ``IMAGE_BASE + (d * ROWS_PER_DIE + page_row) * PAGE_STRIDE + 4 * w``
+   * - Staging page k of plane p
+     - ``IMAGE_BASE + (NUM_DIES * ROWS_PER_DIE + 2 * p + k) * PAGE_STRIDE + 4 * w``
+
+A program takes up to eight segments, its ``80h`` and up to seven
+``85h``. The data-in of each segment is written to the staging page at the
+words the row would take. After the confirm (``10h`` or ``15h``, and for a
+plane queued by ``11h`` the final ``10h`` or ``15h`` of its die) and the B
+responses of the staged words, the block copies the segments in their
+order from the staging page to the row, so a later segment overwrites an
+earlier one where they overlap. Words of the row outside every segment
+keep their data. The program completes (RDY = ARDY = 1) when ``T_PROG``
+has elapsed and the last write of the copy has its B response, whichever
+is later, so with a short ``T_PROG`` ready waits for the copy. After
+``15h``, RDY returns after ``T_CBSY`` and after the plane's previous
+program is done, and ARDY stays 0 until this program is done.
+
+After ``11h`` or ``15h``, RDY also waits until the block has taken the
+program's segment list into one of its four job slots. This happens once
+the program's last data-in word has gone to a write burst of the staging
+page (its B response is not needed) and a slot is free, and takes about 25
+``nand_clk`` cycles after that. A slot stays in use until its program
+completes. While four programs wait for their copies, for example with B
+responses held back, a fifth program after ``11h`` or ``15h`` keeps its
+die busy until one of them completes.
+
+FAIL is set for an error response, an overrun of the ring or of the
+data-in FIFO, WP_n = 0, a ninth segment, and a program failed at once as
+above. A program that fails before its copy leaves the row unchanged. An
+error response during the copy sets FAIL, and the row may then be partly
+written.
+
+A program cut short before its confirm, by ``FFh``, by a reset or by a new
+``80h``, leaves the row unchanged, and so does ``FFh`` between ``11h`` and
+the final confirm for the queued plane. ``FFh`` or a reset during the copy
+stops it, and the row is then partly programmed. After ``FFh`` the die
+stays busy until the copy has stopped and every write of the plane has its
+B response, so no later read or program of the plane meets the copy.
 
 Erase
 -----
@@ -490,6 +539,12 @@ Erase
 stays busy until ``T_BERS`` has elapsed and software has written 1 to bit p
 of ``ERASE_ACK``. Software acknowledges after it has cleared the block in
 the DRAM image, so a later read or program finds the erased image.
+
+``FFh`` cuts an erase that has not completed. The plane drops the erase and
+any acknowledgement already written for it, and writes a second ``ERASE``
+entry for the same row with Fail = 1. Software must not acknowledge a cut
+erase, because the plane would take that acknowledgement for its next
+erase. A NAND reset cuts every erase and clears the log.
 
 Injector
 ========
@@ -550,12 +605,18 @@ AXI4 master
 Reads
 -----
 
-* ``ARID`` is the plane index. A burst has ``ARLEN + 1`` beats, at most 16,
+* ``ARID`` is the plane index, also for the reads of a program copy. A
+  burst has ``ARLEN + 1`` beats, at most 16 for a fill and 8 for a copy,
   starts on an 8-byte boundary and never crosses a 4 KiB boundary or the
   page end.
-* A burst is requested only when the window has room for all of it.
+* A fill burst is requested only when the window has room for all of it,
+  and a copy burst only when the copy buffer has room. Copy reads are not
+  injected.
 * The stream plane has priority for AR. The other planes together have at
-  most ``FILL_CTRL`` read beats outstanding (0 means no cap).
+  most ``FILL_CTRL`` read beats outstanding (0 means no cap). Stale beats
+  still to be dropped count as outstanding. A burst is 16 beats except at a
+  boundary or the page end, so a cap from 1 to 15 stops the other planes'
+  fills and must not be written.
 * A window that restarts with read beats in flight drops exactly that many
   returning beats of its ID.
 * ``RRESP`` other than OKAY sets ``CORE_FLAGS[0]`` and makes the fill
@@ -565,12 +626,14 @@ Reads
 Writes
 ------
 
-* ``AWID`` is the plane index. A burst has at most 16 beats and never
-  crosses a 4 KiB boundary.
+* ``AWID`` is the plane index. A burst has at most 16 beats for a drain
+  and 8 for a copy, and never crosses a 4 KiB boundary.
 * ``WSTRB`` marks the 32-bit words that carry program data (0Fh for the low
   word, F0h for the high word, FFh for both).
-* AW is issued when 16 beats are ready or the program's data is complete.
-  W beats follow the AW order.
+* A drain burst writes data-in to a staging page. Its AW is issued when 16
+  beats are ready or the segment's data is complete. A copy burst writes
+  staged words to the row once its read has returned. Drain bursts go
+  first, and W beats follow the AW order.
 * ``BRESP`` other than OKAY sets ``CORE_FLAGS[1]`` and the program's FAIL.
 
 The slave may hold ``ARREADY``, ``AWREADY`` and ``WREADY`` low and delay R
@@ -845,7 +908,8 @@ entries are dropped and ``LOG_STATUS.overflow`` is set. Software reads
      - When each plane's program completes, with its FAIL
      - The program's row and its ``80h`` column
    * - ``ERASE``
-     - At ``D0h``, for every plane it erases
+     - At ``D0h``, for every plane it erases, and again with Fail = 1 when
+       ``FFh`` cuts the erase
      - The plane's row, column 0
    * - ``UNDERRUN``
      - At the first underrun after a stream restart
@@ -893,8 +957,9 @@ A reset during a transfer ends it as follows.
   waiting for the core finishes with FAIL (program) or an underrun (read).
 * ``nand_rst_n`` during a read or program aborts every window. Read beats
   still in flight are dropped when they return, and a write burst under way
-  finishes its beats with ``WSTRB`` = 0. The DRAM columns drained before the
-  reset stay written.
+  finishes its beats with ``WSTRB`` = 0. Words drained to a staging page
+  before the reset stay there, and a copy under way stops, leaving its row
+  partly programmed.
 * ``apb_rst_n`` during an access abandons it. A write or a log pop whose
   handshake had already crossed may have taken effect, and software must
   not rely on it either way.
@@ -945,8 +1010,15 @@ Where requests meet
      - Data-out reads only positions below the fill position. A word not
        there in time is an underrun.
    * - Read of a page after its program
-     - Once the program has completed (ARDY = 1), every write has its B
-       response and a read returns the new data.
+     - Once the program has completed (ARDY = 1), every write of its copy
+       has its B response and a read returns the new data.
+   * - Copy of a program and the data-in of the next program on one plane
+     - The copy reads one staging page and writes the row, and the data-in
+       drains to the other staging page. Drain bursts take AW and W first,
+       and the order of the two otherwise is free.
+   * - Copies of several planes
+     - One program is copied at a time, the lowest plane first among those
+       waiting. Each program completes when its own copy is done.
    * - Read or program after an erase
      - The plane is busy until ``ERASE_ACK``, so the read or program meets
        the image that software has cleared.

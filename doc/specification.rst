@@ -63,7 +63,8 @@ The synthesized counts follow below.
    * - ``nfe_window`` (x8)
      - core
      - gated
-     - Ring pointers, consumed position, SRAM wrapper and its I/O registers
+     - Ring pointers, consumed position, segment list, SRAM wrapper and its
+       I/O registers
      - 7,400
    * - ``nfe_page_cache``
      - core
@@ -73,7 +74,8 @@ The synthesized counts follow below.
    * - ``nfe_host_engine``
      - core
      - gated
-     - AXI4 master, DRAM addresses, burst splits, stale-beat marks, events
+     - AXI4 master, DRAM addresses, burst splits, stale-beat marks, events,
+       program copy and its job slots
      - 4,200
    * - ``nfe_injector``
      - core
@@ -249,6 +251,19 @@ is ``page_row + 1``. At the last page of a block that would enter the other
 plane's block, which is why the interface document excludes ``31h``
 there.
 
+A die is busy from the cycle after the command that makes it so. The
+decoder marks the die busy there, in its status byte and on R/B# as well,
+and holds the mark until the gated branch has taken a command strobe of
+the die and two more edges have carried the plane timer's RDY into the
+die's status register. Every strobe is taken, also that of a command that
+fails at once, so every mark ends. ``FFh`` marks its dies afresh, and the
+start of a crossing reset on the NAND side clears every mark. A second
+``31h`` or ``3Fh`` on the same die one to three cycles after the first
+therefore finds the die busy and is ignored, as the interface document
+states for any command to a busy die, and only the first moves the page.
+The mark is ANDed into the die's RDY ahead of the status mux, so the
+status path keeps its three stages.
+
 The cache protocol model checks these moves for two planes of one die with
 the core's fill-ready events and their tags. Each event carries the tag of
 the restart that asked for it, and a plane ignores events of an older tag,
@@ -262,8 +277,8 @@ data-in FIFO and are written through port 0. The host engine drains the
 ring to DRAM through port 1, which data-out leaves idle on a plane that is
 taking data-in. Port 0 thus only writes and port 1 only reads, and each is
 busy about 52% of the cycles during a program (41.7 M words/s against
-80 M cycles/s). A program completes when its array time has elapsed and
-all its writes have their B responses.
+80 M cycles/s). The ring carries data-in only, and the copy to the row
+described below has a buffer of its own.
 
 The ring covers about 12 us of AXI write back-pressure, because data-in
 fills its 512 words in 512 / 41.7 M words/s = 12.3 us. A hold of ``WREADY``
@@ -285,12 +300,113 @@ previous program's requests still wait for the request FIFO cannot be kept
 apart from it in this way, so it is failed at once, as the interface
 document states.
 
-Program data goes to the addressed row in DRAM as it arrives. A program cut
-short by ``FFh`` or a reset therefore leaves the drained columns changed in
-DRAM, while a real array changes only after the confirm. This weakness is
-open in this version and is listed in the design review. The planned fix
-drains data-in to two staging pages per plane in DRAM and copies the
-written columns to the addressed row after the confirm.
+Program data is staged in DRAM and reaches the addressed row only after the
+confirm, as in a NAND array, whose page changes only once programming has
+started. A program cut short by ``FFh``, by a reset or by a new ``80h``
+before its confirm therefore leaves the row unchanged.
+
+Each plane has two staging pages past the end of the image, so that the
+data-in of a ``15h`` cache program can go to one while the previous page
+is still being copied out of the other. Staging page k of plane p (p
+counts the planes of all dies, 0 to ``NUM_PLANES`` - 1) starts at row
+index ``NUM_DIES * ROWS_PER_DIE + 2 * p + k`` of the image, so the shared
+multiplier forms its base as the row of a die one past the last. Software
+reserves these ``2 * NUM_PLANES`` pages after the image. The decoder moves
+each plane to its other staging page with every program that sends data,
+and each ``REQ_PROGRAM`` names the page.
+
+The drain writes data-in to the staging page at the word offsets that the
+row would take. The window keeps one segment list, for the program that is
+taking data-in, and records in it the start word and the accepted words of
+each ``80h`` or ``85h``, up to eight per program. The decoder fails a ninth
+segment, and the program then sends nothing more, so it is never copied. A trailing
+half word is padded with FFFFh by the pack, staged as a whole word and
+copied with the others.
+
+When the program's commit leaves the window, that is once its last
+data-in word has gone to a drain burst, the host engine moves the list into
+one of four job slots and reports it to the plane with ``EVT_LIST_TAKEN``.
+The plane keeps RDY low after ``11h`` or ``15h`` until that report (or the
+program's ``EVT_PROGRAM_DONE`` for a program that has failed), so no later
+program of the plane can overwrite a list that is still needed. A slot is
+freed when its program is reported done or aborted.
+
+The list and the slots are shift registers of eight entries. A segment is
+pushed in at the top when it closes, so the list is the last
+``list_count`` entries, oldest first. The host engine takes the list by
+reading entry 0 and shifting, eight times, and the copy reads its slot the
+same way and skips the entries in front of the list. Neither side then
+needs an indexed write or a read mux. We keep one list per window and four
+slots because two lists per window, indexed, cost 2,560 cells a window
+(20,480 in all) in the flow's synthesis, against about 500 a window and
+1,700 for the slots now. Four slots cover one program per die waiting
+behind held B responses, which the program tests do. A fifth plane then
+stays busy until a slot is free. This cannot deadlock, because at most one
+plane per die is held by ``11h``, and the final confirm releases it
+without waiting for a slot.
+
+At the confirm (``10h`` or ``15h``, and ``10h`` for every plane queued by
+``11h``), once the last data-in word has been drained and its B response
+has arrived, the host engine copies the segments in order from the staging
+page to the row, reading the list from its job slot, so that a later
+segment overwrites an earlier one where they overlap, as the page register
+would. A plane queued by ``11h`` sends
+its ``REQ_COMMIT`` at once, but its copy waits for a ``REQ_RELEASE``, which
+the decoder sends at the final ``10h`` or ``15h`` of the die. ``FFh``
+before that discards the queued page as well. A program that has failed
+before its copy (an overrun of the ring or of the data-in FIFO, a B error
+on the staging page, a ninth segment) is reported at once and not copied,
+and its row keeps its old data.
+
+The copy does not use the plane's ring. The data-in of a following cache
+program needs the whole ring to ride out 10 us of W back-pressure (417 of
+512 words), and a ring has one fill and one consumed position, so a copy
+word at position p and a data-in word at position q with p = q mod 512
+would need the same slot. One copy engine in the host engine serves every
+plane, one program at a time and the lowest plane first. It reads the
+staging page in bursts of up to 8 beats, split at the 4 KiB boundaries of
+both the staging page and the row, into a buffer of two bursts, and writes
+each burst to the row once it is complete, at one beat per cycle. The read
+of the next burst overlaps the write of the last. The buffer is held to 16
+beats because it is built of flops, and two bursts of 16 beats cost about
+3,000 more cells in synthesis with their read mux. Copy reads carry the
+plane index as ``ARID`` and bypass the injector. Their beats follow any
+stale fill beats of the same ID, which are dropped first. The data-in
+drain keeps priority on AW and W, because the rings cannot wait, and the
+copy takes the gaps between its bursts.
+
+With W free, the copy is bound by its reads, since at most two bursts of
+8 beats are in flight. A full page of 4,648 words (2,324 beats) was in the
+row about 75 us after its ``10h`` at a DRAM read latency of 200 ns and
+191 us after it at 1 us, in a simulation with the testbench's DRAM model
+(6,274 and 15,948 ``nand_clk`` cycles with ``T_PROG`` set to 100 cycles).
+Both are within the default ``T_PROG`` of 200 us, but a DRAM slower than
+about 1 us makes the copy set the program time. While the next cache page
+streams in at the bus rate the drain takes most of W, so the copy of the
+page before runs in the gaps and slows down. In the program run's R1 case
+(full pages, ``WREADY`` held 10 us in every 22 us) each copy took about
+200 us while the next page streamed in, and ready after each ``15h``
+waited for it. That figure was taken with copy bursts of 16 beats and has
+not been measured again.
+
+A program completes (RDY and ARDY) when ``T_PROG`` has elapsed and the
+copy's last write has its B response, whichever is later, so with a short
+``T_PROG`` ready waits for the copy. After ``15h``, RDY returns after
+``T_CBSY``, once the plane's previous program has completed and once the
+list has been taken. In the staging test's first cache program
+(``T_CBSY`` of 40 cycles) RDY came 72 ``nand_clk`` cycles after the
+``15h``, against 48 with a list for each staging page.
+
+``FFh`` during the copy stops it. No further burst is read, read beats
+still owed are dropped, and a burst already on W goes on with ``WSTRB`` = 0
+from the next beat that the walker takes (up to four beats already queued
+for W keep their strobes). The plane stays busy after ``FFh`` until the
+core reports the stop with ``EVT_ABORT_DONE``, which it sends once the
+plane's copy has stopped and every write of the plane has its B response,
+so a later read or program of the plane cannot meet a running copy. The
+row is then partly programmed, as a NAND page is after a reset during
+``tPROG``. A NAND or core reset stops the copy in the same way. A reset or
+``FFh`` before the confirm discards the staging page.
 
 Erase and others
 ----------------
@@ -299,7 +415,9 @@ Erase only times ``tBERS``. Software keeps the DRAM image from the command
 log, which it reads over APB, and clears the erased block there. The plane
 stays busy until ``tBERS`` has elapsed and software has acknowledged the
 erase in ``ERASE_ACK``. A program or read after the erase then cannot meet
-the old image. Read ID, features and reset are decoded as the interface
+the old image. An acknowledgement carries no identity, so an erase cut by
+``FFh`` gets a second log entry with Fail set, and software does not
+acknowledge it. Read ID, features and reset are decoded as the interface
 document lists them.
 
 Status
@@ -383,7 +501,7 @@ and synchroniser (about 4 nand cycles).
        9 entries, and an overrun sets FAIL.
    * - Request
      - 4
-     - 82
+     - 87
      - The shortest command sequence that sends a request (``05h C1 C2
        E0h``) takes 4 cycles, so about 4 requests can be in flight during
        one loop. The decoder holds a request when the FIFO is full, and the
@@ -475,6 +593,14 @@ push the refetch past 80 cycles.
 A refetch is in time when the DRAM read latency is at most 400 ns and the
 plane has no older read beats in flight. Older beats of the same ID return
 first, because AXI returns one ID in order, and they are dropped as stale.
+Beats of other planes that the fabric returns ahead of the refetch also
+count against the 400 ns, at 12.5 ns each, because R carries one beat per
+cycle. With other planes filling, the bound is therefore 400 ns less
+12.5 ns for each of their beats still outstanding at the ``E0h``, and one
+16-beat burst of another plane leaves 200 ns. The stream plane's AR
+priority keeps new bursts of other planes behind the refetch, but beats
+already issued are not recalled. A refetch that misses this bound is
+marked, never wrong.
 When the refetch is late, the first words go out as DEADh with the
 underrun flag. The fill then runs at up to 320 MB/s against the bus's
 167 MB/s, and correct data resumes once it has caught up with the bus
@@ -600,68 +726,132 @@ Clock tree
 ----------
 
 Both fast domains must reach every flop within 3.5 ns of insertion and
-0.6 ns of skew, port to flop. At the slow corner the controller's gate and
-mux take about 1.1 ns, which leaves 2.4 ns for the buffered tree. Each clock
-pin sits on the south edge straight below its domain's centroid, the
-controller sits at the centroid, and the tree fans out from there on met4
-and met5 with strong buffers. The farthest ``core_clk`` sink is then about
-3.3 mm of wire from the pin (1.0 mm up to the centroid, then 1.3 mm across
-and 1.0 mm up).
+0.6 ns of skew, port to flop, at ss. We build both trees ourselves, from the
+controller mux down to the flops, so that every flop of a domain sits below
+the same number of cells and no cell is added only for delay. The tree
+builder takes only the APB domain.
 
-The clock tree trial on the first placed database built stock trees from
-the two outputs of each controller and missed both targets by far.
+Each controller stays where placement puts it, in the gap of the south SRAM
+row beside its clock pin, so the outside ``buf_2`` drives the gates over
+about 30 um and no pin buffer is needed. Gate and mux abut, and the mux
+drives only a ``buf_16`` root buffer beside it. At that load a ``mux2_4`` is
+faster than a ``mux2_8`` (0.54 against 0.60 ns), because the larger mux
+loads the gate more.
+
+The tree ends in leaf drivers, one cell above the flops. A leaf driver is
+either a load-enable gate or a ``clkbuf_4`` for a group of at most 10 flops
+within 100 um, whose delay at that load is close to a gate's. Each SRAM clock
+pin gets a ``clkbuf_8`` of its own at the pin. A load-enable gate is copied
+only where its flops spread over more than 300 um or number more than 128.
+A gate with more than 10 flops, with flops spread beyond 100 um, or with a
+gate behind it drives ``clkbuf_4`` leaf buffers of its own. Such raised
+gates get a tree of their own from the same root buffer, one level shorter
+for each level below them, so their flops still sit as deep as the others.
+
+The root buffer drives a trunk on met4 and met5 up to the domain's trunk
+point, on the way to the centroid of the domain's leaf drivers and at most
+1,000 um from the controller. The gated and free branches share the trunk
+point and the number of levels. From there each branch splits four ways at
+the median, level by level, with a ``buf_16`` for each part and a
+``clkbuf_16`` on the first level, whose smaller input keeps the root's load
+down. The buffers of a part sit halfway between their parent's centroid and
+their own, so each stage drives about half of the way on. A bottom part
+whose estimated load would exceed 0.18 pF is split among at most eight
+buffers. Both domains get three levels on the current database. Bottom
+buffers whose sinks arrive more than 0.1 ns before the domain's latest are
+then stepped down a size ladder (``buf_16`` to ``buf_2``), one size a round
+for five rounds, while their output slew stays under 0.3 ns.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The budget is read from the ss Liberty (``ss_100C_1v60``) as the larger of
+the rise and fall delays at the stated load and input slew, with the 5% late
+derate. Wire capacitance is taken as 0.151 fF/um on met4 and met5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 12 12 12
+
+   * - Stage
+     - Cells and load
+     - Delay
+     - Derated
+     - Skew it may add
+   * - Pin to controller
+     - outside ``buf_2`` on the port net: five controller flops, two gates
+       and 60 um (25 fF)
+     - 0.29 ns
+     - 0.30 ns
+     - 0.02 ns
+   * - Controller gate and mux
+     - ``sdlclkp_4`` into the mux (5 fF), ``mux2_4`` into the root buffer
+       (16 fF)
+     - 0.90 ns
+     - 0.95 ns
+     - 0.02 ns
+   * - Distribution
+     - root ``buf_16`` with 1,000 um of trunk and four ``clkbuf_16``
+       (0.18 pF), then a level of ``clkbuf_16`` and two of ``buf_16``, at
+       most 0.12 pF each
+     - 1.55 ns
+     - 1.63 ns
+     - 0.30 ns
+   * - Leaf
+     - ``sdlclkp_4`` or ``clkbuf_4`` with at most 10 flops (36 fF)
+     - 0.46 ns
+     - 0.48 ns
+     - 0.20 ns
+   * - Total
+     -
+     - 3.20 ns
+     - 3.36 ns
+     - 0.54 ns
+
+The 0.14 ns left under 3.5 ns covers wire resistance, which the table
+leaves out. The two gate and mux pairs of a controller are equal cells at
+equal loads, so they add almost no skew. In the distribution a ``buf_16``
+takes 0.30 ns at 0.03 pF and 0.36 ns at 0.12 pF, and a ``clkbuf_16`` 0.33
+and 0.41 ns, so the four stages with loads anywhere in that range differ by
+0.26 ns, and we allow 0.04 ns more for wire.
+At the leaf a gate takes 0.38 to 0.46 ns for 2 to 10 flops and a
+``clkbuf_4`` 0.32 to 0.40 ns. The leaf size also holds the clock-pin slew
+limit of 150 ps at tt, where a gate with 10 flops gives about 0.13 ns and
+one with 16 flops 0.18 ns.
+
+Where the trees stand
+~~~~~~~~~~~~~~~~~~~~~
+
+The stock tree builder, and then trunks of our own padded to the latest tap,
+missed both targets by far (run records "Clock tree trial" and "SRAM rows
+along the edges"). The run record "Clock trees built to a budget" gives
+each trial of the balanced trees with its limiting path, and the figures of
+the flow's tree stage on the placed database of the current release.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Trial at ss
+   * - Tree stage, placement parasitics
      - ``core_clk`` insertion / skew
      - ``nand_clk`` insertion / skew
-   * - Controllers where the placer left them
-     - 6.85 to 9.56 / 2.71 ns
-     - 4.87 to 6.15 / 1.27 ns
-   * - Controllers beside their clock pins
-     - 5.25 to 8.09 / 2.84 ns
-     - 3.99 to 5.00 / 1.00 ns
+   * - ss
+     - 4.15 / 1.52 ns
+     - 3.62 / 1.00 ns
+   * - ff
+     - 1.67 / 0.63 ns
+     - 1.40 / 0.39 ns
 
-In ``core_clk`` the stock tree added eight delay buffers after the root mux
-to balance the gated and free branches (about 1.7 ns). It also moved each
-controller mux to the root of its tree, which left 0.22 pF on the gate
-output (1.0 ns) on top of the mux's own 1.07 ns, and it used seven levels
-of ``clkbuf_16`` (about 2.8 ns). The 1.1 ns for the gate and mux holds only
-with a short, strong net between them.
-
-The planned structure follows from these causes. Each mux stays beside its
-gate, with the controller at its domain's centroid and the clock pin below
-it. We build the trunk from the controller ourselves on met4 and met5 with
-strong buffers, and the tool builds only the leaf trees below the trunk's
-taps. The gated and free branches are balanced only as far as skew needs,
-so no delay buffers are added for latency. The floorplan and the root
-placement stay as they are.
-
-The first full pass built this structure: repeaters every 350 um on the
-trunk wires, a strong buffer at each clock pin (also for ``scan_clk`` and
-``apb_clk``), copies of a load-enable gate only for groups of more than 64
-flops or wider than 300 um, and a local tree behind each gate that drives
-more than 16. On the tree stage's database it gave 5.97 ns of insertion and
-2.29 ns of skew on ``core_clk`` at ss, and 4.35 and 1.51 ns on
-``nand_clk``.
-
-With the SRAMs in edge rows every flop lies in the band, so the controller
-now sits in the band straight above its clock pin, on a shortest path to
-every flop, and the pin aims at the middle of its sinks' x range. The
-trunks repeat every 900 um, where a ``clkbuf_16`` stage costs about 0.48 ns
-a millimetre at ss against 0.93 ns at 350 um. The tree builder balances
-only below each tap, so the early taps of a domain are padded with
-``clkbuf_8`` stages of about 0.2 ns up to the latest tap. The controller
-muxes are ``mux2_8``. On the placed edge-row design this gave 5.58 ns and
-1.48 ns on ``core_clk`` and 3.73 and 0.94 ns on ``nand_clk``
-(``runs/edge_rows.rst``). ``core_clk`` spans the whole band, about 3 mm
-from the west SRAMs' windows to the host engine. Its latest path spends
-1.15 ns in the controller, 1.5 ns in the trunk, 1.5 ns in padding and the
-tap buffer and 1.0 ns in a local tree of three levels, so neither target is
-met yet.
+The port, gate and mux now take 0.86 to 0.90 ns, inside their 1.25 ns, but
+neither domain meets the targets at ss. The ``core_clk`` sinks reach from the west SRAMs to
+the host engine, so its upper distribution stages drive up to 1,250 um and
+eight loads and take about 0.8 ns each with 0.6 ns of slew, against 0.36 to
+0.42 ns in the table. The bottom split stops at 0.18 pF rather than the
+budget's 0.12 pF, because the lower limit put more buffers under one parent
+and made the latest sink later. Lightly loaded branches come out more than
+1 ns early, and the size trim takes up only about 0.2 ns of that. A gate
+stage takes 0.5 to 0.65 ns against about 0.35 ns for the buffer level that
+a raised gate skips.
 
 Clocking
 ========
@@ -677,6 +867,10 @@ one clock mux.
   gated branch.
 * ``clk_free`` has its functional enable tied high and clocks the free
   branch.
+
+These functional enables apply only with ``test_mode`` at 0. With
+``test_mode`` at 1 both gates are enabled by the pulse generator alone, so
+neither branch sees a functional edge outside the two capture pulses.
 
 One pulse generator drives both gates in capture. It synchronises
 ``scan_en`` to the functional clock, and for each fall it enables both gates
@@ -890,6 +1084,14 @@ the read end's, so the read end enters reset first and no
 reader ever sees a pointer move backwards. While one side of a crossing is
 in reset, the other side refuses new work.
 
+A register handshake is idle when its request and acknowledge toggles are
+equal, and both reset to 0. The bank end enters reset first, but it leaves
+reset only after the raw reset has ended, and by then the APB end's request
+toggle has long been cleared, because the minimum reset length below
+(32 ``apb_clk`` cycles) is far longer than the APB end's chain of about 4.
+A reset therefore never looks like a request to the bank end. The bank end
+also holds a request while its bank is still in reset.
+
 Minimum length
 --------------
 
@@ -944,8 +1146,10 @@ not on the chains, and their I/O registers are.
 
 The ten flops of each clock controller run on the functional clock in
 shift too, so they stay off the chains with their test inputs held low. The
-clock gates that synthesis puts on load enables take ``scan_en`` on their
-test enable, so every gated flop shifts. The controllers' own gates keep
+clock gates that synthesis puts on load enables, and the design's own
+gates of the data-out stream, the data-in pack, the FIFO ends, the command
+log and the load registers, take ``scan_en`` on their test enable, so every
+gated flop shifts. The controllers' own gates keep
 their test enable low, because a gate held open through shift would let a
 functional edge through at the start of a capture (the netlist pulse check
 counted three pulses per capture until this was so).
@@ -1129,7 +1333,16 @@ mutants.
    * - misc
      - ID, features, ``FFh``, erase and log, registers, PSLVERR
    * - starvation
-     - Die 0 read out while three other dies fill
+     - Die 0 read out while three other dies fill (one bench entry with
+       status, ``+test=status,starvation``, since sign-off takes at most
+       twelve)
+   * - staging
+     - Rows unchanged after a program cut by ``FFh``, a new ``80h`` or
+       each reset alone, cache programs whose ready waits for the copy,
+       ``FFh`` during a copy on each plane, two planes by ``11h``, nine and
+       eight segments and five on every other plane, the copy past the
+       injector, a second ``31h`` or ``3Fh`` one to three cycles after a
+       ``31h``
 
 The cache protocol and the window pipeline are model-checked in Murphi by
 ``make model`` at the smallest size at which requests collide. Both pass.

@@ -27,7 +27,8 @@ UNDERRUN_PATTERN = 0xDEAD
 PAST_PAGE_PATTERN = 0xFFFF
 RING_WORDS = 512
 MAX_BURST_BEATS = 16
-T_CCS_CYCLES = 40
+T_CCS_CYCLES = 80
+MAX_SEGMENTS = 8
 
 
 # Injector
@@ -109,6 +110,17 @@ class Config:
 def dram_address(config, die, page_row, byte_column):
     row_index = die * config.rows_per_die + page_row
     return (config.image_base + row_index * config.page_stride + byte_column) & ((1 << 40) - 1)
+
+
+def staging_address(config, plane, page, byte_column=0):
+    """Staging page 0 or 1 of plane, which counts the planes of all dies."""
+    row_index = config.dies * config.rows_per_die + 2 * plane + page
+    return (config.image_base + row_index * config.page_stride + byte_column) & ((1 << 40) - 1)
+
+
+def staging_range(config):
+    low = staging_address(config, 0, 0)
+    return low, low + 2 * config.num_planes * config.page_stride
 
 
 def read_bursts(config, die, page_row, first_beat, end_beat):
@@ -194,6 +206,36 @@ def pack_data_in(half_words):
     return words
 
 
+# Program completion, in nand_clk cycles. A timer register of 0 acts as 1.
+
+def program_done(array_start, t_prog, copy_answered):
+    """A program is done when tPROG has run from its array start and its copy's last B is in."""
+    return max(array_start + max(t_prog, 1), copy_answered)
+
+
+def cache_program_ready(confirm, t_cbsy, previous_done):
+    """RDY after 15h: tCBSY from the confirm and the plane's previous program done."""
+    return max(confirm + max(t_cbsy, 1), previous_done)
+
+
+def cache_program_chain(confirms, t_prog, t_cbsy, copy_answered):
+    """RDY after each confirm and the cycle each program is done, for 15h, ..., 15h, 10h on one
+    plane. The array starts at the confirm or when the previous program is done, if later."""
+    ready = []
+    done = []
+    previous_done = 0
+    for index, confirm in enumerate(confirms):
+        start = max(confirm, previous_done)
+        finished = program_done(start, t_prog, copy_answered[index])
+        if index < len(confirms) - 1:
+            ready.append(cache_program_ready(confirm, t_cbsy, previous_done))
+        else:
+            ready.append(finished)
+        done.append(finished)
+        previous_done = finished
+    return ready, done
+
+
 # Window
 
 class Window:
@@ -247,6 +289,19 @@ class Plane:
 
 
 @dataclass
+class Program:
+    """Data-in of one program, segment by segment, held until its confirm."""
+    die: int
+    plane: int
+    row: int
+    segments: list = field(default_factory=list)
+    cut: bool = False
+
+    def add_segment(self, column):
+        self.segments.append([column & ~3, []])
+
+
+@dataclass
 class Restart:
     plane: int
     page_row: int
@@ -260,6 +315,11 @@ class Channel:
     Each command method acts as the command cycle. settle() lets every
     timer and fill finish, which is what a host sees after waiting for
     R/B#. Erases also need erase_ack() before the plane is ready.
+
+    The model has no cycles. A die is busy from the cycle after the
+    command that makes it busy, so here it is busy as soon as that command
+    returns, and a command that needs RDY before settle() is ignored.
+    Program data goes to DRAM only at the confirm.
     """
 
     def __init__(self, config=None):
@@ -274,6 +334,8 @@ class Channel:
         self.stream_column = 0
         self.restarts = []
         self.log = []
+        self.open_program = {}
+        self.queued_programs = {}
 
     # addressing
     def plane_index(self, die, row):
@@ -286,6 +348,9 @@ class Channel:
     def die_of(self, plane):
         return plane // 2
 
+    def die_ready(self, die):
+        return not any(self.planes[plane].busy for plane in (2 * die, 2 * die + 1))
+
     # window restarts
     def _restart(self, plane, page_row, column, stream):
         hit = self.windows[plane].restart(page_row, column // 4)
@@ -297,6 +362,8 @@ class Channel:
 
     # reads
     def page_read(self, die, row, column=0, multi=False):
+        if not self.die_ready(die):
+            return False
         plane = self.plane_index(die, row)
         state = self.planes[plane]
         state.data_row = state.cache_row = state.output_row = self.page_row(row)
@@ -307,8 +374,12 @@ class Channel:
         self._restart(plane, state.output_row, column, stream=not multi)
         if not multi:
             self.group[die] = self.queued.pop(die)
+        return True
 
     def cache_read(self, die, last=False):
+        """31h or 3Fh. Returns False when the die is busy and ignores it."""
+        if not self.die_ready(die):
+            return False
         for plane in self.group.get(die, []):
             state = self.planes[plane]
             state.array_busy = False
@@ -320,6 +391,7 @@ class Channel:
                 state.ardy = False
             state.busy = True
             self._restart(plane, state.output_row, 0, stream=plane == self.stream_plane)
+        return True
 
     def change_column(self, column):
         plane = self.stream_plane
@@ -341,18 +413,88 @@ class Channel:
         return plane, page_row, column, count
 
     # programs and erases
-    def program(self, die, row, column, half_words, dram, confirm=0x10):
+    def program_begin(self, die, row, column):
+        """80h and its address. A program still open on the die is cut, unless 11h queued it."""
+        if not self.die_ready(die):
+            return False
         plane = self.plane_index(die, row)
-        state = self.planes[plane]
+        self.open_program[die] = Program(die, plane, self.page_row(row))
+        self.open_program[die].add_segment(column)
+        return True
+
+    def change_write_column(self, die, column):
+        """85h: a new segment of the open program."""
+        program = self.open_program.get(die)
+        if program is not None:
+            program.add_segment(column)
+
+    def data_in(self, die, half_words):
+        program = self.open_program.get(die)
+        if program is not None:
+            program.segments[-1][1].extend(half_words)
+
+    def program_confirm(self, die, dram, confirm=0x10):
+        """10h, 11h or 15h. The row is written here, segment by segment in order."""
+        program = self.open_program.pop(die, None)
+        if program is None:
+            return False
+        queue = self.queued_programs.setdefault(die, [])
+        queue.append(program)
+        state = self.planes[program.plane]
+        state.busy = True
+        if confirm == 0x11:
+            return True
+        for queued in self.queued_programs.pop(die):
+            self._commit(queued, dram, confirm)
+        return True
+
+    def _commit(self, program, dram, confirm):
+        state = self.planes[program.plane]
         state.failc = state.fail
-        state.fail = not self.config.wp_n
-        if self.config.wp_n:
-            address = dram_address(self.config, die, self.page_row(row), column & ~3)
-            for index, word in enumerate(pack_data_in(half_words)):
-                dram.write_word(address + 4 * index, word)
+        state.fail = (not self.config.wp_n or program.cut or
+                      len(program.segments) > MAX_SEGMENTS)
+        if not state.fail:
+            for column, half_words in program.segments:
+                address = dram_address(self.config, program.die, program.row, column)
+                for index, word in enumerate(pack_data_in(half_words)):
+                    dram.write_word(address + 4 * index, word)
         state.busy = confirm != 0x15
         state.ardy = False
-        self.log.append(("PROGRAM", die, plane, row, column, state.fail))
+        row = self.row_of(program)
+        self.log.append(("PROGRAM", program.die, program.plane, row,
+                         program.segments[0][0], state.fail))
+
+    def row_of(self, program):
+        return ((program.die // 4) << 20) | program.row
+
+    def program(self, die, row, column, half_words, dram, confirm=0x10):
+        """A whole program of one segment."""
+        if self.program_begin(die, row, column):
+            self.data_in(die, half_words)
+            self.program_confirm(die, dram, confirm)
+
+    def reset_chip_enable(self, chip_enable):
+        """FFh: every die on the chip enable loses its open and queued programs."""
+        for die in range(chip_enable, self.config.dies, 4):
+            self.open_program.pop(die, None)
+            self.queued_programs.pop(die, None)
+            for plane in (2 * die, 2 * die + 1):
+                self.planes[plane].fail = False
+                self.planes[plane].failc = False
+            self.retry[die] = 0
+
+    def nand_reset(self):
+        for chip_enable in range(4):
+            self.reset_chip_enable(chip_enable)
+        self.planes = [Plane() for _ in range(self.config.num_planes)]
+
+    def core_reset(self):
+        """Programs in data-in lose their staged words, so they fail at the confirm."""
+        for program in self.open_program.values():
+            program.cut = True
+        for queue in self.queued_programs.values():
+            for program in queue:
+                program.cut = True
 
     def erase(self, die, row):
         plane = self.plane_index(die, row)

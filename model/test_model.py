@@ -148,5 +148,159 @@ class CacheReadTest(unittest.TestCase):
         self.assertEqual(text, expected)
 
 
+def preloaded(config, die, page_row, value):
+    dram = nfe.Dram()
+    for word in range(config.page_words):
+        dram.write_word(nfe.dram_address(config, die, page_row, 4 * word), value)
+    return dram
+
+
+def row_words(config, dram, die, page_row):
+    return [dram.read_word(nfe.dram_address(config, die, page_row, 4 * word))
+            for word in range(config.page_words)]
+
+
+def differing(words, expected):
+    """Word indices where a row differs, which keeps a failure report short."""
+    return [index for index, (word, wanted) in enumerate(zip(words, expected)) if word != wanted]
+
+
+class StagingTest(unittest.TestCase):
+
+    def setUp(self):
+        self.config = nfe.Config(page_bytes=4096)
+        self.channel = nfe.Channel(self.config)
+        self.dram = preloaded(self.config, 1, 0x300, 0x5A5A5A5A)
+
+    def test_staging_pages_follow_the_image(self):
+        config = nfe.Config()
+        self.assertEqual(nfe.staging_address(config, 3, 1), (4 * (1 << 20) + 7) * 18592)
+        low, high = nfe.staging_range(config)
+        self.assertEqual(high - low, 16 * 18592)
+        self.assertEqual(low, nfe.dram_address(config, 3, (1 << 20) - 1, 0) + 18592)
+
+    def test_row_written_only_at_the_confirm(self):
+        self.channel.program_begin(1, 0x300, 0)
+        self.channel.data_in(1, [0x1111, 0x2222])
+        self.assertEqual(row_words(self.config, self.dram, 1, 0x300)[0], 0x5A5A5A5A)
+        self.channel.program_confirm(1, self.dram)
+        self.assertEqual(row_words(self.config, self.dram, 1, 0x300)[0], 0x22221111)
+
+    def test_cut_programs_leave_the_row(self):
+        for cut in ("reset", "core", "nand", "new_program"):
+            channel = nfe.Channel(self.config)
+            dram = preloaded(self.config, 1, 0x300, 0x5A5A5A5A)
+            channel.program_begin(1, 0x300, 0)
+            channel.data_in(1, list(range(100)))
+            if cut == "reset":
+                channel.reset_chip_enable(1)
+            elif cut == "core":
+                channel.core_reset()
+            elif cut == "nand":
+                channel.nand_reset()
+            else:
+                channel.program_begin(1, 0x300, 400)
+                channel.data_in(1, [0xBEEF, 0xCAFE])
+            channel.program_confirm(1, dram)
+            words = row_words(self.config, dram, 1, 0x300)
+            expected = [0x5A5A5A5A] * self.config.page_words
+            if cut == "new_program":
+                expected[100] = 0xCAFEBEEF
+            self.assertEqual(differing(words, expected), [], cut)
+            self.assertEqual(bool(channel.status(1) & 1), cut == "core", cut)
+
+    def test_ninth_segment_fails_and_writes_nothing(self):
+        self.channel.program_begin(1, 0x300, 0)
+        self.channel.data_in(1, [1, 2])
+        for segment in range(1, 9):
+            self.channel.change_write_column(1, 400 * segment)
+            self.channel.data_in(1, [segment, segment])
+        self.channel.program_confirm(1, self.dram)
+        self.assertEqual(differing(row_words(self.config, self.dram, 1, 0x300),
+                                   [0x5A5A5A5A] * self.config.page_words), [])
+        self.assertEqual(self.channel.status(1) & 1, 1)
+        self.assertEqual(self.channel.log[-1][-1], True)
+
+    def test_eight_segments_later_ones_win(self):
+        segments = ((0, 400), (400, 300), (2000, 101), (2200, 20), (0, 10), (3000, 200),
+                    (3100, 50), (4000, 48))
+        self.channel.program_begin(1, 0x300, 0)
+        expected = [0x5A5A5A5A] * self.config.page_words
+        for index, (column, count) in enumerate(segments):
+            if index:
+                self.channel.change_write_column(1, column)
+            half_words = [(index << 12) | word for word in range(count)]
+            self.channel.data_in(1, half_words)
+            for offset, word in enumerate(nfe.pack_data_in(half_words)):
+                expected[column // 4 + offset] = word
+        self.channel.program_confirm(1, self.dram)
+        self.channel.settle()
+        words = row_words(self.config, self.dram, 1, 0x300)
+        self.assertEqual(differing(words, expected), [])
+        self.assertEqual(words[0], 0x40014000)
+        self.assertEqual(words[550], 0x30013000)
+        self.assertEqual(self.channel.status(1) & 0x61, 0x60)
+
+    def test_multi_plane_rows_wait_for_the_final_confirm(self):
+        dram = preloaded(self.config, 1, 0x380, 0x5A5A5A5A)
+        self.channel.program_begin(1, 0x300, 0)
+        self.channel.data_in(1, [7, 7])
+        self.channel.program_confirm(1, dram, 0x11)
+        self.channel.settle()
+        self.channel.program_begin(1, 0x380, 0)
+        self.channel.data_in(1, [9, 9])
+        self.assertEqual(dram.read_word(nfe.dram_address(self.config, 1, 0x300, 0)), 0xFFFFFFFF)
+        self.channel.program_confirm(1, dram)
+        self.assertEqual(dram.read_word(nfe.dram_address(self.config, 1, 0x300, 0)), 0x00070007)
+        self.assertEqual(dram.read_word(nfe.dram_address(self.config, 1, 0x380, 0)), 0x00090009)
+
+
+class ProgramTimingTest(unittest.TestCase):
+
+    def test_short_tprog_waits_for_the_copy(self):
+        self.assertEqual(nfe.program_done(1000, 100, 8000), 8000)
+        self.assertEqual(nfe.program_done(1000, 16667, 8000), 17667)
+        self.assertEqual(nfe.program_done(1000, 0, 0), 1001)
+
+    def test_cache_programs_chain(self):
+        ready, done = nfe.cache_program_chain([0, 9500, 19000], 16667, 250, [10000, 25000, 35000])
+        self.assertEqual(done, [16667, 33334, 50001])
+        self.assertEqual(ready, [250, 16667, 50001])
+        ready, done = nfe.cache_program_chain([0, 9500, 19000], 100, 40, [10000, 20500, 24000])
+        self.assertEqual(ready, [40, 10000, 24000])
+        self.assertGreaterEqual(done[-1], 3 * 100)
+
+
+class BusyRuleTest(unittest.TestCase):
+
+    def test_second_cache_read_is_ignored(self):
+        for second_last in (False, True):
+            channel = nfe.Channel()
+            channel.page_read(0, 0x100)
+            channel.settle()
+            self.assertTrue(channel.cache_read(0))
+            self.assertFalse(channel.cache_read(0, last=second_last))
+            channel.settle()
+            self.assertEqual(channel.planes[0].output_row, 0x100)
+            self.assertTrue(channel.cache_read(0, last=True))
+            self.assertEqual(channel.planes[0].output_row, 0x101)
+
+    def test_other_die_is_not_blocked(self):
+        channel = nfe.Channel()
+        channel.page_read(0, 0x100)
+        channel.page_read(1, 0x200)
+        channel.settle()
+        self.assertTrue(channel.cache_read(0))
+        self.assertTrue(channel.cache_read(1))
+
+    def test_status_and_reset_still_answer(self):
+        channel = nfe.Channel()
+        channel.page_read(0, 0x100)
+        self.assertFalse(channel.page_read(0, 0x104))
+        self.assertEqual(channel.status(0) & 0x40, 0)
+        channel.reset_chip_enable(0)
+        self.assertEqual(channel.status(0) & 0x03, 0)
+
+
 if __name__ == "__main__":
     unittest.main()

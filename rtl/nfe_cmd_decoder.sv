@@ -226,6 +226,8 @@ module nfe_cmd_decoder
   logic [2:0]            selected_die;
   logic                  selected_die_exists;
   logic [NUM_DIES-1:0]   die_rdy;
+  logic [NUM_DIES-1:0]   die_marked;
+  logic [NUM_DIES-1:0]   die_free;
   logic [NUM_DIES-1:0]   die_ardy;
   logic [NUM_DIES-1:0]   die_fail;
   logic [NUM_DIES-1:0]   die_fail_cache;
@@ -247,13 +249,13 @@ module nfe_cmd_decoder
     stream_die_ready = 1'b0;
     for (int d = 0; d < NUM_DIES; d++) begin
       if (int'(row_die) == d) begin
-        row_die_ready = die_rdy[d];
+        row_die_ready = die_free[d];
       end
       if (int'(selected_die) == d) begin
-        selected_die_ready = die_rdy[d];
+        selected_die_ready = die_free[d];
       end
       if (int'(stream_plane_die) == d) begin
-        stream_die_ready = die_rdy[d];
+        stream_die_ready = die_free[d];
       end
     end
   end
@@ -261,6 +263,11 @@ module nfe_cmd_decoder
   // Commands
   logic                  program_active;
   logic                  program_sends;
+  logic                  program_start_sends;
+  logic                  program_staging;
+  logic [NUM_PLANES-1:0] staging_page;
+  logic [3:0]            segment_number;
+  logic                  segment_limit;
   logic [3:0]            program_plane;
   logic [1:0]            feature_count;
   logic [7:0]            feature_address;
@@ -571,7 +578,7 @@ module nfe_cmd_decoder
   always_comb begin
     rb_n_next = 4'hF;
     for (int d = 0; d < NUM_DIES; d++) begin
-      if (!die_rdy[d]) begin
+      if (!die_free[d]) begin
         rb_n_next[d % 4] = 1'b0;
       end
     end
@@ -663,7 +670,7 @@ module nfe_cmd_decoder
     status_word = 16'h0000;
     for (int d = 0; d < NUM_DIES; d++) begin
       if (int'(status_die) == d) begin
-        status_word = {8'h00, nand_config.wp_n, die_rdy[d], die_ardy[d], 3'b000, die_fail_cache[d], die_fail[d]};
+        status_word = {8'h00, nand_config.wp_n, die_free[d], die_ardy[d], 3'b000, die_fail_cache[d], die_fail[d]};
       end
     end
   end
@@ -718,6 +725,10 @@ module nfe_cmd_decoder
   logic [NUM_PLANES-1:0][2:0]          read_retry;
   logic [NUM_PLANES-1:0][13:0]         read_col_word;
   logic [NUM_PLANES-1:0]               abort_pending;
+  logic [NUM_PLANES-1:0]               release_pending;
+  logic [NUM_PLANES-1:0]               program_held;
+  logic                                commit_hold;
+  logic                                commit_fail;
   logic [NUM_PLANES-1:0]               read_create;
   logic                                create_column;
   logic                                create_stream;
@@ -789,6 +800,60 @@ module nfe_cmd_decoder
     end
   end
 
+  // A die counts as busy from the cycle after its command. The plane
+  // timers answer a few cycles later, more from a closed gate, so the mark
+  // holds until a strobe of the die has been taken by the gated branch and
+  // two more edges have brought the timer's RDY into die_rdy. FFh marks its
+  // dies afresh, and the start of a crossing reset clears every mark.
+  logic [NUM_DIES-1:0]      die_mark_set;
+  logic [NUM_DIES-1:0]      die_strobe_taken;
+  logic [NUM_DIES-1:0][1:0] die_mark_count;
+  logic                     crossing_reset_seen;
+
+  always_comb begin
+    for (int d = 0; d < NUM_DIES; d++) begin
+      die_mark_set[d] = reset_dies[d]
+                      | (row_die_exists && int'(row_die) == d && (do_read || do_erase))
+                      | (selected_die_exists && int'(selected_die) == d
+                         && ((do_move && (|group_mask)) || do_set_feature || do_get_feature))
+                      | (do_program_confirm && int'(program_plane[3:1]) == d);
+    end
+  end
+
+  always_comb begin
+    for (int d = 0; d < NUM_DIES; d++) begin
+      die_strobe_taken[d] = gated_edge
+                          && (|{plane_read[2*d +: 2], plane_move[2*d +: 2], plane_program[2*d +: 2],
+                                plane_erase[2*d +: 2], plane_feature[2*d +: 2], plane_reset[2*d +: 2],
+                                die_short_start[d], die_commit_start[d], die_reset_start[d]});
+      die_marked[d] = die_mark_count[d] != 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk_free) begin
+    if (!rst_n) begin
+      die_mark_count <= '0;
+      crossing_reset_seen <= 1'b0;
+    end else begin
+      crossing_reset_seen <= crossing_reset;
+      for (int d = 0; d < NUM_DIES; d++) begin
+        if (die_mark_set[d]) begin
+          die_mark_count[d] <= 2'd3;
+        end else if (crossing_reset && !crossing_reset_seen) begin
+          die_mark_count[d] <= 2'd0;
+        end else if (die_mark_count[d] == 2'd3) begin
+          if (die_strobe_taken[d]) begin
+            die_mark_count[d] <= 2'd2;
+          end
+        end else if (die_mark_count[d] != 2'd0) begin
+          die_mark_count[d] <= die_mark_count[d] - 2'd1;
+        end
+      end
+    end
+  end
+
+  assign die_free = die_rdy & ~die_marked;
+
   assign park_stream = |(reset_planes & stream_mask);
   assign program_cancel = program_active & (|(reset_planes & program_mask));
   assign commit_cancel = |(reset_planes & program_mask);
@@ -803,6 +868,31 @@ module nfe_cmd_decoder
   assign pack_flush = (do_program_confirm | (command_cycle & (bus_byte == 8'h85))) & program_active;
   assign pack_discard = program_cancel;
   assign pack_plane = program_plane;
+
+  // Staging page and segment count
+  assign program_start_sends = nand_config.wp_n & ~crossing_reset & ~program_channel_busy;
+  assign segment_limit = segment_number == 4'(MAX_SEGMENTS);
+
+  // Each plane alternates between its two staging pages, one program at a
+  // time. A program that sends nothing leaves the choice as it was.
+  always_ff @(posedge clk_free) begin
+    if (!rst_n) begin
+      staging_page <= '0;
+    end else if (do_program_start && program_start_sends) begin
+      staging_page <= staging_page ^ row_plane_mask;
+    end
+  end
+
+  always_ff @(posedge clk_free) begin
+    if (do_program_start && program_start_sends) begin
+      program_staging <= |(staging_page & row_plane_mask);
+    end
+    if (do_program_start) begin
+      segment_number <= 4'd1;
+    end else if (do_program_column && !segment_limit) begin
+      segment_number <= segment_number + 4'd1;
+    end
+  end
 
   // Program sequence. The pack's overrun flag belongs to the segment before
   // while a segment is armed, so it is not sampled then. A program that
@@ -836,6 +926,14 @@ module nfe_cmd_decoder
         program_fail_sticky <= 1'b1;
       end
 
+      // The window records eight segments, so a ninth fails the program
+      // and the rest of it sends nothing. Without a commit the core never
+      // copies the staging page, and the row keeps its old data.
+      if (do_program_column && segment_limit) begin
+        program_sends <= 1'b0;
+        program_fail_sticky <= 1'b1;
+      end
+
       // A crossing reset in the middle of data-in loses the segment on the
       // core side, so the rest of the program sends nothing and fails. Its
       // words would otherwise wait in the pack for a release that never
@@ -847,7 +945,7 @@ module nfe_cmd_decoder
 
       if (do_program_start) begin
         program_active <= 1'b1;
-        program_sends <= nand_config.wp_n & ~crossing_reset & ~program_channel_busy;
+        program_sends <= program_start_sends;
         program_plane <= row_plane;
         program_fail_sticky <= ~nand_config.wp_n | crossing_reset | program_channel_busy;
       end else if (command_cycle && bus_byte == 8'h80) begin
@@ -1021,6 +1119,8 @@ module nfe_cmd_decoder
       move_young_late <= '0;
       read_stream <= '0;
       abort_pending <= '0;
+      release_pending <= '0;
+      program_held <= '0;
     end else begin
       read_young <= read_create | move_young | move_young_late;
       move_young <= do_move ? read_create : '0;
@@ -1042,8 +1142,20 @@ module nfe_cmd_decoder
         end
         if (reset_planes[i]) begin
           abort_pending[i] <= 1'b1;
-        end else if (abort_grant[i]) begin
-          abort_pending[i] <= 1'b0;
+          release_pending[i] <= 1'b0;
+          program_held[i] <= 1'b0;
+        end else begin
+          if (abort_grant[i]) begin
+            abort_pending[i] <= 1'b0;
+            release_pending[i] <= 1'b0;
+          end
+          if (do_commit && commit_queued && program_mask[i]) begin
+            program_held[i] <= 1'b1;
+          end
+          if (do_commit && !commit_queued && program_die_mask[i] && !program_mask[i] && program_held[i]) begin
+            program_held[i] <= 1'b0;
+            release_pending[i] <= 1'b1;
+          end
         end
       end
     end
@@ -1068,8 +1180,8 @@ module nfe_cmd_decoder
                               | (out_valid & out_program);
   assign segment_open = segment_armed & pack_drained & ~commit_armed & (release_delay == 2'd0)
                       & ~(out_valid & out_segment);
-  assign program_blocked = read_pending[program_plane] | abort_pending[program_plane];
-  assign commit_blocked = read_pending[commit_plane] | abort_pending[commit_plane];
+  assign program_blocked = read_pending[program_plane] | abort_pending[program_plane] | release_pending[program_plane];
+  assign commit_blocked = read_pending[commit_plane] | abort_pending[commit_plane] | release_pending[commit_plane];
   assign segment_send = segment_pending & ~program_blocked;
   assign commit_send = commit_armed & ~segment_armed & ~segment_pending & (release_delay == 2'd0)
                      & ~(out_valid & out_segment) & pack_drained & ~commit_blocked;
@@ -1099,7 +1211,7 @@ module nfe_cmd_decoder
         commit_armed <= 1'b0;
       end
       if ((do_program_start && nand_config.wp_n && !program_channel_busy)
-          || (do_program_column && program_sends && !program_channel_busy)) begin
+          || (do_program_column && program_sends && !program_channel_busy && !segment_limit)) begin
         segment_armed <= 1'b1;
       end
       if (program_cancel) begin
@@ -1131,6 +1243,8 @@ module nfe_cmd_decoder
     if (do_commit) begin
       commit_plane <= program_plane;
       commit_tag <= program_tag;
+      commit_hold <= commit_queued;
+      commit_fail <= program_fail_sticky | (pack_overrun & ~segment_armed) | crossing_reset;
     end
   end
 
@@ -1140,7 +1254,9 @@ module nfe_cmd_decoder
   // stream has left the old epoch. A stream request carries the consumed
   // count of the moment it is loaded, and no word of its own epoch can be
   // consumed before the core has it.
-  assign abort_ready = abort_pending;
+  // A program queued by 11h is copied only after the final confirm of its
+  // die, which this slot reports as REQ_RELEASE. An abort replaces it.
+  assign abort_ready = abort_pending | release_pending;
   // A slot also waits while its plane still holds a read or move strobe,
   // which after a closed gate is taken a cycle late.
   assign read_ready = read_pending & ~read_young & ~abort_pending & ~plane_read & ~plane_move;
@@ -1198,6 +1314,8 @@ module nfe_cmd_decoder
         next_request.plane = commit_plane;
         next_request.tag = commit_tag;
         next_request.count = pack_count;
+        next_request.hold = commit_hold;
+        next_request.fail = commit_fail;
       end else begin
         next_request.kind = REQ_PROGRAM;
         next_request.plane = program_plane;
@@ -1205,12 +1323,14 @@ module nfe_cmd_decoder
         next_request.col_word = segment_col_word;
         next_request.tag = program_tag;
         next_request.count = segment_previous_count;
+        next_request.first = segment_first;
+        next_request.staging = program_staging;
       end
     end else begin
       next_request.plane = send_plane;
       next_request.page_row = plane_output_page[send_plane];
       if (send_abort) begin
-        next_request.kind = REQ_ABORT;
+        next_request.kind = abort_pending[send_plane] ? REQ_ABORT : REQ_RELEASE;
       end else begin
         if (read_column[send_plane]) begin
           next_request.kind = REQ_COLUMN;

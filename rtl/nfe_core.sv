@@ -63,6 +63,9 @@ module nfe_core
   logic [COL_WORD_BITS-1:0]            command_page_words;
   logic [2:0]                          command_retry;
   logic                                command_base_known;
+  logic                                command_staging;
+  logic [NUM_PLANES-1:0]               copy_hold_set;
+  logic [NUM_PLANES-1:0]               copy_hold_clear;
   logic                                command_ready;
   logic                                stream_valid;
   logic [3:0]                          stream_plane;
@@ -91,6 +94,12 @@ module nfe_core
   logic [NUM_PLANES-1:0]               segment_done;
   logic [NUM_PLANES-1:0]               segment_commit;
   logic [NUM_PLANES-1:0][TAG_BITS-1:0] segment_tag;
+  logic [NUM_PLANES-1:0]               segment_staging;
+  logic [NUM_PLANES-1:0]               copy_shift;
+  logic [NUM_PLANES-1:0][3:0]          copy_segments;
+  logic [NUM_PLANES-1:0][COL_WORD_BITS-1:0] copy_start;
+  logic [NUM_PLANES-1:0][COL_WORD_BITS-1:0] copy_words;
+  logic [NUM_PLANES-1:0][PAGE_ROW_BITS-1:0] copy_row;
   logic [NUM_PLANES-1:0]               segment_fail;
   logic [NUM_PLANES-1:0]               segment_pop;
   logic                                drain_read_valid;
@@ -127,6 +136,9 @@ module nfe_core
     .command_page_words(command_page_words),
     .command_retry(command_retry),
     .command_base_known(command_base_known),
+    .command_staging(command_staging),
+    .copy_hold_set(copy_hold_set),
+    .copy_hold_clear(copy_hold_clear),
     .command_ready(command_ready),
     .stream_valid(stream_valid),
     .stream_plane(stream_plane),
@@ -155,6 +167,12 @@ module nfe_core
     .segment_done(segment_done),
     .segment_commit(segment_commit),
     .segment_tag(segment_tag),
+    .segment_staging(segment_staging),
+    .copy_shift(copy_shift),
+    .copy_segments(copy_segments),
+    .copy_start(copy_start),
+    .copy_words(copy_words),
+    .copy_row(copy_row),
     .segment_fail(segment_fail),
     .segment_pop(segment_pop),
     .drain_read_valid(drain_read_valid),
@@ -207,6 +225,9 @@ module nfe_core
     .command_page_words(command_page_words),
     .command_retry(command_retry),
     .command_base_known(command_base_known),
+    .command_staging(command_staging),
+    .copy_hold_set(copy_hold_set),
+    .copy_hold_clear(copy_hold_clear),
     .command_ready(command_ready),
     .stream_valid(stream_valid),
     .stream_plane(stream_plane),
@@ -235,6 +256,12 @@ module nfe_core
     .segment_done(segment_done),
     .segment_commit(segment_commit),
     .segment_tag(segment_tag),
+    .segment_staging(segment_staging),
+    .copy_shift(copy_shift),
+    .copy_segments(copy_segments),
+    .copy_start(copy_start),
+    .copy_words(copy_words),
+    .copy_row(copy_row),
     .segment_fail(segment_fail),
     .segment_pop(segment_pop),
     .drain_read_valid(drain_read_valid),

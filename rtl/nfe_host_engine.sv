@@ -2,8 +2,12 @@
 // Reads fill the windows in bursts of up to 16 beats that stop at every 4 KiB
 // boundary and at the page end, with the stream plane served first. Returning
 // beats are routed by RID, pass the injector and are written two words per
-// beat. Program data is drained from the windows in bursts with word strobes,
-// and a program is reported done once every burst has its B response.
+// beat. Program data is drained from the windows to the plane's staging page
+// in bursts with word strobes. At the commit the program's segment list moves
+// from its window to a job slot. Once every staging burst has its B response,
+// the copy engine moves the program's segments from the staging page to the
+// row through a buffer of two bursts, and the program is reported done when the
+// last copy burst has its B response.
 module nfe_host_engine
   import nfe_pkg::*;
 #(
@@ -50,6 +54,9 @@ module nfe_host_engine
   input  logic [COL_WORD_BITS-1:0]              command_page_words,
   input  logic [2:0]                            command_retry,
   input  logic                                  command_base_known,
+  input  logic                                  command_staging,
+  input  logic [NUM_PLANES-1:0]                 copy_hold_set,
+  input  logic [NUM_PLANES-1:0]                 copy_hold_clear,
   output logic                                  command_ready,
 
   // Fill side of the windows
@@ -82,8 +89,16 @@ module nfe_host_engine
   input  logic [NUM_PLANES-1:0]                 segment_done,
   input  logic [NUM_PLANES-1:0]                 segment_commit,
   input  logic [NUM_PLANES-1:0][TAG_BITS-1:0]   segment_tag,
+  input  logic [NUM_PLANES-1:0]                 segment_staging,
   input  logic [NUM_PLANES-1:0]                 segment_fail,
   output logic [NUM_PLANES-1:0]                 segment_pop,
+
+  // Segment lists of the windows
+  output logic [NUM_PLANES-1:0]                 copy_shift,
+  input  logic [NUM_PLANES-1:0][3:0]            copy_segments,
+  input  logic [NUM_PLANES-1:0][COL_WORD_BITS-1:0] copy_start,
+  input  logic [NUM_PLANES-1:0][COL_WORD_BITS-1:0] copy_words,
+  input  logic [NUM_PLANES-1:0][PAGE_ROW_BITS-1:0] copy_row,
   output logic                                  drain_read_valid,
   output logic [3:0]                            drain_read_plane,
   output logic [3:0]                            drain_read_tag,
@@ -109,6 +124,18 @@ module nfe_host_engine
   localparam int TOTAL_BITS = 12;
   localparam int RESPONSE_BITS = 8;
   localparam int TOTAL_RESPONSE_BITS = RESPONSE_BITS + 1;
+  localparam int NUM_DIES = NUM_PLANES / 2;
+
+  // Four programs can wait for their copy with their segment lists out of
+  // the windows. A further plane keeps RDY low until a slot is free.
+  localparam int JOB_SLOTS = 4;
+
+  // Copy bursts are held to 8 beats to keep the copy buffer at 16 beats of flops
+  localparam int COPY_BURST_BEATS = 8;
+
+  localparam logic [1:0] DONE_STAGING = 2'd0;
+  localparam logic [1:0] DONE_COPY = 2'd1;
+  localparam logic [1:0] DONE_ROW = 2'd2;
 
   function automatic logic [4:0] beats_to_boundary(logic [AXI_ADDR_BITS-1:0] byte_address);
     if (byte_address[11:7] == 5'h1F) begin
@@ -138,6 +165,8 @@ module nfe_host_engine
   logic [NUM_PLANES-1:0]                    done_valid;
   logic [NUM_PLANES-1:0][TAG_BITS-1:0]      done_tag;
   logic [NUM_PLANES-1:0]                    done_fail;
+  logic [NUM_PLANES-1:0][1:0]               done_stage;
+  logic [NUM_PLANES-1:0]                    done_staging;
   logic [TOTAL_BITS-1:0]                    total_inflight;
   logic [TOTAL_RESPONSE_BITS-1:0]           total_responses;
   logic [BEAT_BITS-1:0]                     page_beats;
@@ -171,6 +200,13 @@ module nfe_host_engine
   logic                     address_start_q;
   logic                     address_base_ready;
   logic                     address_ready;
+  logic                     address_for_copy;
+  logic                     address_program;
+  logic [3:0]               address_die;
+  logic [PAGE_ROW_BITS-1:0] address_row;
+  logic                     copy_address_start;
+  logic [3:0]               copy_address_die;
+  logic [PAGE_ROW_BITS-1:0] copy_address_row;
 
   // Page base of the row of each plane's last fill, so a later column
   // change on that row needs no multiply
@@ -179,14 +215,30 @@ module nfe_host_engine
 
   assign known_base = {page_base[command_plane], 3'b000};
 
-  assign address_start = command_accept && command_kind != COMMAND_ABORT;
+  assign address_start = (command_accept && command_kind != COMMAND_ABORT) || copy_address_start;
   assign command_ready = address_ready && !crossing_reset;
 
+  // Program data goes to staging page k of the plane, at row index
+  // NUM_DIES * rows_per_die + 2 * plane + k, which the multiplier forms as
+  // the row of a die one past the last.
+  assign address_program = command_kind == COMMAND_HEAD || command_kind == COMMAND_TAIL;
+
   always_comb begin
+    address_die = command_plane >> 1;
+    address_row = command_row;
     if (command_kind == COMMAND_FILL) begin
       address_column = {command_col_word[COL_WORD_BITS-1:1], 3'b000};
     end else begin
       address_column = {command_col_word, 2'b00};
+    end
+    if (address_program) begin
+      address_die = 4'(NUM_DIES);
+      address_row = PAGE_ROW_BITS'({command_plane, command_staging});
+    end
+    if (copy_address_start) begin
+      address_die = copy_address_die;
+      address_row = copy_address_row;
+      address_column = '0;
     end
   end
 
@@ -211,6 +263,7 @@ module nfe_host_engine
 
   always_ff @(posedge clk) begin
     if (address_start) begin
+      address_for_copy <= copy_address_start;
       address_plane <= command_plane;
       address_kind <= command_kind;
       address_beats <= command_page_words[COL_WORD_BITS-1:1] - BEAT_BITS'(command_col_word[COL_WORD_BITS-1:1]);
@@ -225,10 +278,10 @@ module nfe_host_engine
     .page_stride(core_config.page_stride),
     .rows_per_die(core_config.rows_per_die),
     .start(address_start),
-    .die(command_plane >> 1),
-    .page_row(command_row),
+    .die(address_die),
+    .page_row(address_row),
     .column_bytes(address_column),
-    .base_known(command_base_known && command_plane < 4'(NUM_PLANES)),
+    .base_known(command_base_known && command_plane < 4'(NUM_PLANES) && !copy_address_start),
     .known_base(known_base),
     .busy(address_busy),
     .done(address_done),
@@ -238,7 +291,7 @@ module nfe_host_engine
 
   always_ff @(posedge clk) begin
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
-      if (address_base_ready && address_kind == COMMAND_FILL && address_plane == 4'(plane)) begin
+      if (address_base_ready && !address_for_copy && address_kind == COMMAND_FILL && address_plane == 4'(plane)) begin
         page_base[plane] <= address_result[AXI_ADDR_BITS-1:3];
       end
     end
@@ -251,6 +304,60 @@ module nfe_host_engine
       stride_gap <= core_config.page_stride - {8'd0, command_page_words, 2'b00};
     end
   end
+
+  // Copy engine state, used by the R route, the AR engine and the W engine
+  typedef enum logic [3:0] {
+    COPY_IDLE,
+    COPY_SOURCE,
+    COPY_TARGET,
+    COPY_SEGMENT,
+    COPY_SIZE,
+    COPY_READ,
+    COPY_FINISH,
+    COPY_DISCARD
+  } copy_state_t;
+
+  localparam logic [1:0] HALF_FREE = 2'd0;
+  localparam logic [1:0] HALF_READING = 2'd1;
+  localparam logic [1:0] HALF_READY = 2'd2;
+  localparam logic [1:0] HALF_WRITING = 2'd3;
+
+  copy_state_t              copy_state;
+  logic                     copy_staging;
+  logic [3:0]               copy_plane;
+  logic [3:0]               copy_next;
+  logic                     copy_address_sent;
+  logic [AXI_ADDR_BITS-1:0] copy_source_base;
+  logic [AXI_ADDR_BITS-1:0] copy_target_base;
+  logic [AXI_ADDR_BITS-1:0] copy_source;
+  logic [AXI_ADDR_BITS-1:0] copy_target;
+  logic [COL_WORD_BITS-1:0] copy_left;
+  logic [4:0]               copy_beats;
+  logic [5:0]               copy_burst_words;
+  logic                     copy_odd;
+  logic [5:0]               copy_inflight;
+  logic [2:0]               copy_received;
+  logic                     copy_issue_half;
+  logic                     copy_return_half;
+  logic                     copy_aw_half;
+  logic [1:0][1:0]          copy_half_state;
+  logic [1:0][4:0]          copy_half_beats;
+  logic [1:0][5:0]          copy_half_words;
+  logic [1:0]               copy_half_odd;
+  logic [1:0][AXI_ADDR_BITS-1:0] copy_half_target;
+  logic [1:0]               copy_half_release;
+  logic [15:0][63:0]        copy_buffer;
+  logic                     copy_ar_request;
+  logic                     copy_ar_taken;
+  logic                     copy_aw_request;
+  logic                     copy_aw_taken;
+  logic                     copy_kill;
+  logic                     copy_finish;
+  logic [NUM_PLANES-1:0]    copy_ready;
+  logic [NUM_PLANES-1:0]    copy_request;
+  logic [NUM_PLANES-1:0]    copy_held;
+  logic                     copy_halves_free;
+  logic                     route_copy;
 
   // R input buffer
   logic [1:0]            rbuf_count;
@@ -316,7 +423,12 @@ module nfe_host_engine
   assign route_known = route_plane < 4'(NUM_PLANES);
   assign route_returned = returned[route_plane];
   assign route_stale = dropping[route_plane] && route_returned != stale_mark[route_plane];
-  assign route_deliver = rbuf_take && route_known && !route_stale;
+
+  // Copy beats share the plane's ID but are not counted with its fill
+  // beats. A copy burst is issued only once every fill beat of the plane is
+  // marked stale, so the beats that follow the stale ones are the copy's.
+  assign route_copy = rbuf_take && copy_inflight != '0 && route_plane == copy_plane && !route_stale;
+  assign route_deliver = rbuf_take && route_known && !route_stale && !route_copy;
   assign route_beat = arrival_beat[route_plane];
   assign route_row = arrival_row[route_plane];
   assign route_row_end = route_beat + BEAT_BITS'(1) == page_beats;
@@ -461,13 +573,15 @@ module nfe_host_engine
     AR_SIZE,
     AR_ISSUE,
     AR_WRAP,
-    AR_UPDATE
+    AR_UPDATE,
+    AR_COPY
   } ar_state_t;
 
   ar_state_t                ar_state;
   logic [3:0]               ar_scan;
   logic [3:0]               ar_plane;
   logic                     ar_for_stream;
+  logic                     ar_copy;
   logic [4:0]               ar_beats;
   logic                     ar_wraps;
   logic                     ar_stale;
@@ -513,7 +627,7 @@ module nfe_host_engine
       pace_count <= '0;
     end else begin
       for (int plane = 0; plane < NUM_PLANES; plane++) begin
-        if (ar_commit && ar_plane == 4'(plane)) begin
+        if (ar_commit && !ar_copy && ar_plane == 4'(plane)) begin
           pace_count[plane] <= ar_beats;
         end else if (pace_count[plane] != '0) begin
           pace_count[plane] <= pace_count[plane] - 5'd1;
@@ -600,6 +714,7 @@ module nfe_host_engine
       ar_scan <= '0;
       ar_plane <= '0;
       ar_stale <= 1'b0;
+      ar_copy <= 1'b0;
       axi_arvalid <= 1'b0;
       axi_arid <= '0;
       axi_arlen <= '0;
@@ -612,8 +727,18 @@ module nfe_host_engine
           if (stream_wants) begin
             ar_plane <= stream_plane;
             ar_stale <= plane_drop[stream_plane];
+            ar_copy <= 1'b0;
             ar_state <= AR_SIZE;
+          end else if (copy_ar_request) begin
+            ar_plane <= copy_plane;
+            ar_stale <= 1'b0;
+            ar_copy <= 1'b1;
+            axi_arlen <= {4'd0, copy_beats[3:0] - 4'd1};
+            axi_arid <= copy_plane;
+            axi_arvalid <= 1'b1;
+            ar_state <= AR_ISSUE;
           end else if (fetch_choice[4]) begin
+            ar_copy <= 1'b0;
             ar_plane <= fetch_choice[3:0];
             ar_scan <= (fetch_choice[3:0] == 4'(NUM_PLANES - 1)) ? '0 : fetch_choice[3:0] + 4'd1;
             ar_stale <= 1'b0;
@@ -639,7 +764,9 @@ module nfe_host_engine
         AR_ISSUE: begin
           if (axi_arready) begin
             axi_arvalid <= 1'b0;
-            if (ar_wraps) begin
+            if (ar_copy) begin
+              ar_state <= AR_COPY;
+            end else if (ar_wraps) begin
               ar_state <= AR_WRAP;
             end else begin
               ar_state <= AR_UPDATE;
@@ -657,6 +784,11 @@ module nfe_host_engine
           end
         end
 
+        // A copy burst commits here and updates no fill state
+        AR_COPY: begin
+          ar_state <= AR_PICK;
+        end
+
         default: begin
           ar_state <= AR_PICK;
         end
@@ -668,6 +800,10 @@ module nfe_host_engine
     case (ar_state)
       AR_PICK: begin
         ar_for_stream <= stream_wants || (stream_valid && fetch_choice[3:0] == stream_plane);
+        if (!stream_wants && copy_ar_request) begin
+          ar_beats <= copy_beats;
+          axi_araddr <= {copy_source[AXI_ADDR_BITS-1:3], 3'b000};
+        end
       end
 
       AR_SIZE: begin
@@ -695,7 +831,8 @@ module nfe_host_engine
   assign ar_update_fire = ar_state == AR_UPDATE && !ar_stale_now && !address_done;
   // A drop in the commit cycle is left out here, since the window's own
   // restart or abort in that cycle outranks the fetch update.
-  assign fetch_commit = ar_commit && !ar_stale;
+  assign fetch_commit = ar_commit && !ar_stale && !ar_copy;
+  assign copy_ar_taken = ar_state == AR_PICK && !stream_wants && copy_ar_request;
   assign fetch_commit_plane = ar_plane;
   assign fetch_commit_beats = ar_beats;
 
@@ -713,6 +850,9 @@ module nfe_host_engine
   logic [3:0]               w_scan;
   logic [3:0]               w_plane;
   logic                     w_aborted;
+  logic                     w_copy;
+  logic                     w_copy_half;
+  logic [NUM_PLANES-1:0]    copy_abort;
   logic [4:0]               w_beats;
   logic                     w_odd_start;
   logic [5:0]               w_burst_words;
@@ -790,6 +930,11 @@ module nfe_host_engine
   logic       queued_odd_start;
   logic [5:0] queued_lane_end;
   logic       queued_aborted;
+  logic       queued_copy;
+  logic [2:0] drain_recent;
+  logic       queued_half;
+  logic       walk_copy;
+  logic       walk_half;
   logic       walk_take;
 
   logic lane_issue;
@@ -799,10 +944,13 @@ module nfe_host_engine
   logic w_handshake;
   logic aw_commit;
 
+  // A copy walk takes a whole beat per cycle from the copy buffer, and a
+  // drain walk one lane per cycle from the window.
   assign lane_starts_beat = !walk_lane[0] || walk_first_lane;
-  assign lane_is_last = walk_lane + 6'd1 == walk_lane_end;
+  assign lane_is_last = walk_copy ? ({walk_lane[5:1], 1'b1} + 6'd1 >= walk_lane_end)
+                                  : (walk_lane + 6'd1 == walk_lane_end);
   assign beat_ends = walk_lane[0] || lane_is_last;
-  assign lane_issue = walk_active && (!lane_starts_beat || w_reserved < 3'd4);
+  assign lane_issue = walk_active && (!lane_starts_beat || w_reserved < 3'd4) && !(walk_copy && drain_recent != '0);
   assign walk_take = queued_valid && (!walk_active || (lane_issue && lane_is_last));
   assign w_handshake = axi_wvalid && axi_wready;
 
@@ -823,16 +971,17 @@ module nfe_host_engine
       w_scan <= '0;
       w_plane <= '0;
       w_aborted <= 1'b0;
+      w_copy <= 1'b0;
       w_update_pending <= 1'b0;
       axi_awvalid <= 1'b0;
       axi_awid <= '0;
       axi_awlen <= '0;
     end else begin
-      if (plane_drop[w_plane]) begin
+      if (w_copy ? copy_abort[w_plane] : plane_drop[w_plane]) begin
         w_aborted <= 1'b1;
       end
       if (aw_commit) begin
-        w_update_pending <= !w_aborted && !plane_drop[w_plane];
+        w_update_pending <= !w_aborted && !plane_drop[w_plane] && !w_copy;
       end else if (w_update_fire || plane_drop[w_plane]) begin
         w_update_pending <= 1'b0;
       end
@@ -842,7 +991,16 @@ module nfe_host_engine
             w_plane <= drain_choice[3:0];
             w_scan <= (drain_choice[3:0] == 4'(NUM_PLANES - 1)) ? '0 : drain_choice[3:0] + 4'd1;
             w_aborted <= 1'b0;
+            w_copy <= 1'b0;
             w_state <= W_LOAD;
+          end else if (copy_aw_taken) begin
+            w_plane <= copy_plane;
+            w_aborted <= copy_abort[copy_plane];
+            w_copy <= 1'b1;
+            axi_awlen <= {4'd0, copy_half_beats[copy_aw_half][3:0] - 4'd1};
+            axi_awid <= copy_plane;
+            axi_awvalid <= 1'b1;
+            w_state <= W_ADDRESS;
           end
         end
 
@@ -877,8 +1035,23 @@ module nfe_host_engine
     end
   end
 
+  // Data-in drains go first, because the rings cannot wait. The copy
+  // takes the gaps between their bursts.
+  assign copy_aw_taken = w_state == W_PICK && !aw_commit && !w_update_pending && !queued_valid
+                         && !drain_choice[4] && copy_aw_request;
+
   always_ff @(posedge clk) begin
     case (w_state)
+      W_PICK: begin
+        if (copy_aw_taken) begin
+          w_copy_half <= copy_aw_half;
+          w_beats <= copy_half_beats[copy_aw_half];
+          w_odd_start <= copy_half_odd[copy_aw_half];
+          w_burst_words <= copy_half_words[copy_aw_half];
+          axi_awaddr <= {copy_half_target[copy_aw_half][AXI_ADDR_BITS-1:3], 3'b000};
+        end
+      end
+
       W_SIZE: begin
         w_beats <= drain_beats;
         w_odd_start <= drain_odd_start;
@@ -896,7 +1069,7 @@ module nfe_host_engine
   end
 
   assign w_update_fire = w_update_pending && !address_done && ar_state != AR_UPDATE;
-  assign drain_commit = aw_commit && !w_aborted;
+  assign drain_commit = aw_commit && !w_aborted && !w_copy;
   assign drain_commit_plane = w_plane;
   assign drain_commit_words = w_burst_words;
 
@@ -925,8 +1098,10 @@ module nfe_host_engine
       queued_beats <= w_beats;
       queued_odd_start <= w_odd_start;
       queued_lane_end <= w_burst_words + {5'd0, w_odd_start};
-      queued_aborted <= w_aborted || plane_drop[w_plane];
-    end else if (plane_drop[queued_plane]) begin
+      queued_copy <= w_copy;
+      queued_half <= w_copy_half;
+      queued_aborted <= w_aborted || (w_copy ? copy_abort[w_plane] : plane_drop[w_plane]);
+    end else if (queued_copy ? copy_abort[queued_plane] : plane_drop[queued_plane]) begin
       queued_aborted <= 1'b1;
     end
 
@@ -936,23 +1111,64 @@ module nfe_host_engine
       walk_lane <= {5'd0, queued_odd_start};
       walk_lane_end <= queued_lane_end;
       walk_first_lane <= 1'b1;
-      walk_aborted <= queued_aborted || plane_drop[queued_plane];
+      walk_copy <= queued_copy;
+      walk_half <= queued_half;
+      walk_aborted <= queued_aborted || (queued_copy ? copy_abort[queued_plane] : plane_drop[queued_plane]);
     end else begin
       if (lane_issue) begin
-        walk_lane <= walk_lane + 6'd1;
+        walk_lane <= walk_copy ? {walk_lane[5:1] + 5'd1, 1'b0} : walk_lane + 6'd1;
         walk_first_lane <= 1'b0;
       end
-      if (plane_drop[walk_plane]) begin
+      if (walk_copy ? copy_abort[walk_plane] : plane_drop[walk_plane]) begin
         walk_aborted <= 1'b1;
       end
     end
   end
 
   // Lanes of an aborted burst are walked without reading, so their strobes stay 0
-  assign drain_read_valid = lane_issue;
+  assign drain_read_valid = lane_issue && !walk_copy;
   assign drain_read_plane = walk_plane;
   assign drain_read_tag = {!walk_aborted && !plane_drop[walk_plane], walk_lane[0], beat_ends,
                            beat_ends && walk_lane[5:1] == walk_beats - 5'd1};
+
+  // A copy beat reaches the W queue one cycle after its issue, and a drain
+  // lane four cycles after, through the window. A copy walk therefore waits
+  // until the lanes of the drain before it have left the window, which
+  // keeps the beats in walk order.
+  logic       copy_pipe_valid;
+  logic [3:0] copy_pipe_index;
+  logic [7:0] copy_pipe_strobe;
+  logic       copy_pipe_last;
+  logic       copy_pipe_release;
+  logic       copy_low_lane;
+  logic       copy_high_lane;
+  logic       copy_live;
+
+  assign copy_low_lane = !(walk_first_lane && walk_lane[0]);
+  assign copy_high_lane = {walk_lane[5:1], 1'b1} < walk_lane_end;
+  assign copy_live = !walk_aborted && !copy_abort[walk_plane];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_pipe_valid <= 1'b0;
+      drain_recent <= '0;
+    end else begin
+      copy_pipe_valid <= lane_issue && walk_copy;
+      drain_recent <= {drain_recent[1:0], lane_issue && !walk_copy};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_issue && walk_copy) begin
+      copy_pipe_index <= {walk_half, walk_lane[3:1]};
+      copy_pipe_strobe <= {{4{copy_live && copy_high_lane}}, {4{copy_live && copy_low_lane}}};
+      copy_pipe_last <= walk_lane[5:1] == walk_beats - 5'd1;
+      copy_pipe_release <= lane_is_last;
+    end
+  end
+
+  assign copy_half_release[0] = copy_pipe_valid && copy_pipe_release && !copy_pipe_index[3];
+  assign copy_half_release[1] = copy_pipe_valid && copy_pipe_release && copy_pipe_index[3];
 
   // Beat assembly
   logic [63:0] assembly_data;
@@ -974,8 +1190,13 @@ module nfe_host_engine
     end
   end
 
-  assign beat_push = drain_data_valid && drain_data_tag[1];
-  assign beat_last = drain_data_tag[0];
+  logic [63:0] queue_data;
+  logic [7:0]  queue_strobe;
+
+  assign beat_push = (drain_data_valid && drain_data_tag[1]) || copy_pipe_valid;
+  assign beat_last = copy_pipe_valid ? copy_pipe_last : drain_data_tag[0];
+  assign queue_data = copy_pipe_valid ? copy_buffer[copy_pipe_index] : beat_data;
+  assign queue_strobe = copy_pipe_valid ? copy_pipe_strobe : beat_strobe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1001,7 +1222,7 @@ module nfe_host_engine
   logic             w_queue_pop;
   logic [72:0]      w_queue_head;
 
-  assign w_queue_head = beat_push && w_queue_count == 2'd0 ? {beat_last, beat_strobe, beat_data} : w_queue[0];
+  assign w_queue_head = beat_push && w_queue_count == 2'd0 ? {beat_last, queue_strobe, queue_data} : w_queue[0];
   assign w_queue_pop = (w_queue_count != 2'd0 || beat_push) && (!axi_wvalid || axi_wready);
 
   always_ff @(posedge clk) begin
@@ -1015,20 +1236,20 @@ module nfe_host_engine
   always_ff @(posedge clk) begin
     if (w_queue_pop) begin
       if (beat_push && w_queue_count == 2'd2) begin
-        w_queue[1] <= {beat_last, beat_strobe, beat_data};
+        w_queue[1] <= {beat_last, queue_strobe, queue_data};
       end else begin
         w_queue[1] <= w_queue[2];
       end
       if (beat_push && w_queue_count == 2'd1) begin
-        w_queue[0] <= {beat_last, beat_strobe, beat_data};
+        w_queue[0] <= {beat_last, queue_strobe, queue_data};
       end else begin
         w_queue[0] <= w_queue[1];
       end
     end else if (beat_push) begin
       case (w_queue_count)
-        2'd0: w_queue[0] <= {beat_last, beat_strobe, beat_data};
-        2'd1: w_queue[1] <= {beat_last, beat_strobe, beat_data};
-        default: w_queue[2] <= {beat_last, beat_strobe, beat_data};
+        2'd0: w_queue[0] <= {beat_last, queue_strobe, queue_data};
+        2'd1: w_queue[1] <= {beat_last, queue_strobe, queue_data};
+        default: w_queue[2] <= {beat_last, queue_strobe, queue_data};
       endcase
     end
   end
@@ -1095,8 +1316,11 @@ module nfe_host_engine
     return (issued_count - answered_count) <= (issued_count - mark);
   endfunction
 
+  // While the copy runs its mark is not yet known, and every response of
+  // the plane counts against the program being copied.
   assign b_for_done = done_valid[b_plane_q]
-                      && !responses_reached(aw_count[b_plane_q], b_count[b_plane_q], done_mark[b_plane_q]);
+                      && (done_stage[b_plane_q] == DONE_COPY
+                          || !responses_reached(aw_count[b_plane_q], b_count[b_plane_q], done_mark[b_plane_q]));
   assign b_count_sum = b_count[b_plane_q] + RESPONSE_BITS'(1);
   assign aw_count_sum = aw_count[w_plane] + RESPONSE_BITS'(1);
 
@@ -1141,11 +1365,11 @@ module nfe_host_engine
 
   always_comb begin
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
-      r_hit[plane] = rbuf_take && route_plane == 4'(plane);
-      ar_hit[plane] = ar_commit && ar_plane == 4'(plane);
+      r_hit[plane] = rbuf_take && !route_copy && route_plane == 4'(plane);
+      ar_hit[plane] = ar_commit && !ar_copy && ar_plane == 4'(plane);
       aw_hit[plane] = aw_commit && w_plane == 4'(plane);
       b_hit[plane] = b_valid_q && b_plane_q == 4'(plane);
-      address_hit[plane] = address_done && address_plane == 4'(plane);
+      address_hit[plane] = address_done && !address_for_copy && address_plane == 4'(plane);
       head_write[plane] = (address_hit[plane] && address_kind != COMMAND_TAIL)
                           || (ar_update_fire && ar_plane == 4'(plane))
                           || (w_update_fire && w_plane == 4'(plane))
@@ -1167,6 +1391,7 @@ module nfe_host_engine
       b_count <= '0;
       response_fail <= '0;
       done_valid <= '0;
+      done_stage <= '0;
       total_inflight <= '0;
       total_responses <= '0;
     end else begin
@@ -1214,16 +1439,24 @@ module nfe_host_engine
           tail_valid[plane] <= 1'b0;
         end
 
-        // Program completion
+        // Program completion: staging writes, then the copy, then its writes
         if (plane_abort[plane]) begin
           done_valid[plane] <= 1'b0;
+          done_stage[plane] <= DONE_STAGING;
           response_fail[plane] <= 1'b0;
         end else if (segment_pop[plane] && segment_commit[plane]) begin
           done_valid[plane] <= 1'b1;
+          done_stage[plane] <= DONE_STAGING;
           response_fail[plane] <= 1'b0;
         end else begin
           if (done_ack[plane]) begin
             done_valid[plane] <= 1'b0;
+          end
+          if (copy_request[plane]) begin
+            done_stage[plane] <= DONE_COPY;
+          end
+          if (copy_finish && copy_plane == 4'(plane)) begin
+            done_stage[plane] <= DONE_ROW;
           end
           if (b_hit[plane] && b_error_q && !b_for_done) begin
             response_fail[plane] <= 1'b1;
@@ -1256,10 +1489,51 @@ module nfe_host_engine
 
       if (segment_pop[plane] && segment_commit[plane]) begin
         done_tag[plane] <= segment_tag[plane];
+        done_staging[plane] <= segment_staging[plane];
         done_fail[plane] <= segment_fail[plane] || response_fail[plane] || (b_hit[plane] && b_error_q);
         done_mark[plane] <= aw_hit[plane] ? aw_count_sum : aw_count[plane];
-      end else if (b_hit[plane] && b_error_q && b_for_done) begin
-        done_fail[plane] <= 1'b1;
+      end else begin
+        if ((b_hit[plane] && b_error_q && b_for_done) || (route_copy && route_error && copy_plane == 4'(plane))) begin
+          done_fail[plane] <= 1'b1;
+        end
+        if (copy_finish && copy_plane == 4'(plane)) begin
+          done_mark[plane] <= aw_hit[plane] ? aw_count_sum : aw_count[plane];
+        end
+      end
+    end
+  end
+
+  // An abort from FFh is reported once the plane's copy has stopped and
+  // every write of the plane has its response, so the plane stays busy
+  // until no write of the copy can still reach the row.
+  logic [NUM_PLANES-1:0] abort_report;
+  logic [NUM_PLANES-1:0] abort_ack;
+  logic [NUM_PLANES-1:0] taken_report;
+  logic [NUM_PLANES-1:0] taken_ack;
+  logic [NUM_PLANES-1:0] plane_writing;
+
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      plane_writing[plane] = (copy_state != COPY_IDLE && copy_plane == 4'(plane))
+                             || (!copy_halves_free && copy_plane == 4'(plane))
+                             || (w_state != W_PICK && w_plane == 4'(plane))
+                             || (aw_commit && w_plane == 4'(plane))
+                             || (queued_valid && queued_plane == 4'(plane))
+                             || (walk_active && walk_plane == 4'(plane))
+                             || aw_count[plane] != b_count[plane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || crossing_reset) begin
+      abort_report <= '0;
+    end else begin
+      for (int plane = 0; plane < NUM_PLANES; plane++) begin
+        if (command_hit[plane] && command_kind == COMMAND_ABORT) begin
+          abort_report[plane] <= 1'b1;
+        end else if (abort_ack[plane]) begin
+          abort_report[plane] <= 1'b0;
+        end
       end
     end
   end
@@ -1270,18 +1544,49 @@ module nfe_host_engine
   logic event_allowed;
   logic event_fill;
   logic event_done;
+  logic event_abort;
+  logic event_taken;
   logic done_request;
 
-  assign done_request = done_valid[event_scan]
-                        && responses_reached(aw_count[event_scan], b_count[event_scan], done_mark[event_scan]);
+  // A program whose staging writes failed is reported at once and never
+  // copied, so its row stays as it was.
+  logic scan_reached;
+
+  assign scan_reached = responses_reached(aw_count[event_scan], b_count[event_scan], done_mark[event_scan]);
+  assign done_request = done_valid[event_scan] && scan_reached
+                        && (done_stage[event_scan] == DONE_ROW
+                            || (done_stage[event_scan] == DONE_STAGING && done_fail[event_scan]));
+
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      copy_request[plane] = event_scan == 4'(plane) && done_valid[plane] && scan_reached
+                            && done_stage[plane] == DONE_STAGING && !done_fail[plane] && !copy_held[plane];
+    end
+  end
+
+  // A program queued by 11h waits for the final confirm of its die
+  always_ff @(posedge clk) begin
+    if (!rst_n || crossing_reset) begin
+      copy_held <= '0;
+    end else begin
+      copy_held <= (copy_held | copy_hold_set) & ~copy_hold_clear & ~plane_abort;
+    end
+  end
   assign event_allowed = !evt_full && !evt_push && !event_push_previous && !crossing_reset;
   assign event_fill = event_allowed && fill_ready_request[event_scan];
   assign event_done = event_allowed && !fill_ready_request[event_scan] && done_request;
+  assign event_abort = event_allowed && !fill_ready_request[event_scan] && !done_request
+                       && abort_report[event_scan] && !plane_writing[event_scan]
+                       && !(command_hit[event_scan] && command_kind == COMMAND_ABORT);
+  assign event_taken = event_allowed && !fill_ready_request[event_scan] && !done_request && !event_abort
+                       && taken_report[event_scan];
 
   always_comb begin
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
       fill_ready_ack[plane] = event_fill && event_scan == 4'(plane);
       done_ack[plane] = event_done && event_scan == 4'(plane);
+      abort_ack[plane] = event_abort && event_scan == 4'(plane);
+      taken_ack[plane] = event_taken && event_scan == 4'(plane);
     end
   end
 
@@ -1292,7 +1597,7 @@ module nfe_host_engine
       event_push_previous <= 1'b0;
     end else begin
       event_push_previous <= evt_push;
-      evt_push <= event_fill || event_done;
+      evt_push <= event_fill || event_done || event_abort || event_taken;
       event_scan <= (event_scan == 4'(NUM_PLANES - 1)) ? '0 : event_scan + 4'd1;
     end
   end
@@ -1308,6 +1613,382 @@ module nfe_host_engine
       evt_data.plane <= event_scan;
       evt_data.tag <= done_tag[event_scan];
       evt_data.fail <= done_fail[event_scan];
+    end else if (event_abort) begin
+      evt_data.kind <= EVT_ABORT_DONE;
+      evt_data.plane <= event_scan;
+      evt_data.tag <= '0;
+      evt_data.fail <= 1'b0;
+    end else if (event_taken) begin
+      evt_data.kind <= EVT_LIST_TAKEN;
+      evt_data.plane <= event_scan;
+      evt_data.tag <= done_tag[event_scan];
+      evt_data.fail <= 1'b0;
+    end
+  end
+
+  // Copy engine. One program at a time is copied, segment by segment and
+  // in bursts that fit both 4 KiB boundaries, from the staging page into a
+  // buffer of two bursts and from there to the row. Reads run one burst
+  // ahead of writes, and a reset of the plane stops the copy.
+  logic [3:0]               copy_list_segments;
+  logic [JOB_SLOTS-1:0]                                      job_valid;
+  logic [JOB_SLOTS-1:0][3:0]                                 job_plane;
+  logic [JOB_SLOTS-1:0][3:0]                                 job_count;
+  logic [JOB_SLOTS-1:0][MAX_SEGMENTS-1:0][COL_WORD_BITS-1:0] job_start;
+  logic [JOB_SLOTS-1:0][MAX_SEGMENTS-1:0][COL_WORD_BITS-1:0] job_words;
+  logic [JOB_SLOTS-1:0][PAGE_ROW_BITS-1:0]                   job_row;
+  logic [NUM_PLANES-1:0]    list_pending;
+  logic [NUM_PLANES-1:0]    list_loaded;
+  logic                     list_load_active;
+  logic                     list_load_stop;
+  logic                     list_load_done;
+  logic [3:0]               list_load_plane;
+  logic [1:0]               list_load_slot;
+  logic [2:0]               list_load_index;
+  logic [4:0]               list_load_pick;
+  logic [2:0]               free_pick;
+  logic [1:0]               pick_slot;
+  logic [1:0]               copy_slot;
+  logic                     copy_advance;
+  logic [COL_WORD_BITS-1:0] copy_list_start;
+  logic [COL_WORD_BITS-1:0] copy_list_words;
+  logic [PAGE_ROW_BITS-1:0] copy_list_row;
+  logic [4:0]               copy_pick;
+  logic [COL_WORD_BITS:0]   copy_lanes;
+  logic [COL_WORD_BITS-1:0] copy_needed_beats;
+  logic [4:0]               copy_size_beats;
+  logic [5:0]               copy_size_words;
+  logic [4:0]               copy_source_boundary;
+  logic [4:0]               copy_target_boundary;
+  logic                     copy_returned;
+
+  assign copy_abort = plane_abort;
+  assign copy_kill = copy_abort[copy_plane];
+
+  // A slot holds the window's eight entries in order, and the list is the
+  // last job_count of them. The copy walks all eight, reading entry 0 and
+  // shifting, and skips the entries in front of the list.
+  assign copy_list_segments = 4'(MAX_SEGMENTS);
+  assign copy_list_start = job_start[copy_slot][0];
+  assign copy_list_words = (copy_next >= 4'(MAX_SEGMENTS) - job_count[copy_slot]) ? job_words[copy_slot][0] : '0;
+  assign copy_list_row = job_row[copy_slot];
+  assign copy_advance = copy_state == COPY_SEGMENT && copy_next != copy_list_segments;
+
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      copy_shift[plane] = list_load_active && list_load_plane == 4'(plane);
+    end
+  end
+
+  // Job slots. Once a program's commit has left its window, its segment
+  // list is moved here, one entry per cycle, and reported as taken, so the
+  // window can record the plane's next program before this one is copied.
+  // A slot is freed when the plane's program is reported done or aborted.
+  always_comb begin
+    list_load_pick = '0;
+    for (int plane = NUM_PLANES - 1; plane >= 0; plane--) begin
+      if (list_pending[plane]) begin
+        list_load_pick = {1'b1, 4'(plane)};
+      end
+    end
+    free_pick = '0;
+    for (int slot = JOB_SLOTS - 1; slot >= 0; slot--) begin
+      if (!job_valid[slot]) begin
+        free_pick = {1'b1, 2'(slot)};
+      end
+    end
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      list_loaded[plane] = 1'b0;
+      for (int slot = 0; slot < JOB_SLOTS; slot++) begin
+        if (job_valid[slot] && job_plane[slot] == 4'(plane)) begin
+          list_loaded[plane] = 1'b1;
+        end
+      end
+    end
+    pick_slot = '0;
+    for (int slot = 0; slot < JOB_SLOTS; slot++) begin
+      if (job_valid[slot] && job_plane[slot] == copy_pick[3:0]) begin
+        pick_slot = 2'(slot);
+      end
+    end
+  end
+
+  assign list_load_stop = plane_abort[list_load_plane] || done_ack[list_load_plane];
+  assign list_load_done = list_load_active && list_load_index == 3'(MAX_SEGMENTS - 1) && !list_load_stop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || crossing_reset) begin
+      list_load_active <= 1'b0;
+      list_pending <= '0;
+      job_valid <= '0;
+      taken_report <= '0;
+    end else begin
+      if (list_load_active) begin
+        if (list_load_stop || list_load_done) begin
+          list_load_active <= 1'b0;
+        end
+      end else if (list_load_pick[4] && free_pick[2]) begin
+        list_load_active <= 1'b1;
+        list_load_plane <= list_load_pick[3:0];
+        list_load_slot <= free_pick[1:0];
+      end
+
+      for (int plane = 0; plane < NUM_PLANES; plane++) begin
+        if (segment_pop[plane] && segment_commit[plane] && !segment_fail[plane]) begin
+          list_pending[plane] <= 1'b1;
+        end else if ((list_load_done && list_load_plane == 4'(plane)) || plane_abort[plane] || done_ack[plane]) begin
+          list_pending[plane] <= 1'b0;
+        end
+        if (list_load_done && list_load_plane == 4'(plane)) begin
+          taken_report[plane] <= 1'b1;
+        end else if (taken_ack[plane] || done_ack[plane] || plane_abort[plane]) begin
+          taken_report[plane] <= 1'b0;
+        end
+      end
+
+      for (int slot = 0; slot < JOB_SLOTS; slot++) begin
+        if (list_load_done && list_load_slot == 2'(slot)) begin
+          job_valid[slot] <= 1'b1;
+        end else if (!done_valid[job_plane[slot]]) begin
+          job_valid[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    list_load_index <= list_load_active ? list_load_index + 3'd1 : '0;
+    for (int slot = 0; slot < JOB_SLOTS; slot++) begin
+      if ((list_load_active && list_load_slot == 2'(slot)) || (copy_advance && copy_slot == 2'(slot))) begin
+        for (int entry = 0; entry < MAX_SEGMENTS - 1; entry++) begin
+          job_start[slot][entry] <= job_start[slot][entry + 1];
+          job_words[slot][entry] <= job_words[slot][entry + 1];
+        end
+        job_start[slot][MAX_SEGMENTS - 1] <= copy_start[list_load_plane];
+        job_words[slot][MAX_SEGMENTS - 1] <= copy_words[list_load_plane];
+      end
+    end
+    if (list_load_active && list_load_index == '0) begin
+      job_plane[list_load_slot] <= list_load_plane;
+      job_count[list_load_slot] <= copy_segments[list_load_plane];
+      job_row[list_load_slot] <= copy_row[list_load_plane];
+    end
+  end
+
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      copy_ready[plane] = done_valid[plane] && done_stage[plane] == DONE_COPY && list_loaded[plane];
+    end
+    copy_pick = '0;
+    for (int plane = NUM_PLANES - 1; plane >= 0; plane--) begin
+      if (copy_ready[plane]) begin
+        copy_pick = {1'b1, 4'(plane)};
+      end
+    end
+  end
+
+  // The copy takes the address unit only in a cycle that the dispatcher
+  // leaves free.
+  assign copy_address_start = (copy_state == COPY_SOURCE || copy_state == COPY_TARGET) && !copy_address_sent
+                              && address_ready && !command_valid && !crossing_reset && !copy_kill;
+  assign copy_address_die = (copy_state == COPY_SOURCE) ? 4'(NUM_DIES) : (copy_plane >> 1);
+  assign copy_address_row = (copy_state == COPY_SOURCE) ? PAGE_ROW_BITS'({copy_plane, copy_staging}) : copy_list_row;
+  assign copy_ar_request = copy_state == COPY_READ && !copy_kill;
+  assign copy_aw_request = copy_half_state[copy_aw_half] == HALF_READY && !copy_kill;
+  assign copy_halves_free = copy_half_state[0] == HALF_FREE && copy_half_state[1] == HALF_FREE;
+  assign copy_finish = copy_state == COPY_FINISH && copy_halves_free && copy_inflight == '0 && !copy_kill;
+  assign copy_returned = route_copy && copy_state != COPY_DISCARD
+                         && copy_received == copy_half_beats[copy_return_half][2:0] - 3'd1;
+
+  // Burst size
+  assign copy_lanes = {1'b0, copy_left} + {{COL_WORD_BITS{1'b0}}, copy_source[2]};
+  assign copy_needed_beats = copy_lanes[COL_WORD_BITS:1] + {{(COL_WORD_BITS-1){1'b0}}, copy_lanes[0]};
+  assign copy_source_boundary = beats_to_boundary(copy_source);
+  assign copy_target_boundary = beats_to_boundary(copy_target);
+
+  always_comb begin
+    copy_size_beats = 5'(COPY_BURST_BEATS);
+    if (copy_source_boundary < copy_size_beats) begin
+      copy_size_beats = copy_source_boundary;
+    end
+    if (copy_target_boundary < copy_size_beats) begin
+      copy_size_beats = copy_target_boundary;
+    end
+    if (copy_needed_beats < COL_WORD_BITS'(copy_size_beats)) begin
+      copy_size_beats = copy_needed_beats[4:0];
+    end
+    copy_size_words = {copy_size_beats, 1'b0} - {5'd0, copy_source[2]};
+    if (copy_left < COL_WORD_BITS'(copy_size_words)) begin
+      copy_size_words = copy_left[5:0];
+    end
+  end
+
+  // Issue side
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_state <= COPY_IDLE;
+      copy_plane <= '0;
+      copy_address_sent <= 1'b0;
+    end else begin
+      case (copy_state)
+        COPY_IDLE: begin
+          if (copy_pick[4]) begin
+            copy_plane <= copy_pick[3:0];
+            copy_address_sent <= 1'b0;
+            copy_state <= COPY_SOURCE;
+          end
+        end
+
+        COPY_SOURCE, COPY_TARGET: begin
+          if (copy_kill) begin
+            copy_state <= COPY_IDLE;
+          end else if (copy_address_start) begin
+            copy_address_sent <= 1'b1;
+          end else if (copy_address_sent && address_done) begin
+            copy_address_sent <= 1'b0;
+            copy_state <= (copy_state == COPY_SOURCE) ? COPY_TARGET : COPY_SEGMENT;
+          end
+        end
+
+        COPY_SEGMENT: begin
+          if (copy_kill) begin
+            copy_state <= COPY_DISCARD;
+          end else if (copy_next == copy_list_segments) begin
+            copy_state <= COPY_FINISH;
+          end else if (copy_list_words != '0) begin
+            copy_state <= COPY_SIZE;
+          end
+        end
+
+        COPY_SIZE: begin
+          if (copy_kill) begin
+            copy_state <= COPY_DISCARD;
+          end else if (copy_half_state[copy_issue_half] == HALF_FREE) begin
+            copy_state <= COPY_READ;
+          end
+        end
+
+        COPY_READ: begin
+          if (copy_ar_taken) begin
+            copy_state <= (copy_left == COL_WORD_BITS'(copy_burst_words)) ? COPY_SEGMENT : COPY_SIZE;
+          end else if (copy_kill) begin
+            copy_state <= COPY_DISCARD;
+          end
+        end
+
+        COPY_FINISH: begin
+          if (copy_kill) begin
+            copy_state <= COPY_DISCARD;
+          end else if (copy_finish) begin
+            copy_state <= COPY_IDLE;
+          end
+        end
+
+        // Beats of a stopped copy are still owed by the slave
+        COPY_DISCARD: begin
+          if (copy_inflight == '0) begin
+            copy_state <= COPY_IDLE;
+          end
+        end
+
+        default: begin
+          copy_state <= COPY_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_state == COPY_IDLE && copy_pick[4]) begin
+      copy_staging <= done_staging[copy_pick[3:0]];
+      copy_slot <= pick_slot;
+      copy_next <= '0;
+    end
+    if (copy_address_sent && address_done) begin
+      if (copy_state == COPY_SOURCE) begin
+        copy_source_base <= address_result;
+      end else begin
+        copy_target_base <= address_result;
+      end
+    end
+    if (copy_state == COPY_SEGMENT && copy_next != copy_list_segments) begin
+      copy_source <= copy_source_base + {{(AXI_ADDR_BITS-COL_WORD_BITS-2){1'b0}}, copy_list_start, 2'b00};
+      copy_target <= copy_target_base + {{(AXI_ADDR_BITS-COL_WORD_BITS-2){1'b0}}, copy_list_start, 2'b00};
+      copy_left <= copy_list_words;
+      copy_next <= copy_next + 4'd1;
+    end
+    if (copy_state == COPY_SIZE) begin
+      copy_beats <= copy_size_beats;
+      copy_burst_words <= copy_size_words;
+      copy_odd <= copy_source[2];
+    end
+    if (copy_ar_taken) begin
+      copy_half_beats[copy_issue_half] <= copy_beats;
+      copy_half_words[copy_issue_half] <= copy_burst_words;
+      copy_half_odd[copy_issue_half] <= copy_odd;
+      copy_half_target[copy_issue_half] <= copy_target;
+      copy_source <= copy_source + {{(AXI_ADDR_BITS-8){1'b0}}, copy_burst_words, 2'b00};
+      copy_target <= copy_target + {{(AXI_ADDR_BITS-8){1'b0}}, copy_burst_words, 2'b00};
+      copy_left <= copy_left - COL_WORD_BITS'(copy_burst_words);
+    end
+  end
+
+  // Buffer halves. A half is read into, waits for its AW, is walked, and
+  // is freed when its last beat leaves the buffer. A stopped copy frees the
+  // halves that have no AW yet.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_inflight <= '0;
+      copy_issue_half <= 1'b0;
+      copy_return_half <= 1'b0;
+      copy_aw_half <= 1'b0;
+      copy_received <= '0;
+      copy_half_state <= '0;
+    end else begin
+      copy_inflight <= copy_inflight + (copy_ar_taken ? {1'b0, copy_beats} : 6'd0) - 6'(route_copy);
+      if (copy_kill && copy_state != COPY_IDLE && copy_state != COPY_DISCARD) begin
+        copy_issue_half <= 1'b0;
+        copy_return_half <= 1'b0;
+        copy_aw_half <= 1'b0;
+        copy_received <= '0;
+        for (int half = 0; half < 2; half++) begin
+          if (copy_half_state[half] != HALF_WRITING) begin
+            copy_half_state[half] <= HALF_FREE;
+          end else if (copy_half_release[half]) begin
+            copy_half_state[half] <= HALF_FREE;
+          end
+        end
+      end else begin
+        if (copy_ar_taken) begin
+          copy_issue_half <= ~copy_issue_half;
+        end
+        if (route_copy && copy_state != COPY_DISCARD) begin
+          copy_received <= copy_returned ? '0 : copy_received + 3'd1;
+        end
+        if (copy_returned) begin
+          copy_return_half <= ~copy_return_half;
+        end
+        if (copy_aw_taken) begin
+          copy_aw_half <= ~copy_aw_half;
+        end
+        for (int half = 0; half < 2; half++) begin
+          if (copy_ar_taken && copy_issue_half == 1'(half)) begin
+            copy_half_state[half] <= HALF_READING;
+          end else if (copy_returned && copy_return_half == 1'(half)) begin
+            copy_half_state[half] <= HALF_READY;
+          end else if (copy_aw_taken && copy_aw_half == 1'(half)) begin
+            copy_half_state[half] <= HALF_WRITING;
+          end else if (copy_half_release[half]) begin
+            copy_half_state[half] <= HALF_FREE;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (route_copy) begin
+      copy_buffer[{copy_return_half, copy_received}] <= rbuf_head[63:0];
     end
   end
 
@@ -1324,7 +2005,8 @@ module nfe_host_engine
               || (ar_state != AR_PICK && ar_state != AR_LOAD && ar_state != AR_SIZE)
               || w_state == W_ADDRESS || aw_commit || walk_active || queued_valid || w_update_pending
               || axi_wvalid || w_queue_count != '0 || address_busy || address_start_q
-              || total_responses != '0 || done_valid != '0 || b_valid_q;
+              || total_responses != '0 || done_valid != '0 || b_valid_q || abort_report != '0 || taken_report != '0 || list_pending != '0 || list_load_active
+              || copy_state != COPY_IDLE || !copy_halves_free || copy_pipe_valid || copy_inflight != '0;
     end
   end
 

@@ -35,6 +35,9 @@ module nfe_page_cache
   output logic [COL_WORD_BITS-1:0]              command_page_words,
   output logic [2:0]                            command_retry,
   output logic                                  command_base_known,
+  output logic                                  command_staging,
+  output logic [NUM_PLANES-1:0]                 copy_hold_set,
+  output logic [NUM_PLANES-1:0]                 copy_hold_clear,
   input  logic                                  command_ready,
 
   // Fill side
@@ -67,8 +70,16 @@ module nfe_page_cache
   output logic [NUM_PLANES-1:0]                 segment_done,
   output logic [NUM_PLANES-1:0]                 segment_commit,
   output logic [NUM_PLANES-1:0][TAG_BITS-1:0]   segment_tag,
+  output logic [NUM_PLANES-1:0]                 segment_staging,
   output logic [NUM_PLANES-1:0]                 segment_fail,
   input  logic [NUM_PLANES-1:0]                 segment_pop,
+
+  // Segment lists for the copy
+  input  logic [NUM_PLANES-1:0]                 copy_shift,
+  output logic [NUM_PLANES-1:0][3:0]            copy_segments,
+  output logic [NUM_PLANES-1:0][COL_WORD_BITS-1:0] copy_start,
+  output logic [NUM_PLANES-1:0][COL_WORD_BITS-1:0] copy_words,
+  output logic [NUM_PLANES-1:0][PAGE_ROW_BITS-1:0] copy_row,
   input  logic                                  drain_read_valid,
   input  logic [3:0]                            drain_read_plane,
   input  logic [3:0]                            drain_read_tag,
@@ -122,6 +133,9 @@ module nfe_page_cache
   logic                     apply_wants_ready;
   logic [TAG_BITS-1:0]      apply_tag;
   logic [2:0]               apply_retry;
+  logic                     apply_first;
+  logic                     apply_staging;
+  logic                     apply_fail;
 
   for (genvar plane = 0; plane < NUM_PLANES; plane++) begin : g_window
     nfe_window u_window (
@@ -140,6 +154,9 @@ module nfe_page_cache
       .command_wants_ready(apply_wants_ready),
       .command_tag(apply_tag),
       .command_retry(apply_retry),
+      .command_first(apply_first),
+      .command_staging(apply_staging),
+      .command_fail(apply_fail),
       .free_load(window_free_load[plane]),
       .free_value(window_free_value),
       .fill_a_write(fill_a_valid && fill_a_plane == 4'(plane)),
@@ -158,6 +175,11 @@ module nfe_page_cache
       .drain_commit_words(drain_commit_words),
       .fill_ready_ack(fill_ready_ack[plane]),
       .segment_pop(segment_pop[plane]),
+      .copy_shift(copy_shift[plane]),
+      .copy_segments(copy_segments[plane]),
+      .copy_start(copy_start[plane]),
+      .copy_words(copy_words[plane]),
+      .copy_row(copy_row[plane]),
       .mode(window_mode[plane]),
       .frame_row(window_frame_row[plane]),
       .retry(window_retry[plane]),
@@ -180,6 +202,7 @@ module nfe_page_cache
       .segment_done(segment_done[plane]),
       .segment_commit(segment_commit[plane]),
       .segment_tag(segment_tag[plane]),
+      .segment_staging(segment_staging[plane]),
       .segment_fail(segment_fail[plane]),
       .overrun(window_overrun[plane]),
       .busy(window_busy[plane])
@@ -380,6 +403,17 @@ module nfe_page_cache
   assign command_col_word = request.col_word;
   assign command_page_words = request.page_words;
   assign command_retry = apply_retry;
+  assign command_staging = request.staging;
+
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      copy_hold_set[plane] = apply_fire && request.plane == 4'(plane) && request.kind == REQ_COMMIT && request.hold;
+      copy_hold_clear[plane] = apply_fire && request.plane == 4'(plane) && request.kind == REQ_RELEASE;
+    end
+  end
+  assign apply_first = request.first;
+  assign apply_staging = request.staging;
+  assign apply_fail = request.fail;
   assign command_base_known = request.kind == REQ_COLUMN && row_same && base_current[request.plane];
 
   // The host engine keeps the page base of each plane's last fill. It

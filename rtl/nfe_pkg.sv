@@ -13,6 +13,7 @@ package nfe_pkg;
   localparam int AXI_ADDR_BITS = 40;
   localparam int AXI_ID_BITS = 4;
   localparam int MAX_BURST_BEATS = 16;
+  localparam int MAX_SEGMENTS = 8;
 
   // PHY timing
   localparam int READ_LATENCY = 3;
@@ -26,7 +27,8 @@ package nfe_pkg;
     REQ_COLUMN = 3'd1,
     REQ_PROGRAM = 3'd2,
     REQ_COMMIT = 3'd3,
-    REQ_ABORT = 3'd4
+    REQ_ABORT = 3'd4,
+    REQ_RELEASE = 3'd5
   } request_kind_t;
 
   typedef struct packed {
@@ -39,13 +41,19 @@ package nfe_pkg;
     logic [TAG_BITS-1:0] tag;
     logic [2:0] retry;
     logic stream;
+    logic first;
+    logic staging;
+    logic hold;
+    logic fail;
     logic [COUNT_BITS-1:0] count;
   } request_t;
 
   // Event FIFO, core to nand
   typedef enum logic [1:0] {
     EVT_FILL_READY = 2'd0,
-    EVT_PROGRAM_DONE = 2'd1
+    EVT_PROGRAM_DONE = 2'd1,
+    EVT_ABORT_DONE = 2'd2,
+    EVT_LIST_TAKEN = 2'd3
   } event_kind_t;
 
   typedef struct packed {

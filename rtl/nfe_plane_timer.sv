@@ -5,8 +5,9 @@
 // times tR, tPROG or tBERS, and the die's shared timer times the short busy
 // periods (tRCBSY, tCBSY, tDBSY, tFEAT, tRST). Reads also wait for FILL_READY and
 // programs for PROGRAM_DONE of their own tag, while erases wait for the
-// software acknowledgement. Operations queued by 32h, 11h or D1h hold RDY
-// only after the release by the final command of the die.
+// software acknowledgement. After FFh the plane waits for ABORT_DONE.
+// Operations queued by 32h, 11h or D1h hold RDY only after the release by
+// the final command of the die.
 module nfe_plane_timer
   import nfe_pkg::*;
 #(
@@ -106,6 +107,11 @@ module nfe_plane_timer
 
   logic                  fail_last;
   logic                  fail_previous;
+  logic                  abort_wait;
+  logic                  abort_event;
+  logic                  list_wait;
+  logic [TAG_BITS-1:0]   list_tag;
+  logic                  list_event;
 
   // Timers
   logic                  array_start;
@@ -123,6 +129,8 @@ module nfe_plane_timer
   logic                  erase_log;
   logic                  program_log;
   logic                  error_log;
+  logic                  cut_wait;
+  logic                  cut_log;
   logic                  error_wait;
 
   nfe_busy_timer array_timer (
@@ -139,6 +147,36 @@ module nfe_plane_timer
   assign fill_event = event_here & (evt_data.kind == EVT_FILL_READY) & fill_wait & (evt_data.tag == fill_tag);
   assign done_slot_event = event_here & (evt_data.kind == EVT_PROGRAM_DONE) & (array_op == ARRAY_PROGRAM) & ~slot_done & (evt_data.tag == slot_tag);
   assign done_pend_event = event_here & (evt_data.kind == EVT_PROGRAM_DONE) & pend_valid & ~pend_done & (evt_data.tag == pend_tag);
+  assign abort_event = event_here & (evt_data.kind == EVT_ABORT_DONE);
+  assign list_event = event_here & ((evt_data.kind == EVT_LIST_TAKEN) | (evt_data.kind == EVT_PROGRAM_DONE))
+                      & (evt_data.tag == list_tag);
+
+  // A program holds RDY until the core has taken its segment list, because
+  // the window keeps one list and the plane's next program would overwrite
+  // it. A program that fails before its copy is reported done instead.
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n || crossing_reset || command_reset) begin
+      list_wait <= 1'b0;
+    end else if (command_program && !program_fail) begin
+      list_wait <= 1'b1;
+      list_tag <= program_tag;
+    end else if (list_event) begin
+      list_wait <= 1'b0;
+    end
+  end
+
+  // After FFh the plane stays busy until the core has stopped its copy and
+  // the last write of the plane is answered. A crossing reset stops the
+  // core side anyway, and no report comes then.
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n || crossing_reset) begin
+      abort_wait <= 1'b0;
+    end else if (command_reset) begin
+      abort_wait <= 1'b1;
+    end else if (abort_event) begin
+      abort_wait <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk_gated) begin
     if (!rst_n) begin
@@ -170,6 +208,7 @@ module nfe_plane_timer
   assign erase_log = (command_erase & ~operation_queued) | (release_start & (array_op == ARRAY_ERASE));
   assign program_log = array_finish & (array_op == ARRAY_PROGRAM);
   assign error_log = error_wait & ~log_pending & ~erase_log & ~program_log;
+  assign cut_log = cut_wait & ~log_pending & ~erase_log & ~program_log & ~error_log;
 
   // Array timer start
   always_comb begin
@@ -418,6 +457,19 @@ module nfe_plane_timer
     end
   end
 
+  // An erase cut by FFh after its ERASE entry gets a second entry with
+  // Fail set, which tells software not to acknowledge it. A late
+  // acknowledgement would otherwise complete the plane's next erase.
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      cut_wait <= 1'b0;
+    end else if (command_reset) begin
+      cut_wait <= cut_wait | ((array_op == ARRAY_ERASE) & array_started);
+    end else if (cut_log) begin
+      cut_wait <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk_gated) begin
     if (!rst_n) begin
       log_request <= 1'b0;
@@ -434,6 +486,10 @@ module nfe_plane_timer
     end else if (error_log) begin
       log_request <= ~log_request;
       log_kind <= LOG_READ_ERROR;
+      log_fail <= 1'b1;
+    end else if (cut_log) begin
+      log_request <= ~log_request;
+      log_kind <= LOG_ERASE;
       log_fail <= 1'b1;
     end
   end
@@ -456,14 +512,19 @@ module nfe_plane_timer
            & ~((array_op != ARRAY_IDLE) & rdy_hold & ~queued)
            & ~(pend_valid & ~pend_queued)
            & ~log_pending
-           & ~error_wait;
+           & ~error_wait
+           & ~abort_wait
+           & ~list_wait
+           & ~cut_wait;
       ardy <= ~short_active
             & ~(fill_wait & ~queued)
             & ~move_pending
             & (array_op == ARRAY_IDLE)
             & ~pend_valid
             & ~log_pending
-            & ~error_wait;
+            & ~error_wait
+            & ~abort_wait
+            & ~cut_wait;
       fail <= fail_last;
       fail_cache <= fail_previous;
       busy <= short_active
@@ -475,6 +536,9 @@ module nfe_plane_timer
             | ack_wait
             | log_pending
             | error_wait
+            | abort_wait
+            | list_wait
+            | cut_wait
             | evt_pop;
     end
   end

@@ -24,6 +24,9 @@ module nfe_window
   input  logic                     command_wants_ready,
   input  logic [TAG_BITS-1:0]      command_tag,
   input  logic [2:0]               command_retry,
+  input  logic                     command_first,
+  input  logic                     command_staging,
+  input  logic                     command_fail,
 
   // Consumed position
   input  logic                     free_load,
@@ -53,6 +56,13 @@ module nfe_window
   input  logic                     fill_ready_ack,
   input  logic                     segment_pop,
 
+  // Segment list read by the copy
+  input  logic                     copy_shift,
+  output logic [3:0]               copy_segments,
+  output logic [COL_WORD_BITS-1:0] copy_start,
+  output logic [COL_WORD_BITS-1:0] copy_words,
+  output logic [PAGE_ROW_BITS-1:0] copy_row,
+
   // Read-mode state for the dispatcher
   output logic [1:0]               mode,
   output logic [PAGE_ROW_BITS-1:0] frame_row,
@@ -80,6 +90,7 @@ module nfe_window
   output logic                     segment_done,
   output logic                     segment_commit,
   output logic [TAG_BITS-1:0]      segment_tag,
+  output logic                     segment_staging,
   output logic                     segment_fail,
   output logic                     overrun,
 
@@ -96,18 +107,21 @@ module nfe_window
   logic                     fill_fail;
   logic [COL_WORD_BITS-1:0] words_left;
   logic [TAG_BITS-1:0]      program_tag;
+  logic                     program_staging;
   logic [9:0]               drain_position;
 
   logic                     head_closed;
   logic                     head_commit;
   logic [9:0]               head_end;
   logic [TAG_BITS-1:0]      head_tag;
+  logic                     head_staging;
   logic                     head_fail;
   logic                     tail_valid;
   logic                     tail_closed;
   logic                     tail_commit;
   logic [9:0]               tail_end;
   logic [TAG_BITS-1:0]      tail_tag;
+  logic                     tail_staging;
   logic                     tail_fail;
 
   // Port 0 arbitration
@@ -274,12 +288,14 @@ module nfe_window
   always_ff @(posedge clk) begin
     if (program_open) begin
       program_tag <= command_tag;
+      program_staging <= command_staging;
       words_left <= command_page_words - command_col_word;
       if (mode != MODE_PROGRAM || !head_valid) begin
         head_closed <= 1'b0;
         head_commit <= 1'b0;
         head_fail <= 1'b0;
         head_tag <= command_tag;
+        head_staging <= command_staging;
       end else begin
         if (!head_closed) begin
           head_closed <= 1'b1;
@@ -289,6 +305,7 @@ module nfe_window
         tail_commit <= 1'b0;
         tail_fail <= 1'b0;
         tail_tag <= command_tag;
+        tail_staging <= command_staging;
       end
     end else if (!abort && !restart_miss) begin
       if (datain_accept) begin
@@ -296,16 +313,21 @@ module nfe_window
       end
 
       // Close the receiving segment at a commit
+      // A commit that the NAND side has failed already is never copied
       if (segment_closing) begin
         tail_closed <= 1'b1;
         tail_commit <= 1'b1;
+        tail_fail <= tail_fail || command_fail;
         tail_end <= write_position[9:0];
         tail_tag <= program_tag;
+        tail_staging <= program_staging;
       end else if (segment_close && head_valid && !head_closed && !tail_valid) begin
         head_closed <= 1'b1;
         head_commit <= 1'b1;
         head_end <= write_position[9:0];
         head_tag <= program_tag;
+        head_staging <= program_staging;
+        head_fail <= head_fail || command_fail;
       end
 
       // Overrun marks the receiving segment
@@ -324,12 +346,69 @@ module nfe_window
         head_commit <= tail_commit || segment_closing;
         head_end <= segment_closing ? write_position[9:0] : tail_end;
         head_tag <= segment_closing ? program_tag : tail_tag;
-        head_fail <= tail_fail || datain_overrun || (head_fail && !head_commit);
+        head_staging <= segment_closing ? program_staging : tail_staging;
+        head_fail <= tail_fail || datain_overrun || (segment_closing && command_fail) || (head_fail && !head_commit);
       end
     end
   end
 
   assign segment_free = !tail_valid;
+
+  // Segment list of the open program, as a shift register. A segment is
+  // pushed at the top when it closes, so the last list_count entries hold
+  // the list in order. The host engine reads entry 0 and shifts the list
+  // round once to take it, which needs no read mux.
+  logic [3:0]                                  list_count;
+  logic [MAX_SEGMENTS-1:0][COL_WORD_BITS-1:0]  list_start;
+  logic [MAX_SEGMENTS-1:0][COL_WORD_BITS-1:0]  list_words;
+  logic [PAGE_ROW_BITS-1:0]                    list_row;
+  logic [COL_WORD_BITS-1:0]                    open_start;
+  logic [COL_WORD_BITS-1:0]                    segment_words;
+  logic                                        close_entry;
+  logic                                        list_push;
+
+  assign close_entry = (program_open || segment_close) && mode == MODE_PROGRAM && receiving_open;
+  assign list_push = close_entry && !(program_open && command_first) && list_count != 4'(MAX_SEGMENTS);
+
+  always_ff @(posedge clk) begin
+    if (program_open) begin
+      segment_words <= '0;
+    end else if (datain_accept && !abort && !restart_miss) begin
+      segment_words <= segment_words + COL_WORD_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_count <= '0;
+    end else if (program_open && command_first) begin
+      list_count <= '0;
+    end else if (list_push) begin
+      list_count <= list_count + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (program_open) begin
+      open_start <= command_col_word;
+    end
+    if (program_open && command_first) begin
+      list_row <= command_row;
+    end
+    if (list_push || copy_shift) begin
+      for (int entry = 0; entry < MAX_SEGMENTS - 1; entry++) begin
+        list_start[entry] <= list_start[entry + 1];
+        list_words[entry] <= list_words[entry + 1];
+      end
+      list_start[MAX_SEGMENTS - 1] <= list_push ? open_start : list_start[0];
+      list_words[MAX_SEGMENTS - 1] <= list_push ? segment_words : list_words[0];
+    end
+  end
+
+  assign copy_segments = list_count;
+  assign copy_start = list_start[0];
+  assign copy_words = list_words[0];
+  assign copy_row = list_row;
 
   // The drain position counts the words already given to a write burst. It
   // runs ahead of the read position while a burst waits in the queue.
@@ -402,6 +481,7 @@ module nfe_window
   assign fill_ready_fail = fill_fail;
   assign segment_commit = head_commit;
   assign segment_tag = head_tag;
+  assign segment_staging = head_staging;
   assign segment_fail = head_fail;
 
 endmodule

@@ -51,6 +51,7 @@ module nfe_tb_dram (
     int          id;
     logic [1:0]  response;
     longint      ready_cycle;
+    longint      order;
   } write_response_t;
 
   typedef struct {
@@ -86,10 +87,21 @@ module nfe_tb_dram (
   logic [39:0] image_base = '0;
   longint      page_stride = 18592;
   longint      page_bytes = 18592;
+  longint      rows_per_die = 1 << 20;
 
   // Checks armed around resets
   bit          forbid_requests = 0;
   bit          forbid_write_data = 0;
+
+  // Rows that no W beat may change, each with the chip enable whose confirm releases it
+  typedef struct {
+    int          owner;
+    logic [39:0] low;
+    logic [39:0] high;
+  } guard_t;
+
+  guard_t      guards [$];
+  longint      guard_hits = 0;
 
   // Counters and logs, read by the tests
   int          error_count = 0;
@@ -99,6 +111,7 @@ module nfe_tb_dram (
   longint      r_beat_count = 0;
   longint      w_beat_count = 0;
   longint      w_word_count = 0;
+  longint      w_staging_word_count = 0;
   longint      b_count = 0;
   int          w_beat_in_burst = -1;
   int          outstanding_bursts [16];
@@ -112,6 +125,7 @@ module nfe_tb_dram (
   burst_t            read_queue [16][$];
   burst_t            write_queue [$];
   write_response_t   response_queue [$];
+  burst_t            unanswered_writes [$];
   longint            order_counter = 0;
 
   // Previous-cycle handshake state for the stability checks
@@ -131,6 +145,7 @@ module nfe_tb_dram (
   int          r_id_presenting = 0;
   int          r_id_previous = 0;
   bit          b_presenting = 0;
+  longint      b_order_presenting = 0;
 
   function automatic void fail(input string message);
     error_count++;
@@ -180,6 +195,24 @@ module nfe_tb_dram (
     return address[2] ? beat[63:32] : beat[31:0];
   endfunction
 
+  // Staging pages, two per plane, follow the last row of the last die
+  function automatic logic [39:0] staging_low();
+    return image_base + 40'(longint'(num_planes / 2) * rows_per_die * page_stride);
+  endfunction
+
+  function automatic logic [39:0] staging_high();
+    return staging_low() + 40'(2 * num_planes * page_stride);
+  endfunction
+
+  function automatic logic [39:0] staging_address(input int plane, input int page);
+    return staging_low() + 40'((2 * plane + page) * page_stride);
+  endfunction
+
+  function automatic bit in_staging(input logic [39:0] address);
+    return address >= staging_low() && address < staging_high();
+  endfunction
+
+  // Staging pages hold whatever the last program left there, so the image check passes over them
   function automatic int compare_image(input int report_limit);
     int mismatches;
     logic [39:0] address;
@@ -187,6 +220,7 @@ module nfe_tb_dram (
     foreach (memory[index]) begin
       for (int half = 0; half < 2; half++) begin
         address = 40'(index << 3) + 40'(4 * half);
+        if (in_staging(address)) continue;
         if (peek_word(address) != expected_word(address)) begin
           mismatches++;
           if (mismatches <= report_limit) begin
@@ -207,6 +241,31 @@ module nfe_tb_dram (
       end
     end
     return mismatches;
+  endfunction
+
+  // Write bursts whose B response has not been taken, overlapping [low, high)
+  function automatic int unanswered_in(input logic [39:0] low, input logic [39:0] high);
+    int count;
+    count = 0;
+    foreach (unanswered_writes[k]) begin
+      if (unanswered_writes[k].address < high &&
+          unanswered_writes[k].address + 40'(8 * unanswered_writes[k].length) > low) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic void guard_row(input int owner, input logic [39:0] low, input logic [39:0] high);
+    guard_t guard;
+    guard.owner = owner;
+    guard.low = low;
+    guard.high = high;
+    guards.push_back(guard);
+  endfunction
+
+  function automatic void release_guards(input int owner);
+    for (int k = guards.size() - 1; k >= 0; k--) begin
+      if (guards[k].owner == owner) guards.delete(k);
+    end
   endfunction
 
   function automatic bit chance();
@@ -252,6 +311,16 @@ module nfe_tb_dram (
     end
   endfunction
 
+  // A plane moves data only through its own two staging pages
+  function automatic void check_staging_owner(input string channel, input logic [3:0] id, input logic [39:0] address);
+    longint page;
+    if (!in_staging(address)) return;
+    page = longint'(address - staging_low()) / page_stride;
+    if (page / 2 != longint'(id)) begin
+      fail($sformatf("%s id %0d at %h, in staging page %0d of plane %0d", channel, id, address, page, page / 2));
+    end
+  endfunction
+
   function automatic void reset_channels();
     for (int i = 0; i < 16; i++) begin
       read_queue[i].delete();
@@ -260,6 +329,7 @@ module nfe_tb_dram (
     end
     write_queue.delete();
     response_queue.delete();
+    unanswered_writes.delete();
     ar_waiting = 0;
     aw_waiting = 0;
     w_waiting = 0;
@@ -343,6 +413,7 @@ module nfe_tb_dram (
     axi_arready = !hold_ar && chance();
     if (axi_arvalid && axi_arready) begin
       check_burst("AR", axi_arid, axi_araddr, axi_arlen);
+      check_staging_owner("AR", axi_arid, axi_araddr);
       burst.id = axi_arid;
       burst.address = axi_araddr;
       burst.length = axi_arlen + 1;
@@ -442,6 +513,7 @@ module nfe_tb_dram (
     axi_awready = !hold_aw && (write_queue.size() < 8) && chance();
     if (axi_awvalid && axi_awready) begin
       check_burst("AW", axi_awid, axi_awaddr, axi_awlen);
+      check_staging_owner("AW", axi_awid, axi_awaddr);
       burst.id = axi_awid;
       burst.address = axi_awaddr;
       burst.length = axi_awlen + 1;
@@ -449,6 +521,7 @@ module nfe_tb_dram (
       burst.ready_cycle = cycle;
       burst.order = order_counter++;
       write_queue.push_back(burst);
+      unanswered_writes.push_back(burst);
       record.id = axi_awid;
       record.address = axi_awaddr;
       record.length = burst.length;
@@ -488,8 +561,19 @@ module nfe_tb_dram (
       if (forbid_write_data && axi_wstrb != 0) begin
         fail($sformatf("W beat with WSTRB %h at %h after a reset was asserted", axi_wstrb, address));
       end
+      foreach (guards[k]) begin
+        if (axi_wstrb != 0 && address >= guards[k].low && address < guards[k].high) begin
+          guard_hits++;
+          if (guard_hits <= 4) begin
+            fail($sformatf("W beat with WSTRB %h at %h, in row %h to %h before its program's confirm",
+                           axi_wstrb, address, guards[k].low, guards[k].high));
+          end
+          break;
+        end
+      end
       poke_beat(address, axi_wdata, axi_wstrb);
       w_word_count += (axi_wstrb[0] ? 1 : 0) + (axi_wstrb[4] ? 1 : 0);
+      if (in_staging(address)) w_staging_word_count += (axi_wstrb[0] ? 1 : 0) + (axi_wstrb[4] ? 1 : 0);
       w_beat_in_burst = write_queue[0].beat;
       w_beat_count++;
       write_queue[0].beat++;
@@ -498,6 +582,7 @@ module nfe_tb_dram (
         response.response = (write_queue[0].address >= write_error_low &&
                              write_queue[0].address < write_error_high) ? 2'b10 : 2'b00;
         response.ready_cycle = cycle + write_latency;
+        response.order = write_queue[0].order;
         response_queue.push_back(response);
         void'(write_queue.pop_front());
       end
@@ -521,6 +606,7 @@ module nfe_tb_dram (
         axi_bvalid = 1;
         axi_bid = 4'(response_queue[chosen].id);
         axi_bresp = response_queue[chosen].response;
+        b_order_presenting = response_queue[chosen].order;
         response_queue.delete(chosen);
         b_presenting = 1;
       end else begin
@@ -531,6 +617,12 @@ module nfe_tb_dram (
     if (axi_bvalid && axi_bready) begin
       b_count++;
       b_presenting = 0;
+      foreach (unanswered_writes[k]) begin
+        if (unanswered_writes[k].order == b_order_presenting) begin
+          unanswered_writes.delete(k);
+          break;
+        end
+      end
     end
   endtask
 

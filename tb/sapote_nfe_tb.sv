@@ -367,6 +367,7 @@ module sapote_nfe_tb;
     apb.write(REG_INJ_CTRL, {31'h0, inj_enable});
     dram.image_base = image_base;
     dram.page_stride = page_stride;
+    dram.rows_per_die = rows_per_die;
   endtask
 
   task automatic write_rates();
@@ -439,6 +440,7 @@ module sapote_nfe_tb;
     for (int t = 0; t < 4; t++) for (int o = 0; o < 8; o++) rate[t][o] = '0;
     dram.image_base = image_base;
     dram.page_stride = page_stride;
+    dram.rows_per_die = rows_per_die;
   endtask
 
   task automatic nand_defaults();
@@ -501,9 +503,9 @@ module sapote_nfe_tb;
     poll(ce, 8'h40, 8'h40);
   endtask
 
-  task automatic wait_array_ready(input int ce);
+  task automatic wait_array_ready(input int ce, input int max_reads = 10000);
     host.idle(ce, T_WB_CYCLES);
-    poll(ce, 8'h60, 8'h60);
+    host.status_poll(ce, 0, '0, 8'h60, 8'h60, last_status, last_latency, max_reads);
   endtask
 
   task automatic back_to_data(input int ce);
@@ -599,6 +601,36 @@ module sapote_nfe_tb;
         figure_cycles += answers[answers.size() - 1].cycle - answers[0].cycle + 1;
       end
       check_pending = 0;
+    end
+  end
+
+  // Rows of programs seen on the bus, each guarded in DRAM from its 80h until a 10h or 15h on its
+  // chip enable. A row queued by 11h stays guarded until the final confirm.
+  int          program_address_count [4] = '{-1, -1, -1, -1};
+  logic [23:0] program_row [4];
+
+  always @(posedge nand_clk) begin
+    int ce;
+    int die;
+    ce = -1;
+    for (int c = 0; c < 4; c++) if (!phy_ce_n[c]) ce = c;
+    if (nand_rst_n && phy_wr_valid && ce >= 0) begin
+      if (phy_cle) begin
+        program_address_count[ce] = -1;
+        if (phy_dq_in[7:0] == CMD_PROGRAM) program_address_count[ce] = 0;
+        if (phy_dq_in[7:0] inside {CMD_PROGRAM_CONFIRM, CMD_CACHE_PROGRAM}) dram.release_guards(ce);
+      end else if (phy_ale && program_address_count[ce] >= 0) begin
+        if (program_address_count[ce] >= 2) program_row[ce][8 * (program_address_count[ce] - 2) +: 8] = phy_dq_in[7:0];
+        program_address_count[ce]++;
+        if (program_address_count[ce] == 5) begin
+          die = ce + 4 * program_row[ce][20];
+          if (die < dram.num_planes / 2) begin
+            dram.guard_row(ce, page_address(die, program_row[ce][19:0]),
+                           page_address(die, program_row[ce][19:0]) + 40'(page_bytes));
+          end
+          program_address_count[ce] = -1;
+        end
+      end
     end
   end
 
@@ -884,6 +916,7 @@ module sapote_nfe_tb;
     logic [23:0] pair_row [2];
     logic [31:0] flags;
     longint first_confirm;
+    longint last_confirm;
     logic [63:0] entry;
     bit valid;
     int failed_at_once;
@@ -1071,7 +1104,7 @@ module sapote_nfe_tb;
     configure_nand();
     r1_running = 1;
     r1_start_in = host.data_in_count;
-    r1_start_out = dram.w_word_count;
+    r1_start_out = dram.w_staging_word_count;
     r1_peak_occupancy = 0;
     fork
       while (r1_running) begin
@@ -1082,8 +1115,8 @@ module sapote_nfe_tb;
       end
       while (r1_running) begin
         #(50ns);
-        if ((host.data_in_count - r1_start_in) / 2 - (dram.w_word_count - r1_start_out) > r1_peak_occupancy) begin
-          r1_peak_occupancy = (host.data_in_count - r1_start_in) / 2 - (dram.w_word_count - r1_start_out);
+        if ((host.data_in_count - r1_start_in) / 2 - (dram.w_staging_word_count - r1_start_out) > r1_peak_occupancy) begin
+          r1_peak_occupancy = (host.data_in_count - r1_start_in) / 2 - (dram.w_staging_word_count - r1_start_out);
         end
       end
     join_none
@@ -1100,7 +1133,12 @@ module sapote_nfe_tb;
         if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("R1 page %0d status %h", page, last_status));
       end
     end
-    wait_array_ready(0);
+    // The last page is copied to its row under the same W holds after its data-in, which can
+    // take far longer than tPROG
+    host.finish();
+    last_confirm = host.last_command_cycle;
+    wait_array_ready(0, 40000);
+    note($sformatf("R1: ARDY %0d cycles after the last confirm", host.cycle - last_confirm));
     r1_running = 0;
     dram.hold_w = 0;
     if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("R1 final status %h", last_status));
@@ -1110,7 +1148,7 @@ module sapote_nfe_tb;
     for (int page = 0; page < 4; page++) begin
       log_expect(LOG_PROGRAM, 0, 1, make_row(0, 51, page), 0, 0, $sformatf("R1 page %0d", page));
     end
-    note($sformatf("R1 peak words held inside the block (bench estimate): %0d", r1_peak_occupancy));
+    note($sformatf("R1 peak words held inside the block, data-in against staging writes (bench estimate): %0d", r1_peak_occupancy));
   endtask
 
   // Column changes: R3, R4 and R10
@@ -2826,6 +2864,391 @@ module sapote_nfe_tb;
     end
   endtask
 
+  // Known contents in a row, as an earlier program would have left them
+  task automatic preload_row(input int die, input logic [19:0] page_row, input int salt);
+    logic [39:0] address;
+    for (int w = 0; w < page_bytes / 4; w++) begin
+      address = page_address(die, page_row) + 40'(4 * w);
+      dram.poke_word(address, packed_pair(salt, page_bytes / 2, w));
+      dram.expect_word(address, packed_pair(salt, page_bytes / 2, w));
+    end
+  endtask
+
+  task automatic check_row(input int die, input logic [23:0] row, input string label);
+    logic [39:0] address;
+    int mismatches;
+    mismatches = 0;
+    for (int w = 0; w < page_bytes / 4; w++) begin
+      address = page_address(die, row[19:0]) + 40'(4 * w);
+      if (dram.peek_word(address) != dram.expected_word(address)) begin
+        mismatches++;
+        if (mismatches <= 4) begin
+          fail($sformatf("%s: word %0d of row %h holds %h, expected %h", label, w, row,
+                         dram.peek_word(address), dram.expected_word(address)));
+        end
+      end
+    end
+    if (mismatches > 4) fail($sformatf("%s: %0d of %0d words of row %h wrong", label, mismatches, page_bytes / 4, row));
+  endtask
+
+  // A program is complete only with every write to its row answered
+  task automatic check_row_done(input int die, input logic [23:0] row, input string label);
+    int open_bursts;
+    check_row(die, row, label);
+    open_bursts = dram.unanswered_in(page_address(die, row[19:0]), page_address(die, row[19:0]) + 40'(page_bytes));
+    if (open_bursts > 0) fail($sformatf("%s: ready with %0d write bursts to the row still unanswered", label, open_bursts));
+  endtask
+
+  task automatic read_back(input int ce, input int die, input logic [23:0] row, input string label);
+    page_read(ce, row, 0, CMD_READ_CONFIRM);
+    wait_ready(ce);
+    back_to_data(ce);
+    read_check(ce, die, row[19:0], 0, page_bytes / 2, label);
+  endtask
+
+  // Cycle in which R/B# rises again after the operation just put on the bus
+  task automatic rb_rise(input int ce, input int limit_cycles, output longint rise_cycle);
+    host.idle(ce, T_WB_CYCLES);
+    host.finish();
+    if (phy_rb_n[ce]) fail($sformatf("R/B# %0d did not fall within tWB", ce));
+    wait_rb_high(ce, limit_cycles);
+    rise_cycle = host.cycle;
+  endtask
+
+  function automatic realtime last_write_ns(input int die, input logic [23:0] row);
+    realtime latest;
+    logic [39:0] low;
+    low = page_address(die, row[19:0]);
+    latest = 0;
+    foreach (dram.write_log[k]) begin
+      if (dram.write_log[k].address >= low && dram.write_log[k].address < low + 40'(page_bytes) &&
+          dram.write_log[k].time_ns > latest) latest = dram.write_log[k].time_ns;
+    end
+    return latest;
+  endfunction
+
+  // One program of several segments, 80h for the first and 85h for each further one
+  task automatic program_segments(input int ce, input logic [23:0] row, input int columns [$], input int counts [$],
+                                  input int salt);
+    host.command(ce, CMD_PROGRAM);
+    host.column_address(ce, 16'(columns[0]));
+    host.row_address(ce, row);
+    program_data(ce, counts[0], salt);
+    for (int k = 1; k < columns.size(); k++) begin
+      host.command(ce, CMD_CHANGE_WRITE_COLUMN);
+      host.column_address(ce, 16'(columns[k]));
+      program_data(ce, counts[k], salt + k);
+    end
+    host.command(ce, CMD_PROGRAM_CONFIRM);
+  endtask
+
+  // Program data staged until the confirm, and a die busy from the cycle after its command
+  task automatic test_staging();
+    logic [23:0] row;
+    logic [23:0] other_row;
+    logic [23:0] pages [3];
+    int columns [$];
+    int counts [$];
+    longint confirm_cycle [3];
+    longint ready_cycle;
+    realtime confirm_ns [3];
+    longint ar_seen;
+    longint aw_seen;
+    int salt;
+    int gap;
+    int staged;
+    int held;
+    logic [7:0] second;
+    fast_timing();
+    page_bytes = 18592;
+    configure_core();
+    configure_nand();
+
+    // Full page cut by FFh after 14 KiB of data-in, then the same row programmed in full
+    row = make_row(0, 200, 0);
+    preload_row(0, row[19:0], 3000);
+    host.command(0, CMD_PROGRAM);
+    host.column_address(0, 16'h0);
+    host.row_address(0, row);
+    program_data(0, 7168, 3001);
+    host.command(0, CMD_RESET);
+    wait_ready(0);
+    if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("status %h after FFh in data-in", last_status));
+    quiet_requests(ar_seen, aw_seen);
+    check_row(0, row, "program cut by FFh after 14 KiB");
+    staged = 0;
+    for (int page = 0; page < 2; page++) begin
+      held = 0;
+      for (int w = 0; w < 3000; w++) begin
+        if (dram.peek_word(dram.staging_address(0, page) + 40'(4 * w)) == packed_pair(3001, 7168, w)) held++;
+      end
+      if (held > staged) staged = held;
+    end
+    if (staged < 3000) fail($sformatf("program cut by FFh after 14 KiB: %0d of its first 3000 words in a staging page of plane 0", staged));
+    log_drain();
+    program_page(0, row, 0, page_bytes / 2, 3002, CMD_PROGRAM_CONFIRM);
+    wait_array_ready(0);
+    if (last_status[STATUS_FAIL]) fail($sformatf("status %h after the full program that followed FFh", last_status));
+    check_row_done(0, row, "full program after FFh");
+    log_expect(LOG_PROGRAM, 0, 0, row, 0, 0, "full program after FFh");
+    read_back(0, 0, row, "full program after FFh");
+
+    // A new 80h cuts the program before it, on the same row and on another row of the plane
+    set_page_bytes(4096);
+    row = make_row(1, 200, 1);
+    other_row = make_row(1, 200, 2);
+    preload_row(1, row[19:0], 3010);
+    preload_row(1, other_row[19:0], 3011);
+    host.command(1, CMD_PROGRAM);
+    host.column_address(1, 16'h0);
+    host.row_address(1, row);
+    program_data(1, 1500, 3012);
+    program_page(1, row, 0, 200, 3013, CMD_PROGRAM_CONFIRM);
+    wait_array_ready(1);
+    if (last_status[STATUS_FAIL]) fail($sformatf("status %h after a program that cut another", last_status));
+    check_row_done(1, row, "program that cut another on its row");
+    host.command(1, CMD_PROGRAM);
+    host.column_address(1, 16'h0);
+    host.row_address(1, other_row);
+    program_data(1, 1000, 3014);
+    program_page(1, row, 8, 100, 3015, CMD_PROGRAM_CONFIRM);
+    wait_array_ready(1);
+    if (last_status[STATUS_FAIL]) fail($sformatf("status %h after a program that cut one on another row", last_status));
+    check_row_done(1, row, "program that cut one on another row");
+    check_row(1, other_row, "row of the program cut by 80h");
+    log_drain();
+    read_back(1, 1, row, "program that cut another");
+
+    // Each reset alone in mid data-in. A core or NAND reset cuts the program, an APB reset does not.
+    set_page_bytes(2048);
+    for (int domain = 0; domain < 3; domain++) begin
+      row = make_row(2, 202, domain);
+      salt = 3100 + 10 * domain;
+      preload_row(2, row[19:0], salt);
+      host.command(2, CMD_PROGRAM);
+      host.column_address(2, 16'h0);
+      host.row_address(2, row);
+      program_data(2, page_bytes / 2, salt + 1);
+      host.command(2, CMD_PROGRAM_CONFIRM);
+      target_data_in(500);
+      case (domain)
+        0: begin
+          pulse_resets(1, 0, 0);
+          wait_array_ready(2);
+          if (!last_status[STATUS_FAIL]) fail($sformatf("program cut by core_rst_n: status %h without FAIL", last_status));
+        end
+        1: begin
+          nand_reset_with_checks();
+          reconfigure_after_nand_reset();
+          wait_array_ready(2);
+          if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("program cut by nand_rst_n: status %h", last_status));
+        end
+        default: begin
+          expect_program(2, row, 0, page_bytes / 2, salt + 1);
+          pulse_resets(0, 0, 1);
+          wait_array_ready(2);
+          if (last_status[STATUS_FAIL]) fail($sformatf("program across apb_rst_n: status %h", last_status));
+        end
+      endcase
+      quiet_requests(ar_seen, aw_seen);
+      check_row(2, row, $sformatf("program in data-in during reset %0d", domain));
+      log_drain();
+      apb.write(REG_CORE_FLAGS, 32'h7);
+      program_page(2, row, 0, page_bytes / 2, salt + 2, CMD_PROGRAM_CONFIRM);
+      wait_array_ready(2);
+      if (last_status[STATUS_FAIL]) fail($sformatf("program after reset %0d: status %h", domain, last_status));
+      check_row_done(2, row, $sformatf("program after reset %0d", domain));
+      log_drain();
+      read_back(2, 2, row, $sformatf("program after reset %0d", domain));
+    end
+
+    // Three cache programs on one plane, first with a tPROG far shorter than the copy and B
+    // responses 5 us late, then with the default tPROG. Ready is timed from the R/B# pin, which
+    // needs no polling.
+    for (int variant = 0; variant < 2; variant++) begin
+      t_prog = (variant == 0) ? 100 : 16667;
+      t_cbsy = (variant == 0) ? 40 : 250;
+      dram.write_latency = (variant == 0) ? 400 : 8;
+      set_page_bytes((variant == 0) ? 4096 : 2048);
+      configure_nand();
+      dram.clear_logs();
+      for (int page = 0; page < 3; page++) begin
+        pages[page] = make_row(2, 204 + variant, page);
+        program_page(2, pages[page], 0, page_bytes / 2, 3200 + 10 * variant + page,
+                     (page < 2) ? CMD_CACHE_PROGRAM : CMD_PROGRAM_CONFIRM);
+        host.finish();
+        confirm_cycle[page] = host.last_command_cycle;
+        confirm_ns[page] = $realtime;
+        rb_rise(2, 4 * t_prog + 40000, ready_cycle);
+        if (page == 0) begin
+          note($sformatf("cache program %0d: RDY %0d cycles after the first 15h", variant, ready_cycle - confirm_cycle[0]));
+        end else begin
+          check_row_done(2, pages[page - 1], $sformatf("cache program %0d, page %0d when R/B# rose after the next confirm", variant, page - 1));
+        end
+        if (page == 2) check_row_done(2, pages[2], $sformatf("cache program %0d, page 2 when R/B# rose after its 10h", variant));
+        if (page < 2) begin
+          wait_ready(2);
+          if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("cache program %0d.%0d: status %h", variant, page, last_status));
+          if (last_status[STATUS_ARDY]) fail($sformatf("cache program %0d.%0d: ARDY high with a program in the array", variant, page));
+        end
+        if (page == 1 && ready_cycle < confirm_cycle[0] + t_prog) fail($sformatf("cache program %0d: RDY %0d cycles after the first confirm", variant, ready_cycle - confirm_cycle[0]));
+      end
+      if (ready_cycle < confirm_cycle[0] + 3 * t_prog) fail($sformatf("cache program %0d: three pages done in %0d cycles", variant, ready_cycle - confirm_cycle[0]));
+      wait_array_ready(2);
+      if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("cache program %0d: final status %h", variant, last_status));
+      for (int page = 0; page < 3; page++) begin
+        check_row_done(2, pages[page], $sformatf("cache program %0d, page %0d at ARDY", variant, page));
+        note($sformatf("cache program %0d, page %0d: last write to the row %0.1f us after its confirm", variant, page,
+                       (last_write_ns(2, pages[page]) - confirm_ns[page]) / 1000.0));
+        log_expect(LOG_PROGRAM, 2, 4 + variant, pages[page], 0, 0, $sformatf("cache program %0d, page %0d", variant, page));
+      end
+      for (int page = 0; page < 3; page++) read_back(2, 2, pages[page], $sformatf("cache program %0d, page %0d", variant, page));
+    end
+    dram.write_latency = 8;
+
+    // FFh in the data-in of a cache program's second page while the first page is copied, once on
+    // each plane of the die. The second row keeps its contents, and the first is programmed in
+    // column order, in full or in part.
+    t_prog = 100;
+    t_cbsy = 40;
+    set_page_bytes(8192);
+    configure_nand();
+    for (int side = 0; side < 2; side++) begin
+      pages[0] = make_row(2, 214 + side, 0);
+      pages[1] = make_row(2, 214 + side, 1);
+      preload_row(2, pages[0][19:0], 3250 + 4 * side);
+      preload_row(2, pages[1][19:0], 3251 + 4 * side);
+      program_page(2, pages[0], 0, page_bytes / 2, 3252 + 4 * side, CMD_CACHE_PROGRAM, 0);
+      wait_ready(2);
+      host.command(2, CMD_PROGRAM);
+      host.column_address(2, 16'h0);
+      host.row_address(2, pages[1]);
+      program_data(2, 1000, 3253 + 4 * side);
+      host.command(2, CMD_RESET);
+      wait_array_ready(2);
+      if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("FFh in a cache program on plane %0d: status %h", side, last_status));
+      quiet_requests(ar_seen, aw_seen);
+      check_row(2, pages[1], $sformatf("FFh in a cache program on plane %0d, second page", side));
+      check_partial_program(2, pages[0], 0, page_bytes / 2, 3252 + 4 * side, $sformatf("FFh in a cache program on plane %0d, first page", side));
+      log_drain();
+    end
+
+    fast_timing();
+    configure_nand();
+
+    // Two planes by 11h and 10h
+    set_page_bytes(2048);
+    pages[0] = make_row(3, 206, 1);
+    pages[1] = make_row(3, 207, 1);
+    preload_row(3, pages[0][19:0], 3300);
+    preload_row(3, pages[1][19:0], 3301);
+    program_page(3, pages[0], 0, page_bytes / 2, 3302, CMD_MULTI_PLANE_PROGRAM);
+    wait_ready(3);
+    program_page(3, pages[1], 0, page_bytes / 2, 3303, CMD_PROGRAM_CONFIRM);
+    wait_array_ready(3);
+    if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("two-plane program: status %h", last_status));
+    for (int plane = 0; plane < 2; plane++) check_row_done(3, pages[plane], $sformatf("two-plane program, plane %0d", plane));
+    log_drain();
+    for (int plane = 0; plane < 2; plane++) read_back(3, 3, pages[plane], $sformatf("two-plane program, plane %0d", plane));
+
+    // Two planes cut by FFh in the second plane's data-in leave both rows as they were
+    pages[0] = make_row(3, 210, 2);
+    pages[1] = make_row(3, 211, 2);
+    preload_row(3, pages[0][19:0], 3304);
+    preload_row(3, pages[1][19:0], 3305);
+    program_page(3, pages[0], 0, page_bytes / 2, 3306, CMD_MULTI_PLANE_PROGRAM, 0);
+    wait_ready(3);
+    host.command(3, CMD_PROGRAM);
+    host.column_address(3, 16'h0);
+    host.row_address(3, pages[1]);
+    program_data(3, 1000, 3307);
+    host.command(3, CMD_RESET);
+    wait_array_ready(3);
+    quiet_requests(ar_seen, aw_seen);
+    for (int plane = 0; plane < 2; plane++) check_row(3, pages[plane], $sformatf("two-plane program cut by FFh, plane %0d", plane));
+    log_drain();
+
+    // Nine segments fail and write nothing, eight are applied in order
+    set_page_bytes(4096);
+    row = make_row(0, 208, 0);
+    preload_row(0, row[19:0], 3400);
+    columns = '{0, 400, 800, 1200, 1600, 2000, 2400, 2800, 3200};
+    counts = '{20, 20, 20, 20, 20, 20, 20, 20, 20};
+    program_segments(0, row, columns, counts, 3401);
+    wait_array_ready(0);
+    if (!last_status[STATUS_FAIL]) fail($sformatf("program of nine segments: status %h without FAIL", last_status));
+    quiet_requests(ar_seen, aw_seen);
+    check_row(0, row, "program of nine segments");
+    log_expect(LOG_PROGRAM, 0, 0, row, 0, 1, "program of nine segments");
+    columns = '{0, 400, 2000, 2200, 0, 3000, 3100, 4000};
+    counts = '{400, 300, 101, 20, 10, 200, 50, 48};
+    program_segments(0, row, columns, counts, 3410);
+    foreach (columns[k]) expect_program(0, row, columns[k], counts[k], 3410 + k);
+    wait_array_ready(0);
+    if (last_status[STATUS_FAIL]) fail($sformatf("program of eight segments: status %h", last_status));
+    check_row_done(0, row, "program of eight segments");
+    log_expect(LOG_PROGRAM, 0, 0, row, 0, 0, "program of eight segments");
+    read_back(0, 0, row, "program of eight segments");
+
+    // Lists of five segments on every other plane
+    for (int die = 0; die < 4; die++) begin
+      for (int plane = 0; plane < 2; plane++) begin
+        if (die == 0 && plane == 0) continue;
+        salt = 3430 + 10 * (2 * die + plane);
+        row = make_row(die, 220 + plane, 0);
+        preload_row(die, row[19:0], salt - 1);
+        columns = '{0, 600, 1200, 1800, 40};
+        counts = '{40, 40, 40, 40, 8};
+        program_segments(die, row, columns, counts, salt);
+        foreach (columns[k]) expect_program(die, row, columns[k], counts[k], salt + k);
+        wait_array_ready(die);
+        if (last_status[STATUS_FAIL]) fail($sformatf("program of five segments on die %0d plane %0d: status %h", die, plane, last_status));
+        check_row_done(die, row, $sformatf("program of five segments on die %0d plane %0d", die, plane));
+        log_expect(LOG_PROGRAM, die, plane, row, 0, 0, $sformatf("program of five segments on die %0d plane %0d", die, plane));
+        read_back(die, die, row, $sformatf("program of five segments on die %0d plane %0d", die, plane));
+      end
+    end
+
+    // The copy bypasses the injector, which flips bits of every read beat at the full rate
+    inj_enable = 1;
+    inj_seed = 64'h0F1E_2D3C_4B5A_6978;
+    for (int t = 0; t < 4; t++) rate[t][0] = 26'h3FF_FFFF;
+    configure_core();
+    write_rates();
+    set_page_bytes(2048);
+    row = make_row(1, 212, 3);
+    preload_row(1, row[19:0], 3500);
+    program_page(1, row, 0, page_bytes / 2, 3501, CMD_PROGRAM_CONFIRM);
+    wait_array_ready(1);
+    if (last_status[STATUS_FAIL]) fail($sformatf("program with the injector on: status %h", last_status));
+    check_row_done(1, row, "program with the injector on");
+    read_back(1, 1, row, "program with the injector on");
+    log_drain();
+    core_defaults();
+    configure_core();
+    write_rates();
+
+    // A second 31h or 3Fh one to three cycles after a 31h finds the die busy
+    for (int trial = 0; trial < 6; trial++) begin
+      gap = 1 + trial % 3;
+      second = (trial < 3) ? CMD_CACHE_READ : CMD_LAST_CACHE_READ;
+      row = make_row(trial % 4, 210 + trial, 0);
+      page_read(trial % 4, row, 0, CMD_READ_CONFIRM);
+      wait_ready(trial % 4);
+      host.command(trial % 4, CMD_CACHE_READ);
+      host.idle(trial % 4, gap - 1);
+      host.command(trial % 4, second);
+      wait_ready(trial % 4);
+      back_to_data(trial % 4);
+      read_check(trial % 4, trial % 4, row[19:0], 0, 64, $sformatf("31h then %h %0d cycles later: page N", second, gap));
+      host.command(trial % 4, CMD_LAST_CACHE_READ);
+      wait_ready(trial % 4);
+      back_to_data(trial % 4);
+      read_check(trial % 4, trial % 4, row[19:0] + 20'd1, 0, 64, $sformatf("31h then %h %0d cycles later: 3Fh gives N+1", second, gap));
+    end
+    compare_dram("staging");
+  endtask
+
   // Interrupt while the APB domain is in reset, from the fourth edge of the first reset on
   bit apb_reset_released = 0;
   int apb_reset_edges = 0;
@@ -2844,9 +3267,12 @@ module sapote_nfe_tb;
 
   // A run that has gone wrong ends early, to keep failing runs short
   initial begin
+    int error_limit;
+    error_limit = 40;
+    void'($value$plusargs("error_limit=%d", error_limit));
     forever begin
       #(1us);
-      if (total_errors() >= 40) begin
+      if (total_errors() >= error_limit) begin
         $display("NOTE %0d errors, run stopped", total_errors());
         $display("BENCH FAIL");
         $finish;
@@ -2868,119 +3294,159 @@ module sapote_nfe_tb;
     $finish;
   end
 
-  // Each run in its own process, which keeps every generated coroutine small
+  // Each run in its own process, which keeps every generated coroutine small. A run may name
+  // several tests (+test=status,starvation), which follow each other after a full reset.
   bit started = 0;
   bit test_done = 0;
+  string test_list [$];
+  int test_number = -1;
+  string test_names [13] = '{"workload", "status", "program", "column", "injector", "axi", "idle", "resets",
+                             "reset_random", "gating", "misc", "starvation", "staging"};
 
-  initial begin
-    wait (started);
-    if (test_name == "workload") begin
-      test_workload();
-      test_done = 1;
-    end
+  initial forever begin
+    wait (started && test_number == 0);
+    test_workload();
+    test_done = 1;
+    wait (!started);
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "status") begin
-      test_status();
-      test_done = 1;
-    end
+  initial forever begin
+    wait (started && test_number == 1);
+    test_status();
+    test_done = 1;
+    wait (!started);
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "program") begin
-      test_program();
-      test_done = 1;
-    end
+  initial forever begin
+    wait (started && test_number == 2);
+    test_program();
+    test_done = 1;
+    wait (!started);
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "column") begin
-      test_column();
-      test_done = 1;
-    end
+  initial forever begin
+    wait (started && test_number == 3);
+    test_column();
+    test_done = 1;
+    wait (!started);
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "injector") begin
-      test_injector();
-      test_done = 1;
-    end
+  initial forever begin
+    wait (started && test_number == 4);
+    test_injector();
+    test_done = 1;
+    wait (!started);
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "axi") begin
-      test_axi();
-      test_done = 1;
-    end
+  initial forever begin
+    wait (started && test_number == 5);
+    test_axi();
+    test_done = 1;
+    wait (!started);
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "idle") begin
-      test_idle();
-      test_done = 1;
-    end
+  initial forever begin
+    wait (started && test_number == 6);
+    test_idle();
+    test_done = 1;
+    wait (!started);
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "resets") begin
-      test_resets();
-      test_done = 1;
-    end
+  initial forever begin
+    wait (started && test_number == 7);
+    test_resets();
+    test_done = 1;
+    wait (!started);
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "reset_random") begin
-      test_reset_random();
-      test_done = 1;
-    end
+  initial forever begin
+    wait (started && test_number == 8);
+    test_reset_random();
+    test_done = 1;
+    wait (!started);
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "gating") begin
-      test_gating();
-      test_done = 1;
-    end
+  initial forever begin
+    wait (started && test_number == 9);
+    test_gating();
+    test_done = 1;
+    wait (!started);
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "misc") begin
-      test_misc();
-      test_done = 1;
-    end
+  initial forever begin
+    wait (started && test_number == 10);
+    test_misc();
+    test_done = 1;
+    wait (!started);
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "starvation") begin
-      test_starvation();
-      test_done = 1;
-    end
+  initial forever begin
+    wait (started && test_number == 11);
+    test_starvation();
+    test_done = 1;
+    wait (!started);
   end
 
+  initial forever begin
+    wait (started && test_number == 12);
+    test_staging();
+    test_done = 1;
+    wait (!started);
+  end
+
+  task automatic split_tests(input string text);
+    int first;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        test_list.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endtask
+
+  // State that the bench keeps for the block, back at its reset values before the next test
+  task automatic bench_defaults();
+    core_defaults();
+    nand_defaults();
+    after_nand_reset();
+    host.answers.delete();
+    host.check_latency = 1;
+    dram.ready_percent = 100;
+    dram.out_of_order = 0;
+    dram.round_robin = 0;
+    {dram.hold_ar, dram.hold_r, dram.hold_aw, dram.hold_w, dram.hold_b} = '0;
+  endtask
+
   initial begin
+    string requested;
     $timeformat(-9, 1, "", 0);
-    void'($value$plusargs("test=%s", test_name));
-    $display("NOTE test %s, core_clk period %0.3f ns", test_name, core_period);
-    if (!(test_name inside {"workload", "status", "program", "column", "injector", "axi", "idle", "resets", "reset_random", "gating", "misc", "starvation"})) begin
-      $display("ERROR unknown test %s", test_name);
-      $display("BENCH FAIL");
-      $finish;
+    requested = "workload";
+    void'($value$plusargs("test=%s", requested));
+    split_tests(requested);
+    $display("NOTE test %s, core_clk period %0.3f ns", requested, core_period);
+    foreach (test_list[k]) begin
+      if (!(test_list[k] inside {test_names})) begin
+        $display("ERROR unknown test %s", test_list[k]);
+        $display("BENCH FAIL");
+        $finish;
+      end
     end
-    start_up();
-    started = 1;
-    wait (test_done);
-    host.finish();
+    foreach (test_list[k]) begin
+      test_name = test_list[k];
+      foreach (test_names[n]) if (test_names[n] == test_name) test_number = n;
+      if (k > 0) begin
+        host.finish();
+        bench_defaults();
+      end
+      start_up();
+      test_done = 0;
+      started = 1;
+      wait (test_done);
+      host.finish();
+      started = 0;
+      #(1ns);
+    end
     print_status_figure();
     note($sformatf("longest APB access %0d cycles", apb.longest_access));
 `ifdef NFE_TB_GATE_CHECKS
