@@ -68,8 +68,9 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/cell_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/check_grid.tcl
 
 # Clock tree
-# Our own trunks run from each controller, and the tree builder takes only the nets below them.
-# Timing is repaired after the SDC is read again with the tree in place.
+# Both fast domains get our own balanced trees, from each controller mux down to the flops, and
+# the tree builder takes only the APB domain. Timing is repaired after the SDC is read again
+# with the tree in place.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree_repair.tcl

@@ -1,48 +1,41 @@
-# Clock trunks of our own ahead of the tree builder, which then builds only the local trees
+# Balanced clock trees of our own below each controller mux
 source $::env(NFE_FLOW_DIR)/scripts/clock_trunk.tcl
 
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set tap_buffer sky130_fd_sc_hd__buf_16
 set fast_clocks {core_clk nand_clk}
+set core_bottom [microns [[[ord::get_db_block] getCoreArea] yMin]]
 
 # Clock wires on met4 and met5
 set_wire_rc -clock -layers {met4 met5}
 
-# Controllers at the centroids
-set controllers {}
-set controller_names {}
-foreach clock $fast_clocks {
-  dict set controllers $clock [place_controller $clock]
-  dict set controller_names $clock [lmap cell [controller_cells $clock] {get_name $cell}]
-}
-
-# Port buffers
-# The outside driver is a buf_2, too weak for the wire from the south edge up to the
-# controller, so a strong buffer takes the port net over just inside the core.
-set port_nets {}
-set core_bottom [microns [[[ord::get_db_block] getCoreArea] yMin]]
-foreach clock $fast_clocks {
-  set pin_box [[[ord::get_db_block] findBTerm $clock] getBBox]
-  set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-  dict set port_nets $clock [tap_buffer $clock [net_loads $clock] $trunk_buffer ${clock}_port \
-    [list $pin_x [expr {$core_bottom + 5}]]]
-}
-
-# Controller muxes at the strongest drive
-# Each mux drives the launch buffers of its branch, and a mux2_4 took 0.55 ns there at the
-# slow corner.
-foreach clock $fast_clocks {
-  foreach gate [get_cells -of_objects [net_loads [dict get $port_nets $clock]]] {
-    if {![string match "*sdlclkp*" [get_property $gate ref_name]]} continue
-    foreach mux [get_cells -of_objects [net_loads [output_net $gate GCLK]]] {
-      replace_cell $mux sky130_fd_sc_hd__mux2_8
-    }
+# Controller inputs
+# Placement moves each controller beside its pin by name, so synthesised logic that feeds it
+# (the next state of pulse_first, for one) can stay in the band over a millimetre away, where
+# a nor2_1 took 6.7 ns of slew at ss and repair_design left it. Every data input of a
+# controller cell and of the APB mux whose driver lies more than 200 um away gets a buf_4
+# beside it and buf_4 repeaters every 150 um.
+set controller_inputs 0
+foreach cell [concat [controller_cells core_clk] [controller_cells nand_clk] [get_cells u_apb_clock_mux.u_cell]] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] in {CLK A0 A1}} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [get_ports -quiet -of_objects $net] ne ""} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} continue
+    lassign [pin_location $driver] from_x from_y
+    lassign [pin_location $pin] to_x to_y
+    if {abs($to_x - $from_x) + abs($to_y - $from_y) < 200} continue
+    set name [string map {/ _ . _ [ _ ] _ $ _} [get_full_name $pin]]_near
+    tap_buffer [get_name $net] $pin sky130_fd_sc_hd__buf_4 $name [free_point $to_x $to_y] sky130_fd_sc_hd__buf_4 150.0
+    incr controller_inputs
   }
 }
+puts "Controller inputs buffered: $controller_inputs"
 
 # Test clock and APB clock
-# scan_clk runs from its south pin to the muxes of both controllers and the APB mux, and
-# apb_clk to the APB mux. Each group of muxes gets its own buffer, with repeaters on the way.
+# The controllers stay beside their pins, where placement left them. scan_clk runs from its
+# pin to the muxes of both controllers and the APB mux, and apb_clk to the APB mux. Each
+# group of muxes gets its own buffer.
 foreach port {scan_clk apb_clk} {
   set pin_box [[[ord::get_db_block] findBTerm $port] getBBox]
   set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
@@ -57,80 +50,129 @@ foreach port {scan_clk apb_clk} {
 }
 
 # Load-enable gates split by region
-# A gate that clocks flops across half the block would need a deep tree of its own, so
-# each gate gets copies until every copy has a small and compact group of sinks, and
-# every gate moves to the middle of its group.
-# Every copy hangs on the free branch, which runs in idle too, so copies are kept few and
-# larger groups get a local tree behind their gate instead.
-set gate_size 64
+# Gates are copied only where their flops spread far, and a gate whose flops exceed a leaf
+# group in number or reach, or with a gate behind it, drives leaf buffers of its own. Such a gate gets a tree one
+# level shorter from the same root, so that its flops still sit as deep as every other flop.
+set gate_size 128
 set gate_reach 300
+set copies 0
 foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__*dlclkp*"] {
   if {[string match "*_occ.*" [get_name $gate]]} continue
-  clone_gate $gate $gate_size $gate_reach
+  incr copies [expr {[clone_gate $gate $gate_size $gate_reach] - 1}]
 }
+unset -nocomplain pin_locations
+puts "Load-enable gates: $copies copies added"
 
-# Trunks below the controller muxes
-# Each branch gets two trunks from launch buffers beside its mux. Flops go down to taps of
-# at most flop_leaf sinks, where the stock tree builder takes over. Gates drive their small
-# groups of flops directly, so the gate takes the place of the tree levels below a tap.
-# The tree builder skips a net that a clock buffer drives, so flop taps are plain buffers.
-set flop_leaf 100
-set gate_leaf 16
-set tap_nets {}
-set domain_taps {}
+# Leaf drivers
+# A leaf group is at most leaf_size flops within leaf_reach um, which keeps the clock-pin slew
+# under 150 ps at tt, and a clkbuf_4 at that load is about as fast as a gate. Each SRAM clock
+# pin gets a clkbuf_8 of its own at the pin.
+set leaf_buffer sky130_fd_sc_hd__clkbuf_4
+set leaf_size 10
+set leaf_reach 100
+set buffered 0
+foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__*dlclkp*"] {
+  if {[string match "*_occ.*" [get_name $gate]]} continue
+  set net [output_net $gate GCLK]
+  lassign [branch_loads $net] gates direct
+  if {[llength $gates] || [llength $direct] > $leaf_size || ([llength $direct] > 1 && [span $direct] > $leaf_reach)} {
+    leaf_buffers $net $direct $leaf_buffer $leaf_size $leaf_reach [string map {/ _ . _ [ _ ] _} [get_name $gate]]
+    incr buffered
+  }
+}
+puts "Load-enable gates with leaf buffers behind them: $buffered"
+
+set branches {}
 foreach clock $fast_clocks {
-  foreach gate [get_cells -of_objects [net_loads [dict get $port_nets $clock]]] {
+  foreach gate [get_cells -of_objects [net_loads $clock]] {
     if {![string match "*sdlclkp*" [get_property $gate ref_name]]} continue
     set mux [get_cells -of_objects [net_loads [output_net $gate GCLK]]]
     set branch [output_net $mux X]
-    lassign [pin_location [get_pins [get_name $mux]/X]] x y
-    set launch [list [expr {$x + 10}] $y]
-    set gates {}
+    lassign [branch_loads $branch] gates direct
     set flops {}
-    foreach pin [net_loads $branch] {
-      if {[is_clock_gate $pin]} {
-        lappend gates $pin
+    set srams {}
+    foreach pin $direct {
+      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend srams $pin
       } else {
         lappend flops $pin
       }
     }
-    set leaves [split_trunk $branch $flops $trunk_buffer $tap_buffer ${branch}_flops $flop_leaf $launch]
-    set gate_taps {}
-    if {[llength $gates]} {
-      set gate_taps [split_trunk $branch $gates $trunk_buffer $trunk_buffer ${branch}_gates $gate_leaf $launch]
+    set leaves [leaf_buffers $branch $flops $leaf_buffer $leaf_size $leaf_reach $branch]
+    foreach pin $srams {
+      set name ${branch}_sram[llength $leaves]
+      set buffer [insert_buffer -net $branch -load_pins $pin -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+        -location [free_point {*}[pin_location $pin]] -buffer_name $name -net_name $name]
+      lappend leaves [get_pins [get_name $buffer]/A]
     }
-    puts "$branch: [llength $flops] flops and SRAM pins in [llength $leaves] taps, [llength $gates] gates"
-    lappend tap_nets {*}$leaves
-    dict lappend domain_taps $clock {*}$leaves {*}$gate_taps
+    dict set branches $branch [list $clock [concat $gates $leaves]]
+    puts "$branch: [llength $gates] gates, [llength $leaves] leaf buffers for [llength $flops] flops and [llength $srams] SRAM pins"
   }
 }
 
-# Taps balanced within each domain
+# Distribution
+# Both branches of a domain get the same number of levels, so that every flop of the domain is
+# reached through the same number of cells. Their trunks end at one trunk point on the way
+# from the controller to the centroid of the domain's leaf drivers, at most trunk_reach um
+# from the controller, where one buf_16 still drives the trunk within the slew limit.
+set node_buffer sky130_fd_sc_hd__buf_16
+set first_buffer sky130_fd_sc_hd__clkbuf_16
+set node_size 20
+set trunk_reach 1000
+set node_load 0.18
+set extra {}
+set depths {}
+set domain_inputs {}
+dict for {branch entry} $branches {
+  lassign $entry clock inputs
+  set deep 0
+  set highest 0
+  foreach pin $inputs {
+    set levels [expr {[height $pin] - 1}]
+    if {$levels > 0} {
+      dict set extra $pin $levels
+      set highest [expr {max($highest, $levels)}]
+      incr deep
+    }
+  }
+  set depth [expr {max(2, $highest + 1, [tree_depth [expr {[llength $inputs] - $deep}] $node_size])}]
+  if {![dict exists $depths $clock] || [dict get $depths $clock] < $depth} {
+    dict set depths $clock $depth
+  }
+  dict lappend domain_inputs $clock {*}$inputs
+  puts "$branch: $deep leaf drivers with levels of their own below them"
+}
+set bottom {}
+dict for {branch entry} $branches {
+  lassign $entry clock inputs
+  set depth [dict get $depths $clock]
+  lassign [pin_location [get_pins -of_objects [get_nets $branch] -filter "direction == output"]] mux_x mux_y
+  lassign [centroid [dict get $domain_inputs $clock]] centre_x centre_y
+  set length [expr {abs($centre_x - $mux_x) + abs($centre_y - $mux_y)}]
+  set fraction [expr {min(1.0, $trunk_reach / $length)}]
+  set trunk_point [free_point [expr {$mux_x + $fraction * ($centre_x - $mux_x)}] [expr {$mux_y + $fraction * ($centre_y - $mux_y)}]]
+  set buffers [build_branch $branch $inputs $extra $depth $node_buffer $first_buffer $branch $trunk_point $node_load]
+  foreach buffer $buffers {
+    lassign $buffer level name
+    if {$level eq "bottom"} {
+      dict lappend bottom $clock $name
+    }
+  }
+  puts [format "%s: %d levels below the root, %d buffers, trunk point (%.0f, %.0f) um" \
+    $branch $depth [llength $buffers] {*}$trunk_point]
+}
+
+# Early bottom buffers trimmed by size
+set ladder {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_6 \
+  sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_2}
 foreach clock $fast_clocks {
-  balance_taps [dict get $domain_taps $clock] sky130_fd_sc_hd__clkbuf_8 0.2
+  trim_nodes [dict get $bottom $clock] $ladder 5 0.1 0.3
 }
-
-# Nets behind the load-enable gates that need a tree of their own
-# A gate drives up to 16 flops directly, and a larger group gets a local tree.
-set gate_drive 16
-set gate_nets {}
-foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__*dlclkp*"] {
-  if {[string match "*_occ.*" [get_name $gate]]} continue
-  set net [output_net $gate GCLK]
-  if {[llength [net_loads $net]] > $gate_drive} {
-    lappend gate_nets $net
-  }
-}
-puts "[llength $tap_nets] tap nets, [llength $gate_nets] nets behind load-enable gates"
 
 # APB domain
-# Its mux passes apb_clk or, in test, scan_clk, and the tree builder takes the net behind it.
-lappend tap_nets [output_net [get_cells u_apb_clock_mux.u_cell] X]
-
-# Local trees
-# The tree builder looks the nets up by their database names, which escape what STA does not.
-set tree_nets [lmap net [concat $tap_nets $gate_nets] {[sta::sta_to_db_net [get_nets $net]] getName}]
-set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets] \
+# Its mux passes apb_clk or, in test, scan_clk, and the tree builder takes only the net behind it.
+set apb_net [output_net [get_cells u_apb_clock_mux.u_cell] X]
+set ::env(CTS_ARGS) [list -clk_nets [[sta::sta_to_db_net [get_nets $apb_net]] getName] \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -repair_clock_nets]
 

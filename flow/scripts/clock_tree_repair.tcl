@@ -7,6 +7,18 @@ source $::env(NFE_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# APB mux inputs
+# The tree builder moves the APB mux to the root of the tree it builds, away from the buffers
+# that drive its two inputs at the pins, so those buffers follow it.
+set apb_mux [sta::sta_to_db_inst [get_cells u_apb_clock_mux.u_cell]]
+foreach input {A0 A1} {
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins u_apb_clock_mux.u_cell/$input]] -filter "direction == output"]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  $inst setLocation {*}[$apb_mux getLocation]
+}
+unset -nocomplain ::pin_locations
+estimate_parasitics -placement
+
 # Shift-mode arrivals aligned with core_clk's
 # In shift scan_clk reaches every flop through the controller muxes, and the port budgets and
 # the port registers' spread count from one mean arrival over all of them. The NAND and APB
@@ -67,6 +79,10 @@ foreach clock {nand_clk apb_clk} {
 delete_clock [get_clocks shift_probe]
 set_case_analysis 0 [get_ports scan_clk]
 
+# Slew and load repair
+# The tree stage copies load-enable gates and moves them to their flops, which stretches the
+# enable nets, so the design is repaired before timing.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,4 +1,4 @@
-# Clock controllers at their domain centroids and buffered trunks down to tap nets
+# Clock tree procedures: locations, sink groups, gate copies and the balanced distribution
 
 proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -8,7 +8,11 @@ proc microns {value} {
 proc pin_location {pin} {
   global pin_locations
   if {![info exists pin_locations($pin)]} {
-    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [[$iterm getInst] getBBox]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set box [$iterm getBBox]
+    }
     set pin_locations($pin) [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
       [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
   }
@@ -116,11 +120,10 @@ proc driver_location {net} {
 }
 
 # A buffer driving the given loads of a net, placed at their centroid unless a location is given.
-# A wire longer than repeat_distance gets repeaters along the straight line from its driver.
-# At the slow corner a clkbuf_16 stage costs about 0.93 ns a millimetre at 350 um spacing and
-# 0.48 ns at 1 mm, with 0.26 ns of slew, so the trunks take long stages.
-set ::repeat_distance 900.0
-proc tap_buffer {net pins cell name {location {}}} {
+# A wire longer than distance gets repeaters of the given cell along the straight line from its
+# driver. At the slow corner a clkbuf_16 stage costs about 0.93 ns a millimetre at 350 um
+# spacing and 0.48 ns at 1 mm, with 0.26 ns of slew, so clock wires take long stages.
+proc tap_buffer {net pins cell name {location {}} {repeater_cell sky130_fd_sc_hd__clkbuf_16} {distance 900.0}} {
   if {$location eq {}} {
     set location [free_point {*}[centroid $pins]]
   }
@@ -128,41 +131,16 @@ proc tap_buffer {net pins cell name {location {}}} {
   set buffer [insert_buffer -net $net -load_pins $pins -buffer_cell $cell -location $location \
     -buffer_name $name -net_name $name]
   lassign $location to_x to_y
-  set repeats [expr {int((abs($to_x - $from_x) + abs($to_y - $from_y)) / $::repeat_distance)}]
+  set repeats [expr {int((abs($to_x - $from_x) + abs($to_y - $from_y)) / $distance)}]
   set load [get_pins [get_name $buffer]/A]
   for {set step $repeats} {$step > 0} {incr step -1} {
     set fraction [expr {double($step) / ($repeats + 1)}]
     set point [free_point [expr {$from_x + $fraction * ($to_x - $from_x)}] [expr {$from_y + $fraction * ($to_y - $from_y)}]]
-    set repeater [insert_buffer -net $net -load_pins $load -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+    set repeater [insert_buffer -net $net -load_pins $load -buffer_cell $repeater_cell \
       -location $point -buffer_name ${name}_repeat$step -net_name ${name}_repeat$step]
     set load [get_pins [get_name $repeater]/A]
   }
   return [output_net $buffer X]
-}
-
-# Splits some loads of a net four ways until each part has at most leaf_size loads, and
-# returns the leaf nets. Each quarter buffer sits at the centroid of its loads. From a root,
-# a launch buffer beside the driver takes each quarter's long wire.
-proc split_trunk {net pins trunk_cell leaf_cell name leaf_size {launch {}}} {
-  set leaves {}
-  set index 0
-  foreach half [bisect $pins] {
-    foreach quarter [bisect $half] {
-      if {![llength $quarter]} continue
-      set from $net
-      if {$launch ne {}} {
-        set from [tap_buffer $net $quarter $trunk_cell ${name}_${index}_launch $launch]
-      }
-      if {[llength $quarter] > $leaf_size} {
-        set quarter_net [tap_buffer $from $quarter $trunk_cell ${name}_$index]
-        lappend leaves {*}[split_trunk $quarter_net $quarter $trunk_cell $leaf_cell ${name}_$index $leaf_size]
-      } else {
-        lappend leaves [tap_buffer $from $quarter $leaf_cell ${name}_$index]
-      }
-      incr index
-    }
-  }
-  return $leaves
 }
 
 # Copies of a load-enable gate, one for each part of its sinks
@@ -210,73 +188,201 @@ proc controller_cells {port} {
   return [concat $flops $pairs]
 }
 
-# Moves the controller of a clock into the logic band, straight above its pin
-# There it lies on a shortest path from the pin to every flop of the band, so that no sink
-# pays for a detour through the domain's centroid. Skew is balanced at the taps.
-proc place_controller {port} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-  set band_bottom [$core yMin]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] < $middle} {
-      set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax])}]
+# Loads of a branch net that are leaf drivers already, and the flop and SRAM pins that need one
+proc branch_loads {net} {
+  set gates {}
+  set direct {}
+  foreach pin [net_loads $net] {
+    if {[is_clock_gate $pin]} {
+      lappend gates $pin
+    } else {
+      lappend direct $pin
     }
   }
-  set pin_box [[$block findBTerm $port] getBBox]
-  set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-  set y [expr {[microns $band_bottom] + 10}]
-
-  set cells [controller_cells $port]
-  set offset 0.0
-  foreach cell $cells {
-    set inst [sta::sta_to_db_inst $cell]
-    $inst setLocation [expr {round(($x + $offset) * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    set offset [expr {$offset + [microns [[$inst getMaster] getWidth]]}]
-  }
-  puts [format "Controller of %s: %d cells at (%.1f, %.1f) um" $port [llength $cells] $x $y]
-  return [list $x $y]
+  return [list $gates $direct]
 }
 
-# Pads the early taps of a domain with buffers, up to the latest tap's arrival at the slow corner.
-# The trunks fan out from the controller over very different lengths, and the tree builder
-# balances only below each tap. Two rounds, since a padding buffer's delay depends on its load.
-proc balance_taps {nets cell step} {
-  set block [ord::get_db_block]
+# A leaf buffer for each compact group of flops on a branch, so that every flop of the domain
+# sits one cell below the distribution, as the flops behind a load-enable gate do
+proc leaf_buffers {net pins cell size reach name} {
+  set inputs {}
+  set index 0
+  foreach group [partition $pins $size $reach] {
+    if {![llength $group]} continue
+    set location [free_point {*}[centroid $group]]
+    set buffer [insert_buffer -net $net -load_pins $group -buffer_cell $cell -location $location \
+      -buffer_name ${name}_leaf$index -net_name ${name}_leaf$index]
+    lappend inputs [get_pins [get_name $buffer]/A]
+    incr index
+  }
+  return $inputs
+}
+
+# Up to four parts of a pin list, by two cuts at the median
+proc quarters {pins} {
+  set parts {}
+  foreach half [bisect $pins] {
+    foreach quarter [bisect $half] {
+      if {[llength $quarter]} {
+        lappend parts $quarter
+      }
+    }
+  }
+  return $parts
+}
+
+# Levels of four-way splits that bring every part down to at most size pins
+proc tree_depth {count size} {
+  set depth 0
+  while {$count > $size} {
+    set count [expr {($count + 3) / 4}]
+    incr depth
+  }
+  return $depth
+}
+
+# Cells from a clock input down to the flops, the cell itself included
+proc height {pin} {
+  set cell [get_cells -of_objects $pin]
+  set reference [get_property $cell ref_name]
+  if {[string match "*dlclkp*" $reference]} {
+    set output GCLK
+  } elseif {[string match "*buf*" $reference]} {
+    set output X
+  } else {
+    return 0
+  }
+  set tallest 0
+  foreach load [net_loads [output_net $cell $output]] {
+    set tallest [expr {max($tallest, [height $load])}]
+  }
+  return [expr {$tallest + 1}]
+}
+
+# Wire and pin load of a buffer that drives some leaf drivers from a point, in pF
+# The wire is the way out to the pins' centroid plus a rough Steiner length over them, and
+# each leaf driver counts 5 fF.
+proc part_load {pins from} {
+  lassign $from x y
+  lassign [centroid $pins] to_x to_y
+  set wire [expr {abs($to_x - $x) + abs($to_y - $y) + [span $pins] * max(1.0, sqrt([llength $pins]) / 2)}]
+  return [expr {$wire * 0.15e-3 + [llength $pins] * 0.005}]
+}
+
+# Parts of a node's pins, four at the median. At the bottom a part is halved again while the
+# estimated load of its buffer exceeds load_limit and the node has fewer than most parts, which
+# keeps the load on the node's own buffer bounded.
+proc split_node {pins from bottom load_limit {most 8}} {
+  if {!$bottom} {
+    return [quarters $pins]
+  }
+  set parts {}
+  set pending [quarters $pins]
+  while {[llength $pending]} {
+    set part [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[llength $part] < 2 || [llength $parts] + [llength $pending] + 1 >= $most \
+      || [part_load $part $from] <= $load_limit} {
+      lappend parts $part
+    } else {
+      lappend pending {*}[bisect $part]
+    }
+  }
+  return $parts
+}
+
+# The distribution of one branch: a root buffer beside the controller mux drives the trunk up
+# to the domain's trunk point, then levels of four-way splits run down to the leaf drivers. A
+# leaf driver with levels of its own below it (extra) gets a tree with that many levels fewer,
+# from the same root, so that every flop lies depth plus two cells below the mux.
+# A node's buffers sit halfway between the node's centroid and their own part's centroid, the
+# first level all at the trunk point. The first level takes first_cell, whose small input keeps
+# the root's load down. A bottom part whose buffer would drive more than node_load pF is split
+# among up to eight buffers.
+proc build_branch {net pins extra depth cell first_cell name trunk_point node_load} {
+  set mux_pin [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+  set root [insert_buffer -net $net -load_pins $pins -buffer_cell $cell \
+    -location [pin_location $mux_pin] -buffer_name ${name}_root -net_name ${name}_root]
+  set buffers [list [list 0 [get_name $root]]]
+  set classes {}
+  foreach pin $pins {
+    dict lappend classes [expr {[dict exists $extra $pin] ? [dict get $extra $pin] : 0}] $pin
+  }
+  foreach class [lsort -integer [dict keys $classes]] {
+    set class_depth [expr {$depth - $class}]
+    set class_name [expr {$class ? "${name}_raised$class" : $name}]
+    set nodes [list [list [output_net $root X] [dict get $classes $class] $class_name $trunk_point]]
+    for {set level 1} {$level <= $class_depth} {incr level} {
+      set next {}
+      foreach node $nodes {
+        lassign $node node_net node_pins node_name anchor
+        set index 0
+        foreach part [split_node $node_pins $anchor [expr {$level == $class_depth}] $node_load] {
+          set part_name ${node_name}_$index
+          set centre [centroid $part]
+          set location $anchor
+          if {$level > 1} {
+            set location [free_point {*}[lmap a $anchor b $centre {expr {($a + $b) / 2}}]]
+          }
+          set buffer_cell [expr {$level == 1 ? $first_cell : $cell}]
+          set buffer [insert_buffer -net $node_net -load_pins $part -buffer_cell $buffer_cell \
+            -location $location -buffer_name $part_name -net_name $part_name]
+          lappend next [list [output_net $buffer X] $part $part_name $centre]
+          lappend buffers [list [expr {$level == $class_depth ? "bottom" : $level}] [get_name $buffer]]
+          incr index
+        }
+      }
+      set nodes $next
+    }
+  }
+  return $buffers
+}
+
+# Arrival of the latest register or SRAM clock pin below a pin of the tree
+proc latest_below {pin} {
+  set cell [get_cells -of_objects $pin]
+  set reference [get_property $cell ref_name]
+  if {[string match "*dlclkp*" $reference]} {
+    set output GCLK
+  } elseif {[string match "*buf*" $reference]} {
+    set output X
+  } else {
+    return [get_property $pin arrival_max_rise]
+  }
+  set latest 0.0
+  foreach load [net_loads [output_net $cell $output]] {
+    set latest [expr {max($latest, [latest_below $load])}]
+  }
+  return $latest
+}
+
+# Bottom buffers of a domain whose sinks come early step down a size ladder, one size a round,
+# which slows them without adding a cell. A step that would raise the output slew over
+# slew_limit is taken back.
+proc trim_nodes {buffers ladder rounds threshold slew_limit} {
   set_propagated_clock [all_clocks]
-  set added 0
-  for {set round 0} {$round < 2} {incr round} {
+  set steps 0
+  for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
-    set inputs {}
-    set latest 0.0
-    foreach net $nets {
-      set driver [get_pins -quiet -of_objects [get_nets -quiet $net] -filter "direction == output"]
-      if {$driver eq ""} {
-        utl::error FLW 902 "Tap net $net has no driver"
-      }
-      set input [get_pins [get_name [get_cells -of_objects $driver]]/A]
-      if {$input eq ""} {
-        utl::error FLW 903 "No input pin found for driver [get_full_name $driver] of $net"
-      }
-      set arrival [get_property $input arrival_max_rise]
-      lappend inputs [list $input $arrival]
-      set latest [expr {max($latest, $arrival)}]
+    set latest {}
+    foreach buffer $buffers {
+      dict set latest $buffer [latest_below [get_pins $buffer/A]]
     }
-    foreach entry $inputs {
-      lassign $entry input arrival
-      set count [expr {int(($latest - $arrival) / $step)}]
-      for {set index 0} {$index < $count} {incr index} {
-        set name [string map {/ _ . _ [ _ ] _} [get_full_name $input]]_pad${round}_$index
-        set buffer [insert_buffer -load_pins $input -buffer_cell $cell \
-          -location [pin_location $input] -buffer_name $name -net_name $name]
-        set input [get_pins [get_name $buffer]/A]
-        incr added
+    set target [tcl::mathfunc::max {*}[dict values $latest]]
+    foreach buffer $buffers {
+      if {$target - [dict get $latest $buffer] < $threshold} continue
+      set cell [get_cells $buffer]
+      set now [lsearch -exact $ladder [get_property $cell ref_name]]
+      if {$now < 0 || $now == [llength $ladder] - 1} continue
+      replace_cell $cell [lindex $ladder [expr {$now + 1}]]
+      if {[get_property [get_pins $buffer/X] slew_max_rise] > $slew_limit} {
+        replace_cell $cell [lindex $ladder $now]
+      } else {
+        incr steps
       }
     }
-    puts [format "Tap balance round %d: latest tap at %.3f ns, %d padding buffers so far" $round $latest $added]
+    puts [format "Trim round %d: latest sink at %.3f ns, %d steps so far" $round $target $steps]
   }
   unset_propagated_clock [all_clocks]
-  return $added
+  return $steps
 }

@@ -2,96 +2,16 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 source $::env(NFE_FLOW_DIR)/scripts/clock_trunk.tcl
-
-set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set tap_buffer sky130_fd_sc_hd__buf_16
 set fast_clocks {core_clk nand_clk}
-
-# Clock wires on met4 and met5
-set_wire_rc -clock -layers {met4 met5}
-
-# Controllers at the centroids
-set controllers {}
 set controller_names {}
 foreach clock $fast_clocks {
-  dict set controllers $clock [place_controller $clock]
   dict set controller_names $clock [lmap cell [controller_cells $clock] {get_name $cell}]
 }
 
-# Port buffers
-# The outside driver is a buf_2, too weak for the wire from the south edge up to the
-# controller, so a strong buffer takes the port net over just inside the core.
-set port_nets {}
-set core_bottom [microns [[[ord::get_db_block] getCoreArea] yMin]]
-foreach clock $fast_clocks {
-  set pin_x [lindex [dict get $controllers $clock] 0]
-  dict set port_nets $clock [tap_buffer $clock [net_loads $clock] $trunk_buffer ${clock}_port \
-    [list $pin_x [expr {$core_bottom + 5}]]]
-}
+# Tree stage as the flow runs it
+source $::env(NFE_FLOW_DIR)/scripts/clock_tree.tcl
+clock_tree_synthesis {*}$::env(CTS_ARGS)
 
-# Load-enable gates split by region
-# A gate that clocks flops across half the block would need a deep tree of its own, so
-# each gate gets copies until every copy has a small and compact group of sinks, and
-# every gate moves to the middle of its group.
-set gate_size 24
-set gate_reach 150
-foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__*dlclkp*"] {
-  if {[string match "*_occ.*" [get_name $gate]]} continue
-  clone_gate $gate $gate_size $gate_reach
-}
-
-# Trunks below the controller muxes
-# Each branch gets two trunks from launch buffers beside its mux. Flops go down to taps of
-# at most flop_leaf sinks, where the stock tree builder takes over. Gates drive their small
-# groups of flops directly, so the gate takes the place of the tree levels below a tap.
-# The tree builder skips a net that a clock buffer drives, so flop taps are plain buffers.
-set flop_leaf 100
-set gate_leaf 16
-set tap_nets {}
-foreach clock $fast_clocks {
-  foreach gate [get_cells -of_objects [net_loads [dict get $port_nets $clock]]] {
-    if {![string match "*sdlclkp*" [get_property $gate ref_name]]} continue
-    set mux [get_cells -of_objects [net_loads [output_net $gate GCLK]]]
-    set branch [output_net $mux X]
-    lassign [pin_location [get_pins [get_name $mux]/X]] x y
-    set launch [list [expr {$x + 10}] $y]
-    set gates {}
-    set flops {}
-    foreach pin [net_loads $branch] {
-      if {[is_clock_gate $pin]} {
-        lappend gates $pin
-      } else {
-        lappend flops $pin
-      }
-    }
-    set leaves [split_trunk $branch $flops $trunk_buffer $tap_buffer ${branch}_flops $flop_leaf $launch]
-    if {[llength $gates]} {
-      split_trunk $branch $gates $trunk_buffer $trunk_buffer ${branch}_gates $gate_leaf $launch
-    }
-    puts "$branch: [llength $flops] flops and SRAM pins in [llength $leaves] taps, [llength $gates] gates"
-    lappend tap_nets {*}$leaves
-  }
-}
-
-# Nets behind the load-enable gates that still need a tree
-set gate_nets {}
-foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__*dlclkp*"] {
-  if {[string match "*_occ.*" [get_name $gate]]} continue
-  set net [output_net $gate GCLK]
-  if {[llength [net_loads $net]] > $gate_size} {
-    lappend gate_nets $net
-  }
-}
-puts "[llength $tap_nets] tap nets, [llength $gate_nets] nets behind load-enable gates"
-
-# Local trees
-# The tree builder looks the nets up by their database names, which escape what STA does not.
-set tree_nets [lmap net [concat $tap_nets $gate_nets] {[sta::sta_to_db_net [get_nets $net]] getName}]
-clock_tree_synthesis -clk_nets [join $tree_nets] \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable
-
-source $::env(NFE_FLOW_DIR)/scripts/cell_padding.tcl
 detailed_placement
 unset -nocomplain pin_locations
 set_propagated_clock [all_clocks]
