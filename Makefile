@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/sapote_nfe.toml
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: help test bench model occ-sim occ-sim-case xcheck xcheck-case gate-checks gate-checks-case signoff handoff clean
+.PHONY: help test bench model occ-sim occ-sim-case xcheck xcheck-case gate-checks gate-checks-case signoff handoff handoff-check handoff-case clean
 
 help:
 	@echo "make test             CI: lock, design, bench and mutants, flow to global placement, early sign-off, floorplan check"
@@ -12,7 +12,8 @@ help:
 	@echo "make place            ORFS through detailed placement"
 	@echo "make finish           ORFS through routing to the GDS"
 	@echo "make signoff          the GDS from a clean build, the full sign-off run and our own checks"
-	@echo "make handoff          GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode in build/handoff"
+	@echo "make handoff          GDS, LEF, Liberty per mode and corner, netlists, SPEF per corner and SDC per mode in build/handoff, each read back"
+	@echo "make handoff-case     damaged copies of the views, which the read-back must reject"
 	@echo "make model            Murphi models (outside CI)"
 	@echo "make occ-sim          clock controller pulse count in RTL"
 	@echo "make xcheck           four-state reset check in Icarus"
@@ -74,9 +75,44 @@ gate-checks-case:
 	  grep -q "^ERROR .* gates: " build/gate_case/$$case.log || exit 1; \
 	done
 
-# Hand-off views of the final layout in build/handoff
-handoff:
+# Hand-off views of the final layout in build/handoff, each read back once
+handoff: macros
 	bash scripts/handoff.sh $(FLOW_RESULTS)
+
+# Read-back of the views in build/handoff alone
+handoff-check: macros
+	bash scripts/handoff.sh --check build/handoff
+
+# Copies of the views with one fault each, which the read-back must reject: a pin left out of
+# the abstract, the slow functional model cut short, and the functional SDC naming a port that
+# the block lacks. Unchanged views are linked, not copied.
+HANDOFF_CASES := build/handoff_case
+
+handoff-case: macros
+	rm -rf $(HANDOFF_CASES)
+	for view in lef lib sdc; do \
+	  mkdir -p $(HANDOFF_CASES)/$$view && \
+	  for file in build/handoff/*.*; do ln -s $(CURDIR)/$$file $(HANDOFF_CASES)/$$view/; done || exit 1; \
+	done
+	rm $(HANDOFF_CASES)/lef/sapote_nfe.lef
+	sed '/^  PIN phy_dq_in\[3\]$$/,/^  END phy_dq_in\[3\]$$/d' build/handoff/sapote_nfe.lef > $(HANDOFF_CASES)/lef/sapote_nfe.lef
+	! cmp -s build/handoff/sapote_nfe.lef $(HANDOFF_CASES)/lef/sapote_nfe.lef
+	! bash scripts/handoff.sh --check $(HANDOFF_CASES)/lef lef > $(HANDOFF_CASES)/lef.log 2>&1
+	grep -qF "ERROR lef: no pin for port phy_dq_in[3]" $(HANDOFF_CASES)/lef.log
+	test "$$(grep -c "^ERROR lef" $(HANDOFF_CASES)/lef.log)" -eq 1
+	rm $(HANDOFF_CASES)/lib/sapote_nfe_func_ss_100C_1v60.lib
+	head -c 20000 build/handoff/sapote_nfe_func_ss_100C_1v60.lib > $(HANDOFF_CASES)/lib/sapote_nfe_func_ss_100C_1v60.lib
+	! bash scripts/handoff.sh --check $(HANDOFF_CASES)/lib lib > $(HANDOFF_CASES)/lib.log 2>&1
+	grep -q "^HANDOFF FAIL check_lib_func_ss_100C_1v60 " $(HANDOFF_CASES)/lib.log
+	test "$$(grep -c "^HANDOFF FAIL" $(HANDOFF_CASES)/lib.log)" -eq 1
+	rm $(HANDOFF_CASES)/sdc/sapote_nfe_func.sdc
+	sed 's/get_ports {phy_dq_in\[3\]}/get_ports {phy_dq_in[16]}/' build/handoff/sapote_nfe_func.sdc > $(HANDOFF_CASES)/sdc/sapote_nfe_func.sdc
+	! cmp -s build/handoff/sapote_nfe_func.sdc $(HANDOFF_CASES)/sdc/sapote_nfe_func.sdc
+	! bash scripts/handoff.sh --check $(HANDOFF_CASES)/sdc sdc > $(HANDOFF_CASES)/sdc.log 2>&1
+	grep -q "^HANDOFF FAIL check_sdc_func " $(HANDOFF_CASES)/sdc.log
+	grep -q "phy_dq_in\[16\]" $(HANDOFF_CASES)/sdc.log
+	test "$$(grep -c "^HANDOFF FAIL" $(HANDOFF_CASES)/sdc.log)" -eq 1
+	@echo "handoff-case: each damaged view failed its read-back"
 
 clean:
 	rm -rf build/flow build/signoff

@@ -33,7 +33,7 @@ bench_files=$(python3 -c "import json; print(' '.join(json.load(open('design.jso
 period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 start=$SECONDS
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
-  --timescale 1ns/1ps -j 4 --trace-saif --trace-underscore --Mdir "$work/obj" --top-module sapote_nfe_tb -o bench \
+  --timescale 1ns/1ps -j "${POWER_JOBS:-4}" --trace-saif --trace-underscore --Mdir "$work/obj" --top-module sapote_nfe_tb -o bench \
   "$work/cells.v" scripts/power/clock_gate_cells.v "$work/sram_model.v" "$work/netlist.v" $bench_files \
   scripts/power/nfe_power_window.sv > "$work/build.log" 2>&1 \
   || { tail -20 "$work/build.log"; echo "POWER FAIL"; exit 1; }
@@ -120,6 +120,45 @@ if [ "$failed" -eq 0 ]; then
   if awk -v ratio="$ratio" -v limit="$limit_pct" 'BEGIN { exit !(ratio > limit) }'; then
     failed=1
   fi
+fi
+
+# Split by branch and cell class
+# Dynamic power by class of cell, standard-cell leakage on a line of its own. The sum of the
+# standard-cell lines is printed beside the figure above, and the split leaves the verdict alone.
+if [ -s "$work/idle.classes.rpt" ] && [ -s "$work/workload.classes.rpt" ]; then
+  echo
+  echo "Power by branch and cell class at tt_025C_1v80, mW"
+  paste -d ' ' "$work/idle.classes.rpt" "$work/workload.classes.rpt" \
+    | awk -v idle_cells="${cells_mw[idle]:-0}" -v workload_cells="${cells_mw[workload]:-0}" '
+      BEGIN {
+        label["clock_tree_free"] = "clock tree: roots and free branches"
+        label["clock_tree_load_gates"] = "clock tree: load-enable gates and below"
+        label["clock_tree_gated"] = "clock tree: gated branches"
+        label["clock_tree_apb"] = "clock tree: APB"
+        label["gated_registers"] = "gated-branch registers"
+        label["free_registers_gated"] = "free-branch registers, load-enable gate"
+        label["free_registers_every_edge"] = "free-branch registers, every edge"
+        label["apb_registers"] = "APB domain registers"
+        label["other_registers"] = "registers on no functional clock"
+        label["other_logic"] = "other logic"
+        label["leakage"] = "leakage, standard cells"
+        label["sram"] = "SRAMs (estimate)"
+        printf "%-42s %7s %9s %9s %13s\n", "class", "cells", "idle", "workload", "share of idle"
+      }
+      $1 != $4 { print "ERROR class order differs: " $1 " " $4; exit 1 }
+      {
+        idle = $3 * 1000
+        workload = $6 * 1000
+        share = ($1 == "sram" || idle_cells == 0) ? "" : sprintf("%.1f%%", 100 * idle / idle_cells)
+        if ($1 != "sram") { idle_sum += idle; workload_sum += workload }
+        printf "%-42s %7d %9.3f %9.3f %13s\n", label[$1], $2, idle, workload, share
+      }
+      END {
+        printf "%-42s %7s %9.3f %9.3f\n", "standard cells, sum of the lines", "", idle_sum, workload_sum
+        printf "%-42s %7s %9.3f %9.3f\n", "standard cells, figure above", "", idle_cells, workload_cells
+      }' || echo "No split by class, the class reports differ"
+else
+  echo "No split by class (see $work/idle.sta.log and $work/workload.sta.log)"
 fi
 
 if [ "$failed" -eq 0 ]; then
