@@ -37,6 +37,11 @@ constrain_interface scan_clk 16.0 16.0 [interface_inputs apb_p*] [interface_outp
 constrain_interface scan_clk 16.0 16.0 {} [interface_outputs scan_out*]
 set_false_path -to [get_ports scan_out*]
 
-# Resets and crossings
-constrain_resets {core_rst_n scan_clk nand_rst_n scan_clk apb_rst_n scan_clk}
+# Resets held inactive
+# In test mode the resets bypass their synchronisers and reach the flops straight from the pins.
+# The tester holds every reset high from the first shift cycle through both capture pulses, so no
+# reset edge falls in a capture window. make scan-shift fails if a reset moves in that time.
+set_case_analysis 1 [get_ports {core_rst_n nand_rst_n apb_rst_n}]
+
+# Crossings
 bound_crossings {core_clk nand_clk scan_clk}

@@ -37,6 +37,14 @@ constrain_interface scan_clk 16.0 16.0 [interface_inputs apb_p*] [interface_outp
 constrain_interface scan_clk 16.0 16.0 [interface_inputs phy_*] [interface_outputs phy_*]
 constrain_interface scan_clk 16.0 16.0 [interface_inputs axi_*] [interface_outputs axi_*]
 
-# Resets and crossings
-constrain_resets {core_rst_n scan_clk nand_rst_n scan_clk apb_rst_n scan_clk}
-bound_crossings {core_clk nand_clk scan_clk}
+# Resets held inactive
+# In test mode the resets bypass their synchronisers and reach the flops straight from the pins.
+# The tester drives them from its own pins, like scan_en, and holds every one high from the first
+# shift cycle to the end of the capture. make scan-shift fails if a reset moves in that time.
+# Timed as scan_clk inputs instead, they would carry the tester's 16 ns into the 10 ns bound on
+# the clock controllers' flops, which run on the functional clocks in shift.
+set_case_analysis 1 [get_ports {core_rst_n nand_rst_n apb_rst_n}]
+
+# No crossings
+# Every chained flop runs on scan_clk here, and the controllers' own flops take only scan_en and
+# the resets, both held above, so no path runs between clocks and no bound is set.

@@ -81,10 +81,10 @@ export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_hooks.tcl
 # Overflow is allowed so that a layout always reaches the checks, which then report it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-# Antenna repair after global routing, with the ratio margin set in the hook, and two rounds
-# after detailed routing for what is left.
+# Antenna repair after global routing, with the ratio margin set in the hook, and one round
+# after detailed routing. The repair stage reroutes afterwards and repairs antennas again.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # Reports
 export SKIP_REPORT_METRICS = 1
@@ -93,3 +93,12 @@ export SKIP_REPORT_METRICS = 1
 export NFE_FLOW_DIR = $(FLOW_DIR)
 export NFE_FLOW_SDC = $(PROJECT_DIR)/constraints/sapote_nfe_flow.sdc
 export NFE_SRAM = $(SRAM)
+
+# Repair stage
+# make repair times the routed layout in every mode and repairs it before finish. Sign-off's
+# own parasitics of a layout can stand in for the stage's extraction (NFE_REPAIR_SPEF_SLOW, _FAST).
+export NFE_CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+# The platform sets RCX_RULES to its own nominal rules, so the corners' rules are named here,
+# maximum RC for the slow corner and minimum for the fast one, as sign-off extracts them.
+export NFE_RCX_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export NFE_RCX_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre

@@ -9,7 +9,7 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/sky130hd/sapote_nfe/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) NUM_PLANES=$(NUM_PLANES)
 
-.PHONY: macros synth floorplan place cts route finish flow-ci flow-report flow-check floorplan-check floorplan-check-case cts-trial early clean-flow
+.PHONY: macros synth floorplan place cts route repair finish flow-ci flow-report flow-check floorplan-check floorplan-check-case cts-trial early clean-flow
 
 PLATFORM_LEFS := $(addprefix $(FLOW_HOME)/platforms/sky130hd/lef/,sky130_fd_sc_hd.tlef sky130_fd_sc_hd_merged.lef)
 SRAM_VIEWS := $(FLOW_WORK)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -72,5 +72,40 @@ cts: place
 route: cts
 	$(ORFS) route
 
-finish: route
-	$(ORFS) finish
+# Repair stage on the routed database
+# The timer holds one mode's constraints at a time, so each mode is repaired in a session of its
+# own, func first, and one routing session then reroutes every net that they changed.
+REPAIR_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts
+REPAIR_MODES = func shift capture
+NFE_REPAIR_SPEF_SLOW ?= $(FLOW_RESULTS)/5_route_slow.spef
+NFE_REPAIR_SPEF_FAST ?= $(FLOW_RESULTS)/5_route_fast.spef
+export NFE_REPAIR_SPEF_SLOW NFE_REPAIR_SPEF_FAST
+
+$(FLOW_RESULTS)/5_route_slow.spef: $(FLOW_RESULTS)/5_route.odb
+	NFE_REPORT_INPUT=5_route.odb NFE_REPORT_MODE=extract $(REPAIR_RUN)/eco_report.tcl RUN_LOG_NAME_STEM=5_4_extract_route
+
+$(FLOW_RESULTS)/5_4_repair.odb: $(FLOW_RESULTS)/5_route.odb $(NFE_REPAIR_SPEF_SLOW)
+	rm -f $(FLOW_RESULTS)/5_4_repair_changed.txt
+	NFE_REPAIR_MODE=func NFE_REPAIR_INPUT=5_route.odb NFE_REPAIR_OUTPUT=5_4_repair_func.odb \
+		$(REPAIR_RUN)/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_repair_func
+	NFE_REPAIR_MODE=shift NFE_REPAIR_INPUT=5_4_repair_func.odb NFE_REPAIR_OUTPUT=5_4_repair_shift.odb \
+		$(REPAIR_RUN)/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_repair_shift
+	NFE_REPAIR_MODE=capture NFE_REPAIR_INPUT=5_4_repair_shift.odb NFE_REPAIR_OUTPUT=5_4_repair_capture.odb \
+		$(REPAIR_RUN)/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_repair_capture
+	$(REPAIR_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_repair_route
+
+# Every mode at both corners after the reroute, from a fresh extraction
+$(FLOW_REPORTS)/5_4_repair_figures.txt: $(FLOW_RESULTS)/5_4_repair.odb
+	NFE_REPORT_INPUT=5_4_repair.odb NFE_REPORT_MODE=extract $(REPAIR_RUN)/eco_report.tcl RUN_LOG_NAME_STEM=5_4_extract_repair
+	for mode in $(REPAIR_MODES); do \
+		NFE_REPORT_INPUT=5_4_repair.odb NFE_REPORT_MODE=$$mode $(REPAIR_RUN)/eco_report.tcl \
+			RUN_LOG_NAME_STEM=5_4_report_$$mode || exit 1; \
+	done
+	grep -h -A3 '^Figures of' $(FLOW_WORK)/logs/sky130hd/sapote_nfe/base/5_4_report_*.log > $@
+
+repair: route $(FLOW_REPORTS)/5_4_repair_figures.txt
+
+# The repaired database takes the place of the fill step's input
+finish: repair
+	cp $(FLOW_RESULTS)/5_4_repair.odb $(FLOW_RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed

@@ -41,4 +41,15 @@ iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s nfe_scan_tb -o "$work/scan.vvp" 
 
 vvp -n "$work/scan.vvp" +chains="$work" +cycles="$(cat "$work/shift_cycles.txt")" > "$work/shift.log" 2>&1 || true
 grep -E "^(chain|SCAN)" "$work/shift.log" || { tail -20 "$work/shift.log"; echo "SCAN FAIL simulation gave no result"; exit 1; }
+
+# Resets in shift
+# The same netlist with core_rst_n pulsed low in one shift cycle must fail on the reset check.
+vvp -n "$work/scan.vvp" +chains="$work" +cycles=64 +reset_pulse=32 > "$work/reset_case.log" 2>&1 || true
+if grep -q "^SCAN FAIL reset asserted in shift" "$work/reset_case.log"; then
+  echo "reset case: a reset pulse in shift is reported"
+else
+  tail -5 "$work/reset_case.log"
+  echo "SCAN FAIL a reset pulse in shift went unreported"
+  exit 1
+fi
 grep -q "^SCAN PASS" "$work/shift.log" && ! grep -q "^SCAN FAIL" "$work/shift.log"

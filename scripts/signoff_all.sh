@@ -27,8 +27,14 @@ if [ ${#failed[@]} -ne 0 ]; then
   exit 1
 fi
 
-# Sign-off, with its figures written to runs/signoff.csv
-step signoff signoff run signoff/sapote_nfe.toml --record
+# Sign-off, with its figures written to runs/signoff.csv, and the release bars on the same
+# layout. Both run beside our own checks, which read the same results and write nothing there.
+echo "== signoff: signoff run signoff/sapote_nfe.toml --record (in the background)"
+signoff run signoff/sapote_nfe.toml --record -j 6 > "$logs/signoff.log" 2>&1 &
+signoff_pid=$!
+echo "== signoff_release: signoff run signoff/sapote_nfe.toml --release (in the background)"
+signoff run signoff/sapote_nfe.toml --release -j 3 --out build/signoff_release > "$logs/signoff_release.log" 2>&1 &
+release_pid=$!
 
 # Scan, resets and clock controllers
 step scan_shift make scan-shift
@@ -42,11 +48,26 @@ step gate_checks_case make gate-checks-case
 step occ_netlist make occ-netlist
 step occ_netlist_case make occ-netlist-case
 
-# Clock trees, idle power and the floorplan targets
+# Clock trees, the floorplan targets, hand-off views and idle power
 step clock_figures make clock-figures
 step clock_figures_case make clock-figures-case
-step idle_power make idle-power
 step floorplan make floorplan-check
+step handoff make handoff
+step handoff_case make handoff-case
+step idle_power make idle-power POWER_JOBS=2
+
+if wait $signoff_pid; then
+  echo "PASS  signoff"
+else
+  echo "FAIL  signoff (log in $logs/signoff.log)"
+  failed+=(signoff)
+fi
+tail -n 1 "$logs/signoff.log" | sed 's/^/      /'
+
+# The release verdict is recorded as it comes out. Open items fail it by design, so it does not
+# decide this script's result.
+wait $release_pid
+echo "RELEASE $(tail -n 1 "$logs/signoff_release.log")"
 
 if [ ${#failed[@]} -ne 0 ]; then
   echo "SIGNOFF-ALL FAIL: ${failed[*]}"

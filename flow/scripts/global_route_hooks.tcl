@@ -61,3 +61,17 @@ if {[info commands stock_estimate_parasitics] eq ""} {
     }
   }
 }
+
+# Buffers at test inputs and SRAM pins
+# The repair stage sources this file on the routed database and places its own buffers there.
+if {![info exists ::nfe_repair_stage]} {
+  source $::env(NFE_FLOW_DIR)/scripts/repair_pins.tcl
+  set ::pin_buffers {}
+  estimate_parasitics -placement
+  buffer_test_inputs sky130_fd_sc_hd__buf_8
+  buffer_sram_outputs sky130_fd_sc_hd__buf_4
+  buffer_sram_inputs sky130_fd_sc_hd__buf_4 [sram_inputs_driven_across]
+  if {[llength $::pin_buffers]} {
+    detailed_placement
+  }
+}

@@ -8,6 +8,13 @@ module nfe_scan_tb;
   logic nand_clk = 0;
   logic apb_clk = 0;
   logic scan_clk = 0;
+  logic scan_en = 1;
+  logic core_rst_n = 1;
+  logic nand_rst_n = 1;
+  logic apb_rst_n = 1;
+  logic tester_holds_resets = 0;
+  string test_phase = "shift";
+  int reset_pulse_cycle = -1;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
@@ -32,11 +39,11 @@ module nfe_scan_tb;
     .nand_clk(nand_clk),
     .apb_clk(apb_clk),
     .scan_clk(scan_clk),
-    .core_rst_n(1'b1),
-    .nand_rst_n(1'b1),
-    .apb_rst_n(1'b1),
+    .core_rst_n(core_rst_n),
+    .nand_rst_n(nand_rst_n),
+    .apb_rst_n(apb_rst_n),
     .test_mode(1'b1),
-    .scan_en(1'b1),
+    .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out),
     .phy_ce_n(4'hf),
@@ -84,6 +91,17 @@ module nfe_scan_tb;
     .apb_irq()
   );
 
+  // Resets held inactive
+  // The test-mode constraints time no reset edge in shift or capture, because the tester holds
+  // every reset high from the first shift cycle to the end of the capture.
+  always @(negedge core_rst_n or negedge nand_rst_n or negedge apb_rst_n) begin
+    if (tester_holds_resets) begin
+      $display("SCAN FAIL reset asserted in %s (core_rst_n %b, nand_rst_n %b, apb_rst_n %b) at %0t ns",
+               test_phase, core_rst_n, nand_rst_n, apb_rst_n, $time);
+      failures++;
+    end
+  end
+
   initial begin
     int seed;
     int expected;
@@ -91,6 +109,8 @@ module nfe_scan_tb;
 
     if (!$value$plusargs("chains=%s", table_dir)) table_dir = ".";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    // The failing case pulses core_rst_n in one shift cycle.
+    void'($value$plusargs("reset_pulse=%d", reset_pulse_cycle));
     $readmemh({table_dir, "/chain_lengths.hex"}, length);
     $readmemh({table_dir, "/chain_inversions.hex"}, inverted);
     if (!$value$plusargs("cycles=%d", cycles)) cycles = MAX_CYCLES;
@@ -107,8 +127,10 @@ module nfe_scan_tb;
 
     // Shift: sample scan_out and drive scan_in while scan_clk is low
     #40;
+    tester_holds_resets = 1;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       #10;
+      core_rst_n = (cycle != reset_pulse_cycle);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle >= length[chain]) begin
           expected = applied[cycle - length[chain]][chain] ^ inverted[chain][0];
@@ -128,6 +150,14 @@ module nfe_scan_tb;
       #15 scan_clk = 1;
       #25 scan_clk = 0;
     end
+    core_rst_n = 1;
+
+    // Capture: scan_en falls with scan_clk low, the controllers give their two pulses, and
+    // scan_en rises again before the tester may release the resets.
+    test_phase = "capture";
+    #100 scan_en = 0;
+    #500 scan_en = 1;
+    #100 tester_holds_resets = 0;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (wrong[chain] != 0) begin

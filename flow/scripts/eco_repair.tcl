@@ -1,0 +1,85 @@
+# Repair stage, one mode: design rules, setup and hold on the routed database
+set mode $::env(NFE_REPAIR_MODE)
+set ::eco_input $::env(NFE_REPAIR_INPUT)
+set start_time [clock seconds]
+source $::env(NFE_FLOW_DIR)/scripts/eco_common.tcl
+source $::env(NFE_FLOW_DIR)/scripts/repair_pins.tcl
+read_corner_parasitics $::env(NFE_REPAIR_SPEF_SLOW) $::env(NFE_REPAIR_SPEF_FAST)
+set ::clock_tree_built 1
+read_sdc $::env(NFE_CONSTRAINTS_DIR)/sapote_nfe_$mode.sdc
+report_mode "Before repair in $mode" $mode
+
+# Cells as they were
+set original_master [dict create]
+foreach inst [$::block getInsts] {
+  dict set original_master [$inst getName] [[$inst getMaster] getName]
+}
+
+# Pins first
+# The functional round also buffers the test inputs, the SRAM read data and the far SRAM write
+# pins, which every mode shares.
+if {$mode eq "func"} {
+  remove_fillers
+  set ::pin_buffers {}
+  buffer_test_inputs sky130_fd_sc_hd__buf_8
+  buffer_sram_outputs sky130_fd_sc_hd__buf_4
+  buffer_sram_inputs sky130_fd_sc_hd__buf_4 [sram_inputs_over_antenna_ratio]
+}
+
+# Design rules, setup and hold
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+
+# Legalise only new and resized cells
+# Every cell that kept its master is locked through the placement and released after it.
+set locked {}
+set changed {}
+foreach inst [$::block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $original_master $name] && [dict get $original_master $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+source $::env(NFE_FLOW_DIR)/scripts/cell_padding.tcl
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+# A failed check is reported and left to sign-off's placement check, which judges the layout.
+if {[catch {check_placement -verbose} message]} {
+  puts "check_placement: $message"
+}
+
+# Wires of the changed cells' nets
+# They no longer match their pins. The routing step finds the cells in the list below and
+# reroutes their nets.
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set list_file [open $::env(RESULTS_DIR)/5_4_repair_changed.txt a]
+foreach inst $changed {
+  puts $list_file [$inst getName]
+}
+close $list_file
+puts "Repair in $mode: [llength $changed] new or resized cells, [dict size $touched] nets to reroute"
+
+report_mode "After repair in $mode, before the reroute" $mode
+write_db $::env(RESULTS_DIR)/$::env(NFE_REPAIR_OUTPUT)
+puts [format "Repair in %s took %.1f minutes" $mode [expr {([clock seconds] - $start_time) / 60.0}]]

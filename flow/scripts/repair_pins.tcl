@@ -1,0 +1,151 @@
+# Buffers at test inputs and SRAM pins, shared by the global route hook and the repair stage
+
+# A buffer beside a pin, taking over the loads that are given
+# New cells are collected in ::pin_buffers for the caller, which legalises them.
+proc buffer_beside {pin loads cell name} {
+  set location [pin_location $pin]
+  set buffer [insert_buffer -load_pins $loads -buffer_cell $cell -location $location \
+    -buffer_name $name -net_name ${name}_net]
+  lappend ::pin_buffers [get_name $buffer]
+  return $buffer
+}
+
+proc pin_location {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+}
+
+proc port_location {port} {
+  set term [sta::sta_to_db_port $port]
+  set box [$term getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+}
+
+# Test inputs
+# The flow's SDC holds these ports by case analysis, so buffer_ports leaves them alone and each
+# drove its whole net (scan_in[0] at 453 fF in shift against the port driver's 199 fF). Each
+# gets a buffer at its pin unless it already drives a single buffer.
+proc buffer_test_inputs {cell} {
+  set added 0
+  foreach port [get_ports {scan_in* scan_en test_mode}] {
+    set name [get_name $port]
+    set net_name [[[sta::sta_to_db_port $port] getNet] getName]
+    set net [get_nets $net_name]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 1} {
+      set master [[[sta::sta_to_db_pin [lindex $loads 0]] getInst] getMaster]
+      if {[string match *buf* [$master getName]]} continue
+    }
+    set buffer_name [string map {[ _ ] {}} port_${name}_buffer]
+    set buffer [insert_buffer -net $net -buffer_cell $cell \
+      -location [port_location $port] -buffer_name $buffer_name -net_name ${buffer_name}_net]
+    lappend ::pin_buffers [get_name $buffer]
+    incr added
+  }
+  puts "Test input buffers added: $added"
+}
+
+# Half perimeter of a net's pins in microns
+proc net_span {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set box [$net getTermBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {([$box dx] + [$box dy]) / double($dbu)}]
+}
+
+# Pins over their capacitance limit at the slow corner
+proc capacitance_violators {} {
+  set file $::env(REPORTS_DIR)/repair_pins_capacitance.rpt
+  report_check_types -scenes slow -max_capacitance -violators -max_count 100000 > $file
+  set found {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[string match *VIOLATED* $line]} {
+      lappend found [lindex $line 0]
+    }
+  }
+  close $channel
+  return $found
+}
+
+# SRAM read data
+# Port 1 read data comes after the falling edge and is registered in the channel beside the
+# pins. Where a dout1 net still loads the pin past the macro's 27.56 fF, a buffer next to the
+# pin takes the loads.
+proc buffer_sram_outputs {cell} {
+  set added 0
+  set violators [capacitance_violators]
+  foreach pin [get_pins -hierarchical */u_sram/u_macro/dout1*] {
+    if {[get_full_name $pin] ni $violators} continue
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    set name [string map {/ _ . _ [ _ ] {} \\ {}} [get_full_name $pin]]_buffer
+    buffer_beside $pin $loads $cell $name
+    incr added
+  }
+  puts "SRAM read data buffers added: $added"
+}
+
+# Whether a net's driver lies beyond the far edge of the macro from the pin
+proc driven_across {pin macro} {
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    return 0
+  }
+  lassign [pin_location $pin] pin_x pin_y
+  lassign [pin_location $driver] driver_x driver_y
+  set box [$macro getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x_low [expr {[$box xMin] / double($dbu)}]
+  set x_high [expr {[$box xMax] / double($dbu)}]
+  set y_low [expr {[$box yMin] / double($dbu)}]
+  set y_high [expr {[$box yMax] / double($dbu)}]
+  expr {($pin_y < $y_low + 5.0 && $driver_y > $y_high) || ($pin_y > $y_high - 5.0 && $driver_y < $y_low)
+    || ($pin_x < $x_low + 5.0 && $driver_x > $x_high) || ($pin_x > $x_high - 5.0 && $driver_x < $x_low)}
+}
+
+# SRAM inputs
+# On alternate rows port 0 faces away from the logic band, so nets into the macro run over it on
+# met4 and end on a gate that the macro's view declares at 0.06 um2. The flow's diodes did not
+# bring those nets under the antenna ratio. A buffer next to each such pin, in the strip outside
+# the macro, ends the long wire on a real gate that a diode can protect.
+proc buffer_sram_inputs {cell pins} {
+  set added 0
+  foreach pin $pins {
+    set name [string map {/ _ . _ [ _ ] {} \\ {}} [get_full_name $pin]]_buffer
+    buffer_beside $pin [list $pin] $cell $name
+    incr added
+  }
+  puts "SRAM input buffers added: $added"
+}
+
+# SRAM inputs whose driver lies beyond the macro, before routing
+proc sram_inputs_driven_across {} {
+  set found {}
+  foreach pin [get_pins -hierarchical -filter "direction == input" */u_sram/u_macro/*] {
+    if {![regexp {/(din|addr|wmask|csb|web)[01](\[|$)} [get_full_name $pin]]} continue
+    if {[driven_across $pin [[sta::sta_to_db_pin $pin] getInst]]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+# SRAM inputs that break the antenna rule on the routed database
+proc sram_inputs_over_antenna_ratio {} {
+  set file $::env(REPORTS_DIR)/repair_pins_antennas.rpt
+  check_antennas -report_file $file
+  set found {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+/u_sram/u_macro/\S+)} $line -> name]} {
+      lappend found [get_pins [string map {\\ {}} $name]]
+    }
+  }
+  close $channel
+  return [lsort -unique $found]
+}
