@@ -5,7 +5,7 @@ sapote-nfe design review
 The plan was reviewed twice against the requirements by reviewers who had
 no part in it. Each finding below comes with the case that fails, and the
 plan was fixed before the RTL. Findings R1 to R16 are from the first
-review and S1 to S6 from the second. D1 to D6 are the design's own
+review and S1 to S6 from the second. D1 to D7 are the design's own
 findings, made by the Murphi models and the bench runs. The
 architecture changes that D1 to D6 and S2 to S6 brought had their own
 independent review later (G1 to G5 and M1 to M5 below). F1 to F3 are from the review of the
@@ -248,6 +248,22 @@ the run that covers it passes.
        at which the gate's registered enable is high.
      - gating (reads, ``FFh`` and ``31h`` from closed gates), ``make
        gate-checks``
+   * - D7
+     - Found by the bench while catching mutants: a program that fails at
+       once (its ``80h`` came while an earlier program's requests still
+       waited for the request FIFO) and whose own confirm arrives while the
+       earlier program's commit is still queued loses the earlier program.
+       The decoder reloads the commit plane, tag, hold and fail flag on
+       every confirm, even one that sends nothing, so the queued commit
+       goes out with the failed program's plane. Die 0 never shows ready
+       and its row is not written.
+     - serious
+     - Open. The decoder must keep a queued commit's fields through a
+       confirm that sends no request. The RTL is not changed in this
+       release, because the closing layout was already running.
+     - none in the bench, which sends that confirm after the backlog has
+       drained; ``tests/cases/confirm_during_backlog.diff`` moves it into
+       the backlog and fails the program run on this RTL
    * - F1
      - With the SRAMs in two edge rows, the ``core_clk`` controller at its
        flops' centroid (x about 1,910 um) puts 4.1 mm of trunk between the

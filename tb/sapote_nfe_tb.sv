@@ -920,6 +920,10 @@ module sapote_nfe_tb;
     logic [63:0] entry;
     bit valid;
     int failed_at_once;
+    logic [23:0] held_row;
+    int columns [$];
+    int counts [$];
+    logic [31:0] staging_before [2][4];
     fast_timing();
     page_bytes = 4096;
     configure_core();
@@ -1079,6 +1083,96 @@ module sapote_nfe_tb;
       end
     end
     note($sformatf("%0d of 10 programs right after another failed at once", failed_at_once));
+
+    // A program whose 80h finds the one before still queued for the request FIFO fails at once.
+    // With W held, the third segment of a program on plane 2 waits for its window, and the five
+    // segments of a program on plane 0 fill the FIFO behind it, so that program's commit is still
+    // queued at the 80h on die 2. The failed program is confirmed only after W is released and
+    // the backlog has drained, and the commit on plane 0 must not take its plane.
+    held_row = make_row(1, 56, 0);
+    pair_row[0] = make_row(0, 56, 0);
+    pair_row[1] = make_row(2, 56, 0);
+    for (int page = 0; page < 2; page++) begin
+      for (int w = 0; w < 4; w++) staging_before[page][w] = dram.peek_word(dram.staging_address(4, page) + 40'(4 * w));
+    end
+    dram.hold_w = 1;
+    columns = '{0, 1200, 1300};
+    counts = '{512, 16, 4};
+    program_segments(1, held_row, columns, counts, 1900);
+    foreach (columns[k]) expect_program(1, held_row, columns[k], counts[k], 1900 + k);
+    columns = '{0, 100, 200, 300, 400};
+    counts = '{6, 6, 6, 6, 2};
+    program_segments(0, pair_row[0], columns, counts, 1910);
+    foreach (columns[k]) expect_program(0, pair_row[0], columns[k], counts[k], 1910 + k);
+    host.command(2, CMD_PROGRAM);
+    host.column_address(2, 16'h0);
+    host.row_address(2, pair_row[1]);
+    program_data(2, 8, 1920);
+    host.finish();
+    dram.hold_w = 0;
+    host.idle(2, 800);
+    host.command(2, CMD_PROGRAM_CONFIRM);
+    for (int die = 0; die < 2; die++) begin
+      wait_array_ready(die);
+      if (last_status[STATUS_FAIL]) fail($sformatf("program on die %0d with its requests held in the request FIFO: status %h", die, last_status));
+    end
+    check_row_done(1, held_row, "program whose segment waited for its window");
+    check_row_done(0, pair_row[0], "program whose commit waited for the request FIFO");
+    wait_array_ready(2);
+    if (!last_status[STATUS_FAIL]) fail($sformatf("program started behind a full request FIFO: status %h without FAIL", last_status));
+    for (int page = 0; page < 2; page++) begin
+      for (int w = 0; w < 4; w++) begin
+        if (dram.peek_word(dram.staging_address(4, page) + 40'(4 * w)) != staging_before[page][w]) begin
+          fail($sformatf("program started behind a full request FIFO: word %0d of staging page %0d of plane 4 written", w, page));
+        end
+      end
+    end
+    compare_dram("program started behind a full request FIFO");
+    log_drain();
+
+    // The same backlog met by a sixth segment, whose 85h finds the fifth still waiting for the
+    // FIFO. That program may fail or complete, and a program after it must run normally.
+    held_row = make_row(1, 57, 0);
+    row = make_row(0, 58, 0);
+    dram.hold_w = 1;
+    columns = '{0, 1200, 1300};
+    counts = '{512, 16, 4};
+    program_segments(1, held_row, columns, counts, 1930);
+    foreach (columns[k]) expect_program(1, held_row, columns[k], counts[k], 1930 + k);
+    columns = '{0, 100, 200, 300, 400, 500};
+    counts = '{6, 6, 6, 6, 2, 8};
+    program_segments(0, row, columns, counts, 1940);
+    host.finish();
+    dram.hold_w = 0;
+    wait_array_ready(1);
+    if (last_status[STATUS_FAIL]) fail($sformatf("program whose segment waited for its window, second time: status %h", last_status));
+    check_row_done(1, held_row, "program whose segment waited for its window, second time");
+    wait_array_ready(0);
+    if (!last_status[STATUS_FAIL]) begin
+      foreach (columns[k]) expect_program(0, row, columns[k], counts[k], 1940 + k);
+    end
+    check_row_done(0, row, "program with an 85h behind a full request FIFO");
+    program_page(3, make_row(3, 57, 0), 0, 8, 1950, CMD_PROGRAM_CONFIRM);
+    wait_array_ready(3);
+    if (last_status[STATUS_FAIL]) fail($sformatf("program after an 85h behind a full request FIFO: status %h", last_status));
+    compare_dram("program after an 85h behind a full request FIFO");
+    log_drain();
+
+    // Copy writes answered long after a short tPROG hold the program busy until the last one
+    dram.write_latency = 1000;
+    for (int plane_bit = 0; plane_bit < 2; plane_bit++) begin
+      for (int die = 0; die < 4; die++) begin
+        program_page(die, make_row(die, 60 + plane_bit, 0), 0, 64, 1960 + 2 * die + plane_bit, CMD_PROGRAM_CONFIRM);
+      end
+      for (int die = 0; die < 4; die++) begin
+        row = make_row(die, 60 + plane_bit, 0);
+        wait_array_ready(die);
+        if (last_status[STATUS_FAIL]) fail($sformatf("program with late write responses on die %0d row %h: status %h", die, row, last_status));
+        check_row_done(die, row, "program with late write responses");
+      end
+    end
+    dram.write_latency = 8;
+    log_drain();
 
     // Two programs per plane complete with their write responses back to back
     dram.hold_b = 1;
@@ -2499,6 +2593,11 @@ module sapote_nfe_tb;
     apb.read_check(REG_RATE_BASE + 12'h044, 32'h03FF_FFFF);
     apb.write(REG_RATE_BASE + 12'h044, 32'h0);
 
+    // Rate table, each entry its own value
+    for (int k = 0; k < 32; k++) apb.write(REG_RATE_BASE + 12'(4 * k), 32'h0155_0000 + 32'(k * 32'h1111));
+    for (int k = 0; k < 32; k++) apb.read_check(REG_RATE_BASE + 12'(4 * k), 32'h0155_0000 + 32'(k * 32'h1111));
+    for (int k = 0; k < 32; k++) apb.write(REG_RATE_BASE + 12'(4 * k), 32'h0);
+
     // Unmapped addresses
     apb.expect_error(0, 12'h024);
     apb.expect_error(0, 12'h180);
@@ -2783,6 +2882,7 @@ module sapote_nfe_tb;
   endtask
 
   task automatic set_feature(input int ce, input logic [7:0] feature, input logic [7:0] parameter_byte);
+    longint low_cycle;
     host.command(ce, CMD_SET_FEATURES);
     host.address(ce, feature);
     host.idle(ce, T_ADL_CYCLES - 1);
@@ -2793,7 +2893,9 @@ module sapote_nfe_tb;
     host.finish();
     for (int waited = 0; waited < T_WB_CYCLES && phy_rb_n[ce]; waited++) @(negedge nand_clk);
     if (phy_rb_n[ce]) fail("R/B# did not fall after set features");
+    low_cycle = host.cycle;
     wait_rb_high(ce, 2 * t_feat + 100);
+    if (host.cycle - low_cycle < t_feat) fail($sformatf("set features on CE %0d: busy for %0d cycles", ce, host.cycle - low_cycle));
     if (feature == FEATURE_READ_RETRY) retry_offset[ce] = parameter_byte[2:0];
   endtask
 
