@@ -6,6 +6,11 @@ read_db $::env(RESULTS_DIR)/$::eco_input
 set ::block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The flow's stages set the platform's unusable cells, and a session of our own must too.
+# Without it, repair chose probec_p_8, whose met5 probe pad left the final report's supply
+# check (PSM-0069) with an unconnected instance.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Parasitics of both corners, as sign-off extracts them
 # The files come from NFE_REPAIR_SPEF_SLOW and _FAST when those are set, else from the
 # extraction that eco_report.tcl writes. Nets that this stage creates are estimated by the
