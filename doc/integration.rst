@@ -11,8 +11,9 @@ clocking, resets and floorplan in the specification. These notes say what
 the chip needs to know to place, power, clock, test and time the block.
 
 Figures that come from a layout are collected in the table of layout
-figures at the end, each with the run that made it. They come from the
-second full pass until the closing run replaces them. Everything else
+figures at the end, each with the run that made it. Most still come from
+the second full pass, and the third full pass (the closing run of release
+1.0) has replaced those it had measured when these notes were written. Everything else
 here is a property of the design and does not move with a new run.
 
 Outline and pins
@@ -391,9 +392,10 @@ Layout figures
 ==============
 
 These figures change with every run. Each names the run that made it. "2nd
-pass" is the second full pass (its run record and the runs table), and
-"hand-off, 2nd pass" is ``make handoff`` on the same final database. They
-must be replaced by those of the closing run.
+pass" is the second full pass (its run record and the runs table),
+"hand-off, 2nd pass" is ``make handoff`` on the same final database, and
+"3rd pass" is the closing run of release 1.0. The rows of the second pass
+are from another layout and must be refreshed from the third.
 
 .. list-table::
    :header-rows: 1
@@ -445,8 +447,9 @@ must be replaced by those of the closing run.
        0.79 ns
      - 2nd pass, sign-off clocks
    * - Insertion and skew port to flop, ss (specification: 3.5 and 0.6 ns)
-     - ``core_clk`` 5.47 and 1.76 ns, ``nand_clk`` 4.57 and 1.68 ns
-     - 2nd pass, ``make clock-figures``
+     - ``core_clk`` 4.38 and 1.65 ns, ``nand_clk`` 3.63 and 1.07 ns (ff:
+       1.68 and 0.64 ns, 1.38 and 0.42 ns)
+     - 3rd pass, ``make clock-figures``
    * - Worst slack, func at ss (setup) and ff (hold)
      - +0.080 and +0.092 ns
      - 2nd pass, sign-off slack

@@ -2,10 +2,11 @@
 sapote-nfe release
 ====================
 
-This release hands the ``sapote_nfe`` block to chip integration as one
-set of views, all written from the final database of the closing run. The
-integration notes explain how the chip uses them. Fields marked
-*(closing run)* are filled in from that run and from nothing else.
+Release 1.0 hands the ``sapote_nfe`` block to chip integration as one set
+of views, all written by ``make handoff`` from the final database of the
+closing run, the third full pass. The integration notes explain how the
+chip uses them. Their layout figures are still those of the second pass,
+each naming its run, and must be refreshed from the third.
 
 Release
 =======
@@ -17,13 +18,19 @@ Release
    * - Item
      - Value
    * - Commit
-     - *(closing run)*
+     - The commit that carries this file. Its RTL, constraints and flow are
+       those of ``f9ab1b2`` and ``501f1f8``, from which the run below built
+       the layout.
    * - Run
-     - *(closing run)*: the clean ``make signoff`` and its database
+     - The third full pass: ``make signoff`` in a clean clone, described
+       with its two restarts in the runs record of that pass
    * - Sign-off verdict
-     - *(closing run)*
+     - Not signed off. The whole run and the run with the release bars had
+       not finished when this file was written; the checks that had
+       finished are in the runs record.
    * - Open items
-     - *(closing run)*: the rows of ``signoff/pending`` at that commit
+     - The rows of ``signoff/pending`` at this commit, and the open list of
+       the README
 
 Views
 =====
@@ -75,25 +82,29 @@ What was run
    * - Check
      - Result
      - Figure or log
-   * - ``signoff run signoff/sapote_nfe.toml``
-     - *(closing run)*
-     - *(closing run)*
-   * - ``make scan-shift``, ``make occ-netlist``, ``make xcheck``,
-       ``make gate-checks``
-     - *(closing run)*
-     - *(closing run)*
+   * - ``signoff run signoff/sapote_nfe.toml --record``
+     - not finished
+     - 9 checks passed and antenna open (5 nets) when this file was written
+   * - ``signoff run signoff/sapote_nfe.toml --release``
+     - not finished
+     - started on the same GDS
+   * - ``make scan-shift``, ``make occ-netlist``, ``make gate-checks``,
+       ``make occ-sim`` and their cases
+     - PASS
+     - runs record of the third pass
+   * - ``make xcheck`` and its case
+     - FAIL in the run, PASS after the fix
+     - Icarus could not compile the staging RTL; Yosys now elaborates it
+       first
    * - ``make clock-figures``
-     - *(closing run)*
-     - *(closing run)*
+     - FAIL
+     - ``core_clk`` 4.38 / 1.65 ns, ``nand_clk`` 3.63 / 1.07 ns at ss
    * - ``make idle-power``
-     - *(closing run)*
-     - *(closing run)*
-   * - ``make handoff``
-     - *(closing run)*
-     - *(closing run)*
-   * - ``make handoff-case``
-     - *(closing run)*
-     - *(closing run)*
+     - not finished
+     - 
+   * - ``make handoff``, ``make handoff-case``
+     - not finished
+     - the views were read back on the second pass's layout only
 
 What was not run
 ================
@@ -102,4 +113,4 @@ What was not run
   LVS with the hand-off netlist. Both belong to the chip.
 * Any SRAM characterisation beyond the typical view. Every figure that
   rests on it is marked as an estimate in the integration notes.
-* *(closing run)*: whatever else that run left out.
+* The checks marked not finished above.

@@ -139,3 +139,33 @@ without the SRAMs (2,276,308 um2 for eight).
      - 0 (routing, DRC and LVS pass)
      - 1,100,080
      - ``second_full_pass.rst``
+   * - clock-tree-third
+     - ``ed5724b`` (second pass placement, flow ``d925642``)
+     - tree stage, 17 trials on placement parasitics
+     - +0.523 after the tree (placement parasitics)
+     - 0.000
+     - +0.150
+     - not routed
+     - not routed
+     - n/a
+     - ``clock_tree_third.rst``
+   * - repair-stage-trial
+     - ``ed5724b`` (second pass routed database, flow ``f9ab1b2``)
+     - repair stage on the routed database, no GDS
+     - +0.165 (func and capture, ss); shift +4.483
+     - 0.000
+     - +0.061 (capture, ff)
+     - 0
+     - 0 after the reroute; 4 antenna nets
+     - n/a
+     - ``repair_stage.rst``
+   * - full-3
+     - ``a67fe51`` (flow ``501f1f8``)
+     - GDS, whole sign-off run and the release bars
+     - @@FULL3_WNS@@
+     - @@FULL3_TNS@@
+     - @@FULL3_HOLD@@
+     - 0
+     - @@FULL3_DRC@@
+     - @@FULL3_AREA@@
+     - ``third_full_pass.rst``
