@@ -160,12 +160,12 @@ without the SRAMs (2,276,308 um2 for eight).
      - n/a
      - ``repair_stage.rst``
    * - full-3
-     - ``a67fe51`` (flow ``501f1f8``)
+     - ``a67fe51`` (flow ``f9ab1b2``, repair stage ``501f1f8``)
      - GDS, whole sign-off run and the release bars
-     - @@FULL3_WNS@@
-     - @@FULL3_TNS@@
-     - @@FULL3_HOLD@@
+     - +0.075 (func and capture, ss, the repair stage's report); sign-off's slack not finished
+     - 0.000 (repair stage)
+     - +0.059 (capture, ff, repair stage)
      - 0
-     - @@FULL3_DRC@@
-     - @@FULL3_AREA@@
+     - 0 routing violations; sign-off DRC and LVS not finished
+     - 3,637,945 with the SRAMs after routing (56% of the core)
      - ``third_full_pass.rst``
