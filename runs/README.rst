@@ -167,5 +167,5 @@ without the SRAMs (2,276,308 um2 for eight).
      - +0.059 (capture, ff, repair stage)
      - 0
      - 0 routing violations; sign-off DRC and LVS not finished
-     - 3,637,945 with the SRAMs after routing (56% of the core)
+     - 1,361,637 after routing (3,637,945 with the SRAMs)
      - ``third_full_pass.rst``
