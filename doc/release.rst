@@ -100,8 +100,8 @@ What was run
      - FAIL
      - ``core_clk`` 4.38 / 1.65 ns, ``nand_clk`` 3.63 / 1.07 ns at ss
    * - ``make idle-power``
-     - not finished
-     - 
+     - FAIL
+     - 17.3% against 14%
    * - ``make handoff``, ``make handoff-case``
      - not finished
      - the views were read back on the second pass's layout only

@@ -150,7 +150,12 @@ Own checks
    * - floorplan check
      - PASS on the pass's placement (the clone's ``3_place.def``), run by
        hand beside the sequence, whose own step had not come up
-   * - hand-off views, idle power
+   * - idle power
+     - FAIL: 17.3% (8.278 mW idle against 47.900 mW, tt), run by hand on
+       the pass's final netlist with the sequence's command; the free
+       branches' trees 5.521 mW and the ungated free-branch registers
+       1.673 mW of the idle figure
+   * - hand-off views
      - not finished when the README's commit was made
 
 
@@ -158,7 +163,7 @@ Not run or not judged
 ---------------------
 
 * The sign-off checks listed above as not finished, and the release run.
-* Idle power and the hand-off views on this layout.
+* The hand-off views on this layout.
 * No clock-tree trial was routed before this pass; the tree's figures at
   the tree stage came from placement parasitics.
 

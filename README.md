@@ -41,7 +41,7 @@ their verdicts, and the rest are marked as not finished.
 | clock insertion, core_clk and nand_clk, port to flop | at most 3.5 ns | 4.38 and 3.63 ns at ss, 1.68 and 1.38 ns at ff | `make clock-figures` (FAIL) |
 | clock skew, core_clk and nand_clk, port to flop | at most 0.6 ns | 1.65 and 1.07 ns at ss, 0.64 and 0.42 ns at ff | `make clock-figures` (FAIL) |
 | clock-tree slew | at most 0.5 ns | 0.73 ns at ss at one first-level core_clk node | `make clock-figures` |
-| idle standard-cell power against full load | at most 14% | not finished in this run | `make idle-power` |
+| idle standard-cell power against full load | at most 14% | 17.3% (8.278 mW idle against 47.900 mW, tt, with the SPEF); two thirds of the idle figure is the free branches' clock trees | `make idle-power` (FAIL), run by hand on the pass's netlist beside the sequence |
 | clock controller pulses per capture request, none in shift | exactly 2, 0 | 2 and 0 in RTL and on the final netlist (OCC PASS) | `make occ-sim`, `make occ-netlist` |
 | scan shift through eight chains | every chain | SCAN PASS on the final netlist, resets held through shift and capture, and the case with a reset pulse fails as it must | `make scan-shift` |
 | outline | die at most 6,650,000 um2 | 3153.115 x 2108.85 um, 6,649,450 um2; starting utilization 47.16% | `make floorplan-check` on the pass's placement |
@@ -64,8 +64,10 @@ and on the netlist, the root clock gate checks and their failing cases
 pass; clock figures fail with the figures above. The four-state reset check
 and its case failed there because Icarus could not compile the staging
 RTL; with the RTL elaborated by Yosys first (`scripts/xcheck.sh`), both
-pass on the same RTL. The floorplan check, the hand-off views and idle
-power had not run when this commit was made.
+pass on the same RTL. The floorplan check passes. Idle power fails
+(run by hand on the pass's final netlist, the same command as the
+sequence's step). The hand-off views had not been written when this commit
+was made.
 
 ## What is closed and what is open
 
@@ -104,8 +106,11 @@ it (our own scripts under keys without a colon):
   finished when this commit was made, so slack, clocks, electrical, power,
   IR drop, DRC and LVS of this layout are not yet judged. The second pass's
   figures for them (`runs/second_full_pass.rst`) are from another layout.
-* Idle power was not measured on this layout; the second pass gave 17.2%
-  against 14%, 70% of it in the free branches' clock trees.
+* Idle power: 17.3% against 14% (8.278 mW idle, 47.900 mW under the
+  workload, tt). The free branches' trees take 5.5 mW of the idle figure
+  and the 501 free-branch registers clocked on every edge 1.7 mW. Gating
+  the free branches' subtrees near their roots, or moving their ungated
+  registers behind load-enable gates, is the fix; neither is built.
 * Design review D7: a confirm of a program that failed at once, arriving
   while an earlier program's commit is still queued, loses that commit.
   Found by the bench, not fixed in this release (the closing layout was
