@@ -155,15 +155,23 @@ Own checks
        the pass's final netlist with the sequence's command; the free
        branches' trees 5.521 mW and the ungated free-branch registers
        1.673 mW of the idle figure
-   * - hand-off views
-     - not finished when the README's commit was made
+   * - hand-off views and their case
+     - FAIL: the GDS's bounding box is 0.065 um wider than the outline,
+       and the shift SDC check found 323 drivers without parasitics in the
+       hand-off SPEF. A count on the final database shows 323 signal nets
+       with no wires, all driven by cells that the repair stage added
+       (for example ``hold79497``, a ``dlygate4sd3_1`` of the shift
+       session, and the SRAM read-data buffers of the func session). The
+       stage's routing session did not route them, and its router reported
+       no violation
 
 
 Not run or not judged
 ---------------------
 
 * The sign-off checks listed above as not finished, and the release run.
-* The hand-off views on this layout.
+* The repair stage left 323 nets unrouted (above), so this layout cannot
+  pass routing or LVS, and its timing figures estimate those nets.
 * No clock-tree trial was routed before this pass; the tree's figures at
   the tree stage came from placement parasitics.
 

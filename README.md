@@ -35,7 +35,7 @@ their verdicts, and the rest are marked as not finished.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup and hold, func, shift and capture at ss and ff | no negative slack | the repair stage's own report after the reroute: setup +0.075 ns (func, capture) and +5.725 ns (shift) at ss, hold +0.059 ns (capture) at ff; sign-off's slack check not finished | `make repair` report |
+| setup and hold, func, shift and capture at ss and ff | no negative slack | the repair stage's own report after the reroute: setup +0.075 ns (func, capture) and +5.725 ns (shift) at ss, hold +0.059 ns (capture) at ff, with the 323 unrouted nets below estimated; sign-off's slack check not finished | `make repair` report |
 | status byte after the last command or address cycle | at most 5 nand_clk cycles | 4 | sign-off bench (PASS, 18 of 18) |
 | data-out across two-plane cache reads | at least 1000 words per 1000 nand_clk cycles | 1000 | sign-off bench |
 | clock insertion, core_clk and nand_clk, port to flop | at most 3.5 ns | 4.38 and 3.63 ns at ss, 1.68 and 1.38 ns at ff | `make clock-figures` (FAIL) |
@@ -47,7 +47,7 @@ their verdicts, and the rest are marked as not finished.
 | outline | die at most 6,650,000 um2 | 3153.115 x 2108.85 um, 6,649,450 um2; starting utilization 47.16% | `make floorplan-check` on the pass's placement |
 | antennas | no violation | 5 nets (90 after the repair stage's reroute, 32 after one round) | sign-off antenna (OPEN) |
 | cells | ceiling 108,000, buffers and ties aside | 101,033 in synthesis without them (105,910 with them) | flow synthesis |
-| routing | no violation | 0 after the repair stage's reroute and both antenna rounds | detailed router |
+| routing | no violation, every net routed | the router reported 0 violations after the repair stage's reroute, but 323 nets of cells that the stage added (hold, slew and SRAM pin buffers) were left without wires | `make handoff` read-back, and a net count on the final database |
 
 Sign-off had passed design (14 of 14), size, structure, bench (18 of 18),
 equiv, crossings (11 of 11, with the corrected configuration), coverage
@@ -92,6 +92,22 @@ frozen again at `a67fe51`.
 
 Open, each with its figure in `signoff/pending` where sign-off measured
 it (our own scripts under keys without a colon):
+
+* **The final layout has 323 unrouted nets.** The repair stage's routing
+  session rerouted the nets of the cells it listed as changed, but the
+  nets of the buffers that its mode sessions added (hold and slew buffers,
+  SRAM read-data buffers) got no wires, and the router then reported no
+  violation. `make handoff` found them when it read the SPEF back (its
+  shift SDC check: 323 drivers without parasitics), and a count on the
+  final database confirmed it. The trial of the stage on the second pass
+  had not run sign-off's routing or LVS checks, so this was not seen
+  before. The stage must route every net without wires and fail when one
+  is left; that fix is not built. Sign-off's routing and LVS checks of
+  this pass had not finished when this commit was made, and will fail on
+  these nets.
+* `make handoff` also failed its GDS read-back: the GDS's bounding box is
+  3153.18 um wide against the 3153.115 um outline, so a shape stands
+  0.065 um past the east edge. Not yet traced.
 
 * Clock trees, after the third structure (`runs/clock_tree_third.rst`):
   core_clk 4.38 ns of insertion and 1.65 ns of skew at ss, nand_clk 3.63
