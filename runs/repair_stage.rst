@@ -354,3 +354,18 @@ What was not run
   ``routing``, ``placement``, ``drc``, ``lvs``, ``equiv`` and the netlist
   simulations (scan shift included) were not run on it, since the stage
   writes no netlist until ``make finish``.
+
+Unrouted nets found in the third full pass
+------------------------------------------
+
+The trial above did not run sign-off's routing or LVS checks on the
+repaired database. In the third full pass, ``make handoff`` found 323
+drivers without parasitics in the SPEF of the final layout, and a count on
+the final database found 323 signal nets with no wires, every one driven by
+a cell that the stage had added in a mode session (hold buffers, slew
+buffers and SRAM read-data buffers). The routing session marks the cells in
+its list of changed cells by setting them down where they stand, which
+reroutes nets that global routing already knew, but nets created in an
+earlier session had no guides and were not routed, and detailed routing
+reported no violation. The stage must route every net that has no wires
+and fail if one is left. That is not built yet.
