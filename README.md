@@ -10,7 +10,9 @@ the fill path at rates set per page type and read-retry offset. The block
 is one flat level, `sapote_nfe`, in sky130hd at 80 MHz (ss, 1.60 V, 100 C),
 built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-This is release 1.0 (`doc/release.rst`). The design is **not signed off**.
+Release 1.0 is prepared (`doc/release.rst`), but its closing run had not
+finished its sign-off when this commit was made and its layout has 323
+unrouted nets, so it is not released. The design is **not signed off**.
 
 ![Routed layout of sapote_nfe, third full pass](doc/images/layout.png)
 
