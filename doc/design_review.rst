@@ -253,17 +253,18 @@ the run that covers it passes.
        once (its ``80h`` came while an earlier program's requests still
        waited for the request FIFO) and whose own confirm arrives while the
        earlier program's commit is still queued loses the earlier program.
-       The decoder reloads the commit plane, tag, hold and fail flag on
+       The decoder reloaded the commit plane, tag, hold and fail flag on
        every confirm, even one that sends nothing, so the queued commit
-       goes out with the failed program's plane. Die 0 never shows ready
-       and its row is not written.
+       went out with the failed program's plane. Die 0 never showed ready
+       and its row was not written.
      - serious
-     - Open. The decoder must keep a queued commit's fields through a
-       confirm that sends no request. The RTL is not changed in this
-       release, because the closing layout was already running.
-     - none in the bench, which sends that confirm after the backlog has
-       drained; ``tests/cases/confirm_during_backlog.diff`` moves it into
-       the backlog and fails the program run on this RTL
+     - Closed. The decoder loads a commit's fields only at a confirm that
+       sends a commit, so a confirm that sends nothing leaves a queued
+       commit as it was.
+     - bench run ``program``, case "D7: the same backlog, with the failed
+       program's confirm sent while the commit on plane 0 still waits":
+       fails on the RTL before the fix (die 0 row not written, status
+       never ready) and passes after it
    * - F1
      - With the SRAMs in two edge rows, the ``core_clk`` controller at its
        flops' centroid (x about 1,910 um) puts 4.1 mm of trunk between the

@@ -1240,7 +1240,10 @@ module nfe_cmd_decoder
       segment_first <= do_program_start;
       segment_col_word <= column_now[15:2];
     end
-    if (do_commit) begin
+    // Only a confirm that sends a commit loads its fields. A confirm of a program that failed
+    // at once sends nothing, and must leave a commit that still waits for the request FIFO as
+    // it was (design review D7).
+    if (do_commit && program_sends) begin
       commit_plane <= program_plane;
       commit_tag <= program_tag;
       commit_hold <= commit_queued;

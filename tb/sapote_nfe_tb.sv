@@ -1130,6 +1130,49 @@ module sapote_nfe_tb;
     compare_dram("program started behind a full request FIFO");
     log_drain();
 
+    // D7: the same backlog, with the failed program's confirm sent while the commit on plane 0
+    // still waits for the request FIFO. That confirm sends nothing, and the queued commit must go
+    // out with its own plane, tag and flags.
+    held_row = make_row(1, 46, 0);
+    pair_row[0] = make_row(0, 46, 0);
+    pair_row[1] = make_row(2, 46, 0);
+    for (int page = 0; page < 2; page++) begin
+      for (int w = 0; w < 4; w++) staging_before[page][w] = dram.peek_word(dram.staging_address(4, page) + 40'(4 * w));
+    end
+    dram.hold_w = 1;
+    columns = '{0, 1200, 1300};
+    counts = '{512, 16, 4};
+    program_segments(1, held_row, columns, counts, 1980);
+    foreach (columns[k]) expect_program(1, held_row, columns[k], counts[k], 1980 + k);
+    columns = '{0, 100, 200, 300, 400};
+    counts = '{6, 6, 6, 6, 2};
+    program_segments(0, pair_row[0], columns, counts, 1985);
+    foreach (columns[k]) expect_program(0, pair_row[0], columns[k], counts[k], 1985 + k);
+    host.command(2, CMD_PROGRAM);
+    host.column_address(2, 16'h0);
+    host.row_address(2, pair_row[1]);
+    program_data(2, 8, 1995);
+    host.command(2, CMD_PROGRAM_CONFIRM);
+    host.finish();
+    dram.hold_w = 0;
+    for (int die = 0; die < 2; die++) begin
+      wait_array_ready(die);
+      if (last_status[STATUS_FAIL]) fail($sformatf("program on die %0d whose commit was queued at a failed program's confirm: status %h", die, last_status));
+    end
+    check_row_done(1, held_row, "program whose segment waited for its window, confirm in the backlog");
+    check_row_done(0, pair_row[0], "program whose commit was queued at a failed program's confirm");
+    wait_array_ready(2);
+    if (!last_status[STATUS_FAIL]) fail($sformatf("program confirmed in the backlog: status %h without FAIL", last_status));
+    for (int page = 0; page < 2; page++) begin
+      for (int w = 0; w < 4; w++) begin
+        if (dram.peek_word(dram.staging_address(4, page) + 40'(4 * w)) != staging_before[page][w]) begin
+          fail($sformatf("program confirmed in the backlog: word %0d of staging page %0d of plane 4 written", w, page));
+        end
+      end
+    end
+    compare_dram("program confirmed in the backlog");
+    log_drain();
+
     // The same backlog met by a sixth segment, whose 85h finds the fifth still waiting for the
     // FIFO. That program may fail or complete, and a program after it must run normally.
     held_row = make_row(1, 57, 0);

@@ -129,11 +129,10 @@ it (our own scripts under keys without a colon):
   and the 501 free-branch registers clocked on every edge 1.7 mW. Gating
   the free branches' subtrees near their roots, or moving their ungated
   registers behind load-enable gates, is the fix; neither is built.
-* Design review D7: a confirm of a program that failed at once, arriving
-  while an earlier program's commit is still queued, loses that commit.
-  Found by the bench, not fixed in this release (the closing layout was
-  already running); `tests/cases/confirm_during_backlog.diff` is its
-  failing bench variant.
+* Design review D7 (a confirm of a program that failed at once, arriving
+  while an earlier program's commit is still queued, lost that commit) is
+  fixed in the RTL, with a bench case that fails without the fix. The
+  third full pass's layout was built from the RTL before the fix.
 * G2 (a cut erase's late acknowledgement) and G3 (other planes' beats ahead
   of a refetch) have no bench run yet, and G4 is covered only by the busy
   rule's cases. The move to one segment list per window and four job slots
