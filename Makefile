@@ -12,6 +12,7 @@ help:
 	@echo "make place            ORFS through detailed placement"
 	@echo "make finish           ORFS through routing, the repair stage in every mode, and the GDS"
 	@echo "make repair           the repair stage on the routed database (func, shift, capture)"
+	@echo "make routed-check     every signal net of the final layout has wires (routed-check-case: one taken off)"
 	@echo "make signoff          the GDS from a clean build, the full sign-off run and our own checks"
 	@echo "make handoff          GDS, LEF, Liberty per mode and corner, netlists, SPEF per corner and SDC per mode in build/handoff, each read back"
 	@echo "make handoff-case     damaged copies of the views, which the read-back must reject"

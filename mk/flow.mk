@@ -9,7 +9,7 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/sky130hd/sapote_nfe/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) NUM_PLANES=$(NUM_PLANES)
 
-.PHONY: macros synth floorplan place cts route repair finish flow-ci flow-report flow-check floorplan-check floorplan-check-case cts-trial early clean-flow
+.PHONY: macros synth floorplan place cts route repair finish routed-check routed-check-case flow-ci flow-report flow-check floorplan-check floorplan-check-case cts-trial early clean-flow
 
 PLATFORM_LEFS := $(addprefix $(FLOW_HOME)/platforms/sky130hd/lef/,sky130_fd_sc_hd.tlef sky130_fd_sc_hd_merged.lef)
 SRAM_VIEWS := $(FLOW_WORK)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -106,6 +106,22 @@ $(FLOW_REPORTS)/5_4_repair_figures.txt: $(FLOW_RESULTS)/5_4_repair.odb
 repair: route $(FLOW_REPORTS)/5_4_repair_figures.txt
 
 # The repaired database takes the place of the fill step's input
+# The finished layout must have a wire on every signal net with two or more pins.
 finish: repair
 	cp $(FLOW_RESULTS)/5_4_repair.odb $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed
+	$(MAKE) --no-print-directory routed-check
+
+# Signal nets without wires in the final database, and the same check with one net's wire
+# taken off, which it must reject
+ROUTED_CHECK = NFE_FLOW_DIR=$(CURDIR)/flow NFE_ROUTED_ODB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_init \
+	-threads $(FLOW_CORES) $(CURDIR)/flow/scripts/check_routed.tcl
+
+routed-check:
+	NFE_ROUTED_REPORT=$(FLOW_REPORTS)/6_unrouted.txt $(ROUTED_CHECK)
+
+routed-check-case:
+	NFE_ROUTED_CASE=1 NFE_ROUTED_REPORT=$(FLOW_REPORTS)/6_unrouted_case.txt $(ROUTED_CHECK) \
+		> $(FLOW_REPORTS)/6_unrouted_case.log 2>&1 || true
+	cat $(FLOW_REPORTS)/6_unrouted_case.log
+	grep -q '^ROUTED FAIL: 1 signal nets' $(FLOW_REPORTS)/6_unrouted_case.log

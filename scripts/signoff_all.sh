@@ -36,6 +36,11 @@ echo "== signoff_release: signoff run signoff/sapote_nfe.toml --release (in the 
 signoff run signoff/sapote_nfe.toml --release -j 3 --out build/signoff_release > "$logs/signoff_release.log" 2>&1 &
 release_pid=$!
 
+# Every signal net routed (make finish has run the check once; the case shows it rejecting a net
+# without wires)
+step routed make routed-check
+step routed_case make routed-check-case
+
 # Scan, resets and clock controllers
 step scan_shift make scan-shift
 step scan_shift_case make scan-shift-case

@@ -5,22 +5,40 @@ source $::env(NFE_FLOW_DIR)/scripts/eco_common.tcl
 set ::nfe_repair_stage 1
 source $::env(NFE_FLOW_DIR)/scripts/global_route_hooks.tcl
 
-# Nets to reroute
-# Incremental global routing reroutes the nets whose cells changed after it started. The
-# changed cells are set down again where they stand, which marks their nets.
-global_route -start_incremental -allow_congestion
-set changed 0
-set list_file [open $::env(RESULTS_DIR)/5_4_repair_changed.txt]
-foreach name [lsort -unique [split [string trim [read $list_file]] \n]] {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} continue
-  lassign [$inst getLocation] x y
-  $inst setLocation $x $y
-  incr changed
+source $::env(NFE_FLOW_DIR)/scripts/routed_nets.tcl
+
+# Nets to route
+# Every signal net with two or more pins and no wire: the nets whose wires the mode sessions
+# destroyed and the nets that they created. Incremental global routing reroutes only the nets
+# whose pins differ at its end from those it read at its start, and a net created in an earlier
+# session has no guide at all, so setting cells down where they stand routed nothing new (323
+# nets were left without wires in the third full pass). One pin of each such net is therefore
+# taken off before the start and put back after it.
+set unrouted [unrouted_signal_nets $::block]
+set held {}
+foreach net $unrouted {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm eq ""} {
+    error "net [$net getName] has no wire and no cell pin to reconnect"
+  }
+  $iterm disconnect
+  lappend held $iterm $net
 }
-close $list_file
-puts "Cells whose nets are rerouted: $changed"
+global_route -start_incremental -allow_congestion
+foreach {iterm net} $held {
+  $iterm connect $net
+}
+puts "Nets to route: [llength $unrouted]"
 global_route -end_incremental -allow_congestion
+set unguided 0
+foreach net $unrouted {
+  if {[llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  error "$unguided of [llength $unrouted] nets to route have no global route"
+}
 
 # Detailed routing, then antennas for up to two rounds
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -verbose 1]
@@ -40,6 +58,14 @@ global_connect
 if {[catch {check_placement -verbose} message]} {
   puts "check_placement: $message"
 }
+
+# Every net must have its wires now
+set unrouted_file $::env(REPORTS_DIR)/5_4_repair_unrouted.txt
+set left [report_unrouted_nets $::block $unrouted_file]
+if {$left > 0} {
+  error "$left signal nets have no wire after the reroute, listed in $unrouted_file"
+}
+puts "Signal nets without wires after the reroute: 0"
 
 write_db $::env(RESULTS_DIR)/5_4_repair.odb
 puts [format "Repair routing took %.1f minutes" [expr {([clock seconds] - $start_time) / 60.0}]]

@@ -75,3 +75,28 @@ if {![info exists ::nfe_repair_stage]} {
     detailed_placement
   }
 }
+
+# Routing keep-out along the die edge on met4 and met5
+# The detailed router may end a met5 wire on a via whose centre lies less than half the wire's
+# width (0.8 um) inside the die edge: in the third full pass a wire of axi_araddr[5] ended
+# 0.735 um from the east edge and its end reached 0.065 um past the outline. Obstructions in
+# a 0.5 um strip along each edge keep met4 and met5 signal wires a spacing clear of it. Signal
+# pins are on met2 and met3, and the supply pins at the met5 strap ends are special wires, which
+# the obstructions do not touch. Made once, at the first global route.
+if {![info exists ::nfe_repair_stage]} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set strip [expr {int(0.5 * [$block getDbUnitsPerMicron])}]
+  set x0 [$die xMin]
+  set y0 [$die yMin]
+  set x1 [$die xMax]
+  set y1 [$die yMax]
+  foreach name {met4 met5} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    odb::dbObstruction_create $block $layer $x0 $y0 [expr {$x0 + $strip}] $y1
+    odb::dbObstruction_create $block $layer [expr {$x1 - $strip}] $y0 $x1 $y1
+    odb::dbObstruction_create $block $layer $x0 $y0 $x1 [expr {$y0 + $strip}]
+    odb::dbObstruction_create $block $layer $x0 [expr {$y1 - $strip}] $x1 $y1
+  }
+  puts "Routing obstructions on met4 and met5 within 0.5 um of the die edge"
+}
