@@ -355,7 +355,12 @@ the run that covers it passes.
      - A cut erase drops its pending state and latched acknowledgement and
        logs a second ``ERASE`` entry with Fail set, and software must not
        acknowledge it. The acknowledgement still carries no identity.
-     - none yet
+     - misc, case G2: erases cut during ``tBERS`` after an early
+       acknowledgement, after ``tBERS`` and with none each log the second
+       entry, and the next erase waits for its own acknowledgement. A
+       stray acknowledgement of the cut erase is ignored with no erase
+       pending and is taken by a running next erase, which ends with
+       ``tBERS``.
    * - G3
      - A two-plane cache read streams plane 0 while plane 1 fills. One
        16-beat burst of plane 1 already on R ahead of a refetch adds about
@@ -366,9 +371,16 @@ the run that covers it passes.
        count each read beat of another plane outstanding at the ``E0h``
        against the 400 ns bound, and state that a late refetch is marked,
        never wrong. The stream plane's AR priority keeps new bursts behind
-       the refetch.
-     - none yet (the column run measures the bound with no other plane
-       filling)
+       the refetch once the restart reaches the AR arbiter, about 14 core
+       cycles after the ``E0h``. The column run's case showed each beat of
+       another plane costing about 25 ns, not the 12.5 ns first written,
+       and both documents now say so.
+     - column, case G3: four refetches at 400 ns with 34 to 59 beats of
+       plane 1 outstanding at the ``E0h`` were all late, and every word was
+       right or DEADh with the flag and a log entry. In three of them a
+       16-beat burst of plane 1 requested after the ``E0h`` still went out
+       ahead of the refetch. Eight refetches at 200 ns with up to 16 such
+       beats were in time.
    * - G4
      - A page read sent during ``core_rst_n`` alone left a busy mark that
        waited for a core busy flag, which never came, so die 0 stayed busy.
@@ -377,7 +389,10 @@ the run that covers it passes.
        the die, which every accepted command produces. ``FFh`` marks its
        dies afresh and a crossing reset clears all marks.
      - staging (second ``31h`` or ``3Fh`` one to three cycles after a
-       ``31h``). No run yet sends a command during ``core_rst_n`` alone.
+       ``31h``), and resets, case G4: a page read confirmed early, midway
+       and late in ``core_rst_n`` alone sends no request and reads as
+       DEADh, its die is ready 307 cycles after the confirm (``T_R`` 300,
+       limit ``T_R`` + 1,000), and the next read is served.
    * - G5
      - A trailing half word or an ``85h`` at a column of 2 mod 4 would make
        the copy write a stale half word from the staging page.

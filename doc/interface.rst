@@ -455,8 +455,9 @@ k (k even) carries byte k on ``phy_dq_out[7:0]`` and byte k+1 on
 * Any other column is refetched from DRAM. The refetch is in time when the
   DRAM read latency is at most 400 ns and the plane has no older read beats
   in flight, since AXI returns the beats of one ID in order. Each read beat
-  of another plane still outstanding at the ``E0h`` takes 12.5 ns of that
-  bound, because the fabric may return it first.
+  of another plane still outstanding at the ``E0h`` takes about 25 ns of
+  that bound, because the fabric may return it first and the block takes
+  beats of one ID every other cycle.
 * After an underrun, correct data resumes once the refetch has caught up
   with the stream position. No count of correct words is promised before
   then.

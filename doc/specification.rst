@@ -594,12 +594,16 @@ A refetch is in time when the DRAM read latency is at most 400 ns and the
 plane has no older read beats in flight. Older beats of the same ID return
 first, because AXI returns one ID in order, and they are dropped as stale.
 Beats of other planes that the fabric returns ahead of the refetch also
-count against the 400 ns, at 12.5 ns each, because R carries one beat per
-cycle. With other planes filling, the bound is therefore 400 ns less
-12.5 ns for each of their beats still outstanding at the ``E0h``, and one
-16-beat burst of another plane leaves 200 ns. The stream plane's AR
-priority keeps new bursts of other planes behind the refetch, but beats
-already issued are not recalled. A refetch that misses this bound is
+count against the 400 ns. The host engine takes consecutive beats of one
+ID every other cycle, so a 16-beat burst of another plane holds R for
+about 30 core cycles, or 25 ns a beat. The restart needs about 14 core
+cycles to reach the AR arbiter, and a burst of another plane requested in
+that time can still go out ahead of the refetch. After that the stream
+plane's AR priority keeps new bursts of other planes behind it, but beats
+already issued are not recalled. In the column run, one such burst
+outstanding left the refetch in time at 200 ns of DRAM latency, and four
+refetches at 400 ns with 34 to 59 beats of another plane outstanding were
+all late. A refetch that misses this bound is
 marked, never wrong.
 When the refetch is late, the first words go out as DEADh with the
 underrun flag. The fill then runs at up to 320 MB/s against the bus's

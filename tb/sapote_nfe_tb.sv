@@ -1297,6 +1297,19 @@ module sapote_nfe_tb;
     int position;
     int first;
     int second;
+    int plane_one_column [4];
+    int start_column [4];
+    int lead_words [4];
+    int far_column [4];
+    int other_beats;
+    int own_beats;
+    int log_start;
+    int ahead_beats;
+    int late_trials;
+    int bound_steps;
+    string outcome;
+    longint confirm_cycle;
+    int sweep_column [8];
     fast_timing();
     page_bytes = 8192;
     configure_core();
@@ -1530,6 +1543,113 @@ module sapote_nfe_tb;
     moves_on_two_dies(0, CMD_CACHE_READ, 180, "31h on the stream die, then 31h on die 0");
     apb.read(REG_NAND_FLAGS, value);
     if (value[NAND_FLAG_UNDERRUN]) fail("31h on two dies one cycle apart: underrun flag set");
+
+    // G3: refetch on plane 0 of a two-plane cache read while plane 1 fills. Plane 1 is sent to a
+    // column outside its window and the stream goes straight back to plane 0, so plane 1's bursts
+    // are still in flight when a 05h on plane 0 misses. At 400 ns any such beat puts the refetch
+    // past its bound, and its first words may go out marked, but never wrong.
+    row[0] = make_row(0, 246, 0);
+    row[1] = make_row(0, 247, 0);
+    page_read(0, row[0], 0, CMD_MULTI_PLANE_READ);
+    wait_ready(0);
+    page_read(0, row[1], 0, CMD_READ_CONFIRM);
+    wait_ready(0);
+    host.command(0, CMD_CACHE_READ);
+    wait_ready(0);
+    log_drain();
+    apb.write(REG_NAND_FLAGS, 32'h1);
+    dram.read_latency = $rtoi(REFETCH_LATENCY_NS / core_period);
+    plane_one_column = '{12000, 2000, 16000, 6000};
+    start_column = '{0, 13200, 3200, 17200};
+    lead_words = '{16, 40, 56, 24};
+    sweep_column = '{1000, 9000, 3000, 11000, 5000, 13000, 7000, 15000};
+    far_column = '{12000, 2000, 16000, 6000};
+    late_trials = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      wait_fill_idle(0);
+      wait_fill_idle(1);
+      dram.clear_logs();
+      host.command(0, CMD_CHANGE_COLUMN_ENHANCED);
+      host.column_address(0, 16'(plane_one_column[trial]));
+      host.row_address(0, row[1]);
+      host.command(0, CMD_COLUMN_CONFIRM);
+      change_column_enhanced(0, row[0], start_column[trial]);
+      host.reads(0, lead_words[trial]);
+      host.finish();
+      host.command(0, CMD_CHANGE_COLUMN);
+      host.column_address(0, 16'(far_column[trial]));
+      host.command(0, CMD_COLUMN_CONFIRM);
+      host.finish();
+      other_beats = dram.outstanding_beats[1];
+      own_beats = dram.outstanding_beats[0];
+      log_start = dram.read_log.size();
+      confirm_cycle = host.last_command_cycle;
+      while (host.cycle < confirm_cycle + T_CCS_CYCLES - 1) @(negedge nand_clk);
+      read_check(0, 0, row[0][19:0], start_column[trial], lead_words[trial],
+                 $sformatf("G3 trial %0d, plane 0 before the refetch", trial), 0, 0, 0, 1);
+      read_check(0, 0, row[0][19:0], far_column[trial], 600,
+                 $sformatf("G3 trial %0d, refetch with plane 1 filling", trial), 0, 1);
+
+      // Plane 1 beats that went out on AR after the E0h but ahead of the refetch
+      ahead_beats = 0;
+      for (int k = log_start; k < dram.read_log.size(); k++) begin
+        if (dram.read_log[k].id == 0) break;
+        if (dram.read_log[k].id == 1) ahead_beats += dram.read_log[k].length;
+      end
+      if (other_beats == 0) fail($sformatf("G3 trial %0d: no plane 1 beats outstanding at the E0h", trial));
+      if (last_correct == 0) fail($sformatf("G3 trial %0d: no correct word after the refetch", trial));
+      outcome = (last_dead > 0) ? "late" : "in time";
+      if (last_dead > 0) begin
+        late_trials++;
+        log_expect(LOG_UNDERRUN, 0, 0, row[0], last_first_dead, 0, $sformatf("G3 trial %0d underrun", trial));
+        apb.write(REG_NAND_FLAGS, 32'h1);
+      end
+      note($sformatf("G3 trial %0d: %0d plane 1 and %0d plane 0 beats outstanding at the E0h, %0d plane 1 beats requested after it ahead of the refetch, refetch %s, %0d underrun words from column %0d, correct again from column %0d",
+                     trial, other_beats, own_beats, ahead_beats, outcome, last_dead, last_first_dead,
+                     last_resume_column));
+    end
+    note($sformatf("G3: %0d of 4 refetches with plane 1 filling were late", late_trials));
+
+    // Plane 1's last window is intact
+    change_column_enhanced(0, row[1], plane_one_column[3]);
+    read_check(0, 0, row[1][19:0], plane_one_column[3], 1024, "G3 plane 1 after the refetches");
+
+    // G3 at 200 ns, where up to 16 beats of plane 1 outstanding at the E0h still leave the
+    // refetch in time. Plane 1 streams a few more words in each step, which moves its refill
+    // bursts across the E0h of a 06h to a far column of plane 0.
+    dram.read_latency = $rtoi($ceil(200.0 / core_period));
+    position = plane_one_column[3] + 2048;
+    bound_steps = 0;
+    for (int step = 0; step < 8; step++) begin
+      wait_fill_idle(0);
+      wait_fill_idle(1);
+      change_column_enhanced(0, row[1], position);
+      host.reads(0, 100 + 8 * step);
+      host.command(0, CMD_CHANGE_COLUMN_ENHANCED);
+      host.column_address(0, 16'(sweep_column[step]));
+      host.row_address(0, row[0]);
+      host.command(0, CMD_COLUMN_CONFIRM);
+      host.finish();
+      other_beats = dram.outstanding_beats[1];
+      own_beats = dram.outstanding_beats[0];
+      confirm_cycle = host.last_command_cycle;
+      while (host.cycle < confirm_cycle + T_CCS_CYCLES - 1) @(negedge nand_clk);
+      read_check(0, 0, row[1][19:0], position, 100 + 8 * step, $sformatf("G3 step %0d, plane 1", step), 0, 0, 0, 1);
+      read_check(0, 0, row[0][19:0], sweep_column[step], 300, $sformatf("G3 step %0d, refetch at 200 ns", step), 0, 1);
+      if (own_beats == 0 && dram.read_latency * core_period + 12.5 * other_beats <= REFETCH_LATENCY_NS) begin
+        if (other_beats > 0) bound_steps++;
+        if (last_dead > 0) fail($sformatf("G3 step %0d: %0d underrun words with %0d plane 1 beats outstanding at 200 ns", step, last_dead, other_beats));
+      end
+      note($sformatf("G3 step %0d: %0d plane 1 and %0d plane 0 beats outstanding at the E0h, %0d underrun words",
+                     step, other_beats, own_beats, last_dead));
+      if (last_dead > 0) begin
+        log_drain();
+        apb.write(REG_NAND_FLAGS, 32'h1);
+      end
+      position += 2 * (100 + 8 * step);
+    end
+    if (bound_steps == 0) fail("G3: no step had plane 1 beats outstanding within the bound at 200 ns");
+    log_drain();
   endtask
 
   // Injector: reference against the vector file, R11 and R16
@@ -1864,6 +1984,8 @@ module sapote_nfe_tb;
     logic error;
     longint target;
     int written;
+    longint confirm_cycle;
+    int stray_bursts;
     fast_timing();
     page_bytes = 4096;
     configure_nand();
@@ -2102,6 +2224,46 @@ module sapote_nfe_tb;
     back_to_data(1);
     read_check(1, 1, 20'(make_row(1, 99, 0)), 0, 600, "read after core_rst_n alone");
     compare_dram("after core_rst_n alone");
+
+    // G4: a page read confirmed early, midway and late in core_rst_n alone. It fails as an
+    // underrun and sends no request, and we allow its die tR and 1,000 cycles to be ready again.
+    for (int trial = 0; trial < 3; trial++) begin
+      row = make_row(3, 250, trial);
+      dram.clear_logs();
+      fork
+        pulse_resets(1, 0, 0);
+        begin
+          #(200ns + trial * 450ns);
+          page_read(3, row, 0, CMD_READ_CONFIRM);
+          host.finish();
+          if (core_rst_n) fail($sformatf("G4 trial %0d: read confirmed after core_rst_n ended", trial));
+        end
+      join
+      confirm_cycle = host.last_command_cycle;
+      if (phy_rb_n[3]) fail($sformatf("G4 trial %0d: R/B# high after the read confirmed in core reset", trial));
+      while (!phy_rb_n[3] && host.cycle < confirm_cycle + t_r + 1000) @(negedge nand_clk);
+      if (!phy_rb_n[3]) begin
+        fail($sformatf("G4 trial %0d: die 3 still busy %0d cycles after a read confirmed in core reset", trial, t_r + 1000));
+        return;
+      end
+      note($sformatf("G4 trial %0d: die 3 ready %0d cycles after a read confirmed in core reset", trial, host.cycle - confirm_cycle));
+      back_to_data(3);
+      read_check(3, 3, row[19:0], 0, 64, $sformatf("G4 trial %0d, read confirmed in core reset", trial), 0, 1);
+      if (last_dead != 64) fail($sformatf("G4 trial %0d: read confirmed in core reset gave %0d correct words", trial, last_correct));
+      stray_bursts = 0;
+      foreach (dram.read_log[k]) begin
+        if (dram.read_log[k].address >= page_address(3, row[19:0]) &&
+            dram.read_log[k].address < page_address(3, row[19:0]) + 40'(page_bytes)) stray_bursts++;
+      end
+      if (stray_bursts > 0) fail($sformatf("G4 trial %0d: %0d read bursts for a read confirmed in core reset", trial, stray_bursts));
+      apb.write(REG_NAND_FLAGS, 32'h1);
+      log_drain();
+      row = make_row(3, 252, trial);
+      page_read(3, row, 0, CMD_READ_CONFIRM);
+      wait_ready(3);
+      back_to_data(3);
+      read_check(3, 3, row[19:0], 0, 2048, $sformatf("G4 trial %0d, read after the failed one", trial));
+    end
   endtask
 
   // Waits until the DRAM port has seen no new AR or AW for 2 us
@@ -2591,6 +2753,8 @@ module sapote_nfe_tb;
     logic [7:0] signature [5];
     int first_sequence;
     longint start_cycle;
+    longint confirm_cycle;
+    logic [23:0] next_row;
 
     // Reset values
     apb.read_check(REG_VERSION, VERSION_VALUE);
@@ -2815,6 +2979,55 @@ module sapote_nfe_tb;
     if (phy_rb_n[3]) fail("multi-plane erase ready with one plane acknowledged");
     apb.write(REG_ERASE_ACK, 32'h80);
     wait_rb_high(3, 400);
+
+    // G2: erases cut by FFh, then the plane's next erase. The cut comes during tBERS after an
+    // early acknowledge, after tBERS with the acknowledge still owed, and during tBERS with none.
+    // A stray acknowledge of the cut erase is ignored while no erase is pending (variant 1), and
+    // taken by the next erase while it runs (variant 2), which then ends with tBERS.
+    for (int variant = 0; variant < 3; variant++) begin
+      row = make_row(1, 230 + 4 * variant, 0);
+      next_row = make_row(1, 232 + 4 * variant, 0);
+      host.command(1, CMD_ERASE);
+      host.row_address(1, row);
+      host.command(1, CMD_ERASE_CONFIRM);
+      host.finish();
+      confirm_cycle = host.last_command_cycle;
+      log_expect(LOG_ERASE, 1, 2, row, 0, 0, $sformatf("G2 variant %0d, erase before the cut", variant));
+      if (variant == 0) apb.write(REG_ERASE_ACK, 32'h04);
+      if (variant == 1) begin
+        while (!phy_rb_n[1] && host.cycle < confirm_cycle + 2 * t_bers) @(negedge nand_clk);
+      end
+      if (phy_rb_n[1]) fail($sformatf("G2 variant %0d: die 1 ready before the FFh", variant));
+      if (variant != 1 && host.cycle >= confirm_cycle + t_bers) fail($sformatf("G2 variant %0d: FFh only after tBERS", variant));
+      host.command(1, CMD_RESET);
+      wait_ready(1);
+      if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("G2 variant %0d: status %h after FFh", variant, last_status));
+      log_expect(LOG_ERASE, 1, 2, row, 0, 1, $sformatf("G2 variant %0d, second entry of the cut erase", variant));
+      if (variant == 1) apb.write(REG_ERASE_ACK, 32'h04);
+
+      host.command(1, CMD_ERASE);
+      host.row_address(1, next_row);
+      host.command(1, CMD_ERASE_CONFIRM);
+      host.finish();
+      confirm_cycle = host.last_command_cycle;
+      log_expect(LOG_ERASE, 1, 2, next_row, 0, 0, $sformatf("G2 variant %0d, next erase", variant));
+      if (variant == 2) begin
+        apb.write(REG_ERASE_ACK, 32'h04);
+        while (!phy_rb_n[1] && host.cycle < confirm_cycle + t_bers + 400) @(negedge nand_clk);
+        if (!phy_rb_n[1]) fail("G2 variant 2: next erase not ready after tBERS with the stray acknowledge");
+        if (host.cycle - confirm_cycle < t_bers) fail($sformatf("G2 variant 2: next erase ready after %0d cycles", host.cycle - confirm_cycle));
+        note($sformatf("G2 variant 2: next erase ready %0d cycles after its D0h, taking the stray acknowledge", host.cycle - confirm_cycle));
+      end else begin
+        while (!phy_rb_n[1] && host.cycle < confirm_cycle + 2 * t_bers) @(negedge nand_clk);
+        if (phy_rb_n[1]) fail($sformatf("G2 variant %0d: next erase ready %0d cycles after its D0h, without its own acknowledge", variant, host.cycle - confirm_cycle));
+        apb.write(REG_ERASE_ACK, 32'h04);
+        wait_rb_high(1, 400);
+        note($sformatf("G2 variant %0d: next erase busy until its own acknowledge, %0d cycles after its D0h", variant, host.cycle - confirm_cycle));
+      end
+      wait_array_ready(1);
+      if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("G2 variant %0d: status %h after the next erase", variant, last_status));
+    end
+    log_drain();
 
     // Log overflow and its interrupt
     apb.write(REG_IRQ_ENABLE, 32'h8);

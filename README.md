@@ -133,10 +133,12 @@ it (our own scripts under keys without a colon):
   while an earlier program's commit is still queued, lost that commit) is
   fixed in the RTL, with a bench case that fails without the fix. The
   third full pass's layout was built from the RTL before the fix.
-* G2 (a cut erase's late acknowledgement) and G3 (other planes' beats ahead
-  of a refetch) have no bench run yet, and G4 is covered only by the busy
-  rule's cases. The move to one segment list per window and four job slots
-  has had no independent review.
+* G2 (a cut erase's late acknowledgement), G3 (other planes' beats ahead
+  of a refetch) and G4 (a read during ``core_rst_n`` alone) now have bench
+  cases, which pass. The G3 case showed that a beat of another plane costs
+  about 25 ns of the refetch bound, not 12.5 ns, and the specification says
+  so now. The move to one segment list per window and four job slots has
+  had no independent review.
 * The cell count is 2.8 times the plan's estimate (`runs/first_synthesis.rst`).
 
 ## Using the repository
