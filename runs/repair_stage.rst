@@ -367,5 +367,29 @@ buffers and SRAM read-data buffers). The routing session marks the cells in
 its list of changed cells by setting them down where they stand, which
 reroutes nets that global routing already knew, but nets created in an
 earlier session had no guides and were not routed, and detailed routing
-reported no violation. The stage must route every net that has no wires
-and fail if one is left. That is not built yet.
+reported no violation.
+
+The cause was in incremental global routing. It reroutes only the nets
+whose pins differ at ``global_route -end_incremental`` from those it read
+at ``-start_incremental``, so a cell set down where it already stood
+changed nothing, and the session rerouted no net at all. The nets that
+detailed routing did route had kept their guides from the flow's first
+global route, and the 323 new nets had none. A probe on the third pass's
+capture-session database showed it:
+
+.. code-block:: text
+
+   loaded: nets without wires 4660, without guides 323
+   after incremental (cells set down in place):  without guides 323
+   after incremental (one pin of each net taken off before the start
+   and put back after it): [INFO GRT-0009] rerouting 4660 nets.
+                           without guides 0
+
+The routing session now lists every signal net with two or more pins and
+no wire, takes one pin of each off before the incremental start and puts
+it back after, and stops if any of them has no guide afterwards. After
+detailed routing and the antenna rounds it counts the nets without wires
+again and fails on any. ``make finish`` ends with ``make routed-check`` on
+the final database, and ``make routed-check-case`` destroys one wire and
+must see the check fail. The check reports 323 nets on the third pass's
+final database.
