@@ -9,27 +9,19 @@ source $::env(NFE_FLOW_DIR)/scripts/routed_nets.tcl
 
 # Nets to route
 # Every signal net with two or more pins and no wire: the nets whose wires the mode sessions
-# destroyed and the nets that they created. Incremental global routing reroutes only the nets
-# whose pins differ at its end from those it read at its start, and a net created in an earlier
-# session has no guide at all, so setting cells down where they stand routed nothing new (323
-# nets were left without wires in the third full pass). One pin of each such net is therefore
-# taken off before the start and put back after it.
+# destroyed and the nets that they created. Global routing routes them alone, since it leaves
+# nets with wires as they are, and detailed routing then routes them around the others.
+# Incremental global routing did not serve. It reroutes only nets whose pins changed since its
+# start, so setting the changed cells down in place rerouted nothing and left the 323 new nets
+# of the third full pass without guides.
+# The layer adjustments are taken off for this route. They stand for the share of each layer
+# that the global router's model misses, and these nets need 3.6% of the resources. With the
+# flow's adjustments the third pass's nets ended with 461 overflows in six spots, and detailed
+# routing then stopped on congested guides (DRT-0352) after the first antenna round.
+set_global_routing_layer_adjustment met1-met5 0
 set unrouted [unrouted_signal_nets $::block]
-set held {}
-foreach net $unrouted {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm eq ""} {
-    error "net [$net getName] has no wire and no cell pin to reconnect"
-  }
-  $iterm disconnect
-  lappend held $iterm $net
-}
-global_route -start_incremental -allow_congestion
-foreach {iterm net} $held {
-  $iterm connect $net
-}
 puts "Nets to route: [llength $unrouted]"
-global_route -end_incremental -allow_congestion
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 set unguided 0
 foreach net $unrouted {
   if {[llength [$net getGuides]] == 0} {
@@ -40,13 +32,45 @@ if {$unguided > 0} {
   error "$unguided of [llength $unrouted] nets to route have no global route"
 }
 
+# Guides marked congested
+# Should the antenna round's global route still leave congested guides, detailed routing stops
+# on them (DRT-0352). The guides are then written again without the mark and the route is
+# repeated once, so that detailed routing resolves the spots and reports what it cannot.
+proc clear_congested_guides {} {
+  set count 0
+  foreach net [$::block getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        set layer [$guide getLayer]
+        set via_layer [$guide getViaLayer]
+        set box [$guide getBox]
+        odb::dbGuide_destroy $guide
+        odb::dbGuide_create $net $layer $via_layer $box 0
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+proc route_details {route_args} {
+  if {[catch {detailed_route {*}$route_args} message]} {
+    if {![string match "*DRT-0352*" $message] && ![string match "*guides are congested*" $message]} {
+      error $message
+    }
+    puts "detailed_route stopped on congested guides; [clear_congested_guides] guides written again unmarked"
+    detailed_route {*}$route_args
+  }
+}
+
 # Detailed routing, then antennas for up to two rounds
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+route_details $route_args
+
 set round 0
 while {[check_antennas] && $round < 2} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
-  detailed_route {*}$route_args
+  route_details $route_args
   incr round
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_repair_antennas.log
