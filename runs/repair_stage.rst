@@ -385,11 +385,38 @@ capture-session database showed it:
    and put back after it): [INFO GRT-0009] rerouting 4660 nets.
                            without guides 0
 
-The routing session now lists every signal net with two or more pins and
-no wire, takes one pin of each off before the incremental start and puts
-it back after, and stops if any of them has no guide afterwards. After
-detailed routing and the antenna rounds it counts the nets without wires
-again and fails on any. ``make finish`` ends with ``make routed-check`` on
-the final database, and ``make routed-check-case`` destroys one wire and
+Taking one pin off before the start and putting it back after made the
+incremental router route every such net, but on a trial of the routing
+session with three threads on the same database that route ended with
+overflow (GRT-0115), and after the first antenna round had inserted 2,481
+diodes on 241 nets, detailed routing stopped with ``[ERROR DRT-0352] Input
+route guides are congested.`` A plain ``global_route`` in the routing
+session routes only the nets without wires and leaves the others alone.
+With the flow's layer adjustments, which hold back up to 45% of a layer,
+it also ended with overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route of the 4,660 nets
+     - usage
+     - overflow (total, max H / V)
+     - time
+   * - layer adjustments 0.45, 0.35, 0.10 (the flow's)
+     - 7.76%
+     - 461, 6 / 5
+     - 5 min 17 s
+   * - no adjustments
+     - 3.63%
+     - 0, 0 / 0
+     - 14 s
+
+The routing session now takes the adjustments off, routes the nets
+without wires globally, and stops if any of them has no guide. Should an
+antenna round still leave congested guides, they are written again
+unmarked and detailed routing is repeated once. After detailed routing
+and the antenna rounds the session counts the nets without wires again
+and fails on any. ``make finish`` ends with ``make routed-check`` on the
+final database, and ``make routed-check-case`` destroys one wire and
 must see the check fail. The check reports 323 nets on the third pass's
 final database.
