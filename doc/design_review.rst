@@ -17,9 +17,11 @@ strobes), and C4 and C5 were found while fixing them. G1 to G5 and M1 to
 M5 are from the review of the architecture changes made since the plan's
 review (the controller gate pairs, the hold-open, the erase acknowledgement,
 the crossing-end resets, the stream's AR priority and fill cap) and of the
-program staging and the die busy rule, which was made before their RTL. The later move of the segment lists from two per
-window to one per window and four job slots, made to fit the cell ceiling,
-has not yet had an independent review. A serious finding stays open until
+program staging and the die busy rule, which was made before their RTL. L1 to L8 are from the review of the later move of the
+segment lists from two per window to one per window and four job slots,
+made to fit the cell ceiling. That review was a reading of the RTL, and
+its cases were then written as the bench run ``open_findings``, which
+sign-off does not run while they stay open. A serious finding stays open until
 the run that covers it passes.
 
 .. list-table::
@@ -423,6 +425,78 @@ the run that covers it passes.
        copy has stopped and every write of the plane has its B response.
      - staging (``FFh`` in a cache program's second page while the first
        is copied, on each plane of a die)
+
+   * - L1
+     - A cache program's done and list-taken events are matched by the 4-bit
+       restart tag, which can come round again while the copy of the plane's
+       previous program still runs (15 column changes on another die are
+       enough). The next program of the plane then takes the earlier one's
+       events, and its RDY and ARDY can return before its own copy.
+     - serious
+     - Open. Match program events by a per-plane program identity (one bit
+       serves, since at most two committed programs of a plane are
+       outstanding) and carry it in ``EVT_PROGRAM_DONE`` and
+       ``EVT_LIST_TAKEN``.
+     - open_findings, case 1
+   * - L2
+     - A program that ends with neither a commit nor an abort (a ninth
+       segment, or an ``80h`` with no confirm followed by a program on
+       another plane) leaves an open segment in its window, and the next
+       read of that plane waits at the dispatcher for ever, with every later
+       request of every plane behind it.
+     - serious
+     - Open. Send a request that closes the segment and commits nothing for
+       a program cut by ``80h`` and at a ninth segment, or let the
+       dispatcher close an open, uncommitted segment at a read.
+     - open_findings, case 2
+   * - L3
+     - A program cut by a new ``80h`` after an odd number of data-in cycles
+       leaves its half word in the pack, which pairs it with the next
+       program's first word, so that program is staged a half word off.
+     - serious
+     - Open. Discard the pack at an ``80h`` that finds a program active, as
+       a cancel does.
+     - open_findings, case 3
+   * - L4
+     - A program cut by a new ``80h`` still flips the plane's staging page,
+       so the program after it drains into the page that the copy of the
+       program before it is still reading.
+     - serious
+     - Open. Give an ``80h`` the page other than that of the plane's last
+       committed program, so that a cut program reuses its page.
+     - open_findings, case 4
+   * - L5
+     - A third segment of one program waits at the dispatcher until the
+       first has drained, so a WREADY hold of 10 us at the full bus rate
+       overruns the data-in FIFO and fails the program.
+     - serious
+     - Open. Keep a queue of closed segments in the window and the host
+       engine instead of one head and one tail, or state the limit in the
+       interface document.
+     - open_findings, case 5
+   * - L6
+     - While a cache program's copy runs, every B response of the plane is
+       charged to it, so an error on the next program's staging writes
+       fails the wrong program.
+     - minor
+     - Open. Count copy bursts and drain bursts apart, since the B responses
+       of one ID return in order.
+     - open_findings, case 6
+   * - L7
+     - Two ``85h`` (or ``80h`` and ``85h``) with no data-in between find the
+       program channel busy for about 6 cycles and fail the program.
+     - minor
+     - Open. State a gap before a following ``85h`` in the interface
+       document, or accept it.
+     - none
+   * - L8
+     - The argument that the copy cannot deadlock counts one program per
+       die against four job slots, which holds for four dies only. At
+       ``NUM_PLANES`` = 10 five dies can each hold a plane by ``11h``.
+     - minor
+     - Open. Give the host engine ``NUM_PLANES / 2`` slots or restate the
+       rule. The block is built with ``NUM_PLANES`` = 8.
+     - none
 
 The program and column runs pass at the drain rate and refetch latency
 given above, so R1 and R4 are closed. R13 stays open until a clock tree

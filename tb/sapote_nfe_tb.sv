@@ -273,6 +273,7 @@ module sapote_nfe_tb;
   // Results
   string       test_name = "workload";
   int          error_count = 0;
+  int          error_limit = 40;
   int          log_sequence = 0;
   longint      figure_correct_words = 0;
   longint      figure_cycles = 0;
@@ -3607,6 +3608,346 @@ module sapote_nfe_tb;
     compare_dram("staging");
   endtask
 
+  // Open findings on the program path. Each case starts from a reset of every domain, so that a
+  // case that leaves a plane hung does not stop the ones after it.
+  localparam realtime FINDING_LIMIT_NS = 600000.0;
+
+  task automatic finding_start();
+    host.schedule.clear();
+    {dram.hold_ar, dram.hold_r, dram.hold_aw, dram.hold_w, dram.hold_b} = '0;
+    dram.write_latency = 8;
+    dram.read_latency = $rtoi($ceil(200.0 / core_period));
+    dram.write_error_low = '1;
+    dram.write_error_high = '0;
+    for (int ce = 0; ce < 4; ce++) dram.release_guards(ce);
+    pulse_resets(1, 1, 1);
+    after_nand_reset();
+    #(500ns);
+    core_defaults();
+    nand_defaults();
+    fast_timing();
+    page_bytes = 4096;
+    configure_core();
+    configure_nand();
+    dram.clear_logs();
+  endtask
+
+  task automatic run_finding(input int number, input string part = "");
+    int errors_before;
+    bit timed_out;
+    string label;
+    label = (part == "") ? "" : $sformatf(" in part %s", part);
+    finding_start();
+    errors_before = total_errors();
+    timed_out = 0;
+    fork
+      begin
+        case (number)
+          1: finding_tag_repeat();
+          2: if (part == "a") finding_nine_segments(); else finding_unconfirmed();
+          3: finding_half_word((part == "a") ? 0 : 100);
+          4: finding_staging_flip();
+          5: finding_third_segment();
+          default: finding_response_owner();
+        endcase
+      end
+      begin
+        #(FINDING_LIMIT_NS);
+        timed_out = 1;
+      end
+    join_any
+    disable fork;
+
+    // A case stopped by its time limit may leave a poll or a stream check under way
+    if (timed_out) begin
+      fail($sformatf("finding %0d%s: case still running after %0.0f us", number, label, FINDING_LIMIT_NS / 1000.0));
+      host.schedule.clear();
+      wait (!host.poll_pending && !check_pending);
+    end
+    host.finish();
+
+    if (total_errors() > errors_before) begin
+      note($sformatf("finding %0d: FAULT SHOWN%s, %0d errors in the lines above", number, label, total_errors() - errors_before));
+    end else begin
+      note($sformatf("finding %0d: NOT SHOWN%s", number, label));
+    end
+  endtask
+
+  // Pages that write bursts have reached since the logs were cleared
+  task automatic note_written_pages(input string label);
+    int bursts [longint];
+    longint index;
+    longint staging_index;
+    staging_index = longint'(dram.staging_low() - image_base) / page_stride;
+    foreach (dram.write_log[k]) begin
+      index = longint'(dram.write_log[k].address - image_base) / page_stride;
+      if (!bursts.exists(index)) bursts[index] = 0;
+      bursts[index]++;
+    end
+    foreach (bursts[index]) begin
+      if (index >= staging_index) begin
+        note($sformatf("%s: %0d write bursts to staging page %0d of plane %0d", label, bursts[index],
+                       (index - staging_index) % 2, (index - staging_index) / 2));
+      end else begin
+        note($sformatf("%s: %0d write bursts to die %0d row %h", label, bursts[index], index / rows_per_die,
+                       index % rows_per_die));
+      end
+    end
+    if (bursts.size() == 0) note($sformatf("%s: no write burst", label));
+  endtask
+
+  // Finding 1: B's tag equals A's modulo 16. Between the two 80h there are 15 commands that take
+  // a tag on die 1, one page read and 14 column changes. B responses 25 us late keep A's copy
+  // running until well after B's 15h.
+  task automatic finding_tag_repeat();
+    logic [23:0] first_row;
+    logic [23:0] second_row;
+    logic [23:0] read_row;
+    first_row = make_row(0, 400, 0);
+    second_row = make_row(0, 400, 1);
+    read_row = make_row(1, 401, 0);
+    dram.write_latency = 2000;
+    program_page(0, first_row, 0, page_bytes / 2, 4100, CMD_CACHE_PROGRAM);
+    wait_ready(0);
+
+    page_read(1, read_row, 0, CMD_READ_CONFIRM);
+    wait_ready(1);
+    back_to_data(1);
+    for (int k = 0; k < 14; k++) change_column(1, 8 * k);
+    host.finish();
+    if (last_write_ns(0, first_row) > 0 && dram.unanswered_in(page_address(0, first_row[19:0]),
+                                                               page_address(0, first_row[19:0]) + 40'(page_bytes)) == 0) begin
+      fail("finding 1: page A was done before page B's 80h, so the case does not apply");
+    end
+
+    program_page(0, second_row, 0, 16, 4101, CMD_CACHE_PROGRAM);
+    wait_ready(0);
+    note("finding 1: RDY after page B's 15h");
+    check_row_done(0, first_row, "finding 1, page A at RDY after page B's 15h");
+    wait_array_ready(0);
+    note("finding 1: ARDY after page B's 15h");
+    if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("finding 1: status %h", last_status));
+    check_row_done(0, second_row, "finding 1, page B at ARDY");
+  endtask
+
+  // Finding 2a: nine segments, which fail as specified, then a read of the plane
+  task automatic finding_nine_segments();
+    logic [23:0] row;
+    int columns [$];
+    int counts [$];
+    row = make_row(0, 402, 0);
+    columns = '{0, 400, 800, 1200, 1600, 2000, 2400, 2800, 3200};
+    counts = '{20, 20, 20, 20, 20, 20, 20, 20, 20};
+    program_segments(0, row, columns, counts, 4200);
+    wait_array_ready(0, 2000);
+    if (!last_status[STATUS_FAIL]) fail($sformatf("finding 2a: program of nine segments: status %h without FAIL", last_status));
+    check_row(0, row, "finding 2a, row of the program of nine segments");
+    page_read(0, row, 0, CMD_READ_CONFIRM);
+    wait_array_ready(0, 2000);
+    if (!last_status[STATUS_RDY]) fail("finding 2a: page read after nine segments never became ready");
+    back_to_data(0);
+    read_check(0, 0, row[19:0], 0, page_bytes / 2, "finding 2a, read after nine segments");
+  endtask
+
+  // Finding 2b: a program on plane 0 without its confirm, a program on plane 2, then a read of
+  // plane 0 and FFh
+  task automatic finding_unconfirmed();
+    logic [23:0] row;
+    logic [23:0] other_row;
+    row = make_row(0, 404, 0);
+    other_row = make_row(1, 404, 0);
+    host.command(0, CMD_PROGRAM);
+    host.column_address(0, 16'h0);
+    host.row_address(0, row);
+    program_data(0, 100, 4210);
+    host.idle(0, 50);
+    program_page(1, other_row, 0, 100, 4211, CMD_PROGRAM_CONFIRM);
+    wait_array_ready(1, 2000);
+    if (last_status[STATUS_FAIL]) fail($sformatf("finding 2b: program on plane 2: status %h", last_status));
+    check_row_done(1, other_row, "finding 2b, program on plane 2");
+    check_row(0, row, "finding 2b, row of the program left without confirm");
+    page_read(0, row, 0, CMD_READ_CONFIRM);
+    wait_array_ready(0, 2000);
+    if (!last_status[STATUS_RDY]) fail("finding 2b: page read of plane 0 never became ready");
+    back_to_data(0);
+    read_check(0, 0, row[19:0], 0, page_bytes / 2, "finding 2b, read of plane 0");
+    host.command(0, CMD_RESET);
+    wait_array_ready(0, 2000);
+    if (!last_status[STATUS_RDY]) fail("finding 2b: FFh on die 0 never completed");
+  endtask
+
+  // Finding 3: a program cut by 80h after three data-in cycles, then a program at column 64.
+  // Part a sends the new 80h right after the third word, part b 100 cycles later.
+  task automatic finding_half_word(input int gap);
+    logic [23:0] cut_row;
+    logic [23:0] row;
+    cut_row = make_row(0, 406, 0);
+    row = make_row(0, 406, 1);
+    host.command(0, CMD_PROGRAM);
+    host.column_address(0, 16'h0);
+    host.row_address(0, cut_row);
+    program_data(0, 3, 4300);
+    if (gap > 0) host.idle(0, gap);
+    program_page(0, row, 64, 200, 4301, CMD_PROGRAM_CONFIRM);
+    wait_array_ready(0, 2000);
+    if (last_status[STATUS_FAIL]) fail($sformatf("finding 3: program after the cut one: status %h", last_status));
+    check_row_done(0, row, "finding 3, program after a cut with a half word");
+    check_row(0, cut_row, "finding 3, row of the cut program");
+    note_written_pages("finding 3");
+
+    // Staged words at the new program's column, and at the cut program's column behind the cut
+    // program's first pair and with its third word in front
+    for (int page = 0; page < 2; page++) begin
+      int own;
+      int shifted;
+      logic [39:0] staging;
+      own = 0;
+      shifted = 0;
+      staging = dram.staging_address(0, page);
+      for (int p = 0; p < 100; p++) begin
+        if (dram.peek_word(staging + 40'(64 + 4 * p)) == packed_pair(4301, 200, p)) own++;
+        if (dram.peek_word(staging + 40'(4 + 4 * p)) ==
+            {program_word(4301, 2 * p), (p == 0) ? program_word(4300, 2) : program_word(4301, 2 * p - 1)}) shifted++;
+      end
+      note($sformatf("finding 3: staging page %0d of plane 0 holds %0d of 100 words of the new program at column 64, %0d at column 4 shifted by the cut program's third word",
+                     page, own, shifted));
+    end
+  endtask
+
+  // Finding 4: P is still waiting for its copy when C is cut by N's 80h. N's data-in must drain to
+  // the staging page that P does not use.
+  task automatic finding_staging_flip();
+    logic [23:0] first_row;
+    logic [23:0] cut_row;
+    logic [23:0] last_row;
+    int held;
+    first_row = make_row(0, 408, 0);
+    cut_row = make_row(0, 408, 1);
+    last_row = make_row(0, 408, 2);
+    dram.write_latency = 2000;
+    program_page(0, first_row, 0, page_bytes / 2, 4400, CMD_CACHE_PROGRAM);
+    wait_ready(0);
+    host.command(0, CMD_PROGRAM);
+    host.column_address(0, 16'h0);
+    host.row_address(0, cut_row);
+    program_data(0, 4, 4401);
+    host.idle(0, 100);
+    program_page(0, last_row, 0, page_bytes / 2, 4402, CMD_PROGRAM_CONFIRM);
+    host.finish();
+    if (dram.unanswered_in(page_address(0, first_row[19:0]), page_address(0, first_row[19:0]) + 40'(page_bytes)) == 0 &&
+        last_write_ns(0, first_row) > 0) begin
+      fail("finding 4: page P was copied before page N's data-in ended, so the case does not apply");
+    end
+    wait_array_ready(0);
+    if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("finding 4: status %h", last_status));
+    check_row_done(0, first_row, "finding 4, page P");
+    check_row(0, cut_row, "finding 4, row of the cut program C");
+    check_row_done(0, last_row, "finding 4, page N");
+    held = 0;
+    for (int w = 0; w < page_bytes / 4; w++) begin
+      if (dram.peek_word(page_address(0, first_row[19:0]) + 40'(4 * w)) == packed_pair(4402, page_bytes / 2, w)) held++;
+    end
+    note($sformatf("finding 4: %0d of %0d words of page P's row hold page N's data", held, page_bytes / 4));
+  endtask
+
+  // Finding 5: W held for 10 us from about the end of the first segment's data-in
+  task automatic finding_third_segment();
+    logic [23:0] row;
+    logic [31:0] flags;
+    int columns [$];
+    int counts [$];
+    longint start;
+    page_bytes = 18592;
+    configure_nand();
+    row = make_row(0, 410, 0);
+    columns = '{0, 4096, 8192};
+    counts = '{1024, 32, 1024};
+    host.finish();
+    start = host.data_in_count;
+    fork
+      begin
+        while (host.data_in_count < start + 1000) @(negedge nand_clk);
+        dram.hold_w = 1;
+        note("finding 5: WREADY held low for 10 us");
+        #(10us);
+        dram.hold_w = 0;
+      end
+    join_none
+    program_segments(0, row, columns, counts, 4500);
+    wait_array_ready(0);
+    apb.read(REG_CORE_FLAGS, flags);
+    if (last_status[STATUS_FAIL]) begin
+      fail($sformatf("finding 5: program of three segments with W held 10 us: status %h, core flags %h", last_status, flags));
+      check_row(0, row, "finding 5, row of the failed program");
+    end else begin
+      if (flags != 0) fail($sformatf("finding 5: core flags %h", flags));
+      foreach (columns[k]) expect_program(0, row, columns[k], counts[k], 4500 + k);
+      check_row_done(0, row, "finding 5, program of three segments");
+    end
+  endtask
+
+  // Finding 6: an error response on B's staging writes while A, the cache program before it, is
+  // being copied. Copy reads 2.5 us late keep A's copy running through B's data-in.
+  task automatic finding_response_owner();
+    logic [23:0] first_row;
+    logic [23:0] second_row;
+    int first_page;
+    realtime copy_start;
+    realtime staging_start;
+    first_row = make_row(0, 412, 0);
+    second_row = make_row(0, 412, 1);
+    dram.read_latency = 200;
+    program_page(0, first_row, 0, page_bytes / 2, 4600, CMD_CACHE_PROGRAM);
+    wait_ready(0);
+
+    // A's staging page, found from its first and last words
+    first_page = -1;
+    for (int page = 0; page < 2; page++) begin
+      if (dram.peek_word(dram.staging_address(0, page)) == packed_pair(4600, page_bytes / 2, 0) &&
+          dram.peek_word(dram.staging_address(0, page) + 40'(page_bytes - 4)) == packed_pair(4600, page_bytes / 2, page_bytes / 4 - 1)) begin
+        first_page = page;
+      end
+    end
+    if (first_page < 0) begin
+      fail("finding 6: page A's data is in neither staging page of plane 0, so the case does not apply");
+      return;
+    end
+    dram.write_error_low = dram.staging_address(0, 1 - first_page);
+    dram.write_error_high = dram.staging_address(0, 1 - first_page) + 40'(page_stride);
+
+    program_page(0, second_row, 0, 256, 4601, CMD_PROGRAM_CONFIRM, 0);
+    wait_array_ready(0);
+    if (!last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) begin
+      fail($sformatf("finding 6: status %h after an error response on page B's staging writes, expected FAIL without FAILC", last_status));
+    end
+    check_row_done(0, first_row, "finding 6, page A");
+    check_row(0, second_row, "finding 6, row of page B");
+    log_expect(LOG_PROGRAM, 0, 0, first_row, 0, 0, "finding 6, page A");
+    log_expect(LOG_PROGRAM, 0, 0, second_row, 0, 1, "finding 6, page B");
+
+    copy_start = 0;
+    staging_start = 0;
+    foreach (dram.write_log[k]) begin
+      if (copy_start == 0 && dram.write_log[k].address >= page_address(0, first_row[19:0]) &&
+          dram.write_log[k].address < page_address(0, first_row[19:0]) + 40'(page_bytes)) copy_start = dram.write_log[k].time_ns;
+      if (staging_start == 0 && dram.write_log[k].address >= dram.write_error_low &&
+          dram.write_log[k].address < dram.write_error_high) staging_start = dram.write_log[k].time_ns;
+    end
+    note($sformatf("finding 6: page A's copy writes from %0.1f to %0.1f us, page B's first staging burst at %0.1f us",
+                   copy_start / 1000.0, last_write_ns(0, first_row) / 1000.0, staging_start / 1000.0));
+  endtask
+
+  // The early stop is raised so that every case runs even after earlier ones have failed
+  task automatic test_open_findings();
+    error_limit = 1000;
+    run_finding(1);
+    run_finding(2, "a");
+    run_finding(2, "b");
+    run_finding(3, "a");
+    run_finding(3, "b");
+    for (int number = 4; number <= 6; number++) run_finding(number);
+  endtask
+
   // Interrupt while the APB domain is in reset, from the fourth edge of the first reset on
   bit apb_reset_released = 0;
   int apb_reset_edges = 0;
@@ -3625,8 +3966,6 @@ module sapote_nfe_tb;
 
   // A run that has gone wrong ends early, to keep failing runs short
   initial begin
-    int error_limit;
-    error_limit = 40;
     void'($value$plusargs("error_limit=%d", error_limit));
     forever begin
       #(1us);
@@ -3658,8 +3997,8 @@ module sapote_nfe_tb;
   bit test_done = 0;
   string test_list [$];
   int test_number = -1;
-  string test_names [13] = '{"workload", "status", "program", "column", "injector", "axi", "idle", "resets",
-                             "reset_random", "gating", "misc", "starvation", "staging"};
+  string test_names [14] = '{"workload", "status", "program", "column", "injector", "axi", "idle", "resets",
+                             "reset_random", "gating", "misc", "starvation", "staging", "open_findings"};
 
   initial forever begin
     wait (started && test_number == 0);
@@ -3748,6 +4087,13 @@ module sapote_nfe_tb;
   initial forever begin
     wait (started && test_number == 12);
     test_staging();
+    test_done = 1;
+    wait (!started);
+  end
+
+  initial forever begin
+    wait (started && test_number == 13);
+    test_open_findings();
     test_done = 1;
     wait (!started);
   end
