@@ -437,7 +437,9 @@ the run that covers it passes.
        serves, since at most two committed programs of a plane are
        outstanding) and carry it in ``EVT_PROGRAM_DONE`` and
        ``EVT_LIST_TAKEN``.
-     - open_findings, case 1
+     - open_findings, case 1: fault shown. The second program's RDY waited
+       for the first, but its ARDY came with a write of its copy still
+       unanswered.
    * - L2
      - A program that ends with neither a commit nor an abort (a ninth
        segment, or an ``80h`` with no confirm followed by a program on
@@ -448,7 +450,9 @@ the run that covers it passes.
      - Open. Send a request that closes the segment and commits nothing for
        a program cut by ``80h`` and at a ninth segment, or let the
        dispatcher close an open, uncommitted segment at a read.
-     - open_findings, case 2
+     - open_findings, case 2: fault shown in both variants. The read never
+       became ready and returned 2,048 underrun words, and in the second
+       variant a later ``FFh`` of die 0 never completed.
    * - L3
      - A program cut by a new ``80h`` after an odd number of data-in cycles
        leaves its half word in the pack, which pairs it with the next
@@ -456,7 +460,10 @@ the run that covers it passes.
      - serious
      - Open. Discard the pack at an ``80h`` that finds a program active, as
        a cancel does.
-     - open_findings, case 3
+     - open_findings, case 3: fault shown. The new program completed
+       without FAIL, but its words were staged at the cut program's column,
+       shifted by the cut program's last word, and its row was not
+       written.
    * - L4
      - A program cut by a new ``80h`` still flips the plane's staging page,
        so the program after it drains into the page that the copy of the
@@ -464,7 +471,8 @@ the run that covers it passes.
      - serious
      - Open. Give an ``80h`` the page other than that of the plane's last
        committed program, so that a cut program reuses its page.
-     - open_findings, case 4
+     - open_findings, case 4: fault shown. All 1,024 words of the first
+       program's row held the third program's data.
    * - L5
      - A third segment of one program waits at the dispatcher until the
        first has drained, so a WREADY hold of 10 us at the full bus rate
@@ -473,7 +481,9 @@ the run that covers it passes.
      - Open. Keep a queue of closed segments in the window and the host
        engine instead of one head and one tail, or state the limit in the
        interface document.
-     - open_findings, case 5
+     - open_findings, case 5: fault shown. The program failed (status
+       E1h) with no ring overrun flag, so the exact cause is not yet
+       traced.
    * - L6
      - While a cache program's copy runs, every B response of the plane is
        charged to it, so an error on the next program's staging writes
@@ -481,7 +491,9 @@ the run that covers it passes.
      - minor
      - Open. Count copy bursts and drain bursts apart, since the B responses
        of one ID return in order.
-     - open_findings, case 6
+     - open_findings, case 6: fault shown. The first program failed and the
+       second completed without FAIL and was copied from its failed
+       staging write.
    * - L7
      - Two ``85h`` (or ``80h`` and ``85h``) with no data-in between find the
        program channel busy for about 6 cycles and fail the program.

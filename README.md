@@ -137,8 +137,16 @@ it (our own scripts under keys without a colon):
   of a refetch) and G4 (a read during ``core_rst_n`` alone) now have bench
   cases, which pass. The G3 case showed that a beat of another plane costs
   about 25 ns of the refetch bound, not 12.5 ns, and the specification says
-  so now. The move to one segment list per window and four job slots has
-  had no independent review.
+  so now.
+* **Six faults in the program path are open** (design review L1 to L6),
+  found by a reading review of the move to one segment list per window
+  and four job slots, and each shown by a case of the bench run
+  `open_findings` (`make open-findings`, which fails while any shows;
+  sign-off does not run it). Four leave wrong data in a row or report a
+  program done before its copy with no FAIL (L1, L3, L4, L6), one hangs
+  every later request after a program that ends with neither commit nor
+  abort (L2), and one fails a program of three segments under a legal
+  10 us WREADY hold (L5). The RTL of this release does not fix them.
 * The cell count is 2.8 times the plan's estimate (`runs/first_synthesis.rst`).
 
 ## Using the repository
