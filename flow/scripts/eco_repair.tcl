@@ -9,10 +9,30 @@ set ::clock_tree_built 1
 read_sdc $::env(NFE_CONSTRAINTS_DIR)/sapote_nfe_$mode.sdc
 report_mode "Before repair in $mode" $mode
 
-# Cells as they were
+# Cells and nets as they were
+# A net's pins can change while every cell on it keeps its master: repair swaps input pins,
+# clones gates and removes buffers. Such a net keeps wires that no longer reach its pins, and
+# detailed routing stopped on one with DRT-0206 in the fourth full pass, so each net's pins are
+# compared after the repair.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
 set original_master [dict create]
 foreach inst [$::block getInsts] {
   dict set original_master [$inst getName] [[$inst getMaster] getName]
+}
+set original_pins [dict create]
+foreach net [$::block getNets] {
+  if {[$net isSpecial]} continue
+  dict set original_pins [$net getName] [net_pins $net]
 }
 
 # Pins first
@@ -56,9 +76,8 @@ if {[catch {check_placement -verbose} message]} {
   puts "check_placement: $message"
 }
 
-# Wires of the changed cells' nets
-# They no longer match their pins. The routing step finds the cells in the list below and
-# reroutes their nets.
+# Wires of the changed nets
+# They no longer match their pins. The routing session routes every net left without wires.
 set touched [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -67,6 +86,17 @@ foreach inst $changed {
     dict set touched [$net getName] $net
   }
 }
+set rewired 0
+foreach net [$::block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $touched $name]} continue
+  if {![dict exists $original_pins $name] || [dict get $original_pins $name] ne [net_pins $net]} {
+    dict set touched $name $net
+    incr rewired
+  }
+}
+puts "Nets whose pins changed on unchanged cells: $rewired"
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
