@@ -11,10 +11,9 @@ clocking, resets and floorplan in the specification. These notes say what
 the chip needs to know to place, power, clock, test and time the block.
 
 Figures that come from a layout are collected in the table of layout
-figures at the end, each with the run that made it. Most still come from
-the second full pass, and the third full pass (the closing run of release
-1.0) has replaced those it had measured when these notes were written. Everything else
-here is a property of the design and does not move with a new run.
+figures at the end, each with the run that made it, the fourth full pass
+(the closing run of release 1.0) for most of them. Everything else here is
+a property of the design and does not move with a new run.
 
 Outline and pins
 ================
@@ -391,11 +390,11 @@ rejects its damaged view.
 Layout figures
 ==============
 
-These figures change with every run. Each names the run that made it. "2nd
-pass" is the second full pass (its run record and the runs table),
-"hand-off, 2nd pass" is ``make handoff`` on the same final database, and
-"3rd pass" is the closing run of release 1.0. The rows of the second pass
-are from another layout and must be refreshed from the third.
+These figures change with every run. Each names the run that made it. "4th
+pass" is the fourth full pass, the closing run of release 1.0 (its run
+record and the runs table), and "hand-off, 4th pass" is ``make handoff`` on
+its final database. Rows marked "2nd pass" were not measured again on the
+fourth pass's layout.
 
 .. list-table::
    :header-rows: 1
@@ -406,60 +405,55 @@ are from another layout and must be refreshed from the third.
      - Run
    * - West pins (``phy_*``), y span
      - 1027.1 to 1087.0 um
-     - hand-off, 2nd pass
+     - hand-off, 4th pass
    * - East pins (``axi_*``), y span
      - 874.8 to 1232.5 um
-     - hand-off, 2nd pass
+     - hand-off, 4th pass
    * - South pins: ``nand_clk``, x
      - 808.0 um
-     - hand-off, 2nd pass
-   * - South pins: APB group to ``scan_clk``, x span
-     - 1517.8 to 1636.0 um (``core_clk`` 1631.8, ``apb_clk`` 1633.7,
-       ``scan_clk`` 1636.0)
-     - hand-off, 2nd pass
+     - hand-off, 4th pass
+   * - South pins: ``apb_clk`` to ``scan_clk``, x span
+     - 1515.5 to 1633.7 um (``apb_clk`` 1515.5, APB data 1517.8 to
+       1628.2, ``core_clk`` 1631.8, ``scan_clk`` 1633.7)
+     - hand-off, 4th pass
    * - South pins: reset and test group, x span
      - 2352.7 to 2380.3 um
-     - hand-off, 2nd pass
+     - hand-off, 4th pass
    * - Feed points on each of the west and east edges
      - 76 ``VDD``, 77 ``VSS``
-     - hand-off, 2nd pass
+     - hand-off, 4th pass
    * - Static drop from the feed points (estimate)
      - 0.32% ``VDD`` (5.8 mV), 0.31% ``VSS``, at an SRAM of window 4
      - 2nd pass, sign-off ir
    * - ``core_clk`` insertion, func, least to greatest
-     - ss 0.310 to 5.279, tt 0.184 to 2.903, ff 0.129 to 1.902 ns
-     - hand-off, 2nd pass
+     - ss 0.001 to 4.427, tt 0.001 to 2.329, ff 0.000 to 1.478 ns
+     - hand-off, 4th pass
    * - ``nand_clk`` insertion, func, least to greatest
-     - ss 0.337 to 4.382, tt 0.202 to 2.376, ff 0.141 to 1.563 ns
-     - hand-off, 2nd pass
+     - ss 0.001 to 3.317, tt 0.001 to 1.754, ff 0.001 to 1.133 ns
+     - hand-off, 4th pass
    * - ``apb_clk`` insertion, func, least to greatest
-     - ss 1.868 to 2.326, tt 1.033 to 1.258, ff 0.689 to 0.833 ns
-     - hand-off, 2nd pass
+     - ss 1.870 to 2.453, tt 1.028 to 1.305, ff 0.686 to 0.850 ns
+     - hand-off, 4th pass
    * - ``scan_clk`` insertion, shift, least to greatest
-     - ss 3.575 to 5.373, tt 1.993 to 2.983, ff 1.313 to 1.957 ns
-     - hand-off, 2nd pass
+     - ss 2.919 to 4.841, tt 1.602 to 2.581, ff 1.051 to 1.652 ns
+     - hand-off, 4th pass
    * - ``scan_clk`` insertion, capture (APB domain), least to greatest
-     - ss 4.231 to 4.689, tt 2.277 to 2.502, ff 1.478 to 1.621 ns
-     - hand-off, 2nd pass
-   * - Mean register arrival, func, ``core_clk`` / ``nand_clk`` /
-       ``apb_clk``
-     - ss 4.27 / 3.46 / 2.16, tt 2.35 / 1.89 / 1.18, ff 1.55 / 1.25 /
-       0.79 ns
-     - 2nd pass, sign-off clocks
+     - ss 3.786 to 4.369, tt 2.058 to 2.335, ff 1.359 to 1.523 ns
+     - hand-off, 4th pass
    * - Insertion and skew port to flop, ss (specification: 3.5 and 0.6 ns)
-     - ``core_clk`` 4.38 and 1.65 ns, ``nand_clk`` 3.63 and 1.07 ns (ff:
-       1.68 and 0.64 ns, 1.38 and 0.42 ns)
-     - 3rd pass, ``make clock-figures``
-   * - Worst slack, func at ss (setup) and ff (hold)
-     - +0.080 and +0.092 ns
-     - 2nd pass, sign-off slack
-   * - Worst setup slack, shift and capture at ss
-     - -0.856 and -0.899 ns, on ``core_rst_n`` paths only
-     - 2nd pass, sign-off slack
+     - ``core_clk`` 4.70 and 1.92 ns, ``nand_clk`` 3.63 and 1.01 ns (ff:
+       1.74 and 0.68 ns, 1.35 and 0.36 ns)
+     - 4th pass, ``make clock-figures``
+   * - Worst setup, func and capture at ss, and shift at ss
+     - -0.566 ns (12 endpoints in the windows), and +5.143 ns
+     - 4th pass, the repair stage's report
+   * - Worst hold at ff, every mode
+     - +0.037 ns
+     - 4th pass, the repair stage's report
    * - Worst hold with the hand-off SDCs on the hand-off netlist and SPEF
-     - func at ss +0.337 ns, shift at tt -0.254 ns (``scan_in[3]`` into
-       the first flop of its chain), capture at ff -0.001 ns
-     - hand-off, 2nd pass
+     - func at ss +0.214 ns, shift at tt +0.091 ns, capture at ff
+       -0.006 ns
+     - hand-off, 4th pass
    * - Longest scan chain
-     - 2,305 flops (2,433 shift cycles in the netlist check)
-     - 2nd pass, ``make scan-shift``
+     - 2,777 flops (2,905 shift cycles in the netlist check)
+     - 4th pass, ``make scan-shift``

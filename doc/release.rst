@@ -4,9 +4,8 @@ sapote-nfe release
 
 Release 1.0 hands the ``sapote_nfe`` block to chip integration as one set
 of views, all written by ``make handoff`` from the final database of the
-closing run, the third full pass. The integration notes explain how the
-chip uses them. Their layout figures are still those of the second pass,
-each naming its run, and must be refreshed from the third.
+closing run, the fourth full pass. The integration notes explain how the
+chip uses them, and their layout figures come from that pass.
 
 Release
 =======
@@ -19,18 +18,20 @@ Release
      - Value
    * - Commit
      - The commit that carries this file. Its RTL, constraints and flow are
-       those of ``f9ab1b2`` and ``501f1f8``, from which the run below built
-       the layout.
+       those from which the run below built the layout: ``93485ab`` up to
+       detailed routing and ``bde203a`` for the repair stage.
    * - Run
-     - The third full pass: ``make signoff`` in a clean clone, described
-       with its two restarts in the runs record of that pass
+     - The fourth full pass: ``make signoff`` in a clean clone, brought
+       forward before the stages that later commits touched, described in
+       the runs record of that pass
    * - Sign-off verdict
-     - Not signed off. The whole run and the run with the release bars had
-       not finished when this file was written; the checks that had
-       finished are in the runs record.
+     - Not signed off. The run with the release bars had not finished
+       when this file was written. The checks that had finished are in
+       the runs record.
    * - Open items
-     - The rows of ``signoff/pending`` at this commit, and the open list of
-       the README
+     - The rows of ``signoff/pending`` at this commit, the six program-path
+       faults of the bench run ``open_findings``, and the open list of the
+       README
 
 Views
 =====
@@ -82,29 +83,30 @@ What was run
    * - Check
      - Result
      - Figure or log
-   * - ``signoff run signoff/sapote_nfe.toml --record``
-     - not finished
-     - 9 checks passed and antenna open (5 nets) when this file was written
    * - ``signoff run signoff/sapote_nfe.toml --release``
      - not finished
-     - started on the same GDS
-   * - ``make scan-shift``, ``make occ-netlist``, ``make gate-checks``,
-       ``make occ-sim`` and their cases
+     - the fourth pass's runs record
+   * - ``signoff run signoff/sapote_nfe.toml --record``
+     - stopped by the out-of-memory killer after ten checks, started
+       again
+     - the fourth pass's runs record
+   * - ``make routed-check``, ``make scan-shift``, ``make xcheck``,
+       ``make occ-sim``, ``make occ-netlist``, ``make gate-checks``,
+       ``make floorplan-check`` and their cases
      - PASS
-     - runs record of the third pass
-   * - ``make xcheck`` and its case
-     - FAIL in the run, PASS after the fix
-     - Icarus could not compile the staging RTL; Yosys now elaborates it
-       first
+     - the fourth pass's runs record
    * - ``make clock-figures``
      - FAIL
-     - ``core_clk`` 4.38 / 1.65 ns, ``nand_clk`` 3.63 / 1.07 ns at ss
+     - ``core_clk`` 4.70 / 1.92 ns, ``nand_clk`` 3.63 / 1.01 ns at ss
    * - ``make idle-power``
-     - FAIL
-     - 17.3% against 14%
-   * - ``make handoff``, ``make handoff-case``
      - not finished
-     - the views were read back on the second pass's layout only
+     - the third pass's 17.3% against 14%
+   * - ``make handoff``, ``make handoff-case``
+     - PASS
+     - every view read back; each damaged view rejected
+   * - ``make open-findings``
+     - FAIL, as it must while L1 to L6 are open
+     - each of the six cases shows its fault
 
 What was not run
 ================
@@ -113,4 +115,6 @@ What was not run
   LVS with the hand-off netlist. Both belong to the chip.
 * Any SRAM characterisation beyond the typical view. Every figure that
   rests on it is marked as an estimate in the integration notes.
-* The checks marked not finished above.
+* The second repair round that the setup miss of this layout needs. A
+  trial of its repair session is in the runs record, and its reroute was
+  stopped.

@@ -169,3 +169,16 @@ without the SRAMs (2,276,308 um2 for eight).
      - 0 routing violations; sign-off DRC and LVS not finished
      - 1,361,637 after routing (3,637,945 with the SRAMs)
      - ``third_full_pass.rst``
+   * - full-4
+     - ``4a8b8e0`` (flow ``93485ab``, repair stage ``bde203a``)
+     - GDS, the run with the release bars; the record run stopped by the
+       out-of-memory killer and started again
+     - -0.566 (func and capture, ss, the repair stage's report after its
+       reroute); +5.143 (shift, ss)
+     - see the run record
+     - +0.037 (ff, repair stage)
+     - 0
+     - 0 routing violations, every net routed; sign-off DRC passes, and
+       LVS passes every check but the third pass's stale pending row
+     - 3,080,784 at the start, with the SRAMs
+     - ``fourth_full_pass.rst``

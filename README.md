@@ -10,66 +10,63 @@ the fill path at rates set per page type and read-retry offset. The block
 is one flat level, `sapote_nfe`, in sky130hd at 80 MHz (ss, 1.60 V, 100 C),
 built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-Release 1.0 is prepared (`doc/release.rst`), but its closing run had not
-finished its sign-off when this commit was made and its layout has 323
-unrouted nets, so it is not released. The design is **not signed off**.
+Release 1.0 is prepared (`doc/release.rst`). Its closing run is the
+fourth full pass (`runs/fourth_full_pass.rst`). The design is **not signed
+off**: its setup, clock, antenna and idle-power targets are missed, and the
+run with the release bars had not finished when this commit was made. The
+misses are listed below and in `signoff/pending`. The hand-off views were written
+and each read back (`make handoff`: HANDOFF PASS).
 
-![Routed layout of sapote_nfe, third full pass](doc/images/layout.png)
+![Routed layout of sapote_nfe, fourth full pass](doc/images/layout.png)
 
-The picture is the routed layout of the third full pass, the closing run
-of this release: eight SRAMs in two rows along the south and north edges
-with their read ports facing the logic band between them, the NAND PHY
-pins on the west edge, the AXI pins on the east edge, and the APB, clock
-and test pins entering through the gaps of the south row. It was drawn
-from the final DEF by `flow/placement_image.py`.
+The picture is the final layout of the fourth full pass: eight SRAMs in
+two rows along the south and north edges with their read ports facing the
+logic band between them, the NAND PHY pins on the west edge, the AXI pins
+on the east edge, and the APB, clock and test pins entering through the
+gaps of the south row. It was drawn from the final DEF by
+`flow/placement_image.py`.
 
 ## Targets and results
 
-The figures come from the third full pass (`runs/third_full_pass.rst`):
-`make signoff` in a clean clone at `f9ab1b2`, brought forward to
-`a5dd603` (testbench only) before the sign-off step, and to `501f1f8`
-(the repair stage's unusable cells) after its first attempt stopped in the
-final report, from which the repair stage and everything after it were
-rebuilt. The layout's RTL, constraints and flow are those of every later
-commit. The whole `signoff run --record` of that pass was still running
-when this commit was made; the checks it had finished are given below with
-their verdicts, and the rest are marked as not finished.
+The figures come from the fourth full pass: `make signoff` in a clean
+clone at `93485ab`, brought forward before the stages that later commits
+touched, with the repair stage of `bde203a` (`runs/fourth_full_pass.rst`).
+The layout's RTL, constraints and flow are those of every later commit.
+Sign-off's verdicts are those of `signoff run --release` on the final GDS,
+as far as it had come when this commit was made. The `--record` run beside
+it was stopped by the kernel's out-of-memory killer after ten checks and
+started again (see the runs record).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup and hold, func, shift and capture at ss and ff | no negative slack | the repair stage's own report after the reroute: setup +0.075 ns (func, capture) and +5.725 ns (shift) at ss, hold +0.059 ns (capture) at ff, with the 323 unrouted nets below estimated; sign-off's slack check not finished | `make repair` report |
+| setup and hold, func, shift and capture at ss and ff | no negative slack | func and capture setup -0.566 ns at ss on 12 endpoints, shift +5.143 ns; hold +0.037 ns at ff (the repair stage's report after its reroute); sign-off's slack check had not finished | `make repair` report |
 | status byte after the last command or address cycle | at most 5 nand_clk cycles | 4 | sign-off bench (PASS, 18 of 18) |
 | data-out across two-plane cache reads | at least 1000 words per 1000 nand_clk cycles | 1000 | sign-off bench |
-| clock insertion, core_clk and nand_clk, port to flop | at most 3.5 ns | 4.38 and 3.63 ns at ss, 1.68 and 1.38 ns at ff | `make clock-figures` (FAIL) |
-| clock skew, core_clk and nand_clk, port to flop | at most 0.6 ns | 1.65 and 1.07 ns at ss, 0.64 and 0.42 ns at ff | `make clock-figures` (FAIL) |
-| clock-tree slew | at most 0.5 ns | 0.73 ns at ss at one first-level core_clk node | `make clock-figures` |
-| idle standard-cell power against full load | at most 14% | 17.3% (8.278 mW idle against 47.900 mW, tt, with the SPEF); two thirds of the idle figure is the free branches' clock trees | `make idle-power` (FAIL), run by hand on the pass's netlist beside the sequence |
-| clock controller pulses per capture request, none in shift | exactly 2, 0 | 2 and 0 in RTL and on the final netlist (OCC PASS) | `make occ-sim`, `make occ-netlist` |
-| scan shift through eight chains | every chain | SCAN PASS on the final netlist, resets held through shift and capture, and the case with a reset pulse fails as it must | `make scan-shift` |
-| outline | die at most 6,650,000 um2 | 3153.115 x 2108.85 um, 6,649,450 um2; starting utilization 47.16% | `make floorplan-check` on the pass's placement |
-| antennas | no violation | 5 nets (90 after the repair stage's reroute, 32 after one round) | sign-off antenna (OPEN) |
-| cells | ceiling 108,000, buffers and ties aside | 101,033 in synthesis without them (105,910 with them) | flow synthesis |
-| routing | no violation, every net routed | the router reported 0 violations after the repair stage's reroute, but 323 nets of cells that the stage added (hold, slew and SRAM pin buffers) were left without wires | `make handoff` read-back, and a net count on the final database |
+| clock insertion, core_clk and nand_clk, port to flop | at most 3.5 ns | 4.70 and 3.63 ns at ss, 1.74 and 1.35 ns at ff | `make clock-figures` (FAIL) |
+| clock skew, core_clk and nand_clk, port to flop | at most 0.6 ns | 1.92 and 1.01 ns at ss, 0.68 and 0.36 ns at ff | `make clock-figures` (FAIL) |
+| clock-tree slew | at most 0.5 ns | 1.09 ns at ss, at an antenna diode on a core_clk net | `make clock-figures` (FAIL) |
+| idle standard-cell power against full load | at most 14% | third pass 17.3% (8.278 mW idle against 47.900 mW, tt); the fourth pass's run had not finished | `make idle-power` |
+| clock controller pulses per capture request, none in shift | exactly 2, 0 | 2 and 0 in RTL and on the final netlist | `make occ-sim`, `make occ-netlist` (PASS) |
+| scan shift through eight chains | every chain | SCAN PASS on the final netlist, 19,206 scan flops, 2,905 shift cycles, resets held through shift and capture | `make scan-shift` (PASS) |
+| outline | die at most 6,650,000 um2 | 3153.115 x 2108.85 um, 6,649,447 um2; starting utilization 47.14% | `make floorplan-check` (PASS) |
+| cells | ceiling 108,000, buffers and ties aside | 106,072 in synthesis with them | sign-off size (PASS) |
+| routing | every net routed, no violation | every signal net has wires (`make routed-check`), 0 violations after the repair stage's reroute | flow, own check |
+| antennas | no violation | 9 nets | sign-off antenna (FAIL) |
+| hand-off views | each read back | GDS, LEF, nine Liberty models, netlists, three SPEF and three SDC read back | `make handoff` (PASS) |
 
-Sign-off had passed design (14 of 14), size, structure, bench (18 of 18),
-equiv, crossings (11 of 11, with the corrected configuration), coverage
-(98.3% of lines, 97.6% of branches by the design's own bench), placement
-and grid when this commit was made, and antenna was open with the 5 nets
-above. Mutants, gatesim, routing, power, IR drop, DRC, LVS, corners,
-parasitics, slack, clocks, electrical, sdc, constrained, exceptions and
-goals had not finished, and neither had the run with the release bars
-(`signoff run --release`). The mutant check passed on the same RTL and
-testbench in its own run (`--only mutants`: 26 of 30 and 17 of 20).
+The run with the release bars had passed design, size, structure,
+crossings, equiv, placement, bench (18 of 18), coverage, power, DRC and
+grid when this commit was made. Antenna failed on 9 nets, and LVS passed
+its ten checks but failed one item, because the pending list of the third
+pass still held an LVS row that no longer fails (this commit removes it).
+Mutants, gatesim, routing, IR drop, corners, parasitics, slack, clocks,
+electrical and the rest had not finished.
 
-Our own scripts in the same run: scan shift, the controller pulses in RTL
-and on the netlist, the root clock gate checks and their failing cases
-pass; clock figures fail with the figures above. The four-state reset check
-and its case failed there because Icarus could not compile the staging
-RTL; with the RTL elaborated by Yosys first (`scripts/xcheck.sh`), both
-pass on the same RTL. The floorplan check passes. Idle power fails
-(run by hand on the pass's final netlist, the same command as the
-sequence's step). The hand-off views had not been written when this commit
-was made.
+Our own scripts in the same run: every signal net routed and its failing
+case, scan shift, the four-state reset check, the controller pulses in RTL
+and on the netlist, the root clock gate checks, the floorplan check, the
+hand-off read-back and each of their failing cases pass. Clock figures
+fail with the figures above. Idle power had not finished.
 
 ## What is closed and what is open
 
@@ -78,75 +75,58 @@ specification, interface and review documents, the reference and Murphi
 models, the self-checking bench (twelve runs, which pass on RTL and on both
 netlists), coverage and mutants in CI, constraints for the three modes,
 eight scan chains stitched by domain and location, the clock controllers,
-and a flow that runs from RTL through a repair stage in every mode to a GDS.
-The outline is fixed at the RTL freeze's 6,649,450 um2 and given to the
-flow in microns. `make signoff` rebuilds the layout from a clean checkout,
-runs the whole sign-off, its release bars and each of our own scripts, and
-writes the hand-off views, each read back once (`make handoff`).
+and a flow that runs from RTL through a repair stage in every mode to a GDS
+in which every net is routed. The outline is fixed at 6,649,450 um2 and
+given to the flow in microns. `make signoff` rebuilds the layout from a
+clean checkout, runs the whole sign-off, its release bars and each of our
+own scripts, and writes the hand-off views, each read back once
+(`make handoff`). LVS passes its ten checks on this layout, and the
+layout's bounding box equals the outline.
 
-**RTL freeze** was declared at commit `7ad366c`. Three RTL changes came
+**RTL freeze** was declared at commit `7ad366c`. Four RTL changes came
 after it, each with its reason in the commit message: `0b87560` (idle
 power report and two failing bench checks from closed clock gates),
-`ed5724b` (the review of that change, rows C1 to C5) and `a67fe51`
-(program staging, design review S1, and the review of the architecture
-changes since the plan's review, rows G1 to G5 and M1 to M5). The RTL is
-frozen again at `a67fe51`.
+`ed5724b` (the review of that change, rows C1 to C5), `a67fe51` (program
+staging, design review S1, and rows G1 to G5 and M1 to M5) and `4a8b8e0`
+(design review D7, a failing bench case). The RTL is frozen at `4a8b8e0`.
 
 Open, each with its figure in `signoff/pending` where sign-off measured
 it (our own scripts under keys without a colon):
 
-* **The final layout has 323 unrouted nets.** The repair stage's routing
-  session rerouted the nets of the cells it listed as changed, but the
-  nets of the buffers that its mode sessions added (hold and slew buffers,
-  SRAM read-data buffers) got no wires, and the router then reported no
-  violation. `make handoff` found them when it read the SPEF back (its
-  shift SDC check: 323 drivers without parasitics), and a count on the
-  final database confirmed it. The trial of the stage on the second pass
-  had not run sign-off's routing or LVS checks, so this was not seen
-  before. The stage must route every net without wires and fail when one
-  is left; that fix is not built. Sign-off's routing and LVS checks of
-  this pass had not finished when this commit was made, and will fail on
-  these nets.
-* `make handoff` also failed its GDS read-back: the GDS's bounding box is
-  3153.18 um wide against the 3153.115 um outline, so a shape stands
-  0.065 um past the east edge. Not yet traced.
-
+* **Six faults in the program path** (design review L1 to L6), found by a
+  reading review of the move to one segment list per window and four job
+  slots, and each shown by a case of the bench run `open_findings`
+  (`make open-findings`, which fails while any shows; sign-off does not
+  run it). Four leave wrong data in a row or report a program done before
+  its copy with no FAIL (L1, L3, L4, L6), one hangs every later request
+  after a program that ends with neither commit nor abort (L2), and one
+  fails a program of three segments under a legal 10 us WREADY hold (L5).
+  The RTL of this release does not fix them.
+* **Setup at ss after the repair stage's reroute**: func and capture miss
+  by 0.566 ns on 12 endpoints in the windows (SRAM write pins and window
+  clock gates). The mode sessions size the buffers of nets without wires
+  from wire-load models, and once routed, 194 `clkbuf_1` cells drive up
+  to 0.23 pF. A second repair session on the rerouted database brought
+  func at ss to +0.048 ns by its own estimate, before a reroute that was
+  not finished. A second repair round with its own reroute is the fix.
 * Clock trees, after the third structure (`runs/clock_tree_third.rst`):
-  core_clk 4.38 ns of insertion and 1.65 ns of skew at ss, nand_clk 3.63
-  and 1.07 ns, against 3.5 and 0.6 ns, and 0.73 ns of tree slew at one
-  first-level core_clk node. The latest core_clk path runs to window 0 at
-  the far west end through three distribution stages of 0.5 to 0.8 ns each,
-  while light branches near the trunk point arrive over 1 ns early. A
-  fixed-geometry H-tree with stage loads held near 0.12 pF is the next
-  structure. The limit stays unmet after three well-founded attempts.
-* Antennas: 5 nets after the repair stage's two rounds.
-* The whole sign-off run of this pass and its release bars had not
-  finished when this commit was made, so slack, clocks, electrical, power,
-  IR drop, DRC and LVS of this layout are not yet judged. The second pass's
-  figures for them (`runs/second_full_pass.rst`) are from another layout.
-* Idle power: 17.3% against 14% (8.278 mW idle, 47.900 mW under the
-  workload, tt). The free branches' trees take 5.5 mW of the idle figure
-  and the 501 free-branch registers clocked on every edge 1.7 mW. Gating
-  the free branches' subtrees near their roots, or moving their ungated
-  registers behind load-enable gates, is the fix; neither is built.
-* Design review D7 (a confirm of a program that failed at once, arriving
-  while an earlier program's commit is still queued, lost that commit) is
-  fixed in the RTL, with a bench case that fails without the fix. The
-  third full pass's layout was built from the RTL before the fix.
-* G2 (a cut erase's late acknowledgement), G3 (other planes' beats ahead
-  of a refetch) and G4 (a read during ``core_rst_n`` alone) now have bench
-  cases, which pass. The G3 case showed that a beat of another plane costs
-  about 25 ns of the refetch bound, not 12.5 ns, and the specification says
-  so now.
-* **Six faults in the program path are open** (design review L1 to L6),
-  found by a reading review of the move to one segment list per window
-  and four job slots, and each shown by a case of the bench run
-  `open_findings` (`make open-findings`, which fails while any shows;
-  sign-off does not run it). Four leave wrong data in a row or report a
-  program done before its copy with no FAIL (L1, L3, L4, L6), one hangs
-  every later request after a program that ends with neither commit nor
-  abort (L2), and one fails a program of three segments under a legal
-  10 us WREADY hold (L5). The RTL of this release does not fix them.
+  core_clk 4.70 ns of insertion and 1.92 ns of skew at ss, nand_clk 3.63
+  and 1.01 ns, against 3.5 and 0.6 ns, and 1.09 ns of slew at ss at an
+  antenna diode on a core_clk net. The repair stage's antenna rounds hang
+  diodes on clock nets (636 diode pins on core_clk), which slowed core_clk
+  from the third pass's 4.38 and 1.65 ns. The limit stays unmet after three
+  well-founded attempts. A fixed-geometry H-tree with stage loads near
+  0.12 pF, and clock nets kept out of antenna repair, are the next steps.
+* Antennas: 9 nets after the repair stage's two rounds (168, then 48,
+  then 9).
+* The sign-off checks that had not finished when this commit was made.
+* Idle power: 17.3% against 14% in the third pass (8.278 mW idle, 47.900 mW under the workload, tt); the fourth pass's figure had not come.The free branches' clock trees (325 cells in the
+  third pass, spread over about 840 x 1,420 um for nand_clk and 1,580 x
+  1,440 um for core_clk, with padding to the gated branches' insertion)
+  take two thirds of the idle figure. Gating the free branches' subtrees
+  near their roots, keeping free-branch logic near the controller, or
+  moving the 501 registers clocked on every edge behind load-enable gates
+  is the fix; none is built.
 * The cell count is 2.8 times the plan's estimate (`runs/first_synthesis.rst`).
 
 ## Using the repository
