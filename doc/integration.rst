@@ -423,8 +423,8 @@ fourth pass's layout.
      - 76 ``VDD``, 77 ``VSS``
      - hand-off, 4th pass
    * - Static drop from the feed points (estimate)
-     - 0.32% ``VDD`` (5.8 mV), 0.31% ``VSS``, at an SRAM of window 4
-     - 2nd pass, sign-off ir
+     - 0.32% ``VDD`` (5.7 mV), 0.31% ``VSS`` (5.5 mV)
+     - 4th pass, sign-off ir
    * - ``core_clk`` insertion, func, least to greatest
      - ss 0.001 to 4.427, tt 0.001 to 2.329, ff 0.000 to 1.478 ns
      - hand-off, 4th pass

@@ -85,7 +85,9 @@ What was run
      - Figure or log
    * - ``signoff run signoff/sapote_nfe.toml --release``
      - not finished
-     - the fourth pass's runs record
+     - 18 checks passed, and rtl, clocks, antenna, and routing and LVS on
+       stale pending rows failed, when this file was written; the fourth
+       pass's runs record
    * - ``signoff run signoff/sapote_nfe.toml --record``
      - stopped by the out-of-memory killer after ten checks, started
        again
@@ -99,8 +101,8 @@ What was run
      - FAIL
      - ``core_clk`` 4.70 / 1.92 ns, ``nand_clk`` 3.63 / 1.01 ns at ss
    * - ``make idle-power``
-     - not finished
-     - the third pass's 17.3% against 14%
+     - FAIL
+     - 17.6% against 14% (8.458 against 48.100 mW, tt)
    * - ``make handoff``, ``make handoff-case``
      - PASS
      - every view read back; each damaged view rejected

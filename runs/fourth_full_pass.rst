@@ -131,10 +131,34 @@ went on. When this record was written it had finished these checks:
    PASS  power        6 of 6 items passed
    PASS  drc          3 of 3 items passed
    PASS  grid         7 of 7 items passed
+   PASS  corners      15 of 15 items passed
+   PASS  ir           2 of 2 items passed      (static drop 0.32% VDD, 0.31% VSS)
+   PASS  macros       7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  rtl          4 of 6 items passed
+         fail registers: 3263 of 19175 registers' next states differ from the RTL
+         fail macros: 8 of 472 macro inputs differ from the RTL (csb0 of each SRAM)
+   PASS  constrained  26 of 26 items passed
+   PASS  exceptions   3 of 3 items passed
+   FAIL  clocks       22 of 27 items passed
+         fail tree/func: core_clk, nand_clk: drives 5 registers with no tree between
+         fail port_skew/func/ss_100C_1v60/core_clk: 0.51676 ns (at most 0.5), 3 of 477
+   PASS  sdc          35 of 35 items passed
+   FAIL  routing      5 of 6 items passed
+         fail pending/*: nothing fails under the pending row sapote_nfe:routing: remove the row
 
-LVS fails only on the pending row that the third pass left for its 323
-unrouted nets, which the clone's pending list still held. The record run
-before it was stopped had also passed gatesim (24 of 24).
+Routing and LVS fail only on the pending rows that the third pass left for
+its 323 unrouted nets, which the clone's pending list still held. The
+record run before it was stopped had also passed gatesim (24 of 24).
+
+The rtl check compares the final netlist with the RTL register by
+register. 3,122 registers are listed as unmatched and 39 as undecided, most
+of them the windows' segment-list and position registers (``list_words``,
+``list_start``, ``write_position``, ``read_position``) and the injector's
+lanes. The final netlist equals synthesis by the equiv check, and the
+bench's runs pass on it (gatesim), so the difference lies between the RTL
+as the check reads it and the synthesised netlist. The second pass passed
+this check on the RTL before program staging. Its cause is not traced.
 
 Our own checks in the same run:
 
@@ -159,4 +183,6 @@ Our own checks in the same run:
    * - hand-off views and their damaged copies
      - HANDOFF PASS, case PASS
    * - idle power
-     - not finished when this record was written
+     - FAIL: 17.6% (8.458 mW idle against 48.100 mW, tt), 5.624 mW of it in
+       the free branches' clock trees and 1.673 mW in the 501 free-branch
+       registers clocked on every edge

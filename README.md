@@ -45,7 +45,7 @@ started again (see the runs record).
 | clock insertion, core_clk and nand_clk, port to flop | at most 3.5 ns | 4.70 and 3.63 ns at ss, 1.74 and 1.35 ns at ff | `make clock-figures` (FAIL) |
 | clock skew, core_clk and nand_clk, port to flop | at most 0.6 ns | 1.92 and 1.01 ns at ss, 0.68 and 0.36 ns at ff | `make clock-figures` (FAIL) |
 | clock-tree slew | at most 0.5 ns | 1.09 ns at ss, at an antenna diode on a core_clk net | `make clock-figures` (FAIL) |
-| idle standard-cell power against full load | at most 14% | third pass 17.3% (8.278 mW idle against 47.900 mW, tt); the fourth pass's run had not finished | `make idle-power` |
+| idle standard-cell power against full load | at most 14% | 17.6% (8.458 mW idle against 48.100 mW, tt, with the SPEF); two thirds of the idle figure is the free branches' clock trees | `make idle-power` (FAIL) |
 | clock controller pulses per capture request, none in shift | exactly 2, 0 | 2 and 0 in RTL and on the final netlist | `make occ-sim`, `make occ-netlist` (PASS) |
 | scan shift through eight chains | every chain | SCAN PASS on the final netlist, 19,206 scan flops, 2,905 shift cycles, resets held through shift and capture | `make scan-shift` (PASS) |
 | outline | die at most 6,650,000 um2 | 3153.115 x 2108.85 um, 6,649,447 um2; starting utilization 47.14% | `make floorplan-check` (PASS) |
@@ -55,18 +55,24 @@ started again (see the runs record).
 | hand-off views | each read back | GDS, LEF, nine Liberty models, netlists, three SPEF and three SDC read back | `make handoff` (PASS) |
 
 The run with the release bars had passed design, size, structure,
-crossings, equiv, placement, bench (18 of 18), coverage, power, DRC and
-grid when this commit was made. Antenna failed on 9 nets, and LVS passed
-its ten checks but failed one item, because the pending list of the third
-pass still held an LVS row that no longer fails (this commit removes it).
-Mutants, gatesim, routing, IR drop, corners, parasitics, slack, clocks,
-electrical and the rest had not finished.
+crossings, equiv, placement, bench (18 of 18), coverage, power, DRC, grid,
+corners, IR drop (0.32% static drop), macros, gatesim (24 of 24), sdc,
+constrained and exceptions when this commit was made. Routing and LVS pass
+every check and fail one item each, because the pending list of the third
+pass still held a row for them that no longer fails (this commit removes
+both). Antenna fails on 9 nets. Clocks fails on core_clk port registers
+spread 0.517 ns from their mean (limit 0.5, 3 of 477) and on the
+controllers' pulse-generator flops, which the clock pins drive with no
+tree between. The rtl check (final netlist against the RTL) fails on
+3,263 registers and the SRAMs' csb0 inputs, while equiv (final netlist
+against synthesis) and the gate-level runs pass; its cause is not traced.
+Slack, electrical, mutants and the rest had not finished.
 
 Our own scripts in the same run: every signal net routed and its failing
 case, scan shift, the four-state reset check, the controller pulses in RTL
 and on the netlist, the root clock gate checks, the floorplan check, the
 hand-off read-back and each of their failing cases pass. Clock figures
-fail with the figures above. Idle power had not finished.
+fail with the figures above. Idle power fails with the figure above.
 
 ## What is closed and what is open
 
@@ -119,14 +125,25 @@ it (our own scripts under keys without a colon):
   0.12 pF, and clock nets kept out of antenna repair, are the next steps.
 * Antennas: 9 nets after the repair stage's two rounds (168, then 48,
   then 9).
-* The sign-off checks that had not finished when this commit was made.
-* Idle power: 17.3% against 14% in the third pass (8.278 mW idle, 47.900 mW under the workload, tt); the fourth pass's figure had not come.The free branches' clock trees (325 cells in the
-  third pass, spread over about 840 x 1,420 um for nand_clk and 1,580 x
-  1,440 um for core_clk, with padding to the gated branches' insertion)
-  take two thirds of the idle figure. Gating the free branches' subtrees
+* **The rtl check fails** on 3,263 of 19,175 registers (most of them the
+  windows' segment-list and position registers and the injector's lanes)
+  and on the SRAMs' csb0 inputs, while the final netlist equals synthesis
+  (equiv) and passes the gate-level runs. It passed on the second pass's
+  RTL, before program staging. Not traced.
+* Clocks: core_clk port registers spread 0.517 ns from their mean at ss
+  (limit 0.5), and the clock pins drive the controllers' pulse-generator
+  flops with no tree between.
+* The sign-off checks that had not finished when this commit was made
+  (slack, electrical, mutants and the rest of the run with the release
+  bars).
+* Idle power: 17.6% against 14% (8.458 mW idle, 48.100 mW under the
+  workload, tt). The free branches' clock trees (331 cells, padded to the
+  gated branches' insertion) take two thirds of the idle figure. In the
+  third pass's layout they spread over about 840 x 1,420 um for nand_clk
+  and 1,580 x 1,440 um for core_clk. Gating the free branches' subtrees
   near their roots, keeping free-branch logic near the controller, or
   moving the 501 registers clocked on every edge behind load-enable gates
-  is the fix; none is built.
+  is the fix, and none is built.
 * The cell count is 2.8 times the plan's estimate (`runs/first_synthesis.rst`).
 
 ## Using the repository
