@@ -444,12 +444,12 @@ fourth pass's layout.
      - ``core_clk`` 4.70 and 1.92 ns, ``nand_clk`` 3.63 and 1.01 ns (ff:
        1.74 and 0.68 ns, 1.35 and 0.36 ns)
      - 4th pass, ``make clock-figures``
-   * - Worst setup, func and capture at ss, and shift at ss
-     - -0.566 ns (12 endpoints in the windows), and +5.143 ns
-     - 4th pass, the repair stage's report
-   * - Worst hold at ff, every mode
-     - +0.037 ns
-     - 4th pass, the repair stage's report
+   * - Worst setup, func and capture at ss
+     - -0.567 ns (12 endpoints in the windows)
+     - 4th pass, sign-off slack
+   * - Setup and hold in every other mode and corner
+     - met (58 of 60 items)
+     - 4th pass, sign-off slack
    * - Worst hold with the hand-off SDCs on the hand-off netlist and SPEF
      - func at ss +0.214 ns, shift at tt +0.091 ns, capture at ff
        -0.006 ns

@@ -25,9 +25,10 @@ Release
        forward before the stages that later commits touched, described in
        the runs record of that pass
    * - Sign-off verdict
-     - Not signed off. The run with the release bars had not finished
-       when this file was written. The checks that had finished are in
-       the runs record.
+     - Not signed off. ``signoff run --release`` ended in SIGNOFF FAIL:
+       21 checks passed, and rtl, routing, antenna, lvs, slack, clocks,
+       electrical and record failed (routing and LVS only on stale pending
+       rows, which this commit removes).
    * - Open items
      - The rows of ``signoff/pending`` at this commit, the six program-path
        faults of the bench run ``open_findings``, and the open list of the
@@ -84,13 +85,12 @@ What was run
      - Result
      - Figure or log
    * - ``signoff run signoff/sapote_nfe.toml --release``
-     - not finished
-     - 18 checks passed, and rtl, clocks, antenna, and routing and LVS on
-       stale pending rows failed, when this file was written; the fourth
-       pass's runs record
+     - SIGNOFF FAIL
+     - 21 passed; failed: rtl, routing, antenna, lvs, slack, clocks,
+       electrical, record (the fourth pass's runs record)
    * - ``signoff run signoff/sapote_nfe.toml --record``
      - stopped by the out-of-memory killer after ten checks, started
-       again
+       again, not finished when this file was written
      - the fourth pass's runs record
    * - ``make routed-check``, ``make scan-shift``, ``make xcheck``,
        ``make occ-sim``, ``make occ-netlist``, ``make gate-checks``,

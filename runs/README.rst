@@ -171,12 +171,12 @@ without the SRAMs (2,276,308 um2 for eight).
      - ``third_full_pass.rst``
    * - full-4
      - ``4a8b8e0`` (flow ``93485ab``, repair stage ``bde203a``)
-     - GDS, the run with the release bars; the record run stopped by the
-       out-of-memory killer and started again
-     - -0.566 (func and capture, ss, the repair stage's report after its
-       reroute); +5.143 (shift, ss)
-     - see the run record
-     - +0.037 (ff, repair stage)
+     - GDS, the run with the release bars (SIGNOFF FAIL); the record run
+       stopped by the out-of-memory killer and started again
+     - -0.567 (func and capture, ss, sign-off); +5.143 (shift, ss, the
+       repair stage's report)
+     - -3.819 (func, ss, sign-off)
+     - met in every mode and corner (sign-off); +0.037 (ff, repair stage)
      - 0
      - 0 routing violations, every net routed; sign-off DRC passes, and
        LVS passes every check but the third pass's stale pending row

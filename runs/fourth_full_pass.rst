@@ -113,7 +113,7 @@ Sign-off
 out-of-memory killer stopped the record run after ten checks, while the
 hand-off views and a trial beside the run were being written. It was
 started again on its own with four jobs. The run with the release bars
-went on. When this record was written it had finished these checks:
+went on to its end:
 
 .. code-block:: text
 
@@ -146,10 +146,26 @@ went on. When this record was written it had finished these checks:
    PASS  sdc          35 of 35 items passed
    FAIL  routing      5 of 6 items passed
          fail pending/*: nothing fails under the pending row sapote_nfe:routing: remove the row
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   9 of 28 items passed
+         fail slew/func/ss_100C_1v60: 2665 pins over; worst ANTENNA_9524/DIODE 4.712 ns (at most 0.5)
+         fail capacitance/func/ss_100C_1v60: 83 pins over; worst .../u_sram/wire79896/X 258.8 fF (at most 81.49)
+   FAIL  slack        58 of 60 items passed
+         fail setup/func/ss_100C_1v60: -0.56721 ns, ...stage_plane[5][0] to g_window[7] SRAM din0[31];
+              12 of 39949 endpoints miss, by 3.819 ns in all
+         fail setup/capture/ss_100C_1v60: -0.56721 ns (the same path)
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   FAIL  record       11 of 19 items passed   (runs/signoff.csv holds the second pass's figures)
+   SIGNOFF FAIL sapote_nfe (not signed off): 21 passed; failed: rtl, routing, antenna, lvs,
+   slack, clocks, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
 
 Routing and LVS fail only on the pending rows that the third pass left for
 its 323 unrouted nets, which the clone's pending list still held. The
-record run before it was stopped had also passed gatesim (24 of 24).
+record run before it was stopped had also passed gatesim (24 of 24). It
+was started again and had not finished when this record was written, so
+``runs/signoff.csv`` still holds the second pass's figures and the release
+run's record check compares against them.
 
 The rtl check compares the final netlist with the RTL register by
 register. 3,122 registers are listed as unmatched and 39 as undecided, most

@@ -12,9 +12,9 @@ built with OpenROAD-flow-scripts and our own Tcl hooks.
 
 Release 1.0 is prepared (`doc/release.rst`). Its closing run is the
 fourth full pass (`runs/fourth_full_pass.rst`). The design is **not signed
-off**: its setup, clock, antenna and idle-power targets are missed, and the
-run with the release bars had not finished when this commit was made. The
-misses are listed below and in `signoff/pending`. The hand-off views were written
+off**: the run with the release bars ended in SIGNOFF FAIL (21 checks
+passed; rtl, routing, antenna, lvs, slack, clocks, electrical and record
+failed), and the misses are listed below and in `signoff/pending`. The hand-off views were written
 and each read back (`make handoff`: HANDOFF PASS).
 
 ![Routed layout of sapote_nfe, fourth full pass](doc/images/layout.png)
@@ -32,14 +32,15 @@ The figures come from the fourth full pass: `make signoff` in a clean
 clone at `93485ab`, brought forward before the stages that later commits
 touched, with the repair stage of `bde203a` (`runs/fourth_full_pass.rst`).
 The layout's RTL, constraints and flow are those of every later commit.
-Sign-off's verdicts are those of `signoff run --release` on the final GDS,
-as far as it had come when this commit was made. The `--record` run beside
-it was stopped by the kernel's out-of-memory killer after ten checks and
-started again (see the runs record).
+Sign-off's verdicts are those of `signoff run --release` on the final GDS.
+The `--record` run beside it was stopped by the kernel's out-of-memory
+killer after ten checks and started again, and had not finished when this
+commit was made, so `runs/signoff.csv` still holds the second pass's
+figures (see the runs record).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup and hold, func, shift and capture at ss and ff | no negative slack | func and capture setup -0.566 ns at ss on 12 endpoints, shift +5.143 ns; hold +0.037 ns at ff (the repair stage's report after its reroute); sign-off's slack check had not finished | `make repair` report |
+| setup and hold, func, shift and capture at ss, tt and ff | no negative slack | setup -0.567 ns at ss in func and capture on 12 endpoints (window SRAM inputs and clock gates); every other mode, corner and hold check passes (58 of 60 items) | sign-off slack (FAIL) |
 | status byte after the last command or address cycle | at most 5 nand_clk cycles | 4 | sign-off bench (PASS, 18 of 18) |
 | data-out across two-plane cache reads | at least 1000 words per 1000 nand_clk cycles | 1000 | sign-off bench |
 | clock insertion, core_clk and nand_clk, port to flop | at most 3.5 ns | 4.70 and 3.63 ns at ss, 1.74 and 1.35 ns at ff | `make clock-figures` (FAIL) |
@@ -54,19 +55,21 @@ started again (see the runs record).
 | antennas | no violation | 9 nets | sign-off antenna (FAIL) |
 | hand-off views | each read back | GDS, LEF, nine Liberty models, netlists, three SPEF and three SDC read back | `make handoff` (PASS) |
 
-The run with the release bars had passed design, size, structure,
-crossings, equiv, placement, bench (18 of 18), coverage, power, DRC, grid,
-corners, IR drop (0.32% static drop), macros, gatesim (24 of 24), sdc,
-constrained and exceptions when this commit was made. Routing and LVS pass
-every check and fail one item each, because the pending list of the third
-pass still held a row for them that no longer fails (this commit removes
-both). Antenna fails on 9 nets. Clocks fails on core_clk port registers
-spread 0.517 ns from their mean (limit 0.5, 3 of 477) and on the
-controllers' pulse-generator flops, which the clock pins drive with no
-tree between. The rtl check (final netlist against the RTL) fails on
-3,263 registers and the SRAMs' csb0 inputs, while equiv (final netlist
-against synthesis) and the gate-level runs pass; its cause is not traced.
-Slack, electrical, mutants and the rest had not finished.
+The run with the release bars passed design, size, structure, crossings,
+equiv, placement, bench (18 of 18), coverage, mutants, power, DRC, grid,
+corners, IR drop (0.32% static drop), parasitics, macros, gatesim (24 of
+24), sdc, constrained, exceptions and goals. Routing and LVS pass every
+check and fail one item each, because the pending list of the third pass
+still held a row for them that no longer fails (this commit removes both).
+Record fails because `runs/signoff.csv` still holds the second pass's
+figures. Antenna fails on 9 nets, slack on the setup above, and
+electrical on 2,665 slew and 83 capacitance misses at ss. Clocks fails on
+core_clk port registers spread 0.517 ns from their mean (limit 0.5, 3 of
+477) and on the controllers' pulse-generator flops, which the clock pins
+drive with no tree between. The rtl check (final netlist against the RTL)
+fails on 3,263 registers and the SRAMs' csb0 inputs, while equiv (final
+netlist against synthesis) and the gate-level runs pass; its cause is not
+traced.
 
 Our own scripts in the same run: every signal net routed and its failing
 case, scan shift, the four-state reset check, the controller pulses in RTL
@@ -109,7 +112,7 @@ it (our own scripts under keys without a colon):
   fails a program of three segments under a legal 10 us WREADY hold (L5).
   The RTL of this release does not fix them.
 * **Setup at ss after the repair stage's reroute**: func and capture miss
-  by 0.566 ns on 12 endpoints in the windows (SRAM write pins and window
+  by 0.567 ns on 12 endpoints in the windows (SRAM write pins and window
   clock gates). The mode sessions size the buffers of nets without wires
   from wire-load models, and once routed, 194 `clkbuf_1` cells drive up
   to 0.23 pF. A second repair session on the rerouted database brought
@@ -133,9 +136,11 @@ it (our own scripts under keys without a colon):
 * Clocks: core_clk port registers spread 0.517 ns from their mean at ss
   (limit 0.5), and the clock pins drive the controllers' pulse-generator
   flops with no tree between.
-* The sign-off checks that had not finished when this commit was made
-  (slack, electrical, mutants and the rest of the run with the release
-  bars).
+* Electrical: 2,665 pins over the slew limit and 83 over their
+  capacitance limit at ss, nearly all on the nets of the `clkbuf_1` wire
+  buffers of the setup item above and their diodes.
+* The record run of the fourth pass had not finished when this commit was
+  made, so `runs/signoff.csv` holds the second pass's figures.
 * Idle power: 17.6% against 14% (8.458 mW idle, 48.100 mW under the
   workload, tt). The free branches' clock trees (331 cells, padded to the
   gated branches' insertion) take two thirds of the idle figure. In the
