@@ -10,14 +10,15 @@ the fill path at rates set per page type and read-retry offset. The block
 is one flat level, `sapote_nfe`, in sky130hd at 80 MHz (ss, 1.60 V, 100 C),
 built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-Release 1.0 is prepared (`doc/release.rst`). Its closing run is the
+This commit is release 1.0 (`doc/release.rst`). Its closing run is the
 fourth full pass (`runs/fourth_full_pass.rst`). The design is **not signed
 off**: the run with the release bars ended in SIGNOFF FAIL (21 checks
 passed; rtl, routing, antenna, lvs, slack, clocks, electrical and record
-failed), and the misses are listed below and in `signoff/pending`. The hand-off views were written
-and each read back (`make handoff`: HANDOFF PASS).
+failed), and the misses are listed below and in `signoff/pending`. The
+hand-off views were written and each read back (`make handoff`: HANDOFF
+PASS).
 
-![Routed layout of sapote_nfe, fourth full pass](doc/images/layout.png)
+![Final layout of sapote_nfe, fourth full pass](doc/images/layout.png)
 
 The picture is the final layout of the fourth full pass: eight SRAMs in
 two rows along the south and north edges with their read ports facing the
