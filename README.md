@@ -86,7 +86,7 @@ models, the self-checking bench (twelve runs, which pass on RTL and on both
 netlists), coverage and mutants in CI, constraints for the three modes,
 eight scan chains stitched by domain and location, the clock controllers,
 and a flow that runs from RTL through a repair stage in every mode to a GDS
-in which every net is routed. The outline is fixed at 6,649,450 um2 and
+in which every net is routed. The outline is fixed at 6,649,447 um2 and
 given to the flow in microns. `make signoff` rebuilds the layout from a
 clean checkout, runs the whole sign-off, its release bars and each of our
 own scripts, and writes the hand-off views, each read back once
