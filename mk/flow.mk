@@ -74,41 +74,57 @@ route: cts
 
 # Repair stage on the routed database
 # The timer holds one mode's constraints at a time, so each mode is repaired in a session of its
-# own, func first, and one routing session then reroutes every net that they changed.
+# own, func first, and one routing session then reroutes every net that they changed. Nets that a
+# session creates have no wires yet and are sized from estimates, which put clkbuf_1 cells on
+# 0.26 pF nets in the fourth full pass. A second round therefore repairs the rerouted database
+# again from its own extraction, and reroutes what it changed.
 REPAIR_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts
 REPAIR_MODES = func shift capture
 NFE_REPAIR_SPEF_SLOW ?= $(FLOW_RESULTS)/5_route_slow.spef
 NFE_REPAIR_SPEF_FAST ?= $(FLOW_RESULTS)/5_route_fast.spef
-export NFE_REPAIR_SPEF_SLOW NFE_REPAIR_SPEF_FAST
+
+# One round: input database, output stem, round number, slow and fast parasitics
+define repair_round
+	rm -f $(FLOW_RESULTS)/$(2)_changed.txt
+	input=$(1); for mode in $(REPAIR_MODES); do \
+		NFE_REPAIR_ROUND=$(3) NFE_REPAIR_CHANGED=$(2)_changed.txt NFE_REPAIR_MODE=$$mode \
+		NFE_REPAIR_SPEF_SLOW=$(4) NFE_REPAIR_SPEF_FAST=$(5) \
+		NFE_REPAIR_INPUT=$$input NFE_REPAIR_OUTPUT=$(2)_$$mode.odb \
+			$(REPAIR_RUN)/eco_repair.tcl RUN_LOG_NAME_STEM=$(2)_$$mode || exit 1; \
+		input=$(2)_$$mode.odb; \
+	done
+	NFE_ROUTE_INPUT=$(2)_capture.odb NFE_ROUTE_OUTPUT=$(2).odb \
+		$(REPAIR_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_route
+endef
 
 $(FLOW_RESULTS)/5_route_slow.spef: $(FLOW_RESULTS)/5_route.odb
 	NFE_REPORT_INPUT=5_route.odb NFE_REPORT_MODE=extract $(REPAIR_RUN)/eco_report.tcl RUN_LOG_NAME_STEM=5_4_extract_route
 
 $(FLOW_RESULTS)/5_4_repair.odb: $(FLOW_RESULTS)/5_route.odb $(NFE_REPAIR_SPEF_SLOW)
-	rm -f $(FLOW_RESULTS)/5_4_repair_changed.txt
-	NFE_REPAIR_MODE=func NFE_REPAIR_INPUT=5_route.odb NFE_REPAIR_OUTPUT=5_4_repair_func.odb \
-		$(REPAIR_RUN)/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_repair_func
-	NFE_REPAIR_MODE=shift NFE_REPAIR_INPUT=5_4_repair_func.odb NFE_REPAIR_OUTPUT=5_4_repair_shift.odb \
-		$(REPAIR_RUN)/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_repair_shift
-	NFE_REPAIR_MODE=capture NFE_REPAIR_INPUT=5_4_repair_shift.odb NFE_REPAIR_OUTPUT=5_4_repair_capture.odb \
-		$(REPAIR_RUN)/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_repair_capture
-	$(REPAIR_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_repair_route
+	$(call repair_round,5_route.odb,5_4_repair,1,$(NFE_REPAIR_SPEF_SLOW),$(NFE_REPAIR_SPEF_FAST))
 
-# Every mode at both corners after the reroute, from a fresh extraction
-$(FLOW_REPORTS)/5_4_repair_figures.txt: $(FLOW_RESULTS)/5_4_repair.odb
-	NFE_REPORT_INPUT=5_4_repair.odb NFE_REPORT_MODE=extract $(REPAIR_RUN)/eco_report.tcl RUN_LOG_NAME_STEM=5_4_extract_repair
+$(FLOW_RESULTS)/5_5_repair.odb: $(FLOW_RESULTS)/5_4_repair.odb $(FLOW_RESULTS)/5_4_repair_slow.spef
+	$(call repair_round,5_4_repair.odb,5_5_repair,2,$(FLOW_RESULTS)/5_4_repair_slow.spef,$(FLOW_RESULTS)/5_4_repair_fast.spef)
+
+# Extraction of a round's result, and every mode at both corners from it
+.PRECIOUS: $(FLOW_RESULTS)/%_repair_slow.spef
+
+$(FLOW_RESULTS)/%_repair_slow.spef: $(FLOW_RESULTS)/%_repair.odb
+	NFE_REPORT_INPUT=$*_repair.odb NFE_REPORT_MODE=extract $(REPAIR_RUN)/eco_report.tcl RUN_LOG_NAME_STEM=$*_extract_repair
+
+$(FLOW_REPORTS)/%_repair_figures.txt: $(FLOW_RESULTS)/%_repair_slow.spef
 	for mode in $(REPAIR_MODES); do \
-		NFE_REPORT_INPUT=5_4_repair.odb NFE_REPORT_MODE=$$mode $(REPAIR_RUN)/eco_report.tcl \
-			RUN_LOG_NAME_STEM=5_4_report_$$mode || exit 1; \
+		NFE_REPORT_INPUT=$*_repair.odb NFE_REPORT_MODE=$$mode $(REPAIR_RUN)/eco_report.tcl \
+			RUN_LOG_NAME_STEM=$*_report_$$mode || exit 1; \
 	done
-	grep -h -A3 '^Figures of' $(FLOW_WORK)/logs/sky130hd/sapote_nfe/base/5_4_report_*.log > $@
+	grep -h -A3 '^Figures of' $(addprefix $(FLOW_WORK)/logs/sky130hd/sapote_nfe/base/$*_report_,$(addsuffix .log,$(REPAIR_MODES))) > $@
 
-repair: route $(FLOW_REPORTS)/5_4_repair_figures.txt
+repair: route $(FLOW_REPORTS)/5_4_repair_figures.txt $(FLOW_REPORTS)/5_5_repair_figures.txt
 
 # The repaired database takes the place of the fill step's input
 # The finished layout must have a wire on every signal net with two or more pins.
 finish: repair
-	cp $(FLOW_RESULTS)/5_4_repair.odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/5_5_repair.odb $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed
 	$(MAKE) --no-print-directory routed-check
 

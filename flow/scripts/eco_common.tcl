@@ -13,8 +13,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Parasitics of both corners, as sign-off extracts them
 # The files come from NFE_REPAIR_SPEF_SLOW and _FAST when those are set, else from the
-# extraction that eco_report.tcl writes. Nets that this stage creates are estimated by the
-# resizer until the next extraction.
+# extraction that eco_report.tcl writes.
 proc read_corner_parasitics {slow fast} {
   read_spef -corner slow $slow
   read_spef -corner fast $fast

@@ -4,6 +4,17 @@ set ::eco_input $::env(NFE_REPAIR_INPUT)
 set start_time [clock seconds]
 source $::env(NFE_FLOW_DIR)/scripts/eco_common.tcl
 source $::env(NFE_FLOW_DIR)/scripts/repair_pins.tcl
+# Fill cells out
+# The routing session puts them back at the end of each round. They must go before the
+# estimates, which stop with EST-0104 on cells removed after them.
+if {$mode eq "func"} {
+  remove_fillers
+}
+
+# Placement estimates first, so that the nets that repair creates are sized from their pins'
+# distance. Without them the resizer falls back to wire-load models (EST-0027), which gave
+# clkbuf_1 cells for 0.26 pF nets. The extraction then replaces the estimate of every net it has.
+estimate_parasitics -placement
 read_corner_parasitics $::env(NFE_REPAIR_SPEF_SLOW) $::env(NFE_REPAIR_SPEF_FAST)
 set ::clock_tree_built 1
 read_sdc $::env(NFE_CONSTRAINTS_DIR)/sapote_nfe_$mode.sdc
@@ -36,14 +47,19 @@ foreach net [$::block getNets] {
 }
 
 # Pins first
-# The functional round also buffers the test inputs, the SRAM read data and the far SRAM write
-# pins, which every mode shares.
+# The functional session of the first round also buffers the test inputs, the SRAM read data and
+# the far SRAM write pins, which every mode shares.
 if {$mode eq "func"} {
-  remove_fillers
   set ::pin_buffers {}
-  buffer_test_inputs sky130_fd_sc_hd__buf_8
-  buffer_sram_outputs sky130_fd_sc_hd__buf_4
-  buffer_sram_inputs sky130_fd_sc_hd__buf_4 [sram_inputs_over_antenna_ratio]
+  if {$::env(NFE_REPAIR_ROUND) == 1} {
+    buffer_test_inputs sky130_fd_sc_hd__buf_8
+    buffer_sram_outputs sky130_fd_sc_hd__buf_4
+    buffer_sram_inputs sky130_fd_sc_hd__buf_4 [sram_inputs_over_antenna_ratio]
+  }
+  buffer_port_registers sky130_fd_sc_hd__clkbuf_4
+  foreach clock {core_clk nand_clk apb_clk} {
+    delay_early_port_registers $clock 0.35 sky130_fd_sc_hd__clkbuf_2
+  }
 }
 
 # Design rules, setup and hold
@@ -103,7 +119,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-set list_file [open $::env(RESULTS_DIR)/5_4_repair_changed.txt a]
+set list_file [open $::env(RESULTS_DIR)/$::env(NFE_REPAIR_CHANGED) a]
 foreach inst $changed {
   puts $list_file [$inst getName]
 }

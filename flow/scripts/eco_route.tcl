@@ -1,5 +1,6 @@
 # Repair stage, routing: the nets of new and resized cells, antennas, fill
-set ::eco_input 5_4_repair_capture.odb
+set ::eco_input $::env(NFE_ROUTE_INPUT)
+set output [file rootname $::env(NFE_ROUTE_OUTPUT)]
 set start_time [clock seconds]
 source $::env(NFE_FLOW_DIR)/scripts/eco_common.tcl
 set ::nfe_repair_stage 1
@@ -64,7 +65,7 @@ proc route_details {route_args} {
 }
 
 # Detailed routing, then antennas for up to two rounds
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt -verbose 1]
 route_details $route_args
 
 set round 0
@@ -73,7 +74,7 @@ while {[check_antennas] && $round < 2} {
   route_details $route_args
   incr round
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_repair_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${output}_antennas.log
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
@@ -84,12 +85,12 @@ if {[catch {check_placement -verbose} message]} {
 }
 
 # Every net must have its wires now
-set unrouted_file $::env(REPORTS_DIR)/5_4_repair_unrouted.txt
+set unrouted_file $::env(REPORTS_DIR)/${output}_unrouted.txt
 set left [report_unrouted_nets $::block $unrouted_file]
 if {$left > 0} {
   error "$left signal nets have no wire after the reroute, listed in $unrouted_file"
 }
 puts "Signal nets without wires after the reroute: 0"
 
-write_db $::env(RESULTS_DIR)/5_4_repair.odb
+write_db $::env(RESULTS_DIR)/$::env(NFE_ROUTE_OUTPUT)
 puts [format "Repair routing took %.1f minutes" [expr {([clock seconds] - $start_time) / 60.0}]]

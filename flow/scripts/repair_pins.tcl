@@ -149,3 +149,107 @@ proc sram_inputs_over_antenna_ratio {} {
   close $channel
   return [lsort -unique $found]
 }
+
+# Registers on a clock port's own net
+# Each clock controller's pulse generator and scan-enable synchroniser sit beside the pin and
+# were clocked straight from the port, with no tree between (sign-off's clocks check). One
+# clock buffer at their middle takes them, so their enables reach the controller's gates a
+# buffer's delay later, well inside the period.
+proc buffer_port_registers {cell} {
+  set added 0
+  foreach port [get_ports {core_clk nand_clk apb_clk scan_clk}] {
+    set name [get_name $port]
+    set loads {}
+    set net [get_nets [[[sta::sta_to_db_port $port] getNet] getName]]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+      if {[string match *df* [$master getName]]} {
+        lappend loads $pin
+      }
+    }
+    if {$loads eq {}} continue
+    set x 0.0
+    set y 0.0
+    foreach pin $loads {
+      lassign [pin_location $pin] pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set count [llength $loads]
+    set buffer_name ${name}_registers_buffer
+    set buffer [insert_buffer -load_pins $loads -buffer_cell $cell \
+      -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net]
+    lappend ::pin_buffers [get_name $buffer]
+    puts "$name: $count registers moved behind $buffer_name"
+    incr added $count
+  }
+  puts "Registers on clock port nets moved behind a buffer: $added"
+}
+
+# Registers at ports that the tree clocks early
+# Sign-off holds every register on a port path within 0.5 ns of its clock's mean arrival at
+# the slow corner. A few host engine registers on short branches came 0.52 ns early in the
+# fourth full pass. Each register more than the given margin ahead of the mean gets a clock
+# buffer of its own in front of its clock pin, which delays it by about 0.2 ns.
+# Resets and test inputs are left out, since no port budget applies to them.
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match *rst_n [get_name $port]] && ![string match scan_* [get_name $port]] &&
+        [get_name $port] ne "test_mode"} {
+      lappend inputs $port
+    }
+  }
+  set registers [dict create]
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -scenes slow \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_full_name [$path_end pin]]
+    regsub {/[^/]+$} $pin {} cell
+    dict set registers $cell 1
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -scenes slow \
+      -group_path_count 100000 -endpoint_path_count 20 -unique_paths_to_endpoint] {
+    set first [lindex [[$path_end path] pins] 0]
+    dict set registers [get_full_name [get_cells -of_objects $first]] 1
+  }
+  return [dict keys $registers]
+}
+
+proc delay_early_port_registers {clock_name margin cell} {
+  set arrivals [dict create]
+  foreach name [port_registers] {
+    set cell_object [get_cells -quiet $name]
+    if {$cell_object eq ""} continue
+    set clock_pin [get_pins -quiet -of_objects $cell_object -filter "is_register_clock == 1"]
+    if {[llength $clock_pin] != 1} continue
+    set clocks [get_property $clock_pin clocks]
+    if {[lsearch -exact [lmap clock $clocks {get_name $clock}] $clock_name] < 0} continue
+    dict set arrivals [get_full_name $clock_pin] [get_property $clock_pin arrival_max_rise]
+  }
+  set count [dict size $arrivals]
+  if {$count == 0} {
+    error "no port registers found on $clock_name"
+  }
+  set sum 0.0
+  dict for {pin arrival} $arrivals {
+    set sum [expr {$sum + $arrival}]
+  }
+  set mean [expr {$sum / $count}]
+  set early {}
+  set lowest $mean
+  set highest $mean
+  dict for {pin arrival} $arrivals {
+    set lowest [expr {min($lowest, $arrival)}]
+    set highest [expr {max($highest, $arrival)}]
+    if {$arrival < $mean - $margin} {
+      lappend early $pin
+    }
+  }
+  puts [format "%s port registers: %d, mean arrival %.3f ns, from %.3f to %.3f; %d earlier than %.2f ns ahead" \
+    $clock_name $count $mean [expr {$lowest - $mean}] [expr {$highest - $mean}] [llength $early] $margin]
+  foreach pin $early {
+    set name [string map {/ _ . _ [ _ ] {} \\ {} $ _} $pin]_delay
+    buffer_beside [get_pins $pin] [get_pins $pin] $cell $name
+  }
+}
