@@ -866,7 +866,9 @@ module nfe_cmd_decoder
   assign pack_word_valid = data_cycle & program_active & program_sends & (sequence_context != CTX_FEATURE_DATA);
   assign pack_word = dq_in;
   assign pack_flush = (do_program_confirm | (command_cycle & (bus_byte == 8'h85))) & program_active;
-  assign pack_discard = program_cancel;
+  // An 80h that cuts a program also drops a half word left in the pack, which
+  // would otherwise pair with the first word of the next program.
+  assign pack_discard = program_cancel | (command_cycle & (bus_byte == 8'h80) & program_active);
   assign pack_plane = program_plane;
 
   // Staging page and segment count
