@@ -875,13 +875,15 @@ module nfe_cmd_decoder
   assign program_start_sends = nand_config.wp_n & ~crossing_reset & ~program_channel_busy;
   assign segment_limit = segment_number == 4'(MAX_SEGMENTS);
 
-  // Each plane alternates between its two staging pages, one program at a
-  // time. A program that sends nothing leaves the choice as it was.
+  // Staging page of each plane's next program, the one that its last
+  // committed program did not take. Only a sent commit moves it, so a
+  // program cut before its confirm leaves its page to the next program, and
+  // the copy of the program before can still read the other page.
   always_ff @(posedge clk_free) begin
     if (!rst_n) begin
       staging_page <= '0;
-    end else if (do_program_start && program_start_sends) begin
-      staging_page <= staging_page ^ row_plane_mask;
+    end else if (do_commit && program_sends) begin
+      staging_page <= program_staging ? (staging_page & ~program_mask) : (staging_page | program_mask);
     end
   end
 
