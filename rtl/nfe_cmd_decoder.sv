@@ -52,7 +52,7 @@ module nfe_cmd_decoder
   output logic                                  program_fail,
   output logic [ROW_BITS-1:0]                   program_row,
   output logic [15:0]                           program_column,
-  output logic [TAG_BITS-1:0]                   program_tag,
+  output logic                                  program_identity,
 
   // short busy timers of the dies
   output logic [NUM_PLANES/2-1:0]               die_short_start,
@@ -743,7 +743,6 @@ module nfe_cmd_decoder
   logic [1:0]                          release_delay;
   logic                                commit_armed;
   logic [3:0]                          commit_plane;
-  logic [TAG_BITS-1:0]                 commit_tag;
   logic                                segment_open;
   logic                                segment_send;
   logic                                commit_send;
@@ -875,6 +874,11 @@ module nfe_cmd_decoder
   assign program_start_sends = nand_config.wp_n & ~crossing_reset & ~program_channel_busy;
   assign segment_limit = segment_number == 4'(MAX_SEGMENTS);
 
+  // Consecutive committed programs of a plane take opposite staging pages,
+  // so the page also tells the plane's two outstanding programs apart in
+  // their events.
+  assign program_identity = program_staging;
+
   // Staging page of each plane's next program, the one that its last
   // committed program did not take. Only a sent commit moves it, so a
   // program cut before its confirm leaves its page to the next program, and
@@ -965,7 +969,6 @@ module nfe_cmd_decoder
     if (do_program_start) begin
       program_row <= row_now;
       program_column <= column_now;
-      program_tag <= tag_counter;
     end
   end
 
@@ -1249,7 +1252,6 @@ module nfe_cmd_decoder
     // it was (design review D7).
     if (do_commit && program_sends) begin
       commit_plane <= program_plane;
-      commit_tag <= program_tag;
       commit_hold <= commit_queued;
       commit_fail <= program_fail_sticky | (pack_overrun & ~segment_armed) | crossing_reset;
     end
@@ -1319,7 +1321,6 @@ module nfe_cmd_decoder
       if (commit_send) begin
         next_request.kind = REQ_COMMIT;
         next_request.plane = commit_plane;
-        next_request.tag = commit_tag;
         next_request.count = pack_count;
         next_request.hold = commit_hold;
         next_request.fail = commit_fail;
@@ -1328,7 +1329,6 @@ module nfe_cmd_decoder
         next_request.plane = program_plane;
         next_request.page_row = program_row[PAGE_ROW_BITS-1:0];
         next_request.col_word = segment_col_word;
-        next_request.tag = program_tag;
         next_request.count = segment_previous_count;
         next_request.first = segment_first;
         next_request.staging = program_staging;

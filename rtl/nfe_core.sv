@@ -93,7 +93,6 @@ module nfe_core
   logic [NUM_PLANES-1:0]               drain_closed;
   logic [NUM_PLANES-1:0]               segment_done;
   logic [NUM_PLANES-1:0]               segment_commit;
-  logic [NUM_PLANES-1:0][TAG_BITS-1:0] segment_tag;
   logic [NUM_PLANES-1:0]               segment_staging;
   logic [NUM_PLANES-1:0]               copy_shift;
   logic [NUM_PLANES-1:0][3:0]          copy_segments;
@@ -166,7 +165,6 @@ module nfe_core
     .drain_closed(drain_closed),
     .segment_done(segment_done),
     .segment_commit(segment_commit),
-    .segment_tag(segment_tag),
     .segment_staging(segment_staging),
     .copy_shift(copy_shift),
     .copy_segments(copy_segments),
@@ -255,7 +253,6 @@ module nfe_core
     .drain_closed(drain_closed),
     .segment_done(segment_done),
     .segment_commit(segment_commit),
-    .segment_tag(segment_tag),
     .segment_staging(segment_staging),
     .copy_shift(copy_shift),
     .copy_segments(copy_segments),

@@ -88,7 +88,6 @@ module nfe_host_engine
   input  logic [NUM_PLANES-1:0]                 drain_closed,
   input  logic [NUM_PLANES-1:0]                 segment_done,
   input  logic [NUM_PLANES-1:0]                 segment_commit,
-  input  logic [NUM_PLANES-1:0][TAG_BITS-1:0]   segment_tag,
   input  logic [NUM_PLANES-1:0]                 segment_staging,
   input  logic [NUM_PLANES-1:0]                 segment_fail,
   output logic [NUM_PLANES-1:0]                 segment_pop,
@@ -163,7 +162,6 @@ module nfe_host_engine
   logic [NUM_PLANES-1:0][RESPONSE_BITS-1:0] done_mark;
   logic [NUM_PLANES-1:0]                    response_fail;
   logic [NUM_PLANES-1:0]                    done_valid;
-  logic [NUM_PLANES-1:0][TAG_BITS-1:0]      done_tag;
   logic [NUM_PLANES-1:0]                    done_fail;
   logic [NUM_PLANES-1:0][1:0]               done_stage;
   logic [NUM_PLANES-1:0]                    done_staging;
@@ -1488,7 +1486,6 @@ module nfe_host_engine
       end
 
       if (segment_pop[plane] && segment_commit[plane]) begin
-        done_tag[plane] <= segment_tag[plane];
         done_staging[plane] <= segment_staging[plane];
         done_fail[plane] <= segment_fail[plane] || response_fail[plane] || (b_hit[plane] && b_error_q);
         done_mark[plane] <= aw_hit[plane] ? aw_count_sum : aw_count[plane];
@@ -1611,7 +1608,7 @@ module nfe_host_engine
     end else if (event_done) begin
       evt_data.kind <= EVT_PROGRAM_DONE;
       evt_data.plane <= event_scan;
-      evt_data.tag <= done_tag[event_scan];
+      evt_data.tag <= TAG_BITS'(done_staging[event_scan]);
       evt_data.fail <= done_fail[event_scan];
     end else if (event_abort) begin
       evt_data.kind <= EVT_ABORT_DONE;
@@ -1621,7 +1618,7 @@ module nfe_host_engine
     end else if (event_taken) begin
       evt_data.kind <= EVT_LIST_TAKEN;
       evt_data.plane <= event_scan;
-      evt_data.tag <= done_tag[event_scan];
+      evt_data.tag <= TAG_BITS'(done_staging[event_scan]);
       evt_data.fail <= 1'b0;
     end
   end

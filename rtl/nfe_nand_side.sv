@@ -112,7 +112,7 @@ module nfe_nand_side
   logic                                     program_fail;
   logic [ROW_BITS-1:0]                      program_row;
   logic [15:0]                              program_column;
-  logic [TAG_BITS-1:0]                      program_tag;
+  logic                                     program_identity;
   logic [NUM_PLANES/2-1:0]                  die_short_start;
   logic [NUM_PLANES/2-1:0]                  die_commit_start;
   logic [NUM_PLANES/2-1:0]                  die_reset_start;
@@ -196,7 +196,7 @@ module nfe_nand_side
     .program_fail(program_fail),
     .program_row(program_row),
     .program_column(program_column),
-    .program_tag(program_tag),
+    .program_identity(program_identity),
     .die_short_start(die_short_start),
     .die_commit_start(die_commit_start),
     .die_reset_start(die_reset_start),
@@ -275,7 +275,7 @@ module nfe_nand_side
       .program_fail(program_fail),
       .program_row(program_row),
       .program_column(program_column),
-      .program_tag(program_tag),
+      .program_identity(program_identity),
       .short_active(die_short_active[p / 2]),
       .move_start(plane_move_start[p]),
       .evt_data(evt_data),

@@ -3,8 +3,9 @@
 // A plane has one array operation at a time (read, program or erase) and,
 // for cache programs, one program waiting behind it. The array timer
 // times tR, tPROG or tBERS, and the die's shared timer times the short busy
-// periods (tRCBSY, tCBSY, tDBSY, tFEAT, tRST). Reads also wait for FILL_READY and
-// programs for PROGRAM_DONE of their own tag, while erases wait for the
+// periods (tRCBSY, tCBSY, tDBSY, tFEAT, tRST). Reads also wait for FILL_READY of
+// their own tag and programs for PROGRAM_DONE of their own identity (the staging
+// page, which alternates between committed programs), while erases wait for the
 // software acknowledgement. After FFh the plane waits for ABORT_DONE.
 // Operations queued by 32h, 11h or D1h hold RDY only after the release by
 // the final command of the die.
@@ -37,7 +38,7 @@ module nfe_plane_timer
   input  logic                     program_fail,
   input  logic [ROW_BITS-1:0]      program_row,
   input  logic [15:0]              program_column,
-  input  logic [TAG_BITS-1:0]      program_tag,
+  input  logic                     program_identity,
 
   // short busy timer of the die
   input  logic                     short_active,
@@ -83,7 +84,7 @@ module nfe_plane_timer
   logic                  rdy_hold;
   logic [ROW_BITS-1:0]   slot_row;
   logic [15:0]           slot_column;
-  logic [TAG_BITS-1:0]   slot_tag;
+  logic                  slot_identity;
   logic                  slot_done;
   logic                  slot_fail;
   logic                  ack_wait;
@@ -94,7 +95,7 @@ module nfe_plane_timer
   logic                  pend_cache;
   logic [ROW_BITS-1:0]   pend_row;
   logic [15:0]           pend_column;
-  logic [TAG_BITS-1:0]   pend_tag;
+  logic                  pend_identity;
   logic                  pend_done;
   logic                  pend_fail;
 
@@ -110,7 +111,7 @@ module nfe_plane_timer
   logic                  abort_wait;
   logic                  abort_event;
   logic                  list_wait;
-  logic [TAG_BITS-1:0]   list_tag;
+  logic                  list_identity;
   logic                  list_event;
 
   // Timers
@@ -145,11 +146,11 @@ module nfe_plane_timer
   // Events addressed to this plane, one every other cycle
   assign event_here = evt_valid & (evt_data.plane == PLANE[3:0]) & ~evt_pop;
   assign fill_event = event_here & (evt_data.kind == EVT_FILL_READY) & fill_wait & (evt_data.tag == fill_tag);
-  assign done_slot_event = event_here & (evt_data.kind == EVT_PROGRAM_DONE) & (array_op == ARRAY_PROGRAM) & ~slot_done & (evt_data.tag == slot_tag);
-  assign done_pend_event = event_here & (evt_data.kind == EVT_PROGRAM_DONE) & pend_valid & ~pend_done & (evt_data.tag == pend_tag);
+  assign done_slot_event = event_here & (evt_data.kind == EVT_PROGRAM_DONE) & (array_op == ARRAY_PROGRAM) & ~slot_done & (evt_data.tag[0] == slot_identity);
+  assign done_pend_event = event_here & (evt_data.kind == EVT_PROGRAM_DONE) & pend_valid & ~pend_done & (evt_data.tag[0] == pend_identity);
   assign abort_event = event_here & (evt_data.kind == EVT_ABORT_DONE);
   assign list_event = event_here & ((evt_data.kind == EVT_LIST_TAKEN) | (evt_data.kind == EVT_PROGRAM_DONE))
-                      & (evt_data.tag == list_tag);
+                      & (evt_data.tag[0] == list_identity);
 
   // A program holds RDY until the core has taken its segment list, because
   // the window keeps one list and the plane's next program would overwrite
@@ -159,7 +160,7 @@ module nfe_plane_timer
       list_wait <= 1'b0;
     end else if (command_program && !program_fail) begin
       list_wait <= 1'b1;
-      list_tag <= program_tag;
+      list_identity <= program_identity;
     end else if (list_event) begin
       list_wait <= 1'b0;
     end
@@ -357,13 +358,13 @@ module nfe_plane_timer
     end
   end
 
-  // Row, column and tag of the operations. These hold data only and need
+  // Row, column and identity of the operations. These hold data only and need
   // no reset, because every use is qualified by the state above.
   always_ff @(posedge clk_gated) begin
     if (pend_enter) begin
       slot_row <= pend_row;
       slot_column <= pend_column;
-      slot_tag <= pend_tag;
+      slot_identity <= pend_identity;
     end
     if (command_read || command_erase) begin
       slot_row <= operation_row;
@@ -373,11 +374,11 @@ module nfe_plane_timer
       if (array_op == ARRAY_IDLE && !pend_valid) begin
         slot_row <= program_row;
         slot_column <= program_column;
-        slot_tag <= program_tag;
+        slot_identity <= program_identity;
       end else begin
         pend_row <= program_row;
         pend_column <= program_column;
-        pend_tag <= program_tag;
+        pend_identity <= program_identity;
       end
     end
     if (command_move) begin

@@ -89,7 +89,6 @@ module nfe_window
   output logic                     drain_closed,
   output logic                     segment_done,
   output logic                     segment_commit,
-  output logic [TAG_BITS-1:0]      segment_tag,
   output logic                     segment_staging,
   output logic                     segment_fail,
   output logic                     overrun,
@@ -106,21 +105,18 @@ module nfe_window
   logic [TAG_BITS-1:0]      ready_tag;
   logic                     fill_fail;
   logic [COL_WORD_BITS-1:0] words_left;
-  logic [TAG_BITS-1:0]      program_tag;
   logic                     program_staging;
   logic [9:0]               drain_position;
 
   logic                     head_closed;
   logic                     head_commit;
   logic [9:0]               head_end;
-  logic [TAG_BITS-1:0]      head_tag;
   logic                     head_staging;
   logic                     head_fail;
   logic                     tail_valid;
   logic                     tail_closed;
   logic                     tail_commit;
   logic [9:0]               tail_end;
-  logic [TAG_BITS-1:0]      tail_tag;
   logic                     tail_staging;
   logic                     tail_fail;
 
@@ -287,14 +283,12 @@ module nfe_window
 
   always_ff @(posedge clk) begin
     if (program_open) begin
-      program_tag <= command_tag;
       program_staging <= command_staging;
       words_left <= command_page_words - command_col_word;
       if (mode != MODE_PROGRAM || !head_valid) begin
         head_closed <= 1'b0;
         head_commit <= 1'b0;
         head_fail <= 1'b0;
-        head_tag <= command_tag;
         head_staging <= command_staging;
       end else begin
         if (!head_closed) begin
@@ -304,7 +298,6 @@ module nfe_window
         tail_closed <= 1'b0;
         tail_commit <= 1'b0;
         tail_fail <= 1'b0;
-        tail_tag <= command_tag;
         tail_staging <= command_staging;
       end
     end else if (!abort && !restart_miss) begin
@@ -319,13 +312,11 @@ module nfe_window
         tail_commit <= 1'b1;
         tail_fail <= tail_fail || command_fail;
         tail_end <= write_position[9:0];
-        tail_tag <= program_tag;
         tail_staging <= program_staging;
       end else if (segment_close && head_valid && !head_closed && !tail_valid) begin
         head_closed <= 1'b1;
         head_commit <= 1'b1;
         head_end <= write_position[9:0];
-        head_tag <= program_tag;
         head_staging <= program_staging;
         head_fail <= head_fail || command_fail;
       end
@@ -345,7 +336,6 @@ module nfe_window
         head_closed <= tail_closed || segment_closing;
         head_commit <= tail_commit || segment_closing;
         head_end <= segment_closing ? write_position[9:0] : tail_end;
-        head_tag <= segment_closing ? program_tag : tail_tag;
         head_staging <= segment_closing ? program_staging : tail_staging;
         head_fail <= tail_fail || datain_overrun || (segment_closing && command_fail) || (head_fail && !head_commit);
       end
@@ -480,7 +470,6 @@ module nfe_window
   assign fill_ready_tag = ready_tag;
   assign fill_ready_fail = fill_fail;
   assign segment_commit = head_commit;
-  assign segment_tag = head_tag;
   assign segment_staging = head_staging;
   assign segment_fail = head_fail;
 
