@@ -103,6 +103,7 @@ module nfe_page_cache
   logic [NUM_PLANES-1:0]                     window_restart_hit;
   logic [NUM_PLANES-1:0]                     window_program_open;
   logic [NUM_PLANES-1:0]                     window_segment_close;
+  logic [NUM_PLANES-1:0]                     window_segment_cut;
   logic [NUM_PLANES-1:0]                     window_abort;
   logic [NUM_PLANES-1:0]                     window_free_load;
   logic [15:0]                               window_free_value;
@@ -121,6 +122,7 @@ module nfe_page_cache
   logic [NUM_PLANES-1:0][COUNT_BITS-1:0]     window_written_count;
   logic [NUM_PLANES-1:0]                     window_segment_free;
   logic [NUM_PLANES-1:0]                     window_head_valid;
+  logic [NUM_PLANES-1:0]                     window_receiving;
   logic [NUM_PLANES-1:0]                     window_overrun;
   logic [NUM_PLANES-1:0]                     window_busy;
 
@@ -144,6 +146,7 @@ module nfe_page_cache
       .restart_hit(window_restart_hit[plane]),
       .program_open(window_program_open[plane]),
       .segment_close(window_segment_close[plane]),
+      .segment_cut(window_segment_cut[plane]),
       .abort(window_abort[plane]),
       .command_row(apply_row),
       .command_col_word(apply_col_word),
@@ -196,6 +199,7 @@ module nfe_page_cache
       .written_count(window_written_count[plane]),
       .segment_free(window_segment_free[plane]),
       .head_valid(window_head_valid[plane]),
+      .receiving(window_receiving[plane]),
       .drain_available(drain_available[plane]),
       .drain_closed(drain_closed[plane]),
       .segment_done(segment_done[plane]),
@@ -230,6 +234,7 @@ module nfe_page_cache
   logic [COUNT_BITS-1:0]    selected_written_count;
   logic                     selected_segment_free;
   logic                     selected_head_valid;
+  logic                     selected_receiving;
   logic [15:0]              position_same_row;
   logic [15:0]              position_next_row;
   logic                     row_same;
@@ -354,6 +359,7 @@ module nfe_page_cache
         selected_written_count <= window_written_count[request.plane];
         selected_segment_free <= window_segment_free[request.plane];
         selected_head_valid <= window_head_valid[request.plane];
+        selected_receiving <= window_receiving[request.plane];
         position_same_row <= window_row_start[request.plane] + {2'd0, request.col_word};
         position_next_row <= window_page_end[request.plane] + {2'd0, request.col_word};
         row_same <= request.page_row == window_frame_row[request.plane];
@@ -391,6 +397,18 @@ module nfe_page_cache
       window_program_open[plane] = apply_fire && request.plane == 4'(plane) && request.kind == REQ_PROGRAM;
       window_segment_close[plane] = apply_fire && request.plane == 4'(plane) && request.kind == REQ_COMMIT;
       window_abort[plane] = crossing_reset || (apply_fire && request.plane == 4'(plane) && request.kind == REQ_ABORT);
+    end
+  end
+
+  // A read that finds its window still receiving a program closes the open
+  // segment without a commit. Such a program has ended with no commit (cut by
+  // an 80h on another plane, or failed at a ninth segment), and its segment
+  // would otherwise never drain and would hold the dispatcher for good. The
+  // read then waits for the drain as for any other segment.
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      window_segment_cut[plane] = dispatch_state == DISPATCH_DECIDE && !crossing_reset && request_is_read
+                                  && request.plane == 4'(plane) && selected_mode == MODE_PROGRAM && selected_receiving;
     end
   end
 

@@ -15,6 +15,7 @@ module nfe_window
   input  logic                     restart_hit,
   input  logic                     program_open,
   input  logic                     segment_close,
+  input  logic                     segment_cut,
   input  logic                     abort,
   input  logic [PAGE_ROW_BITS-1:0] command_row,
   input  logic [COL_WORD_BITS-1:0] command_col_word,
@@ -85,6 +86,7 @@ module nfe_window
   output logic [COUNT_BITS-1:0]    written_count,
   output logic                     segment_free,
   output logic                     head_valid,
+  output logic                     receiving,
   output logic [9:0]               drain_available,
   output logic                     drain_closed,
   output logic                     segment_done,
@@ -248,9 +250,12 @@ module nfe_window
   end
 
   // Program segments
+  logic segment_ending;
   logic segment_closing;
 
-  assign segment_closing = segment_close && tail_valid && !tail_closed;
+  // A cut closes the receiving segment like a commit but commits nothing
+  assign segment_ending = segment_close || segment_cut;
+  assign segment_closing = segment_ending && tail_valid && !tail_closed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -305,17 +310,17 @@ module nfe_window
         words_left <= words_left - COL_WORD_BITS'(1);
       end
 
-      // Close the receiving segment at a commit
+      // Close the receiving segment at a commit or a cut
       // A commit that the NAND side has failed already is never copied
       if (segment_closing) begin
         tail_closed <= 1'b1;
-        tail_commit <= 1'b1;
+        tail_commit <= segment_close;
         tail_fail <= tail_fail || command_fail;
         tail_end <= write_position[9:0];
         tail_staging <= program_staging;
-      end else if (segment_close && head_valid && !head_closed && !tail_valid) begin
+      end else if (segment_ending && head_valid && !head_closed && !tail_valid) begin
         head_closed <= 1'b1;
-        head_commit <= 1'b1;
+        head_commit <= segment_close;
         head_end <= write_position[9:0];
         head_staging <= program_staging;
         head_fail <= head_fail || command_fail;
@@ -334,7 +339,7 @@ module nfe_window
       // program carries across its 85h segments
       if (segment_pop) begin
         head_closed <= tail_closed || segment_closing;
-        head_commit <= tail_commit || segment_closing;
+        head_commit <= tail_commit || (segment_closing && segment_close);
         head_end <= segment_closing ? write_position[9:0] : tail_end;
         head_staging <= segment_closing ? program_staging : tail_staging;
         head_fail <= tail_fail || datain_overrun || (segment_closing && command_fail) || (head_fail && !head_commit);
@@ -343,6 +348,7 @@ module nfe_window
   end
 
   assign segment_free = !tail_valid;
+  assign receiving = mode == MODE_PROGRAM && receiving_open;
 
   // Segment list of the open program, as a shift register. A segment is
   // pushed at the top when it closes, so the last list_count entries hold
