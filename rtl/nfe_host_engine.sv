@@ -1314,11 +1314,35 @@ module nfe_host_engine
     return (issued_count - answered_count) <= (issued_count - mark);
   endfunction
 
-  // While the copy runs its mark is not yet known, and every response of
-  // the plane counts against the program being copied.
+  // Copy bursts are counted apart from drain bursts. A copy AW goes only
+  // while its plane owes no drain response, so the plane's outstanding
+  // writes are always copy bursts followed by drain bursts, and since B
+  // returns in AW order for one ID, the first copy_owed responses of the
+  // copy plane are the copy's. The next copy starts once they are all in.
+  localparam int COPY_OWED_BITS = 6;
+
+  logic [COPY_OWED_BITS-1:0] copy_owed;
+  logic                      copy_response;
+  logic                      copy_drains_clear;
+
+  assign copy_response = b_valid_q && b_plane_q == copy_plane && copy_owed != '0;
+  assign copy_drains_clear = aw_count[copy_plane] - b_count[copy_plane] == RESPONSE_BITS'(copy_owed);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_owed <= '0;
+    end else begin
+      copy_owed <= copy_owed + COPY_OWED_BITS'(aw_commit && w_copy) - COPY_OWED_BITS'(copy_response);
+    end
+  end
+
+  // A copy response counts against the program being copied, and a drain
+  // response against the committed program until its staging writes are
+  // answered and against the plane's next program after that.
   assign b_for_done = done_valid[b_plane_q]
-                      && (done_stage[b_plane_q] == DONE_COPY
-                          || !responses_reached(aw_count[b_plane_q], b_count[b_plane_q], done_mark[b_plane_q]));
+                      && (copy_response
+                          || (done_stage[b_plane_q] == DONE_STAGING
+                              && !responses_reached(aw_count[b_plane_q], b_count[b_plane_q], done_mark[b_plane_q])));
   assign b_count_sum = b_count[b_plane_q] + RESPONSE_BITS'(1);
   assign aw_count_sum = aw_count[w_plane] + RESPONSE_BITS'(1);
 
@@ -1456,7 +1480,7 @@ module nfe_host_engine
           if (copy_finish && copy_plane == 4'(plane)) begin
             done_stage[plane] <= DONE_ROW;
           end
-          if (b_hit[plane] && b_error_q && !b_for_done) begin
+          if (b_hit[plane] && b_error_q && !b_for_done && !copy_response) begin
             response_fail[plane] <= 1'b1;
           end
         end
@@ -1492,9 +1516,6 @@ module nfe_host_engine
       end else begin
         if ((b_hit[plane] && b_error_q && b_for_done) || (route_copy && route_error && copy_plane == 4'(plane))) begin
           done_fail[plane] <= 1'b1;
-        end
-        if (copy_finish && copy_plane == 4'(plane)) begin
-          done_mark[plane] <= aw_hit[plane] ? aw_count_sum : aw_count[plane];
         end
       end
     end
@@ -1546,13 +1567,16 @@ module nfe_host_engine
   logic done_request;
 
   // A program whose staging writes failed is reported at once and never
-  // copied, so its row stays as it was.
+  // copied, so its row stays as it was. A copied program is done once the
+  // copy has finished and its last copy burst is answered.
   logic scan_reached;
+  logic scan_copy_answered;
 
   assign scan_reached = responses_reached(aw_count[event_scan], b_count[event_scan], done_mark[event_scan]);
-  assign done_request = done_valid[event_scan] && scan_reached
-                        && (done_stage[event_scan] == DONE_ROW
-                            || (done_stage[event_scan] == DONE_STAGING && done_fail[event_scan]));
+  assign scan_copy_answered = copy_plane != event_scan || copy_owed == '0;
+  assign done_request = done_valid[event_scan]
+                        && ((done_stage[event_scan] == DONE_ROW && scan_copy_answered)
+                            || (done_stage[event_scan] == DONE_STAGING && done_fail[event_scan] && scan_reached));
 
   always_comb begin
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
@@ -1791,7 +1815,8 @@ module nfe_host_engine
   assign copy_address_die = (copy_state == COPY_SOURCE) ? 4'(NUM_DIES) : (copy_plane >> 1);
   assign copy_address_row = (copy_state == COPY_SOURCE) ? PAGE_ROW_BITS'({copy_plane, copy_staging}) : copy_list_row;
   assign copy_ar_request = copy_state == COPY_READ && !copy_kill;
-  assign copy_aw_request = copy_half_state[copy_aw_half] == HALF_READY && !copy_kill;
+  assign copy_aw_request = copy_half_state[copy_aw_half] == HALF_READY && !copy_kill && copy_drains_clear
+                           && copy_owed != '1;
   assign copy_halves_free = copy_half_state[0] == HALF_FREE && copy_half_state[1] == HALF_FREE;
   assign copy_finish = copy_state == COPY_FINISH && copy_halves_free && copy_inflight == '0 && !copy_kill;
   assign copy_returned = route_copy && copy_state != COPY_DISCARD
@@ -1829,7 +1854,7 @@ module nfe_host_engine
     end else begin
       case (copy_state)
         COPY_IDLE: begin
-          if (copy_pick[4]) begin
+          if (copy_pick[4] && copy_owed == '0) begin
             copy_plane <= copy_pick[3:0];
             copy_address_sent <= 1'b0;
             copy_state <= COPY_SOURCE;
@@ -1896,7 +1921,7 @@ module nfe_host_engine
   end
 
   always_ff @(posedge clk) begin
-    if (copy_state == COPY_IDLE && copy_pick[4]) begin
+    if (copy_state == COPY_IDLE && copy_pick[4] && copy_owed == '0) begin
       copy_staging <= done_staging[copy_pick[3:0]];
       copy_slot <= pick_slot;
       copy_next <= '0;
