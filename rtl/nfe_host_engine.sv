@@ -125,9 +125,10 @@ module nfe_host_engine
   localparam int TOTAL_RESPONSE_BITS = RESPONSE_BITS + 1;
   localparam int NUM_DIES = NUM_PLANES / 2;
 
-  // Four programs can wait for their copy with their segment lists out of
+  // One program per die can wait for its copy with its segment list out of
   // the windows. A further plane keeps RDY low until a slot is free.
-  localparam int JOB_SLOTS = 4;
+  localparam int JOB_SLOTS = NUM_DIES;
+  localparam int SLOT_BITS = $clog2(JOB_SLOTS);
 
   // Copy bursts are held to 8 beats to keep the copy buffer at 16 beats of flops
   localparam int COPY_BURST_BEATS = 8;
@@ -1664,12 +1665,12 @@ module nfe_host_engine
   logic                     list_load_stop;
   logic                     list_load_done;
   logic [3:0]               list_load_plane;
-  logic [1:0]               list_load_slot;
+  logic [SLOT_BITS-1:0]     list_load_slot;
   logic [2:0]               list_load_index;
   logic [4:0]               list_load_pick;
-  logic [2:0]               free_pick;
-  logic [1:0]               pick_slot;
-  logic [1:0]               copy_slot;
+  logic [SLOT_BITS:0]       free_pick;
+  logic [SLOT_BITS-1:0]     pick_slot;
+  logic [SLOT_BITS-1:0]     copy_slot;
   logic                     copy_advance;
   logic [COL_WORD_BITS-1:0] copy_list_start;
   logic [COL_WORD_BITS-1:0] copy_list_words;
@@ -1715,7 +1716,7 @@ module nfe_host_engine
     free_pick = '0;
     for (int slot = JOB_SLOTS - 1; slot >= 0; slot--) begin
       if (!job_valid[slot]) begin
-        free_pick = {1'b1, 2'(slot)};
+        free_pick = {1'b1, SLOT_BITS'(slot)};
       end
     end
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
@@ -1729,7 +1730,7 @@ module nfe_host_engine
     pick_slot = '0;
     for (int slot = 0; slot < JOB_SLOTS; slot++) begin
       if (job_valid[slot] && job_plane[slot] == copy_pick[3:0]) begin
-        pick_slot = 2'(slot);
+        pick_slot = SLOT_BITS'(slot);
       end
     end
   end
@@ -1748,10 +1749,10 @@ module nfe_host_engine
         if (list_load_stop || list_load_done) begin
           list_load_active <= 1'b0;
         end
-      end else if (list_load_pick[4] && free_pick[2]) begin
+      end else if (list_load_pick[4] && free_pick[SLOT_BITS]) begin
         list_load_active <= 1'b1;
         list_load_plane <= list_load_pick[3:0];
-        list_load_slot <= free_pick[1:0];
+        list_load_slot <= free_pick[SLOT_BITS-1:0];
       end
 
       for (int plane = 0; plane < NUM_PLANES; plane++) begin
@@ -1768,7 +1769,7 @@ module nfe_host_engine
       end
 
       for (int slot = 0; slot < JOB_SLOTS; slot++) begin
-        if (list_load_done && list_load_slot == 2'(slot)) begin
+        if (list_load_done && list_load_slot == SLOT_BITS'(slot)) begin
           job_valid[slot] <= 1'b1;
         end else if (!done_valid[job_plane[slot]]) begin
           job_valid[slot] <= 1'b0;
@@ -1780,7 +1781,7 @@ module nfe_host_engine
   always_ff @(posedge clk) begin
     list_load_index <= list_load_active ? list_load_index + 3'd1 : '0;
     for (int slot = 0; slot < JOB_SLOTS; slot++) begin
-      if ((list_load_active && list_load_slot == 2'(slot)) || (copy_advance && copy_slot == 2'(slot))) begin
+      if ((list_load_active && list_load_slot == SLOT_BITS'(slot)) || (copy_advance && copy_slot == SLOT_BITS'(slot))) begin
         for (int entry = 0; entry < MAX_SEGMENTS - 1; entry++) begin
           job_start[slot][entry] <= job_start[slot][entry + 1];
           job_words[slot][entry] <= job_words[slot][entry + 1];
