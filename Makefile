@@ -4,12 +4,11 @@ SIGNOFF_CONFIG := signoff/sapote_nfe.toml
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: help test bench open-findings model occ-sim occ-sim-case xcheck xcheck-case gate-checks gate-checks-case signoff handoff handoff-check handoff-case clean
+.PHONY: help test bench model occ-sim occ-sim-case xcheck xcheck-case gate-checks gate-checks-case signoff handoff handoff-check handoff-case clean
 
 help:
 	@echo "make test             CI: lock, design, bench and mutants, flow to global placement, early sign-off, floorplan check"
 	@echo "make bench            sign-off's design and bench checks only"
-	@echo "make open-findings    bench cases of open program-path findings, outside sign-off (fails while one shows)"
 	@echo "make place            ORFS through detailed placement"
 	@echo "make finish           ORFS through routing, the repair stage in every mode, and the GDS"
 	@echo "make repair           the repair stage on the routed database (func, shift, capture)"
@@ -26,23 +25,6 @@ include mk/flow.mk
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-
-# Cases of open findings, run on sign-off's bench build with the program run's arguments. The
-# target fails while any finding shows, or when a case did not report.
-OPEN_FINDINGS := build/open_findings
-
-open-findings:
-	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(OPEN_FINDINGS)
-	sed 's/+test=program /+test=open_findings /' "$(OPEN_FINDINGS)/bench/run.test=program.log.cmd" > $(OPEN_FINDINGS)/open_findings.cmd
-	grep -q "+test=open_findings " $(OPEN_FINDINGS)/open_findings.cmd
-	bash $(OPEN_FINDINGS)/open_findings.cmd > $(OPEN_FINDINGS)/open_findings.log 2>&1 || true
-	@grep -E "^NOTE .* finding [0-9]: (FAULT SHOWN|NOT SHOWN)" $(OPEN_FINDINGS)/open_findings.log || true
-	@echo "log: $(OPEN_FINDINGS)/open_findings.log"
-	@for number in 1 2 3 4 5 6; do \
-	  grep -qE "^NOTE .* finding $$number: (FAULT SHOWN|NOT SHOWN)" $(OPEN_FINDINGS)/open_findings.log || \
-	    { echo "finding $$number did not report"; exit 1; }; \
-	done
-	grep -qx "BENCH PASS" $(OPEN_FINDINGS)/open_findings.log
 
 # Takes hours, so it stays outside CI. The steps and their logs are in build/signoff_all.
 signoff:

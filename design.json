@@ -92,14 +92,14 @@
    "+test=status,starvation",
    "+test=program",
    "+test=column",
-   "+test=injector",
-   "+test=axi",
+   "+test=injector,axi",
    "+test=idle",
    "+test=resets",
    "+test=reset_random",
    "+test=gating",
    "+test=misc",
-   "+test=staging"
+   "+test=staging",
+   "+test=program_cuts"
   ]
  },
  "spec": "doc/specification.rst",

@@ -3608,11 +3608,12 @@ module sapote_nfe_tb;
     compare_dram("staging");
   endtask
 
-  // Open findings on the program path. Each case starts from a reset of every domain, so that a
-  // case that leaves a plane hung does not stop the ones after it.
-  localparam realtime FINDING_LIMIT_NS = 600000.0;
+  // Programs that are cut, end without a commit or overlap a copy (design review L1 to L7). Each
+  // case starts from a reset of every domain, so that a case that leaves a plane hung does not
+  // stop the ones after it.
+  localparam realtime CUT_CASE_LIMIT_NS = 600000.0;
 
-  task automatic finding_start();
+  task automatic cut_case_start();
     host.schedule.clear();
     {dram.hold_ar, dram.hold_r, dram.hold_aw, dram.hold_w, dram.hold_b} = '0;
     dram.write_latency = 8;
@@ -3632,27 +3633,28 @@ module sapote_nfe_tb;
     dram.clear_logs();
   endtask
 
-  task automatic run_finding(input int number, input string part = "");
+  task automatic run_cut_case(input int number, input string part = "");
     int errors_before;
     bit timed_out;
     string label;
-    label = (part == "") ? "" : $sformatf(" in part %s", part);
-    finding_start();
+    label = $sformatf("L%0d%s", number, part);
+    cut_case_start();
     errors_before = total_errors();
     timed_out = 0;
     fork
       begin
         case (number)
-          1: finding_tag_repeat();
-          2: if (part == "a") finding_nine_segments(); else finding_unconfirmed();
-          3: finding_half_word((part == "a") ? 0 : 100);
-          4: finding_staging_flip();
-          5: finding_third_segment();
-          default: finding_response_owner();
+          1: cut_tag_repeat();
+          2: if (part == "a") cut_nine_segments(); else cut_unconfirmed();
+          3: cut_half_word((part == "a") ? 0 : 100);
+          4: cut_staging_page();
+          5: cut_segments_held(part == "b");
+          6: cut_response_owner();
+          default: cut_column_gap();
         endcase
       end
       begin
-        #(FINDING_LIMIT_NS);
+        #(CUT_CASE_LIMIT_NS);
         timed_out = 1;
       end
     join_any
@@ -3660,16 +3662,16 @@ module sapote_nfe_tb;
 
     // A case stopped by its time limit may leave a poll or a stream check under way
     if (timed_out) begin
-      fail($sformatf("finding %0d%s: case still running after %0.0f us", number, label, FINDING_LIMIT_NS / 1000.0));
+      fail($sformatf("%s: case still running after %0.0f us", label, CUT_CASE_LIMIT_NS / 1000.0));
       host.schedule.clear();
       wait (!host.poll_pending && !check_pending);
     end
     host.finish();
 
     if (total_errors() > errors_before) begin
-      note($sformatf("finding %0d: FAULT SHOWN%s, %0d errors in the lines above", number, label, total_errors() - errors_before));
+      note($sformatf("case %s failed with %0d errors", label, total_errors() - errors_before));
     end else begin
-      note($sformatf("finding %0d: NOT SHOWN%s", number, label));
+      note($sformatf("case %s passed", label));
     end
   endtask
 
@@ -3696,10 +3698,10 @@ module sapote_nfe_tb;
     if (bursts.size() == 0) note($sformatf("%s: no write burst", label));
   endtask
 
-  // Finding 1: B's tag equals A's modulo 16. Between the two 80h there are 15 commands that take
+  // L1: B's restart tag equals A's modulo 16. Between the two 80h there are 15 commands that take
   // a tag on die 1, one page read and 14 column changes. B responses 25 us late keep A's copy
   // running until well after B's 15h.
-  task automatic finding_tag_repeat();
+  task automatic cut_tag_repeat();
     logic [23:0] first_row;
     logic [23:0] second_row;
     logic [23:0] read_row;
@@ -3717,21 +3719,21 @@ module sapote_nfe_tb;
     host.finish();
     if (last_write_ns(0, first_row) > 0 && dram.unanswered_in(page_address(0, first_row[19:0]),
                                                                page_address(0, first_row[19:0]) + 40'(page_bytes)) == 0) begin
-      fail("finding 1: page A was done before page B's 80h, so the case does not apply");
+      fail("L1: page A was done before page B's 80h, so the case does not apply");
     end
 
     program_page(0, second_row, 0, 16, 4101, CMD_CACHE_PROGRAM);
     wait_ready(0);
-    note("finding 1: RDY after page B's 15h");
-    check_row_done(0, first_row, "finding 1, page A at RDY after page B's 15h");
+    note("L1: RDY after page B's 15h");
+    check_row_done(0, first_row, "L1, page A at RDY after page B's 15h");
     wait_array_ready(0);
-    note("finding 1: ARDY after page B's 15h");
-    if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("finding 1: status %h", last_status));
-    check_row_done(0, second_row, "finding 1, page B at ARDY");
+    note("L1: ARDY after page B's 15h");
+    if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("L1: status %h", last_status));
+    check_row_done(0, second_row, "L1, page B at ARDY");
   endtask
 
-  // Finding 2a: nine segments, which fail as specified, then a read of the plane
-  task automatic finding_nine_segments();
+  // L2a: nine segments, which fail as specified, then a read of the plane
+  task automatic cut_nine_segments();
     logic [23:0] row;
     int columns [$];
     int counts [$];
@@ -3740,18 +3742,18 @@ module sapote_nfe_tb;
     counts = '{20, 20, 20, 20, 20, 20, 20, 20, 20};
     program_segments(0, row, columns, counts, 4200);
     wait_array_ready(0, 2000);
-    if (!last_status[STATUS_FAIL]) fail($sformatf("finding 2a: program of nine segments: status %h without FAIL", last_status));
-    check_row(0, row, "finding 2a, row of the program of nine segments");
+    if (!last_status[STATUS_FAIL]) fail($sformatf("L2a: program of nine segments: status %h without FAIL", last_status));
+    check_row(0, row, "L2a, row of the program of nine segments");
     page_read(0, row, 0, CMD_READ_CONFIRM);
     wait_array_ready(0, 2000);
-    if (!last_status[STATUS_RDY]) fail("finding 2a: page read after nine segments never became ready");
+    if (!last_status[STATUS_RDY]) fail("L2a: page read after nine segments never became ready");
     back_to_data(0);
-    read_check(0, 0, row[19:0], 0, page_bytes / 2, "finding 2a, read after nine segments");
+    read_check(0, 0, row[19:0], 0, page_bytes / 2, "L2a, read after nine segments");
   endtask
 
-  // Finding 2b: a program on plane 0 without its confirm, a program on plane 2, then a read of
-  // plane 0 and FFh
-  task automatic finding_unconfirmed();
+  // L2b: a program on plane 0 without its confirm, a program on plane 2, then a read of plane 0
+  // and FFh
+  task automatic cut_unconfirmed();
     logic [23:0] row;
     logic [23:0] other_row;
     row = make_row(0, 404, 0);
@@ -3763,22 +3765,22 @@ module sapote_nfe_tb;
     host.idle(0, 50);
     program_page(1, other_row, 0, 100, 4211, CMD_PROGRAM_CONFIRM);
     wait_array_ready(1, 2000);
-    if (last_status[STATUS_FAIL]) fail($sformatf("finding 2b: program on plane 2: status %h", last_status));
-    check_row_done(1, other_row, "finding 2b, program on plane 2");
-    check_row(0, row, "finding 2b, row of the program left without confirm");
+    if (last_status[STATUS_FAIL]) fail($sformatf("L2b: program on plane 2: status %h", last_status));
+    check_row_done(1, other_row, "L2b, program on plane 2");
+    check_row(0, row, "L2b, row of the program left without confirm");
     page_read(0, row, 0, CMD_READ_CONFIRM);
     wait_array_ready(0, 2000);
-    if (!last_status[STATUS_RDY]) fail("finding 2b: page read of plane 0 never became ready");
+    if (!last_status[STATUS_RDY]) fail("L2b: page read of plane 0 never became ready");
     back_to_data(0);
-    read_check(0, 0, row[19:0], 0, page_bytes / 2, "finding 2b, read of plane 0");
+    read_check(0, 0, row[19:0], 0, page_bytes / 2, "L2b, read of plane 0");
     host.command(0, CMD_RESET);
     wait_array_ready(0, 2000);
-    if (!last_status[STATUS_RDY]) fail("finding 2b: FFh on die 0 never completed");
+    if (!last_status[STATUS_RDY]) fail("L2b: FFh on die 0 never completed");
   endtask
 
-  // Finding 3: a program cut by 80h after three data-in cycles, then a program at column 64.
-  // Part a sends the new 80h right after the third word, part b 100 cycles later.
-  task automatic finding_half_word(input int gap);
+  // L3: a program cut by 80h after three data-in cycles, then a program at column 64. Part a
+  // sends the new 80h right after the third word, part b 100 cycles later.
+  task automatic cut_half_word(input int gap);
     logic [23:0] cut_row;
     logic [23:0] row;
     cut_row = make_row(0, 406, 0);
@@ -3790,10 +3792,10 @@ module sapote_nfe_tb;
     if (gap > 0) host.idle(0, gap);
     program_page(0, row, 64, 200, 4301, CMD_PROGRAM_CONFIRM);
     wait_array_ready(0, 2000);
-    if (last_status[STATUS_FAIL]) fail($sformatf("finding 3: program after the cut one: status %h", last_status));
-    check_row_done(0, row, "finding 3, program after a cut with a half word");
-    check_row(0, cut_row, "finding 3, row of the cut program");
-    note_written_pages("finding 3");
+    if (last_status[STATUS_FAIL]) fail($sformatf("L3: program after the cut one: status %h", last_status));
+    check_row_done(0, row, "L3, program after a cut with a half word");
+    check_row(0, cut_row, "L3, row of the cut program");
+    note_written_pages("L3");
 
     // Staged words at the new program's column, and at the cut program's column behind the cut
     // program's first pair and with its third word in front
@@ -3809,14 +3811,14 @@ module sapote_nfe_tb;
         if (dram.peek_word(staging + 40'(4 + 4 * p)) ==
             {program_word(4301, 2 * p), (p == 0) ? program_word(4300, 2) : program_word(4301, 2 * p - 1)}) shifted++;
       end
-      note($sformatf("finding 3: staging page %0d of plane 0 holds %0d of 100 words of the new program at column 64, %0d at column 4 shifted by the cut program's third word",
+      note($sformatf("L3: staging page %0d of plane 0 holds %0d of 100 words of the new program at column 64, %0d at column 4 shifted by the cut program's third word",
                      page, own, shifted));
     end
   endtask
 
-  // Finding 4: P is still waiting for its copy when C is cut by N's 80h. N's data-in must drain to
-  // the staging page that P does not use.
-  task automatic finding_staging_flip();
+  // L4: P is still waiting for its copy when C is cut by N's 80h. N's data-in must drain to the
+  // staging page that P does not use.
+  task automatic cut_staging_page();
     logic [23:0] first_row;
     logic [23:0] cut_row;
     logic [23:0] last_row;
@@ -3836,22 +3838,25 @@ module sapote_nfe_tb;
     host.finish();
     if (dram.unanswered_in(page_address(0, first_row[19:0]), page_address(0, first_row[19:0]) + 40'(page_bytes)) == 0 &&
         last_write_ns(0, first_row) > 0) begin
-      fail("finding 4: page P was copied before page N's data-in ended, so the case does not apply");
+      fail("L4: page P was copied before page N's data-in ended, so the case does not apply");
     end
     wait_array_ready(0);
-    if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("finding 4: status %h", last_status));
-    check_row_done(0, first_row, "finding 4, page P");
-    check_row(0, cut_row, "finding 4, row of the cut program C");
-    check_row_done(0, last_row, "finding 4, page N");
+    if (last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) fail($sformatf("L4: status %h", last_status));
+    check_row_done(0, first_row, "L4, page P");
+    check_row(0, cut_row, "L4, row of the cut program C");
+    check_row_done(0, last_row, "L4, page N");
     held = 0;
     for (int w = 0; w < page_bytes / 4; w++) begin
       if (dram.peek_word(page_address(0, first_row[19:0]) + 40'(4 * w)) == packed_pair(4402, page_bytes / 2, w)) held++;
     end
-    note($sformatf("finding 4: %0d of %0d words of page P's row hold page N's data", held, page_bytes / 4));
+    note($sformatf("L4: %0d of %0d words of page P's row hold page N's data", held, page_bytes / 4));
   endtask
 
-  // Finding 5: W held for 10 us from about the end of the first segment's data-in
-  task automatic finding_third_segment();
+  // L5: W held for 10 us from about the end of the first segment's data-in. The window keeps two
+  // segments of a plane, so a program of two segments rides out the hold (part a). A third
+  // segment waits until the first has drained, and its data-in overruns the data-in FIFO, which
+  // fails the program with the ring overrun flag clear and leaves the row as it was (part b).
+  task automatic cut_segments_held(input bit third);
     logic [23:0] row;
     logic [31:0] flags;
     int columns [$];
@@ -3859,16 +3864,21 @@ module sapote_nfe_tb;
     longint start;
     page_bytes = 18592;
     configure_nand();
-    row = make_row(0, 410, 0);
-    columns = '{0, 4096, 8192};
-    counts = '{1024, 32, 1024};
+    row = make_row(0, 410, third);
+    if (third) begin
+      columns = '{0, 4096, 8192};
+      counts = '{1024, 32, 1024};
+    end else begin
+      columns = '{0, 8192};
+      counts = '{1024, 1024};
+    end
     host.finish();
     start = host.data_in_count;
     fork
       begin
         while (host.data_in_count < start + 1000) @(negedge nand_clk);
         dram.hold_w = 1;
-        note("finding 5: WREADY held low for 10 us");
+        note("L5: WREADY held low for 10 us");
         #(10us);
         dram.hold_w = 0;
       end
@@ -3876,19 +3886,20 @@ module sapote_nfe_tb;
     program_segments(0, row, columns, counts, 4500);
     wait_array_ready(0);
     apb.read(REG_CORE_FLAGS, flags);
-    if (last_status[STATUS_FAIL]) begin
-      fail($sformatf("finding 5: program of three segments with W held 10 us: status %h, core flags %h", last_status, flags));
-      check_row(0, row, "finding 5, row of the failed program");
+    if (flags != 0) fail($sformatf("L5: %0d segments with W held 10 us: core flags %h", columns.size(), flags));
+    if (third) begin
+      if (!last_status[STATUS_FAIL]) fail($sformatf("L5: three segments with W held 10 us: status %h without FAIL", last_status));
+      check_row(0, row, "L5, row of the program of three segments");
     end else begin
-      if (flags != 0) fail($sformatf("finding 5: core flags %h", flags));
+      if (last_status[STATUS_FAIL]) fail($sformatf("L5: two segments with W held 10 us: status %h", last_status));
       foreach (columns[k]) expect_program(0, row, columns[k], counts[k], 4500 + k);
-      check_row_done(0, row, "finding 5, program of three segments");
+      check_row_done(0, row, "L5, program of two segments");
     end
   endtask
 
-  // Finding 6: an error response on B's staging writes while A, the cache program before it, is
-  // being copied. Copy reads 2.5 us late keep A's copy running through B's data-in.
-  task automatic finding_response_owner();
+  // L6: an error response on B's staging writes while A, the cache program before it, is being
+  // copied. Copy reads 2.5 us late keep A's copy running through B's data-in.
+  task automatic cut_response_owner();
     logic [23:0] first_row;
     logic [23:0] second_row;
     int first_page;
@@ -3909,7 +3920,7 @@ module sapote_nfe_tb;
       end
     end
     if (first_page < 0) begin
-      fail("finding 6: page A's data is in neither staging page of plane 0, so the case does not apply");
+      fail("L6: page A's data is in neither staging page of plane 0, so the case does not apply");
       return;
     end
     dram.write_error_low = dram.staging_address(0, 1 - first_page);
@@ -3918,12 +3929,12 @@ module sapote_nfe_tb;
     program_page(0, second_row, 0, 256, 4601, CMD_PROGRAM_CONFIRM, 0);
     wait_array_ready(0);
     if (!last_status[STATUS_FAIL] || last_status[STATUS_FAILC]) begin
-      fail($sformatf("finding 6: status %h after an error response on page B's staging writes, expected FAIL without FAILC", last_status));
+      fail($sformatf("L6: status %h after an error response on page B's staging writes, expected FAIL without FAILC", last_status));
     end
-    check_row_done(0, first_row, "finding 6, page A");
-    check_row(0, second_row, "finding 6, row of page B");
-    log_expect(LOG_PROGRAM, 0, 0, first_row, 0, 0, "finding 6, page A");
-    log_expect(LOG_PROGRAM, 0, 0, second_row, 0, 1, "finding 6, page B");
+    check_row_done(0, first_row, "L6, page A");
+    check_row(0, second_row, "L6, row of page B");
+    log_expect(LOG_PROGRAM, 0, 0, first_row, 0, 0, "L6, page A");
+    log_expect(LOG_PROGRAM, 0, 0, second_row, 0, 1, "L6, page B");
 
     copy_start = 0;
     staging_start = 0;
@@ -3933,19 +3944,46 @@ module sapote_nfe_tb;
       if (staging_start == 0 && dram.write_log[k].address >= dram.write_error_low &&
           dram.write_log[k].address < dram.write_error_high) staging_start = dram.write_log[k].time_ns;
     end
-    note($sformatf("finding 6: page A's copy writes from %0.1f to %0.1f us, page B's first staging burst at %0.1f us",
+    note($sformatf("L6: page A's copy writes from %0.1f to %0.1f us, page B's first staging burst at %0.1f us",
                    copy_start / 1000.0, last_write_ns(0, first_row) / 1000.0, staging_start / 1000.0));
   endtask
 
+  // L7: seven 85h with no data-in between, each at the gap that the interface document asks
+  // after the last address cycle of the 80h or 85h before it. Only the last segment has data.
+  localparam int CUT_GAP_CYCLES = 24;
+
+  task automatic cut_column_gap();
+    logic [23:0] row;
+    row = make_row(1, 414, 0);
+    host.command(1, CMD_PROGRAM);
+    host.column_address(1, 16'h0);
+    host.row_address(1, row);
+    for (int k = 1; k < 8; k++) begin
+      host.idle(1, CUT_GAP_CYCLES - 1);
+      host.command(1, CMD_CHANGE_WRITE_COLUMN);
+      host.column_address(1, 16'(512 * k));
+    end
+    program_data(1, 64, 4700);
+    host.command(1, CMD_PROGRAM_CONFIRM);
+    expect_program(1, row, 512 * 7, 64, 4700);
+    wait_array_ready(1, 2000);
+    if (last_status[STATUS_FAIL]) fail($sformatf("L7: 85h %0d cycles after the last address cycle: status %h", CUT_GAP_CYCLES, last_status));
+    check_row_done(1, row, "L7, program whose first seven segments have no data");
+  endtask
+
   // The early stop is raised so that every case runs even after earlier ones have failed
-  task automatic test_open_findings();
+  task automatic test_program_cuts();
     error_limit = 1000;
-    run_finding(1);
-    run_finding(2, "a");
-    run_finding(2, "b");
-    run_finding(3, "a");
-    run_finding(3, "b");
-    for (int number = 4; number <= 6; number++) run_finding(number);
+    run_cut_case(1);
+    run_cut_case(2, "a");
+    run_cut_case(2, "b");
+    run_cut_case(3, "a");
+    run_cut_case(3, "b");
+    run_cut_case(4);
+    run_cut_case(5, "a");
+    run_cut_case(5, "b");
+    run_cut_case(6);
+    run_cut_case(7);
   endtask
 
   // Interrupt while the APB domain is in reset, from the fourth edge of the first reset on
@@ -3998,7 +4036,7 @@ module sapote_nfe_tb;
   string test_list [$];
   int test_number = -1;
   string test_names [14] = '{"workload", "status", "program", "column", "injector", "axi", "idle", "resets",
-                             "reset_random", "gating", "misc", "starvation", "staging", "open_findings"};
+                             "reset_random", "gating", "misc", "starvation", "staging", "program_cuts"};
 
   initial forever begin
     wait (started && test_number == 0);
@@ -4093,7 +4131,7 @@ module sapote_nfe_tb;
 
   initial forever begin
     wait (started && test_number == 13);
-    test_open_findings();
+    test_program_cuts();
     test_done = 1;
     wait (!started);
   end
