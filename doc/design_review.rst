@@ -20,9 +20,10 @@ the crossing-end resets, the stream's AR priority and fill cap) and of the
 program staging and the die busy rule, which was made before their RTL. L1 to L8 are from the review of the later move of the
 segment lists from two per window to one per window and four job slots,
 made to fit the cell ceiling. That review was a reading of the RTL, and
-its cases were then written as the bench run ``open_findings``, which
-sign-off does not run while they stay open. A serious finding stays open until
-the run that covers it passes.
+its cases were written as the bench run ``program_cuts``. Each case of L1
+to L4 and L6 fails on the RTL before its fix (``513c74b``) and passes
+after it. L5 and L7 were settled as stated limits, so their cases pass on
+both. A serious finding stays open until the run that covers it passes.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +155,7 @@ the run that covers it passes.
        image, and the host engine copies the recorded segments (up to
        eight) to the row after the confirm and the staged words' B
        responses. Each window records one segment list, which moves to
-       one of four job slots in the host engine when the commit leaves the
+       one of the host engine's job slots (one per die) when the commit leaves the
        window. RDY after ``11h`` or ``15h`` waits for that move. A cut program, a failed one and a ninth segment leave
        the row unchanged.
      - staging (full page cut by ``FFh``, a new ``80h`` before the
@@ -433,13 +434,13 @@ the run that covers it passes.
        enough). The next program of the plane then takes the earlier one's
        events, and its RDY and ARDY can return before its own copy.
      - serious
-     - Open. Match program events by a per-plane program identity (one bit
-       serves, since at most two committed programs of a plane are
-       outstanding) and carry it in ``EVT_PROGRAM_DONE`` and
-       ``EVT_LIST_TAKEN``.
-     - open_findings, case 1: fault shown. The second program's RDY waited
-       for the first, but its ARDY came with a write of its copy still
-       unanswered.
+     - Closed. ``EVT_PROGRAM_DONE`` and ``EVT_LIST_TAKEN`` carry the
+       program's staging page as its identity, which the plane matches.
+       With the fix of L4, consecutive committed programs of a plane take
+       opposite pages. The windows and the host engine no longer carry a tag
+       per segment.
+     - program_cuts, case L1: on the RTL before the fix, ARDY came with a
+       write of the second program's copy still unanswered. Passes after.
    * - L2
      - A program that ends with neither a commit nor an abort (a ninth
        segment, or an ``80h`` with no confirm followed by a program on
@@ -447,68 +448,84 @@ the run that covers it passes.
        read of that plane waits at the dispatcher for ever, with every later
        request of every plane behind it.
      - serious
-     - Open. Send a request that closes the segment and commits nothing for
-       a program cut by ``80h`` and at a ninth segment, or let the
-       dispatcher close an open, uncommitted segment at a read.
-     - open_findings, case 2: fault shown in both variants. The read never
-       became ready and returned 2,048 underrun words, and in the second
-       variant a later ``FFh`` of die 0 never completed.
+     - Closed. A read whose window is still receiving closes the open
+       segment at the dispatcher without a commit, waits for it to drain and
+       then restarts the window.
+     - program_cuts, cases L2a (nine segments) and L2b (no confirm, then a
+       program on plane 2): before the fix the read returned 2,048 underrun
+       words and a later ``FFh`` never completed. Both pass after.
    * - L3
      - A program cut by a new ``80h`` after an odd number of data-in cycles
        leaves its half word in the pack, which pairs it with the next
        program's first word, so that program is staged a half word off.
      - serious
-     - Open. Discard the pack at an ``80h`` that finds a program active, as
+     - Closed. An ``80h`` that finds a program active discards the pack, as
        a cancel does.
-     - open_findings, case 3: fault shown. The new program completed
-       without FAIL, but its words were staged at the cut program's column,
-       shifted by the cut program's last word, and its row was not
-       written.
+     - program_cuts, cases L3a and L3b (new ``80h`` at once and 100 cycles
+       later): before the fix 100 of 1,024 words of the new row were wrong.
+       Both pass after.
    * - L4
      - A program cut by a new ``80h`` still flips the plane's staging page,
        so the program after it drains into the page that the copy of the
        program before it is still reading.
      - serious
-     - Open. Give an ``80h`` the page other than that of the plane's last
-       committed program, so that a cut program reuses its page.
-     - open_findings, case 4: fault shown. All 1,024 words of the first
-       program's row held the third program's data.
+     - Closed. An ``80h`` takes the page other than that of the plane's last
+       committed program, and only a sent commit moves the choice, so a cut
+       program leaves its page to the next one.
+     - program_cuts, case L4: before the fix all 1,024 words of the first
+       program's row held the third program's data. Passes after.
    * - L5
      - A third segment of one program waits at the dispatcher until the
        first has drained, so a WREADY hold of 10 us at the full bus rate
        overruns the data-in FIFO and fails the program.
      - serious
-     - Open. Keep a queue of closed segments in the window and the host
-       engine instead of one head and one tail, or state the limit in the
-       interface document.
-     - open_findings, case 5: fault shown. The program failed (status
-       E1h) with no ring overrun flag, so the exact cause is not yet
-       traced.
+     - Settled as a stated limit, no RTL change. The window keeps two
+       segments, the third segment's ``REQ_PROGRAM`` waited 412 ns at the
+       dispatcher with the tail in use, and its data-in filled the 16-word
+       data-in FIFO and the pack, whose collision failed the program. The
+       ring was far from full, which is why ``CORE_FLAGS`` stayed clear. A
+       queue of closed segments would cost about 1,700 flops in the windows
+       before muxes and a staging address per segment in the host engine,
+       against the 2,400 cells left below the ceiling. The interface
+       document now promises the 10 us hold only while at most two segments
+       of a program hold words not yet written out.
+     - program_cuts, cases L5a (two segments complete under the hold) and
+       L5b (three segments fail with FAIL, ``CORE_FLAGS`` clear, row
+       unchanged). Both also pass on the RTL before, since the behaviour
+       did not change.
    * - L6
      - While a cache program's copy runs, every B response of the plane is
        charged to it, so an error on the next program's staging writes
        fails the wrong program.
      - minor
-     - Open. Count copy bursts and drain bursts apart, since the B responses
-       of one ID return in order.
-     - open_findings, case 6: fault shown. The first program failed and the
-       second completed without FAIL and was copied from its failed
-       staging write.
+     - Closed. The host engine counts the copy's bursts apart, and a copy AW
+       waits while its plane owes a drain response, so the plane's
+       outstanding writes are copy bursts followed by drain bursts and the
+       first responses are the copy's. A copied program is done when its
+       own copy bursts are answered.
+     - program_cuts, case L6: before the fix the first program failed and
+       the second completed without FAIL from its failed staging write.
+       Passes after.
    * - L7
      - Two ``85h`` (or ``80h`` and ``85h``) with no data-in between find the
        program channel busy for about 6 cycles and fail the program.
      - minor
-     - Open. State a gap before a following ``85h`` in the interface
-       document, or accept it.
-     - none
+     - Settled as a stated gap. With no data-in between, the interface
+       document asks for 24 cycles from the last address cycle of an
+       ``80h`` or ``85h`` to the next ``85h``. Seven empty segments in a row
+       failed at 18 cycles and completed at 21, because the core must take
+       each empty segment before the next request can leave the channel.
+     - program_cuts, case L7: seven empty ``85h`` at 24 cycles, then data
+       and ``10h``. Passes before and after.
    * - L8
      - The argument that the copy cannot deadlock counts one program per
        die against four job slots, which holds for four dies only. At
        ``NUM_PLANES`` = 10 five dies can each hold a plane by ``11h``.
      - minor
-     - Open. Give the host engine ``NUM_PLANES / 2`` slots or restate the
-       rule. The block is built with ``NUM_PLANES`` = 8.
-     - none
+     - Closed. The host engine has ``NUM_PLANES / 2`` job slots, four at
+       the eight planes that the block is built with.
+     - none in the bench, which runs at eight planes. The RTL passes a
+       Verilator lint at 6, 8 and 10 planes.
 
 The program and column runs pass at the drain rate and refetch latency
 given above, so R1 and R4 are closed. R13 stays open until a clock tree

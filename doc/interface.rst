@@ -477,7 +477,11 @@ the first data-in cycle. Data-in must stay within the page.
 
 A program whose ``80h`` comes while the previous program's requests are
 still waiting for the request FIFO is failed at once. Nothing of it is
-written to DRAM, and it completes with FAIL.
+written to DRAM, and it completes with FAIL. An ``85h`` that comes while
+the request of the segment before it still waits fails the program in the
+same way. The host therefore leaves at least 24 cycles between the last
+address cycle of an ``80h`` or ``85h`` and a following ``85h`` when no
+data-in lies between them.
 
 Program data goes first to a staging page of the plane and reaches the
 addressed row only after the confirm. Each plane p has two staging pages,
@@ -485,7 +489,10 @@ at row indices ``NUM_DIES * ROWS_PER_DIE + 2p`` and ``+ 2p + 1`` of the
 image, where ``NUM_DIES`` is ``NUM_PLANES / 2``. Software must reserve
 these ``2 * NUM_PLANES`` pages after the image (16 pages of
 ``PAGE_STRIDE`` bytes with 8 planes) and must not rely on their contents.
-Consecutive programs of a plane alternate between its two pages.
+A program takes the page that the plane's last confirmed program did not
+take, so a program cut before its confirm leaves its page to the next
+one, and consecutive confirmed programs of a plane alternate between the
+two pages. A program that failed at once counts as neither.
 
 .. list-table::
    :header-rows: 1
@@ -512,23 +519,32 @@ is later, so with a short ``T_PROG`` ready waits for the copy. After
 program is done, and ARDY stays 0 until this program is done.
 
 After ``11h`` or ``15h``, RDY also waits until the block has taken the
-program's segment list into one of its four job slots. This happens once
-the program's last data-in word has gone to a write burst of the staging
-page (its B response is not needed) and a slot is free, and takes about 25
+program's segment list into one of its job slots, one per die
+(``NUM_PLANES / 2``, four with 8 planes). This happens once the program's
+last data-in word has gone to a write burst of the staging page (its B
+response is not needed) and a slot is free, and takes about 25
 ``nand_clk`` cycles after that. A slot stays in use until its program
-completes. While four programs wait for their copies, for example with B
-responses held back, a fifth program after ``11h`` or ``15h`` keeps its
-die busy until one of them completes.
+completes. While four programs wait for their copies with 8 planes, for
+example with B responses held back, a fifth program after ``11h`` or
+``15h`` keeps its die busy until one of them completes.
 
 FAIL is set for an error response, an overrun of the ring or of the
 data-in FIFO, WP_n = 0, a ninth segment, and a program failed at once as
-above. A program that fails before its copy leaves the row unchanged. An
+above. An error response on a staging write fails the program whose
+data-in it carries, also while the copy of the plane's program before it
+runs, and an error response on a copy write fails the program being
+copied. A program that fails before its copy leaves the row unchanged. An
 error response during the copy sets FAIL, and the row may then be partly
 written.
 
 A program cut short before its confirm, by ``FFh``, by a reset or by a new
 ``80h``, leaves the row unchanged, and so does ``FFh`` between ``11h`` and
-the final confirm for the queued plane. ``FFh`` or a reset during the copy
+the final confirm for the queued plane. A trailing half word of a program
+cut by ``80h`` is dropped, so the new program is staged at its own column.
+A page read of a plane whose last program ended with no confirm (cut by an
+``80h`` on another plane, or failed at a ninth segment) is served as usual,
+once the cut program's words already taken have been written to its
+staging page. ``FFh`` or a reset during the copy
 stops it, and the row is then partly programmed. After ``FFh`` the die
 stays busy until the copy has stopped and every write of the plane has its
 B response, so no later read or program of the plane meets the copy.
@@ -643,6 +659,17 @@ transfer. A program at the full bus rate completes without FAIL while
 ``WREADY`` is held low for at most 10 us at a time with at least 12 us of
 release between holds. Longer holds can overrun the ring, which sets FAIL
 and ``CORE_FLAGS[2]``.
+
+This holds while at most two segments of the plane's program (``80h``
+and each ``85h`` start one) hold words not yet written out. The window
+keeps two segments, the one being written out and the one receiving, and
+a third waits until the first has been written out. During a hold that
+cannot happen, so the third segment's data-in overruns the data-in FIFO
+after about 32 bus cycles, which sets FAIL with ``CORE_FLAGS`` clear and
+leaves the row unchanged. For example, with
+``WREADY`` held 10 us from near the end of a first segment of 1,024 words,
+a program with an ``85h`` segment of 1,024 words completes, and one with
+an ``85h`` of 32 words and another of 1,024 words fails.
 
 APB and registers
 =================

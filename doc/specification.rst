@@ -298,7 +298,39 @@ the core holds them until the window expects them. A word therefore never
 overtakes the request that places it. A program that starts while the
 previous program's requests still wait for the request FIFO cannot be kept
 apart from it in this way, so it is failed at once, as the interface
-document states.
+document states. The same holds for an ``85h`` whose segment request finds
+the previous one still waiting. With data-in between, the 6 cycles of
+``tADL`` and the data give the channel time, but ``85h`` after ``85h`` with
+no data between must wait for the core to take each empty segment. In the
+program_cuts run, seven empty segments in a row completed at 21 cycles
+from each last address cycle to the next ``85h`` and failed at 18, so the
+interface document asks for 24.
+
+The window keeps two segments of a plane, the head that is draining and
+the tail that receives. A further ``REQ_PROGRAM`` of the plane waits at the
+dispatcher until the head has drained, and its data-in waits meanwhile in
+the 16 words of the data-in FIFO and the pack. While ``WREADY`` is held the
+head cannot drain, so a program whose data-in reaches a third segment
+during a hold overruns the data-in FIFO about 0.4 us later and fails,
+although the ring has room. For example, with ``WREADY`` held 10 us from
+near the end of a 1,024-word first segment, a second ``85h`` of 32 words
+and a third of 1,024 words failed the program (status E1h,
+``CORE_FLAGS`` clear), while two segments of 1,024 words completed. A
+queue of closed segments would lift this limit, but each window would need
+an end position and a start column for each of up to eight segments, about
+200 flops a window and 1,700 in all before their muxes, with a staging
+address for each in the host engine. The block stands at about 105,600 of
+its 108,000 synthesized cells, so we state the limit in the interface
+document instead.
+
+A program that ends with neither a commit nor an abort (cut by an ``80h``
+on another plane, or failed at a ninth segment) leaves its last segment
+open in its window. A read of that plane closes it at the dispatcher
+without a commit, lets it drain to the staging page and then restarts the
+window. Without this, the read would wait for the segment for good, and
+every later request of every plane behind it. An ``80h`` that cuts a
+program also discards a half word left in the pack, as ``FFh`` does, so
+the next program's first word cannot pair with it.
 
 Program data is staged in DRAM and reaches the addressed row only after the
 confirm, as in a NAND array, whose page changes only once programming has
@@ -311,9 +343,16 @@ is still being copied out of the other. Staging page k of plane p (p
 counts the planes of all dies, 0 to ``NUM_PLANES`` - 1) starts at row
 index ``NUM_DIES * ROWS_PER_DIE + 2 * p + k`` of the image, so the shared
 multiplier forms its base as the row of a die one past the last. Software
-reserves these ``2 * NUM_PLANES`` pages after the image. The decoder moves
-each plane to its other staging page with every program that sends data,
-and each ``REQ_PROGRAM`` names the page.
+reserves these ``2 * NUM_PLANES`` pages after the image. Each ``80h``
+takes the page that the plane's last committed program did not take, and
+each ``REQ_PROGRAM`` names the page. Only a commit that the decoder sends
+moves the choice, so a program cut before its confirm leaves its page to the
+next program. For example, with P committed to page 0 and still waiting
+for its copy, a program C cut by a new ``80h`` and the program N of that
+``80h`` both take page 1, and N never drains into the page that P's copy
+reads. Consecutive committed programs of a plane therefore always take
+opposite pages, and the page doubles as the program's identity in its
+events (see below).
 
 The drain writes data-in to the staging page at the word offsets that the
 row would take. The window keeps one segment list, for the program that is
@@ -325,25 +364,35 @@ copied with the others.
 
 When the program's commit leaves the window, that is once its last
 data-in word has gone to a drain burst, the host engine moves the list into
-one of four job slots and reports it to the plane with ``EVT_LIST_TAKEN``.
+one of its job slots and reports it to the plane with ``EVT_LIST_TAKEN``.
 The plane keeps RDY low after ``11h`` or ``15h`` until that report (or the
 program's ``EVT_PROGRAM_DONE`` for a program that has failed), so no later
 program of the plane can overwrite a list that is still needed. A slot is
 freed when its program is reported done or aborted.
+
+``EVT_PROGRAM_DONE`` and ``EVT_LIST_TAKEN`` carry the program's staging
+page in bit 0 of their tag field, and the plane matches them against the
+page of the program that waits. The 4-bit restart tag would not serve
+here, because 16 restarts on other dies (a page read and 14 column changes,
+say) bring it round while a cache program's copy still runs, and the next
+program of the plane would then take its predecessor's events. At most
+two committed programs of a plane are outstanding, and they have opposite
+pages, so one bit tells them apart.
 
 The list and the slots are shift registers of eight entries. A segment is
 pushed in at the top when it closes, so the list is the last
 ``list_count`` entries, oldest first. The host engine takes the list by
 reading entry 0 and shifting, eight times, and the copy reads its slot the
 same way and skips the entries in front of the list. Neither side then
-needs an indexed write or a read mux. We keep one list per window and four
-slots because two lists per window, indexed, cost 2,560 cells a window
+needs an indexed write or a read mux. We keep one list per window and one
+slot per die because two lists per window, indexed, cost 2,560 cells a window
 (20,480 in all) in the flow's synthesis, against about 500 a window and
-1,700 for the slots now. Four slots cover one program per die waiting
-behind held B responses, which the program tests do. A fifth plane then
-stays busy until a slot is free. This cannot deadlock, because at most one
-plane per die is held by ``11h``, and the final confirm releases it
-without waiting for a slot.
+1,700 for the slots now. There is one slot per die (``NUM_PLANES / 2``,
+four at eight planes), which covers one program per die waiting behind
+held B responses, as the program tests do. A further plane then stays busy
+until a slot is free. This cannot deadlock, because at most one plane per
+die is held by ``11h``, and the final confirm releases it without waiting
+for a slot.
 
 At the confirm (``10h`` or ``15h``, and ``10h`` for every plane queued by
 ``11h``), once the last data-in word has been drained and its B response
@@ -374,6 +423,19 @@ plane index as ``ARID`` and bypass the injector. Their beats follow any
 stale fill beats of the same ID, which are dropped first. The data-in
 drain keeps priority on AW and W, because the rings cannot wait, and the
 copy takes the gaps between its bursts.
+
+Copy bursts and drain bursts of a plane share its ID, so their B responses
+arrive in AW order, mixed. The host engine counts the copy's outstanding
+bursts apart (at most 63), and a copy AW goes only while its plane owes no
+drain response. The plane's outstanding writes are then always copy bursts
+followed by drain bursts, and the first responses of the copy plane, as
+many as the copy owes, are the copy's. An error on a copy burst fails the
+program being copied, and an error on a drain burst fails the program
+whose data-in it carries, also while the copy of the program before runs.
+A copied program is done once the copy has finished and its own bursts are
+answered, and the next copy starts only then. Drain responses never wait
+for the copy, so the copy can be slowed while the next program's drains
+keep their responses outstanding.
 
 With W free, the copy is bound by its reads, since at most two bursts of
 8 beats are in flight. A full page of 4,648 words (2,324 beats) was in the
@@ -1321,7 +1383,8 @@ mutants.
      - Error positions per die, repeatability, subset across offsets, vectors
    * - axi
      - Error responses, interleaved IDs, restarts with bursts in flight, AXI
-       protocol
+       protocol (one bench entry with the injector,
+       ``+test=injector,axi``)
    * - idle
      - Channel idle with APB polls, activity for idle power
    * - resets
@@ -1347,6 +1410,14 @@ mutants.
        eight segments and five on every other plane, the copy past the
        injector, a second ``31h`` or ``3Fh`` one to three cycles after a
        ``31h``
+   * - program_cuts
+     - The cases of design review L1 to L7, each from a reset of every
+       domain: a cache program whose restart tag has come round, nine
+       segments and an unconfirmed program followed by a read, a cut
+       after an odd word count, a cut between a cache program and its
+       copy, two and three segments under a 10 us ``WREADY`` hold, a B
+       error on the next program's staging writes during a copy, and
+       seven empty ``85h`` segments at the stated gap
 
 The cache protocol and the window pipeline are model-checked in Murphi by
 ``make model`` at the smallest size at which requests collide. Both pass.

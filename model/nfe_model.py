@@ -296,6 +296,7 @@ class Program:
     row: int
     segments: list = field(default_factory=list)
     cut: bool = False
+    staging: int = 0
 
     def add_segment(self, column):
         self.segments.append([column & ~3, []])
@@ -336,6 +337,7 @@ class Channel:
         self.log = []
         self.open_program = {}
         self.queued_programs = {}
+        self.staging_next = [0] * self.config.num_planes
 
     # addressing
     def plane_index(self, die, row):
@@ -418,9 +420,13 @@ class Channel:
         if not self.die_ready(die):
             return False
         plane = self.plane_index(die, row)
-        self.open_program[die] = Program(die, plane, self.page_row(row))
+        self.open_program[die] = Program(die, plane, self.page_row(row), staging=self.staging_next[plane])
         self.open_program[die].add_segment(column)
         return True
+
+    def staging_page(self, plane):
+        """Staging page that the plane's next program takes."""
+        return self.staging_next[plane]
 
     def change_write_column(self, die, column):
         """85h: a new segment of the open program."""
@@ -440,6 +446,10 @@ class Channel:
             return False
         queue = self.queued_programs.setdefault(die, [])
         queue.append(program)
+        # A confirm that sends a commit gives the plane's next program the other page. A program
+        # without WP_n, cut by a core reset or past eight segments sends none.
+        if self.config.wp_n and not program.cut and len(program.segments) <= MAX_SEGMENTS:
+            self.staging_next[program.plane] = 1 - program.staging
         state = self.planes[program.plane]
         state.busy = True
         if confirm == 0x11:

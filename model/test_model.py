@@ -221,6 +221,28 @@ class StagingTest(unittest.TestCase):
         self.assertEqual(self.channel.status(1) & 1, 1)
         self.assertEqual(self.channel.log[-1][-1], True)
 
+    def test_staging_page_moves_only_with_a_confirm(self):
+        plane = self.channel.plane_index(1, 0x300)
+        self.assertEqual(self.channel.staging_page(plane), 0)
+        self.channel.program(1, 0x300, 0, [1, 2], self.dram, confirm=0x15)
+        self.channel.settle()
+        self.assertEqual(self.channel.staging_page(plane), 1)
+        self.channel.program_begin(1, 0x301, 0)
+        self.channel.data_in(1, [3, 4, 5])
+        self.assertEqual(self.channel.staging_page(plane), 1)
+        self.channel.program_begin(1, 0x302, 0)
+        self.assertEqual(self.channel.open_program[1].staging, 1)
+        self.channel.data_in(1, [6, 7])
+        self.channel.program_confirm(1, self.dram)
+        self.channel.settle()
+        self.assertEqual(self.channel.staging_page(plane), 0)
+        self.channel.program_begin(1, 0x303, 0)
+        for segment in range(1, 9):
+            self.channel.change_write_column(1, 400 * segment)
+        self.channel.program_confirm(1, self.dram)
+        self.channel.settle()
+        self.assertEqual(self.channel.staging_page(plane), 0)
+
     def test_eight_segments_later_ones_win(self):
         segments = ((0, 400), (400, 300), (2000, 101), (2200, 20), (0, 10), (3000, 200),
                     (3100, 50), (4000, 48))
