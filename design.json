@@ -92,8 +92,8 @@
    "+test=status,starvation",
    "+test=program",
    "+test=column",
-   "+test=injector,axi",
-   "+test=idle",
+   "+test=axi",
+   "+test=idle,injector",
    "+test=resets",
    "+test=reset_random",
    "+test=gating",

@@ -1383,10 +1383,11 @@ mutants.
      - Error positions per die, repeatability, subset across offsets, vectors
    * - axi
      - Error responses, interleaved IDs, restarts with bursts in flight, AXI
-       protocol (one bench entry with the injector,
-       ``+test=injector,axi``)
+       protocol
    * - idle
-     - Channel idle with APB polls, activity for idle power
+     - Channel idle with APB polls, activity for idle power (one bench
+       entry with the injector, ``+test=idle,injector``, idle first so that
+       its figures keep their times)
    * - resets
      - Each reset alone in mid-traffic, access in the first cycle after
    * - reset_random
