@@ -88,7 +88,6 @@ module nfe_host_engine
   input  logic [NUM_PLANES-1:0]                 drain_closed,
   input  logic [NUM_PLANES-1:0]                 segment_done,
   input  logic [NUM_PLANES-1:0]                 segment_commit,
-  input  logic [NUM_PLANES-1:0][TAG_BITS-1:0]   segment_tag,
   input  logic [NUM_PLANES-1:0]                 segment_staging,
   input  logic [NUM_PLANES-1:0]                 segment_fail,
   output logic [NUM_PLANES-1:0]                 segment_pop,
@@ -126,9 +125,10 @@ module nfe_host_engine
   localparam int TOTAL_RESPONSE_BITS = RESPONSE_BITS + 1;
   localparam int NUM_DIES = NUM_PLANES / 2;
 
-  // Four programs can wait for their copy with their segment lists out of
+  // One program per die can wait for its copy with its segment list out of
   // the windows. A further plane keeps RDY low until a slot is free.
-  localparam int JOB_SLOTS = 4;
+  localparam int JOB_SLOTS = NUM_DIES;
+  localparam int SLOT_BITS = $clog2(JOB_SLOTS);
 
   // Copy bursts are held to 8 beats to keep the copy buffer at 16 beats of flops
   localparam int COPY_BURST_BEATS = 8;
@@ -163,7 +163,6 @@ module nfe_host_engine
   logic [NUM_PLANES-1:0][RESPONSE_BITS-1:0] done_mark;
   logic [NUM_PLANES-1:0]                    response_fail;
   logic [NUM_PLANES-1:0]                    done_valid;
-  logic [NUM_PLANES-1:0][TAG_BITS-1:0]      done_tag;
   logic [NUM_PLANES-1:0]                    done_fail;
   logic [NUM_PLANES-1:0][1:0]               done_stage;
   logic [NUM_PLANES-1:0]                    done_staging;
@@ -1316,11 +1315,35 @@ module nfe_host_engine
     return (issued_count - answered_count) <= (issued_count - mark);
   endfunction
 
-  // While the copy runs its mark is not yet known, and every response of
-  // the plane counts against the program being copied.
+  // Copy bursts are counted apart from drain bursts. A copy AW goes only
+  // while its plane owes no drain response, so the plane's outstanding
+  // writes are always copy bursts followed by drain bursts, and since B
+  // returns in AW order for one ID, the first copy_owed responses of the
+  // copy plane are the copy's. The next copy starts once they are all in.
+  localparam int COPY_OWED_BITS = 6;
+
+  logic [COPY_OWED_BITS-1:0] copy_owed;
+  logic                      copy_response;
+  logic                      copy_drains_clear;
+
+  assign copy_response = b_valid_q && b_plane_q == copy_plane && copy_owed != '0;
+  assign copy_drains_clear = aw_count[copy_plane] - b_count[copy_plane] == RESPONSE_BITS'(copy_owed);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_owed <= '0;
+    end else begin
+      copy_owed <= copy_owed + COPY_OWED_BITS'(aw_commit && w_copy) - COPY_OWED_BITS'(copy_response);
+    end
+  end
+
+  // A copy response counts against the program being copied, and a drain
+  // response against the committed program until its staging writes are
+  // answered and against the plane's next program after that.
   assign b_for_done = done_valid[b_plane_q]
-                      && (done_stage[b_plane_q] == DONE_COPY
-                          || !responses_reached(aw_count[b_plane_q], b_count[b_plane_q], done_mark[b_plane_q]));
+                      && (copy_response
+                          || (done_stage[b_plane_q] == DONE_STAGING
+                              && !responses_reached(aw_count[b_plane_q], b_count[b_plane_q], done_mark[b_plane_q])));
   assign b_count_sum = b_count[b_plane_q] + RESPONSE_BITS'(1);
   assign aw_count_sum = aw_count[w_plane] + RESPONSE_BITS'(1);
 
@@ -1458,7 +1481,7 @@ module nfe_host_engine
           if (copy_finish && copy_plane == 4'(plane)) begin
             done_stage[plane] <= DONE_ROW;
           end
-          if (b_hit[plane] && b_error_q && !b_for_done) begin
+          if (b_hit[plane] && b_error_q && !b_for_done && !copy_response) begin
             response_fail[plane] <= 1'b1;
           end
         end
@@ -1488,16 +1511,12 @@ module nfe_host_engine
       end
 
       if (segment_pop[plane] && segment_commit[plane]) begin
-        done_tag[plane] <= segment_tag[plane];
         done_staging[plane] <= segment_staging[plane];
         done_fail[plane] <= segment_fail[plane] || response_fail[plane] || (b_hit[plane] && b_error_q);
         done_mark[plane] <= aw_hit[plane] ? aw_count_sum : aw_count[plane];
       end else begin
         if ((b_hit[plane] && b_error_q && b_for_done) || (route_copy && route_error && copy_plane == 4'(plane))) begin
           done_fail[plane] <= 1'b1;
-        end
-        if (copy_finish && copy_plane == 4'(plane)) begin
-          done_mark[plane] <= aw_hit[plane] ? aw_count_sum : aw_count[plane];
         end
       end
     end
@@ -1549,13 +1568,16 @@ module nfe_host_engine
   logic done_request;
 
   // A program whose staging writes failed is reported at once and never
-  // copied, so its row stays as it was.
+  // copied, so its row stays as it was. A copied program is done once the
+  // copy has finished and its last copy burst is answered.
   logic scan_reached;
+  logic scan_copy_answered;
 
   assign scan_reached = responses_reached(aw_count[event_scan], b_count[event_scan], done_mark[event_scan]);
-  assign done_request = done_valid[event_scan] && scan_reached
-                        && (done_stage[event_scan] == DONE_ROW
-                            || (done_stage[event_scan] == DONE_STAGING && done_fail[event_scan]));
+  assign scan_copy_answered = copy_plane != event_scan || copy_owed == '0;
+  assign done_request = done_valid[event_scan]
+                        && ((done_stage[event_scan] == DONE_ROW && scan_copy_answered)
+                            || (done_stage[event_scan] == DONE_STAGING && done_fail[event_scan] && scan_reached));
 
   always_comb begin
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
@@ -1611,7 +1633,7 @@ module nfe_host_engine
     end else if (event_done) begin
       evt_data.kind <= EVT_PROGRAM_DONE;
       evt_data.plane <= event_scan;
-      evt_data.tag <= done_tag[event_scan];
+      evt_data.tag <= TAG_BITS'(done_staging[event_scan]);
       evt_data.fail <= done_fail[event_scan];
     end else if (event_abort) begin
       evt_data.kind <= EVT_ABORT_DONE;
@@ -1621,7 +1643,7 @@ module nfe_host_engine
     end else if (event_taken) begin
       evt_data.kind <= EVT_LIST_TAKEN;
       evt_data.plane <= event_scan;
-      evt_data.tag <= done_tag[event_scan];
+      evt_data.tag <= TAG_BITS'(done_staging[event_scan]);
       evt_data.fail <= 1'b0;
     end
   end
@@ -1643,12 +1665,12 @@ module nfe_host_engine
   logic                     list_load_stop;
   logic                     list_load_done;
   logic [3:0]               list_load_plane;
-  logic [1:0]               list_load_slot;
+  logic [SLOT_BITS-1:0]     list_load_slot;
   logic [2:0]               list_load_index;
   logic [4:0]               list_load_pick;
-  logic [2:0]               free_pick;
-  logic [1:0]               pick_slot;
-  logic [1:0]               copy_slot;
+  logic [SLOT_BITS:0]       free_pick;
+  logic [SLOT_BITS-1:0]     pick_slot;
+  logic [SLOT_BITS-1:0]     copy_slot;
   logic                     copy_advance;
   logic [COL_WORD_BITS-1:0] copy_list_start;
   logic [COL_WORD_BITS-1:0] copy_list_words;
@@ -1694,7 +1716,7 @@ module nfe_host_engine
     free_pick = '0;
     for (int slot = JOB_SLOTS - 1; slot >= 0; slot--) begin
       if (!job_valid[slot]) begin
-        free_pick = {1'b1, 2'(slot)};
+        free_pick = {1'b1, SLOT_BITS'(slot)};
       end
     end
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
@@ -1708,7 +1730,7 @@ module nfe_host_engine
     pick_slot = '0;
     for (int slot = 0; slot < JOB_SLOTS; slot++) begin
       if (job_valid[slot] && job_plane[slot] == copy_pick[3:0]) begin
-        pick_slot = 2'(slot);
+        pick_slot = SLOT_BITS'(slot);
       end
     end
   end
@@ -1727,10 +1749,10 @@ module nfe_host_engine
         if (list_load_stop || list_load_done) begin
           list_load_active <= 1'b0;
         end
-      end else if (list_load_pick[4] && free_pick[2]) begin
+      end else if (list_load_pick[4] && free_pick[SLOT_BITS]) begin
         list_load_active <= 1'b1;
         list_load_plane <= list_load_pick[3:0];
-        list_load_slot <= free_pick[1:0];
+        list_load_slot <= free_pick[SLOT_BITS-1:0];
       end
 
       for (int plane = 0; plane < NUM_PLANES; plane++) begin
@@ -1747,7 +1769,7 @@ module nfe_host_engine
       end
 
       for (int slot = 0; slot < JOB_SLOTS; slot++) begin
-        if (list_load_done && list_load_slot == 2'(slot)) begin
+        if (list_load_done && list_load_slot == SLOT_BITS'(slot)) begin
           job_valid[slot] <= 1'b1;
         end else if (!done_valid[job_plane[slot]]) begin
           job_valid[slot] <= 1'b0;
@@ -1759,7 +1781,7 @@ module nfe_host_engine
   always_ff @(posedge clk) begin
     list_load_index <= list_load_active ? list_load_index + 3'd1 : '0;
     for (int slot = 0; slot < JOB_SLOTS; slot++) begin
-      if ((list_load_active && list_load_slot == 2'(slot)) || (copy_advance && copy_slot == 2'(slot))) begin
+      if ((list_load_active && list_load_slot == SLOT_BITS'(slot)) || (copy_advance && copy_slot == SLOT_BITS'(slot))) begin
         for (int entry = 0; entry < MAX_SEGMENTS - 1; entry++) begin
           job_start[slot][entry] <= job_start[slot][entry + 1];
           job_words[slot][entry] <= job_words[slot][entry + 1];
@@ -1794,7 +1816,8 @@ module nfe_host_engine
   assign copy_address_die = (copy_state == COPY_SOURCE) ? 4'(NUM_DIES) : (copy_plane >> 1);
   assign copy_address_row = (copy_state == COPY_SOURCE) ? PAGE_ROW_BITS'({copy_plane, copy_staging}) : copy_list_row;
   assign copy_ar_request = copy_state == COPY_READ && !copy_kill;
-  assign copy_aw_request = copy_half_state[copy_aw_half] == HALF_READY && !copy_kill;
+  assign copy_aw_request = copy_half_state[copy_aw_half] == HALF_READY && !copy_kill && copy_drains_clear
+                           && copy_owed != '1;
   assign copy_halves_free = copy_half_state[0] == HALF_FREE && copy_half_state[1] == HALF_FREE;
   assign copy_finish = copy_state == COPY_FINISH && copy_halves_free && copy_inflight == '0 && !copy_kill;
   assign copy_returned = route_copy && copy_state != COPY_DISCARD
@@ -1832,7 +1855,7 @@ module nfe_host_engine
     end else begin
       case (copy_state)
         COPY_IDLE: begin
-          if (copy_pick[4]) begin
+          if (copy_pick[4] && copy_owed == '0) begin
             copy_plane <= copy_pick[3:0];
             copy_address_sent <= 1'b0;
             copy_state <= COPY_SOURCE;
@@ -1899,7 +1922,7 @@ module nfe_host_engine
   end
 
   always_ff @(posedge clk) begin
-    if (copy_state == COPY_IDLE && copy_pick[4]) begin
+    if (copy_state == COPY_IDLE && copy_pick[4] && copy_owed == '0) begin
       copy_staging <= done_staging[copy_pick[3:0]];
       copy_slot <= pick_slot;
       copy_next <= '0;

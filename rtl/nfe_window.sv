@@ -15,6 +15,7 @@ module nfe_window
   input  logic                     restart_hit,
   input  logic                     program_open,
   input  logic                     segment_close,
+  input  logic                     segment_cut,
   input  logic                     abort,
   input  logic [PAGE_ROW_BITS-1:0] command_row,
   input  logic [COL_WORD_BITS-1:0] command_col_word,
@@ -85,11 +86,11 @@ module nfe_window
   output logic [COUNT_BITS-1:0]    written_count,
   output logic                     segment_free,
   output logic                     head_valid,
+  output logic                     receiving,
   output logic [9:0]               drain_available,
   output logic                     drain_closed,
   output logic                     segment_done,
   output logic                     segment_commit,
-  output logic [TAG_BITS-1:0]      segment_tag,
   output logic                     segment_staging,
   output logic                     segment_fail,
   output logic                     overrun,
@@ -106,21 +107,18 @@ module nfe_window
   logic [TAG_BITS-1:0]      ready_tag;
   logic                     fill_fail;
   logic [COL_WORD_BITS-1:0] words_left;
-  logic [TAG_BITS-1:0]      program_tag;
   logic                     program_staging;
   logic [9:0]               drain_position;
 
   logic                     head_closed;
   logic                     head_commit;
   logic [9:0]               head_end;
-  logic [TAG_BITS-1:0]      head_tag;
   logic                     head_staging;
   logic                     head_fail;
   logic                     tail_valid;
   logic                     tail_closed;
   logic                     tail_commit;
   logic [9:0]               tail_end;
-  logic [TAG_BITS-1:0]      tail_tag;
   logic                     tail_staging;
   logic                     tail_fail;
 
@@ -252,9 +250,12 @@ module nfe_window
   end
 
   // Program segments
+  logic segment_ending;
   logic segment_closing;
 
-  assign segment_closing = segment_close && tail_valid && !tail_closed;
+  // A cut closes the receiving segment like a commit but commits nothing
+  assign segment_ending = segment_close || segment_cut;
+  assign segment_closing = segment_ending && tail_valid && !tail_closed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -287,14 +288,12 @@ module nfe_window
 
   always_ff @(posedge clk) begin
     if (program_open) begin
-      program_tag <= command_tag;
       program_staging <= command_staging;
       words_left <= command_page_words - command_col_word;
       if (mode != MODE_PROGRAM || !head_valid) begin
         head_closed <= 1'b0;
         head_commit <= 1'b0;
         head_fail <= 1'b0;
-        head_tag <= command_tag;
         head_staging <= command_staging;
       end else begin
         if (!head_closed) begin
@@ -304,7 +303,6 @@ module nfe_window
         tail_closed <= 1'b0;
         tail_commit <= 1'b0;
         tail_fail <= 1'b0;
-        tail_tag <= command_tag;
         tail_staging <= command_staging;
       end
     end else if (!abort && !restart_miss) begin
@@ -312,20 +310,18 @@ module nfe_window
         words_left <= words_left - COL_WORD_BITS'(1);
       end
 
-      // Close the receiving segment at a commit
+      // Close the receiving segment at a commit or a cut
       // A commit that the NAND side has failed already is never copied
       if (segment_closing) begin
         tail_closed <= 1'b1;
-        tail_commit <= 1'b1;
+        tail_commit <= segment_close;
         tail_fail <= tail_fail || command_fail;
         tail_end <= write_position[9:0];
-        tail_tag <= program_tag;
         tail_staging <= program_staging;
-      end else if (segment_close && head_valid && !head_closed && !tail_valid) begin
+      end else if (segment_ending && head_valid && !head_closed && !tail_valid) begin
         head_closed <= 1'b1;
-        head_commit <= 1'b1;
+        head_commit <= segment_close;
         head_end <= write_position[9:0];
-        head_tag <= program_tag;
         head_staging <= program_staging;
         head_fail <= head_fail || command_fail;
       end
@@ -343,9 +339,8 @@ module nfe_window
       // program carries across its 85h segments
       if (segment_pop) begin
         head_closed <= tail_closed || segment_closing;
-        head_commit <= tail_commit || segment_closing;
+        head_commit <= tail_commit || (segment_closing && segment_close);
         head_end <= segment_closing ? write_position[9:0] : tail_end;
-        head_tag <= segment_closing ? program_tag : tail_tag;
         head_staging <= segment_closing ? program_staging : tail_staging;
         head_fail <= tail_fail || datain_overrun || (segment_closing && command_fail) || (head_fail && !head_commit);
       end
@@ -353,6 +348,7 @@ module nfe_window
   end
 
   assign segment_free = !tail_valid;
+  assign receiving = mode == MODE_PROGRAM && receiving_open;
 
   // Segment list of the open program, as a shift register. A segment is
   // pushed at the top when it closes, so the last list_count entries hold
@@ -480,7 +476,6 @@ module nfe_window
   assign fill_ready_tag = ready_tag;
   assign fill_ready_fail = fill_fail;
   assign segment_commit = head_commit;
-  assign segment_tag = head_tag;
   assign segment_staging = head_staging;
   assign segment_fail = head_fail;
 
