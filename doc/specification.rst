@@ -732,12 +732,15 @@ Clock tree
 Both fast domains must reach every flop within 3.5 ns of insertion and
 0.6 ns of skew, port to flop, at ss. We build both trees ourselves, from the
 controller mux down to the flops, so that every flop of a domain sits below
-the same number of cells and no cell is added only for delay. The tree
+the same number of cells. The only cells added for delay alone are those
+at the port registers, described below. The tree
 builder takes only the APB domain.
 
 Each controller stays where placement puts it, in the gap of the south SRAM
 row beside its clock pin, so the outside ``buf_2`` drives the gates over
-about 30 um and no pin buffer is needed. Gate and mux abut, and the mux
+about 30 um and no pin buffer is needed. The five flops of the pulse
+generator hang on a ``clkbuf_4`` of their own beside the gates, so that no
+register is clocked straight from the port. Gate and mux abut, and the mux
 drives only a ``buf_16`` root buffer beside it. At that load a ``mux2_4`` is
 faster than a ``mux2_8`` (0.54 against 0.60 ns), because the larger mux
 loads the gate more.
@@ -766,6 +769,15 @@ buffers whose sinks arrive more than 0.1 ns before the domain's latest are
 then stepped down a size ladder (``buf_16`` to ``buf_2``), one size a round
 for five rounds, while their output slew stays under 0.3 ns.
 
+Port budgets count from the domain's mean arrival, so the registers at the
+AXI and PHY ports must stay near it (within 0.5 ns at ss for sign-off). A
+port register that still arrives more than 0.25 ns before the mean gets a
+``clkbuf_2`` on its leaf net, one for each group of up to four within
+60 um, which keeps their clock-pin slew under 150 ps at tt. A group that
+stays early steps up to ``clkdlybuf4s15_1`` and then ``clkdlybuf4s25_1``.
+The 0.25 ns leaves room for routing, which widened the spread by about
+0.1 ns in the fourth full pass.
+
 Insertion budget
 ~~~~~~~~~~~~~~~~
 
@@ -783,8 +795,9 @@ derate. Wire capacitance is taken as 0.151 fF/um on met4 and met5.
      - Derated
      - Skew it may add
    * - Pin to controller
-     - outside ``buf_2`` on the port net: five controller flops, two gates
-       and 60 um (25 fF)
+     - outside ``buf_2`` on the port net: two gates, the ``clkbuf_4`` of
+       the controller flops and 60 um (19 fF, budgeted at the 25 fF of the
+       five flops that hung there before)
      - 0.29 ns
      - 0.30 ns
      - 0.02 ns

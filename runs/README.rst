@@ -182,3 +182,13 @@ without the SRAMs (2,276,308 um2 for eight).
        LVS passes every check but the third pass's stale pending row
      - 3,080,784 at the start, with the SRAMs
      - ``fourth_full_pass.rst``
+   * - clock-tree-fourth
+     - ``93485ab`` (fourth pass placement)
+     - tree stage trial, three trials on placement parasitics
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - n/a
+     - ``clock_tree_fourth.rst``

@@ -32,6 +32,23 @@ foreach cell [concat [controller_cells core_clk] [controller_cells nand_clk] [ge
 }
 puts "Controller inputs buffered: $controller_inputs"
 
+# Controller flops
+# The pulse generator's five flops would otherwise sit on the port net beside the two gates,
+# with no tree cell above them, so they get a clkbuf_4 of their own. The gates stay on the port
+# net, and the pulse enable now leaves about 0.25 ns later at ss. That adds to the gates' hold
+# margin and costs little of the 12 ns for setup.
+foreach clock $fast_clocks {
+  set flops {}
+  foreach pin [net_loads $clock] {
+    if {![is_clock_gate $pin]} {
+      lappend flops $pin
+    }
+  }
+  insert_buffer -net $clock -load_pins $flops -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
+    -location [free_point {*}[centroid $flops]] -buffer_name ${clock}_controller -net_name ${clock}_controller
+  puts "Controller flops of $clock: [llength $flops] behind a clkbuf_4"
+}
+
 # Test clock and APB clock
 # The controllers stay beside their pins, where placement left them. scan_clk runs from its
 # pin to the muxes of both controllers and the APB mux, and apb_clk to the APB mux. Each
@@ -167,6 +184,15 @@ set ladder {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf
   sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_2}
 foreach clock $fast_clocks {
   trim_nodes [dict get $bottom $clock] $ladder 5 0.1 0.3
+}
+
+# Port registers near the mean
+# Port budgets count from the domain's mean arrival, and the specification allows the port
+# registers 0.5 ns from it at ss. Routing spread them by about another 0.1 ns, so any that come
+# more than 0.25 ns early here are delayed on their leaf.
+set delay_ladder {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1}
+foreach {clock ports} {core_clk axi_* nand_clk phy_*} {
+  align_port_registers $clock $ports $delay_ladder 0.25 0.3 4
 }
 
 # APB domain

@@ -386,3 +386,92 @@ proc trim_nodes {buffers ladder rounds threshold slew_limit} {
   unset_propagated_clock [all_clocks]
   return $steps
 }
+
+# Register clock pins of a domain on paths to and from the ports of one interface
+proc port_register_pins {clock ports} {
+  set registers [all_registers -clock [get_clocks $clock] -cells]
+  set facing [concat \
+    [get_fanout -from [get_ports -filter "direction == input" $ports] -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports -filter "direction == output" $ports] -startpoints_only -only_cells]]
+  set pins {}
+  foreach cell [lsort -unique $facing] {
+    if {$cell in $registers} {
+      lappend pins [get_pins -of_objects $cell -filter "is_register_clock"]
+    }
+  }
+  return $pins
+}
+
+# Late arrival at the flop clock pins of a domain, SRAMs left out, averaged
+proc mean_flop_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Port registers that arrive more than margin ns before the domain's mean get a delay cell on
+# their leaf, one for each group of up to four within 60 um, which keeps their clock-pin slew
+# under 150 ps at tt even with the slowest cell. A cell whose registers are still early
+# steps up the ladder in the next round, or down where they have become late. A step that would
+# raise the cell's output slew over slew_limit is taken back.
+proc align_port_registers {clock ports ladder margin slew_limit rounds} {
+  set_propagated_clock [all_clocks]
+  set pins [port_register_pins $clock $ports]
+  set added 0
+  set steps 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set mean [mean_flop_arrival $clock]
+    set early {}
+    set late {}
+    foreach pin $pins {
+      set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {$offset < -$margin} {
+        dict lappend early $net $pin
+      } elseif {$offset > $margin} {
+        dict lappend late $net $pin
+      }
+    }
+    set changes 0
+    dict for {net group} $early {
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+      set now [lsearch -exact $ladder [get_property $driver ref_name]]
+      if {[string match "*${clock}_port_delay*" [get_full_name $driver]] && $now >= 0 && $now < [llength $ladder] - 1} {
+        replace_cell $driver [lindex $ladder [expr {$now + 1}]]
+        if {[get_property [get_pins -of_objects $driver -filter "direction == output"] slew_max_rise] > $slew_limit} {
+          replace_cell $driver [lindex $ladder $now]
+          continue
+        }
+        incr steps
+        incr changes
+        continue
+      }
+      foreach part [partition $group 4 60] {
+        insert_buffer -net $net -load_pins $part -buffer_cell [lindex $ladder 0] \
+          -location [free_point {*}[centroid $part]] -buffer_name ${clock}_port_delay -net_name ${clock}_port_delay
+        incr added
+        incr changes
+      }
+    }
+    dict for {net group} $late {
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+      set now [lsearch -exact $ladder [get_property $driver ref_name]]
+      if {[string match "*${clock}_port_delay*" [get_full_name $driver]] && $now > 0} {
+        replace_cell $driver [lindex $ladder [expr {$now - 1}]]
+        incr steps
+        incr changes
+      }
+    }
+    puts [format "Port registers of %s, round %d: mean %.3f ns, %d early and %d late groups, %d delay cells, %d steps" \
+      $clock $round $mean [dict size $early] [dict size $late] $added $steps]
+    if {!$changes} break
+  }
+  unset_propagated_clock [all_clocks]
+  return $added
+}

@@ -79,3 +79,37 @@ foreach clock $fast_clocks {
   clock_figures $clock [dict get $controller_names $clock]
 }
 report_clock_latency -clocks $fast_clocks -scenes slow -include_internal_latency -digits 3
+
+# Controller flops and the cell that clocks them
+foreach clock $fast_clocks {
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[get_name [get_cells -of_objects $pin]] ni [dict get $controller_names $clock]} continue
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set source [expr {$driver eq "" ? "port [get_name [get_ports -of_objects $net]]" : [get_property [get_cells -of_objects $driver] ref_name]}]
+    puts [format "Controller flop %-55s %7.3f ns  clocked by %s" [get_full_name $pin] [get_property $pin arrival_max_rise] $source]
+  }
+}
+
+# Port registers against the mean arrival at the slow corner
+# Both are late arrivals with the 5% derate, so offsets read about 5% wider than between the
+# early and late midpoints.
+foreach {clock pattern} {core_clk axi_* nand_clk phy_*} {
+  set mean [mean_flop_arrival $clock]
+  set offsets {}
+  foreach pin [port_register_pins $clock $pattern] {
+    lappend offsets [list [expr {[get_property $pin arrival_max_rise] - $mean}] [get_full_name $pin]]
+  }
+  set offsets [lsort -real -index 0 $offsets]
+  set over 0
+  foreach offset $offsets {
+    if {abs([lindex $offset 0]) > 0.35} {
+      incr over
+    }
+  }
+  puts [format "%s port registers: %d, mean arrival %.3f ns, offsets %+.3f to %+.3f ns, %d beyond 0.35 ns" $clock \
+    [llength $offsets] $mean [lindex $offsets 0 0] [lindex $offsets end 0] $over]
+  foreach offset [concat [lrange $offsets 0 4] [lrange $offsets end-2 end]] {
+    puts [format "  %+.3f ns  %s" {*}$offset]
+  }
+}
