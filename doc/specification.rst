@@ -733,8 +733,8 @@ Both fast domains must reach every flop within 3.5 ns of insertion and
 0.6 ns of skew, port to flop, at ss. We build both trees ourselves, from the
 controller mux down to the flops, so that every flop of a domain sits below
 the same number of cells. The only cells added for delay alone are those
-at the port registers, described below. The tree
-builder takes only the APB domain.
+at the port registers, described below. The tree builder takes only the
+APB domain.
 
 Each controller stays where placement puts it, in the gap of the south SRAM
 row beside its clock pin, so the outside ``buf_2`` drives the gates over
