@@ -27,14 +27,18 @@ if [ ${#failed[@]} -ne 0 ]; then
   exit 1
 fi
 
-# Sign-off, with its figures written to runs/signoff.csv, and the release bars on the same
-# layout. Both run beside our own checks, which read the same results and write nothing there.
-echo "== signoff: signoff run signoff/sapote_nfe.toml --record (in the background)"
-signoff run signoff/sapote_nfe.toml --record -j 6 > "$logs/signoff.log" 2>&1 &
+# Sign-off, with its figures written to runs/signoff.csv, then the release bars on the same
+# layout. They run beside our own checks, which read the same results and write nothing there.
+# The two runs go one after the other. Side by side with our checks they ran the machine out of
+# memory, and the rtl check then failed on a netlist that it passes alone.
+echo "== signoff: signoff run signoff/sapote_nfe.toml --record, then --release (in the background)"
+rm -f "$logs/signoff.status" "$logs/signoff_release.log"
+(
+  signoff run signoff/sapote_nfe.toml --record -j 6 > "$logs/signoff.log" 2>&1
+  echo $? > "$logs/signoff.status"
+  signoff run signoff/sapote_nfe.toml --release -j 6 --out build/signoff_release > "$logs/signoff_release.log" 2>&1
+) &
 signoff_pid=$!
-echo "== signoff_release: signoff run signoff/sapote_nfe.toml --release (in the background)"
-signoff run signoff/sapote_nfe.toml --release -j 3 --out build/signoff_release > "$logs/signoff_release.log" 2>&1 &
-release_pid=$!
 
 # Every signal net routed (make finish has run the check once; the case shows it rejecting a net
 # without wires)
@@ -61,7 +65,8 @@ step handoff make handoff
 step handoff_case make handoff-case
 step idle_power make idle-power POWER_JOBS=2
 
-if wait $signoff_pid; then
+wait $signoff_pid
+if [ "$(cat "$logs/signoff.status" 2>/dev/null)" = 0 ]; then
   echo "PASS  signoff"
 else
   echo "FAIL  signoff (log in $logs/signoff.log)"
@@ -71,7 +76,6 @@ tail -n 1 "$logs/signoff.log" | sed 's/^/      /'
 
 # The release verdict is recorded as it comes out. Open items fail it by design, so it does not
 # decide this script's result.
-wait $release_pid
 echo "RELEASE $(tail -n 1 "$logs/signoff_release.log")"
 
 if [ ${#failed[@]} -ne 0 ]; then

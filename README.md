@@ -68,9 +68,11 @@ electrical on 2,665 slew and 83 capacitance misses at ss. Clocks fails on
 core_clk port registers spread 0.517 ns from their mean (limit 0.5, 3 of
 477) and on the controllers' pulse-generator flops, which the clock pins
 drive with no tree between. The rtl check (final netlist against the RTL)
-fails on 3,263 registers and the SRAMs' csb0 inputs, while equiv (final
-netlist against synthesis) and the gate-level runs pass; its cause is not
-traced.
+failed on 3,263 registers and the SRAMs' csb0 inputs. Run on its own on the
+same layout, it passes (7 of 7 items, 859 s). The release run shared the
+machine with the record run and our own checks, and memory ran out while the
+check was proving, so `make signoff` now runs the two sign-off runs one
+after the other.
 
 Our own scripts in the same run: every signal net routed and its failing
 case, scan shift, the four-state reset check, the controller pulses in RTL
