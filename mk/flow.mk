@@ -76,8 +76,8 @@ route: cts
 # The timer holds one mode's constraints at a time, so each mode is repaired in a session of its
 # own, func first, and one routing session then reroutes every net that they changed. Nets that a
 # session creates have no wires yet and are sized from estimates, which put clkbuf_1 cells on
-# 0.26 pF nets in the fourth full pass. A second round therefore repairs the rerouted database
-# again from its own extraction, and reroutes what it changed.
+# 0.26 pF nets in the fourth full pass. Two more rounds therefore repair the rerouted database
+# again from its own extraction, and reroute what they changed.
 REPAIR_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts
 REPAIR_MODES = func shift capture
 NFE_REPAIR_SPEF_SLOW ?= $(FLOW_RESULTS)/5_route_slow.spef
@@ -106,6 +106,9 @@ $(FLOW_RESULTS)/5_4_repair.odb: $(FLOW_RESULTS)/5_route.odb $(NFE_REPAIR_SPEF_SL
 $(FLOW_RESULTS)/5_5_repair.odb: $(FLOW_RESULTS)/5_4_repair.odb $(FLOW_RESULTS)/5_4_repair_slow.spef
 	$(call repair_round,5_4_repair.odb,5_5_repair,2,$(FLOW_RESULTS)/5_4_repair_slow.spef,$(FLOW_RESULTS)/5_4_repair_fast.spef)
 
+$(FLOW_RESULTS)/5_6_repair.odb: $(FLOW_RESULTS)/5_5_repair.odb $(FLOW_RESULTS)/5_5_repair_slow.spef
+	$(call repair_round,5_5_repair.odb,5_6_repair,3,$(FLOW_RESULTS)/5_5_repair_slow.spef,$(FLOW_RESULTS)/5_5_repair_fast.spef)
+
 # Extraction of a round's result, and every mode at both corners from it
 .PRECIOUS: $(FLOW_RESULTS)/%_repair_slow.spef
 
@@ -119,12 +122,13 @@ $(FLOW_REPORTS)/%_repair_figures.txt: $(FLOW_RESULTS)/%_repair_slow.spef
 	done
 	grep -h -A3 '^Figures of' $(addprefix $(FLOW_WORK)/logs/sky130hd/sapote_nfe/base/$*_report_,$(addsuffix .log,$(REPAIR_MODES))) > $@
 
-repair: route $(FLOW_REPORTS)/5_4_repair_figures.txt $(FLOW_REPORTS)/5_5_repair_figures.txt
+repair: route $(FLOW_REPORTS)/5_4_repair_figures.txt $(FLOW_REPORTS)/5_5_repair_figures.txt \
+	$(FLOW_REPORTS)/5_6_repair_figures.txt
 
 # The repaired database takes the place of the fill step's input
 # The finished layout must have a wire on every signal net with two or more pins.
 finish: repair
-	cp $(FLOW_RESULTS)/5_5_repair.odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/5_6_repair.odb $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed
 	$(MAKE) --no-print-directory routed-check
 

@@ -64,7 +64,14 @@ if {$mode eq "func"} {
 
 # Design rules, setup and hold
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+if {$mode eq "func"} {
+  repair_leftover_slew sky130_fd_sc_hd__buf_8 150
+}
+
+# After the first round the routed setup slack read 0.28 ns below the session's own figure, so
+# later rounds repair to a wider margin.
+set setup_margin [expr {$::env(NFE_REPAIR_ROUND) == 1 ? 0.05 : 0.15}]
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 
 # Legalise only new and resized cells

@@ -253,3 +253,65 @@ proc delay_early_port_registers {clock_name margin cell} {
     buffer_beside [get_pins $pin] [get_pins $pin] $cell $name
   }
 }
+
+# Slew left after repair_design
+# The resizer leaves nets that tie cells hold constant (decoder grant_entry[63] at 2.88 ns) and
+# the test ports' nets alone, but sign-off reads their slew all the same. Where such a net has
+# slack to spare, its loads are split into clusters of at most the given reach, each behind a
+# buffer of its own at the cluster's middle.
+proc repair_leftover_slew {cell reach} {
+  set file $::env(REPORTS_DIR)/repair_leftover_slew.rpt
+  report_check_types -scenes slow -max_slew -violators -max_count 100000 > $file
+  set nets [dict create]
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} continue
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL"} continue
+    dict set nets [get_full_name $net] $net
+  }
+  close $channel
+
+  set buffered 0
+  set added 0
+  dict for {name net} $nets {
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set slack [get_property $driver slack_max]
+    if {[string is double -strict $slack] && $slack < 2.0} continue
+    set clusters {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [pin_location $load] x y
+      set joined 0
+      for {set index 0} {$index < [llength $clusters]} {incr index} {
+        lassign [lindex $clusters $index] cluster_x cluster_y pins
+        if {abs($x - $cluster_x) + abs($y - $cluster_y) <= $reach} {
+          set count [llength $pins]
+          set cluster_x [expr {($cluster_x * $count + $x) / ($count + 1)}]
+          set cluster_y [expr {($cluster_y * $count + $y) / ($count + 1)}]
+          lset clusters $index [list $cluster_x $cluster_y [concat $pins [list $load]]]
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend clusters [list $x $y [list $load]]
+      }
+    }
+    set number 0
+    foreach cluster $clusters {
+      lassign $cluster x y pins
+      set buffer_name [string map {/ _ . _ [ _ ] {} \\ {} $ _} $name]_split$number
+      set buffer [insert_buffer -load_pins $pins -buffer_cell $cell -location [list $x $y] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net]
+      lappend ::pin_buffers [get_name $buffer]
+      incr number
+      incr added
+    }
+    incr buffered
+  }
+  puts "Nets over the slew limit after repair_design, with slack to spare: $buffered, $added buffers added"
+}
