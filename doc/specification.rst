@@ -829,7 +829,43 @@ whose estimated load would exceed 0.18 pF is split among at most eight
 buffers. Both domains get three levels on the current database. Bottom
 buffers whose sinks arrive more than 0.1 ns before the domain's latest are
 then stepped down a size ladder (``buf_16`` to ``buf_2``), one size a round
-for five rounds, while their output slew stays under 0.3 ns.
+for five rounds, while the slew at their loads stays under 0.3 ns.
+
+The SDC limits the slew on every net to 0.5 ns, and sign-off reads it on
+each pin of the tree at ss. The tree stage holds every clock net to 0.3 ns
+at ss with placement parasitics and the stage's clock wire RC (met4 and
+met5). In the fourth full pass, routing raised the slew of the tree's nets
+by 1.2 times that estimate at the median and 1.5 times at most, apart from
+a few nets that the router took on long detours. Part of the reason is
+that the clock nets were routed on met1 and met2 as well. So 0.3 ns leaves
+the routed tree near 0.4 ns.
+
+Two steps after the distribution hold the limit.
+
+* A load-enable gate whose output exceeds 0.3 ns gets a ``clkbuf_16``
+  beside it, which takes over all of its loads. The ``sdlclkp_4`` drives
+  like a ``clkbuf_4`` (0.41 ns at 0.087 pF at ss), so it cannot carry the
+  16 to 18 leaf buffers of a large gate over 250 um, which gave 0.56 to
+  0.72 ns after routing. A ``clkbuf_16`` gives 0.29 ns at 0.18 pF. The
+  gate then drives one input beside it, so the pair takes only about
+  0.1 ns longer than the loaded gate did. On the current database 178
+  gates get one.
+* A distribution stage whose loads exceed 0.3 ns gets one more stage, and
+  the check is repeated until none does. Loads that spread over more than
+  400 um, or that sit within 200 um of the driver, are halved first. Each
+  group's ``clkbuf_16`` sits on the way from the driver to the group's
+  centroid, 200 um short of the centroid or halfway if that is nearer, and
+  a single load gets its repeater halfway. A long trunk thus gets a
+  repeater part way and a wide star two shorter arms. On the current
+  database the trunk of every branch gets one repeater, and 70 buffers are
+  added in two rounds, 16 of them on the free branches.
+
+We chose a buffer behind the gate over more gate copies because of idle
+power. A copy's clock input switches on every edge of a free branch,
+while a buffer behind a gate switches only when the gate is open, and it
+adds no load to the enable nets or the distribution. A repeater on a free
+branch does switch at idle, which is why only the stages that need one get
+it.
 
 Port budgets count from the domain's mean arrival, so the registers at the
 AXI and PHY ports must stay near it (within 0.5 ns at ss for sign-off). A
@@ -931,6 +967,15 @@ and made the latest sink later. Lightly loaded branches come out more than
 1 ns early, and the size trim takes up only about 0.2 ns of that. A gate
 stage takes 0.5 to 0.65 ns against about 0.35 ns for the buffer level that
 a raised gate skips.
+
+The slew steps cost insertion and skew. In the trials of the run record
+"Controller flops and port registers on the tree" (section "Clock-net
+slew"), they took ``core_clk`` from 2.59 to 4.27 ns (skew 1.68 ns) to 2.77
+to 4.55 ns (1.78 ns), and ``nand_clk`` from 2.56 to 3.42 ns (0.85 ns) to
+2.75 to 3.80 ns (1.05 ns), at ss with placement parasitics. The trunk
+repeater adds about 0.2 ns to every path, and the far branches carry up
+to four more repeaters than the near ones. The insertion budget above does
+not count them.
 
 Clocking
 ========

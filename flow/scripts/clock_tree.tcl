@@ -131,7 +131,7 @@ foreach clock $fast_clocks {
 # Both branches of a domain get the same number of levels, so that every flop of the domain is
 # reached through the same number of cells. Their trunks end at one trunk point on the way
 # from the controller to the centroid of the domain's leaf drivers, at most trunk_reach um
-# from the controller, where one buf_16 still drives the trunk within the slew limit.
+# from the controller. Stages that come out too long or too wide are split further below.
 set node_buffer sky130_fd_sc_hd__buf_16
 set first_buffer sky130_fd_sc_hd__clkbuf_16
 set node_size 20
@@ -160,6 +160,7 @@ dict for {branch entry} $branches {
   puts "$branch: $deep leaf drivers with levels of their own below them"
 }
 set bottom {}
+set distribution {}
 dict for {branch entry} $branches {
   lassign $entry clock inputs
   set depth [dict get $depths $clock]
@@ -171,6 +172,7 @@ dict for {branch entry} $branches {
   set buffers [build_branch $branch $inputs $extra $depth $node_buffer $first_buffer $branch $trunk_point $node_load]
   foreach buffer $buffers {
     lassign $buffer level name
+    lappend distribution $name
     if {$level eq "bottom"} {
       dict lappend bottom $clock $name
     }
@@ -179,11 +181,21 @@ dict for {branch entry} $branches {
     $branch $depth [llength $buffers] {*}$trunk_point]
 }
 
+# Slew at the slow corner
+# Every clock net is held to 0.3 ns here with placement parasitics. In the fourth full pass, routing
+# raised the slew of the tree's nets by 1.2 times the estimate at the median and by up to 1.5
+# times, against the SDC's limit of 0.5 ns.
+set slew_target 0.3
+set gate_drivers [gate_buffers $slew_target]
+puts "Load-enable gates with a clkbuf_16 behind them: [llength $gate_drivers]"
+set stage_reach 400
+split_stages [concat $distribution $gate_drivers] $slew_target $stage_reach 4
+
 # Early bottom buffers trimmed by size
 set ladder {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_6 \
   sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_2}
 foreach clock $fast_clocks {
-  trim_nodes [dict get $bottom $clock] $ladder 5 0.1 0.3
+  trim_nodes [dict get $bottom $clock] $ladder 5 0.1 $slew_target
 }
 
 # Port registers near the mean
@@ -192,7 +204,7 @@ foreach clock $fast_clocks {
 # more than 0.25 ns early here are delayed on their leaf.
 set delay_ladder {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1}
 foreach {clock ports} {core_clk axi_* nand_clk phy_*} {
-  align_port_registers $clock $ports $delay_ladder 0.25 0.3 4
+  align_port_registers $clock $ports $delay_ladder 0.25 $slew_target 4
 }
 
 # APB domain

@@ -356,9 +356,86 @@ proc latest_below {pin} {
   return $latest
 }
 
+# Worst slew at the loads of a net, rise or fall, in ns
+proc load_slew {net} {
+  set worst 0.0
+  foreach pin [net_loads $net] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# A clkbuf_16 beside every load-enable gate whose loads see more than limit ns, so that the
+# gate drives only the buffer. The gate has the drive of a clkbuf_4, and at the slow corner
+# 16 leaf buffers over 250 um gave 0.6 ns of slew on its own output.
+proc gate_buffers {limit} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set buffers {}
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__*dlclkp*"] {
+    if {[string match "*_occ.*" [get_name $gate]]} continue
+    set net [output_net $gate GCLK]
+    if {[load_slew $net] <= $limit} continue
+    set name [string map {/ _ . _ [ _ ] _} [get_name $gate]]_drive
+    set buffer [insert_buffer -net $net -load_pins [net_loads $net] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+      -location [free_point {*}[pin_location [get_pins [get_name $gate]/GCLK]]] -buffer_name $name -net_name $name]
+    lappend buffers [get_name $buffer]
+  }
+  unset_propagated_clock [all_clocks]
+  return $buffers
+}
+
+# Stages whose loads see more than limit ns get one more stage, a round at a time. Loads that
+# spread beyond reach um, or that sit within half of it from the driver, are halved first. A
+# group's clkbuf_16 goes on the way from the driver to the group's centroid, half of reach short
+# of the centroid or halfway if that is nearer, so that a long trunk gets repeaters and the
+# group keeps a short star. A single load gets its repeater halfway.
+proc split_stages {buffers limit reach rounds} {
+  set_propagated_clock [all_clocks]
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set heavy 0
+    set next {}
+    foreach buffer $buffers {
+      set net [output_net [get_cells $buffer] X]
+      if {[load_slew $net] <= $limit} continue
+      incr heavy
+      set loads [net_loads $net]
+      lassign [pin_location [get_pins $buffer/X]] from_x from_y
+      lassign [centroid $loads] to_x to_y
+      set groups [list $loads]
+      if {[llength $loads] > 1 && ([span $loads] > $reach || abs($to_x - $from_x) + abs($to_y - $from_y) < $reach / 2)} {
+        set groups [bisect $loads]
+      }
+      set index 0
+      foreach group $groups {
+        lassign [centroid $group] to_x to_y
+        set arm [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+        set back 0.5
+        if {[llength $group] > 1 && $arm > $reach} {
+          set back [expr {$reach / 2.0 / $arm}]
+        }
+        set location [free_point [expr {$to_x + $back * ($from_x - $to_x)}] [expr {$to_y + $back * ($from_y - $to_y)}]]
+        set name [regsub {_stage.*$} [lindex [split $buffer /] end] ""]_stage$index
+        set stage [insert_buffer -net $net -load_pins $group -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+          -location $location -buffer_name $name -net_name $name]
+        lappend next [get_name $stage]
+        incr added
+        incr index
+      }
+    }
+    puts [format "Stage split round %d: %d stages over %.2f ns, %d buffers added so far" $round $heavy $limit $added]
+    if {!$heavy} break
+    set buffers [concat $buffers $next]
+  }
+  unset_propagated_clock [all_clocks]
+  return $added
+}
+
 # Bottom buffers of a domain whose sinks come early step down a size ladder, one size a round,
-# which slows them without adding a cell. A step that would raise the output slew over
-# slew_limit is taken back.
+# which slows them without adding a cell. A step that would raise the slew at the buffer's
+# loads over slew_limit is taken back.
 proc trim_nodes {buffers ladder rounds threshold slew_limit} {
   set_propagated_clock [all_clocks]
   set steps 0
@@ -375,7 +452,7 @@ proc trim_nodes {buffers ladder rounds threshold slew_limit} {
       set now [lsearch -exact $ladder [get_property $cell ref_name]]
       if {$now < 0 || $now == [llength $ladder] - 1} continue
       replace_cell $cell [lindex $ladder [expr {$now + 1}]]
-      if {[get_property [get_pins $buffer/X] slew_max_rise] > $slew_limit} {
+      if {[load_slew [output_net $cell X]] > $slew_limit} {
         replace_cell $cell [lindex $ladder $now]
       } else {
         incr steps

@@ -113,3 +113,108 @@ foreach {clock pattern} {core_clk axi_* nand_clk phy_*} {
     puts [format "  %+.3f ns  %s" {*}$offset]
   }
 }
+
+# Clock-net slew at the slow corner by kind
+# Nets are found by tracing each clock port through buffers, gate clock inputs and mux data
+# inputs. scan_clk stops at the controller muxes, whose trees are counted with the functional
+# clocks. Routing raised the slew of the release tree's clock nets by a median of 1.2 times this
+# estimate and up to 1.5 times, so the tree is built to 0.3 ns here.
+proc tree_nets {port {through_muxes 1}} {
+  set found [dict create]
+  set pending [list $port]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $found $net]} continue
+    dict set found $net 1
+    foreach pin [net_loads $net] {
+      set cell [get_cells -of_objects $pin]
+      set reference [get_property $cell ref_name]
+      set input [get_property $pin lib_pin_name]
+      if {[string match "*dlclkp*" $reference] && $input eq "CLK"} {
+        lappend pending [output_net $cell GCLK]
+      } elseif {$through_muxes && [string match "*mux2*" $reference] && $input in {A0 A1}} {
+        lappend pending [output_net $cell X]
+      } elseif {[regexp {__(clk)?(buf|dlybuf|clkdlybuf4s[0-9]+)_} $reference] && $input eq "A"} {
+        lappend pending [output_net $cell X]
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# controller: the port net and the controller cells' outputs
+# gate: the output of a load-enable gate, or of a buffer that a gate drives other than a leaf buffer
+# leaf: the leaf cells (clkbuf_4, the SRAM clkbuf_8 and the port registers' delay cells)
+# distribution: every other buffer
+proc net_kind {net driver} {
+  if {$driver eq ""} {
+    return controller
+  }
+  set cell [get_cells -of_objects $driver]
+  if {[string match "*_occ.*" [get_name $cell]] || [get_name $cell] eq "u_apb_clock_mux.u_cell"} {
+    return controller
+  }
+  if {[is_clock_gate $driver]} {
+    return gate
+  }
+  set reference [get_property $cell ref_name]
+  set input_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  set feeder [get_pins -quiet -of_objects $input_net -filter "direction == output"]
+  if {$feeder ne "" && [is_clock_gate $feeder] && ![string match "*_occ.*" [get_full_name $feeder]] \
+    && $reference ne "sky130_fd_sc_hd__clkbuf_4"} {
+    return gate
+  }
+  if {[regexp {__(clkbuf_[248]|clkdlybuf4s[0-9]+_[0-9])$} $reference]} {
+    return leaf
+  }
+  return distribution
+}
+
+set kinds {controller distribution gate leaf}
+foreach port {core_clk nand_clk apb_clk scan_clk} {
+  set worst [dict create]
+  set slews {}
+  foreach net [tree_nets $port [expr {$port ne "scan_clk"}]] {
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    set kind [net_kind $net $driver]
+    set slew 0.0
+    foreach pin [net_loads $net] {
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    lappend slews [list $slew $kind $net $driver]
+    if {![dict exists $worst $kind] || $slew > [lindex [dict get $worst $kind] 0]} {
+      dict set worst $kind [list $slew $net $driver]
+    }
+  }
+  set slews [lsort -real -decreasing -index 0 $slews]
+  set counts {0 0 0}
+  foreach entry $slews {
+    foreach limit {0.3 0.4 0.5} index {0 1 2} {
+      if {[lindex $entry 0] > $limit} {
+        lset counts $index [expr {[lindex $counts $index] + 1}]
+      }
+    }
+  }
+  puts [format "Clock nets of %s: %d, over 0.3 / 0.4 / 0.5 ns: %d / %d / %d" $port [llength $slews] {*}$counts]
+  foreach kind $kinds {
+    if {![dict exists $worst $kind]} continue
+    lassign [dict get $worst $kind] slew net driver
+    set reference [expr {$driver eq "" ? "port" : [get_property [get_cells -of_objects $driver] ref_name]}]
+    puts [format "  worst %-12s %.3f ns  %-26s fanout %3d  %s" $kind $slew $reference [llength [net_loads $net]] $net]
+  }
+  foreach entry [lrange $slews 0 9] {
+    lassign $entry slew kind net driver
+    if {$slew <= 0.3} break
+    set reference [expr {$driver eq "" ? "port" : [get_property [get_cells -of_objects $driver] ref_name]}]
+    set reach 0
+    if {$driver ne ""} {
+      lassign [pin_location $driver] driver_x driver_y
+      foreach pin [net_loads $net] {
+        lassign [pin_location $pin] x y
+        set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+      }
+    }
+    puts [format "    %.3f ns  %-12s %-26s fanout %3d  %5.0f um  %s" $slew $kind $reference [llength [net_loads $net]] $reach $net]
+  }
+}
