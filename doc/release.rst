@@ -106,7 +106,8 @@ What was run
    * - ``make handoff``, ``make handoff-case``
      - PASS
      - every view read back; each damaged view rejected
-   * - ``make open-findings``
+   * - ``make open-findings`` (removed after this release, when its cases
+       became the bench run ``program_cuts``)
      - FAIL, as it must while L1 to L6 are open
      - each of the six cases shows its fault
 
