@@ -1,7 +1,8 @@
 // Core register bank, on the free branch of core_clk.
-// Every register sits behind its own load gate, so the bank draws clock
-// power only on a write. CORE_FLAGS holds the sticky flags that the core
-// units set by pulses, and a write of one clears a flag.
+// The whole bank sits behind one bank gate that opens only for a write, a
+// flag pulse or reset, and every register also has its own load gate
+// below it. CORE_FLAGS holds the sticky flags that the core units set by
+// pulses, and a write of one clears a flag.
 module nfe_core_bank
   import nfe_pkg::*;
 (
@@ -24,6 +25,7 @@ module nfe_core_bank
 
   logic        write_strobe;
   logic [7:0]  word;
+  logic        bank_clk;
   logic [28:0] image_base_low;
   logic [7:0]  image_base_high;
   logic [20:0] page_stride;
@@ -38,11 +40,20 @@ module nfe_core_bank
   assign write_strobe = access && write;
   assign word = address[9:2];
 
+  // Bank gate. Reads need no edge, because the read data is a plain
+  // multiplexer of the registers and the handshake registers it.
+  nfe_clock_gate u_bank_gate (
+    .clk(clk),
+    .enable(write_strobe || (|flag_set) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(bank_clk)
+  );
+
   // Configuration registers
   nfe_load_register #(
     .WIDTH(29)
   ) u_image_base_low (
-    .clk(clk),
+    .clk(bank_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .load(write_strobe && (word == REG_IMAGE_BASE_LO[9:2])),
@@ -53,7 +64,7 @@ module nfe_core_bank
   nfe_load_register #(
     .WIDTH(8)
   ) u_image_base_high (
-    .clk(clk),
+    .clk(bank_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .load(write_strobe && (word == REG_IMAGE_BASE_HI[9:2])),
@@ -65,7 +76,7 @@ module nfe_core_bank
     .WIDTH(21),
     .RESET_VALUE(21'(18592 / 8))
   ) u_page_stride (
-    .clk(clk),
+    .clk(bank_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .load(write_strobe && (word == REG_PAGE_STRIDE[9:2])),
@@ -77,7 +88,7 @@ module nfe_core_bank
     .WIDTH(21),
     .RESET_VALUE(21'h10_0000)
   ) u_rows_per_die (
-    .clk(clk),
+    .clk(bank_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .load(write_strobe && (word == REG_ROWS_PER_DIE[9:2])),
@@ -88,7 +99,7 @@ module nfe_core_bank
   nfe_load_register #(
     .WIDTH(1)
   ) u_inj_enable (
-    .clk(clk),
+    .clk(bank_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .load(write_strobe && (word == REG_INJ_CTRL[9:2])),
@@ -97,7 +108,7 @@ module nfe_core_bank
   );
 
   nfe_load_register u_seed_low (
-    .clk(clk),
+    .clk(bank_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .load(write_strobe && (word == REG_INJ_SEED_LO[9:2])),
@@ -106,7 +117,7 @@ module nfe_core_bank
   );
 
   nfe_load_register u_seed_high (
-    .clk(clk),
+    .clk(bank_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .load(write_strobe && (word == REG_INJ_SEED_HI[9:2])),
@@ -118,7 +129,7 @@ module nfe_core_bank
     .WIDTH(9),
     .RESET_VALUE(9'd64)
   ) u_max_other_beats (
-    .clk(clk),
+    .clk(bank_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .load(write_strobe && (word == REG_FILL_CTRL[9:2])),
@@ -131,7 +142,7 @@ module nfe_core_bank
     nfe_load_register #(
       .WIDTH(26)
     ) u_rate (
-      .clk(clk),
+      .clk(bank_clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
       .load(write_strobe && (word == (REG_RATE_BASE[9:2] + 8'(k)))),
@@ -143,7 +154,7 @@ module nfe_core_bank
   end
 
   // Sticky flags, a new event wins over a clear in the same cycle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
       flags <= '0;
     end else if (write_strobe && (word == REG_CORE_FLAGS[9:2])) begin

@@ -1,7 +1,9 @@
 // NAND register bank with the command log, on the free branch of nand_clk.
-// Timing and geometry registers sit behind their own load gates. The bank
-// also holds the sticky underrun flag, pulses ERASE_ACK to the plane timers
-// and reads the command log, whose head entry a read of LOG_DATA_HI pops.
+// The bank and the log sit behind one bank gate, which opens only when a
+// register, the log or a flag can change, and timing and geometry registers
+// also have their own load gates below it. The bank holds the sticky
+// underrun flag, pulses ERASE_ACK to the plane timers and reads the command
+// log, whose head entry a read of LOG_DATA_HI pops.
 module nfe_nand_bank
   import nfe_pkg::*;
 #(
@@ -45,6 +47,9 @@ module nfe_nand_bank
   logic        write_strobe;
   logic        read_strobe;
   logic [7:0]  word;
+  logic        log_pop;
+  logic        bank_enable;
+  logic        bank_clk;
   logic [23:0] time_value [TIMES];
   logic [23:0] time_used [TIMES];
   logic [12:0] page_bytes;
@@ -58,6 +63,20 @@ module nfe_nand_bank
   assign write_strobe = access && write;
   assign read_strobe = access && !write;
   assign word = address[9:2];
+  assign log_pop = read_strobe && (word == REG_LOG_DATA_HI[9:2]);
+
+  // Bank gate. Other reads need no edge, since the read data is a plain
+  // multiplexer of the registers. ERASE_ACK and LOG_PENDING each take one
+  // more edge after their cause, to clear the pulse and to follow the count.
+  assign bank_enable = !rst_n || write_strobe || log_pop || log_valid || underrun_set
+                     || (|erase_ack) || (log_pending != (log_count != 5'd0));
+
+  nfe_clock_gate u_bank_gate (
+    .clk(clk),
+    .enable(bank_enable),
+    .test_enable(scan_en),
+    .gated_clk(bank_clk)
+  );
 
   // Array times, T_R at word 0x00 up to T_FEAT at word 0x07
   for (genvar k = 0; k < TIMES; k++) begin : g_time
@@ -65,7 +84,7 @@ module nfe_nand_bank
       .WIDTH(24),
       .RESET_VALUE(time_reset(k))
     ) u_time (
-      .clk(clk),
+      .clk(bank_clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
       .load(write_strobe && (word == (REG_T_R[9:2] + 8'(k)))),
@@ -82,7 +101,7 @@ module nfe_nand_bank
     .WIDTH(13),
     .RESET_VALUE(13'(18592 / 8))
   ) u_page_bytes (
-    .clk(clk),
+    .clk(bank_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .load(write_strobe && (word == REG_PAGE_BYTES[9:2])),
@@ -91,7 +110,7 @@ module nfe_nand_bank
   );
 
   nfe_load_register u_id_low (
-    .clk(clk),
+    .clk(bank_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .load(write_strobe && (word == REG_ID_LO[9:2])),
@@ -102,7 +121,7 @@ module nfe_nand_bank
   nfe_load_register #(
     .WIDTH(8)
   ) u_id_high (
-    .clk(clk),
+    .clk(bank_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .load(write_strobe && (word == REG_ID_HI[9:2])),
@@ -114,7 +133,7 @@ module nfe_nand_bank
     .WIDTH(1),
     .RESET_VALUE(1'b1)
   ) u_wp_n (
-    .clk(clk),
+    .clk(bank_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .load(write_strobe && (word == REG_NAND_CTRL[9:2])),
@@ -123,7 +142,7 @@ module nfe_nand_bank
   );
 
   // Sticky underrun flag, a new event wins over a clear
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
       underrun_flag <= 1'b0;
     end else if (underrun_set) begin
@@ -134,7 +153,7 @@ module nfe_nand_bank
   end
 
   // Erase acknowledge pulses
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
       erase_ack <= '0;
     end else if (write_strobe && (word == REG_ERASE_ACK[9:2])) begin
@@ -146,7 +165,7 @@ module nfe_nand_bank
 
   // Command log
   nfe_command_log u_log (
-    .clk(clk),
+    .clk(bank_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .log_valid(log_valid),
@@ -154,12 +173,12 @@ module nfe_nand_bank
     .head(log_head),
     .count(log_count),
     .overflow(log_overflow),
-    .pop(read_strobe && (word == REG_LOG_DATA_HI[9:2])),
+    .pop(log_pop),
     .overflow_clear(write_strobe && (word == REG_LOG_STATUS[9:2]) && write_data[8])
   );
 
   // The flag crosses to the APB side, so it leaves a flop and never the count's decode.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
       log_pending <= 1'b0;
     end else begin
