@@ -4,12 +4,14 @@
 // synchronised write pointer with its own and moves the oldest word into an
 // output register, so the read side is first-word-fall-through and every
 // word leaves from a flop. wr_used counts the words in the rows as the
-// writer sees them, which never undercounts.
+// writer sees them, which never undercounts. The rows take their own
+// clock, so that a writer on a gated branch can keep them off the free one.
 module nfe_async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 16
 ) (
   input  logic                   wr_clk,
+  input  logic                   wr_row_clk,
   input  logic                   wr_rst_n,
   input  logic [WIDTH-1:0]       wr_data,
   input  logic                   wr_push,
@@ -78,7 +80,7 @@ module nfe_async_fifo #(
     logic [WIDTH-1:0] value;
 
     nfe_clock_gate u_gate (
-      .clk(wr_clk),
+      .clk(wr_row_clk),
       .enable(wr_accept && (wr_pointer[ADDR_BITS-1:0] == ADDR_BITS'(k))),
       .test_enable(scan_en),
       .gated_clk(gated_clk)

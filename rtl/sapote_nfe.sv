@@ -259,6 +259,7 @@ module sapote_nfe
     .DEPTH(4)
   ) u_request_fifo (
     .wr_clk(nand_clk_free),
+    .wr_row_clk(nand_clk_free),
     .wr_rst_n(nand_write_end_rst_n),
     .wr_data(request_write_data),
     .wr_push(request_push),
@@ -285,6 +286,7 @@ module sapote_nfe
     .DEPTH(16)
   ) u_datain_fifo (
     .wr_clk(nand_clk_free),
+    .wr_row_clk(nand_clk_free),
     .wr_rst_n(nand_write_end_rst_n),
     .wr_data(datain_write_data),
     .wr_push(datain_push),
@@ -298,7 +300,9 @@ module sapote_nfe
     .scan_en(scan_en)
   );
 
-  // Event FIFO, core to NAND
+  // Event FIFO, core to NAND. The gated core pushes only at edges that its
+  // branch receives, so the rows take the gated clock and stay off the
+  // free branch while the core is idle.
   event_t event_write_data;
   logic   event_push;
   logic   event_full;
@@ -311,6 +315,7 @@ module sapote_nfe
     .DEPTH(4)
   ) u_event_fifo (
     .wr_clk(core_clk_free),
+    .wr_row_clk(core_clk_gated),
     .wr_rst_n(core_write_end_rst_n),
     .wr_data(event_write_data),
     .wr_push(event_push && core_gated_edge),
@@ -324,9 +329,9 @@ module sapote_nfe
     .scan_en(scan_en)
   );
 
-  // Data-out FIFO, core to NAND. The stream that pops it sits on the free
-  // branch behind its own gate, which opens for every pop, so the pop needs
-  // no qualifier.
+  // Data-out FIFO, core to NAND. Its rows take the gated clock as the event
+  // FIFO's do. The stream that pops it sits on the free branch behind its
+  // own gate, which opens for every pop, so the pop needs no qualifier.
   dataout_t dataout_write_data;
   logic     dataout_push;
   logic     dataout_full;
@@ -340,6 +345,7 @@ module sapote_nfe
     .DEPTH(16)
   ) u_dataout_fifo (
     .wr_clk(core_clk_free),
+    .wr_row_clk(core_clk_gated),
     .wr_rst_n(core_write_end_rst_n),
     .wr_data(dataout_write_data),
     .wr_push(dataout_push && core_gated_edge),
