@@ -29,11 +29,11 @@ module nfe_gray_sync #(
     end
   end
 
+  // The count loads only on a change, and its reset goes through the load
+  // enable, so that synthesis can gate it while the sender stands still.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count <= '0;
-    end else begin
-      count <= binary;
+    if (!rst_n || (binary != count)) begin
+      count <= rst_n ? binary : '0;
     end
   end
 
