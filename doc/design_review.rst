@@ -23,7 +23,9 @@ made to fit the cell ceiling. That review was a reading of the RTL, and
 its cases were written as the bench run ``program_cuts``. Each case of L1
 to L4 and L6 fails on the RTL before its fix (``513c74b``) and passes
 after it. L5 and L7 were settled as stated limits, so their cases pass on
-both. A serious finding stays open until the run that covers it passes.
+both. I1 is the idle power of the fourth full pass, which changed the
+clocking of the register banks and of two FIFOs' rows. A serious finding
+stays open until the run that covers it passes.
 
 .. list-table::
    :header-rows: 1
@@ -526,6 +528,24 @@ both. A serious finding stays open until the run that covers it passes.
        the eight planes that the block is built with.
      - none in the bench, which runs at eight planes. The RTL passes a
        Verilator lint at 6, 8 and 10 planes.
+   * - I1
+     - In the idle run (APB polls of both banks, channel idle) the fourth
+       full pass drew 17.6% of full load against the limit of 14%. Two
+       thirds of the idle power was the free trunk, which reached 373
+       load-enable gates and about 490 flops. 224 of these sinks were
+       register bank and command log registers that change only on a write
+       or a bank event, and 36 were FIFO rows that only the gated core
+       writes.
+     - serious
+     - Each register bank sits behind a bank gate that opens only for an
+       edge at which one of its registers can change. The rows of the
+       event and data-out FIFOs take the gated core clock, and the binary
+       consumed count loads only on a change. The free trunk's share is an
+       estimate until the next full layout, and the decoder's every-edge
+       registers remain.
+     - idle (bank reads with both bank gates shut), misc, program, axi and
+       gating (log pops, flags and ``ERASE_ACK`` through the bank gates),
+       ``make idle-power`` on the next full layout
 
 The program and column runs pass at the drain rate and refetch latency
 given above, so R1 and R4 are closed. R13 stays open until a clock tree

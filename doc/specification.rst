@@ -972,12 +972,16 @@ controller simulation counts pulses at flops on each branch.
      - Free branch
    * - core
      - Windows, SRAMs, page cache, host engine, injector
-     - Core bank, FIFO ends, wake logic
+     - Core bank (behind its bank gate), FIFO ends, wake logic
    * - nand
      - Plane timers, short busy timers of the dies
      - PHY registers, decoder, status registers, data-in pack and data-out
-       stream (each behind its own gate), NAND bank, command log, FIFO ends,
-       wake logic
+       stream (each behind its own gate), NAND bank and command log (behind
+       their bank gate), FIFO ends, wake logic
+
+The rows of the event and data-out FIFOs are written only by the gated
+core, so they take the gated ``core_clk`` although the rest of their FIFO
+ends is on the free branch.
 
 Idle enable
 -----------
@@ -1092,12 +1096,67 @@ reset is a wake source for the same reason, because the gated units need
 edges to abort.
 
 The free branch holds the register banks, the command log and their APB
-handshakes, each group behind a clock gate on its load enable. An APB
-access therefore does not open a root gate. Synthesis also gates every group
-of four or more flops that share a plain load enable. Flops with a
-synchronous reset, and flops loaded in every cycle, see every edge of the
-free branch, and with the root gates closed they draw most of the idle
-power. The idle run measures the idle power against the 14% limit.
+handshakes, so an APB access never opens a root gate. Each bank sits
+behind a bank gate of its own, and each of its registers behind a load
+gate below that. A bank gate opens only for an edge at which a register of
+its bank can change:
+
+* core bank: a write, a flag pulse from the core, reset;
+* NAND bank and command log: a write, a read of ``LOG_DATA_HI`` (which
+  pops the log), a log entry, an underrun pulse, reset, and one edge more
+  after ``ERASE_ACK`` or the log count has changed, to clear the pulse and
+  to bring ``LOG_PENDING`` up to date.
+
+Reads need no edge, because read data is a plain multiplexer of the
+registers and the handshake registers it, so the idle run's APB polls
+leave both bank gates shut. Synthesis also gates every group of four or
+more flops that share a plain load enable. Flops with a synchronous reset,
+and flops loaded in every cycle, see every edge of the free branch, and
+with the root gates closed they draw most of the idle power, together with
+the free trunk that reaches them. The trunk runs to every gate and flop of
+the free branch across the die, so every sink kept off it saves tree as
+well as the sink's own clock pin. The idle run measures the idle power
+against the 14% limit.
+
+The free branch holds these registers and gates (counts from the fourth
+full pass, before the bank gates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Unit
+     - Sinks
+     - Why on the free branch
+   * - PHY input registers
+     - 46 flops
+     - Sample the bus in every cycle, so that a chip enable that falls
+       with a command is seen at once.
+   * - Decoder
+     - 196 flops, 59 gates
+     - Takes a command in the cycle after the PHY register, before the
+       root gate can open, and answers status within the limit of 5
+       cycles. Its per-plane and per-die registers have enables of one to
+       three flops, which synthesis leaves ungated, so they see every edge
+       although few of them change while the bus is idle.
+   * - Data-out stream, data-in pack
+     - 23 gates
+     - Their own gates open from the decoder's strobes a cycle ahead.
+   * - FIFO ends, consumed count, stream progress
+     - 161 flops, 94 gates
+     - Pointer synchronisers and read-side flags are wake sources and must
+       see every edge, and so must the Gray synchroniser of the consumed
+       count. The rows of the event and data-out FIFOs (36 gates) only
+       need the writer's edges.
+   * - Resets, wake logic, register handshakes
+     - 53 flops, 8 gates
+     - Reset synchronisers, crossing-end resets, handshake synchronisers
+       and the OR tree and hold-open counter of each domain. The handshake
+       registers load at every APB access.
+   * - Register banks and command log
+     - 35 flops, 189 gates
+     - APB accesses must not open a root gate. Only a write or a bank
+       event needs an edge.
 
 We keep such flops on the free branch few:
 
@@ -1108,8 +1167,9 @@ We keep such flops on the free branch few:
   modes, retry offsets and read groups, it goes through the load enable, so
   that the flops stay gated while no command arrives.
 * Registers that copied a slowly changing source in every cycle (the die
-  status bits in the decoder, and the consumed count and FIFO level that
-  the core watches for stream progress) load only when the source changes.
+  status bits in the decoder, the consumed count and FIFO level that the
+  core watches for stream progress, and the binary consumed count behind
+  its synchroniser) load only when the source changes.
 
 Resets
 ======
