@@ -1165,7 +1165,9 @@ We keep such flops on the free branch few:
   look at them only together with the valid flag, which is reset.
 * Where a reset matters, as for the decoder's plane commands, output
   modes, retry offsets and read groups, it goes through the load enable, so
-  that the flops stay gated while no command arrives.
+  that the flops stay gated while no command arrives. The retry offsets
+  (three flops per die) and read groups (one flop per plane) still see
+  every edge, because their enables cover fewer than four flops.
 * Registers that copied a slowly changing source in every cycle (the die
   status bits in the decoder, the consumed count and FIFO level that the
   core watches for stream progress, and the binary consumed count behind
