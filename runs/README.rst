@@ -192,3 +192,14 @@ without the SRAMs (2,276,308 um2 for eight).
      - not routed
      - n/a
      - ``clock_tree_fourth.rst``
+   * - idle-power-synthesis
+     - ``db074a7``
+     - synthesis, and idle power on the synthesised netlist before and
+       after the bank gates
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not placed
+     - 799,234 (synthesis)
+     - ``idle_power_fourth.rst``
