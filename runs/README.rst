@@ -203,3 +203,29 @@ without the SRAMs (2,276,308 um2 for eight).
      - not placed
      - 799,234 (synthesis)
      - ``idle_power_fourth.rst``
+   * - repair-rounds
+     - ``93485ab`` (fourth pass routed database, repair stage ``3669e00``,
+       sign-off at ``dd56872``)
+     - repair rounds two and three, GDS, whole sign-off run with the
+       record
+     - -0.288 (func and capture, ss, sign-off); +4.790 (shift, ss, the
+       repair stage's report)
+     - -0.688 (func, ss, sign-off)
+     - met in every mode and corner (sign-off); +0.067 (ff, repair stage)
+     - 0
+     - sign-off routing and LVS pass, every net routed; 1 antenna net
+     - n/a
+     - ``repair_rounds.rst``, ``setup_convergence.rst``
+   * - full-5 (unfinished)
+     - ``ce37490`` (RTL with design review L1 to L8, before I1; tree stage
+       with the controller buffer and port-register delay cells, before
+       the slew change; two repair rounds)
+     - ``make finish`` at six threads in a clean clone, stopped in
+       detailed routing when this table was written
+     - +0.469 after the tree (placement parasitics)
+     - not read
+     - +0.150 after the tree
+     - 0
+     - not finished
+     - n/a
+     - this table only

@@ -68,9 +68,11 @@ if {$mode eq "func"} {
   repair_leftover_slew sky130_fd_sc_hd__buf_8 150
 }
 
-# After the first round the routed setup slack read 0.28 ns below the session's own figure, so
-# later rounds repair to a wider margin.
-set setup_margin [expr {$::env(NFE_REPAIR_ROUND) == 1 ? 0.05 : 0.15}]
+# A net that a session changes is sized from its placement estimate, but its reroute through
+# the middle of the logic band came back 1.4 to 3.4 times its pins' span. Routed setup read
+# 0.28 and 0.43 ns below the session's figure after the second and third rounds, so later
+# rounds repair to 0.45 ns.
+set setup_margin [expr {$::env(NFE_REPAIR_ROUND) == 1 ? 0.05 : 0.45}]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 

@@ -10,147 +10,131 @@ the fill path at rates set per page type and read-retry offset. The block
 is one flat level, `sapote_nfe`, in sky130hd at 80 MHz (ss, 1.60 V, 100 C),
 built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-This commit is release 1.0 (`doc/release.rst`). Its closing run is the
-fourth full pass (`runs/fourth_full_pass.rst`). The design is **not signed
-off**: the run with the release bars ended in SIGNOFF FAIL (21 checks
-passed; rtl, routing, antenna, lvs, slack, clocks, electrical and record
-failed), and the misses are listed below and in `signoff/pending`. The
-hand-off views were written and each read back (`make handoff`: HANDOFF
-PASS).
+Release 1.0 is commit `513c74b` (`doc/release.rst`). The design is **not
+signed off**. The figures below come from the fourth full pass's layout
+after two more rounds of the repair stage (`runs/repair_rounds.rst`),
+judged by a whole `signoff run --record` on that layout: SIGNOFF FAIL, with
+slack, electrical and antenna open and the rest passing. That layout's RTL
+is the fourth pass's (`93485ab`). Its repair stage and sign-off ran at
+commit `dd56872` of branch `fourth-pass-eco` (the fourth pass's RTL with the
+repair stage of `3669e00`). The RTL of this commit is newer: the program
+path's review findings L1 to L8 and the idle-power bank gates (I1) changed
+it afterwards, and no layout of it has been finished (a full pass was
+started, see the end of this section).
 
-![Final layout of sapote_nfe, fourth full pass](doc/images/layout.png)
+![Final layout of sapote_nfe, fourth full pass after the repair rounds](doc/images/layout.png)
 
-The picture is the final layout of the fourth full pass: eight SRAMs in
-two rows along the south and north edges with their read ports facing the
-logic band between them, the NAND PHY pins on the west edge, the AXI pins
-on the east edge, and the APB, clock and test pins entering through the
-gaps of the south row. It was drawn from the final DEF by
-`flow/placement_image.py`.
+The picture is that final layout: eight SRAMs in two rows along the south
+and north edges with their read ports facing the logic band between them,
+the NAND PHY pins on the west edge, the AXI pins on the east edge, and the
+APB, clock and test pins entering through the gaps of the south row. It
+was drawn from the final DEF by `flow/placement_image.py`.
 
 ## Targets and results
 
-The figures come from the fourth full pass: `make signoff` in a clean
-clone at `93485ab`, brought forward before the stages that later commits
-touched, with the repair stage of `bde203a` (`runs/fourth_full_pass.rst`).
-The layout's RTL, constraints and flow are those of every later commit.
-Sign-off's verdicts are those of `signoff run --release` on the final GDS.
-The `--record` run beside it was stopped by the kernel's out-of-memory
-killer after ten checks and started again, and had not finished when this
-commit was made, so `runs/signoff.csv` still holds the second pass's
-figures (see the runs record).
+Figures come from the layout and run named above unless the row says
+otherwise. Our own scripts ran on the same final database.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup and hold, func, shift and capture at ss, tt and ff | no negative slack | setup -0.567 ns at ss in func and capture on 12 endpoints (window SRAM inputs and clock gates); every other mode, corner and hold check passes (58 of 60 items) | sign-off slack (FAIL) |
+| setup and hold, func, shift and capture at ss, tt and ff | no negative slack | setup -0.288 ns at ss in func and capture on 5 endpoints (window 6's clock gate enable, 0.688 ns in all); every other mode, corner and hold check passes (58 of 60 items) | sign-off slack (OPEN) |
 | status byte after the last command or address cycle | at most 5 nand_clk cycles | 4 | sign-off bench (PASS, 18 of 18) |
 | data-out across two-plane cache reads | at least 1000 words per 1000 nand_clk cycles | 1000 | sign-off bench |
-| clock insertion, core_clk and nand_clk, port to flop | at most 3.5 ns | 4.70 and 3.63 ns at ss, 1.74 and 1.35 ns at ff | `make clock-figures` (FAIL) |
-| clock skew, core_clk and nand_clk, port to flop | at most 0.6 ns | 1.92 and 1.01 ns at ss, 0.68 and 0.36 ns at ff | `make clock-figures` (FAIL) |
-| clock-tree slew | at most 0.5 ns | 1.09 ns at ss, at an antenna diode on a core_clk net | `make clock-figures` (FAIL) |
-| idle standard-cell power against full load | at most 14% | 17.6% (8.458 mW idle against 48.100 mW, tt, with the SPEF); two thirds of the idle figure is the free branches' clock trees | `make idle-power` (FAIL) |
-| clock controller pulses per capture request, none in shift | exactly 2, 0 | 2 and 0 in RTL and on the final netlist | `make occ-sim`, `make occ-netlist` (PASS) |
-| scan shift through eight chains | every chain | SCAN PASS on the final netlist, 19,206 scan flops, 2,905 shift cycles, resets held through shift and capture | `make scan-shift` (PASS) |
-| outline | die at most 6,650,000 um2 | 3153.115 x 2108.85 um, 6,649,447 um2; starting utilization 47.14% | `make floorplan-check` (PASS) |
-| cells | ceiling 108,000, buffers and ties aside | 106,072 in synthesis with them | sign-off size (PASS) |
-| routing | every net routed, no violation | every signal net has wires (`make routed-check`), 0 violations after the repair stage's reroute | flow, own check |
-| antennas | no violation | 9 nets | sign-off antenna (FAIL) |
-| hand-off views | each read back | GDS, LEF, nine Liberty models, netlists, three SPEF and three SDC read back | `make handoff` (PASS) |
+| clock insertion, core_clk and nand_clk, port to flop | at most 3.5 ns | 4.63 and 3.57 ns at ss, 1.71 and 1.32 ns at ff | `make clock-figures` (FAIL) |
+| clock skew, core_clk and nand_clk, port to flop | at most 0.6 ns | 1.95 and 1.02 ns at ss, 0.69 and 0.36 ns at ff | `make clock-figures` (FAIL) |
+| clock-tree slew | at most 0.5 ns | 1.10 ns at ss, at an antenna diode on a load-enable gate's output | `make clock-figures` (FAIL) |
+| clocks: a built tree, clock-pin slew at tt, port registers near the mean | sign-off's bars | every item passes (27 of 28; the 28th is the stale pending row) | sign-off clocks |
+| idle standard-cell power against full load | at most 14% | 17.6% (8.468 mW idle against 48.200 mW, tt, with the SPEF); two thirds of the idle figure is the free branches' clock trees | `make idle-power` (FAIL) |
+| slew and capacitance | Liberty's and the SDC's | 741 pins over the slew limit at ss, 48 at tt, 7 at ff; no capacitance miss | sign-off electrical (OPEN) |
+| clock controller pulses per capture request, none in shift | exactly 2, 0 | 2 and 0 on the final netlist (RTL: fourth pass) | `make occ-netlist` (PASS) |
+| scan shift through eight chains | every chain | SCAN PASS on the final netlist, 2,905 shift cycles | `make scan-shift` (PASS) |
+| outline | die at most 6,650,000 um2 | 3153.115 x 2108.85 um, 6,649,447 um2; starting utilization 47.14% | `make floorplan-check` (PASS, fourth pass) |
+| cells | ceiling 108,000, buffers and ties aside | 106,072 in synthesis with them (this commit's RTL: 105,618) | sign-off size (PASS) |
+| routing | every net routed, no violation | every signal net has wires (142,034 nets), no routing violation | sign-off routing (PASS), `make routed-check` |
+| antennas | no violation | 1 net (a window 4 SRAM write-pin buffer's input on met1) | sign-off antenna (OPEN) |
 
-The run with the release bars passed design, size, structure, crossings,
-equiv, placement, bench (18 of 18), coverage, mutants, power, DRC, grid,
-corners, IR drop (0.32% static drop), parasitics, macros, gatesim (24 of
-24), sdc, constrained, exceptions and goals. Routing and LVS pass every
-check and fail one item each, because the pending list of the third pass
-still held a row for them that no longer fails (this commit removes both).
-Record fails because `runs/signoff.csv` still holds the second pass's
-figures. Antenna fails on 9 nets, slack on the setup above, and
-electrical on 2,665 slew and 83 capacitance misses at ss. Clocks fails on
-core_clk port registers spread 0.517 ns from their mean (limit 0.5, 3 of
-477) and on the controllers' pulse-generator flops, which the clock pins
-drive with no tree between. The rtl check (final netlist against the RTL)
-failed on 3,263 registers and the SRAMs' csb0 inputs. Run on its own on the
-same layout, it passes (7 of 7 items, 859 s). The release run shared the
-machine with the record run and our own checks, and memory ran out while the
-check was proving, so `make signoff` now runs the two sign-off runs one
-after the other.
+The record run passed design, size, structure, equiv, placement, coverage,
+bench (18 of 18), crossings, gatesim (24 of 24), power, LVS, grid, macros,
+parasitics, corners, IR drop, mutants, rtl (7 of 7), exceptions,
+constrained, sdc and routing. Clocks passes every item and fails only on
+its pending row, which this commit removes. DRC and record are given in
+`runs/repair_rounds.rst`. The run with the release bars was not made on
+this layout, because sign-off will not write the record in the same run
+and the two runs one after the other did not fit before this commit.
 
-Our own scripts in the same run: every signal net routed and its failing
-case, scan shift, the four-state reset check, the controller pulses in RTL
-and on the netlist, the root clock gate checks, the floorplan check, the
-hand-off read-back and each of their failing cases pass. Clock figures
-fail with the figures above. Idle power fails with the figure above.
+Our own scripts on this layout: every signal net routed and its failing
+case, scan shift and its cases, the controller pulses on the netlist and
+its case, and the clock figures' case pass. Clock figures and idle power
+fail with the figures above. The RTL-only checks (pulses in RTL, the
+four-state reset check, the root gate checks) and the floorplan check
+were not run again on this layout, since its RTL and placement are the
+fourth pass's, where they passed.
+
+A full pass of this commit's RTL was started with the tree stage's and the
+repair stage's changes (`runs/README.rst`). At its global route it had no
+overflow and +0.469 ns of setup after the tree. It had not finished when
+this commit was made, so none of its figures above.
 
 ## What is closed and what is open
 
 Closed: the full-size RTL of every unit with program staging, the
 specification, interface and review documents, the reference and Murphi
-models, the self-checking bench (twelve runs, which pass on RTL and on both
-netlists), coverage and mutants in CI, constraints for the three modes,
-eight scan chains stitched by domain and location, the clock controllers,
-and a flow that runs from RTL through a repair stage in every mode to a GDS
-in which every net is routed. The outline is fixed at 6,649,447 um2 and
-given to the flow in microns. `make signoff` rebuilds the layout from a
-clean checkout, runs the whole sign-off, its release bars and each of our
-own scripts, and writes the hand-off views, each read back once
-(`make handoff`). LVS passes its ten checks on this layout, and the
-layout's bounding box equals the outline.
+models, the self-checking bench, coverage and mutants in CI, constraints
+for the three modes, eight scan chains stitched by domain and location,
+the clock controllers, and a flow that runs from RTL through a repair
+stage of three rounds in every mode to a GDS in which every net is routed.
+The outline is fixed at 6,649,447 um2 and given to the flow in microns.
+`make signoff` rebuilds the layout from a clean checkout, runs the whole
+sign-off, then its release bars, beside each of our own scripts, and
+writes the hand-off views, each read back once (`make handoff`). On the
+layout above, routing, DRC checks that ran, LVS, the rtl check and the
+clocks check pass.
 
-**RTL freeze** was declared at commit `7ad366c`. Four RTL changes came
-after it, each with its reason in the commit message: `0b87560` (idle
-power report and two failing bench checks from closed clock gates),
-`ed5724b` (the review of that change, rows C1 to C5), `a67fe51` (program
-staging, design review S1, and rows G1 to G5 and M1 to M5) and `4a8b8e0`
-(design review D7, a failing bench case). The RTL was frozen at `4a8b8e0`.
-After release 1.0, design review L1 to L8 of the program path (one segment
-list per window and the job slots) changed the decoder, the windows, the
-page cache, the plane timers and the host engine, one fault per commit.
-The bench run `program_cuts` holds a case for each of L1 to L7. The cases
-of L1 to L4 and L6 fail on the release's RTL and pass now, and L5 (a
-third segment under a 10 us `WREADY` hold) and L7 (the gap before an
-`85h` with no data-in) are limits stated in the interface document. The
-layout and the figures above were made before these changes.
+**RTL freeze** was declared at commit `7ad366c`. RTL changes after it, each
+with its reason in the commit message: `0b87560` (idle power report and
+two failing bench checks from closed clock gates), `ed5724b` (the review
+of that change, rows C1 to C5), `a67fe51` (program staging, design review
+S1, and rows G1 to G5 and M1 to M5), `4a8b8e0` (design review D7, a
+failing bench case), then after release 1.0 the program path's review
+findings L1 to L8 (one fault a commit, from `f77cbb9` to `3b3fc68`) and the
+idle-power bank gates (design review I1, `0b8436c` to `db074a7`, for the
+failing idle-power check). The bench run `program_cuts` holds a case for
+each of L1 to L7. The cases of L1 to L4 and L6 fail on the release's RTL
+and pass now, and L5 (a third segment under a 10 us `WREADY` hold) and L7
+(the gap before an `85h` with no data-in) are limits stated in the
+interface document. On this RTL the bench passes (18 of 18, throughput
+1000, status latency 4), coverage reads 98.6% of lines and 97.9% of
+branches, and the mutants pass their bars. The rtl check's failure on the
+fourth pass came from the machine running out of memory while two sign-off
+runs shared it (`runs/rtl_check.rst`); on the layout above it passes.
 
 Open, each with its figure in `signoff/pending` where sign-off measured
 it (our own scripts under keys without a colon):
 
-* **Setup at ss after the repair stage's reroute**: func and capture miss
-  by 0.567 ns on 12 endpoints in the windows (SRAM write pins and window
-  clock gates). The mode sessions size the buffers of nets without wires
-  from wire-load models, and once routed, 194 `clkbuf_1` cells drive up
-  to 0.23 pF. A second repair session on the rerouted database brought
-  func at ss to +0.048 ns by its own estimate, before a reroute that was
-  not finished. A second repair round with its own reroute is the fix.
-* Clock trees, after the third structure (`runs/clock_tree_third.rst`):
-  core_clk 4.70 ns of insertion and 1.92 ns of skew at ss, nand_clk 3.63
-  and 1.01 ns, against 3.5 and 0.6 ns, and 1.09 ns of slew at ss at an
-  antenna diode on a core_clk net. The repair stage's antenna rounds hang
-  diodes on clock nets (636 diode pins on core_clk), which slowed core_clk
-  from the third pass's 4.38 and 1.65 ns. The limit stays unmet after three
-  well-founded attempts. A fixed-geometry H-tree with stage loads near
-  0.12 pF, and clock nets kept out of antenna repair, are the next steps.
-* Antennas: 9 nets after the repair stage's two rounds (168, then 48,
-  then 9).
-* **The rtl check fails** on 3,263 of 19,175 registers (most of them the
-  windows' segment-list and position registers and the injector's lanes)
-  and on the SRAMs' csb0 inputs, while the final netlist equals synthesis
-  (equiv) and passes the gate-level runs. It passed on the second pass's
-  RTL, before program staging. Not traced.
-* Clocks: core_clk port registers spread 0.517 ns from their mean at ss
-  (limit 0.5), and the clock pins drive the controllers' pulse-generator
-  flops with no tree between.
-* Electrical: 2,665 pins over the slew limit and 83 over their
-  capacitance limit at ss, nearly all on the nets of the `clkbuf_1` wire
-  buffers of the setup item above and their diodes.
-* The record run of the fourth pass had not finished when this commit was
-  made, so `runs/signoff.csv` holds the second pass's figures.
-* Idle power: 17.6% against 14% (8.458 mW idle, 48.100 mW under the
-  workload, tt). The free branches' clock trees (331 cells, padded to the
-  gated branches' insertion) take two thirds of the idle figure. In the
-  third pass's layout they spread over about 840 x 1,420 um for nand_clk
-  and 1,580 x 1,440 um for core_clk. Gating the free branches' subtrees
-  near their roots, keeping free-branch logic near the controller, or
-  moving the 501 registers clocked on every edge behind load-enable gates
-  is the fix, and none is built.
+* **Setup at ss**: -0.288 ns in func and capture on 5 endpoints. The
+  worst path ends at window 6's clock gate, whose clock comes off the
+  trunk 2 ns before the leaf that launches the path. The repair rounds do
+  not converge: rounds two and three each closed the endpoints in their
+  own sessions (+0.072 and +0.154 ns) and their reroutes took them back
+  below zero (-0.208 and -0.273 ns), with congested guides in the antenna
+  rounds (`runs/repair_rounds.rst`).
+* **Slew at ss**: 741 pins. Most sit on clock nets, behind the trunk
+  stages and load-enable gates that the tree stage now buffers (0.3 ns
+  target, `runs/clock_tree_fourth.rst`, not yet in a layout). The worst is
+  a decoder net that tie cells hold constant (2.79 ns), which the split
+  buffers of the third round did not reach because its driver still drives
+  them all.
+* Clock trees: core_clk 4.63 ns of insertion and 1.95 ns of skew at ss,
+  nand_clk 3.57 and 1.02 ns, against 3.5 and 0.6 ns, and 1.10 ns of slew.
+  The tree stage's slew fix costs about 0.3 ns of insertion by its trial.
+* Antennas: 1 net.
+* Idle power: 17.6% against 14%. The bank gates and FIFO rows of I1 take
+  the synthesised netlist's figure from 13.2% to 11.2%
+  (`runs/idle_power_fourth.rst`), which estimates 13.3 to 14.8% after
+  layout. The decoder's 196 free-branch registers clocked on every edge are
+  the next part.
+* The run with the release bars on the layout above, and the hand-off
+  views of that layout, were not made.
 * The cell count is 2.8 times the plan's estimate (`runs/first_synthesis.rst`).
 
 ## Using the repository
@@ -160,8 +144,8 @@ it (our own scripts under keys without a colon):
 | `make test` | the CI checks: sign-off's lock, design, bench, coverage and mutants checks, the model self-test, the clock controller pulse check, the four-state reset check and the root clock gate checks with their failing cases, the flow through placement, every mode's constraints on the placed design, the floorplan target check and its failing case, and sign-off's early run |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make finish` | the rest of the flow: clock trees, routing, the repair stage, the final database, netlist, SPEF and GDS |
-| `make repair` | the repair stage on the routed database: design rules, setup and hold in func, shift and capture in turn, an incremental reroute with antenna repair, and every mode's figures at ss and ff |
-| `make signoff` | the GDS from a clean build, then `signoff run --record` and `signoff run --release` on it beside every own check below and the hand-off views (hours; logs in `build/signoff_all`) |
+| `make repair` | the repair stage on the routed database: three rounds, each with design rules, setup and hold in func, shift and capture in turn and a reroute of the changed nets with antenna repair, and every mode's figures at ss and ff after each round |
+| `make signoff` | the GDS from a clean build, then `signoff run --record` and after it `signoff run --release`, beside every own check below and the hand-off views (hours; logs in `build/signoff_all`) |
 | `make scan-shift`, `make scan-shift-case` | a pattern through all eight scan chains of the final netlist in Icarus, and two damaged netlists that must fail |
 | `make occ-netlist`, `make occ-netlist-case` | the clock controllers' pulse count on the final netlist, and a damaged netlist that must fail |
 | `make clock-figures`, `make clock-figures-case` | insertion, skew and clock-tree slew port to flop at each corner and mode, and a damaged tree that must fail |
@@ -186,7 +170,7 @@ sky130A PDK with its SRAM macros in `$PDK_ROOT`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `sapote_nfe.sv`, types in `nfe_pkg.sv` |
-| `tb/` | the self-checking top-level testbench (twelve runs) |
+| `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model, the case generator and the Murphi models |
 | `tests/` | generated cases, the failing cases of our own checks, and their testbenches |
 | `constraints/` | SDC per mode: `func`, `shift`, `capture` |
