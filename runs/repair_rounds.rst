@@ -174,3 +174,69 @@ their own sessions (+0.072 and +0.154 ns), and both reroutes took them
 below zero again. The third round's reroute met congested guides in two
 of its antenna rounds and wrote 726 and then 131 of them again unmarked,
 so detailed routing detoured around the spots the repair had filled.
+
+Sign-off on the result
+----------------------
+
+The final database of round three went through the flow's final stage
+(fill, final report, GDS) and a whole ``signoff run --record`` at commit
+``dd56872`` of branch ``fourth-pass-eco``, which holds the fourth pass's
+RTL with this repair stage. Sign-off will not write the record in a run
+with the release bars, so the run with the release bars was not made.
+
+.. code-block:: text
+
+   OPEN  antenna      1 nets break an antenna rule: u_core.u_page_cache/g_window[4].u_window/u_sram/net65560
+                      on met1 ... (ratio 419.08, at most 400.00)
+   PASS  lvs          10 of 10 items passed
+   OPEN  electrical   slew/func/ss_100C_1v60: 741 pins over; worst u_nand_side_decoder_grant_entry_63_split080328/A
+                      2.794 ns (at most 0.5)
+   OPEN  slack        setup/func/ss_100C_1v60: -0.28787 ns, u_core.u_page_cache/request[86]$_DFFE_PP_/Q to
+                      u_core.u_page_cache/g_window[6].u_window/_4773_/GATE; 5 of 39954 endpoints miss
+   PASS  rtl          7 of 7 items passed
+   FAIL  clocks       27 of 28 items passed; fail pending/*: nothing fails under the pending row
+                      sapote_nfe:clocks: remove the row
+   PASS  routing      5 of 5 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - fourth pass
+     - after round three
+   * - setup at ss, func and capture
+     - -0.567 ns, 12 endpoints
+     - -0.288 ns, 5 endpoints
+   * - slew misses at ss / tt / ff
+     - 2,665 / 811 / 632
+     - 741 / 48 / 7
+   * - capacitance misses at ss
+     - 83
+     - 0
+   * - antenna nets
+     - 9
+     - 1
+   * - clocks items
+     - 22 of 27
+     - 27 of 27 and the stale pending row
+   * - rtl
+     - failed in a run beside the record run
+     - 7 of 7
+
+Our own scripts on the same final database: routed-check (142,034 nets),
+scan shift (8 chains, 2,905 cycles), the controller pulses on the netlist
+and each of their failing cases pass. The clock figures read core_clk
+4.633 / 1.945 ns and nand_clk 3.572 / 1.015 ns at ss, 1.097 ns of tree
+slew, and idle power 17.6% (8.468 against 48.200 mW), both failing as
+before. The split buffers of the third round did not clear the decoder's
+constant net ``grant_entry[63]``: its ``nand3_1`` driver still drives
+every cluster buffer over the net's full span. The repair stage now puts
+one more buffer at the driver after the split. In a session on round
+three's database (no reroute) that took the net to 0.235 ns and the pins
+over the slew limit at ss from 736 to 559 by the session's estimate. It
+has not been through a layout.
+
+The verdict of the run was SIGNOFF FAIL: 24 checks passed (DRC among them,
+3 of 3), antenna, slack and electrical open, and clocks failed on its
+stale pending row alone. The run wrote its 17 figures to
+``runs/signoff.csv``.

@@ -301,6 +301,7 @@ proc repair_leftover_slew {cell reach} {
         lappend clusters [list $x $y [list $load]]
       }
     }
+    set driver_location [pin_location $driver]
     set number 0
     foreach cluster $clusters {
       lassign $cluster x y pins
@@ -311,6 +312,13 @@ proc repair_leftover_slew {cell reach} {
       incr number
       incr added
     }
+
+    # The driver itself then sees only the cluster buffers, but still across the whole span
+    set buffer_name [string map {/ _ . _ [ _ ] {} \\ {} $ _} $name]_root
+    set buffer [insert_buffer -net $net -buffer_cell $cell -location $driver_location \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net]
+    lappend ::pin_buffers [get_name $buffer]
+    incr added
     incr buffered
   }
   puts "Nets over the slew limit after repair_design, with slack to spare: $buffered, $added buffers added"

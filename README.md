@@ -13,8 +13,9 @@ built with OpenROAD-flow-scripts and our own Tcl hooks.
 Release 1.0 is commit `513c74b` (`doc/release.rst`). The design is **not
 signed off**. The figures below come from the fourth full pass's layout
 after two more rounds of the repair stage (`runs/repair_rounds.rst`),
-judged by a whole `signoff run --record` on that layout: SIGNOFF FAIL, with
-slack, electrical and antenna open and the rest passing. That layout's RTL
+judged by a whole `signoff run --record` on that layout: SIGNOFF FAIL, 24
+checks passed, antenna, slack and electrical open, and clocks failed only on
+its stale pending row, which this commit removes. That layout's RTL
 is the fourth pass's (`93485ab`). Its repair stage and sign-off ran at
 commit `dd56872` of branch `fourth-pass-eco` (the fourth pass's RTL with the
 repair stage of `3669e00`). The RTL of this commit is newer: the program
@@ -56,11 +57,12 @@ otherwise. Our own scripts ran on the same final database.
 The record run passed design, size, structure, equiv, placement, coverage,
 bench (18 of 18), crossings, gatesim (24 of 24), power, LVS, grid, macros,
 parasitics, corners, IR drop, mutants, rtl (7 of 7), exceptions,
-constrained, sdc and routing. Clocks passes every item and fails only on
-its pending row, which this commit removes. DRC and record are given in
-`runs/repair_rounds.rst`. The run with the release bars was not made on
-this layout, because sign-off will not write the record in the same run
-and the two runs one after the other did not fit before this commit.
+constrained, sdc, routing, DRC and goals. Clocks passes every item and
+fails only on its pending row, which this commit removes. The run wrote
+its figures to `runs/signoff.csv`. The run with the release bars was not
+made on this layout, because sign-off will not write the record in the
+same run and the two runs one after the other did not fit before this
+commit.
 
 Our own scripts on this layout: every signal net routed and its failing
 case, scan shift and its cases, the controller pulses on the netlist and
@@ -122,8 +124,10 @@ it (our own scripts under keys without a colon):
   stages and load-enable gates that the tree stage now buffers (0.3 ns
   target, `runs/clock_tree_fourth.rst`, not yet in a layout). The worst is
   a decoder net that tie cells hold constant (2.79 ns), which the split
-  buffers of the third round did not reach because its driver still drives
-  them all.
+  buffers of the third round did not reach because its driver still drove
+  them all. The repair stage now also puts a buffer at such a driver
+  (0.235 ns on that net in a session on this database), not yet in a
+  layout.
 * Clock trees: core_clk 4.63 ns of insertion and 1.95 ns of skew at ss,
   nand_clk 3.57 and 1.02 ns, against 3.5 and 0.6 ns, and 1.10 ns of slew.
   The tree stage's slew fix costs about 0.3 ns of insertion by its trial.
