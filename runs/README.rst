@@ -206,8 +206,8 @@ without the SRAMs (2,276,308 um2 for eight).
    * - repair-rounds
      - ``93485ab`` (fourth pass routed database, repair stage ``3669e00``,
        sign-off at ``dd56872``)
-     - repair rounds two and three, GDS, whole sign-off run with the
-       record
+     - repair rounds two and three, GDS, the whole sign-off run with the
+       record, then the run with the release bars (SIGNOFF FAIL, 26 passed)
      - -0.288 (func and capture, ss, sign-off); +4.790 (shift, ss, the
        repair stage's report)
      - -0.688 (func, ss, sign-off)
@@ -220,12 +220,15 @@ without the SRAMs (2,276,308 um2 for eight).
      - ``ce37490`` (RTL with design review L1 to L8, before I1; tree stage
        with the controller buffer and port-register delay cells, before
        the slew change; two repair rounds)
-     - ``make finish`` at six threads in a clean clone, stopped in
-       detailed routing when this table was written
-     - +0.469 after the tree (placement parasitics)
+     - ``make finish`` at six threads in a clean clone through detailed
+       routing and the repair stage's first mode sessions; stopped in the
+       first round's reroute, since later commits change its RTL and tree
+     - +0.469 after the tree (placement parasitics); -0.564 routed
+       (extracted, before repair, 8 endpoints); +0.074 in the first
+       round's session before its reroute
      - not read
-     - +0.150 after the tree
+     - +0.150 after the tree; +0.034 routed (ff)
      - 0
-     - not finished
+     - 0 after detailed routing, 28 antenna nets after its antenna round
      - n/a
      - this table only

@@ -182,7 +182,8 @@ The final database of round three went through the flow's final stage
 (fill, final report, GDS) and a whole ``signoff run --record`` at commit
 ``dd56872`` of branch ``fourth-pass-eco``, which holds the fourth pass's
 RTL with this repair stage. Sign-off will not write the record in a run
-with the release bars, so the run with the release bars was not made.
+with the release bars, so ``signoff run --release`` followed as a run of
+its own at ``8f06b13``, which adds only the pending list and the record.
 
 .. code-block:: text
 
@@ -236,7 +237,14 @@ three's database (no reroute) that took the net to 0.235 ns and the pins
 over the slew limit at ss from 736 to 559 by the session's estimate. It
 has not been through a layout.
 
-The verdict of the run was SIGNOFF FAIL: 24 checks passed (DRC among them,
-3 of 3), antenna, slack and electrical open, and clocks failed on its
-stale pending row alone. The run wrote its 17 figures to
-``runs/signoff.csv``.
+The verdict of the record run was SIGNOFF FAIL: 24 checks passed (DRC
+among them, 3 of 3), antenna, slack and electrical open, and clocks failed
+on its stale pending row alone. The run wrote its 17 figures to
+``runs/signoff.csv``. The run with the release bars then ended:
+
+.. code-block:: text
+
+   PASS  clocks       27 of 27 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF FAIL sapote_nfe (not signed off): 26 passed; failed: antenna, slack, electrical;
+   not applicable: lock, frozen, rebuilt, levels, faults

@@ -13,12 +13,14 @@ built with OpenROAD-flow-scripts and our own Tcl hooks.
 Release 1.0 is commit `513c74b` (`doc/release.rst`). The design is **not
 signed off**. The figures below come from the fourth full pass's layout
 after two more rounds of the repair stage (`runs/repair_rounds.rst`),
-judged by a whole `signoff run --record` on that layout: SIGNOFF FAIL, 24
-checks passed, antenna, slack and electrical open, and clocks failed only on
-its stale pending row, which this commit removes. That layout's RTL
-is the fourth pass's (`93485ab`). Its repair stage and sign-off ran at
-commit `dd56872` of branch `fourth-pass-eco` (the fourth pass's RTL with the
-repair stage of `3669e00`). The RTL of this commit is newer: the program
+judged by a whole `signoff run --record` and then `signoff run --release`
+on that layout. The run with the release bars ended in SIGNOFF FAIL: 26
+checks passed, and antenna, slack and electrical failed, which are the open
+items below. That layout's RTL is the fourth pass's (`93485ab`). Its repair
+stage and the record run ran at commit `dd56872` of branch
+`fourth-pass-eco` (the fourth pass's RTL with the repair stage of
+`3669e00`), and the release run at `8f06b13` of that branch, which adds
+only this pending list and the record. The RTL of this commit is newer: the program
 path's review findings L1 to L8 and the idle-power bank gates (I1) changed
 it afterwards, and no layout of it has been finished (a full pass was
 started, see the end of this section).
@@ -38,31 +40,30 @@ otherwise. Our own scripts ran on the same final database.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup and hold, func, shift and capture at ss, tt and ff | no negative slack | setup -0.288 ns at ss in func and capture on 5 endpoints (window 6's clock gate enable, 0.688 ns in all); every other mode, corner and hold check passes (58 of 60 items) | sign-off slack (OPEN) |
+| setup and hold, func, shift and capture at ss, tt and ff | no negative slack | setup -0.288 ns at ss in func and capture on 5 endpoints (window 6's clock gate enable, 0.688 ns in all); every other mode, corner and hold check passes (58 of 60 items) | sign-off slack (FAIL) |
 | status byte after the last command or address cycle | at most 5 nand_clk cycles | 4 | sign-off bench (PASS, 18 of 18) |
 | data-out across two-plane cache reads | at least 1000 words per 1000 nand_clk cycles | 1000 | sign-off bench |
 | clock insertion, core_clk and nand_clk, port to flop | at most 3.5 ns | 4.63 and 3.57 ns at ss, 1.71 and 1.32 ns at ff | `make clock-figures` (FAIL) |
 | clock skew, core_clk and nand_clk, port to flop | at most 0.6 ns | 1.95 and 1.02 ns at ss, 0.69 and 0.36 ns at ff | `make clock-figures` (FAIL) |
 | clock-tree slew | at most 0.5 ns | 1.10 ns at ss, at an antenna diode on a load-enable gate's output | `make clock-figures` (FAIL) |
-| clocks: a built tree, clock-pin slew at tt, port registers near the mean | sign-off's bars | every item passes (27 of 28; the 28th is the stale pending row) | sign-off clocks |
+| clocks: a built tree, clock-pin slew at tt, port registers near the mean | sign-off's bars | every item passes (27 of 27 in the release run) | sign-off clocks (PASS) |
 | idle standard-cell power against full load | at most 14% | 17.6% (8.468 mW idle against 48.200 mW, tt, with the SPEF); two thirds of the idle figure is the free branches' clock trees | `make idle-power` (FAIL) |
-| slew and capacitance | Liberty's and the SDC's | 741 pins over the slew limit at ss, 48 at tt, 7 at ff; no capacitance miss | sign-off electrical (OPEN) |
+| slew and capacitance | Liberty's and the SDC's | 741 pins over the slew limit at ss, 48 at tt, 7 at ff; no capacitance miss | sign-off electrical (FAIL) |
 | clock controller pulses per capture request, none in shift | exactly 2, 0 | 2 and 0 on the final netlist (RTL: fourth pass) | `make occ-netlist` (PASS) |
 | scan shift through eight chains | every chain | SCAN PASS on the final netlist, 2,905 shift cycles | `make scan-shift` (PASS) |
 | outline | die at most 6,650,000 um2 | 3153.115 x 2108.85 um, 6,649,447 um2; starting utilization 47.14% | `make floorplan-check` (PASS, fourth pass) |
 | cells | ceiling 108,000, buffers and ties aside | 106,072 in synthesis with them (this commit's RTL: 105,618) | sign-off size (PASS) |
 | routing | every net routed, no violation | every signal net has wires (142,034 nets), no routing violation | sign-off routing (PASS), `make routed-check` |
-| antennas | no violation | 1 net (a window 4 SRAM write-pin buffer's input on met1) | sign-off antenna (OPEN) |
+| antennas | no violation | 1 net (a window 4 SRAM write-pin buffer's input on met1) | sign-off antenna (FAIL) |
 
 The record run passed design, size, structure, equiv, placement, coverage,
 bench (18 of 18), crossings, gatesim (24 of 24), power, LVS, grid, macros,
 parasitics, corners, IR drop, mutants, rtl (7 of 7), exceptions,
-constrained, sdc, routing, DRC and goals. Clocks passes every item and
-fails only on its pending row, which this commit removes. The run wrote
-its figures to `runs/signoff.csv`. The run with the release bars was not
-made on this layout, because sign-off will not write the record in the
-same run and the two runs one after the other did not fit before this
-commit.
+constrained, sdc, routing, DRC and goals, and clocks failed only on its
+stale pending row, which this commit removes. It wrote its figures to
+`runs/signoff.csv`. The run with the release bars on the same layout
+passed the same checks, clocks (27 of 27) and record (19 of 19), and
+failed antenna, slack and electrical.
 
 Our own scripts on this layout: every signal net routed and its failing
 case, scan shift and its cases, the controller pulses on the netlist and
@@ -72,10 +73,12 @@ four-state reset check, the root gate checks) and the floorplan check
 were not run again on this layout, since its RTL and placement are the
 fourth pass's, where they passed.
 
-A full pass of this commit's RTL was started with the tree stage's and the
-repair stage's changes (`runs/README.rst`). At its global route it had no
-overflow and +0.469 ns of setup after the tree. It had not finished when
-this commit was made, so none of its figures above.
+A full pass of the RTL with L1 to L8 (before I1 and the tree stage's slew
+change) was run through detailed routing (`runs/README.rst`, full-5): no
+global-route overflow, +0.469 ns of setup after the tree, and -0.564 ns at
+ss once routed and extracted, much as the fourth pass. It was stopped in
+the repair stage's first reroute, since later commits change its RTL and
+tree, and none of its figures are in the table above.
 
 ## What is closed and what is open
 
@@ -89,7 +92,7 @@ The outline is fixed at 6,649,447 um2 and given to the flow in microns.
 `make signoff` rebuilds the layout from a clean checkout, runs the whole
 sign-off, then its release bars, beside each of our own scripts, and
 writes the hand-off views, each read back once (`make handoff`). On the
-layout above, routing, DRC checks that ran, LVS, the rtl check and the
+layout above, routing, DRC, LVS, the rtl check and the
 clocks check pass.
 
 **RTL freeze** was declared at commit `7ad366c`. RTL changes after it, each
@@ -137,8 +140,8 @@ it (our own scripts under keys without a colon):
   (`runs/idle_power_fourth.rst`), which estimates 13.3 to 14.8% after
   layout. The decoder's 196 free-branch registers clocked on every edge are
   the next part.
-* The run with the release bars on the layout above, and the hand-off
-  views of that layout, were not made.
+* The hand-off views of the layout above were not written (release 1.0's
+  views are those of the fourth pass).
 * The cell count is 2.8 times the plan's estimate (`runs/first_synthesis.rst`).
 
 ## Using the repository
