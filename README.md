@@ -20,8 +20,8 @@ items below. That layout's RTL is the fourth pass's (`93485ab`). Its repair
 stage and the record run ran at commit `dd56872` of branch
 `fourth-pass-eco` (the fourth pass's RTL with the repair stage of
 `3669e00`), and the release run at `8f06b13` of that branch, which adds
-only this pending list and the record. The RTL of this commit is newer: the program
-path's review findings L1 to L8 and the idle-power bank gates (I1) changed
+only this pending list and the record. The RTL of this commit is newer:
+the program path's review findings L1 to L8 and the idle-power bank gates (I1) changed
 it afterwards, and no layout of it has been finished (a full pass was
 started, see the end of this section).
 
@@ -122,7 +122,12 @@ it (our own scripts under keys without a colon):
   not converge: rounds two and three each closed the endpoints in their
   own sessions (+0.072 and +0.154 ns) and their reroutes took them back
   below zero (-0.208 and -0.273 ns), with congested guides in the antenna
-  rounds (`runs/repair_rounds.rst`).
+  rounds (`runs/repair_rounds.rst`). The cone's long nets cross the most
+  crowded stretch of the logic band, and each reroute brings them back 1.4
+  to 3.4 times their pins' span (`runs/setup_convergence.rst`). Later
+  rounds now repair to 0.45 ns, which no layout has run yet. Free tracks
+  along the cone (a partial placement blockage there) would cure the
+  cause, and are not built.
 * **Slew at ss**: 741 pins. Most sit on clock nets, behind the trunk
   stages and load-enable gates that the tree stage now buffers (0.3 ns
   target, `runs/clock_tree_fourth.rst`, not yet in a layout). The worst is
