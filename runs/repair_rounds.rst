@@ -248,3 +248,30 @@ on its stale pending row alone. The run wrote its 17 figures to
    PASS  record       19 of 19 items passed
    SIGNOFF FAIL sapote_nfe (not signed off): 26 passed; failed: antenna, slack, electrical;
    not applicable: lock, frozen, rebuilt, levels, faults
+
+Trial: a fourth round at the wider margin
+-----------------------------------------
+
+After the record and release runs, one more round ran on round three's
+database with the scripts of this commit (setup margin 0.45 ns, the
+driver buffer after a split), as a trial outside ``make repair`` and with
+no sign-off run:
+
+.. code-block:: text
+
+   Nets over the slew limit after repair_design, with slack to spare: 54, 113 buffers added
+   Repair in func: 174 new or resized cells, 316 nets to reroute
+   func     slow      0.458     0.372        0     539       0       0    (session, before the reroute)
+   Nets to route: 352
+   [INFO ANT-0002] Found 20 net violations.
+   [INFO ANT-0002] Found 3 net violations.
+   Repair routing took 39.4 minutes
+   Figures of 5_7_repair                                                (own extraction)
+   func     slow      0.192     0.356        0     658       0       0
+   func     fast      4.028     0.067        0       3       0       0
+
+Setup at ss closed after the reroute (+0.192 ns, no failing endpoint), so
+the reroute again took about 0.27 ns, and the 0.45 ns margin covered it.
+Shift and capture were not reported, 3 antenna nets remain by OpenROAD's
+check, and the database was not finished or judged by sign-off. A full
+pass of the current flow runs the wider margin in rounds two and three.

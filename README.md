@@ -125,7 +125,9 @@ it (our own scripts under keys without a colon):
   rounds (`runs/repair_rounds.rst`). The cone's long nets cross the most
   crowded stretch of the logic band, and each reroute brings them back 1.4
   to 3.4 times their pins' span (`runs/setup_convergence.rst`). Later
-  rounds now repair to 0.45 ns, which no layout has run yet. Free tracks
+  rounds now repair to 0.45 ns. A fourth round at that margin on this
+  layout read +0.192 ns at ss after its reroute by its own extraction (a
+  trial, with no sign-off run and 3 antenna nets left). Free tracks
   along the cone (a partial placement blockage there) would cure the
   cause, and are not built.
 * **Slew at ss**: 741 pins. Most sit on clock nets, behind the trunk
