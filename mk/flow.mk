@@ -76,8 +76,13 @@ route: cts
 # The timer holds one mode's constraints at a time, so each mode is repaired in a session of its
 # own, func first, and one routing session then reroutes every net that they changed. Nets that a
 # session creates have no wires yet and are sized from estimates, which put clkbuf_1 cells on
-# 0.26 pF nets in the fourth full pass. Two more rounds therefore repair the rerouted database
-# again from its own extraction, and reroute what they changed.
+# 0.26 pF nets in the fourth full pass. Later rounds therefore repair the rerouted database
+# again from its own extraction, and reroute what they changed. Each round repairs setup to a
+# 0.45 ns margin, which a trial round on the fourth pass carried through its reroute, so the
+# flow runs two rounds; REPAIR_ROUNDS = 3 adds a third.
+REPAIR_ROUNDS ?= 2
+REPAIR_STEMS := $(wordlist 1,$(REPAIR_ROUNDS),5_4 5_5 5_6)
+REPAIR_LAST := $(lastword $(REPAIR_STEMS))
 REPAIR_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts
 REPAIR_MODES = func shift capture
 NFE_REPAIR_SPEF_SLOW ?= $(FLOW_RESULTS)/5_route_slow.spef
@@ -122,13 +127,12 @@ $(FLOW_REPORTS)/%_repair_figures.txt: $(FLOW_RESULTS)/%_repair_slow.spef
 	done
 	grep -h -A3 '^Figures of' $(addprefix $(FLOW_WORK)/logs/sky130hd/sapote_nfe/base/$*_report_,$(addsuffix .log,$(REPAIR_MODES))) > $@
 
-repair: route $(FLOW_REPORTS)/5_4_repair_figures.txt $(FLOW_REPORTS)/5_5_repair_figures.txt \
-	$(FLOW_REPORTS)/5_6_repair_figures.txt
+repair: route $(patsubst %,$(FLOW_REPORTS)/%_repair_figures.txt,$(REPAIR_STEMS))
 
 # The repaired database takes the place of the fill step's input
 # The finished layout must have a wire on every signal net with two or more pins.
 finish: repair
-	cp $(FLOW_RESULTS)/5_6_repair.odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/$(REPAIR_LAST)_repair.odb $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed
 	$(MAKE) --no-print-directory routed-check
 

@@ -77,7 +77,7 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__*dlc
   if {[string match "*_occ.*" [get_name $gate]]} continue
   incr copies [expr {[clone_gate $gate $gate_size $gate_reach] - 1}]
 }
-unset -nocomplain pin_locations
+unset -nocomplain ::pin_locations
 puts "Load-enable gates: $copies copies added"
 
 # Leaf drivers

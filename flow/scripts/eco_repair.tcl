@@ -70,10 +70,10 @@ if {$mode eq "func"} {
 
 # A net that a session changes is sized from its placement estimate, but its reroute through
 # the middle of the logic band came back 1.4 to 3.4 times its pins' span. Routed setup read
-# 0.28 and 0.43 ns below the session's figure after the second and third rounds, so later
-# rounds repair to 0.45 ns.
-set setup_margin [expr {$::env(NFE_REPAIR_ROUND) == 1 ? 0.05 : 0.45}]
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# 0.28 and 0.43 ns below the session's figure after the second and third rounds of the fourth
+# pass, and a round at 0.45 ns then ended +0.19 ns after its reroute, so every round repairs
+# to 0.45 ns.
+repair_timing -setup -setup_margin 0.45 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 
 # Legalise only new and resized cells

@@ -65,12 +65,14 @@ proc route_details {route_args} {
 }
 
 # Detailed routing, then antennas for up to two rounds
+# The margin is the global-route hook's. Without one, the fourth pass kept a net at a ratio of
+# 419 against 400 after both rounds.
 set route_args [list -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt -verbose 1]
 route_details $route_args
 
 set round 0
 while {[check_antennas] && $round < 2} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
   route_details $route_args
   incr round
 }
