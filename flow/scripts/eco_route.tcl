@@ -54,67 +54,23 @@ proc clear_congested_guides {} {
   return $count
 }
 
-# A pin without an access point
-# The first round of the fifth pass stopped 20 minutes into the antenna round's detailed route
-# with DRT-1231 on a clock gate's CLK pin that no session had touched, once diodes stood beside
-# it. The wire of that pin's net is destroyed and the route repeated, up to five times. The
-# error carries only its code, so the pin's name is read from the route's own output.
-proc release_pin_net {route_log} {
-  set name ""
-  set channel [open $route_log]
-  while {[gets $channel line] >= 0} {
-    regexp {Pin (\S+) does not have access point} $line -> name
-  }
-  close $channel
-  set split [string last / $name]
-  if {$split < 0} {
-    return 0
-  }
-  set inst [$::block findInst [string range $name 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} {
-    return 0
-  }
-  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    return 0
-  }
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "detailed_route stopped on $name without an access point; wire of [$net getName] destroyed"
-  return 1
-}
-
 proc route_details {route_args} {
-  set route_log $::env(REPORTS_DIR)/route_details.log
-  set attempts 0
-  while 1 {
-    utl::teeFileBegin $route_log
-    set failed [catch {detailed_route {*}$route_args} message]
-    utl::teeFileEnd
-    if {!$failed} break
-    incr attempts
-    if {$attempts > 5} {
+  if {[catch {detailed_route {*}$route_args} message]} {
+    if {![string match "*DRT-0352*" $message] && ![string match "*guides are congested*" $message]} {
       error $message
     }
-    if {[string match "*DRT-0352*" $message] || [string match "*guides are congested*" $message]} {
-      puts "detailed_route stopped on congested guides; [clear_congested_guides] guides written again unmarked"
-    } elseif {![string match "*DRT-1231*" $message] || ![release_pin_net $route_log]} {
-      error $message
-    }
+    puts "detailed_route stopped on congested guides; [clear_congested_guides] guides written again unmarked"
+    detailed_route {*}$route_args
   }
 }
 
 # Detailed routing, then antennas for up to two rounds
-# The margin is the global-route hook's. Without one, the fourth pass kept a net at a ratio of
-# 419 against 400 after both rounds.
 set route_args [list -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt -verbose 1]
 route_details $route_args
 
 set round 0
 while {[check_antennas] && $round < 2} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
   route_details $route_args
   incr round
 }
