@@ -78,9 +78,10 @@ route: cts
 # session creates have no wires yet and are sized from estimates, which put clkbuf_1 cells on
 # 0.26 pF nets in the fourth full pass. Later rounds therefore repair the rerouted database
 # again from its own extraction, and reroute what they changed. Each round repairs setup to a
-# 0.45 ns margin, which a trial round on the fourth pass carried through its reroute, so the
-# flow runs two rounds; REPAIR_ROUNDS = 3 adds a third.
-REPAIR_ROUNDS ?= 2
+# 0.45 ns margin, which a trial round on the fourth pass carried through its reroute. The fifth
+# pass was finished after one round; REPAIR_ROUNDS = 2 or 3 adds rounds.
+REPAIR_ROUNDS ?= 1
+REPAIR_ANTENNA_ROUNDS ?= 0
 REPAIR_STEMS := $(wordlist 1,$(REPAIR_ROUNDS),5_4 5_5 5_6)
 REPAIR_LAST := $(lastword $(REPAIR_STEMS))
 REPAIR_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts
@@ -98,7 +99,7 @@ define repair_round
 			$(REPAIR_RUN)/eco_repair.tcl RUN_LOG_NAME_STEM=$(2)_$$mode || exit 1; \
 		input=$(2)_$$mode.odb; \
 	done
-	NFE_ROUTE_INPUT=$(2)_capture.odb NFE_ROUTE_OUTPUT=$(2).odb \
+	NFE_ROUTE_INPUT=$(2)_capture.odb NFE_ROUTE_OUTPUT=$(2).odb NFE_ANTENNA_ROUNDS=$(REPAIR_ANTENNA_ROUNDS) \
 		$(REPAIR_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_route
 endef
 

@@ -39,3 +39,76 @@ with the same stale cache, and the trials of the tree stage (``make
 cts-trial``) run at top level, where the cache was cleared, so trials and
 the flow have differed since the gate copies came in.
 
+From the tree to detailed routing
+---------------------------------
+
+.. code-block:: text
+
+   after the tree (placement parasitics)   worst slack max 0.068   worst slack min 0.150
+   global route                            Total 2718238  941460  34.63%   0 / 0 / 0 overflow
+   detailed route                          Number of violations = 0, 28 antenna nets after its antenna round
+
+The tree stage took 10 minutes, global routing 11 and detailed routing
+with its antenna round 52. The tree's figures at ss with placement
+parasitics, read on the stage's database with the trial's report
+(``cts_trial.tcl`` on ``4_cts.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - core_clk
+     - nand_clk
+   * - latest sink
+     - 4.748 ns
+     - 4.862 ns
+   * - clock nets over 0.3 / 0.4 ns
+     - 12 / 0
+     - 5 / 0
+   * - port registers from the mean
+     - -0.256 to +0.478 ns
+     - -0.275 to -0.103 ns
+
+The latest ``nand_clk`` path runs through four ``clkbuf_16`` stages of 8
+to 21 um behind the bank gate that I1 added. The slew step had halved
+that gate's 70 log-row gate copies one level a round. A trial of a
+one-level split on the same placement (branch ``tree-chains``,
+``clock_tree_chains.rst`` there) reached 4.351 and 4.306 ns with every
+clock net under 0.3 ns; it is not in this pass.
+
+Repair stage, first round
+-------------------------
+
+The routed database, extracted, before repair and after the three mode
+sessions (the sessions' own figures, before their reroute):
+
+.. code-block:: text
+
+   mode     corner  setup_ns   hold_ns setup_ep    slew     cap
+   func     slow     -0.004     0.409        1    2942       9     before
+   func     slow      0.490     0.306        0      24       0     after func
+   shift    slow      5.139    -0.304        0     276       6     before shift
+   shift    slow      5.037     0.320        0     235       6     after shift
+   capture  slow      0.451     0.280        0     233       6     after capture
+   func     fast      4.403     0.062        0       7       0     after func
+
+The functional session added or resized 1,834 cells and left 4,713 nets to
+reroute. Routed setup came out 0.56 ns better than the fourth pass's
+(-0.566 ns on 12 endpoints), which we put down to the wider spread of the
+stale-cache tree there, though we did not trace it path by path.
+
+The routing session's first attempt used ``repair_antennas`` with a 30%
+ratio margin. Its first detailed route converged to 0 violations, the
+antenna check then found 146 nets, and the detailed route after their
+repair stopped 20 minutes in:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_core_bank/g_rate\[9\].u_rate.u_gate.u_cell/CLK does not have access point
+
+A retry in the same session, with that pin's net's wire destroyed, ran 64
+iterations at 5,325 violations (4,180 shorts and 1,141 spacing, spread
+over many nets) without progress, and was stopped. Both changes were
+taken back, and the routing session that routed the fourth pass's three
+rounds routed this round again from the same mode sessions' database.
+
