@@ -134,6 +134,8 @@ repair: route $(patsubst %,$(FLOW_REPORTS)/%_repair_figures.txt,$(REPAIR_STEMS))
 # The finished layout must have a wire on every signal net with two or more pins.
 finish: repair
 	cp $(FLOW_RESULTS)/$(REPAIR_LAST)_repair.odb $(FLOW_RESULTS)/6_1_fill.odb
+	NFE_NAMES_ODB=$(FLOW_RESULTS)/6_1_fill.odb openroad -exit -no_init -threads $(FLOW_CORES) \
+		$(CURDIR)/flow/scripts/unique_names.tcl
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed
 	$(MAKE) --no-print-directory routed-check
 
