@@ -112,3 +112,41 @@ over many nets) without progress, and was stopped. Both changes were
 taken back, and the routing session that routed the fourth pass's three
 rounds routed this round again from the same mode sessions' database.
 
+The third attempt, from ``6df54e6``, ran no antenna round in the reroute
+(``REPAIR_ANTENNA_ROUNDS = 0``). It routed in 19.7 minutes with no
+violation and every signal net wired, and left the 146 antenna nets that
+the check had found. The round's figures from its own extraction after
+the reroute (``5_4_repair_figures.txt``):
+
+.. code-block:: text
+
+   mode     corner  setup_ns   hold_ns setup_ep    slew     cap
+   func     slow      0.348     0.324        0     223       1
+   func     fast      4.398     0.057        0       3       0
+   shift    slow      5.029     0.324        0     223       1
+   shift    fast      9.407     0.061        0       3       0
+   capture  slow      0.348     0.281        0     223       1
+   capture  fast      4.398     0.057        0       3       0
+
+The reroute took 0.14 ns of the session's +0.49 ns, so setup at ss now
+closes after one round, and the flow's default became one round (a second
+round was not run on this layout). The fourth pass needed three rounds and
+still missed by 0.288 ns.
+
+Final stage
+-----------
+
+The first sign-off attempt stopped in equiv, and scan shift failed, both
+on Yosys reading the final netlist:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\u_core.u_host_engine/core_clk_port_delay74490' because a signal
+   with the same name was already created
+
+``insert_buffer`` numbers the cells and nets of one name from one counter,
+and 38 of the port-register step's delay nets had taken the names of other
+delay cells. The final stage now renames such nets (``unique_names.tcl``,
+``b467b3b``) before fill, the final report and the GDS, and ``make
+signoff`` was run again from the final stage on.
+
