@@ -232,3 +232,16 @@ without the SRAMs (2,276,308 um2 for eight).
      - 0 after detailed routing, 28 antenna nets after its antenna round
      - n/a
      - this table only
+   * - fifth-pass
+     - ``db074a7`` (RTL with L1 to L8 and I1; tree stage of ``6ee0261``,
+       repair stage and final stage of ``b467b3b``)
+     - ``make finish`` at twelve threads, one repair round, GDS, then
+       ``make signoff`` from its final stage (record run)
+     - +0.214 (worst mode and corner, sign-off); +0.348 (func and capture,
+       ss, the repair stage's report)
+     - 0
+     - +0.057 (sign-off, every mode and corner met)
+     - 0
+     - 0 routing violations, every net routed; 146 antenna nets
+     - n/a
+     - ``fifth_full_pass.rst``

@@ -150,3 +150,68 @@ delay cells. The final stage now renames such nets (``unique_names.tcl``,
 ``b467b3b``) before fill, the final report and the GDS, and ``make
 signoff`` was run again from the final stage on.
 
+Sign-off
+--------
+
+``make signoff`` ran again in the clone at ``b467b3b`` from the final stage
+on. Its whole ``signoff run --record`` took 67 minutes at six jobs:
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  rtl          7 of 7 items passed
+   OPEN  antenna      0 of 1 items passed   146 nets break an antenna rule
+   OPEN  electrical   13 of 28 items passed  slew/func/ss_100C_1v60: 223 pins over; worst
+                      port_test_mode_buffer_net78604_split079570/A 1.259 ns (at most 0.5)
+   FAIL  clocks       24 of 27 items passed  slew/func/tt_025C_1v80: 163.23 ps (at most 150),
+                      u_core.u_host_engine/rbuf_head[65]$_DFF_P_/CLK; 22 of 19023 pins over
+   SIGNOFF FAIL sapote_nfe (not signed off): 25 passed; failed: clocks; open: antenna, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off unless named)
+     - fourth pass, three repair rounds
+     - fifth pass, one repair round
+   * - setup at the worst mode and corner
+     - -0.288 ns, 5 endpoints
+     - +0.214 ns
+   * - hold
+     - +0.062 ns
+     - +0.057 ns
+   * - slew misses at ss / tt / ff
+     - 741 / 48 / 7
+     - 223 / 16 / 3
+   * - capacitance misses at ss
+     - 0
+     - 1 (window 0's SRAM dout1[13], 29.8 fF)
+   * - antenna nets
+     - 1
+     - 146
+   * - clock-pin slew at tt over 150 ps
+     - 0 pins
+     - 22 pins, worst 163 ps
+   * - clock-tree slew at ss (``make clock-figures``)
+     - 1.097 ns
+     - 0.426 ns
+   * - insertion and skew at ss, core_clk (``make clock-figures``)
+     - 4.633 / 1.945 ns
+     - 4.989 / 1.899 ns
+   * - insertion and skew at ss, nand_clk (``make clock-figures``)
+     - 3.572 / 1.015 ns
+     - 4.992 / 2.219 ns
+   * - power (sign-off, workload)
+     - 122.0 mW
+     - 121.5 mW
+
+Our own scripts in the same ``make signoff``: routed check, scan shift,
+the four-state reset check, pulses in RTL and on the netlist, the root
+gate checks, the floorplan check, the hand-off views and every failing
+case pass; clock figures fail on insertion and skew. Idle power reads 14.6% (6.978 mW idle against 47.900 mW, tt, with the SPEF; limit 14%), against 17.6% on the fourth pass.
+
+The run with the release bars started after the record run and was
+stopped unfinished, so this layout has no release verdict.
+

@@ -11,21 +11,20 @@ is one flat level, `sapote_nfe`, in sky130hd at 80 MHz (ss, 1.60 V, 100 C),
 built with OpenROAD-flow-scripts and our own Tcl hooks.
 
 Release 1.0 is commit `513c74b` (`doc/release.rst`). The design is **not
-signed off**. The figures below come from the fourth full pass's layout
-after two more rounds of the repair stage (`runs/repair_rounds.rst`),
-judged by a whole `signoff run --record` and then `signoff run --release`
-on that layout. The run with the release bars ended in SIGNOFF FAIL: 26
-checks passed, and antenna, slack and electrical failed, which are the open
-items below. That layout's RTL is the fourth pass's (`93485ab`). Its repair
-stage and the record run ran at commit `dd56872` of branch
-`fourth-pass-eco` (the fourth pass's RTL with the repair stage of
-`3669e00`), and the release run at `8f06b13` of that branch, which adds
-only this pending list and the record. The RTL of this commit is newer:
-the program path's review findings L1 to L8 and the idle-power bank gates (I1) changed
-it afterwards, and no layout of it has been finished (a full pass was
-started, see the end of this section).
+signed off**. The figures below come from the fifth full pass
+(`runs/fifth_full_pass.rst`), the first layout of this RTL (the program
+path's review fixes L1 to L8 and the idle-power bank gates I1, last RTL
+commit `db074a7`), judged by a whole `signoff run --record` inside `make
+signoff` at commit `b467b3b`. Its flow equals that commit's: a clean
+`make signoff` of `b467b3b` at `FLOW_CORES=12` runs the same stages. Later
+commits change only documents and the pending list.
+The run ended in SIGNOFF FAIL: 25 checks passed, clocks failed (clock-pin
+slew at tt on 22 pins), and antenna and electrical stayed open with rows
+in the pending list. Setup and hold now pass in every mode and corner. The
+run with the release bars was started after it and stopped unfinished
+for lack of time, so no release verdict exists for this layout.
 
-![Final layout of sapote_nfe, fourth full pass after the repair rounds](doc/images/layout.png)
+![Final layout of sapote_nfe, fifth full pass](doc/images/layout.png)
 
 The picture is that final layout: eight SRAMs in two rows along the south
 and north edges with their read ports facing the logic band between them,
@@ -40,45 +39,36 @@ otherwise. Our own scripts ran on the same final database.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup and hold, func, shift and capture at ss, tt and ff | no negative slack | setup -0.288 ns at ss in func and capture on 5 endpoints (window 6's clock gate enable, 0.688 ns in all); every other mode, corner and hold check passes (58 of 60 items) | sign-off slack (FAIL) |
+| setup and hold, func, shift and capture at ss, tt and ff | no negative slack | setup +0.214 ns and hold +0.057 ns at the worst mode and corner; every one of the 60 items passes | sign-off slack (PASS) |
 | status byte after the last command or address cycle | at most 5 nand_clk cycles | 4 | sign-off bench (PASS, 18 of 18) |
 | data-out across two-plane cache reads | at least 1000 words per 1000 nand_clk cycles | 1000 | sign-off bench |
-| clock insertion, core_clk and nand_clk, port to flop | at most 3.5 ns | 4.63 and 3.57 ns at ss, 1.71 and 1.32 ns at ff | `make clock-figures` (FAIL) |
-| clock skew, core_clk and nand_clk, port to flop | at most 0.6 ns | 1.95 and 1.02 ns at ss, 0.69 and 0.36 ns at ff | `make clock-figures` (FAIL) |
-| clock-tree slew | at most 0.5 ns | 1.10 ns at ss, at an antenna diode on a load-enable gate's output | `make clock-figures` (FAIL) |
-| clocks: a built tree, clock-pin slew at tt, port registers near the mean | sign-off's bars | every item passes (27 of 27 in the release run) | sign-off clocks (PASS) |
-| idle standard-cell power against full load | at most 14% | 17.6% (8.468 mW idle against 48.200 mW, tt, with the SPEF); two thirds of the idle figure is the free branches' clock trees | `make idle-power` (FAIL) |
-| slew and capacitance | Liberty's and the SDC's | 741 pins over the slew limit at ss, 48 at tt, 7 at ff; no capacitance miss | sign-off electrical (FAIL) |
-| clock controller pulses per capture request, none in shift | exactly 2, 0 | 2 and 0 on the final netlist (RTL: fourth pass) | `make occ-netlist` (PASS) |
-| scan shift through eight chains | every chain | SCAN PASS on the final netlist, 2,905 shift cycles | `make scan-shift` (PASS) |
-| outline | die at most 6,650,000 um2 | 3153.115 x 2108.85 um, 6,649,447 um2; starting utilization 47.14% | `make floorplan-check` (PASS, fourth pass) |
-| cells | ceiling 108,000, buffers and ties aside | 106,072 in synthesis with them (this commit's RTL: 105,618) | sign-off size (PASS) |
-| routing | every net routed, no violation | every signal net has wires (142,034 nets), no routing violation | sign-off routing (PASS), `make routed-check` |
-| antennas | no violation | 1 net (a window 4 SRAM write-pin buffer's input on met1) | sign-off antenna (FAIL) |
+| clock insertion, core_clk and nand_clk, port to flop | at most 3.5 ns | 4.99 and 4.99 ns at ss, 1.91 and 1.88 ns at ff | `make clock-figures` (FAIL) |
+| clock skew, core_clk and nand_clk, port to flop | at most 0.6 ns | 1.90 and 2.22 ns at ss, 0.77 and 0.85 ns at ff | `make clock-figures` (FAIL) |
+| clock-tree slew | at most 0.5 ns | 0.426 ns at ss (fourth pass 1.097 ns) | `make clock-figures` (PASS on this item) |
+| clocks: a built tree, clock-pin slew at tt, port registers near the mean | sign-off's bars | 24 of 27 items pass; clock-pin slew at tt is 163 ps on 22 of 19,023 pins (limit 150 ps); port registers near the mean pass | sign-off clocks (FAIL) |
+| idle standard-cell power against full load | at most 14% | 14.6% (6.978 mW idle against 47.900 mW, tt, with the SPEF); 69% of the idle figure is the roots and free branches of the clock trees, 22% the 454 free-branch registers clocked on every edge | `make idle-power` (FAIL) |
+| slew and capacitance | Liberty's and the SDC's | 223 pins over the slew limit at ss, 16 at tt, 3 at ff, worst 1.259 ns at the split buffers of the test_mode port buffer's net; 1 capacitance miss (window 0's SRAM dout1[13], 29.8 fF against 27.56 fF) | sign-off electrical (FAIL) |
+| clock controller pulses per capture request, none in shift | exactly 2, 0 | 2 and 0 on the final netlist | `make occ-netlist` (PASS) |
+| scan shift through eight chains | every chain | SCAN PASS on the final netlist | `make scan-shift` (PASS) |
+| outline | die at most 6,650,000 um2 | 3153.115 x 2108.85 um, 6,649,447 um2 | `make floorplan-check` (PASS) |
+| cells | ceiling 108,000, buffers and ties aside | 105,610 in synthesis | sign-off size (PASS) |
+| routing | every net routed, no violation | every signal net has wires, no routing violation; DRC and LVS pass | sign-off routing (PASS), `make routed-check` (PASS) |
+| antennas | no violation | 146 nets, left by the repair stage's reroute, which runs no antenna round (see below) | sign-off antenna (FAIL) |
 
-The record run passed design, size, structure, equiv, placement, coverage,
-bench (18 of 18), crossings, gatesim (24 of 24), power, LVS, grid, macros,
-parasitics, corners, IR drop, mutants, rtl (7 of 7), exceptions,
-constrained, sdc, routing, DRC and goals, and clocks failed only on its
-stale pending row, which this commit removes. It wrote its figures to
-`runs/signoff.csv`. The run with the release bars on the same layout
-passed the same checks, clocks (27 of 27) and record (19 of 19), and
-failed antenna, slack and electrical.
+The record run passed design, size, structure, equiv, bench (18 of 18),
+coverage, crossings, power (121.5 mW), LVS, gatesim (24 of 24), grid,
+macros, placement, IR drop, parasitics, slack (60 of 60), corners, DRC,
+exceptions, constrained, sdc, mutants, routing, rtl (7 of 7) and goals,
+and wrote its figures to `runs/signoff.csv`. It failed clocks, and left
+antenna (146 nets) and electrical open.
 
-Our own scripts on this layout: every signal net routed and its failing
-case, scan shift and its cases, the controller pulses on the netlist and
-its case, and the clock figures' case pass. Clock figures and idle power
-fail with the figures above. The RTL-only checks (pulses in RTL, the
-four-state reset check, the root gate checks) and the floorplan check
-were not run again on this layout, since its RTL and placement are the
-fourth pass's, where they passed.
-
-A full pass of the RTL with L1 to L8 (before I1 and the tree stage's slew
-change) was run through detailed routing (`runs/README.rst`, full-5): no
-global-route overflow, +0.469 ns of setup after the tree, and -0.564 ns at
-ss once routed and extracted, much as the fourth pass. It was stopped in
-the repair stage's first reroute, since later commits change its RTL and
-tree, and none of its figures are in the table above.
+Our own scripts on this layout (`make signoff`'s log): every signal net
+routed and its failing case, scan shift and its cases, the four-state
+reset check, the controller pulses in RTL and on the netlist, the root
+gate checks, the floorplan check, the hand-off views and the failing case
+of each script that has one pass. Clock figures fail on insertion and
+skew and idle power on its figure, both above, so `make signoff` ended
+`SIGNOFF-ALL FAIL: clock_figures idle_power signoff`.
 
 ## What is closed and what is open
 
@@ -87,13 +77,13 @@ specification, interface and review documents, the reference and Murphi
 models, the self-checking bench, coverage and mutants in CI, constraints
 for the three modes, eight scan chains stitched by domain and location,
 the clock controllers, and a flow that runs from RTL through a repair
-stage of three rounds in every mode to a GDS in which every net is routed.
-The outline is fixed at 6,649,447 um2 and given to the flow in microns.
-`make signoff` rebuilds the layout from a clean checkout, runs the whole
-sign-off, then its release bars, beside each of our own scripts, and
-writes the hand-off views, each read back once (`make handoff`). On the
-layout above, routing, DRC, LVS, the rtl check and the
-clocks check pass.
+stage in every mode to a GDS in which every net is routed. The outline is
+fixed at 6,649,447 um2 and given to the flow in microns. `make signoff`
+rebuilds the layout from a clean checkout, runs the whole sign-off, then
+its release bars, beside each of our own scripts, and writes the hand-off
+views, each read back once (`make handoff`). On the layout above, setup and hold close in every
+mode and corner after one repair round, and routing, DRC, LVS and the rtl
+check pass.
 
 **RTL freeze** was declared at commit `7ad366c`. RTL changes after it, each
 with its reason in the commit message: `0b87560` (idle power report and
@@ -108,47 +98,40 @@ each of L1 to L7. The cases of L1 to L4 and L6 fail on the release's RTL
 and pass now, and L5 (a third segment under a 10 us `WREADY` hold) and L7
 (the gap before an `85h` with no data-in) are limits stated in the
 interface document. On this RTL the bench passes (18 of 18, throughput
-1000, status latency 4), coverage reads 98.6% of lines and 97.9% of
-branches, and the mutants pass their bars. The rtl check's failure on the
-fourth pass came from the machine running out of memory while two sign-off
-runs shared it (`runs/rtl_check.rst`); on the layout above it passes.
+1000, status latency 4), and so do coverage and the mutants' bars in
+sign-off.
 
 Open, each with its figure in `signoff/pending` where sign-off measured
 it (our own scripts under keys without a colon):
 
-* **Setup at ss**: -0.288 ns in func and capture on 5 endpoints. The
-  worst path ends at window 6's clock gate, whose clock comes off the
-  trunk 2 ns before the leaf that launches the path. The repair rounds do
-  not converge: rounds two and three each closed the endpoints in their
-  own sessions (+0.072 and +0.154 ns) and their reroutes took them back
-  below zero (-0.208 and -0.273 ns), with congested guides in the antenna
-  rounds (`runs/repair_rounds.rst`). The cone's long nets cross the most
-  crowded stretch of the logic band, and each reroute brings them back 1.4
-  to 3.4 times their pins' span (`runs/setup_convergence.rst`). Later
-  rounds now repair to 0.45 ns. A fourth round at that margin on this
-  layout read +0.192 ns at ss after its reroute by its own extraction (a
-  trial, with no sign-off run and 3 antenna nets left). Free tracks
-  along the cone (a partial placement blockage there) would cure the
-  cause, and are not built.
-* **Slew at ss**: 741 pins. Most sit on clock nets, behind the trunk
-  stages and load-enable gates that the tree stage now buffers (0.3 ns
-  target, `runs/clock_tree_fourth.rst`, not yet in a layout). The worst is
-  a decoder net that tie cells hold constant (2.79 ns), which the split
-  buffers of the third round did not reach because its driver still drove
-  them all. The repair stage now also puts a buffer at such a driver
-  (0.235 ns on that net in a session on this database), not yet in a
-  layout.
-* Clock trees: core_clk 4.63 ns of insertion and 1.95 ns of skew at ss,
-  nand_clk 3.57 and 1.02 ns, against 3.5 and 0.6 ns, and 1.10 ns of slew.
-  The tree stage's slew fix costs about 0.3 ns of insertion by its trial.
-* Antennas: 1 net.
-* Idle power: 17.6% against 14%. The bank gates and FIFO rows of I1 take
-  the synthesised netlist's figure from 13.2% to 11.2%
-  (`runs/idle_power_fourth.rst`), which estimates 13.3 to 14.8% after
-  layout. The decoder's 196 free-branch registers clocked on every edge are
-  the next part.
-* The hand-off views of the layout above were not written (release 1.0's
-  views are those of the fourth pass).
+* **Antennas**: 146 nets. The repair stage's reroute found them after its
+  first detailed route, and the detailed route after their repair stopped
+  twice with DRT-1231 on a clock gate's CLK pin beside the new diodes
+  (`runs/fifth_full_pass.rst`). A retry in the same session did not
+  converge, so the reroute now runs no antenna round. Placing the diodes
+  clear of other cells' pins before the reroute is the likely cure, not
+  tried.
+* **Slew at ss**: 223 pins, down from 741 on the fourth pass. The worst
+  sit at the split buffers of the test_mode port buffer's net (1.259 ns),
+  which the repair stage's constant-net split did not bring under the
+  limit. One SRAM read-data pin carries 29.8 fF against 27.56 fF.
+* **Clock-pin slew at tt**: 163 ps against 150 ps on 22 pins (sign-off
+  clocks).
+* **Clock trees**: core_clk 4.99 ns of insertion and 1.90 ns of skew at
+  ss, nand_clk 4.99 and 2.22 ns, against 3.5 and 0.6 ns. The tree's slew
+  is now under its limit (0.426 ns), at the cost of stage chains that the
+  slew step builds one level a round, four of them behind the I1 bank
+  gate. A one-level split (branch `tree-chains`, trial only) took the
+  trial's latest sinks from 4.75 and 4.86 ns to 4.35 and 4.31 ns, with
+  every clock net under 0.3 ns. Tree stages before this pass were built
+  from stale pin locations (a cache that the hook did not clear), which
+  trials, run at top level, did not show.
+* **Idle power**: 14.6% against 14%, down from 17.6% with the bank gates
+  and FIFO rows of I1. The clock trees' roots and free branches take 4.82
+  mW of the 6.98 mW, and the 454 free-branch registers clocked on every
+  edge 1.52 mW; the decoder's free-branch registers are the next part.
+* The hand-off views: `make handoff` and its case pass on this layout,
+  but `doc/integration.rst` still gives the fourth pass's layout figures.
 * The cell count is 2.8 times the plan's estimate (`runs/first_synthesis.rst`).
 
 ## Using the repository
@@ -158,7 +141,7 @@ it (our own scripts under keys without a colon):
 | `make test` | the CI checks: sign-off's lock, design, bench, coverage and mutants checks, the model self-test, the clock controller pulse check, the four-state reset check and the root clock gate checks with their failing cases, the flow through placement, every mode's constraints on the placed design, the floorplan target check and its failing case, and sign-off's early run |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make finish` | the rest of the flow: clock trees, routing, the repair stage, the final database, netlist, SPEF and GDS |
-| `make repair` | the repair stage on the routed database: three rounds, each with design rules, setup and hold in func, shift and capture in turn and a reroute of the changed nets with antenna repair, and every mode's figures at ss and ff after each round |
+| `make repair` | the repair stage on the routed database: one round by default (`REPAIR_ROUNDS` up to 3), each with design rules, setup and hold in func, shift and capture in turn and a reroute of the changed nets (antenna rounds in the reroute only with `REPAIR_ANTENNA_ROUNDS`), and every mode's figures at ss and ff after each round |
 | `make signoff` | the GDS from a clean build, then `signoff run --record` and after it `signoff run --release`, beside every own check below and the hand-off views (hours; logs in `build/signoff_all`) |
 | `make scan-shift`, `make scan-shift-case` | a pattern through all eight scan chains of the final netlist in Icarus, and two damaged netlists that must fail |
 | `make occ-netlist`, `make occ-netlist-case` | the clock controllers' pulse count on the final netlist, and a damaged netlist that must fail |
