@@ -77,11 +77,13 @@ route: cts
 # own, func first, and one routing session then reroutes every net that they changed. Nets that a
 # session creates have no wires yet and are sized from estimates, which put clkbuf_1 cells on
 # 0.26 pF nets in the fourth full pass. Later rounds therefore repair the rerouted database
-# again from its own extraction, and reroute what they changed. Each round repairs setup to a
-# 0.45 ns margin, which a trial round on the fourth pass carried through its reroute. The fifth
-# pass was finished after one round; REPAIR_ROUNDS = 2 or 3 adds rounds.
-REPAIR_ROUNDS ?= 1
-REPAIR_ANTENNA_ROUNDS ?= 0
+# again from its own extraction, and reroute what they changed. The first round repairs setup to
+# a 0.45 ns margin, which a trial round on the fourth pass carried through its reroute. The
+# second round mends what the first round's reroute left over the design rules (routed slew,
+# clock-pin slew, SRAM read-data load) and its reroute repairs antennas; REPAIR_ROUNDS = 3 adds
+# a round.
+REPAIR_ROUNDS ?= 2
+REPAIR_ANTENNA_ROUNDS ?= 2
 REPAIR_STEMS := $(wordlist 1,$(REPAIR_ROUNDS),5_4 5_5 5_6)
 REPAIR_LAST := $(lastword $(REPAIR_STEMS))
 REPAIR_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts
@@ -90,16 +92,22 @@ NFE_REPAIR_SPEF_SLOW ?= $(FLOW_RESULTS)/5_route_slow.spef
 NFE_REPAIR_SPEF_FAST ?= $(FLOW_RESULTS)/5_route_fast.spef
 
 # One round: input database, output stem, round number, slow and fast parasitics
+# The first round repairs setup to 0.45 ns, later rounds to REPAIR_LATER_MARGIN; only the last
+# round's reroute repairs antennas.
+REPAIR_LATER_MARGIN ?= 0.25
+repair_margin = $(if $(filter 1,$(1)),0.45,$(REPAIR_LATER_MARGIN))
+antenna_rounds = $(if $(filter $(REPAIR_LAST)_repair,$(1)),$(REPAIR_ANTENNA_ROUNDS),0)
 define repair_round
 	rm -f $(FLOW_RESULTS)/$(2)_changed.txt
 	input=$(1); for mode in $(REPAIR_MODES); do \
-		NFE_REPAIR_ROUND=$(3) NFE_REPAIR_CHANGED=$(2)_changed.txt NFE_REPAIR_MODE=$$mode \
+		NFE_REPAIR_ROUND=$(3) NFE_SETUP_MARGIN=$(call repair_margin,$(3)) \
+		NFE_REPAIR_CHANGED=$(2)_changed.txt NFE_REPAIR_MODE=$$mode \
 		NFE_REPAIR_SPEF_SLOW=$(4) NFE_REPAIR_SPEF_FAST=$(5) \
 		NFE_REPAIR_INPUT=$$input NFE_REPAIR_OUTPUT=$(2)_$$mode.odb \
 			$(REPAIR_RUN)/eco_repair.tcl RUN_LOG_NAME_STEM=$(2)_$$mode || exit 1; \
 		input=$(2)_$$mode.odb; \
 	done
-	NFE_ROUTE_INPUT=$(2)_capture.odb NFE_ROUTE_OUTPUT=$(2).odb NFE_ANTENNA_ROUNDS=$(REPAIR_ANTENNA_ROUNDS) \
+	NFE_ROUTE_INPUT=$(2)_capture.odb NFE_ROUTE_OUTPUT=$(2).odb NFE_ANTENNA_ROUNDS=$(call antenna_rounds,$(2)) \
 		$(REPAIR_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_route
 endef
 

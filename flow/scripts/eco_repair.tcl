@@ -56,6 +56,15 @@ if {$mode eq "func"} {
     buffer_sram_outputs sky130_fd_sc_hd__buf_4
     buffer_sram_inputs sky130_fd_sc_hd__buf_4 [sram_inputs_over_antenna_ratio]
   }
+  # Later rounds start from the extraction of a rerouted database and mend what its wires
+  # show: SRAM read-data pins over their load limit, clock pins over the slew that sign-off's
+  # typical-corner limit allows (0.225 ns here is about 140 ps there), and routed nets over
+  # the slew limit.
+  if {$::env(NFE_REPAIR_ROUND) >= 2} {
+    buffer_sram_outputs sky130_fd_sc_hd__buf_4
+    repair_clock_pin_slew 0.225 sky130_fd_sc_hd__clkbuf_8
+    repair_routed_slew sky130_fd_sc_hd__buf_8 250 1.0
+  }
   buffer_port_registers sky130_fd_sc_hd__clkbuf_4
   foreach clock {core_clk nand_clk apb_clk} {
     delay_early_port_registers $clock 0.35 sky130_fd_sc_hd__clkbuf_2
@@ -71,9 +80,11 @@ if {$mode eq "func"} {
 # A net that a session changes is sized from its placement estimate, but its reroute through
 # the middle of the logic band came back 1.4 to 3.4 times its pins' span. Routed setup read
 # 0.28 and 0.43 ns below the session's figure after the second and third rounds of the fourth
-# pass, and a round at 0.45 ns then ended +0.19 ns after its reroute, so every round repairs
-# to 0.45 ns.
-repair_timing -setup -setup_margin 0.45 -skip_last_gasp
+# pass, and a round at 0.45 ns then ended +0.19 ns after its reroute, so the first round
+# repairs to 0.45 ns. Later rounds start from a database that meets setup by more than their
+# margin (NFE_SETUP_MARGIN), so that they only mend what their own design-rule repairs cost
+# and reroute few nets.
+repair_timing -setup -setup_margin $::env(NFE_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 
 # Legalise only new and resized cells

@@ -54,27 +54,98 @@ proc clear_congested_guides {} {
   return $count
 }
 
+# A pin without access point
+# In the fifth full pass the detailed route after the first antenna round stopped twice with
+# DRT-1231 on the CLK pin of the clock gate u_core_bank/g_rate[9].u_rate.u_gate.u_cell, and
+# destroying that net's wire did not help. A trial on the rerouted database stopped on the same
+# pin in the second optimisation iteration, though no diode had come within 15 um of the gate and
+# its clock net had none: the pin is one of the four that pin access finds no point for (its
+# report's stdCellPinNoAp), and the router failed once a worker ripped up the net beside it.
+# Such a cell is moved by one site to where its row has room, which gives its pins other
+# offsets to the tracks, the wires of its nets are destroyed, and the route is run again.
+proc move_cell_one_site {pin_name} {
+  regsub {/[^/]+$} $pin_name {} inst_name
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "DRT-1231 on $pin_name, whose cell is not in the database"
+  }
+  set box [$inst getBBox]
+  set site [[[lindex [$::block getRows] 0] getSite] getWidth]
+  set left [expr {[$box xMin] - $site}]
+  set right [expr {[$box xMax] + $site}]
+  set left_free 1
+  set right_free 1
+  foreach other [$::block getInsts] {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+    if {[$other_box xMax] > $left && [$other_box xMin] < [$box xMin]} {
+      set left_free 0
+    }
+    if {[$other_box xMin] < $right && [$other_box xMax] > [$box xMax]} {
+      set right_free 0
+    }
+  }
+  lassign [$inst getLocation] x y
+  if {$left_free} {
+    $inst setLocation [expr {$x - $site}] $y
+  } elseif {$right_free} {
+    $inst setLocation [expr {$x + $site}] $y
+  } else {
+    error "DRT-1231 on $pin_name, and its row has no free site beside the cell"
+  }
+  set destroyed 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return "[$inst getName] moved [expr {$left_free ? "left" : "right"}] by one site, $destroyed wires destroyed"
+}
+
 proc route_details {route_args} {
-  if {[catch {detailed_route {*}$route_args} message]} {
-    if {![string match "*DRT-0352*" $message] && ![string match "*guides are congested*" $message]} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {[string match "*DRT-0352*" $message] || [string match "*guides are congested*" $message]} {
+      puts "detailed_route stopped on congested guides; [clear_congested_guides] guides written again unmarked"
+    } elseif {[string match "*DRT-1231*" $message] &&
+              [regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+      puts "detailed_route stopped with DRT-1231 on $pin_name: [move_cell_one_site $pin_name]"
+    } else {
       error $message
     }
-    puts "detailed_route stopped on congested guides; [clear_congested_guides] guides written again unmarked"
-    detailed_route {*}$route_args
   }
+  error "detailed_route did not complete in four attempts"
 }
 
 # Detailed routing, then antennas for up to NFE_ANTENNA_ROUNDS rounds
-# In the fifth pass the detailed route after the first antenna round (146 nets) stopped with
-# DRT-1231 on a clock gate's CLK pin beside the new diodes, twice in the same place. Until that
-# is cured, make repair runs no antenna round and the misses are left to sign-off.
 set route_args [list -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt -verbose 1]
 route_details $route_args
 
 set antenna_rounds $::env(NFE_ANTENNA_ROUNDS)
 set round 0
 while {$round < $antenna_rounds && [check_antennas]} {
+  set before [dict create]
+  foreach inst [$::block getInsts] {
+    dict set before [$inst getName] 1
+  }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
+  set added 0
+  foreach inst [$::block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      incr added
+    }
+  }
+  puts "Antenna round [expr {$round + 1}]: $added diodes"
   route_details $route_args
   incr round
 }

@@ -323,3 +323,210 @@ proc repair_leftover_slew {cell reach} {
   }
   puts "Nets over the slew limit after repair_design, with slack to spare: $buffered, $added buffers added"
 }
+
+# Stronger cells of the same function
+# Used where a routed net's driver or a clock leaf driver is too weak for its wire. Only sizes
+# that the flow may use are taken.
+proc stronger_cell {master_name} {
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+_)([0-9]+)$} $master_name -> family size]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach lib_cell [get_lib_cells */${family}*] {
+    set name [get_name $lib_cell]
+    if {![regexp "^[string map {_ \\_} $family](\[0-9\]+)\$" $name -> candidate]} continue
+    if {$candidate <= $size} continue
+    set excluded 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set excluded 1
+      }
+    }
+    if {$excluded} continue
+    if {$best eq "" || $candidate < $best_size} {
+      set best $name
+      set best_size $candidate
+    }
+  }
+  return $best
+}
+
+proc load_centroid {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [pin_location $pin] pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set count [llength $pins]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Clock-pin slew
+# Sign-off holds every clock pin to 150 ps at tt. The session holds only the slow and fast
+# corners; on the fifth full pass the slow corner's clock-pin slew ran 1.60 to 1.65 times the
+# typical one, and the 22 pins over 150 ps at tt (163 ps at worst) hung on six leaf nets whose
+# drivers were clkbuf_4 leaf buffers, clkdlybuf4s15_1 port-register delay cells and one
+# sdlclkp_4 clock gate. Each leaf net with a clock pin over the given slow-corner slew gets the
+# next size of its driver, or, where the driver has no larger size, a clock buffer at its loads'
+# middle.
+proc repair_clock_pin_slew {threshold cell} {
+  set pins [get_pins -quiet -hierarchical -filter "is_register_clock == 1"]
+  set drivers [dict create]
+  set over 0
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $threshold} continue
+    incr over
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    dict set drivers [get_full_name $driver] $net
+  }
+  set resized 0
+  set buffered 0
+  dict for {driver_name net} $drivers {
+    set instance [get_cells -of_objects [get_pins $driver_name]]
+    set master [get_property $instance ref_name]
+    set stronger [stronger_cell $master]
+    if {$stronger ne "" && ![string match *dlclkp* $master] && [replace_cell $instance $stronger]} {
+      puts "clock leaf [get_full_name $net]: $master -> $stronger"
+      incr resized
+    } else {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      set buffer_name [string map {/ _ . _ [ _ ] {} \\ {} $ _} [get_full_name $net]]_slew
+      set buffer [insert_buffer -load_pins $loads -buffer_cell $cell -location [load_centroid $loads] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net]
+      lappend ::pin_buffers [get_name $buffer]
+      puts "clock leaf [get_full_name $net]: $master keeps its size, $cell added for [llength $loads] loads"
+      incr buffered
+    }
+  }
+  puts [format "Clock pins over %.3f ns at the slow corner: %d on %d leaf nets; %d drivers resized, %d buffers added" \
+    $threshold $over [dict size $drivers] $resized $buffered]
+}
+
+# Slew on routed nets
+# The mode sessions size new nets from placement estimates, but their reroutes came back with
+# detours, and on the fifth full pass 221 pins ended over the 0.5 ns limit at the slow corner.
+# Most hung on nets of 300 to 1,900 um, where met1 and met2 resistance, not the driver, made the
+# slew: a buf_8 at a window's SRAM pins drove 246 fF through one 844 um net to 0.89 ns. From the
+# extraction of the rerouted database, each net with a pin over the limit is mended as follows.
+# Loads are grouped by reach. A group farther than the reach from the driver gets a chain of
+# buffers on the straight line to it, one every reach, and a group of several loads a buffer of
+# its own at its middle. A net whose loads all lie within the reach gets the next size of its
+# driver. Antenna diodes stay on the driver's net. Nets with less than the given slack are left
+# to timing repair.
+proc repair_routed_slew {cell reach min_slack} {
+  set file $::env(REPORTS_DIR)/repair_routed_slew.rpt
+  report_check_types -scenes slow -max_slew -violators -max_count 100000 > $file
+  set nets [dict create]
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
+    dict set nets [get_full_name $net] $net
+  }
+  close $channel
+
+  set chained 0
+  set resized 0
+  set added 0
+  set skipped 0
+  dict for {name net} $nets {
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      incr skipped
+      continue
+    }
+    set slack [get_property $driver slack_max]
+    if {[string is double -strict $slack] && $slack < $min_slack} {
+      incr skipped
+      continue
+    }
+    lassign [pin_location $driver] driver_x driver_y
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set master [get_property [get_cells -of_objects $load] ref_name]
+      if {[string match *diode* $master]} continue
+      lappend loads $load
+    }
+    set far 0
+    foreach load $loads {
+      lassign [pin_location $load] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        set far 1
+      }
+    }
+    if {!$far} {
+      set instance [get_cells -of_objects $driver]
+      set master [get_property $instance ref_name]
+      set stronger [stronger_cell $master]
+      if {$stronger ne "" && ![string match *df* $master] && ![string match *dlclkp* $master] &&
+          [replace_cell $instance $stronger]} {
+        incr resized
+      } else {
+        incr skipped
+      }
+      continue
+    }
+
+    # Groups of loads within half the reach of their middle
+    set clusters {}
+    foreach load $loads {
+      lassign [pin_location $load] x y
+      set joined 0
+      for {set index 0} {$index < [llength $clusters]} {incr index} {
+        lassign [lindex $clusters $index] cluster_x cluster_y pins
+        if {abs($x - $cluster_x) + abs($y - $cluster_y) <= $reach / 2.0} {
+          set count [llength $pins]
+          set cluster_x [expr {($cluster_x * $count + $x) / ($count + 1)}]
+          set cluster_y [expr {($cluster_y * $count + $y) / ($count + 1)}]
+          lset clusters $index [list $cluster_x $cluster_y [concat $pins [list $load]]]
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend clusters [list $x $y [list $load]]
+      }
+    }
+    set stem [string map {/ _ . _ [ _ ] {} \\ {} $ _} $name]
+    set number 0
+    foreach cluster $clusters {
+      lassign $cluster x y pins
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      set upstream $pins
+      if {[llength $pins] > 1 && $distance > $reach / 2.0} {
+        set buffer_name ${stem}_group$number
+        set buffer [insert_buffer -load_pins $upstream -buffer_cell $cell -location [list $x $y] \
+          -buffer_name $buffer_name -net_name ${buffer_name}_net]
+        lappend ::pin_buffers [get_name $buffer]
+        set upstream [get_pins -of_objects $buffer -filter "direction == input"]
+        incr added
+      }
+      set stages [expr {int(ceil($distance / double($reach))) - 1}]
+      for {set stage $stages} {$stage >= 1} {incr stage -1} {
+        set fraction [expr {double($stage) / ($stages + 1)}]
+        set location [list [expr {$driver_x + ($x - $driver_x) * $fraction}] \
+          [expr {$driver_y + ($y - $driver_y) * $fraction}]]
+        set buffer_name ${stem}_chain${number}_$stage
+        set buffer [insert_buffer -load_pins $upstream -buffer_cell $cell -location $location \
+          -buffer_name $buffer_name -net_name ${buffer_name}_net]
+        lappend ::pin_buffers [get_name $buffer]
+        set upstream [get_pins -of_objects $buffer -filter "direction == input"]
+        incr added
+      }
+      incr number
+    }
+    incr chained
+  }
+  puts "Nets over the slew limit on the routed database: [dict size $nets]; $chained given buffer chains ($added buffers), $resized drivers resized, $skipped left"
+}
