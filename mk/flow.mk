@@ -9,7 +9,7 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/sky130hd/sapote_nfe/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) NUM_PLANES=$(NUM_PLANES)
 
-.PHONY: macros synth floorplan place cts route repair finish routed-check routed-check-case flow-ci flow-report flow-check floorplan-check floorplan-check-case cts-trial early clean-flow
+.PHONY: macros synth floorplan place cts route repair antenna finish routed-check routed-check-case flow-ci flow-report flow-check floorplan-check floorplan-check-case cts-trial early clean-flow
 
 PLATFORM_LEFS := $(addprefix $(FLOW_HOME)/platforms/sky130hd/lef/,sky130_fd_sc_hd.tlef sky130_fd_sc_hd_merged.lef)
 SRAM_VIEWS := $(FLOW_WORK)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -93,10 +93,28 @@ NFE_REPAIR_SPEF_FAST ?= $(FLOW_RESULTS)/5_route_fast.spef
 
 # One round: input database, output stem, round number, slow and fast parasitics
 # The first round repairs setup to 0.45 ns, later rounds to REPAIR_LATER_MARGIN; only the last
-# round's reroute repairs antennas.
+# round's reroute repairs antennas. A reroute that stops on a pin without access point writes
+# <stem>_retry.odb, and the reroute is run again on it in a fresh session, up to three times
+# (eco_route.tcl).
 REPAIR_LATER_MARGIN ?= 0.25
 repair_margin = $(if $(filter 1,$(1)),0.45,$(REPAIR_LATER_MARGIN))
 antenna_rounds = $(if $(filter $(REPAIR_LAST)_repair,$(1)),$(REPAIR_ANTENNA_ROUNDS),0)
+# The reroute: input database, output stem, antenna rounds, whether fill cells go first
+define reroute
+	rm -f $(FLOW_RESULTS)/$(2)_retry.odb $(FLOW_RESULTS)/$(2)_retry.txt
+	NFE_ROUTE_INPUT=$(1) NFE_ROUTE_OUTPUT=$(2).odb NFE_ANTENNA_ROUNDS=$(3) NFE_ROUTE_REMOVE_FILLERS=$(4) \
+		$(REPAIR_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_route || \
+	for attempt in 1 2 3; do \
+		test -f $(FLOW_RESULTS)/$(2)_retry.odb || exit 1; \
+		mv $(FLOW_RESULTS)/$(2)_retry.odb $(FLOW_RESULTS)/$(2)_retry_input.odb; \
+		done_rounds=$$(cat $(FLOW_RESULTS)/$(2)_retry.txt); rm -f $(FLOW_RESULTS)/$(2)_retry.txt; \
+		NFE_ROUTE_INPUT=$(2)_retry_input.odb NFE_ROUTE_OUTPUT=$(2).odb NFE_ANTENNA_DONE=$$done_rounds \
+		NFE_ANTENNA_ROUNDS=$(3) NFE_ROUTE_REMOVE_FILLERS=0 \
+			$(REPAIR_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_route_retry$$attempt && break; \
+		test $$attempt -lt 3 || exit 1; \
+	done
+endef
+
 define repair_round
 	rm -f $(FLOW_RESULTS)/$(2)_changed.txt
 	input=$(1); for mode in $(REPAIR_MODES); do \
@@ -107,8 +125,7 @@ define repair_round
 			$(REPAIR_RUN)/eco_repair.tcl RUN_LOG_NAME_STEM=$(2)_$$mode || exit 1; \
 		input=$(2)_$$mode.odb; \
 	done
-	NFE_ROUTE_INPUT=$(2)_capture.odb NFE_ROUTE_OUTPUT=$(2).odb NFE_ANTENNA_ROUNDS=$(call antenna_rounds,$(2)) \
-		$(REPAIR_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_route
+	$(call reroute,$(2)_capture.odb,$(2),$(call antenna_rounds,$(2)),0)
 endef
 
 $(FLOW_RESULTS)/5_route_slow.spef: $(FLOW_RESULTS)/5_route.odb
@@ -138,10 +155,21 @@ $(FLOW_REPORTS)/%_repair_figures.txt: $(FLOW_RESULTS)/%_repair_slow.spef
 
 repair: route $(patsubst %,$(FLOW_REPORTS)/%_repair_figures.txt,$(REPAIR_STEMS))
 
-# The repaired database takes the place of the fill step's input
+# Antenna stage
+# The last round's antenna rounds left nets over the ratio on the second round of the fifth pass
+# (154, then 52 before its second round). More rounds run here on the repaired database, each a
+# diode repair and a detailed route, until the check is clean or ANTENNA_STAGE_ROUNDS are made.
+ANTENNA_STAGE_ROUNDS ?= 3
+
+$(FLOW_RESULTS)/5_7_antenna.odb: $(FLOW_RESULTS)/$(REPAIR_LAST)_repair.odb
+	$(call reroute,$(REPAIR_LAST)_repair.odb,5_7_antenna,$(ANTENNA_STAGE_ROUNDS),1)
+
+antenna: repair $(FLOW_RESULTS)/5_7_antenna.odb
+
+# The database after the antenna stage takes the place of the fill step's input
 # The finished layout must have a wire on every signal net with two or more pins.
-finish: repair
-	cp $(FLOW_RESULTS)/$(REPAIR_LAST)_repair.odb $(FLOW_RESULTS)/6_1_fill.odb
+finish: antenna
+	cp $(FLOW_RESULTS)/5_7_antenna.odb $(FLOW_RESULTS)/6_1_fill.odb
 	NFE_NAMES_ODB=$(FLOW_RESULTS)/6_1_fill.odb openroad -exit -no_init -threads $(FLOW_CORES) \
 		$(CURDIR)/flow/scripts/unique_names.tcl
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed

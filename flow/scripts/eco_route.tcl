@@ -1,4 +1,4 @@
-# Repair stage, routing: the nets of new and resized cells, antennas, fill
+# Repair stage, routing: the nets of new and resized cells, antennas, fill; also the antenna stage
 set ::eco_input $::env(NFE_ROUTE_INPUT)
 set output [file rootname $::env(NFE_ROUTE_OUTPUT)]
 set start_time [clock seconds]
@@ -7,6 +7,12 @@ set ::nfe_repair_stage 1
 source $::env(NFE_FLOW_DIR)/scripts/global_route_hooks.tcl
 
 source $::env(NFE_FLOW_DIR)/scripts/routed_nets.tcl
+
+# The antenna stage starts from a finished round, whose fill cells must go first to leave room
+# for diodes.
+if {[info exists ::env(NFE_ROUTE_REMOVE_FILLERS)] && $::env(NFE_ROUTE_REMOVE_FILLERS)} {
+  remove_fillers
+}
 
 # Nets to route
 # Every signal net with two or more pins and no wire: the nets whose wires the mode sessions
@@ -22,15 +28,17 @@ source $::env(NFE_FLOW_DIR)/scripts/routed_nets.tcl
 set_global_routing_layer_adjustment met1-met5 0
 set unrouted [unrouted_signal_nets $::block]
 puts "Nets to route: [llength $unrouted]"
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-set unguided 0
-foreach net $unrouted {
-  if {[llength [$net getGuides]] == 0} {
-    incr unguided
+if {[llength $unrouted] > 0} {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  set unguided 0
+  foreach net $unrouted {
+    if {[llength [$net getGuides]] == 0} {
+      incr unguided
+    }
   }
-}
-if {$unguided > 0} {
-  error "$unguided of [llength $unrouted] nets to route have no global route"
+  if {$unguided > 0} {
+    error "$unguided of [llength $unrouted] nets to route have no global route"
+  }
 }
 
 # Guides marked congested
@@ -62,7 +70,10 @@ proc clear_congested_guides {} {
 # its clock net had none: the pin is one of the four that pin access finds no point for (its
 # report's stdCellPinNoAp), and the router failed once a worker ripped up the net beside it.
 # Such a cell is moved by one site to where its row has room, which gives its pins other
-# offsets to the tracks, the wires of its nets are destroyed, and the route is run again.
+# offsets to the tracks, and the wires of its nets are destroyed. A detailed route run again in
+# the same session never converged (5,325 violations in the fifth pass, 5,056 after 64
+# iterations in the second round's first attempt), so the database is written for a fresh
+# session instead (see route_details).
 proc move_cell_one_site {pin_name} {
   regsub {/[^/]+$} $pin_name {} inst_name
   set inst [$::block findInst $inst_name]
@@ -107,8 +118,13 @@ proc move_cell_one_site {pin_name} {
   return "[$inst getName] moved [expr {$left_free ? "left" : "right"}] by one site, $destroyed wires destroyed"
 }
 
+# The route of a fresh session: on DRT-1231 the pin's cell is moved, the wires of its nets and
+# of every net that took a diode in this round are destroyed, and the database is written as
+# <output>_retry.odb with the count of antenna rounds already made. The stage then runs this
+# script again on that database (mk/flow.mk), which routes those nets anew.
+set ::round_diode_nets {}
 proc route_details {route_args} {
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
     set text [utl::teeStringEnd]
@@ -120,34 +136,60 @@ proc route_details {route_args} {
     } elseif {[string match "*DRT-1231*" $message] &&
               [regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
       puts "detailed_route stopped with DRT-1231 on $pin_name: [move_cell_one_site $pin_name]"
+      set destroyed 0
+      foreach name $::round_diode_nets {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr destroyed
+        }
+      }
+      puts "Wires of $destroyed nets with this round's diodes destroyed"
+      set retry $::env(RESULTS_DIR)/[file rootname $::env(NFE_ROUTE_OUTPUT)]_retry
+      write_db ${retry}.odb
+      set channel [open ${retry}.txt w]
+      puts $channel $::antenna_done
+      close $channel
+      error "DRT-1231 on $pin_name: database written to ${retry}.odb for a fresh session"
     } else {
       error $message
     }
   }
-  error "detailed_route did not complete in four attempts"
+  error "detailed_route stopped on congested guides twice"
 }
 
 # Detailed routing, then antennas for up to NFE_ANTENNA_ROUNDS rounds
+# A fresh session after DRT-1231 counts the antenna rounds already made (NFE_ANTENNA_DONE).
+set ::antenna_done [expr {[info exists ::env(NFE_ANTENNA_DONE)] ? $::env(NFE_ANTENNA_DONE) : 0}]
 set route_args [list -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt -verbose 1]
-route_details $route_args
+if {[llength $unrouted] > 0} {
+  route_details $route_args
+}
 
 set antenna_rounds $::env(NFE_ANTENNA_ROUNDS)
-set round 0
-while {$round < $antenna_rounds && [check_antennas]} {
+while {$::antenna_done < $antenna_rounds && [check_antennas]} {
   set before [dict create]
   foreach inst [$::block getInsts] {
     dict set before [$inst getName] 1
   }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
-  set added 0
+  set ::round_diode_nets {}
   foreach inst [$::block getInsts] {
     if {![dict exists $before [$inst getName]]} {
-      incr added
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend ::round_diode_nets [$net getName]
+        }
+      }
     }
   }
-  puts "Antenna round [expr {$round + 1}]: $added diodes"
+  set ::round_diode_nets [lsort -unique $::round_diode_nets]
+  puts "Antenna round [expr {$::antenna_done + 1}]: [expr {[llength [$::block getInsts]] - [dict size $before]}] diodes on [llength $::round_diode_nets] nets"
+  incr ::antenna_done
   route_details $route_args
-  incr round
 }
 check_antennas -report_file $::env(REPORTS_DIR)/${output}_antennas.log
 
