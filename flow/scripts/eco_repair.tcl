@@ -16,6 +16,26 @@ if {$mode eq "func"} {
 # clkbuf_1 cells for 0.26 pF nets. The extraction then replaces the estimate of every net it has.
 estimate_parasitics -placement
 read_corner_parasitics $::env(NFE_REPAIR_SPEF_SLOW) $::env(NFE_REPAIR_SPEF_FAST)
+
+# Nets without wires
+# An earlier session of the round destroyed the wires of the nets that it changed, but the
+# round's SPEF still holds their old extraction under the same names, and the shift session of
+# the fifth pass's second round counted 168 slew misses from it and resized 68 cells. Such nets
+# take their placement estimate again.
+set estimated 0
+foreach db_net [$::block getNets] {
+  if {[$db_net isSpecial] || [$db_net getWire] ne "NULL"} continue
+  set type [$db_net getSigType]
+  if {$type eq "POWER" || $type eq "GROUND"} continue
+  if {[llength [$db_net getITerms]] + [llength [$db_net getBTerms]] < 2} continue
+  set net [get_nets -quiet [$db_net getName]]
+  if {$net eq ""} {
+    error "net [$db_net getName] without wires not found by the timer"
+  }
+  est::estimate_parasitic_net $net
+  incr estimated
+}
+puts "Nets without wires given their placement estimate: $estimated"
 set ::clock_tree_built 1
 read_sdc $::env(NFE_CONSTRAINTS_DIR)/sapote_nfe_$mode.sdc
 report_mode "Before repair in $mode" $mode

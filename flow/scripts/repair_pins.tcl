@@ -409,6 +409,88 @@ proc repair_clock_pin_slew {threshold cell} {
     $threshold $over [dict size $drivers] $resized $buffered]
 }
 
+# Paths around the SRAMs
+# A net whose straight line crosses a macro is routed around it, since the SRAMs block met1 to
+# met4 and the vertical layers with them: on the second round of the fifth pass, chain buffers
+# set on such lines were legalised outside the macro, and the segment between them routed about
+# 1,000 um around it for a 430 um span (230 fF, 0.74 ns). The path of a chain therefore runs
+# round the first macro in its way, by the nearer of its two sides, 5 um clear of it.
+proc macro_boxes {} {
+  set boxes {}
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+  return $boxes
+}
+
+proc inside_box {x y box} {
+  lassign $box x0 y0 x1 y1
+  expr {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1}
+}
+
+proc detour_path {from to boxes} {
+  lassign $from fx fy
+  lassign $to tx ty
+  set margin 5.0
+  foreach box $boxes {
+    set crossed 0
+    for {set step 1} {$step < 50} {incr step} {
+      set x [expr {$fx + ($tx - $fx) * $step / 50.0}]
+      set y [expr {$fy + ($ty - $fy) * $step / 50.0}]
+      if {[inside_box $x $y $box]} {
+        set crossed 1
+        break
+      }
+    }
+    if {!$crossed} continue
+    lassign $box x0 y0 x1 y1
+    if {abs($ty - $fy) >= abs($tx - $fx)} {
+      set left [expr {$x0 - $margin}]
+      set right [expr {$x1 + $margin}]
+      set side [expr {abs($fx - $left) + abs($tx - $left) <= abs($fx - $right) + abs($tx - $right) ? $left : $right}]
+      set enter [expr {$fy > $y1 ? $y1 + $margin : $y0 - $margin}]
+      set leave [expr {$fy > $y1 ? $y0 - $margin : $y1 + $margin}]
+      return [list $from [list $side $enter] [list $side $leave] $to]
+    } else {
+      set low [expr {$y0 - $margin}]
+      set high [expr {$y1 + $margin}]
+      set side [expr {abs($fy - $low) + abs($ty - $low) <= abs($fy - $high) + abs($ty - $high) ? $low : $high}]
+      set enter [expr {$fx > $x1 ? $x1 + $margin : $x0 - $margin}]
+      set leave [expr {$fx > $x1 ? $x0 - $margin : $x1 + $margin}]
+      return [list $from [list $enter $side] [list $leave $side] $to]
+    }
+  }
+  return [list $from $to]
+}
+
+# Manhattan length of a path, and the point at a given distance along it
+proc path_length {path} {
+  set length 0.0
+  for {set index 1} {$index < [llength $path]} {incr index} {
+    lassign [lindex $path [expr {$index - 1}]] x0 y0
+    lassign [lindex $path $index] x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+proc point_along {path distance} {
+  for {set index 1} {$index < [llength $path]} {incr index} {
+    lassign [lindex $path [expr {$index - 1}]] x0 y0
+    lassign [lindex $path $index] x1 y1
+    set piece [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $piece || $index == [llength $path] - 1} {
+      set fraction [expr {$piece > 0 ? min(1.0, $distance / $piece) : 0.0}]
+      return [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+    }
+    set distance [expr {$distance - $piece}]
+  }
+}
+
 # Slew on routed nets
 # The mode sessions size new nets from placement estimates, but their reroutes came back with
 # detours, and on the fifth full pass 221 pins ended over the 0.5 ns limit at the slow corner.
@@ -416,8 +498,8 @@ proc repair_clock_pin_slew {threshold cell} {
 # slew: a buf_8 at a window's SRAM pins drove 246 fF through one 844 um net to 0.89 ns. From the
 # extraction of the rerouted database, each net with a pin over the limit is mended as follows.
 # Loads are grouped by reach. A group farther than the reach from the driver gets a chain of
-# buffers on the straight line to it, one every reach, and a group of several loads a buffer of
-# its own at its middle. A net whose loads all lie within the reach gets the next size of its
+# buffers on the path to it (round the first SRAM in the way), one every reach, and a group of
+# several loads a buffer of its own at its middle. A net whose loads all lie within the reach gets the next size of its
 # driver. Antenna diodes stay on the driver's net. Nets with less than the given slack are left
 # to timing repair.
 proc repair_routed_slew {cell reach min_slack} {
@@ -440,6 +522,7 @@ proc repair_routed_slew {cell reach min_slack} {
   set resized 0
   set added 0
   set skipped 0
+  set boxes [macro_boxes]
   dict for {name net} $nets {
     set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
     if {$driver eq ""} {
@@ -512,11 +595,11 @@ proc repair_routed_slew {cell reach min_slack} {
         set upstream [get_pins -of_objects $buffer -filter "direction == input"]
         incr added
       }
-      set stages [expr {int(ceil($distance / double($reach))) - 1}]
+      set path [detour_path [list $driver_x $driver_y] [list $x $y] $boxes]
+      set length [path_length $path]
+      set stages [expr {int(ceil($length / double($reach))) - 1}]
       for {set stage $stages} {$stage >= 1} {incr stage -1} {
-        set fraction [expr {double($stage) / ($stages + 1)}]
-        set location [list [expr {$driver_x + ($x - $driver_x) * $fraction}] \
-          [expr {$driver_y + ($y - $driver_y) * $fraction}]]
+        set location [point_along $path [expr {$length * $stage / ($stages + 1)}]]
         set buffer_name ${stem}_chain${number}_$stage
         set buffer [insert_buffer -load_pins $upstream -buffer_cell $cell -location $location \
           -buffer_name $buffer_name -net_name ${buffer_name}_net]
