@@ -78,12 +78,14 @@ route: cts
 # session creates have no wires yet and are sized from estimates, which put clkbuf_1 cells on
 # 0.26 pF nets in the fourth full pass. Later rounds therefore repair the rerouted database
 # again from its own extraction, and reroute what they changed. The first round repairs setup to
-# a 0.45 ns margin, which a trial round on the fourth pass carried through its reroute. The
-# second round mends what the first round's reroute left over the design rules (routed slew,
-# clock-pin slew, SRAM read-data load) and its reroute repairs antennas; REPAIR_ROUNDS = 3 adds
-# a round.
-REPAIR_ROUNDS ?= 2
-REPAIR_ANTENNA_ROUNDS ?= 2
+# a 0.45 ns margin, which a trial round on the fourth pass carried through its reroute. Later
+# rounds mend what the reroute before them left over the design rules (routed slew, clock-pin
+# slew, SRAM read-data load): on the fifth pass the second round took the slew misses at ss from
+# 223 to 337 (chains across the SRAMs, and nets that a failed route had taken up), and the third,
+# with chains round the SRAMs, to 112. Antennas are left to the antenna stage, whose route in a
+# fresh session touches only the diodes' nets (runs/second_repair_round.rst).
+REPAIR_ROUNDS ?= 3
+REPAIR_ANTENNA_ROUNDS ?= 0
 REPAIR_STEMS := $(wordlist 1,$(REPAIR_ROUNDS),5_4 5_5 5_6)
 REPAIR_LAST := $(lastword $(REPAIR_STEMS))
 REPAIR_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts

@@ -106,3 +106,47 @@ The reroute (``eco_route.tcl``, ``mk/flow.mk``) now writes the database
 after the move as ``5_5_repair_retry.odb`` with the number of antenna
 rounds made, and the stage runs the reroute again on it in a fresh
 session, up to three times.
+
+The fresh session found 2,830 nets without wires, the four of the moved
+gate and those that the failed route had taken up, routed them to 0
+violations with no stop on the moved gate, and made the second antenna
+round: 52 nets, 375 diodes on 121 nets, a detailed route to 0 violations,
+4 antenna nets left. The round's reroute took 37.5 minutes in that
+session.
+
+The round's figures from its own extraction (``5_5_repair_figures.txt``):
+
+.. code-block:: text
+
+   mode     corner  setup_ns   hold_ns setup_ep    slew     cap
+   func     slow      0.282     0.337        0     337       3
+   func     fast      4.390     0.052        0       0       1
+
+Read from the same extraction: 10 clock pins over 0.225 ns at ss, against
+122 before the round. Of the 340 slew and load misses, 137 are the diode
+pins of the antenna rounds and most of the rest lie on the window nets.
+The chains did not hold where their straight line crossed an SRAM: the
+legaliser set their buffers down outside the macro, and the segment
+between them, 430 um of span across a macro that blocks met1 to met4,
+routed round it with 230 fF (0.5 to 0.74 ns). Others are nets that the
+failed route had taken up and the fresh session routed again longer, and
+three SRAM read-data pins (``dout1``) of the same kind.
+
+Antenna stage
+-------------
+
+``make antenna`` (``5_7_antenna``) took the round's database, took its fill
+cells out, made one antenna round in a session of its own (4 nets, 68
+diodes on 15 nets), and routed them in 12.2 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 181.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+A detailed route in a fresh session after the diodes touched only their
+nets (181 violations in its first iteration), where the same route in the
+session that had just routed the design started at 17,681.
