@@ -150,3 +150,76 @@ diodes on 15 nets), and routed them in 12.2 minutes:
 A detailed route in a fresh session after the diodes touched only their
 nets (181 violations in its first iteration), where the same route in the
 session that had just routed the design started at 17,681.
+
+Sign-off of the second round
+----------------------------
+
+``make signoff`` in the clone at ``b539b79``, from the final stage on (the
+stages before it were current): the whole ``signoff run --record`` took
+66 minutes at six jobs.
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  slack        60 of 60 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   FAIL  clocks       24 of 27 items passed
+         fail slew/func/tt_025C_1v80: 158.75 ps (at most 150), u_nand_side/phy.phy_rb_n[3]$_SDFF_PN0_/CLK; 4 of 19023 pins over
+   OPEN  electrical   16 of 28 items passed
+         fail slew/func/ss_100C_1v60: 338 pins over; worst u_core.u_page_cache/g_window[2].u_window/u_sram/
+              u_core_u_page_cache_g_window_2_u_window_u_sram_net79317_chain0_380027/A 0.7476 ns (at most 0.5)
+         fail capacitance/func/ss_100C_1v60: 3 pins over; worst u_core.u_page_cache/g_window[0].u_window/u_sram/
+              u_macro/dout1[16] 33.95 fF (at most 27.56)
+   SIGNOFF FAIL sapote_nfe (not signed off): 26 passed; failed: clocks; open: electrical
+
+Slew at tt and ff now passes; only ss misses. Setup +0.151 ns (func and
+capture at ss, from +0.214), hold +0.056 ns at ff, power 121.7 mW, IR drop
+0.31%. The four clock pins over 150 ps at tt are NAND PHY port registers
+behind one delay cell, 0.2557 ns at ss by sign-off's extraction of the
+final layout. The round had not seen them over its 0.225 ns bar, and the
+antenna stage's diodes came after it: a bar with margin for the later
+stages, or the clock-pin check repeated after the antenna stage, is
+needed. The run with the release bars was started after the record run
+and stopped, since open items fail it by design and the machine was
+wanted for the third round below.
+
+Our own scripts in the same ``make signoff``: routed check, scan shift,
+the four-state reset check, pulses in RTL and on the netlist, the root
+gate checks, the floorplan check, the hand-off views and every failing
+case pass; clock figures fail on insertion and skew (core_clk 4.975 and
+1.889 ns, nand_clk 4.996 and 2.221 ns at ss; tree slew 0.428 ns).
+
+Third round (trial, then the layout signed off next)
+----------------------------------------------------
+
+Two changes on the second round's result (``9b2cb1b``): chains run round
+the first SRAM in their straight line, by its nearer side and 5 um clear
+of it (``detour_path`` in ``repair_pins.tcl``), and every mode session
+gives each net without wires its placement estimate after the round's
+SPEF is read (0 nets in the third round's functional session, which reads
+a fully routed database). It ran in another clone
+(``/var/cache/sapote-nfe/release10``) at four threads, on hard links to
+this run's results up to ``5_5_repair``, with ``REPAIR_ROUNDS=3
+REPAIR_ANTENNA_ROUNDS=0``:
+
+.. code-block:: text
+
+   func     slow      0.282     0.337        0     337       3       0     before
+   Clock pins over 0.225 ns at the slow corner: 10 on 1 leaf nets; 1 drivers resized, 0 buffers added
+   Nets over the slew limit on the routed database: 106; 92 given buffer chains (323 buffers), 9 drivers resized, 5 left
+   Repair in func: 409 new or resized cells, 609 nets to reroute
+
+The reroute routed 611 nets in 30.6 minutes with no stop, and left 18
+antenna nets. Its own extraction:
+
+.. code-block:: text
+
+   mode     corner  setup_ns   hold_ns setup_ep    slew     cap
+   func     slow      0.282     0.338        0     112       3
+   func     fast      4.370     0.052        0       0       0
+   shift    slow      5.054     0.338        0     112       3
+   capture  slow      0.282     0.284        0     112       3
+
+The antenna stage then made two rounds: 18 nets, 100 diodes on 34 nets,
+2 nets left; 56 diodes on 7 nets.
