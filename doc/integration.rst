@@ -11,8 +11,9 @@ clocking, resets and floorplan in the specification. These notes say what
 the chip needs to know to place, power, clock, test and time the block.
 
 Figures that come from a layout are collected in the table of layout
-figures at the end, each with the run that made it, the fourth full pass
-(the closing run of release 1.0) for most of them. Everything else here is
+figures at the end, each with the run that made it: the second repair
+round on the fifth full pass for the timing and clock figures, the fourth
+full pass (the closing run of release 1.0) for the pins and feed points. Everything else here is
 a property of the design and does not move with a new run.
 
 Outline and pins
@@ -390,11 +391,13 @@ rejects its damaged view.
 Layout figures
 ==============
 
-These figures change with every run. Each names the run that made it. "4th
-pass" is the fourth full pass, the closing run of release 1.0 (its run
-record and the runs table), and "hand-off, 4th pass" is ``make handoff`` on
-its final database. Rows marked "2nd pass" were not measured again on the
-fourth pass's layout.
+These figures change with every run. Each names the run that made it.
+"Round 2" is the second repair round on the fifth full pass (its run
+record and the runs table) and "hand-off, round 2" is ``make handoff`` on
+its final database. "4th pass" is the fourth full pass, the closing run of
+release 1.0, and "hand-off, 4th pass" ``make handoff`` on its final
+database; the pins and feed points were not read again on the later
+layout, whose floorplan and pin placement scripts are the same.
 
 .. list-table::
    :header-rows: 1
@@ -423,37 +426,37 @@ fourth pass's layout.
      - 76 ``VDD``, 77 ``VSS``
      - hand-off, 4th pass
    * - Static drop from the feed points (estimate)
-     - 0.32% ``VDD`` (5.7 mV), 0.31% ``VSS`` (5.5 mV)
-     - 4th pass, sign-off ir
+     - 0.31% ``VDD`` (5.65 mV), 0.31% ``VSS`` (5.52 mV)
+     - round 2, sign-off ir
    * - ``core_clk`` insertion, func, least to greatest
-     - ss 0.001 to 4.427, tt 0.001 to 2.329, ff 0.000 to 1.478 ns
-     - hand-off, 4th pass
+     - ss 0.238 to 4.685, tt 0.133 to 2.540, ff 0.089 to 1.662 ns
+     - hand-off, round 2
    * - ``nand_clk`` insertion, func, least to greatest
-     - ss 0.001 to 3.317, tt 0.001 to 1.754, ff 0.001 to 1.133 ns
-     - hand-off, 4th pass
+     - ss 0.236 to 4.704, tt 0.132 to 2.544, ff 0.089 to 1.674 ns
+     - hand-off, round 2
    * - ``apb_clk`` insertion, func, least to greatest
-     - ss 1.870 to 2.453, tt 1.028 to 1.305, ff 0.686 to 0.850 ns
-     - hand-off, 4th pass
+     - ss 1.851 to 2.383, tt 1.020 to 1.271, ff 0.682 to 0.832 ns
+     - hand-off, round 2
    * - ``scan_clk`` insertion, shift, least to greatest
-     - ss 2.919 to 4.841, tt 1.602 to 2.581, ff 1.051 to 1.652 ns
-     - hand-off, 4th pass
-   * - ``scan_clk`` insertion, capture (APB domain), least to greatest
-     - ss 3.786 to 4.369, tt 2.058 to 2.335, ff 1.359 to 1.523 ns
-     - hand-off, 4th pass
+     - ss 3.367 to 5.607, tt 1.832 to 3.073, ff 1.205 to 2.030 ns
+     - hand-off, round 2
+   * - ``scan_clk`` insertion, capture, least to greatest
+     - ss 4.179 to 4.711, tt 2.275 to 2.526, ff 1.503 to 1.654 ns
+     - hand-off, round 2
    * - Insertion and skew port to flop, ss (specification: 3.5 and 0.6 ns)
-     - ``core_clk`` 4.70 and 1.92 ns, ``nand_clk`` 3.63 and 1.01 ns (ff:
-       1.74 and 0.68 ns, 1.35 and 0.36 ns)
-     - 4th pass, ``make clock-figures``
+     - ``core_clk`` 4.975 and 1.889 ns, ``nand_clk`` 4.996 and 2.221 ns
+       (ff: 1.907 and 0.760 ns, 1.878 and 0.849 ns)
+     - round 2, ``make clock-figures``
    * - Worst setup, func and capture at ss
-     - -0.567 ns (12 endpoints in the windows)
-     - 4th pass, sign-off slack
-   * - Setup and hold in every other mode and corner
-     - met (58 of 60 items)
-     - 4th pass, sign-off slack
-   * - Worst hold with the hand-off SDCs on the hand-off netlist and SPEF
-     - func at ss +0.214 ns, shift at tt +0.091 ns, capture at ff
-       -0.006 ns
-     - hand-off, 4th pass
+     - +0.151 ns
+     - round 2, sign-off slack
+   * - Setup and hold in every mode and corner
+     - met (60 of 60 items), worst hold +0.056 ns at ff
+     - round 2, sign-off slack
+   * - Worst slack with the hand-off SDCs on the hand-off netlist and SPEF
+     - func at ss: setup +0.154, hold +0.252 ns; shift at tt: setup
+       +8.113, hold +0.140 ns; capture at ff: setup +4.375, hold +0.020 ns
+     - hand-off, round 2
    * - Longest scan chain
-     - 2,777 flops (2,905 shift cycles in the netlist check)
-     - 4th pass, ``make scan-shift``
+     - 2,770 flops (2,882 shift cycles in the netlist check)
+     - round 2, ``make scan-shift``

@@ -245,3 +245,31 @@ without the SRAMs (2,276,308 um2 for eight).
      - 0 routing violations, every net routed; 146 antenna nets
      - n/a
      - ``fifth_full_pass.rst``
+   * - second-round
+     - ``db074a7`` (the fifth pass's layout through its first repair
+       round; second round and antenna stage of ``4accaa3``)
+     - a second repair round (routed slew, clock-pin slew, read-data
+       loads; two antenna rounds in its reroute, one fresh-session retry
+       after DRT-1231), the antenna stage, GDS, then ``make signoff`` from
+       its final stage (record run at ``b539b79``)
+     - +0.151 (worst mode and corner, sign-off); +0.282 (func and capture,
+       ss, the repair stage's report)
+     - 0
+     - +0.056 (sign-off, every mode and corner met)
+     - 0
+     - 0 routing violations, every net routed; 0 antenna nets
+     - 1,304,930 (sign-off)
+     - ``second_repair_round.rst``
+   * - third-round
+     - ``db074a7`` (the second round's database; third round and antenna
+       stage of ``9b2cb1b``)
+     - a third repair round with chains round the SRAMs, four threads,
+       then the antenna stage; trial, no final stage and no sign-off
+     - +0.282 (func and capture, ss, the repair stage's report)
+     - 0
+     - +0.052 (ff, the repair stage's report)
+     - 0
+     - 0 routing violations after the reroute; 112 slew and 3 load misses
+       at ss by its extraction
+     - n/a
+     - ``second_repair_round.rst``

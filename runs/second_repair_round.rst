@@ -223,3 +223,9 @@ antenna nets. Its own extraction:
 
 The antenna stage then made two rounds: 18 nets, 100 diodes on 34 nets,
 2 nets left; 56 diodes on 7 nets.
+
+Idle power of the second round's layout, from the same ``make signoff``
+(``make idle-power`` on the final netlist with its SPEF, tt): 6.958 mW idle
+against 48.100 mW under the workload, 14.5% (limit 14%); the clock trees'
+roots and free branches 4.797 mW, the 454 every-edge free-branch registers
+1.519 mW.

@@ -11,20 +11,25 @@ is one flat level, `sapote_nfe`, in sky130hd at 80 MHz (ss, 1.60 V, 100 C),
 built with OpenROAD-flow-scripts and our own Tcl hooks.
 
 Release 1.0 is commit `513c74b` (`doc/release.rst`). The design is **not
-signed off**. The figures below come from the fifth full pass
-(`runs/fifth_full_pass.rst`), the first layout of this RTL (the program
-path's review fixes L1 to L8 and the idle-power bank gates I1, last RTL
-commit `db074a7`), judged by a whole `signoff run --record` inside `make
-signoff` at commit `b467b3b`. Its flow equals that commit's: a clean
-`make signoff` of `b467b3b` at `FLOW_CORES=12` runs the same stages. Later
-commits change only documents and the pending list.
-The run ended in SIGNOFF FAIL: 25 checks passed, clocks failed (clock-pin
-slew at tt on 22 pins), and antenna and electrical stayed open with rows
-in the pending list. Setup and hold now pass in every mode and corner. The
-run with the release bars was started after it and stopped unfinished
-for lack of time, so no release verdict exists for this layout.
+signed off**. The figures below come from the second repair round on the
+fifth full pass (`runs/second_repair_round.rst`): the fifth pass's layout
+of this RTL (the program path's review fixes L1 to L8 and the idle-power
+bank gates I1, last RTL commit `db074a7`, `runs/fifth_full_pass.rst`) up to
+its first repair round, then a second repair round and the antenna stage,
+judged by a whole `signoff run --record` inside `make signoff` at commit
+`b539b79`. That commit's flow makes the same stages: its repair stage runs
+two rounds, the second with two antenna rounds in its reroute, then the
+antenna stage. Later commits add a third repair round with chains routed
+round the SRAMs and make it the default (a trial, not signed off) and
+change documents and the pending list.
+The run ended in SIGNOFF FAIL: 26 checks passed, clocks failed (clock-pin
+slew at tt on 4 pins), and electrical stayed open with its row in the
+pending list. Antennas now pass, and setup and hold pass in every mode and
+corner. The run with the release bars was started after it and stopped,
+since open items fail it by design, so no release verdict exists for this
+layout.
 
-![Final layout of sapote_nfe, fifth full pass](doc/images/layout.png)
+![Final layout of sapote_nfe, second repair round on the fifth full pass](doc/images/layout.png)
 
 The picture is that final layout: eight SRAMs in two rows along the south
 and north edges with their read ports facing the logic band between them,
@@ -39,28 +44,28 @@ otherwise. Our own scripts ran on the same final database.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup and hold, func, shift and capture at ss, tt and ff | no negative slack | setup +0.214 ns and hold +0.057 ns at the worst mode and corner; every one of the 60 items passes | sign-off slack (PASS) |
+| setup and hold, func, shift and capture at ss, tt and ff | no negative slack | setup +0.151 ns and hold +0.056 ns at the worst mode and corner; every one of the 60 items passes | sign-off slack (PASS) |
 | status byte after the last command or address cycle | at most 5 nand_clk cycles | 4 | sign-off bench (PASS, 18 of 18) |
 | data-out across two-plane cache reads | at least 1000 words per 1000 nand_clk cycles | 1000 | sign-off bench |
-| clock insertion, core_clk and nand_clk, port to flop | at most 3.5 ns | 4.99 and 4.99 ns at ss, 1.91 and 1.88 ns at ff | `make clock-figures` (FAIL) |
-| clock skew, core_clk and nand_clk, port to flop | at most 0.6 ns | 1.90 and 2.22 ns at ss, 0.77 and 0.85 ns at ff | `make clock-figures` (FAIL) |
-| clock-tree slew | at most 0.5 ns | 0.426 ns at ss (fourth pass 1.097 ns) | `make clock-figures` (PASS on this item) |
-| clocks: a built tree, clock-pin slew at tt, port registers near the mean | sign-off's bars | 24 of 27 items pass; clock-pin slew at tt is 163 ps on 22 of 19,023 pins (limit 150 ps); port registers near the mean pass | sign-off clocks (FAIL) |
-| idle standard-cell power against full load | at most 14% | 14.6% (6.978 mW idle against 47.900 mW, tt, with the SPEF); 69% of the idle figure is the roots and free branches of the clock trees, 22% the 454 free-branch registers clocked on every edge | `make idle-power` (FAIL) |
-| slew and capacitance | Liberty's and the SDC's | 223 pins over the slew limit at ss, 16 at tt, 3 at ff, worst 1.259 ns at the split buffers of the test_mode port buffer's net; 1 capacitance miss (window 0's SRAM dout1[13], 29.8 fF against 27.56 fF) | sign-off electrical (FAIL) |
+| clock insertion, core_clk and nand_clk, port to flop | at most 3.5 ns | 4.98 and 5.00 ns at ss, 1.91 and 1.88 ns at ff | `make clock-figures` (FAIL) |
+| clock skew, core_clk and nand_clk, port to flop | at most 0.6 ns | 1.89 and 2.22 ns at ss, 0.76 and 0.85 ns at ff | `make clock-figures` (FAIL) |
+| clock-tree slew | at most 0.5 ns | 0.428 ns at ss | `make clock-figures` (PASS on this item) |
+| clocks: a built tree, clock-pin slew at tt, port registers near the mean | sign-off's bars | 24 of 27 items pass; clock-pin slew at tt is 158.75 ps on 4 of 19,023 pins (limit 150 ps; fifth pass 163 ps on 22); port registers near the mean pass | sign-off clocks (FAIL) |
+| idle standard-cell power against full load | at most 14% | 14.5% (6.958 mW idle against 48.100 mW, tt, with the SPEF); 69% of the idle figure is the roots and free branches of the clock trees, 22% the 454 free-branch registers clocked on every edge | `make idle-power` (FAIL) |
+| slew and capacitance | Liberty's and the SDC's | 338 pins over the slew limit at ss (tt and ff pass), worst 0.748 ns on a window's buffer chain across an SRAM; 3 capacitance misses at ss (worst window 0's SRAM dout1[16], 33.95 fF against 27.56 fF) | sign-off electrical (FAIL) |
 | clock controller pulses per capture request, none in shift | exactly 2, 0 | 2 and 0 on the final netlist | `make occ-netlist` (PASS) |
 | scan shift through eight chains | every chain | SCAN PASS on the final netlist | `make scan-shift` (PASS) |
 | outline | die at most 6,650,000 um2 | 3153.115 x 2108.85 um, 6,649,447 um2 | `make floorplan-check` (PASS) |
 | cells | ceiling 108,000, buffers and ties aside | 105,610 in synthesis | sign-off size (PASS) |
 | routing | every net routed, no violation | every signal net has wires, no routing violation; DRC and LVS pass | sign-off routing (PASS), `make routed-check` (PASS) |
-| antennas | no violation | 146 nets, left by the repair stage's reroute, which runs no antenna round (see below) | sign-off antenna (FAIL) |
+| antennas | no violation | none (fifth pass: 146 nets) | sign-off antenna (PASS) |
 
 The record run passed design, size, structure, equiv, bench (18 of 18),
-coverage, crossings, power (121.5 mW), LVS, gatesim (24 of 24), grid,
-macros, placement, IR drop, parasitics, slack (60 of 60), corners, DRC,
-exceptions, constrained, sdc, mutants, routing, rtl (7 of 7) and goals,
-and wrote its figures to `runs/signoff.csv`. It failed clocks, and left
-antenna (146 nets) and electrical open.
+coverage, crossings, antenna, power (121.7 mW), LVS, gatesim (24 of 24),
+grid, macros, placement, IR drop (0.31%), parasitics, slack (60 of 60),
+corners, DRC, exceptions, constrained, sdc, mutants, routing, rtl (7 of 7)
+and goals, and wrote its figures to `runs/signoff.csv`. It failed clocks,
+and left electrical open.
 
 Our own scripts on this layout (`make signoff`'s log): every signal net
 routed and its failing case, scan shift and its cases, the four-state
@@ -81,9 +86,12 @@ stage in every mode to a GDS in which every net is routed. The outline is
 fixed at 6,649,447 um2 and given to the flow in microns. `make signoff`
 rebuilds the layout from a clean checkout, runs the whole sign-off, then
 its release bars, beside each of our own scripts, and writes the hand-off
-views, each read back once (`make handoff`). On the layout above, setup and hold close in every
-mode and corner after one repair round, and routing, DRC, LVS and the rtl
-check pass.
+views, each read back once (`make handoff`). On the layout above, setup
+and hold close in every mode and corner, and routing, antennas, DRC, LVS
+and the rtl check pass. The repair stage's reroute no longer stops on a
+pin without access point (DRT-1231): the pin's cell moves by one site and
+the reroute runs again in a fresh session, and antennas are repaired in a
+stage of their own after the repair rounds.
 
 **RTL freeze** was declared at commit `7ad366c`. RTL changes after it, each
 with its reason in the commit message: `0b87560` (idle power report and
@@ -104,34 +112,38 @@ sign-off.
 Open, each with its figure in `signoff/pending` where sign-off measured
 it (our own scripts under keys without a colon):
 
-* **Antennas**: 146 nets. The repair stage's reroute found them after its
-  first detailed route, and the detailed route after their repair stopped
-  twice with DRT-1231 on a clock gate's CLK pin beside the new diodes
-  (`runs/fifth_full_pass.rst`). A retry in the same session did not
-  converge, so the reroute now runs no antenna round. Placing the diodes
-  clear of other cells' pins before the reroute is the likely cure, not
-  tried.
-* **Slew at ss**: 223 pins, down from 741 on the fourth pass. The worst
-  sit at the split buffers of the test_mode port buffer's net (1.259 ns),
-  which the repair stage's constant-net split did not bring under the
-  limit. One SRAM read-data pin carries 29.8 fF against 27.56 fF.
-* **Clock-pin slew at tt**: 163 ps against 150 ps on 22 pins (sign-off
-  clocks).
-* **Clock trees**: core_clk 4.99 ns of insertion and 1.90 ns of skew at
-  ss, nand_clk 4.99 and 2.22 ns, against 3.5 and 0.6 ns. The tree's slew
-  is now under its limit (0.426 ns), at the cost of stage chains that the
+* **Slew at ss**: 338 pins (tt and ff pass). The second repair round
+  put buffer chains on the 96 routed nets behind the fifth pass's 221
+  misses, which took the worst from 1.259 to 0.748 ns. Where a chain's
+  straight line crossed an SRAM, its buffers were legalised outside the
+  macro and the segment between them routed round it, 230 fF for 430 um
+  of span; its antenna diodes count too, and nets that a failed route had
+  taken up came back longer. A third round with chains routed round the
+  SRAMs read 112 misses by its own extraction (trial, not signed off;
+  `runs/second_repair_round.rst`). Three SRAM read-data pins carry up to
+  33.95 fF against 27.56 fF.
+* **Clock-pin slew at tt**: 158.75 ps against 150 ps on 4 pins, NAND PHY
+  port registers behind one delay cell (22 pins at 163 ps on the fifth
+  pass). The round's bar at ss did not see them before the antenna
+  stage's diodes.
+* **Clock trees**: core_clk 4.98 ns of insertion and 1.89 ns of skew at
+  ss, nand_clk 5.00 and 2.22 ns, against 3.5 and 0.6 ns. The tree's slew
+  is under its limit (0.428 ns), at the cost of stage chains that the
   slew step builds one level a round, four of them behind the I1 bank
   gate. A one-level split (branch `tree-chains`, trial only) took the
   trial's latest sinks from 4.75 and 4.86 ns to 4.35 and 4.31 ns, with
   every clock net under 0.3 ns. Tree stages before this pass were built
   from stale pin locations (a cache that the hook did not clear), which
   trials, run at top level, did not show.
-* **Idle power**: 14.6% against 14%, down from 17.6% with the bank gates
-  and FIFO rows of I1. The clock trees' roots and free branches take 4.82
-  mW of the 6.98 mW, and the 454 free-branch registers clocked on every
+* **Idle power**: 14.5% against 14%, down from 17.6% with the bank gates
+  and FIFO rows of I1. The clock trees' roots and free branches take 4.80
+  mW of the 6.96 mW, and the 454 free-branch registers clocked on every
   edge 1.52 mW; the decoder's free-branch registers are the next part.
-* The hand-off views: `make handoff` and its case pass on this layout,
-  but `doc/integration.rst` still gives the fourth pass's layout figures.
+* The repair stage's mode sessions read each round's SPEF, which still
+  holds the old extraction of nets whose wires an earlier session of the
+  round destroyed; the second round's shift session resized 68 cells on
+  it. The fix (placement estimates for nets without wires) is in the flow
+  since the third-round trial and not yet in a signed-off layout.
 * The cell count is 2.8 times the plan's estimate (`runs/first_synthesis.rst`).
 
 ## Using the repository
@@ -140,8 +152,9 @@ it (our own scripts under keys without a colon):
 |---|---|
 | `make test` | the CI checks: sign-off's lock, design, bench, coverage and mutants checks, the model self-test, the clock controller pulse check, the four-state reset check and the root clock gate checks with their failing cases, the flow through placement, every mode's constraints on the placed design, the floorplan target check and its failing case, and sign-off's early run |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
-| `make finish` | the rest of the flow: clock trees, routing, the repair stage, the final database, netlist, SPEF and GDS |
-| `make repair` | the repair stage on the routed database: one round by default (`REPAIR_ROUNDS` up to 3), each with design rules, setup and hold in func, shift and capture in turn and a reroute of the changed nets (antenna rounds in the reroute only with `REPAIR_ANTENNA_ROUNDS`), and every mode's figures at ss and ff after each round |
+| `make finish` | the rest of the flow: clock trees, routing, the repair stage, the antenna stage, the final database, netlist, SPEF and GDS |
+| `make repair` | the repair stage on the routed database: three rounds by default (`REPAIR_ROUNDS`), each with design rules, setup and hold in func, shift and capture in turn and a reroute of the changed nets (antenna rounds in the last reroute only with `REPAIR_ANTENNA_ROUNDS`), later rounds also mending routed slew, clock-pin slew and SRAM read-data loads from the extraction, and every mode's figures at ss and ff after each round |
+| `make antenna` | the antenna stage on the repaired database: diode rounds, each with a detailed route, until the check is clean or `ANTENNA_STAGE_ROUNDS` (3) are made |
 | `make signoff` | the GDS from a clean build, then `signoff run --record` and after it `signoff run --release`, beside every own check below and the hand-off views (hours; logs in `build/signoff_all`) |
 | `make scan-shift`, `make scan-shift-case` | a pattern through all eight scan chains of the final netlist in Icarus, and two damaged netlists that must fail |
 | `make occ-netlist`, `make occ-netlist-case` | the clock controllers' pulse count on the final netlist, and a damaged netlist that must fail |
