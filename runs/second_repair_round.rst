@@ -221,8 +221,13 @@ antenna nets. Its own extraction:
    shift    slow      5.054     0.338        0     112       3
    capture  slow      0.282     0.284        0     112       3
 
-The antenna stage then made two rounds: 18 nets, 100 diodes on 34 nets,
-2 nets left; 56 diodes on 7 nets.
+The antenna stage then made three rounds in one session: 18 nets, 100
+diodes on 34 nets, 2 left; 56 diodes on 7 nets, 1 left; 13 diodes on 2
+nets, 0 left. It took 65.5 minutes at four threads. The final stage and a
+sign-off run of this database were not made: they would have ended after
+the time for landing this work. Its clock pins were not read after the
+antenna stage, whose diodes raised the four NAND PHY pins of the second
+round.
 
 Idle power of the second round's layout, from the same ``make signoff``
 (``make idle-power`` on the final netlist with its SPEF, tt): 6.958 mW idle
