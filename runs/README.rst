@@ -264,7 +264,7 @@ without the SRAMs (2,276,308 um2 for eight).
      - ``db074a7`` (the second round's database; third round and antenna
        stage of ``9b2cb1b``)
      - a third repair round with chains round the SRAMs, four threads,
-       then the antenna stage; trial, no final stage and no sign-off
+       then the antenna stage and the final stage; trial, no sign-off
      - +0.282 (func and capture, ss, the repair stage's report)
      - 0
      - +0.052 (ff, the repair stage's report)

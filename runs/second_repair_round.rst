@@ -223,9 +223,10 @@ antenna nets. Its own extraction:
 
 The antenna stage then made three rounds in one session: 18 nets, 100
 diodes on 34 nets, 2 left; 56 diodes on 7 nets, 1 left; 13 diodes on 2
-nets, 0 left. It took 65.5 minutes at four threads. The final stage and a
-sign-off run of this database were not made: they would have ended after
-the time for landing this work. Its clock pins were not read after the
+nets, 0 left. It took 65.5 minutes at four threads. The final stage was
+then made in the same clone at ``2cce0b3`` (``make finish``; the routed
+check passed on 141,801 nets). A sign-off run of it was not made: it would
+have ended after the time for landing this work. Its clock pins were not read after the
 antenna stage, whose diodes raised the four NAND PHY pins of the second
 round.
 
