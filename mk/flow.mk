@@ -168,10 +168,54 @@ $(FLOW_RESULTS)/5_7_antenna.odb: $(FLOW_RESULTS)/$(REPAIR_LAST)_repair.odb
 
 antenna: repair $(FLOW_RESULTS)/5_7_antenna.odb
 
+# Trim round and second antenna stage
+# The rounds' sessions read SPEF in which the nets named like a cell (insert_buffer's shared
+# counter: 38 on the fifth pass, all clock nets behind port-register delay cells and one bank
+# gate stage) kept only part of their parasitics (STA-1652), so their clock pins were judged
+# too fast; the final stage renames them, after the rounds. The trim round therefore starts from
+# a renamed copy of the antenna stage's database and its own extraction, and mends what the
+# rounds and the antenna stage left (eco_repair.tcl, round 4). A second antenna stage then
+# repairs the nets that it changed. TRIM_ROUND = 0 finishes from the first antenna stage.
+TRIM_ROUND ?= 1
+NAMES_RUN = openroad -exit -no_init -threads $(FLOW_CORES) $(CURDIR)/flow/scripts/unique_names.tcl
+
+$(FLOW_RESULTS)/5_8_trim_input.odb: $(FLOW_RESULTS)/5_7_antenna.odb
+	cp $< $@.tmp
+	NFE_NAMES_ODB=$@.tmp $(NAMES_RUN)
+	mv $@.tmp $@
+
+$(FLOW_RESULTS)/5_8_trim_input_slow.spef: $(FLOW_RESULTS)/5_8_trim_input.odb
+	NFE_REPORT_INPUT=5_8_trim_input.odb NFE_REPORT_MODE=extract $(REPAIR_RUN)/eco_report.tcl \
+		RUN_LOG_NAME_STEM=5_8_extract_input
+
+$(FLOW_RESULTS)/5_8_trim.odb: $(FLOW_RESULTS)/5_8_trim_input.odb $(FLOW_RESULTS)/5_8_trim_input_slow.spef
+	$(call repair_round,5_8_trim_input.odb,5_8_trim,4,$(FLOW_RESULTS)/5_8_trim_input_slow.spef,$(FLOW_RESULTS)/5_8_trim_input_fast.spef)
+	NFE_NAMES_ODB=$@ $(NAMES_RUN)
+
+$(FLOW_RESULTS)/5_9_antenna.odb: $(FLOW_RESULTS)/5_8_trim.odb
+	$(call reroute,5_8_trim.odb,5_9_antenna,$(ANTENNA_STAGE_ROUNDS),1)
+	NFE_NAMES_ODB=$@ $(NAMES_RUN)
+
+# Figures of the trim stages, each mode at both corners from its own extraction
+.PRECIOUS: $(FLOW_RESULTS)/5_8_trim_slow.spef $(FLOW_RESULTS)/5_9_antenna_slow.spef
+$(FLOW_RESULTS)/5_8_trim_slow.spef $(FLOW_RESULTS)/5_9_antenna_slow.spef: $(FLOW_RESULTS)/%_slow.spef: $(FLOW_RESULTS)/%.odb
+	NFE_REPORT_INPUT=$*.odb NFE_REPORT_MODE=extract $(REPAIR_RUN)/eco_report.tcl RUN_LOG_NAME_STEM=$*_extract
+
+$(FLOW_REPORTS)/5_8_trim_figures.txt $(FLOW_REPORTS)/5_9_antenna_figures.txt: $(FLOW_REPORTS)/%_figures.txt: $(FLOW_RESULTS)/%_slow.spef
+	for mode in $(REPAIR_MODES); do \
+		NFE_REPORT_INPUT=$*.odb NFE_REPORT_MODE=$$mode $(REPAIR_RUN)/eco_report.tcl \
+			RUN_LOG_NAME_STEM=$*_report_$$mode || exit 1; \
+	done
+	grep -h -A3 '^Figures of' $(addprefix $(FLOW_WORK)/logs/sky130hd/sapote_nfe/base/$*_report_,$(addsuffix .log,$(REPAIR_MODES))) > $@
+
+trim: antenna $(FLOW_RESULTS)/5_9_antenna.odb $(FLOW_REPORTS)/5_9_antenna_figures.txt
+
+ROUTED_FINAL := $(if $(filter 1,$(TRIM_ROUND)),5_9_antenna,5_7_antenna)
+
 # The database after the antenna stage takes the place of the fill step's input
 # The finished layout must have a wire on every signal net with two or more pins.
-finish: antenna
-	cp $(FLOW_RESULTS)/5_7_antenna.odb $(FLOW_RESULTS)/6_1_fill.odb
+finish: antenna $(FLOW_RESULTS)/$(ROUTED_FINAL).odb
+	cp $(FLOW_RESULTS)/$(ROUTED_FINAL).odb $(FLOW_RESULTS)/6_1_fill.odb
 	NFE_NAMES_ODB=$(FLOW_RESULTS)/6_1_fill.odb openroad -exit -no_init -threads $(FLOW_CORES) \
 		$(CURDIR)/flow/scripts/unique_names.tcl
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed

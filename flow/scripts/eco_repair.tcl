@@ -80,10 +80,17 @@ if {$mode eq "func"} {
   # show: SRAM read-data pins over their load limit, clock pins over the slew that sign-off's
   # typical-corner limit allows (0.225 ns here is about 140 ps there), and routed nets over
   # the slew limit.
+  # The trim round (4) works on the antenna stage's database, whose diodes are already in, and
+  # holds clock pins to 0.21 ns at ss, which leaves room for the diodes of the antenna stage
+  # after it; it also mends test outputs over the slew limit.
   if {$::env(NFE_REPAIR_ROUND) >= 2} {
     buffer_sram_outputs sky130_fd_sc_hd__buf_4
-    repair_clock_pin_slew 0.225 sky130_fd_sc_hd__clkbuf_8
+    repair_clock_pin_slew [expr {$::nfe_trim ? 0.21 : 0.225}] sky130_fd_sc_hd__clkbuf_8
     repair_routed_slew sky130_fd_sc_hd__buf_8 250 1.0
+  }
+  if {$::nfe_trim} {
+    repair_port_slew sky130_fd_sc_hd__buf_8 250
+    puts "Diodes removed far from the pins they no longer serve: $::nfe_diodes_removed"
   }
   buffer_port_registers sky130_fd_sc_hd__clkbuf_4
   foreach clock {core_clk nand_clk apb_clk} {
@@ -119,6 +126,14 @@ foreach inst [$::block getInsts] {
       lappend locked $inst
     }
   } else {
+    lappend changed $inst
+  }
+}
+# Cells that the trim round moved keep their master, stay locked where they were set, and count
+# as changed, so that their nets are routed again.
+foreach name $::moved_cells {
+  set inst [$::block findInst $name]
+  if {$inst ne "NULL" && [lsearch -exact $changed $inst] < 0} {
     lappend changed $inst
   }
 }

@@ -82,6 +82,11 @@ proc buffer_sram_outputs {cell} {
   set violators [capacitance_violators]
   foreach pin [get_pins -hierarchical */u_sram/u_macro/dout1*] {
     if {[get_full_name $pin] ni $violators} continue
+    if {$::nfe_trim} {
+      move_buffer_beside_pin $pin $cell
+      incr added
+      continue
+    }
     set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
     set name [string map {/ _ . _ [ _ ] {} \\ {}} [get_full_name $pin]]_buffer
     buffer_beside $pin $loads $cell $name
@@ -303,12 +308,14 @@ proc repair_leftover_slew {cell reach} {
     }
     set driver_location [pin_location $driver]
     set number 0
+    set splits {}
     foreach cluster $clusters {
       lassign $cluster x y pins
       set buffer_name [string map {/ _ . _ [ _ ] {} \\ {} $ _} $name]_split$number
       set buffer [insert_buffer -load_pins $pins -buffer_cell $cell -location [list $x $y] \
         -buffer_name $buffer_name -net_name ${buffer_name}_net]
       lappend ::pin_buffers [get_name $buffer]
+      lappend splits $buffer
       incr number
       incr added
     }
@@ -320,6 +327,16 @@ proc repair_leftover_slew {cell reach} {
     lappend ::pin_buffers [get_name $buffer]
     incr added
     incr buffered
+    # On the fifth pass's third round a root drove four such buffers over 730 um (0.95 ns at
+    # ss after the reroute). The trim round reaches each cluster farther than the chain reach
+    # from the root through a chain on its path.
+    if {$::nfe_trim} {
+      foreach split $splits {
+        set split_input [get_pins -of_objects $split -filter "direction == input"]
+        incr added [chain_to $split_input $driver_location [pin_location $split_input] \
+          $cell $::nfe_chain_reach [get_name $split]_chain]
+      }
+    }
   }
   puts "Nets over the slew limit after repair_design, with slack to spare: $buffered, $added buffers added"
 }
@@ -548,6 +565,27 @@ proc repair_routed_slew {cell reach min_slack} {
         set far 1
       }
     }
+    # Diodes left where an earlier load was
+    # A chain takes its loads' pins off the driver's net but leaves the diodes there, and on the
+    # fifth pass's third round 30 chain segments of about 215 um ran on to a diode 430 um away
+    # (0.6 to 0.72 ns at ss). The trim round removes every diode farther than 30 um from the
+    # pins that stay on the driver's net, and the antenna stage after it repairs what that
+    # leaves over the ratio. A net that was slow only for such a diode is left there.
+    if {$::nfe_trim} {
+      set staying [list $driver]
+      foreach load $loads {
+        lassign [pin_location $load] x y
+        if {!$far || abs($x - $driver_x) + abs($y - $driver_y) <= $reach / 2.0} {
+          lappend staying $load
+        }
+      }
+      set removed [remove_far_diodes $net $staying 30.0]
+      incr ::nfe_diodes_removed $removed
+      if {$removed > 0 && !$far} {
+        incr skipped
+        continue
+      }
+    }
     if {!$far} {
       set instance [get_cells -of_objects $driver]
       set master [get_property $instance ref_name]
@@ -612,4 +650,210 @@ proc repair_routed_slew {cell reach min_slack} {
     incr chained
   }
   puts "Nets over the slew limit on the routed database: [dict size $nets]; $chained given buffer chains ($added buffers), $resized drivers resized, $skipped left"
+}
+
+# Trim round
+# The trim round runs once more on the database that the antenna stage has finished, from its
+# own extraction, and mends what the rounds and the antenna stage left: chains that ran on to
+# old diodes, roots that reached their clusters over one long net, test outputs driven from
+# across the die, SRAM read-data buffers that legalisation had set far from their pin, and clock
+# pins that the antenna stage's diodes slowed (eco_repair.tcl).
+set ::nfe_trim [expr {[info exists ::env(NFE_REPAIR_ROUND)] && $::env(NFE_REPAIR_ROUND) >= 4}]
+set ::nfe_chain_reach 250
+set ::nfe_diodes_removed 0
+set ::moved_cells {}
+
+# A chain of buffers from a point to the given load pins, one every reach along the path round
+# the first SRAM in the way; the number of buffers is returned
+proc chain_to {upstream from to cell reach stem} {
+  if {![info exists ::nfe_macro_boxes]} {
+    set ::nfe_macro_boxes [macro_boxes]
+  }
+  set path [detour_path $from $to $::nfe_macro_boxes]
+  set length [path_length $path]
+  set stages [expr {int(ceil($length / double($reach))) - 1}]
+  for {set stage $stages} {$stage >= 1} {incr stage -1} {
+    set location [point_along $path [expr {$length * $stage / ($stages + 1)}]]
+    set buffer_name ${stem}$stage
+    set buffer [insert_buffer -load_pins $upstream -buffer_cell $cell -location $location \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net]
+    lappend ::pin_buffers [get_name $buffer]
+    set upstream [get_pins -of_objects $buffer -filter "direction == input"]
+  }
+  return [expr {max($stages, 0)}]
+}
+
+# Diodes on a net farther than the given distance from every pin that is kept
+proc remove_far_diodes {net kept distance} {
+  set removed 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set instance [get_cells -of_objects $pin]
+    if {![string match *diode* [get_property $instance ref_name]]} continue
+    lassign [pin_location $pin] x y
+    set nearest 1e9
+    foreach other $kept {
+      lassign [pin_location $other] other_x other_y
+      set nearest [expr {min($nearest, abs($x - $other_x) + abs($y - $other_y))}]
+    }
+    if {$nearest > $distance} {
+      delete_instance $instance
+      incr removed
+    }
+  }
+  return $removed
+}
+
+# The nearest free place in a row for a cell of the given width, near a point in microns
+# Returns the lower left corner and orientation {x y orient} in database units, or {}.
+# Every cell counts as taken, the session's new and not yet legalised ones too.
+proc free_place_near {x y width} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set center_x [expr {round($x * $dbu)}]
+  set center_y [expr {round($y * $dbu)}]
+  set reach_x [expr {150 * $dbu}]
+  set reach_y [expr {40 * $dbu}]
+  set taken {}
+  foreach inst [$::block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] < $center_x - $reach_x - $width || [$box xMin] > $center_x + $reach_x + $width} continue
+    if {[$box yMax] < $center_y - $reach_y || [$box yMin] > $center_y + $reach_y} continue
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach blockage [$::block getBlockages] {
+    set box [$blockage getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set best {}
+  set best_cost 1e18
+  foreach row [$::block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] < $center_y - $reach_y || [$row_box yMin] > $center_y + $reach_y} continue
+    if {[$row_box xMax] < $center_x - $reach_x || [$row_box xMin] > $center_x + $reach_x} continue
+    set site_width [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set intervals {}
+    foreach box $taken {
+      lassign $box x0 y0 x1 y1
+      if {$y1 <= [$row_box yMin] || $y0 >= [$row_box yMax]} continue
+      lappend intervals [list $x0 $x1]
+    }
+    lappend intervals [list -1000000000 [$row_box xMin]] [list [$row_box xMax] 1000000000000]
+    set intervals [lsort -integer -index 0 $intervals]
+    set edge -1000000000
+    foreach interval $intervals {
+      lassign $interval x0 x1
+      if {$x0 > $edge} {
+        # A gap from edge to x0
+        set want [expr {$center_x - $width / 2}]
+        set low [expr {$origin_x + int(ceil(double($edge - $origin_x) / $site_width)) * $site_width}]
+        set high [expr {$x0 - $width}]
+        if {$low <= $high} {
+          set place [expr {max($low, min($want, $high))}]
+          set place [expr {$origin_x + int(ceil(double($place - $origin_x) / $site_width)) * $site_width}]
+          if {$place > $high} {
+            set place [expr {$place - $site_width}]
+          }
+          if {$place >= $low} {
+            set cost [expr {abs($place + $width / 2 - $center_x) + abs(([$row_box yMin] + [$row_box yMax]) / 2 - $center_y)}]
+            if {$cost < $best_cost} {
+              set best_cost $cost
+              set best [list $place $origin_y [$row getOrient]]
+            }
+          }
+        }
+      }
+      set edge [expr {max($edge, $x1)}]
+    }
+  }
+  return $best
+}
+
+# SRAM read data whose load is over the pin's limit
+# On the fifth pass's third round the three dout1 pins over 27.56 fF each drove a buf_4 that
+# legalisation had set about 90 um along the row from the pin, since the rows at the pin were
+# full. The trim round moves that buffer (or a new one, where the pin has other loads) to the
+# nearest free place in a row beside the pin, and takes off diodes far from both.
+proc move_buffer_beside_pin {pin cell} {
+  set net [get_nets -of_objects $pin]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set real {}
+  foreach load $loads {
+    if {![string match *diode* [get_property [get_cells -of_objects $load] ref_name]]} {
+      lappend real $load
+    }
+  }
+  lassign [pin_location $pin] x y
+  set buffer ""
+  if {[llength $real] == 1} {
+    set instance [get_cells -of_objects [lindex $real 0]]
+    if {[string match *buf* [get_property $instance ref_name]]} {
+      set buffer $instance
+    }
+  }
+  if {$buffer eq ""} {
+    set name [string map {/ _ . _ [ _ ] {} \\ {}} [get_full_name $pin]]_buffer
+    set buffer [insert_buffer -load_pins $real -buffer_cell $cell -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net]
+    lappend ::pin_buffers [get_name $buffer]
+  }
+  set db_inst [sta::sta_to_db_inst $buffer]
+  set place [free_place_near $x $y [[$db_inst getMaster] getWidth]]
+  if {$place eq ""} {
+    puts "[get_full_name $pin]: no free place within reach, [get_full_name $buffer] left where it is"
+    return
+  }
+  lassign $place place_x place_y orient
+  $db_inst setOrient $orient
+  $db_inst setLocation $place_x $place_y
+  $db_inst setPlacementStatus PLACED
+  lappend ::moved_cells [$db_inst getName]
+  set buffer_input [get_pins -of_objects $buffer -filter "direction == input"]
+  set removed [remove_far_diodes $net [list $pin $buffer_input] 30.0]
+  incr ::nfe_diodes_removed $removed
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  puts [format "%s: %s set at (%.2f, %.2f), %d far diodes removed" [get_full_name $pin] \
+    [get_full_name $buffer] [expr {$place_x / double($dbu)}] [expr {$place_y / double($dbu)}] $removed]
+}
+
+# Output ports over the slew limit
+# scan_out[6] was driven by a buf_16 1,540 um from its pin (0.71 ns at ss). Each output port
+# over the limit gets a chain on the path from its driver, one buffer every reach, the last
+# beside the pin.
+proc repair_port_slew {cell reach} {
+  set file $::env(REPORTS_DIR)/repair_port_slew.rpt
+  report_check_types -scenes slow -max_slew -violators -max_count 100000 > $file
+  set ports {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {![string match *VIOLATED* $line]} continue
+    set port [get_ports -quiet [lindex $line 0]]
+    if {$port eq "" || [get_property $port direction] ne "output"} continue
+    lappend ports $port
+  }
+  close $channel
+  if {![info exists ::nfe_macro_boxes]} {
+    set ::nfe_macro_boxes [macro_boxes]
+  }
+  set added 0
+  foreach port [lsort -unique $ports] {
+    set db_net [[sta::sta_to_db_port $port] getNet]
+    set net [get_nets [$db_net getName]]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set path [detour_path [pin_location $driver] [port_location $port] $::nfe_macro_boxes]
+    set length [path_length $path]
+    set stages [expr {max(1, int(ceil($length / double($reach))))}]
+    set stem [string map {[ _ ] {}} [get_name $port]]_chain
+    # Each buffer goes in right after the driver, so the chain is built from the pin's end,
+    # whose buffer stands at the pin.
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+      set location [point_along $path [expr {$length * $stage / double($stages)}]]
+      set buffer [insert_buffer -net [get_nets -of_objects $driver] -buffer_cell $cell -location $location \
+        -buffer_name ${stem}$stage -net_name ${stem}${stage}_net]
+      lappend ::pin_buffers [get_name $buffer]
+      incr added
+    }
+    puts [format "%s: driver %.0f um away, %d buffers" [get_name $port] $length $stages]
+  }
+  puts "Output ports over the slew limit: [llength [lsort -unique $ports]], $added buffers added"
 }
