@@ -182,5 +182,6 @@ close $list_file
 puts "Repair in $mode: [llength $changed] new or resized cells, [dict size $touched] nets to reroute"
 
 report_mode "After repair in $mode, before the reroute" $mode
+remove_loose_diodes
 write_db $::env(RESULTS_DIR)/$::env(NFE_REPAIR_OUTPUT)
 puts [format "Repair in %s took %.1f minutes" $mode [expr {([clock seconds] - $start_time) / 60.0}]]

@@ -662,6 +662,17 @@ set ::nfe_trim [expr {[info exists ::env(NFE_REPAIR_ROUND)] && $::env(NFE_REPAIR
 set ::nfe_chain_reach 250
 set ::nfe_diodes_removed 0
 set ::moved_cells {}
+set ::loose_diodes {}
+
+proc remove_loose_diodes {} {
+  foreach name $::loose_diodes {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL"} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  puts "Diodes taken off their nets and removed: [llength $::loose_diodes]"
+}
 
 # A chain of buffers from a point to the given load pins, one every reach along the path round
 # the first SRAM in the way; the number of buffers is returned
@@ -696,7 +707,15 @@ proc remove_far_diodes {net kept distance} {
       set nearest [expr {min($nearest, abs($x - $other_x) + abs($y - $other_y))}]
     }
     if {$nearest > $distance} {
-      delete_instance $instance
+      # Taken off the net now and removed at the end of the session (remove_loose_diodes), since
+      # the estimator stops with EST-0104 on a cell removed after its estimates.
+      set db_inst [sta::sta_to_db_inst $instance]
+      foreach iterm [$db_inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          $iterm disconnect
+        }
+      }
+      lappend ::loose_diodes [$db_inst getName]
       incr removed
     }
   }
