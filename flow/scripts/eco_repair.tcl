@@ -129,14 +129,6 @@ foreach inst [$::block getInsts] {
     lappend changed $inst
   }
 }
-# Cells that the trim round moved keep their master, stay locked where they were set, and count
-# as changed, so that their nets are routed again.
-foreach name $::moved_cells {
-  set inst [$::block findInst $name]
-  if {$inst ne "NULL" && [lsearch -exact $changed $inst] < 0} {
-    lappend changed $inst
-  }
-}
 source $::env(NFE_FLOW_DIR)/scripts/cell_padding.tcl
 detailed_placement
 foreach inst $locked {

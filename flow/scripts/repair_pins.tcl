@@ -661,7 +661,6 @@ proc repair_routed_slew {cell reach min_slack} {
 set ::nfe_trim [expr {[info exists ::env(NFE_REPAIR_ROUND)] && $::env(NFE_REPAIR_ROUND) >= 4}]
 set ::nfe_chain_reach 250
 set ::nfe_diodes_removed 0
-set ::moved_cells {}
 set ::loose_diodes {}
 
 proc remove_loose_diodes {} {
@@ -790,48 +789,36 @@ proc free_place_near {x y width} {
 # SRAM read data whose load is over the pin's limit
 # On the fifth pass's third round the three dout1 pins over 27.56 fF each drove a buf_4 that
 # legalisation had set about 90 um along the row from the pin, since the rows at the pin were
-# full. The trim round moves that buffer (or a new one, where the pin has other loads) to the
-# nearest free place in a row beside the pin, and takes off diodes far from both.
+# full. The trim round puts a new buffer for the pin's loads at the nearest free place in a row
+# beside the pin, and takes off diodes far from both. Moving the old buffer instead stopped the
+# session with EST-0104 (a cell moved after the estimates).
 proc move_buffer_beside_pin {pin cell} {
   set net [get_nets -of_objects $pin]
-  set loads [get_pins -of_objects $net -filter "direction == input"]
   set real {}
-  foreach load $loads {
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
     if {![string match *diode* [get_property [get_cells -of_objects $load] ref_name]]} {
       lappend real $load
     }
   }
   lassign [pin_location $pin] x y
-  set buffer ""
-  if {[llength $real] == 1} {
-    set instance [get_cells -of_objects [lindex $real 0]]
-    if {[string match *buf* [get_property $instance ref_name]]} {
-      set buffer $instance
-    }
-  }
-  if {$buffer eq ""} {
-    set name [string map {/ _ . _ [ _ ] {} \\ {}} [get_full_name $pin]]_buffer
-    set buffer [insert_buffer -load_pins $real -buffer_cell $cell -location [list $x $y] \
-      -buffer_name $name -net_name ${name}_net]
-    lappend ::pin_buffers [get_name $buffer]
-  }
-  set db_inst [sta::sta_to_db_inst $buffer]
-  set place [free_place_near $x $y [[$db_inst getMaster] getWidth]]
+  set width [[[ord::get_db] findMaster $cell] getWidth]
+  set place [free_place_near $x $y $width]
   if {$place eq ""} {
-    puts "[get_full_name $pin]: no free place within reach, [get_full_name $buffer] left where it is"
+    puts "[get_full_name $pin]: no free place within reach"
     return
   }
-  lassign $place place_x place_y orient
-  $db_inst setOrient $orient
-  $db_inst setLocation $place_x $place_y
-  $db_inst setPlacementStatus PLACED
-  lappend ::moved_cells [$db_inst getName]
-  set buffer_input [get_pins -of_objects $buffer -filter "direction == input"]
-  set removed [remove_far_diodes $net [list $pin $buffer_input] 30.0]
-  incr ::nfe_diodes_removed $removed
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  puts [format "%s: %s set at (%.2f, %.2f), %d far diodes removed" [get_full_name $pin] \
-    [get_full_name $buffer] [expr {$place_x / double($dbu)}] [expr {$place_y / double($dbu)}] $removed]
+  lassign $place place_x place_y orient
+  set location [list [expr {$place_x / double($dbu)}] [expr {$place_y / double($dbu)}]]
+  set name [string map {/ _ . _ [ _ ] {} \\ {}} [get_full_name $pin]]_near
+  set buffer [insert_buffer -load_pins $real -buffer_cell $cell -location $location \
+    -buffer_name $name -net_name ${name}_net]
+  lappend ::pin_buffers [get_name $buffer]
+  set buffer_input [get_pins -of_objects $buffer -filter "direction == input"]
+  set removed [remove_far_diodes [get_nets -of_objects $pin] [list $pin $buffer_input] 30.0]
+  incr ::nfe_diodes_removed $removed
+  puts [format "%s: %s at (%.2f, %.2f), %d far diodes taken off" [get_full_name $pin] \
+    [get_full_name $buffer] {*}$location $removed]
 }
 
 # Output ports over the slew limit
