@@ -175,7 +175,9 @@ antenna: repair $(FLOW_RESULTS)/5_7_antenna.odb
 # too fast; the final stage renames them, after the rounds. The trim round therefore starts from
 # a renamed copy of the antenna stage's database and its own extraction, and mends what the
 # rounds and the antenna stage left (eco_repair.tcl, round 4). A second antenna stage then
-# repairs the nets that it changed. TRIM_ROUND = 0 finishes from the first antenna stage.
+# repairs the nets that it changed; the renaming after the trim round also numbers the antenna
+# diodes without gaps again (unique_names.tcl). TRIM_ROUND = 0 finishes from the first antenna
+# stage.
 TRIM_ROUND ?= 1
 NAMES_RUN = openroad -exit -no_init -threads $(FLOW_CORES) $(CURDIR)/flow/scripts/unique_names.tcl
 

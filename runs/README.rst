@@ -264,12 +264,14 @@ without the SRAMs (2,276,308 um2 for eight).
      - ``db074a7`` (the second round's database; third round and antenna
        stage of ``9b2cb1b``)
      - a third repair round with chains round the SRAMs, four threads,
-       then the antenna stage and the final stage; trial, no sign-off
-     - +0.282 (func and capture, ss, the repair stage's report)
+       then the antenna stage and the final stage, then ``make signoff``
+       from its final stage (record run at ``ca85581``)
+     - +0.151 (worst mode and corner, sign-off); +0.282 (func and capture,
+       ss, the repair stage's report)
      - 0
-     - +0.052 (ff, the repair stage's report)
+     - +0.056 (sign-off, every mode and corner met)
      - 0
-     - 0 routing violations after the reroute; 112 slew and 3 load misses
-       at ss by its extraction
-     - n/a
+     - 0 routing violations, every net routed; 0 antenna nets; 123 slew
+       misses at ss and 6 at tt, 3 load misses at ss (sign-off)
+     - 1,310,810 (sign-off)
      - ``second_repair_round.rst``

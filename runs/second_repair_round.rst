@@ -230,6 +230,59 @@ have ended after the time for landing this work. Its clock pins were not read af
 antenna stage, whose diodes raised the four NAND PHY pins of the second
 round.
 
+Sign-off of the third round
+---------------------------
+
+``make signoff`` ran in the same clone at ``ca85581`` (documents only
+since ``2cce0b3``), from the final stage on. The record run ended
+``SIGNOFF OPEN sapote_nfe (not signed off): 26 passed; open: clocks,
+electrical``, both items open on their pending rows, in 53 minutes at six
+jobs. Its figures (``runs/signoff.csv`` of that clone, not committed,
+since the layout below replaces it): setup +0.151 ns, hold +0.056 ns, 60
+of 60 slack items; power 121.853 mW; cell area 1,310,810 um2; wire length
+6,773,670 um.
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 123 pins over; worst u_core_u_page_cache_net58687_split380467/A 0.9523 ns (at most 0.5)
+   fail capacitance/func/ss_100C_1v60: 3 pins over; worst .../g_window[0].u_window/u_sram/u_macro/dout1[7] 29.25 fF (at most 27.56)
+   fail slew/func/tt_025C_1v80: 6 pins over; worst u_core_u_page_cache_net58687_split380467/A 0.5642 ns (at most 0.5)
+   fail slew/func/tt_025C_1v80: 158.75 ps (at most 150), u_nand_side/phy.phy_rb_n[3]$_SDFF_PN0_/CLK; 4 of 19023 pins over
+
+The same four NAND PHY clock pins as in the second round. Our own scripts
+in the same run: every one passed except clock figures (core_clk 4.978
+and 1.895 ns, nand_clk 5.006 and 2.219 ns at ss; 1.908 and 0.763, 1.882
+and 0.846 ns at ff; tree slew 0.442 ns) and idle power (6.958 mW against
+48.200 mW, 14.4%). The run with the release bars was stopped after its
+start, as before.
+
+The 123 slew misses (on 42 nets and two ports) were read net by net on
+the round's own extraction, by a script of our own that lists each
+violating net's driver, loads, diodes and pin span (not committed):
+
+* 28 chain segments of about 215 um along a row ran on to a diode about
+  430 um away, left on the driver's net by an earlier round where a load
+  had been (0.52 to 0.72 ns); three more nets had a diode nearer.
+* Four roots that ``repair_leftover_slew`` had set at a driver reached
+  their cluster buffers over one net of 731 to 841 um (0.61 to 0.95 ns);
+  the worst tt misses are on the worst of them.
+* Four chain segments spanned an SRAM's height (432 to 446 um, 0.55 to
+  0.62 ns), and a buf_16 drove 759 um (0.51 ns).
+* ``scan_out[5]`` and ``scan_out[6]`` were driven by buffers 2,423 and
+  1,537 um of path from their pins (0.56 and 0.71 ns).
+* The three read-data pins over their load each drove a buf_4 about
+  90 um along the row, where legalisation had set it.
+
+A further cause showed in the round's own logs: every mode session's SPEF
+read printed more than 1,000 ``STA-1652`` warnings (pin not found). The
+38 nets that ``insert_buffer`` had named like a cell (26 ``core_clk`` and
+11 ``nand_clk`` port-register delay nets, one bank gate stage) kept only
+part of their parasitics, and the final stage's renaming came after the
+rounds. The four NAND PHY clock pins hang on one of those nets, so no
+round judged them from their wires. The trim round below starts from a
+renamed copy; its session read the SPEF with no such warning and counted
+the same 123 slew and 3 load misses as sign-off.
+
 Idle power of the second round's layout, from the same ``make signoff``
 (``make idle-power`` on the final netlist with its SPEF, tt): 6.958 mW idle
 against 48.100 mW under the workload, 14.5% (limit 14%); the clock trees'

@@ -17,4 +17,39 @@ foreach net [$block getNets] {
   incr renamed
 }
 puts "Nets renamed: $renamed"
+
+# Antenna diodes numbered without gaps
+# repair_antennas names each new diode ANTENNA_<count of diodes + 1>, and the trim round removes
+# diodes, so the next name can be taken: its antenna stage then stopped with a segmentation fault
+# in RepairAntennas::setDiodeLoc on the cell it could not create. The highest numbers fill the
+# gaps.
+set diodes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+    lappend diodes [list $number $inst]
+  }
+}
+set count [llength $diodes]
+set used [dict create]
+foreach diode $diodes {
+  dict set used [lindex $diode 0] 1
+}
+set gaps {}
+for {set number 1} {$number <= $count} {incr number} {
+  if {![dict exists $used $number]} {
+    lappend gaps $number
+  }
+}
+set movers [lsort -integer -decreasing -index 0 $diodes]
+set renumbered 0
+foreach gap $gaps diode $movers {
+  if {$gap eq ""} break
+  lassign $diode number inst
+  if {$number <= $count} {
+    error "diode numbering: ANTENNA_$number lies inside 1 to $count with gaps left"
+  }
+  $inst rename ANTENNA_$gap
+  incr renumbered
+}
+puts "Antenna diodes: $count, $renumbered renumbered into gaps"
 write_db $::env(NFE_NAMES_ODB)
