@@ -168,51 +168,60 @@ $(FLOW_RESULTS)/5_7_antenna.odb: $(FLOW_RESULTS)/$(REPAIR_LAST)_repair.odb
 
 antenna: repair $(FLOW_RESULTS)/5_7_antenna.odb
 
-# Trim round and second antenna stage
+# Trim rounds, each followed by an antenna stage
 # The rounds' sessions read SPEF in which the nets named like a cell (insert_buffer's shared
 # counter: 38 on the fifth pass, all clock nets behind port-register delay cells and one bank
 # gate stage) kept only part of their parasitics (STA-1652), so their clock pins were judged
-# too fast; the final stage renames them, after the rounds. The trim round therefore starts from
-# a renamed copy of the antenna stage's database and its own extraction, and mends what the
-# rounds and the antenna stage left (eco_repair.tcl, round 4). A second antenna stage then
-# repairs the nets that it changed; the renaming after the trim round also numbers the antenna
-# diodes without gaps again (unique_names.tcl). TRIM_ROUND = 0 finishes from the first antenna
-# stage.
-TRIM_ROUND ?= 1
+# too fast; the final stage renames them, after the rounds. A trim round therefore starts from a
+# renamed copy of the antenna stage's database and its own extraction, and mends what the
+# rounds and the antenna stage left (eco_repair.tcl, rounds 4 and up). An antenna stage then
+# repairs the nets that it changed; the renaming after it also numbers the antenna diodes
+# without gaps again (unique_names.tcl). On the fifth pass the first trim round took the slew
+# misses at ss from 123 to 1, which its antenna stage's diodes had made (runs/trim_round.rst);
+# the second mends that one. TRIM_ROUNDS = 0 finishes from the first antenna stage.
+TRIM_ROUNDS ?= 2
 NAMES_RUN = openroad -exit -no_init -threads $(FLOW_CORES) $(CURDIR)/flow/scripts/unique_names.tcl
 
-$(FLOW_RESULTS)/5_8_trim_input.odb: $(FLOW_RESULTS)/5_7_antenna.odb
-	cp $< $@.tmp
-	NFE_NAMES_ODB=$@.tmp $(NAMES_RUN)
-	mv $@.tmp $@
+# One trim round: the antenna stage's stem before it, its own stem, its antenna stage's stem,
+# and its round number
+define trim_round
+$(FLOW_RESULTS)/$(2)_input.odb: $(FLOW_RESULTS)/$(1).odb
+	cp $$< $$@.tmp
+	NFE_NAMES_ODB=$$@.tmp $(NAMES_RUN)
+	mv $$@.tmp $$@
 
-$(FLOW_RESULTS)/5_8_trim_input_slow.spef: $(FLOW_RESULTS)/5_8_trim_input.odb
-	NFE_REPORT_INPUT=5_8_trim_input.odb NFE_REPORT_MODE=extract $(REPAIR_RUN)/eco_report.tcl \
-		RUN_LOG_NAME_STEM=5_8_extract_input
+$(FLOW_RESULTS)/$(2)_input_slow.spef: $(FLOW_RESULTS)/$(2)_input.odb
+	NFE_REPORT_INPUT=$(2)_input.odb NFE_REPORT_MODE=extract $(REPAIR_RUN)/eco_report.tcl \
+		RUN_LOG_NAME_STEM=$(2)_extract_input
 
-$(FLOW_RESULTS)/5_8_trim.odb: $(FLOW_RESULTS)/5_8_trim_input.odb $(FLOW_RESULTS)/5_8_trim_input_slow.spef
-	$(call repair_round,5_8_trim_input.odb,5_8_trim,4,$(FLOW_RESULTS)/5_8_trim_input_slow.spef,$(FLOW_RESULTS)/5_8_trim_input_fast.spef)
-	NFE_NAMES_ODB=$@ $(NAMES_RUN)
+$(FLOW_RESULTS)/$(2).odb: $(FLOW_RESULTS)/$(2)_input.odb $(FLOW_RESULTS)/$(2)_input_slow.spef
+	$$(call repair_round,$(2)_input.odb,$(2),$(4),$(FLOW_RESULTS)/$(2)_input_slow.spef,$(FLOW_RESULTS)/$(2)_input_fast.spef)
+	NFE_NAMES_ODB=$$@ $(NAMES_RUN)
 
-$(FLOW_RESULTS)/5_9_antenna.odb: $(FLOW_RESULTS)/5_8_trim.odb
-	$(call reroute,5_8_trim.odb,5_9_antenna,$(ANTENNA_STAGE_ROUNDS),1)
-	NFE_NAMES_ODB=$@ $(NAMES_RUN)
+$(FLOW_RESULTS)/$(3).odb: $(FLOW_RESULTS)/$(2).odb
+	$$(call reroute,$(2).odb,$(3),$(ANTENNA_STAGE_ROUNDS),1)
+	NFE_NAMES_ODB=$$@ $(NAMES_RUN)
+endef
+$(eval $(call trim_round,5_7_antenna,5_8_trim,5_9_antenna,4))
+$(eval $(call trim_round,5_9_antenna,5_10_trim,5_11_antenna,5))
 
-# Figures of the trim stages, each mode at both corners from its own extraction
-.PRECIOUS: $(FLOW_RESULTS)/5_8_trim_slow.spef $(FLOW_RESULTS)/5_9_antenna_slow.spef
-$(FLOW_RESULTS)/5_8_trim_slow.spef $(FLOW_RESULTS)/5_9_antenna_slow.spef: $(FLOW_RESULTS)/%_slow.spef: $(FLOW_RESULTS)/%.odb
+# Figures of the antenna stages after the trim rounds, each mode at both corners from its own
+# extraction
+TRIM_ANTENNA_STEMS := $(wordlist 1,$(TRIM_ROUNDS),5_9_antenna 5_11_antenna)
+.PRECIOUS: $(FLOW_RESULTS)/5_9_antenna_slow.spef $(FLOW_RESULTS)/5_11_antenna_slow.spef
+$(FLOW_RESULTS)/5_9_antenna_slow.spef $(FLOW_RESULTS)/5_11_antenna_slow.spef: $(FLOW_RESULTS)/%_slow.spef: $(FLOW_RESULTS)/%.odb
 	NFE_REPORT_INPUT=$*.odb NFE_REPORT_MODE=extract $(REPAIR_RUN)/eco_report.tcl RUN_LOG_NAME_STEM=$*_extract
 
-$(FLOW_REPORTS)/5_8_trim_figures.txt $(FLOW_REPORTS)/5_9_antenna_figures.txt: $(FLOW_REPORTS)/%_figures.txt: $(FLOW_RESULTS)/%_slow.spef
+$(FLOW_REPORTS)/5_9_antenna_figures.txt $(FLOW_REPORTS)/5_11_antenna_figures.txt: $(FLOW_REPORTS)/%_figures.txt: $(FLOW_RESULTS)/%_slow.spef
 	for mode in $(REPAIR_MODES); do \
 		NFE_REPORT_INPUT=$*.odb NFE_REPORT_MODE=$$mode $(REPAIR_RUN)/eco_report.tcl \
 			RUN_LOG_NAME_STEM=$*_report_$$mode || exit 1; \
 	done
 	grep -h -A3 '^Figures of' $(addprefix $(FLOW_WORK)/logs/sky130hd/sapote_nfe/base/$*_report_,$(addsuffix .log,$(REPAIR_MODES))) > $@
 
-trim: antenna $(FLOW_RESULTS)/5_9_antenna.odb $(FLOW_REPORTS)/5_9_antenna_figures.txt
+trim: antenna $(patsubst %,$(FLOW_REPORTS)/%_figures.txt,$(TRIM_ANTENNA_STEMS))
 
-ROUTED_FINAL := $(if $(filter 1,$(TRIM_ROUND)),5_9_antenna,5_7_antenna)
+ROUTED_FINAL := $(if $(TRIM_ANTENNA_STEMS),$(lastword $(TRIM_ANTENNA_STEMS)),5_7_antenna)
 
 # The database after the antenna stage takes the place of the fill step's input
 # The finished layout must have a wire on every signal net with two or more pins.

@@ -91,6 +91,7 @@ if {$mode eq "func"} {
   if {$::nfe_trim} {
     repair_port_slew sky130_fd_sc_hd__buf_8 250
     puts "Diodes removed far from the pins they no longer serve: $::nfe_diodes_removed"
+    puts "SRAM inputs given a buffer beside them: $::nfe_sram_input_buffers"
   }
   buffer_port_registers sky130_fd_sc_hd__clkbuf_4
   foreach clock {core_clk nand_clk apb_clk} {

@@ -558,6 +558,27 @@ proc repair_routed_slew {cell reach min_slack} {
       if {[string match *diode* $master]} continue
       lappend loads $load
     }
+    # SRAM inputs
+    # The trim round's antenna stage on the fifth pass put 41 diodes beside window 1's addr0[6],
+    # 765 um from its driver, 55 in all with the earlier stages', and their load took the pin
+    # to 0.61 ns at ss. In the trim round an SRAM input on such a net gets a buffer of its own
+    # at a free place beside it, so that the long wire ends on that buffer's gate.
+    if {$::nfe_trim} {
+      set kept {}
+      foreach load $loads {
+        if {[[[[sta::sta_to_db_pin $load] getInst] getMaster] getType] eq "BLOCK"} {
+          set name [string map {/ _ . _ [ _ ] {} \\ {}} [get_full_name $load]]_near
+          set buffer [buffer_at_free_place $load [list $load] sky130_fd_sc_hd__buf_4 $name]
+          if {$buffer ne ""} {
+            lappend kept [get_pins -of_objects $buffer -filter "direction == input"]
+            incr ::nfe_sram_input_buffers
+            continue
+          }
+        }
+        lappend kept $load
+      }
+      set loads $kept
+    }
     set far 0
     foreach load $loads {
       lassign [pin_location $load] x y
@@ -661,6 +682,7 @@ proc repair_routed_slew {cell reach min_slack} {
 set ::nfe_trim [expr {[info exists ::env(NFE_REPAIR_ROUND)] && $::env(NFE_REPAIR_ROUND) >= 4}]
 set ::nfe_chain_reach 250
 set ::nfe_diodes_removed 0
+set ::nfe_sram_input_buffers 0
 set ::loose_diodes {}
 
 proc remove_loose_diodes {} {
@@ -800,25 +822,35 @@ proc move_buffer_beside_pin {pin cell} {
       lappend real $load
     }
   }
+  set name [string map {/ _ . _ [ _ ] {} \\ {}} [get_full_name $pin]]_near
+  set buffer [buffer_at_free_place $pin $real $cell $name]
+  if {$buffer eq ""} {
+    return
+  }
+  set buffer_input [get_pins -of_objects $buffer -filter "direction == input"]
+  set removed [remove_far_diodes [get_nets -of_objects $pin] [list $pin $buffer_input] 30.0]
+  incr ::nfe_diodes_removed $removed
+  puts "[get_full_name $pin]: $removed far diodes taken off"
+}
+
+# A buffer for the given loads at the nearest free place in a row beside a pin; returns the
+# buffer, or "" where no place is free within reach
+proc buffer_at_free_place {pin loads cell name} {
   lassign [pin_location $pin] x y
   set width [[[ord::get_db] findMaster $cell] getWidth]
   set place [free_place_near $x $y $width]
   if {$place eq ""} {
     puts "[get_full_name $pin]: no free place within reach"
-    return
+    return ""
   }
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign $place place_x place_y orient
   set location [list [expr {$place_x / double($dbu)}] [expr {$place_y / double($dbu)}]]
-  set name [string map {/ _ . _ [ _ ] {} \\ {}} [get_full_name $pin]]_near
-  set buffer [insert_buffer -load_pins $real -buffer_cell $cell -location $location \
+  set buffer [insert_buffer -load_pins $loads -buffer_cell $cell -location $location \
     -buffer_name $name -net_name ${name}_net]
   lappend ::pin_buffers [get_name $buffer]
-  set buffer_input [get_pins -of_objects $buffer -filter "direction == input"]
-  set removed [remove_far_diodes [get_nets -of_objects $pin] [list $pin $buffer_input] 30.0]
-  incr ::nfe_diodes_removed $removed
-  puts [format "%s: %s at (%.2f, %.2f), %d far diodes taken off" [get_full_name $pin] \
-    [get_full_name $buffer] {*}$location $removed]
+  puts [format "%s: %s at (%.2f, %.2f)" [get_full_name $pin] [get_full_name $buffer] {*}$location]
+  return $buffer
 }
 
 # Output ports over the slew limit
