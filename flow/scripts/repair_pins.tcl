@@ -559,9 +559,9 @@ proc repair_routed_slew {cell reach min_slack} {
       lappend loads $load
     }
     # SRAM inputs
-    # The trim round's antenna stage on the fifth pass put 41 diodes beside window 1's addr0[6],
-    # 765 um from its driver, 55 in all with the earlier stages', and their load took the pin
-    # to 0.61 ns at ss. In the trim round an SRAM input on such a net gets a buffer of its own
+    # The first trim round's antenna stage on the fifth pass put 22 more diodes beside window 1's
+    # addr0[6], 765 um from its driver, 55 in all with the earlier stages', and their load took
+    # the pin to 0.61 ns at ss. In the trim round an SRAM input on such a net gets a buffer of its own
     # at a free place beside it, so that the long wire ends on that buffer's gate.
     if {$::nfe_trim} {
       set kept {}

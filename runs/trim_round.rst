@@ -1,0 +1,99 @@
+Trim rounds after the antenna stage
+===================================
+
+The third repair round's sign-off (``second_repair_round.rst``, record
+run at ``ca85581``) left two items open: electrical with 123 slew misses
+at ss (6 at tt) and 3 SRAM read-data pins over their load, and clocks
+with the same four NAND PHY clock pins over 150 ps at tt as the second
+round. The causes were read net by net there. This record covers the
+rounds that mend them on the same layout: the fifth full pass (RTL
+``db074a7``) through its third repair round and antenna stage, whose
+``5_7_antenna.odb`` was made in the clone
+``/var/cache/sapote-nfe/release10`` and hard-linked into the clones of
+these runs (``release11``, ``release12``).
+
+What a trim round does
+----------------------
+
+A trim round is a repair round (``eco_repair.tcl``, one session a mode,
+then the reroute) run once more on the antenna stage's finished database,
+followed by an antenna stage of its own (``mk/flow.mk``, ``trim_round``).
+Its round number is 4 or more, which turns on the following in the
+functional session (``repair_pins.tcl``):
+
+* The input is a renamed copy of the antenna stage's database
+  (``unique_names.tcl``), and its own extraction. The 38 nets that
+  ``insert_buffer`` had named like a cell were renamed first (the same
+  count as the third round's final stage, on the same database), so the
+  SPEF read printed no ``STA-1652`` warning, and the session counted 123
+  slew and 3 load misses at ss, as sign-off had.
+* Diodes farther than 30 um from every pin that stays on the driver's
+  net are taken off the nets that ``repair_routed_slew`` mends, and a net
+  that was slow only for such a diode is left as it is then.
+* ``repair_leftover_slew`` reaches each cluster farther than 250 um from
+  its root through a chain on its path.
+* Output ports over the slew limit get a chain of buf_8 cells from their
+  driver, one every 250 um of path, the last at the pin.
+* An SRAM read-data pin over its load gets a new buf_4 at the nearest
+  free place in a row beside it (``free_place_near``), which takes its
+  loads, and diodes far from both come off.
+* Clock pins are held to 0.21 ns at ss (0.225 in rounds 2 and 3), to
+  leave room for the diodes of the antenna stage that follows.
+* From the second trim round (round 5), an SRAM input on a slow routed
+  net also gets a buf_4 at a free place beside it, so that the long wire
+  ends on that buffer's gate.
+
+Two stops on the way, both fixed in the flow: moving the old read-data
+buffer to the free place, and removing diodes during the session, each
+stopped the session with ``EST-0104`` (inconsistent parasitics state), so
+a new buffer is inserted instead and the diodes are taken off their nets
+in the session and removed just before the database is written. And the
+first trim round's antenna stage stopped with a segmentation fault in
+``RepairAntennas::setDiodeLoc``: the tool names a new diode
+``ANTENNA_<count + 1>``, and after 55 removals that name was taken. The
+renaming step after each trim round now numbers the diodes without gaps
+(7,124 diodes, 55 renumbered), and the antenna stage then ran clean.
+
+First trim round
+----------------
+
+In ``/var/cache/sapote-nfe/release11``: the mode sessions and the reroute
+at ``748868f`` (four threads), the renaming after them and the antenna
+stage at ``688eb41`` (eight threads).
+
+.. code-block:: text
+
+   Before repair in func
+   func     slow      0.154     0.338        0     123       3       0
+   func     fast      4.374     0.052        0       0       0       0
+   SRAM read data buffers added: 3
+   Clock pins over 0.210 ns at the slow corner: 125 on 14 leaf nets; 8 drivers resized, 6 buffers added
+   Nets over the slew limit on the routed database: 39; 11 given buffer chains (38 buffers), 0 drivers resized, 28 left
+   scan_out[5]: driver 2423 um away, 10 buffers
+   scan_out[6]: driver 1537 um away, 7 buffers
+   Diodes removed far from the pins they no longer serve: 55
+   Repair in func: 91 new or resized cells, 175 nets to reroute
+
+The clock pins over 0.21 ns included the NAND PHY port registers' delay
+net (``nand_clk_port_delay74531_net``, clkdlybuf4s15_1 to _2); six leaves
+behind window clock gates (sdlclkp_4, which has no larger size) got a
+clkbuf_8 for their ten loads. The shift and capture sessions changed
+nothing. The reroute routed 175 nets in 15.2 minutes to 0 violations and
+left 1 antenna net; the antenna stage made two rounds (19 diodes on 5
+nets, then 22 on 2) to 0 antenna nets in 16.1 minutes. Its own
+extraction of ``5_9_antenna``:
+
+.. code-block:: text
+
+   mode     corner  setup_ns   hold_ns setup_ep    slew     cap
+   func     slow      0.245     0.336        0       1       0
+   func     fast      4.312     0.053        0       0       0
+   shift    slow      5.086     0.336        0       1       0
+   capture  slow      0.245     0.282        0       1       0
+   clock pins at slow: worst 0.2096 ns; 172 over 0.200, 0 over 0.210
+
+The one slew miss is window 1's SRAM ``addr0[6]`` at 0.61 ns. A buf_16
+765 um away drives it, and 55 diodes stand beside the pin, 22 of them
+from this antenna stage: the net ends on the macro's
+0.06 um2 input gate, so each round added diodes there, and their load
+made the slew. The second trim round gives such a pin a buffer beside it.
