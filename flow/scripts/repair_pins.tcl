@@ -558,27 +558,6 @@ proc repair_routed_slew {cell reach min_slack} {
       if {[string match *diode* $master]} continue
       lappend loads $load
     }
-    # SRAM inputs
-    # The first trim round's antenna stage on the fifth pass put 22 more diodes beside window 1's
-    # addr0[6], 765 um from its driver, 55 in all with the earlier stages', and their load took
-    # the pin to 0.61 ns at ss. In the trim round an SRAM input on such a net gets a buffer of its own
-    # at a free place beside it, so that the long wire ends on that buffer's gate.
-    if {$::nfe_trim} {
-      set kept {}
-      foreach load $loads {
-        if {[[[[sta::sta_to_db_pin $load] getInst] getMaster] getType] eq "BLOCK"} {
-          set name [string map {/ _ . _ [ _ ] {} \\ {}} [get_full_name $load]]_near
-          set buffer [buffer_at_free_place $load [list $load] sky130_fd_sc_hd__buf_4 $name]
-          if {$buffer ne ""} {
-            lappend kept [get_pins -of_objects $buffer -filter "direction == input"]
-            incr ::nfe_sram_input_buffers
-            continue
-          }
-        }
-        lappend kept $load
-      }
-      set loads $kept
-    }
     set far 0
     foreach load $loads {
       lassign [pin_location $load] x y
@@ -588,24 +567,53 @@ proc repair_routed_slew {cell reach min_slack} {
     }
     # Diodes left where an earlier load was
     # A chain takes its loads' pins off the driver's net but leaves the diodes there, and on the
-    # fifth pass's third round 30 chain segments of about 215 um ran on to a diode 430 um away
-    # (0.6 to 0.72 ns at ss). The trim round removes every diode farther than 30 um from the
+    # fifth pass's third round 28 chain segments of about 215 um ran on to a diode 430 um away
+    # (0.52 to 0.72 ns at ss). The trim round takes off every diode farther than 30 um from the
     # pins that stay on the driver's net, and the antenna stage after it repairs what that
-    # leaves over the ratio. A net that was slow only for such a diode is left there.
+    # leaves over the ratio. A net that was slow only for such a diode is left there. Diodes come
+    # off a net only after its buffers are in: the other order stopped the session with EST-0104
+    # (a trial on the first trim round's result).
+    # SRAM inputs
+    # The first trim round's antenna stage on the fifth pass put 22 more diodes beside window 1's
+    # addr0[6], 765 um from its driver, 55 in all with the earlier stages', and their load took
+    # the pin to 0.61 ns at ss. In the trim round an SRAM input more than half the reach from
+    # its driver gets a buffer of its own at a free place beside it (where the diodes that come
+    # off stood), so that the long wire ends on that buffer's gate.
+    set doomed {}
     if {$::nfe_trim} {
       set staying [list $driver]
+      set sram_pins {}
       foreach load $loads {
         lassign [pin_location $load] x y
-        if {!$far || abs($x - $driver_x) + abs($y - $driver_y) <= $reach / 2.0} {
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {[[[[sta::sta_to_db_pin $load] getInst] getMaster] getType] eq "BLOCK" && $distance > $reach / 2.0} {
+          lappend sram_pins $load
+          continue
+        }
+        if {!$far || $distance <= $reach / 2.0} {
           lappend staying $load
         }
       }
-      set removed [remove_far_diodes $net $staying 30.0]
-      incr ::nfe_diodes_removed $removed
-      if {$removed > 0 && !$far} {
+      set doomed [far_diodes $net $staying 30.0]
+      if {[llength $doomed] > 0 && !$far && [llength $sram_pins] == 0} {
+        take_off_diodes $doomed
         incr skipped
         continue
       }
+      set kept {}
+      foreach load $loads {
+        if {[lsearch -exact $sram_pins $load] >= 0} {
+          set name [string map {/ _ . _ [ _ ] {} \\ {}} [get_full_name $load]]_near
+          set buffer [buffer_at_free_place $load [list $load] sky130_fd_sc_hd__buf_4 $name $doomed]
+          if {$buffer ne ""} {
+            lappend kept [get_pins -of_objects $buffer -filter "direction == input"]
+            incr ::nfe_sram_input_buffers
+            continue
+          }
+        }
+        lappend kept $load
+      }
+      set loads $kept
     }
     if {!$far} {
       set instance [get_cells -of_objects $driver]
@@ -617,6 +625,7 @@ proc repair_routed_slew {cell reach min_slack} {
       } else {
         incr skipped
       }
+      take_off_diodes $doomed
       continue
     }
 
@@ -668,6 +677,7 @@ proc repair_routed_slew {cell reach min_slack} {
       }
       incr number
     }
+    take_off_diodes $doomed
     incr chained
   }
   puts "Nets over the slew limit on the routed database: [dict size $nets]; $chained given buffer chains ($added buffers), $resized drivers resized, $skipped left"
@@ -716,8 +726,8 @@ proc chain_to {upstream from to cell reach stem} {
 }
 
 # Diodes on a net farther than the given distance from every pin that is kept
-proc remove_far_diodes {net kept distance} {
-  set removed 0
+proc far_diodes {net kept distance} {
+  set found {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
     set instance [get_cells -of_objects $pin]
     if {![string match *diode* [get_property $instance ref_name]]} continue
@@ -728,32 +738,48 @@ proc remove_far_diodes {net kept distance} {
       set nearest [expr {min($nearest, abs($x - $other_x) + abs($y - $other_y))}]
     }
     if {$nearest > $distance} {
-      # Taken off the net now and removed at the end of the session (remove_loose_diodes), since
-      # the estimator stops with EST-0104 on a cell removed after its estimates.
-      set db_inst [sta::sta_to_db_inst $instance]
-      foreach iterm [$db_inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-          $iterm disconnect
-        }
-      }
-      lappend ::loose_diodes [$db_inst getName]
-      incr removed
+      lappend found [[sta::sta_to_db_inst $instance] getName]
     }
   }
-  return $removed
+  return $found
+}
+
+# Diodes taken off their nets now and removed at the end of the session (remove_loose_diodes),
+# since the estimator stops with EST-0104 on a cell removed after its estimates
+proc take_off_diodes {names} {
+  foreach name $names {
+    set db_inst [$::block findInst $name]
+    foreach iterm [$db_inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        $iterm disconnect
+      }
+    }
+    lappend ::loose_diodes $name
+    incr ::nfe_diodes_removed
+  }
+  return [llength $names]
+}
+
+proc remove_far_diodes {net kept distance} {
+  return [take_off_diodes [far_diodes $net $kept $distance]]
 }
 
 # The nearest free place in a row for a cell of the given width, near a point in microns
 # Returns the lower left corner and orientation {x y orient} in database units, or {}.
 # Every cell counts as taken, the session's new and not yet legalised ones too.
-proc free_place_near {x y width} {
+proc free_place_near {x y width {ignored {}}} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set center_x [expr {round($x * $dbu)}]
   set center_y [expr {round($y * $dbu)}]
   set reach_x [expr {150 * $dbu}]
   set reach_y [expr {40 * $dbu}]
+  set skip [dict create]
+  foreach name [concat $ignored $::loose_diodes] {
+    dict set skip $name 1
+  }
   set taken {}
   foreach inst [$::block getInsts] {
+    if {[dict exists $skip [$inst getName]]} continue
     set box [$inst getBBox]
     if {[$box xMax] < $center_x - $reach_x - $width || [$box xMin] > $center_x + $reach_x + $width} continue
     if {[$box yMax] < $center_y - $reach_y || [$box yMin] > $center_y + $reach_y} continue
@@ -829,16 +855,15 @@ proc move_buffer_beside_pin {pin cell} {
   }
   set buffer_input [get_pins -of_objects $buffer -filter "direction == input"]
   set removed [remove_far_diodes [get_nets -of_objects $pin] [list $pin $buffer_input] 30.0]
-  incr ::nfe_diodes_removed $removed
   puts "[get_full_name $pin]: $removed far diodes taken off"
 }
 
 # A buffer for the given loads at the nearest free place in a row beside a pin; returns the
 # buffer, or "" where no place is free within reach
-proc buffer_at_free_place {pin loads cell name} {
+proc buffer_at_free_place {pin loads cell name {ignored {}}} {
   lassign [pin_location $pin] x y
   set width [[[ord::get_db] findMaster $cell] getWidth]
-  set place [free_place_near $x $y $width]
+  set place [free_place_near $x $y $width $ignored]
   if {$place eq ""} {
     puts "[get_full_name $pin]: no free place within reach"
     return ""
