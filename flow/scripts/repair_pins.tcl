@@ -77,11 +77,16 @@ proc capacitance_violators {} {
 # Port 1 read data comes after the falling edge and is registered in the channel beside the
 # pins. Where a dout1 net still loads the pin past the macro's 27.56 fF, a buffer next to the
 # pin takes the loads.
+# From the second trim round on, a read-data net whose pins span more than 60 um is mended too:
+# sign-off's extraction of the first trim round's layout read window 6's dout1[25] at 28.23 fF,
+# which the flow's own extraction had under the limit, on a net that spanned about 90 um like
+# the three before it.
 proc buffer_sram_outputs {cell} {
   set added 0
   set violators [capacitance_violators]
+  set wide_span [expr {[info exists ::env(NFE_REPAIR_ROUND)] && $::env(NFE_REPAIR_ROUND) >= 5}]
   foreach pin [get_pins -hierarchical */u_sram/u_macro/dout1*] {
-    if {[get_full_name $pin] ni $violators} continue
+    if {[get_full_name $pin] ni $violators && !($wide_span && [net_span $pin] > 60.0)} continue
     if {$::nfe_trim} {
       move_buffer_beside_pin $pin $cell
       incr added
