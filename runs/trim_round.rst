@@ -97,3 +97,28 @@ The one slew miss is window 1's SRAM ``addr0[6]`` at 0.61 ns. A buf_16
 from this antenna stage: the net ends on the macro's
 0.06 um2 input gate, so each round added diodes there, and their load
 made the slew. The second trim round gives such a pin a buffer beside it.
+
+Sign-off of the first trim round
+--------------------------------
+
+``make signoff`` in ``/var/cache/sapote-nfe/release11`` at ``3a3d861``
+(the final stage from ``5_9_antenna``, then the record run and our own
+scripts). The record run ended ``SIGNOFF OPEN sapote_nfe (not signed
+off): 27 passed; open: electrical``: clocks now pass 27 of 27 (clock-pin
+slew at tt on every pin, the four NAND PHY pins included), setup +0.241
+ns and hold +0.057 ns with 60 of 60 slack items, power 121.871 mW, cell
+area 1,311,970 um2. Electrical passes at tt and ff and misses at ss in
+each mode on two pins:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 1 pins over; worst .../g_window[1].u_window/u_sram/u_macro/addr0[6] 0.6134 ns (at most 0.5)
+   fail capacitance/func/ss_100C_1v60: 1 pins over; worst .../g_window[6].u_window/u_sram/u_macro/dout1[25] 28.23 fF (at most 27.56)
+
+The slew miss is the one that the flow's extraction showed. The load miss
+is not: by the flow's extraction that pin was under its limit, so the
+trim round did not see it. Its net spans about 90 um, like the three read
+data nets that the round mended. Clock figures (our own script) on this
+layout: core_clk 4.939 and 1.856 ns, nand_clk 4.997 and 2.221 ns at ss;
+1.907 and 0.762, 1.878 and 0.846 ns at ff; tree slew 0.440 ns. The run
+with the release bars was stopped after its start.
