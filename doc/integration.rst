@@ -392,9 +392,9 @@ Layout figures
 ==============
 
 These figures change with every run. Each names the run that made it.
-"Round 2" is the second repair round on the fifth full pass (its run
-record and the runs table) and "hand-off, round 2" is ``make handoff`` on
-its final database. "4th pass" is the fourth full pass, the closing run of
+"Trim 2" is the second trim round on the fifth full pass, the layout
+that sign-off passed (its run record and the runs table), and "hand-off,
+trim 2" is ``make handoff`` on its final database. "4th pass" is the fourth full pass, the closing run of
 release 1.0, and "hand-off, 4th pass" ``make handoff`` on its final
 database; the pins and feed points were not read again on the later
 layout, whose floorplan and pin placement scripts are the same.
@@ -426,37 +426,37 @@ layout, whose floorplan and pin placement scripts are the same.
      - 76 ``VDD``, 77 ``VSS``
      - hand-off, 4th pass
    * - Static drop from the feed points (estimate)
-     - 0.31% ``VDD`` (5.65 mV), 0.31% ``VSS`` (5.52 mV)
-     - round 2, sign-off ir
+     - 0.31% ``VDD`` (5.65 mV), 0.31% ``VSS`` (5.53 mV)
+     - trim 2, sign-off ir
    * - ``core_clk`` insertion, func, least to greatest
-     - ss 0.238 to 4.685, tt 0.133 to 2.540, ff 0.089 to 1.662 ns
-     - hand-off, round 2
+     - ss 0.238 to 4.671, tt 0.133 to 2.539, ff 0.089 to 1.662 ns
+     - hand-off, trim 2
    * - ``nand_clk`` insertion, func, least to greatest
      - ss 0.236 to 4.704, tt 0.132 to 2.544, ff 0.089 to 1.674 ns
-     - hand-off, round 2
+     - hand-off, trim 2
    * - ``apb_clk`` insertion, func, least to greatest
-     - ss 1.851 to 2.383, tt 1.020 to 1.271, ff 0.682 to 0.832 ns
-     - hand-off, round 2
+     - ss 1.851 to 2.384, tt 1.020 to 1.272, ff 0.682 to 0.832 ns
+     - hand-off, trim 2
    * - ``scan_clk`` insertion, shift, least to greatest
-     - ss 3.367 to 5.607, tt 1.832 to 3.073, ff 1.205 to 2.030 ns
-     - hand-off, round 2
+     - ss 3.368 to 5.610, tt 1.833 to 3.074, ff 1.205 to 2.031 ns
+     - hand-off, trim 2
    * - ``scan_clk`` insertion, capture, least to greatest
-     - ss 4.179 to 4.711, tt 2.275 to 2.526, ff 1.503 to 1.654 ns
-     - hand-off, round 2
+     - ss 4.183 to 4.716, tt 2.277 to 2.528, ff 1.504 to 1.655 ns
+     - hand-off, trim 2
    * - Insertion and skew port to flop, ss (specification: 3.5 and 0.6 ns)
-     - ``core_clk`` 4.975 and 1.889 ns, ``nand_clk`` 4.996 and 2.221 ns
-       (ff: 1.907 and 0.760 ns, 1.878 and 0.849 ns)
-     - round 2, ``make clock-figures``
+     - ``core_clk`` 4.939 and 1.856 ns, ``nand_clk`` 4.996 and 2.220 ns
+       (ff: 1.907 and 0.762 ns, 1.878 and 0.846 ns)
+     - trim 2, ``make clock-figures``
    * - Worst setup, func and capture at ss
-     - +0.151 ns
-     - round 2, sign-off slack
+     - +0.236 ns
+     - trim 2, sign-off slack
    * - Setup and hold in every mode and corner
      - met (60 of 60 items), worst hold +0.056 ns at ff
-     - round 2, sign-off slack
+     - trim 2, sign-off slack
    * - Worst slack with the hand-off SDCs on the hand-off netlist and SPEF
-     - func at ss: setup +0.154, hold +0.252 ns; shift at tt: setup
-       +8.113, hold +0.140 ns; capture at ff: setup +4.375, hold +0.020 ns
-     - hand-off, round 2
+     - func at ss: setup +0.239, hold +0.259 ns; shift at tt: setup
+       +8.188, hold +0.138 ns; capture at ff: setup +4.295, hold +0.020 ns
+     - hand-off, trim 2
    * - Longest scan chain
      - 2,770 flops (2,882 shift cycles in the netlist check)
-     - round 2, ``make scan-shift``
+     - trim 2, ``make scan-shift``

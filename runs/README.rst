@@ -275,3 +275,31 @@ without the SRAMs (2,276,308 um2 for eight).
        misses at ss and 6 at tt, 3 load misses at ss (sign-off)
      - 1,310,810 (sign-off)
      - ``second_repair_round.rst``
+   * - trim-1
+     - ``db074a7`` (the third round's antenna stage; trim round of
+       ``748868f``, its antenna stage at ``688eb41``)
+     - a trim round on the antenna stage's database, its antenna stage,
+       GDS, then ``make signoff`` from its final stage (record run at
+       ``3a3d861``)
+     - +0.241 (worst mode and corner, sign-off)
+     - 0
+     - +0.057 (sign-off, every mode and corner met)
+     - 0
+     - 0 routing violations, every net routed; 0 antenna nets; 1 slew and
+       1 load miss at ss (sign-off); clocks pass
+     - 1,311,970 (sign-off)
+     - ``trim_round.rst``
+   * - trim-2
+     - ``db074a7`` (the first trim round's antenna stage; second trim
+       round and its antenna stage of ``3677457``)
+     - a second trim round, its antenna stage, GDS, then ``make signoff``
+       from its final stage (record run at ``808f3d4``): SIGNOFF PASS
+     - +0.236 (worst mode and corner, sign-off); +0.239 (func and capture,
+       ss, the stage's report)
+     - 0
+     - +0.056 (sign-off, every mode and corner met)
+     - 0
+     - 0 routing violations, every net routed; 0 antenna nets; no slew or
+       load miss (sign-off)
+     - 1,312,480 (sign-off)
+     - ``trim_round.rst``

@@ -74,6 +74,14 @@ stage at ``688eb41`` (eight threads).
    Diodes removed far from the pins they no longer serve: 55
    Repair in func: 91 new or resized cells, 175 nets to reroute
 
+Later commits change two things in these steps: diodes come off a net
+after its buffers instead of before (the order that stopped the second
+round's first attempt, so no net of this round both took a chain and lost
+diodes), and the second round's SRAM steps, which this round's report
+did not reach (its slew list held no SRAM pin). The renaming after the
+reroute was made by hand with the script of ``688eb41``, as that commit's
+rule makes it.
+
 The clock pins over 0.21 ns included the NAND PHY port registers' delay
 net (``nand_clk_port_delay74531_net``, clkdlybuf4s15_1 to _2); six leaves
 behind window clock gates (sdlclkp_4, which has no larger size) got a
@@ -122,3 +130,82 @@ data nets that the round mended. Clock figures (our own script) on this
 layout: core_clk 4.939 and 1.856 ns, nand_clk 4.997 and 2.221 ns at ss;
 1.907 and 0.762, 1.878 and 0.846 ns at ff; tree slew 0.440 ns. The run
 with the release bars was stopped after its start.
+
+Second trim round
+-----------------
+
+In ``/var/cache/sapote-nfe/release12``, on hard links to the first trim
+round's results, at ``3677457`` (four threads). Two changes from the first
+trim round's sign-off: an SRAM input on a slow routed net gets a buffer
+at a free place beside it, and, from this round on, a read-data net whose
+pins span more than 60 um gets the buffer beside its pin as if it were
+over its load. Two attempts stopped first. One stopped with ``EST-0104``
+after the diodes of window 1's ``addr0[6]`` net came off before the chain
+went in; a trial session on this round's input showed that the estimator
+stops when a net loses its diodes and then takes a buffer, and accepts
+the other order, so the diodes now come off after the buffers
+(``5459dc5``). The other was stopped by hand to add the 60 um rule.
+
+.. code-block:: text
+
+   Before repair in func
+   func     slow      0.245     0.336        0       1       0       0
+   SRAM read data buffers added: 78
+   Clock pins over 0.210 ns at the slow corner: 0 on 0 leaf nets; 0 drivers resized, 0 buffers added
+   u_core.u_page_cache/g_window[1].u_window/u_sram/u_macro/addr0[6]: no free place within reach
+   Nets over the slew limit on the routed database: 1; 1 given buffer chains (8 buffers), 0 drivers resized, 0 left
+   Diodes removed far from the pins they no longer serve: 105
+   Repair in func: 91 new or resized cells, 177 nets to reroute
+   func     slow      0.380     0.336        0       0       0       0
+
+The pin ``addr0[6]`` lies on the macro's west edge at the core's edge,
+where no row stands within 40 um, so its net got a chain of eight buf_8
+cells round the SRAM and its 55 diodes came off, but no buffer beside
+the pin. The reroute routed 177 nets in 13.1 minutes to 0 violations,
+with 1 antenna net; the antenna stage made two rounds (3 diodes on 3
+nets, then 1 on 1) to 0 antenna nets in 25.3 minutes. Its own
+extraction of ``5_11_antenna``:
+
+.. code-block:: text
+
+   mode     corner  setup_ns   hold_ns setup_ep    slew     cap
+   func     slow      0.239     0.337        0       0       0
+   func     fast      4.310     0.053        0       0       0
+   shift    slow      5.086     0.337        0       0       0
+   capture  slow      0.239     0.283        0       0       0
+   clock pins at slow: worst 0.2096 ns; 0 over 0.210
+
+Sign-off of the second trim round
+---------------------------------
+
+``make signoff`` in ``/var/cache/sapote-nfe/release12`` at ``808f3d4``,
+from the final stage on (``5_11_antenna`` copied to the fill stage's
+place, renamed, final report and GDS). A first attempt of it stopped when
+the disk filled with earlier clones' results; they were removed and the
+whole ``make signoff`` was started again from the final stage. The record
+run ended:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 1869 s
+   PASS  slack        60 of 60 items passed, 1871 s
+   PASS  clocks       27 of 27 items passed, 2342 s
+   PASS  rtl          7 of 7 items passed, 2561 s
+   PASS  routing      5 of 5 items passed, 2600 s
+   SIGNOFF PASS sapote_nfe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its figures (``runs/signoff.csv``): setup +0.236 ns, hold +0.056 ns,
+power 121.884 mW, cell area 1,312,480 um2, wire length 6,753,820 um; IR
+drop 0.31% on both rails. ``lock`` is not applicable in that clone, which
+has no lock folder beside it; the lock check runs in CI.
+
+Our own scripts in the same run: routed check, scan shift (8 chains,
+2,882 shift cycles), the four-state reset check, pulses in RTL and on the
+netlist, root gate checks, floorplan check, hand-off views and every
+failing case pass. Clock figures fail: core_clk 4.939 and 1.856 ns,
+nand_clk 4.996 and 2.220 ns at ss; 1.907 and 0.762, 1.878 and 0.846 ns at
+ff; tree slew 0.440 ns. Idle power fails: 6.958 mW idle against 48.200 mW
+under the workload, 14.4% (limit 14%), with the clock trees' roots and
+free branches at 4.801 mW and the 454 every-edge free-branch registers
+at 1.519 mW, so ``make signoff`` ended ``SIGNOFF-ALL FAIL: clock_figures
+idle_power``.

@@ -10,26 +10,35 @@ the fill path at rates set per page type and read-retry offset. The block
 is one flat level, `sapote_nfe`, in sky130hd at 80 MHz (ss, 1.60 V, 100 C),
 built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-Release 1.0 is commit `513c74b` (`doc/release.rst`). The design is **not
-signed off**. The figures below come from the second repair round on the
-fifth full pass (`runs/second_repair_round.rst`): the fifth pass's layout
-of this RTL (the program path's review fixes L1 to L8 and the idle-power
-bank gates I1, last RTL commit `db074a7`, `runs/fifth_full_pass.rst`) up to
-its first repair round, then a second repair round and the antenna stage,
-judged by a whole `signoff run --record` inside `make signoff` at commit
-`b539b79`. That commit's flow makes the same stages: its repair stage runs
-two rounds, the second with two antenna rounds in its reroute, then the
-antenna stage. Later commits add a third repair round with chains routed
-round the SRAMs and make it the default (a trial, not signed off) and
-change documents and the pending list.
-The run ended in SIGNOFF FAIL: 26 checks passed, clocks failed (clock-pin
-slew at tt on 4 pins), and electrical stayed open with its row in the
-pending list. Antennas now pass, and setup and hold pass in every mode and
-corner. The run with the release bars was started after it and stopped,
-since open items fail it by design, so no release verdict exists for this
-layout.
+Release 1.0 is commit `513c74b` (`doc/release.rst`). The figures below
+come from the second trim round on the fifth full pass
+(`runs/trim_round.rst`): the fifth pass's layout of this RTL (the program
+path's review fixes L1 to L8 and the idle-power bank gates I1, last RTL
+commit `db074a7`, `runs/fifth_full_pass.rst`) through three repair rounds
+and the antenna stage (`runs/second_repair_round.rst`), then two trim
+rounds, each followed by an antenna stage of its own, judged by a whole
+`signoff run --record` inside `make signoff` at commit `808f3d4` in a
+clone of its own. That commit's flow makes every one of these stages.
+The first trim round's sessions ran at `748868f`: later commits take
+diodes off a net after its buffers rather than before (the other order
+stops a session, so no net of that round met it) and add the second
+round's steps for SRAM pins, which that round's nets did not reach
+(`runs/trim_round.rst`). Sessions and reroutes ran at four threads, the
+first trim round's antenna stage at eight. Later commits change
+documents, the pending list and the runs record.
 
-![Final layout of sapote_nfe, second repair round on the fifth full pass](doc/images/layout.png)
+The record run ended `SIGNOFF PASS sapote_nfe: 28 passed` (not
+applicable: lock in that clone, frozen, rebuilt, levels, faults, and
+record, whose 17 figures were written to `runs/signoff.csv`), in 43
+minutes at six jobs. **The sign-off command passes this layout.** Two
+requirement targets that it does not hold are still missed by our own
+scripts in the same `make signoff`: clock insertion and skew (`make
+clock-figures`) and idle power (`make idle-power`). Both stay open below,
+with their rows in the pending list. The run with the release bars
+(`signoff run --release`) started after the record run in the same
+`make signoff`; its verdict had not come when this page was written.
+
+![Final layout of sapote_nfe, second trim round on the fifth full pass](doc/images/layout.png)
 
 The picture is that final layout: eight SRAMs in two rows along the south
 and north edges with their read ports facing the logic band between them,
@@ -44,28 +53,28 @@ otherwise. Our own scripts ran on the same final database.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup and hold, func, shift and capture at ss, tt and ff | no negative slack | setup +0.151 ns and hold +0.056 ns at the worst mode and corner; every one of the 60 items passes | sign-off slack (PASS) |
+| setup and hold, func, shift and capture at ss, tt and ff | no negative slack | setup +0.236 ns and hold +0.056 ns at the worst mode and corner; every one of the 60 items passes | sign-off slack (PASS) |
 | status byte after the last command or address cycle | at most 5 nand_clk cycles | 4 | sign-off bench (PASS, 18 of 18) |
 | data-out across two-plane cache reads | at least 1000 words per 1000 nand_clk cycles | 1000 | sign-off bench |
-| clock insertion, core_clk and nand_clk, port to flop | at most 3.5 ns | 4.98 and 5.00 ns at ss, 1.91 and 1.88 ns at ff | `make clock-figures` (FAIL) |
-| clock skew, core_clk and nand_clk, port to flop | at most 0.6 ns | 1.89 and 2.22 ns at ss, 0.76 and 0.85 ns at ff | `make clock-figures` (FAIL) |
-| clock-tree slew | at most 0.5 ns | 0.428 ns at ss | `make clock-figures` (PASS on this item) |
-| clocks: a built tree, clock-pin slew at tt, port registers near the mean | sign-off's bars | 24 of 27 items pass; clock-pin slew at tt is 158.75 ps on 4 of 19,023 pins (limit 150 ps; fifth pass 163 ps on 22); port registers near the mean pass | sign-off clocks (FAIL) |
-| idle standard-cell power against full load | at most 14% | 14.5% (6.958 mW idle against 48.100 mW, tt, with the SPEF); 69% of the idle figure is the roots and free branches of the clock trees, 22% the 454 free-branch registers clocked on every edge | `make idle-power` (FAIL) |
-| slew and capacitance | Liberty's and the SDC's | 338 pins over the slew limit at ss (tt and ff pass), worst 0.748 ns on a window's buffer chain across an SRAM; 3 capacitance misses at ss (worst window 0's SRAM dout1[16], 33.95 fF against 27.56 fF) | sign-off electrical (FAIL) |
+| clock insertion, core_clk and nand_clk, port to flop | at most 3.5 ns | 4.94 and 5.00 ns at ss, 1.91 and 1.88 ns at ff | `make clock-figures` (FAIL) |
+| clock skew, core_clk and nand_clk, port to flop | at most 0.6 ns | 1.86 and 2.22 ns at ss, 0.76 and 0.85 ns at ff | `make clock-figures` (FAIL) |
+| clock-tree slew | at most 0.5 ns | 0.440 ns at ss | `make clock-figures` (PASS on this item) |
+| clocks: a built tree, clock-pin slew at tt, port registers near the mean | sign-off's bars | 27 of 27 items pass (the third round's four NAND PHY clock pins over 150 ps at tt now pass) | sign-off clocks (PASS) |
+| idle standard-cell power against full load | at most 14% | 14.4% (6.958 mW idle against 48.200 mW, tt, with the SPEF); 69% of the idle figure is the roots and free branches of the clock trees, 22% the 454 free-branch registers clocked on every edge | `make idle-power` (FAIL) |
+| slew and capacitance | Liberty's and the SDC's | no pin over either limit in any mode at ss, tt or ff (third round: 123 slew misses at ss, 3 capacitance misses) | sign-off electrical (PASS, 28 of 28) |
 | clock controller pulses per capture request, none in shift | exactly 2, 0 | 2 and 0 on the final netlist | `make occ-netlist` (PASS) |
 | scan shift through eight chains | every chain | SCAN PASS on the final netlist | `make scan-shift` (PASS) |
 | outline | die at most 6,650,000 um2 | 3153.115 x 2108.85 um, 6,649,447 um2 | `make floorplan-check` (PASS) |
 | cells | ceiling 108,000, buffers and ties aside | 105,610 in synthesis | sign-off size (PASS) |
 | routing | every net routed, no violation | every signal net has wires, no routing violation; DRC and LVS pass | sign-off routing (PASS), `make routed-check` (PASS) |
-| antennas | no violation | none (fifth pass: 146 nets) | sign-off antenna (PASS) |
+| antennas | no violation | none | sign-off antenna (PASS) |
 
-The record run passed design, size, structure, equiv, bench (18 of 18),
-coverage, crossings, antenna, power (121.7 mW), LVS, gatesim (24 of 24),
-grid, macros, placement, IR drop (0.31%), parasitics, slack (60 of 60),
-corners, DRC, exceptions, constrained, sdc, mutants, routing, rtl (7 of 7)
-and goals, and wrote its figures to `runs/signoff.csv`. It failed clocks,
-and left electrical open.
+The record run passed design, size, structure, equiv, placement,
+crossings, coverage, antenna, bench (18 of 18), grid, LVS, gatesim (24 of
+24), macros, power (121.9 mW), IR drop (0.31%), parasitics, electrical
+(28 of 28), corners, slack (60 of 60), DRC, mutants, constrained,
+exceptions, clocks (27 of 27), sdc, rtl (7 of 7), routing and goals, and
+wrote its figures to `runs/signoff.csv`.
 
 Our own scripts on this layout (`make signoff`'s log): every signal net
 routed and its failing case, scan shift and its cases, the four-state
@@ -73,7 +82,7 @@ reset check, the controller pulses in RTL and on the netlist, the root
 gate checks, the floorplan check, the hand-off views and the failing case
 of each script that has one pass. Clock figures fail on insertion and
 skew and idle power on its figure, both above, so `make signoff` ended
-`SIGNOFF-ALL FAIL: clock_figures idle_power signoff`.
+`SIGNOFF-ALL FAIL: clock_figures idle_power`.
 
 ## What is closed and what is open
 
@@ -82,16 +91,18 @@ specification, interface and review documents, the reference and Murphi
 models, the self-checking bench, coverage and mutants in CI, constraints
 for the three modes, eight scan chains stitched by domain and location,
 the clock controllers, and a flow that runs from RTL through a repair
-stage in every mode to a GDS in which every net is routed. The outline is
-fixed at 6,649,447 um2 and given to the flow in microns. `make signoff`
-rebuilds the layout from a clean checkout, runs the whole sign-off, then
-its release bars, beside each of our own scripts, and writes the hand-off
-views, each read back once (`make handoff`). On the layout above, setup
-and hold close in every mode and corner, and routing, antennas, DRC, LVS
-and the rtl check pass. The repair stage's reroute no longer stops on a
-pin without access point (DRT-1231): the pin's cell moves by one site and
-the reroute runs again in a fresh session, and antennas are repaired in a
-stage of their own after the repair rounds.
+stage in every mode, an antenna stage and two trim rounds to a GDS in
+which every net is routed. The outline is fixed at 6,649,447 um2 and given
+to the flow in microns. `make signoff` rebuilds the layout from a clean
+checkout, runs the whole sign-off, then its release bars, beside each of
+our own scripts, and writes the hand-off views, each read back once
+(`make handoff`). On the layout above, every check of the sign-off
+command passes: setup and hold in every mode and corner, slew and
+capacitance, clock-pin slew, routing, antennas, DRC, LVS and the rtl
+check among them. The trim rounds start from a copy of the antenna
+stage's database whose nets named like a cell are renamed first, since
+with those names the SPEF read dropped part of 38 clock nets' parasitics
+in every repair session; that is what hid the four NAND PHY clock pins.
 
 **RTL freeze** was declared at commit `7ad366c`. RTL changes after it, each
 with its reason in the commit message: `0b87560` (idle power report and
@@ -109,41 +120,32 @@ interface document. On this RTL the bench passes (18 of 18, throughput
 1000, status latency 4), and so do coverage and the mutants' bars in
 sign-off.
 
-Open, each with its figure in `signoff/pending` where sign-off measured
-it (our own scripts under keys without a colon):
+Open, each with its figure in `signoff/pending` under a key without a
+colon (our own scripts; the sign-off command has no open item):
 
-* **Slew at ss**: 338 pins (tt and ff pass). The second repair round
-  put buffer chains on the 96 routed nets behind the fifth pass's 221
-  misses, which took the worst from 1.259 to 0.748 ns. Where a chain's
-  straight line crossed an SRAM, its buffers were legalised outside the
-  macro and the segment between them routed round it, 230 fF for 430 um
-  of span; its antenna diodes count too, and nets that a failed route had
-  taken up came back longer. A third round with chains routed round the
-  SRAMs read 112 misses by its own extraction (trial, not signed off;
-  `runs/second_repair_round.rst`). Three SRAM read-data pins carry up to
-  33.95 fF against 27.56 fF.
-* **Clock-pin slew at tt**: 158.75 ps against 150 ps on 4 pins, NAND PHY
-  port registers behind one delay cell (22 pins at 163 ps on the fifth
-  pass). The round's bar at ss did not see them before the antenna
-  stage's diodes.
-* **Clock trees**: core_clk 4.98 ns of insertion and 1.89 ns of skew at
+* **Clock trees**: core_clk 4.94 ns of insertion and 1.86 ns of skew at
   ss, nand_clk 5.00 and 2.22 ns, against 3.5 and 0.6 ns. The tree's slew
-  is under its limit (0.428 ns), at the cost of stage chains that the
+  is under its limit (0.440 ns), at the cost of stage chains that the
   slew step builds one level a round, four of them behind the I1 bank
-  gate. A one-level split (branch `tree-chains`, trial only) took the
-  trial's latest sinks from 4.75 and 4.86 ns to 4.35 and 4.31 ns, with
-  every clock net under 0.3 ns. Tree stages before this pass were built
-  from stale pin locations (a cache that the hook did not clear), which
-  trials, run at top level, did not show.
-* **Idle power**: 14.5% against 14%, down from 17.6% with the bank gates
-  and FIFO rows of I1. The clock trees' roots and free branches take 4.80
-  mW of the 6.96 mW, and the 454 free-branch registers clocked on every
-  edge 1.52 mW; the decoder's free-branch registers are the next part.
-* The repair stage's mode sessions read each round's SPEF, which still
-  holds the old extraction of nets whose wires an earlier session of the
-  round destroyed; the second round's shift session resized 68 cells on
-  it. The fix (placement estimates for nets without wires) is in the flow
-  since the third-round trial and not yet in a signed-off layout.
+  gate, and the trim round's clock-pin repair put a clkbuf_8 behind six
+  window clock gates. A one-level split (branch `tree-chains`, trial only)
+  took the trial's latest sinks from 4.75 and 4.86 ns to 4.35 and 4.31
+  ns, with every clock net under 0.3 ns; it needs a new tree stage and a
+  full reroute, not made.
+* **Idle power**: 14.4% against 14% (6.958 mW against 48.200 mW), down from 17.6% with the bank gates and FIFO
+  rows of I1. The clock trees' roots and free branches take most of the
+  idle figure and the 454 free-branch registers clocked on every edge
+  the next part; the decoder's free-branch registers are the next RTL
+  change, which needs a new full pass.
+* The first three repair rounds' sessions read SPEF in which the 38 nets
+  named like a cell kept only part of their parasitics; the trim rounds
+  fixed what that hid on this layout, and a full pass of the present flow
+  would still run those rounds that way (the renaming runs before the
+  trim rounds only).
+* Window 1's SRAM `addr0[6]` sits on the core's west edge with no row
+  within 40 um, so the second trim round could not give it a buffer
+  beside the pin: a chain of eight buf_8 cells round the SRAM reaches it,
+  at 0.380 ns of setup slack in the round's session.
 * The cell count is 2.8 times the plan's estimate (`runs/first_synthesis.rst`).
 
 ## Using the repository
@@ -152,9 +154,10 @@ it (our own scripts under keys without a colon):
 |---|---|
 | `make test` | the CI checks: sign-off's lock, design, bench, coverage and mutants checks, the model self-test, the clock controller pulse check, the four-state reset check and the root clock gate checks with their failing cases, the flow through placement, every mode's constraints on the placed design, the floorplan target check and its failing case, and sign-off's early run |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
-| `make finish` | the rest of the flow: clock trees, routing, the repair stage, the antenna stage, the final database, netlist, SPEF and GDS |
+| `make finish` | the rest of the flow: clock trees, routing, the repair stage, the antenna stage, the trim rounds with their antenna stages, the final database, netlist, SPEF and GDS |
 | `make repair` | the repair stage on the routed database: three rounds by default (`REPAIR_ROUNDS`), each with design rules, setup and hold in func, shift and capture in turn and a reroute of the changed nets (antenna rounds in the last reroute only with `REPAIR_ANTENNA_ROUNDS`), later rounds also mending routed slew, clock-pin slew and SRAM read-data loads from the extraction, and every mode's figures at ss and ff after each round |
 | `make antenna` | the antenna stage on the repaired database: diode rounds, each with a detailed route, until the check is clean or `ANTENNA_STAGE_ROUNDS` (3) are made |
+| `make trim` | the trim rounds (`TRIM_ROUNDS`, 2) on the antenna stage's database: each a renamed copy and its extraction, one more repair round with the trim steps (far diodes off, chains to far clusters and test outputs, buffers at a free place beside SRAM pins, clock pins to 0.21 ns at ss), its reroute and an antenna stage, then every mode's figures at ss and ff |
 | `make signoff` | the GDS from a clean build, then `signoff run --record` and after it `signoff run --release`, beside every own check below and the hand-off views (hours; logs in `build/signoff_all`) |
 | `make scan-shift`, `make scan-shift-case` | a pattern through all eight scan chains of the final netlist in Icarus, and two damaged netlists that must fail |
 | `make occ-netlist`, `make occ-netlist-case` | the clock controllers' pulse count on the final netlist, and a damaged netlist that must fail |
