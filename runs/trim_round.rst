@@ -41,7 +41,8 @@ functional session (``repair_pins.tcl``):
   leave room for the diodes of the antenna stage that follows.
 * From the second trim round (round 5), an SRAM input on a slow routed
   net also gets a buf_4 at a free place beside it, so that the long wire
-  ends on that buffer's gate.
+  ends on that buffer's gate, and every read-data net whose pins span
+  more than 60 um is mended as if it were over its load.
 
 Two stops on the way, both fixed in the flow: moving the old read-data
 buffer to the free place, and removing diodes during the session, each
@@ -49,8 +50,11 @@ stopped the session with ``EST-0104`` (inconsistent parasitics state), so
 a new buffer is inserted instead and the diodes are taken off their nets
 in the session and removed just before the database is written. And the
 first trim round's antenna stage stopped with a segmentation fault in
-``RepairAntennas::setDiodeLoc``: the tool names a new diode
-``ANTENNA_<count + 1>``, and after 55 removals that name was taken. The
+``RepairAntennas::setDiodeLoc``. The database held diodes
+``ANTENNA_1`` to ``ANTENNA_7179`` with no gap before the removals, which
+points to a new diode being named after the count: after 55 removals
+that name was taken, and the cell could not be made (read from the names
+and the stack, not from the tool's source). The
 renaming step after each trim round now numbers the diodes without gaps
 (7,124 diodes, 55 renumbered), and the antenna stage then ran clean.
 
