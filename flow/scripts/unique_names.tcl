@@ -19,10 +19,10 @@ foreach net [$block getNets] {
 puts "Nets renamed: $renamed"
 
 # Antenna diodes numbered without gaps
-# repair_antennas names each new diode ANTENNA_<count of diodes + 1>, and the trim round removes
-# diodes, so the next name can be taken: its antenna stage then stopped with a segmentation fault
-# in RepairAntennas::setDiodeLoc on the cell it could not create. The highest numbers fill the
-# gaps.
+# repair_antennas appears to name each new diode after the count of diodes (the fifth pass held
+# ANTENNA_1 to ANTENNA_7179 with no gap), and the trim round removes diodes, so the next name can
+# be taken: its antenna stage then stopped with a segmentation fault in
+# RepairAntennas::setDiodeLoc. The highest numbers fill the gaps.
 set diodes {}
 foreach inst [$block getInsts] {
   if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
