@@ -132,8 +132,8 @@ colon (our own scripts; the sign-off command has no open item):
   took the trial's latest sinks from 4.75 and 4.86 ns to 4.35 and 4.31
   ns, with every clock net under 0.3 ns; it needs a new tree stage and a
   full reroute, not made.
-* **Idle power**: 14.4% against 14% (6.958 mW against 48.200 mW), down from 17.6% with the bank gates and FIFO
-  rows of I1. The clock trees' roots and free branches take most of the
+* **Idle power**: 14.4% against 14% (6.958 mW against 48.200 mW), down
+  from 17.6% with the bank gates and FIFO rows of I1. The clock trees' roots and free branches take most of the
   idle figure and the 454 free-branch registers clocked on every edge
   the next part; the decoder's free-branch registers are the next RTL
   change, which needs a new full pass.
@@ -144,8 +144,9 @@ colon (our own scripts; the sign-off command has no open item):
   trim rounds only).
 * Window 1's SRAM `addr0[6]` sits on the core's west edge with no row
   within 40 um, so the second trim round could not give it a buffer
-  beside the pin: a chain of eight buf_8 cells round the SRAM reaches it,
-  at 0.380 ns of setup slack in the round's session.
+  beside the pin: a chain of eight buf_8 cells round the SRAM reaches it
+  (the round's session ended at +0.380 ns of worst setup slack, sign-off
+  at +0.236 ns).
 * The cell count is 2.8 times the plan's estimate (`runs/first_synthesis.rst`).
 
 ## Using the repository
