@@ -213,3 +213,14 @@ under the workload, 14.4% (limit 14%), with the clock trees' roots and
 free branches at 4.801 mW and the 454 every-edge free-branch registers
 at 1.519 mW, so ``make signoff`` ended ``SIGNOFF-ALL FAIL: clock_figures
 idle_power``.
+
+The run with the release bars followed in the same ``make signoff`` and
+ended ``SIGNOFF FAIL sapote_nfe (not signed off): 28 passed; failed:
+mutants``. Its mutant check counts the design's own bench alone and
+caught 25 of 30 (83.3%, at least 85%; 1 proved equivalent, 1 set aside).
+Survivors named: ``nfe_wake.sv:38`` (``hold_count[3]`` inverted),
+``nfe_busy_timer.sv:19`` (a plane timer's reset stuck at 1),
+``nfe_crossing_reset.sv:41`` (``crossing_reset`` stuck at 0),
+``nfe_sync.sv:23`` (a stage index bit inverted). Its record item passed
+19 of 19. CI (``.ci/run`` with an empty HOME) passed 13 of 13 in a clean
+clone of ``3ea8616`` beside it.

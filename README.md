@@ -35,8 +35,12 @@ requirement targets that it does not hold are still missed by our own
 scripts in the same `make signoff`: clock insertion and skew (`make
 clock-figures`) and idle power (`make idle-power`). Both stay open below,
 with their rows in the pending list. The run with the release bars
-(`signoff run --release`) started after the record run in the same
-`make signoff`; its verdict had not come when this page was written.
+(`signoff run --release`, after the record run in the same `make
+signoff`) ended `SIGNOFF FAIL sapote_nfe (not signed off): 28 passed;
+failed: mutants`: at a release the mutant bar binds on the design's own
+bench alone, which caught 25 of 30 (83.3%, at least 85%), so this layout
+is signed off but not releasable until the survivors get better tests
+(open below).
 
 ![Final layout of sapote_nfe, second trim round on the fifth full pass](doc/images/layout.png)
 
@@ -147,6 +151,12 @@ colon (our own scripts; the sign-off command has no open item):
   beside the pin: a chain of eight buf_8 cells round the SRAM reaches it
   (the round's session ended at +0.380 ns of worst setup slack, sign-off
   at +0.236 ns).
+* **Mutants at the release bar**: the release run's mutant check caught
+  25 of 30 by the design's own bench alone (83.3%, at least 85%); the
+  survivors it names are in `nfe_wake.sv` (a hold counter bit),
+  `nfe_busy_timer.sv` (a timer's reset), `nfe_crossing_reset.sv` (a
+  crossing reset stuck at 0) and `nfe_sync.sv` (a synchroniser stage
+  index). Each needs a bench case that fails on it; none is written yet.
 * The cell count is 2.8 times the plan's estimate (`runs/first_synthesis.rst`).
 
 ## Using the repository
