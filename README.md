@@ -25,7 +25,8 @@ stops a session, so no net of that round met it) and add the second
 round's steps for SRAM pins, which that round's nets did not reach
 (`runs/trim_round.rst`). Sessions and reroutes ran at four threads, the
 first trim round's antenna stage at eight. Later commits change
-documents, the pending list and the runs record.
+documents, the pending list, the runs record and one comment in the
+renaming script.
 
 The record run ended `SIGNOFF PASS sapote_nfe: 28 passed` (not
 applicable: lock in that clone, frozen, rebuilt, levels, faults, and
