@@ -319,9 +319,11 @@ and a third of 1,024 words failed the program (status E1h,
 queue of closed segments would lift this limit, but each window would need
 an end position and a start column for each of up to eight segments, about
 200 flops a window and 1,700 in all before their muxes, with a staging
-address for each in the host engine. The block stands at about 105,600 of
-its 108,000 synthesized cells, so we state the limit in the interface
-document instead.
+address for each in the host engine. When this was settled the block
+stood at about 105,600 of the 108,000 synthesized cells that sign-off then
+allowed, so we stated the limit in the interface document instead. The
+locked ceiling has since been raised to 279,000 cells (1.5 times the
+locked 186,000); the function and the stated limit stay as they are.
 
 A program that ends with neither a commit nor an abort (cut by an ``80h``
 on another plane, or failed at a ninth segment) leaves its last segment

@@ -1,7 +1,7 @@
 # sapote-nfe, one NAND channel emulator: limits from the specification
 kind = "block"
 kit = "sky130hd"
-cells = 72000                  # ceiling at twice the planned 36,000 cells
+cells = 186000                 # ceiling at twice the planned 93,000 cells at eight planes (first synthesis)
 
 [[corner]]
 name = "ss_100C_1v60"

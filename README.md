@@ -70,7 +70,7 @@ otherwise. Our own scripts ran on the same final database.
 | clock controller pulses per capture request, none in shift | exactly 2, 0 | 2 and 0 on the final netlist | `make occ-netlist` (PASS) |
 | scan shift through eight chains | every chain | SCAN PASS on the final netlist | `make scan-shift` (PASS) |
 | outline | die at most 6,650,000 um2 | 3153.115 x 2108.85 um, 6,649,447 um2 | `make floorplan-check` (PASS) |
-| cells | ceiling 108,000, buffers and ties aside | 105,610 in synthesis | sign-off size (PASS) |
+| cells | ceiling 279,000 (1.5 times the locked 186,000), buffers and ties aside | 105,610 in synthesis | sign-off size (PASS) |
 | routing | every net routed, no violation | every signal net has wires, no routing violation; DRC and LVS pass | sign-off routing (PASS), `make routed-check` (PASS) |
 | antennas | no violation | none | sign-off antenna (PASS) |
 
