@@ -1,7 +1,8 @@
 # OpenROAD-flow-scripts for sapote_nfe
 
-# Runs repeat exactly only at one thread count, so it is pinned here.
-FLOW_CORES ?= 8
+# Runs repeat exactly only at one thread count, so it is pinned here for every stage, the
+# sessions and reroutes of the repair, antenna and trim stages included.
+FLOW_CORES := 8
 NUM_PLANES ?= 8
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/sapote_nfe/base
@@ -79,16 +80,20 @@ route: cts
 # 0.26 pF nets in the fourth full pass. Later rounds therefore repair the rerouted database
 # again from its own extraction, and reroute what they changed. The first round repairs setup to
 # a 0.45 ns margin, which a trial round on the fourth pass carried through its reroute. Later
-# rounds mend what the reroute before them left over the design rules (routed slew, clock-pin
-# slew, SRAM read-data load): on the fifth pass the second round took the slew misses at ss from
-# 223 to 337 (chains across the SRAMs, and nets that a failed route had taken up), and the third,
-# with chains round the SRAMs, to 112. Antennas are left to the antenna stage, whose route in a
-# fresh session touches only the diodes' nets (runs/second_repair_round.rst).
-REPAIR_ROUNDS ?= 3
+# rounds mend what the reroute before them left over the design rules (routed slew, SRAM
+# read-data load, test outputs). On the fifth pass the second round took the slew misses at ss
+# from 223 to 337 (chains across the SRAMs, and nets that a failed route had taken up), and the
+# third, with chains round the SRAMs, to 112; the trim rounds' rules then took them to 0. Those
+# rules now apply from the second round (repair_pins.tcl), which leaves two rounds: the first
+# for setup and the pins that estimates decide, the second for what the first one's reroute
+# shows. Antennas are left to the antenna stage, whose route in a fresh session touches only
+# the diodes' nets (runs/second_repair_round.rst).
+REPAIR_ROUNDS ?= 2
 REPAIR_ANTENNA_ROUNDS ?= 0
 REPAIR_STEMS := $(wordlist 1,$(REPAIR_ROUNDS),5_4 5_5 5_6)
 REPAIR_LAST := $(lastword $(REPAIR_STEMS))
 REPAIR_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts
+NAMES_RUN = openroad -exit -no_init -threads $(FLOW_CORES) $(CURDIR)/flow/scripts/unique_names.tcl
 REPAIR_MODES = func shift capture
 NFE_REPAIR_SPEF_SLOW ?= $(FLOW_RESULTS)/5_route_slow.spef
 NFE_REPAIR_SPEF_FAST ?= $(FLOW_RESULTS)/5_route_fast.spef
@@ -130,7 +135,12 @@ define repair_round
 	$(call reroute,$(2)_capture.odb,$(2),$(call antenna_rounds,$(2)),0)
 endef
 
+# Every extraction is preceded by the renaming step on the database that it reads, so that
+# the SPEF and the sessions that read it hold the same names. Nets named like a cell kept only
+# part of their parasitics when read (STA-1652): 38 clock nets on the fifth pass, whose clock
+# pins the first three repair rounds therefore judged too fast.
 $(FLOW_RESULTS)/5_route_slow.spef: $(FLOW_RESULTS)/5_route.odb
+	NFE_NAMES_ODB=$< $(NAMES_RUN)
 	NFE_REPORT_INPUT=5_route.odb NFE_REPORT_MODE=extract $(REPAIR_RUN)/eco_report.tcl RUN_LOG_NAME_STEM=5_4_extract_route
 
 $(FLOW_RESULTS)/5_4_repair.odb: $(FLOW_RESULTS)/5_route.odb $(NFE_REPAIR_SPEF_SLOW)
@@ -146,6 +156,7 @@ $(FLOW_RESULTS)/5_6_repair.odb: $(FLOW_RESULTS)/5_5_repair.odb $(FLOW_RESULTS)/5
 .PRECIOUS: $(FLOW_RESULTS)/%_repair_slow.spef
 
 $(FLOW_RESULTS)/%_repair_slow.spef: $(FLOW_RESULTS)/%_repair.odb
+	NFE_NAMES_ODB=$< $(NAMES_RUN)
 	NFE_REPORT_INPUT=$*_repair.odb NFE_REPORT_MODE=extract $(REPAIR_RUN)/eco_report.tcl RUN_LOG_NAME_STEM=$*_extract_repair
 
 $(FLOW_REPORTS)/%_repair_figures.txt: $(FLOW_RESULTS)/%_repair_slow.spef
@@ -168,19 +179,16 @@ $(FLOW_RESULTS)/5_7_antenna.odb: $(FLOW_RESULTS)/$(REPAIR_LAST)_repair.odb
 
 antenna: repair $(FLOW_RESULTS)/5_7_antenna.odb
 
-# Trim rounds, each followed by an antenna stage
-# The rounds' sessions read SPEF in which the nets named like a cell (insert_buffer's shared
-# counter: 38 on the fifth pass, all clock nets behind port-register delay cells and one bank
-# gate stage) kept only part of their parasitics (STA-1652), so their clock pins were judged
-# too fast; the final stage renames them, after the rounds. A trim round therefore starts from a
-# renamed copy of the antenna stage's database and its own extraction, and mends what the
-# rounds and the antenna stage left (eco_repair.tcl, rounds 4 and up). An antenna stage then
-# repairs the nets that it changed; the renaming after it also numbers the antenna diodes
-# without gaps again (unique_names.tcl). On the fifth pass the first trim round took the slew
-# misses at ss from 123 to 1, which its antenna stage's diodes had made (runs/trim_round.rst);
-# the second mends that one. TRIM_ROUNDS = 0 finishes from the first antenna stage.
-TRIM_ROUNDS ?= 2
-NAMES_RUN = openroad -exit -no_init -threads $(FLOW_CORES) $(CURDIR)/flow/scripts/unique_names.tcl
+# Trim round, followed by an antenna stage
+# The antenna stage's diodes load the nets that they protect: on the fifth pass 22 of them
+# took window 1's SRAM addr0[6] to 0.61 ns at ss. A trim round starts from a renamed copy of the
+# antenna stage's database and its own extraction, mends what the diodes left with the same
+# rules as the second repair round (eco_repair.tcl, round 4), and an antenna stage of its own
+# repairs the nets that it changed. The renaming after it also numbers the antenna diodes
+# without gaps again (unique_names.tcl). On the fifth pass two trim rounds were needed, the
+# second for rules that the first did not have yet (runs/trim_round.rst); those rules now apply
+# from the second repair round. TRIM_ROUNDS = 0 finishes from the first antenna stage.
+TRIM_ROUNDS ?= 1
 
 # One trim round: the antenna stage's stem before it, its own stem, its antenna stage's stem,
 # and its round number

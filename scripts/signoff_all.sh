@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 logs=build/signoff_all
 mkdir -p "$logs"
 failed=()
+echo "== commit $(git rev-parse HEAD 2>/dev/null || echo unknown), $(git status --porcelain 2>/dev/null | wc -l) changed files, $(date -u '+%Y-%m-%d %H:%M UTC')"
 
 step() {
   local name=$1

@@ -77,18 +77,13 @@ if {$mode eq "func"} {
     buffer_sram_inputs sky130_fd_sc_hd__buf_4 [sram_inputs_over_antenna_ratio]
   }
   # Later rounds start from the extraction of a rerouted database and mend what its wires
-  # show: SRAM read-data pins over their load limit, clock pins over the slew that sign-off's
-  # typical-corner limit allows (0.225 ns here is about 140 ps there), and routed nets over
-  # the slew limit.
-  # The trim round (4) works on the antenna stage's database, whose diodes are already in, and
-  # holds clock pins to 0.21 ns at ss, which leaves room for the diodes of the antenna stage
-  # after it; it also mends test outputs over the slew limit.
-  if {$::env(NFE_REPAIR_ROUND) >= 2} {
+  # show: SRAM read-data pins over their load limit, routed nets and test outputs over the
+  # slew limit (repair_pins.tcl, rules for routed databases). The trim round (4) does the same
+  # on the antenna stage's database, whose diodes are already in.
+  if {$::nfe_routed_rules} {
     buffer_sram_outputs sky130_fd_sc_hd__buf_4
-    repair_clock_pin_slew [expr {$::nfe_trim ? 0.21 : 0.225}] sky130_fd_sc_hd__clkbuf_8
+    repair_clock_pin_slew 0.21 sky130_fd_sc_hd__clkbuf_8
     repair_routed_slew sky130_fd_sc_hd__buf_8 250 1.0
-  }
-  if {$::nfe_trim} {
     repair_port_slew sky130_fd_sc_hd__buf_8 250
     puts "Diodes removed far from the pins they no longer serve: $::nfe_diodes_removed"
     puts "SRAM inputs given a buffer beside them: $::nfe_sram_input_buffers"

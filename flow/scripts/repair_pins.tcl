@@ -77,17 +77,17 @@ proc capacitance_violators {} {
 # Port 1 read data comes after the falling edge and is registered in the channel beside the
 # pins. Where a dout1 net still loads the pin past the macro's 27.56 fF, a buffer next to the
 # pin takes the loads.
-# From the second trim round on, a read-data net whose pins span more than 60 um is mended too:
-# sign-off's extraction of the first trim round's layout read window 6's dout1[25] at 28.23 fF,
-# which the flow's own extraction had under the limit, on a net that spanned about 90 um like
-# the three before it.
+# From the second round on, a read-data net whose pins span more than 60 um is mended too:
+# sign-off's extraction of the first trim round's layout on the fifth pass read window 6's
+# dout1[25] at 28.23 fF, which the flow's own extraction had under the limit, on a net that
+# spanned about 90 um like the three before it.
 proc buffer_sram_outputs {cell} {
   set added 0
   set violators [capacitance_violators]
-  set wide_span [expr {[info exists ::env(NFE_REPAIR_ROUND)] && $::env(NFE_REPAIR_ROUND) >= 5}]
+  set wide_span $::nfe_routed_rules
   foreach pin [get_pins -hierarchical */u_sram/u_macro/dout1*] {
     if {[get_full_name $pin] ni $violators && !($wide_span && [net_span $pin] > 60.0)} continue
-    if {$::nfe_trim} {
+    if {$::nfe_routed_rules} {
       move_buffer_beside_pin $pin $cell
       incr added
       continue
@@ -333,9 +333,9 @@ proc repair_leftover_slew {cell reach} {
     incr added
     incr buffered
     # On the fifth pass's third round a root drove four such buffers over 730 um (0.95 ns at
-    # ss after the reroute). The trim round reaches each cluster farther than the chain reach
+    # ss after the reroute). Rounds after the first reach each cluster farther than the chain reach
     # from the root through a chain on its path.
-    if {$::nfe_trim} {
+    if {$::nfe_routed_rules} {
       foreach split $splits {
         set split_input [get_pins -of_objects $split -filter "direction == input"]
         incr added [chain_to $split_input $driver_location [pin_location $split_input] \
@@ -573,7 +573,7 @@ proc repair_routed_slew {cell reach min_slack} {
     # Diodes left where an earlier load was
     # A chain takes its loads' pins off the driver's net but leaves the diodes there, and on the
     # fifth pass's third round 28 chain segments of about 215 um ran on to a diode 430 um away
-    # (0.52 to 0.72 ns at ss). The trim round takes off every diode farther than 30 um from the
+    # (0.52 to 0.72 ns at ss). Rounds after the first take off every diode farther than 30 um from the
     # pins that stay on the driver's net, and the antenna stage after it repairs what that
     # leaves over the ratio. A net that was slow only for such a diode is left there. Diodes come
     # off a net only after its buffers are in: the other order stopped the session with EST-0104
@@ -581,11 +581,11 @@ proc repair_routed_slew {cell reach min_slack} {
     # SRAM inputs
     # The first trim round's antenna stage on the fifth pass put 22 more diodes beside window 1's
     # addr0[6], 765 um from its driver, 55 in all with the earlier stages', and their load took
-    # the pin to 0.61 ns at ss. In the trim round an SRAM input more than half the reach from
+    # the pin to 0.61 ns at ss. In rounds after the first an SRAM input more than half the reach from
     # its driver gets a buffer of its own at a free place beside it (where the diodes that come
     # off stood), so that the long wire ends on that buffer's gate.
     set doomed {}
-    if {$::nfe_trim} {
+    if {$::nfe_routed_rules} {
       set staying [list $driver]
       set sram_pins {}
       foreach load $loads {
@@ -688,13 +688,14 @@ proc repair_routed_slew {cell reach min_slack} {
   puts "Nets over the slew limit on the routed database: [dict size $nets]; $chained given buffer chains ($added buffers), $resized drivers resized, $skipped left"
 }
 
-# Trim round
-# The trim round runs once more on the database that the antenna stage has finished, from its
-# own extraction, and mends what the rounds and the antenna stage left: chains that ran on to
-# old diodes, roots that reached their clusters over one long net, test outputs driven from
-# across the die, SRAM read-data buffers that legalisation had set far from their pin, and clock
-# pins that the antenna stage's diodes slowed (eco_repair.tcl).
-set ::nfe_trim [expr {[info exists ::env(NFE_REPAIR_ROUND)] && $::env(NFE_REPAIR_ROUND) >= 4}]
+# Rules for routed databases
+# Every round after the first, and the trim round on the antenna stage's database, mends what
+# the wires show: chains that ran on to old diodes, roots that reached their clusters over one
+# long net, test outputs driven from across the die, SRAM read-data buffers that legalisation
+# had set far from their pin, and SRAM inputs at the end of long wires. On the fifth pass these
+# rules came in with the trim rounds, after three rounds without them, and took the slew misses
+# at ss from 123 to 0 in two rounds (runs/trim_round.rst), so the second round now has them.
+set ::nfe_routed_rules [expr {[info exists ::env(NFE_REPAIR_ROUND)] && $::env(NFE_REPAIR_ROUND) >= 2}]
 set ::nfe_chain_reach 250
 set ::nfe_diodes_removed 0
 set ::nfe_sram_input_buffers 0
@@ -842,8 +843,8 @@ proc free_place_near {x y width {ignored {}}} {
 # SRAM read data whose load is over the pin's limit
 # On the fifth pass's third round the three dout1 pins over 27.56 fF each drove a buf_4 that
 # legalisation had set about 90 um along the row from the pin, since the rows at the pin were
-# full. The trim round puts a new buffer for the pin's loads at the nearest free place in a row
-# beside the pin, and takes off diodes far from both. Moving the old buffer instead stopped the
+# full. Rounds after the first put a new buffer for the pin's loads at the nearest free place in a row
+# beside the pin, and take off diodes far from both. Moving the old buffer instead stopped the
 # session with EST-0104 (a cell moved after the estimates).
 proc move_buffer_beside_pin {pin cell} {
   set net [get_nets -of_objects $pin]
