@@ -2483,6 +2483,39 @@ module sapote_nfe_tb;
     end
   endtask
 
+  // R/B# low time of FFh on CE0 after a pause with CE0 low or every chip enable high
+  task automatic reset_after_pause(input int pause, input bit ce_low, output int busy);
+    longint confirm_cycle;
+    host.finish();
+    for (int ce = 0; ce < 4; ce++) wait_rb_high(ce, 4 * t_rst + 2000);
+    host.idle(ce_low ? 0 : -1, pause);
+    host.command(0, CMD_RESET);
+    host.finish();
+    confirm_cycle = host.last_command_cycle;
+    while (phy_rb_n[0] && host.cycle < confirm_cycle + T_WB_CYCLES) @(negedge nand_clk);
+    while (!phy_rb_n[0] && host.cycle < confirm_cycle + 4 * t_rst + 2000) @(negedge nand_clk);
+    busy = int'(host.cycle - confirm_cycle);
+  endtask
+
+  // The nand_clk gate seen at R/B#. CE0 low holds the gate open for the reference, and T_RST
+  // outlasts the abort's trip through the core, so only the gate moves the rise of R/B#.
+  task automatic closed_gate_check(input string label);
+    int open_busy;
+    int closed_busy;
+    reset_after_pause(40, 1, open_busy);
+    for (int pause = 40; pause <= 42; pause++) begin
+      reset_after_pause(pause, 0, closed_busy);
+      // sapote-nfe specification, Idle enable: 16 cycles of hold-open, then FFh waits for the gate
+      if (closed_busy <= open_busy) begin
+        fail($sformatf("%s: FFh after %0d cycles with every chip enable high kept R/B# low %0d cycles, as with the nand_clk gate open (%0d)",
+                       label, pause, closed_busy, open_busy));
+      end
+    end
+    note($sformatf("%s: FFh kept R/B# low %0d cycles from a closed gate, %0d with CE low before it", label,
+                   closed_busy, open_busy));
+    log_drain();
+  endtask
+
   task automatic test_gating();
     logic [23:0] row;
     logic [23:0] queued_row;
@@ -2498,6 +2531,7 @@ module sapote_nfe_tb;
     page_bytes = 2048;
     configure_core();
     configure_nand();
+    closed_gate_check("idle channel after reset");
 
     // R5 with CE low through tADL
     for (int gap = 6; gap <= 20; gap++) begin
@@ -2616,6 +2650,7 @@ module sapote_nfe_tb;
     nand_reset_with_checks();
     #(2us);
     reconfigure_after_nand_reset();
+    closed_gate_check("erases on every plane cut by a nand reset");
 
     // Chip-enable pulses without a bus cycle, each from closed gates, on
     // which the gate checks measure the hold-open time. The last trial has
@@ -2741,6 +2776,32 @@ module sapote_nfe_tb;
       if (host.cycle - low_cycle < t_rst) fail($sformatf("FFh after a pause with CE high: busy for %0d cycles", host.cycle - low_cycle));
     end
     log_drain();
+  endtask
+
+  // Last edges of the clocks, which place a scan_en pulse that no controller samples
+  realtime core_rise_ns = 0;
+  realtime nand_rise_ns = 0;
+  realtime scan_fall_ns = 0;
+
+  always @(posedge core_clk) core_rise_ns = $realtime;
+  always @(posedge nand_clk) nand_rise_ns = $realtime;
+  always @(negedge scan_clk) scan_fall_ns = $realtime;
+
+  // scan_en high for 0.5 ns while scan_clk is low and both fast clocks are high, so that
+  // neither synchroniser of scan_en has an edge in it
+  task automatic unsampled_scan_pulse();
+    realtime window_end;
+    forever begin
+      @(posedge core_clk or posedge nand_clk);
+      #0.2;
+      window_end = core_rise_ns + core_period / 2.0;
+      if (nand_rise_ns + nand_period / 2.0 < window_end) window_end = nand_rise_ns + nand_period / 2.0;
+      if (scan_fall_ns + scan_period / 2.0 < window_end) window_end = scan_fall_ns + scan_period / 2.0;
+      if (core_clk && nand_clk && !scan_clk && window_end - $realtime >= 2.0) break;
+    end
+    scan_en = 1;
+    #0.5;
+    scan_en = 0;
   endtask
 
   // ID, features, FFh, erase, log, registers
@@ -3114,7 +3175,8 @@ module sapote_nfe_tb;
     compare_dram("programs with zero times");
     log_drain();
 
-    // Capture mode without a fall of scan_en passes no clock pulse, so a bank access must wait
+    // Capture mode without a fall of scan_en passes no clock pulse, and neither does a shift with
+    // scan_clk low that is too short for the controllers to sample, so a bank access must wait
     for (int bank = 0; bank < 2; bank++) begin
       logic [31:0] expected;
       apb.read((bank == 0) ? REG_PAGE_STRIDE : REG_T_R, expected);
@@ -3127,6 +3189,15 @@ module sapote_nfe_tb;
       apb.request_pending = 1;
       repeat (40) @(posedge scan_clk);
       if (!apb.request_pending) fail($sformatf("%s bank access ended in capture mode with scan_en low", (bank == 0) ? "core" : "NAND"));
+      for (int pulse = 0; pulse < 8; pulse++) begin
+        unsampled_scan_pulse();
+        repeat (4) @(posedge scan_clk);
+      end
+      // sapote-nfe specification, Clock controllers: in shift both muxes pass scan_clk, which is low here
+      if (!apb.request_pending) begin
+        fail($sformatf("%s bank access ended in capture mode after scan_en pulses with scan_clk low that no controller sampled",
+                       (bank == 0) ? "core" : "NAND"));
+      end
       do @(negedge apb_clk or negedge scan_clk); while (apb_clk || scan_clk);
       test_mode = 0;
       wait (!apb.request_pending);
