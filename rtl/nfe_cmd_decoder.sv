@@ -7,7 +7,8 @@
 // one stage register here (or the stream's answer register) into the PHY
 // output register, three cycles after its read cycle. Log entries from the
 // planes, the stream and FFh are taken one per cycle through toggle
-// handshakes.
+// handshakes. Every register here sits behind one clock gate on the free
+// branch, which passes only the edges at which one of them can change.
 module nfe_cmd_decoder
   import nfe_pkg::*;
 #(
@@ -15,6 +16,7 @@ module nfe_cmd_decoder
 ) (
   input  logic                                  clk_free,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
   input  logic                                  crossing_reset,
   input  logic                                  gated_edge,
   input  nand_config_t                          nand_config,
@@ -153,6 +155,10 @@ module nfe_cmd_decoder
       end
     end
   endfunction
+
+  // Decoder clock, gated by clock_enable at the end of the module
+  logic                  clk;
+  logic                  clock_enable;
 
   // Bus cycle decode
 
@@ -347,7 +353,7 @@ module nfe_cmd_decoder
   assign to_data_mode = after_read_setup & (read_cycle | command_cycle);
 
   // Command context and address registers
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       sequence_context <= CTX_NONE;
       address_count <= 3'd0;
@@ -412,7 +418,7 @@ module nfe_cmd_decoder
   end
 
   // Address bytes, used only once their cycles have been counted
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (address_cycle) begin
       address_column <= column_now;
       address_row <= row_now;
@@ -472,8 +478,8 @@ module nfe_cmd_decoder
   end
 
   // Here and in the blocks below the reset goes through the load enable,
-  // so that synthesis can gate the flops while the bus is idle.
-  always_ff @(posedge clk_free) begin
+  // which the decoder gate's enable then covers like any other load.
+  always_ff @(posedge clk) begin
     if (!rst_n || ce_valid) begin
       if (!rst_n) begin
         output_mode <= '0;
@@ -496,7 +502,7 @@ module nfe_cmd_decoder
   end
 
   // Read-retry offsets and read groups per die
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || do_read || do_set_feature || do_reset) begin
       if (!rst_n) begin
         retry <= '0;
@@ -546,7 +552,7 @@ module nfe_cmd_decoder
                          | ({die_rdy_next, die_ardy_next, die_fail_next, die_fail_cache_next}
                             != {die_rdy, die_ardy, die_fail, die_fail_cache});
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (die_status_load) begin
       if (!rst_n) begin
         die_rdy <= '1;
@@ -567,7 +573,7 @@ module nfe_cmd_decoder
   // A later core reset alone does not pull R/B# low.
   logic crossing_settled;
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       crossing_settled <= 1'b0;
     end else if (!crossing_reset) begin
@@ -635,7 +641,7 @@ module nfe_cmd_decoder
   end
 
   // Decode and die select stage
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       answer_valid <= 1'b0;
       answer_kind <= ANSWER_DATA;
@@ -659,7 +665,7 @@ module nfe_cmd_decoder
     end
   end
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (read_cycle) begin
       answer_byte <= list_byte;
     end
@@ -829,7 +835,7 @@ module nfe_cmd_decoder
     end
   end
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       die_mark_count <= '0;
       crossing_reset_seen <= 1'b0;
@@ -883,7 +889,7 @@ module nfe_cmd_decoder
   // committed program did not take. Only a sent commit moves it, so a
   // program cut before its confirm leaves its page to the next program, and
   // the copy of the program before can still read the other page.
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       staging_page <= '0;
     end else if (do_commit && program_sends) begin
@@ -891,7 +897,7 @@ module nfe_cmd_decoder
     end
   end
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (do_program_start && program_start_sends) begin
       program_staging <= |(staging_page & row_plane_mask);
     end
@@ -907,7 +913,7 @@ module nfe_cmd_decoder
   // starts while the previous program's
   // requests are still waiting for the request FIFO is failed at once,
   // because its words could not be kept apart from the earlier ones.
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       program_active <= 1'b0;
       program_sends <= 1'b0;
@@ -965,7 +971,7 @@ module nfe_cmd_decoder
     end
   end
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (do_program_start) begin
       program_row <= row_now;
       program_column <= column_now;
@@ -992,7 +998,7 @@ module nfe_cmd_decoder
                       | (|{plane_read, plane_move, plane_program, plane_erase, plane_release, plane_feature, plane_reset})
                       | (|{die_short_start, die_commit_start, die_reset_start});
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (command_load) begin
       if (!rst_n) begin
         plane_read <= '0;
@@ -1021,7 +1027,7 @@ module nfe_cmd_decoder
   // another die can be decoded in between. So the tag and the last flag,
   // which a move loads, are kept per die, and every shared argument here is
   // loaded only at the end of a sequence of several cycles.
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (do_read || do_erase) begin
       operation_queued <= do_read ? do_read_queued : (bus_byte == 8'hD1);
       operation_fail <= ~nand_config.wp_n;
@@ -1044,7 +1050,7 @@ module nfe_cmd_decoder
   // Short busy times of the dies, valid with the command strobes. The
   // commit has a die timer start of its own, because it can fall in the
   // cycle of another command.
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (command_load) begin
       if (!rst_n) begin
         die_short_start <= '0;
@@ -1066,7 +1072,7 @@ module nfe_cmd_decoder
   // The short time is loaded only by the commands that start a die timer,
   // so it stays valid while their start is held. FFh has a start of its own
   // with tRST, because it can follow another die's start in the next cycle.
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (do_set_feature || do_get_feature) begin
       short_time <= nand_config.t_feat;
     end else if ((do_read && do_read_queued) || (do_erase && bus_byte == 8'hD1)) begin
@@ -1118,7 +1124,7 @@ module nfe_cmd_decoder
     read_create = read_create & ~reset_planes;
   end
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || crossing_reset) begin
       read_pending <= '0;
       read_young <= '0;
@@ -1168,7 +1174,7 @@ module nfe_cmd_decoder
     end
   end
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_PLANES; i++) begin
       if (read_create[i]) begin
         read_column[i] <= create_column;
@@ -1195,7 +1201,7 @@ module nfe_cmd_decoder
   assign pack_start = segment_open;
   assign pack_release = release_delay == 2'd1;
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || crossing_reset) begin
       segment_armed <= 1'b0;
       segment_pending <= 1'b0;
@@ -1236,13 +1242,13 @@ module nfe_cmd_decoder
 
   // REQ_PROGRAM after 85h tells the core how many words the segment
   // before it had, since those words may still wait in the data-in FIFO.
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (segment_open) begin
       segment_previous_count <= segment_first ? '0 : pack_count;
     end
   end
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (do_program_start || do_program_column) begin
       segment_first <= do_program_start;
       segment_col_word <= column_now[15:2];
@@ -1293,7 +1299,7 @@ module nfe_cmd_decoder
   // Output register, so that the FIFO sees the request straight from flops
   assign req_push = out_valid & ~req_full & ~crossing_reset;
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || crossing_reset) begin
       out_valid <= 1'b0;
       out_segment <= 1'b0;
@@ -1307,7 +1313,7 @@ module nfe_cmd_decoder
 
   // The request fields load only with a request, so that they stay gated
   // while the channel is idle.
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (load && request_ready) begin
       req_data <= next_request;
     end
@@ -1358,7 +1364,7 @@ module nfe_cmd_decoder
 
   // Tags and stream restarts. A move restarts the stream two cycles after
   // 31h or 3Fh, once the plane timers have taken the move.
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_counter <= '0;
       stream_restart <= 1'b0;
@@ -1391,7 +1397,7 @@ module nfe_cmd_decoder
                               | ((bus_byte == 8'hE0) & (sequence_context == CTX_COLUMN) & (address_count == 3'd2))
                               | ((bus_byte == 8'hE0) & (sequence_context == CTX_COLUMN_PLANE) & (address_count == 3'd5)));
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     // Only a move of the stream plane loads the tag, so that a move on
     // another die in the next cycle cannot change the epoch. The page is
     // taken while the move strobe is still held, before the timer moves.
@@ -1474,7 +1480,7 @@ module nfe_cmd_decoder
     grant_entry.sequence_number = sequence_number;
   end
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_log_mask <= '0;
       stream_log_done <= 1'b0;
@@ -1498,7 +1504,7 @@ module nfe_cmd_decoder
     end
   end
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (|log_pending) begin
       log_entry <= grant_entry;
     end
@@ -1507,7 +1513,7 @@ module nfe_cmd_decoder
   // Underrun flag pulse from the stream's toggle
   logic underrun_seen;
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       underrun_seen <= 1'b0;
       underrun_set <= 1'b0;
@@ -1516,5 +1522,63 @@ module nfe_cmd_decoder
       underrun_set <= stream_underrun_toggle != underrun_seen;
     end
   end
+
+  // Decoder clock gate
+  //
+  // The enable holds every condition under which a register above can load
+  // a new value, and it is formed from this cycle's registers and inputs
+  // only. A command in the PHY input register therefore opens the gate for
+  // the very edge that decodes it, and the status path keeps its stages.
+  logic bus_cycle;
+  logic target_changed;
+  logic strobe_taken;
+  logic marks_counting;
+  logic slots_busy;
+  logic channel_busy;
+  logic restart_busy;
+  logic log_busy;
+  logic underrun_busy;
+  logic overrun_seen;
+
+  assign bus_cycle = ce_valid & (wr_valid | rd_req);
+
+  // A chip enable that selects another die or output mode reloads the die
+  // select stage without any bus cycle.
+  assign target_changed = ce_valid
+                        & ({output_mode[ce_index] == MODE_STATUS, selected_lun[ce_index], ce_index}
+                           != {show_status, status_die});
+
+  assign strobe_taken = gated_edge
+                      & (|{plane_read, plane_move, plane_program, plane_erase, plane_release, plane_feature,
+                           plane_reset, die_short_start, die_commit_start, die_reset_start});
+
+  always_comb begin
+    marks_counting = 1'b0;
+    for (int d = 0; d < NUM_DIES; d++) begin
+      if (die_mark_count[d] == 2'd1 || die_mark_count[d] == 2'd2) begin
+        marks_counting = 1'b1;
+      end
+    end
+  end
+
+  assign slots_busy = |{read_pending, read_young, move_young, move_young_late, abort_pending, release_pending};
+  assign channel_busy = segment_armed | segment_pending | commit_armed | (release_delay != 2'd0)
+                      | commit_stage1 | commit_stage2 | out_valid;
+  assign restart_busy = stream_restart | move_stream_arm | move_stream_go;
+  assign log_busy = log_valid | (|log_pending);
+  assign underrun_busy = underrun_set | (stream_underrun_toggle != underrun_seen);
+  assign overrun_seen = program_active & pack_overrun & ~segment_armed & ~program_fail_sticky;
+
+  assign clock_enable = ~rst_n | crossing_reset | crossing_reset_seen | ~crossing_settled
+                      | bus_cycle | target_changed | answer_valid | die_status_load | strobe_taken
+                      | marks_counting | slots_busy | channel_busy | restart_busy | log_busy
+                      | underrun_busy | overrun_seen;
+
+  nfe_clock_gate u_gate (
+    .clk(clk_free),
+    .enable(clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(clk)
+  );
 
 endmodule

@@ -165,6 +165,7 @@ module nfe_nand_side
   ) decoder (
     .clk_free(clk_free),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .crossing_reset(crossing_reset),
     .gated_edge(gated_edge),
     .nand_config(nand_config),

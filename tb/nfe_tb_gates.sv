@@ -71,6 +71,27 @@ module nfe_tb_gates (
     return 0;
   endfunction
 
+  // The decoder gate, judged on quiet stretches of the bus
+  localparam string DECODER_GATE_NAME = ".dut.u_nand_side.decoder.u_gate.u_cell.";
+  localparam int QUIET_BUS_EDGES = 20;
+  localparam int QUIET_ROOT_EDGES = 16;
+
+  int     decoder_gate = -1;
+  longint decoder_seen = 0;
+  longint decoder_quiet_edges = 0;
+  longint decoder_open_edges = 0;
+  int     nand_closed_edges = 0;
+  bit     decoder_violating = 0;
+
+  function automatic longint decoder_gate_edges();
+    if (decoder_gate < 0) begin
+      foreach (clock_gate_paths[i]) begin
+        if (has_text(clock_gate_paths[i], DECODER_GATE_NAME)) decoder_gate = i;
+      end
+    end
+    return (decoder_gate < 0) ? 0 : clock_gate_edges[decoder_gate];
+  endfunction
+
   function automatic longint root_gate_edges(input int domain);
     if (root_gate[domain] < 0) begin
       foreach (clock_gate_paths[i]) begin
@@ -247,6 +268,7 @@ module nfe_tb_gates (
 
     if (domain == GATE_CORE) core_closed_edges = open ? 0 : core_closed_edges + 1;
     if (domain == GATE_NAND) measure_hold_open(open, judged);
+    if (domain == GATE_NAND) judge_decoder(open, judged);
 
     // Reset wake for the edges that follow
     own_low_run[domain] = own_low[domain] ? own_low_run[domain] + 1 : 0;
@@ -300,12 +322,47 @@ module nfe_tb_gates (
     ce_before = ce_low[GATE_NAND];
   endtask
 
+  // With the bus idle, no reset under way and both root gates shut for a
+  // while, nothing can reach a decoder register, so its gate must stay shut.
+  task automatic judge_decoder(input bit open, input bit judged);
+    bit decoder_open;
+    bit quiet;
+
+    nand_closed_edges = open ? 0 : nand_closed_edges + 1;
+    decoder_open = (decoder_gate_edges() != decoder_seen);
+    decoder_seen = decoder_gate_edges();
+    if (decoder_open) decoder_open_edges++;
+
+    if (judged && decoder_gate < 0 && !missing_reported[GATE_NAND]) begin
+      fail($sformatf("no decoder gate (%s) among the %0d kit clock gates", DECODER_GATE_NAME, clock_gate_paths.size()));
+      missing_reported[GATE_NAND] = 1;
+    end
+
+    // A reset pin that has just fallen resets the decoder at once, before
+    // the reset wake above counts it, so any low reset pin spoils the stretch.
+    quiet = judged && ce_history[QUIET_BUS_EDGES-1:0] == '0 && nand_closed_edges >= QUIET_ROOT_EDGES
+          && core_closed_edges >= QUIET_ROOT_EDGES && !own_low[GATE_NAND] && !other_low[GATE_NAND]
+          && reset_wake[GATE_NAND] == 0 && crossing_wake[GATE_NAND] == 0
+          && reset_wake[GATE_CORE] == 0 && crossing_wake[GATE_CORE] == 0;
+    if (quiet) decoder_quiet_edges++;
+    if (quiet && decoder_open) begin
+      if (!decoder_violating) fail($sformatf("decoder gate passed nand_clk edge %0d on an idle bus with both root gates shut",
+                                             edge_count[GATE_NAND]));
+      decoder_violating = 1;
+    end else begin
+      decoder_violating = 0;
+    end
+  endtask
+
   function automatic void summary();
     for (int d = 0; d < 2; d++) begin
       $display("NOTE gates: %s root gate passed %0d of %0d edges and closed after %0d resets, at most %0d edges after the release",
                domain_name[d], root_gate_edges(d), edge_count[d], closed_after_reset[d], longest_close[d]);
     end
     $display("NOTE gates: hold-open time measured on %0d chip-enable pulses", windows_measured);
+    $display("NOTE gates: decoder gate passed %0d of %0d nand_clk edges, %0d quiet edges judged",
+             decoder_open_edges, edge_count[GATE_NAND], decoder_quiet_edges);
+    if (decoder_quiet_edges == 0) fail("no quiet stretch of the bus to judge the decoder gate on");
   endfunction
 
 endmodule

@@ -30,7 +30,9 @@ techmap -map $::env(LATCH_MAP_FILE)
 
 # Clock gates on load enables
 # SCE is tied low here, and scan insertion later ties it to scan_en so that gated flops shift.
-clockgate -pos sky130_fd_sc_hd__sdlclkp_4 GATE:CLK:GCLK -tie_lo SCE -min_net_size 4
+# The command decoder is left out: it has a gate of its own for all its registers, and gates
+# nested below it would put its flops at two depths of the clock tree.
+clockgate -pos sky130_fd_sc_hd__sdlclkp_4 GATE:CLK:GCLK -tie_lo SCE -min_net_size 4 * {nfe_cmd_decoder$*} %d
 
 # Flops and logic
 dfflibmap {*}$slow_libs {*}$lib_dont_use_args
