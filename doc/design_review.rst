@@ -24,8 +24,11 @@ its cases were written as the bench run ``program_cuts``. Each case of L1
 to L4 and L6 fails on the RTL before its fix (``513c74b``) and passes
 after it. L5 and L7 were settled as stated limits, so their cases pass on
 both. I1 is the idle power of the fourth full pass, which changed the
-clocking of the register banks and of two FIFOs' rows. A serious finding
-stays open until the run that covers it passes.
+clocking of the register banks and of two FIFOs' rows. I2 to I6 are from
+the review of the command decoder's own clock gate and of a placement
+region for the free branch's sinks, both made for idle power before the
+RTL change went in. A serious finding stays open until the run that covers
+it passes.
 
 .. list-table::
    :header-rows: 1
@@ -546,6 +549,64 @@ stays open until the run that covers it passes.
      - idle (bank reads with both bank gates shut), misc, program, axi and
        gating (log pops, flags and ``ERASE_ACK`` through the bank gates),
        ``make idle-power`` on the next full layout
+   * - I2
+     - With the decoder's registers behind one gate, the gates that
+       synthesis puts on the decoder's own load enables sit below it. The
+       tree stage gives leaf buffers only to the gate's direct flops and to
+       nested gates with more than 10 flops, so ``operation_tag`` (5 flops
+       a die, behind a nested gate) and the direct flops such as
+       ``show_status`` and ``die_rdy`` end one cell shallower than
+       ``req_data`` behind its gate and ``clkbuf_4``, about 0.3 ns of skew
+       and hold at ss inside the decoder.
+     - serious
+     - Synthesis leaves the decoder's load enables ungated (the clock gate
+       pass skips the decoder module), so its 906 flops hang on its own
+       gate at one depth. The gate is shut while the bus is idle, so this
+       costs no idle power.
+     - synthesis (one kit gate in the decoder module, 399 synthesis gates
+       in all); the tree stage and ``make clock-figures`` of the next full
+       pass
+   * - I3
+     - The region for the free branch's sinks would not shorten the free
+       trunk. The tree stage copies each gate to the middle of its loads
+       and puts leaf buffers beside their flops, outside the region, and
+       the free branch shares its trunk point and level count with the
+       gated branch, so the trunk still climbs to the domain's middle and
+       comes back to the region. The PHY input registers would move from
+       about 0.7 mm to about 1.3 mm from their pins, on the 7.44 ns input
+       budget.
+     - serious
+     - The region is not used. Its trial also stopped in global placement
+       with ``GPL-0304`` (the placer counted 682,442 um2 of fixed area in
+       each region, against 12,667 and 41,775 um2 of region area). With
+       the decoder off the trunk, 209 of its 459 sinks are left.
+     - global placement trial of the region on the fifth pass's floorplan
+       (``runs/idle_power_fifth.rst``)
+   * - I4
+     - A mutant that widens the decoder gate's enable changes nothing that
+       the bench can see, and terms for rare events (an overrun or
+       underrun while the bus is idle, the crossing-reset echo) may survive
+       a mutant draw.
+     - minor
+     - Settled by the equivalence check, which fails when any one term is
+       dropped. The extra bench's gate checks fail when the gate opens on a
+       quiet bus.
+     - gate checks on gating and reset_random; mutants at the release bar
+   * - I5
+     - Only the idle and workload runs were made on a netlist of the gated
+       decoder.
+     - minor
+     - The gate-level bench of the next full pass runs every bench case on
+       the final netlist.
+     - gatesim of the next full pass
+   * - I6
+     - The change note said that the gate passes an edge in exactly the
+       cases where the decoder would change. It stays open, for example,
+       while the request register is full and waiting.
+     - minor
+     - The specification now says that the enable covers every load,
+       not that it is the least one.
+     - none needed
 
 The program and column runs pass at the drain rate and refetch latency
 given above, so R1 and R4 are closed. R13 stays open until a clock tree

@@ -1131,6 +1131,31 @@ period keeps the 3-cycle latency. A pop of the data-out FIFO is part of the
 same enable and always comes with an edge of the stream, so it needs no
 qualifier.
 
+The command decoder has a gate of its own as well. Its registers change
+only with a bus cycle or with an event from the planes, dies, stream or
+crossing ends, but they were loaded on every edge of the free branch, and
+on the fifth full pass they were 250 of the 459 sinks of the ``nand_clk``
+free trunk and about a third of the idle figure. The gate's enable is the
+OR of every condition under which a decoder register loads:
+
+* a bus cycle from the PHY input registers (chip enable low with a write
+  or a read request), or a chip enable that moves to another target;
+* the answer strobe, a plane or die status change, a held strobe that the
+  gated branch takes, and a die busy mark that counts down;
+* pending request slots, the program channel, the commit pipeline and
+  the request register, the stream restart pipeline, a log handshake, an
+  underrun, and a pack overrun during a program;
+* reset, crossing reset and the release of R/B# after it.
+
+The enable comes from the PHY input register, so a command is still
+decoded at the edge after it, and a status read is answered 4 cycles after
+its command, as before. Synthesis leaves the decoder's own load enables
+ungated, because gates nested below this one would put its flops at two
+depths of the clock tree. A Yosys equivalence check of the gated decoder,
+with the gate taken as a load enable, against the decoder on the free
+branch proves every output equal and fails when any one enable term is
+dropped.
+
 The data-in pack has a gate of its own in the same way. It opens for a
 data-in word, a flush, the start, release or discard of a segment, a push
 into the data-in FIFO, and a reset or crossing reset. The decoder raises these in the cycle
@@ -1166,7 +1191,7 @@ well as the sink's own clock pin. The idle run measures the idle power
 against the 14% limit.
 
 The free branch holds these registers and gates (counts from the fourth
-full pass, before the bank gates):
+full pass, before the bank gates and the decoder gate):
 
 .. list-table::
    :header-rows: 1
@@ -1180,12 +1205,11 @@ full pass, before the bank gates):
      - Sample the bus in every cycle, so that a chip enable that falls
        with a command is seen at once.
    * - Decoder
-     - 196 flops, 59 gates
+     - 1 gate (196 flops and 59 gates before its own gate)
      - Takes a command in the cycle after the PHY register, before the
        root gate can open, and answers status within the limit of 5
-       cycles. Its per-plane and per-die registers have enables of one to
-       three flops, which synthesis leaves ungated, so they see every edge
-       although few of them change while the bus is idle.
+       cycles. Its own gate now passes only the edges at which one of its
+       registers loads.
    * - Data-out stream, data-in pack
      - 23 gates
      - Their own gates open from the decoder's strobes a cycle ahead.
@@ -1335,8 +1359,8 @@ not on the chains, and their I/O registers are.
 The ten flops of each clock controller run on the functional clock in
 shift too, so they stay off the chains with their test inputs held low. The
 clock gates that synthesis puts on load enables, and the design's own
-gates of the data-out stream, the data-in pack, the FIFO ends, the command
-log and the load registers, take ``scan_en`` on their test enable, so every
+gates of the data-out stream, the data-in pack, the command decoder, the
+FIFO ends, the command log and the load registers, take ``scan_en`` on their test enable, so every
 gated flop shifts. The controllers' own gates keep
 their test enable low, because a gate held open through shift would let a
 functional edge through at the start of a capture (the netlist pulse check

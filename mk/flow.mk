@@ -10,7 +10,7 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/sky130hd/sapote_nfe/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) NUM_PLANES=$(NUM_PLANES)
 
-.PHONY: macros synth floorplan place cts route repair antenna finish routed-check routed-check-case flow-ci flow-report flow-check floorplan-check floorplan-check-case cts-trial early clean-flow
+.PHONY: macros synth floorplan place cts route repair antenna finish routed-check routed-check-case flow-ci flow-report flow-check floorplan-check floorplan-check-case cts-trial region-trial early clean-flow
 
 PLATFORM_LEFS := $(addprefix $(FLOW_HOME)/platforms/sky130hd/lef/,sky130_fd_sc_hd.tlef sky130_fd_sc_hd_merged.lef)
 SRAM_VIEWS := $(FLOW_WORK)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -57,6 +57,10 @@ floorplan-check-case: place $(FLOW_RESULTS)/3_place.def
 # Clock tree trial on the placed database: own trunks, stock tree below the taps
 cts-trial: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_trial.tcl RUN_LOG_NAME_STEM=4_cts_trial
+
+# Free-branch region trial on the floorplan (flow/scripts/free_region.tcl), not part of the flow
+region-trial: floorplan
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/region_trial.tcl RUN_LOG_NAME_STEM=3_region_trial
 
 early: place
 	signoff run signoff/sapote_nfe.toml --early $(FLOW_RESULTS)/3_place.odb
