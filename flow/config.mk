@@ -68,10 +68,13 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/cell_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/check_grid.tcl
 
 # Clock tree
-# Both fast domains get our own balanced trees, from each controller mux down to the flops, and
-# the tree builder takes only the APB domain. Timing is repaired after the SDC is read again
-# with the tree in place.
-export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree.tcl
+# Both fast domains get our own trees, from each controller mux down to the flops, and the tree
+# builder takes only the APB domain. The default tree is balanced by its geometry, a grid of
+# equal branches with every gate copied at the same depth (runs/clock_tree_geometry.rst);
+# NFE_CLOCK_TREE = clock_tree builds the tree balanced by load of the fifth pass. Timing is
+# repaired after the SDC is read again with the tree in place.
+NFE_CLOCK_TREE ?= clock_tree_geometry
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/$(NFE_CLOCK_TREE).tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree_repair.tcl
 

@@ -303,3 +303,14 @@ without the SRAMs (2,276,308 um2 for eight).
        load miss (sign-off)
      - 1,312,480 (sign-off)
      - ``trim_round.rst``
+   * - clock-tree-geometry
+     - ``db074a7`` (the fifth pass's placement, trial scripts on ``617f0f9``)
+     - tree stage trial, three trials of a grid tree on placement
+       parasitics, and the present tree stage on the same placement
+     - -16.718 after the tree, before repair (placement parasitics)
+     - not read
+     - -0.114 after the tree, before repair
+     - not routed
+     - not routed
+     - n/a
+     - ``clock_tree_geometry.rst``

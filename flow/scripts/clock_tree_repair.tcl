@@ -81,9 +81,14 @@ set_case_analysis 0 [get_ports scan_clk]
 
 # Slew and load repair
 # The tree stage copies load-enable gates and moves them to their flops, which stretches the
-# enable nets, so the design is repaired before timing.
+# enable nets, so the design is repaired before timing. The trees are held meanwhile, so that
+# the repair sizes and buffers only enable and data nets. The flow's constraints hold scan_clk
+# at 0 and define no clock on it, so without the hold its nets to the muxes count as data.
+source $::env(NFE_FLOW_DIR)/scripts/clock_nets.tcl
+puts "Clock-tree nets held for repair: [hold_clock_trees]"
 repair_design_helper
 repair_timing_helper
+release_clock_trees
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 3
