@@ -193,6 +193,13 @@ while {$::antenna_done < $antenna_rounds && [check_antennas]} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/${output}_antennas.log
 
+# Diodes on clock nets
+# repair_antennas cannot leave nets out, so every diode that lands on a clock net is listed.
+set diode_file $::env(REPORTS_DIR)/${output}_clock_diodes.txt
+write_clock_net_diodes $diode_file
+lassign [clock_net_diodes [clock_tree_nets]] diodes diode_nets
+puts "Antenna diodes on clock nets after the reroute: $diodes on $diode_nets nets, listed in $diode_file"
+
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -6,17 +6,45 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3-met5 0.10
 source $::env(NFE_FLOW_DIR)/scripts/cell_padding.tcl
 
-# Clock nets route without the tree's non-default rules
-# With overflow left, global routing takes the rules off one clock net a round, ten iterations
-# each, and did not end on the first floorplan. The clock nets keep their own layers.
-set ndr_nets 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ndr_nets
+# Clock nets on met3 to met5 under a wide rule
+# Every net of the trees is marked a clock net and gets twice the width and spacing on met3
+# and met4. On met5, whose tracks the grid already thins, the wide rule drove the clock nets'
+# long horizontal runs down to met3 in a trial and left no room for the jumpers that antenna
+# repair puts there, which took the diodes on clock nets from 439 to 752. The nets from the
+# clock ports and into the SRAM clock pins keep the default rule, because the wide wire does
+# not fit the gcells at the die edge and beside the macro (a demand of 200 on no capacity in
+# that trial). With such overflow the router takes the rule off one net a round and repeats
+# all its iterations each time.
+# The router keeps the clock layers only for clock nets that reach no register or clock-gate
+# clock pin in the timing graph, so the nets into flops and gates (4,762 of 6,106 on the fifth
+# pass) route on met1 to met5 like signals. Their pins below met3 are reached by via stacks in
+# the pin's own gcell.
+source $::env(NFE_FLOW_DIR)/scripts/clock_nets.tcl
+set block [ord::get_db_block]
+if {[$block findNonDefaultRule nfe_clock] eq "NULL"} {
+  create_ndr -name nfe_clock -width {li1:met2 *1 met3:met4 *2 met5 *1} -spacing {li1:met2 *1 met3:met4 *2 met5 *1}
+}
+set clock_rule [$block findNonDefaultRule nfe_clock]
+set clock_nets [clock_tree_nets]
+set wide_nets 0
+foreach net $clock_nets {
+  $net setSigType CLOCK
+  set rule $clock_rule
+  if {[llength [$net getBTerms]] > 0} {
+    set rule NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set rule NULL
+    }
+  }
+  $net setNonDefaultRule $rule
+  if {$rule ne "NULL"} {
+    incr wide_nets
   }
 }
-puts "Non-default rules taken off $ndr_nets nets"
+set_routing_layers -clock met3-met5
+puts "Clock nets: [llength $clock_nets], $wide_nets of them under nfe_clock"
 
 # Overflow allowed in every call
 # The stage's own incremental reroutes call global_route without -allow_congestion and would
@@ -34,13 +62,35 @@ if {[info commands stock_global_route] eq ""} {
 # Antenna repair with a ratio margin
 # The stage calls repair_antennas with only an iteration count. Without a margin, nets that
 # end just under the ratio after repair fail once the detailed route is longer than the guide.
+# The command cannot leave nets out, and it stops on a dont_touch net (ODB-0373), so the clock
+# trees are released for it and the diodes that still land on clock nets are counted.
 if {[info commands stock_repair_antennas] eq ""} {
   rename repair_antennas stock_repair_antennas
   proc repair_antennas {args} {
     if {"-ratio_margin" ni $args} {
       lappend args -ratio_margin 30
     }
-    stock_repair_antennas {*}$args
+    release_clock_trees
+    lassign [clock_net_diodes [clock_tree_nets]] before
+    set result [stock_repair_antennas {*}$args]
+    lassign [clock_net_diodes [clock_tree_nets]] after diode_nets
+    puts "Antenna diodes on clock nets: $after on $diode_nets nets, [expr {$after - $before}] added by this repair"
+    return $result
+  }
+}
+
+# Repair leaves the clock trees alone
+foreach command {repair_design repair_timing} {
+  if {[info commands stock_$command] eq ""} {
+    rename $command stock_$command
+    proc $command {args} [format {
+      hold_clock_trees
+      try {
+        stock_%s {*}$args
+      } finally {
+        release_clock_trees
+      }
+    } $command]
   }
 }
 
