@@ -798,7 +798,11 @@ Both fast domains must reach every flop within 3.5 ns of insertion and
 controller mux down to the flops, so that every flop of a domain sits below
 the same number of cells. The only cells added for delay alone are those
 at the port registers, described below. The tree builder takes only the
-APB domain.
+APB domain. Two trees of our own can be built. The flow's default is the
+grid tree balanced by its geometry, described under "Where the trees
+stand" below. The tree balanced by load that this section describes
+(``NFE_CLOCK_TREE = clock_tree``) laid out the fifth full pass, and the
+grid tree reuses its controllers, leaf drivers and port-register steps.
 
 Each controller stays where placement puts it, in the gap of the south SRAM
 row beside its clock pin, so the outside ``buf_2`` drives the gates over
@@ -939,45 +943,47 @@ one with 16 flops 0.18 ns.
 Where the trees stand
 ~~~~~~~~~~~~~~~~~~~~~
 
-The stock tree builder, and then trunks of our own padded to the latest tap,
-missed both targets by far (run records "Clock tree trial" and "SRAM rows
-along the edges"). The run record "Clock trees built to a budget" gives
-each trial of the balanced trees with its limiting path, and the figures of
-the flow's tree stage on the placed database of the current release.
+The stock tree builder, trunks of our own padded to the latest tap, and
+then trees balanced by load (run records "Clock tree trial", "SRAM rows
+along the edges" and "Clock trees built to a budget") all missed both
+targets at ss. Their far branches collected repeaters and gate stages that
+the near ones did not, and the slew steps added more: on the fifth full
+pass the load-balanced tree reached 4.75 ns with 1.69 ns of skew in
+``core_clk`` and 4.86 / 2.11 ns in ``nand_clk``.
+
+The flow now builds a grid tree balanced by its geometry (run record
+"Clock tree balanced by its geometry"). Each fast domain gets a grid over
+its flops with three four-way levels, and every path from a controller mux
+to a flop or SRAM pin passes the same cells: a root ``buf_16`` beside the
+mux, one ``buf_16`` at the centre of each grid cell on the way down, a tap
+buffer and a leaf driver. Each load-enable gate is copied for every group of
+at most 10 of its flops within 100 um in a tap cell, so that every gate
+stands at the same depth just above its flops, and each SRAM clock pin is a
+leaf of the same depth. Gates on a free branch and bank gates stand at the
+tap level, with ``clkbuf_4`` leaves below them. The tree nets are marked as
+clock nets, so they are estimated and routed on met3 to met5.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Tree stage, placement parasitics
+   * - Tree stage, placement parasitics (``make clock-figures``)
      - ``core_clk`` insertion / skew
      - ``nand_clk`` insertion / skew
-   * - ss
-     - 4.15 / 1.52 ns
-     - 3.62 / 1.00 ns
-   * - ff
-     - 1.67 / 0.63 ns
-     - 1.40 / 0.39 ns
+   * - ss, grid tree (sixth full pass)
+     - 3.46 / 0.68 ns
+     - 3.26 / 0.72 ns
+   * - ff, grid tree (sixth full pass)
+     - 1.31 / 0.27 ns
+     - 1.20 / 0.24 ns
+   * - ss, load-balanced tree (fifth full pass)
+     - 4.75 / 1.69 ns
+     - 4.86 / 2.11 ns
 
-The port, gate and mux now take 0.86 to 0.90 ns, inside their 1.25 ns, but
-neither domain meets the targets at ss. The ``core_clk`` sinks reach from the west SRAMs to
-the host engine, so its upper distribution stages drive up to 1,250 um and
-eight loads and take about 0.8 ns each with 0.6 ns of slew, against 0.36 to
-0.42 ns in the table. The bottom split stops at 0.18 pF rather than the
-budget's 0.12 pF, because the lower limit put more buffers under one parent
-and made the latest sink later. Lightly loaded branches come out more than
-1 ns early, and the size trim takes up only about 0.2 ns of that. A gate
-stage takes 0.5 to 0.65 ns against about 0.35 ns for the buffer level that
-a raised gate skips.
-
-The slew steps cost insertion and skew. In the trials of the run record
-"Controller flops and port registers on the tree" (section "Clock-net
-slew"), they took ``core_clk`` from 2.59 to 4.27 ns (skew 1.68 ns) to 2.77
-to 4.55 ns (1.78 ns), and ``nand_clk`` from 2.56 to 3.42 ns (0.85 ns) to
-2.75 to 3.80 ns (1.05 ns), at ss with placement parasitics. The trunk
-repeater adds about 0.2 ns to every path, and the far branches carry up
-to four more repeaters than the near ones. The insertion budget above does
-not count them.
+Insertion now meets 3.5 ns at ss, but skew still misses 0.6 ns by about
+0.1 ns. The earliest sinks hang on lightly loaded leaves (a core flop on the
+free branch, the plane timers' ``active`` flops), whose last stages drive
+one or two loads and run faster than the loaded ones.
 
 Clocking
 ========
