@@ -71,8 +71,22 @@ if {[info commands stock_repair_antennas] eq ""} {
       lappend args -ratio_margin 30
     }
     release_clock_trees
+    # The repair's incremental reroutes took the wide rule off one clock net a round and then
+    # stopped with GRT-0183 (heap underflow in maze routing) on a clock net on the sixth pass,
+    # so the rule is off while it runs and back on for detailed routing.
+    set wide_rules [dict create]
+    foreach net [clock_tree_nets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        dict set wide_rules [$net getName] [list $net [$net getNonDefaultRule]]
+        $net setNonDefaultRule NULL
+      }
+    }
     lassign [clock_net_diodes [clock_tree_nets]] before
     set result [stock_repair_antennas {*}$args]
+    dict for {name entry} $wide_rules {
+      lassign $entry net rule
+      $net setNonDefaultRule $rule
+    }
     lassign [clock_net_diodes [clock_tree_nets]] after diode_nets
     puts "Antenna diodes on clock nets: $after on $diode_nets nets, [expr {$after - $before}] added by this repair"
     return $result
