@@ -305,12 +305,46 @@ without the SRAMs (2,276,308 um2 for eight).
      - ``trim_round.rst``
    * - clock-tree-geometry
      - ``db074a7`` (the fifth pass's placement, trial scripts on ``617f0f9``)
-     - tree stage trial, three trials of a grid tree on placement
+     - tree stage trial, six trials of a grid tree on placement
        parasitics, and the present tree stage on the same placement
-     - -16.718 after the tree, before repair (placement parasitics)
-     - not read
-     - -0.114 after the tree, before repair
+     - +0.041 after the tree stage's repair (placement parasitics)
+     - 0.000
+     - +0.478 at ss, +0.148 at ff
      - not routed
      - not routed
      - n/a
      - ``clock_tree_geometry.rst``
+   * - idle-power-fifth
+     - ``db074a7``, and the decoder gate at ``fc317f3``
+     - idle power of the fifth pass's final layout by branch, the
+       decoder gate on the synthesised netlist, a free-branch region
+       trial (global placement diverged)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``idle_power_fifth.rst``
+   * - mutants-release
+     - ``fc317f3``
+     - ``signoff run --release`` without a layout, for its mutant check:
+       28 of 30 caught by the design's own bench (93.3%, at least 85%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``sixth_full_pass.rst``
+   * - pass-6
+     - ``fc317f3``
+     - tree stage, global routing (the record names what else)
+     - +0.222 after the tree stage (placement parasitics, flow
+       constraints)
+     - 0.000
+     - +0.150
+     - see the record
+     - see the record
+     - n/a
+     - ``sixth_full_pass.rst``

@@ -83,3 +83,34 @@ ns of insertion at detailed routing, and its final layout measured 4.939 /
 workload, 10.3%. The same measure of the load-balanced tree rebuilt on the
 fifth pass's placement (RTL before the decoder gate, ``clock_tree_geometry.rst``)
 gave 12.9%, and that pass's final layout 14.4%.
+
+Mutants at the release bar
+--------------------------
+
+Sign-off runs a release only as a whole (``--only`` is refused with
+``--release``), so the mutant check at the release bar was run as
+``signoff run --release`` with its own folder on the RTL and bench of
+``fc317f3``, without a layout. Every layout check failed for want of its
+files, and the RTL checks gave:
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 241 s
+   PASS  coverage     3 of 3 items passed, 246 s
+   PASS  mutants      2 of 2 items passed, 846 s
+         note: survivor 23 (all): rtl/nfe_crossing_reset.sv:41: u_core_write_end_reset.crossing_reset stuck at 0
+         note: survivor 26 (all): rtl/nfe_sync.sv:23: bit 0 of a constant inverted in 'stage[i - 1]', ...
+
+The design's own bench caught 28 of 30 (93.3%, at least 85%), against 25
+of 30 in the fifth pass's release run. The new port-level cases catch the
+hold-open counter bit (FFh's R/B# time from a closed gate in the gating
+run), the plane timer's reset (the same case after erases cut by a NAND
+reset) and the free mux's scan clock input (scan_en pulses that no
+controller samples, in the misc run). The two survivors change nothing
+that a port can show, by a reading of the RTL: the first shortens the
+core's crossing reset by two cycles while the FIFO write ends stay in
+reset, and the second makes the NAND write end's reset synchroniser one
+stage shorter, which the interface document's window for a read after a
+reset allows either way. The control draw, which does not bind at a
+release, caught 75%; its survivors include one that widens the decoder
+gate's enable, which no bench case can see (design review I4).
