@@ -4,6 +4,7 @@ set ::eco_input $::env(NFE_REPAIR_INPUT)
 set start_time [clock seconds]
 source $::env(NFE_FLOW_DIR)/scripts/eco_common.tcl
 source $::env(NFE_FLOW_DIR)/scripts/repair_pins.tcl
+source $::env(NFE_FLOW_DIR)/scripts/clock_nets.tcl
 # Fill cells out
 # The routing session puts them back at the end of each round. They must go before the
 # estimates, which stop with EST-0104 on cells removed after them.
@@ -39,6 +40,12 @@ puts "Nets without wires given their placement estimate: $estimated"
 set ::clock_tree_built 1
 read_sdc $::env(NFE_CONSTRAINTS_DIR)/sapote_nfe_$mode.sdc
 report_mode "Before repair in $mode" $mode
+
+# Clock trees held
+# The tree stage builds and balances the trees and routing keeps them on their own layers, so
+# this stage sizes and buffers only data and enable nets. Every clock-tree net is dont_touch
+# until the database is written, and a step that would still buffer one stops.
+puts "Clock-tree nets held: [hold_clock_trees]"
 
 # Cells and nets as they were
 # A net's pins can change while every cell on it keeps its master: repair swaps input pins,
@@ -79,18 +86,19 @@ if {$mode eq "func"} {
   # Later rounds start from the extraction of a rerouted database and mend what its wires
   # show: SRAM read-data pins over their load limit, routed nets and test outputs over the
   # slew limit (repair_pins.tcl, rules for routed databases). The trim round (4) does the same
-  # on the antenna stage's database, whose diodes are already in.
+  # on the antenna stage's database, whose diodes are already in. Clock pins over 0.21 ns at ss
+  # (about 130 ps at tt, against sign-off's 150 ps) are only counted.
   if {$::nfe_routed_rules} {
     buffer_sram_outputs sky130_fd_sc_hd__buf_4
-    repair_clock_pin_slew 0.21 sky130_fd_sc_hd__clkbuf_8
+    report_clock_pin_slew 0.21
     repair_routed_slew sky130_fd_sc_hd__buf_8 250 1.0
     repair_port_slew sky130_fd_sc_hd__buf_8 250
     puts "Diodes removed far from the pins they no longer serve: $::nfe_diodes_removed"
     puts "SRAM inputs given a buffer beside them: $::nfe_sram_input_buffers"
   }
-  buffer_port_registers sky130_fd_sc_hd__clkbuf_4
+  check_port_net_registers
   foreach clock {core_clk nand_clk apb_clk} {
-    delay_early_port_registers $clock 0.35 sky130_fd_sc_hd__clkbuf_2
+    report_port_registers $clock 0.35
   }
 }
 
@@ -170,6 +178,7 @@ close $list_file
 puts "Repair in $mode: [llength $changed] new or resized cells, [dict size $touched] nets to reroute"
 
 report_mode "After repair in $mode, before the reroute" $mode
+release_clock_trees
 remove_loose_diodes
 write_db $::env(RESULTS_DIR)/$::env(NFE_REPAIR_OUTPUT)
 puts [format "Repair in %s took %.1f minutes" $mode [expr {([clock seconds] - $start_time) / 60.0}]]

@@ -161,48 +161,33 @@ proc sram_inputs_over_antenna_ratio {} {
 }
 
 # Registers on a clock port's own net
-# Each clock controller's pulse generator and scan-enable synchroniser sit beside the pin and
-# were clocked straight from the port, with no tree between (sign-off's clocks check). One
-# clock buffer at their middle takes them, so their enables reach the controller's gates a
-# buffer's delay later, well inside the period.
-proc buffer_port_registers {cell} {
-  set added 0
+# Each clock controller's pulse generator and scan-enable synchroniser sit beside the pin, and
+# sign-off's clocks check wants a tree cell above every register. The tree stage puts them
+# behind a clkbuf_4 of their own and taps scan_clk and apb_clk at their pins, so a register
+# found on a port net here means that the tree stage has changed, and the session stops.
+proc check_port_net_registers {} {
+  set found {}
   foreach port [get_ports {core_clk nand_clk apb_clk scan_clk}] {
-    set name [get_name $port]
-    set loads {}
     set net [get_nets [[[sta::sta_to_db_port $port] getNet] getName]]
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
       set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
       if {[string match *df* [$master getName]]} {
-        lappend loads $pin
+        lappend found [get_full_name $pin]
       }
     }
-    if {$loads eq {}} continue
-    set x 0.0
-    set y 0.0
-    foreach pin $loads {
-      lassign [pin_location $pin] pin_x pin_y
-      set x [expr {$x + $pin_x}]
-      set y [expr {$y + $pin_y}]
-    }
-    set count [llength $loads]
-    set buffer_name ${name}_registers_buffer
-    set buffer [insert_buffer -load_pins $loads -buffer_cell $cell \
-      -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-      -buffer_name $buffer_name -net_name ${buffer_name}_net]
-    lappend ::pin_buffers [get_name $buffer]
-    puts "$name: $count registers moved behind $buffer_name"
-    incr added $count
   }
-  puts "Registers on clock port nets moved behind a buffer: $added"
+  if {[llength $found]} {
+    error "[llength $found] registers on clock port nets, first [lindex $found 0]"
+  }
+  puts "Registers on clock port nets: 0"
 }
 
-# Registers at ports that the tree clocks early
+# Registers at ports against their clock's mean arrival
 # Sign-off holds every register on a port path within 0.5 ns of its clock's mean arrival at
-# the slow corner. A few host engine registers on short branches came 0.52 ns early in the
-# fourth full pass. Each register more than the given margin ahead of the mean gets a clock
-# buffer of its own in front of its clock pin, which delays it by about 0.2 ns.
-# Resets and test inputs are left out, since no port budget applies to them.
+# the slow corner. The tree stage delays the early ones (align_port_registers), and the repair
+# stage only reports the spread. In the fifth full pass this step still put a clkbuf_2 in front
+# of 89 core_clk port registers, up to 0.545 ns early after routing with the clock nets on met1
+# and met2. Resets and test inputs are left out, since no port budget applies to them.
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -226,7 +211,7 @@ proc port_registers {} {
   return [dict keys $registers]
 }
 
-proc delay_early_port_registers {clock_name margin cell} {
+proc report_port_registers {clock_name margin} {
   set arrivals [dict create]
   foreach name [port_registers] {
     set cell_object [get_cells -quiet $name]
@@ -258,10 +243,6 @@ proc delay_early_port_registers {clock_name margin cell} {
   }
   puts [format "%s port registers: %d, mean arrival %.3f ns, from %.3f to %.3f; %d earlier than %.2f ns ahead" \
     $clock_name $count $mean [expr {$lowest - $mean}] [expr {$highest - $mean}] [llength $early] $margin]
-  foreach pin $early {
-    set name [string map {/ _ . _ [ _ ] {} \\ {} $ _} $pin]_delay
-    buffer_beside [get_pins $pin] [get_pins $pin] $cell $name
-  }
 }
 
 # Slew left after repair_design
@@ -280,7 +261,7 @@ proc repair_leftover_slew {cell reach} {
     if {$pin eq ""} continue
     set net [get_nets -of_objects $pin]
     set db_net [sta::sta_to_db_net $net]
-    if {[$db_net getSigType] ne "SIGNAL"} continue
+    if {[$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} continue
     dict set nets [get_full_name $net] $net
   }
   close $channel
@@ -347,8 +328,8 @@ proc repair_leftover_slew {cell reach} {
 }
 
 # Stronger cells of the same function
-# Used where a routed net's driver or a clock leaf driver is too weak for its wire. Only sizes
-# that the flow may use are taken.
+# Used where a routed net's driver is too weak for its wire. Only sizes that the flow may use
+# are taken.
 proc stronger_cell {master_name} {
   if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+_)([0-9]+)$} $master_name -> family size]} {
     return ""
@@ -374,61 +355,29 @@ proc stronger_cell {master_name} {
   return $best
 }
 
-proc load_centroid {pins} {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [pin_location $pin] pin_x pin_y
-    set x [expr {$x + $pin_x}]
-    set y [expr {$y + $pin_y}]
-  }
-  set count [llength $pins]
-  return [list [expr {$x / $count}] [expr {$y / $count}]]
-}
-
 # Clock-pin slew
 # Sign-off holds every clock pin to 150 ps at tt. The session holds only the slow and fast
 # corners; on the fifth full pass the slow corner's clock-pin slew ran 1.60 to 1.65 times the
-# typical one, and the 22 pins over 150 ps at tt (163 ps at worst) hung on six leaf nets whose
-# drivers were clkbuf_4 leaf buffers, clkdlybuf4s15_1 port-register delay cells and one
-# sdlclkp_4 clock gate. Each leaf net with a clock pin over the given slow-corner slew gets the
-# next size of its driver, or, where the driver has no larger size, a clock buffer at its loads'
-# middle.
-proc repair_clock_pin_slew {threshold cell} {
-  set pins [get_pins -quiet -hierarchical -filter "is_register_clock == 1"]
-  set drivers [dict create]
+# typical one. The trees are the tree stage's, so pins over the given slow-corner slew are
+# counted here with their leaf nets, and the worst is named.
+proc report_clock_pin_slew {threshold} {
   set over 0
-  foreach pin $pins {
+  set nets [dict create]
+  set worst {0.0 -}
+  foreach pin [get_pins -quiet -hierarchical -filter "is_register_clock == 1"] {
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew] || $slew <= $threshold} continue
     incr over
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
-    if {$driver eq ""} continue
-    dict set drivers [get_full_name $driver] $net
-  }
-  set resized 0
-  set buffered 0
-  dict for {driver_name net} $drivers {
-    set instance [get_cells -of_objects [get_pins $driver_name]]
-    set master [get_property $instance ref_name]
-    set stronger [stronger_cell $master]
-    if {$stronger ne "" && ![string match *dlclkp* $master] && [replace_cell $instance $stronger]} {
-      puts "clock leaf [get_full_name $net]: $master -> $stronger"
-      incr resized
-    } else {
-      set loads [get_pins -of_objects $net -filter "direction == input"]
-      set buffer_name [string map {/ _ . _ [ _ ] {} \\ {} $ _} [get_full_name $net]]_slew
-      set buffer [insert_buffer -load_pins $loads -buffer_cell $cell -location [load_centroid $loads] \
-        -buffer_name $buffer_name -net_name ${buffer_name}_net]
-      lappend ::pin_buffers [get_name $buffer]
-      puts "clock leaf [get_full_name $net]: $master keeps its size, $cell added for [llength $loads] loads"
-      incr buffered
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] 1
+    }
+    if {$slew > [lindex $worst 0]} {
+      set worst [list $slew [get_full_name $pin]]
     }
   }
-  puts [format "Clock pins over %.3f ns at the slow corner: %d on %d leaf nets; %d drivers resized, %d buffers added" \
-    $threshold $over [dict size $drivers] $resized $buffered]
+  puts [format "Clock pins over %.3f ns at the slow corner: %d on %d leaf nets, worst %.3f ns at %s" \
+    $threshold $over [dict size $nets] {*}$worst]
 }
 
 # Paths around the SRAMs
@@ -535,7 +484,8 @@ proc repair_routed_slew {cell reach min_slack} {
     if {$pin eq ""} continue
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
-    if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} continue
     dict set nets [get_full_name $net] $net
   }
   close $channel
