@@ -114,3 +114,66 @@ stage shorter, which the interface document's window for a read after a
 reset allows either way. The control draw, which does not bind at a
 release, caught 75%; its survivors include one that widens the decoder
 gate's enable, which no bench case can see (design review I4).
+
+Global routing
+--------------
+
+The first attempt stopped after 44 minutes in the stage's antenna repair:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: u_core_bank/g_rate\[0\].u_rate.gated_clk
+   [ERROR GRT-0183] Net core_clk_gated_level270651: heap underflow during 3D maze routing.
+
+The repair's incremental reroutes take the wide rule off one clock net a
+round and then failed on another. The wide rule now comes off the clock
+nets while ``repair_antennas`` runs and goes back on for detailed routing
+(``1bf55ee``), and the stage was run again from the tree. It took 44
+minutes: pin access 4, the first global route 17 (no overflow on any
+layer, usage 37.8%), ``repair_design`` 7 and ``repair_timing`` 2, five
+rounds of antenna repair with 3,986 diodes, and then 10 more for a second
+whole global route, because the estimate after the antenna repair stopped
+with ``EST-0005`` and the hook routes the design again in that case.
+
+.. code-block:: text
+
+   Clock nets: 5515, 5495 of them under nfe_clock
+   Antenna diodes on clock nets: 36 on 32 nets, 36 added by this repair
+
+Clock-net guides by layer, lengths beyond one gcell per guide (the fifth
+pass's ``5_1_grt.odb`` read the same way):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - clock nets
+     - diodes on them
+     - met1
+     - met2
+     - met3
+     - met4
+     - met5
+   * - fifth
+     - 6,106
+     - 439
+     - 124 mm
+     - 134 mm
+     - 180 mm
+     - 125 mm
+     - 10 mm
+   * - sixth
+     - 5,515
+     - 36
+     - 152 mm
+     - 123 mm
+     - 90 mm
+     - 73 mm
+     - 10 mm
+
+So ``set_routing_layers -clock met3-met5`` did not keep the clock nets off
+met1 and met2: the router gives the clock layers only to the nets that it
+takes for clock nets, and the leaf nets and the nets into clock gates are
+routed like signals (a trial of declaring those pins signal pins during
+routing was dropped before this pass). The diodes on clock nets fell from
+439 to 36 at this stage.
