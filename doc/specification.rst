@@ -961,7 +961,9 @@ at most 10 of its flops within 100 um in a tap cell, so that every gate
 stands at the same depth just above its flops, and each SRAM clock pin is a
 leaf of the same depth. Gates on a free branch and bank gates stand at the
 tap level, with ``clkbuf_4`` leaves below them. The tree nets are marked as
-clock nets, so they are estimated and routed on met3 to met5.
+clock nets, so they are estimated on met4 and met5 and given met3 to met5
+as routing layers, which the router holds only for the nets that reach no
+clock pin of a flop or gate.
 
 .. list-table::
    :header-rows: 1

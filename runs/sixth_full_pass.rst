@@ -3,8 +3,9 @@ Sixth full pass
 
 The sixth full pass lays out the RTL with the decoder's own clock gate
 (``fc317f3``) under the flow changes made for it: the tree balanced by its
-geometry (``runs/clock_tree_geometry.rst``), clock-tree nets routed on met3
-to met5 at twice the width and spacing and left alone by every repair, the
+geometry (``runs/clock_tree_geometry.rst``), clock-tree nets marked as
+clock nets with met3 to met5 as their layers and a rule of twice the width
+and spacing on met3 and met4, left alone by every repair, the
 renaming step before every extraction, and two repair rounds and one trim
 round by default. It ran in a fresh clone under
 ``/var/cache/sapote-nfe/release13`` at eight threads, from synthesis on.
@@ -172,8 +173,16 @@ pass's ``5_1_grt.odb`` read the same way):
      - 10 mm
 
 So ``set_routing_layers -clock met3-met5`` did not keep the clock nets off
-met1 and met2: the router gives the clock layers only to the nets that it
-takes for clock nets, and the leaf nets and the nets into clock gates are
-routed like signals (a trial of declaring those pins signal pins during
-routing was dropped before this pass). The diodes on clock nets fell from
-439 to 36 at this stage.
+met1 and met2. The router applies the clock layers only to clock nets that
+reach no register or clock-gate clock pin, which it decides from the timing
+graph (read with ``isNonLeafClock`` in a trial on the fifth pass's tree),
+so every leaf net and every net into a clock gate is routed like a signal.
+Declaring those pins signal pins during routing changed nothing and was
+dropped. The diodes on clock nets fell from 439 to 36 at this stage, but
+the estimate after the antenna repair stopped with ``EST-0005`` here as in
+two trials, and the hook's whole reroute after it undid most of that
+repair: about 1,100 nets were over the antenna ratio on the trials' final
+guides, against 6 on the fifth pass. The antenna round after detailed
+routing and the antenna stage repair what is left. The cause of
+``EST-0005`` was not found; it did not happen on the fifth pass, which had
+no wide rule.

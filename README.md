@@ -19,7 +19,7 @@ that the sign-off command passed is the fifth full pass of RTL `db074a7`
 (second trim round, `runs/trim_round.rst`, judged by `make signoff` at
 `808f3d4`). Since then the command decoder has a clock gate of its own
 (`fc317f3`, for the failing idle-power target), and the flow builds a
-different clock tree, routes the clock nets on met3 to met5 under a wide
+different clock tree, gives the clock nets met3 to met5 and a wide
 rule, leaves them alone in every repair, renames nets before every
 extraction and runs two repair rounds and one trim round by default. A
 sixth full pass of that RTL and flow was started in a clone
@@ -133,8 +133,15 @@ fifth pass):
   The hold-open counter bit, the plane timer's reset and the free mux's
   scan clock input are now caught by port-level cases in the gating and
   misc runs.
-* **Antenna diodes on clock nets**: routing the clock nets on met3 to met5
-  does not keep diodes off them; the count is in the sixth pass's record.
+* **Clock nets on met1 and met2**: the router holds the clock layers
+  (met3 to met5) only for nets that reach no clock pin of a flop or gate,
+  so after the sixth pass's global routing 152 mm of clock guides still
+  lie on met1 and 123 mm on met2. Diodes on clock nets fell to 36 there,
+  but a whole reroute after `EST-0005` undid most of that stage's antenna
+  repair (cause not found).
+* **Port registers**: the repair stage no longer delays early port
+  registers, and the grid tree has no port-register step yet, so
+  sign-off's window for port registers is not yet shown on it.
 * Window 1's SRAM `addr0[6]` sits on the core's west edge with no row
   within 40 um; on the fifth pass a chain of eight buf_8 cells round the
   SRAM reached it.
