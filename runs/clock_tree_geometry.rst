@@ -635,3 +635,304 @@ Not done
   and the ``nand_clk`` skew 0.017 ns over it. The earliest ``core_clk``
   sinks sit below one-load taps, which no trim can slow, and a delay cell
   on those leaves was not tried.
+
+Early sinks
+-----------
+
+The sixth full pass's tree stage met insertion at ss but missed the
+specification's 0.6 ns of skew by 0.076 ns (``core_clk``) and 0.115 ns
+(``nand_clk``). We rebuilt its tree on that pass's own placement
+(``3_place.odb``, copied to ``build/skew/flow``) with ``cts_trial.tcl`` at
+four threads and ``NFE_CTS_TRIAL=geometry``. ``NFE_CTS_TRIAL_NAME`` now
+names the trial's database (``4_cts_trial_NAME.odb``), so that ``make
+clock-figures`` keeps each trial's figures apart. All figures below are at
+ss with placement parasitics unless a corner is named. The first trial,
+without changes, gave the pass's own figures within 3 ps.
+
+Cause
+~~~~~
+
+A session of our own read every sink's arrival in func at ss and grouped
+the sinks that lie more than 0.3 ns ahead of the domain's mean by branch
+and leaf driver. No sink lies more than 0.3 ns behind the mean, so the
+skew is set by a thin early tail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - sinks
+     - mean
+     - earliest / latest
+     - more than 0.3 ns early (free / gated branch)
+   * - ``core_clk``
+     - 13,784
+     - 3.291 ns
+     - 2.787 / 3.463 ns
+     - 59 (51 / 8)
+   * - ``nand_clk``
+     - 5,133
+     - 3.013 ns
+     - 2.541 / 3.253 ns
+     - 75 (20 / 55)
+
+Nearly every early group hangs below a tap or grid node that drives one
+or two children. The ``core_clk`` pair, traced stage by stage (input and
+output arrival, stage delay):
+
+.. code-block:: text
+
+   stream_progress$_SDFF_PN0_/CLK
+     1.264 ->   1.742 (0.478)  sky130_fd_sc_hd__buf_16      fanout    3 core_clk_free_level070793/X
+     1.751 ->   2.141 (0.390)  sky130_fd_sc_hd__buf_16      fanout    4 core_clk_free_level170783/X
+     2.146 ->   2.399 (0.254)  sky130_fd_sc_hd__buf_16      fanout    1 core_clk_free_level270764/X
+     2.400 ->   2.577 (0.177)  sky130_fd_sc_hd__buf_2       fanout    1 core_clk_free_tap70751/X
+     2.577 ->   2.787 (0.210)  sky130_fd_sc_hd__clkbuf_4    fanout    1 core_clk_free_leaf69841/X
+   u_core.u_host_engine/tail_address[101]$_DFFE_PP_/CLK
+     1.294 ->   1.824 (0.530)  sky130_fd_sc_hd__buf_16      fanout    6 core_clk_gated_level070748/X
+     1.836 ->   2.260 (0.424)  sky130_fd_sc_hd__buf_16      fanout    5 core_clk_gated_level170737/X
+     2.266 ->   2.636 (0.370)  sky130_fd_sc_hd__buf_16      fanout    4 core_clk_gated_level270691/X
+     2.639 ->   2.989 (0.350)  sky130_fd_sc_hd__buf_16      fanout   18 core_clk_gated_tap70617/X
+     2.992 ->   3.463 (0.471)  sky130_fd_sc_hd__sdlclkp_4   fanout    7 u_core.u_host_engine/_35667_/GCLK
+
+Both pass the same number of cells. The last three stages take 0.64 ns
+on the light path and 1.19 ns on the loaded one. Part of that is the leaf
+itself, since in ``core_clk`` a ``clkbuf_4`` with one or two flops took
+0.27 ns on average and a gate copy with six or more 0.42 ns. The free
+grid's tap had already been trimmed to ``buf_2``, but its parent had not,
+because that trim only takes the lowest buffer of each path. The
+``nand_clk`` early tail lies mostly on the gated branch, whose grid is
+sparse (113 gate copies and 106 leaves over the whole domain). Its
+earliest sink, a plane timer's ``active`` flop, hangs below a level-1 and
+a level-2 ``buf_16`` with one child each, and no trim reached the gated
+grids at all. The latest
+``nand_clk`` sink is a command log register below a bank gate copy and a
+row gate copy, 0.44 ns each.
+
+Changes
+~~~~~~~
+
+Two changes in ``clock_geometry.tcl`` follow the free-grid trim.
+
+1. Every grid node of both branches of a domain runs through the same
+   trim again, with the same ladder, five rounds and the 0.3 ns slew
+   limit, but with a threshold of 0.4 ns. Since all nodes take part, the
+   trim's target is the domain's latest sink, and only nodes whose sinks
+   lead it by more than 0.4 ns step down. The latest sinks do not move.
+2. Leaves that still lead the domain's latest sink by more than 0.5 ns
+   become ``clkdlybuf4s15_2``, and a cell whose flops would see more than
+   0.22 ns of slew is taken back.
+
+Change 1 alone left the earliest sinks below ``buf_2`` taps with one leaf,
+whose parents also drive bank gate copies and therefore cannot step. In
+a session of our own a threshold of 0.45 ns gave the same earliest sinks
+as 0.4 ns. In that session we also sized the tap and the leaf above the
+earliest ``nand_clk`` sink (``u_nand_wake.group_awake[0]``, two flops):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap / leaf
+     - ``clkbuf_1``
+     - ``clkbuf_2``
+     - ``clkbuf_4``
+     - ``clkbuf_8``
+     - ``clkbuf_16``
+   * - ``buf_2``
+     - 2.574 ns
+     - 2.579 ns
+     - 2.617 ns
+     - 2.615 ns
+     - 2.649 ns
+   * - ``buf_1``
+     - 2.570 ns
+     - 2.577 ns
+     - 2.615 ns
+     - 2.637 ns
+     - 2.719 ns
+
+Smaller leaves make the sink earlier, and the most that sizing gave was
+0.10 ns, with a ``clkbuf_16`` on two flops of the free branch. A
+``clkdlybuf4s15_2`` moved the same sink by 0.149 ns, to 2.766 ns, so
+change 2 uses it. The trial printed
+
+.. code-block:: text
+
+   Trim of the core_clk grids against the latest sink: 82 steps on 402 nodes
+   Trim of the nand_clk grids against the latest sink: 43 steps on 134 nodes
+   Early core_clk leaves slowed: 3 of 398
+   Early nand_clk leaves slowed: 8 of 551
+   core_clk: 13784 sinks, insertion 2.954 to 3.463 ns, skew 0.509 ns, worst sink slew 0.229 ns
+   nand_clk: 5133 sinks, insertion 2.719 to 3.253 ns, skew 0.534 ns, worst sink slew 0.225 ns
+
+Three delay cells stand on the ``core_clk`` tree (one gated, two free) and
+eight on the ``nand_clk`` tree (one gated, seven free). Their flops include
+the wake flops, crossing and reset synchronisers, four PHY port registers
+(``phy_dq_out[2]``, ``phy_dq_out[4]``, ``dq_in[15]`` and ``ce_n[3]``) and
+the plane timer's ``active`` flop. The worst register clock pin at tt is
+0.145 ns with and without the delay cells, and the flops of the delay
+cells read at most 0.118 ns.
+
+Two earlier runs of change 2 used ``clkdlybuf4s15_1``. With a 0.25 ns slew
+limit it slowed nine leaves, and the flops of a five-flop ``core_clk``
+leaf read 0.150 ns at tt. With 0.22 ns it slowed eight and left the
+heavier leaves, among them the six-flop leaf of ``u_nand_wake.hold_count``,
+at their old arrival, so the skew came to 0.573 and 0.587 ns. The
+stronger ``clkdlybuf4s15_2`` passes the slew limit on those leaves too. A
+run that offered ``clkdlybuf4s15_1`` as a second step after it took no
+such step, and the script has only the one cell.
+
+Results
+~~~~~~~
+
+From ``make clock-figures`` on each trial's database. The column with
+``clkdlybuf4s15_1`` is the second earlier run of change 2 described above.
+The repair rows come from the trial's own repair
+(``NFE_CTS_TRIAL_REPAIR=1``), in func with placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - no change
+     - change 1
+     - changes 1 and 2, ``clkdlybuf4s15_1``
+     - changes 1 and 2
+     - changes 1 and 2, repaired
+   * - ``core_clk`` insertion / skew, ss
+     - 3.463 / 0.676 ns
+     - 3.463 / 0.592 ns
+     - 3.463 / 0.573 ns
+     - 3.463 / 0.509 ns
+     - 3.463 / 0.509 ns
+   * - ``nand_clk`` insertion / skew, ss
+     - 3.253 / 0.712 ns
+     - 3.253 / 0.636 ns
+     - 3.253 / 0.587 ns
+     - 3.253 / 0.534 ns
+     - 3.256 / 0.537 ns
+   * - ``core_clk`` insertion / skew, ff
+     - 1.312 / 0.271 ns
+     - 1.312 / 0.238 ns
+     - 1.312 / 0.221 ns
+     - 1.312 / 0.211 ns
+     - 1.312 / 0.211 ns
+   * - ``nand_clk`` insertion / skew, ff
+     - 1.195 / 0.239 ns
+     - 1.195 / 0.219 ns
+     - 1.195 / 0.201 ns
+     - 1.195 / 0.200 ns
+     - 1.196 / 0.201 ns
+   * - tree slew ``core_clk`` / ``nand_clk``, ss
+     - 0.406 / 0.333 ns
+     - 0.406 / 0.333 ns
+     - 0.406 / 0.333 ns
+     - 0.406 / 0.333 ns
+     - 0.406 / 0.333 ns
+   * - tree slew ``core_clk`` / ``nand_clk``, ff
+     - 0.221 / 0.181 ns
+     - 0.221 / 0.181 ns
+     - 0.221 / 0.181 ns
+     - 0.221 / 0.181 ns
+     - 0.221 / 0.181 ns
+   * - sinks more than 0.3 ns early, ``core_clk`` / ``nand_clk``
+     - 59 / 75
+     - not read
+     - 17 / 6
+     - 6 / 0
+     - not read
+   * - func setup / hold after repair, ss
+     - +0.221 / +0.401 ns
+     - not repaired
+     - +0.221 / +0.401 ns
+     - not repaired
+     - +0.221 / +0.401 ns
+   * - func setup / hold after repair, ff
+     - +4.371 / +0.148 ns
+     - not repaired
+     - +4.371 / +0.148 ns
+     - not repaired
+     - +4.371 / +0.148 ns
+
+``make clock-figures`` gave ``CLOCK PASS`` for both runs with change 2,
+before and after the repair, and ``CLOCK FAIL`` on skew for the other
+two. The repair gave the same slack with and without the changes (the
+worst setup endpoint is a ``GATE`` pin of a host engine gate copy, as
+before) and added 1,624 cells in each. It printed the following, and
+its two slack lines are those of the sixth pass's tree stage:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 676 buffers in 401 nets.
+   [INFO RSZ-0032] Inserted 939 hold buffers.
+   worst slack max 0.222
+   worst slack min 0.150
+
+Port registers
+~~~~~~~~~~~~~~
+
+The present tree stage holds each port register near its domain's mean
+(``align_port_registers``), and the grid tree does not. A session of our
+own read the registers on port paths at ss, tt and ff. It takes them as
+``repair_pins.tcl`` finds them (timing paths from every input except the
+resets, the scan inputs and ``test_mode``, and to every output), together
+with the structural fanin and fanout of the AXI, PHY and APB ports. The
+second search added every output register, the ``phy_dq_out`` registers
+among them. The path search misses them because a path's pins run from
+its endpoint back, so the first pin of an output path is the port and not
+the launching register. Each register's arrival is the midpoint of its
+early and late arrival, against the mean of every flop of its domain, as
+sign-off's clocks check counts it. There are 477 ``core_clk`` and 46
+``nand_clk`` port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk``, no change
+     - ``core_clk``, changes 1 and 2
+     - ``nand_clk``, no change
+     - ``nand_clk``, changes 1 and 2
+   * - ss
+     - -0.167 to +0.133 ns
+     - -0.164 to +0.136 ns
+     - -0.373 to +0.012 ns
+     - -0.241 to +0.018 ns
+   * - tt
+     - -0.075 to +0.079 ns
+     - -0.073 to +0.081 ns
+     - -0.190 to +0.033 ns
+     - -0.112 to +0.038 ns
+   * - ff
+     - -0.045 to +0.056 ns
+     - -0.044 to +0.058 ns
+     - -0.125 to +0.033 ns
+     - -0.074 to +0.036 ns
+
+With the changes, every port register lies within 0.25 ns of its mean at
+every corner, inside sign-off's window of 3% of the period or 500 ps for
+a design with macros and inside the 300 ps that holds without them. The
+alignment step was therefore not added to the grid tree. Before the
+changes the two ``phy_dq_out`` registers at -0.373 ns, whose leaf is now a
+delay cell, were inside 500 ps but past 3% of the ``nand_clk`` period
+(0.36 ns).
+
+Not checked
+~~~~~~~~~~~
+
+* Nothing was routed. The skew margins after the repair are 91 ps
+  (``core_clk``) and 63 ps (``nand_clk``), and insertion keeps the pass's
+  37 ps. In the fifth pass routing and the ECO stages added 0.35 ns of
+  insertion and spread the skew, and how much of either margin survives
+  routing is not known.
+* The flow's tree stage (``clock_tree_geometry.tcl`` through ORFS's
+  ``cts.tcl``) was not run with the changes, only the trial, which sources
+  the same ``clock_geometry.tcl``.
+* Idle power was not measured. Change 1 takes 125 size steps on grid
+  buffers of both branches, and change 2 puts nine of its eleven delay
+  cells on the free branches, which switch at idle.
+* ``signoff`` was not run. The port-register window and the tt clock-pin
+  slew above are our own readings with placement parasitics.
+* The trim thresholds (0.4 and 0.5 ns) are read in the tree session, whose
+  latest sinks come to 3.431 and 3.209 ns, about 0.03 to 0.04 ns earlier
+  than ``make clock-figures`` reads them.

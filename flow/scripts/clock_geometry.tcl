@@ -396,9 +396,11 @@ foreach entry $branches {
 }
 unset -nocomplain ::pin_locations
 set free_nodes [dict create]
+set grid_nodes [dict create]
 foreach entry $branches {
   lassign $entry branch region levels free clock
   set buffers [branch_distribution $branch $region $levels [dict get $sram_leaves $branch]]
+  dict lappend grid_nodes $clock {*}$buffers
   if {$free} {
     dict set free_nodes $clock $buffers
   }
@@ -486,6 +488,38 @@ dict for {clock buffers} $free_nodes {
     }
   }
   puts "Trim of the $clock free grid: [trim_nodes $bottom $ladder 5 0.1 0.3] steps on [llength $bottom] of [llength $buffers] nodes"
+}
+
+# Early grid nodes trimmed against the domain's latest sink
+# Where a grid is sparse a node drives one child, and the sinks below it led the domain's latest
+# sink, which hangs below loaded gate copies, by up to 0.71 ns. Every node of both grids of a
+# domain takes part, so the trim's target is the domain's latest sink, and only nodes that lead
+# it by more than 0.4 ns step down. A node and its parent may step in the same round, since one
+# step is small against that lead.
+dict for {clock buffers} $grid_nodes {
+  puts "Trim of the $clock grids against the latest sink: [trim_nodes $buffers $ladder 5 0.4 0.3] steps on [llength $buffers] nodes"
+}
+
+# Early leaves below the smallest taps
+# A few clkbuf_4 leaves still lead the domain's latest sink by more than 0.5 ns. Each sits below
+# a buf_2 tap with one load, whose parent also drives bank gate copies and cannot step. No size
+# of that tap or leaf slowed the earliest nand_clk sink by more than 0.1 ns, and smaller leaves
+# made it earlier, so such a leaf becomes a clkdlybuf4s15_2. The grid nodes join the trim only to
+# set its target, since the delay ladder holds no buf cell. A delay cell whose flops would see
+# more than 0.22 ns of slew here is taken back, which keeps them under 0.145 ns at tt, the worst
+# clock pin of the tree without these cells, against sign-off's 150 ps.
+set delay_ladder {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_2}
+dict for {clock buffers} $grid_nodes {
+  set leaves {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[string match "*_occ.*" [get_full_name $pin]]} continue
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {[get_property $driver ref_name] eq "sky130_fd_sc_hd__clkbuf_4"} {
+      lappend leaves [get_full_name $driver]
+    }
+  }
+  set leaves [lsort -unique $leaves]
+  puts "Early $clock leaves slowed: [trim_nodes [concat $buffers $leaves] $delay_ladder 1 0.5 0.22] of [llength $leaves]"
 }
 
 # APB domain

@@ -18,7 +18,11 @@ set trial_scripts {present clock_tree.tcl geometry clock_geometry.tcl}
 if {![dict exists $trial_scripts $trial]} {
   error "Clock tree trial $trial is not one of [dict keys $trial_scripts]"
 }
-puts "Clock tree trial $trial: [dict get $trial_scripts $trial]"
+set database_name $trial
+if {[info exists ::env(NFE_CTS_TRIAL_NAME)] && $::env(NFE_CTS_TRIAL_NAME) ne ""} {
+  set database_name $::env(NFE_CTS_TRIAL_NAME)
+}
+puts "Clock tree trial $trial: [dict get $trial_scripts $trial], database 4_cts_trial_$database_name.odb"
 set placed_cells [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set placed_cells [$inst getName] 1
@@ -176,7 +180,7 @@ foreach port $fast_clocks {
 }
 puts "Tree nets marked as clock nets: $marked, of which the tree script had marked $already"
 estimate_parasitics -placement
-orfs_write_db $::env(RESULTS_DIR)/4_cts_trial_$trial.odb
+orfs_write_db $::env(RESULTS_DIR)/4_cts_trial_$database_name.odb
 
 # Insertion, skew and the paths that set them
 foreach clock $fast_clocks {
@@ -326,7 +330,7 @@ if {$repaired} {
     incr total $count
   }
   puts "Cells added by the post-tree repair: $total"
-  orfs_write_db $::env(RESULTS_DIR)/4_cts_trial_${trial}_repaired.odb
+  orfs_write_db $::env(RESULTS_DIR)/4_cts_trial_${database_name}_repaired.odb
   unset -nocomplain ::flow_scan_enable_free
 }
 
