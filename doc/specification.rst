@@ -982,10 +982,16 @@ clock pin of a flop or gate.
      - 4.75 / 1.69 ns
      - 4.86 / 2.11 ns
 
-Insertion now meets 3.5 ns at ss, but skew still misses 0.6 ns by about
-0.1 ns. The earliest sinks hang on lightly loaded leaves (a core flop on the
-free branch, the plane timers' ``active`` flops), whose last stages drive
-one or two loads and run faster than the loaded ones.
+Insertion now meets 3.5 ns at ss. Skew missed 0.6 ns by about 0.1 ns on
+the sixth pass, because the earliest sinks hang on lightly loaded leaves (a
+core flop on the free branch, the plane timers' ``active`` flops), whose
+last stages drive one or two loads and run faster than the loaded ones.
+The stage therefore trims every grid node against the domain's latest sink
+and puts a ``clkbuf_4`` leaf that is still more than 0.5 ns early on a
+``clkdlybuf4s15_2``, unless its flops would see more than 0.22 ns of slew.
+On the sixth pass's placement that gave 0.51 ns (``core_clk``) and 0.54 ns
+(``nand_clk``) of skew at ss with the same insertion, in a trial that was
+not routed.
 
 Clocking
 ========

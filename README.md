@@ -52,7 +52,7 @@ them.
 | data-out across two-plane cache reads | at least 1000 words per 1000 nand_clk cycles | 1000 | 1000 | sign-off bench |
 | mutants caught by the design's own bench, at the release bar | at least 85% | 83.3% (25 of 30) | 93.3% (28 of 30) | sign-off mutants, `--release` (FAIL, then PASS on main) |
 | clock insertion, core_clk and nand_clk, port to flop | at most 3.5 ns | 4.94 and 5.00 ns at ss, 1.91 and 1.88 ns at ff | tree stage: 3.46 and 3.26 ns at ss, 1.31 and 1.20 ns at ff (placement parasitics) | `make clock-figures` (FAIL on the fifth pass) |
-| clock skew, core_clk and nand_clk, port to flop | at most 0.6 ns | 1.86 and 2.22 ns at ss, 0.76 and 0.85 ns at ff | tree stage: 0.68 and 0.72 ns at ss, 0.27 and 0.24 ns at ff | `make clock-figures` (FAIL) |
+| clock skew, core_clk and nand_clk, port to flop | at most 0.6 ns | 1.86 and 2.22 ns at ss, 0.76 and 0.85 ns at ff | tree stage: 0.68 and 0.72 ns at ss, 0.27 and 0.24 ns at ff; with the grid trim and delay leaves of `5f7d848`, a trial on the same placement: 0.51 and 0.54 ns at ss | `make clock-figures` (FAIL) |
 | clock-tree slew | at most 0.5 ns | 0.440 ns at ss | tree stage: 0.406 ns at ss | `make clock-figures` |
 | clocks: a built tree, clock-pin slew at tt, port registers near the mean | sign-off's bars | 27 of 27 items | not signed off | sign-off clocks (PASS on the fifth pass) |
 | idle standard-cell power against full load | at most 14% | 14.4% (6.958 mW against 48.200 mW, tt, with the SPEF) | 5.7% on the synthesised netlist (ideal clocks); 10.3% on the tree stage's netlist with a placement SPEF | `make idle-power` (FAIL on the fifth pass) |
@@ -116,9 +116,14 @@ fifth pass):
   (core_clk) and 5.00 / 2.22 ns (nand_clk) at ss against 3.5 / 0.6 ns.
   The grid tree balanced by its geometry, the flow's tree now, meets
   insertion at the tree stage of the sixth pass (3.46 and 3.26 ns) and
-  misses skew by about 0.1 ns (0.68 and 0.72 ns), from lightly loaded
-  leaves that run early. Routed figures of that tree are in the sixth
-  pass's record as far as it got.
+  missed skew there by about 0.1 ns (0.68 and 0.72 ns), from lightly
+  loaded leaves that run early. Trimming every grid node against the
+  domain's latest sink and putting the leaves still over 0.5 ns early on a
+  delay buffer (`5f7d848`) gave 0.51 and 0.54 ns in a trial on the same
+  placement, with placement parasitics. Only 37 ps of insertion headroom
+  is left at ss, and routing added 0.35 ns on the fifth pass, so the
+  routed figures decide; they are in the sixth pass's record as far as it
+  got.
 * **Idle power**: 14.4% on the fifth pass's layout. With the decoder gate
   it is 10.3% on the sixth pass's tree-stage netlist (placement SPEF); the
   routed figure is not measured yet. A placement region for the free
