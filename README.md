@@ -145,8 +145,14 @@ fifth pass):
   but a whole reroute after `EST-0005` undid most of that stage's antenna
   repair (cause not found).
 * **Port registers**: the repair stage no longer delays early port
-  registers, and the grid tree has no port-register step yet, so
-  sign-off's window for port registers is not yet shown on it.
+  registers, and the grid tree has no port-register step. In the skew
+  trial on the sixth pass's placement every port register lay within 0.25
+  ns of its domain's mean at ss, tt and ff (own sessions, placement
+  parasitics), inside sign-off's window, but no routed layout of the grid
+  tree has been judged. The repair stage's own port-register report
+  (`port_registers` in `repair_pins.tcl`) appears to find input-side
+  registers only (25 of the 46 nand_clk port registers in that trial), so
+  its figures undercount.
 * Window 1's SRAM `addr0[6]` sits on the core's west edge with no row
   within 40 um; on the fifth pass a chain of eight buf_8 cells round the
   SRAM reached it.
