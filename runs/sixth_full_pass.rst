@@ -186,3 +186,27 @@ guides, against 6 on the fifth pass. The antenna round after detailed
 routing and the antenna stage repair what is left. The cause of
 ``EST-0005`` was not found; it did not happen on the fifth pass, which had
 no wide rule.
+
+Detailed routing
+----------------
+
+Detailed routing started at 01:03 from the stage's ``5_1_grt.odb`` and
+converged more slowly than on the fifth pass in its first iterations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - fifth pass
+     - sixth pass
+   * - 0
+     - 83,253
+     - 97,627
+   * - 1
+     - 43,304
+     - 47,614
+   * - 2
+     - 41,404
+     - 45,236
+
+Iterations 0 to 2 took 20, 15 and 13 minutes at eight threads.
