@@ -86,7 +86,10 @@ round to a GDS. The outline is fixed at 6,649,447 um2. `make signoff`
 rebuilds the layout from a clean checkout, names its commit in its log,
 runs the whole sign-off, then its release bars, beside each of our own
 scripts, and writes the hand-off views (`make handoff`). The flow's stages
-all run at the one thread count pinned in `mk/flow.mk`.
+all run at the one thread count pinned in `mk/flow.mk`. CI (`.ci/run` with
+an empty HOME) passed 13 of 13 in 34 minutes in a clean clone of
+`ccbae22`; the commits after it change documents and flow scripts of the
+tree stage and later, which CI does not run.
 
 **RTL freeze** was declared at commit `7ad366c`. RTL changes after it, each
 with its reason in the commit message: `0b87560` (idle power report and
