@@ -209,4 +209,21 @@ converged more slowly than on the fifth pass in its first iterations:
      - 41,404
      - 45,236
 
-Iterations 0 to 2 took 20, 15 and 13 minutes at eight threads.
+   * - 3
+     - 7,530
+     - 9,762
+   * - 4
+     - 1,302
+     - 1,817
+   * - 5
+     - 316
+     - 241
+   * - last
+     - 0
+     - 0 (after 13 iterations)
+
+Iterations 0 to 2 took 20, 15 and 13 minutes at eight threads, and the
+whole detailed route 75 minutes to 0 violations. The antenna check after
+it then found 954 nets over the ratio, against 28 on the fifth pass,
+because the global-route stage's whole reroute after ``EST-0005`` had
+undone its antenna repair, and the stage's one antenna round began.
