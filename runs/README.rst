@@ -339,12 +339,12 @@ without the SRAMs (2,276,308 um2 for eight).
      - ``sixth_full_pass.rst``
    * - pass-6
      - ``fc317f3``
-     - tree stage, global routing (the record names what else)
+     - detailed routing to 0 violations, stopped in its antenna round
      - +0.222 after the tree stage (placement parasitics, flow
        constraints)
      - 0.000
      - +0.150
-     - see the record
-     - see the record
+     - 0 at global routing
+     - 0 before the antenna round
      - n/a
      - ``sixth_full_pass.rst``

@@ -227,3 +227,18 @@ whole detailed route 75 minutes to 0 violations. The antenna check after
 it then found 954 nets over the ratio, against 28 on the fifth pass,
 because the global-route stage's whole reroute after ``EST-0005`` had
 undone its antenna repair, and the stage's one antenna round began.
+
+The antenna round's repair and detailed route were still running (30,216
+violations after its first iteration) when the session that ran this pass
+ended, so the pass stops here. No routed database of the grid tree was
+written, extracted or timed, and the repair stage, antenna stage and trim
+round of the new defaults did not run. Stage times at eight threads:
+synthesis 2 minutes, floorplan 1, placement 14, tree stage 5, global
+routing 44 (of which 10 for the whole reroute after ``EST-0005``),
+detailed routing 75 before the antenna round.
+
+Not run on this pass: extraction, clock figures after routing, idle power
+after routing, every repair round, the sign-off command and our own
+scripts after placement. The grid-tree changes of ``5f7d848`` (grid trim
+and delay leaves) came after this pass's tree stage and are not in it.
+

@@ -22,9 +22,11 @@ that the sign-off command passed is the fifth full pass of RTL `db074a7`
 different clock tree, gives the clock nets met3 to met5 and a wide
 rule, leaves them alone in every repair, renames nets before every
 extraction and runs two repair rounds and one trim round by default. A
-sixth full pass of that RTL and flow was started in a clone
-(`runs/sixth_full_pass.rst`); it is a trial of the flow and reached only
-the stages that its record names, so main's layout is not signed off.
+sixth full pass of that RTL and flow ran in a clone as a trial of the
+flow (`runs/sixth_full_pass.rst`): through placement, the tree stage and
+global routing to a detailed route with no violation, where it stopped in
+the antenna round with the session. Nothing after that was made, so
+main's layout is not routed to the end and not signed off.
 
 ![Final layout of sapote_nfe, second trim round on the fifth full pass](doc/images/layout.png)
 
@@ -61,8 +63,8 @@ them.
 | scan shift through eight chains | every chain | SCAN PASS on the final netlist | not run | `make scan-shift` (PASS on the fifth pass) |
 | outline | die at most 6,650,000 um2 | 3153.115 x 2108.85 um, 6,649,447 um2 | the same outline | `make floorplan-check` (PASS) |
 | cells | ceiling 279,000 (1.5 times the locked 186,000), buffers and ties aside | 105,610 in synthesis | 105,563 in synthesis | sign-off size (PASS on the fifth pass) |
-| routing | every net routed, no violation | every signal net has wires, no routing violation; DRC and LVS pass | not routed yet | sign-off routing (PASS on the fifth pass) |
-| antennas | no violation | none | not routed yet | sign-off antenna (PASS on the fifth pass) |
+| routing | every net routed, no violation | every signal net has wires, no routing violation; DRC and LVS pass | sixth pass: no global-route overflow, detailed route at 0 violations before its antenna round (not finished) | sign-off routing (PASS on the fifth pass) |
+| antennas | no violation | none | sixth pass: 954 nets over the ratio after detailed routing, before its antenna round | sign-off antenna (PASS on the fifth pass) |
 
 On the fifth pass's layout the record run passed every check, and our own
 scripts (`make signoff`'s log) all passed except clock figures and idle
