@@ -1,8 +1,11 @@
 # OpenROAD-flow-scripts for sapote_nfe
 
 # Runs repeat exactly only at one thread count, so it is pinned here for every stage, the
-# sessions and reroutes of the repair, antenna and trim stages included.
-FLOW_CORES := 8
+# sessions and reroutes of the repair, antenna and trim stages included. Twelve of the
+# machine's fifteen cores: the layout is the only heavy job while it runs, and detailed
+# routing, most of its time, took 75 minutes at eight threads on the sixth pass against 51 at
+# twelve on the fifth (runs/sixth_full_pass.rst).
+FLOW_CORES := 12
 NUM_PLANES ?= 8
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/sapote_nfe/base

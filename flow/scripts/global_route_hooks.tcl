@@ -109,19 +109,77 @@ foreach command {repair_design repair_timing} {
 }
 
 # Parasitics after antenna repair
-# In one run the stage stopped after its last round of antenna repair with EST-0005 (no global
-# route to estimate from), while the same settings passed on an equal design the run before. If
-# that happens, the whole design is routed again, diodes included, and the estimate repeated.
+# The stage estimates parasitics from the global route once more after its antenna repair. On
+# the sixth pass, and in two trials before it, that estimate stopped with EST-0005 (no global
+# route to estimate from). A whole new global route after it, as this hook used to run, cost
+# 10 minutes and undid the antenna repair: 954 nets over the ratio after detailed routing,
+# against 28 on the fifth pass. The estimate is read by nothing later in the stage (the
+# metrics reports are skipped, and the reference SDC is skipped with several clocks), so on
+# EST-0005 the hook writes the global route's guides and counts them against the nets to be
+# routed. With a guide for every such net the stage goes on to write them. Only without one
+# is the design routed again, and then its antennas are repaired again on the new route.
+proc routable_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc guided_nets {} {
+  set file $::env(RESULTS_DIR)/route_check.guide
+  file delete $file
+  if {[catch {write_guides $file} message]} {
+    puts "write_guides failed ($message)"
+    return 0
+  }
+  set count 0
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {$line eq "("} {
+      incr count
+    }
+  }
+  close $channel
+  file delete $file
+  return $count
+}
+
+proc routes_complete {} {
+  set guided [guided_nets]
+  set routable [routable_nets]
+  puts "Global route guides: $guided nets of $routable with two or more pins"
+  return [expr {$guided >= $routable}]
+}
+
 if {[info commands stock_estimate_parasitics] eq ""} {
   rename estimate_parasitics stock_estimate_parasitics
   proc estimate_parasitics {args} {
-    if {[catch {stock_estimate_parasitics {*}$args} message]} {
-      if {"-global_routing" ni $args} {
-        error $message
-      }
-      puts "estimate_parasitics failed ($message); routing the design again"
-      global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-      stock_estimate_parasitics {*}$args
+    if {![catch {stock_estimate_parasitics {*}$args} message]} {
+      return
+    }
+    if {"-global_routing" ni $args} {
+      error $message
+    }
+    puts "estimate_parasitics failed ($message)"
+    if {[routes_complete]} {
+      puts "Every net has its global route; parasitics stay at their last estimate"
+      return
+    }
+    puts "Routing the design again, then repairing its antennas on the new route"
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+    if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_GRT]} {
+      repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+    }
+    if {![catch {stock_estimate_parasitics {*}$args} message]} {
+      return
+    }
+    puts "estimate_parasitics failed again ($message)"
+    if {![routes_complete]} {
+      error "nets without a global route after routing the design again"
     }
   }
 }
