@@ -110,51 +110,16 @@ foreach command {repair_design repair_timing} {
 
 # Parasitics after antenna repair
 # The stage estimates parasitics from the global route once more after its antenna repair. On
-# the sixth pass, and in two trials before it, that estimate stopped with EST-0005 (no global
-# route to estimate from). A whole new global route after it, as this hook used to run, cost
-# 10 minutes and undid the antenna repair: 954 nets over the ratio after detailed routing,
-# against 28 on the fifth pass. The estimate is read by nothing later in the stage (the
-# metrics reports are skipped, and the reference SDC is skipped with several clocks), so on
-# EST-0005 the hook writes the global route's guides and counts them against the nets to be
-# routed. With a guide for every such net the stage goes on to write them. Only without one
-# is the design routed again, and then its antennas are repaired again on the new route.
-proc routable_nets {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-      incr count
-    }
-  }
-  return $count
-}
-
-proc guided_nets {} {
-  set file $::env(RESULTS_DIR)/route_check.guide
-  file delete $file
-  if {[catch {write_guides $file} message]} {
-    puts "write_guides failed ($message)"
-    return 0
-  }
-  set count 0
-  set channel [open $file]
-  while {[gets $channel line] >= 0} {
-    if {$line eq "("} {
-      incr count
-    }
-  }
-  close $channel
-  file delete $file
-  return $count
-}
-
-proc routes_complete {} {
-  set guided [guided_nets]
-  set routable [routable_nets]
-  puts "Global route guides: $guided nets of $routable with two or more pins"
-  return [expr {$guided >= $routable}]
-}
-
+# the sixth and seventh passes that estimate stopped with EST-0005 (no global route to estimate
+# from): the repair's last round inserts diodes and routes nothing after them. The database
+# then holds a guide for every net, but grt::have_routes stays 0 once it is read back, and the
+# detailed-route stage stops on that ("Global routing failed"), as it did on the seventh pass.
+# An incremental global route with nothing else to do (4 s on that database) restores it,
+# keeps the antenna repair (6 nets over the ratio before and after) and lets the estimate and
+# the detailed route go on. A whole new global route, as this hook ran on the sixth pass, cost
+# 10 minutes and undid the antenna repair: 954 nets over the ratio after detailed routing.
+# Only if the incremental route does not serve is the design routed again, and its antennas
+# then repaired again on the new route.
 if {[info commands stock_estimate_parasitics] eq ""} {
   rename estimate_parasitics stock_estimate_parasitics
   proc estimate_parasitics {args} {
@@ -164,23 +129,21 @@ if {[info commands stock_estimate_parasitics] eq ""} {
     if {"-global_routing" ni $args} {
       error $message
     }
-    puts "estimate_parasitics failed ($message)"
-    if {[routes_complete]} {
-      puts "Every net has its global route; parasitics stay at their last estimate"
-      return
-    }
-    puts "Routing the design again, then repairing its antennas on the new route"
-    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-    if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_GRT]} {
-      repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-    }
+    puts "estimate_parasitics failed ($message); routes kept: [grt::have_routes]; incremental global route"
+    global_route -start_incremental
+    global_route -end_incremental
+    puts "Routes kept after the incremental global route: [grt::have_routes]"
     if {![catch {stock_estimate_parasitics {*}$args} message]} {
       return
     }
-    puts "estimate_parasitics failed again ($message)"
-    if {![routes_complete]} {
-      error "nets without a global route after routing the design again"
+    puts "estimate_parasitics failed again ($message); routing the design again, then repairing its antennas on the new route"
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+    if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_GRT]} {
+      repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+      global_route -start_incremental
+      global_route -end_incremental
     }
+    stock_estimate_parasitics {*}$args
   }
 }
 
