@@ -163,3 +163,14 @@ rounds (jumpers, then diodes), down to 14 nets before its last diodes:
    [INFO GRT-0015] Inserted 114 diodes.
    Antenna diodes on clock nets: 34 on 30 nets, 34 added by this repair
    [INFO ANT-0002] Found 6 net violations.
+
+The preview
+-----------
+
+The stage's ``5_1_grt.odb`` with the incremental route added (written by
+the session that found the fix) went on to ``make route`` in this clone at
+eight threads from 04:25: pin access 3.9 minutes, then 102,124, 50,752 and
+47,767 violations after the first three iterations (19.4, about 15 and 15
+minutes). It was stopped at 05:35 in its fourth iteration, when the eighth
+pass's detailed routing began at twelve threads, so that the two did not
+share the cores; it made no routed database.
