@@ -84,10 +84,15 @@ export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_hooks.tcl
 # Overflow is allowed so that a layout always reaches the checks, which then report it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-# Antenna repair after global routing, with the ratio margin set in the hook, and one round
-# after detailed routing. The repair stage reroutes afterwards and repairs antennas again.
+# Antenna repair after global routing, with the ratio margin set in the hook. The detailed-route
+# stage's own antenna round is skipped: on the eighth pass its repair stopped with GRT-0183 (heap
+# underflow in maze routing) after inserting 767 diodes, and a session on that pass's
+# 5_1_grt.odb stopped the same way on a data net with the clock nets' wide rule off and the
+# global-route stage's layers and adjustments set (runs/eighth_full_pass.rst). Antennas left
+# after detailed routing go to the antenna stage, whose rounds run in sessions of their own
+# (eco_route.tcl).
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Reports
 export SKIP_REPORT_METRICS = 1
