@@ -10,3 +10,37 @@ skipped (``runs/eighth_full_pass.rst``).
 Beside it, the eighth pass's ``5_1_grt.odb`` (made at ``5564465``) was
 routed on in that pass's clone at ``eb0deba`` from 06:47, as a preview of
 the later stages. The preview is not a run of one commit.
+
+Preview: detailed routing
+-------------------------
+
+The preview's detailed route, of the same global route at the same thread
+count, repeated the eighth pass's (106,883 violations after the first
+iteration, 0 at the end) in 64.2 minutes, and with the antenna round
+skipped the stage wrote its database:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 475 net violations.
+   [INFO ANT-0001] Found 535 pin violations.
+
+The flow's own extraction of that ``5_route.odb`` (renaming first, 1.4
+minutes at three threads) and ``scripts/clock_figures.sh`` on it give the
+first routed figures of the grid tree, at ss with the slow extraction:
+
+.. code-block:: text
+
+   corner mode  clock     sinks insertion   skew   slew  result
+   slow  func   core_clk  13784     3.858  0.577  0.523  FAIL  failed: insertion, slew at core_clk_gated_level070749/A
+   slow  func   nand_clk   5133     3.495  0.603  0.423  FAIL  failed: skew
+   fast  func   core_clk  13784     1.366  0.229  0.243  PASS
+   fast  func   nand_clk   5133     1.220  0.220  0.206  PASS
+
+Against the tree stage (3.463 / 0.509 and 3.256 / 0.537 ns, placement
+parasitics) detailed routing added 0.395 ns of insertion to core_clk and
+0.239 ns to nand_clk, and 0.07 ns of skew to each. The fifth pass's tree
+measured 5.095 / 1.901 and 5.108 / 2.256 ns at the same point. The tree
+slew limit (0.5 ns) is missed on one grid net of the core_clk gated tree.
+The earliest core_clk sink is now window 7's SRAM clock pin; the latest
+are window 2's read-position flops.
