@@ -12,21 +12,38 @@ built with OpenROAD-flow-scripts and our own Tcl hooks.
 
 Release 1.0 is commit `513c74b` (`doc/release.rst`). Release 1.1 is not
 made yet: it must come from one `make signoff` of one commit of the
-present main line, from a clean clone, and no such run has been made.
+present main line, from a clean clone, and no such run has reached its
+end.
 
 **Main's RTL is no longer the one that was signed off.** The last layout
 that the sign-off command passed is the fifth full pass of RTL `db074a7`
 (second trim round, `runs/trim_round.rst`, judged by `make signoff` at
 `808f3d4`). Since then the command decoder has a clock gate of its own
 (`fc317f3`, for the failing idle-power target), and the flow builds a
-different clock tree, gives the clock nets met3 to met5 and a wide
-rule, leaves them alone in every repair, renames nets before every
-extraction and runs two repair rounds and one trim round by default. A
-sixth full pass of that RTL and flow ran in a clone as a trial of the
-flow (`runs/sixth_full_pass.rst`): through placement, the tree stage and
-global routing to a detailed route with no violation, where it stopped in
-the antenna round with the session. Nothing after that was made, so
-main's layout is not routed to the end and not signed off.
+grid tree balanced by its geometry, gives the clock nets met3 to met5 and
+a wide rule, leaves them alone in every repair, renames nets before every
+extraction and runs two repair rounds and one trim round by default.
+`make signoff` of main's RTL and flow has been started four times in fresh
+clones, and each stop was fixed in the flow before the next:
+
+* sixth pass (a trial, brought forward between stages): stopped in the
+  detailed route's antenna round with the session (`runs/sixth_full_pass.rst`);
+* seventh pass, `6a56faa`: stopped at the start of detailed routing, since
+  the global-route stage went on after `EST-0005` with no route that the
+  next stage could read (`runs/seventh_full_pass.rst`; fixed in `5564465`
+  by an incremental global route);
+* eighth pass, `5564465`: stopped in the detailed-route stage's own
+  antenna round with `GRT-0183` (`runs/eighth_full_pass.rst`; that round is
+  skipped from `eb0deba`, and antennas go to the antenna stage);
+* ninth pass, `eb0deba`: running when this was written
+  (`runs/ninth_full_pass.rst`), and a preview of its later stages on the
+  eighth pass's global route.
+
+So main's layout is not signed off. The first routed figures of the grid
+tree come from that preview, after detailed routing: core_clk 3.858 /
+0.577 ns and nand_clk 3.495 / 0.603 ns of insertion and skew at ss
+(limits 3.5 / 0.6), against 5.095 / 1.901 and 5.108 / 2.256 ns for the
+fifth pass's tree at the same point.
 
 ![Final layout of sapote_nfe, second trim round on the fifth full pass](doc/images/layout.png)
 
@@ -53,9 +70,9 @@ them.
 | status byte after the last command or address cycle | at most 5 nand_clk cycles | 4 | 4 | sign-off bench (PASS, 18 of 18) |
 | data-out across two-plane cache reads | at least 1000 words per 1000 nand_clk cycles | 1000 | 1000 | sign-off bench |
 | mutants caught by the design's own bench, at the release bar | at least 85% | 83.3% (25 of 30) | 93.3% (28 of 30) | sign-off mutants, `--release` (FAIL, then PASS on main) |
-| clock insertion, core_clk and nand_clk, port to flop | at most 3.5 ns | 4.94 and 5.00 ns at ss, 1.91 and 1.88 ns at ff | tree stage: 3.46 and 3.26 ns at ss, 1.31 and 1.20 ns at ff (placement parasitics) | `make clock-figures` (FAIL on the fifth pass) |
-| clock skew, core_clk and nand_clk, port to flop | at most 0.6 ns | 1.86 and 2.22 ns at ss, 0.76 and 0.85 ns at ff | tree stage: 0.68 and 0.72 ns at ss, 0.27 and 0.24 ns at ff; with the grid trim and delay leaves of `5f7d848`, a trial on the same placement: 0.51 and 0.54 ns at ss | `make clock-figures` (FAIL) |
-| clock-tree slew | at most 0.5 ns | 0.440 ns at ss | tree stage: 0.406 ns at ss | `make clock-figures` |
+| clock insertion, core_clk and nand_clk, port to flop | at most 3.5 ns | 4.94 and 5.00 ns at ss, 1.91 and 1.88 ns at ff | tree stage of `make signoff`: 3.463 and 3.256 ns at ss (placement parasitics); after detailed routing (ninth pass's preview, own extraction): 3.858 and 3.495 ns at ss, 1.366 and 1.220 ns at ff | `make clock-figures` (FAIL on the fifth pass) |
+| clock skew, core_clk and nand_clk, port to flop | at most 0.6 ns | 1.86 and 2.22 ns at ss, 0.76 and 0.85 ns at ff | tree stage of `make signoff`: 0.509 and 0.537 ns at ss (placement parasitics); after detailed routing: 0.577 and 0.603 ns at ss, 0.229 and 0.220 ns at ff | `make clock-figures` (FAIL) |
+| clock-tree slew | at most 0.5 ns | 0.440 ns at ss | tree stage: 0.406 ns at ss; after detailed routing 0.523 ns on one core_clk grid net | `make clock-figures` |
 | clocks: a built tree, clock-pin slew at tt, port registers near the mean | sign-off's bars | 27 of 27 items | not signed off | sign-off clocks (PASS on the fifth pass) |
 | idle standard-cell power against full load | at most 14% | 14.4% (6.958 mW against 48.200 mW, tt, with the SPEF) | 5.7% on the synthesised netlist (ideal clocks); 10.3% on the tree stage's netlist with a placement SPEF | `make idle-power` (FAIL on the fifth pass) |
 | slew and capacitance | Liberty's and the SDC's | no pin over either limit in any mode at ss, tt or ff | not signed off | sign-off electrical (PASS, 28 of 28) |
@@ -63,8 +80,8 @@ them.
 | scan shift through eight chains | every chain | SCAN PASS on the final netlist | not run | `make scan-shift` (PASS on the fifth pass) |
 | outline | die at most 6,650,000 um2 | 3153.115 x 2108.85 um, 6,649,447 um2 | the same outline | `make floorplan-check` (PASS) |
 | cells | ceiling 279,000 (1.5 times the locked 186,000), buffers and ties aside | 105,610 in synthesis | 105,563 in synthesis | sign-off size (PASS on the fifth pass) |
-| routing | every net routed, no violation | every signal net has wires, no routing violation; DRC and LVS pass | sixth pass: no global-route overflow, detailed route at 0 violations before its antenna round (not finished) | sign-off routing (PASS on the fifth pass) |
-| antennas | no violation | none | sixth pass: 954 nets over the ratio after detailed routing, before its antenna round | sign-off antenna (PASS on the fifth pass) |
+| routing | every net routed, no violation | every signal net has wires, no routing violation; DRC and LVS pass | eighth pass and the ninth's preview: no global-route overflow, detailed route at 0 violations; later stages not finished | sign-off routing (PASS on the fifth pass) |
+| antennas | no violation | none | eighth pass: 475 nets over the ratio after detailed routing, for the antenna stage | sign-off antenna (PASS on the fifth pass) |
 
 On the fifth pass's layout the record run passed every check, and our own
 scripts (`make signoff`'s log) all passed except clock figures and idle
@@ -88,10 +105,11 @@ round to a GDS. The outline is fixed at 6,649,447 um2. `make signoff`
 rebuilds the layout from a clean checkout, names its commit in its log,
 runs the whole sign-off, then its release bars, beside each of our own
 scripts, and writes the hand-off views (`make handoff`). The flow's stages
-all run at the one thread count pinned in `mk/flow.mk`. CI (`.ci/run` with
-an empty HOME) passed 13 of 13 in 34 minutes in a clean clone of
-`ccbae22`; the commits after it change documents and flow scripts of the
-tree stage and later, which CI does not run.
+all run at the one thread count pinned in `mk/flow.mk` (twelve from
+`6a56faa`). CI (`.ci/run` with an empty HOME) passed in a clean clone of
+`faa2e1a` (33 minutes); the commits after it change documents, the thread
+count (CI's flow runs to placement) and flow scripts of global and detailed
+routing, which CI does not run, and no CI dry run was made of them.
 
 **RTL freeze** was declared at commit `7ad366c`. RTL changes after it, each
 with its reason in the commit message: `0b87560` (idle power report and
@@ -114,21 +132,19 @@ a colon (our own scripts; the sign-off command had no open item on the
 fifth pass):
 
 * **Release 1.1**: one `make signoff` of one commit from a clean clone,
-  on main's RTL and flow, has not been run. Main's layout is therefore
-  not signed off, and the figures of the fifth pass are those of RTL
-  `db074a7`.
+  on main's RTL and flow, has not reached its end (four starts, above).
+  Main's layout is therefore not signed off, and the figures of the fifth
+  pass are those of RTL `db074a7`.
 * **Clock trees**: on the fifth pass's final layout 4.94 / 1.86 ns
   (core_clk) and 5.00 / 2.22 ns (nand_clk) at ss against 3.5 / 0.6 ns.
-  The grid tree balanced by its geometry, the flow's tree now, meets
-  insertion at the tree stage of the sixth pass (3.46 and 3.26 ns) and
-  missed skew there by about 0.1 ns (0.68 and 0.72 ns), from lightly
-  loaded leaves that run early. Trimming every grid node against the
-  domain's latest sink and putting the leaves still over 0.5 ns early on a
-  delay buffer (`5f7d848`) gave 0.51 and 0.54 ns in a trial on the same
-  placement, with placement parasitics. Only 37 ps of insertion headroom
-  is left at ss, and routing added 0.35 ns on the fifth pass, so the
-  routed figures decide; they are in the sixth pass's record as far as it
-  got.
+  The grid tree balanced by its geometry, the flow's tree now, with the
+  grid trim and delay leaves of `5f7d848`, gave 3.463 / 0.509 and 3.256 /
+  0.537 ns at the tree stage of `make signoff` (seventh and eighth passes,
+  placement parasitics, `CLOCK PASS`), and after detailed routing (the
+  ninth pass's preview, the flow's own extraction) 3.858 / 0.577 and
+  3.495 / 0.603 ns, with a tree slew of 0.523 ns on one core_clk grid net
+  (limit 0.5). Routing added 0.40 and 0.24 ns of insertion; the figures
+  after the repair, antenna and trim stages are not measured yet.
 * **Idle power**: 14.4% on the fifth pass's layout. With the decoder gate
   it is 10.3% on the sixth pass's tree-stage netlist (placement SPEF); the
   routed figure is not measured yet. A placement region for the free
@@ -146,9 +162,17 @@ fifth pass):
 * **Clock nets on met1 and met2**: the router holds the clock layers
   (met3 to met5) only for nets that reach no clock pin of a flop or gate,
   so after the sixth pass's global routing 152 mm of clock guides still
-  lie on met1 and 123 mm on met2. Diodes on clock nets fell to 36 there,
-  but a whole reroute after `EST-0005` undid most of that stage's antenna
-  repair (cause not found).
+  lie on met1 and 123 mm on met2. Diodes on clock nets after global
+  routing: 34 on 30 nets (eighth pass).
+* **Antennas after detailed routing**: 475 nets over the ratio on the
+  eighth pass's detailed route (28 on the fifth pass), which the antenna
+  stage must now repair, since the detailed-route stage's own antenna
+  round stopped with `GRT-0183` (heap underflow in the global router's
+  maze routing) in the pass and in a session with the clock nets' wide
+  rule off; its cause is not found. `EST-0005` after the global-route
+  stage's antenna repair is met by an incremental global route; its cause
+  is read as the repair's last diodes with no route after them, which was
+  not checked in the tool's source.
 * **Port registers**: the repair stage no longer delays early port
   registers, and the grid tree has no port-register step. In the skew
   trial on the sixth pass's placement every port register lay within 0.25
