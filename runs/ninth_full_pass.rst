@@ -44,3 +44,46 @@ measured 5.095 / 1.901 and 5.108 / 2.256 ns at the same point. The tree
 slew limit (0.5 ns) is missed on one grid net of the core_clk gated tree.
 The earliest core_clk sink is now window 7's SRAM clock pin; the latest
 are window 2's read-position flops.
+
+Preview: antenna stage and first repair round
+---------------------------------------------
+
+Two sessions ran on the preview's ``5_route.odb`` beside the ninth pass's
+detailed route, at three and two threads. The first is the antenna stage's
+route (``eco_route.tcl`` with three antenna rounds) taken straight after
+detailed routing, to see whether its rounds meet ``GRT-0183`` as the
+detailed-route stage's did. Its first round did not:
+
+.. code-block:: text
+
+   Nets to route: 0
+   [INFO GRT-0012] Found 832 antenna violations.
+   [INFO GRT-0015] Inserted 1740 diodes.
+   Antenna diodes on clock nets: 66 on 55 nets, 32 added by this repair
+   Antenna round 1: 1740 diodes on 832 nets
+
+(832 nets at the stage's ratio margin of 30%, 475 at the rule itself.)
+The second is ``make repair`` at two threads, whose first round's sessions
+read the routed database for the first time in every mode:
+
+.. code-block:: text
+
+   Before repair in func
+   mode     corner  setup_ns   hold_ns setup_ep    slew     cap  fanout
+   func     slow     -0.556     0.378       35    3123      11       0
+   func     fast      3.855     0.104        0      21       0       0
+   Clock-tree nets held: 5515
+   Registers on clock port nets: 0
+   core_clk port registers: 310, mean arrival 3.573 ns, from -0.205 to 0.111; 0 earlier than 0.35 ns ahead
+   nand_clk port registers: 25, mean arrival 3.150 ns, from -0.222 to 0.082; 0 earlier than 0.35 ns ahead
+   After repair in func, before the reroute
+   func     slow      0.469     0.376        0      37       0       0
+   func     fast      3.848     0.104        0        8       0       0
+   Repair in func: 1921 new or resized cells, 5080 nets to reroute
+   Repair in shift: 37 new or resized cells, 90 nets to reroute
+   Repair in capture: 0 new or resized cells, 0 nets to reroute
+
+The port registers lie within 0.23 ns of their mean at ss (sign-off's
+window is 0.5 ns), by the repair stage's own report, which undercounts
+(README). The 3,123 slew misses at ss before repair compare with 741 on
+the fifth pass's routed database.
