@@ -348,3 +348,38 @@ without the SRAMs (2,276,308 um2 for eight).
      - 0 before the antenna round
      - n/a
      - ``sixth_full_pass.rst``
+   * - pass-7
+     - ``fc317f3`` (``make signoff`` of ``6a56faa``)
+     - global routing; stopped at the start of detailed routing (no route
+       readable after ``EST-0005``)
+     - +0.222 after the tree stage (placement parasitics, flow
+       constraints)
+     - 0.000
+     - +0.150
+     - 0 at global routing
+     - not routed
+     - n/a
+     - ``seventh_full_pass.rst``
+   * - pass-8
+     - ``fc317f3`` (``make signoff`` of ``5564465``)
+     - detailed routing to 0 violations; stopped in its antenna round
+       (``GRT-0183``)
+     - +0.222 after the tree stage
+     - 0.000
+     - +0.150
+     - 0 at global routing
+     - 0, 475 antenna nets
+     - n/a
+     - ``eighth_full_pass.rst``
+   * - pass-9-preview
+     - ``fc317f3`` (pass-8's global route, later stages at ``eb0deba``)
+     - detailed routing, extraction, first repair round's sessions, first
+       antenna round
+     - -0.556 routed before repair, +0.469 after the func session (before
+       its reroute)
+     - n/a
+     - +0.104 (fast, routed)
+     - 0 at global routing
+     - 0, 475 antenna nets
+     - n/a
+     - ``ninth_full_pass.rst``
