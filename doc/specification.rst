@@ -990,8 +990,15 @@ The stage therefore trims every grid node against the domain's latest sink
 and puts a ``clkbuf_4`` leaf that is still more than 0.5 ns early on a
 ``clkdlybuf4s15_2``, unless its flops would see more than 0.22 ns of slew.
 On the sixth pass's placement that gave 0.51 ns (``core_clk``) and 0.54 ns
-(``nand_clk``) of skew at ss with the same insertion, in a trial that was
-not routed.
+(``nand_clk``) of skew at ss with the same insertion, and the tree stage of
+``make signoff`` repeated those figures on the seventh and eighth passes
+(3.463 / 0.509 and 3.256 / 0.537 ns). After detailed routing, with the
+flow's own extraction (run record "Ninth full pass", its preview), the
+tree measured 3.858 / 0.577 ns (``core_clk``) and 3.495 / 0.603 ns
+(``nand_clk``) at ss: routing adds 0.40 and 0.24 ns of insertion, so
+``core_clk`` misses 3.5 ns by 0.36 ns and ``nand_clk`` misses skew by 3
+ps. The routed figures after the repair, antenna and trim stages are not
+yet measured.
 
 Clocking
 ========
