@@ -87,3 +87,14 @@ The port registers lie within 0.23 ns of their mean at ss (sign-off's
 window is 0.5 ns), by the repair stage's own report, which undercounts
 (README). The 3,123 slew misses at ss before repair compare with 741 on
 the fifth pass's routed database.
+
+The pass to its first repair round
+----------------------------------
+
+The ninth pass repeated the eighth up to its detailed route: tree stage
+8.5 minutes, global routing 33.8 (the same ``EST-0005`` and incremental
+route, 6 nets over the antenna ratio after the stage), detailed routing
+66.7 minutes to 0 violations in 13 iterations, and 475 nets over the ratio
+after it. With the stage's antenna round skipped it wrote ``5_route.odb``
+at 08:56, 2 hours 9 minutes after the start, and went on to the renaming,
+the extraction and the first repair round.
