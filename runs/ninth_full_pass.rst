@@ -98,3 +98,50 @@ route, 6 nets over the antenna ratio after the stage), detailed routing
 after it. With the stage's antenna round skipped it wrote ``5_route.odb``
 at 08:56, 2 hours 9 minutes after the start, and went on to the renaming,
 the extraction and the first repair round.
+
+First repair round
+------------------
+
+The round's sessions changed what the preview's did (1,921 cells and
+5,080 nets in func, 37 and 90 in shift, none in capture), and its reroute
+took 28.8 minutes to 0 violations, at twelve threads. Its own extraction
+then read, in every mode at ss and ff:
+
+.. code-block:: text
+
+   Figures of 5_4_repair
+   mode     corner  setup_ns   hold_ns setup_ep    slew     cap  fanout
+   func     slow     -0.485     0.032       37     298       2       0
+   func     fast      3.790    -0.030        0       3       0       0
+   shift    slow      4.805     0.066        0     298       2       0
+   shift    fast      9.274    -0.019        0       3       0       0
+   capture  slow     -0.485     0.032       37     298       2       0
+   capture  fast      3.790    -0.030        0       3       0       0
+   [INFO ANT-0002] Found 495 net violations.
+   Antenna diodes on clock nets after the reroute: 34 on 30 nets
+
+The func session had read +0.469 ns before its reroute, so the reroute
+took 0.95 ns from setup, against 0.28 to 0.43 ns on the fourth pass. The
+worst path (a session on ``5_4_repair.odb`` with its extraction) ends at
+the enable of a clock-gate copy:
+
+.. code-block:: text
+
+   Startpoint: u_core_write_end_reset.rst_n$_DFF_P_ (clocked by core_clk)
+   Endpoint: u_core.u_host_engine/_35676__copy10 (rising clock gating-check end-point clocked by core_clk)
+      3.022   clock network delay (propagated), launch
+      ... 36 stages through the page cache and the host engine ...
+      0.355   13.326 ^ wire73011/X (sky130_fd_sc_hd__buf_6)
+      0.392   13.718 ^ load_slew73010/X (sky130_fd_sc_hd__buf_4)
+      0.362   14.080 ^ wire73009/X (sky130_fd_sc_hd__buf_6)
+      0.369   14.449 ^ u_core_u_host_engine_head_write_1__enable71314/X (sky130_fd_sc_hd__buf_4)
+     14.450   data arrival time
+      2.133   clock network delay (propagated), capture at the gate's CLK
+     -0.293   library setup time
+     -0.485   slack (VIOLATED)
+
+The gate copies stand one stage above their flops in the grid tree, so
+their clock arrives 0.89 ns before the launching flop's, and the enable's
+own fan-out chain to the copies (four buffers, 1.48 ns) comes on top of a
+long path. The same endpoint was the worst at the global-route stage's
+repair. The second round repairs setup to 0.25 ns from this extraction.
