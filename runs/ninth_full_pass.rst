@@ -145,3 +145,32 @@ their clock arrives 0.89 ns before the launching flop's, and the enable's
 own fan-out chain to the copies (four buffers, 1.48 ns) comes on top of a
 long path. The same endpoint was the worst at the global-route stage's
 repair. The second round repairs setup to 0.25 ns from this extraction.
+
+Second repair round, and where this record stops
+-------------------------------------------------
+
+The second round's sessions, with the rules for routed databases, read:
+
+.. code-block:: text
+
+   Clock pins over 0.210 ns at the slow corner: 420 on 45 leaf nets, worst 0.241 ns at u_core.u_page_cache/g_window[3].u_window/free_position[6]$_DFFE_PP_/CLK
+   Diodes removed far from the pins they no longer serve: 56
+   After repair in func, before the reroute
+   func     slow      0.252     0.199        0      12       0       0
+   func     fast      3.818     0.051        0       0       0       0
+   Repair in func: 690 new or resized cells, 1276 nets to reroute
+   Repair in shift: 3 new or resized cells, 8 nets to reroute
+   Repair in capture: 0 new or resized cells, 0 nets to reroute
+
+Clock pins are only counted there, since the clock nets are held; 0.241 ns
+at ss is above the 0.21 ns that the stage takes as its stand-in for
+sign-off's 150 ps at tt, so sign-off's clock-pin slew item may fail on
+these 45 leaf nets. The round's reroute was in its second iteration (5,690
+violations) at 10:15, when this record was last written, with the session
+close to its end. The antenna stage, the trim round, the final stage, the
+sign-off runs and our own scripts of this pass had not run.
+
+The preview's antenna stage (three rounds straight after detailed routing,
+at three threads) had left 28 nets over the ratio after its first round,
+and its second round (385 diodes on 76 nets) was routing (3,138
+violations), with no ``GRT-0183``.

@@ -35,9 +35,11 @@ clones, and each stop was fixed in the flow before the next:
 * eighth pass, `5564465`: stopped in the detailed-route stage's own
   antenna round with `GRT-0183` (`runs/eighth_full_pass.rst`; that round is
   skipped from `eb0deba`, and antennas go to the antenna stage);
-* ninth pass, `eb0deba`: running when this was written
+* ninth pass, `eb0deba`: through detailed routing and the first repair
+  round to the second round's reroute when the session ended
   (`runs/ninth_full_pass.rst`), and a preview of its later stages on the
-  eighth pass's global route.
+  eighth pass's global route. Its clone is kept, so the same `make
+  signoff` can go on from there.
 
 So main's layout is not signed off. The first routed figures of the grid
 tree come from that preview, after detailed routing: core_clk 3.858 /
@@ -66,7 +68,7 @@ them.
 
 | target | limit | signed-off layout (RTL `db074a7`) | main (RTL `fc317f3`) | from |
 |---|---|---|---|---|
-| setup and hold, func, shift and capture at ss, tt and ff | no negative slack | setup +0.236 ns and hold +0.056 ns at the worst mode and corner, 60 of 60 items | not signed off; tree stage +0.222 / +0.150 ns with placement parasitics (flow constraints) | sign-off slack (PASS on the fifth pass) |
+| setup and hold, func, shift and capture at ss, tt and ff | no negative slack | setup +0.236 ns and hold +0.056 ns at the worst mode and corner, 60 of 60 items | not signed off; ninth pass after its first repair round (own extraction): setup -0.485 ns at ss (37 endpoints, at clock-gate copies' enables), hold -0.030 ns at ff; its second round's session +0.252 ns before its reroute | sign-off slack (PASS on the fifth pass) |
 | status byte after the last command or address cycle | at most 5 nand_clk cycles | 4 | 4 | sign-off bench (PASS, 18 of 18) |
 | data-out across two-plane cache reads | at least 1000 words per 1000 nand_clk cycles | 1000 | 1000 | sign-off bench |
 | mutants caught by the design's own bench, at the release bar | at least 85% | 83.3% (25 of 30) | 93.3% (28 of 30) | sign-off mutants, `--release` (FAIL, then PASS on main) |
