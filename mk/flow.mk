@@ -107,9 +107,9 @@ NFE_REPAIR_SPEF_FAST ?= $(FLOW_RESULTS)/5_route_fast.spef
 
 # One round: input database, output stem, round number, slow and fast parasitics
 # The first round repairs setup to 0.45 ns, later rounds to REPAIR_LATER_MARGIN; only the last
-# round's reroute repairs antennas. A reroute that stops on a pin without access point writes
-# <stem>_retry.odb, and the reroute is run again on it in a fresh session, up to three times
-# (eco_route.tcl).
+# round's reroute repairs antennas. A reroute that stops on a pin without access point
+# (DRT-1231) or on nets left open (DRT-0206) writes <stem>_retry.odb, and the reroute is run
+# again on it in a fresh session, up to three times (eco_route.tcl).
 REPAIR_LATER_MARGIN ?= 0.25
 repair_margin = $(if $(filter 1,$(1)),0.45,$(REPAIR_LATER_MARGIN))
 antenna_rounds = $(if $(filter $(REPAIR_LAST)_repair,$(1)),$(REPAIR_ANTENNA_ROUNDS),0)

@@ -118,10 +118,67 @@ proc move_cell_one_site {pin_name} {
   return "[$inst getName] moved [expr {$left_free ? "left" : "right"}] by one site, $destroyed wires destroyed"
 }
 
+# Nets that detailed routing left open
+# In the ninth full pass the second repair round's reroute stopped in its fourth iteration
+# with DRT-0206 (checkConnectivity): 302 nets with pins not visited, 296 of them clock nets.
+# Their wires were whole in the round's input: five of them, compared net by net, had the same
+# wire, guides, pins and cell locations as after the first round. The same reroute with the
+# clock nets' wide rule taken off stopped the same way (300 nets), so the rule is not the cause.
+# The router prints the nets only to the log, one line each, so their names are read from the
+# newest log of this reroute.
+proc open_nets_from_log {} {
+  set logs [glob -nocomplain $::env(LOG_DIR)/[file rootname $::env(NFE_ROUTE_OUTPUT)]_route*.log]
+  if {[llength $logs] == 0} {
+    error "DRT-0206, and no log of this reroute in $::env(LOG_DIR) to read its open nets from"
+  }
+  set newest [lindex [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} $logs] end]
+  # The log is written through tee, a moment behind the session.
+  after 3000
+  set channel [open $newest]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {- name} [regexp -all -inline -line {checkConnectivity break, net (\S+)} $text] {
+    lappend names $name
+  }
+  foreach {- name} [regexp -all -inline -line {Error: (\S+) \d+ pin not visited} $text] {
+    lappend names $name
+  }
+  return [lsort -unique $names]
+}
+
+proc destroy_wires {names} {
+  set destroyed 0
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$::block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
+proc write_retry {reason} {
+  set retry $::env(RESULTS_DIR)/[file rootname $::env(NFE_ROUTE_OUTPUT)]_retry
+  write_db ${retry}.odb
+  set channel [open ${retry}.txt w]
+  puts $channel $::antenna_done
+  close $channel
+  error "$reason: database written to ${retry}.odb for a fresh session"
+}
+
 # The route of a fresh session: on DRT-1231 the pin's cell is moved, the wires of its nets and
-# of every net that took a diode in this round are destroyed, and the database is written as
-# <output>_retry.odb with the count of antenna rounds already made. The stage then runs this
-# script again on that database (mk/flow.mk), which routes those nets anew.
+# of every net that took a diode in this round are destroyed; on DRT-0206 the wires of the nets
+# left open are destroyed. The database is written as <output>_retry.odb with the count of
+# antenna rounds already made, and the stage then runs this script again on that database
+# (mk/flow.mk), which routes those nets anew. The router stops on DRT-0206 before it writes its
+# result, so that database still holds the input's wires.
 set ::round_diode_nets {}
 proc route_details {route_args} {
   for {set attempt 1} {$attempt <= 2} {incr attempt} {
@@ -136,23 +193,15 @@ proc route_details {route_args} {
     } elseif {[string match "*DRT-1231*" $message] &&
               [regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
       puts "detailed_route stopped with DRT-1231 on $pin_name: [move_cell_one_site $pin_name]"
-      set destroyed 0
-      foreach name $::round_diode_nets {
-        set net [$::block findNet $name]
-        if {$net eq "NULL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          incr destroyed
-        }
+      puts "Wires of [destroy_wires $::round_diode_nets] nets with this round's diodes destroyed"
+      write_retry "DRT-1231 on $pin_name"
+    } elseif {[string match "*DRT-0206*" $message]} {
+      set names [open_nets_from_log]
+      if {[llength $names] == 0} {
+        error "DRT-0206, and no open net named in the log: $message"
       }
-      puts "Wires of $destroyed nets with this round's diodes destroyed"
-      set retry $::env(RESULTS_DIR)/[file rootname $::env(NFE_ROUTE_OUTPUT)]_retry
-      write_db ${retry}.odb
-      set channel [open ${retry}.txt w]
-      puts $channel $::antenna_done
-      close $channel
-      error "DRT-1231 on $pin_name: database written to ${retry}.odb for a fresh session"
+      puts "detailed_route stopped with DRT-0206 on [llength $names] open nets; wires of [destroy_wires $names] of them destroyed"
+      write_retry "DRT-0206 on [llength $names] nets"
     } else {
       error $message
     }
