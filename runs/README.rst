@@ -383,3 +383,15 @@ without the SRAMs (2,276,308 um2 for eight).
      - 0, 475 antenna nets
      - n/a
      - ``ninth_full_pass.rst``
+   * - pass-9
+     - ``fc317f3`` (``make signoff`` of ``eb0deba``)
+     - first repair round; stopped in the second round's reroute
+       (``DRT-0206``, 302 open nets); three reroute trials after it
+     - -0.485 after the first round's reroute (own extraction), +0.252
+       after the second round's func session
+     - n/a
+     - -0.030 (fast, routed), +0.051 after the second round's session
+     - 0 at global routing
+     - 0 after the first round's reroute, 495 antenna nets
+     - n/a
+     - ``ninth_full_pass.rst``

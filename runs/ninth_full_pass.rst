@@ -165,10 +165,71 @@ The second round's sessions, with the rules for routed databases, read:
 Clock pins are only counted there, since the clock nets are held; 0.241 ns
 at ss is above the 0.21 ns that the stage takes as its stand-in for
 sign-off's 150 ps at tt, so sign-off's clock-pin slew item may fail on
-these 45 leaf nets. The round's reroute was in its second iteration (5,690
-violations) at 10:15, when this record was last written, with the session
-close to its end. The antenna stage, the trim round, the final stage, the
-sign-off runs and our own scripts of this pass had not run.
+these 45 leaf nets.
+
+The second round's reroute stops with DRT-0206
+-----------------------------------------------
+
+The round's reroute (1,283 nets to route, two clock nets' wide rule taken
+off by the global router for overflow) ended at 10:08, before the session
+did, in its fourth detailed-routing iteration:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 5690.
+   [INFO DRT-0195] Start 3rd optimization iteration.
+       Completing 100% with 291 violations.
+   Error: core_clk_free_level170775 1 pin not visited #guides = 62
+   Error: core_clk_gated_tap70582 10 pin not visited #guides = 77
+   ... 302 nets, 296 of them clock nets ...
+   [ERROR DRT-0206] checkConnectivity error.
+   Error: eco_route.tcl, 169 DRT-0206
+
+So the ninth pass stopped there, and its antenna stage, trim round, final
+stage and sign-off runs never ran. The stop is the router's: five of the
+nets, read net by net from the first round's result and from the second
+round's input, had the same wire, guides, pins and cell locations in both,
+so nothing in the round's sessions had touched them. Three sessions on the
+round's input, in the pass's clone at twelve threads, with later commits'
+scripts (not part of the pass):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - nets to route
+     - result
+   * - the clock nets' wide rule taken off before the reroute
+     - 1,283
+     - DRT-0206 in the fourth iteration again, 300 nets (296 clock nets);
+       so the wide rule is not the cause
+   * - the 308 nets named by both stops given no wire, so that they are
+       routed anew with the round's nets
+     - 1,591
+     - DRT-0206 in the fourth iteration on one clock net,
+       ``u_nand_bank.u_bank_gate.u_cell_copy85_clock``
+   * - that net's wire also destroyed, with the reroute script of
+       ``8f3b2ea``
+     - 1,592
+     - DRT-0206 in the fifth iteration (1,019 violations after the
+       fourth) on one other clock net, ``core_clk_gated_level270689_net``;
+       the script read that net from its log, destroyed its wire and wrote
+       the retry database, as intended
+   * - the retry database of the trial before
+     - 1,593
+     - RETRY2_RESULT
+
+``8f3b2ea`` makes this the flow's answer: on DRT-0206 the reroute reads
+the open nets from its log (the router prints them only there), destroys
+their wires and writes ``<stem>_retry.odb``, which the stage routes again
+in a fresh session, up to three times, as it already did on DRT-1231.
+The router stops before it writes its result, so the retry's database
+still holds the input's wires. The cause inside the router is not found, and
+the trials show one or two new open nets in each session, so three
+attempts may not be enough. Each fresh session costs about 25 minutes at
+this size, 8 of them in global routing, which takes the wide rule off the
+rerouted clock nets for overflow one net a round (ten rounds of 30 extra
+iterations each, against two in the stopped reroute).
 
 The preview's antenna stage (three rounds straight after detailed routing,
 at three threads) had left 28 nets over the ratio after its first round,

@@ -24,7 +24,7 @@ grid tree balanced by its geometry, gives the clock nets met3 to met5 and
 a wide rule, leaves them alone in every repair, renames nets before every
 extraction and runs two repair rounds and one trim round by default.
 `make signoff` of main's RTL and flow has been started four times in fresh
-clones, and each stop was fixed in the flow before the next:
+clones, and each stop was met in the flow before the next:
 
 * sixth pass (a trial, brought forward between stages): stopped in the
   detailed route's antenna round with the session (`runs/sixth_full_pass.rst`);
@@ -36,10 +36,14 @@ clones, and each stop was fixed in the flow before the next:
   antenna round with `GRT-0183` (`runs/eighth_full_pass.rst`; that round is
   skipped from `eb0deba`, and antennas go to the antenna stage);
 * ninth pass, `eb0deba`: through detailed routing and the first repair
-  round to the second round's reroute when the session ended
-  (`runs/ninth_full_pass.rst`), and a preview of its later stages on the
-  eighth pass's global route. Its clone is kept, so the same `make
-  signoff` can go on from there.
+  round, then stopped in the second round's reroute with `DRT-0206`
+  (nets left open by the router: 302, 296 of them clock nets whose wires
+  the round had not touched) (`runs/ninth_full_pass.rst`). From `8f3b2ea`
+  the reroute destroys the open nets' wires and routes again in a fresh
+  session; on that pass's data the open nets fell to one, and then one
+  other, in the trials recorded there, so that fix is not shown to
+  converge. A preview of the later stages ran on the eighth pass's global
+  route.
 
 So main's layout is not signed off. The first routed figures of the grid
 tree come from that preview, after detailed routing: core_clk 3.858 /
@@ -108,10 +112,9 @@ rebuilds the layout from a clean checkout, names its commit in its log,
 runs the whole sign-off, then its release bars, beside each of our own
 scripts, and writes the hand-off views (`make handoff`). The flow's stages
 all run at the one thread count pinned in `mk/flow.mk` (twelve from
-`6a56faa`). CI (`.ci/run` with an empty HOME) passed in a clean clone of
-`faa2e1a` (33 minutes); the commits after it change documents, the thread
-count (CI's flow runs to placement) and flow scripts of global and detailed
-routing, which CI does not run, and no CI dry run was made of them.
+`6a56faa`). CI (`.ci/run` with an empty HOME) passed on a clean checkout
+of `8b41732` (34 minutes); the commits after it change documents and the
+repair stage's reroute script, which CI does not run.
 
 **RTL freeze** was declared at commit `7ad366c`. RTL changes after it, each
 with its reason in the commit message: `0b87560` (idle power report and
@@ -175,6 +178,15 @@ fifth pass):
   stage's antenna repair is met by an incremental global route; its cause
   is read as the repair's last diodes with no route after them, which was
   not checked in the tool's source.
+* **Open nets in a repair reroute**: the ninth pass's second reroute
+  stopped with `DRT-0206` on 302 nets, mostly clock nets whose wires the
+  round had not touched; with the clock nets' wide rule off it stopped
+  the same way. Routing the named nets anew left one open net, and the
+  next retry one other, each in the fourth or fifth iteration, so the
+  retry that `8f3b2ea` adds may not converge in its three attempts. Each
+  retry also spends about 8 minutes in global routing, which takes the
+  wide rule off the rerouted clock nets one net a round. The cause inside
+  the router is not found.
 * **Port registers**: the repair stage no longer delays early port
   registers, and the grid tree has no port-register step. In the skew
   trial on the sixth pass's placement every port register lay within 0.25
