@@ -109,13 +109,15 @@ NFE_REPAIR_SPEF_FAST ?= $(FLOW_RESULTS)/5_route_fast.spef
 # The first round repairs setup to 0.45 ns, later rounds to REPAIR_LATER_MARGIN; only the last
 # round's reroute repairs antennas. A reroute that stops on a pin without access point
 # (DRT-1231) or on nets left open (DRT-0206) writes <stem>_retry.odb, and the reroute is run
-# again on it in a fresh session, up to three times (eco_route.tcl).
+# again on it in a fresh session, up to three times (eco_route.tcl). After DRT-0206 that
+# database is the session's input, which may still hold fill cells, so each attempt removes
+# them where the first one does (a no-op on a database without them).
 REPAIR_LATER_MARGIN ?= 0.25
 repair_margin = $(if $(filter 1,$(1)),0.45,$(REPAIR_LATER_MARGIN))
 antenna_rounds = $(if $(filter $(REPAIR_LAST)_repair,$(1)),$(REPAIR_ANTENNA_ROUNDS),0)
 # The reroute: input database, output stem, antenna rounds, whether fill cells go first
 define reroute
-	rm -f $(FLOW_RESULTS)/$(2)_retry.odb $(FLOW_RESULTS)/$(2)_retry.txt
+	rm -f $(FLOW_RESULTS)/$(2)_retry.odb $(FLOW_RESULTS)/$(2)_retry.txt $(FLOW_RESULTS)/$(2)_open_nets.txt
 	NFE_ROUTE_INPUT=$(1) NFE_ROUTE_OUTPUT=$(2).odb NFE_ANTENNA_ROUNDS=$(3) NFE_ROUTE_REMOVE_FILLERS=$(4) \
 		$(REPAIR_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_route || \
 	for attempt in 1 2 3; do \
@@ -123,7 +125,7 @@ define reroute
 		mv $(FLOW_RESULTS)/$(2)_retry.odb $(FLOW_RESULTS)/$(2)_retry_input.odb; \
 		done_rounds=$$(cat $(FLOW_RESULTS)/$(2)_retry.txt); rm -f $(FLOW_RESULTS)/$(2)_retry.txt; \
 		NFE_ROUTE_INPUT=$(2)_retry_input.odb NFE_ROUTE_OUTPUT=$(2).odb NFE_ANTENNA_DONE=$$done_rounds \
-		NFE_ANTENNA_ROUNDS=$(3) NFE_ROUTE_REMOVE_FILLERS=0 \
+		NFE_ANTENNA_ROUNDS=$(3) NFE_ROUTE_REMOVE_FILLERS=$(4) \
 			$(REPAIR_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_route_retry$$attempt && break; \
 		test $$attempt -lt 3 || exit 1; \
 	done

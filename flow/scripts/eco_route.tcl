@@ -26,6 +26,31 @@ if {[info exists ::env(NFE_ROUTE_REMOVE_FILLERS)] && $::env(NFE_ROUTE_REMOVE_FIL
 # flow's adjustments the third pass's nets ended with 461 overflows in six spots, and detailed
 # routing then stopped on congested guides (DRT-0352) after the first antenna round.
 set_global_routing_layer_adjustment met1-met5 0
+
+# Nets that an earlier attempt of this reroute left open (DRT-0206, see route_details) lose
+# their wires here, so that this attempt routes them anew from the same input.
+set ::open_nets_file $::env(RESULTS_DIR)/[file rootname $::env(NFE_ROUTE_OUTPUT)]_open_nets.txt
+if {[file exists $::open_nets_file]} {
+  set channel [open $::open_nets_file]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  set destroyed 0
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$::block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "$name, left open by an earlier attempt, is not in the database"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "Nets left open by earlier attempts: [llength $names], wires of $destroyed destroyed"
+}
 set unrouted [unrouted_signal_nets $::block]
 puts "Nets to route: [llength $unrouted]"
 if {[llength $unrouted] > 0} {
@@ -174,11 +199,14 @@ proc write_retry {reason} {
 }
 
 # The route of a fresh session: on DRT-1231 the pin's cell is moved, the wires of its nets and
-# of every net that took a diode in this round are destroyed; on DRT-0206 the wires of the nets
-# left open are destroyed. The database is written as <output>_retry.odb with the count of
-# antenna rounds already made, and the stage then runs this script again on that database
-# (mk/flow.mk), which routes those nets anew. The router stops on DRT-0206 before it writes its
-# result, so that database still holds the input's wires.
+# of every net that took a diode in this round are destroyed, and the database is written as
+# <output>_retry.odb with the count of antenna rounds already made. The stage then runs this
+# script again on that database (mk/flow.mk), which routes those nets anew.
+# On DRT-0206 the router has already written its unfinished route to the database (a retry
+# from that database in the ninth pass's trials started at 3,083 violations, stayed there and
+# left 61 nets open), so the retry starts again from this session's input instead: the input
+# is copied as <output>_retry.odb with the antenna rounds made before this session, and the
+# open nets are added to <output>_open_nets.txt, whose nets the next attempt routes anew.
 set ::round_diode_nets {}
 proc route_details {route_args} {
   for {set attempt 1} {$attempt <= 2} {incr attempt} {
@@ -200,8 +228,22 @@ proc route_details {route_args} {
       if {[llength $names] == 0} {
         error "DRT-0206, and no open net named in the log: $message"
       }
-      puts "detailed_route stopped with DRT-0206 on [llength $names] open nets; wires of [destroy_wires $names] of them destroyed"
-      write_retry "DRT-0206 on [llength $names] nets"
+      if {[file exists $::open_nets_file]} {
+        set channel [open $::open_nets_file]
+        set names [concat $names [split [string trim [read $channel]] \n]]
+        close $channel
+      }
+      set names [lsort -unique $names]
+      set channel [open $::open_nets_file w]
+      puts $channel [join $names \n]
+      close $channel
+      puts "detailed_route stopped with DRT-0206; [llength $names] open nets in $::open_nets_file"
+      set retry $::env(RESULTS_DIR)/[file rootname $::env(NFE_ROUTE_OUTPUT)]_retry
+      file copy -force $::env(RESULTS_DIR)/$::eco_input ${retry}.odb
+      set channel [open ${retry}.txt w]
+      puts $channel $::antenna_start
+      close $channel
+      error "DRT-0206: this session's input copied to ${retry}.odb for a fresh session"
     } else {
       error $message
     }
@@ -212,6 +254,7 @@ proc route_details {route_args} {
 # Detailed routing, then antennas for up to NFE_ANTENNA_ROUNDS rounds
 # A fresh session after DRT-1231 counts the antenna rounds already made (NFE_ANTENNA_DONE).
 set ::antenna_done [expr {[info exists ::env(NFE_ANTENNA_DONE)] ? $::env(NFE_ANTENNA_DONE) : 0}]
+set ::antenna_start $::antenna_done
 set route_args [list -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt -verbose 1]
 if {[llength $unrouted] > 0} {
   route_details $route_args
