@@ -215,16 +215,26 @@ scripts (not part of the pass):
        fourth) on one other clock net, ``core_clk_gated_level270689_net``;
        the script read that net from its log, destroyed its wire and wrote
        the retry database, as intended
-   * - the retry database of the trial before
-     - 1,593
-     - RETRY2_RESULT
+   * - the retry database of the trial before, as ``8f3b2ea`` wrote it
+     - 2
+     - that database already held the stopped route's wires (the router
+       writes its unfinished route before it stops), so the session
+       started at 3,083 violations, stayed there (3,064, 3,058) and
+       stopped with DRT-0206 on 61 nets (59 clock nets) in the fourth
+       iteration
+   * - the round's input with all 371 nets named by the stops above given
+       no wire, with the reroute script of ``0bb9e51``
+     - 1,654
+     - RETRY3_RESULT
 
-``8f3b2ea`` makes this the flow's answer: on DRT-0206 the reroute reads
-the open nets from its log (the router prints them only there), destroys
-their wires and writes ``<stem>_retry.odb``, which the stage routes again
-in a fresh session, up to three times, as it already did on DRT-1231.
-The router stops before it writes its result, so the retry's database
-still holds the input's wires. The cause inside the router is not found, and
+``8f3b2ea`` first made this the flow's answer: on DRT-0206 the reroute
+read the open nets from its log (the router prints them only there),
+destroyed their wires and wrote the session's database for a fresh
+session. That database holds the unfinished route, as the fourth trial
+showed, so from ``0bb9e51`` the retry starts from the session's input
+instead, with every net left open by an earlier attempt in
+``<stem>_open_nets.txt`` given no wire, up to three attempts, as the
+stage already did on DRT-1231. The cause inside the router is not found, and
 the trials show one or two new open nets in each session, so three
 attempts may not be enough. Each fresh session costs about 25 minutes at
 this size, 8 of them in global routing, which takes the wide rule off the
