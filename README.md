@@ -38,11 +38,11 @@ clones, and each stop was met in the flow before the next:
 * ninth pass, `eb0deba`: through detailed routing and the first repair
   round, then stopped in the second round's reroute with `DRT-0206`
   (nets left open by the router: 302, 296 of them clock nets whose wires
-  the round had not touched) (`runs/ninth_full_pass.rst`). From `8f3b2ea`
-  the reroute destroys the open nets' wires and routes again in a fresh
-  session; on that pass's data the open nets fell to one, and then one
-  other, in the trials recorded there, so that fix is not shown to
-  converge. A preview of the later stages ran on the eighth pass's global
+  the round had not touched) (`runs/ninth_full_pass.rst`). From `0bb9e51`
+  the reroute starts again from its input in a fresh session with the
+  open nets unrouted; on that pass's data the open nets fell to one, and
+  then one other, in the trials recorded there, so that fix is not shown
+  to converge. A preview of the later stages ran on the eighth pass's global
   route.
 
 So main's layout is not signed off. The first routed figures of the grid
@@ -183,7 +183,8 @@ fifth pass):
   round had not touched; with the clock nets' wide rule off it stopped
   the same way. Routing the named nets anew left one open net, and the
   next retry one other, each in the fourth or fifth iteration, so the
-  retry that `8f3b2ea` adds may not converge in its three attempts. Each
+  retry (from `0bb9e51`: the session's input again, with every net left
+  open so far unrouted) may not converge in its three attempts. Each
   retry also spends about 8 minutes in global routing, which takes the
   wide rule off the rerouted clock nets one net a round. The cause inside
   the router is not found.
