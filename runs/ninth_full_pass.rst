@@ -225,7 +225,11 @@ scripts (not part of the pass):
    * - the round's input with all 371 nets named by the stops above given
        no wire, with the reroute script of ``0bb9e51``
      - 1,654
-     - RETRY3_RESULT
+     - DRT-0206 in the fourth iteration (3,690 violations after the
+       third) on two other clock nets, ``core_clk_gated_tap70493_net``
+       and ``u_core.u_page_cache/_10380__copy7_clock``; the script added
+       them to the list (373 nets) and copied the input for the next
+       attempt, as intended, which was not run
 
 ``8f3b2ea`` first made this the flow's answer: on DRT-0206 the reroute
 read the open nets from its log (the router prints them only there),
@@ -235,8 +239,9 @@ showed, so from ``0bb9e51`` the retry starts from the session's input
 instead, with every net left open by an earlier attempt in
 ``<stem>_open_nets.txt`` given no wire, up to three attempts, as the
 stage already did on DRT-1231. The cause inside the router is not found, and
-the trials show one or two new open nets in each session, so three
-attempts may not be enough. Each fresh session costs about 25 minutes at
+the trials show one or two new open nets in each session, always clock
+nets and always in the fourth or fifth iteration, so three attempts may
+not be enough. Each fresh session costs about 25 minutes at
 this size, 8 of them in global routing, which takes the wide rule off the
 rerouted clock nets for overflow one net a round (ten rounds of 30 extra
 iterations each, against two in the stopped reroute).
