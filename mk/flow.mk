@@ -108,10 +108,11 @@ NFE_REPAIR_SPEF_FAST ?= $(FLOW_RESULTS)/5_route_fast.spef
 # One round: input database, output stem, round number, slow and fast parasitics
 # The first round repairs setup to 0.45 ns, later rounds to REPAIR_LATER_MARGIN; only the last
 # round's reroute repairs antennas. A reroute that stops on a pin without access point
-# (DRT-1231) or on nets left open (DRT-0206) writes <stem>_retry.odb, and the reroute is run
-# again on it in a fresh session, up to three times (eco_route.tcl). After DRT-0206 that
-# database is the session's input, which may still hold fill cells, so each attempt removes
-# them where the first one does (a no-op on a database without them).
+# (DRT-1231) or on nets left open (DRT-0206), or whose route leaves nets open (open_nets.py),
+# writes <stem>_retry.odb, and the reroute is run again on it in a fresh session, up to five
+# times (eco_route.tcl). After DRT-0206 that database is the session's input, which may still
+# hold fill cells, so each attempt removes them where the first one does (a no-op on a
+# database without them).
 REPAIR_LATER_MARGIN ?= 0.25
 repair_margin = $(if $(filter 1,$(1)),0.45,$(REPAIR_LATER_MARGIN))
 antenna_rounds = $(if $(filter $(REPAIR_LAST)_repair,$(1)),$(REPAIR_ANTENNA_ROUNDS),0)
@@ -120,14 +121,14 @@ define reroute
 	rm -f $(FLOW_RESULTS)/$(2)_retry.odb $(FLOW_RESULTS)/$(2)_retry.txt $(FLOW_RESULTS)/$(2)_open_nets.txt
 	NFE_ROUTE_INPUT=$(1) NFE_ROUTE_OUTPUT=$(2).odb NFE_ANTENNA_ROUNDS=$(3) NFE_ROUTE_REMOVE_FILLERS=$(4) \
 		$(REPAIR_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_route || \
-	for attempt in 1 2 3; do \
+	for attempt in 1 2 3 4 5; do \
 		test -f $(FLOW_RESULTS)/$(2)_retry.odb || exit 1; \
 		mv $(FLOW_RESULTS)/$(2)_retry.odb $(FLOW_RESULTS)/$(2)_retry_input.odb; \
 		done_rounds=$$(cat $(FLOW_RESULTS)/$(2)_retry.txt); rm -f $(FLOW_RESULTS)/$(2)_retry.txt; \
 		NFE_ROUTE_INPUT=$(2)_retry_input.odb NFE_ROUTE_OUTPUT=$(2).odb NFE_ANTENNA_DONE=$$done_rounds \
 		NFE_ANTENNA_ROUNDS=$(3) NFE_ROUTE_REMOVE_FILLERS=$(4) \
 			$(REPAIR_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_route_retry$$attempt && break; \
-		test $$attempt -lt 3 || exit 1; \
+		test $$attempt -lt 5 || exit 1; \
 	done
 endef
 
@@ -254,11 +255,24 @@ finish: antenna $(FLOW_RESULTS)/$(ROUTED_FINAL).odb
 ROUTED_CHECK = NFE_FLOW_DIR=$(CURDIR)/flow NFE_ROUTED_ODB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_init \
 	-threads $(FLOW_CORES) $(CURDIR)/flow/scripts/check_routed.tcl
 
+# Signal nets whose wires do not join all their pins (open_nets.py), and the same check with one
+# cell moved off its wires, whose nets it must name
+OPEN_NETS = NFE_OPEN_ODB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_init -threads 1 -python \
+	$(CURDIR)/flow/scripts/open_nets.py
+
 routed-check:
 	NFE_ROUTED_REPORT=$(FLOW_REPORTS)/6_unrouted.txt $(ROUTED_CHECK)
+	NFE_OPEN_LIST=$(FLOW_REPORTS)/6_open_nets.txt $(OPEN_NETS) > $(FLOW_REPORTS)/6_open_nets.log 2>&1 || true
+	cat $(FLOW_REPORTS)/6_open_nets.log
+	grep -q '^Open nets: 0 of' $(FLOW_REPORTS)/6_open_nets.log
 
 routed-check-case:
 	NFE_ROUTED_CASE=1 NFE_ROUTED_REPORT=$(FLOW_REPORTS)/6_unrouted_case.txt $(ROUTED_CHECK) \
 		> $(FLOW_REPORTS)/6_unrouted_case.log 2>&1 || true
 	cat $(FLOW_REPORTS)/6_unrouted_case.log
 	grep -q '^ROUTED FAIL: 1 signal nets' $(FLOW_REPORTS)/6_unrouted_case.log
+	NFE_OPEN_CASE=1 NFE_OPEN_LIST=$(FLOW_REPORTS)/6_open_nets_case.txt $(OPEN_NETS) \
+		> $(FLOW_REPORTS)/6_open_nets_case.log 2>&1 || true
+	cat $(FLOW_REPORTS)/6_open_nets_case.log
+	grep -q '^CASE .* moved by 20 um' $(FLOW_REPORTS)/6_open_nets_case.log
+	grep -q '^Open nets: [1-9]' $(FLOW_REPORTS)/6_open_nets_case.log

@@ -8,6 +8,61 @@ source $::env(NFE_FLOW_DIR)/scripts/global_route_hooks.tcl
 
 source $::env(NFE_FLOW_DIR)/scripts/routed_nets.tcl
 
+# Wires of the named nets destroyed, so that the route routes them anew
+proc destroy_wires {names} {
+  set destroyed 0
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$::block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "$name, whose wire is to be destroyed, is not in the database"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
+# Open nets in a database file, by open_nets.py in a session of its own
+proc open_nets_in {odb_file} {
+  set list_file [file rootname $odb_file]_open.txt
+  file delete -force $list_file
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  set ::env(NFE_OPEN_ODB) $odb_file
+  set ::env(NFE_OPEN_LIST) $list_file
+  set output [exec $openroad -exit -no_init -threads 1 -python $::env(NFE_FLOW_DIR)/scripts/open_nets.py 2>@1]
+  if {![regexp -line {^Open nets: .*$} $output line] || ![file exists $list_file]} {
+    error "open_nets.py did not finish on $odb_file:\n$output"
+  }
+  puts $line
+  set names {}
+  set channel [open $list_file]
+  foreach entry [split [string trim [read $channel]] \n] {
+    # split, not lindex: the names hold escaped brackets, which lindex would strip
+    if {$entry ne ""} {
+      lappend names [lindex [split $entry " "] 0]
+    }
+  }
+  close $channel
+  return $names
+}
+
+# Open nets after a route: the database is written for open_nets.py, and the nets that it names
+# lose their wires, so that a fresh session routes them again.
+proc open_nets_after_route {} {
+  set check_file $::env(RESULTS_DIR)/[file rootname $::env(NFE_ROUTE_OUTPUT)]_check.odb
+  write_db $check_file
+  set names [open_nets_in $check_file]
+  file delete -force $check_file
+  return $names
+}
+
+
 # The antenna stage starts from a finished round, whose fill cells must go first to leave room
 # for diodes.
 if {[info exists ::env(NFE_ROUTE_REMOVE_FILLERS)] && $::env(NFE_ROUTE_REMOVE_FILLERS)} {
@@ -51,6 +106,10 @@ if {[file exists $::open_nets_file]} {
   }
   puts "Nets left open by earlier attempts: [llength $names], wires of $destroyed destroyed"
 }
+# Nets of the input whose wires do not join all their pins (an earlier route's, see
+# open_nets_after_route) lose their wires, so that this route routes them too.
+set input_open [open_nets_in $::env(RESULTS_DIR)/$::eco_input]
+puts "Open nets in the input: [llength $input_open], wires of [destroy_wires $input_open] destroyed"
 set unrouted [unrouted_signal_nets $::block]
 puts "Nets to route: [llength $unrouted]"
 if {[llength $unrouted] > 0} {
@@ -146,11 +205,13 @@ proc move_cell_one_site {pin_name} {
 # Nets that detailed routing left open
 # In the ninth full pass the second repair round's reroute stopped in its fourth iteration
 # with DRT-0206 (checkConnectivity): 302 nets with pins not visited, 296 of them clock nets.
-# Their wires were whole in the round's input: five of them, compared net by net, had the same
-# wire, guides, pins and cell locations as after the first round. The same reroute with the
-# clock nets' wide rule taken off stopped the same way (300 nets), so the rule is not the cause.
-# The router prints the nets only to the log, one line each, so their names are read from the
-# newest log of this reroute.
+# They were already open in the round's input: the first round's reroute, which ended with 0
+# violations, had written 437 clock nets that no longer joined all their pins (open_nets.py;
+# the first round's input had none). In one of them, read segment by segment, the part of a
+# wide met3 segment that the reroute had kept came back as a single point. The router stopped
+# on such nets only in its fourth iteration, and names them only in its log, one line each, so
+# their names are read from the newest log of this reroute. Since the flow now routes the open
+# nets of its input and of every route again (open_nets_after_route), this stop is a fallback.
 proc open_nets_from_log {} {
   set logs [glob -nocomplain $::env(LOG_DIR)/[file rootname $::env(NFE_ROUTE_OUTPUT)]_route*.log]
   if {[llength $logs] == 0} {
@@ -170,23 +231,6 @@ proc open_nets_from_log {} {
     lappend names $name
   }
   return [lsort -unique $names]
-}
-
-proc destroy_wires {names} {
-  set destroyed 0
-  foreach name $names {
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$::block findNet [string map {\\ ""} $name]]
-    }
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  return $destroyed
 }
 
 proc write_retry {reason} {
@@ -214,7 +258,12 @@ proc route_details {route_args} {
     set failed [catch {detailed_route {*}$route_args} message]
     set text [utl::teeStringEnd]
     if {!$failed} {
-      return
+      set names [open_nets_after_route]
+      if {[llength $names] == 0} {
+        return
+      }
+      puts "Nets left open by the route: [llength $names], wires of [destroy_wires $names] destroyed"
+      write_retry "[llength $names] nets left open by the route"
     }
     if {[string match "*DRT-0352*" $message] || [string match "*guides are congested*" $message]} {
       puts "detailed_route stopped on congested guides; [clear_congested_guides] guides written again unmarked"
