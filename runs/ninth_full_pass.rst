@@ -250,3 +250,67 @@ The preview's antenna stage (three rounds straight after detailed routing,
 at three threads) had left 28 nets over the ratio after its first round,
 and its second round (385 diodes on 76 nets) was routing (3,138
 violations), with no ``GRT-0183``.
+
+The cause: clock nets left open by the first round's reroute
+-------------------------------------------------------------
+
+``flow/scripts/open_nets.py`` (from ``6aeb59b``) decodes every routed signal
+net's wire into rectangles and joins them with the pins' shapes; a net is
+open when its pins do not all end in one group. On the ninth pass's
+databases, at one thread, 42 to 46 seconds each:
+
+.. code-block:: text
+
+   5_4_repair_capture.odb (first round's reroute input)    Open nets: 0 of 135016 routed signal nets
+   5_4_repair.odb (first round's reroute result)           Open nets: 437 of 140156 routed signal nets
+   5_5_repair_capture.odb (second round's reroute input)   Open nets: 437 of 139418 routed signal nets
+   fifth pass's 6_final.odb (signed off, LVS PASS)         Open nets: 0 of 141703 routed signal nets
+
+All 437 are clock nets under the wide rule. The first round's reroute ended
+with 0 violations and no ``DRT-0206``, yet wrote them open; of the 296 nets
+that the second round's reroute named when it stopped, 290 are among them,
+and so are all the nets that the trials above named one or two at a time
+(the trials with the named nets unrouted named only nets of this list). The
+five nets that the earlier comparison found unchanged between the first
+round's result and the second round's input were already open in both. One
+of them, ``_8367__copy4_clock``, read op by op from the wire: before the
+first round's reroute a wide met3 segment ran from x = 1105.38 to
+1121.25 um at y = 1160.42 um to the via down to the clock gate's output;
+after it, the router had rerouted the western part and kept the rest, but
+the kept part was written as a single point at x = 1110.90 um, so the via
+at 1121.25 um and two pins were cut off from the third (``1 pin not
+visited``). The same 437 nets read as connected before that reroute.
+
+The six other nets that the ninth pass named (the "new" ones above) were
+whole in the input: the router itself left them open during the second
+round's reroute, as the rerun below shows. So the detailed router, in an
+incremental route, leaves some clock nets open, reports some of them in a
+later iteration with ``DRT-0206`` and writes others open without a word.
+
+From ``6aeb59b`` the reroute script checks its input and each route that it
+makes with ``open_nets.py``, destroys the wires of the open nets and routes
+them again in a fresh session (``mk/flow.mk``, up to five attempts), and
+``make routed-check`` requires no open net in the final layout;
+``make routed-check-case`` moves one cell by 20 um in memory and requires
+the check to name its nets (on the fifth pass's layout it named the three
+nets of ``_4050_``).
+
+Rerun of the second round's reroute with ``6aeb59b``'s scripts
+--------------------------------------------------------------
+
+In the pass's clone, at twelve threads, with the scripts of ``6aeb59b``
+copied in (not part of the pass):
+
+.. code-block:: text
+
+   Open nets: 437 of 139418 routed signal nets
+   Open nets in the input: 437, wires of 437 destroyed
+   Nets to route: 1720
+   [INFO GRT-0303] Global routing runtime = 00:09:18
+   [INFO DRT-0199]   Number of violations = 15602.   (0th iteration)
+   [INFO DRT-0199]   Number of violations = 3938.
+   [INFO DRT-0199]   Number of violations = 3531.
+   Error: u_nand_bank.u_bank_gate.u_cell_copy17_clock 3 pin not visited #guides = 24
+   ... 6 nets, the same six as in the ninth pass's stop ...
+   [ERROR DRT-0206] checkConnectivity error.
+

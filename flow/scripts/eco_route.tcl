@@ -153,8 +153,8 @@ proc clear_congested_guides {} {
 # pin in the second optimisation iteration, though no diode had come within 15 um of the gate and
 # its clock net had none: the pin is one of the four that pin access finds no point for (its
 # report's stdCellPinNoAp), and the router failed once a worker ripped up the net beside it.
-# Such a cell is moved by one site to where its row has room, which gives its pins other
-# offsets to the tracks, and the wires of its nets are destroyed. A detailed route run again in
+# Such a cell is moved by one site (or the fewest, up to ten) to where its row has room, which
+# gives its pins other offsets to the tracks, and the wires of its nets are destroyed. A detailed route run again in
 # the same session never converged (5,325 violations in the fifth pass, 5,056 after 64
 # iterations in the second round's first attempt), so the database is written for a fresh
 # session instead (see route_details).
@@ -165,30 +165,63 @@ proc move_cell_one_site {pin_name} {
     error "DRT-1231 on $pin_name, whose cell is not in the database"
   }
   set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
   set site [[[lindex [$::block getRows] 0] getSite] getWidth]
-  set left [expr {[$box xMin] - $site}]
-  set right [expr {[$box xMax] + $site}]
-  set left_free 1
-  set right_free 1
+  set reach [expr {60 * $site}]
+  # Rows within three of the cell's, and the cells that stand in them near it
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set rows {}
+  foreach row [$::block getRows] {
+    set row_box [$row getBBox]
+    if {abs([$row_box yMin] - [$box yMin]) > 3 * $height} continue
+    if {[$row_box xMax] < [$box xMin] - $reach || [$row_box xMin] > [$box xMax] + $reach} continue
+    lappend rows $row
+  }
+  set cells {}
   foreach other [$::block getInsts] {
     if {$other eq $inst} continue
     set other_box [$other getBBox]
-    if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
-    if {[$other_box xMax] > $left && [$other_box xMin] < [$box xMin]} {
-      set left_free 0
-    }
-    if {[$other_box xMin] < $right && [$other_box xMax] > [$box xMax]} {
-      set right_free 0
+    if {[$other_box yMax] <= [$box yMin] - 3 * $height || [$other_box yMin] >= [$box yMax] + 3 * $height} continue
+    if {[$other_box xMax] <= [$box xMin] - $reach || [$other_box xMin] >= [$box xMax] + $reach} continue
+    lappend cells [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
+  }
+  # The nearest free place of the cell's width: its own row first, one site to either side
+  # first. In a retry on the ninth pass's data the clock gate _35718__copy13 had no room within
+  # 60 sites in its own row, so the rows above and below are searched too, and the cell takes
+  # the orientation of the row that it lands in.
+  set best {}
+  foreach row $rows {
+    set row_box [$row getBBox]
+    set row_distance [expr {abs([$row_box yMin] - [$box yMin])}]
+    for {set distance 0} {$distance <= 60} {incr distance} {
+      foreach sign {-1 1} {
+        set x [expr {[$box xMin] + $sign * $distance * $site}]
+        if {$row_distance == 0 && $distance == 0} continue
+        if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} continue
+        set y [$row_box yMin]
+        set free 1
+        foreach other $cells {
+          lassign $other x0 y0 x1 y1
+          if {$x1 > $x && $x0 < $x + $width && $y1 > $y && $y0 < $y + $height} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} continue
+        set cost [expr {$distance * $site + $row_distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $x $y [$row getOrient]]
+        }
+        break
+      }
     }
   }
-  lassign [$inst getLocation] x y
-  if {$left_free} {
-    $inst setLocation [expr {$x - $site}] $y
-  } elseif {$right_free} {
-    $inst setLocation [expr {$x + $site}] $y
-  } else {
-    error "DRT-1231 on $pin_name, and its row has no free site beside the cell"
+  if {$best eq ""} {
+    error "DRT-1231 on $pin_name, and no row within three of the cell's has room within 60 sites"
   }
+  lassign $best cost x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
   set destroyed 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -199,7 +232,7 @@ proc move_cell_one_site {pin_name} {
       incr destroyed
     }
   }
-  return "[$inst getName] moved [expr {$left_free ? "left" : "right"}] by one site, $destroyed wires destroyed"
+  return "[$inst getName] moved to ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um, [expr {$cost / 1000.0}] um away, $destroyed wires destroyed"
 }
 
 # Nets that detailed routing left open
@@ -263,6 +296,8 @@ proc route_details {route_args} {
         return
       }
       puts "Nets left open by the route: [llength $names], wires of [destroy_wires $names] destroyed"
+      # The retry starts from this route, in which the nets of earlier DRT-0206 stops are routed.
+      file delete -force $::open_nets_file
       write_retry "[llength $names] nets left open by the route"
     }
     if {[string match "*DRT-0352*" $message] || [string match "*guides are congested*" $message]} {

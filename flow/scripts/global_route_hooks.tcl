@@ -6,45 +6,30 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3-met5 0.10
 source $::env(NFE_FLOW_DIR)/scripts/cell_padding.tcl
 
-# Clock nets on met3 to met5 under a wide rule
-# Every net of the trees is marked a clock net and gets twice the width and spacing on met3
-# and met4. On met5, whose tracks the grid already thins, the wide rule drove the clock nets'
-# long horizontal runs down to met3 in a trial and left no room for the jumpers that antenna
-# repair puts there, which took the diodes on clock nets from 439 to 752. The nets from the
-# clock ports and into the SRAM clock pins keep the default rule, because the wide wire does
-# not fit the gcells at the die edge and beside the macro (a demand of 200 on no capacity in
-# that trial). With such overflow the router takes the rule off one net a round and repeats
-# all its iterations each time.
+# Clock nets on met3 to met5, under the default rule
+# Every net of the trees is marked a clock net. From the eighth to the ninth pass they also
+# had a wide rule (twice the width and spacing on met3 and met4), which the incremental routes
+# of the repair, antenna and trim stages could not carry: on the ninth pass the first repair
+# round's reroute wrote 437 of those nets open without a word, the second round's reroute
+# started from about 3,500 met3 spacing violations that its first three iterations left as
+# they were, ripped clock nets up in its fourth, left six more open and stopped with DRT-0206;
+# a retry that rerouted the open nets stopped with DRT-1231 on a clock gate's clock pin; the
+# global router took the rule off one rerouted clock net per 30 extra iterations (9 minutes a
+# session); and on the sixth pass the antenna repair's reroutes stopped with GRT-0183 on a
+# clock net under it (runs/ninth_full_pass.rst). The fifth pass, without the rule, went through
+# the same stages with no open net. So the rule is gone, and the trees keep their layers only.
 # The router keeps the clock layers only for clock nets that reach no register or clock-gate
 # clock pin in the timing graph, so the nets into flops and gates (4,762 of 6,106 on the fifth
 # pass) route on met1 to met5 like signals. Their pins below met3 are reached by via stacks in
 # the pin's own gcell.
 source $::env(NFE_FLOW_DIR)/scripts/clock_nets.tcl
 set block [ord::get_db_block]
-if {[$block findNonDefaultRule nfe_clock] eq "NULL"} {
-  create_ndr -name nfe_clock -width {li1:met2 *1 met3:met4 *2 met5 *1} -spacing {li1:met2 *1 met3:met4 *2 met5 *1}
-}
-set clock_rule [$block findNonDefaultRule nfe_clock]
 set clock_nets [clock_tree_nets]
-set wide_nets 0
 foreach net $clock_nets {
   $net setSigType CLOCK
-  set rule $clock_rule
-  if {[llength [$net getBTerms]] > 0} {
-    set rule NULL
-  }
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set rule NULL
-    }
-  }
-  $net setNonDefaultRule $rule
-  if {$rule ne "NULL"} {
-    incr wide_nets
-  }
 }
 set_routing_layers -clock met3-met5
-puts "Clock nets: [llength $clock_nets], $wide_nets of them under nfe_clock"
+puts "Clock nets: [llength $clock_nets]"
 
 # Overflow allowed in every call
 # The stage's own incremental reroutes call global_route without -allow_congestion and would
@@ -71,22 +56,8 @@ if {[info commands stock_repair_antennas] eq ""} {
       lappend args -ratio_margin 30
     }
     release_clock_trees
-    # The repair's incremental reroutes took the wide rule off one clock net a round and then
-    # stopped with GRT-0183 (heap underflow in maze routing) on a clock net on the sixth pass,
-    # so the rule is off while it runs and back on for detailed routing.
-    set wide_rules [dict create]
-    foreach net [clock_tree_nets] {
-      if {[$net getNonDefaultRule] ne "NULL"} {
-        dict set wide_rules [$net getName] [list $net [$net getNonDefaultRule]]
-        $net setNonDefaultRule NULL
-      }
-    }
     lassign [clock_net_diodes [clock_tree_nets]] before
     set result [stock_repair_antennas {*}$args]
-    dict for {name entry} $wide_rules {
-      lassign $entry net rule
-      $net setNonDefaultRule $rule
-    }
     lassign [clock_net_diodes [clock_tree_nets]] after diode_nets
     puts "Antenna diodes on clock nets: $after on $diode_nets nets, [expr {$after - $before}] added by this repair"
     return $result
