@@ -314,3 +314,53 @@ copied in (not part of the pass):
    ... 6 nets, the same six as in the ninth pass's stop ...
    [ERROR DRT-0206] checkConnectivity error.
 
+The script then started again from the input with those six nets unrouted
+as well (``5_5_repair_route_retry1``):
+
+.. code-block:: text
+
+   Nets left open by earlier attempts: 6, wires of 6 destroyed
+   Open nets in the input: 437, wires of 437 destroyed
+   Nets to route: 1726
+   [INFO GRT-0303] Global routing runtime = 00:09:43
+   [INFO DRT-0199]   Number of violations = 16006.   (0th iteration)
+   ... 228, 33, 6, 4, 4 ...
+   [INFO DRT-0199]   Number of violations = 0.
+   Open nets: 65 of 140701 routed signal nets
+   Nets left open by the route: 65, wires of 65 destroyed
+
+So the route reached 0 violations with no ``DRT-0206`` and still wrote 65
+clock nets open (63 of them named after a clock, all under the wide rule),
+as the first round's reroute had written 437. The next attempt routed those
+65 (and the six again, which ``45324e1`` no longer does) from that route's
+result:
+
+.. code-block:: text
+
+   Open nets in the input: 0, wires of 0 destroyed
+   Nets to route: 71
+   [INFO GRT-0303] Global routing runtime = 00:00:33
+   [INFO DRT-0199]   Number of violations = 4067.   (0th iteration)
+   [INFO DRT-0199]   Number of violations = 3096.
+   detailed_route stopped with DRT-1231 on u_core.u_host_engine/_35718__copy13/CLK
+   Error: ... and its row has no free site beside the cell
+
+Seventy-one nets to route began from 4,067 violations, most of them on
+met3, which is what a fresh session of the router reads in a database that
+its last session wrote with 0. The fifth pass, whose clock nets had no wide
+rule, began its reroutes from a few hundred (its second round: 765 nets to
+route, 5,280 violations after the 0th iteration and 1,214 after the first,
+99 of them met3 spacing), and its final layout has no open net. The clock
+gate's clock pin is one of the four that pin access finds no point for; its
+net had to be routed anew because it was one of the open ones, and the row
+held no free site within 60 sites of the gate.
+
+Decision: the wide rule is taken out of the flow from ``45324e1``
+(``global_route_hooks.tcl``): the clock nets are still marked clock nets,
+and those that reach no register or gate pin keep met3 to met5. The open-net
+check and its retry stay. A cell on ``DRT-1231`` now moves to the nearest
+free place of its width within 60 sites and three rows; on this database
+``_35718__copy13`` moved 8.16 um, three rows up, and ``check_placement``
+found nothing. The tenth pass (``runs/tenth_full_pass.rst``) is the first
+without the rule; what the rule's removal costs the clock trees is read
+there.
