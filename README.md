@@ -20,10 +20,11 @@ that the sign-off command passed is the fifth full pass of RTL `db074a7`
 (second trim round, `runs/trim_round.rst`, judged by `make signoff` at
 `808f3d4`). Since then the command decoder has a clock gate of its own
 (`fc317f3`, for the failing idle-power target), and the flow builds a
-grid tree balanced by its geometry, gives the clock nets met3 to met5 and
-a wide rule, leaves them alone in every repair, renames nets before every
+grid tree balanced by its geometry, gives the clock nets met3 to met5 (a
+wide rule on them was tried on the eighth and ninth passes and removed),
+leaves them alone in every repair, renames nets before every
 extraction and runs two repair rounds and one trim round by default.
-`make signoff` of main's RTL and flow has been started four times in fresh
+`make signoff` of main's RTL and flow has been started five times in fresh
 clones, and each stop was met in the flow before the next:
 
 * sixth pass (a trial, brought forward between stages): stopped in the
@@ -37,13 +38,15 @@ clones, and each stop was met in the flow before the next:
   skipped from `eb0deba`, and antennas go to the antenna stage);
 * ninth pass, `eb0deba`: through detailed routing and the first repair
   round, then stopped in the second round's reroute with `DRT-0206`
-  (nets left open by the router: 302, 296 of them clock nets whose wires
-  the round had not touched) (`runs/ninth_full_pass.rst`). From `0bb9e51`
-  the reroute starts again from its input in a fresh session with the
-  open nets unrouted; on that pass's data the open nets fell to one, and
-  then one other, in the trials recorded there, so that fix is not shown
-  to converge. A preview of the later stages ran on the eighth pass's global
-  route.
+  (`runs/ninth_full_pass.rst`). The cause, found with a geometric check of
+  every routed net (`open_nets.py`, from `6aeb59b`): the first round's
+  reroute had written 437 clock nets under the wide rule open without a
+  word, and reroutes on that data left more open and stopped on a clock
+  gate's pin (`DRT-1231`). From `45324e1` the clock nets have no wide rule,
+  every reroute checks its input and its route for open nets and routes
+  them again, and `make routed-check` fails on any open net;
+* tenth pass, `45324e1`: started at 19:16 UTC on 2026-12-28
+  (`runs/tenth_full_pass.rst`).
 
 So main's layout is not signed off. The first routed figures of the grid
 tree come from that preview, after detailed routing: core_clk 3.858 /
@@ -137,7 +140,7 @@ a colon (our own scripts; the sign-off command had no open item on the
 fifth pass):
 
 * **Release 1.1**: one `make signoff` of one commit from a clean clone,
-  on main's RTL and flow, has not reached its end (four starts, above).
+  on main's RTL and flow, has not reached its end (five starts, above).
   Main's layout is therefore not signed off, and the figures of the fifth
   pass are those of RTL `db074a7`.
 * **Clock trees**: on the fifth pass's final layout 4.94 / 1.86 ns
@@ -178,16 +181,15 @@ fifth pass):
   stage's antenna repair is met by an incremental global route; its cause
   is read as the repair's last diodes with no route after them, which was
   not checked in the tool's source.
-* **Open nets in a repair reroute**: the ninth pass's second reroute
-  stopped with `DRT-0206` on 302 nets, mostly clock nets whose wires the
-  round had not touched; with the clock nets' wide rule off it stopped
-  the same way. Routing the named nets anew left one open net, and the
-  next retry one other, each in the fourth or fifth iteration, so the
-  retry (from `0bb9e51`: the session's input again, with every net left
-  open so far unrouted) may not converge in its three attempts. Each
-  retry also spends about 8 minutes in global routing, which takes the
-  wide rule off the rerouted clock nets one net a round. The cause inside
-  the router is not found.
+* **Open nets in a repair reroute**: the detailed router, routing
+  incrementally, wrote clock nets under the wide rule open with 0
+  violations reported (437 after the ninth pass's first repair round, 65
+  after a rerun of its second) and stopped on others with `DRT-0206`. The
+  rule is removed from `45324e1`, which the fifth pass's evidence supports
+  (no rule, no open net after the same stages), and every reroute checks
+  its input and result (`open_nets.py`) and routes open nets again, up to
+  five attempts. Whether the router leaves nets open without the rule is
+  read on the tenth pass. The cause inside the router is not found.
 * **Port registers**: the repair stage no longer delays early port
   registers, and the grid tree has no port-register step. In the skew
   trial on the sixth pass's placement every port register lay within 0.25
