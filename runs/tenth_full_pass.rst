@@ -20,3 +20,26 @@ An earlier start of the same pass at ``6aeb59b`` (with the wide rule),
 begun at 18:10, was stopped at its global route when the second round's
 rerun on the ninth pass's data showed the rule's cost; nothing of it is
 used here.
+
+To detailed routing
+-------------------
+
+The pass repeated the eighth and ninth passes up to the tree stage (7.6
+minutes, ``worst slack max 0.222``, ``worst slack min 0.150``, the same
+figures). Global routing, now with no wide rule, took 9.8 minutes against
+33.8 on the ninth pass, which spent most of its time taking the rule off
+one clock net per 30 extra iterations:
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   Total          2707775        973680           35.96%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 00:01:28
+   repair_timing: WNS -0.573 -> +0.006 ns (global-route parasitics), 70 hold endpoints repaired
+   Antenna diodes on clock nets: 36 on 32 nets, 36 added by this repair
+   [INFO ANT-0002] Found 5 net violations.
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+   Routes kept after the incremental global route: 1
+
+The ``EST-0005`` after the stage's antenna repair was met, as on the
+eighth and ninth passes, by the incremental global route.
