@@ -43,3 +43,54 @@ one clock net per 30 extra iterations:
 
 The ``EST-0005`` after the stage's antenna repair was met, as on the
 eighth and ninth passes, by the incremental global route.
+
+Detailed routing
+----------------
+
+Detailed routing took 31.6 minutes (64.2 to 66.7 on the eighth and ninth
+passes with the wide rule) and ended with 0 violations in 13 iterations;
+``5_route.odb`` was written at 20:23, 1 hour 7 minutes after the start.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 292 net violations.
+   Elapsed time: 31:35.94[h:]min:sec. CPU time: user 19588.68 sys 58.66 (1036%).
+
+First repair round
+------------------
+
+.. code-block:: text
+
+   Before repair in func
+   mode     corner  setup_ns   hold_ns setup_ep    slew     cap  fanout
+   func     slow     -0.679     0.398       55    3468       7       0
+   func     fast      4.385     0.086        0      66       0       0
+   After repair in func, before the reroute
+   func     slow      0.366     0.398        0      39       0       0
+   func     fast      4.353     0.086        0       9       0       0
+   Repair in func: 1954 new or resized cells, 5081 nets to reroute
+   Repair in shift: 34 new or resized cells, 78 nets to reroute
+   Repair in capture: 2 new or resized cells, 8 nets to reroute
+
+The reroute took 17.8 minutes (28.8 on the ninth pass) and left no open
+net, where the ninth pass's first round had written 437:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Open nets: 0 of 140077 routed signal nets
+   [INFO ANT-0002] Found 383 net violations.
+   Repair routing took 17.8 minutes
+
+   Figures of 5_4_repair (own extraction)
+   mode     corner  setup_ns   hold_ns setup_ep    slew     cap  fanout
+   func     slow     -0.122     0.415        3     356       2       0
+   func     fast      4.380     0.094        0       0       0       0
+   shift    slow      4.931     0.461        0     356       2       0
+   shift    fast      9.307     0.106        0       0       0       0
+   capture  slow     -0.122     0.259        3     356       2       0
+   capture  fast      4.380     0.072        0       0       0       0
+
+The reroute took 0.49 ns from the session's setup figure (0.95 ns on the
+ninth pass).
