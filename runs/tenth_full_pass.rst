@@ -94,3 +94,27 @@ net, where the ninth pass's first round had written 437:
 
 The reroute took 0.49 ns from the session's setup figure (0.95 ns on the
 ninth pass).
+
+Clock trees after detailed routing, without the wide rule
+---------------------------------------------------------
+
+``scripts/clock_figures.sh`` on the pass's ``5_route.odb`` with the flow's
+own extraction of it (``5_route_slow.spef`` and ``5_route_fast.spef``), run
+from a scratch clone beside the pass at three sessions of one thread:
+
+.. code-block:: text
+
+   corner mode     clock     sinks insertion   skew   slew  result
+   slow  func     core_clk  13784     4.145  0.800  0.560  FAIL
+   slow  func     nand_clk   5133     3.620  0.693  0.443  FAIL
+   fast  func     core_clk  13784     1.403  0.244  0.256  PASS
+   fast  func     nand_clk   5133     1.246  0.217  0.216  PASS
+
+With the wide rule the ninth pass's preview had read 3.858 / 0.577 and
+3.495 / 0.603 ns at ss at the same point, and the tree stage builds
+3.463 / 0.509 and 3.256 / 0.537 ns with placement parasitics. So the rule
+was worth 0.29 ns of insertion and 0.22 ns of skew on core_clk and 0.13 /
+0.09 ns on nand_clk, and detailed routing now adds 0.68 ns of insertion to
+core_clk. The flow cannot carry the rule through its incremental routes
+(``runs/ninth_full_pass.rst``), so the clock-tree targets stay open; the
+figures after the last stage are read from the final layout.
