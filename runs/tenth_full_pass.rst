@@ -118,3 +118,38 @@ was worth 0.29 ns of insertion and 0.22 ns of skew on core_clk and 0.13 /
 core_clk. The flow cannot carry the rule through its incremental routes
 (``runs/ninth_full_pass.rst``), so the clock-tree targets stay open; the
 figures after the last stage are read from the final layout.
+
+Second repair round
+-------------------
+
+.. code-block:: text
+
+   Clock pins over 0.210 ns at the slow corner: 388 on 42 leaf nets, worst 0.250 ns at u_core.u_page_cache/g_window[3].u_window/free_position[7]$_DFFE_PP_/CLK
+   Diodes removed far from the pins they no longer serve: 98
+   After repair in func, before the reroute
+   func     slow      0.186     0.415        0      15       0       0
+   func     fast      4.380     0.094        0       0       0       0
+   Repair in func: 667 new or resized cells, 1237 nets to reroute
+   Repair in shift: 5 new or resized cells, 14 nets to reroute
+   Repair in capture: 1 new or resized cells, 2 nets to reroute
+
+   Open nets in the input: 0, wires of 0 destroyed
+   Nets to route: 1244
+   [INFO DRT-0199]   Number of violations = 0.
+   Open nets: 0 of 140590 routed signal nets
+   [INFO ANT-0002] Found 346 net violations.
+   Repair routing took 11.7 minutes
+
+   Figures of 5_5_repair (own extraction)
+   mode     corner  setup_ns   hold_ns setup_ep    slew     cap  fanout
+   func     slow      0.001     0.413        0      29       0       0
+   func     fast      4.376     0.092        0       0       0       0
+   shift    slow      4.398     0.458        0      29       0       0
+   shift    fast      9.125     0.104        0       0       0       0
+   capture  slow      0.001     0.257        0      29       0       0
+   capture  fast      4.376     0.071        0       0       0       0
+
+The round repaired setup to 0.186 ns before its reroute and the reroute
+took 0.185 ns of it, so the round ends 1 ps over the limit at ss by the
+flow's own extraction, with 29 slew misses left at ss. The antenna stage
+started at 21:25, 4 hours 9 minutes after the pass began.
