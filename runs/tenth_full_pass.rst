@@ -152,4 +152,4 @@ Second repair round
 The round repaired setup to 0.186 ns before its reroute and the reroute
 took 0.185 ns of it, so the round ends 1 ps over the limit at ss by the
 flow's own extraction, with 29 slew misses left at ss. The antenna stage
-started at 21:25, 4 hours 9 minutes after the pass began.
+started at 21:25, 2 hours 9 minutes after the pass began.
