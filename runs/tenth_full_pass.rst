@@ -153,3 +153,25 @@ The round repaired setup to 0.186 ns before its reroute and the reroute
 took 0.185 ns of it, so the round ends 1 ps over the limit at ss by the
 flow's own extraction, with 29 slew misses left at ss. The antenna stage
 started at 21:25, 2 hours 9 minutes after the pass began.
+
+Antenna stage
+-------------
+
+Three rounds, each a diode repair at the stage's ratio margin (30%) and a
+detailed route in the same session, 25.8 minutes in all:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 346 net violations.
+   Antenna round 1: 1297 diodes on 631 nets
+   [INFO ANT-0002] Found 20 net violations.
+   Antenna round 2: 223 diodes on 55 nets
+   [INFO ANT-0002] Found 3 net violations.
+   Antenna round 3: 72 diodes on 9 nets
+   Open nets: 0 of 140590 routed signal nets
+   [INFO ANT-0002] Found 2 net violations.
+   Antenna diodes on clock nets after the reroute: 55 on 41 nets
+
+The two nets left over the ratio are SRAM nets of windows 7 and 3
+(``u_sram/net63873``, ``u_sram/net75382``); the trim round's antenna stage
+repairs again.
