@@ -182,7 +182,11 @@ repair: route $(patsubst %,$(FLOW_REPORTS)/%_repair_figures.txt,$(REPAIR_STEMS))
 # The last round's antenna rounds left nets over the ratio on the second round of the fifth pass
 # (154, then 52 before its second round). More rounds run here on the repaired database, each a
 # diode repair and a detailed route, until the check is clean or ANTENNA_STAGE_ROUNDS are made.
-ANTENNA_STAGE_ROUNDS ?= 3
+# On the tenth pass three rounds left 2 nets over the ratio in the antenna stage (346, 20, 3,
+# then 2) and 1 in the trim round's (2, 3, then 1: a buffer's input before an SRAM address pin,
+# 1214.56 against 400 on met2), still falling, so up to six are made; a clean check ends them
+# earlier (runs/tenth_full_pass.rst).
+ANTENNA_STAGE_ROUNDS ?= 6
 
 $(FLOW_RESULTS)/5_7_antenna.odb: $(FLOW_RESULTS)/$(REPAIR_LAST)_repair.odb
 	$(call reroute,$(REPAIR_LAST)_repair.odb,5_7_antenna,$(ANTENNA_STAGE_ROUNDS),1)

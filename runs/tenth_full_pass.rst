@@ -175,3 +175,37 @@ detailed route in the same session, 25.8 minutes in all:
 The two nets left over the ratio are SRAM nets of windows 7 and 3
 (``u_sram/net63873``, ``u_sram/net75382``); the trim round's antenna stage
 repairs again.
+
+Trim round and its antenna stage
+--------------------------------
+
+.. code-block:: text
+
+   Before repair in func
+   func     slow      0.001     0.414        0     111       0       0
+   func     fast      4.312     0.097        0       0       0       0
+   After repair in func, before the reroute
+   func     slow      0.234     0.414        0      18       0       0
+   func     fast      4.267     0.097        0       0       0       0
+   Clock pins over 0.210 ns at the slow corner: 394 on 43 leaf nets, worst 0.250 ns
+   Diodes removed far from the pins they no longer serve: 71
+   Repair in func: 97 new or resized cells, 208 nets to reroute
+
+   Antenna round 1: 45 diodes on 16 nets
+   [INFO ANT-0002] Found 2 net violations.
+   Antenna round 2: 31 diodes on 3 nets
+   [INFO ANT-0002] Found 3 net violations.
+   Antenna round 3: 31 diodes on 5 nets
+   Open nets: 0 of 140638 routed signal nets
+   [INFO ANT-0002] Found 1 net violations.
+   Repair routing took 20.3 minutes
+
+The net left over the ratio is the input of a buffer that an earlier round
+put before window 3's SRAM ``addr1[8]``
+(``..._u_macro_addr1_8_buffer74769/A``): partial side-area ratio 1214.56
+on met2 against 400. The antenna stages stopped after their three rounds with the count still
+falling, so ``mk/flow.mk`` raises ``ANTENNA_STAGE_ROUNDS`` to six after
+this pass (a clean check still ends them earlier); this pass ran with
+three. The final stage started at 22:29, 3 hours 13 minutes after the
+pass began, so the layout of one ``make signoff`` now takes about 3 hours
+30 minutes at twelve threads.
