@@ -395,3 +395,15 @@ without the SRAMs (2,276,308 um2 for eight).
      - 0 after the first round's reroute, 495 antenna nets
      - n/a
      - ``ninth_full_pass.rst``
+   * - pass-10
+     - ``fc317f3`` (``make signoff`` of ``45324e1``)
+     - final layout (3 hours 21 minutes); record run cut by the session's
+       end, antenna check FAIL on one net
+     - +0.001 after the second round (own extraction), +0.234 after the
+       trim round's func session
+     - n/a
+     - +0.071 (fast, routed, capture)
+     - 0 at global routing
+     - 0, 1 antenna net
+     - n/a
+     - ``tenth_full_pass.rst``

@@ -209,3 +209,38 @@ this pass (a clean check still ends them earlier); this pass ran with
 three. The final stage started at 22:29, 3 hours 13 minutes after the
 pass began, so the layout of one ``make signoff`` now takes about 3 hours
 30 minutes at twelve threads.
+
+Sign-off
+--------
+
+The final stage wrote the layout at about 22:37, and ``make signoff`` went
+on to the record run and our own scripts. The session ended at about 23:05
+while the record run was still in its timing and layout groups, and the
+machine's cache was replaced before the next session, so the logs below
+are the last ones read and no verdict exists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result seen
+   * - design, size, structure, equivalence, crossings, placement
+     - PASS
+   * - bench (18 of 18), coverage (98.6% of lines, 97.9% of branches)
+     - PASS
+   * - LVS (10 of 10)
+     - PASS
+   * - antenna
+     - FAIL, one net (the ``addr1[8]`` buffer input above)
+   * - routed nets, with its failing case
+     - PASS, 0 open nets
+   * - scan shift, clock controller netlist, floorplan
+     - PASS
+   * - clock figures (own)
+     - FAIL, as the extraction above shows
+   * - slack, DRC, electrical, power, idle power, hand-off, release bars
+     - not read: the session ended first
+
+So the tenth pass is the first ``make signoff`` of main's flow to reach its
+end of layout, and its one failure read by the record run is the antenna
+net that the raised round count addresses.
