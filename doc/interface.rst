@@ -202,6 +202,13 @@ inputs for cycle n, and the block samples them at edge n+1.
 a write cycle too. A cycle is addressed to the chip enable that is low,
 and a cycle with no chip enable low is ignored.
 
+A command sequence may be broken only by reads and ``70h`` polls of
+another chip enable. Note that a read of another chip enable in the first
+bus cycle after ``00h`` is taken as the return to DATA of ``00h`` alone, so
+it sets its own chip enable to DATA mode and gets a stream word. Between
+the data-in words of a program, reads, status polls and column changes of
+other dies may come.
+
 For a read in cycle r, ``phy_dq_out_valid`` is 1 and the answer is on
 ``phy_dq_out`` in cycle r+3, for one cycle. The PHY may read in every cycle.
 
@@ -233,9 +240,10 @@ Each chip enable has an output mode that decides what a read returns.
 
 ``00h`` with no address, followed in the next cycle by a read or a command,
 returns to DATA mode without moving the stream. In STATUS mode
-``phy_dq_out[7:0]`` shows the live status byte in each cycle, and
-``phy_dq_out_valid`` marks the answers to reads. Status and ID reads never
-consume stream words.
+``phy_dq_out[7:0]`` shows the live status byte in each cycle whose chip
+enable is low (from three cycles later), and ``phy_dq_out_valid`` marks the
+answers to reads. With no chip enable low, ``phy_dq_out`` is free. Status
+and ID reads never consume stream words.
 
 The status byte for a last command or address cycle in cycle c is on
 ``phy_dq_out[7:0]`` from cycle c+3. The first read answer with it, for a
@@ -271,15 +279,17 @@ R2 = row[15:8], R3 = row[23:16]).
 ``page_row`` is row[19:0] (block and page). Die ``d`` answers on chip
 enable ``d mod 4`` as LUN ``d div 4``, there are ``NUM_PLANES / 2`` dies,
 and the plane index is ``p = 2 * d + row[7]``. A LUN that has no die (LUN 1
-with 8 planes) ignores the command. Each chip enable has a selected LUN,
-which is set by each command with a row address and by ``78h``, and is
-used by ``70h``, ``31h``, ``3Fh``, ``05h``, ``EFh`` and ``EEh``.
+with 8 planes) ignores the command, and the command changes neither the
+chip enable's selected LUN nor its output mode. Each chip enable has a
+selected LUN, which is set by each command with a row address and by
+``78h``, and is used by ``70h``, ``31h``, ``3Fh``, ``05h``, ``EFh`` and ``EEh``.
 
 Commands
 --------
 
 A command that arrives while its die is busy (RDY = 0) is ignored, except
-``70h``, ``78h``, ``FFh`` and ``00h`` back to DATA. ``31h``, ``3Fh`` and
+``70h``, ``78h``, ``90h``, ``FFh`` and ``00h`` back to DATA. Read ID and the
+ONFI signature are answered while the die stays busy. ``31h``, ``3Fh`` and
 ``15h`` need RDY = 1 and are accepted while ARDY = 0. A die is busy from
 the cycle after the command that makes it busy, in its status byte and on
 R/B# alike. For example, a second ``31h`` or ``3Fh`` on the same die one to
@@ -351,7 +361,8 @@ The times in the table are the NAND bank registers of the same names.
    * - ``EFh FA P1 P2 P3 P4``
      - Set features, parameters as data-in cycles in bits 7 to 0. For
        FA = 89h the die's read-retry offset becomes P1[2:0], and other
-       addresses are accepted and ignored.
+       addresses are accepted and ignored. The die is busy from the cycle
+       after P4, and ``T_FEAT`` counts from there.
      - ``T_FEAT``
    * - ``EEh FA``
      - Get features. After the busy time the reads return P1 to P4 (offset,
@@ -375,6 +386,8 @@ Each plane keeps a data register page, a cache register page, an array
 state and its own RDY, ARDY, FAIL and FAILC. A die's RDY is the AND of its
 planes' RDY, its ARDY the AND of their ARDY, FAIL the OR of their last
 operations' FAIL and FAILC the OR of their previous operations' FAIL.
+Only programs and erases set FAIL and FAILC. Page reads, cache moves and
+features leave them as they are.
 ``phy_rb_n[c]`` is low while any die on chip enable c has RDY = 0.
 
 .. list-table::
@@ -392,7 +405,8 @@ operations' FAIL and FAILC the OR of their previous operations' FAIL.
      - The die takes commands
    * - 5
      - ARDY
-     - The die's arrays are idle
+     - The die's arrays are idle. ARDY is also 0 during ``T_RCBSY``,
+       ``T_CBSY``, ``T_DBSY``, ``T_FEAT`` and ``T_RST``.
    * - 1
      - FAILC
      - The previous operation failed
@@ -407,8 +421,10 @@ Page reads and cache reads
 
 After ``30h`` the array reads page N for ``T_R``. RDY and ARDY return to 1
 when ``T_R`` has elapsed and the window holds the lesser of 2,048 bytes and
-the rest of the page from column C. The data and cache registers then hold
-N, and the output page is N.
+the rest of the page from the 8-byte beat that holds column C. The data and
+cache registers then hold N, and the output page is N. After ``32h`` and the
+final ``30h``, the die returns to RDY once every plane of the read group
+meets this condition.
 
 ``31h`` waits for the array to be idle, copies the data register (N) to the
 cache register and starts the array on N+1 (``page_row + 1``), with ARDY at 0
@@ -477,7 +493,10 @@ the first data-in cycle. Data-in must stay within the page.
 
 A program whose ``80h`` comes while the previous program's requests are
 still waiting for the request FIFO is failed at once. Nothing of it is
-written to DRAM, and it completes with FAIL. An ``85h`` that comes while
+written to DRAM, and it completes with FAIL. This can happen after a
+program has failed at a third segment during a ``WREADY`` hold, until the
+hold has ended and that program's words have drained, although every die
+already shows RDY = 1. An ``85h`` that comes while
 the request of the segment before it still waits fails the program in the
 same way. The host therefore leaves at least 24 cycles between the last
 address cycle of an ``80h`` or ``85h`` and a following ``85h`` when no
@@ -492,7 +511,9 @@ these ``2 * NUM_PLANES`` pages after the image (16 pages of
 A program takes the page that the plane's last confirmed program did not
 take, so a program cut before its confirm leaves its page to the next
 one, and consecutive confirmed programs of a plane alternate between the
-two pages. A program that failed at once counts as neither.
+two pages. A program that failed at once counts as neither. An ``FFh`` on
+the program's chip enable in the cycle right after its confirm cuts the
+program before it counts as confirmed.
 
 .. list-table::
    :header-rows: 1
@@ -555,7 +576,9 @@ Erase
 ``D0h`` writes one ``ERASE`` log entry for each plane it erases. The plane
 stays busy until ``T_BERS`` has elapsed and software has written 1 to bit p
 of ``ERASE_ACK``. Software acknowledges after it has cleared the block in
-the DRAM image, so a later read or program finds the erased image.
+the DRAM image, so a later read or program finds the erased image. With
+WP_n = 0 an erase writes its ``ERASE`` entry with Fail = 1, needs no
+``ERASE_ACK`` and completes with FAIL after ``T_BERS``.
 
 ``FFh`` cuts an erase that has not completed. The plane drops the erase and
 any acknowledgement already written for it, and writes a second ``ERASE``
@@ -571,8 +594,10 @@ every 64-bit read beat from DRAM:
 
 * ``beat`` is the byte column of the beat's first byte divided by 8 (13
   bits), ``die`` is 4 bits, ``page_row`` 20 bits, ``offset`` the die's
-  read-retry offset when the read command arrived, and ``type`` is
-  ``page_row[1:0]``.
+  read-retry offset at the command that sent the page to the window
+  (``30h``, ``32h``, ``31h`` or ``3Fh``, or ``05h`` or ``06h`` when the
+  window holds no read, as after a program or ``FFh`` of the plane), and
+  ``type`` is ``page_row[1:0]``.
 * ``key = {27'd0, die, page_row, beat}``.
 * For lane i = 0 to 3, ``v = INJ_SEED ^ key ^ INJ_LANE[i]``, then for round
   r = 0 to 3, ``v = (v + rotl64(v, INJ_ROTATE[r])) ^ INJ_ROUND_KEY[r]``,
@@ -639,6 +664,10 @@ Reads
 * ``RRESP`` other than OKAY sets ``CORE_FLAGS[0]`` and makes the fill
   report an error, which the NAND side logs as ``READ_ERROR``. The beat data
   is still written.
+* An error response on a beat that a restart has made stale sets
+  ``CORE_FLAGS[0]`` and writes no ``READ_ERROR`` entry. An error response
+  on a copy read sets ``CORE_FLAGS[0]`` and fails the program being copied,
+  whose row may then hold wrong or partly written data.
 
 Writes
 ------
@@ -914,7 +943,8 @@ entries are dropped and ``LOG_STATUS.overflow`` is set. Software reads
    * - [55:52]
      - Plane
    * - [51]
-     - Fail
+     - Fail. It is 1 in ``READ_ERROR`` entries and 0 in ``UNDERRUN`` and
+       ``RESET`` entries.
    * - [50:48]
      - 0
    * - [47:24]
@@ -941,9 +971,10 @@ entries are dropped and ``LOG_STATUS.overflow`` is set. Software reads
      - The plane's row, column 0
    * - ``UNDERRUN``
      - At the first underrun after a stream restart
-     - The stream page and the column of the first missing word. After a
-       move the stream page is the page that the move put in the cache
-       register.
+     - Row bits [23:20] are those of the last ``30h`` or ``06h`` that moved
+       the stream, and bits [19:0] the stream page. After a move the stream
+       page is the page that the move put in the cache register. The column
+       is that of the first missing word.
    * - ``RESET``
      - At ``FFh``, once for every die on the chip enable (plane field 2d)
      - Row 0, column 0
@@ -1003,8 +1034,10 @@ The first cycle after each reset behaves as follows.
   normally, never in part. One confirmed later is served normally.
 * After ``apb_rst_n``, an access whose setup phase is in the first
   ``apb_clk`` cycle is held with ``apb_pready`` low until the slave has left
-  reset, and then completes normally. An access to a bank within 4
-  ``apb_clk`` cycles of that bank's reset ending may still give PSLVERR.
+  reset. An APB-local register then completes normally, and a bank access
+  whose setup phase is within 4 ``apb_clk`` cycles of the release may give
+  PSLVERR. So may an access to a bank within 4 ``apb_clk`` cycles of the end
+  of that bank's own reset (``core_rst_n`` or ``nand_rst_n``).
 
 Where requests meet
 ===================
@@ -1027,8 +1060,9 @@ Where requests meet
        responses are in.
    * - AXI reads and writes of different planes
      - The order between the read and write channels is free. They never
-       touch the same DRAM page at once, because each page belongs to one
-       plane.
+       touch the same DRAM page at once, except that a fill's prefetch past
+       the last page of a block or of a die reads a row of another plane or
+       a staging page, whose words it never serves.
    * - Data-in and drain on one window
      - Data-in writes through port 0 and the drain reads through port 1
        only words already written. DRAM gets the words in column order. A
