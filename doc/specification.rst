@@ -1313,9 +1313,12 @@ the two domains' raw resets. It is asserted and released synchronously to
 the local clock. Were it asserted asynchronously, flops of the other domain
 that are not in reset could sample an empty flag or a request payload
 changing inside their setup window. The write end's chain is longer than
-the read end's, so the read end enters reset first and no
-reader ever sees a pointer move backwards. While one side of a crossing is
-in reset, the other side refuses new work.
+the read end's, so the read end of each FIFO enters reset first and never
+sees a pointer move backwards. The consumed count's writer is cleared by
+the NAND reset itself, so its reader can see the count jump for a core
+cycle or two, and the core crossing reset that follows aborts every window
+and clears the count. While one side of a crossing is in reset, the other
+side refuses new work.
 
 A register handshake is idle when its request and acknowledge toggles are
 equal, and both reset to 0. The bank end enters reset first, but it leaves
