@@ -86,6 +86,7 @@ them.
 | idle standard-cell power against full load | at most 14% | 14.4% (6.958 mW against 48.200 mW, tt, with the SPEF) | 5.7% on the synthesised netlist (ideal clocks); 10.3% on the tree stage's netlist with a placement SPEF | `make idle-power` (FAIL on the fifth pass) |
 | slew and capacitance | Liberty's and the SDC's | no pin over either limit in any mode at ss, tt or ff | not signed off | sign-off electrical (PASS, 28 of 28) |
 | clock controller pulses per capture request, none in shift | exactly 2, 0 | 2 and 0 on the final netlist | 2 and 0 in RTL | `make occ-netlist`, `make occ-sim` (PASS) |
+| static IR drop per rail, each SRAM at 5 mW | at most 3% | 0.31% on each rail (estimate, rests on the SRAM model) | not signed off | sign-off ir (PASS on the fifth pass) |
 | scan shift through eight chains | every chain | SCAN PASS on the final netlist | not run | `make scan-shift` (PASS on the fifth pass) |
 | outline | die at most 6,650,000 um2 | 3153.115 x 2108.85 um, 6,649,447 um2 | the same outline | `make floorplan-check` (PASS) |
 | cells | ceiling 279,000 (1.5 times the locked 186,000), buffers and ties aside | 105,610 in synthesis | 105,563 in synthesis | sign-off size (PASS on the fifth pass) |
