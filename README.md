@@ -25,7 +25,8 @@ wide rule on them was tried on the eighth and ninth passes and removed),
 leaves them alone in every repair, renames nets before every
 extraction and runs two repair rounds and one trim round by default.
 `make signoff` of main's RTL and flow has been started five times in fresh
-clones, and each stop was met in the flow before the next:
+clones. Each of the first four stopped in the flow, and each stop was met
+in the flow before the next:
 
 * sixth pass (a trial, brought forward between stages): stopped in the
   detailed route's antenna round with the session (`runs/sixth_full_pass.rst`);
@@ -45,7 +46,12 @@ clones, and each stop was met in the flow before the next:
   gate's pin (`DRT-1231`). From `45324e1` the clock nets have no wide rule,
   every reroute checks its input and its route for open nets and routes
   them again, and `make routed-check` fails on any open net;
-* tenth pass, `45324e1`: started at 19:16 UTC on 2026-12-28
+* tenth pass, `45324e1`: through every stage to the final layout in 3
+  hours 21 minutes, with no open net after any reroute; the record run
+  then passed every check that it reached before the session ended except
+  antenna (one net over the ratio, left by the trim round's antenna stage
+  after its three rounds; the stage makes six from `315b408`), and the
+  slack, DRC, electrical, power and release checks were not reached
   (`runs/tenth_full_pass.rst`).
 
 So main's layout is not signed off. The first routed figures of the grid
@@ -141,7 +147,8 @@ a colon (our own scripts; the sign-off command had no open item on the
 fifth pass):
 
 * **Release 1.1**: one `make signoff` of one commit from a clean clone,
-  on main's RTL and flow, has not reached its end (five starts, above).
+  on main's RTL and flow, has not reached its end (five starts, above;
+  the tenth pass reached its final layout and part of its record run).
   Main's layout is therefore not signed off, and the figures of the fifth
   pass are those of RTL `db074a7`.
 * **Clock trees**: on the fifth pass's final layout 4.94 / 1.86 ns
@@ -150,10 +157,13 @@ fifth pass):
   grid trim and delay leaves of `5f7d848`, gave 3.463 / 0.509 and 3.256 /
   0.537 ns at the tree stage of `make signoff` (seventh and eighth passes,
   placement parasitics, `CLOCK PASS`), and after detailed routing (the
-  ninth pass's preview, the flow's own extraction) 3.858 / 0.577 and
-  3.495 / 0.603 ns, with a tree slew of 0.523 ns on one core_clk grid net
-  (limit 0.5). Routing added 0.40 and 0.24 ns of insertion; the figures
-  after the repair, antenna and trim stages are not measured yet.
+  ninth pass's preview, the flow's own extraction, clock nets under a
+  wide rule) 3.858 / 0.577 and 3.495 / 0.603 ns, with a tree slew of
+  0.523 ns on one core_clk grid net (limit 0.5). Without the wide rule,
+  which repair reroutes could not carry, the tenth pass read 4.145 / 0.800
+  and 3.620 / 0.693 ns after detailed routing (own extraction). The
+  routed clock wires on met3 to met5 add the difference to the tree
+  stage's figures.
 * **Idle power**: 14.4% on the fifth pass's layout. With the decoder gate
   it is 10.3% on the sixth pass's tree-stage netlist (placement SPEF); the
   routed figure is not measured yet. A placement region for the free
@@ -174,8 +184,9 @@ fifth pass):
   lie on met1 and 123 mm on met2. Diodes on clock nets after global
   routing: 34 on 30 nets (eighth pass).
 * **Antennas after detailed routing**: 475 nets over the ratio on the
-  eighth pass's detailed route (28 on the fifth pass), which the antenna
-  stage must now repair, since the detailed-route stage's own antenna
+  eighth pass's detailed route and 292 on the tenth (28 on the fifth
+  pass), which the antenna stage repairs (on the tenth pass from 346 to 2,
+  and after the trim round to 1, each in three rounds), since the detailed-route stage's own antenna
   round stopped with `GRT-0183` (heap underflow in the global router's
   maze routing) in the pass and in a session with the clock nets' wide
   rule off; its cause is not found. `EST-0005` after the global-route
@@ -189,8 +200,8 @@ fifth pass):
   rule is removed from `45324e1`, which the fifth pass's evidence supports
   (no rule, no open net after the same stages), and every reroute checks
   its input and result (`open_nets.py`) and routes open nets again, up to
-  five attempts. Whether the router leaves nets open without the rule is
-  read on the tenth pass. The cause inside the router is not found.
+  five attempts. On the tenth pass, without the rule, no reroute left an
+  open net. The cause inside the router is not found.
 * **Port registers**: the repair stage no longer delays early port
   registers, and the grid tree has no port-register step. In the skew
   trial on the sixth pass's placement every port register lay within 0.25
@@ -213,7 +224,7 @@ fifth pass):
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make finish` | the rest of the flow: clock trees, routing, the repair stage, the antenna stage, the trim round with its antenna stage, the final database, netlist, SPEF and GDS |
 | `make repair` | the repair stage on the routed database: two rounds by default (`REPAIR_ROUNDS`), each with design rules, setup and hold in func, shift and capture in turn and a reroute of the changed nets (antenna rounds in the last reroute only with `REPAIR_ANTENNA_ROUNDS`), the second round also mending routed slew, test outputs and SRAM pins from the extraction with the rules for routed databases, and every mode's figures at ss and ff after each round |
-| `make antenna` | the antenna stage on the repaired database: diode rounds, each with a detailed route, until the check is clean or `ANTENNA_STAGE_ROUNDS` (3) are made |
+| `make antenna` | the antenna stage on the repaired database: diode rounds, each with a detailed route, until the check is clean or `ANTENNA_STAGE_ROUNDS` (6) are made |
 | `make trim` | the trim round (`TRIM_ROUNDS`, 1) on the antenna stage's database: a renamed copy and its extraction, one more repair round with the rules for routed databases (far diodes off, chains to far clusters and test outputs, buffers at a free place beside SRAM pins), its reroute and an antenna stage, then every mode's figures at ss and ff |
 | `make signoff` | the GDS from a clean build, then `signoff run --record` and after it `signoff run --release`, beside every own check below and the hand-off views (hours; logs in `build/signoff_all`) |
 | `make scan-shift`, `make scan-shift-case` | a pattern through all eight scan chains of the final netlist in Icarus, and two damaged netlists that must fail |
