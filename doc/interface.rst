@@ -407,8 +407,9 @@ Page reads and cache reads
 
 After ``30h`` the array reads page N for ``T_R``. RDY and ARDY return to 1
 when ``T_R`` has elapsed and the window holds the lesser of 2,048 bytes and
-the rest of the page from column C. The data and cache registers then hold
-N, and the output page is N.
+the rest of the page from column C. RDY also waits until the word at C can
+reach the bus, so a data read right after RDY returns it. The data and
+cache registers then hold N, and the output page is N.
 
 ``31h`` waits for the array to be idle, copies the data register (N) to the
 cache register and starts the array on N+1 (``page_row + 1``), with ARDY at 0
@@ -451,7 +452,9 @@ k (k even) carries byte k on ``phy_dq_out[7:0]`` and byte k+1 on
   earlier than 80 cycles later (``tCCS``, 960 ns). A column that the window
   still holds is then always served in time. A window holds the words from
   the stream's consumed position up to its fill position, and a restart to
-  a held column never refetches.
+  a held column never refetches. An erase empties its plane's window, and a
+  write of ``IMAGE_BASE``, ``PAGE_STRIDE``, ``ROWS_PER_DIE``, ``PAGE_BYTES``,
+  ``INJ_CTRL``, ``INJ_SEED`` or ``RATE`` empties every window.
 * Any other column is refetched from DRAM. The refetch is in time when the
   DRAM read latency is at most 400 ns and the plane has no older read beats
   in flight, since AXI returns the beats of one ID in order. Each read beat
@@ -685,7 +688,8 @@ through a handshake into their own domains.
   ignored without an error.
 * A timer register of 0 acts as 1.
 * The bank registers must not change while traffic runs. An operation in
-  flight during such a write may use either value.
+  flight during such a write may use either value, and a read whose command
+  follows the write uses the new values.
 
 Access types are RW (read and write), RO (read only), W1C (write 1 to
 clear), WO (write only) and RP (read only, the read pops).

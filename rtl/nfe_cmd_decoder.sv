@@ -733,6 +733,7 @@ module nfe_cmd_decoder
   logic [NUM_PLANES-1:0]               abort_pending;
   logic [NUM_PLANES-1:0]               release_pending;
   logic [NUM_PLANES-1:0]               program_held;
+  logic [NUM_PLANES-1:0]               erase_refetch;
   logic                                commit_hold;
   logic                                commit_fail;
   logic [NUM_PLANES-1:0]               read_create;
@@ -1174,6 +1175,16 @@ module nfe_cmd_decoder
     end
   end
 
+  // The window of an erased plane may hold words of the old block, so the
+  // plane's next read request tells the core to refetch
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      erase_refetch <= '0;
+    end else begin
+      erase_refetch <= (erase_refetch & ~read_grant) | (do_erase ? row_plane_mask : '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_PLANES; i++) begin
       if (read_create[i]) begin
@@ -1354,6 +1365,7 @@ module nfe_cmd_decoder
         next_request.tag = read_tag[send_plane];
         next_request.retry = read_retry[send_plane];
         next_request.stream = read_stream[send_plane];
+        next_request.refetch = erase_refetch[send_plane];
         if (read_stream[send_plane]) begin
           next_request.count = COUNT_BITS'(stream_consumed);
         end

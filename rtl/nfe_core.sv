@@ -8,6 +8,7 @@ module nfe_core
   input  logic                     rst_n,
   input  core_config_t             core_config,
   input  logic                     crossing_reset,
+  input  logic                     config_drop,
 
   // NAND-side FIFOs
   input  request_t                 req_data,
@@ -117,6 +118,7 @@ module nfe_core
     .clk(clk),
     .rst_n(rst_n),
     .crossing_reset(crossing_reset),
+    .config_drop(config_drop),
     .req_data(req_data),
     .req_valid(req_valid && !crossing_reset),
     .req_pop(req_pop),

@@ -17,6 +17,7 @@ module nfe_core_bank
   output logic [31:0]  read_data,
 
   output core_config_t core_config,
+  output logic         config_write,
   input  logic [2:0]   flag_set,
   output logic [2:0]   flags
 );
@@ -163,6 +164,10 @@ module nfe_core_bank
       flags <= flags | flag_set;
     end
   end
+
+  // A write of an address or injector register, which the windows must not outlive
+  assign config_write = write_strobe
+                        && (word <= REG_INJ_SEED_HI[9:2] || word[7:5] == REG_RATE_BASE[9:7]);
 
   // Configuration out
   assign core_config.image_base = {image_base_high, image_base_low, 3'b000};

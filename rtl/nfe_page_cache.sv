@@ -13,6 +13,7 @@ module nfe_page_cache
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic                                  crossing_reset,
+  input  logic                                  config_drop,
 
   // NAND-side FIFOs
   input  request_t                              req_data,
@@ -116,7 +117,7 @@ module nfe_page_cache
   logic [NUM_PLANES-1:0][15:0]               window_row_start;
   logic [NUM_PLANES-1:0][15:0]               window_page_end;
   logic [NUM_PLANES-1:0][15:0]               window_request_position;
-  logic [NUM_PLANES-1:0][9:0]                window_fill_span;
+  logic [NUM_PLANES-1:0][15:0]               window_free_position;
   logic [NUM_PLANES-1:0][15:0]               window_write_position;
   logic [NUM_PLANES-1:0][15:0]               window_read_position;
   logic [NUM_PLANES-1:0][COUNT_BITS-1:0]     window_written_count;
@@ -124,6 +125,7 @@ module nfe_page_cache
   logic [NUM_PLANES-1:0]                     window_head_valid;
   logic [NUM_PLANES-1:0]                     window_receiving;
   logic [NUM_PLANES-1:0]                     window_overrun;
+  logic [NUM_PLANES-1:0]                     window_fill_ready;
   logic [NUM_PLANES-1:0]                     window_busy;
 
   logic [PAGE_ROW_BITS-1:0] apply_row;
@@ -188,12 +190,12 @@ module nfe_page_cache
       .row_start(window_row_start[plane]),
       .page_end(window_page_end[plane]),
       .request_position(window_request_position[plane]),
-      .fill_span(window_fill_span[plane]),
+      .free_position(window_free_position[plane]),
       .write_position(window_write_position[plane]),
       .read_position(window_read_position[plane]),
       .fetch_room(fetch_room[plane]),
       .fetch_top_off(fetch_top_off[plane]),
-      .fill_ready_request(fill_ready_request[plane]),
+      .fill_ready_request(window_fill_ready[plane]),
       .fill_ready_tag(fill_ready_tag[plane]),
       .fill_ready_fail(fill_ready_fail[plane]),
       .written_count(window_written_count[plane]),
@@ -230,7 +232,8 @@ module nfe_page_cache
   logic [1:0]               selected_mode;
   logic [2:0]               selected_retry;
   logic [15:0]              selected_request_position;
-  logic [9:0]               selected_fill_span;
+  logic [15:0]              selected_free;
+  logic                     selected_stale;
   logic [COUNT_BITS-1:0]    selected_written_count;
   logic                     selected_segment_free;
   logic                     selected_head_valid;
@@ -247,6 +250,10 @@ module nfe_page_cache
   logic [PAGE_ROW_BITS-1:0] request_row_before;
   logic [15:0]              candidate_position;
   logic [15:0]              candidate_distance;
+  logic [15:0]              candidate_lead;
+  logic [15:0]              stream_consumed_position;
+  logic                     request_restarts_stream;
+  logic [NUM_PLANES-1:0]    window_stale;
   logic                     candidate_hit;
   logic                     candidate_wait;
   logic [CONSUMED_BITS-1:0] consumed_at_switch;
@@ -262,11 +269,22 @@ module nfe_page_cache
   assign request_is_read = request.kind == REQ_READ || request.kind == REQ_COLUMN;
   assign request_to_stream = request.kind == REQ_COLUMN || (request.kind == REQ_READ && request.stream);
   assign candidate_position = row_same ? position_same_row : position_next_row;
+
+  // A restart hits only from the consumed position up to the fill position.
+  // For the stream plane we take the consumed position from the count in
+  // the request, because the synchronised count can still lag it while a
+  // burst sized against the later value waits for ARREADY. A window of
+  // another page length, of an erased block or of old register values
+  // always misses.
   assign candidate_distance = selected_request_position - candidate_position;
-  assign candidate_hit = selected_mode == MODE_READ && (row_same || row_next)
+  assign candidate_lead = candidate_position - selected_free;
+  assign candidate_hit = selected_mode == MODE_READ && !selected_stale && (row_same || row_next)
                          && (request.kind == REQ_COLUMN || request.retry == selected_retry)
-                         && !candidate_distance[15] && candidate_distance <= {6'd0, selected_fill_span};
+                         && !candidate_distance[15] && !candidate_lead[15];
   assign consumed_at_switch = request.count[CONSUMED_BITS-1:0] - stream_last_count;
+  assign stream_consumed_position = stream_free
+                                    + (consumed_at_switch[CONSUMED_BITS-1] ? 16'd0 : {4'd0, consumed_at_switch});
+  assign request_restarts_stream = request_to_stream && stream_valid && request.plane == stream_plane;
   assign consumed_step = consumed_count - stream_last_count;
 
   always_comb begin
@@ -355,7 +373,9 @@ module nfe_page_cache
         selected_mode <= window_mode[request.plane];
         selected_retry <= window_retry[request.plane];
         selected_request_position <= window_request_position[request.plane];
-        selected_fill_span <= window_fill_span[request.plane];
+        selected_free <= request_restarts_stream ? stream_consumed_position : window_free_position[request.plane];
+        selected_stale <= window_stale[request.plane] || request.refetch
+                          || window_page_end[request.plane] - window_row_start[request.plane] != {2'd0, request.page_words};
         selected_written_count <= window_written_count[request.plane];
         selected_segment_free <= window_segment_free[request.plane];
         selected_head_valid <= window_head_valid[request.plane];
@@ -369,8 +389,7 @@ module nfe_page_cache
       DISPATCH_DECIDE: begin
         decided_hit <= candidate_hit;
         decided_position <= candidate_hit ? candidate_position : {2'd0, request.col_word};
-        old_stream_free <= stream_free
-                           + (consumed_at_switch[CONSUMED_BITS-1] ? 16'd0 : {4'd0, consumed_at_switch});
+        old_stream_free <= stream_consumed_position;
       end
 
       default: begin
@@ -434,16 +453,35 @@ module nfe_page_cache
 
   // The host engine keeps the page base of each plane's last fill. It
   // stays the base of the window's row until the window moves on to the
-  // next row or leaves read mode.
+  // next row or leaves read mode, or a core register is written.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       base_current <= '0;
     end else begin
       for (int plane = 0; plane < NUM_PLANES; plane++) begin
-        if (window_restart_miss[plane]) begin
+        if (config_drop) begin
+          base_current[plane] <= 1'b0;
+        end else if (window_restart_miss[plane]) begin
           base_current[plane] <= 1'b1;
         end else if (window_abort[plane] || window_program_open[plane] || (window_restart_hit[plane] && apply_rebase)) begin
           base_current[plane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Words fetched before a write of an address or injector register are
+  // never hit again. A drop that meets a miss in one cycle wins, since the
+  // miss may have fetched with the old values.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_stale <= '0;
+    end else begin
+      for (int plane = 0; plane < NUM_PLANES; plane++) begin
+        if (config_drop) begin
+          window_stale[plane] <= 1'b1;
+        end else if (window_restart_miss[plane]) begin
+          window_stale[plane] <= 1'b0;
         end
       end
     end
@@ -597,6 +635,29 @@ module nfe_page_cache
       dout_data.data <= dataout_selected;
     end
   end
+
+  // Fill-ready of the stream plane waits until a word of the new stream is
+  // in the data-out FIFO with no older word ahead of it, unless the stream
+  // starts past the page end. The event and the word then cross together,
+  // so a read right after RDY finds its word. A fill-ready asked at once by
+  // a hit would otherwise overtake the 20 to 35 cycles of the data-out path.
+  logic [4:0]            stream_pushed;
+  logic                  stream_word_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || crossing_reset || stream_change) begin
+      stream_pushed <= '0;
+      stream_word_ready <= 1'b0;
+    end else begin
+      if (dout_push && dout_data.epoch == stream_epoch && !stream_pushed[4]) begin
+        stream_pushed <= stream_pushed + 5'd1;
+      end
+      stream_word_ready <= (stream_pushed != '0 && dout_used <= stream_pushed)
+                           || stream_end_distance[15] || stream_end_distance == '0;
+    end
+  end
+
+  assign fill_ready_request = window_fill_ready & ~(stream_onehot & {NUM_PLANES{!stream_word_ready}});
 
   // Drain reads
   logic [2:0]                 drain_pipe_valid;

@@ -41,6 +41,7 @@ package nfe_pkg;
     logic [TAG_BITS-1:0] tag;
     logic [2:0] retry;
     logic stream;
+    logic refetch;
     logic first;
     logic staging;
     logic hold;

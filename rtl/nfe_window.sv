@@ -71,7 +71,7 @@ module nfe_window
   output logic [15:0]              row_start,
   output logic [15:0]              page_end,
   output logic [15:0]              request_position,
-  output logic [9:0]               fill_span,
+  output logic [15:0]              free_position,
   output logic [15:0]              write_position,
   output logic [15:0]              read_position,
 
@@ -102,7 +102,6 @@ module nfe_window
   localparam logic [1:0] MODE_READ = 2'd1;
   localparam logic [1:0] MODE_PROGRAM = 2'd2;
 
-  logic [15:0]              free_position;
   logic                     ready_pending;
   logic [TAG_BITS-1:0]      ready_tag;
   logic                     fill_fail;
@@ -163,10 +162,8 @@ module nfe_window
 
   // Fetch progress
   logic [15:0] request_next;
-  logic [10:0] span_next;
 
   assign request_next = request_position + {10'd0, fetch_commit_beats, 1'b0};
-  assign span_next = {1'b0, fill_span} + {5'd0, fetch_commit_beats, 1'b0};
 
   // Mode and fill-ready
   logic command_restart;
@@ -215,14 +212,12 @@ module nfe_window
       write_position <= {2'd0, command_col_word[COL_WORD_BITS-1:1], 1'b0};
       read_position <= {2'd0, command_col_word};
       free_position <= {2'd0, command_col_word};
-      fill_span <= '0;
     end else if (program_open && mode != MODE_PROGRAM) begin
       write_position <= '0;
       read_position <= '0;
     end else begin
       if (fetch_commit) begin
         request_position <= request_next;
-        fill_span <= span_next > 11'd512 ? 10'd512 : span_next[9:0];
       end
       if (write_enable) begin
         write_position <= write_position + 16'd1;

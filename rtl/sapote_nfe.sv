@@ -374,6 +374,8 @@ module sapote_nfe
 
   // Register banks and APB
   core_config_t core_config;
+  logic         config_write;
+  logic         config_changed;
   nand_config_t nand_config;
   logic [9:0]   request_address;
   logic         request_write;
@@ -460,6 +462,7 @@ module sapote_nfe
     .write_data(core_access_wdata),
     .read_data(core_access_rdata),
     .core_config(core_config),
+    .config_write(config_write),
     .flag_set(core_flag_set & {3{core_gated_edge}}),
     .flags(core_flags)
   );
@@ -555,6 +558,7 @@ module sapote_nfe
     .rst_n(core_reset_n),
     .core_config(core_config),
     .crossing_reset(core_crossing_reset),
+    .config_drop(config_changed),
     .req_data(request_read_data),
     .req_valid(request_valid),
     .req_pop(request_pop),
@@ -629,15 +633,26 @@ module sapote_nfe
     end
   end
 
+  // A core register write drops the windows. The bank pulses on the free
+  // branch, so the drop is held and wakes the core until the gated branch
+  // has taken an edge with it.
+  always_ff @(posedge core_clk_free) begin
+    if (!core_reset_n) begin
+      config_changed <= 1'b0;
+    end else begin
+      config_changed <= config_write || (config_changed && !core_gated_edge);
+    end
+  end
+
   // Idle enables. A FIFO into a gated domain wakes it from its non-empty
   // flag, and a crossing reset wakes it so that its units can abort. The
   // data-out FIFO feeds the stream on the free branch and wakes nothing.
   nfe_wake #(
-    .WIDTH(5)
+    .WIDTH(6)
   ) u_core_wake (
     .clk(core_clk_free),
     .rst_n(core_reset_n),
-    .wake({stream_progress, core_crossing_reset, datain_valid, request_valid, core_busy}),
+    .wake({config_changed, stream_progress, core_crossing_reset, datain_valid, request_valid, core_busy}),
     .enable(core_enable)
   );
 
