@@ -271,6 +271,9 @@ class Window:
     def consume_to(self, page_row, word):
         self.consumed = max(self.consumed, self.position(page_row, word))
 
+    def drop(self):
+        self.base_row = None
+
 
 # Plane timers and channel
 
@@ -508,12 +511,20 @@ class Channel:
 
     def erase(self, die, row):
         plane = self.plane_index(die, row)
+        self.windows[plane].drop()
         state = self.planes[plane]
         state.busy = True
         state.ardy = False
         state.erase_pending = True
         state.erase_acked = False
         self.log.append(("ERASE", die, plane, row, 0, False))
+
+    def write_registers(self, **values):
+        """Address, geometry or injector registers. Every window refetches after the write."""
+        for name, value in values.items():
+            setattr(self.config, name, value)
+        for window in self.windows:
+            window.drop()
 
     def erase_ack(self, plane):
         self.planes[plane].erase_acked = True

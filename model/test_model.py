@@ -130,6 +130,40 @@ class CacheReadTest(unittest.TestCase):
         channel.change_column(4000)
         self.assertFalse(channel.restarts[-1].hit)
 
+    def test_restart_behind_consumed_position_misses(self):
+        channel = nfe.Channel()
+        channel.page_read(0, 0x100)
+        channel.settle()
+        channel.read(200)
+        channel.change_column(8)
+        self.assertFalse(channel.restarts[-1].hit)
+        channel.read(200)
+        channel.cache_read(0)
+        self.assertFalse(channel.restarts[-1].hit)
+
+    def test_read_after_erase_refetches(self):
+        channel = nfe.Channel()
+        channel.page_read(1, 0x105)
+        channel.settle()
+        channel.read(40)
+        channel.erase(1, 0x100)
+        channel.erase_ack(2)
+        channel.settle()
+        channel.page_read(1, 0x105, 1556)
+        self.assertFalse(channel.restarts[-1].hit)
+
+    def test_read_after_register_write_refetches(self):
+        channel = nfe.Channel()
+        channel.page_read(2, 0x80)
+        channel.settle()
+        channel.read(40)
+        channel.page_read(2, 0x80, 1556)
+        self.assertTrue(channel.restarts[-1].hit)
+        channel.settle()
+        channel.write_registers(image_base=0x2000)
+        channel.page_read(2, 0x80, 1600)
+        self.assertFalse(channel.restarts[-1].hit)
+
     def test_erase_waits_for_acknowledge(self):
         channel = nfe.Channel()
         channel.erase(1, 0x80)
