@@ -91,7 +91,7 @@
    "+test=workload",
    "+test=status,starvation",
    "+test=program",
-   "+test=column",
+   "+test=column,window_hits",
    "+test=axi",
    "+test=idle,injector",
    "+test=resets",

@@ -4057,6 +4057,264 @@ module sapote_nfe_tb;
     run_cut_case(7);
   endtask
 
+  // Window hits. Held words never outlive an erase of their block or a write of the registers that
+  // they were fetched with, a restart behind the consumed position refetches, and a read right after
+  // RDY finds its word.
+  task automatic erase_and_clear(input int ce, input int die, input logic [23:0] row, input int pages,
+                                 input string label);
+    logic [23:0] block_row;
+    logic [39:0] address;
+    block_row = {row[23:7], 7'd0};
+    host.command(ce, CMD_ERASE);
+    host.row_address(ce, block_row);
+    host.command(ce, CMD_ERASE_CONFIRM);
+    host.finish();
+    log_expect(LOG_ERASE, die, 0, block_row, 0, 0, label);
+    for (int page = 0; page < pages; page++) begin
+      address = page_address(die, row[19:0] + 20'(page));
+      for (int beat = 0; beat < page_bytes / 8; beat++) dram.poke_beat(address + 40'(8 * beat), '1, 8'hFF);
+    end
+    apb.write(REG_ERASE_ACK, 32'(1) << plane_of_row(die, row));
+    wait_ready(ce);
+  endtask
+
+  // Returns just after the rising edge at which R/B# is first high, so that a read scheduled now
+  // goes out in that cycle
+  task automatic wait_rb_rise(input int ce, input string label);
+    int waited;
+    waited = 0;
+    while (phy_rb_n[ce] && waited < 20) begin
+      waited++;
+      @(posedge nand_clk);
+      #(1ps);
+    end
+    if (phy_rb_n[ce]) fail($sformatf("%s: R/B# did not fall", label));
+    waited = 0;
+    while (!phy_rb_n[ce] && waited < 20000) begin
+      waited++;
+      @(posedge nand_clk);
+      #(1ps);
+    end
+    if (!phy_rb_n[ce]) fail($sformatf("%s: R/B# still low after %0d cycles", label, waited));
+    note($sformatf("%s: R/B# high %0d cycles after the last command cycle", label, host.cycle - host.last_command_cycle));
+  endtask
+
+  task automatic test_window_hits();
+    logic [23:0] row;
+    int die;
+    int plane;
+    int column;
+    int waited;
+    string label;
+    string register_names [10];
+    int register_dies [10];
+    int restart_columns [4];
+    int release_delays [4];
+    error_limit = 1000;
+    register_names = '{"IMAGE_BASE_LO", "PAGE_STRIDE", "ROWS_PER_DIE", "PAGE_BYTES", "INJ_CTRL", "INJ_SEED_LO",
+                       "RATE", "IMAGE_BASE_LO before 05h", "IMAGE_BASE_HI", "INJ_SEED_HI"};
+    register_dies = '{0, 1, 1, 2, 3, 0, 1, 2, 3, 0};
+    restart_columns = '{0, 8, 16, 0};
+    release_delays = '{30, 50, 20, 40};
+    fast_timing();
+    page_bytes = 4096;
+    for (int t = 0; t < 4; t++) rate[t][0] = 26'(1 << 22);
+    configure_core();
+    write_rates();
+    configure_nand();
+
+    // Erase of the block of a held page, then a read of a column that the window still holds
+    row = make_row(0, 300, 5);
+    page_read(0, row, 0, CMD_READ_CONFIRM);
+    wait_ready(0);
+    back_to_data(0);
+    read_check(0, 0, row[19:0], 0, 40, "erase: page before its erase");
+    erase_and_clear(0, 0, row, 1, "erase of a held page");
+    page_read(0, row, 1556, CMD_READ_CONFIRM);
+    wait_ready(0);
+    back_to_data(0);
+    read_check(0, 0, row[19:0], 1556, 200, "erase: held column after the erase");
+
+    // The same for the next page, which the fill has fetched after a full read
+    row = make_row(1, 302, 7);
+    page_read(1, row, 0, CMD_READ_CONFIRM);
+    wait_ready(1);
+    back_to_data(1);
+    read_check(1, 1, row[19:0], 0, page_bytes / 2, "erase: whole page before the erase");
+    wait_fill_idle(plane_of_row(1, row));
+    erase_and_clear(1, 1, row, 2, "erase of a page and the next");
+    page_read(1, row + 24'd1, 0, CMD_READ_CONFIRM);
+    wait_ready(1);
+    back_to_data(1);
+    read_check(1, 1, row[19:0] + 20'd1, 0, 400, "erase: next page after the erase");
+
+    // A register write while AXI is idle, then a read of a held column
+    for (int kind = 0; kind < 10; kind++) begin
+      die = register_dies[kind];
+      row = make_row(die, 310 + 2 * kind, 3);
+      plane = plane_of_row(die, row);
+      label = $sformatf("write of %s", register_names[kind]);
+      page_read(die, row, 0, CMD_READ_CONFIRM);
+      wait_ready(die);
+      back_to_data(die);
+      read_check(die, die, row[19:0], 0, 40, {label, ": read before the write"});
+      wait_fill_idle(plane);
+      repeat (400) @(posedge core_clk);
+      case (kind)
+        1: begin
+          page_stride += 512;
+          apb.write(REG_PAGE_STRIDE, 32'(page_stride));
+          dram.page_stride = page_stride;
+        end
+        2: begin
+          rows_per_die = 1 << 19;
+          apb.write(REG_ROWS_PER_DIE, 32'(rows_per_die));
+          dram.rows_per_die = rows_per_die;
+        end
+        3: set_page_bytes(page_bytes - 512);
+        4: begin
+          inj_enable = 1;
+          apb.write(REG_INJ_CTRL, 32'h1);
+        end
+        5: begin
+          inj_seed[31:0] = 32'h5EED_0123;
+          apb.write(REG_INJ_SEED_LO, inj_seed[31:0]);
+        end
+        6: begin
+          rate[row[1:0]][0] = 26'(1 << 24);
+          apb.write(REG_RATE_BASE + 12'(32 * row[1:0]), {6'h0, rate[row[1:0]][0]});
+        end
+        8: begin
+          image_base[39:32] = image_base[39:32] + 8'h1;
+          apb.write(REG_IMAGE_BASE_HI, {24'h0, image_base[39:32]});
+          dram.image_base = image_base;
+        end
+        9: begin
+          inj_seed[63:32] = 32'hC0DE_4567;
+          apb.write(REG_INJ_SEED_HI, inj_seed[63:32]);
+        end
+        default: begin
+          image_base += 40'h2000;
+          apb.write(REG_IMAGE_BASE_LO, {image_base[31:3], 3'b000});
+          dram.image_base = image_base;
+        end
+      endcase
+      if (kind == 7) begin
+        change_column(die, 3000);
+        read_check(die, die, row[19:0], 3000, 300, {label, ": column outside the window"});
+      end else begin
+        page_read(die, row, 1556, CMD_READ_CONFIRM);
+        wait_ready(die);
+        back_to_data(die);
+        read_check(die, die, row[19:0], 1556, 600, {label, ": held column after the write"});
+      end
+    end
+
+    // FILL_CTRL and CORE_FLAGS place no page data, so a held column still hits after them
+    die = 1;
+    row = make_row(die, 360, 3);
+    plane = plane_of_row(die, row);
+    page_read(die, row, 0, CMD_READ_CONFIRM);
+    wait_ready(die);
+    back_to_data(die);
+    read_check(die, die, row[19:0], 0, 40, "write of FILL_CTRL: read before the write");
+    wait_fill_idle(plane);
+    dram.clear_logs();
+    apb.write(REG_FILL_CTRL, 32'(fill_cap));
+    apb.write(REG_CORE_FLAGS, 32'h7);
+    page_read(die, row, 1556, CMD_READ_CONFIRM);
+    wait_ready(die);
+    back_to_data(die);
+    read_check(die, die, row[19:0], 1556, 300, "write of FILL_CTRL: held column after the write");
+    foreach (dram.read_log[k]) begin
+      if (dram.read_log[k].id == plane && dram.read_log[k].address <= page_address(die, row[19:0]) + 40'd1552) begin
+        fail($sformatf("write of FILL_CTRL: held column refetched (AR at %h)", dram.read_log[k].address));
+      end
+    end
+
+    // A restart behind the consumed position while the window's next burst waits for ARREADY. The
+    // burst covers the ring slots of the first 32 words, which the data-out path reaches only after
+    // the first 20 or so words have gone out.
+    for (int trial = 0; trial < 4; trial++) begin
+      die = 2;
+      row = make_row(die, 330 + 2 * trial, 0);
+      plane = plane_of_row(die, row);
+      column = restart_columns[trial];
+      label = $sformatf("restart behind the consumed position, trial %0d", trial);
+      page_read(die, row, 0, CMD_READ_CONFIRM);
+      wait_ready(die);
+      back_to_data(die);
+      wait_fill_idle(plane);
+      dram.hold_ar = 1;
+      read_check(die, die, row[19:0], 0, 200, {label, ": lead"});
+      waited = 0;
+      while (!(axi_arvalid && axi_arid == 4'(plane)) && waited < 400) begin
+        waited++;
+        @(posedge core_clk);
+      end
+      if (!axi_arvalid) fail({label, ": no burst waits for ARREADY"});
+      case (trial)
+        1: begin
+          host.command(die, CMD_CHANGE_COLUMN_ENHANCED);
+          host.column_address(die, 16'(column));
+          host.row_address(die, row);
+          host.command(die, CMD_COLUMN_CONFIRM);
+        end
+        2: page_read(die, row, column, CMD_READ_CONFIRM);
+        3: host.command(die, CMD_CACHE_READ);
+        default: begin
+          host.command(die, CMD_CHANGE_COLUMN);
+          host.column_address(die, 16'(column));
+          host.command(die, CMD_COLUMN_CONFIRM);
+        end
+      endcase
+      host.finish();
+      repeat (release_delays[trial]) @(posedge core_clk);
+      dram.hold_ar = 0;
+      if (trial >= 2) begin
+        wait_ready(die);
+        back_to_data(die);
+      end else begin
+        host.idle(die, T_CCS_CYCLES - 1);
+      end
+      read_check(die, die, row[19:0], column, 600, {label, ": after the restart"}, 0, trial < 2);
+      wait_fill_idle(plane);
+      wait_array_ready(die);
+    end
+    log_drain();
+    apb.write(REG_NAND_FLAGS, 32'h1);
+
+    // A move or a read that hits, with short busy times and slow DRAM, and the first read right
+    // after R/B# rises. The trials go round the planes, which moves the fill-ready against the
+    // host engine's event scan.
+    dram.read_latency = $rtoi($ceil(800.0 / core_period));
+    for (int trial = 0; trial < 12; trial++) begin
+      die = trial % 4;
+      row = make_row(die, 340 + trial / 4 + 2 * (trial % 2), 0);
+      label = $sformatf("read right after RDY, trial %0d", trial);
+      apb.write(REG_T_RCBSY, 32'(1 + trial % 8));
+      apb.write(REG_T_R, 32'(t_r));
+      page_read(die, row, 0, CMD_READ_CONFIRM);
+      wait_ready(die);
+      back_to_data(die);
+      if (trial % 8 >= 4) read_check(die, die, row[19:0], 0, 1, {label, ": lead"});
+      wait_fill_idle(plane_of_row(die, row));
+      if (trial % 4 == 3) begin
+        apb.write(REG_T_R, 32'h1);
+        page_read(die, row, 0, CMD_READ_CONFIRM);
+      end else begin
+        host.command(die, CMD_CACHE_READ);
+      end
+      host.finish();
+      wait_rb_rise(die, label);
+      read_check(die, die, row[19:0], 0, 64, {label, ": first words"});
+      wait_array_ready(die);
+    end
+    apb.write(REG_T_R, 32'(t_r));
+    apb.write(REG_T_RCBSY, 32'(t_rcbsy));
+    dram.read_latency = $rtoi($ceil(200.0 / core_period));
+  endtask
+
   // Interrupt while the APB domain is in reset, from the fourth edge of the first reset on
   bit apb_reset_released = 0;
   int apb_reset_edges = 0;
@@ -4106,8 +4364,9 @@ module sapote_nfe_tb;
   bit test_done = 0;
   string test_list [$];
   int test_number = -1;
-  string test_names [14] = '{"workload", "status", "program", "column", "injector", "axi", "idle", "resets",
-                             "reset_random", "gating", "misc", "starvation", "staging", "program_cuts"};
+  string test_names [15] = '{"workload", "status", "program", "column", "injector", "axi", "idle", "resets",
+                             "reset_random", "gating", "misc", "starvation", "staging", "program_cuts",
+                             "window_hits"};
 
   initial forever begin
     wait (started && test_number == 0);
@@ -4203,6 +4462,13 @@ module sapote_nfe_tb;
   initial forever begin
     wait (started && test_number == 13);
     test_program_cuts();
+    test_done = 1;
+    wait (!started);
+  end
+
+  initial forever begin
+    wait (started && test_number == 14);
+    test_window_hits();
     test_done = 1;
     wait (!started);
   end
