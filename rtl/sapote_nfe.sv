@@ -634,8 +634,9 @@ module sapote_nfe
   end
 
   // A core register write drops the windows. The bank pulses on the free
-  // branch, so the drop is held and wakes the core until the gated branch
-  // has taken an edge with it.
+  // branch, so the drop is held until the gated branch has taken an edge
+  // with it. It needs no wake, because the request of the next read wakes
+  // the core and the drop is taken at that first edge, ahead of the hit test.
   always_ff @(posedge core_clk_free) begin
     if (!core_reset_n) begin
       config_changed <= 1'b0;
@@ -648,11 +649,11 @@ module sapote_nfe
   // flag, and a crossing reset wakes it so that its units can abort. The
   // data-out FIFO feeds the stream on the free branch and wakes nothing.
   nfe_wake #(
-    .WIDTH(6)
+    .WIDTH(5)
   ) u_core_wake (
     .clk(core_clk_free),
     .rst_n(core_reset_n),
-    .wake({config_changed, stream_progress, core_crossing_reset, datain_valid, request_valid, core_busy}),
+    .wake({stream_progress, core_crossing_reset, datain_valid, request_valid, core_busy}),
     .enable(core_enable)
   );
 
