@@ -217,6 +217,14 @@ module nfe_host_engine
   assign address_start = (command_accept && command_kind != COMMAND_ABORT) || copy_address_start;
   assign command_ready = address_ready && !crossing_reset;
 
+  // A fill at or past the page end fetches nothing, and its plane gets no
+  // fill address
+  logic [BEAT_BITS:0] address_beats_left;
+  logic               address_past_end;
+
+  assign address_beats_left = {1'b0, command_page_words[COL_WORD_BITS-1:1]}
+                              - {1'b0, BEAT_BITS'(command_col_word[COL_WORD_BITS-1:1])};
+
   // Program data goes to staging page k of the plane, at row index
   // NUM_DIES * rows_per_die + 2 * plane + k, which the multiplier forms as
   // the row of a die one past the last.
@@ -265,7 +273,8 @@ module nfe_host_engine
       address_for_copy <= copy_address_start;
       address_plane <= command_plane;
       address_kind <= command_kind;
-      address_beats <= command_page_words[COL_WORD_BITS-1:1] - BEAT_BITS'(command_col_word[COL_WORD_BITS-1:1]);
+      address_beats <= address_beats_left[BEAT_BITS-1:0];
+      address_past_end <= address_beats_left[BEAT_BITS] || address_beats_left == '0;
     end
   end
 
@@ -1449,7 +1458,7 @@ module nfe_host_engine
         if (plane_drop[plane]) begin
           address_valid[plane] <= 1'b0;
         end else if (address_hit[plane] && address_kind != COMMAND_TAIL) begin
-          address_valid[plane] <= 1'b1;
+          address_valid[plane] <= address_kind != COMMAND_FILL || !address_past_end;
         end else if (segment_pop[plane]) begin
           address_valid[plane] <= tail_valid[plane];
         end

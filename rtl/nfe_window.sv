@@ -249,6 +249,11 @@ module nfe_window
     end
   end
 
+  // A segment that starts at or past the page end takes no words
+  logic [COL_WORD_BITS:0] words_in_page;
+
+  assign words_in_page = {1'b0, command_page_words} - {1'b0, command_col_word};
+
   // Program segments
   logic segment_ending;
   logic segment_closing;
@@ -289,7 +294,7 @@ module nfe_window
   always_ff @(posedge clk) begin
     if (program_open) begin
       program_staging <= command_staging;
-      words_left <= command_page_words - command_col_word;
+      words_left <= words_in_page[COL_WORD_BITS] ? '0 : words_in_page[COL_WORD_BITS-1:0];
       if (mode != MODE_PROGRAM || !head_valid) begin
         head_closed <= 1'b0;
         head_commit <= 1'b0;
