@@ -665,8 +665,10 @@ and each ``85h`` start one) hold words not yet written out. The window
 keeps two segments, the one being written out and the one receiving, and
 a third waits until the first has been written out. During a hold that
 cannot happen, so the third segment's data-in overruns the data-in FIFO
-after about 32 bus cycles, which sets FAIL with ``CORE_FLAGS`` clear and
-leaves the row unchanged. For example, with
+after about 64 bus cycles, which sets FAIL with ``CORE_FLAGS`` clear and
+leaves the row unchanged. The segments of a program cut before its confirm
+stop counting at the next ``80h`` of the plane, unless a confirmed program
+of the plane still has words to write out. For example, with
 ``WREADY`` held 10 us from near the end of a first segment of 1,024 words,
 a program with an ``85h`` segment of 1,024 words completes, and one with
 an ``85h`` of 32 words and another of 1,024 words fails.

@@ -149,9 +149,11 @@ burst aligned, so the host engine splits bursts at every 4 KiB boundary and
 at the page end.
 
 The page base is a product of two register values. We compute it with one
-shared sequential multiplier when a window restarts on a new page, which
-keeps the multiply off the 80 MHz path. A burst address is then the sum of
-the page base and the column.
+shared sequential multiplier when a window restarts on a new page or a
+program starts, which keeps the multiply off the 80 MHz path. A burst
+address is then the sum of the page base and the column. The later
+segments of a program reuse the base of its staging page, so each of them
+needs one add.
 
 Read and fill
 -------------
@@ -309,9 +311,9 @@ interface document asks for 24.
 The window keeps two segments of a plane, the head that is draining and
 the tail that receives. A further ``REQ_PROGRAM`` of the plane waits at the
 dispatcher until the head has drained, and its data-in waits meanwhile in
-the 16 words of the data-in FIFO and the pack. While ``WREADY`` is held the
+the 32 words of the data-in FIFO and the pack. While ``WREADY`` is held the
 head cannot drain, so a program whose data-in reaches a third segment
-during a hold overruns the data-in FIFO about 0.4 us later and fails,
+during a hold overruns the data-in FIFO about 0.8 us later and fails,
 although the ring has room. For example, with ``WREADY`` held 10 us from
 near the end of a 1,024-word first segment, a second ``85h`` of 32 words
 and a third of 1,024 words failed the program (status E1h,
@@ -330,9 +332,15 @@ on another plane, or failed at a ninth segment) leaves its last segment
 open in its window. A read of that plane closes it at the dispatcher
 without a commit, lets it drain to the staging page and then restarts the
 window. Without this, the read would wait for the segment for good, and
-every later request of every plane behind it. An ``80h`` that cuts a
-program also discards a half word left in the pack, as ``FFh`` does, so
-the next program's first word cannot pair with it.
+every later request of every plane behind it. The next program of the
+plane drops such a program from the window at its first ``REQ_PROGRAM``,
+so it starts a head of its own instead of queueing behind segments that
+will never be copied. Its ``HEAD`` command drops the cut program's drain
+bursts in the host engine, and both programs take the same staging page.
+A cut program behind a committed head still waits for that head to drain.
+An ``80h`` that cuts a program also discards a half word left in the
+pack, as ``FFh`` does, so the next program's first word cannot pair with
+it.
 
 Program data is staged in DRAM and reaches the addressed row only after the
 confirm, as in a NAND array, whose page changes only once programming has
@@ -558,11 +566,10 @@ and synchroniser (about 4 nand cycles).
        words during one loop. Eight entries would leave no margin, and 16
        give twice the need.
    * - Data-in
-     - 16
+     - 32
      - 36
-     - The bus packs one 32-bit word every 2 cycles and cannot be stalled.
-       The same loop plus the core's wake (2 cycles) and dispatch need about
-       9 entries, and an overrun sets FAIL.
+     - The bus packs one 32-bit word every 2 cycles and cannot be stalled,
+       and an overrun sets FAIL. See below.
    * - Request
      - 4
      - 87
@@ -575,6 +582,25 @@ and synchroniser (about 4 nand cycles).
      - 10
      - There is at most one event per request, and the host engine holds an
        event while the FIFO is full.
+
+The data-in FIFO must hold the words that arrive while a segment's
+``REQ_PROGRAM`` is still on its way. The same loop plus the core's wake (2
+cycles) and dispatch take about 9 entries. The words of a segment then
+wait until the dispatcher has applied its ``REQ_PROGRAM``, and every
+request ahead of it first. Two waits are the longest. A restart that
+misses takes the shared multiplier for about 19 core cycles, and a
+two-plane move sends two of them, so an ``80h`` on another die right
+after a ``31h`` waits for both. A third segment of a plane waits until the
+head has drained, which with ``WREADY`` free takes up to two bursts of 16
+beats after the tail opens. In the program_din run the first word of a
+segment waited at most 29 core cycles at the head of the FIFO after a
+move and 26 for a third segment, which is about 15 entries. With the 9 of
+the loop that makes 24, and 32 entries leave 8 (16 bus cycles) of margin.
+Sixteen entries, as first planned for the loop alone, lost words in both
+cases. A burst of page reads on several dies can still queue more than two
+multiplies ahead of an ``80h``, and the words then wait longer than this
+bound. A held ``WREADY`` is covered by the ring only for the two segments
+that the window keeps (see Program).
 
 The data-out FIFO depth also sets the cost of a restart. At a restart the
 NAND side drops up to 16 queued words and about 3 more from the core's
@@ -649,10 +675,10 @@ words are dropped while the refetch waits for DRAM, and the refetch path
 is the longest at about 68 cycles, which leaves about 12 cycles for the
 phase of the two crossings.
 
-The host engine keeps the page base of each plane's last fill. A column
-change on the window's own row then needs one add and no multiply, which
-would otherwise take about 18 core cycles at a stride of 18,592 bytes and
-push the refetch past 80 cycles.
+The host engine keeps the page base of each plane's last fill or
+program. A column change on the window's own row then needs one add and
+no multiply, which would otherwise take about 18 core cycles at a stride
+of 18,592 bytes and push the refetch past 80 cycles.
 
 A refetch is in time when the DRAM read latency is at most 400 ns and the
 plane has no older read beats in flight. Older beats of the same ID return

@@ -207,8 +207,8 @@ module nfe_host_engine
   logic [3:0]               copy_address_die;
   logic [PAGE_ROW_BITS-1:0] copy_address_row;
 
-  // Page base of the row of each plane's last fill, so a later column
-  // change on that row needs no multiply
+  // Page base of each plane's last fill or program, so a later column
+  // change on that row or a later segment needs no multiply
   logic [NUM_PLANES-1:0][AXI_ADDR_BITS-4:0] page_base;
   logic [AXI_ADDR_BITS-1:0]                 known_base;
 
@@ -299,7 +299,7 @@ module nfe_host_engine
 
   always_ff @(posedge clk) begin
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
-      if (address_base_ready && !address_for_copy && address_kind == COMMAND_FILL && address_plane == 4'(plane)) begin
+      if (address_base_ready && !address_for_copy && address_plane == 4'(plane)) begin
         page_base[plane] <= address_result[AXI_ADDR_BITS-1:3];
       end
     end

@@ -122,6 +122,7 @@ module nfe_page_cache
   logic [NUM_PLANES-1:0][COUNT_BITS-1:0]     window_written_count;
   logic [NUM_PLANES-1:0]                     window_segment_free;
   logic [NUM_PLANES-1:0]                     window_head_valid;
+  logic [NUM_PLANES-1:0]                     window_program_cut;
   logic [NUM_PLANES-1:0]                     window_receiving;
   logic [NUM_PLANES-1:0]                     window_overrun;
   logic [NUM_PLANES-1:0]                     window_busy;
@@ -199,6 +200,7 @@ module nfe_page_cache
       .written_count(window_written_count[plane]),
       .segment_free(window_segment_free[plane]),
       .head_valid(window_head_valid[plane]),
+      .program_cut(window_program_cut[plane]),
       .receiving(window_receiving[plane]),
       .drain_available(drain_available[plane]),
       .drain_closed(drain_closed[plane]),
@@ -234,6 +236,7 @@ module nfe_page_cache
   logic [COUNT_BITS-1:0]    selected_written_count;
   logic                     selected_segment_free;
   logic                     selected_head_valid;
+  logic                     selected_program_cut;
   logic                     selected_receiving;
   logic [15:0]              position_same_row;
   logic [15:0]              position_next_row;
@@ -256,6 +259,7 @@ module nfe_page_cache
   logic                     needs_command;
   logic [1:0]               needed_kind;
   logic                     apply_fire;
+  logic                     program_discard;
 
   assign request_known = request.plane < 4'(NUM_PLANES);
   assign request_row_before = request.page_row - PAGE_ROW_BITS'(1);
@@ -266,6 +270,7 @@ module nfe_page_cache
   assign candidate_hit = selected_mode == MODE_READ && (row_same || row_next)
                          && (request.kind == REQ_COLUMN || request.retry == selected_retry)
                          && !candidate_distance[15] && candidate_distance <= {6'd0, selected_fill_span};
+  assign program_discard = request.first && selected_program_cut;
   assign consumed_at_switch = request.count[CONSUMED_BITS-1:0] - stream_last_count;
   assign consumed_step = consumed_count - stream_last_count;
 
@@ -273,7 +278,7 @@ module nfe_page_cache
     candidate_wait = 1'b0;
     case (request.kind)
       REQ_READ, REQ_COLUMN: candidate_wait = selected_mode == MODE_PROGRAM && selected_head_valid;
-      REQ_PROGRAM: candidate_wait = (selected_mode == MODE_PROGRAM && !selected_segment_free)
+      REQ_PROGRAM: candidate_wait = (selected_mode == MODE_PROGRAM && !selected_segment_free && !program_discard)
                                     || selected_written_count < request.count;
       REQ_COMMIT: candidate_wait = selected_written_count != request.count && selected_mode == MODE_PROGRAM;
       default: candidate_wait = 1'b0;
@@ -290,7 +295,7 @@ module nfe_page_cache
       end
       REQ_PROGRAM: begin
         needs_command = 1'b1;
-        needed_kind = (selected_mode == MODE_PROGRAM && selected_head_valid) ? COMMAND_TAIL : COMMAND_HEAD;
+        needed_kind = (selected_mode == MODE_PROGRAM && selected_head_valid && !program_discard) ? COMMAND_TAIL : COMMAND_HEAD;
       end
       REQ_ABORT: begin
         needs_command = 1'b1;
@@ -359,6 +364,7 @@ module nfe_page_cache
         selected_written_count <= window_written_count[request.plane];
         selected_segment_free <= window_segment_free[request.plane];
         selected_head_valid <= window_head_valid[request.plane];
+        selected_program_cut <= window_program_cut[request.plane];
         selected_receiving <= window_receiving[request.plane];
         position_same_row <= window_row_start[request.plane] + {2'd0, request.col_word};
         position_next_row <= window_page_end[request.plane] + {2'd0, request.col_word};
@@ -430,7 +436,8 @@ module nfe_page_cache
   assign apply_first = request.first;
   assign apply_staging = request.staging;
   assign apply_fail = request.fail;
-  assign command_base_known = request.kind == REQ_COLUMN && row_same && base_current[request.plane];
+  assign command_base_known = (request.kind == REQ_COLUMN && row_same && base_current[request.plane])
+                              || (request.kind == REQ_PROGRAM && !request.first);
 
   // The host engine keeps the page base of each plane's last fill. It
   // stays the base of the window's row until the window moves on to the

@@ -86,6 +86,7 @@ module nfe_window
   output logic [COUNT_BITS-1:0]    written_count,
   output logic                     segment_free,
   output logic                     head_valid,
+  output logic                     program_cut,
   output logic                     receiving,
   output logic [9:0]               drain_available,
   output logic                     drain_closed,
@@ -161,6 +162,17 @@ module nfe_window
     .read_data(read_data)
   );
 
+  // Program start
+  logic program_discard;
+  logic program_fresh;
+
+  // A first segment that finds only an uncommitted program drops it, since
+  // that program was cut and its words will never be copied. The new program
+  // then counts its segments from its own head.
+  assign program_cut = mode == MODE_PROGRAM && head_valid && !head_commit && !(tail_valid && tail_commit);
+  assign program_discard = command_first && program_cut;
+  assign program_fresh = mode != MODE_PROGRAM || !head_valid || program_discard;
+
   // Fetch progress
   logic [15:0] request_next;
   logic [10:0] span_next;
@@ -216,7 +228,7 @@ module nfe_window
       read_position <= {2'd0, command_col_word};
       free_position <= {2'd0, command_col_word};
       fill_span <= '0;
-    end else if (program_open && mode != MODE_PROGRAM) begin
+    end else if (program_open && (mode != MODE_PROGRAM || program_discard)) begin
       write_position <= '0;
       read_position <= '0;
     end else begin
@@ -270,8 +282,9 @@ module nfe_window
       head_valid <= 1'b0;
       tail_valid <= 1'b0;
     end else if (program_open) begin
-      if (mode != MODE_PROGRAM || !head_valid) begin
+      if (program_fresh) begin
         head_valid <= 1'b1;
+        tail_valid <= 1'b0;
       end else begin
         tail_valid <= 1'b1;
       end
@@ -295,7 +308,7 @@ module nfe_window
     if (program_open) begin
       program_staging <= command_staging;
       words_left <= words_in_page[COL_WORD_BITS] ? '0 : words_in_page[COL_WORD_BITS-1:0];
-      if (mode != MODE_PROGRAM || !head_valid) begin
+      if (program_fresh) begin
         head_closed <= 1'b0;
         head_commit <= 1'b0;
         head_fail <= 1'b0;
@@ -414,7 +427,7 @@ module nfe_window
   // The drain position counts the words already given to a write burst. It
   // runs ahead of the read position while a burst waits in the queue.
   always_ff @(posedge clk) begin
-    if (program_open && mode != MODE_PROGRAM) begin
+    if (program_open && (mode != MODE_PROGRAM || program_discard)) begin
       drain_position <= '0;
     end else if (program_open && !head_valid) begin
       drain_position <= read_position[9:0];

@@ -283,7 +283,7 @@ module sapote_nfe
 
   nfe_async_fifo #(
     .WIDTH($bits(datain_t)),
-    .DEPTH(16)
+    .DEPTH(32)
   ) u_datain_fifo (
     .wr_clk(nand_clk_free),
     .wr_row_clk(nand_clk_free),
