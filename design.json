@@ -99,7 +99,7 @@
    "+test=gating",
    "+test=misc",
    "+test=staging",
-   "+test=program_cuts"
+   "+test=program_cuts,program_din"
   ]
  },
  "spec": "doc/specification.rst",

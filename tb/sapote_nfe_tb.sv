@@ -4057,6 +4057,234 @@ module sapote_nfe_tb;
     run_cut_case(7);
   endtask
 
+  // Programs whose data-in comes at the bus rate while the core still has requests to serve, and
+  // one that follows a program cut under a W hold. Every program must complete without FAIL and
+  // write its row. Reads at columns past the page end come first.
+  task automatic din_case_start();
+    cut_case_start();
+    page_bytes = 18592;
+    page_stride = 26784;
+    t_prog = 100;
+    configure_core();
+    configure_nand();
+    dram.write_latency = 2;
+  endtask
+
+  // ARs of one plane logged since index first, and those of them outside the page of row
+  function automatic int plane_reads(input int first, input int id, input int die, input logic [23:0] row,
+                                     output int outside);
+    logic [39:0] low;
+    int count;
+    low = page_address(die, row[19:0]);
+    count = 0;
+    outside = 0;
+    for (int k = first; k < dram.read_log.size(); k++) begin
+      if (dram.read_log[k].id == id) begin
+        count++;
+        if (dram.read_log[k].address < low || dram.read_log[k].address + 8 * dram.read_log[k].length > low + page_bytes) begin
+          outside++;
+          if (outside == 1) fail($sformatf("AR %h of %0d beats for plane %0d, outside the page at %h", dram.read_log[k].address,
+                                           dram.read_log[k].length, id, low));
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // A 30h at a column at or past the page end fetches nothing, and a 05h to such a column after
+  // a read from column 0 fetches nothing outside the page. Both read FFFFh.
+  task automatic din_past_end(input int trial);
+    logic [23:0] row;
+    int offsets [4] = '{0, 2000, 3998, 14};
+    int column;
+    int die;
+    int plane;
+    int first;
+    int outside;
+    int reads;
+    string label;
+    die = trial % 4;
+    row = make_row(die, 700 + trial, trial % 3);
+    plane = plane_of_row(die, row);
+    column = page_bytes + offsets[trial];
+    label = $sformatf("program_din p%0d", trial);
+    first = dram.read_log.size();
+    page_read(die, row, column, CMD_READ_CONFIRM);
+    wait_ready(die);
+    back_to_data(die);
+    read_check(die, die, row[19:0], column, 8, {label, ", 30h at column ", $sformatf("%0d", column)});
+    reads = plane_reads(first, plane, die, row, outside);
+    if (reads != 0) fail($sformatf("%s: 30h at column %0d issued %0d ARs", label, column, reads));
+    page_read(die, row, 0, CMD_READ_CONFIRM);
+    wait_ready(die);
+    back_to_data(die);
+    read_check(die, die, row[19:0], 0, 16 + 8 * trial, {label, ", read from column 0"});
+    first = dram.read_log.size();
+    change_column(die, column);
+    read_check(die, die, row[19:0], column, 8, {label, ", 05h to column ", $sformatf("%0d", column)});
+    wait_fill_idle(plane);
+    void'(plane_reads(first, plane, die, row, outside));
+    if (outside != 0) fail($sformatf("%s: 05h to column %0d read %0d bursts outside the page", label, column, outside));
+  endtask
+
+  task automatic din_check(input int die, input logic [23:0] row, input string label);
+    if (last_status[STATUS_FAIL]) fail($sformatf("%s: status %h", label, last_status));
+    check_row_done(die, row, label);
+  endtask
+
+  // Short segments between longer ones, with varied gaps
+  task automatic din_short_segments(input int trial);
+    logic [23:0] row;
+    int columns [$];
+    int counts [$];
+    int ce;
+    int die;
+    string label;
+    columns = '{5940, 13500, 11544, 5416, 6248, 11656, 5228, 17040};
+    counts = '{25, 10, 37, 1, 16, 53, 40, 40};
+    die = trial % 4;
+    ce = die;
+    row = make_row(die, 500 + trial, trial % 3);
+    label = $sformatf("program_din a%0d", trial);
+    host.command(ce, CMD_PROGRAM);
+    host.column_address(ce, 16'(columns[0]));
+    host.row_address(ce, row);
+    program_data(ce, counts[0], 5000 + 10 * trial, T_ADL_CYCLES + trial % 4);
+    for (int k = 1; k < columns.size(); k++) begin
+      host.idle(ce, (trial + k) % 3);
+      host.command(ce, CMD_CHANGE_WRITE_COLUMN);
+      host.column_address(ce, 16'(columns[k]));
+      program_data(ce, counts[k], 5000 + 10 * trial + k, T_ADL_CYCLES + (trial + k) % 4);
+    end
+    host.command(ce, CMD_PROGRAM_CONFIRM);
+    foreach (columns[k]) expect_program(die, row, columns[k], counts[k], 5000 + 10 * trial + k);
+    wait_array_ready(ce, 4000);
+    din_check(die, row, label);
+  endtask
+
+  // A program on die 1 right after both planes of die 0 have moved with 31h
+  task automatic din_after_move(input int trial);
+    logic [23:0] read_row [2];
+    logic [23:0] row;
+    int count;
+    string label;
+    read_row[0] = make_row(0, 520 + 2 * trial, 4);
+    read_row[1] = make_row(0, 521 + 2 * trial, 4);
+    row = make_row(1, 540 + trial, trial);
+    count = 300 + 100 * trial;
+    label = $sformatf("program_din b%0d", trial);
+    dram.read_latency = 1 + (3 * trial) % 12;
+    wait_array_ready(0);
+    page_read(0, read_row[0], 0, CMD_MULTI_PLANE_READ);
+    wait_ready(0);
+    page_read(0, read_row[1], 0, CMD_READ_CONFIRM);
+    wait_ready(0);
+    back_to_data(0);
+    read_check(0, 0, read_row[1][19:0], 0, 16 + 8 * trial, {label, ", read before the moves"});
+    host.command(0, CMD_CACHE_READ);
+    wait_ready(0);
+    back_to_data(0);
+    read_check(0, 0, read_row[1][19:0], 0, 16, {label, ", read after the first 31h"});
+    host.command(0, CMD_CACHE_READ);
+    host.idle(1, trial % 7);
+    host.command(1, CMD_PROGRAM);
+    host.column_address(1, 16'h0);
+    host.row_address(1, row);
+    program_data(1, count, 5100 + trial);
+    host.command(1, CMD_PROGRAM_CONFIRM);
+    expect_program(1, row, 0, count, 5100 + trial);
+    wait_array_ready(1, 4000);
+    din_check(1, row, label);
+  endtask
+
+  // Seven 85h with no data-in, at the gap that the interface asks, then one segment with data.
+  // In odd trials the copy of a program on another die runs meanwhile.
+  task automatic din_empty_segments(input int trial);
+    logic [23:0] row;
+    logic [23:0] other_row;
+    int ce;
+    int other_ce;
+    int gap;
+    string label;
+    ce = trial % 4;
+    other_ce = (trial + 1) % 4;
+    gap = 24 + (trial / 2) % 2;
+    row = make_row(ce, 560 + trial, 0);
+    other_row = make_row(other_ce, 566 + trial, 1);
+    label = $sformatf("program_din c%0d", trial);
+    if (trial % 2 == 1) begin
+      program_page(other_ce, other_row, 8 * trial, 200, 5250 + trial, CMD_PROGRAM_CONFIRM);
+      host.idle(other_ce, 4 * trial);
+    end
+    host.command(ce, CMD_PROGRAM);
+    host.column_address(ce, 16'h0);
+    host.row_address(ce, row);
+    for (int k = 1; k < 8; k++) begin
+      host.idle(ce, gap - 1);
+      host.command(ce, CMD_CHANGE_WRITE_COLUMN);
+      host.column_address(ce, 16'(1024 * k + 4 * trial));
+    end
+    program_data(ce, 40, 5200 + trial);
+    host.command(ce, CMD_PROGRAM_CONFIRM);
+    expect_program(ce, row, 1024 * 7 + 4 * trial, 40, 5200 + trial);
+    wait_array_ready(ce, 4000);
+    din_check(ce, row, label);
+    if (trial % 2 == 1) begin
+      wait_array_ready(other_ce, 4000);
+      din_check(other_ce, other_row, {label, ", program on the other die"});
+    end
+  endtask
+
+  // Program A on plane p without its confirm while W is held, then program B of two segments
+  // on the same plane
+  task automatic din_after_cut(input int trial);
+    logic [23:0] cut_row;
+    logic [23:0] row;
+    longint start;
+    string label;
+    cut_row = make_row(0, 580 + 2 * trial, 0);
+    row = make_row(0, 580 + 2 * trial, 1);
+    label = $sformatf("program_din d%0d", trial);
+    host.finish();
+    start = host.data_in_count;
+    fork
+      begin
+        while (host.data_in_count <= start) @(negedge nand_clk);
+        dram.hold_w = 1;
+        #(10us);
+        dram.hold_w = 0;
+      end
+    join_none
+    host.command(0, CMD_PROGRAM);
+    host.column_address(0, 16'h0);
+    host.row_address(0, cut_row);
+    program_data(0, 200, 5300 + trial);
+    host.idle(0, 10 + 15 * trial);
+    host.command(0, CMD_PROGRAM);
+    host.column_address(0, 16'h0);
+    host.row_address(0, row);
+    program_data(0, 600, 5310 + trial);
+    host.command(0, CMD_CHANGE_WRITE_COLUMN);
+    host.column_address(0, 16'd8000);
+    program_data(0, 600, 5320 + trial);
+    host.command(0, CMD_PROGRAM_CONFIRM);
+    expect_program(0, row, 0, 600, 5310 + trial);
+    expect_program(0, row, 8000, 600, 5320 + trial);
+    wait_array_ready(0, 20000);
+    din_check(0, row, label);
+    check_row(0, cut_row, {label, ", row of the cut program"});
+  endtask
+
+  task automatic test_program_din();
+    error_limit = 1000;
+    din_case_start();
+    for (int trial = 0; trial < 4; trial++) din_past_end(trial);
+    for (int trial = 0; trial < 12; trial++) din_short_segments(trial);
+    for (int trial = 0; trial < 8; trial++) din_after_move(trial);
+    for (int trial = 0; trial < 8; trial++) din_empty_segments(trial);
+    for (int trial = 0; trial < 3; trial++) din_after_cut(trial);
+  endtask
+
   // Interrupt while the APB domain is in reset, from the fourth edge of the first reset on
   bit apb_reset_released = 0;
   int apb_reset_edges = 0;
@@ -4106,8 +4334,9 @@ module sapote_nfe_tb;
   bit test_done = 0;
   string test_list [$];
   int test_number = -1;
-  string test_names [14] = '{"workload", "status", "program", "column", "injector", "axi", "idle", "resets",
-                             "reset_random", "gating", "misc", "starvation", "staging", "program_cuts"};
+  string test_names [15] = '{"workload", "status", "program", "column", "injector", "axi", "idle", "resets",
+                             "reset_random", "gating", "misc", "starvation", "staging", "program_cuts",
+                             "program_din"};
 
   initial forever begin
     wait (started && test_number == 0);
@@ -4203,6 +4432,13 @@ module sapote_nfe_tb;
   initial forever begin
     wait (started && test_number == 13);
     test_program_cuts();
+    test_done = 1;
+    wait (!started);
+  end
+
+  initial forever begin
+    wait (started && test_number == 14);
+    test_program_din();
     test_done = 1;
     wait (!started);
   end
