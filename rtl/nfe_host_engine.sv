@@ -207,8 +207,8 @@ module nfe_host_engine
   logic [3:0]               copy_address_die;
   logic [PAGE_ROW_BITS-1:0] copy_address_row;
 
-  // Page base of the row of each plane's last fill, so a later column
-  // change on that row needs no multiply
+  // Page base of each plane's last fill or program, so a later column
+  // change on that row or a later segment needs no multiply
   logic [NUM_PLANES-1:0][AXI_ADDR_BITS-4:0] page_base;
   logic [AXI_ADDR_BITS-1:0]                 known_base;
 
@@ -216,6 +216,14 @@ module nfe_host_engine
 
   assign address_start = (command_accept && command_kind != COMMAND_ABORT) || copy_address_start;
   assign command_ready = address_ready && !crossing_reset;
+
+  // A fill at or past the page end fetches nothing, and its plane gets no
+  // fill address
+  logic [BEAT_BITS:0] address_beats_left;
+  logic               address_past_end;
+
+  assign address_beats_left = {1'b0, command_page_words[COL_WORD_BITS-1:1]}
+                              - {1'b0, BEAT_BITS'(command_col_word[COL_WORD_BITS-1:1])};
 
   // Program data goes to staging page k of the plane, at row index
   // NUM_DIES * rows_per_die + 2 * plane + k, which the multiplier forms as
@@ -265,7 +273,8 @@ module nfe_host_engine
       address_for_copy <= copy_address_start;
       address_plane <= command_plane;
       address_kind <= command_kind;
-      address_beats <= command_page_words[COL_WORD_BITS-1:1] - BEAT_BITS'(command_col_word[COL_WORD_BITS-1:1]);
+      address_beats <= address_beats_left[BEAT_BITS-1:0];
+      address_past_end <= address_beats_left[BEAT_BITS] || address_beats_left == '0;
     end
   end
 
@@ -290,7 +299,7 @@ module nfe_host_engine
 
   always_ff @(posedge clk) begin
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
-      if (address_base_ready && !address_for_copy && address_kind == COMMAND_FILL && address_plane == 4'(plane)) begin
+      if (address_base_ready && !address_for_copy && address_plane == 4'(plane)) begin
         page_base[plane] <= address_result[AXI_ADDR_BITS-1:3];
       end
     end
@@ -1449,7 +1458,7 @@ module nfe_host_engine
         if (plane_drop[plane]) begin
           address_valid[plane] <= 1'b0;
         end else if (address_hit[plane] && address_kind != COMMAND_TAIL) begin
-          address_valid[plane] <= 1'b1;
+          address_valid[plane] <= address_kind != COMMAND_FILL || !address_past_end;
         end else if (segment_pop[plane]) begin
           address_valid[plane] <= tail_valid[plane];
         end

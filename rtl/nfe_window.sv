@@ -86,6 +86,7 @@ module nfe_window
   output logic [COUNT_BITS-1:0]    written_count,
   output logic                     segment_free,
   output logic                     head_valid,
+  output logic                     program_cut,
   output logic                     receiving,
   output logic [9:0]               drain_available,
   output logic                     drain_closed,
@@ -160,6 +161,17 @@ module nfe_window
     .read_data(read_data)
   );
 
+  // Program start
+  logic program_discard;
+  logic program_fresh;
+
+  // A first segment that finds only an uncommitted program drops it, since
+  // that program was cut and its words will never be copied. The new program
+  // then counts its segments from its own head.
+  assign program_cut = mode == MODE_PROGRAM && head_valid && !head_commit && !(tail_valid && tail_commit);
+  assign program_discard = command_first && program_cut;
+  assign program_fresh = mode != MODE_PROGRAM || !head_valid || program_discard;
+
   // Fetch progress
   logic [15:0] request_next;
 
@@ -212,7 +224,7 @@ module nfe_window
       write_position <= {2'd0, command_col_word[COL_WORD_BITS-1:1], 1'b0};
       read_position <= {2'd0, command_col_word};
       free_position <= {2'd0, command_col_word};
-    end else if (program_open && mode != MODE_PROGRAM) begin
+    end else if (program_open && (mode != MODE_PROGRAM || program_discard)) begin
       write_position <= '0;
       read_position <= '0;
     end else begin
@@ -244,6 +256,11 @@ module nfe_window
     end
   end
 
+  // A segment that starts at or past the page end takes no words
+  logic [COL_WORD_BITS:0] words_in_page;
+
+  assign words_in_page = {1'b0, command_page_words} - {1'b0, command_col_word};
+
   // Program segments
   logic segment_ending;
   logic segment_closing;
@@ -260,8 +277,9 @@ module nfe_window
       head_valid <= 1'b0;
       tail_valid <= 1'b0;
     end else if (program_open) begin
-      if (mode != MODE_PROGRAM || !head_valid) begin
+      if (program_fresh) begin
         head_valid <= 1'b1;
+        tail_valid <= 1'b0;
       end else begin
         tail_valid <= 1'b1;
       end
@@ -284,8 +302,8 @@ module nfe_window
   always_ff @(posedge clk) begin
     if (program_open) begin
       program_staging <= command_staging;
-      words_left <= command_page_words - command_col_word;
-      if (mode != MODE_PROGRAM || !head_valid) begin
+      words_left <= words_in_page[COL_WORD_BITS] ? '0 : words_in_page[COL_WORD_BITS-1:0];
+      if (program_fresh) begin
         head_closed <= 1'b0;
         head_commit <= 1'b0;
         head_fail <= 1'b0;
@@ -404,7 +422,7 @@ module nfe_window
   // The drain position counts the words already given to a write burst. It
   // runs ahead of the read position while a burst waits in the queue.
   always_ff @(posedge clk) begin
-    if (program_open && mode != MODE_PROGRAM) begin
+    if (program_open && (mode != MODE_PROGRAM || program_discard)) begin
       drain_position <= '0;
     end else if (program_open && !head_valid) begin
       drain_position <= read_position[9:0];
