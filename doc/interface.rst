@@ -309,7 +309,8 @@ The times in the table are the NAND bank registers of the same names.
      - ``T_RCBSY`` and the fill
    * - ``05h C1 C2 E0h``
      - Change read column. The stream restarts at column C of the stream
-       plane, same page.
+       plane, same page. The command is ignored while the selected die or
+       the stream plane's die is busy.
      - no busy time
    * - ``06h C1 C2 R1 R2 R3 E0h``
      - Change read column enhanced. The stream moves to plane p (the row

@@ -323,7 +323,7 @@ module nfe_cmd_decoder
         8'h31, 8'h3F: do_move = selected_die_ready;
         8'hE0: begin
           do_column = (sequence_context == CTX_COLUMN) && (address_count == 3'd2)
-                    && stream_die_ready;
+                    && selected_die_ready && stream_die_ready;
           do_column_plane = (sequence_context == CTX_COLUMN_PLANE) && (address_count == 3'd5) && row_die_ready;
         end
         8'h10, 8'h11, 8'h15: do_program_confirm = program_active;
