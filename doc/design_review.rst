@@ -361,14 +361,18 @@ it passes.
        cleared that block.
      - serious
      - A cut erase drops its pending state and latched acknowledgement and
-       logs a second ``ERASE`` entry with Fail set, and software must not
-       acknowledge it. The acknowledgement still carries no identity.
+       logs a second ``ERASE`` entry with Fail set. The acknowledgement
+       carries no identity, so a plane takes one only after software has
+       popped every ``ERASE`` entry of the plane, and an erase whose entry
+       a full log drops fails after ``tBERS``.
      - misc, case G2: erases cut during ``tBERS`` after an early
        acknowledgement, after ``tBERS`` and with none each log the second
        entry, and the next erase waits for its own acknowledgement. A
        stray acknowledgement of the cut erase is ignored with no erase
-       pending and is taken by a running next erase, which ends with
-       ``tBERS``.
+       pending, and one written after the next erase's entry has been
+       popped counts for that erase. ready_log: acknowledgements of a cut
+       erase around the next ``D0h`` and between ``D1h`` and ``D0h``, an
+       erase that finds the log full.
    * - G3
      - A two-plane cache read streams plane 0 while plane 1 fills. One
        16-beat burst of plane 1 already on R ahead of a refetch adds about

@@ -282,7 +282,8 @@ A command that arrives while its die is busy (RDY = 0) is ignored, except
 ``70h``, ``78h``, ``FFh`` and ``00h`` back to DATA. ``31h``, ``3Fh`` and
 ``15h`` need RDY = 1 and are accepted while ARDY = 0. A die is busy from
 the cycle after the command that makes it busy, in its status byte and on
-R/B# alike. For example, a second ``31h`` or ``3Fh`` on the same die one to
+R/B# alike, and a die that shows RDY = 1 keeps it until such a command.
+For example, a second ``31h`` or ``3Fh`` on the same die one to
 three cycles after a ``31h`` is ignored, and only the first moves the page.
 The times in the table are the NAND bank registers of the same names.
 
@@ -555,14 +556,28 @@ Erase
 
 ``D0h`` writes one ``ERASE`` log entry for each plane it erases. The plane
 stays busy until ``T_BERS`` has elapsed and software has written 1 to bit p
-of ``ERASE_ACK``. Software acknowledges after it has cleared the block in
-the DRAM image, so a later read or program finds the erased image.
+of ``ERASE_ACK``. Software pops the entry, clears the block in the DRAM
+image and then acknowledges, so a later read or program finds the erased
+image.
+
+The plane takes an acknowledgement only once software has popped the
+erase's own entry and every older ``ERASE`` entry of the plane, and ignores
+one written before then. An acknowledgement meant for an erase that ``FFh``
+has cut is written before software pops the next erase's entry, so it never
+completes the plane's next erase. For example, software pops the entry of
+erase E1 and clears its block, ``FFh`` cuts E1 and erase E2 starts on the
+plane, and then the acknowledgement for E1 arrives. E2 ignores it and waits
+until software has popped the second entry of E1 and the entry of E2 and
+acknowledges again.
+
+If the log is full at ``D0h``, the entry is dropped as any other, and
+software cannot know the block. The erase then waits for no
+acknowledgement and completes with FAIL after ``T_BERS``.
 
 ``FFh`` cuts an erase that has not completed. The plane drops the erase and
 any acknowledgement already written for it, and writes a second ``ERASE``
-entry for the same row with Fail = 1. Software must not acknowledge a cut
-erase, because the plane would take that acknowledgement for its next
-erase. A NAND reset cuts every erase and clears the log.
+entry for the same row with Fail = 1. A NAND reset cuts every erase and
+clears the log.
 
 Injector
 ========
@@ -855,7 +870,8 @@ NAND bank
    * - 0x440
      - ``ERASE_ACK``
      - WO
-     - Bit p = 1 acknowledges the pending erase of plane p
+     - Bit p = 1 acknowledges the pending erase of plane p, once its
+       ``ERASE`` entry has been popped
      - 0
 
 APB-local registers
@@ -898,7 +914,8 @@ Command log
 -----------
 
 The log holds 16 entries of 64 bits in the NAND domain. When it is full, new
-entries are dropped and ``LOG_STATUS.overflow`` is set. Software reads
+entries are dropped and ``LOG_STATUS.overflow`` is set, and an erase whose
+``ERASE`` entry is dropped completes with FAIL. Software reads
 ``LOG_DATA_LO`` and then ``LOG_DATA_HI``, which pops the entry.
 
 .. list-table::
@@ -949,8 +966,11 @@ entries are dropped and ``LOG_STATUS.overflow`` is set. Software reads
      - At ``FFh``, once for every die on the chip enable (plane field 2d)
      - Row 0, column 0
    * - ``READ_ERROR``
-     - When a fill reports an AXI read error
-     - The read's row and start column
+     - At the first AXI read error in the fill after each restart of the
+       plane's window (``30h``, ``31h``, ``3Fh``, ``05h``, ``06h``), also
+       after RDY
+     - The row of the page read and the column of its ``30h``, 0 after
+       ``31h`` or ``3Fh``
 
 Resets
 ======
@@ -1053,7 +1073,8 @@ Where requests meet
        the image that software has cleared.
    * - ``ERASE_ACK`` before ``T_BERS`` has elapsed
      - It is kept, and the plane becomes ready when ``T_BERS`` elapses. A
-       bit for a plane with no pending erase is ignored.
+       bit for a plane with no pending erase, or with an ``ERASE`` entry
+       not yet popped, is ignored.
    * - APB write while a handshake is busy
      - APB carries one access at a time, and the next access waits for
        ``apb_pready``. A write to a bank takes effect in the bank's domain

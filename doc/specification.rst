@@ -479,10 +479,13 @@ Erase only times ``tBERS``. Software keeps the DRAM image from the command
 log, which it reads over APB, and clears the erased block there. The plane
 stays busy until ``tBERS`` has elapsed and software has acknowledged the
 erase in ``ERASE_ACK``. A program or read after the erase then cannot meet
-the old image. An acknowledgement carries no identity, so an erase cut by
-``FFh`` gets a second log entry with Fail set, and software does not
-acknowledge it. Read ID, features and reset are decoded as the interface
-document lists them.
+the old image. An acknowledgement carries no identity, so the plane takes
+one only once software has popped every ``ERASE`` entry of the plane,
+which the command log counts. A late acknowledgement for an erase that
+``FFh`` has cut is therefore ignored by the plane's next erase. An
+``ERASE`` entry that a full log drops fails its erase after ``tBERS``
+without an acknowledgement. Read ID, features and reset are decoded as the
+interface document lists them.
 
 Status
 ------

@@ -1,10 +1,14 @@
 // Command log of the NAND domain, read by software over APB.
 // Entries go into a ring of LOG_DEPTH flop rows, each row behind its own
 // load gate, and the log stamps every accepted entry with its sequence
-// number. A full log drops new entries and sets the overflow flag.
+// number. A full log drops new entries and sets the overflow flag. It also
+// counts the ERASE entries of each plane, which the planes need to tell
+// when an acknowledgement may count.
 module nfe_command_log
   import nfe_pkg::*;
-(
+#(
+  parameter int NUM_PLANES = 8
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       scan_en,
@@ -16,7 +20,10 @@ module nfe_command_log
   output logic [4:0] count,
   output logic       overflow,
   input  logic       pop,
-  input  logic       overflow_clear
+  input  logic       overflow_clear,
+
+  output logic [NUM_PLANES-1:0] erase_held,
+  output logic [NUM_PLANES-1:0] erase_dropped
 );
 
   localparam int INDEX_BITS = $clog2(LOG_DEPTH);
@@ -81,6 +88,31 @@ module nfe_command_log
         count <= count + 5'd1;
       end else if (take && !accept) begin
         count <= count - 5'd1;
+      end
+    end
+  end
+
+  // ERASE entries of each plane, those in the log and the one offered now.
+  // A dropped entry is reported only without Fail, because only the
+  // erase's own entry at D0h asks for an acknowledgement.
+  logic [NUM_PLANES-1:0][4:0] erase_count;
+
+  for (genvar p = 0; p < NUM_PLANES; p++) begin : g_erase
+    logic offered;
+    logic popped;
+
+    assign offered = log_valid && log_entry.kind == LOG_ERASE && log_entry.plane == 4'(p);
+    assign popped = take && head.kind == LOG_ERASE && head.plane == 4'(p);
+    assign erase_held[p] = offered || erase_count[p] != 5'd0;
+    assign erase_dropped[p] = offered && !accept && !log_entry.fail;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        erase_count[p] <= 5'd0;
+      end else if (offered && accept && !popped) begin
+        erase_count[p] <= erase_count[p] + 5'd1;
+      end else if (popped && !(offered && accept)) begin
+        erase_count[p] <= erase_count[p] - 5'd1;
       end
     end
   end

@@ -87,8 +87,9 @@ module nfe_core
   logic                                fill_b_error;
   logic [NUM_PLANES-1:0]               fill_ready_request;
   logic [NUM_PLANES-1:0][TAG_BITS-1:0] fill_ready_tag;
-  logic [NUM_PLANES-1:0]               fill_ready_fail;
   logic [NUM_PLANES-1:0]               fill_ready_ack;
+  logic [NUM_PLANES-1:0]               fill_error;
+  logic [NUM_PLANES-1:0]               fill_error_ack;
   logic [NUM_PLANES-1:0][9:0]          drain_available;
   logic [NUM_PLANES-1:0]               drain_closed;
   logic [NUM_PLANES-1:0]               segment_done;
@@ -159,8 +160,9 @@ module nfe_core
     .fill_b_error(fill_b_error),
     .fill_ready_request(fill_ready_request),
     .fill_ready_tag(fill_ready_tag),
-    .fill_ready_fail(fill_ready_fail),
     .fill_ready_ack(fill_ready_ack),
+    .fill_error(fill_error),
+    .fill_error_ack(fill_error_ack),
     .drain_available(drain_available),
     .drain_closed(drain_closed),
     .segment_done(segment_done),
@@ -247,8 +249,9 @@ module nfe_core
     .fill_b_error(fill_b_error),
     .fill_ready_request(fill_ready_request),
     .fill_ready_tag(fill_ready_tag),
-    .fill_ready_fail(fill_ready_fail),
     .fill_ready_ack(fill_ready_ack),
+    .fill_error(fill_error),
+    .fill_error_ack(fill_error_ack),
     .drain_available(drain_available),
     .drain_closed(drain_closed),
     .segment_done(segment_done),

@@ -80,8 +80,9 @@ module nfe_host_engine
   output logic                                  fill_b_error,
   input  logic [NUM_PLANES-1:0]                 fill_ready_request,
   input  logic [NUM_PLANES-1:0][TAG_BITS-1:0]   fill_ready_tag,
-  input  logic [NUM_PLANES-1:0]                 fill_ready_fail,
   output logic [NUM_PLANES-1:0]                 fill_ready_ack,
+  input  logic [NUM_PLANES-1:0]                 fill_error,
+  output logic [NUM_PLANES-1:0]                 fill_error_ack,
 
   // Drain side of the windows
   input  logic [NUM_PLANES-1:0][9:0]            drain_available,
@@ -1565,6 +1566,7 @@ module nfe_host_engine
   logic event_done;
   logic event_abort;
   logic event_taken;
+  logic event_error;
   logic done_request;
 
   // A program whose staging writes failed is reported at once and never
@@ -1602,6 +1604,8 @@ module nfe_host_engine
                        && !(command_hit[event_scan] && command_kind == COMMAND_ABORT);
   assign event_taken = event_allowed && !fill_ready_request[event_scan] && !done_request && !event_abort
                        && taken_report[event_scan];
+  assign event_error = event_allowed && !fill_ready_request[event_scan] && !done_request && !event_abort
+                       && !taken_report[event_scan] && fill_error[event_scan];
 
   always_comb begin
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
@@ -1609,6 +1613,7 @@ module nfe_host_engine
       done_ack[plane] = event_done && event_scan == 4'(plane);
       abort_ack[plane] = event_abort && event_scan == 4'(plane);
       taken_ack[plane] = event_taken && event_scan == 4'(plane);
+      fill_error_ack[plane] = event_error && event_scan == 4'(plane);
     end
   end
 
@@ -1619,7 +1624,7 @@ module nfe_host_engine
       event_push_previous <= 1'b0;
     end else begin
       event_push_previous <= evt_push;
-      evt_push <= event_fill || event_done || event_abort || event_taken;
+      evt_push <= event_fill || event_done || event_abort || event_taken || event_error;
       event_scan <= (event_scan == 4'(NUM_PLANES - 1)) ? '0 : event_scan + 4'd1;
     end
   end
@@ -1629,7 +1634,7 @@ module nfe_host_engine
       evt_data.kind <= EVT_FILL_READY;
       evt_data.plane <= event_scan;
       evt_data.tag <= fill_ready_tag[event_scan];
-      evt_data.fail <= fill_ready_fail[event_scan];
+      evt_data.fail <= 1'b0;
     end else if (event_done) begin
       evt_data.kind <= EVT_PROGRAM_DONE;
       evt_data.plane <= event_scan;
@@ -1645,6 +1650,11 @@ module nfe_host_engine
       evt_data.plane <= event_scan;
       evt_data.tag <= TAG_BITS'(done_staging[event_scan]);
       evt_data.fail <= 1'b0;
+    end else if (event_error) begin
+      evt_data.kind <= EVT_READ_ERROR;
+      evt_data.plane <= event_scan;
+      evt_data.tag <= '0;
+      evt_data.fail <= 1'b1;
     end
   end
 

@@ -26,7 +26,9 @@ module nfe_nand_bank
 
   input  logic                  log_valid,
   input  log_entry_t            log_entry,
-  output logic                  log_pending
+  output logic                  log_pending,
+  output logic [NUM_PLANES-1:0] erase_held,
+  output logic [NUM_PLANES-1:0] erase_dropped
 );
 
   localparam int TIMES = 8;
@@ -164,7 +166,9 @@ module nfe_nand_bank
   end
 
   // Command log
-  nfe_command_log u_log (
+  nfe_command_log #(
+    .NUM_PLANES(NUM_PLANES)
+  ) u_log (
     .clk(bank_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -174,7 +178,9 @@ module nfe_nand_bank
     .count(log_count),
     .overflow(log_overflow),
     .pop(log_pop),
-    .overflow_clear(write_strobe && (word == REG_LOG_STATUS[9:2]) && write_data[8])
+    .overflow_clear(write_strobe && (word == REG_LOG_STATUS[9:2]) && write_data[8]),
+    .erase_held(erase_held),
+    .erase_dropped(erase_dropped)
   );
 
   // The flag crosses to the APB side, so it leaves a flop and never the count's decode.

@@ -12,6 +12,8 @@ module nfe_nand_side
   input  logic                     gated_edge,
   input  nand_config_t             nand_config,
   input  logic [NUM_PLANES-1:0]    erase_ack,
+  input  logic [NUM_PLANES-1:0]    erase_held,
+  input  logic [NUM_PLANES-1:0]    erase_dropped,
 
   // PHY pins
   input  logic [3:0]               phy_ce_n,
@@ -283,6 +285,8 @@ module nfe_nand_side
       .evt_valid(evt_valid),
       .evt_pop(plane_evt_pop[p]),
       .erase_ack(erase_ack[p]),
+      .erase_held(erase_held[p]),
+      .erase_dropped(erase_dropped[p]),
       .rdy(plane_rdy[p]),
       .ardy(plane_ardy[p]),
       .fail(plane_fail[p]),

@@ -61,8 +61,9 @@ module nfe_page_cache
   input  logic                                  fill_b_error,
   output logic [NUM_PLANES-1:0]                 fill_ready_request,
   output logic [NUM_PLANES-1:0][TAG_BITS-1:0]   fill_ready_tag,
-  output logic [NUM_PLANES-1:0]                 fill_ready_fail,
   input  logic [NUM_PLANES-1:0]                 fill_ready_ack,
+  output logic [NUM_PLANES-1:0]                 fill_error,
+  input  logic [NUM_PLANES-1:0]                 fill_error_ack,
 
   // Drain side
   output logic [NUM_PLANES-1:0][9:0]            drain_available,
@@ -176,6 +177,7 @@ module nfe_page_cache
       .drain_commit(drain_commit && drain_commit_plane == 4'(plane)),
       .drain_commit_words(drain_commit_words),
       .fill_ready_ack(fill_ready_ack[plane]),
+      .fill_error_ack(fill_error_ack[plane]),
       .segment_pop(segment_pop[plane]),
       .copy_shift(copy_shift[plane]),
       .copy_segments(copy_segments[plane]),
@@ -195,7 +197,7 @@ module nfe_page_cache
       .fetch_top_off(fetch_top_off[plane]),
       .fill_ready_request(fill_ready_request[plane]),
       .fill_ready_tag(fill_ready_tag[plane]),
-      .fill_ready_fail(fill_ready_fail[plane]),
+      .fill_error(fill_error[plane]),
       .written_count(window_written_count[plane]),
       .segment_free(window_segment_free[plane]),
       .head_valid(window_head_valid[plane]),

@@ -49,11 +49,12 @@ package nfe_pkg;
   } request_t;
 
   // Event FIFO, core to nand
-  typedef enum logic [1:0] {
-    EVT_FILL_READY = 2'd0,
-    EVT_PROGRAM_DONE = 2'd1,
-    EVT_ABORT_DONE = 2'd2,
-    EVT_LIST_TAKEN = 2'd3
+  typedef enum logic [2:0] {
+    EVT_FILL_READY = 3'd0,
+    EVT_PROGRAM_DONE = 3'd1,
+    EVT_ABORT_DONE = 3'd2,
+    EVT_LIST_TAKEN = 3'd3,
+    EVT_READ_ERROR = 3'd4
   } event_kind_t;
 
   typedef struct packed {

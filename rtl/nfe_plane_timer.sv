@@ -6,7 +6,8 @@
 // periods (tRCBSY, tCBSY, tDBSY, tFEAT, tRST). Reads also wait for FILL_READY of
 // their own tag and programs for PROGRAM_DONE of their own identity (the staging
 // page, which alternates between committed programs), while erases wait for the
-// software acknowledgement. After FFh the plane waits for ABORT_DONE.
+// software acknowledgement, which counts only once software has popped the
+// erase's log entry. After FFh the plane waits for ABORT_DONE.
 // Operations queued by 32h, 11h or D1h hold RDY only after the release by
 // the final command of the die.
 module nfe_plane_timer
@@ -50,6 +51,8 @@ module nfe_plane_timer
   output logic                     evt_pop,
 
   input  logic                     erase_ack,
+  input  logic                     erase_held,
+  input  logic                     erase_dropped,
 
   // status
   output logic                     rdy,
@@ -88,6 +91,7 @@ module nfe_plane_timer
   logic                  slot_done;
   logic                  slot_fail;
   logic                  ack_wait;
+  logic                  ack_taken;
 
   // Program waiting behind the array
   logic                  pend_valid;
@@ -105,6 +109,8 @@ module nfe_plane_timer
   logic [TAG_BITS-1:0]   fill_tag;
   logic                  move_pending;
   logic                  move_last;
+  logic [ROW_BITS-PAGE_ROW_BITS-1:0] read_row_high;
+  logic [15:0]           read_column;
 
   logic                  fail_last;
   logic                  fail_previous;
@@ -121,13 +127,18 @@ module nfe_plane_timer
 
   logic                  event_here;
   logic                  fill_event;
+  logic                  error_event;
   logic                  done_slot_event;
   logic                  done_pend_event;
   logic                  log_pending;
   logic                  array_finish;
   logic                  pend_enter;
   logic                  release_start;
+  logic                  log_free;
   logic                  erase_log;
+  logic                  erase_wait;
+  logic                  erase_post;
+  logic                  erase_unlogged;
   logic                  program_log;
   logic                  error_log;
   logic                  cut_wait;
@@ -146,6 +157,7 @@ module nfe_plane_timer
   // Events addressed to this plane, one every other cycle
   assign event_here = evt_valid & (evt_data.plane == PLANE[3:0]) & ~evt_pop;
   assign fill_event = event_here & (evt_data.kind == EVT_FILL_READY) & fill_wait & (evt_data.tag == fill_tag);
+  assign error_event = event_here & (evt_data.kind == EVT_READ_ERROR);
   assign done_slot_event = event_here & (evt_data.kind == EVT_PROGRAM_DONE) & (array_op == ARRAY_PROGRAM) & ~slot_done & (evt_data.tag[0] == slot_identity);
   assign done_pend_event = event_here & (evt_data.kind == EVT_PROGRAM_DONE) & pend_valid & ~pend_done & (evt_data.tag[0] == pend_identity);
   assign abort_event = event_here & (evt_data.kind == EVT_ABORT_DONE);
@@ -208,8 +220,18 @@ module nfe_plane_timer
   assign release_start = command_release & queued & ~array_started & ((array_op == ARRAY_PROGRAM) | (array_op == ARRAY_ERASE));
   assign erase_log = (command_erase & ~operation_queued) | (release_start & (array_op == ARRAY_ERASE));
   assign program_log = array_finish & (array_op == ARRAY_PROGRAM);
-  assign error_log = error_wait & ~log_pending & ~erase_log & ~program_log;
-  assign cut_log = cut_wait & ~log_pending & ~erase_log & ~program_log & ~error_log;
+  assign log_free = ~log_pending & ~program_log;
+  assign erase_post = erase_wait & log_free;
+  assign cut_log = cut_wait & log_free & ~erase_wait;
+  assign error_log = error_wait & log_free & ~erase_wait & ~cut_wait;
+
+  // An acknowledgement counts only once the log has taken the erase's own
+  // ERASE entry and software has popped it, with every older ERASE entry of
+  // the plane. One written before then was meant for an earlier erase, for
+  // example one that FFh has cut, and is ignored. An erase queued by D1h has
+  // no entry until its release.
+  assign erase_unlogged = ~array_started | erase_wait | (log_pending & (log_kind == LOG_ERASE));
+  assign ack_taken = erase_ack & ~erase_unlogged & ~erase_held;
 
   // Array timer start
   always_comb begin
@@ -284,8 +306,15 @@ module nfe_plane_timer
           pend_fail <= 1'b1;
         end
       end
-      if (erase_ack) begin
+      if (ack_taken) begin
         ack_wait <= 1'b0;
+      end
+
+      // With its entry dropped by a full log, software cannot know the
+      // block, so the erase fails after tBERS without an acknowledgement.
+      if (erase_dropped && ack_wait) begin
+        ack_wait <= 1'b0;
+        slot_fail <= 1'b1;
       end
 
       // Release by the final command of a multi-plane sequence
@@ -366,9 +395,9 @@ module nfe_plane_timer
       slot_column <= pend_column;
       slot_identity <= pend_identity;
     end
-    if (command_read || command_erase) begin
+    if (command_erase) begin
       slot_row <= operation_row;
-      slot_column <= command_read ? operation_column : 16'h0000;
+      slot_column <= 16'h0000;
     end
     if (command_program) begin
       if (array_op == ARRAY_IDLE && !pend_valid) begin
@@ -381,9 +410,12 @@ module nfe_plane_timer
         pend_identity <= program_identity;
       end
     end
+    if (command_read) begin
+      read_row_high <= operation_row[ROW_BITS-1:PAGE_ROW_BITS];
+      read_column <= operation_column;
+    end
     if (command_move) begin
-      slot_row <= {slot_row[ROW_BITS-1:PAGE_ROW_BITS], move_page};
-      slot_column <= 16'h0000;
+      read_column <= 16'h0000;
     end
     if (command_read || command_move) begin
       fill_tag <= operation_tag;
@@ -444,23 +476,32 @@ module nfe_plane_timer
     end
   end
 
-  // Log requests, fields taken from the slot that stays put until the
-  // entry is taken
-  // A READ_ERROR waits here while another entry is pending, and RDY stays
-  // low meanwhile so that the slot fields cannot change under it.
+  // Log requests. An entry waits here while the plane's previous entry is
+  // still pending, and its fields are copied when it is posted, so that a
+  // command after RDY cannot change them before the log takes the entry.
   always_ff @(posedge clk_gated) begin
     if (!rst_n || command_reset) begin
       error_wait <= 1'b0;
-    end else if (fill_event && evt_data.fail) begin
+    end else if (error_event) begin
       error_wait <= 1'b1;
     end else if (error_log) begin
       error_wait <= 1'b0;
     end
   end
 
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      erase_wait <= 1'b0;
+    end else if (erase_log) begin
+      erase_wait <= 1'b1;
+    end else if (erase_post) begin
+      erase_wait <= 1'b0;
+    end
+  end
+
   // An erase cut by FFh after its ERASE entry gets a second entry with
-  // Fail set, which tells software not to acknowledge it. A late
-  // acknowledgement would otherwise complete the plane's next erase.
+  // Fail set, which tells software that it ended without an
+  // acknowledgement.
   always_ff @(posedge clk_gated) begin
     if (!rst_n) begin
       cut_wait <= 1'b0;
@@ -476,10 +517,10 @@ module nfe_plane_timer
       log_request <= 1'b0;
       log_kind <= LOG_PROGRAM;
       log_fail <= 1'b0;
-    end else if (erase_log) begin
+    end else if (erase_post) begin
       log_request <= ~log_request;
       log_kind <= LOG_ERASE;
-      log_fail <= command_erase ? operation_fail : slot_fail;
+      log_fail <= slot_fail;
     end else if (program_log) begin
       log_request <= ~log_request;
       log_kind <= LOG_PROGRAM;
@@ -495,8 +536,15 @@ module nfe_plane_timer
     end
   end
 
-  assign log_row = slot_row;
-  assign log_column = slot_column;
+  always_ff @(posedge clk_gated) begin
+    if (program_log || erase_post || cut_log) begin
+      log_row <= slot_row;
+      log_column <= slot_column;
+    end else if (error_log) begin
+      log_row <= {read_row_high, output_page};
+      log_column <= read_column;
+    end
+  end
 
   // Registered status and busy
   always_ff @(posedge clk_gated) begin
@@ -512,19 +560,17 @@ module nfe_plane_timer
            & ~move_pending
            & ~((array_op != ARRAY_IDLE) & rdy_hold & ~queued)
            & ~(pend_valid & ~pend_queued)
-           & ~log_pending
-           & ~error_wait
            & ~abort_wait
            & ~list_wait
+           & ~erase_wait
            & ~cut_wait;
       ardy <= ~short_active
             & ~(fill_wait & ~queued)
             & ~move_pending
             & (array_op == ARRAY_IDLE)
             & ~pend_valid
-            & ~log_pending
-            & ~error_wait
             & ~abort_wait
+            & ~erase_wait
             & ~cut_wait;
       fail <= fail_last;
       fail_cache <= fail_previous;
@@ -537,6 +583,7 @@ module nfe_plane_timer
             | ack_wait
             | log_pending
             | error_wait
+            | erase_wait
             | abort_wait
             | list_wait
             | cut_wait

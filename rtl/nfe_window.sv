@@ -55,6 +55,7 @@ module nfe_window
 
   // Handshakes
   input  logic                     fill_ready_ack,
+  input  logic                     fill_error_ack,
   input  logic                     segment_pop,
 
   // Segment list read by the copy
@@ -80,7 +81,7 @@ module nfe_window
   output logic                     fetch_top_off,
   output logic                     fill_ready_request,
   output logic [TAG_BITS-1:0]      fill_ready_tag,
-  output logic                     fill_ready_fail,
+  output logic                     fill_error,
 
   // Program-mode state
   output logic [COUNT_BITS-1:0]    written_count,
@@ -105,7 +106,7 @@ module nfe_window
   logic [15:0]              free_position;
   logic                     ready_pending;
   logic [TAG_BITS-1:0]      ready_tag;
-  logic                     fill_fail;
+  logic                     error_seen;
   logic [COL_WORD_BITS-1:0] words_left;
   logic                     program_staging;
   logic [9:0]               drain_position;
@@ -195,11 +196,27 @@ module nfe_window
     end
   end
 
+  // Read errors. The first failed word after each restart raises a report,
+  // which goes out as an event of its own, also after fill-ready.
+  logic word_error;
+
+  assign word_error = (fill_a_accept && fill_a_error) || (fill_b_accept && fill_b_error);
+
   always_ff @(posedge clk) begin
-    if (restart_miss) begin
-      fill_fail <= 1'b0;
-    end else if ((fill_a_accept && fill_a_error) || (fill_b_accept && fill_b_error)) begin
-      fill_fail <= 1'b1;
+    if (!rst_n || abort) begin
+      error_seen <= 1'b0;
+      fill_error <= 1'b0;
+    end else begin
+      if (restart_miss || restart_hit) begin
+        error_seen <= 1'b0;
+      end else if (word_error) begin
+        error_seen <= 1'b1;
+      end
+      if (word_error && !error_seen) begin
+        fill_error <= 1'b1;
+      end else if (fill_error_ack) begin
+        fill_error <= 1'b0;
+      end
     end
   end
 
@@ -466,15 +483,14 @@ module nfe_window
       overrun <= datain_overrun;
 
       // Busy only while the window can move by itself: a fill with room
-      // for a full burst, a fill-ready still to report, or a segment that
-      // is closed or holds a full drain burst
+      // for a full burst, a fill-ready or read error still to report, or a
+      // segment that is closed or holds a full drain burst
       busy <= (mode == MODE_PROGRAM && head_valid && (head_closed || drain_words >= 10'd32)) || ready_pending
-              || (mode == MODE_READ && room_distance[10:5] != '0 && !room_distance[10]);
+              || fill_error || (mode == MODE_READ && room_distance[10:5] != '0 && !room_distance[10]);
     end
   end
 
   assign fill_ready_tag = ready_tag;
-  assign fill_ready_fail = fill_fail;
   assign segment_commit = head_commit;
   assign segment_staging = head_staging;
   assign segment_fail = head_fail;

@@ -402,6 +402,8 @@ module sapote_nfe
   log_entry_t   log_entry;
   logic         log_pending;
   logic [NUM_PLANES-1:0] erase_ack;
+  logic [NUM_PLANES-1:0] erase_held;
+  logic [NUM_PLANES-1:0] erase_dropped;
 
   nfe_apb_regs u_apb_regs (
     .clk(apb_clk_muxed),
@@ -498,7 +500,9 @@ module sapote_nfe
     .underrun_flag(underrun_flag),
     .log_valid(log_valid),
     .log_entry(log_entry),
-    .log_pending(log_pending)
+    .log_pending(log_pending),
+    .erase_held(erase_held),
+    .erase_dropped(erase_dropped)
   );
 
   // NAND side
@@ -516,6 +520,8 @@ module sapote_nfe
     .gated_edge(nand_gated_edge),
     .nand_config(nand_config),
     .erase_ack(erase_ack),
+    .erase_held(erase_held),
+    .erase_dropped(erase_dropped),
     .phy_ce_n(phy_ce_n),
     .phy_cle(phy_cle),
     .phy_ale(phy_ale),

@@ -3044,8 +3044,9 @@ module sapote_nfe_tb;
 
     // G2: erases cut by FFh, then the plane's next erase. The cut comes during tBERS after an
     // early acknowledge, after tBERS with the acknowledge still owed, and during tBERS with none.
-    // A stray acknowledge of the cut erase is ignored while no erase is pending (variant 1), and
-    // taken by the next erase while it runs (variant 2), which then ends with tBERS.
+    // A stray acknowledge of the cut erase is ignored while no erase is pending (variant 1). One
+    // written after the next erase's entry has been popped counts for that erase (variant 2),
+    // which then ends with tBERS.
     for (int variant = 0; variant < 3; variant++) begin
       row = make_row(1, 230 + 4 * variant, 0);
       next_row = make_row(1, 232 + 4 * variant, 0);
@@ -3163,11 +3164,13 @@ module sapote_nfe_tb;
     wait_ready(1);
     program_page(1, make_row(1, 145, 1), 0, 64, 1301, CMD_PROGRAM_CONFIRM);
     wait_array_ready(1);
+    log_drain();
     row = make_row(1, 146, 0);
     host.command(1, CMD_ERASE);
     host.row_address(1, row);
     host.command(1, CMD_ERASE_CONFIRM);
     host.finish();
+    log_expect(LOG_ERASE, 1, 2, row, 0, 0, "erase with zero times");
     apb.write(REG_ERASE_ACK, 32'(1 << plane_of_row(1, row)));
     wait_array_ready(1);
     if (host.cycle - start_cycle > 8000) fail($sformatf("operations with zero times took %0d cycles", host.cycle - start_cycle));
