@@ -97,7 +97,7 @@
    "+test=resets",
    "+test=reset_random",
    "+test=gating",
-   "+test=misc",
+   "+test=misc,ready_log",
    "+test=staging",
    "+test=program_cuts"
   ]

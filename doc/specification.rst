@@ -1589,6 +1589,13 @@ mutants.
        copy, two and three segments under a 10 us ``WREADY`` hold, a B
        error on the next program's staging writes during a copy, and
        seven empty ``85h`` segments at the stated gap
+   * - ready_log
+     - RDY at a cache program's completion with a program sent then, read
+       errors after RDY and in refetches after ``05h`` and ``06h``, ``05h``
+       to a busy die while another die streams, acknowledgements of cut
+       erases around the next ``D0h`` and one between ``D1h`` and ``D0h``,
+       an erase that finds the log full (one bench entry with misc,
+       ``+test=misc,ready_log``)
 
 The cache protocol and the window pipeline are model-checked in Murphi by
 ``make model`` at the smallest size at which requests collide. Both pass.

@@ -4060,6 +4060,280 @@ module sapote_nfe_tb;
     run_cut_case(7);
   endtask
 
+  // Live status byte of a chip enable left in STATUS mode, from now until ARDY has been 1 for
+  // 40 cycles. Gives the first cycle with RDY = 0 and the cycle in which ARDY rose.
+  task automatic watch_status(input longint limit_cycle, output longint ardy_cycle, output longint low_cycle);
+    ardy_cycle = -1;
+    low_cycle = -1;
+    while (host.cycle < limit_cycle && (ardy_cycle < 0 || host.cycle < ardy_cycle + 40)) begin
+      @(negedge nand_clk);
+      if (!phy_dq_out[STATUS_RDY] && low_cycle < 0) low_cycle = host.cycle;
+      if (phy_dq_out[STATUS_ARDY] && ardy_cycle < 0) ardy_cycle = host.cycle;
+    end
+  endtask
+
+  // A cache program completes while its die shows RDY. RDY must stay 1, and a program whose 80h
+  // ends in the cycles around the completion must be carried out.
+  task automatic ready_cache_completion();
+    logic [23:0] row_first;
+    logic [23:0] row_second;
+    longint confirm_cycle;
+    longint ardy_cycle;
+    longint low_cycle;
+    longint start_cycle;
+    int completion;
+    t_prog = 400;
+    t_cbsy = 40;
+    configure_nand();
+    completion = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      row_first = make_row(0, 150, 2 * trial);
+      row_second = make_row(0, 150, 2 * trial + 1);
+      program_page(0, row_first, 0, 40, 2000 + trial, CMD_CACHE_PROGRAM);
+      host.finish();
+      confirm_cycle = host.last_command_cycle;
+      poll(0, 8'h40, 8'h40);
+      if (trial == 0) begin
+        watch_status(confirm_cycle + t_prog + 4000, ardy_cycle, low_cycle);
+        if (ardy_cycle < 0) fail("cache program: ARDY never rose");
+        if (low_cycle >= 0) begin
+          fail($sformatf("cache program: RDY fell to 0 with no command %0d cycles after the 15h, ARDY rose after %0d",
+                         low_cycle - confirm_cycle, ardy_cycle - confirm_cycle));
+        end
+        completion = int'(ardy_cycle - confirm_cycle);
+        note($sformatf("cache program: ARDY rose %0d cycles after the 15h, RDY stayed 1", completion));
+      end else begin
+        // The next program's last address cycle falls 13 cycles before to 1 cycle after the cycle
+        // in which ARDY rose on the pins
+        start_cycle = confirm_cycle + completion + trial - 14 - 5;
+        if (host.cycle + 2 > start_cycle) fail($sformatf("trial %0d: 80h scheduled too late", trial));
+        host.idle(-1, int'(start_cycle - host.cycle - 1));
+        program_page(0, row_second, 0, 40, 3000 + trial, CMD_PROGRAM_CONFIRM);
+        host.finish();
+      end
+      wait_array_ready(0);
+      if (last_status[STATUS_FAIL]) fail($sformatf("trial %0d: status %h", trial, last_status));
+      log_expect(LOG_PROGRAM, 0, 0, row_first, 0, 0, $sformatf("trial %0d, cache program", trial));
+      if (trial > 0) begin
+        log_expect(LOG_PROGRAM, 0, 0, row_second, 0, 0,
+                   $sformatf("trial %0d, program with its 80h %0d cycles from the completion", trial, trial - 14));
+      end
+    end
+    compare_dram("programs around a cache program's completion");
+  endtask
+
+  // Read errors after RDY and in a refetch after 05h or 06h, each logged with the row and the
+  // column of the page read
+  task automatic ready_read_errors();
+    logic [23:0] row;
+    logic [31:0] value;
+    set_page_bytes(4096);
+    row = make_row(1, 160, 3);
+
+    // The window holds columns 256 to 2,303 at RDY, so the burst at 2,688 is fetched after it
+    dram.read_error_low = page_address(1, row[19:0]) + 40'd2688;
+    dram.read_error_high = page_address(1, row[19:0]) + 40'd2816;
+    page_read(1, row, 256, CMD_READ_CONFIRM);
+    wait_ready(1);
+    back_to_data(1);
+    read_check(1, 1, row[19:0], 256, (4096 - 256) / 2, "page with a read error after RDY");
+    apb.read(REG_CORE_FLAGS, value);
+    if (!value[0]) fail("no AXI read error flag for the burst after RDY");
+    apb.write(REG_CORE_FLAGS, 32'h1);
+    log_expect(LOG_READ_ERROR, 1, 2, row, 256, 1, "read error after RDY");
+
+    // The whole page is consumed, so 05h to column 512 refetches from there
+    dram.read_error_low = page_address(1, row[19:0]) + 40'd512;
+    dram.read_error_high = page_address(1, row[19:0]) + 40'd640;
+    change_column(1, 512);
+    read_check(1, 1, row[19:0], 512, 400, "refetch with a read error after 05h");
+    dram.read_error_low = '1;
+    dram.read_error_high = '0;
+    log_expect(LOG_READ_ERROR, 1, 2, row, 256, 1, "read error in a refetch after 05h");
+
+    // 06h to the same plane at column 0, behind the window, refetches from there once the window
+    // has filled and no older beat is in flight
+    #(2us);
+    dram.read_error_low = page_address(1, row[19:0]);
+    dram.read_error_high = page_address(1, row[19:0]) + 40'd128;
+    change_column_enhanced(1, row, 0);
+    read_check(1, 1, row[19:0], 0, 200, "refetch with a read error after 06h");
+    dram.read_error_low = '1;
+    dram.read_error_high = '0;
+    log_expect(LOG_READ_ERROR, 1, 2, row, 256, 1, "read error in a refetch after 06h");
+    apb.read(REG_LOG_STATUS, value);
+    if (value[4:0] != 0) fail($sformatf("%0d log entries after the read errors, expected none", value[4:0]));
+    log_drain();
+    apb.write(REG_CORE_FLAGS, 32'h1);
+    set_page_bytes(18592);
+  endtask
+
+  // 05h on a chip enable whose selected die is busy is ignored, also when another die streams
+  task automatic ready_column_busy_die();
+    logic [23:0] row_stream;
+    logic [23:0] row_erase;
+    answer_t status_answers [$];
+    row_stream = make_row(1, 170, 5);
+    row_erase = make_row(0, 172, 0);
+    page_read(1, row_stream, 0, CMD_READ_CONFIRM);
+    wait_ready(1);
+    back_to_data(1);
+    read_check(1, 1, row_stream[19:0], 0, 100, "stream before the 05h on a busy die");
+
+    host.command(0, CMD_ERASE);
+    host.row_address(0, row_erase);
+    host.command(0, CMD_ERASE_CONFIRM);
+    host.idle(0, T_WB_CYCLES);
+    host.command(0, CMD_STATUS_ENHANCED);
+    host.row_address(0, row_erase);
+    host.finish();
+    host.answers.delete();
+    host.command(0, CMD_CHANGE_COLUMN);
+    host.column_address(0, 16'd1000);
+    host.command(0, CMD_COLUMN_CONFIRM);
+    host.idle(0, T_CCS_CYCLES - 1);
+    host.reads(0, 4);
+    host.finish();
+    host.take_answers(4, status_answers);
+    foreach (status_answers[k]) begin
+      if (status_answers[k].data != 16'h0080) begin
+        fail($sformatf("read %0d on CE 0 after 05h to its busy die returns %h, expected status 0080", k,
+                       status_answers[k].data));
+      end
+    end
+    read_check(1, 1, row_stream[19:0], 200, 200, "stream after an ignored 05h on another chip enable");
+
+    log_expect(LOG_ERASE, 0, 0, row_erase, 0, 0, "erase of the busy die");
+    apb.write(REG_ERASE_ACK, 32'h1);
+    wait_ready(0);
+  endtask
+
+  // An acknowledgement written for an erase that FFh has cut, landing around the D0h of the
+  // plane's next erase, never completes that erase
+  task automatic ready_stale_acknowledge();
+    logic [23:0] row_cut;
+    logic [23:0] row_next;
+    longint start_cycle;
+    longint confirm_cycle;
+    t_bers = 300;
+    t_rst = 20;
+    configure_nand();
+    for (int trial = 0; trial < 11; trial++) begin
+      row_cut = make_row(2, 180 + 4 * trial, 0);
+      row_next = make_row(2, 182 + 4 * trial, 0);
+      host.command(2, CMD_ERASE);
+      host.row_address(2, row_cut);
+      host.command(2, CMD_ERASE_CONFIRM);
+      host.finish();
+      log_expect(LOG_ERASE, 2, 4, row_cut, 0, 0, $sformatf("trial %0d, erase to be cut", trial));
+      host.command(2, CMD_RESET);
+      wait_ready(2);
+
+      // The acknowledgement meant for the cut erase is written 12 cycles before to 8 cycles after
+      // the next erase's D0h
+      start_cycle = host.cycle;
+      host.command(2, CMD_ERASE);
+      host.row_address(2, row_next);
+      host.command(2, CMD_ERASE_CONFIRM);
+      while (host.cycle < start_cycle + 5 + 2 * trial - 12) @(negedge nand_clk);
+      apb.write(REG_ERASE_ACK, 32'h10);
+      host.finish();
+      confirm_cycle = host.last_command_cycle;
+      while (!phy_rb_n[2] && host.cycle < confirm_cycle + 2 * t_bers) @(negedge nand_clk);
+      if (phy_rb_n[2]) begin
+        fail($sformatf("trial %0d: next erase ready %0d cycles after its D0h on the acknowledgement of the cut erase",
+                       trial, host.cycle - confirm_cycle));
+      end
+      log_expect(LOG_ERASE, 2, 4, row_cut, 0, 1, $sformatf("trial %0d, cut erase", trial));
+      log_expect(LOG_ERASE, 2, 4, row_next, 0, 0, $sformatf("trial %0d, next erase", trial));
+      apb.write(REG_ERASE_ACK, 32'h10);
+      wait_array_ready(2);
+      if (last_status[STATUS_FAIL]) fail($sformatf("trial %0d: next erase failed, status %h", trial, last_status));
+    end
+
+    // An acknowledgement between D1h and D0h comes before the queued erase has its entry
+    row_cut = make_row(2, 228, 0);
+    row_next = make_row(2, 229, 0);
+    host.command(2, CMD_ERASE);
+    host.row_address(2, row_cut);
+    host.command(2, CMD_MULTI_PLANE_ERASE);
+    host.idle(2, T_WB_CYCLES);
+    poll(2, 8'h40, 8'h40);
+    apb.write(REG_ERASE_ACK, 32'h10);
+    host.command(2, CMD_ERASE);
+    host.row_address(2, row_next);
+    host.command(2, CMD_ERASE_CONFIRM);
+    host.finish();
+    confirm_cycle = host.last_command_cycle;
+    log_expect(LOG_ERASE, 2, 4, row_cut, 0, 0, "queued erase");
+    log_expect(LOG_ERASE, 2, 5, row_next, 0, 0, "erase after the queued one");
+    apb.write(REG_ERASE_ACK, 32'h20);
+    while (!phy_rb_n[2] && host.cycle < confirm_cycle + 2 * t_bers) @(negedge nand_clk);
+    if (phy_rb_n[2]) fail("queued erase ready on an acknowledgement written before its D0h");
+    apb.write(REG_ERASE_ACK, 32'h10);
+    wait_array_ready(2);
+    if (last_status[STATUS_FAIL]) fail($sformatf("queued erase failed, status %h", last_status));
+  endtask
+
+  // An erase whose ERASE entry finds the log full fails after tBERS without an acknowledgement
+  task automatic ready_erase_full_log();
+    logic [23:0] row;
+    logic [31:0] value;
+    longint confirm_cycle;
+    log_drain();
+    for (int k = 0; k < 16; k++) begin
+      host.command(1, CMD_RESET);
+      host.idle(1, 4);
+    end
+    wait_ready(1);
+    apb.read(REG_LOG_STATUS, value);
+    if (value[4:0] != 16 || value[8]) fail($sformatf("log status %h after 16 resets", value));
+
+    row = make_row(0, 190, 0);
+    host.command(0, CMD_ERASE);
+    host.row_address(0, row);
+    host.command(0, CMD_ERASE_CONFIRM);
+    host.finish();
+    confirm_cycle = host.last_command_cycle;
+    while (!phy_rb_n[0] && host.cycle < confirm_cycle + t_bers + 400) @(negedge nand_clk);
+    if (!phy_rb_n[0]) begin
+      fail("erase with a full log still busy after tBERS");
+      apb.write(REG_ERASE_ACK, 32'h1);
+    end
+    wait_array_ready(0);
+    if (!last_status[STATUS_FAIL]) fail($sformatf("erase with a full log: status %h without FAIL", last_status));
+    apb.read(REG_LOG_STATUS, value);
+    if (value[4:0] != 16 || !value[8]) fail($sformatf("log status %h after the erase", value));
+    for (int k = 0; k < 16; k++) log_expect(LOG_RESET, 1, 2, '0, 0, 0, $sformatf("reset entry %0d", k));
+    apb.write(REG_LOG_STATUS, 32'h100);
+
+    // With room in the log the next erase waits for its acknowledgement again
+    row = make_row(0, 192, 0);
+    host.command(0, CMD_ERASE);
+    host.row_address(0, row);
+    host.command(0, CMD_ERASE_CONFIRM);
+    host.finish();
+    confirm_cycle = host.last_command_cycle;
+    log_expect(LOG_ERASE, 0, 0, row, 0, 0, "erase after the log has room");
+    while (!phy_rb_n[0] && host.cycle < confirm_cycle + 2 * t_bers) @(negedge nand_clk);
+    if (phy_rb_n[0]) fail("erase after the log has room: ready without its acknowledgement");
+    apb.write(REG_ERASE_ACK, 32'h1);
+    wait_array_ready(0);
+    if (last_status[STATUS_FAIL]) fail($sformatf("erase after the log has room: status %h", last_status));
+  endtask
+
+  task automatic test_ready_log();
+    fast_timing();
+    page_bytes = 18592;
+    configure_core();
+    configure_nand();
+    ready_cache_completion();
+    ready_read_errors();
+    ready_column_busy_die();
+    ready_stale_acknowledge();
+    ready_erase_full_log();
+  endtask
+
   // Interrupt while the APB domain is in reset, from the fourth edge of the first reset on
   bit apb_reset_released = 0;
   int apb_reset_edges = 0;
@@ -4109,8 +4383,9 @@ module sapote_nfe_tb;
   bit test_done = 0;
   string test_list [$];
   int test_number = -1;
-  string test_names [14] = '{"workload", "status", "program", "column", "injector", "axi", "idle", "resets",
-                             "reset_random", "gating", "misc", "starvation", "staging", "program_cuts"};
+  string test_names [15] = '{"workload", "status", "program", "column", "injector", "axi", "idle", "resets",
+                             "reset_random", "gating", "misc", "starvation", "staging", "program_cuts",
+                             "ready_log"};
 
   initial forever begin
     wait (started && test_number == 0);
@@ -4206,6 +4481,13 @@ module sapote_nfe_tb;
   initial forever begin
     wait (started && test_number == 13);
     test_program_cuts();
+    test_done = 1;
+    wait (!started);
+  end
+
+  initial forever begin
+    wait (started && test_number == 14);
+    test_ready_log();
     test_done = 1;
     wait (!started);
   end
