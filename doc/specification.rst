@@ -487,10 +487,13 @@ Erase only times ``tBERS``. Software keeps the DRAM image from the command
 log, which it reads over APB, and clears the erased block there. The plane
 stays busy until ``tBERS`` has elapsed and software has acknowledged the
 erase in ``ERASE_ACK``. A program or read after the erase then cannot meet
-the old image. An acknowledgement carries no identity, so an erase cut by
-``FFh`` gets a second log entry with Fail set, and software does not
-acknowledge it. Read ID, features and reset are decoded as the interface
-document lists them.
+the old image. An acknowledgement carries no identity, so the plane takes
+one only once software has popped every ``ERASE`` entry of the plane,
+which the command log counts. A late acknowledgement for an erase that
+``FFh`` has cut is therefore ignored by the plane's next erase. An
+``ERASE`` entry that a full log drops fails its erase after ``tBERS``
+without an acknowledgement. Read ID, features and reset are decoded as the
+interface document lists them.
 
 Status
 ------
@@ -1615,6 +1618,13 @@ mutants.
        copy, two and three segments under a 10 us ``WREADY`` hold, a B
        error on the next program's staging writes during a copy, and
        seven empty ``85h`` segments at the stated gap
+   * - ready_log
+     - RDY at a cache program's completion with a program sent then, read
+       errors after RDY and in refetches after ``05h`` and ``06h``, ``05h``
+       to a busy die while another die streams, acknowledgements of cut
+       erases around the next ``D0h`` and one between ``D1h`` and ``D0h``,
+       an erase that finds the log full (one bench entry with misc,
+       ``+test=misc,ready_log``)
 
 The cache protocol and the window pipeline are model-checked in Murphi by
 ``make model`` at the smallest size at which requests collide. Both pass.
