@@ -27,8 +27,12 @@ both. I1 is the idle power of the fourth full pass, which changed the
 clocking of the register banks and of two FIFOs' rows. I2 to I6 are from
 the review of the command decoder's own clock gate and of a placement
 region for the free branch's sinks, both made for idle power before the
-RTL change went in. A serious finding stays open until the run that covers
-it passes.
+RTL change went in. P1 to P8 are faults found at the block's ports on the
+RTL of ``315b408`` with inputs that the interface allows. Their cases are
+the bench runs ``ready_log``, ``window_hits`` and ``program_din``, and each
+fails on that RTL and passes after the repair, except where the row says
+otherwise. A serious finding stays open until the run that covers it
+passes.
 
 .. list-table::
    :header-rows: 1
@@ -611,6 +615,73 @@ it passes.
      - The specification now says that the enable covers every load,
        not that it is the least one.
      - none needed
+
+   * - P1
+     - RDY fell back to 0 at a program's completion while its ``PROGRAM``
+       entry waited for the log, and an ``80h`` in that window was ignored
+       with its data and confirm. A pending ``READ_ERROR`` did the same.
+     - serious
+     - A waiting log entry no longer holds RDY or ARDY. Each entry keeps
+       its own fields from the cycle it is posted.
+     - ready_log (cache program, 16 trials around the completion)
+   * - P2
+     - A read after an erase of its block, or after a write of the address,
+       geometry or injector registers, was served from the old window, and
+       a fill after a smaller ``PAGE_BYTES`` ran past the new page end.
+     - serious
+     - An erase makes its plane's next request refetch. A core register
+       write marks every window stale and drops the kept page bases, and a
+       window of another page length misses.
+     - window_hits (erase and register cases)
+   * - P3
+     - A restart behind the consumed position hit, and a burst sized
+       earlier and still waiting for ``ARREADY`` overwrote unread slots.
+       Fill-ready of a hit could also come before the first word reached
+       the bus.
+     - serious
+     - A hit needs the column between the consumed and the fill position.
+       The stream plane's fill-ready waits for its first word in the
+       data-out FIFO.
+     - window_hits (restarts under an ``ARREADY`` hold). The reads right
+       after R/B# also pass on the old RTL, where the word led R/B# by 3 to
+       4 cycles, so the second cause has no failing case.
+   * - P4
+     - Program data-in was lost at the bus rate while the segment's request
+       waited behind other requests or the head's drain, and a cut program
+       stayed its window's head.
+     - serious
+     - Later segments take their staging address from the kept page base,
+       the data-in FIFO holds 32 words, and a first segment drops a cut
+       program from its window.
+     - program_din (inputs a to d)
+   * - P5
+     - A fill error after RDY, or in a refetch after ``05h`` or ``06h``, wrote
+       no ``READ_ERROR`` entry.
+     - serious
+     - The window reports the first failed word of each restart as an
+       event of its own, which the plane logs.
+     - ready_log (read errors)
+   * - P6
+     - A column at or past ``PAGE_BYTES`` made the fill read outside the
+       page.
+     - serious
+     - The beat count no longer wraps, and such a fill issues no AR. A
+       segment starting past the page end takes no words.
+     - program_din (p1 to p3; p0, at the page end exactly, passes on both)
+   * - P7
+     - ``05h`` on a chip enable whose selected die was busy restarted
+       another die's stream.
+     - serious
+     - ``05h`` needs the selected die ready as well as the stream's die.
+     - ready_log (05h to a busy die)
+   * - P8
+     - An acknowledgement written for an erase that ``FFh`` cut completed
+       the plane's next erase, and a full log lost an erase's entry.
+     - serious
+     - An acknowledgement counts only once the erase's entry and every
+       older ``ERASE`` entry of the plane have been popped. An erase whose
+       entry the log drops completes with FAIL after ``T_BERS``.
+     - ready_log (late acknowledgements, erase with a full log)
 
 The program and column runs pass at the drain rate and refetch latency
 given above, so R1 and R4 are closed. R13 stays open until a clock tree
