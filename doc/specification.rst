@@ -1618,6 +1618,19 @@ mutants.
        copy, two and three segments under a 10 us ``WREADY`` hold, a B
        error on the next program's staging writes during a copy, and
        seven empty ``85h`` segments at the stated gap
+   * - window_hits
+     - Reads of a held column after an erase of its block and after a
+       write of each address, geometry and injector register, restarts by
+       ``05h``, ``06h``, ``30h`` and ``31h`` behind the consumed position
+       while a burst waits for ``ARREADY``, and reads in the cycle that R/B#
+       rises after a hit (one bench entry with column,
+       ``+test=column,window_hits``)
+   * - program_din
+     - Programs at the bus rate with short segments, after another die's
+       two-plane move, with seven empty ``85h`` at the stated gap and after
+       a program cut under a ``WREADY`` hold, and reads and ``05h`` at
+       columns past ``PAGE_BYTES`` (one bench entry with program_cuts,
+       ``+test=program_cuts,program_din``)
    * - ready_log
      - RDY at a cache program's completion with a program sent then, read
        errors after RDY and in refetches after ``05h`` and ``06h``, ``05h``
