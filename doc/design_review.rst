@@ -629,7 +629,7 @@ passes.
        geometry or injector registers, was served from the old window, and
        a fill after a smaller ``PAGE_BYTES`` ran past the new page end.
      - serious
-     - An erase makes its plane's next request refetch. A core register
+     - An erase makes its plane's first read made after it refetch. A core register
        write marks every window stale and drops the kept page bases, and a
        window of another page length misses.
      - window_hits (erase and register cases)
@@ -642,9 +642,9 @@ passes.
      - A hit needs the column between the consumed and the fill position.
        The stream plane's fill-ready waits for its first word in the
        data-out FIFO.
-     - window_hits (restarts under an ``ARREADY`` hold). The reads right
-       after R/B# also pass on the old RTL, where the word led R/B# by 3 to
-       4 cycles, so the second cause has no failing case.
+     - window_hits (restarts under an ``ARREADY`` hold, a restart one word
+       behind the consumed position, and reads right after RDY seen in a
+       status poll of every cycle while another die's fill runs)
    * - P4
      - Program data-in was lost at the bus rate while the segment's request
        waited behind other requests or the head's drain, and a cut program

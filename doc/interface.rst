@@ -471,14 +471,17 @@ k (k even) carries byte k on ``phy_dq_out[7:0]`` and byte k+1 on
   still holds is then always served in time. A window holds the words from
   the stream's consumed position up to its fill position, and a restart to
   a held column never refetches. An erase empties its plane's window, and a
-  write of ``IMAGE_BASE``, ``PAGE_STRIDE``, ``ROWS_PER_DIE``, ``PAGE_BYTES``,
-  ``INJ_CTRL``, ``INJ_SEED`` or ``RATE`` empties every window.
+  write of ``IMAGE_BASE``, ``PAGE_STRIDE``, ``ROWS_PER_DIE``, ``INJ_CTRL``,
+  ``INJ_SEED`` or ``RATE`` empties every window. A window filled under
+  another ``PAGE_BYTES`` value is never hit.
 * Any other column is refetched from DRAM. The refetch is in time when the
   DRAM read latency is at most 400 ns and the plane has no older read beats
   in flight, since AXI returns the beats of one ID in order. Each read beat
   of another plane still outstanding at the ``E0h`` takes about 25 ns of
   that bound, because the fabric may return it first and the block takes
-  beats of one ID every other cycle.
+  beats of one ID every other cycle. The first ``05h`` or ``06h`` of a plane
+  after a write of those registers also computes the page base, which takes
+  about 225 ns of the bound.
 * After an underrun, correct data resumes once the refetch has caught up
   with the stream position. No count of correct words is promised before
   then.

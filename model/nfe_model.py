@@ -520,11 +520,14 @@ class Channel:
         self.log.append(("ERASE", die, plane, row, 0, False))
 
     def write_registers(self, **values):
-        """Address, geometry or injector registers. Every window refetches after the write."""
+        """Address, geometry or injector registers. Every window refetches after
+        the write, except after a PAGE_BYTES write that keeps the page length."""
+        drop = any(name != "page_bytes" or value != self.config.page_bytes for name, value in values.items())
         for name, value in values.items():
             setattr(self.config, name, value)
-        for window in self.windows:
-            window.drop()
+        if drop:
+            for window in self.windows:
+                window.drop()
 
     def erase_ack(self, plane):
         self.planes[plane].erase_acked = True

@@ -164,6 +164,18 @@ class CacheReadTest(unittest.TestCase):
         channel.page_read(2, 0x80, 1600)
         self.assertFalse(channel.restarts[-1].hit)
 
+    def test_page_bytes_write_keeping_the_length_hits(self):
+        channel = nfe.Channel()
+        channel.page_read(2, 0x80)
+        channel.settle()
+        channel.write_registers(page_bytes=channel.config.page_bytes)
+        channel.page_read(2, 0x80, 1556)
+        self.assertTrue(channel.restarts[-1].hit)
+        channel.settle()
+        channel.write_registers(page_bytes=channel.config.page_bytes - 512)
+        channel.page_read(2, 0x80, 1600)
+        self.assertFalse(channel.restarts[-1].hit)
+
     def test_erase_waits_for_acknowledge(self):
         channel = nfe.Channel()
         channel.erase(1, 0x80)

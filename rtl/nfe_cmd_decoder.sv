@@ -734,6 +734,7 @@ module nfe_cmd_decoder
   logic [NUM_PLANES-1:0]               release_pending;
   logic [NUM_PLANES-1:0]               program_held;
   logic [NUM_PLANES-1:0]               erase_refetch;
+  logic [NUM_PLANES-1:0]               read_refetch;
   logic                                commit_hold;
   logic                                commit_fail;
   logic [NUM_PLANES-1:0]               read_create;
@@ -1176,12 +1177,21 @@ module nfe_cmd_decoder
   end
 
   // The window of an erased plane may hold words of the old block, so the
-  // plane's next read request tells the core to refetch
+  // plane's first read slot made after the erase tells the core to refetch.
+  // A slot made before the erase and sent after it leaves the mark.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       erase_refetch <= '0;
+      read_refetch <= '0;
     end else begin
-      erase_refetch <= (erase_refetch & ~read_grant) | (do_erase ? row_plane_mask : '0);
+      for (int i = 0; i < NUM_PLANES; i++) begin
+        if (read_create[i]) begin
+          read_refetch[i] <= erase_refetch[i] || (read_pending[i] && read_refetch[i]);
+          erase_refetch[i] <= 1'b0;
+        end else if (do_erase && row_plane_mask[i]) begin
+          erase_refetch[i] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -1365,7 +1375,7 @@ module nfe_cmd_decoder
         next_request.tag = read_tag[send_plane];
         next_request.retry = read_retry[send_plane];
         next_request.stream = read_stream[send_plane];
-        next_request.refetch = erase_refetch[send_plane];
+        next_request.refetch = read_refetch[send_plane];
         if (read_stream[send_plane]) begin
           next_request.count = COUNT_BITS'(stream_consumed);
         end

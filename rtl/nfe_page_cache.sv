@@ -278,10 +278,10 @@ module nfe_page_cache
 
   // A restart hits only from the consumed position up to the fill position.
   // For the stream plane we take the consumed position from the count in
-  // the request, because the synchronised count can still lag it while a
-  // burst sized against the later value waits for ARREADY. A window of
-  // another page length, of an erased block or of old register values
-  // always misses.
+  // the request. The synchronised count can still rise to it before the
+  // restart applies, and a burst sized against that later free position
+  // may be waiting for ARREADY. A window of another page length, of an
+  // erased block or of old register values always misses.
   assign candidate_distance = selected_request_position - candidate_position;
   assign candidate_lead = candidate_position - selected_free;
   assign candidate_hit = selected_mode == MODE_READ && !selected_stale && (row_same || row_next)
@@ -647,9 +647,9 @@ module nfe_page_cache
 
   // Fill-ready of the stream plane waits until a word of the new stream is
   // in the data-out FIFO with no older word ahead of it, unless the stream
-  // starts past the page end. The event and the word then cross together,
-  // so a read right after RDY finds its word. A fill-ready asked at once by
-  // a hit would otherwise overtake the 20 to 35 cycles of the data-out path.
+  // starts at or past the page end. A hit asks for fill-ready at once, and
+  // its event would otherwise reach RDY before the word reaches the bus.
+  // The event's path to RDY is longer than the FIFO crossing.
   logic [4:0]            stream_pushed;
   logic                  stream_word_ready;
 

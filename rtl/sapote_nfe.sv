@@ -640,9 +640,9 @@ module sapote_nfe
   end
 
   // A core register write drops the windows. The bank pulses on the free
-  // branch, so the drop is held until the gated branch has taken an edge
-  // with it. It needs no wake, because the request of the next read wakes
-  // the core and the drop is taken at that first edge, ahead of the hit test.
+  // branch, so the drop is held until the gated branch takes an edge with
+  // it. That edge comes before the hit test of any later request, and the
+  // write wakes nothing, so the root gate keeps its wake sources.
   always_ff @(posedge core_clk_free) begin
     if (!core_reset_n) begin
       config_changed <= 1'b0;

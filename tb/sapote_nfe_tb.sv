@@ -4102,12 +4102,41 @@ module sapote_nfe_tb;
     note($sformatf("%s: R/B# high %0d cycles after the last command cycle", label, host.cycle - host.last_command_cycle));
   endtask
 
+  // Polls 70h with a read in every cycle until the status shows RDY, then sends 00h and schedules
+  // count reads at once. The status answers still on their way are dropped from the answers.
+  task automatic poll_then_read(input int ce, input int count, input string label);
+    bit ready;
+    int polls;
+    longint confirm_cycle;
+    host.finish();
+    host.answers.delete();
+    confirm_cycle = host.last_command_cycle;
+    host.command(ce, CMD_STATUS);
+    ready = 0;
+    polls = 0;
+    while (!ready && polls < 20000) begin
+      host.reads(ce, 1);
+      @(posedge nand_clk);
+      #(1ps);
+      polls++;
+      foreach (host.answers[k]) if (host.answers[k].data[6]) ready = 1;
+    end
+    if (!ready) fail($sformatf("%s: no RDY in %0d status polls", label, polls));
+    note($sformatf("%s: RDY seen in the status %0d cycles after the last command cycle", label,
+                   host.cycle - confirm_cycle));
+    host.command(ce, CMD_READ);
+    host.reads(ce, count);
+    host.finish();
+    while (host.answers.size() > count) void'(host.answers.pop_front());
+  endtask
+
   task automatic test_window_hits();
     logic [23:0] row;
     int die;
     int plane;
     int column;
     int waited;
+    int refetches;
     string label;
     string register_names [10];
     int register_dies [10];
@@ -4209,7 +4238,7 @@ module sapote_nfe_tb;
         page_read(die, row, 1556, CMD_READ_CONFIRM);
         wait_ready(die);
         back_to_data(die);
-        read_check(die, die, row[19:0], 1556, 600, {label, ": held column after the write"});
+        read_check(die, die, row[19:0], 1556, 1300, {label, ": held column after the write"});
       end
     end
 
@@ -4284,16 +4313,51 @@ module sapote_nfe_tb;
       wait_fill_idle(plane);
       wait_array_ready(die);
     end
+
+    // A restart at the consumed position hits, and one a word behind it refetches
+    die = 3;
+    row = make_row(die, 338, 0);
+    plane = plane_of_row(die, row);
+    label = "restart at the consumed position";
+    page_read(die, row, 0, CMD_READ_CONFIRM);
+    wait_ready(die);
+    back_to_data(die);
+    read_check(die, die, row[19:0], 0, 200, {label, ": lead"});
+    wait_fill_idle(plane);
+    dram.clear_logs();
+    change_column(die, 400);
+    read_check(die, die, row[19:0], 400, 100, label);
+    foreach (dram.read_log[k]) begin
+      if (dram.read_log[k].id == plane && dram.read_log[k].address < page_address(die, row[19:0]) + 40'd2048) begin
+        fail($sformatf("%s: held column refetched (AR at %h)", label, dram.read_log[k].address));
+      end
+    end
+    wait_fill_idle(plane);
+    dram.clear_logs();
+    label = "restart a word behind the consumed position";
+    change_column(die, 596);
+    read_check(die, die, row[19:0], 596, 100, label);
+    refetches = 0;
+    foreach (dram.read_log[k]) begin
+      if (dram.read_log[k].id == plane && dram.read_log[k].address == page_address(die, row[19:0]) + 40'd592) refetches++;
+    end
+    if (refetches == 0) fail({label, ": no refetch from column 592"});
+    wait_fill_idle(plane);
+
     log_drain();
     apb.write(REG_NAND_FLAGS, 32'h1);
 
     // A move or a read that hits, with short busy times and slow DRAM, and the first read right
-    // after R/B# rises. The trials go round the planes, which moves the fill-ready against the
-    // host engine's event scan.
+    // after RDY, seen on R/B# or in a status poll of every cycle. A fill of another die keeps the
+    // core clock running, so the fill-ready meets the host engine's event scan at any phase.
     dram.read_latency = $rtoi($ceil(800.0 / core_period));
-    for (int trial = 0; trial < 12; trial++) begin
+    for (int trial = 0; trial < 16; trial++) begin
+      int other;
+      logic [23:0] other_row;
       die = trial % 4;
+      other = (die + 1) % 4;
       row = make_row(die, 340 + trial / 4 + 2 * (trial % 2), 0);
+      other_row = make_row(other, 380 + trial, 0);
       label = $sformatf("read right after RDY, trial %0d", trial);
       apb.write(REG_T_RCBSY, 32'(1 + trial % 8));
       apb.write(REG_T_R, 32'(t_r));
@@ -4302,6 +4366,9 @@ module sapote_nfe_tb;
       back_to_data(die);
       if (trial % 8 >= 4) read_check(die, die, row[19:0], 0, 1, {label, ": lead"});
       wait_fill_idle(plane_of_row(die, row));
+      page_read(other, other_row, 0, CMD_READ_CONFIRM);
+      host.idle(other, 20 + (trial * 5) % 23);
+      change_column_enhanced(die, row, 0);
       if (trial % 4 == 3) begin
         apb.write(REG_T_R, 32'h1);
         page_read(die, row, 0, CMD_READ_CONFIRM);
@@ -4309,9 +4376,15 @@ module sapote_nfe_tb;
         host.command(die, CMD_CACHE_READ);
       end
       host.finish();
-      wait_rb_rise(die, label);
-      read_check(die, die, row[19:0], 0, 64, {label, ": first words"});
+      if (trial % 2 == 1) begin
+        poll_then_read(die, 64, label);
+        read_check(die, die, row[19:0], 0, 64, {label, ": first words after the poll"}, 0, 0, 0, 1);
+      end else begin
+        wait_rb_rise(die, label);
+        read_check(die, die, row[19:0], 0, 64, {label, ": first words"});
+      end
       wait_array_ready(die);
+      wait_array_ready(other);
     end
     apb.write(REG_T_R, 32'(t_r));
     apb.write(REG_T_RCBSY, 32'(t_rcbsy));
