@@ -24,6 +24,12 @@ grid tree balanced by its geometry, gives the clock nets met3 to met5 (a
 wide rule on them was tried on the eighth and ninth passes and removed),
 leaves them alone in every repair, renames nets before every
 extraction and runs two repair rounds and one trim round by default.
+Eight faults found at the block's ports on the RTL of `315b408` (design
+review P1 to P8: lost programs, stale and wrong read data, lost log
+entries and erase acknowledgements) are repaired in the RTL from
+`7395578` to `e3424c0`, each with a bench case that fails before and
+passes after. No layout of the repaired RTL has been made yet, so the
+layout figures of main below come from earlier RTL.
 `make signoff` of main's RTL and flow has been started five times in fresh
 clones. Each of the first four stopped in the flow, and each stop was met
 in the flow before the next:
@@ -75,11 +81,11 @@ The "signed-off layout" column is the fifth pass's final layout, RTL
 `db074a7`, from the record run `signoff run --record` inside `make
 signoff` at `808f3d4`, which ended `SIGNOFF PASS sapote_nfe: 28 passed`,
 and our own scripts on the same database. The "main" column gives what
-has been measured on main's RTL and flow: the bench and mutant runs on
-the RTL at `fc317f3`, and the sixth pass's stages as its record names
-them.
+has been measured on main's RTL and flow: the bench, coverage and mutant
+runs on the repaired RTL (`e3424c0`), and the layout stages of the
+passes on RTL `fc317f3` as their records name them.
 
-| target | limit | signed-off layout (RTL `db074a7`) | main (RTL `fc317f3`) | from |
+| target | limit | signed-off layout (RTL `db074a7`) | main | from |
 |---|---|---|---|---|
 | setup and hold, func, shift and capture at ss, tt and ff | no negative slack | setup +0.236 ns and hold +0.056 ns at the worst mode and corner, 60 of 60 items | not signed off; ninth pass after its first repair round (own extraction): setup -0.485 ns at ss (37 endpoints, at clock-gate copies' enables), hold -0.030 ns at ff; its second round's session +0.252 ns before its reroute | sign-off slack (PASS on the fifth pass) |
 | status byte after the last command or address cycle | at most 5 nand_clk cycles | 4 | 4 | sign-off bench (PASS, 18 of 18) |
@@ -135,9 +141,10 @@ failing bench case), then after release 1.0 the program path's review
 findings L1 to L8 (from `f77cbb9` to `3b3fc68`), the idle-power bank gates
 (design review I1, `0b8436c` to `db074a7`) and the decoder's own clock
 gate (`fc317f3`, for the failing idle-power target; its review is I2 to
-I6). The bench run `program_cuts` holds a case for each of L1 to L7, and
-L5 and L7 are limits stated in the interface document. On main's RTL the
-bench passes (18 of 18, throughput 1000, status latency 4), and so do
+I6), and the repairs P1 to P8 (`7395578` to `e3424c0`). The bench run
+`program_cuts` holds a case for each of L1 to L7, and L5 and L7 are limits
+stated in the interface document. The runs `ready_log`, `window_hits` and
+`program_din` hold the cases of P1 to P8. On main's RTL the bench passes (18 of 18, throughput 1000, status latency 4), and so do
 coverage, the mutants at the release bar (93.3%), the four-state reset
 check, the controller pulse check and the root gate checks with their
 failing cases.
@@ -145,6 +152,31 @@ failing cases.
 Open, each miss with its figure in `signoff/pending` under a key without
 a colon (our own scripts; the sign-off command had no open item on the
 fifth pass):
+
+* **Layout of the repaired RTL**: the repairs P1 to P8 must be laid out by
+  one full `make signoff` and signed off again. Until then no layout
+  holds them. A trial of their flow through the tree stage is in
+  `runs/repair_rtl_trial.rst`.
+* **Limits and weaknesses left by the repairs** (read from the RTL and the
+  bench runs, not from a layout): the data-in FIFO's 32 words cover the
+  measured waits (29 core cycles after a two-plane move, 26 for a third
+  segment), but a burst of page-read misses on several dies right before
+  an `80h` can queue more than two multiplies ahead of it and overrun the
+  FIFO, which no case covers; a third segment under a `WREADY` hold still
+  fails its program, as the interface states; the program path decides a
+  cut program's discard from values registered one or two cycles before
+  the window applies it, and no proof or case shows that a pop in between
+  cannot make them disagree; one `READ_ERROR` is logged per restart, at
+  its first failed word, and an error from a fill that crosses a `31h`
+  can be logged with the new page's row; the erase acknowledgement rule
+  assumes that software writes `ERASE_ACK` before its next pop of the
+  log, as the interface states; a `31h` after a read at a column from
+  `PAGE_BYTES` to three bytes past it can hit a window that holds nothing
+  and wait for good, and a window after a read past the page end keeps
+  the core clock running until its next restart; a read of another chip
+  enable in the first bus cycle after `00h` is taken as that command's
+  return to DATA, as the interface states. The bench runs at 8 planes
+  only, so 10 planes are not simulated.
 
 * **Release 1.1**: one `make signoff` of one commit from a clean clone,
   on main's RTL and flow, has not reached its end (five starts, above;
