@@ -4881,6 +4881,49 @@ module sapote_nfe_tb;
     if (last_status[STATUS_FAIL]) fail($sformatf("erase after the log has room: status %h", last_status));
   endtask
 
+  // Both planes of a two-plane program post their entries in one cycle, so plane 1 waits while
+  // the log takes plane 0. Its entry must keep the program's row and column, not those of the
+  // read that the plane did before.
+  task automatic ready_two_plane_entries();
+    logic [23:0] read_row;
+    logic [23:0] pair_row [2];
+    int pair_column [2];
+    logic [63:0] entry [2];
+    bit valid;
+    int plane;
+    read_row = make_row(0, 201, 9);
+    pair_row[0] = make_row(0, 202, 3);
+    pair_row[1] = make_row(0, 203, 5);
+    pair_column = '{100, 200};
+    page_read(0, read_row, 300, CMD_READ_CONFIRM);
+    wait_ready(0);
+
+    program_page(0, pair_row[0], pair_column[0], 40, 3400, CMD_MULTI_PLANE_PROGRAM);
+    wait_ready(0);
+    program_page(0, pair_row[1], pair_column[1], 40, 3401, CMD_PROGRAM_CONFIRM);
+    wait_array_ready(0);
+    if (last_status[STATUS_FAIL]) fail($sformatf("two-plane program after a read: status %h", last_status));
+    for (int k = 0; k < 2; k++) begin
+      log_pop(entry[k], valid);
+      if (!valid) begin
+        fail("two-plane program after a read: log entry missing");
+        return;
+      end
+    end
+    if (entry[0][55:52] == entry[1][55:52]) fail($sformatf("two-plane program: log entries %h %h", entry[0], entry[1]));
+    for (int k = 0; k < 2; k++) begin
+      plane = entry[k][52];
+      if (entry[k][63:60] != LOG_PROGRAM || entry[k][59:56] != 0 || entry[k][55:53] != 0 || entry[k][51:48] != 0 ||
+          entry[k][47:24] != pair_row[plane] || entry[k][23:8] != 16'(pair_column[plane]) ||
+          entry[k][7:0] != 8'(log_sequence + k)) begin
+        fail($sformatf("two-plane program after a read: log entry %h, expected plane %0d row %h column %0d",
+                       entry[k], plane, pair_row[plane], pair_column[plane]));
+      end
+    end
+    log_sequence += 2;
+    compare_dram("two-plane program after a read");
+  endtask
+
   task automatic test_ready_log();
     fast_timing();
     page_bytes = 18592;
@@ -4891,6 +4934,7 @@ module sapote_nfe_tb;
     ready_column_busy_die();
     ready_stale_acknowledge();
     ready_erase_full_log();
+    ready_two_plane_entries();
   endtask
 
   // Interrupt while the APB domain is in reset, from the fourth edge of the first reset on
