@@ -909,6 +909,53 @@ module sapote_nfe_tb;
 
     change_column_enhanced(1, other_row, 0);
     read_check(1, 1, other_row[19:0], 0, 2048, "die 1 page");
+    status_across_chip_enables();
+  endtask
+
+  // Two chip enables in STATUS mode, one with a busy die, taken low in turn without any bus cycle.
+  // Each shows its own live status byte from three cycles after its chip enable falls.
+  task automatic status_across_chip_enables();
+    logic [23:0] row;
+    logic [3:0] chip_enables [$];
+    logic [15:0] seen [$];
+    int steady;
+    int checked;
+    row = make_row(0, 24, 0);
+    host.command(0, CMD_ERASE);
+    host.row_address(0, row);
+    host.command(0, CMD_ERASE_CONFIRM);
+    host.idle(0, T_WB_CYCLES);
+    host.command(0, CMD_STATUS);
+    host.command(1, CMD_STATUS);
+    host.finish();
+    log_expect(LOG_ERASE, 0, 0, row, 0, 0, "erase under the status switch");
+    #(1us);
+
+    // At each rising edge the chip enables are those of the coming cycle and the output that of the cycle before
+    for (int turn = 0; turn < 4; turn++) host.idle(turn % 2, 12);
+    for (int k = 0; k < 56; k++) begin
+      @(posedge nand_clk);
+      chip_enables.push_back(phy_ce_n);
+      seen.push_back(phy_dq_out);
+    end
+    steady = 0;
+    checked = 0;
+    foreach (seen[k]) begin
+      steady = (k > 0 && chip_enables[k] == chip_enables[k - 1]) ? steady + 1 : 0;
+      if (steady >= 5 && chip_enables[k] inside {4'b1110, 4'b1101}) begin
+        checked++;
+        if (seen[k][STATUS_RDY] != chip_enables[k][0]) begin
+          fail($sformatf("chip enable %0d low for %0d cycles without a bus cycle shows status %h, RDY of its die is %0d",
+                         chip_enables[k][0], steady, seen[k][7:0], chip_enables[k][0]));
+          checked = -1;
+          break;
+        end
+      end
+    end
+    if (checked >= 0 && checked < 16) fail($sformatf("status across chip enables: %0d cycles checked", checked));
+    apb.write(REG_ERASE_ACK, 32'h1);
+    wait_array_ready(0);
+    if (last_status[STATUS_FAIL]) fail($sformatf("erase under the status switch: status %h", last_status));
   endtask
 
   // Programs, multi-plane and cache programs, and review case R1
