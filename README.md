@@ -209,7 +209,25 @@ fifth pass):
   shorter, which the interface document's reset window allows either way.
   The hold-open counter bit, the plane timer's reset and the free mux's
   scan clock input are now caught by port-level cases in the gating and
-  misc runs.
+  misc runs. On the repaired RTL the plane's held log column
+  (`nfe_plane_timer.sv`) and the decoder gate's target change
+  (`nfe_cmd_decoder.sv`) are now caught in the ready_log and status runs,
+  and four survivors are left that no legal bus sequence reaches:
+  * The 06h context in `do_column_plane` (`nfe_cmd_decoder.sv`) matters
+    only for an E0h after five address cycles of another command, which
+    is not a legal sequence.
+  * The fill-ready term of `event_taken` (`nfe_host_engine.sv`) matters
+    only when one plane has a fill ready and a taken segment list at
+    once. A taken list is reported while the plane's program holds RDY
+    low, and a fill needs a read of the plane, which only RDY = 1 admits.
+  * `selected_receiving` held at its power-up value (`nfe_page_cache.sv`)
+    starts at 1 in the mutant runs, and a cut of a window that is not
+    receiving closes nothing, so it acts as the RTL does.
+  * `w_aborted` of a copy taken from the die's other plane
+    (`nfe_host_engine.sv`) differs only between the two planes' aborts of
+    one FFh. Only the copy burst whose address is being issued then can
+    differ, written or not, and the interface document leaves a row that
+    FFh has cut during the copy partly programmed.
 * **Clock nets on met1 and met2**: the router holds the clock layers
   (met3 to met5) only for nets that reach no clock pin of a flop or gate,
   so after the sixth pass's global routing 152 mm of clock guides still
