@@ -407,3 +407,14 @@ without the SRAMs (2,276,308 um2 for eight).
      - 0, 1 antenna net
      - n/a
      - ``tenth_full_pass.rst``
+   * - grt-repaired
+     - ``fa42abe`` (repairs P1 to P8)
+     - global routing, stopped before detailed routing
+     - -0.049 after the stage's repair (3 endpoints); +0.087 after the tree
+       stage, +0.684 after placement
+     - n/a
+     - +0.111 (fast, global route)
+     - 0
+     - not routed
+     - n/a
+     - ``repair_rtl_trial.rst``
