@@ -129,11 +129,9 @@ runs the whole sign-off, then its release bars, beside each of our own
 scripts, and writes the hand-off views (`make handoff`). The flow's stages
 all run at the one thread count pinned in `mk/flow.mk` (twelve from
 `6a56faa`). CI (`.ci/run` with an empty HOME) passed in full on a clean
-checkout of `8b41732` (34 minutes). On a clean checkout of `108fa24`, the
-repaired RTL with its new cases, its function checks (bench, coverage,
-mutants), the model self-test and the pulse, reset and gate checks with
-their failing cases passed; its flow steps were still running when this
-was written.
+checkout of `8b41732` (34 minutes), and again on a clean checkout of
+`108fa24`, the repaired RTL with its new cases (13 of 13 steps, 58
+minutes beside a flow run).
 
 **RTL freeze** was declared at commit `7ad366c`. RTL changes after it, each
 with its reason in the commit message: `0b87560` (idle power report and
