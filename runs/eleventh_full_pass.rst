@@ -124,3 +124,86 @@ registers the routed skew is 0.656 ns where the tree stage built 0.514.
 A tree that meets 3.5 / 0.6 ns after routing has to be sized against the
 routed capacitance of its trunk nets, about twice the met4/met5
 estimate, not against the estimate.
+
+First repair round
+------------------
+
+.. code-block:: text
+
+   Before repair in func
+   mode     corner  setup_ns   hold_ns setup_ep    slew     cap  fanout
+   func     slow     -0.505     0.437       79    3838       6       0
+   func     fast      4.191     0.103        0      28       0       0
+   After repair in func, before the reroute
+   func     slow      0.450     0.358        0      47       0       0
+   func     fast      4.216     0.065        0       8       0       0
+   Repair in func: 2137 new or resized cells, 5582 nets to reroute
+   Repair in shift: 44 new or resized cells, 103 nets to reroute
+   Repair in capture: 9 new or resized cells, 18 nets to reroute
+
+   Nets to route: 5662
+   [INFO DRT-0199]   Number of violations = 0.
+   Open nets: 0 of 147322 routed signal nets
+   [INFO ANT-0002] Found 406 net violations.
+   Repair routing took 33.7 minutes
+
+   Figures of 5_4_repair (own extraction)
+   mode     corner  setup_ns   hold_ns setup_ep    slew     cap  fanout
+   func     slow     -0.253     0.358       12     322       1       0
+   func     fast      4.216     0.061        0       3       0       0
+   shift    slow      5.035     0.394        0     322       1       0
+   shift    fast      9.431     0.073        0       3       0       0
+   capture  slow     -0.253     0.313       12     322       1       0
+   capture  fast      4.216     0.061        0       3       0       0
+
+The reroute took 0.70 ns from the session's setup figure (0.49 ns on the
+tenth pass) and 33.7 minutes against 17.8, for 5,662 nets against about
+5,170.
+
+Second repair round
+-------------------
+
+.. code-block:: text
+
+   Clock pins over 0.210 ns at the slow corner: 483 on 54 leaf nets, worst 0.253 ns
+   Nets over the slew limit on the routed database: 121; 84 given buffer chains (286 buffers), 22 drivers resized, 15 left
+   Diodes removed far from the pins they no longer serve: 79
+   After repair in func, before the reroute
+   func     slow      0.253     0.358        0      15       0       0
+   func     fast      4.213     0.061        0       0       0       0
+   Repair in func: 632 new or resized cells, 1191 nets to reroute
+
+   Nets to route: 1204
+   Open nets: 0 of 147783 routed signal nets
+   [INFO ANT-0002] Found 387 net violations.
+   Repair routing took 23.6 minutes
+
+   Figures of 5_5_repair (own extraction)
+   mode     corner  setup_ns   hold_ns setup_ep    slew     cap  fanout
+   func     slow     -0.280     0.360       29      77       0       0
+   func     fast      4.217     0.062        0       0       0       0
+   shift    slow      5.006     0.396        0      77       0       0
+   shift    fast      9.421     0.074        0       0       0       0
+   capture  slow     -0.280     0.324       29      77       0       0
+   capture  fast      4.217     0.062        0       0       0       0
+
+Here the reroute took 0.53 ns, where on the tenth pass the second round
+ended 1 ps over the limit. An own session on ``5_5_repair.odb`` with its
+slow SPEF puts the 29 endpoints in the page cache: window SRAM read
+selects and window clock-gate enables. The worst starts at the core write
+end's crossing reset, runs through the host engine and the page cache to
+window 4's SRAM (about 35 cells, 11.35 ns), and meets a capture clock
+0.60 ns earlier than its launch clock (3.168 against 3.771 ns):
+
+.. code-block:: text
+
+   Startpoint: u_core_write_end_reset.rst_n$_DFF_P_ (core_clk)
+   Endpoint: u_core.u_page_cache/g_window[4].u_window/u_sram/read_select_n$_SDFF_PN1_
+                            3.771    3.771   clock network delay (propagated)
+                                    15.121   data arrival time
+                            3.168   15.668   clock network delay (propagated)
+                                    -0.280   slack (VIOLATED)
+
+So this pass's setup misses come from the same routed clock delay that
+misses the insertion and skew targets: a tree built against its routed
+trunk capacitance would give these paths back most of the 0.6 ns.
