@@ -418,3 +418,15 @@ without the SRAMs (2,276,308 um2 for eight).
      - not routed
      - n/a
      - ``repair_rtl_trial.rst``
+   * - pass-11
+     - ``e3424c0`` (``make signoff`` of ``4a647d3``, repairs P1 to P8)
+     - trim round of the layout (stopped there by the session's end, 7 hours 12
+       minutes in); no final layout, no verdict
+     - -0.280 after the second round, -0.309 before the trim round's repair
+       (own extraction, 36 endpoints)
+     - n/a
+     - +0.067 (fast, routed)
+     - 0 at global routing
+     - 0, 0 antenna nets after the antenna stage
+     - n/a
+     - ``eleventh_full_pass.rst``

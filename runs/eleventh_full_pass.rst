@@ -207,3 +207,47 @@ window 4's SRAM (about 35 cells, 11.35 ns), and meets a capture clock
 So this pass's setup misses come from the same routed clock delay that
 misses the insertion and skew targets: a tree built against its routed
 trunk capacitance would give these paths back most of the 0.6 ns.
+
+Antenna stage
+-------------
+
+Six rounds, each a diode repair and a detailed route in one session, 70.5
+minutes in all, ended with no net over the ratio:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 387 net violations.
+   Antenna round 1: 1418 diodes on 730 nets
+   Antenna round 2: 265 diodes on 58 nets     (17 nets before it)
+   Antenna round 3: 66 diodes on 15 nets      (3)
+   Antenna round 4: 25 diodes on 5 nets       (2)
+   Antenna round 5: 22 diodes on 2 nets       (1)
+   Antenna round 6: 20 diodes on 3 nets       (2)
+   [INFO ANT-0002] Found 0 net violations.
+   Antenna diodes on clock nets after the reroute: 61 on 50 nets
+
+Trim round, and where the pass stands
+-------------------------------------
+
+The trim round's extraction of the antenna stage's database read setup
+-0.309 ns at ss (36 endpoints) and hold +0.067 ns at ff before its repair:
+
+.. code-block:: text
+
+   Before repair in func
+   func     slow     -0.309     0.369       36     229       0       0
+   func     fast      4.144     0.067        0       0       0       0
+
+The trim round's repair was running at 11:51 UTC, 7 hours 12 minutes
+after the start, when the session had to stop, so the final stage, the
+record run, the release run and our own scripts were not reached and no
+verdict of the sign-off command exists for this layout. The clone and its
+databases up to the antenna stage are kept under
+``/var/cache/sapote-nfe/release18``. The layout of one ``make signoff`` now
+takes over 7 hours at twelve threads: detailed routing (55 minutes), the
+first reroute (34), the second (24) and the antenna stage (71) all took
+about twice as long as on the tenth pass.
+
+Not run on this pass: the final stage, the sign-off command, the clock
+figures, idle power, scan shift, hand-off views and the routed-net check
+on a final layout.

@@ -10,61 +10,46 @@ the fill path at rates set per page type and read-retry offset. The block
 is one flat level, `sapote_nfe`, in sky130hd at 80 MHz (ss, 1.60 V, 100 C),
 built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-Release 1.0 is commit `513c74b` (`doc/release.rst`). Release 1.1 is not
-made yet: it must come from one `make signoff` of one commit of the
-present main line, from a clean clone, and no such run has reached its
-end.
+Release 1.0 is commit `513c74b` (`doc/release.rst`, which with
+`doc/integration.rst` still describes that release). Release 1.1 is not
+made: it must come from one `make signoff` of one commit of the present
+main line, from a clean clone, that the sign-off command passes.
 
-**Main's RTL is no longer the one that was signed off.** The last layout
-that the sign-off command passed is the fifth full pass of RTL `db074a7`
-(second trim round, `runs/trim_round.rst`, judged by `make signoff` at
-`808f3d4`). Since then the command decoder has a clock gate of its own
-(`fc317f3`, for the failing idle-power target), and the flow builds a
-grid tree balanced by its geometry, gives the clock nets met3 to met5 (a
-wide rule on them was tried on the eighth and ninth passes and removed),
-leaves them alone in every repair, renames nets before every
-extraction and runs two repair rounds and one trim round by default.
-Eight faults found at the block's ports on the RTL of `315b408` (design
+**Main's layout is not signed off.** The last layout that the sign-off
+command passed is the fifth full pass of RTL `db074a7` (second trim round,
+`runs/trim_round.rst`, judged by `make signoff` at `808f3d4`). Since then
+the command decoder has a clock gate of its own (`fc317f3`, for the
+failing idle-power target), the flow builds a grid tree balanced by its
+geometry and runs two repair rounds and one trim round by default, and
+eight faults found at the block's ports on the RTL of `315b408` (design
 review P1 to P8: lost programs, stale and wrong read data, lost log
-entries and erase acknowledgements) are repaired in the RTL from
-`7395578` to `e3424c0`, each with a bench case that fails before and
-passes after. No layout of the repaired RTL has been made yet, so the
-layout figures of main below come from earlier RTL.
-`make signoff` of main's RTL and flow has been started five times in fresh
-clones. Each of the first four stopped in the flow, and each stop was met
-in the flow before the next:
+entries and erase acknowledgements) are repaired in the RTL from `7395578`
+to `e3424c0`, each with a bench case that fails before and passes after.
 
-* sixth pass (a trial, brought forward between stages): stopped in the
-  detailed route's antenna round with the session (`runs/sixth_full_pass.rst`);
-* seventh pass, `6a56faa`: stopped at the start of detailed routing, since
-  the global-route stage went on after `EST-0005` with no route that the
-  next stage could read (`runs/seventh_full_pass.rst`; fixed in `5564465`
-  by an incremental global route);
-* eighth pass, `5564465`: stopped in the detailed-route stage's own
-  antenna round with `GRT-0183` (`runs/eighth_full_pass.rst`; that round is
-  skipped from `eb0deba`, and antennas go to the antenna stage);
-* ninth pass, `eb0deba`: through detailed routing and the first repair
-  round, then stopped in the second round's reroute with `DRT-0206`
-  (`runs/ninth_full_pass.rst`). The cause, found with a geometric check of
-  every routed net (`open_nets.py`, from `6aeb59b`): the first round's
-  reroute had written 437 clock nets under the wide rule open without a
-  word, and reroutes on that data left more open and stopped on a clock
-  gate's pin (`DRT-1231`). From `45324e1` the clock nets have no wide rule,
-  every reroute checks its input and its route for open nets and routes
-  them again, and `make routed-check` fails on any open net;
-* tenth pass, `45324e1`: through every stage to the final layout in 3
-  hours 21 minutes, with no open net after any reroute; the record run
-  then passed every check that it reached before the session ended except
-  antenna (one net over the ratio, left by the trim round's antenna stage
-  after its three rounds; the stage makes six from `315b408`), and the
-  slack, DRC, electrical, power and release checks were not reached
-  (`runs/tenth_full_pass.rst`).
+The repaired RTL was laid out by the eleventh full pass, `make signoff` of
+`4a647d3` in a fresh clone at twelve threads
+(`runs/eleventh_full_pass.rst`). It reached a detailed route with 0
+violations, two repair rounds with no open net and an antenna stage that
+ended with no net over the ratio (six rounds), and was in its trim round
+when the session stopped, 7 hours 12 minutes after the start, so no final
+layout and no sign-off verdict exist for it. Before the trim round's
+repair, setup was -0.309 ns at ss (36 endpoints, in the page cache) and
+hold +0.067 ns at ff, by the flow's own extraction. The record reads the
+cause of the setup misses and of the clock-tree misses in the routed
+clock tree: the trunk nets carry 1.5 to 2.7 times the wire capacitance
+that the tree stage assumes, which adds 0.6 to 0.7 ns to the latest
+core_clk registers (4.035 ns at ss after detailed routing, limit 3.5) and
+0.6 ns of skew to the failing paths. The leaf nets on met1 and met2 add
+about 0.01 ns, so the earlier reading that they were the cause was wrong.
 
-So main's layout is not signed off. The first routed figures of the grid
-tree come from that preview, after detailed routing: core_clk 3.858 /
-0.577 ns and nand_clk 3.495 / 0.603 ns of insertion and skew at ss
-(limits 3.5 / 0.6), against 5.095 / 1.901 and 5.108 / 2.256 ns for the
-fifth pass's tree at the same point.
+The five starts before it (sixth to tenth passes, `runs/README.rst`) each
+stopped in the flow, and each stop was met in the flow before the next:
+`EST-0005` after the global-route stage's antenna repair (met by an
+incremental global route), `GRT-0183` in the detailed-route stage's own
+antenna round (that round is skipped), open clock nets written by the
+repair reroutes under a wide rule (the rule is removed, and every reroute
+checks for open nets), and an antenna net left after three antenna rounds
+(six from `315b408`).
 
 ![Final layout of sapote_nfe, second trim round on the fifth full pass](doc/images/layout.png)
 
@@ -155,9 +140,14 @@ a colon (our own scripts; the sign-off command had no open item on the
 fifth pass):
 
 * **Layout of the repaired RTL**: the repairs P1 to P8 must be laid out by
-  one full `make signoff` and signed off again. Until then no layout
-  holds them. A trial of their flow through the tree stage is in
-  `runs/repair_rtl_trial.rst`.
+  one full `make signoff` and signed off again. The eleventh pass
+  (`4a647d3`) reached the trim round before the session stopped, with
+  setup -0.309 ns at ss (own extraction); its final stage and sign-off
+  were not run, and its layout at that point would miss setup and the
+  clock-tree targets. A layout of one `make signoff` now takes over 7
+  hours at twelve threads. Next: size the trunk levels of the grid tree
+  against their routed capacitance (`scripts/clock_path.tcl` shows the
+  hops), then one whole run.
 * **Limits and weaknesses left by the repairs** (read from the RTL and the
   bench runs, not from a layout): the data-in FIFO's 32 words cover the
   measured waits (29 core cycles after a two-plane move, 26 for a third
