@@ -568,7 +568,9 @@ written.
 
 A program cut short before its confirm, by ``FFh``, by a reset or by a new
 ``80h``, leaves the row unchanged, and so does ``FFh`` between ``11h`` and
-the final confirm for the queued plane. A trailing half word of a program
+the final confirm for the queued plane. The next ``80h`` of the plane drops
+the drain bursts of such a program that are not yet written, so part of its
+words may never reach its staging page. A trailing half word of a program
 cut by ``80h`` is dropped, so the new program is staged at its own column.
 A page read of a plane whose last program ended with no confirm (cut by an
 ``80h`` on another plane, or failed at a ninth segment) is served as usual,
@@ -696,7 +698,9 @@ Writes
 * ``AWID`` is the plane index. A burst has at most 16 beats for a drain
   and 8 for a copy, and never crosses a 4 KiB boundary.
 * ``WSTRB`` marks the 32-bit words that carry program data (0Fh for the low
-  word, F0h for the high word, FFh for both).
+  word, F0h for the high word, FFh for both). It is 0 in the remaining beats
+  of a drain burst that the next ``80h`` of its plane has dropped (see
+  Program).
 * A drain burst writes data-in to a staging page. Its AW is issued when 16
   beats are ready or the segment's data is complete. A copy burst writes
   staged words to the row once its read has returned. Drain bursts go
