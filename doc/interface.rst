@@ -203,11 +203,8 @@ a write cycle too. A cycle is addressed to the chip enable that is low,
 and a cycle with no chip enable low is ignored.
 
 A command sequence may be broken only by reads and ``70h`` polls of
-another chip enable. Note that a read of another chip enable in the first
-bus cycle after ``00h`` is taken as the return to DATA of ``00h`` alone, so
-it sets its own chip enable to DATA mode and gets a stream word. Between
-the data-in words of a program, reads, status polls and column changes of
-other dies may come.
+another chip enable. Between the data-in words of a program, reads, status
+polls and column changes of other dies may come.
 
 For a read in cycle r, ``phy_dq_out_valid`` is 1 and the answer is on
 ``phy_dq_out`` in cycle r+3, for one cycle. The PHY may read in every cycle.
@@ -238,8 +235,10 @@ Each chip enable has an output mode that decides what a read returns.
      - ``EEh``
      - The next byte of the feature list
 
-``00h`` with no address, followed in the next cycle by a read or a command,
-returns to DATA mode without moving the stream. In STATUS mode
+``00h`` with no address returns its chip enable to DATA mode at the next
+read or command of that chip enable, without moving the stream. Reads and
+status polls (``70h``, ``78h``) of other chip enables may come in between,
+and they are answered in their own chip enable's mode. In STATUS mode
 ``phy_dq_out[7:0]`` shows the live status byte in each cycle whose chip
 enable is low (from three cycles later), and ``phy_dq_out_valid`` marks the
 answers to reads. With no chip enable low, ``phy_dq_out`` is free. Status

@@ -1570,7 +1570,8 @@ mutants.
      - Sustained two-plane cache read, data and errors, words per kcycle
    * - status
      - ``70h`` and ``78h`` latency during cache operations and plane
-       switches
+       switches, ``00h`` on one chip enable with reads and polls of
+       another before its first read
    * - program
      - Programs, multi-plane and cache programs, ``85h``, DRAM image, W
        held for 10 us with 12 us of release

@@ -278,7 +278,7 @@ module nfe_cmd_decoder
   logic [1:0]            feature_count;
   logic [7:0]            feature_address;
   logic [2:0]            feature_value_p1;
-  logic                  after_read_setup;
+  logic [3:0]            after_read_setup;
 
   logic                  do_read;
   logic                  do_read_queued;
@@ -350,18 +350,20 @@ module nfe_cmd_decoder
     end
   end
 
-  assign to_data_mode = after_read_setup & (read_cycle | command_cycle);
+  // A 00h waits for the next read or command of its own chip enable. Reads
+  // and polls of other chip enables can come in between and leave it.
+  assign to_data_mode = after_read_setup[ce_index] & (read_cycle | command_cycle);
 
   // Command context and address registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sequence_context <= CTX_NONE;
       address_count <= 3'd0;
-      after_read_setup <= 1'b0;
+      after_read_setup <= '0;
       feature_count <= 2'd0;
     end else begin
       if (command_cycle || address_cycle || read_cycle || data_cycle) begin
-        after_read_setup <= command_cycle && (bus_byte == 8'h00);
+        after_read_setup[ce_index] <= command_cycle && (bus_byte == 8'h00);
       end
 
       if (command_cycle) begin

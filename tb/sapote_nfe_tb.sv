@@ -909,7 +909,53 @@ module sapote_nfe_tb;
 
     change_column_enhanced(1, other_row, 0);
     read_check(1, 1, other_row[19:0], 0, 2048, "die 1 page");
+    data_after_status_across_chip_enables();
     status_across_chip_enables();
+  endtask
+
+  // Die 0 streams on CE0 and both chip enables are in STATUS mode. 00h on CE0 returns CE0 alone to
+  // DATA, so reads of CE1 before or after CE0's first read return die 1's status, and CE0 reads die
+  // 0's words on from where its stream stood. Variants put a 70h or a 78h of CE1 after the 00h, or
+  // CE1's reads after CE0's first read.
+  task automatic data_after_status_across_chip_enables();
+    logic [23:0] row;
+    logic [23:0] other_row;
+    logic [15:0] expected;
+    answer_t taken [$];
+    int order [$];
+    int column;
+    row = make_row(0, 22, 0);
+    other_row = make_row(1, 30, 0);
+    page_read(0, row, 0, CMD_READ_CONFIRM);
+    wait_ready(0);
+    back_to_data(0);
+    read_check(0, 0, row[19:0], 0, 60, "die 0 page before 00h across chip enables");
+    column = 120;
+
+    for (int variant = 0; variant < 4; variant++) begin
+      poll(1, 8'h60, 8'h60, 1, other_row);
+      poll(0, 8'h60, 8'h60, 1, row);
+      host.finish();
+      host.answers.delete();
+      host.command(0, CMD_READ);
+      if (variant == 1) host.command(1, CMD_STATUS);
+      if (variant == 2) begin
+        host.command(1, CMD_STATUS_ENHANCED);
+        host.row_address(1, other_row);
+      end
+      order = (variant == 3) ? '{0, 1, 1, 0, 0, 0, 0} : '{1, 1, 0, 0, 0, 0, 0};
+      foreach (order[k]) host.reads(order[k], 1);
+      host.finish();
+      host.take_answers(order.size(), taken);
+      foreach (taken[k]) begin
+        expected = (order[k] == 1) ? 16'h00E0 : expected_word(0, row[19:0], column, 0);
+        if (taken[k].data != expected) begin
+          fail($sformatf("00h on CE 0, variant %0d: read %0d on CE %0d returns %h, expected %h", variant, k,
+                         order[k], taken[k].data, expected));
+        end
+        if (order[k] == 0) column += 2;
+      end
+    end
   endtask
 
   // Two chip enables in STATUS mode, one with a busy die, taken low in turn without any bus cycle.
