@@ -28,7 +28,8 @@ clocking of the register banks and of two FIFOs' rows. I2 to I6 are from
 the review of the command decoder's own clock gate and of a placement
 region for the free branch's sinks, both made for idle power before the
 RTL change went in. P1 to P8 are faults found at the block's ports on the
-RTL of ``315b408`` with inputs that the interface allows. Their cases are
+RTL of ``315b408`` with inputs that the interface allows, and P9 on the RTL
+of ``375cfef``. Their cases are
 the bench runs ``ready_log``, ``window_hits`` and ``program_din``, and each
 fails on that RTL and passes after the repair, except where the row says
 otherwise. A serious finding stays open until the run that covers it
@@ -682,6 +683,15 @@ passes.
        older ``ERASE`` entry of the plane have been popped. An erase whose
        entry the log drops completes with FAIL after ``T_BERS``.
      - ready_log (late acknowledgements, erase with a full log)
+   * - P9
+     - Program data-in was lost when two-plane reads of new pages on three
+       other dies came right before the ``80h``, because each fill held
+       the dispatcher for its multiply and the words waited behind them.
+     - serious
+     - The host engine takes every command at once and keeps its multiply
+       as the plane's waiting job, with the newest program's jobs first,
+       and reads leave the last request FIFO row to the program channel.
+     - program_din (r0 to r7, m0 to m3)
 
 The program and column runs pass at the drain rate and refetch latency
 given above, so R1 and R4 are closed. R13 stays open until a clock tree

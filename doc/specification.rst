@@ -155,6 +155,18 @@ address is then the sum of the page base and the column. The later
 segments of a program reuse the base of its staging page, so each of them
 needs one add.
 
+The dispatcher never waits for the multiplier. The host engine takes each
+fill, head or tail command in the cycle in which the window is restarted
+or opened, and keeps it as the plane's waiting job, one fill or head and
+one tail per plane. The plane's fetch or drain starts once its job is
+done. A newer command of the plane replaces its waiting jobs, and a job
+already in the multiplier then finishes without effect except on the
+kept page base. The jobs of the newest program go first, because only that
+program takes data-in, then those of other programs, then fills in turn
+by plane. A multiply takes up to about 30 core cycles at the largest
+stride (about 19 at 18,592 bytes), so a plane's fill may start some
+multiplies later than its restart. The copy engine takes the multiplier only while no job waits.
+
 Read and fill
 -------------
 
@@ -578,8 +590,9 @@ and synchroniser (about 4 nand cycles).
      - 87
      - The shortest command sequence that sends a request (``05h C1 C2
        E0h``) takes 4 cycles, so about 4 requests can be in flight during
-       one loop. The decoder holds a request when the FIFO is full, and the
-       depth sets speed, not correctness.
+       one loop. The decoder holds a request when the FIFO is full. Reads,
+       aborts and releases leave the last row to the program channel, so a
+       segment's ``REQ_PROGRAM`` is pushed within 2 cycles of being sent.
    * - Event
      - 4
      - 10
@@ -587,23 +600,34 @@ and synchroniser (about 4 nand cycles).
        event while the FIFO is full.
 
 The data-in FIFO must hold the words that arrive while a segment's
-``REQ_PROGRAM`` is still on its way. The same loop plus the core's wake (2
-cycles) and dispatch take about 9 entries. The words of a segment then
-wait until the dispatcher has applied its ``REQ_PROGRAM``, and every
-request ahead of it first. Two waits are the longest. A restart that
-misses takes the shared multiplier for about 19 core cycles, and a
-two-plane move sends two of them, so an ``80h`` on another die right
-after a ``31h`` waits for both. A third segment of a plane waits until the
-head has drained, which with ``WREADY`` free takes up to two bursts of 16
-beats after the tail opens. In the program_din run the first word of a
-segment waited at most 29 core cycles at the head of the FIFO after a
-move and 26 for a third segment, which is about 15 entries. With the 9 of
-the loop that makes 24, and 32 entries leave 8 (16 bus cycles) of margin.
-Sixteen entries, as first planned for the loop alone, lost words in both
-cases. A burst of page reads on several dies can still queue more than two
-multiplies ahead of an ``80h``, and the words then wait longer than this
-bound. A held ``WREADY`` is covered by the ring only for the two segments
-that the window keeps (see Program).
+``REQ_PROGRAM`` is on its way and waits at the dispatcher, since the core
+holds them until then. The words leave the pack 3 cycles after the request
+has been pushed, and the pack holds only one word and a half, so the
+request must find a free row at once, which the spare row of the request
+FIFO gives. At that moment at most 5 requests are ahead of it, 3 in the
+rows, one in the FIFO's output register and one in the dispatcher. However
+many planes and dies sent them, the dispatcher takes each in 4 core cycles
+(pop, select, decide, apply), because no command waits for the
+multiplier. The request reaches the dispatcher about 4 core cycles after
+its push, so it is applied at most 4 + 5 * 4 + 3 = 27 core cycles (338 ns)
+after its push. The bus brings one word every 2 cycles (24 ns), which is
+at most 15 words, and the data-in FIFO's own crossing adds about 3. That
+is 18 of the 32 entries, which leaves 14 (28 bus cycles) of margin. For
+example, two-plane reads of new pages on the three other dies right
+before an ``80h`` put six fills ahead of it, and ``31h`` on the three
+dies in consecutive cycles puts six moves ahead with the FIFO full, and
+in both the program's words pass after at most 5 dispatches.
+
+The dispatcher waits at decide only for program segments, never for a
+read or for the multiplier. A commit waits for its own words, which are
+ahead of the next program's words in the data-in FIFO and pass. A third
+segment of a plane waits until the head has drained. The head's address
+comes first, because the newest program's jobs go first, so with
+``WREADY`` free this takes up to two bursts of 16 beats after the tail
+opens. A read of a plane whose program
+was cut waits until the cut program's words have been written out (see
+Program). A held ``WREADY`` is covered by the ring only for the two
+segments that the window keeps (see Program).
 
 The data-out FIFO depth also sets the cost of a restart. At a restart the
 NAND side drops up to 16 queued words and about 3 more from the core's
@@ -1627,8 +1651,10 @@ mutants.
        ``+test=column,window_hits``)
    * - program_din
      - Programs at the bus rate with short segments, after another die's
-       two-plane move, with seven empty ``85h`` at the stated gap and after
-       a program cut under a ``WREADY`` hold, and reads and ``05h`` at
+       two-plane move, with seven empty ``85h`` at the stated gap, after
+       a program cut under a ``WREADY`` hold, right after two-plane reads
+       of new pages on the three other dies and right after ``31h`` on
+       the three other dies in consecutive cycles, and reads and ``05h`` at
        columns past ``PAGE_BYTES`` (one bench entry with program_cuts,
        ``+test=program_cuts,program_din``)
    * - ready_log

@@ -109,6 +109,7 @@ module nfe_cmd_decoder
   output request_t                              req_data,
   output logic                                  req_push,
   input  logic                                  req_full,
+  input  logic [REQUEST_USED_BITS-1:0]          req_used,
 
   // command log and flags
   output logic                                  log_valid,
@@ -762,6 +763,7 @@ module nfe_cmd_decoder
   logic [NUM_PLANES-1:0]               abort_grant;
   logic [NUM_PLANES-1:0]               read_grant;
   logic                                load;
+  logic                                spare_row;
   logic                                out_valid;
   logic                                out_segment;
   logic                                out_program;
@@ -1297,14 +1299,19 @@ module nfe_cmd_decoder
   // which after a closed gate is taken a cycle late.
   assign read_ready = read_pending & ~read_young & ~abort_pending & ~plane_read & ~plane_move;
   // The choice is made from registers only, and the FIFO's full flag
-  // only enables the load, to keep it off the field muxes.
+  // only enables the load, to keep it off the field muxes. Reads, aborts
+  // and releases leave the last row to the program channel, so a segment
+  // request goes in at once and its words never wait in the pack behind
+  // requests of other dies.
   assign load = ~out_valid | ~req_full;
+  assign spare_row = {1'b0, req_used} + (REQUEST_USED_BITS + 1)'(out_valid)
+                     <= (REQUEST_USED_BITS + 1)'(REQUEST_DEPTH - 2);
   assign choose_program = segment_send | commit_send;
-  assign request_ready = choose_program | (|abort_ready) | (|read_ready);
+  assign request_ready = choose_program | (((|abort_ready) | (|read_ready)) & spare_row);
   assign abort_first = abort_ready & ~(abort_ready - 1'b1);
   assign read_first = read_ready & ~(read_ready - 1'b1);
-  assign abort_grant = abort_first & {NUM_PLANES{~choose_program & load}};
-  assign read_grant = read_first & {NUM_PLANES{~choose_program & ~(|abort_ready) & load}};
+  assign abort_grant = abort_first & {NUM_PLANES{~choose_program & load & spare_row}};
+  assign read_grant = read_first & {NUM_PLANES{~choose_program & ~(|abort_ready) & load & spare_row}};
   assign send_program = choose_program & load;
   assign send_abort = |abort_ready;
 

@@ -67,7 +67,6 @@ module nfe_core
   logic                                command_staging;
   logic [NUM_PLANES-1:0]               copy_hold_set;
   logic [NUM_PLANES-1:0]               copy_hold_clear;
-  logic                                command_ready;
   logic                                stream_valid;
   logic [3:0]                          stream_plane;
   logic [NUM_PLANES-1:0][4:0]          fetch_room;
@@ -141,7 +140,6 @@ module nfe_core
     .command_staging(command_staging),
     .copy_hold_set(copy_hold_set),
     .copy_hold_clear(copy_hold_clear),
-    .command_ready(command_ready),
     .stream_valid(stream_valid),
     .stream_plane(stream_plane),
     .fetch_room(fetch_room),
@@ -230,7 +228,6 @@ module nfe_core
     .command_staging(command_staging),
     .copy_hold_set(copy_hold_set),
     .copy_hold_clear(copy_hold_clear),
-    .command_ready(command_ready),
     .stream_valid(stream_valid),
     .stream_plane(stream_plane),
     .fetch_room(fetch_room),

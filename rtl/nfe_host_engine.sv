@@ -57,7 +57,6 @@ module nfe_host_engine
   input  logic                                  command_staging,
   input  logic [NUM_PLANES-1:0]                 copy_hold_set,
   input  logic [NUM_PLANES-1:0]                 copy_hold_clear,
-  output logic                                  command_ready,
 
   // Fill side of the windows
   input  logic                                  stream_valid,
@@ -178,7 +177,7 @@ module nfe_host_engine
   logic [NUM_PLANES-1:0] plane_drop;
   logic [NUM_PLANES-1:0] plane_abort;
 
-  assign command_accept = command_valid && command_ready;
+  assign command_accept = command_valid;
 
   always_comb begin
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
@@ -187,6 +186,22 @@ module nfe_host_engine
       plane_abort[plane] = crossing_reset || (command_hit[plane] && command_kind == COMMAND_ABORT);
     end
   end
+
+  function automatic logic [4:0] round_robin(logic [NUM_PLANES-1:0] requests, logic [3:0] start);
+    logic [4:0] choice;
+    int         plane;
+    choice = '0;
+    for (int offset = NUM_PLANES - 1; offset >= 0; offset--) begin
+      plane = int'(start) + offset;
+      if (plane >= NUM_PLANES) begin
+        plane = plane - NUM_PLANES;
+      end
+      if (requests[plane]) begin
+        choice = {1'b1, 4'(plane)};
+      end
+    end
+    return choice;
+  endfunction
 
   // Address unit
   logic                     address_busy;
@@ -201,9 +216,11 @@ module nfe_host_engine
   logic                     address_base_ready;
   logic                     address_ready;
   logic                     address_for_copy;
+  logic                     address_live;
   logic                     address_program;
   logic [3:0]               address_die;
   logic [PAGE_ROW_BITS-1:0] address_row;
+  logic                     address_base_known;
   logic                     copy_address_start;
   logic [3:0]               copy_address_die;
   logic [PAGE_ROW_BITS-1:0] copy_address_row;
@@ -211,42 +228,137 @@ module nfe_host_engine
   // Page base of each plane's last fill or program, so a later column
   // change on that row or a later segment needs no multiply
   logic [NUM_PLANES-1:0][AXI_ADDR_BITS-4:0] page_base;
-  logic [AXI_ADDR_BITS-1:0]                 known_base;
 
-  assign known_base = {page_base[command_plane], 3'b000};
+  // Waiting address jobs. Every plane holds one fill or head and one
+  // tail, so a command is taken in the cycle that the dispatcher
+  // applies it, and the multiplies run behind. A command of the plane other
+  // than a tail replaces both, and a job already in the unit then ends
+  // without effect. Its page base is still written, because a later column
+  // change of the same row counts on it. A base that a replaced job never
+  // formed is computed again.
+  logic [NUM_PLANES-1:0]                    waiting_valid;
+  logic [NUM_PLANES-1:0]                    waiting_program;
+  logic [NUM_PLANES-1:0]                    waiting_base_known;
+  logic [NUM_PLANES-1:0][PAGE_ROW_BITS-1:0] waiting_row;
+  logic [NUM_PLANES-1:0][COL_WORD_BITS-1:0] waiting_col_word;
+  logic [NUM_PLANES-1:0]                    waiting_tail;
+  logic [NUM_PLANES-1:0][COL_WORD_BITS-1:0] waiting_tail_col_word;
+  logic [3:0]                               program_latest;
+  logic [3:0]                               unit_scan;
+  logic [NUM_PLANES-1:0]                    program_wants;
+  logic [NUM_PLANES-1:0]                    fill_wants;
+  logic [4:0]                               program_choice;
+  logic [4:0]                               fill_choice;
+  logic                                     unit_pick;
+  logic [3:0]                               start_plane;
+  logic                                     start_tail;
+  logic                                     unit_start;
+  logic [1:0]                               start_kind;
+  logic [COL_WORD_BITS-1:0]                 start_column;
 
-  assign address_start = (command_accept && command_kind != COMMAND_ABORT) || copy_address_start;
-  assign command_ready = address_ready && !crossing_reset;
+  // The head or tail of the newest program goes first, since only that
+  // program takes data-in. Other program jobs come next, and fills last.
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      program_wants[plane] = (waiting_valid[plane] && waiting_program[plane])
+                             || (waiting_tail[plane] && !waiting_valid[plane]);
+      fill_wants[plane] = waiting_valid[plane] && !waiting_program[plane];
+    end
+  end
+
+  assign program_choice = round_robin(program_wants, unit_scan);
+  assign fill_choice = round_robin(fill_wants, unit_scan);
+
+  always_comb begin
+    unit_pick = 1'b1;
+    if (program_latest < 4'(NUM_PLANES) && program_wants[program_latest]) begin
+      start_plane = program_latest;
+    end else if (program_choice[4]) begin
+      start_plane = program_choice[3:0];
+    end else begin
+      start_plane = fill_choice[3:0];
+      unit_pick = fill_choice[4];
+    end
+    start_tail = !waiting_valid[start_plane];
+    start_kind = start_tail ? COMMAND_TAIL : (waiting_program[start_plane] ? COMMAND_HEAD : COMMAND_FILL);
+    start_column = start_tail ? waiting_tail_col_word[start_plane] : waiting_col_word[start_plane];
+  end
+
+  assign unit_start = unit_pick && address_ready && !crossing_reset;
+  assign address_start = unit_start || copy_address_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || crossing_reset) begin
+      waiting_valid <= '0;
+      waiting_tail <= '0;
+      program_latest <= 4'(NUM_PLANES);
+      unit_scan <= '0;
+    end else begin
+      for (int plane = 0; plane < NUM_PLANES; plane++) begin
+        if (command_hit[plane] && command_kind != COMMAND_TAIL) begin
+          waiting_valid[plane] <= command_kind != COMMAND_ABORT;
+          waiting_tail[plane] <= 1'b0;
+        end else if (command_hit[plane]) begin
+          waiting_tail[plane] <= 1'b1;
+        end else if (unit_start && start_plane == 4'(plane)) begin
+          waiting_valid[plane] <= 1'b0;
+          if (start_tail) begin
+            waiting_tail[plane] <= 1'b0;
+          end
+        end
+      end
+      if (command_accept && command_kind == COMMAND_HEAD) begin
+        program_latest <= command_plane;
+      end
+      if (unit_start) begin
+        unit_scan <= (start_plane == 4'(NUM_PLANES - 1)) ? '0 : start_plane + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      if (command_hit[plane] && (command_kind == COMMAND_FILL || command_kind == COMMAND_HEAD)) begin
+        waiting_program[plane] <= command_kind == COMMAND_HEAD;
+        waiting_base_known[plane] <= command_base_known && !waiting_valid[plane];
+        waiting_row[plane] <= (command_kind == COMMAND_HEAD) ? PAGE_ROW_BITS'({command_plane, command_staging}) : command_row;
+        waiting_col_word[plane] <= command_col_word;
+      end
+      if (command_hit[plane] && command_kind == COMMAND_TAIL) begin
+        waiting_tail_col_word[plane] <= command_col_word;
+      end
+    end
+  end
 
   // A fill at or past the page end fetches nothing, and its plane gets no
   // fill address
   logic [BEAT_BITS:0] address_beats_left;
   logic               address_past_end;
 
-  assign address_beats_left = {1'b0, command_page_words[COL_WORD_BITS-1:1]}
-                              - {1'b0, BEAT_BITS'(command_col_word[COL_WORD_BITS-1:1])};
+  assign address_beats_left = {1'b0, page_beats} - {1'b0, BEAT_BITS'(start_column[COL_WORD_BITS-1:1])};
 
   // Program data goes to staging page k of the plane, at row index
   // NUM_DIES * rows_per_die + 2 * plane + k, which the multiplier forms as
   // the row of a die one past the last.
-  assign address_program = command_kind == COMMAND_HEAD || command_kind == COMMAND_TAIL;
+  assign address_program = start_kind == COMMAND_HEAD || start_kind == COMMAND_TAIL;
 
   always_comb begin
-    address_die = command_plane >> 1;
-    address_row = command_row;
-    if (command_kind == COMMAND_FILL) begin
-      address_column = {command_col_word[COL_WORD_BITS-1:1], 3'b000};
+    address_die = start_plane >> 1;
+    address_row = waiting_row[start_plane];
+    address_base_known = start_tail || waiting_base_known[start_plane];
+    if (start_kind == COMMAND_FILL) begin
+      address_column = {start_column[COL_WORD_BITS-1:1], 3'b000};
     end else begin
-      address_column = {command_col_word, 2'b00};
+      address_column = {start_column, 2'b00};
     end
     if (address_program) begin
       address_die = 4'(NUM_DIES);
-      address_row = PAGE_ROW_BITS'({command_plane, command_staging});
     end
     if (copy_address_start) begin
       address_die = copy_address_die;
       address_row = copy_address_row;
       address_column = '0;
+      address_base_known = 1'b0;
     end
   end
 
@@ -258,9 +370,8 @@ module nfe_host_engine
     end
   end
 
-  // Command ready comes from a flop, because it gates the restart of every
-  // window in the page cache. It is high when the address unit will be idle
-  // and took no start in the cycle before.
+  // The unit takes a new start once it will be idle and took no start in
+  // the cycle before
   always_ff @(posedge clk) begin
     if (!rst_n || crossing_reset) begin
       address_ready <= 1'b1;
@@ -272,10 +383,20 @@ module nfe_host_engine
   always_ff @(posedge clk) begin
     if (address_start) begin
       address_for_copy <= copy_address_start;
-      address_plane <= command_plane;
-      address_kind <= command_kind;
+      address_plane <= start_plane;
+      address_kind <= start_kind;
       address_beats <= address_beats_left[BEAT_BITS-1:0];
       address_past_end <= address_beats_left[BEAT_BITS] || address_beats_left == '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_live <= 1'b0;
+    end else if (address_start) begin
+      address_live <= unit_start && !plane_drop[start_plane];
+    end else if (plane_drop[address_plane]) begin
+      address_live <= 1'b0;
     end
   end
 
@@ -290,8 +411,8 @@ module nfe_host_engine
     .die(address_die),
     .page_row(address_row),
     .column_bytes(address_column),
-    .base_known(command_base_known && command_plane < 4'(NUM_PLANES) && !copy_address_start),
-    .known_base(known_base),
+    .base_known(address_base_known),
+    .known_base({page_base[start_plane], 3'b000}),
     .busy(address_busy),
     .done(address_done),
     .address(address_result),
@@ -559,21 +680,6 @@ module nfe_host_engine
 
   // Round-robin pick of the first requesting plane at or after start. Bit 4
   // is set when there is one.
-  function automatic logic [4:0] round_robin(logic [NUM_PLANES-1:0] requests, logic [3:0] start);
-    logic [4:0] choice;
-    int         plane;
-    choice = '0;
-    for (int offset = NUM_PLANES - 1; offset >= 0; offset--) begin
-      plane = int'(start) + offset;
-      if (plane >= NUM_PLANES) begin
-        plane = plane - NUM_PLANES;
-      end
-      if (requests[plane]) begin
-        choice = {1'b1, 4'(plane)};
-      end
-    end
-    return choice;
-  endfunction
 
   // AR engine
   typedef enum logic [2:0] {
@@ -1364,6 +1470,7 @@ module nfe_host_engine
   assign pop_plane = event_scan;
   assign pop_request = segment_done[pop_plane] && !plane_drop[pop_plane] && !w_update_pending
                        && !((address_busy || address_start_q) && address_plane == pop_plane)
+                       && !waiting_valid[pop_plane] && !waiting_tail[pop_plane]
                        && !(segment_commit[pop_plane] && done_valid[pop_plane]);
   assign pop_fire = pop_request && !address_done && ar_state != AR_UPDATE;
 
@@ -1402,7 +1509,8 @@ module nfe_host_engine
       ar_hit[plane] = ar_commit && !ar_copy && ar_plane == 4'(plane);
       aw_hit[plane] = aw_commit && w_plane == 4'(plane);
       b_hit[plane] = b_valid_q && b_plane_q == 4'(plane);
-      address_hit[plane] = address_done && !address_for_copy && address_plane == 4'(plane);
+      address_hit[plane] = address_done && !address_for_copy && address_live && !plane_drop[plane]
+                           && address_plane == 4'(plane);
       head_write[plane] = (address_hit[plane] && address_kind != COMMAND_TAIL)
                           || (ar_update_fire && ar_plane == 4'(plane))
                           || (w_update_fire && w_plane == 4'(plane))
@@ -1828,10 +1936,10 @@ module nfe_host_engine
     end
   end
 
-  // The copy takes the address unit only in a cycle that the dispatcher
-  // leaves free.
+  // The copy takes the address unit only while no plane has a job waiting
+  // and the dispatcher sends no command.
   assign copy_address_start = (copy_state == COPY_SOURCE || copy_state == COPY_TARGET) && !copy_address_sent
-                              && address_ready && !command_valid && !crossing_reset && !copy_kill;
+                              && address_ready && !unit_pick && !command_valid && !crossing_reset && !copy_kill;
   assign copy_address_die = (copy_state == COPY_SOURCE) ? 4'(NUM_DIES) : (copy_plane >> 1);
   assign copy_address_row = (copy_state == COPY_SOURCE) ? PAGE_ROW_BITS'({copy_plane, copy_staging}) : copy_list_row;
   assign copy_ar_request = copy_state == COPY_READ && !copy_kill;
@@ -2047,6 +2155,7 @@ module nfe_host_engine
               || (ar_state != AR_PICK && ar_state != AR_LOAD && ar_state != AR_SIZE)
               || w_state == W_ADDRESS || aw_commit || walk_active || queued_valid || w_update_pending
               || axi_wvalid || w_queue_count != '0 || address_busy || address_start_q
+              || waiting_valid != '0 || waiting_tail != '0
               || total_responses != '0 || done_valid != '0 || b_valid_q || abort_report != '0 || taken_report != '0 || list_pending != '0 || list_load_active
               || copy_state != COPY_IDLE || !copy_halves_free || copy_pipe_valid || copy_inflight != '0;
     end

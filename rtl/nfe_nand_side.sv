@@ -30,6 +30,7 @@ module nfe_nand_side
   output request_t                 req_data,
   output logic                     req_push,
   input  logic                     req_full,
+  input  logic [REQUEST_USED_BITS-1:0] req_used,
 
   // event FIFO read side
   input  event_t                   evt_data,
@@ -244,6 +245,7 @@ module nfe_nand_side
     .req_data(req_data),
     .req_push(req_push),
     .req_full(req_full),
+    .req_used(req_used),
     .log_valid(log_valid),
     .log_entry(log_entry),
     .underrun_set(underrun_set)

@@ -39,7 +39,6 @@ module nfe_page_cache
   output logic                                  command_staging,
   output logic [NUM_PLANES-1:0]                 copy_hold_set,
   output logic [NUM_PLANES-1:0]                 copy_hold_clear,
-  input  logic                                  command_ready,
 
   // Fill side
   output logic                                  stream_valid,
@@ -327,7 +326,7 @@ module nfe_page_cache
     endcase
   end
 
-  assign apply_fire = dispatch_state == DISPATCH_APPLY && !crossing_reset && (!needs_command || command_ready);
+  assign apply_fire = dispatch_state == DISPATCH_APPLY && !crossing_reset;
   assign req_pop = dispatch_state == DISPATCH_IDLE && req_valid && !crossing_reset;
 
   always_ff @(posedge clk) begin

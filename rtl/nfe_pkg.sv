@@ -22,6 +22,9 @@ package nfe_pkg;
   localparam logic [15:0] PAST_PAGE_PATTERN = 16'hFFFF;
 
   // Request FIFO, nand to core
+  localparam int REQUEST_DEPTH = 4;
+  localparam int REQUEST_USED_BITS = $clog2(REQUEST_DEPTH) + 1;
+
   typedef enum logic [2:0] {
     REQ_READ = 3'd0,
     REQ_COLUMN = 3'd1,

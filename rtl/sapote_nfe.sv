@@ -250,13 +250,14 @@ module sapote_nfe
   request_t request_write_data;
   logic     request_push;
   logic     request_full;
+  logic [REQUEST_USED_BITS-1:0] request_used;
   request_t request_read_data;
   logic     request_valid;
   logic     request_pop;
 
   nfe_async_fifo #(
     .WIDTH($bits(request_t)),
-    .DEPTH(4)
+    .DEPTH(REQUEST_DEPTH)
   ) u_request_fifo (
     .wr_clk(nand_clk_free),
     .wr_row_clk(nand_clk_free),
@@ -264,7 +265,7 @@ module sapote_nfe
     .wr_data(request_write_data),
     .wr_push(request_push),
     .wr_full(request_full),
-    .wr_used(),
+    .wr_used(request_used),
     .rd_clk(core_clk_free),
     .rd_rst_n(core_read_end_rst_n),
     .rd_data(request_read_data),
@@ -537,6 +538,7 @@ module sapote_nfe
     .req_data(request_write_data),
     .req_push(request_push),
     .req_full(request_full),
+    .req_used(request_used),
     .evt_data(event_read_data),
     .evt_valid(event_valid),
     .evt_pop(event_pop),

@@ -4656,6 +4656,79 @@ module sapote_nfe_tb;
     check_row(0, cut_row, {label, ", row of the cut program"});
   endtask
 
+  // Two-plane reads of new pages on the three other dies, then a program at the bus rate on the
+  // fourth. In moves trials the reads were made before at column 8000, and 31h on the three dies in
+  // consecutive cycles puts six misses ahead of the 80h. In odd trials the program has three
+  // segments, the first two short.
+  task automatic din_read_burst(input int trial, input bit moves);
+    logic [23:0] first_row [4];
+    logic [23:0] second_row [4];
+    logic [23:0] row;
+    int dies [3];
+    int columns [$];
+    int counts [$];
+    int program_die;
+    int column;
+    int salt;
+    string label;
+    program_die = (trial + 1) % 4;
+    for (int k = 0; k < 3; k++) dies[k] = (program_die + 3 - k) % 4;
+    column = moves ? 8000 : 0;
+    salt = 5400 + 10 * trial + 100 * moves;
+    label = $sformatf("program_din %s%0d", moves ? "m" : "r", trial);
+    t_r = 20 + (37 * trial) % 81;
+    configure_nand();
+    dram.read_latency = 1 + (5 * trial) % 12;
+    foreach (dies[k]) begin
+      first_row[dies[k]] = make_row(dies[k], 2 * (600 + 8 * trial + 2 * moves), trial);
+      second_row[dies[k]] = make_row(dies[k], 2 * (600 + 8 * trial + 2 * moves) + 1, trial);
+    end
+    row = make_row(program_die, 2 * (620 + trial) + trial % 2, 3 * moves);
+    foreach (dies[k]) begin
+      page_read(dies[k], first_row[dies[k]], column, CMD_MULTI_PLANE_READ);
+      host.idle(dies[k], (trial + k) % 3);
+    end
+    foreach (dies[k]) begin
+      page_read(dies[k], second_row[dies[k]], column, CMD_READ_CONFIRM);
+      if (k < 2 || moves) host.idle(dies[k], (trial + k + 1) % 3);
+    end
+    if (moves) begin
+      foreach (dies[k]) wait_ready(dies[k]);
+      foreach (dies[k]) begin
+        host.command(dies[k], CMD_CACHE_READ);
+        if (k < 2) host.idle(dies[k], (trial + k) % 2);
+      end
+      column = 0;
+    end
+    if (trial % 2 == 1) begin
+      columns = '{0, 6000, 12000};
+      counts = '{2 + trial % 3, 3, 1585};
+    end else begin
+      columns = '{0};
+      counts = '{1585};
+    end
+    host.command(program_die, CMD_PROGRAM);
+    host.column_address(program_die, 16'(columns[0]));
+    host.row_address(program_die, row);
+    program_data(program_die, counts[0], salt);
+    for (int k = 1; k < columns.size(); k++) begin
+      host.command(program_die, CMD_CHANGE_WRITE_COLUMN);
+      host.column_address(program_die, 16'(columns[k]));
+      program_data(program_die, counts[k], salt + k);
+    end
+    host.command(program_die, CMD_PROGRAM_CONFIRM);
+    foreach (columns[k]) expect_program(program_die, row, columns[k], counts[k], salt + k);
+    wait_array_ready(program_die, 4000);
+    din_check(program_die, row, label);
+    foreach (dies[k]) begin
+      wait_ready(dies[k]);
+      change_column_enhanced(dies[k], second_row[dies[k]], column);
+      read_check(dies[k], dies[k], second_row[dies[k]][19:0], column, 16, {label, $sformatf(", 30h plane of die %0d", dies[k])});
+      change_column_enhanced(dies[k], first_row[dies[k]], column);
+      read_check(dies[k], dies[k], first_row[dies[k]][19:0], column, 16, {label, $sformatf(", 32h plane of die %0d", dies[k])});
+    end
+  endtask
+
   task automatic test_program_din();
     error_limit = 1000;
     din_case_start();
@@ -4664,6 +4737,9 @@ module sapote_nfe_tb;
     for (int trial = 0; trial < 8; trial++) din_after_move(trial);
     for (int trial = 0; trial < 8; trial++) din_empty_segments(trial);
     for (int trial = 0; trial < 3; trial++) din_after_cut(trial);
+    t_dbsy = 1;
+    for (int trial = 0; trial < 8; trial++) din_read_burst(trial, 0);
+    for (int trial = 0; trial < 4; trial++) din_read_burst(trial, 1);
   endtask
 
   // Live status byte of a chip enable left in STATUS mode, from now until ARDY has been 1 for
