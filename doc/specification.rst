@@ -229,6 +229,12 @@ position, so the window misses and refetches from word 600. Had the host
 sent column 4,200 (word 1,050) while the fill stood at word 1,300, the
 window would hit, free words 1,000 to 1,049 and serve word 1,050 at once.
 
+A restart at a column at or past the page end fetches nothing, because the
+stream answers FFFFh there. Its window holds no word, so the plane's next
+restart misses, also one at column 0 of the next row. After a restart at
+``PAGE_BYTES`` that column lies exactly at the fill position, but no fill
+will ever bring its words.
+
 Cache reads
 -----------
 
@@ -1622,8 +1628,9 @@ mutants.
      - Reads of a held column after an erase of its block and after a
        write of each address, geometry and injector register, restarts by
        ``05h``, ``06h``, ``30h`` and ``31h`` behind the consumed position
-       while a burst waits for ``ARREADY``, and reads in the cycle that R/B#
-       rises after a hit (one bench entry with column,
+       while a burst waits for ``ARREADY``, reads in the cycle that R/B#
+       rises after a hit, and ``30h``, ``31h`` and ``3Fh`` of the next page
+       after a read at the page end (one bench entry with column,
        ``+test=column,window_hits``)
    * - program_din
      - Programs at the bus rate with short segments, after another die's

@@ -243,19 +243,21 @@ class Window:
 
     Positions are linear word positions that run on across the page end
     into the next row. Between transactions the fill is taken to have
-    reached the consumed position plus the ring size.
+    reached the consumed position plus the ring size. A fill from a word at
+    or past the page end fetches nothing, so that window holds no word.
     """
 
     def __init__(self, config):
         self.config = config
         self.base_row = None
         self.consumed = 0
+        self.empty = True
 
     def position(self, page_row, word):
         return (page_row - self.base_row) * self.config.page_words + word
 
     def holds(self, page_row, word):
-        if self.base_row is None or page_row < self.base_row:
+        if self.base_row is None or self.empty or page_row < self.base_row:
             return False
         target = self.position(page_row, word)
         return self.consumed <= target <= self.consumed + RING_WORDS
@@ -265,6 +267,7 @@ class Window:
         hit = self.holds(page_row, word)
         if not hit:
             self.base_row = page_row
+            self.empty = word >= self.config.page_words
         self.consumed = self.position(page_row, word)
         return hit
 

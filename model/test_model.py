@@ -141,6 +141,14 @@ class CacheReadTest(unittest.TestCase):
         channel.cache_read(0)
         self.assertFalse(channel.restarts[-1].hit)
 
+    def test_next_page_after_a_read_past_the_end_misses(self):
+        channel = nfe.Channel()
+        channel.page_read(0, 0x100, channel.config.page_bytes + 2)
+        channel.settle()
+        channel.read(3)
+        channel.page_read(0, 0x101)
+        self.assertFalse(channel.restarts[-1].hit)
+
     def test_read_after_erase_refetches(self):
         channel = nfe.Channel()
         channel.page_read(1, 0x105)

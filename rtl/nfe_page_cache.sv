@@ -259,6 +259,7 @@ module nfe_page_cache
   logic [15:0]              stream_consumed_position;
   logic                     request_restarts_stream;
   logic [NUM_PLANES-1:0]    window_stale;
+  logic [NUM_PLANES-1:0]    window_empty;
   logic                     candidate_hit;
   logic                     candidate_wait;
   logic [CONSUMED_BITS-1:0] consumed_at_switch;
@@ -281,7 +282,8 @@ module nfe_page_cache
   // the request. The synchronised count can still rise to it before the
   // restart applies, and a burst sized against that later free position
   // may be waiting for ARREADY. A window of another page length, of an
-  // erased block or of old register values always misses.
+  // erased block or of old register values always misses, and so does a
+  // window that holds no word.
   assign candidate_distance = selected_request_position - candidate_position;
   assign candidate_lead = candidate_position - selected_free;
   assign candidate_hit = selected_mode == MODE_READ && !selected_stale && (row_same || row_next)
@@ -381,7 +383,7 @@ module nfe_page_cache
         selected_retry <= window_retry[request.plane];
         selected_request_position <= window_request_position[request.plane];
         selected_free <= request_restarts_stream ? stream_consumed_position : window_free_position[request.plane];
-        selected_stale <= window_stale[request.plane] || request.refetch
+        selected_stale <= window_stale[request.plane] || window_empty[request.plane] || request.refetch
                           || window_page_end[request.plane] - window_row_start[request.plane] != {2'd0, request.page_words};
         selected_written_count <= window_written_count[request.plane];
         selected_segment_free <= window_segment_free[request.plane];
@@ -491,6 +493,22 @@ module nfe_page_cache
           window_stale[plane] <= 1'b1;
         end else if (window_restart_miss[plane]) begin
           window_stale[plane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // A fill from a column at or past the page end fetches nothing, and its
+  // window holds no word. Its fill position can still fall on a column of
+  // the next row (column 0 after a read at PAGE_BYTES), where a hit would
+  // wait for good for words that no fill brings.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_empty <= '1;
+    end else begin
+      for (int plane = 0; plane < NUM_PLANES; plane++) begin
+        if (window_restart_miss[plane]) begin
+          window_empty[plane] <= request.col_word >= request.page_words;
         end
       end
     end

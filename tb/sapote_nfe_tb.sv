@@ -4189,6 +4189,7 @@ module sapote_nfe_tb;
     int register_dies [10];
     int restart_columns [4];
     int release_delays [4];
+    int saved_page_bytes;
     error_limit = 1000;
     register_names = '{"IMAGE_BASE_LO", "PAGE_STRIDE", "ROWS_PER_DIE", "PAGE_BYTES", "INJ_CTRL", "INJ_SEED_LO",
                        "RATE", "IMAGE_BASE_LO before 05h", "IMAGE_BASE_HI", "INJ_SEED_HI"};
@@ -4436,6 +4437,132 @@ module sapote_nfe_tb;
     apb.write(REG_T_R, 32'(t_r));
     apb.write(REG_T_RCBSY, 32'(t_rcbsy));
     dram.read_latency = $rtoi($ceil(200.0 / core_period));
+
+    // The next page after a read at the page end
+    saved_page_bytes = page_bytes;
+    for (int trial = 0; trial < 8; trial++) next_page_after_end(trial);
+    next_page_after_end_two_planes();
+    set_page_bytes(saved_page_bytes);
+  endtask
+
+  // Bounded wait for RDY, then the fill of the next page of a plane from column
+  task automatic next_page_ready(input int die, input int first, input int plane, input logic [23:0] row,
+                                 input int column, input string label);
+    int fetched;
+    host.idle(die, T_WB_CYCLES);
+    host.status_poll(die, 0, '0, 8'h40, 8'h40, last_status, last_latency, 4000);
+    if (!last_status[6]) fail({label, ": no RDY"});
+    fetched = 0;
+    for (int k = first; k < dram.read_log.size(); k++) begin
+      if (dram.read_log[k].id == plane && dram.read_log[k].address == page_address(die, row[19:0] + 20'd1) + 40'(column)) begin
+        fetched++;
+      end
+    end
+    if (fetched == 0) fail($sformatf("%s: no fill of the next page of plane %0d", label, plane));
+  endtask
+
+  // A read at a column from PAGE_BYTES to three bytes past it fetches nothing. Then 30h of the
+  // plane's next page at column 0, or 31h or 3Fh after a 05h or 06h to such a column, must reach
+  // RDY, fetch the next page and return its words. The fourth trial reads 8 bytes past the end
+  // and then the next page at column 8, the column where that read stood.
+  task automatic next_page_after_end(input int trial);
+    logic [23:0] row;
+    int sizes [8] = '{18592, 18592, 5992, 12776, 18592, 18592, 5992, 12776};
+    int offsets [8] = '{0, 2, 0, 8, 0, 3, 1, 2};
+    int die;
+    int plane;
+    int column;
+    int next_column;
+    int words;
+    int first;
+    string label;
+    die = trial % 4;
+    row = make_row(die, 420 + 2 * trial, 5);
+    plane = plane_of_row(die, row);
+    words = trial % 4;
+    set_page_bytes(sizes[trial]);
+    column = page_bytes + offsets[trial];
+    next_column = (trial == 3) ? 8 : 0;
+    label = $sformatf("next page after a read at column %0d of %0d", column, page_bytes);
+    if (trial < 4) begin
+      page_read(die, row, column, CMD_READ_CONFIRM);
+      wait_ready(die);
+      back_to_data(die);
+    end else begin
+      page_read(die, row, 0, CMD_READ_CONFIRM);
+      wait_ready(die);
+      back_to_data(die);
+      read_check(die, die, row[19:0], 0, 16, {label, ": lead"});
+      host.command(die, CMD_CACHE_READ);
+      wait_ready(die);
+      back_to_data(die);
+      read_check(die, die, row[19:0], 0, 16, {label, ": first 31h"});
+      if (trial % 2 == 0) begin
+        change_column(die, column);
+      end else begin
+        change_column_enhanced(die, row, column);
+      end
+    end
+    if (words > 0) read_check(die, die, row[19:0], column, words, {label, ": past the end"});
+    first = dram.read_log.size();
+    case (trial)
+      4, 7: begin
+        host.command(die, CMD_CACHE_READ);
+        label = {label, ", 31h"};
+      end
+      5, 6: begin
+        host.command(die, CMD_LAST_CACHE_READ);
+        label = {label, ", 3Fh"};
+      end
+      default: begin
+        page_read(die, row + 24'd1, next_column, CMD_READ_CONFIRM);
+        label = $sformatf("%s, 30h at column %0d", label, next_column);
+      end
+    endcase
+    next_page_ready(die, first, plane, row, next_column, label);
+    back_to_data(die);
+    read_check(die, die, row[19:0] + 20'd1, next_column, 64, label);
+    wait_array_ready(die, 4000);
+    wait_fill_idle(plane);
+  endtask
+
+  // The same for the plane of a two-plane read that the stream has left, moved by 31h
+  task automatic next_page_after_end_two_planes();
+    logic [23:0] row [2];
+    int plane [2];
+    int die;
+    int first;
+    string label;
+    die = 1;
+    row[0] = make_row(die, 440, 5);
+    row[1] = make_row(die, 441, 5);
+    plane[0] = plane_of_row(die, row[0]);
+    plane[1] = plane_of_row(die, row[1]);
+    set_page_bytes(18592);
+    label = "next page after a read at the page end, two planes, 31h";
+    page_read(die, row[0], 0, CMD_MULTI_PLANE_READ);
+    wait_ready(die);
+    page_read(die, row[1], 0, CMD_READ_CONFIRM);
+    wait_ready(die);
+    back_to_data(die);
+    read_check(die, die, row[1][19:0], 0, 16, {label, ": lead"});
+    host.command(die, CMD_CACHE_READ);
+    wait_ready(die);
+    back_to_data(die);
+    read_check(die, die, row[1][19:0], 0, 16, {label, ": first 31h"});
+    change_column_enhanced(die, row[1], page_bytes + 1);
+    read_check(die, die, row[1][19:0], page_bytes + 1, 2, {label, ": past the end"});
+    change_column_enhanced(die, row[0], 0);
+    first = dram.read_log.size();
+    host.command(die, CMD_CACHE_READ);
+    next_page_ready(die, first, plane[1], row[1], 0, label);
+    back_to_data(die);
+    read_check(die, die, row[0][19:0] + 20'd1, 0, 64, {label, ": plane of the stream"});
+    change_column_enhanced(die, row[1], 0);
+    read_check(die, die, row[1][19:0] + 20'd1, 0, 64, {label, ": plane of the read at the page end"});
+    wait_array_ready(die, 4000);
+    wait_fill_idle(plane[0]);
+    wait_fill_idle(plane[1]);
   endtask
 
   // Programs whose data-in comes at the bus rate while the core still has requests to serve, and
