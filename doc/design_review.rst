@@ -28,11 +28,10 @@ clocking of the register banks and of two FIFOs' rows. I2 to I6 are from
 the review of the command decoder's own clock gate and of a placement
 region for the free branch's sinks, both made for idle power before the
 RTL change went in. P1 to P8 are faults found at the block's ports on the
-RTL of ``315b408`` with inputs that the interface allows, and P9 on the RTL
-of ``375cfef``. Their cases are
-the bench runs ``ready_log``, ``window_hits`` and ``program_din``, and each
-fails on that RTL and passes after the repair, except where the row says
-otherwise. A serious finding stays open until the run that covers it
+RTL of ``315b408`` with inputs that the interface allows, and P9 to P11 on
+the RTL of ``375cfef``. Their cases are the bench runs ``ready_log``,
+``window_hits``, ``program_din`` and ``status``, and each fails on that RTL
+and passes after the repair, except where the row says otherwise. A serious finding stays open until the run that covers it
 passes.
 
 .. list-table::
@@ -692,6 +691,22 @@ passes.
        as the plane's waiting job, with the newest program's jobs first,
        and reads leave the last request FIFO row to the program channel.
      - program_din (r0 to r7, m0 to m3)
+   * - P10
+     - A read of the next page after a read at or past the page end never
+       became ready, because the window's fill position stood at column 0
+       of the next row with no fill to bring its words.
+     - serious
+     - A window whose fill starts at or past the page end holds no word,
+       and every restart of its plane misses.
+     - window_hits (next page after the page end, ``30h``, ``31h``,
+       ``3Fh``, one and two planes)
+   * - P11
+     - A read of another chip enable right after ``00h`` took the return
+       to DATA mode of that ``00h`` and its stream words.
+     - serious
+     - The return to DATA mode is kept for each chip enable and taken at
+       the next read or command of the ``00h``'s own chip enable.
+     - status (``00h`` on one chip enable with reads and polls of another)
 
 The program and column runs pass at the drain rate and refetch latency
 given above, so R1 and R4 are closed. R13 stays open until a clock tree

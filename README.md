@@ -25,8 +25,15 @@ eight faults found at the block's ports on the RTL of `315b408` (design
 review P1 to P8: lost programs, stale and wrong read data, lost log
 entries and erase acknowledgements) are repaired in the RTL from `7395578`
 to `e3424c0`, each with a bench case that fails before and passes after.
+Three more found on the RTL of `375cfef` (P9 to P11: program data-in lost
+behind other dies' page-read misses, a read of the next page after a read
+at the page end that never became ready, and a read of another chip enable
+right after `00h` that took that chip enable's stream words) are repaired
+in `130e44f`, `892b928` and `da6e6d1`, with their cases, and none of the
+repairs is laid out yet.
 
-The repaired RTL was laid out by the eleventh full pass, `make signoff` of
+The RTL with P1 to P8 went through most of the layout in the eleventh
+full pass, `make signoff` of
 `4a647d3` in a fresh clone at twelve threads
 (`runs/eleventh_full_pass.rst`). It reached a detailed route with 0
 violations, two repair rounds with no open net and an antenna stage that
@@ -127,10 +134,11 @@ failing bench case), then after release 1.0 the program path's review
 findings L1 to L8 (from `f77cbb9` to `3b3fc68`), the idle-power bank gates
 (design review I1, `0b8436c` to `db074a7`) and the decoder's own clock
 gate (`fc317f3`, for the failing idle-power target; its review is I2 to
-I6), and the repairs P1 to P8 (`7395578` to `e3424c0`). The bench run
-`program_cuts` holds a case for each of L1 to L7, and L5 and L7 are limits
-stated in the interface document. The runs `ready_log`, `window_hits` and
-`program_din` hold the cases of P1 to P8. On main's RTL the bench passes (18 of 18, throughput 1000, status latency 4), and so do
+I6), and the repairs P1 to P8 (`7395578` to `e3424c0`) and P9 to P11
+(`130e44f`, `892b928`, `da6e6d1`). The bench run `program_cuts` holds a
+case for each of L1 to L7, and L5 and L7 are limits stated in the
+interface document. The runs `ready_log`, `window_hits`, `program_din` and
+`status` hold the cases of P1 to P11. On main's RTL the bench passes (18 of 18, throughput 1000, status latency 4), and so do
 coverage, the mutants at the release bar (93.3%), the four-state reset
 check, the controller pulse check and the root gate checks with their
 failing cases.
@@ -149,25 +157,36 @@ fifth pass):
   against their routed capacitance (`scripts/clock_path.tcl` shows the
   hops), then one whole run.
 * **Limits and weaknesses left by the repairs** (read from the RTL and the
-  bench runs, not from a layout): the data-in FIFO's 32 words cover the
-  measured waits (29 core cycles after a two-plane move, 26 for a third
-  segment), but a burst of page-read misses on several dies right before
-  an `80h` can queue more than two multiplies ahead of it and overrun the
-  FIFO, which no case covers; a third segment under a `WREADY` hold still
-  fails its program, as the interface states; the program path decides a
-  cut program's discard from values registered one or two cycles before
-  the window applies it, and no proof or case shows that a pop in between
-  cannot make them disagree; one `READ_ERROR` is logged per restart, at
-  its first failed word, and an error from a fill that crosses a `31h`
-  can be logged with the new page's row; the erase acknowledgement rule
-  assumes that software writes `ERASE_ACK` before its next pop of the
-  log, as the interface states; a `31h` after a read at a column from
-  `PAGE_BYTES` to three bytes past it can hit a window that holds nothing
-  and wait for good, and a window after a read past the page end keeps
-  the core clock running until its next restart; a read of another chip
-  enable in the first bus cycle after `00h` is taken as that command's
-  return to DATA, as the interface states. The bench runs at 8 planes
-  only, so 10 planes are not simulated.
+  bench runs, not from a layout):
+  * A page read of a plane whose program was cut before its confirm waits
+    at the dispatcher until the cut program's words are written, and an
+    `80h` behind it waits too. Under a `WREADY` hold, or after a run of
+    quickly cut programs, no bound keeps that wait inside the data-in FIFO.
+  * A third segment under a `WREADY` hold still fails its program, as the
+    interface states.
+  * Fills wait as their plane's address job and are taken in round-robin
+    order behind program jobs, so refetch latency under load is covered
+    only by the existing runs.
+  * A confirm followed at once by an `80h` on another die relies on one
+    request FIFO pop within about six bus cycles. This was read from the
+    RTL and no case drives it.
+  * The program path decides a cut program's discard from values
+    registered one or two cycles before the window applies it, and no
+    proof or case shows that a pop in between cannot make them disagree.
+  * One `READ_ERROR` is logged per restart, at its first failed word, and
+    an error from a fill that crosses a `31h` can be logged with the new
+    page's row.
+  * The erase acknowledgement rule assumes that software writes
+    `ERASE_ACK` before its next pop of the log, as the interface states.
+  * A window after a read past the page end keeps the core clock running
+    until its next restart.
+  * A `78h` of another chip enable between a bare `00h` and its read is
+    answered on its own chip enable (a bench case drives it), but it
+    overwrites the one command context that the bus shares, so the
+    interface's Cycles rule allows only reads and `70h` inside a longer
+    sequence. A data-in word of another chip enable after `00h` is not
+    driven by any case.
+  * The bench runs at 8 planes only, so 10 planes are not simulated.
 
 * **Release 1.1**: one `make signoff` of one commit from a clean clone,
   on main's RTL and flow, has not reached its end (five starts, above;
