@@ -1,0 +1,89 @@
+Twelfth full pass
+=================
+
+The twelfth full pass is ``make signoff`` of ``54aee67`` in a fresh clone
+under ``/var/cache/sapote-nfe/release19`` with an empty ``build/``, at
+twelve threads, started at 16:14 UTC on 2026-12-30. It is the first layout
+of the RTL with every repair from P1 to P11 (design review). Against the
+eleventh pass (``4a647d3``) the RTL adds P9 to P11: the host engine takes
+each command in the cycle that the dispatcher applies it and keeps the
+multiply as the plane's waiting job (``130e44f``), a window whose fill
+starts at or past the page end never hits (``892b928``), and the decoder
+keeps the return to DATA mode for each chip enable (``da6e6d1``). The
+flow's scripts are those of the eleventh pass.
+
+Where the eleventh pass's setup misses start
+--------------------------------------------
+
+An own session on the eleventh pass's trim input (``5_8_trim_input.odb``
+with its slow SPEF, func constraints) lists the 48 endpoints within 0.05
+ns of a miss. Every one of them starts at the same flop, the core write
+end's crossing reset (``u_core_write_end_reset.rst_n``), whose clock
+arrives at 3.800 ns, among the latest of the free branch (a ``buf_4`` tap
+and a ``clkbuf_4`` leaf, both about 0.45 ns). The endpoints are window
+SRAM read selects, window clock-gate copies and host-engine gate copies,
+whose clocks arrive from 2.83 to 3.53 ns. The worst path runs from the
+flop through ``command_ready`` into the page cache's apply, back into the
+host engine and out to window 4's SRAM read select, 35 cells:
+
+.. code-block:: text
+
+   3.800    3.800   clock network delay (propagated)
+   0.813    4.613 v u_core_write_end_reset.rst_n$_DFF_P_/Q (sky130_fd_sc_hd__sdfxtp_4)
+   ...
+           15.160   data arrival time
+   3.178   15.678   clock network delay (propagated)
+  -0.375   15.303   clock uncertainty
+  -0.452   14.851   library setup time
+           -0.309   slack (VIOLATED)
+
+Repair P9 takes ``command_ready`` out of the dispatcher's apply, so this
+path is gone from the twelfth pass's RTL. Which paths take its place is
+read from this pass's figures below.
+
+Clock trunk nets on met4 and met5 only: not used
+------------------------------------------------
+
+The routed trunk nets of the eleventh pass lie mostly on met3 (52% of
+their length, against 35% on met4 and 5% on met5, by an own odb script on
+``5_route.odb``), where the slow corner's extraction gives them about
+0.32 fF/um of coupling-heavy capacitance, twice the met4/met5 figure that
+the tree stage assumes. A trial took the eleventh pass's tree-stage
+database through global routing with the clock layers set to met4 and
+met5 (``set_routing_layers -clock met4-met5`` in the global-route hook).
+The router did not converge: after 71 extra iterations in its first call,
+about 30 minutes against 4 for the same call with met3 to met5, it was
+still removing overflow and had taken the wide rule off two APB clock
+nets (``GRT-0273``). Met5 has 91,216 derated tracks against 764,569 on
+met3, and the horizontal runs of every trunk net then crowd it near the
+grid's centre. The trial was stopped there and the change is not in the
+flow; its detailed route and extraction were not reached.
+
+To the tree stage
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - figure
+   * - synthesis
+     - 2.7
+     - 111,682 cells (109,200 on the eleventh pass's RTL)
+   * - global placement
+     - 10.1
+     -
+   * - placement repair and detailed placement
+     - 12.4
+     - 4,465 buffers in 841 nets from ``repair_design``
+   * - tree stage
+     - 12.2
+     - ``worst slack max 0.079``, ``worst slack min 0.150`` (eleventh pass 0.021 / 0.150)
+
+An own session on ``4_cts.odb`` (placement parasitics, clock wires on met4
+and met5, ss) finds four endpoints within 0.3 ns of a miss, all clock-gate
+copies in the host engine whose enables start at the read buffer's head
+(``rbuf_head``) or the event scan, with the capture clock at the gate 0.6
+to 0.7 ns before the launch clock at the flop. The crossing-reset paths of
+the eleventh pass are no longer among them.

@@ -205,7 +205,10 @@ fifth pass):
   which repair reroutes could not carry, the tenth pass read 4.145 / 0.800
   and 3.620 / 0.693 ns after detailed routing (own extraction). The
   routed clock wires on met3 to met5 add the difference to the tree
-  stage's figures.
+  stage's figures. On the eleventh pass's detailed route the trunk nets
+  carried 1.5 to 2.7 times the wire capacitance that the tree stage
+  assumes, which gave the latest core_clk register 4.035 ns at ss
+  (`runs/eleventh_full_pass.rst`).
 * **Idle power**: 14.4% on the fifth pass's layout. With the decoder gate
   it is 10.3% on the sixth pass's tree-stage netlist (placement SPEF); the
   routed figure is not measured yet. A placement region for the free
@@ -242,7 +245,12 @@ fifth pass):
   (met3 to met5) only for nets that reach no clock pin of a flop or gate,
   so after the sixth pass's global routing 152 mm of clock guides still
   lie on met1 and 123 mm on met2. Diodes on clock nets after global
-  routing: 34 on 30 nets (eighth pass).
+  routing: 34 on 30 nets (eighth pass). On the eleventh pass's detailed
+  route these leaf nets added about 0.01 ns to the latest core_clk
+  register, so they are not what misses the clock targets (see Clock
+  trees). The trunk nets route mostly on met3 (52% of their length);
+  holding them to met4 and met5 left the global router short of met5
+  tracks (`runs/twelfth_full_pass.rst`).
 * **Antennas after detailed routing**: 475 nets over the ratio on the
   eighth pass's detailed route and 292 on the tenth (28 on the fifth
   pass), which the antenna stage repairs (on the tenth pass from 346 to 2,
