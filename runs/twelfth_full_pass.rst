@@ -87,3 +87,49 @@ copies in the host engine whose enables start at the read buffer's head
 (``rbuf_head``) or the event scan, with the capture clock at the gate 0.6
 to 0.7 ns before the launch clock at the flop. The crossing-reset paths of
 the eleventh pass are no longer among them.
+
+Why the repair rounds lose slack in their reroutes
+--------------------------------------------------
+
+On the eleventh pass each repair round's reroute took 0.5 to 0.7 ns from
+the setup figure that its own session had reached. Own sessions at ss on
+the eleventh pass's databases compare the worst path of its second round
+before the reroute (``5_5_repair_capture.odb``, the first round's slow
+SPEF with placement estimates for the 1,204 nets without wires, as the
+round's session reads them) and after it (``5_5_repair.odb`` with its own
+slow SPEF). The clock and 30 of the 35 stages read the same. The loss,
+0.56 ns (+0.279 to -0.280), is on the nets of three cells that the round
+resized, whose wire capacitance came back 1.8 to 1.9 times their
+estimate, and on the stages that their slower edges reach:
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver (resized in the round)
+     - net capacitance, estimate / routed (pF)
+     - stage delay, before / after (ns)
+   * - ``place48381`` (buf_6), the net into ``_09041_``
+     - 0.078 / 0.142
+     - 0.329 / 0.463
+   * - ``_09041_`` (inv_16)
+     - 0.080 / 0.155
+     - 0.166 / 0.273
+   * - ``wire79325`` (clkbuf_16)
+     - 0.126 / 0.231
+     - 0.356 / 0.404, then +0.129 and +0.034 on the next two buffers
+
+A sample of every 25th routed signal net of ``5_5_repair.odb`` (5,656
+nets) holds 1.29 times the placement estimate in the slow extraction (1.10
+at the median of the smallest nets, 1.3 to 1.4 for nets of 0.02 pF and
+more), and the 1,194 nets that the second round rerouted hold 1.34 times
+it, with a tenth of them over 1.85 in the range of 0.02 to 0.05 pF. The
+estimate takes the platform's met1 capacitance (0.172 fF/um), whereas the
+slow extraction uses the maximum-RC rules with coupling. From ``XXXXXXX``
+the repair sessions therefore scale the estimate's wire capacitance at ss
+by 1.35 (``flow/scripts/eco_repair.tcl``); the fast corner keeps the
+platform's figure so that hold is not judged on longer wires. This pass
+took that change at 17:35 UTC, while it was in global routing and before
+any stage that reads the script, by a pull of ``XXXXXXX`` into its clone.
+Between ``54aee67`` and ``XXXXXXX`` only that script, the run records and
+the README differ, so the layout is the one that ``make signoff`` of
+``XXXXXXX`` gives.

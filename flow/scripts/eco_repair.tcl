@@ -15,6 +15,13 @@ if {$mode eq "func"} {
 # Placement estimates first, so that the nets that repair creates are sized from their pins'
 # distance. Without them the resizer falls back to wire-load models (EST-0027), which gave
 # clkbuf_1 cells for 0.26 pF nets. The extraction then replaces the estimate of every net it has.
+# At ss the estimate's wire capacitance is scaled by 1.35. On the eleventh pass's second round the
+# slow extraction of the 1,194 nets that the round rerouted held 1.34 times their placement
+# estimate on the platform's met1 figure (5,656 sampled routed nets: 1.29), and two of them
+# on the worst path held 1.8 times it, which took 0.56 ns from its slack after the reroute
+# (runs/twelfth_full_pass.rst). The fast corner keeps the platform's figure, so hold is not
+# judged on longer wires than the estimate gives.
+set_wire_rc -signal -corner slow -resistance 8.929e-04 -capacitance [expr {1.35 * 1.72375e-04}]
 estimate_parasitics -placement
 read_corner_parasitics $::env(NFE_REPAIR_SPEF_SLOW) $::env(NFE_REPAIR_SPEF_FAST)
 
