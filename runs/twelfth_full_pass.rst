@@ -124,12 +124,12 @@ at the median of the smallest nets, 1.3 to 1.4 for nets of 0.02 pF and
 more), and the 1,194 nets that the second round rerouted hold 1.34 times
 it, with a tenth of them over 1.85 in the range of 0.02 to 0.05 pF. The
 estimate takes the platform's met1 capacitance (0.172 fF/um), whereas the
-slow extraction uses the maximum-RC rules with coupling. From ``XXXXXXX``
+slow extraction uses the maximum-RC rules with coupling. From ``3cbb830``
 the repair sessions therefore scale the estimate's wire capacitance at ss
 by 1.35 (``flow/scripts/eco_repair.tcl``); the fast corner keeps the
 platform's figure so that hold is not judged on longer wires. This pass
 took that change at 17:35 UTC, while it was in global routing and before
-any stage that reads the script, by a pull of ``XXXXXXX`` into its clone.
-Between ``54aee67`` and ``XXXXXXX`` only that script, the run records and
+any stage that reads the script, by a pull of ``3cbb830`` into its clone.
+Between ``54aee67`` and ``3cbb830`` only that script, the run records and
 the README differ, so the layout is the one that ``make signoff`` of
-``XXXXXXX`` gives.
+``3cbb830`` gives.
