@@ -128,8 +128,8 @@ slow extraction uses the maximum-RC rules with coupling. From ``3cbb830``
 the repair sessions therefore scale the estimate's wire capacitance at ss
 by 1.35 (``flow/scripts/eco_repair.tcl``); the fast corner keeps the
 platform's figure so that hold is not judged on longer wires. This pass
-took that change at 17:35 UTC, while it was in global routing and before
-any stage that reads the script, by a pull of ``3cbb830`` into its clone.
+took that change at 17:06 UTC, while it was in global routing and before
+any stage that reads the script, by a pull of ``3cbb830`` (and the record commit after it, ``88ad44e``) into its clone.
 Between ``54aee67`` and ``3cbb830`` only that script, the run records and
 the README differ, so the layout is the one that ``make signoff`` of
 ``3cbb830`` gives.
