@@ -81,6 +81,27 @@ To the tree stage
      - 12.2
      - ``worst slack max 0.079``, ``worst slack min 0.150`` (eleventh pass 0.021 / 0.150)
 
+Global routing and its repair took 23.2 minutes and ended with 0
+overflow at 38.48% usage (eleventh pass 37.91%). Its timing repair ended
+at -0.067 ns on one host-engine clock-gate enable (``_39269_/GATE``) on
+the global-route estimate, with 273 buffers in 876 nets, and six nets
+stayed over the antenna ratio. The estimate after the antenna repair
+stopped with ``EST-0005`` again, as on the seventh to tenth passes, and
+the hook's incremental global route met it (``GRT-0115``, congestion
+reported in that incremental call).
+
+.. code-block:: text
+
+   Total          2701401       1039601           38.48%             0 /  0 /  0
+   Antenna diodes on clock nets: 36 on 33 nets, 36 added by this repair
+   [INFO ANT-0002] Found 6 net violations.
+
+Detailed routing took 56.0 minutes and ended with 0 violations after 14
+iterations (96,688, 48,142, 45,169, 9,441, 1,133, then under 300 from
+the sixth); ``5_route.odb`` was written at 18:17 UTC, 2 hours 3 minutes
+after the start. 352 nets were over the antenna ratio, for the antenna
+stage.
+
 An own session on ``4_cts.odb`` (placement parasitics, clock wires on met4
 and met5, ss) finds four endpoints within 0.3 ns of a miss, all clock-gate
 copies in the host engine whose enables start at the read buffer's head
