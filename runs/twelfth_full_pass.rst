@@ -81,6 +81,16 @@ To the tree stage
      - 12.2
      - ``worst slack max 0.079``, ``worst slack min 0.150`` (eleventh pass 0.021 / 0.150)
 
+An own session on ``4_cts.odb`` (placement parasitics, clock wires on met4
+and met5, ss) finds four endpoints within 0.3 ns of a miss, all clock-gate
+copies in the host engine whose enables start at the read buffer's head
+(``rbuf_head``) or the event scan, with the capture clock at the gate 0.6
+to 0.7 ns before the launch clock at the flop. The crossing-reset paths of
+the eleventh pass are no longer among them.
+
+Routing
+-------
+
 Global routing and its repair took 23.2 minutes and ended with 0
 overflow at 38.48% usage (eleventh pass 37.91%). Its timing repair ended
 at -0.067 ns on one host-engine clock-gate enable (``_39269_/GATE``) on
@@ -101,13 +111,6 @@ iterations (96,688, 48,142, 45,169, 9,441, 1,133, then under 300 from
 the sixth); ``5_route.odb`` was written at 18:17 UTC, 2 hours 3 minutes
 after the start. 352 nets were over the antenna ratio, for the antenna
 stage.
-
-An own session on ``4_cts.odb`` (placement parasitics, clock wires on met4
-and met5, ss) finds four endpoints within 0.3 ns of a miss, all clock-gate
-copies in the host engine whose enables start at the read buffer's head
-(``rbuf_head``) or the event scan, with the capture clock at the gate 0.6
-to 0.7 ns before the launch clock at the flop. The crossing-reset paths of
-the eleventh pass are no longer among them.
 
 Why the repair rounds lose slack in their reroutes
 --------------------------------------------------
