@@ -112,6 +112,32 @@ the sixth); ``5_route.odb`` was written at 18:17 UTC, 2 hours 3 minutes
 after the start. 352 nets were over the antenna ratio, for the antenna
 stage.
 
+First repair round
+------------------
+
+The flow's extraction of ``5_route.odb`` read setup -0.631 ns at ss (45
+endpoints) before the round's repair. An own session on the same
+database and SPEF puts every endpoint within 0.1 ns of a miss in the page
+cache and host engine, at the clock-gate copies of the windows and of the
+host engine and at window SRAM gates. They start at four flops: the core
+read end's crossing reset (``u_core_read_end_reset.rst_n``, -0.631 ns), the
+dispatcher's state (``dispatch_state[1]``, -0.474 ns), the dispatcher's
+request register (``request[85]``, -0.292 ns) and the read buffer's head
+(``rbuf_head[67]``, -0.161 ns). Their launch clocks arrive at 3.71 to 3.93
+ns and the capture clocks of the gate copies at 2.93 to 3.31 ns, so the
+routed tree gives these paths 0.4 to 0.9 ns less than a cycle.
+
+.. code-block:: text
+
+   Before repair in func
+   func     slow     -0.631     0.367       45    4076      10       0
+   func     fast      4.133     0.112        0      47       2       0
+   After repair in func, before the reroute
+   func     slow      0.458     0.302        0      35       0       0
+   func     fast      4.133     0.090        0       7       0       0
+   Repair in func: 2479 new or resized cells, 6117 nets to reroute
+   Repair in shift: 76 new or resized cells, 229 nets to reroute
+
 Why the repair rounds lose slack in their reroutes
 --------------------------------------------------
 
