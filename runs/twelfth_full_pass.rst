@@ -138,6 +138,22 @@ routed tree gives these paths 0.4 to 0.9 ns less than a cycle.
    Repair in func: 2479 new or resized cells, 6117 nets to reroute
    Repair in shift: 76 new or resized cells, 229 nets to reroute
 
+The reroute took 33.5 minutes for 6,327 nets, ended with 0 violations and
+0 open nets of 150,558, and left 455 nets over the antenna ratio. Its
+extraction read:
+
+.. code-block:: text
+
+   Figures of 5_4_repair
+   func     slow     -0.121     0.281        1     193       1       0
+   func     fast      4.089     0.068        0       3       0       0
+   shift    slow      4.655     0.337        0     193       1       0
+   shift    fast      9.230     0.077        0       3       0       0
+
+So the reroute took 0.58 ns from the session's figure, as on the
+eleventh pass (0.70), but left one endpoint at -0.121 ns against twelve
+at -0.253 ns there.
+
 Why the repair rounds lose slack in their reroutes
 --------------------------------------------------
 
