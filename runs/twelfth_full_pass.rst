@@ -154,6 +154,50 @@ So the reroute took 0.58 ns from the session's figure, as on the
 eleventh pass (0.70), but left one endpoint at -0.121 ns against twelve
 at -0.253 ns there.
 
+Second repair round
+-------------------
+
+.. code-block:: text
+
+   Clock pins over 0.210 ns at the slow corner: 574 on 66 leaf nets, worst 0.262 ns
+   Nets over the slew limit on the routed database: 77; 61 given buffer chains (218 buffers), 11 drivers resized, 5 left
+   After repair in func, before the reroute
+   func     slow      0.251     0.281        0      14       0       0
+   Repair in func: 514 new or resized cells, 956 nets to reroute
+
+   Open nets: 0 of 150939 routed signal nets
+   Repair routing took 18.9 minutes
+   [INFO ANT-0002] Found 442 net violations.
+
+   Figures of 5_5_repair
+   func     slow     -0.079     0.274        1      60       0       0
+   func     fast      3.992     0.070        0       0       0       0
+   shift    slow      4.062     0.331        0      60       0       0
+   shift    fast      9.029     0.078        0       0       0       0
+   capture  slow     -0.079     0.274        1      60       0       0
+   capture  fast      3.992     0.070        0       0       0       0
+
+The one endpoint left (an own session on ``5_5_repair.odb`` with its slow
+SPEF finds no other within 0.05 ns) is window 6's clock-gate enable from
+the core read end's crossing reset, launch clock 3.695 ns and capture
+clock 3.192 ns. The reroute took 0.33 ns from the session's figure, against
+0.53 on the eleventh pass's second round. The clock pins over 0.21 ns at ss
+(574 on 66 leaf nets) are only counted by the round, so sign-off's
+clock-pin slew item at tt is at risk, as on the ninth and eleventh passes.
+
+Where the pass stands
+---------------------
+
+The antenna stage started at about 20:00 UTC on ``5_5_repair.odb`` (442
+nets over the ratio). The session had to stop before the pass could
+reach the trim round, the final stage, the record run, the release run
+and our own scripts, so no final layout and no verdict of the sign-off
+command exist yet. The clone and its databases are kept under
+``/var/cache/sapote-nfe/release19``; ``make signoff`` in that clone takes
+the pass on from the last database written, since every stage is a make
+target on the files before it. The trim round (round 4, margin 0.25 ns)
+is the next stage that can mend the last endpoint.
+
 Why the repair rounds lose slack in their reroutes
 --------------------------------------------------
 
