@@ -32,24 +32,25 @@ right after `00h` that took that chip enable's stream words) are repaired
 in `130e44f`, `892b928` and `da6e6d1`, with their cases, and none of the
 repairs is laid out yet.
 
-The RTL with P1 to P8 went through most of the layout in the eleventh
-full pass, `make signoff` of
-`4a647d3` in a fresh clone at twelve threads
-(`runs/eleventh_full_pass.rst`). It reached a detailed route with 0
-violations, two repair rounds with no open net and an antenna stage that
-ended with no net over the ratio (six rounds), and was in its trim round
-when the session stopped, 7 hours 12 minutes after the start, so no final
-layout and no sign-off verdict exist for it. Before the trim round's
-repair, setup was -0.309 ns at ss (36 endpoints, in the page cache) and
-hold +0.067 ns at ff, by the flow's own extraction. The record reads the
-cause of the setup misses and of the clock-tree misses in the routed
-clock tree: the trunk nets carry 1.5 to 2.7 times the wire capacitance
-that the tree stage assumes, which adds 0.6 to 0.7 ns to the latest
-core_clk registers (4.035 ns at ss after detailed routing, limit 3.5) and
-0.6 ns of skew to the failing paths. The leaf nets on met1 and met2 add
-about 0.01 ns, so the earlier reading that they were the cause was wrong.
+The RTL with every repair from P1 to P11 is being laid out by the twelfth
+full pass, `make signoff` of `54aee67` in a fresh clone at twelve threads,
+which took the repair stage's calibrated estimate of `3cbb830` before its
+repair stage (`runs/twelfth_full_pass.rst`; between the two commits only
+that script and the records differ). It reached a detailed route with 0
+violations in 56 minutes and two repair rounds with no open net, after
+which setup was -0.079 ns at ss on one endpoint (a window clock-gate
+enable) and hold +0.070 ns at ff, by the flow's own extraction. It was in
+its antenna stage when the session stopped, so no final layout and no
+sign-off verdict exist yet. Its misses come from the routed clock tree:
+the endpoints are clock-gate copies whose clocks arrive 0.4 to 0.9 ns
+before those of the flops that launch into them. The eleventh pass
+(`4a647d3`, RTL with P1 to P8, `runs/eleventh_full_pass.rst`) stopped in
+its trim round at -0.309 ns; on it the routed trunk nets of the clock
+tree carried 1.5 to 2.7 times the wire capacitance that the tree stage
+assumes, which gave the latest core_clk register 4.035 ns at ss (limit
+3.5).
 
-The five starts before it (sixth to tenth passes, `runs/README.rst`) each
+The five starts before those (sixth to tenth passes, `runs/README.rst`) each
 stopped in the flow, and each stop was met in the flow before the next:
 `EST-0005` after the global-route stage's antenna repair (met by an
 incremental global route), `GRT-0183` in the detailed-route stage's own
@@ -74,12 +75,13 @@ The "signed-off layout" column is the fifth pass's final layout, RTL
 signoff` at `808f3d4`, which ended `SIGNOFF PASS sapote_nfe: 28 passed`,
 and our own scripts on the same database. The "main" column gives what
 has been measured on main's RTL and flow: the bench, coverage and mutant
-runs on the repaired RTL (`e3424c0`), and the layout stages of the
-passes on RTL `fc317f3` as their records name them.
+runs on the RTL with P1 to P11 (`54aee67`), the twelfth pass's setup and
+hold on that RTL, and for the other rows the layout stages of earlier
+passes as their records name them.
 
 | target | limit | signed-off layout (RTL `db074a7`) | main | from |
 |---|---|---|---|---|
-| setup and hold, func, shift and capture at ss, tt and ff | no negative slack | setup +0.236 ns and hold +0.056 ns at the worst mode and corner, 60 of 60 items | not signed off; ninth pass after its first repair round (own extraction): setup -0.485 ns at ss (37 endpoints, at clock-gate copies' enables), hold -0.030 ns at ff; its second round's session +0.252 ns before its reroute | sign-off slack (PASS on the fifth pass) |
+| setup and hold, func, shift and capture at ss, tt and ff | no negative slack | setup +0.236 ns and hold +0.056 ns at the worst mode and corner, 60 of 60 items | not signed off; twelfth pass (RTL with P1 to P11) after its second repair round (own extraction): setup -0.079 ns at ss (one endpoint, a window clock-gate enable), hold +0.070 ns at ff | sign-off slack (PASS on the fifth pass) |
 | status byte after the last command or address cycle | at most 5 nand_clk cycles | 4 | 4 | sign-off bench (PASS, 18 of 18) |
 | data-out across two-plane cache reads | at least 1000 words per 1000 nand_clk cycles | 1000 | 1000 | sign-off bench |
 | mutants caught by the design's own bench, at the release bar | at least 85% | 83.3% (25 of 30) | 93.3% (28 of 30) | sign-off mutants, `--release` (FAIL, then PASS on main) |
@@ -138,24 +140,29 @@ I6), and the repairs P1 to P8 (`7395578` to `e3424c0`) and P9 to P11
 (`130e44f`, `892b928`, `da6e6d1`). The bench run `program_cuts` holds a
 case for each of L1 to L7, and L5 and L7 are limits stated in the
 interface document. The runs `ready_log`, `window_hits`, `program_din` and
-`status` hold the cases of P1 to P11. On main's RTL the bench passes (18 of 18, throughput 1000, status latency 4), and so do
-coverage, the mutants at the release bar (93.3%), the four-state reset
-check, the controller pulse check and the root gate checks with their
-failing cases.
+`status` hold the cases of P1 to P11. On the RTL of `54aee67`, sign-off's
+lock, design, bench, coverage and mutants checks passed (bench 18 of 18,
+throughput 1000, status latency 4, lines 98.7% and branches 97.9% by the
+design's own bench, mutants 93.3% with the two survivors below), and
+every bench run passes in Verilator. The four-state reset check, the
+controller pulse check and the root gate checks with their failing cases
+passed on the RTL before P9 to P11 and were not run again on it; CI runs
+them on the landing.
 
 Open, each miss with its figure in `signoff/pending` under a key without
 a colon (our own scripts; the sign-off command had no open item on the
 fifth pass):
 
-* **Layout of the repaired RTL**: the repairs P1 to P8 must be laid out by
-  one full `make signoff` and signed off again. The eleventh pass
-  (`4a647d3`) reached the trim round before the session stopped, with
-  setup -0.309 ns at ss (own extraction); its final stage and sign-off
-  were not run, and its layout at that point would miss setup and the
-  clock-tree targets. A layout of one `make signoff` now takes over 7
-  hours at twelve threads. Next: size the trunk levels of the grid tree
-  against their routed capacitance (`scripts/clock_path.tcl` shows the
-  hops), then one whole run.
+* **Layout of the repaired RTL**: the repairs P1 to P11 must be laid out by
+  one full `make signoff` and signed off again. The twelfth pass
+  (`54aee67` with `3cbb830`'s repair script) stands in its antenna stage
+  in `/var/cache/sapote-nfe/release19`, at -0.079 ns of setup on one
+  endpoint after two repair rounds; the trim round, the final stage, the
+  sign-off run and our own scripts are still to run. `make signoff` in
+  that clone takes it on from its last database; from a clean clone the
+  layout takes over 7 hours at twelve threads, more than one working
+  session. If the trim round leaves a miss, a second one
+  (`TRIM_ROUNDS=2`) is the scripted stage that follows.
 * **Limits and weaknesses left by the repairs** (read from the RTL and the
   bench runs, not from a layout):
   * A page read of a plane whose program was cut before its confirm waits
