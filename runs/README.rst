@@ -430,3 +430,15 @@ without the SRAMs (2,276,308 um2 for eight).
      - 0, 0 antenna nets after the antenna stage
      - n/a
      - ``eleventh_full_pass.rst``
+   * - pass-12
+     - ``54aee67`` (``make signoff`` of ``54aee67``, repair script of ``3cbb830``, repairs P1 to P11)
+     - antenna stage of the layout (stopped there by the session's end); no
+       final layout, no verdict
+     - -0.121 after the first round, -0.079 after the second (own
+       extraction, one endpoint)
+     - n/a
+     - +0.070 (fast, routed)
+     - 0 at global routing
+     - 0, 442 antenna nets before the antenna stage
+     - n/a
+     - ``twelfth_full_pass.rst``
