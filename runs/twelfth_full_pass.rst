@@ -189,7 +189,20 @@ Where the pass stands
 ---------------------
 
 The antenna stage started at about 20:00 UTC on ``5_5_repair.odb`` (442
-nets over the ratio). The session had to stop before the pass could
+nets over the ratio). Its first round left 26 nets over the ratio and its
+second 8; the third was running when the session stopped:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 442 net violations.
+   Antenna round 1: 1466 diodes on 754 nets
+   [INFO ANT-0002] Found 26 net violations.
+   Antenna round 2: 340 diodes on 77 nets
+   [INFO ANT-0002] Found 8 net violations.
+   Antenna round 3: 112 diodes on 14 nets
+
+Since the stage writes its database only at its end, a pass taken on in
+that clone runs the antenna stage again from ``5_5_repair.odb``. The session had to stop before the pass could
 reach the trim round, the final stage, the record run, the release run
 and our own scripts, so no final layout and no verdict of the sign-off
 command exist yet. The clone and its databases are kept under
