@@ -432,13 +432,13 @@ without the SRAMs (2,276,308 um2 for eight).
      - ``eleventh_full_pass.rst``
    * - pass-12
      - ``54aee67`` (``make signoff`` of ``54aee67``, repair script of ``3cbb830``, repairs P1 to P11)
-     - antenna stage of the layout (stopped there by the session's end); no
+     - trim round of the layout (stopped there by the session's end); no
        final layout, no verdict
-     - -0.121 after the first round, -0.079 after the second (own
-       extraction, one endpoint)
+     - -0.121 after the first round, -0.079 after the second, -0.064 before
+       the trim round's repair (own extraction, one endpoint)
      - n/a
      - +0.070 (fast, routed)
      - 0 at global routing
-     - 0, 442 antenna nets before the antenna stage
+     - 0, 0 antenna nets after the antenna stage
      - n/a
      - ``twelfth_full_pass.rst``

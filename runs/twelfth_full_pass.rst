@@ -188,9 +188,9 @@ clock-pin slew item at tt is at risk, as on the ninth and eleventh passes.
 Where the pass stands
 ---------------------
 
-The antenna stage started at about 20:00 UTC on ``5_5_repair.odb`` (442
-nets over the ratio). Its first round left 26 nets over the ratio and its
-second 8; the third was running when the session stopped:
+The antenna stage, from about 20:00 UTC on ``5_5_repair.odb``, took 68.2
+minutes and ended with no net over the ratio after four rounds
+(``5_7_antenna.odb`` at 21:09):
 
 .. code-block:: text
 
@@ -200,16 +200,26 @@ second 8; the third was running when the session stopped:
    Antenna round 2: 340 diodes on 77 nets
    [INFO ANT-0002] Found 8 net violations.
    Antenna round 3: 112 diodes on 14 nets
+   [INFO ANT-0002] Found 2 net violations.
+   Antenna round 4: 36 diodes on 4 nets
+   [INFO ANT-0002] Found 0 net violations.
+   Antenna diodes on clock nets after the reroute: 58 on 51 nets
 
-Since the stage writes its database only at its end, a pass taken on in
-that clone runs the antenna stage again from ``5_5_repair.odb``. The session had to stop before the pass could
-reach the trim round, the final stage, the record run, the release run
-and our own scripts, so no final layout and no verdict of the sign-off
-command exist yet. The clone and its databases are kept under
+The trim round's extraction of that database read, before its repair:
+
+.. code-block:: text
+
+   Before repair in func
+   func     slow     -0.064     0.284        1     187       0       0
+   func     fast      4.004     0.069        0       0       0       0
+
+The trim round's repair was running when the session had to stop, about
+5 hours after the pass's start, so the final stage, the record run, the
+release run and our own scripts were not reached and no verdict of the
+sign-off command exists yet. The clone and its databases are kept under
 ``/var/cache/sapote-nfe/release19``; ``make signoff`` in that clone takes
-the pass on from the last database written, since every stage is a make
-target on the files before it. The trim round (round 4, margin 0.25 ns)
-is the next stage that can mend the last endpoint.
+the pass on from ``5_7_antenna.odb``, since every stage is a make target
+on the files before it.
 
 Why the repair rounds lose slack in their reroutes
 --------------------------------------------------

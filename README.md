@@ -39,8 +39,10 @@ repair stage (`runs/twelfth_full_pass.rst`; between the two commits only
 that script and the records differ). It reached a detailed route with 0
 violations in 56 minutes and two repair rounds with no open net, after
 which setup was -0.079 ns at ss on one endpoint (a window clock-gate
-enable) and hold +0.070 ns at ff, by the flow's own extraction. It was in
-its antenna stage when the session stopped, so no final layout and no
+enable) and hold +0.070 ns at ff, by the flow's own extraction. Its antenna
+stage ended with no net over the ratio (-0.064 ns on one endpoint
+before the trim round's repair), and it was in its trim round when the
+session stopped, so no final layout and no
 sign-off verdict exist yet. Its misses come from the routed clock tree:
 the endpoints are clock-gate copies whose clocks arrive 0.4 to 0.9 ns
 before those of the flops that launch into them. The eleventh pass
@@ -154,9 +156,9 @@ fifth pass):
 
 * **Layout of the repaired RTL**: the repairs P1 to P11 must be laid out by
   one full `make signoff` and signed off again. The twelfth pass
-  (`54aee67` with `3cbb830`'s repair script) stands in its antenna stage
-  in `/var/cache/sapote-nfe/release19`, at -0.079 ns of setup on one
-  endpoint after two repair rounds; the trim round, the final stage, the
+  (`54aee67` with `3cbb830`'s repair script) stands in its trim round in
+  `/var/cache/sapote-nfe/release19`, at -0.064 ns of setup on one
+  endpoint after its antenna stage; the trim round, the final stage, the
   sign-off run and our own scripts are still to run. `make signoff` in
   that clone takes it on from its last database; from a clean clone the
   layout takes over 7 hours at twelve threads, more than one working
