@@ -13,7 +13,7 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/sky130hd/sapote_nfe/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) NUM_PLANES=$(NUM_PLANES)
 
-.PHONY: macros synth floorplan place cts route repair antenna finish routed-check routed-check-case flow-ci flow-report flow-check floorplan-check floorplan-check-case cts-trial region-trial early clean-flow
+.PHONY: macros synth floorplan place cts route repair antenna trim slew finish routed-check routed-check-case flow-ci flow-report flow-check floorplan-check floorplan-check-case cts-trial region-trial early clean-flow
 
 PLATFORM_LEFS := $(addprefix $(FLOW_HOME)/platforms/sky130hd/lef/,sky130_fd_sc_hd.tlef sky130_fd_sc_hd_merged.lef)
 SRAM_VIEWS := $(FLOW_WORK)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -114,7 +114,7 @@ NFE_REPAIR_SPEF_FAST ?= $(FLOW_RESULTS)/5_route_fast.spef
 # hold fill cells, so each attempt removes them where the first one does (a no-op on a
 # database without them).
 REPAIR_LATER_MARGIN ?= 0.25
-repair_margin = $(if $(filter 1,$(1)),0.45,$(REPAIR_LATER_MARGIN))
+repair_margin = $(if $(filter 1,$(1)),0.45,$(if $(filter 6,$(1)),$(SLEW_STAGE_MARGIN),$(REPAIR_LATER_MARGIN)))
 antenna_rounds = $(if $(filter $(REPAIR_LAST)_repair,$(1)),$(REPAIR_ANTENNA_ROUNDS),0)
 # The reroute: input database, output stem, antenna rounds, whether fill cells go first
 define reroute
@@ -243,7 +243,35 @@ $(FLOW_REPORTS)/5_9_antenna_figures.txt $(FLOW_REPORTS)/5_11_antenna_figures.txt
 
 trim: antenna $(patsubst %,$(FLOW_REPORTS)/%_figures.txt,$(TRIM_ANTENNA_STEMS))
 
-ROUTED_FINAL := $(if $(TRIM_ANTENNA_STEMS),$(lastword $(TRIM_ANTENNA_STEMS)),5_7_antenna)
+TRIM_LAST := $(if $(TRIM_ANTENNA_STEMS),$(lastword $(TRIM_ANTENNA_STEMS)),5_7_antenna)
+
+# Slew stage, followed by an antenna stage
+# On the twelfth pass's final layout sign-off failed electrical and clocks alone on slew: 43
+# pins over the SDC's 0.5 ns at ss (the two core_clk root nets of the grid tree, about 1,350 um
+# each, and six signal nets that the rounds' rules had left), and 9 register clock pins over
+# 150 ps at tt on one window clock gate's net (runs/twelfth_full_pass.rst). The slew stage is a
+# round like the trim round on the last trim round's antenna stage (round 6 of eco_repair.tcl):
+# repeaters on the clock-tree nets over the limit, a copy of a clock gate or a stronger buffer
+# for leaf nets with register clock pins over 0.24 ns at ss, and chains on every signal net
+# over the limit; it repairs setup only below SLEW_STAGE_MARGIN, so that it changes little
+# beyond those nets. SLEW_STAGE = 0 finishes from the last trim round.
+SLEW_STAGE ?= 1
+SLEW_STAGE_MARGIN ?= 0.05
+$(eval $(call trim_round,$(TRIM_LAST),5_12_slew,5_13_antenna,6))
+.PRECIOUS: $(FLOW_RESULTS)/5_13_antenna_slow.spef
+$(FLOW_RESULTS)/5_13_antenna_slow.spef: $(FLOW_RESULTS)/5_13_antenna.odb
+	NFE_REPORT_INPUT=5_13_antenna.odb NFE_REPORT_MODE=extract $(REPAIR_RUN)/eco_report.tcl RUN_LOG_NAME_STEM=5_13_antenna_extract
+
+$(FLOW_REPORTS)/5_13_antenna_figures.txt: $(FLOW_RESULTS)/5_13_antenna_slow.spef
+	for mode in $(REPAIR_MODES); do \
+		NFE_REPORT_INPUT=5_13_antenna.odb NFE_REPORT_MODE=$$mode $(REPAIR_RUN)/eco_report.tcl \
+			RUN_LOG_NAME_STEM=5_13_antenna_report_$$mode || exit 1; \
+	done
+	grep -h -A3 '^Figures of' $(addprefix $(FLOW_WORK)/logs/sky130hd/sapote_nfe/base/5_13_antenna_report_,$(addsuffix .log,$(REPAIR_MODES))) > $@
+
+slew: trim $(FLOW_REPORTS)/5_13_antenna_figures.txt
+
+ROUTED_FINAL := $(if $(filter 1,$(SLEW_STAGE)),5_13_antenna,$(TRIM_LAST))
 
 # The database after the antenna stage takes the place of the fill step's input
 # The finished layout must have a wire on every signal net with two or more pins.

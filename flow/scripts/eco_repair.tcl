@@ -95,10 +95,19 @@ if {$mode eq "func"} {
   # slew limit (repair_pins.tcl, rules for routed databases). The trim round (4) does the same
   # on the antenna stage's database, whose diodes are already in. Clock pins over 0.21 ns at ss
   # (about 130 ps at tt, against sign-off's 150 ps) are only counted.
+  # The slew stage (round 6) also mends the clock-tree nets over the slew limit and the leaf
+  # nets near sign-off's clock-pin limit, and chains every routed net over the slew limit
+  # whatever its driver's slack (the other rounds only those with 1 ns to spare): on the twelfth
+  # pass's final layout six signal nets held 34 of the 43 pins over 0.5 ns at ss, the two
+  # core_clk root nets the other 9.
   if {$::nfe_routed_rules} {
     buffer_sram_outputs sky130_fd_sc_hd__buf_4
     report_clock_pin_slew 0.21
-    repair_routed_slew sky130_fd_sc_hd__buf_8 250 1.0
+    if {$::nfe_slew_stage} {
+      repeat_clock_nets sky130_fd_sc_hd__buf_16 700
+      split_clock_leaves 0.24
+    }
+    repair_routed_slew sky130_fd_sc_hd__buf_8 250 [expr {$::nfe_slew_stage ? 0.0 : 1.0}]
     repair_port_slew sky130_fd_sc_hd__buf_8 250
     puts "Diodes removed far from the pins they no longer serve: $::nfe_diodes_removed"
     puts "SRAM inputs given a buffer beside them: $::nfe_sram_input_buffers"

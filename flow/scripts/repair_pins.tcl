@@ -380,6 +380,140 @@ proc report_clock_pin_slew {threshold} {
     $threshold $over [dict size $nets] {*}$worst]
 }
 
+# Slew stage (round 6): clock-tree nets over the slew limit
+# The grid tree's two core_clk root nets run from their root buffers beside the clock pin on the
+# south edge to the grid's centre, about 1,350 um, and on the twelfth pass's final layout their
+# far pins read 0.69 and 0.68 ns at ss against the SDC's 0.5 ns (sign-off electrical, 9 of its
+# 43 pins over). The tree stage sized them on placement parasitics (0.41 ns). Each clock-tree
+# net with a pin over the limit at ss gets a chain of repeaters of the given cell on its path
+# from the driver to the middle of its loads, one every reach, which drives all the net's loads
+# but its diodes. Both core_clk roots get the same chain, so the free and gated branches keep
+# their balance. The trees are released while the chain goes in and held again after it.
+proc repeat_clock_nets {cell reach} {
+  set tree [dict create]
+  foreach db_net [clock_tree_nets] {
+    dict set tree [$db_net getName] 1
+  }
+  set file $::env(REPORTS_DIR)/repeat_clock_nets.rpt
+  report_check_types -scenes slow -max_slew -violators -max_count 100000 > $file
+  set nets [dict create]
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || ![dict exists $tree [get_full_name $net]]} continue
+    dict set nets [get_full_name $net] $net
+  }
+  close $channel
+
+  release_clock_trees
+  set added 0
+  dict for {name net} $nets {
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {[string match *diode* [get_property [get_cells -of_objects $load] ref_name]]} continue
+      lappend loads $load
+    }
+    if {[llength $loads] == 0} continue
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      lassign [pin_location $load] load_x load_y
+      set x [expr {$x + $load_x / [llength $loads]}]
+      set y [expr {$y + $load_y / [llength $loads]}]
+    }
+    set count [chain_to $loads [pin_location $driver] [list $x $y] $cell $reach \
+      [string map {/ _ . _ [ _ ] {} \\ {} $ _} $name]_repeater]
+    puts [format "Clock net %s: %d repeaters to its loads' middle (%.0f, %.0f)" $name $count $x $y]
+    incr added $count
+  }
+  hold_clock_trees
+  puts "Clock-tree nets over the slew limit at ss: [dict size $nets], $added repeaters"
+}
+
+# Slew stage (round 6): register clock pins near sign-off's clock-pin limit
+# Sign-off holds every register clock pin to 150 ps at tt. On the twelfth pass's final layout
+# nine pins on one window clock gate's net read 153 ps (0.264 ns at ss), and the next nets
+# 144 ps (0.244 ns) and less; the slow corner ran 1.70 times the typical one there. Each leaf net
+# with a register clock pin over the given slew at ss is mended without a new stage in its
+# clock path: a clock gate is copied, the copy taking the half of the loads on the far side of
+# the longer axis of their box, with the gate's clock, enable and test-enable nets; a buffer
+# gets the next stronger cell. The trees are released meanwhile and held again after.
+proc split_clock_leaves {threshold} {
+  set nets [dict create]
+  foreach pin [get_pins -quiet -hierarchical -filter "is_register_clock == 1"] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $threshold} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  release_clock_trees
+  set copied 0
+  set resized 0
+  set left 0
+  dict for {name net} $nets {
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      incr left
+      continue
+    }
+    set instance [get_cells -of_objects $driver]
+    set master [get_property $instance ref_name]
+    if {[string match *dlclkp* $master]} {
+      set loads {}
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        if {[string match *diode* [get_property [get_cells -of_objects $load] ref_name]]} continue
+        lappend loads [list $load {*}[pin_location $load]]
+      }
+      set xs [lmap entry $loads {lindex $entry 1}]
+      set ys [lmap entry $loads {lindex $entry 2}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set loads [lsort -real -index $axis $loads]
+      set far [lrange $loads [expr {[llength $loads] / 2}] end]
+      set original [sta::sta_to_db_inst $instance]
+      set copy_name [$original getName]_split
+      set copy [odb::dbInst_create $::block [$original getMaster] $copy_name]
+      foreach input {CLK GATE SCE} {
+        [$copy findITerm $input] connect [[$original findITerm $input] getNet]
+      }
+      set copy_net [odb::dbNet_create $::block ${copy_name}_clock]
+      [$copy findITerm GCLK] connect $copy_net
+      set x 0.0
+      set y 0.0
+      foreach entry $far {
+        set iterm [sta::sta_to_db_pin [lindex $entry 0]]
+        $iterm disconnect
+        $iterm connect $copy_net
+        set x [expr {$x + [lindex $entry 1] / [llength $far]}]
+        set y [expr {$y + [lindex $entry 2] / [llength $far]}]
+      }
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $copy setPlacementStatus PLACED
+      puts "Clock gate [$original getName] copied for [llength $far] of its [llength $loads] loads"
+      incr copied
+      continue
+    }
+    set stronger [stronger_cell $master]
+    if {$stronger ne "" && [replace_cell $instance $stronger]} {
+      puts "Clock buffer [get_full_name $instance] resized from $master to $stronger"
+      incr resized
+    } else {
+      incr left
+    }
+  }
+  hold_clock_trees
+  puts [format "Leaf nets with register clock pins over %.3f ns at ss: %d; %d gates copied, %d buffers resized, %d left" \
+    $threshold [dict size $nets] $copied $resized $left]
+}
+
 # Paths around the SRAMs
 # A net whose straight line crosses a macro is routed around it, since the SRAMs block met1 to
 # met4 and the vertical layers with them: on the second round of the fifth pass, chain buffers
@@ -646,6 +780,8 @@ proc repair_routed_slew {cell reach min_slack} {
 # rules came in with the trim rounds, after three rounds without them, and took the slew misses
 # at ss from 123 to 0 in two rounds (runs/trim_round.rst), so the second round now has them.
 set ::nfe_routed_rules [expr {[info exists ::env(NFE_REPAIR_ROUND)] && $::env(NFE_REPAIR_ROUND) >= 2}]
+# Round 6 is the slew stage after the trim rounds (mk/flow.mk)
+set ::nfe_slew_stage [expr {[info exists ::env(NFE_REPAIR_ROUND)] && $::env(NFE_REPAIR_ROUND) == 6}]
 set ::nfe_chain_reach 250
 set ::nfe_diodes_removed 0
 set ::nfe_sram_input_buffers 0
