@@ -245,33 +245,38 @@ trim: antenna $(patsubst %,$(FLOW_REPORTS)/%_figures.txt,$(TRIM_ANTENNA_STEMS))
 
 TRIM_LAST := $(if $(TRIM_ANTENNA_STEMS),$(lastword $(TRIM_ANTENNA_STEMS)),5_7_antenna)
 
-# Slew stage, followed by an antenna stage
+# Slew rounds, each followed by an antenna stage
 # On the twelfth pass's final layout sign-off failed electrical and clocks alone on slew: 43
 # pins over the SDC's 0.5 ns at ss (the two core_clk root nets of the grid tree, about 1,350 um
 # each, and six signal nets that the rounds' rules had left), and 9 register clock pins over
-# 150 ps at tt on one window clock gate's net (runs/twelfth_full_pass.rst). The slew stage is a
-# round like the trim round on the last trim round's antenna stage (round 6 of eco_repair.tcl):
+# 150 ps at tt on one window clock gate's net (runs/twelfth_full_pass.rst). A slew round is a
+# round like the trim round on the antenna stage before it (round 6 of eco_repair.tcl):
 # repeaters on the clock-tree nets over the limit, a copy of a clock gate or a stronger buffer
 # for leaf nets with register clock pins over 0.24 ns at ss, and chains on every signal net
 # over the limit; it repairs setup only below SLEW_STAGE_MARGIN, so that it changes little
-# beyond those nets. SLEW_STAGE = 0 finishes from the last trim round.
-SLEW_STAGE ?= 1
+# beyond those nets. On that pass the first slew round left no pin over the limit in its
+# session, but its antenna stage put 15 diodes on one long net to an SRAM data buffer, which
+# then read 0.57 ns at ss; so two rounds are made. SLEW_ROUNDS = 0 finishes from the last
+# trim round.
+SLEW_ROUNDS ?= 2
 SLEW_STAGE_MARGIN ?= 0.05
 $(eval $(call trim_round,$(TRIM_LAST),5_12_slew,5_13_antenna,6))
-.PRECIOUS: $(FLOW_RESULTS)/5_13_antenna_slow.spef
-$(FLOW_RESULTS)/5_13_antenna_slow.spef: $(FLOW_RESULTS)/5_13_antenna.odb
-	NFE_REPORT_INPUT=5_13_antenna.odb NFE_REPORT_MODE=extract $(REPAIR_RUN)/eco_report.tcl RUN_LOG_NAME_STEM=5_13_antenna_extract
+$(eval $(call trim_round,5_13_antenna,5_14_slew,5_15_antenna,6))
+SLEW_ANTENNA_STEMS := $(wordlist 1,$(SLEW_ROUNDS),5_13_antenna 5_15_antenna)
+.PRECIOUS: $(FLOW_RESULTS)/5_13_antenna_slow.spef $(FLOW_RESULTS)/5_15_antenna_slow.spef
+$(FLOW_RESULTS)/5_13_antenna_slow.spef $(FLOW_RESULTS)/5_15_antenna_slow.spef: $(FLOW_RESULTS)/%_slow.spef: $(FLOW_RESULTS)/%.odb
+	NFE_REPORT_INPUT=$*.odb NFE_REPORT_MODE=extract $(REPAIR_RUN)/eco_report.tcl RUN_LOG_NAME_STEM=$*_extract
 
-$(FLOW_REPORTS)/5_13_antenna_figures.txt: $(FLOW_RESULTS)/5_13_antenna_slow.spef
+$(FLOW_REPORTS)/5_13_antenna_figures.txt $(FLOW_REPORTS)/5_15_antenna_figures.txt: $(FLOW_REPORTS)/%_figures.txt: $(FLOW_RESULTS)/%_slow.spef
 	for mode in $(REPAIR_MODES); do \
-		NFE_REPORT_INPUT=5_13_antenna.odb NFE_REPORT_MODE=$$mode $(REPAIR_RUN)/eco_report.tcl \
-			RUN_LOG_NAME_STEM=5_13_antenna_report_$$mode || exit 1; \
+		NFE_REPORT_INPUT=$*.odb NFE_REPORT_MODE=$$mode $(REPAIR_RUN)/eco_report.tcl \
+			RUN_LOG_NAME_STEM=$*_report_$$mode || exit 1; \
 	done
-	grep -h -A3 '^Figures of' $(addprefix $(FLOW_WORK)/logs/sky130hd/sapote_nfe/base/5_13_antenna_report_,$(addsuffix .log,$(REPAIR_MODES))) > $@
+	grep -h -A3 '^Figures of' $(addprefix $(FLOW_WORK)/logs/sky130hd/sapote_nfe/base/$*_report_,$(addsuffix .log,$(REPAIR_MODES))) > $@
 
-slew: trim $(FLOW_REPORTS)/5_13_antenna_figures.txt
+slew: trim $(patsubst %,$(FLOW_REPORTS)/%_figures.txt,$(SLEW_ANTENNA_STEMS))
 
-ROUTED_FINAL := $(if $(filter 1,$(SLEW_STAGE)),5_13_antenna,$(TRIM_LAST))
+ROUTED_FINAL := $(if $(SLEW_ANTENNA_STEMS),$(lastword $(SLEW_ANTENNA_STEMS)),$(TRIM_LAST))
 
 # The database after the antenna stage takes the place of the fill step's input
 # The finished layout must have a wire on every signal net with two or more pins.
