@@ -185,8 +185,8 @@ clock 3.192 ns. The reroute took 0.33 ns from the session's figure, against
 (574 on 66 leaf nets) are only counted by the round, so sign-off's
 clock-pin slew item at tt is at risk, as on the ninth and eleventh passes.
 
-Where the pass stands
----------------------
+Antenna stage
+-------------
 
 The antenna stage, from about 20:00 UTC on ``5_5_repair.odb``, took 68.2
 minutes and ended with no net over the ratio after four rounds
@@ -213,13 +213,144 @@ The trim round's extraction of that database read, before its repair:
    func     slow     -0.064     0.284        1     187       0       0
    func     fast      4.004     0.069        0       0       0       0
 
-The trim round's repair was running when the session had to stop, about
-5 hours after the pass's start, so the final stage, the record run, the
-release run and our own scripts were not reached and no verdict of the
-sign-off command exists yet. The clone and its databases are kept under
-``/var/cache/sapote-nfe/release19``; ``make signoff`` in that clone takes
-the pass on from ``5_7_antenna.odb``, since every stage is a make target
-on the files before it.
+The session stopped during the trim round's repair, about 5 hours after
+the pass's start. The clone and its databases were kept, and at 00:50
+UTC on 2026-12-31 ``make signoff`` was started again in the same clone
+(then at ``88ad44e``, which holds the same layout inputs as ``3cbb830``).
+Each stage is a make target on the files before it: ORFS's own targets
+from synthesis to ``5_route.odb`` reported nothing to be done (``make
+-n``), so the run took the pass on from the trim round's input
+(``5_8_trim_input.odb`` and its extraction, written before the stop),
+whose repair it ran again from the start. The pass is therefore one
+``make signoff`` of one commit's inputs made in two parts; the layout log
+of the first part is kept beside the second in ``build/signoff_all``.
+
+Trim round
+----------
+
+.. code-block:: text
+
+   Repair in func: 157 new or resized cells, 289 nets to reroute
+   After repair in func, before the reroute
+   func     slow      0.253     0.284        0      14       0       0
+   func     fast      3.523     0.069        0       0       0       0
+   Diodes taken off their nets and removed: 247
+   Repair in shift: 3 new or resized cells, 14 nets to reroute
+   Repair in capture: 0 new or resized cells, 1 nets to reroute
+   Open nets: 0 of 151045 routed signal nets
+   [INFO ANT-0002] Found 8 net violations.
+   Repair routing took 11.5 minutes
+
+An own extraction and func report of the rerouted database
+(``5_8_trim.odb``, ``eco_report.tcl`` at three threads beside the
+running flow) read:
+
+.. code-block:: text
+
+   Figures of 5_8_trim
+   func     slow      0.083     0.282        0      43       0       0
+   func     fast      3.531     0.069        0       0       0       0
+
+So this reroute took 0.17 ns from its session's figure (0.58 and 0.33
+in the two repair rounds). The trim round's antenna stage needed one
+round (58 diodes on 12 nets, then 0 nets over the ratio, 10.8 minutes,
+``5_9_antenna.odb`` at 01:21 UTC), with 58 antenna diodes on 51 clock
+nets as before. The final stage (fill, final netlist and SPEF, GDS) and
+the routed check followed: 0 open nets of 151,045 routed signal nets in
+``6_final.odb``.
+
+First sign-off run
+------------------
+
+``make signoff`` went on to ``signoff run --record`` on that final layout
+(01:27 to 02:43 UTC, six jobs) beside our own scripts. It ended:
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed
+   FAIL  crossings    10 of 11 items passed
+         fail synchroniser/u_apb_regs.core_request: u_datain_fifo.wr_pointer[5]: matches no crossing that an earlier entry has not taken
+   FAIL  electrical   25 of 28 items passed
+         fail slew/func/ss_100C_1v60: 43 pins over; worst core_clk_free_level075497/A 0.6902 ns (at most 0.5)
+   FAIL  clocks       24 of 27 items passed
+         fail slew/func/tt_025C_1v80: 153.34 ps (at most 150), u_core.u_page_cache/g_window[2].u_window/read_position[7]$_DFFE_PP_/CLK; 9 of 20602 pins over
+   figures: ... setup_slack_ns=0.088439 hold_slack_ns=0.062704 ...
+   SIGNOFF FAIL sapote_nfe (not signed off): 25 passed; failed: crossings, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+(``lock`` is not applicable in a clone outside the project's working
+folder, where the locked limits it compares against are not found; CI
+runs it on main.) The three failures and their causes, read from
+sign-off's reports and own sessions on ``6_final.odb`` with sign-off's
+SPEF:
+
+* crossings: synthesis of this RTL kept the data-in FIFO's write-side top
+  bit, equal in Gray and binary code, in ``wr_gray[5]``, which the entry's
+  ``u_datain_fifo.wr_gray`` already takes, and the list still named
+  ``wr_pointer[5]`` from an earlier netlist. The list is mended in
+  ``1cde4b2``; ``signoff run --only crossings`` with it on the same
+  netlist passed.
+* electrical: 9 of the 43 pins are the far ends of the grid tree's two
+  core_clk root nets (``core_clk_free_root75489`` and
+  ``core_clk_gated_root75445``, buf_16 cells beside the clock pin near (1645, 36)
+  driving the level-0 buffers at the grid centre (1969, 1052), 0.35 pF of
+  wire each, 0.69 and 0.68 ns); the other 34 are on six signal nets with
+  long routed wires (up to 0.22 pF) that the rounds had left, since they
+  chain only nets whose driver has 1 ns of slack.
+* clocks: the 9 pins are the loads of window 2's read-position clock gate
+  ``_4438_`` (sdlclkp_4, 0.048 pF, 0.264 ns at ss); the next register
+  clock pins read 144 ps at tt (0.244 ns at ss).
+
+Our own scripts on that layout: routed check, scan shift, reset, pulse
+and gate checks, controller pulses on the netlist, floorplan and hand-off
+views passed with their failing cases; clock figures failed as listed
+(core_clk 3.994 / 0.634 ns, nand_clk 3.523 / 0.627 ns at ss, clock-tree
+slew 0.607 ns on the root nets), and the release run and idle power were
+stopped unfinished when the slew stage below was started.
+
+Slew rounds
+-----------
+
+The three failures were mended on that final layout, not by a new full
+pass: the crossing list in ``1cde4b2``, and the slews by a new scripted
+stage on the routed database, slew rounds (``1e02dc4``, ``dcc8071``;
+``make slew``, round 6 of ``eco_repair.tcl``), which ``make finish`` runs
+after the trim round. The clone was brought to ``dcc8071`` and ``make
+signoff`` run again; ORFS's stages and the repair, antenna and trim
+stages were up to date (``make -n``), so it started at the first slew
+round on ``5_9_antenna.odb``. The first slew round's functional session:
+
+.. code-block:: text
+
+   Before repair in func
+   func     slow      0.084     0.283        0      43       0       0
+   func     fast      3.525     0.069        0       0       0       0
+   Clock net core_clk_free_root75489: 1 repeaters to its loads' middle (1970, 1054)
+   Clock net core_clk_gated_root75445: 1 repeaters to its loads' middle (1967, 1053)
+   Clock gate u_core.u_host_engine/_39356__copy6 copied for 5 of its 10 loads
+   Clock gate u_core.u_page_cache/g_window\[2\].u_window/_4438_ copied for 5 of its 9 loads
+   Nets over the slew limit on the routed database: 6; 4 given buffer chains (8 buffers), 2 drivers resized, 0 left
+   Repair in func: 21 new or resized cells, 49 nets to reroute
+   After repair in func, before the reroute
+   func     slow      0.106     0.305        0       0       0       0
+   func     fast      3.533     0.062        0       0       0       0
+
+Its reroute took 12.0 minutes with 0 open nets, and its antenna stage one
+round (1 net over the ratio, 19 diodes on 4 nets, then 0; 10.9
+minutes). An own extraction of ``5_13_antenna.odb`` then read setup
++0.093 ns and hold +0.060 ns, but 15 pins over 0.5 ns at ss, all on one
+net: a long wire from a buffer to window 2's SRAM data buffer
+(``din0_10``), on which the antenna stage had put its diodes (0.57 ns).
+The final stage and the record run that had started on that layout were
+stopped, and a second slew round (``dcc8071``) chained that net (4
+buffers) and took its 14 far diodes off:
+
+.. code-block:: text
+
+   Nets over the slew limit on the routed database: 1; 1 given buffer chains (4 buffers), 0 drivers resized, 0 left
+   Repair in func: 4 new or resized cells, 5 nets to reroute
+   After repair in func, before the reroute
+   func     slow      0.093     0.293        0       0       0       0
+   func     fast      3.520     0.060        0       0       0       0
 
 Why the repair rounds lose slack in their reroutes
 --------------------------------------------------
