@@ -431,14 +431,13 @@ without the SRAMs (2,276,308 um2 for eight).
      - n/a
      - ``eleventh_full_pass.rst``
    * - pass-12
-     - ``54aee67`` (``make signoff`` of ``54aee67``, repair script of ``3cbb830``, repairs P1 to P11)
-     - trim round of the layout (stopped there by the session's end); no
-       final layout, no verdict
-     - -0.121 after the first round, -0.079 after the second, -0.064 before
-       the trim round's repair (own extraction, one endpoint)
+     - ``54aee67`` (``make signoff`` of ``54aee67``, repair script of ``3cbb830``, slew rounds of ``dcc8071``, repairs P1 to P11)
+     - final layout after two slew rounds (resumed three times in its
+       clone); record run SIGNOFF FAIL, 27 passed, failed: rtl
+     - +0.093 (sign-off; +0.088 on the final layout before the slew rounds)
      - n/a
-     - +0.070 (fast, routed)
+     - +0.058 (sign-off, fast)
      - 0 at global routing
-     - 0, 0 antenna nets after the antenna stage
-     - n/a
+     - 0, 0 antenna nets
+     - 1,469,800 (sign-off figure)
      - ``twelfth_full_pass.rst``

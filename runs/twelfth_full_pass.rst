@@ -352,6 +352,51 @@ buffers) and took its 14 far diodes off:
    func     slow      0.093     0.293        0       0       0       0
    func     fast      3.520     0.060        0       0       0       0
 
+Its reroute took 11.7 minutes with 0 open nets and no net over the
+antenna ratio, so its antenna stage made no round (1.7 minutes). An own
+extraction of ``5_15_antenna.odb`` read setup +0.093 ns and hold +0.060
+ns in func, and no pin over the slew limit at ss.
+
+Final sign-off run
+------------------
+
+``signoff run --record`` on the final layout (``make signoff`` at
+``dcc8071``, 04:41 to 06:09 UTC, six jobs) ended:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        60 of 60 items passed
+   PASS  clocks       27 of 27 items passed
+   PASS  crossings    11 of 11 items passed
+   PASS  equiv        6 of 6 items passed
+   FAIL  rtl          5 of 6 items passed
+         fail registers: 2006 of 20632 registers' next states differ from the RTL: u_core.u_host_engine.u_injector.lanes[0][100], ... and 2001 more
+   figures: ... cell_area_um2=1.4698e+06 ... setup_slack_ns=0.092898 hold_slack_ns=0.058019 ...
+   SIGNOFF FAIL sapote_nfe (not signed off): 27 passed; failed: rtl; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup is +0.093 ns at ss (func and capture, window 6's clock-gate enable
+from the core read end's crossing reset) and hold +0.058 ns at ff; the
+worst register clock pin reads 142.71 ps at tt; IR drop 0.33% on each
+rail; routing, DRC, LVS and antennas pass. The RTL comparison's compare
+points (``rtl/points.txt``): 1,468 registers differ, 538 unmatched, 117
+undecided. In the first record run, on a final netlist from the same
+synthesised netlist, the same check passed 7 of 7 items (20,696 of 20,963
+registers proved, 267 compare points on 64 random runs of 20,000
+cycles), and in both runs the final netlist was proved equal to the
+synthesised one (``equiv``). The slew rounds add buffers, two clock-gate
+copies with their inputs shared and diodes only. ``signoff run --only rtl`` alone, afterwards on the same clone and final layout, passed 7 of 7 items (20,696 of 20,963 registers proved, 0 differences in 64 random runs of 20,000 cycles), so the failure did not repeat with the same inputs; in the failing run the RTL side held 20,632 registers against 20,963. The
+cause is not found.
+
+Our own scripts in the same ``make signoff`` passed (routed check, scan
+shift, reset, pulse and gate checks, controller pulses on the netlist,
+floorplan, hand-off views, each with its failing case) except clock
+figures (core_clk 4.115 / 0.649 ns, nand_clk 3.524 / 0.627 ns at ss,
+clock-tree slew 0.442 ns); the repeaters on the core_clk roots added
+0.12 ns to its insertion. Idle power had built its netlist bench (1,924
+s) and was simulating, and the release run had just started, when the
+session had to land; both were stopped.
+
 Why the repair rounds lose slack in their reroutes
 --------------------------------------------------
 

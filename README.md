@@ -15,55 +15,46 @@ Release 1.0 is commit `513c74b` (`doc/release.rst`, which with
 made: it must come from one `make signoff` of one commit of the present
 main line, from a clean clone, that the sign-off command passes.
 
-**Main's layout is not signed off.** The last layout that the sign-off
-command passed is the fifth full pass of RTL `db074a7` (second trim round,
-`runs/trim_round.rst`, judged by `make signoff` at `808f3d4`). Since then
-the command decoder has a clock gate of its own (`fc317f3`, for the
-failing idle-power target), the flow builds a grid tree balanced by its
-geometry and runs two repair rounds and one trim round by default, and
-eight faults found at the block's ports on the RTL of `315b408` (design
-review P1 to P8: lost programs, stale and wrong read data, lost log
-entries and erase acknowledgements) are repaired in the RTL from `7395578`
-to `e3424c0`, each with a bench case that fails before and passes after.
-Three more found on the RTL of `375cfef` (P9 to P11: program data-in lost
-behind other dies' page-read misses, a read of the next page after a read
-at the page end that never became ready, and a read of another chip enable
-right after `00h` that took that chip enable's stream words) are repaired
-in `130e44f`, `892b928` and `da6e6d1`, with their cases, and none of the
-repairs is laid out yet.
+**Main's layout** is the twelfth full pass (`runs/twelfth_full_pass.rst`),
+the first layout of the RTL with every repair from P1 to P11 (design
+review): eight faults found at the block's ports on the RTL of `315b408`
+(lost programs, stale and wrong read data, lost log entries and erase
+acknowledgements; `7395578` to `e3424c0`) and three found on the RTL of
+`375cfef` (program data-in lost behind other dies' page-read misses, a
+read of the next page after a read at the page end that never became
+ready, a read of another chip enable right after `00h` that took its
+stream words; `130e44f`, `892b928`, `da6e6d1`), each with a bench case
+that fails before and passes after. The sign-off command's record run on
+its final layout ended **`SIGNOFF FAIL sapote_nfe (not signed off): 27
+passed; failed: rtl`**, so main's layout is not signed off. Every layout,
+timing, clock, electrical, power, crossing and bench check passed; the
+one failure is sign-off's comparison of the final netlist with the RTL
+(2,006 of 20,632 registers' next states reported different, 538
+registers unmatched). Sign-off's own comparison of the same netlist with
+the synthesised netlist passed (6 of 6 items), and the first record run
+of the same pass, on a final netlist from the same synthesised netlist
+before the slew rounds, passed the RTL comparison (7 of 7 items, 20,696
+of 20,963 registers proved). Run alone afterwards on the same clone and
+layout, the RTL comparison passed 7 of 7 items; why it failed inside the
+record run is not found yet (see Open below).
 
-The RTL with every repair from P1 to P11 is being laid out by the twelfth
-full pass, `make signoff` of `54aee67` in a fresh clone at twelve threads,
-which took the repair stage's calibrated estimate of `3cbb830` before its
-repair stage (`runs/twelfth_full_pass.rst`; between the two commits only
-that script and the records differ). It reached a detailed route with 0
-violations in 56 minutes and two repair rounds with no open net, after
-which setup was -0.079 ns at ss on one endpoint (a window clock-gate
-enable) and hold +0.070 ns at ff, by the flow's own extraction. Its antenna
-stage ended with no net over the ratio (-0.064 ns on one endpoint
-before the trim round's repair), and it was in its trim round when the
-session stopped, so no final layout and no
-sign-off verdict exist yet. Its misses come from the routed clock tree:
-the endpoints are clock-gate copies whose clocks arrive 0.4 to 0.9 ns
-before those of the flops that launch into them. The eleventh pass
-(`4a647d3`, RTL with P1 to P8, `runs/eleventh_full_pass.rst`) stopped in
-its trim round at -0.309 ns; on it the routed trunk nets of the clock
-tree carried 1.5 to 2.7 times the wire capacitance that the tree stage
-assumes, which gave the latest core_clk register 4.035 ns at ss (limit
-3.5).
+The pass is one `make signoff` run in one clone at twelve threads, taken
+up again three times from its last database, so it is not the single run
+from a clean clone that a release needs: started on `54aee67`, it took
+the repair stage's calibrated estimate of `3cbb830` before its repair
+stage, stopped in its trim round at a session's end and was resumed
+there; its first sign-off run failed on slew alone (43 pins over 0.5 ns at
+ss, 9 register clock pins over 150 ps at tt) and on a stale name in the
+crossing list, which `1cde4b2` mends; and the final layout comes from the
+slew rounds of `1e02dc4` and `dcc8071` run on its routed database, an
+ECO as a scripted stage of the flow. Between `3cbb830` and `dcc8071` the
+RTL and constraints are unchanged and the scripts change only for the
+slew rounds, so `make signoff` of `dcc8071` from a clean clone would run
+the same stages; that run has not been made.
 
-The five starts before those (sixth to tenth passes, `runs/README.rst`) each
-stopped in the flow, and each stop was met in the flow before the next:
-`EST-0005` after the global-route stage's antenna repair (met by an
-incremental global route), `GRT-0183` in the detailed-route stage's own
-antenna round (that round is skipped), open clock nets written by the
-repair reroutes under a wide rule (the rule is removed, and every reroute
-checks for open nets), and an antenna net left after three antenna rounds
-(six from `315b408`).
+![Final layout of sapote_nfe, twelfth full pass after its slew rounds](doc/images/layout.png)
 
-![Final layout of sapote_nfe, second trim round on the fifth full pass](doc/images/layout.png)
-
-The picture is the fifth pass's final layout (RTL `db074a7`): eight SRAMs
+The picture is the twelfth pass's final layout (RTL `54aee67`): eight SRAMs
 in two rows along the south and north edges with their read ports facing
 the logic band between them, the NAND PHY pins on the west edge, the AXI
 pins on the east edge, and the APB, clock and test pins entering through
@@ -72,44 +63,43 @@ the gaps of the south row. It was drawn from the final DEF by
 
 ## Targets and results
 
-The "signed-off layout" column is the fifth pass's final layout, RTL
-`db074a7`, from the record run `signoff run --record` inside `make
-signoff` at `808f3d4`, which ended `SIGNOFF PASS sapote_nfe: 28 passed`,
-and our own scripts on the same database. The "main" column gives what
-has been measured on main's RTL and flow: the bench, coverage and mutant
-runs on the RTL with P1 to P11 (`54aee67`), the twelfth pass's setup and
-hold on that RTL, and for the other rows the layout stages of earlier
-passes as their records name them.
+The figures are the twelfth pass's final layout (RTL `54aee67`, flow at
+`dcc8071`), from the record run `signoff run --record` inside `make
+signoff` at `dcc8071` in `/var/cache/sapote-nfe/release19` and our own
+scripts in the same `make signoff`, unless the row says otherwise. The
+last layout passed before it, the fifth pass of RTL `db074a7` (`make
+signoff` at `808f3d4`, `SIGNOFF PASS sapote_nfe: 28 passed`), is named
+where it differs.
 
-| target | limit | signed-off layout (RTL `db074a7`) | main | from |
-|---|---|---|---|---|
-| setup and hold, func, shift and capture at ss, tt and ff | no negative slack | setup +0.236 ns and hold +0.056 ns at the worst mode and corner, 60 of 60 items | not signed off; twelfth pass (RTL with P1 to P11) after its second repair round (own extraction): setup -0.079 ns at ss (one endpoint, a window clock-gate enable), hold +0.070 ns at ff | sign-off slack (PASS on the fifth pass) |
-| status byte after the last command or address cycle | at most 5 nand_clk cycles | 4 | 4 | sign-off bench (PASS, 18 of 18) |
-| data-out across two-plane cache reads | at least 1000 words per 1000 nand_clk cycles | 1000 | 1000 | sign-off bench |
-| mutants caught by the design's own bench, at the release bar | at least 85% | 83.3% (25 of 30) | 93.3% (28 of 30) | sign-off mutants, `--release` (FAIL, then PASS on main) |
-| clock insertion, core_clk and nand_clk, port to flop | at most 3.5 ns | 4.94 and 5.00 ns at ss, 1.91 and 1.88 ns at ff | tree stage of `make signoff`: 3.463 and 3.256 ns at ss (placement parasitics); after detailed routing (ninth pass's preview, own extraction): 3.858 and 3.495 ns at ss, 1.366 and 1.220 ns at ff | `make clock-figures` (FAIL on the fifth pass) |
-| clock skew, core_clk and nand_clk, port to flop | at most 0.6 ns | 1.86 and 2.22 ns at ss, 0.76 and 0.85 ns at ff | tree stage of `make signoff`: 0.509 and 0.537 ns at ss (placement parasitics); after detailed routing: 0.577 and 0.603 ns at ss, 0.229 and 0.220 ns at ff | `make clock-figures` (FAIL) |
-| clock-tree slew | at most 0.5 ns | 0.440 ns at ss | tree stage: 0.406 ns at ss; after detailed routing 0.523 ns on one core_clk grid net | `make clock-figures` |
-| clocks: a built tree, clock-pin slew at tt, port registers near the mean | sign-off's bars | 27 of 27 items | not signed off | sign-off clocks (PASS on the fifth pass) |
-| idle standard-cell power against full load | at most 14% | 14.4% (6.958 mW against 48.200 mW, tt, with the SPEF) | 5.7% on the synthesised netlist (ideal clocks); 10.3% on the tree stage's netlist with a placement SPEF | `make idle-power` (FAIL on the fifth pass) |
-| slew and capacitance | Liberty's and the SDC's | no pin over either limit in any mode at ss, tt or ff | not signed off | sign-off electrical (PASS, 28 of 28) |
-| clock controller pulses per capture request, none in shift | exactly 2, 0 | 2 and 0 on the final netlist | 2 and 0 in RTL | `make occ-netlist`, `make occ-sim` (PASS) |
-| static IR drop per rail, each SRAM at 5 mW | at most 3% | 0.31% on each rail (estimate, rests on the SRAM model) | not signed off | sign-off ir (PASS on the fifth pass) |
-| scan shift through eight chains | every chain | SCAN PASS on the final netlist | not run | `make scan-shift` (PASS on the fifth pass) |
-| outline | die at most 6,650,000 um2 | 3153.115 x 2108.85 um, 6,649,447 um2 | the same outline | `make floorplan-check` (PASS) |
-| cells | ceiling 279,000 (1.5 times the locked 186,000), buffers and ties aside | 105,610 in synthesis | 105,563 in synthesis | sign-off size (PASS on the fifth pass) |
-| routing | every net routed, no violation | every signal net has wires, no routing violation; DRC and LVS pass | eighth pass and the ninth's preview: no global-route overflow, detailed route at 0 violations; later stages not finished | sign-off routing (PASS on the fifth pass) |
-| antennas | no violation | none | eighth pass: 475 nets over the ratio after detailed routing, for the antenna stage | sign-off antenna (PASS on the fifth pass) |
+| target | limit | twelfth pass, final layout | from |
+|---|---|---|---|
+| setup and hold, func, shift and capture at ss, tt and ff | no negative slack | setup +0.093 ns (func and capture at ss, window 6's clock-gate enable) and hold +0.058 ns (func at ff), 60 of 60 items | sign-off slack (PASS) |
+| status byte after the last command or address cycle | at most 5 nand_clk cycles | 4 | sign-off bench (PASS, 18 of 18) |
+| data-out across two-plane cache reads | at least 1000 words per 1000 nand_clk cycles | 1000 | sign-off bench |
+| mutants caught by the design's own bench, at the release bar | at least 85% | 93.3% (28 of 30; control 80.0%, 16 of 20, bar 70%) | sign-off mutants (PASS) |
+| clock insertion, core_clk and nand_clk, port to flop | at most 3.5 ns | 4.115 and 3.524 ns at ss, 1.599 and 1.311 ns at ff (fifth pass 4.94 and 5.00 at ss) | `make clock-figures` (FAIL) |
+| clock skew, core_clk and nand_clk, port to flop | at most 0.6 ns | 0.649 and 0.627 ns at ss, 0.272 and 0.237 ns at ff (fifth pass 1.86 and 2.22 at ss) | `make clock-figures` (FAIL) |
+| clock-tree slew | at most 0.5 ns | 0.442 ns at ss | `make clock-figures` |
+| clocks: a built tree, clock-pin slew at tt, port registers near the mean | sign-off's bars | 27 of 27 items: the worst register clock pin 142.71 ps at tt (9 pins over 150 ps before the slew rounds), port registers within 0.30 ns of their mean at ss | sign-off clocks (PASS) |
+| idle standard-cell power against full load | at most 14% | not measured on this layout (run stopped); fifth pass 14.4%, 10.3% on the sixth pass's tree-stage netlist | `make idle-power` |
+| final netlist against the RTL | every register's next state proved equal | 2,006 of 20,632 registers' next states differ, 538 registers unmatched (first record run of the pass, before the slew rounds: 20,696 of 20,963 proved, PASS); against the synthesised netlist 6 of 6 items | sign-off rtl (FAIL), equiv (PASS) |
+| slew and capacitance | Liberty's and the SDC's | no pin over either limit in any mode at ss, tt or ff, 28 of 28 items (43 pins over 0.5 ns at ss before the slew rounds) | sign-off electrical (PASS) |
+| clock controller pulses per capture request, none in shift | exactly 2, 0 | 2 and 0 on the final netlist | `make occ-netlist`, `make occ-sim` (PASS) |
+| static IR drop per rail, each SRAM at 5 mW | at most 3% | 0.33% on VDD and VSS (estimate, rests on the SRAM model) | sign-off ir (PASS) |
+| scan shift through eight chains | every chain | SCAN PASS on the final netlist | `make scan-shift` (PASS) |
+| outline | die at most 6,650,000 um2 | 3153.115 x 2108.85 um, 6,649,447 um2 | `make floorplan-check` (PASS) |
+| cells | ceiling 279,000 (1.5 times the locked 186,000), buffers and ties aside | 106,530 in synthesis (111,674 with buffers and ties) | sign-off size (PASS) |
+| routing | every net routed, no violation | 0 of 151,322 signal nets open, 0 violations, 0 shorts; DRC (236 KLayout rules) and LVS pass | sign-off routing, drc and lvs (PASS) |
+| antennas | no violation | 0 nets break a rule | sign-off antenna (PASS) |
 
-On the fifth pass's layout the record run passed every check, and our own
-scripts (`make signoff`'s log) all passed except clock figures and idle
-power, so `make signoff` ended `SIGNOFF-ALL FAIL: clock_figures
-idle_power`. The run with the release bars in the same `make signoff`
-ended `SIGNOFF FAIL` on mutants alone (83.3%). With main's bench, the same
-bar gives 93.3%: `signoff run --release` with its own folder, on the RTL
-of `fc317f3` without a layout, passed its mutant check (28 of 30 caught,
-the two survivors below) and failed every layout check for want of a
-layout.
+The sign-off command's verdict on this layout: `SIGNOFF FAIL sapote_nfe
+(not signed off): 27 passed; failed: rtl`; its release run was stopped
+at its start when the session had to land. Our own scripts in
+the same `make signoff`: routed check, scan shift, reset, pulse and gate
+checks, controller pulses on the netlist, floorplan targets and hand-off
+views passed, each with its failing case; clock figures failed as the
+table shows; idle power had built its netlist bench (32 minutes) and was
+simulating when the session had to land, so it has no figure.
 
 ## What is closed and what is open
 
@@ -118,16 +108,14 @@ specification, interface and review documents, the reference and Murphi
 models, the self-checking bench, coverage and mutants in CI, constraints
 for the three modes, eight scan chains stitched by domain and location,
 the clock controllers, and a flow that runs from RTL through the tree
-stage, routing, a repair stage in every mode, an antenna stage and a trim
-round to a GDS. The outline is fixed at 6,649,447 um2. `make signoff`
+stage, routing, a repair stage in every mode, an antenna stage, a trim
+round and two slew rounds to a GDS. The outline is fixed at 6,649,447 um2. `make signoff`
 rebuilds the layout from a clean checkout, names its commit in its log,
 runs the whole sign-off, then its release bars, beside each of our own
 scripts, and writes the hand-off views (`make handoff`). The flow's stages
 all run at the one thread count pinned in `mk/flow.mk` (twelve from
 `6a56faa`). CI (`.ci/run` with an empty HOME) passed in full on a clean
-checkout of `8b41732` (34 minutes), and again on a clean checkout of
-`108fa24`, the repaired RTL with its new cases (13 of 13 steps, 58
-minutes beside a flow run).
+checkout of `1bad85e`, the RTL with P1 to P11 (52 minutes).
 
 **RTL freeze** was declared at commit `7ad366c`. RTL changes after it, each
 with its reason in the commit message: `0b87560` (idle power report and
@@ -154,16 +142,19 @@ Open, each miss with its figure in `signoff/pending` under a key without
 a colon (our own scripts; the sign-off command had no open item on the
 fifth pass):
 
-* **Layout of the repaired RTL**: the repairs P1 to P11 must be laid out by
-  one full `make signoff` and signed off again. The twelfth pass
-  (`54aee67` with `3cbb830`'s repair script) stands in its trim round in
-  `/var/cache/sapote-nfe/release19`, at -0.064 ns of setup on one
-  endpoint after its antenna stage; the trim round, the final stage, the
-  sign-off run and our own scripts are still to run. `make signoff` in
-  that clone takes it on from its last database; from a clean clone the
-  layout takes over 7 hours at twelve threads, more than one working
-  session. If the trim round leaves a miss, a second one
-  (`TRIM_ROUNDS=2`) is the scripted stage that follows.
+* **Sign-off of the twelfth pass**: the record run failed only its RTL
+  comparison (`rtl`, registers item: 2,006 of 20,632 registers' next
+  states reported different, among them the injector's `lanes[0][100]`
+  and on, 538 unmatched, 117 undecided, `axi_wstrb` bits and
+  `u_apb_nand_end_reset.rst_n` among the unmatched). The RTL and the
+  synthesised netlist are those of the first record run, which passed
+  that check, and the final netlist was proved equal to the synthesised
+  one (`equiv`, 6 of 6). The slew rounds add only buffers, two clock-gate
+  copies and diodes. `signoff run --only rtl` alone, afterwards on the same clone and final layout, passed 7 of 7 items (20,696 of 20,963 registers proved, 0 differences in 64 random runs of 20,000 cycles), so the failure did not repeat with the same inputs; in the failing run the RTL side held 20,632 registers against 20,963. The cause is not found and no tool fault
+  is claimed; the next step is `signoff run --record` again on the kept
+  clone (about 80 minutes) and, if the check fails again, its compare
+  points (`build/signoff/sapote_nfe/rtl/points.txt`) read against the
+  netlist.
 * **Limits and weaknesses left by the repairs** (read from the RTL and the
   bench runs, not from a layout):
   * A page read of a plane whose program was cut before its confirm waits
@@ -197,29 +188,28 @@ fifth pass):
   * The bench runs at 8 planes only, so 10 planes are not simulated.
 
 * **Release 1.1**: one `make signoff` of one commit from a clean clone,
-  on main's RTL and flow, has not reached its end (five starts, above;
-  the tenth pass reached its final layout and part of its record run).
-  Main's layout is therefore not signed off, and the figures of the fifth
-  pass are those of RTL `db074a7`.
-* **Clock trees**: on the fifth pass's final layout 4.94 / 1.86 ns
-  (core_clk) and 5.00 / 2.22 ns (nand_clk) at ss against 3.5 / 0.6 ns.
-  The grid tree balanced by its geometry, the flow's tree now, with the
-  grid trim and delay leaves of `5f7d848`, gave 3.463 / 0.509 and 3.256 /
-  0.537 ns at the tree stage of `make signoff` (seventh and eighth passes,
-  placement parasitics, `CLOCK PASS`), and after detailed routing (the
-  ninth pass's preview, the flow's own extraction, clock nets under a
-  wide rule) 3.858 / 0.577 and 3.495 / 0.603 ns, with a tree slew of
-  0.523 ns on one core_clk grid net (limit 0.5). Without the wide rule,
-  which repair reroutes could not carry, the tenth pass read 4.145 / 0.800
-  and 3.620 / 0.693 ns after detailed routing (own extraction). The
-  routed clock wires on met3 to met5 add the difference to the tree
-  stage's figures. On the eleventh pass's detailed route the trunk nets
-  carried 1.5 to 2.7 times the wire capacitance that the tree stage
-  assumes, which gave the latest core_clk register 4.035 ns at ss
-  (`runs/eleventh_full_pass.rst`).
+  on main's RTL and flow, has not reached its end in one run. The
+  twelfth pass, main's layout, was taken up again three times in its
+  clone (see the top of this file), and no release run has finished on
+  it; `doc/release.rst` and `doc/integration.rst` still describe release
+  1.0.
+* **Clock trees**: on the twelfth pass's final layout core_clk reads
+  4.115 ns of insertion and 0.649 ns of skew at ss, nand_clk 3.524 and
+  0.627 ns, against 3.5 and 0.6 ns (`make clock-figures`, FAIL; fifth
+  pass 4.94 / 1.86 and 5.00 / 2.22 ns). The slew rounds' repeaters on the
+  two core_clk root nets, which took their far pins from 0.69 ns of slew
+  to under 0.5, added 0.12 ns to core_clk's insertion (3.994 ns before
+  them). The grid tree meets both limits at the tree stage on placement
+  parasitics (3.463 / 0.509 and 3.256 / 0.537 ns, seventh and eighth
+  passes); the routed clock wires on met3 to met5 add the rest. On the
+  eleventh pass's detailed route the trunk nets carried 1.5 to 2.7 times
+  the wire capacitance that the tree stage assumes
+  (`runs/eleventh_full_pass.rst`), and trunks held to met4 and met5 did
+  not converge in global routing (`runs/twelfth_full_pass.rst`).
 * **Idle power**: 14.4% on the fifth pass's layout. With the decoder gate
   it is 10.3% on the sixth pass's tree-stage netlist (placement SPEF); the
-  routed figure is not measured yet. A placement region for the free
+  routed figure is not measured yet (the twelfth pass's run was stopped
+  before its figure). A placement region for the free
   branch's sinks was tried and is not used (design review I3, global
   placement diverged with `GPL-0304`).
 * **Mutant survivors** that no port can observe, read from the RTL: the
@@ -249,6 +239,20 @@ fifth pass):
     one FFh. Only the copy burst whose address is being issued then can
     differ, written or not, and the interface document leaves a row that
     FFh has cut during the copy partly programmed.
+* **Slew rounds**: two are made, each followed by its own antenna stage,
+  and nothing repeats them until no pin is over the limit: on the twelfth
+  pass the first round's antenna stage loaded one SRAM data net past 0.5
+  ns at ss, and the second round's reroute left no net over the antenna
+  ratio. A round's clock-gate copy and leaf rules act at 0.24 ns at ss,
+  a proxy for sign-off's 150 ps at tt that rests on that pass's ratio of
+  the two corners (1.70). Register clock pins over 0.21 ns at ss (about
+  125 ps at tt) are only counted: 547 on 63 leaf nets at the second slew
+  round's start, the worst 0.238 ns.
+* **Crossing list**: the synchroniser entry names the top bit of each
+  FIFO's write pointer by the register that synthesis keeps (binary or
+  Gray, equal in both codes), which changed for the data-in FIFO between
+  netlists; a netlist that keeps the other one fails sign-off's
+  crossings check until the list is mended.
 * **Clock nets on met1 and met2**: the router holds the clock layers
   (met3 to met5) only for nets that reach no clock pin of a flop or gate,
   so after the sixth pass's global routing 152 mm of clock guides still
@@ -298,10 +302,11 @@ fifth pass):
 |---|---|
 | `make test` | the CI checks: sign-off's lock, design, bench, coverage and mutants checks, the model self-test, the clock controller pulse check, the four-state reset check and the root clock gate checks with their failing cases, the flow through placement, every mode's constraints on the placed design, the floorplan target check and its failing case, and sign-off's early run |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
-| `make finish` | the rest of the flow: clock trees, routing, the repair stage, the antenna stage, the trim round with its antenna stage, the final database, netlist, SPEF and GDS |
+| `make finish` | the rest of the flow: clock trees, routing, the repair stage, the antenna stage, the trim round and the two slew rounds with their antenna stages, the final database, netlist, SPEF and GDS |
 | `make repair` | the repair stage on the routed database: two rounds by default (`REPAIR_ROUNDS`), each with design rules, setup and hold in func, shift and capture in turn and a reroute of the changed nets (antenna rounds in the last reroute only with `REPAIR_ANTENNA_ROUNDS`), the second round also mending routed slew, test outputs and SRAM pins from the extraction with the rules for routed databases, and every mode's figures at ss and ff after each round |
 | `make antenna` | the antenna stage on the repaired database: diode rounds, each with a detailed route, until the check is clean or `ANTENNA_STAGE_ROUNDS` (6) are made |
 | `make trim` | the trim round (`TRIM_ROUNDS`, 1) on the antenna stage's database: a renamed copy and its extraction, one more repair round with the rules for routed databases (far diodes off, chains to far clusters and test outputs, buffers at a free place beside SRAM pins), its reroute and an antenna stage, then every mode's figures at ss and ff |
+| `make slew` | the slew rounds (`SLEW_ROUNDS`, 2) on the trim round's result: repeaters on clock-tree nets over the slew limit at ss, a clock-gate copy or a stronger buffer for leaf nets with register clock pins over 0.24 ns at ss, chains on every signal net over the limit, setup repair below 0.05 ns, a reroute and an antenna stage each, then every mode's figures at ss and ff |
 | `make signoff` | the GDS from a clean build, then `signoff run --record` and after it `signoff run --release`, beside every own check below and the hand-off views (hours; logs in `build/signoff_all`) |
 | `make scan-shift`, `make scan-shift-case` | a pattern through all eight scan chains of the final netlist in Icarus, and two damaged netlists that must fail |
 | `make occ-netlist`, `make occ-netlist-case` | the clock controllers' pulse count on the final netlist, and a damaged netlist that must fail |
