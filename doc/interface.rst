@@ -421,8 +421,8 @@ Page reads and cache reads
 --------------------------
 
 After ``30h`` the array reads page N for ``T_R``. RDY and ARDY return to 1
-when ``T_R`` has elapsed and the window holds the lesser of 2,048 bytes and
-the rest of the page from the 8-byte beat that holds column C. RDY also
+when ``T_R`` has elapsed and the window has fetched the lesser of 2,048
+bytes and the rest of the page from the 8-byte beat that holds column C. RDY also
 waits until the word at C can reach the bus, so a data read right after
 RDY returns it. The data and cache registers then hold N, and the output
 page is N. After ``32h`` and the final ``30h``, the die returns to RDY once
@@ -430,8 +430,8 @@ every plane of the read group meets this condition.
 
 ``31h`` waits for the array to be idle, copies the data register (N) to the
 cache register and starts the array on N+1 (``page_row + 1``), with ARDY at 0
-for ``T_R``. RDY is 0 until ``T_RCBSY`` has elapsed and the window holds
-page N from column 0 as above. The output page is the cache register's
+for ``T_R``. RDY is 0 until ``T_RCBSY`` has elapsed and the window has
+fetched page N from column 0 as above. The output page is the cache register's
 page, so the first ``31h`` after ``30h`` returns page N again. ``3Fh`` does
 the same without a new array read.
 
@@ -468,8 +468,9 @@ k (k even) carries byte k on ``phy_dq_out[7:0]`` and byte k+1 on
 * After the ``E0h`` of ``05h`` or ``06h``, the host makes its first read no
   earlier than 80 cycles later (``tCCS``, 960 ns). A column that the window
   still holds is then always served in time. A window holds the words from
-  the stream's consumed position up to its fill position, and a restart to
-  a held column never refetches. An erase empties its plane's window, and a
+  the stream's consumed position up to its fill position (after ``30h``,
+  from the 32-bit word that holds column C), and a restart to a held column
+  never refetches. An erase empties its plane's window, and a
   write of ``IMAGE_BASE``, ``PAGE_STRIDE``, ``ROWS_PER_DIE``, ``INJ_CTRL``,
   ``INJ_SEED`` or ``RATE`` empties every window. A window filled under
   another ``PAGE_BYTES`` value is never hit.
