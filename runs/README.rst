@@ -433,7 +433,8 @@ without the SRAMs (2,276,308 um2 for eight).
    * - pass-12
      - ``54aee67`` (``make signoff`` of ``54aee67``, repair script of ``3cbb830``, slew rounds of ``dcc8071``, repairs P1 to P11)
      - final layout after two slew rounds (resumed three times in its
-       clone); record run SIGNOFF FAIL, 27 passed, failed: rtl
+       clone); first record run SIGNOFF FAIL, 27 passed, failed: rtl;
+       second record run on the same layout SIGNOFF PASS, 28 passed
      - +0.093 (sign-off; +0.088 on the final layout before the slew rounds)
      - n/a
      - +0.058 (sign-off, fast)

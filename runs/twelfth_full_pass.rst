@@ -397,6 +397,32 @@ clock-tree slew 0.442 ns); the repeaters on the core_clk roots added
 s) and was simulating, and the release run had just started, when the
 session had to land; both were stopped.
 
+Second record run
+-----------------
+
+``signoff run signoff/sapote_nfe.toml --record -j 6`` was run again in the
+same clone on the same final layout (``dcc8071``, 6_final.odb unchanged by
+hash), from 14:29 to 16:02 UTC on 2026-12-31, with nothing else of the
+flow running beside it (three bench simulations of at most four threads
+ran on the machine; free memory stayed above 20 GiB):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 206 s
+   PASS  slack        60 of 60 items passed, 4246 s
+   PASS  clocks       27 of 27 items passed, 5108 s
+   PASS  rtl          7 of 7 items passed, 5190 s
+   figures: ... cell_area_um2=1.4698e+06 ... setup_slack_ns=0.092898 hold_slack_ns=0.058019 ...
+   SIGNOFF PASS sapote_nfe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its figures in ``runs/signoff.csv`` are those of the failing run, digit for
+digit. The failing run had the idle-power step's netlist build running
+beside it, as the run before the ninth pass had when the same check
+failed on a netlist that it passed alone; that is the one difference that
+we know of between the two runs, and it is not shown to be the cause.
+The twelfth pass's final layout is signed off by this run, for the RTL of
+``54aee67``.
+
 Why the repair rounds lose slack in their reroutes
 --------------------------------------------------
 

@@ -24,19 +24,14 @@ acknowledgements; `7395578` to `e3424c0`) and three found on the RTL of
 read of the next page after a read at the page end that never became
 ready, a read of another chip enable right after `00h` that took its
 stream words; `130e44f`, `892b928`, `da6e6d1`), each with a bench case
-that fails before and passes after. The sign-off command's record run on
-its final layout ended **`SIGNOFF FAIL sapote_nfe (not signed off): 27
-passed; failed: rtl`**, so main's layout is not signed off. Every layout,
-timing, clock, electrical, power, crossing and bench check passed; the
-one failure is sign-off's comparison of the final netlist with the RTL
-(2,006 of 20,632 registers' next states reported different, 538
-registers unmatched). Sign-off's own comparison of the same netlist with
-the synthesised netlist passed (6 of 6 items), and the first record run
-of the same pass, on a final netlist from the same synthesised netlist
-before the slew rounds, passed the RTL comparison (7 of 7 items, 20,696
-of 20,963 registers proved). Run alone afterwards on the same clone and
-layout, the RTL comparison passed 7 of 7 items; why it failed inside the
-record run is not found yet (see Open below).
+that fails before and passes after. The sign-off command's first record
+run on its final layout ended `SIGNOFF FAIL ... failed: rtl` (2,006 of
+20,632 registers' next states reported different) while the idle-power
+step's netlist build ran beside it; the second record run on the same
+layout, with nothing of the flow beside it, ended **`SIGNOFF PASS
+sapote_nfe: 28 passed`**, with the same figures digit for digit. So the
+twelfth pass's final layout is signed off for the RTL of `54aee67`; the
+cause of the first run's failure is not found (see Open below).
 
 The pass is one `make signoff` run in one clone at twelve threads, taken
 up again three times from its last database, so it is not the single run
