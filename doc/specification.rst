@@ -1654,15 +1654,20 @@ mutants.
        write of each address, geometry and injector register, restarts by
        ``05h``, ``06h``, ``30h`` and ``31h`` behind the consumed position
        while a burst waits for ``ARREADY``, reads in the cycle that R/B#
-       rises after a hit, and ``30h``, ``31h`` and ``3Fh`` of the next page
-       after a read at the page end (one bench entry with column,
+       rises after a hit, ``30h``, ``31h`` and ``3Fh`` of the next page
+       after a read at the page end, and ``05h`` or ``06h`` to a column
+       that the window does not hold right after ``31h``, ``3Fh`` or
+       two-plane page reads of new pages on other dies, with the refetch
+       inside the 400 ns bound (one bench entry with column,
        ``+test=column,window_hits``)
    * - program_din
      - Programs at the bus rate with short segments, after another die's
        two-plane move, with seven empty ``85h`` at the stated gap, after
        a program cut under a ``WREADY`` hold, right after two-plane reads
        of new pages on the three other dies and right after ``31h`` on
-       the three other dies in consecutive cycles, and reads and ``05h`` at
+       the three other dies in consecutive cycles, right after a page read
+       of a plane whose program a ninth ``85h`` or another die's confirmed
+       program has cut during a ``WREADY`` hold, and reads and ``05h`` at
        columns past ``PAGE_BYTES`` (one bench entry with program_cuts,
        ``+test=program_cuts,program_din``)
    * - ready_log

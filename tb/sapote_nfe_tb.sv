@@ -4488,6 +4488,13 @@ module sapote_nfe_tb;
     saved_page_bytes = page_bytes;
     for (int trial = 0; trial < 8; trial++) next_page_after_end(trial);
     next_page_after_end_two_planes();
+
+    // Column changes right after other dies' windows move to new pages
+    set_page_bytes(18592);
+    apb.write(REG_T_DBSY, 32'h1);
+    for (int trial = 0; trial < 3; trial++) refetch_under_misses(trial);
+    apb.write(REG_T_DBSY, 32'(t_dbsy));
+    dram.read_latency = $rtoi($ceil(200.0 / core_period));
     set_page_bytes(saved_page_bytes);
   endtask
 
@@ -4609,6 +4616,145 @@ module sapote_nfe_tb;
     wait_array_ready(die, 4000);
     wait_fill_idle(plane[0]);
     wait_fill_idle(plane[1]);
+  endtask
+
+  // Returns once AXI has carried nothing and owed nothing for the given number of core cycles
+  task automatic wait_axi_quiet(input int cycles);
+    longint transfers;
+    longint seen;
+    int quiet;
+    quiet = 0;
+    seen = -1;
+    while (quiet < cycles) begin
+      @(posedge core_clk);
+      transfers = dram.ar_count + dram.aw_count + dram.r_beat_count + dram.w_beat_count + dram.b_count;
+      if (transfers == seen && dram.total_outstanding_bursts() == 0 && dram.unanswered_writes.size() == 0) quiet++;
+      else quiet = 0;
+      seen = transfers;
+    end
+  endtask
+
+  // Die 2 has read a page from column 9,510 to 9,762 and AXI has been quiet for 400 core cycles.
+  // Commands of other dies that move their windows to new pages come right before a column
+  // change of die 2 to column 12,832, which its window does not hold, and the host reads 80 cycles
+  // after the E0h. Trial 0 sends 31h to die 0's two-plane group at 238 ns of read latency, trial 1
+  // two-plane page reads on dies 0 and 3 at 175 ns (06h then brings the stream back), and trial 2
+  // 31h to dies 0 and 1 and 3Fh to die 3 in consecutive cycles at 75 ns. No beat of another plane
+  // is out at the E0h, so the refetch is due within the 400 ns bound.
+  task automatic refetch_under_misses(input int trial);
+    logic [23:0] row;
+    logic [23:0] group_row [4][2];
+    logic [19:0] page_row;
+    logic [31:0] flags;
+    int dies [$];
+    int latency;
+    int plane;
+    int first;
+    int outstanding;
+    bit e0h_seen;
+    realtime e0h_ns;
+    realtime refetch_ns;
+    string label;
+    label = $sformatf("window_hits refetch_under_misses %0d", trial);
+    row = make_row(2, 3766 + 2 * trial, 44);
+    plane = plane_of_row(2, row);
+    case (trial)
+      0: begin
+        dies = '{0};
+        latency = 19;
+      end
+      1: begin
+        dies = '{0, 3};
+        latency = 14;
+      end
+      default: begin
+        dies = '{0, 1, 3};
+        latency = 6;
+      end
+    endcase
+    foreach (dies[k]) begin
+      group_row[dies[k]][0] = make_row(dies[k], 3800 + 4 * trial, 20 + trial);
+      group_row[dies[k]][1] = make_row(dies[k], 3801 + 4 * trial, 20 + trial);
+    end
+
+    // Read groups that have made one 31h, then the stream of die 2. The fills interleave their
+    // beats to keep the setup short.
+    dram.round_robin = 1;
+    for (int d = 0; d < 4; d++) wait_array_ready(d);
+    if (trial != 1) begin
+      foreach (dies[k]) page_read(dies[k], group_row[dies[k]][0], 0, CMD_MULTI_PLANE_READ);
+      foreach (dies[k]) wait_ready(dies[k]);
+      foreach (dies[k]) page_read(dies[k], group_row[dies[k]][1], 0, CMD_READ_CONFIRM);
+      foreach (dies[k]) wait_ready(dies[k]);
+      foreach (dies[k]) host.command(dies[k], CMD_CACHE_READ);
+      foreach (dies[k]) wait_ready(dies[k]);
+    end
+    page_read(2, row, 9510, CMD_READ_CONFIRM);
+    wait_ready(2);
+    back_to_data(2);
+    read_check(2, 2, row[19:0], 9510, 126, {label, ": lead"});
+    apb.write(REG_NAND_FLAGS, 32'h1);
+    dram.read_latency = latency;
+    dram.round_robin = 0;
+    wait_axi_quiet(400);
+
+    // Beats of other planes still out at the E0h, which the bound allows for
+    first = dram.read_log.size();
+    e0h_seen = 0;
+    fork
+      begin
+        do @(posedge nand_clk);
+        while (!(phy_wr_valid && phy_cle && !phy_ce_n[2] && phy_dq_in[7:0] == CMD_COLUMN_CONFIRM));
+        e0h_ns = $realtime;
+        outstanding = 0;
+        for (int id = 0; id < 16; id++) if (id != plane) outstanding += dram.outstanding_beats[id];
+        e0h_seen = 1;
+      end
+    join_none
+
+    case (trial)
+      0: begin
+        host.command(0, CMD_CACHE_READ);
+        host.idle(0, 1);
+      end
+      1: begin
+        foreach (dies[k]) page_read(dies[k], group_row[dies[k]][0], 0, CMD_MULTI_PLANE_READ);
+        foreach (dies[k]) page_read(dies[k], group_row[dies[k]][1], 0, CMD_READ_CONFIRM);
+      end
+      default: foreach (dies[k]) host.command(dies[k], (dies[k] == 3) ? CMD_LAST_CACHE_READ : CMD_CACHE_READ);
+    endcase
+    if (trial == 1) change_column_enhanced(2, row, 12832);
+    else change_column(2, 12832);
+    read_check(2, 2, row[19:0], 12832, 256, {label, ": from the new column"});
+    wait (e0h_seen);
+    refetch_ns = 0;
+    for (int k = first; k < dram.read_log.size(); k++) begin
+      if (refetch_ns == 0 && dram.read_log[k].id == plane) refetch_ns = dram.read_log[k].time_ns;
+    end
+    note($sformatf("%s: refetch AR %0.0f ns after the E0h, %0d beats of other planes out at the E0h", label,
+                   refetch_ns - e0h_ns, outstanding));
+    if (latency * core_period + 25.0 * outstanding > 400.0) begin
+      fail($sformatf("%s: %0d beats of other planes out at the E0h, so the case does not apply", label, outstanding));
+    end
+    if (last_dead > 0) begin
+      fail($sformatf("%s: refetch AR %0.0f ns after the E0h at %0.0f ns of read latency, first word at column %0d is DEADh",
+                     label, refetch_ns - e0h_ns, latency * core_period, last_first_dead));
+    end
+    apb.read(REG_NAND_FLAGS, flags);
+    if (flags[NAND_FLAG_UNDERRUN]) fail({label, ": underrun flag set"});
+
+    // The other dies serve their new pages
+    dram.round_robin = 1;
+    foreach (dies[k]) begin
+      wait_ready(dies[k]);
+      for (int q = 0; q < 2; q++) begin
+        page_row = group_row[dies[k]][q][19:0] + ((trial == 1) ? 20'd0 : 20'd1);
+        change_column_enhanced(dies[k], group_row[dies[k]][q], 0);
+        read_check(dies[k], dies[k], page_row, 0, 16, {label, $sformatf(": die %0d plane %0d", dies[k], q)});
+      end
+    end
+    foreach (dies[k]) wait_array_ready(dies[k]);
+    dram.round_robin = 0;
   endtask
 
   // Programs whose data-in comes at the bus rate while the core still has requests to serve, and
@@ -4902,6 +5048,130 @@ module sapote_nfe_tb;
     end
   endtask
 
+  // Figures of the randomised trials, from a fixed seed so that every run repeats them
+  int unsigned trial_seed = 32'h5A17_0C3E;
+
+  function automatic int trial_figure(input int low, input int high);
+    trial_seed = trial_seed * 32'd1664525 + 32'd1013904223;
+    return low + int'((trial_seed >> 8) % 32'(high - low + 1));
+  endfunction
+
+  // Die 0's program on plane 0 is cut while W is held: eight segments and a ninth 85h, or one
+  // long segment cut by a confirmed program of die 1 that starts during the hold. A page read of
+  // plane 0 follows at once, and in the next cycle an 80h on die 3 plane 7 with 1,177 words. The
+  // read must not hold die 3's data-in. The last segment has an even count, so no half word
+  // is left at the cut.
+  task automatic din_read_after_cut(input int trial, input bit cut_by_program);
+    logic [23:0] cut_row;
+    logic [23:0] cutting_row;
+    logic [23:0] row;
+    logic [39:0] staging;
+    int columns [$];
+    int counts [$];
+    int held [2];
+    int total;
+    int pairs;
+    int hold_word;
+    int cutting_count;
+    int read_column;
+    int salt;
+    longint start;
+    string label;
+    label = $sformatf("program_din h%0d", trial);
+    salt = 5600 + 40 * trial;
+    cut_row = make_row(0, 1400 + 2 * trial, trial % 4);
+    cutting_row = make_row(1, 1420 + 2 * trial, 1);
+    row = make_row(3, 1441 + 2 * trial, trial % 4);
+    dram.read_latency = trial_figure(1, 12);
+    if (cut_by_program) begin
+      columns = '{256};
+      counts = '{2 * trial_figure(200, 450)};
+    end else begin
+      for (int k = 0; k < 7; k++) begin
+        columns.push_back(512 * k + 4 * trial_figure(0, 31));
+        counts.push_back(trial_figure(32, 64));
+      end
+      columns.push_back(8192);
+      counts.push_back(2 * trial_figure(200, 450));
+    end
+    total = 0;
+    foreach (counts[k]) total += counts[k];
+    hold_word = total - trial_figure(40, 300);
+    read_column = columns[columns.size() - 1];
+
+    // W held 10 us from 40 to 300 words before the end of the last segment
+    host.finish();
+    start = host.data_in_count;
+    fork
+      begin
+        while (host.data_in_count < start + hold_word) @(negedge nand_clk);
+        dram.hold_w = 1;
+        #(10us);
+        dram.hold_w = 0;
+      end
+    join_none
+
+    // Cut program, page read of its plane, then die 3's program in the next cycle
+    host.command(0, CMD_PROGRAM);
+    host.column_address(0, 16'(columns[0]));
+    host.row_address(0, cut_row);
+    program_data(0, counts[0], salt);
+    for (int k = 1; k < columns.size(); k++) begin
+      if (k == 7) host.idle(0, 400);
+      host.command(0, CMD_CHANGE_WRITE_COLUMN);
+      host.column_address(0, 16'(columns[k]));
+      program_data(0, counts[k], salt + k);
+    end
+    if (cut_by_program) begin
+      cutting_count = trial_figure(32, 200);
+      host.idle(0, trial_figure(0, 20));
+      program_page(1, cutting_row, 0, cutting_count, salt + 20, CMD_PROGRAM_CONFIRM);
+    end else begin
+      host.command(0, CMD_CHANGE_WRITE_COLUMN);
+      host.column_address(0, 16'd12000);
+    end
+    page_read(0, cut_row, read_column, CMD_READ_CONFIRM);
+    host.command(3, CMD_PROGRAM);
+    host.column_address(3, 16'h0);
+    host.row_address(3, row);
+    program_data(3, 1177, salt + 30);
+    host.command(3, CMD_PROGRAM_CONFIRM);
+    expect_program(3, row, 0, 1177, salt + 30);
+    note($sformatf("%s: %0d segments of %0d words, W held from word %0d, read latency %0d", label, columns.size(),
+                   total, hold_word, dram.read_latency));
+
+    // Die 3's program and the one that cut die 0's
+    wait_array_ready(3, 4000);
+    din_check(3, row, {label, ", program of die 3 after the read"});
+    if (cut_by_program) begin
+      wait_array_ready(1, 4000);
+      din_check(1, cutting_row, {label, ", program of die 1 that cut die 0's"});
+    end
+
+    // The read of the cut plane returns the row as it was, and every word taken of the cut
+    // program is in one staging page of plane 0
+    wait_ready(0);
+    back_to_data(0);
+    read_check(0, 0, cut_row[19:0], read_column, 256, {label, ", read of the cut plane"});
+    check_row(0, cut_row, {label, ", row of the cut program"});
+    wait (!dram.hold_w);
+    pairs = 0;
+    foreach (counts[k]) pairs += (counts[k] + 1) / 2;
+    for (int page = 0; page < 2; page++) begin
+      staging = dram.staging_address(0, page);
+      held[page] = 0;
+      foreach (columns[k]) begin
+        for (int p = 0; p < (counts[k] + 1) / 2; p++) begin
+          if (dram.peek_word(staging + 40'(columns[k] + 4 * p)) == packed_pair(salt + k, counts[k], p)) held[page]++;
+        end
+      end
+    end
+    if (held[0] != pairs && held[1] != pairs) begin
+      fail($sformatf("%s: staging pages of plane 0 hold %0d and %0d of the cut program's %0d words", label, held[0],
+                     held[1], pairs));
+    end
+  endtask
+
   task automatic test_program_din();
     error_limit = 1000;
     din_case_start();
@@ -4913,6 +5183,7 @@ module sapote_nfe_tb;
     t_dbsy = 1;
     for (int trial = 0; trial < 8; trial++) din_read_burst(trial, 0);
     for (int trial = 0; trial < 4; trial++) din_read_burst(trial, 1);
+    for (int trial = 0; trial < 6; trial++) din_read_after_cut(trial, trial >= 4);
   endtask
 
   // Live status byte of a chip enable left in STATUS mode, from now until ARDY has been 1 for
