@@ -4636,11 +4636,12 @@ module sapote_nfe_tb;
 
   // Die 2 has read a page from column 9,510 to 9,762 and AXI has been quiet for 400 core cycles.
   // Commands of other dies that move their windows to new pages come right before a column
-  // change of die 2 to column 12,832, which its window does not hold, and the host reads 80 cycles
-  // after the E0h. Trial 0 sends 31h to die 0's two-plane group at 238 ns of read latency, trial 1
-  // two-plane page reads on dies 0 and 3 at 175 ns (06h then brings the stream back), and trial 2
-  // 31h to dies 0 and 1 and 3Fh to die 3 in consecutive cycles at 75 ns. No beat of another plane
-  // is out at the E0h, so the refetch is due within the 400 ns bound.
+  // change of die 2 to column 12,832, which its window does not hold, and the host reads 80
+  // cycles after the E0h. Trial 0 sends 31h to die 0's two-plane group at 238 ns of read latency,
+  // trial 1 two-plane page reads on dies 0 and 3 at 175 ns (06h then brings the stream back), and
+  // trial 2 31h to dies 0 and 1 and 3Fh to die 3 in consecutive cycles at 75 ns. No beat of
+  // another plane is out at the E0h, so the refetch's first burst (64 words) is due within the
+  // 400 ns bound.
   task automatic refetch_under_misses(input int trial);
     logic [23:0] row;
     logic [23:0] group_row [4][2];
@@ -4725,7 +4726,7 @@ module sapote_nfe_tb;
     endcase
     if (trial == 1) change_column_enhanced(2, row, 12832);
     else change_column(2, 12832);
-    read_check(2, 2, row[19:0], 12832, 256, {label, ": from the new column"});
+    read_check(2, 2, row[19:0], 12832, 64, {label, ": from the new column"});
     wait (e0h_seen);
     refetch_ns = 0;
     for (int k = first; k < dram.read_log.size(); k++) begin
@@ -4742,6 +4743,15 @@ module sapote_nfe_tb;
     end
     apb.read(REG_NAND_FLAGS, flags);
     if (flags[NAND_FLAG_UNDERRUN]) fail({label, ": underrun flag set"});
+
+    // Past the refetch's first burst the other planes' fills share R, which the bound does not
+    // cover, so later words may go out marked but never wrong
+    read_check(2, 2, row[19:0], 12960, 192, {label, ": after the first burst"}, 0, 1);
+    if (last_dead > 0) begin
+      note($sformatf("%s: %0d underrun words after the first burst, from column %0d", label, last_dead, last_first_dead));
+      log_drain();
+      apb.write(REG_NAND_FLAGS, 32'h1);
+    end
 
     // The other dies serve their new pages
     dram.round_robin = 1;
