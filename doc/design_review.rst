@@ -28,9 +28,9 @@ clocking of the register banks and of two FIFOs' rows. I2 to I6 are from
 the review of the command decoder's own clock gate and of a placement
 region for the free branch's sinks, both made for idle power before the
 RTL change went in. P1 to P8 are faults found at the block's ports on the
-RTL of ``315b408`` with inputs that the interface allows, and P9 to P11 on
-the RTL of ``375cfef``. Their cases are the bench runs ``ready_log``,
-``window_hits``, ``program_din`` and ``status``, and each fails on that RTL
+RTL of ``315b408`` with inputs that the interface allows, P9 to P11 on
+the RTL of ``375cfef`` and P12 on the RTL of ``b3af346``. Their cases are
+the bench runs ``ready_log``, ``window_hits``, ``program_din`` and ``status``, and each fails on that RTL
 and passes after the repair, except where the row says otherwise. A serious finding stays open until the run that covers it
 passes.
 
@@ -707,6 +707,16 @@ passes.
      - The return to DATA mode is kept for each chip enable and taken at
        the next read or command of the ``00h``'s own chip enable.
      - status (``00h`` on one chip enable with reads and polls of another)
+   * - P12
+     - Program data-in of one die was lost when a page read of a plane
+       whose program had been cut under a ``WREADY`` hold came right
+       before its ``80h``, because the read waited at decide for the cut
+       words to drain and the dispatcher took no other request meanwhile.
+     - serious
+     - A request that has to wait is parked in a slot of its plane, and
+       the dispatcher goes on with the requests of other planes. Later
+       requests of that plane keep their order.
+     - program_din (h0 to h5)
 
 The program and column runs pass at the drain rate and refetch latency
 given above, so R1 and R4 are closed. R13 stays open until a clock tree

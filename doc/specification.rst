@@ -327,10 +327,10 @@ from each last address cycle to the next ``85h`` and failed at 18, so the
 interface document asks for 24.
 
 The window keeps two segments of a plane, the head that is draining and
-the tail that receives. A further ``REQ_PROGRAM`` of the plane waits at the
-dispatcher until the head has drained, and its data-in waits meanwhile in
-the 32 words of the data-in FIFO and the pack. While ``WREADY`` is held the
-head cannot drain, so a program whose data-in reaches a third segment
+the tail that receives. A further ``REQ_PROGRAM`` of the plane is parked
+until the head has drained (see FIFO depths), and its data-in waits
+meanwhile in the 32 words of the data-in FIFO and the pack. While
+``WREADY`` is held the head cannot drain, so a program whose data-in reaches a third segment
 during a hold overruns the data-in FIFO about 0.8 us later and fails,
 although the ring has room. For example, with ``WREADY`` held 10 us from
 near the end of a 1,024-word first segment, a second ``85h`` of 32 words
@@ -348,10 +348,10 @@ locked 186,000); the function and the stated limit stay as they are.
 A program that ends with neither a commit nor an abort (cut by an ``80h``
 on another plane, or failed at a ninth segment) leaves its last segment
 open in its window. A read of that plane closes it at the dispatcher
-without a commit, lets it drain to the staging page and then restarts the
-window. Without this, the read would wait for the segment for good, and
-every later request of every plane behind it. The next program of the
-plane drops such a program from the window at its first ``REQ_PROGRAM``,
+without a commit and is parked while it drains to the staging page, and
+then restarts the window. Without this, the read would stay parked for
+good, and so would every later request of its plane. The next program of
+the plane drops such a program from the window at its first ``REQ_PROGRAM``,
 so it starts a head of its own instead of queueing behind segments that
 will never be copied. Its ``HEAD`` command drops the cut program's drain
 bursts in the host engine, and both programs take the same staging page.
@@ -614,26 +614,68 @@ FIFO gives. At that moment at most 5 requests are ahead of it, 3 in the
 rows, one in the FIFO's output register and one in the dispatcher. However
 many planes and dies sent them, the dispatcher takes each in 4 core cycles
 (pop, select, decide, apply), because no command waits for the
-multiplier. The request reaches the dispatcher about 4 core cycles after
-its push, so it is applied at most 4 + 5 * 4 + 3 = 27 core cycles (338 ns)
-after its push. The bus brings one word every 2 cycles (24 ns), which is
-at most 15 words, and the data-in FIFO's own crossing adds about 3. That
-is 18 of the 32 entries, which leaves 14 (28 bus cycles) of margin. For
+multiplier and a request that has to wait is parked in its decide cycle
+(see below). The request reaches the dispatcher about 4 core cycles after
+its push. A retry of a parked request starts only while the request FIFO
+shows no request, and every request ahead of this one is shown from 4
+cycles after its push at the latest, so at most two retries (3 or 4 core
+cycles each) come before it. It is therefore applied at most
+4 + 8 + 5 * 4 + 3 = 35 core cycles (438 ns) after its push. The bus
+brings one word every 2 cycles (24 ns), which is at most 19 words, and
+the data-in FIFO's own crossing adds about 3. That is 22 of the 32
+entries, which leaves 10 (20 bus cycles) of margin. For
 example, two-plane reads of new pages on the three other dies right
 before an ``80h`` put six fills ahead of it, and ``31h`` on the three
 dies in consecutive cycles puts six moves ahead with the FIFO full, and
 in both the program's words pass after at most 5 dispatches.
 
-The dispatcher waits at decide only for program segments, never for a
-read or for the multiplier. A commit waits for its own words, which are
-ahead of the next program's words in the data-in FIFO and pass. A third
-segment of a plane waits until the head has drained. The head's address
-comes first, because the newest program's jobs go first, so with
-``WREADY`` free this takes up to two bursts of 16 beats after the tail
-opens. A read of a plane whose program
-was cut waits until the cut program's words have been written out (see
-Program). A held ``WREADY`` is covered by the ring only for the two
-segments that the window keeps (see Program).
+A request that has to wait for its window is parked, and the dispatcher
+goes on with the next request. Each plane has one slot. Three kinds of
+request wait. A read or column change waits while its window still
+drains a program, which after a cut program (see Program) lasts until the
+cut program's words have been written out. A segment waits until the
+words of the segment before it are written and, as the third segment of
+a plane, until the head has drained. The head's address comes first,
+because the newest program's jobs go first, so with ``WREADY`` free this
+takes up to two bursts of 16 beats after the tail opens. A commit waits
+for its own words, which are ahead of the next program's words in the
+data-in FIFO and pass. A parked request is tried again once its window
+has popped a segment or taken a data-in word, and new requests go first.
+Every wait finds the window in program mode, so the window keeps the
+parked request's row, column, page length, tag and retry offset in its
+read-mode registers, which program mode leaves unused. A slot then needs
+only 26 flops of its own.
+
+Requests of one plane keep their order. A later request of a parked
+plane enters the dispatcher only where it replaces the parked one or
+where the order of the two does not matter. An abort, a read or a column
+change replaces any parked request but a commit, and a new program
+replaces a parked read or column change. A release passes anything but a
+commit. Any other request waits at the head of the request FIFO, and the
+requests behind it wait with it. Only a further segment or the commit of
+a program whose segment is parked can wait there for long, under a
+``WREADY`` hold behind a third segment. The third segment's words are
+then at the head of the data-in FIFO, and every later program's words
+wait behind them in any case. A program of another die that starts
+before the hold has ended can therefore overrun the data-in FIFO too,
+also when the third segment is short enough for its own program to
+complete.
+
+A parked program or commit is the oldest request of its plane, so it
+alone decides which words of that plane pass the data-in route. A parked
+read or column change holds no word. A request that moves the stream
+takes it from the parked requests of other planes, and a parked column
+change then goes, as the NAND side drops a column slot that has lost the
+stream. A request that replaces a parked one still holding the stream,
+and does not move the stream itself, stops it, as the two would have done
+in order.
+
+For example, under a 10 us ``WREADY`` hold a page read of plane 0, whose
+program has failed at a ninth segment, is parked until that program's
+words have drained, and the ``REQ_PROGRAM`` of an ``80h`` on plane 7 in
+the next bus cycle is applied within the bound above, so its 1,177 words
+pass at the bus rate. A held ``WREADY`` is covered by the ring only for
+the two segments that the window keeps (see Program).
 
 The data-out FIFO depth also sets the cost of a restart. At a restart the
 NAND side drops up to 16 queued words and about 3 more from the core's

@@ -1,7 +1,9 @@
 // Page cache: the plane windows and the paths around them.
-// Requests from the NAND side are taken one at a time. A read or column
-// change restarts its window at the requested column, keeping the ring when
-// the column is still held and refetching otherwise. The data-out engine
+// Requests from the NAND side are taken one at a time. A request that must
+// wait for its window is parked, one per plane, and the dispatcher goes on
+// with the requests of other planes. A read or column change restarts its
+// window at the requested column, keeping the ring when the column is still
+// held and refetching otherwise. The data-out engine
 // reads the stream plane through port 1 into the data-out FIFO, data-in words
 // are written through port 0, and the host engine drains programs through
 // port 1 of the other windows.
@@ -105,6 +107,7 @@ module nfe_page_cache
   logic [NUM_PLANES-1:0]                     window_program_open;
   logic [NUM_PLANES-1:0]                     window_segment_close;
   logic [NUM_PLANES-1:0]                     window_segment_cut;
+  logic [NUM_PLANES-1:0]                     window_park;
   logic [NUM_PLANES-1:0]                     window_abort;
   logic [NUM_PLANES-1:0]                     window_free_load;
   logic [15:0]                               window_free_value;
@@ -150,6 +153,7 @@ module nfe_page_cache
       .program_open(window_program_open[plane]),
       .segment_close(window_segment_close[plane]),
       .segment_cut(window_segment_cut[plane]),
+      .park(window_park[plane]),
       .abort(window_abort[plane]),
       .command_row(apply_row),
       .command_col_word(apply_col_word),
@@ -270,6 +274,34 @@ module nfe_page_cache
   logic                     apply_fire;
   logic                     program_discard;
 
+  // Parked requests, at most one per plane
+  logic [NUM_PLANES-1:0]    parked_valid;
+  request_kind_t [NUM_PLANES-1:0] parked_kind;
+  logic [NUM_PLANES-1:0]    parked_stream;
+  logic [NUM_PLANES-1:0]    parked_first;
+  logic [NUM_PLANES-1:0]    parked_staging;
+  logic [NUM_PLANES-1:0]    parked_hold;
+  logic [NUM_PLANES-1:0]    parked_fail;
+  logic [NUM_PLANES-1:0][COUNT_BITS-1:0] parked_count;
+  logic [NUM_PLANES-1:0]    parked_progress;
+  logic [NUM_PLANES-1:0]    parked_to_stream;
+  logic [NUM_PLANES-1:0]    parked_takes_words;
+  logic [NUM_PLANES-1:0]    blocks_continuation;
+  logic [NUM_PLANES-1:0]    blocks_new_program;
+  logic [NUM_PLANES-1:0]    blocks_other;
+  logic [NUM_PLANES-1:0]    dispatch_start;
+  logic [NUM_PLANES-1:0]    retry_onehot;
+  logic                     retry_valid;
+  logic                     head_blocked;
+  logic                     take_head;
+  logic                     take_retry;
+  logic                     request_from_park;
+  logic                     selected_parked;
+  logic                     selected_parked_stream;
+  logic                     replaces_parked;
+  logic                     stream_drop;
+  request_t                 retry_request;
+
   assign request_known = request.plane < 4'(NUM_PLANES);
   assign request_row_before = request.page_row - PAGE_ROW_BITS'(1);
   assign request_is_read = request.kind == REQ_READ || request.kind == REQ_COLUMN;
@@ -328,8 +360,150 @@ module nfe_page_cache
     endcase
   end
 
+  // Parking. A request that has to wait at decide goes to its plane's slot,
+  // and the dispatcher takes the next one. A later request of that plane
+  // enters only where it replaces the parked one (an abort, read or column
+  // change over anything but a commit, a new program over a read or column
+  // change) or where their order does not matter (a release over anything
+  // but a commit). Any other stays at the head of the request FIFO until the
+  // parked one has been applied.
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      parked_to_stream[plane] = parked_kind[plane] == REQ_COLUMN || (parked_kind[plane] == REQ_READ && parked_stream[plane]);
+      parked_takes_words[plane] = parked_valid[plane] && (parked_kind[plane] == REQ_PROGRAM || parked_kind[plane] == REQ_COMMIT);
+      blocks_continuation[plane] = parked_valid[plane];
+      blocks_new_program[plane] = parked_valid[plane] && parked_kind[plane] != REQ_READ && parked_kind[plane] != REQ_COLUMN;
+      blocks_other[plane] = parked_valid[plane] && parked_kind[plane] == REQ_COMMIT;
+    end
+  end
+
+  always_comb begin
+    head_blocked = 1'b0;
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      if (req_data.plane == 4'(plane)) begin
+        case (req_data.kind)
+          REQ_COMMIT: head_blocked = blocks_continuation[plane];
+          REQ_PROGRAM: head_blocked = req_data.first ? blocks_new_program[plane] : blocks_continuation[plane];
+          default: head_blocked = blocks_other[plane];
+        endcase
+      end
+    end
+  end
+
+  // A parked request is tried again once its window has moved (a segment
+  // pop or a data-in word) since the request last sampled it. The pick is
+  // registered, and new requests go first.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parked_progress <= '0;
+    end else begin
+      for (int plane = 0; plane < NUM_PLANES; plane++) begin
+        if (segment_pop[plane] || window_datain[plane]) begin
+          parked_progress[plane] <= 1'b1;
+        end else if (dispatch_start[plane]) begin
+          parked_progress[plane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_valid <= 1'b0;
+      retry_onehot <= '0;
+    end else begin
+      retry_valid <= |(parked_valid & parked_progress);
+      retry_onehot <= (parked_valid & parked_progress) & (~(parked_valid & parked_progress) + NUM_PLANES'(1));
+    end
+  end
+
+  // Every wait at decide finds its window in program mode, whose read-mode
+  // registers are then unused. The window keeps the parked request's row,
+  // column, page length, tag and retry offset there, and the slot here only
+  // the rest.
+  always_comb begin
+    retry_request = '0;
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      retry_request.kind = request_kind_t'(retry_request.kind | (parked_kind[plane] & {3{retry_onehot[plane]}}));
+      retry_request.plane = retry_request.plane | (4'(plane) & {4{retry_onehot[plane]}});
+      retry_request.die = retry_request.die | (4'(plane / 2) & {4{retry_onehot[plane]}});
+      retry_request.page_row = retry_request.page_row | (window_frame_row[plane] & {PAGE_ROW_BITS{retry_onehot[plane]}});
+      retry_request.col_word = retry_request.col_word
+                               | (window_free_position[plane][COL_WORD_BITS-1:0] & {COL_WORD_BITS{retry_onehot[plane]}});
+      retry_request.page_words = retry_request.page_words
+                                 | (window_page_end[plane][COL_WORD_BITS-1:0] & {COL_WORD_BITS{retry_onehot[plane]}});
+      retry_request.tag = retry_request.tag | (fill_ready_tag[plane] & {TAG_BITS{retry_onehot[plane]}});
+      retry_request.retry = retry_request.retry | (window_retry[plane] & {3{retry_onehot[plane]}});
+      retry_request.stream = retry_request.stream | (parked_stream[plane] & retry_onehot[plane]);
+      retry_request.first = retry_request.first | (parked_first[plane] & retry_onehot[plane]);
+      retry_request.staging = retry_request.staging | (parked_staging[plane] & retry_onehot[plane]);
+      retry_request.hold = retry_request.hold | (parked_hold[plane] & retry_onehot[plane]);
+      retry_request.fail = retry_request.fail | (parked_fail[plane] & retry_onehot[plane]);
+      retry_request.count = retry_request.count | (parked_count[plane] & {COUNT_BITS{retry_onehot[plane]}});
+    end
+  end
+
+  assign take_head = req_valid && !head_blocked;
+  assign take_retry = !take_head && retry_valid && (retry_onehot & parked_valid) != '0;
+
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      dispatch_start[plane] = dispatch_state == DISPATCH_IDLE
+                              && ((take_head && req_data.plane == 4'(plane)) || (take_retry && retry_onehot[plane]));
+    end
+  end
+
+  // A request that moves the stream takes it from every parked request of
+  // another plane, and a parked column change is dropped, as the NAND side
+  // does with a slot not yet sent. A request that replaces a parked one
+  // that would have moved the stream, and does not move it itself, stops it.
+  assign replaces_parked = selected_parked && !request_from_park && request.kind != REQ_RELEASE;
+  assign stream_drop = dispatch_state == DISPATCH_DECIDE && !crossing_reset && replaces_parked
+                       && selected_parked_stream && !request_to_stream;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || crossing_reset) begin
+      parked_valid <= '0;
+    end else if (dispatch_state == DISPATCH_DECIDE) begin
+      for (int plane = 0; plane < NUM_PLANES; plane++) begin
+        if (request.plane == 4'(plane)) begin
+          if (candidate_wait) begin
+            parked_valid[plane] <= 1'b1;
+          end else if (request_from_park || replaces_parked) begin
+            parked_valid[plane] <= 1'b0;
+          end
+        end else if (request_to_stream && parked_kind[plane] == REQ_COLUMN) begin
+          parked_valid[plane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      window_park[plane] = dispatch_state == DISPATCH_DECIDE && !crossing_reset && candidate_wait && !request_from_park
+                           && request.plane == 4'(plane);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      if (window_park[plane]) begin
+        parked_kind[plane] <= request.kind;
+        parked_stream[plane] <= request.stream;
+        parked_first[plane] <= request.first;
+        parked_staging[plane] <= request.staging;
+        parked_hold[plane] <= request.hold;
+        parked_fail[plane] <= request.fail;
+        parked_count[plane] <= request.count;
+      end else if (dispatch_state == DISPATCH_DECIDE && request_to_stream && request.plane != 4'(plane)) begin
+        parked_stream[plane] <= 1'b0;
+      end
+    end
+  end
+
   assign apply_fire = dispatch_state == DISPATCH_APPLY && !crossing_reset;
-  assign req_pop = dispatch_state == DISPATCH_IDLE && req_valid && !crossing_reset;
+  assign req_pop = dispatch_state == DISPATCH_IDLE && take_head && !crossing_reset;
 
   always_ff @(posedge clk) begin
     if (!rst_n || crossing_reset) begin
@@ -337,7 +511,7 @@ module nfe_page_cache
     end else begin
       case (dispatch_state)
         DISPATCH_IDLE: begin
-          if (req_valid) begin
+          if (take_head || take_retry) begin
             dispatch_state <= DISPATCH_SELECT;
           end
         end
@@ -352,7 +526,7 @@ module nfe_page_cache
 
         DISPATCH_DECIDE: begin
           if (candidate_wait) begin
-            dispatch_state <= DISPATCH_SELECT;
+            dispatch_state <= DISPATCH_IDLE;
           end else begin
             dispatch_state <= DISPATCH_APPLY;
           end
@@ -374,10 +548,13 @@ module nfe_page_cache
   always_ff @(posedge clk) begin
     case (dispatch_state)
       DISPATCH_IDLE: begin
-        request <= req_data;
+        request <= take_retry ? retry_request : req_data;
+        request_from_park <= take_retry;
       end
 
       DISPATCH_SELECT: begin
+        selected_parked <= parked_valid[request.plane];
+        selected_parked_stream <= parked_to_stream[request.plane];
         selected_mode <= window_mode[request.plane];
         selected_retry <= window_retry[request.plane];
         selected_request_position <= window_request_position[request.plane];
@@ -431,7 +608,7 @@ module nfe_page_cache
   // A read that finds its window still receiving a program closes the open
   // segment without a commit. Such a program has ended with no commit (cut by
   // an 80h on another plane, or failed at a ninth segment), and its segment
-  // would otherwise never drain and would hold the dispatcher for good. The
+  // would otherwise never drain and the read would stay parked for good. The
   // read then waits for the drain as for any other segment.
   always_comb begin
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
@@ -520,9 +697,10 @@ module nfe_page_cache
   logic [NUM_PLANES-1:0]    freeze_old;
 
   assign stream_change = apply_fire && request_is_read && request_to_stream;
-  assign stream_stop = apply_fire && stream_valid && request.plane == stream_plane
-                       && (request.kind == REQ_PROGRAM || request.kind == REQ_ABORT
-                           || (request.kind == REQ_READ && !request.stream));
+  assign stream_stop = (apply_fire && stream_valid && request.plane == stream_plane
+                        && (request.kind == REQ_PROGRAM || request.kind == REQ_ABORT
+                            || (request.kind == REQ_READ && !request.stream)))
+                       || (stream_drop && stream_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n || crossing_reset) begin
@@ -732,10 +910,14 @@ module nfe_page_cache
   // while the pending request is a program or commit of its own plane that
   // still expects words (its count, the words of the segment before it, is
   // not yet reached). This keeps every word in its own segment however the
-  // two FIFOs are skewed.
+  // two FIFOs are skewed. A parked program or commit is the oldest request
+  // of its plane, so it alone decides for that plane's words, and a parked
+  // read holds no word.
   logic                  din_known;
   logic                  din_hold;
   logic [COUNT_BITS-1:0] din_written;
+  logic                  din_parked;
+  logic [COUNT_BITS-1:0] din_parked_count;
   logic                  dispatch_busy;
   request_t              pending_request;
   logic                  pending_valid;
@@ -747,10 +929,21 @@ module nfe_page_cache
   assign pending_request = dispatch_busy ? request : req_data;
 
   always_comb begin
+    din_parked = 1'b0;
+    din_parked_count = '0;
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      din_parked = din_parked | (parked_takes_words[plane] && din_data.plane == 4'(plane));
+      din_parked_count = din_parked_count | (parked_count[plane] & {COUNT_BITS{din_data.plane == 4'(plane)}});
+    end
+  end
+
+  always_comb begin
     din_hold = pending_valid;
-    if (pending_valid && pending_request.plane == din_data.plane
-        && (pending_request.kind == REQ_PROGRAM || pending_request.kind == REQ_COMMIT)
-        && din_written < pending_request.count) begin
+    if (din_parked) begin
+      din_hold = din_written >= din_parked_count;
+    end else if (pending_valid && pending_request.plane == din_data.plane
+                 && (pending_request.kind == REQ_PROGRAM || pending_request.kind == REQ_COMMIT)
+                 && din_written < pending_request.count) begin
       din_hold = 1'b0;
     end
   end
@@ -770,7 +963,7 @@ module nfe_page_cache
       busy <= 1'b0;
     end else begin
       ring_overrun <= |window_overrun;
-      busy <= dispatch_busy || req_valid || din_valid || |window_busy
+      busy <= dispatch_busy || req_valid || parked_valid != '0 || din_valid || |window_busy
               || (stream_valid && (stream_settle != '0 || (stream_available && read_room)))
               || pipe_valid != '0 || dout_push || drain_pipe_valid != '0 || drain_data_valid;
     end

@@ -16,6 +16,7 @@ module nfe_window
   input  logic                     program_open,
   input  logic                     segment_close,
   input  logic                     segment_cut,
+  input  logic                     park,
   input  logic                     abort,
   input  logic [PAGE_ROW_BITS-1:0] command_row,
   input  logic [COL_WORD_BITS-1:0] command_col_word,
@@ -270,6 +271,17 @@ module nfe_window
           free_position <= free_value;
         end
       end
+    end
+
+    // A request parked for this window, which is then in program mode, is
+    // kept in the read-mode registers that program mode leaves unused. The
+    // write and read positions go on as before.
+    if (park) begin
+      frame_row <= command_row;
+      retry <= command_retry;
+      ready_tag <= command_tag;
+      page_end <= {2'd0, command_page_words};
+      free_position <= {2'd0, command_col_word};
     end
   end
 
