@@ -423,6 +423,23 @@ we know of between the two runs, and it is not shown to be the cause.
 The twelfth pass's final layout is signed off by this run, for the RTL of
 ``54aee67``.
 
+Idle power
+----------
+
+``make idle-power POWER_JOBS=2`` in the same clone on the final layout
+(16:03 to 17:05 UTC; netlist bench built in 2,284 s, runs in 1,565 s):
+
+.. code-block:: text
+
+   idle      17750 to 58251 ns               9.578            0.142       100.0%
+   workload  15308 to 726075 ns             69.600           34.400       100.0%
+   Idle against full load, standard cells only: 13.8% (limit 14%)
+   clock tree: roots and free branches            222     6.295     6.295         65.7%
+   POWER PASS
+
+The free trunks are two thirds of the idle figure, as on the fifth pass
+(14.4%); the decoder's own gate took the rest under the limit.
+
 Why the repair rounds lose slack in their reroutes
 --------------------------------------------------
 

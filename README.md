@@ -76,7 +76,7 @@ where it differs.
 | clock skew, core_clk and nand_clk, port to flop | at most 0.6 ns | 0.649 and 0.627 ns at ss, 0.272 and 0.237 ns at ff (fifth pass 1.86 and 2.22 at ss) | `make clock-figures` (FAIL) |
 | clock-tree slew | at most 0.5 ns | 0.442 ns at ss | `make clock-figures` |
 | clocks: a built tree, clock-pin slew at tt, port registers near the mean | sign-off's bars | 27 of 27 items: the worst register clock pin 142.71 ps at tt (9 pins over 150 ps before the slew rounds), port registers within 0.30 ns of their mean at ss | sign-off clocks (PASS) |
-| idle standard-cell power against full load | at most 14% | not measured on this layout (run stopped); fifth pass 14.4%, 10.3% on the sixth pass's tree-stage netlist | `make idle-power` |
+| idle standard-cell power against full load | at most 14% | 13.8% at tt with the final SPEF (9.578 of 69.600 mW; fifth pass 14.4%) | `make idle-power` (PASS, run after the make signoff in the same clone) |
 | final netlist against the RTL | every register's next state proved equal | 2,006 of 20,632 registers' next states differ, 538 registers unmatched (first record run of the pass, before the slew rounds: 20,696 of 20,963 proved, PASS); against the synthesised netlist 6 of 6 items | sign-off rtl (FAIL), equiv (PASS) |
 | slew and capacitance | Liberty's and the SDC's | no pin over either limit in any mode at ss, tt or ff, 28 of 28 items (43 pins over 0.5 ns at ss before the slew rounds) | sign-off electrical (PASS) |
 | clock controller pulses per capture request, none in shift | exactly 2, 0 | 2 and 0 on the final netlist | `make occ-netlist`, `make occ-sim` (PASS) |
@@ -201,12 +201,6 @@ fifth pass):
   the wire capacitance that the tree stage assumes
   (`runs/eleventh_full_pass.rst`), and trunks held to met4 and met5 did
   not converge in global routing (`runs/twelfth_full_pass.rst`).
-* **Idle power**: 14.4% on the fifth pass's layout. With the decoder gate
-  it is 10.3% on the sixth pass's tree-stage netlist (placement SPEF); the
-  routed figure is not measured yet (the twelfth pass's run was stopped
-  before its figure). A placement region for the free
-  branch's sinks was tried and is not used (design review I3, global
-  placement diverged with `GPL-0304`).
 * **Mutant survivors** that no port can observe, read from the RTL: the
   core write end's crossing reset stuck at 0 (`nfe_crossing_reset.sv`)
   only shortens the core's crossing reset by two cycles while the FIFO
