@@ -28,8 +28,8 @@ clocking of the register banks and of two FIFOs' rows. I2 to I6 are from
 the review of the command decoder's own clock gate and of a placement
 region for the free branch's sinks, both made for idle power before the
 RTL change went in. P1 to P8 are faults found at the block's ports on the
-RTL of ``315b408`` with inputs that the interface allows, and P9 to P11 on
-the RTL of ``375cfef``. Their cases are the bench runs ``ready_log``,
+RTL of ``315b408`` with inputs that the interface allows, P9 to P11 on
+the RTL of ``375cfef`` and P13 on the RTL of ``b3af346``. Their cases are the bench runs ``ready_log``,
 ``window_hits``, ``program_din`` and ``status``, and each fails on that RTL
 and passes after the repair, except where the row says otherwise. A serious finding stays open until the run that covers it
 passes.
@@ -707,6 +707,19 @@ passes.
      - The return to DATA mode is kept for each chip enable and taken at
        the next read or command of the ``00h``'s own chip enable.
      - status (``00h`` on one chip enable with reads and polls of another)
+   * - P13
+     - A refetch after ``05h`` or ``06h`` came too late for ``tCCS`` when
+       ``31h``, ``3Fh`` or page reads of new pages on other dies came right
+       before its ``E0h``, because its add waited in the one address unit
+       behind each of their multiplies, and their bursts went out between
+       the stream's paced bursts.
+     - serious
+     - Jobs with a kept page base (column changes on the window's row,
+       heads of later segments, tails) take an adder of their own beside
+       the multiplier and wait only for a multiply of their own plane.
+       Other planes request no fill burst while the stream plane has room
+       for one or its address is being formed.
+     - window_hits (refetch_under_misses 0 to 2)
 
 The program and column runs pass at the drain rate and refetch latency
 given above, so R1 and R4 are closed. R13 stays open until a clock tree

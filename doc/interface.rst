@@ -676,8 +676,10 @@ Reads
 * A fill burst is requested only when the window has room for all of it,
   and a copy burst only when the copy buffer has room. Copy reads are not
   injected.
-* The stream plane has priority for AR. The other planes together have at
-  most ``FILL_CTRL`` read beats outstanding (0 means no cap). Stale beats
+* The stream plane has priority for AR. Other planes request no fill
+  burst while the stream plane's window has room for a 16-beat burst or
+  its burst address is still being formed. The other planes together have
+  at most ``FILL_CTRL`` read beats outstanding (0 means no cap). Stale beats
   still to be dropped count as outstanding. A burst is 16 beats except at a
   boundary or the page end, so a cap from 1 to 15 stops the other planes'
   fills and must not be written.

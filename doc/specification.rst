@@ -150,22 +150,37 @@ at the page end.
 
 The page base is a product of two register values. We compute it with one
 shared sequential multiplier when a window restarts on a new page or a
-program starts, which keeps the multiply off the 80 MHz path. A burst
-address is then the sum of the page base and the column. The later
-segments of a program reuse the base of its staging page, so each of them
-needs one add.
+program starts, which keeps the multiply off the 80 MHz path. The host
+engine keeps the last page base of each plane, and a burst address is the
+sum of that base and the column. A column change on the window's own row
+and the later segments of a program, which reuse the base of their
+staging page, need only this add.
 
-The dispatcher never waits for the multiplier. The host engine takes each
+The dispatcher never waits for an address. The host engine takes each
 fill, head or tail command in the cycle in which the window is restarted
 or opened, and keeps it as the plane's waiting job, one fill or head and
 one tail per plane. The plane's fetch or drain starts once its job is
-done. A newer command of the plane replaces its waiting jobs, and a job
-already in the multiplier then finishes without effect except on the
-kept page base. The jobs of the newest program go first, because only that
-program takes data-in, then those of other programs, then fills in turn
-by plane. A multiply takes up to about 30 core cycles at the largest
-stride (about 19 at 18,592 bytes), so a plane's fill may start some
-multiplies later than its restart. The copy engine takes the multiplier only while no job waits.
+done. A job whose base is kept goes to an adder of its own beside the
+multiplier. The adder takes one job per cycle in turn by plane, registers
+the plane's base and column, and registers the sum in the next cycle, so
+the address is ready 3 core cycles after the command. A sum is held back
+one cycle when a multiply ends in that cycle, and jobs come from the
+dispatcher at most every 4 core cycles, so a kept-base job never waits
+more than about 2 cycles longer. It never waits for a multiply of another
+plane. It waits only while the multiplier still forms the base of its own
+plane, as a tail does behind the first head of its program.
+
+Every other job is multiplied. The first head of the newest program goes
+first, because only that program takes data-in, then other heads, then
+fills in turn by plane. A multiply takes up to about 30 core cycles at the
+largest stride (about 19 at 18,592 bytes), so the fill of a new page can
+wait for the multiply under way, the heads waiting and one multiply for
+each other plane's fill ahead of it. A newer command of the plane replaces
+its waiting jobs, and a job already under way then finishes without
+effect, except that a multiply still writes the kept page base. A job
+whose base was never formed, because the job that would have formed it
+was replaced while waiting, is multiplied in full. The copy engine takes
+the multiplier only while no multiply waits.
 
 Read and fill
 -------------
@@ -562,6 +577,19 @@ planes fill at 64 x 8 B / 1 us = 512 MB/s. Without it, six windows of three
 other dies could queue 12,288 bytes, which take 19.2 us at 640 MB/s, and
 the stream plane would underrun.
 
+The priority also holds between the stream plane's own bursts. Other
+planes issue no fill burst while the stream plane has room for a burst or
+its burst address is being formed. A stream plane waits about 20 core
+cycles between its bursts (its pace), and a burst of another plane issued
+in that gap can come back first from a fabric that answers in request
+order. Each such burst holds R for 16 beats of 25 ns, or 400 ns, while a
+stream burst carries 768 ns of bus reads. Right after a refetch the window
+has no lead, and a few such bursts make the stream underrun. With the
+hold, the other planes wait until the stream plane has requested its whole
+ring, 16 bursts in about 320 core cycles (4 us). In steady reading they
+wait only the few cycles until the stream plane's next burst is requested.
+Copy reads are not held.
+
 FIFO depths
 -----------
 
@@ -628,9 +656,8 @@ The dispatcher waits at decide only for program segments, never for a
 read or for the multiplier. A commit waits for its own words, which are
 ahead of the next program's words in the data-in FIFO and pass. A third
 segment of a plane waits until the head has drained. The head's address
-comes first, because the newest program's jobs go first, so with
-``WREADY`` free this takes up to two bursts of 16 beats after the tail
-opens. A read of a plane whose program
+needs only an add, so with ``WREADY`` free this takes up to two bursts of
+16 beats after the tail opens. A read of a plane whose program
 was cut waits until the cut program's words have been written out (see
 Program). A held ``WREADY`` is covered by the ring only for the two
 segments that the window keeps (see Program).
@@ -669,7 +696,7 @@ steps converted at 12.5 / 12, and the column run measures the total.
      - 4
    * - Burst address from the kept page base
      -
-     - 2
+     - 3
    * - AR pick, size and issue
      -
      - 3
@@ -697,7 +724,7 @@ steps converted at 12.5 / 12, and the column run measures the total.
      - 3
    * - Sum of the path
      - 22
-     - 68
+     - 69
 
 A held column has a worse case than its path, a restart in the middle of a
 read. The core keeps pushing old words until the restart reaches it, about
@@ -705,13 +732,15 @@ read. The core keeps pushing old words until the restart reaches it, about
 in the pipeline, and the NAND side drops one per cycle, so the first new
 word is in the buffer about 35 cycles after ``E0h``. On a miss the old
 words are dropped while the refetch waits for DRAM, and the refetch path
-is the longest at about 68 cycles, which leaves about 12 cycles for the
+is the longest at about 69 cycles, which leaves about 11 cycles for the
 phase of the two crossings.
 
-The host engine keeps the page base of each plane's last fill or
-program. A column change on the window's own row then needs one add and
-no multiply, which would otherwise take about 18 core cycles at a stride
-of 18,592 bytes and push the refetch past 80 cycles.
+A column change on the window's own row takes its burst address from the
+kept page base on the host engine's adder (see Addresses). A multiply
+would take about 18 core cycles at a stride of 18,592 bytes and push the
+refetch past 80 cycles, and the adder is never held by the multiplies of
+other planes' new pages, which ``31h`` or page reads on other dies right
+before the ``E0h`` start.
 
 A refetch is in time when the DRAM read latency is at most 400 ns and the
 plane has no older read beats in flight. Older beats of the same ID return
@@ -720,10 +749,12 @@ Beats of other planes that the fabric returns ahead of the refetch also
 count against the 400 ns. The host engine takes consecutive beats of one
 ID every other cycle, so a 16-beat burst of another plane holds R for
 about 30 core cycles, or 25 ns a beat. The restart needs about 14 core
-cycles to reach the AR arbiter, and a burst of another plane requested in
-that time can still go out ahead of the refetch. After that the stream
-plane's AR priority keeps new bursts of other planes behind it, but beats
-already issued are not recalled. In the column run, one such burst
+cycles to reach the AR arbiter, and more while requests of other dies are
+ahead of it at the dispatcher (4 core cycles each). A burst of another
+plane requested in that time can still go out ahead of the refetch. From
+the restart on, the stream plane's AR priority keeps new bursts of other
+planes behind its own (see Fill cap), but beats already issued are not
+recalled. In the column run, one such burst
 outstanding left the refetch in time at 200 ns of DRAM latency, and four
 refetches at 400 ns with 34 to 59 beats of another plane outstanding were
 all late. A refetch that misses this bound is

@@ -15,10 +15,6 @@ module nfe_address_unit
   input  logic [PAGE_ROW_BITS-1:0] page_row,
   input  logic [15:0]              column_bytes,
 
-  // A known page base skips the multiply, and the address is one add
-  input  logic                     base_known,
-  input  logic [AXI_ADDR_BITS-1:0] known_base,
-
   output logic                     busy,
   output logic                     done,
   output logic [AXI_ADDR_BITS-1:0] address,
@@ -45,10 +41,6 @@ module nfe_address_unit
   always_comb begin
     adder_a = address;
     case (state)
-      STATE_IDLE: begin
-        adder_a = known_base;
-        adder_b = {24'd0, column_bytes};
-      end
       STATE_BASE: begin
         adder_a = {address[AXI_ADDR_BITS-4:0], 3'b000};
         adder_b = image_base;
@@ -76,10 +68,7 @@ module nfe_address_unit
       done <= 1'b0;
       case (state)
         STATE_IDLE: begin
-          if (start && base_known) begin
-            address <= adder_sum;
-            done <= 1'b1;
-          end else if (start) begin
+          if (start) begin
             address <= {20'd0, page_row};
             multiplicand <= {19'd0, rows_per_die};
             multiplier <= {17'd0, die};

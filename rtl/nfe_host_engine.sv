@@ -220,7 +220,6 @@ module nfe_host_engine
   logic                     address_program;
   logic [3:0]               address_die;
   logic [PAGE_ROW_BITS-1:0] address_row;
-  logic                     address_base_known;
   logic                     copy_address_start;
   logic [3:0]               copy_address_die;
   logic [PAGE_ROW_BITS-1:0] copy_address_row;
@@ -231,11 +230,13 @@ module nfe_host_engine
 
   // Waiting address jobs. Every plane holds one fill or head and one
   // tail, so a command is taken in the cycle that the dispatcher
-  // applies it, and the multiplies run behind. A command of the plane other
-  // than a tail replaces both, and a job already in the unit then ends
-  // without effect. Its page base is still written, because a later column
-  // change of the same row counts on it. A base that a replaced job never
-  // formed is computed again.
+  // applies it, and the address follows. A job whose page base is kept
+  // (a tail, a later segment's head, a column change on the window's row)
+  // needs only an add and takes the add path. The others are multiplied.
+  // A command of the plane other than a tail replaces both jobs, and a job
+  // already under way then ends without effect. A multiply still writes
+  // its page base, because a later column change of the same row counts
+  // on it. A base that a replaced job never formed is multiplied again.
   logic [NUM_PLANES-1:0]                    waiting_valid;
   logic [NUM_PLANES-1:0]                    waiting_program;
   logic [NUM_PLANES-1:0]                    waiting_base_known;
@@ -251,18 +252,20 @@ module nfe_host_engine
   logic [4:0]                               fill_choice;
   logic                                     unit_pick;
   logic [3:0]                               start_plane;
-  logic                                     start_tail;
   logic                                     unit_start;
   logic [1:0]                               start_kind;
   logic [COL_WORD_BITS-1:0]                 start_column;
+  logic [3:0]                               add_scan;
+  logic                                     add_pick;
+  logic [3:0]                               pick_plane;
+  logic                                     pick_tail;
 
-  // The head or tail of the newest program goes first, since only that
-  // program takes data-in. Other program jobs come next, and fills last.
+  // Multiplier order. The head of the newest program goes first, since
+  // only that program takes data-in. Other heads come next, and fills last.
   always_comb begin
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
-      program_wants[plane] = (waiting_valid[plane] && waiting_program[plane])
-                             || (waiting_tail[plane] && !waiting_valid[plane]);
-      fill_wants[plane] = waiting_valid[plane] && !waiting_program[plane];
+      program_wants[plane] = waiting_valid[plane] && !waiting_base_known[plane] && waiting_program[plane];
+      fill_wants[plane] = waiting_valid[plane] && !waiting_base_known[plane] && !waiting_program[plane];
     end
   end
 
@@ -279,9 +282,8 @@ module nfe_host_engine
       start_plane = fill_choice[3:0];
       unit_pick = fill_choice[4];
     end
-    start_tail = !waiting_valid[start_plane];
-    start_kind = start_tail ? COMMAND_TAIL : (waiting_program[start_plane] ? COMMAND_HEAD : COMMAND_FILL);
-    start_column = start_tail ? waiting_tail_col_word[start_plane] : waiting_col_word[start_plane];
+    start_kind = waiting_program[start_plane] ? COMMAND_HEAD : COMMAND_FILL;
+    start_column = waiting_col_word[start_plane];
   end
 
   assign unit_start = unit_pick && address_ready && !crossing_reset;
@@ -293,6 +295,7 @@ module nfe_host_engine
       waiting_tail <= '0;
       program_latest <= 4'(NUM_PLANES);
       unit_scan <= '0;
+      add_scan <= '0;
     end else begin
       for (int plane = 0; plane < NUM_PLANES; plane++) begin
         if (command_hit[plane] && command_kind != COMMAND_TAIL) begin
@@ -302,8 +305,11 @@ module nfe_host_engine
           waiting_tail[plane] <= 1'b1;
         end else if (unit_start && start_plane == 4'(plane)) begin
           waiting_valid[plane] <= 1'b0;
-          if (start_tail) begin
+        end else if (add_pick && pick_plane == 4'(plane)) begin
+          if (pick_tail) begin
             waiting_tail[plane] <= 1'b0;
+          end else begin
+            waiting_valid[plane] <= 1'b0;
           end
         end
       end
@@ -312,6 +318,9 @@ module nfe_host_engine
       end
       if (unit_start) begin
         unit_scan <= (start_plane == 4'(NUM_PLANES - 1)) ? '0 : start_plane + 4'd1;
+      end
+      if (add_pick) begin
+        add_scan <= (pick_plane == 4'(NUM_PLANES - 1)) ? '0 : pick_plane + 4'd1;
       end
     end
   end
@@ -340,12 +349,11 @@ module nfe_host_engine
   // Program data goes to staging page k of the plane, at row index
   // NUM_DIES * rows_per_die + 2 * plane + k, which the multiplier forms as
   // the row of a die one past the last.
-  assign address_program = start_kind == COMMAND_HEAD || start_kind == COMMAND_TAIL;
+  assign address_program = start_kind == COMMAND_HEAD;
 
   always_comb begin
     address_die = start_plane >> 1;
     address_row = waiting_row[start_plane];
-    address_base_known = start_tail || waiting_base_known[start_plane];
     if (start_kind == COMMAND_FILL) begin
       address_column = {start_column[COL_WORD_BITS-1:1], 3'b000};
     end else begin
@@ -358,7 +366,6 @@ module nfe_host_engine
       address_die = copy_address_die;
       address_row = copy_address_row;
       address_column = '0;
-      address_base_known = 1'b0;
     end
   end
 
@@ -411,8 +418,6 @@ module nfe_host_engine
     .die(address_die),
     .page_row(address_row),
     .column_bytes(address_column),
-    .base_known(address_base_known),
-    .known_base({page_base[start_plane], 3'b000}),
     .busy(address_busy),
     .done(address_done),
     .address(address_result),
@@ -426,6 +431,112 @@ module nfe_host_engine
       end
     end
   end
+
+  // Add path. A job with a kept base is picked into a register stage with
+  // its base, and the sum is registered in the next cycle, so it never
+  // waits for another plane's multiply. It waits only while the multiplier
+  // still forms the base of its own plane.
+  logic [NUM_PLANES-1:0]    add_wants;
+  logic [4:0]               add_choice;
+  logic                     add_valid;
+  logic                     add_live;
+  logic                     add_move;
+  logic [3:0]               add_plane;
+  logic [1:0]               add_kind;
+  logic [AXI_ADDR_BITS-4:0] add_base;
+  logic [COL_WORD_BITS-1:0] add_col_word;
+  logic [15:0]              add_column;
+  logic [BEAT_BITS:0]       add_beats_left;
+  logic                     sum_valid;
+  logic                     sum_live;
+  logic [3:0]               sum_plane;
+  logic [1:0]               sum_kind;
+  logic [AXI_ADDR_BITS-1:0] sum_address;
+  logic [BEAT_BITS-1:0]     sum_beats;
+  logic                     sum_past_end;
+
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      add_wants[plane] = ((waiting_valid[plane] && waiting_base_known[plane])
+                          || (waiting_tail[plane] && !waiting_valid[plane]))
+                         && !(address_busy && !address_for_copy && address_plane == 4'(plane));
+    end
+  end
+
+  // A sum is never registered in the cycle before a multiply ends, so the
+  // two results never meet at the plane registers
+  assign add_move = add_valid && !address_base_ready;
+  assign add_choice = round_robin(add_wants, add_scan);
+  assign add_pick = add_choice[4] && (!add_valid || add_move) && !crossing_reset;
+  assign pick_plane = add_choice[3:0];
+  assign pick_tail = !waiting_valid[pick_plane];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || crossing_reset) begin
+      add_valid <= 1'b0;
+      sum_valid <= 1'b0;
+    end else begin
+      add_valid <= add_pick || (add_valid && !add_move);
+      sum_valid <= add_move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      add_live <= 1'b0;
+      sum_live <= 1'b0;
+    end else begin
+      if (add_pick) begin
+        add_live <= !plane_drop[pick_plane];
+      end else if (plane_drop[add_plane]) begin
+        add_live <= 1'b0;
+      end
+      if (add_move) begin
+        sum_live <= add_live && !plane_drop[add_plane];
+      end else if (plane_drop[sum_plane]) begin
+        sum_live <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (add_pick) begin
+      add_plane <= pick_plane;
+      add_kind <= pick_tail ? COMMAND_TAIL : (waiting_program[pick_plane] ? COMMAND_HEAD : COMMAND_FILL);
+      add_base <= page_base[pick_plane];
+      add_col_word <= pick_tail ? waiting_tail_col_word[pick_plane] : waiting_col_word[pick_plane];
+    end
+  end
+
+  assign add_column = (add_kind == COMMAND_FILL) ? {add_col_word[COL_WORD_BITS-1:1], 3'b000} : {add_col_word, 2'b00};
+  assign add_beats_left = {1'b0, page_beats} - {1'b0, BEAT_BITS'(add_col_word[COL_WORD_BITS-1:1])};
+
+  always_ff @(posedge clk) begin
+    if (add_move) begin
+      sum_plane <= add_plane;
+      sum_kind <= add_kind;
+      sum_address <= {add_base, 3'b000} + {{(AXI_ADDR_BITS-16){1'b0}}, add_column};
+      sum_beats <= add_beats_left[BEAT_BITS-1:0];
+      sum_past_end <= add_beats_left[BEAT_BITS] || add_beats_left == '0;
+    end
+  end
+
+  // Results of both paths
+  logic                     result_done;
+  logic                     result_live;
+  logic [3:0]               result_plane;
+  logic [1:0]               result_kind;
+  logic [AXI_ADDR_BITS-1:0] result_address;
+  logic [BEAT_BITS-1:0]     result_beats;
+  logic                     result_past_end;
+
+  assign result_done = address_done || sum_valid;
+  assign result_live = sum_valid ? sum_live : address_live && !address_for_copy;
+  assign result_plane = sum_valid ? sum_plane : address_plane;
+  assign result_kind = sum_valid ? sum_kind : address_kind;
+  assign result_address = sum_valid ? sum_address : address_result;
+  assign result_beats = sum_valid ? sum_beats : address_beats;
+  assign result_past_end = sum_valid ? sum_past_end : address_past_end;
 
   // Page geometry for the fetch
   always_ff @(posedge clk) begin
@@ -668,7 +779,7 @@ module nfe_host_engine
   assign fill_a_data = hold_data;
   assign fill_a_error = 1'b0;
 
-  // Shared head address write port. The address unit always wins, and the
+  // Shared head address write port. Address results always win, and the
   // AR update, the W update and a segment pop wait their turn.
   logic                     ar_update_fire;
   logic                     w_update_pending;
@@ -748,6 +859,33 @@ module nfe_host_engine
           pace_count[plane] <= pace_count[plane] - 5'd1;
         end
       end
+    end
+  end
+
+  // Other planes' fills wait while the stream plane is due, which is while
+  // its address is being formed or while it has room for a burst and only
+  // its pace holds it. Their bursts would otherwise slip in between the
+  // stream's, the fabric may return them first, and a refetched window,
+  // which has no lead, underruns.
+  logic [NUM_PLANES-1:0] address_pending;
+  logic                  stream_due;
+
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      address_pending[plane] = waiting_valid[plane]
+                               || (add_valid && add_plane == 4'(plane))
+                               || (sum_valid && sum_plane == 4'(plane))
+                               || (address_busy && !address_for_copy && address_plane == 4'(plane));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_due <= 1'b0;
+    end else begin
+      stream_due <= stream_valid && stream_plane < 4'(NUM_PLANES)
+                    && (address_pending[stream_plane]
+                        || (address_valid[stream_plane] && fetch_room[stream_plane] == 5'd16));
     end
   end
 
@@ -852,7 +990,7 @@ module nfe_host_engine
             axi_arid <= copy_plane;
             axi_arvalid <= 1'b1;
             ar_state <= AR_ISSUE;
-          end else if (fetch_choice[4]) begin
+          end else if (fetch_choice[4] && !stream_due) begin
             ar_copy <= 1'b0;
             ar_plane <= fetch_choice[3:0];
             ar_scan <= (fetch_choice[3:0] == 4'(NUM_PLANES - 1)) ? '0 : fetch_choice[3:0] + 4'd1;
@@ -894,7 +1032,7 @@ module nfe_host_engine
         end
 
         AR_UPDATE: begin
-          if (ar_stale_now || !address_done) begin
+          if (ar_stale_now || !result_done) begin
             ar_state <= AR_PICK;
           end
         end
@@ -943,7 +1081,7 @@ module nfe_host_engine
     endcase
   end
 
-  assign ar_update_fire = ar_state == AR_UPDATE && !ar_stale_now && !address_done;
+  assign ar_update_fire = ar_state == AR_UPDATE && !ar_stale_now && !result_done;
   // A drop in the commit cycle is left out here, since the window's own
   // restart or abort in that cycle outranks the fetch update.
   assign fetch_commit = ar_commit && !ar_stale && !ar_copy;
@@ -1183,7 +1321,7 @@ module nfe_host_engine
     endcase
   end
 
-  assign w_update_fire = w_update_pending && !address_done && ar_state != AR_UPDATE;
+  assign w_update_fire = w_update_pending && !result_done && ar_state != AR_UPDATE;
   assign drain_commit = aw_commit && !w_aborted && !w_copy;
   assign drain_commit_plane = w_plane;
   assign drain_commit_words = w_burst_words;
@@ -1470,9 +1608,10 @@ module nfe_host_engine
   assign pop_plane = event_scan;
   assign pop_request = segment_done[pop_plane] && !plane_drop[pop_plane] && !w_update_pending
                        && !((address_busy || address_start_q) && address_plane == pop_plane)
+                       && !(add_valid && add_plane == pop_plane) && !(sum_valid && sum_plane == pop_plane)
                        && !waiting_valid[pop_plane] && !waiting_tail[pop_plane]
                        && !(segment_commit[pop_plane] && done_valid[pop_plane]);
-  assign pop_fire = pop_request && !address_done && ar_state != AR_UPDATE;
+  assign pop_fire = pop_request && !result_done && ar_state != AR_UPDATE;
 
   always_comb begin
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
@@ -1481,8 +1620,8 @@ module nfe_host_engine
   end
 
   always_comb begin
-    if (address_done) begin
-      head_write_value = address_result;
+    if (result_done) begin
+      head_write_value = result_address;
     end else if (ar_state == AR_UPDATE) begin
       head_write_value = ar_next_address;
     end else if (w_update_pending) begin
@@ -1490,7 +1629,7 @@ module nfe_host_engine
     end else begin
       head_write_value = tail_address[pop_plane];
     end
-    left_write_value = address_done ? address_beats : ar_next_left;
+    left_write_value = result_done ? result_beats : ar_next_left;
   end
 
   // Per-plane bookkeeping
@@ -1509,13 +1648,12 @@ module nfe_host_engine
       ar_hit[plane] = ar_commit && !ar_copy && ar_plane == 4'(plane);
       aw_hit[plane] = aw_commit && w_plane == 4'(plane);
       b_hit[plane] = b_valid_q && b_plane_q == 4'(plane);
-      address_hit[plane] = address_done && !address_for_copy && address_live && !plane_drop[plane]
-                           && address_plane == 4'(plane);
-      head_write[plane] = (address_hit[plane] && address_kind != COMMAND_TAIL)
+      address_hit[plane] = result_done && result_live && !plane_drop[plane] && result_plane == 4'(plane);
+      head_write[plane] = (address_hit[plane] && result_kind != COMMAND_TAIL)
                           || (ar_update_fire && ar_plane == 4'(plane))
                           || (w_update_fire && w_plane == 4'(plane))
                           || segment_pop[plane];
-      left_write[plane] = (address_hit[plane] && address_kind == COMMAND_FILL)
+      left_write[plane] = (address_hit[plane] && result_kind == COMMAND_FILL)
                           || (ar_update_fire && ar_plane == 4'(plane));
     end
   end
@@ -1566,15 +1704,15 @@ module nfe_host_engine
 
         if (plane_drop[plane]) begin
           address_valid[plane] <= 1'b0;
-        end else if (address_hit[plane] && address_kind != COMMAND_TAIL) begin
-          address_valid[plane] <= address_kind != COMMAND_FILL || !address_past_end;
+        end else if (address_hit[plane] && result_kind != COMMAND_TAIL) begin
+          address_valid[plane] <= result_kind != COMMAND_FILL || !result_past_end;
         end else if (segment_pop[plane]) begin
           address_valid[plane] <= tail_valid[plane];
         end
 
         if (plane_abort[plane] || (command_hit[plane] && command_kind == COMMAND_HEAD)) begin
           tail_valid[plane] <= 1'b0;
-        end else if (address_hit[plane] && address_kind == COMMAND_TAIL) begin
+        end else if (address_hit[plane] && result_kind == COMMAND_TAIL) begin
           tail_valid[plane] <= 1'b1;
         end else if (segment_pop[plane]) begin
           tail_valid[plane] <= 1'b0;
@@ -1615,8 +1753,8 @@ module nfe_host_engine
       if (left_write[plane]) begin
         beats_left[plane] <= left_write_value;
       end
-      if (address_hit[plane] && address_kind == COMMAND_TAIL) begin
-        tail_address[plane] <= address_result;
+      if (address_hit[plane] && result_kind == COMMAND_TAIL) begin
+        tail_address[plane] <= result_address;
       end
 
       if (command_hit[plane] && command_kind == COMMAND_FILL) begin
@@ -2155,7 +2293,7 @@ module nfe_host_engine
               || (ar_state != AR_PICK && ar_state != AR_LOAD && ar_state != AR_SIZE)
               || w_state == W_ADDRESS || aw_commit || walk_active || queued_valid || w_update_pending
               || axi_wvalid || w_queue_count != '0 || address_busy || address_start_q
-              || waiting_valid != '0 || waiting_tail != '0
+              || waiting_valid != '0 || waiting_tail != '0 || add_valid || sum_valid
               || total_responses != '0 || done_valid != '0 || b_valid_q || abort_report != '0 || taken_report != '0 || list_pending != '0 || list_load_active
               || copy_state != COPY_IDLE || !copy_halves_free || copy_pipe_valid || copy_inflight != '0;
     end
