@@ -152,15 +152,24 @@ fifth pass):
   netlist.
 * **Limits and weaknesses left by the repairs** (read from the RTL and the
   bench runs, not from a layout):
-  * A page read of a plane whose program was cut before its confirm waits
-    at the dispatcher until the cut program's words are written, and an
-    `80h` behind it waits too. Under a `WREADY` hold, or after a run of
-    quickly cut programs, no bound keeps that wait inside the data-in FIFO.
   * A third segment under a `WREADY` hold still fails its program, as the
-    interface states.
-  * Fills wait as their plane's address job and are taken in round-robin
-    order behind program jobs, so refetch latency under load is covered
-    only by the existing runs.
+    interface states. Its words then stand at the head of the data-in
+    FIFO, so a program of another die that starts before the hold has
+    ended can overrun that FIFO too, also when the third segment is short
+    enough for its own program to complete. No case drives it.
+  * A further segment or the commit of a program whose segment is parked
+    waits at the head of the request FIFO with every request behind it.
+    The bench reached parked programs with later segments held there, but
+    no case drives a parked commit.
+  * While the stream plane's window has room for a burst, or its address
+    is being formed, other planes issue no fill read. After a stream
+    restart their fills can wait about 4 us, which delays their RDY (the
+    interface's Reads section states it).
+  * A stream refetch that needs a full page-base multiply (the first
+    `05h` or `06h` of a plane after a register write) still waits behind
+    other planes' multiplies, and each request of another die ahead of the
+    stream's request in the request FIFO adds 4 core cycles. The cases
+    `refetch_under_misses` check the refetch's first 64 words.
   * A confirm followed at once by an `80h` on another die relies on one
     request FIFO pop within about six bus cycles. This was read from the
     RTL and no case drives it.
@@ -181,6 +190,12 @@ fifth pass):
     sequence. A data-in word of another chip enable after `00h` is not
     driven by any case.
   * The bench runs at 8 planes only, so 10 planes are not simulated.
+  * The root clock gate checks (`scripts/gate_checks.sh`) are run on the
+    `gating` and `reset_random` runs. On the `axi` run they report the
+    core_clk root gate opening at about 583 us with no wake source that
+    the checker knows (the same on the RTL of `b3af346`); the `axi` run
+    itself passes. It has not been analysed whether the checker lacks a
+    wake source or the gate opens without need.
 
 * **Release 1.1**: one `make signoff` of one commit from a clean clone,
   on main's RTL and flow, has not reached its end in one run. The
