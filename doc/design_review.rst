@@ -29,7 +29,8 @@ the review of the command decoder's own clock gate and of a placement
 region for the free branch's sinks, both made for idle power before the
 RTL change went in. P1 to P8 are faults found at the block's ports on the
 RTL of ``315b408`` with inputs that the interface allows, P9 to P11 on
-the RTL of ``375cfef`` and P12 and P13 on the RTL of ``b3af346``. Their cases are
+the RTL of ``375cfef``, P12 and P13 on the RTL of ``b3af346`` and P14 on
+the RTL of ``40170a3``. Their cases are
 the bench runs ``ready_log``, ``window_hits``, ``program_din`` and ``status``, and each fails on that RTL
 and passes after the repair, except where the row says otherwise. A serious finding stays open until the run that covers it
 passes.
@@ -730,6 +731,19 @@ passes.
        Other planes request no fill burst while the stream plane has room
        for one or its address is being formed.
      - window_hits (refetch_under_misses 0 to 2)
+   * - P14
+     - A refetch after ``05h`` came 434 ns after its ``E0h`` and its first
+       17 words were DEADh at 400 ns of read latency, when ``31h`` or
+       ``3Fh`` had just moved the plane's window to its next row as a hit.
+       The page cache dropped the kept page base at that move, so the
+       refetch was multiplied in full. ``FFh`` and programs of the plane
+       dropped it in the same way.
+     - serious
+     - The host engine adds one stride to the kept base at a move to the
+       next row, as the fill does at the page end, and keeps a program's
+       staging base apart. The page cache keeps the base's row apart from
+       the window's. Only a register write and a crossing reset drop it.
+     - window_hits (refetch_after_move)
 
 The program and column runs pass at the drain rate and refetch latency
 given above, so R1 and R4 are closed. R13 stays open until a clock tree

@@ -151,10 +151,21 @@ at the page end.
 The page base is a product of two register values. We compute it with one
 shared sequential multiplier when a window restarts on a new page or a
 program starts, which keeps the multiply off the 80 MHz path. The host
-engine keeps the last page base of each plane, and a burst address is the
-sum of that base and the column. A column change on the window's own row
-and the later segments of a program, which reuse the base of their
-staging page, need only this add.
+engine keeps two page bases of each plane, that of its last fill and that
+of its program's staging page, and a burst address is the sum of a base
+and the column. A column change on the row of the kept fill base and the
+later segments of a program need only this add.
+
+The kept fill base follows the window. When a hit moves the window to its
+next row (``31h`` or ``3Fh`` after the fill has run on past the page end),
+the host engine adds one stride to the base, which gives the address at
+which the fill crossed the page end. The new base is written two cycles
+after the hit, and the plane's next command comes at least four cycles
+after it. The base and its row are kept across ``FFh``, a program and a
+parked request of the plane, so a ``05h`` or ``06h`` after them needs only
+the add. Only a write of an address or injector register, which empties
+every window, and a crossing reset, which stops a multiply under way, drop
+it, and the plane's next column change is then multiplied in full.
 
 The dispatcher never waits for an address. The host engine takes each
 fill, head or tail command in the cycle in which the window is restarted
@@ -179,7 +190,7 @@ each other plane's fill ahead of it. A newer command of the plane replaces
 its waiting jobs, and a job already under way then finishes without
 effect, except that a multiply still writes the kept page base. A job
 whose base was never formed, because the job that would have formed it
-was replaced while waiting, is multiplied in full. The copy engine takes
+was replaced or dropped by ``FFh`` while waiting, is multiplied in full. The copy engine takes
 the multiplier only while no multiply waits.
 
 Read and fill
@@ -778,8 +789,8 @@ words are dropped while the refetch waits for DRAM, and the refetch path
 is the longest at about 69 cycles, which leaves about 11 cycles for the
 phase of the two crossings.
 
-A column change on the window's own row takes its burst address from the
-kept page base on the host engine's adder (see Addresses). A multiply
+A column change takes its burst address from the kept page base on the
+host engine's adder (see Addresses). A multiply
 would take about 18 core cycles at a stride of 18,592 bytes and push the
 refetch past 80 cycles, and the adder is never held by the multiplies of
 other planes' new pages, which ``31h`` or page reads on other dies right

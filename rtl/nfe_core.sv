@@ -65,6 +65,7 @@ module nfe_core
   logic [2:0]                          command_retry;
   logic                                command_base_known;
   logic                                command_staging;
+  logic                                base_advance;
   logic [NUM_PLANES-1:0]               copy_hold_set;
   logic [NUM_PLANES-1:0]               copy_hold_clear;
   logic                                stream_valid;
@@ -138,6 +139,7 @@ module nfe_core
     .command_retry(command_retry),
     .command_base_known(command_base_known),
     .command_staging(command_staging),
+    .base_advance(base_advance),
     .copy_hold_set(copy_hold_set),
     .copy_hold_clear(copy_hold_clear),
     .stream_valid(stream_valid),
@@ -226,6 +228,7 @@ module nfe_core
     .command_retry(command_retry),
     .command_base_known(command_base_known),
     .command_staging(command_staging),
+    .base_advance(base_advance),
     .copy_hold_set(copy_hold_set),
     .copy_hold_clear(copy_hold_clear),
     .stream_valid(stream_valid),

@@ -55,6 +55,7 @@ module nfe_host_engine
   input  logic [2:0]                            command_retry,
   input  logic                                  command_base_known,
   input  logic                                  command_staging,
+  input  logic                                  base_advance,
   input  logic [NUM_PLANES-1:0]                 copy_hold_set,
   input  logic [NUM_PLANES-1:0]                 copy_hold_clear,
 
@@ -224,9 +225,12 @@ module nfe_host_engine
   logic [3:0]               copy_address_die;
   logic [PAGE_ROW_BITS-1:0] copy_address_row;
 
-  // Page base of each plane's last fill or program, so a later column
-  // change on that row or a later segment needs no multiply
+  // Page bases of each plane's last fill and last program, so a later
+  // column change on the fill's row or a later segment needs no multiply.
+  // They are kept apart, so a column change after a program still finds
+  // the base of the row that the window read.
   logic [NUM_PLANES-1:0][AXI_ADDR_BITS-4:0] page_base;
+  logic [NUM_PLANES-1:0][AXI_ADDR_BITS-4:0] staging_base;
 
   // Waiting address jobs. Every plane holds one fill or head and one
   // tail, so a command is taken in the cycle that the dispatcher
@@ -240,6 +244,8 @@ module nfe_host_engine
   logic [NUM_PLANES-1:0]                    waiting_valid;
   logic [NUM_PLANES-1:0]                    waiting_program;
   logic [NUM_PLANES-1:0]                    waiting_base_known;
+  logic [NUM_PLANES-1:0]                    fill_pending;
+  logic [NUM_PLANES-1:0]                    head_pending;
   logic [NUM_PLANES-1:0][PAGE_ROW_BITS-1:0] waiting_row;
   logic [NUM_PLANES-1:0][COL_WORD_BITS-1:0] waiting_col_word;
   logic [NUM_PLANES-1:0]                    waiting_tail;
@@ -325,11 +331,35 @@ module nfe_host_engine
     end
   end
 
+  // A multiplied job's base is pending until the job starts. An abort or
+  // a command of the other kind drops the job but leaves its base pending,
+  // so the plane's next kept-base job of that kind is multiplied too.
+  always_ff @(posedge clk) begin
+    if (!rst_n || crossing_reset) begin
+      fill_pending <= '0;
+      head_pending <= '0;
+    end else begin
+      for (int plane = 0; plane < NUM_PLANES; plane++) begin
+        if (command_hit[plane] && command_kind == COMMAND_FILL) begin
+          fill_pending[plane] <= !command_base_known || waiting_valid[plane] || fill_pending[plane];
+        end else if (unit_start && start_plane == 4'(plane) && start_kind == COMMAND_FILL) begin
+          fill_pending[plane] <= 1'b0;
+        end
+        if (command_hit[plane] && command_kind == COMMAND_HEAD) begin
+          head_pending[plane] <= !command_base_known || waiting_valid[plane] || head_pending[plane];
+        end else if (unit_start && start_plane == 4'(plane) && start_kind == COMMAND_HEAD) begin
+          head_pending[plane] <= 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
       if (command_hit[plane] && (command_kind == COMMAND_FILL || command_kind == COMMAND_HEAD)) begin
         waiting_program[plane] <= command_kind == COMMAND_HEAD;
-        waiting_base_known[plane] <= command_base_known && !waiting_valid[plane];
+        waiting_base_known[plane] <= command_base_known && !waiting_valid[plane]
+                                     && !((command_kind == COMMAND_HEAD) ? head_pending[plane] : fill_pending[plane]);
         waiting_row[plane] <= (command_kind == COMMAND_HEAD) ? PAGE_ROW_BITS'({command_plane, command_staging}) : command_row;
         waiting_col_word[plane] <= command_col_word;
       end
@@ -424,10 +454,45 @@ module nfe_host_engine
     .base_ready(address_base_ready)
   );
 
+  // Next-row base. A read hit that moves a window to its next row adds one
+  // stride to the plane's base, which is the address at which the fill ran
+  // on past the page end. The plane's next command comes at least 4 cycles
+  // after the hit and finds the new base already written.
+  logic                     advance_valid;
+  logic                     advance_write;
+  logic [3:0]               advance_plane;
+  logic [AXI_ADDR_BITS-4:0] advance_base;
+  logic [AXI_ADDR_BITS-4:0] advance_sum;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || crossing_reset) begin
+      advance_valid <= 1'b0;
+      advance_write <= 1'b0;
+    end else begin
+      advance_valid <= base_advance;
+      advance_write <= advance_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (base_advance) begin
+      advance_plane <= command_plane;
+      advance_base <= page_base[command_plane];
+    end
+    if (advance_valid) begin
+      advance_sum <= advance_base + {16'd0, core_config.page_stride[23:3]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
-      if (address_base_ready && !address_for_copy && address_plane == 4'(plane)) begin
+      if (address_base_ready && !address_for_copy && address_plane == 4'(plane) && address_kind == COMMAND_FILL) begin
         page_base[plane] <= address_result[AXI_ADDR_BITS-1:3];
+      end else if (advance_write && advance_plane == 4'(plane)) begin
+        page_base[plane] <= advance_sum;
+      end
+      if (address_base_ready && !address_for_copy && address_plane == 4'(plane) && address_kind == COMMAND_HEAD) begin
+        staging_base[plane] <= address_result[AXI_ADDR_BITS-1:3];
       end
     end
   end
@@ -437,6 +502,7 @@ module nfe_host_engine
   // waits for another plane's multiply. It waits only while the multiplier
   // still forms the base of its own plane.
   logic [NUM_PLANES-1:0]    add_wants;
+  logic [NUM_PLANES-1:0][AXI_ADDR_BITS-4:0] add_source;
   logic [4:0]               add_choice;
   logic                     add_valid;
   logic                     add_live;
@@ -454,6 +520,13 @@ module nfe_host_engine
   logic [AXI_ADDR_BITS-1:0] sum_address;
   logic [BEAT_BITS-1:0]     sum_beats;
   logic                     sum_past_end;
+
+  // Each plane's base is chosen beside the pick, off its path
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      add_source[plane] = (waiting_valid[plane] && !waiting_program[plane]) ? page_base[plane] : staging_base[plane];
+    end
+  end
 
   always_comb begin
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
@@ -503,7 +576,7 @@ module nfe_host_engine
     if (add_pick) begin
       add_plane <= pick_plane;
       add_kind <= pick_tail ? COMMAND_TAIL : (waiting_program[pick_plane] ? COMMAND_HEAD : COMMAND_FILL);
-      add_base <= page_base[pick_plane];
+      add_base <= add_source[pick_plane];
       add_col_word <= pick_tail ? waiting_tail_col_word[pick_plane] : waiting_col_word[pick_plane];
     end
   end

@@ -39,6 +39,7 @@ module nfe_page_cache
   output logic [2:0]                            command_retry,
   output logic                                  command_base_known,
   output logic                                  command_staging,
+  output logic                                  base_advance,
   output logic [NUM_PLANES-1:0]                 copy_hold_set,
   output logic [NUM_PLANES-1:0]                 copy_hold_clear,
 
@@ -250,6 +251,9 @@ module nfe_page_cache
   logic [15:0]              position_next_row;
   logic                     row_same;
   logic                     row_next;
+  logic                     base_row_same;
+  logic [NUM_PLANES-1:0]    base_current;
+  logic [NUM_PLANES-1:0][PAGE_ROW_BITS-1:0] base_row;
   logic [15:0]              decided_position;
   logic                     decided_hit;
   logic [15:0]              old_stream_free;
@@ -570,6 +574,7 @@ module nfe_page_cache
         position_next_row <= window_page_end[request.plane] + {2'd0, request.col_word};
         row_same <= request.page_row == window_frame_row[request.plane];
         row_next <= request_row_before == window_frame_row[request.plane];
+        base_row_same <= request.page_row == base_row[request.plane];
       end
 
       DISPATCH_DECIDE: begin
@@ -584,8 +589,6 @@ module nfe_page_cache
   end
 
   // Window and host commands
-  logic [NUM_PLANES-1:0] base_current;
-
   assign apply_row = request.page_row;
   assign apply_col_word = request.col_word;
   assign apply_page_words = request.page_words;
@@ -635,24 +638,36 @@ module nfe_page_cache
   assign apply_first = request.first;
   assign apply_staging = request.staging;
   assign apply_fail = request.fail;
-  assign command_base_known = (request.kind == REQ_COLUMN && row_same && base_current[request.plane])
+  assign command_base_known = (request.kind == REQ_COLUMN && base_row_same && base_current[request.plane])
                               || (request.kind == REQ_PROGRAM && !request.first);
 
-  // The host engine keeps the page base of each plane's last fill. It
-  // stays the base of the window's row until the window moves on to the
-  // next row or leaves read mode, or a core register is written.
+  // A hit that moves the window to the next row moves the kept base along,
+  // as the fill did when it ran on past the page end
+  assign base_advance = apply_fire && request_is_read && decided_hit && apply_rebase;
+
+  // The host engine keeps the page base of each plane's last fill, which
+  // is the base of base_row. It follows the window's row, is kept across
+  // FFh and programs, and is lost only when a crossing reset stops a
+  // multiply under way or a core register is written. The row is kept
+  // apart from the window's, because a parked request overwrites that.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       base_current <= '0;
     end else begin
       for (int plane = 0; plane < NUM_PLANES; plane++) begin
-        if (config_drop) begin
+        if (config_drop || crossing_reset) begin
           base_current[plane] <= 1'b0;
         end else if (window_restart_miss[plane]) begin
           base_current[plane] <= 1'b1;
-        end else if (window_abort[plane] || window_program_open[plane] || (window_restart_hit[plane] && apply_rebase)) begin
-          base_current[plane] <= 1'b0;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      if (window_restart_miss[plane] || window_restart_hit[plane]) begin
+        base_row[plane] <= request.page_row;
       end
     end
   end
