@@ -1732,8 +1732,12 @@ mutants.
        after a read at the page end, and ``05h`` or ``06h`` to a column
        that the window does not hold right after ``31h``, ``3Fh`` or
        two-plane page reads of new pages on other dies, with the refetch
-       inside the 400 ns bound (one bench entry with column,
-       ``+test=column,window_hits``)
+       inside the 400 ns bound, and ``05h`` or ``06h`` to a column that
+       the window does not hold on a page that ``31h`` or ``3Fh`` has
+       reached through the fill of the row before, on a single plane and
+       on the plane of a two-plane group that the stream has left, at 400
+       and 300 ns of read latency with no other traffic (one bench entry
+       with column, ``+test=column,window_hits``)
    * - program_din
      - Programs at the bus rate with short segments, after another die's
        two-plane move, with seven empty ``85h`` at the stated gap, after

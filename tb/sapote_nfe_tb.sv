@@ -4494,6 +4494,9 @@ module sapote_nfe_tb;
     apb.write(REG_T_DBSY, 32'h1);
     for (int trial = 0; trial < 3; trial++) refetch_under_misses(trial);
     apb.write(REG_T_DBSY, 32'(t_dbsy));
+
+    // Column changes on a page that a 31h or 3Fh has reached through the fill of the row before
+    for (int trial = 0; trial < 6; trial++) refetch_after_move(trial);
     dram.read_latency = $rtoi($ceil(200.0 / core_period));
     set_page_bytes(saved_page_bytes);
   endtask
@@ -4765,6 +4768,142 @@ module sapote_nfe_tb;
     end
     foreach (dies[k]) wait_array_ready(dies[k]);
     dram.round_robin = 0;
+  endtask
+
+  // A 31h or 3Fh moves a plane's window onto the next row, which its fill has already fetched
+  // from column 0, and the host reads part of the new page. Then a 05h or 06h to a column of that
+  // page that the window does not hold, with no other traffic, must be served in time at 400 ns
+  // (32 core cycles) and 300 ns of read latency. Trials 4 and 5 move a two-plane group and change
+  // to the new page of the plane that the stream has left. The same column change before the
+  // move is checked the same way. With no other plane's beat out, each burst of the refetch
+  // comes within the bound, so we check four bursts (256 words) from the new column.
+  task automatic refetch_after_move(input int trial);
+    localparam int CHECKED_WORDS = 256;
+    logic [23:0] row [2];
+    logic [7:0] move_command;
+    logic [31:0] flags;
+    int group_planes [2];
+    int die;
+    int planes;
+    int target;
+    int stream;
+    int column;
+    int near_end;
+    int latency;
+    int first;
+    int outstanding;
+    int prefetched;
+    int refetched;
+    bit enhanced;
+    bit e0h_seen;
+    realtime e0h_ns;
+    realtime refetch_ns;
+    string label;
+    label = $sformatf("window_hits refetch_after_move %0d", trial);
+    die = trial % 4;
+    planes = (trial >= 4) ? 2 : 1;
+    move_command = (trial % 2 == 0) ? CMD_CACHE_READ : CMD_LAST_CACHE_READ;
+    enhanced = trial inside {1, 2, 4, 5};
+    near_end = page_bytes - 1024;
+    row[0] = make_row(die, 3900 + 2 * trial, 30);
+    row[1] = make_row(die, 3901 + 2 * trial, 30);
+    if (planes == 1 && trial % 2 == 1) row[0] = row[1];
+    foreach (row[q]) group_planes[q] = plane_of_row(die, row[q]);
+    stream = planes - 1;
+    target = 0;
+    column = (trial inside {1, 2}) ? 64 : 5000;
+    latency = (trial inside {2, 3, 5}) ? 24 : 32;
+    for (int d = 0; d < 4; d++) wait_array_ready(d);
+    dram.read_latency = 6;
+
+    // Page read, first 31h, and the stream near the page end, so the fill runs into the next row
+    if (planes == 2) begin
+      page_read(die, row[0], 0, CMD_MULTI_PLANE_READ);
+      wait_ready(die);
+    end
+    page_read(die, row[stream], 0, CMD_READ_CONFIRM);
+    wait_ready(die);
+    back_to_data(die);
+    read_check(die, die, row[stream][19:0], 0, 16, {label, ": lead"});
+    host.command(die, CMD_CACHE_READ);
+    wait_ready(die);
+    back_to_data(die);
+    read_check(die, die, row[stream][19:0], 0, 16, {label, ": first 31h"});
+    for (int q = 0; q < planes; q++) wait_fill_idle(group_planes[q]);
+    apb.write(REG_NAND_FLAGS, 32'h1);
+    first = dram.read_log.size();
+    for (int q = 0; q < planes; q++) begin
+      if (q == target) dram.read_latency = latency;
+      if (planes == 2 || enhanced) change_column_enhanced(die, row[q], near_end);
+      else change_column(die, near_end);
+      read_check(die, die, row[q][19:0], near_end, (q == target) ? CHECKED_WORDS : 16,
+                 {label, $sformatf(": plane %0d near the page end before the move", q)});
+      dram.read_latency = 6;
+      wait_fill_idle(group_planes[q]);
+    end
+    for (int q = 0; q < planes; q++) begin
+      prefetched = 0;
+      for (int k = first; k < dram.read_log.size(); k++) begin
+        if (dram.read_log[k].id == group_planes[q] && dram.read_log[k].address == page_address(die, row[q][19:0] + 20'd1)) prefetched++;
+      end
+      if (prefetched == 0) fail({label, $sformatf(": plane %0d did not fetch the next row, so the case does not apply", q)});
+    end
+
+    // The move hits column 0 of the next row, and the host reads part of the new page
+    first = dram.read_log.size();
+    host.command(die, move_command);
+    wait_ready(die);
+    back_to_data(die);
+    read_check(die, die, row[stream][19:0] + 20'd1, 0, 64, {label, ": new page"});
+    for (int q = 0; q < planes; q++) wait_fill_idle(group_planes[q]);
+    refetched = 0;
+    for (int k = first; k < dram.read_log.size(); k++) begin
+      for (int q = 0; q < planes; q++) begin
+        if (dram.read_log[k].id == group_planes[q] && dram.read_log[k].address == page_address(die, row[q][19:0] + 20'd1)) refetched++;
+      end
+    end
+    if (refetched > 0) fail({label, ": the move refetched column 0 of the next row, so the case does not apply"});
+    wait_axi_quiet(200);
+    apb.write(REG_NAND_FLAGS, 32'h1);
+    dram.read_latency = latency;
+
+    // Column change on the new page, then reads from 80 cycles after the E0h
+    first = dram.read_log.size();
+    e0h_seen = 0;
+    fork
+      begin
+        do @(posedge nand_clk);
+        while (!(phy_wr_valid && phy_cle && !phy_ce_n[die] && phy_dq_in[7:0] == CMD_COLUMN_CONFIRM));
+        e0h_ns = $realtime;
+        outstanding = 0;
+        for (int id = 0; id < 16; id++) outstanding += dram.outstanding_beats[id];
+        e0h_seen = 1;
+      end
+    join_none
+    if (enhanced) change_column_enhanced(die, row[target] + 24'd1, column);
+    else change_column(die, column);
+    read_check(die, die, row[target][19:0] + 20'd1, column, CHECKED_WORDS,
+               {label, $sformatf(": plane %0d from the new column", target)});
+    wait (e0h_seen);
+    refetch_ns = 0;
+    for (int k = first; k < dram.read_log.size(); k++) begin
+      if (refetch_ns == 0 && dram.read_log[k].id == group_planes[target]) refetch_ns = dram.read_log[k].time_ns;
+    end
+    note($sformatf("%s: refetch AR %0.0f ns after the E0h at %0.0f ns of read latency", label, refetch_ns - e0h_ns,
+                   latency * core_period));
+    if (outstanding > 0) fail($sformatf("%s: %0d read beats out at the E0h, so the case does not apply", label, outstanding));
+    if (last_dead > 0) begin
+      fail($sformatf("%s: %0s to column %0d of the new page, refetch AR %0.0f ns after the E0h at %0.0f ns of read latency, %0d DEADh words from column %0d",
+                     label, enhanced ? "06h" : "05h", column, refetch_ns - e0h_ns, latency * core_period,
+                     last_dead, last_first_dead));
+    end
+    apb.read(REG_NAND_FLAGS, flags);
+    if (flags[NAND_FLAG_UNDERRUN]) fail({label, ": underrun flag set"});
+    if (last_dead > 0) log_drain();
+    apb.write(REG_NAND_FLAGS, 32'h1);
+    dram.read_latency = 6;
+    for (int q = 0; q < planes; q++) wait_fill_idle(group_planes[q]);
+    wait_array_ready(die);
   endtask
 
   // Programs whose data-in comes at the bus rate while the core still has requests to serve, and
