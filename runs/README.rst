@@ -442,3 +442,13 @@ without the SRAMs (2,276,308 um2 for eight).
      - 0, 0 antenna nets
      - 1,469,800 (sign-off figure)
      - ``twelfth_full_pass.rst``
+   * - pass-13
+     - ``d086ea7`` (``make signoff`` of ``d086ea7``, repairs P1 to P14)
+     - started 18:41 UTC on 2026-12-31, stopped by the landing in placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``thirteenth_full_pass.rst``

@@ -28,16 +28,15 @@ if [ ${#failed[@]} -ne 0 ]; then
   exit 1
 fi
 
-# Sign-off, with its figures written to runs/signoff.csv, then the release bars on the same
-# layout. They run beside our own checks, which read the same results and write nothing there.
-# The two runs go one after the other. Side by side with our checks they ran the machine out of
-# memory, and the rtl check then failed on a netlist that it passes alone.
-echo "== signoff: signoff run signoff/sapote_nfe.toml --record, then --release (in the background)"
+# Sign-off, with its figures written to runs/signoff.csv, runs beside our lighter checks, which
+# read the same results and write nothing there. The idle-power netlist build and the release
+# run wait for it, because the rtl check has failed on netlists that it passes alone when our
+# checks, the idle-power build among them, ran beside it.
+echo "== signoff: signoff run signoff/sapote_nfe.toml --record (in the background)"
 rm -f "$logs/signoff.status" "$logs/signoff_release.log"
 (
   signoff run signoff/sapote_nfe.toml --record -j 6 > "$logs/signoff.log" 2>&1
   echo $? > "$logs/signoff.status"
-  signoff run signoff/sapote_nfe.toml --release -j 6 --out build/signoff_release > "$logs/signoff_release.log" 2>&1
 ) &
 signoff_pid=$!
 
@@ -64,7 +63,6 @@ step clock_figures_case make clock-figures-case
 step floorplan make floorplan-check
 step handoff make handoff
 step handoff_case make handoff-case
-step idle_power make idle-power POWER_JOBS=2
 
 wait $signoff_pid
 if [ "$(cat "$logs/signoff.status" 2>/dev/null)" = 0 ]; then
@@ -75,8 +73,12 @@ else
 fi
 tail -n 1 "$logs/signoff.log" | sed 's/^/      /'
 
+step idle_power make idle-power POWER_JOBS=2
+
 # The release verdict is recorded as it comes out. Open items fail it by design, so it does not
 # decide this script's result.
+echo "== signoff_release: signoff run signoff/sapote_nfe.toml --release"
+signoff run signoff/sapote_nfe.toml --release -j 6 --out build/signoff_release > "$logs/signoff_release.log" 2>&1
 echo "RELEASE $(tail -n 1 "$logs/signoff_release.log")"
 
 if [ ${#failed[@]} -ne 0 ]; then

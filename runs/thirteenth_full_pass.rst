@@ -1,0 +1,43 @@
+Thirteenth full pass
+====================
+
+The thirteenth full pass is ``make signoff`` of ``d086ea7`` in a fresh
+clone under ``/var/cache/sapote-nfe/release21`` with an empty ``build/``,
+at twelve threads, started at 18:41 UTC on 2026-12-31. It is the first
+layout of the RTL with the repairs P12 to P14 (design review) on top of
+those of the twelfth pass:
+
+* a request that has to wait for its window is parked in a slot of its
+  plane, so a read of a plane whose program was cut no longer holds
+  another die's program (``dd5dd1e``);
+* jobs with a kept page base take an adder beside the multiplier, and
+  other planes request no fill burst while the stream plane has room for
+  one (``4e4636c``);
+* the kept page base follows the window to its next row and survives
+  ``FFh`` and programs, with a program's staging base kept apart
+  (``878f6a1``).
+
+The flow's scripts are those of the twelfth pass. Later commits on main
+change the bench (``cd9e7aa`` adds ``refetch_after_move``), documents,
+records and ``scripts/signoff_all.sh`` (the idle-power build and the
+release run now wait for the record run), none of which a layout stage
+reads, so the sign-off run of this pass is to be made after a pull of
+main into the clone.
+
+A first start of the same pass on ``40170a3`` (without P14) reached the
+tree stage with ``worst slack max 0.116`` (twelfth pass 0.079) before it
+was stopped for P14.
+
+Synthesis
+---------
+
+Synthesis took 2 minutes 52 seconds. The top's chip area in the
+synthesis report is 3,175,107 um2 against 3,133,392 um2 on the twelfth
+pass (+1.3%, SRAMs included).
+
+State at the landing
+--------------------
+
+The pass was in global placement when the session had to land, and the
+landing stops it. It is to be taken up again from its last written
+database in the same clone.

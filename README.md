@@ -15,23 +15,40 @@ Release 1.0 is commit `513c74b` (`doc/release.rst`, which with
 made: it must come from one `make signoff` of one commit of the present
 main line, from a clean clone, that the sign-off command passes.
 
-**Main's layout** is the twelfth full pass (`runs/twelfth_full_pass.rst`),
-the first layout of the RTL with every repair from P1 to P11 (design
-review): eight faults found at the block's ports on the RTL of `315b408`
-(lost programs, stale and wrong read data, lost log entries and erase
-acknowledgements; `7395578` to `e3424c0`) and three found on the RTL of
-`375cfef` (program data-in lost behind other dies' page-read misses, a
-read of the next page after a read at the page end that never became
-ready, a read of another chip enable right after `00h` that took its
-stream words; `130e44f`, `892b928`, `da6e6d1`), each with a bench case
-that fails before and passes after. The sign-off command's first record
-run on its final layout ended `SIGNOFF FAIL ... failed: rtl` (2,006 of
-20,632 registers' next states reported different) while the idle-power
-step's netlist build ran beside it; the second record run on the same
-layout, with nothing of the flow beside it, ended **`SIGNOFF PASS
-sapote_nfe: 28 passed`**, with the same figures digit for digit. So the
-twelfth pass's final layout is signed off for the RTL of `54aee67`; the
-cause of the first run's failure is not found (see Open below).
+**Main's RTL is not laid out yet.** Since the twelfth pass, three more
+faults found at the block's ports have been repaired, each with bench
+cases that fail before and pass after (design review P12 to P14): a page
+read of a plane whose program was cut under a `WREADY` hold held every
+later request, so another die's program lost its data-in (`dd5dd1e`,
+`program_din` h0 to h5); a column change's refetch waited behind other
+dies' page-base multiplies (`4e4636c`, `window_hits`
+`refetch_under_misses`); and a column change right after `31h`, `3Fh`,
+`FFh` or a program of its plane was multiplied in full (`878f6a1`,
+`window_hits` `refetch_after_move`). The thirteenth full pass, `make
+signoff` of `d086ea7` (the RTL and flow of `cd9e7aa`; later commits
+change the bench, documents and records only), was started from a clean
+clone in `/var/cache/sapote-nfe/release21` at 18:41 UTC on 2026-12-31 and
+has not ended (`runs/thirteenth_full_pass.rst`). Until it passes, the
+figures below are those of the twelfth pass, which is a layout of the
+RTL of `54aee67` and not of main's RTL.
+
+**The last signed-off layout** is the twelfth full pass
+(`runs/twelfth_full_pass.rst`), the first layout of the RTL with every
+repair from P1 to P11 (design review): eight faults found at the block's
+ports on the RTL of `315b408` (lost programs, stale and wrong read data,
+lost log entries and erase acknowledgements; `7395578` to `e3424c0`) and
+three found on the RTL of `375cfef` (program data-in lost behind other
+dies' page-read misses, a read of the next page after a read at the page
+end that never became ready, a read of another chip enable right after
+`00h` that took its stream words; `130e44f`, `892b928`, `da6e6d1`). The
+sign-off command's first record run on its final layout ended `SIGNOFF
+FAIL ... failed: rtl` (2,006 of 20,632 registers' next states reported
+different) while the idle-power step's netlist build ran beside it; the
+second record run on the same layout, with nothing of the flow beside
+it, ended **`SIGNOFF PASS sapote_nfe: 28 passed`**, with the same figures
+digit for digit. So the twelfth pass's final layout is signed off for the
+RTL of `54aee67`; the cause of the first run's failure is not found (see
+Open below).
 
 The pass is one `make signoff` run in one clone at twelve threads, taken
 up again three times from its last database, so it is not the single run
@@ -77,7 +94,7 @@ where it differs.
 | clock-tree slew | at most 0.5 ns | 0.442 ns at ss | `make clock-figures` |
 | clocks: a built tree, clock-pin slew at tt, port registers near the mean | sign-off's bars | 27 of 27 items: the worst register clock pin 142.71 ps at tt (9 pins over 150 ps before the slew rounds), port registers within 0.30 ns of their mean at ss | sign-off clocks (PASS) |
 | idle standard-cell power against full load | at most 14% | 13.8% at tt with the final SPEF (9.578 of 69.600 mW; fifth pass 14.4%) | `make idle-power` (PASS, run after the make signoff in the same clone) |
-| final netlist against the RTL | every register's next state proved equal | 2,006 of 20,632 registers' next states differ, 538 registers unmatched (first record run of the pass, before the slew rounds: 20,696 of 20,963 proved, PASS); against the synthesised netlist 6 of 6 items | sign-off rtl (FAIL), equiv (PASS) |
+| final netlist against the RTL | every register's next state proved equal | 7 of 7 items in the second record run (the first reported 2,006 of 20,632 registers different while the idle-power build ran beside it); against the synthesised netlist 6 of 6 items | sign-off rtl (PASS), equiv (PASS) |
 | slew and capacitance | Liberty's and the SDC's | no pin over either limit in any mode at ss, tt or ff, 28 of 28 items (43 pins over 0.5 ns at ss before the slew rounds) | sign-off electrical (PASS) |
 | clock controller pulses per capture request, none in shift | exactly 2, 0 | 2 and 0 on the final netlist | `make occ-netlist`, `make occ-sim` (PASS) |
 | static IR drop per rail, each SRAM at 5 mW | at most 3% | 0.33% on VDD and VSS (estimate, rests on the SRAM model) | sign-off ir (PASS) |
@@ -87,14 +104,13 @@ where it differs.
 | routing | every net routed, no violation | 0 of 151,322 signal nets open, 0 violations, 0 shorts; DRC (236 KLayout rules) and LVS pass | sign-off routing, drc and lvs (PASS) |
 | antennas | no violation | 0 nets break a rule | sign-off antenna (PASS) |
 
-The sign-off command's verdict on this layout: `SIGNOFF FAIL sapote_nfe
-(not signed off): 27 passed; failed: rtl`; its release run was stopped
-at its start when the session had to land. Our own scripts in
-the same `make signoff`: routed check, scan shift, reset, pulse and gate
-checks, controller pulses on the netlist, floorplan targets and hand-off
-views passed, each with its failing case; clock figures failed as the
-table shows; idle power had built its netlist bench (32 minutes) and was
-simulating when the session had to land, so it has no figure.
+The sign-off command's verdict on this layout, from its second record run
+(14:29 to 16:02 UTC on 2026-12-31, same clone): `SIGNOFF PASS sapote_nfe:
+28 passed`. No release run has finished on it. Our own scripts in the same
+`make signoff`: routed check, scan shift, reset, pulse and gate checks,
+controller pulses on the netlist, floorplan targets and hand-off views
+passed, each with its failing case, and clock figures failed as the table
+shows. Idle power was run afterwards in the same clone (13.8%, PASS).
 
 ## What is closed and what is open
 
@@ -106,8 +122,8 @@ the clock controllers, and a flow that runs from RTL through the tree
 stage, routing, a repair stage in every mode, an antenna stage, a trim
 round and two slew rounds to a GDS. The outline is fixed at 6,649,447 um2. `make signoff`
 rebuilds the layout from a clean checkout, names its commit in its log,
-runs the whole sign-off, then its release bars, beside each of our own
-scripts, and writes the hand-off views (`make handoff`). The flow's stages
+runs the whole sign-off beside our own scripts and the hand-off views
+(`make handoff`), and then idle power and the release bars. The flow's stages
 all run at the one thread count pinned in `mk/flow.mk` (twelve from
 `6a56faa`). CI (`.ci/run` with an empty HOME) passed in full on a clean
 checkout of `1bad85e`, the RTL with P1 to P11 (52 minutes).
@@ -121,11 +137,12 @@ failing bench case), then after release 1.0 the program path's review
 findings L1 to L8 (from `f77cbb9` to `3b3fc68`), the idle-power bank gates
 (design review I1, `0b8436c` to `db074a7`) and the decoder's own clock
 gate (`fc317f3`, for the failing idle-power target; its review is I2 to
-I6), and the repairs P1 to P8 (`7395578` to `e3424c0`) and P9 to P11
-(`130e44f`, `892b928`, `da6e6d1`). The bench run `program_cuts` holds a
+I6), and the repairs P1 to P8 (`7395578` to `e3424c0`), P9 to P11
+(`130e44f`, `892b928`, `da6e6d1`) and P12 to P14 (`dd5dd1e`, `4e4636c`,
+`878f6a1`). The bench run `program_cuts` holds a
 case for each of L1 to L7, and L5 and L7 are limits stated in the
 interface document. The runs `ready_log`, `window_hits`, `program_din` and
-`status` hold the cases of P1 to P11. On the RTL of `54aee67`, sign-off's
+`status` hold the cases of P1 to P14. On the RTL of `54aee67`, sign-off's
 lock, design, bench, coverage and mutants checks passed (bench 18 of 18,
 throughput 1000, status latency 4, lines 98.7% and branches 97.9% by the
 design's own bench, mutants 93.3% with the two survivors below), and
@@ -137,19 +154,18 @@ Open, each miss with its figure in `signoff/pending` under a key without
 a colon (our own scripts; the sign-off command had no open item on the
 fifth pass):
 
-* **Sign-off of the twelfth pass**: the record run failed only its RTL
-  comparison (`rtl`, registers item: 2,006 of 20,632 registers' next
-  states reported different, among them the injector's `lanes[0][100]`
-  and on, 538 unmatched, 117 undecided, `axi_wstrb` bits and
-  `u_apb_nand_end_reset.rst_n` among the unmatched). The RTL and the
-  synthesised netlist are those of the first record run, which passed
-  that check, and the final netlist was proved equal to the synthesised
-  one (`equiv`, 6 of 6). The slew rounds add only buffers, two clock-gate
-  copies and diodes. `signoff run --only rtl` alone, afterwards on the same clone and final layout, passed 7 of 7 items (20,696 of 20,963 registers proved, 0 differences in 64 random runs of 20,000 cycles), so the failure did not repeat with the same inputs; in the failing run the RTL side held 20,632 registers against 20,963. The cause is not found and no tool fault
-  is claimed; the next step is `signoff run --record` again on the kept
-  clone (about 80 minutes) and, if the check fails again, its compare
-  points (`build/signoff/sapote_nfe/rtl/points.txt`) read against the
-  netlist.
+* **Layout and sign-off of main's RTL** (repairs P12 to P14): the
+  thirteenth pass (`make signoff` of `d086ea7`) was started at 18:41 UTC
+  on 2026-12-31 and had not ended when this was written; see
+  `runs/thirteenth_full_pass.rst` for how far it got. Its sign-off run
+  must read the bench of `cd9e7aa` or later, which holds the cases
+  `refetch_after_move`.
+* **The twelfth pass's first record run** failed only its RTL comparison
+  (2,006 of 20,632 registers' next states reported different, 538
+  unmatched) while the idle-power step's netlist build ran beside it; the
+  second record run on the same layout and the same check alone both
+  passed. The cause is not found and no tool fault is claimed; `make
+  signoff` runs the record run before the idle-power step, not beside it.
 * **Limits and weaknesses left by the repairs** (read from the RTL and the
   bench runs, not from a layout):
   * A third segment under a `WREADY` hold still fails its program, as the
