@@ -444,8 +444,8 @@ without the SRAMs (2,276,308 um2 for eight).
      - ``twelfth_full_pass.rst``
    * - pass-13
      - ``d086ea7`` (``make signoff`` of ``d086ea7``, repairs P1 to P14)
-     - started 18:41 UTC on 2026-12-31, stopped by the landing in placement
-     - n/a
+     - started 18:41 UTC on 2026-12-31, stopped by the landing in global routing
+     - +0.228 at the tree stage
      - n/a
      - n/a
      - n/a

@@ -35,9 +35,18 @@ Synthesis took 2 minutes 52 seconds. The top's chip area in the
 synthesis report is 3,175,107 um2 against 3,133,392 um2 on the twelfth
 pass (+1.3%, SRAMs included).
 
+Placement and the tree stage
+----------------------------
+
+Global placement took 12.9 minutes and the tree stage 13.2 minutes. The
+tree stage's report (``4_1_cts.log``) reads ``worst slack max 0.228`` and
+``worst slack min 0.150`` (twelfth pass 0.079 and 0.150). Global routing
+started at about 19:33 UTC.
+
 State at the landing
 --------------------
 
-The pass was in global placement when the session had to land, and the
-landing stops it. It is to be taken up again from its last written
-database in the same clone.
+The pass was in global routing when the session had to land, and the
+landing stops it. It is to be taken up again in the same clone with
+``make signoff`` after a pull of main (the stages up to the tree stage
+are written; ``make -n`` shows where it resumes).

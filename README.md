@@ -148,7 +148,13 @@ throughput 1000, status latency 4, lines 98.7% and branches 97.9% by the
 design's own bench, mutants 93.3% with the two survivors below), and
 every bench run passes in Verilator. On the same RTL the four-state
 reset check, the controller pulse check and the root gate checks passed,
-and each rejected its failing case.
+and each rejected its failing case. On main's RTL and bench (`cd9e7aa`,
+repairs P1 to P14) the same sign-off checks passed again (`signoff run
+--only lock,design,bench,coverage,mutants`: bench 18 of 18, throughput
+1000, status latency 4, lines 98.7% and branches 97.9%, mutants 93.3%
+and control 80.0% with the same six survivors), every bench run passes
+in Verilator, and the four-state reset check, the controller pulse check
+and the root gate checks passed, each rejecting its failing case.
 
 Open, each miss with its figure in `signoff/pending` under a key without
 a colon (our own scripts; the sign-off command had no open item on the
