@@ -448,7 +448,7 @@ without the SRAMs (2,276,308 um2 for eight).
      - +0.228 at the tree stage
      - n/a
      - n/a
-     - n/a
+     - 0 at global routing
      - n/a
      - n/a
      - ``thirteenth_full_pass.rst``

@@ -41,12 +41,14 @@ Placement and the tree stage
 Global placement took 12.9 minutes and the tree stage 13.2 minutes. The
 tree stage's report (``4_1_cts.log``) reads ``worst slack max 0.228`` and
 ``worst slack min 0.150`` (twelfth pass 0.079 and 0.150). Global routing
-started at about 19:33 UTC.
+started at about 19:33 UTC and ended its routing with no overflow
+(``Total 2698249 1108177 41.07% 0 / 0 / 0``); its repair_design was
+running at 19:59 UTC.
 
 State at the landing
 --------------------
 
-The pass was in global routing when the session had to land, and the
+The pass was in global routing's repair when the session had to land, and the
 landing stops it. It is to be taken up again in the same clone with
 ``make signoff`` after a pull of main (the stages up to the tree stage
 are written; ``make -n`` shows where it resumes).
