@@ -212,12 +212,22 @@ fifth pass):
     sequence. A data-in word of another chip enable after `00h` is not
     driven by any case.
   * The bench runs at 8 planes only, so 10 planes are not simulated.
-  * The root clock gate checks (`scripts/gate_checks.sh`) are run on the
-    `gating` and `reset_random` runs. On the `axi` run they report the
-    core_clk root gate opening at about 583 us with no wake source that
-    the checker knows (the same on the RTL of `b3af346`); the `axi` run
-    itself passes. It has not been analysed whether the checker lacks a
-    wake source or the gate opens without need.
+  * The root clock gate checks (`scripts/gate_checks.sh`) pass on the
+    `gating` and `reset_random` runs and fail on the `axi` run, which
+    itself passes: an APB write of `PAGE_BYTES` opens the core_clk root
+    gate, against the specification's rule that APB accesses never open
+    one. In that run the stream is parked in mid-page with a full data-out
+    FIFO when `PAGE_BYTES` drops from 18,592 to 4,096. The stream reads the
+    page length live from the NAND bank, so its queued words fall past the
+    new page end and are dropped, the FIFO's level falls, and the stream
+    progress wake source opens the gate. The data-out engine then refills
+    the FIFO from the window and every word is dropped again. With 30 us
+    of idle after the write, the gate stayed open for 494 core_clk edges
+    (6.2 us, 466 words) and issued no AXI traffic. It happens once for each
+    `PAGE_BYTES` write that shrinks the page under a partly read stream.
+    A stream that takes its page length at each restart, as the window
+    does, would remove it. This was found by signal dumps of the `axi` run
+    and is not mended in the RTL of the thirteenth pass.
 
 * **Release 1.1**: one `make signoff` of one commit from a clean clone,
   on main's RTL and flow, has not reached its end in one run. The
