@@ -45,6 +45,34 @@ started at about 19:33 UTC and ended its routing with no overflow
 (``Total 2698249 1108177 41.07% 0 / 0 / 0``); its repair_design was
 running at 19:59 UTC.
 
+Global routing, second part
+---------------------------
+
+The clone was brought to main at ``ef4bbbe`` (records, README, bench and
+``scripts/signoff_all.sh`` only; ``make -n`` of synthesis to the tree
+stage reported nothing to do) and ``make signoff`` was started again at
+21:02 UTC, so the global-route stage ran again from ``4_cts.odb``. It took
+42.6 minutes (twelfth pass 23.2): routing with no overflow at 41.07%
+usage in 7.9 minutes, repair_design 17.6 minutes (913 slew and 15
+capacitance violations, 800 cells resized, 386 buffers in 899 nets), and
+timing repair 8.9 minutes. The global-route estimate put setup at -1.224
+ns on 111 endpoints before timing repair (host-engine clock-gate copies
+such as ``_44791__copy4/GATE`` and window 7's ``written_count``) and
+-0.097 ns after it (twelfth pass -0.067), with hold met to 0.136 ns
+against a 0.15 ns margin. 56 antenna diodes went on 45 clock nets and 12
+nets stayed over the ratio. The estimate after the antenna repair stopped
+with ``EST-0005`` and the hook's incremental global route met it, as on
+earlier passes.
+
+.. code-block:: text
+
+   Total          2698249       1108177           41.07%             0 /  0 /  0
+   final |       5 |       0 |            0 |    +0.0% |   0.136 |   0.000 | u_nand_side/decoder/operation_column[11]$_DFFE_PP_/SCD
+   Antenna diodes on clock nets: 56 on 45 nets, 56 added by this repair
+   [INFO ANT-0002] Found 12 net violations.
+
+Detailed routing started at 21:45 UTC.
+
 State at the landing
 --------------------
 
