@@ -5335,6 +5335,432 @@ module sapote_nfe_tb;
     for (int trial = 0; trial < 6; trial++) din_read_after_cut(trial, trial >= 4);
   endtask
 
+  // Programs that meet a parked or waiting program request of another die. A first program on die A
+  // has a segment parked at the page cache or its confirm at the head of the request FIFO, and a
+  // program of die B starts at once, with its data-in at the bus rate.
+  longint      wait_program_cycle [4];
+  longint      wait_confirm_cycle [4];
+
+  always @(posedge nand_clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (nand_rst_n && phy_wr_valid && phy_cle && !phy_ce_n[c]) begin
+        if (phy_dq_in[7:0] == CMD_PROGRAM) wait_program_cycle[c] = host.cycle;
+        if (phy_dq_in[7:0] inside {CMD_PROGRAM_CONFIRM, CMD_CACHE_PROGRAM, CMD_MULTI_PLANE_PROGRAM}) begin
+          wait_confirm_cycle[c] = host.cycle;
+        end
+      end
+    end
+  end
+
+  // PROGRAM entries of several planes, in any order. A fail of -1 takes the entry's own bit.
+  task automatic log_programs(input int dies [$], input logic [23:0] rows [$], input int columns [$],
+                              input int fails [$], input string label);
+    logic [63:0] entry;
+    bit valid;
+    bit seen [$];
+    int tries;
+    int match;
+    foreach (dies[k]) seen.push_back(0);
+    foreach (dies[n]) begin
+      tries = 0;
+      do begin
+        log_pop(entry, valid);
+        if (!valid) #(200ns);
+        tries++;
+      end while (!valid && tries < 50);
+      if (!valid) begin
+        fail($sformatf("%s: %0d of %0d program log entries", label, n, dies.size()));
+        return;
+      end
+      match = -1;
+      foreach (dies[k]) begin
+        if (!seen[k] && entry[59:56] == 4'(dies[k]) && entry[47:24] == rows[k]) match = k;
+      end
+      if (match < 0) begin
+        fail($sformatf("%s: unexpected log entry %h", label, entry));
+      end else begin
+        seen[match] = 1;
+        if (entry[63:60] != 4'(LOG_PROGRAM) || entry[55:52] != 4'(plane_of_row(dies[match], rows[match])) ||
+            entry[50:48] != 0 || entry[23:8] != 16'(columns[match]) ||
+            (fails[match] >= 0 && entry[51] != fails[match][0])) begin
+          fail($sformatf("%s: log entry %h, expected a program of die %0d row %h column %0d fail %0d", label, entry,
+                         dies[match], rows[match], columns[match], fails[match]));
+        end
+        note($sformatf("%s: log entry %h (die %0d, fail %0d)", label, entry, dies[match], entry[51]));
+      end
+      if (entry[7:0] != 8'(log_sequence)) fail($sformatf("%s: log sequence %0d, expected %0d", label, entry[7:0], log_sequence));
+      log_sequence = entry[7:0] + 1;
+    end
+  endtask
+
+  // Which of a program's words reached a staging page of its plane, and where the first word
+  // that did not came from
+  task automatic staging_report(input int plane, input int column, input int count, input int salt,
+                                input string label);
+    logic [31:0] value;
+    int held;
+    int first_lost;
+    int source;
+    for (int page = 0; page < 2; page++) begin
+      held = 0;
+      first_lost = -1;
+      source = -1;
+      for (int p = 0; p < (count + 1) / 2; p++) begin
+        value = dram.peek_word(dram.staging_address(plane, page) + 40'(column + 4 * p));
+        if (value == packed_pair(salt, count, p)) begin
+          held++;
+        end else if (first_lost < 0) begin
+          first_lost = p;
+          for (int q = 0; q < (count + 1) / 2 && source < 0; q++) if (value == packed_pair(salt, count, q)) source = q;
+        end
+      end
+      note($sformatf("%s: staging page %0d of plane %0d holds %0d of %0d words, first other word %0d (holds word %0d)",
+                     label, page, plane, held, (count + 1) / 2, first_lost, source));
+    end
+  endtask
+
+  // A program whose outcome the interface leaves open: with FAIL its row must be as it was,
+  // without FAIL every segment must be in it
+  task automatic either_outcome(input int die, input logic [23:0] row, input int columns [$], input int counts [$],
+                                input int salt, input logic [7:0] status, input string label);
+    if (status[STATUS_FAIL]) begin
+      check_row(die, row, {label, ", row after FAIL"});
+    end else begin
+      foreach (columns[k]) expect_program(die, row, columns[k], counts[k], salt + k);
+      check_row_done(die, row, label);
+    end
+  endtask
+
+  // W held 10 us once data_in_count has reached word, from now on
+  bit          wait_hold_done;
+
+  task automatic hold_w_from(input int word);
+    longint start;
+    host.finish();
+    start = host.data_in_count;
+    wait_hold_done = 0;
+    fork
+      begin
+        while (host.data_in_count < start + word) @(negedge nand_clk);
+        dram.hold_w = 1;
+        note($sformatf("WREADY held low for 10 us from bus cycle %0d", host.cycle));
+        #(10us);
+        dram.hold_w = 0;
+        wait_hold_done = 1;
+      end
+    join_none
+  endtask
+
+  // k: die 0 has a long first segment on plane 0 under a 10 us W hold, a short second one and a
+  // short third one, which is parked until the first has drained. Its 10h, or in odd trials a
+  // fourth 85h and then 10h, reaches the head of the request FIFO behind the parked segment. Die
+  // 3's 80h follows 0 to 2 cycles later with 1,177 words at the bus rate.
+  task automatic wait_parked_commit(input int trial);
+    logic [23:0] first_row;
+    logic [23:0] row;
+    int columns [$];
+    int counts [$];
+    int salt;
+    int gap;
+    logic [7:0] first_status;
+    logic [31:0] flags;
+    logic [23:0] log_rows [$];
+    int log_dies [$];
+    int log_columns [$];
+    int log_fails [$];
+    string label;
+    label = $sformatf("program_wait k%0d", trial);
+    din_case_start();
+    salt = 7000 + 40 * trial;
+    first_row = make_row(0, 1600 + 2 * trial, trial % 4);
+    row = make_row(3, 1621 + 2 * trial, trial % 4);
+    gap = trial % 3;
+    dram.read_latency = 1 + (5 * trial) % 12;
+    dram.write_latency = 1 + (7 * trial) % 12;
+    columns = '{0, 4096, 8192};
+    counts = '{1024, 2 * trial_figure(4, 16), 2 * trial_figure(2, 8)};
+    if (trial % 2 == 1) begin
+      columns.push_back(12000);
+      counts.push_back(2 * trial_figure(2, 8));
+    end
+
+    hold_w_from(1000);
+    program_segments(0, first_row, columns, counts, salt);
+    host.idle(3, gap);
+    host.command(3, CMD_PROGRAM);
+    host.column_address(3, 16'h0);
+    host.row_address(3, row);
+    program_data(3, 1177, salt + 30);
+    host.command(3, CMD_PROGRAM_CONFIRM);
+    expect_program(3, row, 0, 1177, salt + 30);
+
+    // Die 3's program is served as if alone
+    wait_array_ready(3, 8000);
+    note($sformatf("%s: %0d segments of die 0 (%0d, %0d, %0d%s words), 10h at bus cycle %0d, die 3's 80h at %0d, die 3 status %h",
+                   label, columns.size(), counts[0], counts[1], counts[2], (trial % 2 == 1) ? $sformatf(", %0d", counts[3]) : "",
+                   wait_confirm_cycle[0], wait_program_cycle[3], last_status));
+    if (last_status[STATUS_FAIL]) begin
+      fail($sformatf("%s: die 3's program after die 0's parked commit: status %h", label, last_status));
+      staging_report(6 + row[7], 0, 1177, salt + 30, {label, ", die 3"});
+    end
+    check_row_done(3, row, {label, ", program of die 3"});
+
+    // Die 0's program has three segments under the hold, and the interface promises nothing for it
+    wait_array_ready(0, 8000);
+    first_status = last_status;
+    note($sformatf("%s: die 0 status %h", label, first_status));
+    either_outcome(0, first_row, columns, counts, salt, first_status, {label, ", program of die 0"});
+    wait (wait_hold_done);
+    apb.read(REG_CORE_FLAGS, flags);
+    if (flags != 0) fail($sformatf("%s: core flags %h", label, flags));
+    log_dies = '{0, 3};
+    log_rows = '{first_row, row};
+    log_columns = '{0, 0};
+    log_fails = '{-1, 0};
+    log_programs(log_dies, log_rows, log_columns, log_fails, label);
+  endtask
+
+  // k4 and up: die 0's one long segment on plane 0 is cut under the hold by a confirmed program of
+  // die 1. Die 0 then programs plane 0 again with two short segments while the cut words still
+  // wait to drain, and die 3's 80h follows its 10h 0 to 2 cycles later. The cut segments stop
+  // counting at the new 80h, so every confirmed program here must complete.
+  task automatic wait_commit_after_cut(input int trial);
+    logic [23:0] cut_row;
+    logic [23:0] cutting_row;
+    logic [23:0] first_row;
+    logic [23:0] row;
+    logic [31:0] flags;
+    logic [23:0] log_rows [$];
+    int log_dies [$];
+    int log_columns [$];
+    int log_fails [$];
+    int columns [$];
+    int counts [$];
+    int cut_count;
+    int cutting_count;
+    int salt;
+    string label;
+    label = $sformatf("program_wait k%0d", trial);
+    din_case_start();
+    salt = 7200 + 40 * trial;
+    cut_row = make_row(0, 1720 + 2 * trial, trial % 4);
+    first_row = make_row(0, 1740 + 2 * trial, trial % 4);
+    cutting_row = make_row(1, 1760 + 2 * trial, 1);
+    row = make_row(3, 1781 + 2 * trial, trial % 4);
+    dram.read_latency = trial_figure(1, 12);
+    cut_count = 2 * trial_figure(200, 450);
+    cutting_count = trial_figure(32, 200);
+    columns = '{0, 4096};
+    counts = '{2 * trial_figure(4, 16), 2 * trial_figure(2, 8)};
+
+    hold_w_from(cut_count - trial_figure(40, 300));
+    host.command(0, CMD_PROGRAM);
+    host.column_address(0, 16'd256);
+    host.row_address(0, cut_row);
+    program_data(0, cut_count, salt);
+    host.idle(0, trial_figure(0, 20));
+    program_page(1, cutting_row, 0, cutting_count, salt + 10, CMD_PROGRAM_CONFIRM);
+    program_segments(0, first_row, columns, counts, salt + 20);
+    foreach (columns[k]) expect_program(0, first_row, columns[k], counts[k], salt + 20 + k);
+    host.idle(3, trial % 3);
+    program_page(3, row, 0, 1177, salt + 30, CMD_PROGRAM_CONFIRM);
+
+    wait_array_ready(3, 8000);
+    note($sformatf("%s: cut segment of %0d words, die 1's program of %0d, die 0's 10h at bus cycle %0d, die 3's 80h at %0d, die 3 status %h",
+                   label, cut_count, cutting_count, wait_confirm_cycle[0], wait_program_cycle[3], last_status));
+    if (last_status[STATUS_FAIL]) begin
+      fail($sformatf("%s: die 3's program after die 0's commit: status %h", label, last_status));
+      staging_report(6 + row[7], 0, 1177, salt + 30, {label, ", die 3"});
+    end
+    check_row_done(3, row, {label, ", program of die 3"});
+    wait_array_ready(1, 8000);
+    if (last_status[STATUS_FAIL]) fail($sformatf("%s: die 1's program that cut die 0's: status %h", label, last_status));
+    check_row_done(1, cutting_row, {label, ", program of die 1"});
+    wait_array_ready(0, 8000);
+    if (last_status[STATUS_FAIL]) fail($sformatf("%s: die 0's program after the cut: status %h", label, last_status));
+    check_row_done(0, first_row, {label, ", program of die 0 after the cut"});
+    check_row(0, cut_row, {label, ", row of the cut program"});
+    wait (wait_hold_done);
+    apb.read(REG_CORE_FLAGS, flags);
+    if (flags != 0) fail($sformatf("%s: core flags %h", label, flags));
+    log_dies = '{1, 0, 3};
+    log_rows = '{cutting_row, first_row, row};
+    log_columns = '{0, 0, 0};
+    log_fails = '{0, 0, 0};
+    log_programs(log_dies, log_rows, log_columns, log_fails, label);
+  endtask
+
+  // c: a confirm, 10h, 15h or the final 10h after 11h, and an 80h on another die 0 to 2 cycles
+  // later, with its data-in at the bus rate. In odd trials a column change of a third die comes
+  // between the first program's last words.
+  task automatic wait_confirm_then_program(input int trial);
+    logic [23:0] rows [$];
+    logic [23:0] row;
+    logic [23:0] read_row;
+    logic [7:0] confirm;
+    int dies [$];
+    int columns [$];
+    int fails [$];
+    int first_die;
+    int second_die;
+    int read_die;
+    int first_count;
+    int second_count;
+    int read_column;
+    int salt;
+    int gap;
+    string label;
+    label = $sformatf("program_wait c%0d", trial);
+    din_case_start();
+    t_dbsy = (trial / 3 == 0) ? 1 : 1 + 20 * (trial / 3);
+    t_cbsy = (trial % 4 == 0) ? 1 : 40 * (trial % 4);
+    configure_nand();
+    dram.read_latency = 1 + (5 * trial) % 12;
+    dram.write_latency = 12 - (5 * trial) % 12;
+    salt = 7400 + 40 * trial;
+    first_die = trial % 4;
+    second_die = (first_die + 1 + trial % 3) % 4;
+    read_die = (second_die + 1) % 4;
+    if (read_die == first_die) read_die = (read_die + 1) % 4;
+    gap = trial % 3;
+    confirm = (trial % 3 == 0) ? CMD_PROGRAM_CONFIRM : (trial % 3 == 1) ? CMD_CACHE_PROGRAM : CMD_MULTI_PLANE_PROGRAM;
+    first_count = trial_figure(32, 1200);
+    second_count = trial_figure(200, 1585);
+    read_column = 2 * trial_figure(0, 4000);
+
+    // A stream on the third die for the column change
+    if (trial % 2 == 1) begin
+      read_row = make_row(read_die, 1700 + trial, 5);
+      page_read(read_die, read_row, 0, CMD_READ_CONFIRM);
+      wait_ready(read_die);
+    end
+
+    // The first program, two planes after 11h
+    rows.push_back(make_row(first_die, 1640 + 2 * trial, trial % 4));
+    dies.push_back(first_die);
+    columns.push_back(0);
+    if (confirm == CMD_MULTI_PLANE_PROGRAM) begin
+      program_page(first_die, rows[0], 0, first_count, salt, CMD_MULTI_PLANE_PROGRAM);
+      wait_ready(first_die);
+      rows.push_back(make_row(first_die, 1641 + 2 * trial, trial % 4));
+      dies.push_back(first_die);
+      columns.push_back(256);
+      confirm = CMD_PROGRAM_CONFIRM;
+    end
+    host.command(first_die, CMD_PROGRAM);
+    host.column_address(first_die, 16'(columns[columns.size() - 1]));
+    host.row_address(first_die, rows[rows.size() - 1]);
+    program_data(first_die, first_count - 3, salt + 1);
+    if (trial % 2 == 1) begin
+      host.command(read_die, CMD_CHANGE_COLUMN);
+      host.column_address(read_die, 16'(read_column));
+      host.command(read_die, CMD_COLUMN_CONFIRM);
+    end
+    for (int i = first_count - 3; i < first_count; i++) host.data_word(first_die, program_word(salt + 1, i));
+    host.command(first_die, confirm);
+    expect_program(first_die, rows[rows.size() - 1], columns[columns.size() - 1], first_count, salt + 1);
+
+    // The second program at once
+    row = make_row(second_die, 1660 + 2 * trial, trial % 4);
+    host.idle(second_die, gap);
+    program_page(second_die, row, 0, second_count, salt + 2, CMD_PROGRAM_CONFIRM);
+    rows.push_back(row);
+    dies.push_back(second_die);
+    columns.push_back(0);
+
+    wait_array_ready(second_die, 8000);
+    note($sformatf("%s: %0h after %0d words on die %0d at bus cycle %0d, 80h on die %0d at %0d with %0d words, T_DBSY %0d, T_CBSY %0d, latency %0d/%0d, status %h",
+                   label, confirm, first_count, first_die, wait_confirm_cycle[first_die], second_die,
+                   wait_program_cycle[second_die], second_count, t_dbsy, t_cbsy, dram.read_latency, dram.write_latency,
+                   last_status));
+    if (last_status[STATUS_FAIL]) begin
+      fail($sformatf("%s: program of die %0d right after the confirm on die %0d: status %h", label, second_die, first_die,
+                     last_status));
+      staging_report(plane_of_row(second_die, row), 0, second_count, salt + 2, {label, ", second program"});
+    end
+    check_row_done(second_die, row, {label, ", second program"});
+    wait_array_ready(first_die, 8000);
+    if (last_status[STATUS_FAIL]) fail($sformatf("%s: program of die %0d: status %h", label, first_die, last_status));
+    foreach (rows[k]) if (dies[k] == first_die) check_row_done(first_die, rows[k], {label, ", first program"});
+    foreach (rows[k]) fails.push_back(0);
+    log_programs(dies, rows, columns, fails, label);
+
+    // The column change was served
+    if (trial % 2 == 1) read_check(read_die, read_die, read_row[19:0], read_column, 64, {label, ", stream after 05h"});
+  endtask
+
+  // t: die 1 has a third segment of 100 to 300 words under the hold, which overruns the data-in
+  // FIFO and fails its program. Die 2's 80h comes 0 to 2 cycles after die 1's 10h, before the
+  // hold ends. The interface allows die 2's program to be failed at once here, so only a row that
+  // agrees with its status is checked.
+  task automatic wait_third_segment(input int trial);
+    logic [23:0] first_row;
+    logic [23:0] row;
+    logic [31:0] flags;
+    logic [7:0] second_status;
+    int columns [$];
+    int counts [$];
+    int second_count;
+    int staging_bursts;
+    int salt;
+    logic [23:0] log_rows [$];
+    int log_dies [$];
+    int log_columns [$];
+    int log_fails [$];
+    string label;
+    label = $sformatf("program_wait t%0d", trial);
+    din_case_start();
+    salt = 7800 + 40 * trial;
+    first_row = make_row(1, 1680 + 2 * trial, trial % 4);
+    row = make_row(2, 1690 + 2 * trial, trial % 4);
+    dram.read_latency = 1 + (5 * trial) % 12;
+    columns = '{0, 4096, 8192};
+    counts = '{1024, 32, 2 * trial_figure(50, 150)};
+    second_count = 2 * trial_figure(100, 588);
+
+    hold_w_from(1000);
+    program_segments(1, first_row, columns, counts, salt);
+    host.idle(2, trial % 3);
+    program_page(2, row, 0, second_count, salt + 30, CMD_PROGRAM_CONFIRM, 0);
+
+    // Die 1 fails at its third segment, as the interface states, with the row as it was
+    wait_array_ready(1, 8000);
+    note($sformatf("%s: die 1 status %h, 10h at bus cycle %0d, die 2's 80h at %0d", label, last_status,
+                   wait_confirm_cycle[1], wait_program_cycle[2]));
+    if (!last_status[STATUS_FAIL]) fail($sformatf("%s: die 1's third segment under the hold: status %h without FAIL", label, last_status));
+    check_row(1, first_row, {label, ", row of die 1"});
+
+    // Die 2 is reported, and its row must agree with its status
+    wait_array_ready(2, 8000);
+    second_status = last_status;
+    staging_bursts = 0;
+    foreach (dram.write_log[k]) begin
+      if (dram.write_log[k].id == plane_of_row(2, row) && dram.in_staging(dram.write_log[k].address)) staging_bursts++;
+    end
+    note($sformatf("%s: die 2's program of %0d words, status %h, %0d staging bursts", label, second_count, second_status,
+                   staging_bursts));
+    if (second_status[STATUS_FAIL]) staging_report(plane_of_row(2, row), 0, second_count, salt + 30, {label, ", die 2"});
+    columns = '{0};
+    counts = '{second_count};
+    either_outcome(2, row, columns, counts, salt + 30, second_status, {label, ", program of die 2"});
+    wait (wait_hold_done);
+    apb.read(REG_CORE_FLAGS, flags);
+    if (flags != 0) fail($sformatf("%s: core flags %h", label, flags));
+    log_dies = '{1, 2};
+    log_rows = '{first_row, row};
+    log_columns = '{0, 0};
+    log_fails = '{1, -1};
+    log_programs(log_dies, log_rows, log_columns, log_fails, label);
+  endtask
+
+  task automatic test_program_wait();
+    error_limit = 1000;
+    for (int trial = 0; trial < 9; trial++) wait_confirm_then_program(trial);
+    for (int trial = 0; trial < 4; trial++) wait_parked_commit(trial);
+    for (int trial = 4; trial < 6; trial++) wait_commit_after_cut(trial);
+    for (int trial = 0; trial < 3; trial++) wait_third_segment(trial);
+  endtask
+
   // Live status byte of a chip enable left in STATUS mode, from now until ARDY has been 1 for
   // 40 cycles. Gives the first cycle with RDY = 0 and the cycle in which ARDY rose.
   task automatic watch_status(input longint limit_cycle, output longint ardy_cycle, output longint low_cycle);
@@ -5702,9 +6128,9 @@ module sapote_nfe_tb;
   bit test_done = 0;
   string test_list [$];
   int test_number = -1;
-  string test_names [17] = '{"workload", "status", "program", "column", "injector", "axi", "idle", "resets",
+  string test_names [18] = '{"workload", "status", "program", "column", "injector", "axi", "idle", "resets",
                              "reset_random", "gating", "misc", "starvation", "staging", "program_cuts",
-                             "window_hits", "program_din", "ready_log"};
+                             "window_hits", "program_din", "ready_log", "program_wait"};
 
   initial forever begin
     wait (started && test_number == 0);
@@ -5821,6 +6247,13 @@ module sapote_nfe_tb;
   initial forever begin
     wait (started && test_number == 16);
     test_ready_log();
+    test_done = 1;
+    wait (!started);
+  end
+
+  initial forever begin
+    wait (started && test_number == 17);
+    test_program_wait();
     test_done = 1;
     wait (!started);
   end
