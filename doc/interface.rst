@@ -501,9 +501,9 @@ the first data-in cycle. Data-in must stay within the page.
 
 A program whose ``80h`` comes while the previous program's requests are
 still waiting for the request FIFO is failed at once. Nothing of it is
-written to DRAM, and it completes with FAIL. This can happen after a
-program has failed at a third segment during a ``WREADY`` hold, until the
-hold has ended and that program's words have drained, although every die
+written to DRAM, and it completes with FAIL. This can happen while a
+third segment waits during a ``WREADY`` hold (see Writes) and the
+requests behind it have filled the request FIFO, although every die
 already shows RDY = 1. An ``85h`` that comes while
 the request of the segment before it still waits fails the program in the
 same way. The host therefore leaves at least 24 cycles between the last
@@ -558,11 +558,11 @@ example with B responses held back, a fifth program after ``11h`` or
 ``15h`` keeps its die busy until one of them completes.
 
 FAIL is set for an error response, an overrun of the ring or of the
-data-in FIFO, WP_n = 0, a ninth segment, and a program failed at once as
-above. An error response on a staging write fails the program whose
-data-in it carries, also while the copy of the plane's program before it
-runs, and an error response on a copy write fails the program being
-copied. A program that fails before its copy leaves the row unchanged. An
+data-in FIFO, WP_n = 0, a ninth segment, a third segment that waited too
+long (see Writes), and a program failed at once as above. An error
+response on a staging write fails the program whose data-in it carries,
+also while the copy of the plane's program before it runs, and an error
+response on a copy write fails the program being copied. A program that fails before its copy leaves the row unchanged. An
 error response during the copy sets FAIL, and the row may then be partly
 written.
 
@@ -718,16 +718,35 @@ and ``CORE_FLAGS[2]``.
 
 This holds while at most two segments of the plane's program (``80h``
 and each ``85h`` start one) hold words not yet written out. The window
-keeps two segments, the one being written out and the one receiving, and
-a third waits until the first has been written out. During a hold that
-cannot happen, so the third segment's data-in overruns the data-in FIFO
-after about 64 bus cycles, which sets FAIL with ``CORE_FLAGS`` clear and
-leaves the row unchanged. The segments of a program cut before its confirm
-stop counting at the next ``80h`` of the plane, unless a confirmed program
-of the plane still has words to write out. For example, with
-``WREADY`` held 10 us from near the end of a first segment of 1,024 words,
-a program with an ``85h`` segment of 1,024 words completes, and one with
-an ``85h`` of 32 words and another of 1,024 words fails.
+keeps two segments, the one being written out and the one receiving. A
+third segment waits until the first has been written out, and its
+data-in and every later command and data-in word of the channel wait
+behind it. The segments of a program cut before its confirm stop counting
+at the next ``80h`` of the plane, unless a confirmed program of the plane
+still has words to write out.
+
+The block fails the program of a waiting third (or later) segment when,
+before the first segment has been written out, either of these happens:
+
+* A further ``85h``, a confirm or an ``80h`` has come after the waiting
+  segment's ``85h``, and the data-in given since that ``85h`` (of this
+  program and of any later one) has reached 32 data-in cycles, give or
+  take 4.
+* The waiting segment's own data-in has reached 64 data-in cycles, where
+  it would overrun the data-in FIFO.
+
+Such a program sets FAIL with ``CORE_FLAGS`` clear and leaves the row
+unchanged. Its data-in from then on is discarded, its later ``85h``
+segments and its confirm are taken at once, and it completes once its
+earlier segments have been written out. Every later program is served as
+if it came alone. Otherwise the waiting segment goes on once the first has
+been written out, and the program can complete. For example, with
+``WREADY`` held 10 us from near the end of a first segment of 1,024
+words, a program with an ``85h`` segment of 1,024 words completes, one
+with an ``85h`` of 32 words and another of 1,024 words fails. One with
+two short ``85h`` segments and its ``10h``, followed at once by a program
+of another die, fails once 32 data-in cycles have followed its third
+``85h``, and the other program completes.
 
 APB and registers
 =================

@@ -355,21 +355,25 @@ interface document asks for 24.
 The window keeps two segments of a plane, the head that is draining and
 the tail that receives. A further ``REQ_PROGRAM`` of the plane is parked
 until the head has drained (see FIFO depths), and its data-in waits
-meanwhile in the 32 words of the data-in FIFO and the pack. While
-``WREADY`` is held the head cannot drain, so a program whose data-in reaches a third segment
-during a hold overruns the data-in FIFO about 0.8 us later and fails,
-although the ring has room. For example, with ``WREADY`` held 10 us from
+meanwhile at the head of the data-in FIFO. With ``WREADY`` free that takes
+a few bursts, but while ``WREADY`` is held the head cannot drain, and the
+words of every later program wait behind the parked segment's. The core
+therefore drops such a program once it crowds the data-in FIFO, as FIFO
+depths derives. The window marks the receiving segment failed and writes
+no further word of the program, the dispatcher takes the program's words
+from the data-in FIFO and discards them, and its later segments pass with
+no host command. Its commit still closes the receiving segment, so the
+program is reported with FAIL once its earlier words have drained, and
+the row keeps its old data. For example, with ``WREADY`` held 10 us from
 near the end of a 1,024-word first segment, a second ``85h`` of 32 words
-and a third of 1,024 words failed the program (status E1h,
-``CORE_FLAGS`` clear), while two segments of 1,024 words completed. A
-queue of closed segments would lift this limit, but each window would need
-an end position and a start column for each of up to eight segments, about
-200 flops a window and 1,700 in all before their muxes, with a staging
-address for each in the host engine. When this was settled the block
-stood at about 105,600 of the 108,000 synthesized cells that sign-off then
-allowed, so we stated the limit in the interface document instead. The
-locked ceiling has since been raised to 279,000 cells (1.5 times the
-locked 186,000); the function and the stated limit stay as they are.
+and a third of 1,024 words fail the program (status E1h, ``CORE_FLAGS``
+clear), while two segments of 1,024 words complete.
+
+A queue of closed segments in each window would let such a program
+complete, but each window would need an end position and a start column
+for each of up to eight segments, about 200 flops a window and 1,700 in
+all before their muxes, with a staging address for each in the host
+engine. We keep the two segments and the drop.
 
 A program that ends with neither a commit nor an abort (cut by an ``80h``
 on another plane, or failed at a ninth segment) leaves its last segment
@@ -458,8 +462,8 @@ its ``REQ_COMMIT`` at once, but its copy waits for a ``REQ_RELEASE``, which
 the decoder sends at the final ``10h`` or ``15h`` of the die. ``FFh``
 before that discards the queued page as well. A program that has failed
 before its copy (an overrun of the ring or of the data-in FIFO, a B error
-on the staging page, a ninth segment) is reported at once and not copied,
-and its row keeps its old data.
+on the staging page, a ninth segment, a dropped segment) is reported at
+once and not copied, and its row keeps its old data.
 
 The copy does not use the plane's ring. The data-in of a following cache
 program needs the whole ring to ride out 10 us of W back-pressure (417 of
@@ -691,14 +695,54 @@ where the order of the two does not matter. An abort, a read or a column
 change replaces any parked request but a commit, and a new program
 replaces a parked read or column change. A release passes anything but a
 commit. Any other request waits at the head of the request FIFO, and the
-requests behind it wait with it. Only a further segment or the commit of
-a program whose segment is parked can wait there for long, under a
-``WREADY`` hold behind a third segment. The third segment's words are
-then at the head of the data-in FIFO, and every later program's words
-wait behind them in any case. A program of another die that starts
-before the hold has ended can therefore overrun the data-in FIFO too,
-also when the third segment is short enough for its own program to
-complete.
+requests behind it wait with it. A parked commit waits only for its own
+words, which pass, a segment parked for the words of the segment before
+it waits only for those words, and a read or column change is parked
+only behind a program of its plane that has ended, so none of them holds
+another die for long. A segment parked for a free slot in its window can,
+because under a ``WREADY`` hold its head does not drain. Its words then
+stand at the head of the data-in FIFO, and the program's next request (a
+later segment, its commit or a new program of the plane) at the head of
+the request FIFO.
+
+The core drops the program of a segment parked for a slot (see Program)
+when the segment holds up either head, the data-in FIFO holds 16 words
+as the core reads its pointers, and a later program is known to follow.
+That is the blocked request at the head of the request FIFO, or a new
+program of another plane that the dispatcher has taken while the segment
+was parked. A segment whose own words fill the data-in FIFO is dropped
+without the last condition, because its program would fail by the
+overrun anyway. The conditions are registered, and the drop takes an idle
+cycle of the dispatcher, in which neither the request FIFO nor a retry is
+taken.
+
+The 16 words are set by the data-in of the later program that arrives
+after the check. The count is registered (1 core cycle), a dispatch under
+way ends (up to 3), and the blocked request and the later program's
+``REQ_PROGRAM`` pass in 4 core cycles each, after which the later
+program's words leave. That is 12 core cycles (150 ns), or 7 words at one
+word every 24 ns. The core's view of the write pointer is about 3 core
+cycles old (2 words), and two reads of other dies in the request FIFO
+ahead of the later program add 8 core cycles (5 words). The FIFO then
+holds at most 16 + 2 + 7 + 5 = 30 of its 32 words.
+
+The last condition keeps a segment that is parked for a normal length of
+time from being dropped for its own words. In the program_din run a
+program with two short segments and a long third one, right after
+two-plane reads of new pages on the three other dies, fills the data-in
+FIFO to 24 words with its own data-in while its third segment waits, and
+completes. In the program run a three-segment program parked under a
+hold, with a program of another die behind it, reaches 13 words, and
+both complete. A segment parked for a slot can still be dropped with
+``WREADY`` free, when its head drains slowly and a later program's words
+reach 16, and the interface document states the rule without reference to
+``WREADY``.
+
+Requests that bring no data-in, such as page reads of other dies, still
+wait behind a blocked request until the parked segment goes on or is
+dropped, which under a hold can take up to the hold. The program run
+checks this backlog, in which a program that starts behind the full
+request FIFO is failed at once.
 
 A parked program or commit is the oldest request of its plane, so it
 alone decides which words of that plane pass the data-in route. A parked
@@ -713,8 +757,11 @@ For example, under a 10 us ``WREADY`` hold a page read of plane 0, whose
 program has failed at a ninth segment, is parked until that program's
 words have drained, and the ``REQ_PROGRAM`` of an ``80h`` on plane 7 in
 the next bus cycle is applied within the bound above, so its 1,177 words
-pass at the bus rate. A held ``WREADY`` is covered by the ring only for
-the two segments that the window keeps (see Program).
+pass at the bus rate. The same program after the ``10h`` of a program of
+plane 0 whose third segment is parked under the hold finds the ``10h``'s
+commit blocked at the head of the request FIFO. Once the data-in FIFO
+holds 16 words, the program of plane 0 is dropped, and the program of
+plane 7 completes.
 
 The data-out FIFO depth also sets the cost of a restart. At a restart the
 NAND side drops up to 16 queued words and about 3 more from the core's

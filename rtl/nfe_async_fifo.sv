@@ -4,7 +4,8 @@
 // synchronised write pointer with its own and moves the oldest word into an
 // output register, so the read side is first-word-fall-through and every
 // word leaves from a flop. wr_used counts the words in the rows as the
-// writer sees them, which never undercounts. The rows take their own
+// writer sees them, which never undercounts, and rd_used as the reader sees
+// them, which never overcounts. The rows take their own
 // clock, so that a writer on a gated branch can keep them off the free one.
 module nfe_async_fifo #(
   parameter int WIDTH = 32,
@@ -22,6 +23,7 @@ module nfe_async_fifo #(
   input  logic                   rd_rst_n,
   output logic [WIDTH-1:0]       rd_data,
   output logic                   rd_valid,
+  output logic [$clog2(DEPTH):0] rd_used,
   input  logic                   rd_pop,
 
   input  logic                   scan_en
@@ -114,6 +116,7 @@ module nfe_async_fifo #(
   );
 
   assign wr_pointer_seen = to_binary(wr_gray_synced);
+  assign rd_used = wr_pointer_seen - rd_pointer;
   assign rd_load = (rd_pointer != wr_pointer_seen) && (!rd_valid || rd_pop);
   assign rd_pointer_next = rd_pointer + POINTER_BITS'(1);
 

@@ -23,6 +23,7 @@ module nfe_page_cache
   output logic                                  req_pop,
   input  datain_t                               din_data,
   input  logic                                  din_valid,
+  input  logic [5:0]                            din_used,
   output logic                                  din_pop,
   output dataout_t                              dout_data,
   output logic                                  dout_push,
@@ -109,6 +110,7 @@ module nfe_page_cache
   logic [NUM_PLANES-1:0]                     window_segment_close;
   logic [NUM_PLANES-1:0]                     window_segment_cut;
   logic [NUM_PLANES-1:0]                     window_park;
+  logic [NUM_PLANES-1:0]                     window_drop;
   logic [NUM_PLANES-1:0]                     window_abort;
   logic [NUM_PLANES-1:0]                     window_free_load;
   logic [15:0]                               window_free_value;
@@ -129,6 +131,7 @@ module nfe_page_cache
   logic [NUM_PLANES-1:0]                     window_head_valid;
   logic [NUM_PLANES-1:0]                     window_program_cut;
   logic [NUM_PLANES-1:0]                     window_receiving;
+  logic [NUM_PLANES-1:0]                     window_dropping;
   logic [NUM_PLANES-1:0]                     window_overrun;
   logic [NUM_PLANES-1:0]                     window_fill_ready;
   logic [NUM_PLANES-1:0]                     window_busy;
@@ -155,6 +158,7 @@ module nfe_page_cache
       .segment_close(window_segment_close[plane]),
       .segment_cut(window_segment_cut[plane]),
       .park(window_park[plane]),
+      .segment_drop(window_drop[plane]),
       .abort(window_abort[plane]),
       .command_row(apply_row),
       .command_col_word(apply_col_word),
@@ -210,6 +214,7 @@ module nfe_page_cache
       .head_valid(window_head_valid[plane]),
       .program_cut(window_program_cut[plane]),
       .receiving(window_receiving[plane]),
+      .dropping(window_dropping[plane]),
       .drain_available(drain_available[plane]),
       .drain_closed(drain_closed[plane]),
       .segment_done(segment_done[plane]),
@@ -247,6 +252,7 @@ module nfe_page_cache
   logic                     selected_head_valid;
   logic                     selected_program_cut;
   logic                     selected_receiving;
+  logic                     selected_dropping;
   logic [15:0]              position_same_row;
   logic [15:0]              position_next_row;
   logic                     row_same;
@@ -288,6 +294,7 @@ module nfe_page_cache
   logic [NUM_PLANES-1:0]    parked_fail;
   logic [NUM_PLANES-1:0][COUNT_BITS-1:0] parked_count;
   logic [NUM_PLANES-1:0]    parked_progress;
+  logic [NUM_PLANES-1:0]    parked_for_slot;
   logic [NUM_PLANES-1:0]    parked_to_stream;
   logic [NUM_PLANES-1:0]    parked_takes_words;
   logic [NUM_PLANES-1:0]    blocks_continuation;
@@ -305,6 +312,22 @@ module nfe_page_cache
   logic                     replaces_parked;
   logic                     stream_drop;
   request_t                 retry_request;
+
+  // Parked segments dropped to free the data-in FIFO
+  localparam int CROWD_WORDS = 16;
+
+  logic [NUM_PLANES-1:0]    parked_segment;
+  logic                     din_blocked;
+  logic                     request_blocked;
+  logic                     block_seen;
+  logic                     block_request;
+  logic [NUM_PLANES-1:0]    block_onehot;
+  logic                     program_passed;
+  logic                     din_crowded;
+  logic                     din_full;
+  logic                     drop_ready;
+  logic                     drop_fire;
+  logic                     request_dropped;
 
   assign request_known = request.plane < 4'(NUM_PLANES);
   assign request_row_before = request.page_row - PAGE_ROW_BITS'(1);
@@ -331,13 +354,18 @@ module nfe_page_cache
   assign request_restarts_stream = request_to_stream && stream_valid && request.plane == stream_plane;
   assign consumed_step = consumed_count - stream_last_count;
 
+  // Later segments and the commit of a dropped program pass at once
+  assign request_dropped = selected_dropping && request.kind == REQ_PROGRAM && !request.first;
+
   always_comb begin
     candidate_wait = 1'b0;
     case (request.kind)
       REQ_READ, REQ_COLUMN: candidate_wait = selected_mode == MODE_PROGRAM && selected_head_valid;
-      REQ_PROGRAM: candidate_wait = (selected_mode == MODE_PROGRAM && !selected_segment_free && !program_discard)
-                                    || selected_written_count < request.count;
-      REQ_COMMIT: candidate_wait = selected_written_count != request.count && selected_mode == MODE_PROGRAM;
+      REQ_PROGRAM: candidate_wait = !request_dropped
+                                    && ((selected_mode == MODE_PROGRAM && !selected_segment_free && !program_discard)
+                                        || selected_written_count < request.count);
+      REQ_COMMIT: candidate_wait = !selected_dropping && selected_written_count != request.count
+                                   && selected_mode == MODE_PROGRAM;
       default: candidate_wait = 1'b0;
     endcase
   end
@@ -351,7 +379,7 @@ module nfe_page_cache
         needed_kind = COMMAND_FILL;
       end
       REQ_PROGRAM: begin
-        needs_command = 1'b1;
+        needs_command = !request_dropped;
         needed_kind = (selected_mode == MODE_PROGRAM && selected_head_valid && !program_discard) ? COMMAND_TAIL : COMMAND_HEAD;
       end
       REQ_ABORT: begin
@@ -447,8 +475,62 @@ module nfe_page_cache
     end
   end
 
-  assign take_head = req_valid && !head_blocked;
-  assign take_retry = !take_head && retry_valid && (retry_onehot & parked_valid) != '0;
+  // A parked segment whose words stand at the head of the data-in FIFO, or
+  // whose program's next request stands at the head of the request FIFO,
+  // holds up every later program. Once a later request is known to wait
+  // (the blocked request itself, or a new program of another plane taken
+  // since) and the data-in FIFO holds CROWD_WORDS words, the segment's
+  // program is failed and dropped, which frees both heads before the FIFO
+  // overruns. A segment whose own words fill the FIFO is dropped too, since
+  // its program fails by the overrun anyway. The dispatcher gives the drop
+  // an idle cycle of its own.
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      parked_segment[plane] = parked_valid[plane] && parked_kind[plane] == REQ_PROGRAM && !parked_first[plane]
+                              && parked_for_slot[plane];
+    end
+  end
+
+  assign request_blocked = req_valid && head_blocked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || crossing_reset) begin
+      block_seen <= 1'b0;
+      block_request <= 1'b0;
+      program_passed <= 1'b0;
+      din_crowded <= 1'b0;
+      din_full <= 1'b0;
+    end else begin
+      block_seen <= din_blocked || request_blocked;
+      block_request <= request_blocked;
+      din_crowded <= din_used >= 6'(CROWD_WORDS);
+      din_full <= din_used[5];
+      if (parked_segment == '0) begin
+        program_passed <= 1'b0;
+      end else if (apply_fire && request.kind == REQ_PROGRAM && request.first) begin
+        program_passed <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      block_onehot[plane] <= din_blocked ? din_data.plane == 4'(plane) : req_data.plane == 4'(plane);
+    end
+  end
+
+  assign drop_ready = block_seen && ((din_crowded && (block_request || program_passed)) || din_full)
+                      && (block_onehot & parked_segment) != '0;
+  assign drop_fire = dispatch_state == DISPATCH_IDLE && drop_ready && !crossing_reset;
+
+  always_comb begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      window_drop[plane] = drop_fire && block_onehot[plane];
+    end
+  end
+
+  assign take_head = req_valid && !head_blocked && !drop_ready;
+  assign take_retry = !take_head && !drop_ready && retry_valid && (retry_onehot & parked_valid) != '0;
 
   always_comb begin
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
@@ -468,6 +550,8 @@ module nfe_page_cache
   always_ff @(posedge clk) begin
     if (!rst_n || crossing_reset) begin
       parked_valid <= '0;
+    end else if (drop_fire) begin
+      parked_valid <= parked_valid & ~block_onehot;
     end else if (dispatch_state == DISPATCH_DECIDE) begin
       for (int plane = 0; plane < NUM_PLANES; plane++) begin
         if (request.plane == 4'(plane)) begin
@@ -479,6 +563,16 @@ module nfe_page_cache
         end else if (request_to_stream && parked_kind[plane] == REQ_COLUMN) begin
           parked_valid[plane] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // Only a segment that waits for a free slot in its window can wait long.
+  // One that waits for the words of the segment before it is behind them.
+  always_ff @(posedge clk) begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      if (dispatch_state == DISPATCH_DECIDE && candidate_wait && request.plane == 4'(plane)) begin
+        parked_for_slot[plane] <= selected_mode == MODE_PROGRAM && !selected_segment_free && !program_discard;
       end
     end
   end
@@ -570,6 +664,7 @@ module nfe_page_cache
         selected_head_valid <= window_head_valid[request.plane];
         selected_program_cut <= window_program_cut[request.plane];
         selected_receiving <= window_receiving[request.plane];
+        selected_dropping <= window_dropping[request.plane];
         position_same_row <= window_row_start[request.plane] + {2'd0, request.col_word};
         position_next_row <= window_page_end[request.plane] + {2'd0, request.col_word};
         row_same <= request.page_row == window_frame_row[request.plane];
@@ -602,7 +697,7 @@ module nfe_page_cache
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
       window_restart_miss[plane] = apply_fire && request.plane == 4'(plane) && request_is_read && !decided_hit;
       window_restart_hit[plane] = apply_fire && request.plane == 4'(plane) && request_is_read && decided_hit;
-      window_program_open[plane] = apply_fire && request.plane == 4'(plane) && request.kind == REQ_PROGRAM;
+      window_program_open[plane] = apply_fire && request.plane == 4'(plane) && request.kind == REQ_PROGRAM && !request_dropped;
       window_segment_close[plane] = apply_fire && request.plane == 4'(plane) && request.kind == REQ_COMMIT;
       window_abort[plane] = crossing_reset || (apply_fire && request.plane == 4'(plane) && request.kind == REQ_ABORT);
     end
@@ -927,12 +1022,14 @@ module nfe_page_cache
   // not yet reached). This keeps every word in its own segment however the
   // two FIFOs are skewed. A parked program or commit is the oldest request
   // of its plane, so it alone decides for that plane's words, and a parked
-  // read holds no word.
+  // read holds no word. Words of a dropped program pass to be discarded
+  // until a new program of their plane is pending or parked.
   logic                  din_known;
   logic                  din_hold;
   logic [COUNT_BITS-1:0] din_written;
   logic                  din_parked;
   logic [COUNT_BITS-1:0] din_parked_count;
+  logic                  din_dropping;
   logic                  dispatch_busy;
   request_t              pending_request;
   logic                  pending_valid;
@@ -946,7 +1043,10 @@ module nfe_page_cache
   always_comb begin
     din_parked = 1'b0;
     din_parked_count = '0;
+    din_dropping = 1'b0;
     for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      din_dropping = din_dropping | (window_dropping[plane] && !(parked_valid[plane] && parked_first[plane])
+                                     && din_data.plane == 4'(plane));
       din_parked = din_parked | (parked_takes_words[plane] && din_data.plane == 4'(plane));
       din_parked_count = din_parked_count | (parked_count[plane] & {COUNT_BITS{din_data.plane == 4'(plane)}});
     end
@@ -954,7 +1054,10 @@ module nfe_page_cache
 
   always_comb begin
     din_hold = pending_valid;
-    if (din_parked) begin
+    if (din_dropping) begin
+      din_hold = pending_valid && pending_request.plane == din_data.plane && pending_request.kind == REQ_PROGRAM
+                 && pending_request.first;
+    end else if (din_parked) begin
       din_hold = din_written >= din_parked_count;
     end else if (pending_valid && pending_request.plane == din_data.plane
                  && (pending_request.kind == REQ_PROGRAM || pending_request.kind == REQ_COMMIT)
@@ -964,6 +1067,7 @@ module nfe_page_cache
   end
 
   assign din_pop = din_valid && !din_hold && !crossing_reset;
+  assign din_blocked = din_valid && din_hold && din_parked;
 
   always_comb begin
     for (int plane = 0; plane < NUM_PLANES; plane++) begin

@@ -17,6 +17,7 @@ module nfe_window
   input  logic                     segment_close,
   input  logic                     segment_cut,
   input  logic                     park,
+  input  logic                     segment_drop,
   input  logic                     abort,
   input  logic [PAGE_ROW_BITS-1:0] command_row,
   input  logic [COL_WORD_BITS-1:0] command_col_word,
@@ -90,6 +91,7 @@ module nfe_window
   output logic                     head_valid,
   output logic                     program_cut,
   output logic                     receiving,
+  output logic                     dropping,
   output logic [9:0]               drain_available,
   output logic                     drain_closed,
   output logic                     segment_done,
@@ -128,6 +130,7 @@ module nfe_window
   logic        fill_a_accept;
   logic        fill_b_accept;
   logic        receiving_open;
+  logic        datain_open;
   logic [9:0]  occupancy;
   logic        datain_accept;
   logic        datain_overrun;
@@ -137,9 +140,10 @@ module nfe_window
   assign fill_a_accept = fill_a_write && mode == MODE_READ;
   assign fill_b_accept = fill_b_write && mode == MODE_READ;
   assign receiving_open = tail_valid ? !tail_closed : (head_valid && !head_closed);
+  assign datain_open = receiving_open && !dropping;
   assign occupancy = write_position[9:0] - read_position[9:0];
-  assign datain_overrun = datain_write && mode == MODE_PROGRAM && receiving_open && words_left != '0 && occupancy[9];
-  assign datain_accept = datain_write && mode == MODE_PROGRAM && receiving_open && words_left != '0 && !occupancy[9];
+  assign datain_overrun = datain_write && mode == MODE_PROGRAM && datain_open && words_left != '0 && occupancy[9];
+  assign datain_accept = datain_write && mode == MODE_PROGRAM && datain_open && words_left != '0 && !occupancy[9];
   assign write_enable = fill_a_accept || fill_b_accept || datain_accept;
 
   always_comb begin
@@ -318,12 +322,22 @@ module nfe_window
     end
   end
 
+  // A dropped program keeps its receiving segment open, so that its commit
+  // still closes it and reports the failure, but no word of it is written
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort || restart_miss || program_open) begin
+      dropping <= 1'b0;
+    end else if (segment_drop) begin
+      dropping <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       written_count <= '0;
     end else if (program_open) begin
       written_count <= '0;
-    end else if (!abort && !restart_miss && datain_write && mode == MODE_PROGRAM && receiving_open) begin
+    end else if (!abort && !restart_miss && datain_write && mode == MODE_PROGRAM && datain_open) begin
       written_count <= written_count + COUNT_BITS'(1);
     end
   end
@@ -368,8 +382,8 @@ module nfe_window
         head_fail <= head_fail || command_fail;
       end
 
-      // Overrun marks the receiving segment
-      if (datain_overrun) begin
+      // Overrun or a drop marks the receiving segment
+      if (datain_overrun || segment_drop) begin
         if (tail_valid) begin
           tail_fail <= 1'b1;
         end else begin
@@ -384,7 +398,8 @@ module nfe_window
         head_commit <= tail_commit || (segment_closing && segment_close);
         head_end <= segment_closing ? write_position[9:0] : tail_end;
         head_staging <= segment_closing ? program_staging : tail_staging;
-        head_fail <= tail_fail || datain_overrun || (segment_closing && command_fail) || (head_fail && !head_commit);
+        head_fail <= tail_fail || datain_overrun || segment_drop || (segment_closing && command_fail)
+                     || (head_fail && !head_commit);
       end
     end
   end

@@ -270,6 +270,7 @@ module sapote_nfe
     .rd_rst_n(core_read_end_rst_n),
     .rd_data(request_read_data),
     .rd_valid(request_valid),
+    .rd_used(),
     .rd_pop(request_pop && core_gated_edge),
     .scan_en(scan_en)
   );
@@ -281,6 +282,7 @@ module sapote_nfe
   datain_t datain_read_data;
   logic    datain_valid;
   logic    datain_pop;
+  logic [5:0] datain_used;
 
   nfe_async_fifo #(
     .WIDTH($bits(datain_t)),
@@ -297,6 +299,7 @@ module sapote_nfe
     .rd_rst_n(core_read_end_rst_n),
     .rd_data(datain_read_data),
     .rd_valid(datain_valid),
+    .rd_used(datain_used),
     .rd_pop(datain_pop && core_gated_edge),
     .scan_en(scan_en)
   );
@@ -326,6 +329,7 @@ module sapote_nfe
     .rd_rst_n(nand_read_end_rst_n),
     .rd_data(event_read_data),
     .rd_valid(event_valid),
+    .rd_used(),
     .rd_pop(event_pop && nand_gated_edge),
     .scan_en(scan_en)
   );
@@ -356,6 +360,7 @@ module sapote_nfe
     .rd_rst_n(nand_read_end_rst_n),
     .rd_data(dataout_read_data),
     .rd_valid(dataout_valid),
+    .rd_used(),
     .rd_pop(dataout_pop),
     .scan_en(scan_en)
   );
@@ -572,6 +577,7 @@ module sapote_nfe
     .req_pop(request_pop),
     .din_data(datain_read_data),
     .din_valid(datain_valid),
+    .din_used(datain_used),
     .din_pop(datain_pop),
     .evt_data(event_write_data),
     .evt_push(event_push),

@@ -5505,18 +5505,20 @@ module sapote_nfe_tb;
     end
     check_row_done(3, row, {label, ", program of die 3"});
 
-    // Die 0's program has three segments under the hold, and the interface promises nothing for it
+    // Die 0's third segment waits under the hold, and the 10h and die 3's data-in behind it reach
+    // the 32 data-in cycles at which the interface fails die 0's program
     wait_array_ready(0, 8000);
     first_status = last_status;
     note($sformatf("%s: die 0 status %h", label, first_status));
-    either_outcome(0, first_row, columns, counts, salt, first_status, {label, ", program of die 0"});
+    if (!first_status[STATUS_FAIL]) fail($sformatf("%s: die 0's waiting third segment: status %h without FAIL", label, first_status));
+    check_row(0, first_row, {label, ", row of die 0"});
     wait (wait_hold_done);
     apb.read(REG_CORE_FLAGS, flags);
     if (flags != 0) fail($sformatf("%s: core flags %h", label, flags));
     log_dies = '{0, 3};
     log_rows = '{first_row, row};
     log_columns = '{0, 0};
-    log_fails = '{-1, 0};
+    log_fails = '{1, 0};
     log_programs(log_dies, log_rows, log_columns, log_fails, label);
   endtask
 
