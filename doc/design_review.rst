@@ -29,9 +29,9 @@ the review of the command decoder's own clock gate and of a placement
 region for the free branch's sinks, both made for idle power before the
 RTL change went in. P1 to P8 are faults found at the block's ports on the
 RTL of ``315b408`` with inputs that the interface allows, P9 to P11 on
-the RTL of ``375cfef``, P12 and P13 on the RTL of ``b3af346`` and P14 on
-the RTL of ``40170a3``. Their cases are
-the bench runs ``ready_log``, ``window_hits``, ``program_din`` and ``status``, and each fails on that RTL
+the RTL of ``375cfef``, P12 and P13 on the RTL of ``b3af346``, P14 on
+the RTL of ``40170a3`` and P15 on the RTL of ``8f89ef3``. Their cases are
+the bench runs ``ready_log``, ``window_hits``, ``program_din``, ``status`` and ``program_wait``, and each fails on that RTL
 and passes after the repair, except where the row says otherwise. A serious finding stays open until the run that covers it
 passes.
 
@@ -502,7 +502,8 @@ passes.
        before muxes and a staging address per segment in the host engine,
        against the 2,400 cells left below the ceiling. The interface
        document now promises the 10 us hold only while at most two segments
-       of a program hold words not yet written out.
+       of a program hold words not yet written out. A program of another
+       die behind such a segment overran the data-in FIFO as well (P15).
      - program_cuts, cases L5a (two segments complete under the hold) and
        L5b (three segments fail with FAIL, ``CORE_FLAGS`` clear, row
        unchanged). Both also pass on the RTL before, since the behaviour
@@ -744,6 +745,21 @@ passes.
        staging base apart. The page cache keeps the base's row apart from
        the window's. Only a register write and a crossing reset drop it.
      - window_hits (refetch_after_move)
+   * - P15
+     - A program whose third segment waited for its window under a
+       ``WREADY`` hold, confirmed and followed at once by a program of
+       another die, made that program's 1,177 data-in words overrun the
+       data-in FIFO (status E1h, row unchanged). The waiting segment's words
+       stood at the head of the data-in FIFO and its program's confirm at
+       the head of the request FIFO until the hold ended.
+     - serious
+     - Closed. Once a later program waits behind such a segment and the
+       data-in FIFO holds 16 words, or the segment's own words fill the
+       FIFO, its program is failed and its words are dropped, so both heads
+       move on. The interface's Writes section states when. Reads of other
+       dies behind the waiting request still wait for it (README).
+     - program_wait (k0 to k3); the trials c0 to c8 and t0 to t2 pass
+       before and after
 
 The program and column runs pass at the drain rate and refetch latency
 given above, so R1 and R4 are closed. R13 stays open until a clock tree

@@ -738,8 +738,8 @@ before the first segment has been written out, either of these happens:
 Such a program sets FAIL with ``CORE_FLAGS`` clear and leaves the row
 unchanged. Its data-in from then on is discarded, its later ``85h``
 segments and its confirm are taken at once, and it completes once its
-earlier segments have been written out. Every later program is served as
-if it came alone. Otherwise the waiting segment goes on once the first has
+earlier segments have been written out. Programs that come after it are
+served as if they came alone. Otherwise the waiting segment goes on once the first has
 been written out, and the program can complete. For example, with
 ``WREADY`` held 10 us from near the end of a first segment of 1,024
 words, a program with an ``85h`` segment of 1,024 words completes, one

@@ -444,11 +444,21 @@ without the SRAMs (2,276,308 um2 for eight).
      - ``twelfth_full_pass.rst``
    * - pass-13
      - ``d086ea7`` (``make signoff`` of ``d086ea7``, repairs P1 to P14)
-     - started 18:41 UTC on 2026-12-31, stopped by the landing in global routing
-     - +0.228 at the tree stage
+     - started 18:41 UTC on 2026-12-31, resumed at 21:02, stopped at 23:01 in its first repair round for P15
+     - +0.228 at the tree stage, -1.189 routed
      - n/a
      - n/a
      - 0 at global routing
      - n/a
      - n/a
      - ``thirteenth_full_pass.rst``
+   * - pass-14
+     - ``84f242a`` (``make signoff`` of ``84f242a``, repairs P1 to P15)
+     - started 23:01 UTC on 2026-12-31
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``fourteenth_full_pass.rst``

@@ -71,12 +71,31 @@ earlier passes.
    Antenna diodes on clock nets: 56 on 45 nets, 56 added by this repair
    [INFO ANT-0002] Found 12 net violations.
 
-Detailed routing started at 21:45 UTC.
+Detailed routing took 55.2 minutes and ended with 0 violations. The
+first repair round's func session read, on the routed database's own
+extraction:
 
-State at the landing
---------------------
+.. code-block:: text
 
-The pass was in global routing's repair when the session had to land, and the
-landing stops it. It is to be taken up again in the same clone with
-``make signoff`` after a pull of main (the stages up to the tree stage
-are written; ``make -n`` shows where it resumes).
+   Before repair in func
+   func     slow     -1.189     0.336       89    4095      10       0
+   func     fast      4.213     0.100        0      81       0       0
+   Repair in func: 2616 new or resized cells, 6610 nets to reroute
+   After repair in func, before the reroute
+   func     slow      0.453     0.336        0      48       0       0
+
+The routed figure is 0.56 ns worse than the twelfth pass's at the same
+point (-0.631 ns), and the round's repair reached a margin like that
+pass's (0.458 ns). The paths were not read.
+
+Stopped for P15
+---------------
+
+At 23:01 UTC, during the first repair round's reroute, the pass was
+stopped by hand. Bench cases written during the pass (``program_wait`` k0
+to k3) showed another fault of the family that P12 repairs: a program
+whose third segment waited for its window under a ``WREADY`` hold kept
+another die's program behind it until its data-in overran (design review
+P15). Its repair (``6bbc4fa``) changes the page cache and the windows, so
+this pass's layout is not of main's RTL and is not taken further. The
+fourteenth pass lays out main's RTL with P15 (see Fourteenth full pass).

@@ -174,15 +174,23 @@ fifth pass):
   signoff` runs the record run before the idle-power step, not beside it.
 * **Limits and weaknesses left by the repairs** (read from the RTL and the
   bench runs, not from a layout):
-  * A third segment under a `WREADY` hold still fails its program, as the
-    interface states. Its words then stand at the head of the data-in
-    FIFO, so a program of another die that starts before the hold has
-    ended can overrun that FIFO too, also when the third segment is short
-    enough for its own program to complete. No case drives it.
-  * A further segment or the commit of a program whose segment is parked
-    waits at the head of the request FIFO with every request behind it.
-    The bench reached parked programs with later segments held there, but
-    no case drives a parked commit.
+  * A third segment that waits for its window under a `WREADY` hold
+    fails its program once a later program waits behind it and 16 words
+    stand in the data-in FIFO, or once its own words fill that FIFO (the
+    interface's Writes section states both). So whether such a program
+    completes depends on whether another die's program follows it. The
+    interface promises nothing for a program with three segments holding
+    unwritten words during a hold, and the later program completes
+    (`program_wait` k0 to k3).
+  * A further segment or the commit of a program whose segment waits
+    stays at the head of the request FIFO until the segment goes on or
+    its program is dropped. Reads and column changes of other dies behind
+    it wait as long, up to the length of a `WREADY` hold, and a program
+    whose `80h` finds the request FIFO full of them fails at once, as the
+    interface states. The 16-word bound was derived from the RTL and is
+    not measured at the ports. A new program's first segment that waits
+    behind two segments of the plane's previous program (after `15h`) is
+    not dropped, and no case drives it.
   * While the stream plane's window has room for a burst, or its address
     is being formed, other planes issue no fill read. After a stream
     restart their fills can wait about 4 us, which delays their RDY (the
