@@ -15,22 +15,26 @@ Release 1.0 is commit `513c74b` (`doc/release.rst`, which with
 made: it must come from one `make signoff` of one commit of the present
 main line, from a clean clone, that the sign-off command passes.
 
-**Main's RTL is not laid out yet.** Since the twelfth pass, three more
+**Main's RTL is not laid out yet.** Since the twelfth pass, four more
 faults found at the block's ports have been repaired, each with bench
-cases that fail before and pass after (design review P12 to P14): a page
+cases that fail before and pass after (design review P12 to P15): a page
 read of a plane whose program was cut under a `WREADY` hold held every
 later request, so another die's program lost its data-in (`dd5dd1e`,
 `program_din` h0 to h5); a column change's refetch waited behind other
 dies' page-base multiplies (`4e4636c`, `window_hits`
-`refetch_under_misses`); and a column change right after `31h`, `3Fh`,
-`FFh` or a program of its plane was multiplied in full (`878f6a1`,
-`window_hits` `refetch_after_move`). The thirteenth full pass, `make
-signoff` of `d086ea7` (the RTL and flow of `cd9e7aa`; later commits
-change the bench, documents and records only), was started from a clean
-clone in `/var/cache/sapote-nfe/release21` at 18:41 UTC on 2026-12-31 and
-has not ended (`runs/thirteenth_full_pass.rst`). Until it passes, the
-figures below are those of the twelfth pass, which is a layout of the
-RTL of `54aee67` and not of main's RTL.
+`refetch_under_misses`); a column change right after `31h`, `3Fh`, `FFh`
+or a program of its plane was multiplied in full (`878f6a1`,
+`window_hits` `refetch_after_move`); and a program whose third segment
+waited for its window under a `WREADY` hold held another die's program
+until that program's data-in overran (`6bbc4fa`, `program_wait` k0 to
+k3). The thirteenth full pass (RTL with P12 to P14) was stopped in its
+first repair round when P15 was found. The fourteenth full pass, `make
+signoff` of `84f242a` (the RTL and flow of main; later commits change
+documents and records only), was started from a clean clone in
+`/var/cache/sapote-nfe/release22` at 23:01 UTC on 2026-12-31 and has not
+ended (`runs/fourteenth_full_pass.rst`). Until it passes, the figures
+below are those of the twelfth pass, which is a layout of the RTL of
+`54aee67` and not of main's RTL.
 
 **The last signed-off layout** is the twelfth full pass
 (`runs/twelfth_full_pass.rst`), the first layout of the RTL with every
@@ -138,11 +142,11 @@ findings L1 to L8 (from `f77cbb9` to `3b3fc68`), the idle-power bank gates
 (design review I1, `0b8436c` to `db074a7`) and the decoder's own clock
 gate (`fc317f3`, for the failing idle-power target; its review is I2 to
 I6), and the repairs P1 to P8 (`7395578` to `e3424c0`), P9 to P11
-(`130e44f`, `892b928`, `da6e6d1`) and P12 to P14 (`dd5dd1e`, `4e4636c`,
-`878f6a1`). The bench run `program_cuts` holds a
+(`130e44f`, `892b928`, `da6e6d1`) and P12 to P15 (`dd5dd1e`, `4e4636c`,
+`878f6a1`, `6bbc4fa`). The bench run `program_cuts` holds a
 case for each of L1 to L7, and L5 and L7 are limits stated in the
-interface document. The runs `ready_log`, `window_hits`, `program_din` and
-`status` hold the cases of P1 to P14. On the RTL of `54aee67`, sign-off's
+interface document. The runs `ready_log`, `window_hits`, `program_din`,
+`status` and `program_wait` hold the cases of P1 to P15. On the RTL of `54aee67`, sign-off's
 lock, design, bench, coverage and mutants checks passed (bench 18 of 18,
 throughput 1000, status latency 4, lines 98.7% and branches 97.9% by the
 design's own bench, mutants 93.3% with the two survivors below), and
@@ -160,12 +164,10 @@ Open, each miss with its figure in `signoff/pending` under a key without
 a colon (our own scripts; the sign-off command had no open item on the
 fifth pass):
 
-* **Layout and sign-off of main's RTL** (repairs P12 to P14): the
-  thirteenth pass (`make signoff` of `d086ea7`) was started at 18:41 UTC
+* **Layout and sign-off of main's RTL** (repairs P12 to P15): the
+  fourteenth pass (`make signoff` of `84f242a`) was started at 23:01 UTC
   on 2026-12-31 and had not ended when this was written; see
-  `runs/thirteenth_full_pass.rst` for how far it got. Its sign-off run
-  must read the bench of `cd9e7aa` or later, which holds the cases
-  `refetch_after_move`.
+  `runs/fourteenth_full_pass.rst` for how far it got.
 * **The twelfth pass's first record run** failed only its RTL comparison
   (2,006 of 20,632 registers' next states reported different, 538
   unmatched) while the idle-power step's netlist build ran beside it; the
