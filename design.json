@@ -99,6 +99,7 @@
    "+test=gating",
    "+test=misc,ready_log",
    "+test=staging",
+   "+test=program_wait",
    "+test=program_cuts,program_din"
   ]
  },
