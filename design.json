@@ -92,14 +92,13 @@
    "+test=status,starvation",
    "+test=program",
    "+test=column,window_hits",
-   "+test=axi",
+   "+test=axi,program_wait",
    "+test=idle,injector",
    "+test=resets",
    "+test=reset_random",
    "+test=gating",
    "+test=misc,ready_log",
    "+test=staging",
-   "+test=program_wait",
    "+test=program_cuts,program_din"
   ]
  },

@@ -152,13 +152,16 @@ throughput 1000, status latency 4, lines 98.7% and branches 97.9% by the
 design's own bench, mutants 93.3% with the two survivors below), and
 every bench run passes in Verilator. On the same RTL the four-state
 reset check, the controller pulse check and the root gate checks passed,
-and each rejected its failing case. On main's RTL and bench (`cd9e7aa`,
-repairs P1 to P14) the same sign-off checks passed again (`signoff run
---only lock,design,bench,coverage,mutants`: bench 18 of 18, throughput
-1000, status latency 4, lines 98.7% and branches 97.9%, mutants 93.3%
-and control 80.0% with the same six survivors), every bench run passes
-in Verilator, and the four-state reset check, the controller pulse check
-and the root gate checks passed, each rejecting its failing case.
+and each rejected its failing case. On main's RTL and bench (`84f242a` with the bench list of `dc9aaac`
+and later, repairs P1 to P15), `signoff run --only
+lock,design,bench,coverage` passed (bench 18 of 18 items with
+`program_wait` in the `axi` run's process, throughput 1000, status
+latency 4, lines 98.7% and branches 98.0%), and the mutants check on
+`84f242a`, before `program_wait` joined the sign-off bench, passed at
+93.3%. Every bench run passes in Verilator except the root gate check on
+the `axi` run (listed below), and the four-state reset check, the
+controller pulse check and the root gate checks passed, each rejecting
+its failing case.
 
 Open, each miss with its figure in `signoff/pending` under a key without
 a colon (our own scripts; the sign-off command had no open item on the
