@@ -33,3 +33,37 @@ ns in the gates that they load), and the next ones at host-engine clock
 gate copies whose enables start at ``event_scan`` (-0.83 ns). The first
 repair round buffers such nets, as it did there (+0.453 ns before the
 reroute).
+
+Global routing
+--------------
+
+Global routing took far longer than on the thirteenth pass, and ended
+with overflow. The routing with 30 extra iterations ended at 43.04% usage
+(thirteenth 41.07%) with 193 overflowing edges (thirteenth 0), 83 of
+them on met3 and 66 on met4. repair_design then took 37.0 minutes (17.6
+on the thirteenth): 1,103 slew and 56 capacitance violations, 976 cells
+resized, 695 buffers in 1,120 nets. The global-route estimate put setup
+at -3.208 ns on 510 endpoints before timing repair (window 6's
+``written_count[7]``, behind the data-in route's hold decision), and
+timing repair took 57.8 minutes to reach -0.197 ns with 4 endpoints left
+(thirteenth -0.097 ns after 8.9 minutes), spending most of its
+iterations between -0.21 and -0.35 ns on the host-engine clock-gate copy
+``_44186__copy4/GATE``:
+
+.. code-block:: text
+
+   Total          2698403       1161382           43.04%             3 /  6 / 193
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -3.208 |     -422.9 |     -277.1 |    510 | u_core.u_page_cache/g_window\[6\].u_window/written_count\[7\]$_SDFFE_PP0P_/D
+    final |      60 |     289 |      135 |      3 |    33 |    +0.0% |   -0.197 |      -10.7 |       -0.3 |      4 | u_core.u_page_cache/g_window\[6\].u_window/written_count\[7\]$_SDFFE_PP0P_/D
+
+The data-in route's hold decision (``din_hold`` in the page cache) is
+formed from the dispatcher's state, the request FIFO's head and the
+written count of the data-in word's window, and its result goes back to
+every window's write enable and ``written_count`` in the same cycle. P15
+puts one more select level in front of it (``din_dropping``), and the
+windows sit along the die's south and north edges, so the path crosses
+the die twice. It was already the thirteenth pass's worst routed path
+(-1.189 ns). The clone was brought to main at ``b3a2bf9`` during this
+stage (documents, records and the sign-off bench list only, which no
+layout stage reads), so that the record run reads the bench with
+``program_wait``.
