@@ -32,7 +32,11 @@ first repair round when P15 was found. The fourteenth full pass, `make
 signoff` of `84f242a` (the RTL and flow of main; later commits change
 documents and records only), was started from a clean clone in
 `/var/cache/sapote-nfe/release22` at 23:01 UTC on 2026-12-31 and has not
-ended (`runs/fourteenth_full_pass.rst`). Until it passes, the figures
+ended (`runs/fourteenth_full_pass.rst`). Its global routing overflowed on
+193 edges and its repair left setup at -0.197 ns on the estimate after
+95 minutes; the data-in route's hold decision, which crosses the die
+from the windows to the page cache and back in one cycle, is its worst
+path and was the thirteenth pass's worst routed path (-1.189 ns). Until it passes, the figures
 below are those of the twelfth pass, which is a layout of the RTL of
 `54aee67` and not of main's RTL.
 
