@@ -454,8 +454,8 @@ without the SRAMs (2,276,308 um2 for eight).
      - ``thirteenth_full_pass.rst``
    * - pass-14
      - ``84f242a`` (``make signoff`` of ``84f242a``, repairs P1 to P15)
-     - started 23:01 UTC on 2026-12-31
-     - n/a
+     - started 23:01 UTC on 2026-12-31, stopped by the landing in global routing
+     - -0.011 at the tree stage, -0.197 on the global-route estimate
      - n/a
      - n/a
      - n/a

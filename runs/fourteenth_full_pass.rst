@@ -67,3 +67,15 @@ the die twice. It was already the thirteenth pass's worst routed path
 stage (documents, records and the sign-off bench list only, which no
 layout stage reads), so that the record run reads the bench with
 ``program_wait``.
+
+State at the landing
+--------------------
+
+After the timing repair, the antenna repair inserted 4,120 diodes, and
+its incremental global route was still running, on one thread, 40
+minutes later when the session had to land. The landing stops the pass in
+global routing, so ``5_1_grt.odb`` is not written. ``make signoff`` in the
+same clone takes it up again from the tree stage's database. An own
+``signoff run --early`` on this pass's ``3_place.odb`` (the step that CI
+runs on its own placement) passed lock, placement, exceptions,
+constrained and sdc.
