@@ -72,7 +72,7 @@ State at the landing
 --------------------
 
 After the timing repair, the antenna repair inserted 4,120 diodes, and
-its incremental global route was still running, on one thread, 40
+its incremental global route was still running, on one thread, 64
 minutes later when the session had to land. The landing stops the pass in
 global routing, so ``5_1_grt.odb`` is not written. ``make signoff`` in the
 same clone takes it up again from the tree stage's database. An own
