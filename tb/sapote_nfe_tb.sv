@@ -1,7 +1,9 @@
 `timescale 1ns / 1ps
 
 // Top-level testbench of sapote_nfe
-module sapote_nfe_tb;
+module sapote_nfe_tb #(
+  parameter int NUM_PLANES = 8
+);
 
   import nfe_tb_pkg::*;
 
@@ -100,7 +102,9 @@ module sapote_nfe_tb;
   logic        apb_pslverr;
   logic        apb_irq;
 
-  sapote_nfe dut (
+  sapote_nfe #(
+    .NUM_PLANES(NUM_PLANES)
+  ) dut (
     .core_clk         (core_clk),
     .nand_clk         (nand_clk),
     .apb_clk          (apb_clk),
@@ -780,6 +784,7 @@ module sapote_nfe_tb;
 
   // Common start: every reset, then the register setup of the run
   task automatic start_up();
+    dram.num_planes = NUM_PLANES;
     core_rst_n = 0;
     nand_rst_n = 0;
     apb_rst_n = 0;
@@ -5763,6 +5768,104 @@ module sapote_nfe_tb;
     for (int trial = 0; trial < 3; trial++) wait_third_segment(trial);
   endtask
 
+  // One program of up to eight segments at the bus rate, each 85h a few cycles after the last
+  // data-in word and its data-in 6 to 9 cycles after the address
+  task automatic short_segments(input int die, input logic [23:0] row, input int columns [$], input int counts [$],
+                                input int salt);
+    int ce;
+    ce = die % 4;
+    preload_row(die, row[19:0], salt + 100);
+    host.command(ce, CMD_PROGRAM);
+    host.column_address(ce, 16'(columns[0]));
+    host.row_address(ce, row);
+    program_data(ce, counts[0], salt, trial_figure(6, 9));
+    for (int k = 1; k < columns.size(); k++) begin
+      host.idle(ce, trial_figure(0, 3));
+      host.command(ce, CMD_CHANGE_WRITE_COLUMN);
+      host.column_address(ce, 16'(columns[k]));
+      program_data(ce, counts[k], salt + k, trial_figure(6, 9));
+    end
+    host.command(ce, CMD_PROGRAM_CONFIRM);
+    foreach (columns[k]) expect_program(die, row, columns[k], counts[k], salt + k);
+  endtask
+
+  // Every program must complete without FAIL and write every segment to its row
+  task automatic short_segments_done(input int die, input logic [23:0] row, input string label);
+    host.idle(die % 4, T_WB_CYCLES);
+    host.status_poll(die % 4, 1, row, 8'h60, 8'h60, last_status, last_latency, 8000);
+    if (last_status[STATUS_FAIL]) fail($sformatf("%s: program on die %0d row %h: status %h", label, die, row, last_status));
+    check_row_done(die, row, label);
+  endtask
+
+  // Eight segments of 1 to 60 words, a third of them of 1 word
+  task automatic short_shape(output int columns [$], output int counts [$]);
+    columns.delete();
+    counts.delete();
+    for (int k = 0; k < 8; k++) begin
+      counts.push_back(trial_figure(0, 2) == 0 ? 1 : trial_figure(1, 60));
+      columns.push_back(4 * trial_figure(0, (page_bytes - 2 * counts[k]) / 4));
+    end
+  endtask
+
+  // Programs of eight short segments with AXI always ready and no other traffic. A segment
+  // that waits for its window's slot waits only for the drain, which no WREADY hold delays, so
+  // no program may fail. s0 is one such program on die 1, s1 150 of them on random dies.
+  task automatic test_program_short();
+    int columns [$];
+    int counts [$];
+    logic [23:0] row;
+    logic [31:0] flags;
+    int die;
+    error_limit = 1000;
+    din_case_start();
+    dram.ready_percent = 100;
+
+    columns = '{3952, 4708, 13700, 13184, 16936, 10044, 6868, 10216};
+    counts = '{30, 28, 58, 1, 1, 34, 6, 49};
+    short_segments(1, 24'h11a36, columns, counts, 9000);
+    short_segments_done(1, 24'h11a36, "program_short s0");
+
+    for (int number = 0; number < 150; number++) begin
+      die = trial_figure(0, NUM_PLANES / 2 - 1);
+      row = make_row(die, 2 * trial_figure(100, 900) + trial_figure(0, 1), trial_figure(0, 127));
+      short_shape(columns, counts);
+      short_segments(die, row, columns, counts, 9100 + 10 * number);
+      short_segments_done(die, row, $sformatf("program_short s1 program %0d", number));
+    end
+    apb.read(REG_CORE_FLAGS, flags);
+    if (flags != 0) fail($sformatf("program_short: core flags %h", flags));
+  endtask
+
+  // The same programs, each going to the next die as soon as that die is ready, so the drain of
+  // one shares the write channel with the copies of the others
+  task automatic test_program_overlap();
+    int columns [$];
+    int counts [$];
+    logic [23:0] rows [10];
+    bit busy [10];
+    logic [31:0] flags;
+    int dies;
+    int die;
+    error_limit = 1000;
+    din_case_start();
+    dram.ready_percent = 100;
+    dies = NUM_PLANES / 2;
+    foreach (busy[d]) busy[d] = 0;
+    for (int number = 0; number < 150; number++) begin
+      die = number % dies;
+      if (busy[die]) short_segments_done(die, rows[die], $sformatf("program_overlap program %0d", number - dies));
+      rows[die] = make_row(die, 2 * trial_figure(100, 900) + trial_figure(0, 1), trial_figure(0, 127));
+      short_shape(columns, counts);
+      short_segments(die, rows[die], columns, counts, 9100 + 10 * number);
+      busy[die] = 1;
+    end
+    for (int d = 0; d < dies; d++) begin
+      if (busy[d]) short_segments_done(d, rows[d], $sformatf("program_overlap die %0d last program", d));
+    end
+    apb.read(REG_CORE_FLAGS, flags);
+    if (flags != 0) fail($sformatf("program_overlap: core flags %h", flags));
+  endtask
+
   // Live status byte of a chip enable left in STATUS mode, from now until ARDY has been 1 for
   // 40 cycles. Gives the first cycle with RDY = 0 and the cycle in which ARDY rose.
   task automatic watch_status(input longint limit_cycle, output longint ardy_cycle, output longint low_cycle);
@@ -6130,9 +6233,10 @@ module sapote_nfe_tb;
   bit test_done = 0;
   string test_list [$];
   int test_number = -1;
-  string test_names [18] = '{"workload", "status", "program", "column", "injector", "axi", "idle", "resets",
+  string test_names [20] = '{"workload", "status", "program", "column", "injector", "axi", "idle", "resets",
                              "reset_random", "gating", "misc", "starvation", "staging", "program_cuts",
-                             "window_hits", "program_din", "ready_log", "program_wait"};
+                             "window_hits", "program_din", "ready_log", "program_wait", "program_short",
+                             "program_overlap"};
 
   initial forever begin
     wait (started && test_number == 0);
@@ -6256,6 +6360,20 @@ module sapote_nfe_tb;
   initial forever begin
     wait (started && test_number == 17);
     test_program_wait();
+    test_done = 1;
+    wait (!started);
+  end
+
+  initial forever begin
+    wait (started && test_number == 18);
+    test_program_short();
+    test_done = 1;
+    wait (!started);
+  end
+
+  initial forever begin
+    wait (started && test_number == 19);
+    test_program_overlap();
     test_done = 1;
     wait (!started);
   end
