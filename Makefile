@@ -4,11 +4,12 @@ SIGNOFF_CONFIG := signoff/sapote_nfe.toml
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: help test bench model occ-sim occ-sim-case xcheck xcheck-case gate-checks gate-checks-case signoff handoff handoff-check handoff-case clean
+.PHONY: help test bench bench-planes bench-planes-case model occ-sim occ-sim-case xcheck xcheck-case gate-checks gate-checks-case signoff handoff handoff-check handoff-case clean
 
 help:
 	@echo "make test             CI: lock, design, bench and mutants, flow to global placement, early sign-off, floorplan check"
 	@echo "make bench            sign-off's design and bench checks only"
+	@echo "make bench-planes     the bench runs that also run at 10 planes"
 	@echo "make place            ORFS through detailed placement"
 	@echo "make finish           ORFS through routing, the repair stage in every mode, and the GDS"
 	@echo "make repair           the repair stage on the routed database (func, shift, capture)"
@@ -25,6 +26,19 @@ include mk/flow.mk
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+bench-planes:
+	bash scripts/bench_planes.sh 10 rtl program_short
+
+# The same run on a page cache that drops a waiting segment's program without a write hold,
+# which it must reject
+bench-planes-case:
+	rm -rf build/planes_case
+	mkdir -p build/planes_case
+	cp -r rtl build/planes_case/rtl
+	patch -s -d build/planes_case -p1 < tests/cases/program_short_drop_unheld.patch
+	! bash scripts/bench_planes.sh 10 build/planes_case/rtl program_short > build/planes_case/check.log 2>&1
+	grep -q "^FAIL program_short at 10 planes" build/planes_case/check.log
 
 # Takes hours, so it stays outside CI. The steps and their logs are in build/signoff_all.
 signoff:

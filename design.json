@@ -93,7 +93,7 @@
    "+test=program",
    "+test=column,window_hits",
    "+test=axi,program_wait",
-   "+test=idle,injector",
+   "+test=idle,injector,program_short",
    "+test=resets",
    "+test=reset_random",
    "+test=gating",

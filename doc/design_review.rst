@@ -30,8 +30,10 @@ region for the free branch's sinks, both made for idle power before the
 RTL change went in. P1 to P8 are faults found at the block's ports on the
 RTL of ``315b408`` with inputs that the interface allows, P9 to P11 on
 the RTL of ``375cfef``, P12 and P13 on the RTL of ``b3af346``, P14 on
-the RTL of ``40170a3`` and P15 on the RTL of ``8f89ef3``. Their cases are
-the bench runs ``ready_log``, ``window_hits``, ``program_din``, ``status`` and ``program_wait``, and each fails on that RTL
+the RTL of ``40170a3``, P15 on the RTL of ``8f89ef3`` and P16 on the RTL
+of ``d672dde``. Their cases are the bench runs ``ready_log``,
+``window_hits``, ``program_din``, ``status``, ``program_wait`` and
+``program_short`` (at 10 planes), and each fails on that RTL
 and passes after the repair, except where the row says otherwise. A serious finding stays open until the run that covers it
 passes.
 
@@ -760,6 +762,19 @@ passes.
        dies behind the waiting request still wait for it (README).
      - program_wait (k0 to k3); the trials c0 to c8 and t0 to t2 pass
        before and after
+   * - P16
+     - The drop of P15 failed programs that no ``WREADY`` hold kept
+       waiting. With AXI always ready, a program of eight short segments
+       at the bus rate parked a segment for its window's slot, and its own
+       next segment's request and 16 of its words were taken for a later
+       program, so it ended with status E1h and its row unchanged (at 10
+       planes, where the drain's segment pops take longer).
+     - serious
+     - The drop for a later program also needs the slave to have held
+       ``AWREADY`` or ``WREADY`` against a valid transfer for the last 8
+       core cycles, counted in the host engine. The drop for a full
+       data-in FIFO stays as it was.
+     - program_short (s1, at 10 planes); program_wait k0 to k3 still pass
 
 The program and column runs pass at the drain rate and refetch latency
 given above, so R1 and R4 are closed. R13 stays open until a clock tree

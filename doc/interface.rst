@@ -558,8 +558,9 @@ example with B responses held back, a fifth program after ``11h`` or
 ``15h`` keeps its die busy until one of them completes.
 
 FAIL is set for an error response, an overrun of the ring or of the
-data-in FIFO, WP_n = 0, a ninth segment, a third segment that waited too
-long (see Writes), and a program failed at once as above. An error
+data-in FIFO, WP_n = 0, a ninth segment, a third segment that waited
+during a hold of the write channels (see Writes), and a program failed at
+once as above. An error
 response on a staging write fails the program whose data-in it carries,
 also while the copy of the plane's program before it runs, and an error
 response on a copy write fails the program being copied. A program that fails before its copy leaves the row unchanged. An
@@ -728,7 +729,9 @@ still has words to write out.
 The block fails the program of a waiting third (or later) segment when,
 before the first segment has been written out, either of these happens:
 
-* A further ``85h``, a confirm or an ``80h`` has come after the waiting
+* The slave has held ``AWREADY`` or ``WREADY`` low against a valid
+  transfer for at least 8 ``core_clk`` cycles in a row up to now, a
+  further ``85h``, a confirm or an ``80h`` has come after the waiting
   segment's ``85h``, and the data-in given since that ``85h`` (of this
   program and of any later one) has reached 32 data-in cycles, give or
   take 4.
@@ -740,7 +743,9 @@ unchanged. Its data-in from then on is discarded, its later ``85h``
 segments and its confirm are taken at once, and it completes once its
 earlier segments have been written out. Programs that come after it are
 served as if they came alone. Otherwise the waiting segment goes on once the first has
-been written out, and the program can complete. For example, with
+been written out, and the program can complete. With the write channels
+never held and no program of another die under way, a program of eight
+segments at the bus rate completes. For example, with
 ``WREADY`` held 10 us from near the end of a first segment of 1,024
 words, a program with an ``85h`` segment of 1,024 words completes, one
 with an ``85h`` of 32 words and another of 1,024 words fails. One with

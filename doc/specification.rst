@@ -358,8 +358,8 @@ until the head has drained (see FIFO depths), and its data-in waits
 meanwhile at the head of the data-in FIFO. With ``WREADY`` free that takes
 a few bursts, but while ``WREADY`` is held the head cannot drain, and the
 words of every later program wait behind the parked segment's. The core
-therefore drops such a program once it crowds the data-in FIFO, as FIFO
-depths derives. The window marks the receiving segment failed and writes
+therefore drops such a program once it crowds the data-in FIFO during a
+hold, as FIFO depths derives. The window marks the receiving segment failed and writes
 no further word of the program, the dispatcher takes the program's words
 from the data-in FIFO and discards them, and its later segments pass with
 no host command. Its commit still closes the receiving segment, so the
@@ -707,14 +707,16 @@ the request FIFO.
 
 The core drops the program of a segment parked for a slot (see Program)
 when the segment holds up either head, the data-in FIFO holds 16 words
-as the core reads its pointers, and a later program is known to follow.
-That is the blocked request at the head of the request FIFO, or a new
-program of another plane that the dispatcher has taken while the segment
-was parked. A segment whose own words fill the data-in FIFO is dropped
-without the last condition, because its program would fail by the
-overrun anyway. The conditions are registered, and the drop takes an idle
-cycle of the dispatcher, in which neither the request FIFO nor a retry is
-taken.
+as the core reads its pointers, a later program is known to follow, and
+the slave holds the write channels. The later program is the blocked
+request at the head of the request FIFO, or a new program of another
+plane that the dispatcher has taken while the segment was parked. The
+hold is counted in the host engine: ``AWVALID`` or ``WVALID`` has waited
+for its ready in each of the last 8 core cycles. A segment whose own
+words fill the data-in FIFO is dropped without the last two conditions,
+because its program would fail by the overrun anyway. The conditions are
+registered, and the drop takes an idle cycle of the dispatcher, in which
+neither the request FIFO nor a retry is taken.
 
 The 16 words are set by the data-in of the later program that arrives
 after the check. The count is registered (1 core cycle), a dispatch under
@@ -724,19 +726,23 @@ program's words leave. That is 12 core cycles (150 ns), or 7 words at one
 word every 24 ns. The core's view of the write pointer is about 3 core
 cycles old (2 words), and two reads of other dies in the request FIFO
 ahead of the later program add 8 core cycles (5 words). The FIFO then
-holds at most 16 + 2 + 7 + 5 = 30 of its 32 words.
+holds at most 16 + 2 + 7 + 5 = 30 of its 32 words. This assumes that the
+hold has been counted by then, as it has when the segment was parked
+because of it. A hold that starts while the segment already waits with
+16 words in the FIFO adds its 8 cycles (4 words), and the later program
+can then overrun the FIFO.
 
-The last condition keeps a segment that is parked for a normal length of
-time from being dropped for its own words. In the program_din run a
-program with two short segments and a long third one, right after
-two-plane reads of new pages on the three other dies, fills the data-in
-FIFO to 24 words with its own data-in while its third segment waits, and
-completes. In the program run a three-segment program parked under a
-hold, with a program of another die behind it, reaches 13 words, and
-both complete. A segment parked for a slot can still be dropped with
-``WREADY`` free, when its head drains slowly and a later program's words
-reach 16, and the interface document states the rule without reference to
-``WREADY``.
+Without a hold the parked segment only waits for its head to drain, and
+the last two conditions keep it from being dropped for that. A program of
+eight short segments at the bus rate with AXI always ready reaches 16
+words with its own next segment while a segment waits for its slot, most
+often at 10 planes, where the drain's segment pops take longer, and
+completes (program_short run). In the program_din run a program with two
+short segments and a long third one, right after two-plane reads of new
+pages on the three other dies, fills the data-in FIFO to 24 words with its
+own data-in while its third segment waits, and completes. In the program
+run a three-segment program parked under a hold, with a program of
+another die behind it, reaches 13 words, and both complete.
 
 Requests that bring no data-in, such as page reads of other dies, still
 wait behind a blocked request until the parked segment goes on or is

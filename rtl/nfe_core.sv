@@ -107,6 +107,7 @@ module nfe_core
   logic                                drain_read_valid;
   logic [3:0]                          drain_read_plane;
   logic [3:0]                          drain_read_tag;
+  logic                                write_held;
   logic                                drain_data_valid;
   logic [3:0]                          drain_data_tag;
   logic [31:0]                         drain_data;
@@ -182,6 +183,7 @@ module nfe_core
     .drain_read_valid(drain_read_valid),
     .drain_read_plane(drain_read_plane),
     .drain_read_tag(drain_read_tag),
+    .write_held(write_held),
     .drain_data_valid(drain_data_valid),
     .drain_data_tag(drain_data_tag),
     .drain_data(drain_data),
@@ -271,6 +273,7 @@ module nfe_core
     .drain_read_valid(drain_read_valid),
     .drain_read_plane(drain_read_plane),
     .drain_read_tag(drain_read_tag),
+    .write_held(write_held),
     .drain_data_valid(drain_data_valid),
     .drain_data_tag(drain_data_tag),
     .drain_data(drain_data),

@@ -102,6 +102,7 @@ module nfe_host_engine
   output logic                                  drain_read_valid,
   output logic [3:0]                            drain_read_plane,
   output logic [3:0]                            drain_read_tag,
+  output logic                                  write_held,
   input  logic                                  drain_data_valid,
   input  logic [3:0]                            drain_data_tag,
   input  logic [31:0]                           drain_data,
@@ -1593,6 +1594,23 @@ module nfe_host_engine
       axi_wvalid <= 1'b0;
     end
   end
+
+  // Slave hold of the write channels, counted to HOLD_CYCLES. The page cache
+  // drops a waiting segment's program only under such a hold.
+  localparam int HOLD_CYCLES = 8;
+  logic [3:0] hold_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_count <= '0;
+    end else if (!(axi_wvalid && !axi_wready) && !(axi_awvalid && !axi_awready)) begin
+      hold_count <= '0;
+    end else if (!write_held) begin
+      hold_count <= hold_count + 4'd1;
+    end
+  end
+
+  assign write_held = hold_count == 4'(HOLD_CYCLES);
 
   always_ff @(posedge clk) begin
     if (w_queue_pop) begin

@@ -87,6 +87,7 @@ module nfe_page_cache
   input  logic                                  drain_read_valid,
   input  logic [3:0]                            drain_read_plane,
   input  logic [3:0]                            drain_read_tag,
+  input  logic                                  write_held,
   output logic                                  drain_data_valid,
   output logic [3:0]                            drain_data_tag,
   output logic [31:0]                           drain_data,
@@ -479,9 +480,10 @@ module nfe_page_cache
   // whose program's next request stands at the head of the request FIFO,
   // holds up every later program. Once a later request is known to wait
   // (the blocked request itself, or a new program of another plane taken
-  // since) and the data-in FIFO holds CROWD_WORDS words, the segment's
-  // program is failed and dropped, which frees both heads before the FIFO
-  // overruns. A segment whose own words fill the FIFO is dropped too, since
+  // since), the data-in FIFO holds CROWD_WORDS words and the slave holds the
+  // write channels, the segment's program is failed and dropped, which
+  // frees both heads before the FIFO overruns. Without a hold the segment
+  // only waits for its head to drain, so it is never dropped for that. A segment whose own words fill the FIFO is dropped too, since
   // its program fails by the overrun anyway. The dispatcher gives the drop
   // an idle cycle of its own.
   always_comb begin
@@ -519,7 +521,7 @@ module nfe_page_cache
     end
   end
 
-  assign drop_ready = block_seen && ((din_crowded && (block_request || program_passed)) || din_full)
+  assign drop_ready = block_seen && ((din_crowded && (block_request || program_passed) && write_held) || din_full)
                       && (block_onehot & parked_segment) != '0;
   assign drop_fire = dispatch_state == DISPATCH_IDLE && drop_ready && !crossing_reset;
 

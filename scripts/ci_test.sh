@@ -20,6 +20,8 @@ step() {
 }
 
 step "signoff function checks" signoff run signoff/sapote_nfe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+step "bench at 10 planes" make bench-planes
+step "10-plane bench rejects a drop without a write hold" make bench-planes-case
 step "model self-test" python3 -m unittest discover -s model -p "test_*.py"
 step "clock controller pulses" make occ-sim
 step "pulse check rejects a controller with extra pulses" make occ-sim-case

@@ -183,14 +183,18 @@ fifth pass):
   signoff` runs the record run before the idle-power step, not beside it.
 * **Limits and weaknesses left by the repairs** (read from the RTL and the
   bench runs, not from a layout):
-  * A third segment that waits for its window under a `WREADY` hold
-    fails its program once a later program waits behind it and 16 words
-    stand in the data-in FIFO, or once its own words fill that FIFO (the
-    interface's Writes section states both). So whether such a program
-    completes depends on whether another die's program follows it. The
-    interface promises nothing for a program with three segments holding
-    unwritten words during a hold, and the later program completes
-    (`program_wait` k0 to k3).
+  * A third segment that waits for its window while the slave holds the
+    write channels (8 core cycles in a row) fails its program once a later
+    program waits behind it and 16 words stand in the data-in FIFO, or
+    once its own words fill that FIFO (the interface's Writes section
+    states both). So whether such a program completes depends on whether
+    another die's program follows it. The interface promises nothing for
+    a program with three segments holding unwritten words during a hold,
+    and the later program completes (`program_wait` k0 to k3). A hold
+    that starts while such a segment already waits with 16 words in the
+    FIFO drops it 8 core cycles later, when a later program's words can
+    already overrun the FIFO; this was read from the RTL and no case
+    drives it.
   * A further segment or the commit of a program whose segment waits
     stays at the head of the request FIFO until the segment goes on or
     its program is dropped. Reads and column changes of other dies behind
@@ -228,7 +232,20 @@ fifth pass):
     interface's Cycles rule allows only reads and `70h` inside a longer
     sequence. A data-in word of another chip enable after `00h` is not
     driven by any case.
-  * The bench runs at 8 planes only, so 10 planes are not simulated.
+  * The bench runs at 8 planes. At 10 planes only `program_short` runs
+    in CI (`make bench-planes`); the other runs are not simulated there.
+  * At 10 planes the bench run `program_overlap` fails (it passes at 8):
+    programs of eight short segments at the bus rate, each sent to the
+    next of the five dies as soon as it is ready, with AXI always ready.
+    A segment waits for its window's slot while the head segment's drain
+    bursts and pops wait behind the other dies' drains and copies (250 to
+    600 ns a segment in its signal dumps), and its own data-in overruns the
+    data-in FIFO (status E1h). The interface's Writes section fails a
+    waiting segment whose own data-in reaches 64 data-in cycles without
+    reference to a hold, so the outcome is within its words, but a program
+    fails with the write channels never held. Not mended; the run is kept
+    out of CI as a listed miss (`bash scripts/bench_planes.sh 10 rtl
+    program_overlap`).
   * The root clock gate checks (`scripts/gate_checks.sh`) pass on the
     `gating` and `reset_random` runs and fail on the `axi` run, which
     itself passes: an APB write of `PAGE_BYTES` opens the core_clk root
