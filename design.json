@@ -91,9 +91,9 @@
    "+test=workload",
    "+test=status,starvation",
    "+test=program",
-   "+test=column,window_hits",
+   "+test=window_hits",
    "+test=axi,program_wait",
-   "+test=idle,injector",
+   "+test=idle,injector,column",
    "+test=resets",
    "+test=reset_random",
    "+test=gating",

@@ -1740,7 +1740,8 @@ mutants.
    * - column
      - Column changes held and refetched, refetch at the 400 ns bound,
        underrun and recovery, back-to-back restarts, ``31h`` on two dies
-       in consecutive cycles
+       in consecutive cycles (one bench entry with idle and the injector,
+       ``+test=idle,injector,column``)
    * - injector
      - Error positions per die, repeatability, subset across offsets, vectors
    * - axi
@@ -1748,8 +1749,8 @@ mutants.
        protocol
    * - idle
      - Channel idle with APB polls, activity for idle power (one bench
-       entry with the injector, ``+test=idle,injector``, idle first so that
-       its figures keep their times)
+       entry with the injector and column, ``+test=idle,injector,column``,
+       idle first so that its figures keep their times)
    * - resets
      - Each reset alone in mid-traffic, access in the first cycle after
    * - reset_random
@@ -1794,8 +1795,11 @@ mutants.
        the window does not hold on a page that ``31h`` or ``3Fh`` has
        reached through the fill of the row before, on a single plane and
        on the plane of a two-plane group that the stream has left, at 400
-       and 300 ns of read latency with no other traffic (one bench entry
-       with column, ``+test=column,window_hits``)
+       and 300 ns of read latency with no other traffic, and ``05h`` or
+       ``06h`` to a column that the window does not hold right behind
+       ``31h``, ``3Fh``, two-plane page reads or a program's ``10h`` on
+       other dies, at 338 and 400 ns, with no burst of another plane
+       ahead of the refetch after the first 150 ns
    * - program_din
      - Programs at the bus rate with short segments, after another die's
        two-plane move, with seven empty ``85h`` at the stated gap, after

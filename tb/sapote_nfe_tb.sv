@@ -4497,6 +4497,11 @@ module sapote_nfe_tb;
 
     // Column changes on a page that a 31h or 3Fh has reached through the fill of the row before
     for (int trial = 0; trial < 6; trial++) refetch_after_move(trial);
+
+    // Column changes right behind the requests of three other dies
+    apb.write(REG_T_DBSY, 32'h1);
+    for (int trial = 0; trial < 5; trial++) refetch_behind_requests(trial);
+    apb.write(REG_T_DBSY, 32'(t_dbsy));
     dram.read_latency = $rtoi($ceil(200.0 / core_period));
     set_page_bytes(saved_page_bytes);
   endtask
@@ -4904,6 +4909,177 @@ module sapote_nfe_tb;
     dram.read_latency = 6;
     for (int q = 0; q < planes; q++) wait_fill_idle(group_planes[q]);
     wait_array_ready(die);
+  endtask
+
+  // Die 2 streams row 51a12h of plane 4 and has read it to column 3,020, and AXI has been quiet
+  // for 400 core cycles. Right before a 05h or 06h to column 340, which the window no longer
+  // holds, other dies send requests that reach the request FIFO ahead of it. Trial 0 sends 3Fh to
+  // the two-plane cache reads of dies 3, 0 and 1 two cycles apart at 338 ns of read latency, and
+  // the others run at 400 ns. Trial 1 sends 31h, 3Fh and 31h to dies 0, 1 and 3 in consecutive
+  // cycles and then 06h, trial 2 two-plane page reads of new pages on dies 3, 0 and 1 (06h brings
+  // the stream back), trial 3 the 10h of a program on die 1 and then 3Fh to dies 3 and 0, and
+  // trial 4 3Fh and 31h to dies 3 and 0 and then a short program on die 1. The programs' write
+  // responses are held, so no copy reads. Beats of other planes out at the E0h or requested while
+  // the restart is on its way to the core count against the 400 ns bound. Every word from the new
+  // column must come in time, and no other plane may request a burst after that ahead of the
+  // refetch.
+  task automatic refetch_behind_requests(input int trial);
+    localparam int CHECKED_WORDS = 256;
+    localparam real CROSSING_NS = 150.0;
+    logic [23:0] row;
+    logic [23:0] group_row [4][2];
+    logic [23:0] program_row;
+    logic [19:0] page_row;
+    logic [31:0] flags;
+    logic [7:0] commands [$];
+    int dies [$];
+    int latency;
+    int plane;
+    int first;
+    int outstanding;
+    int crossing_beats;
+    bit e0h_seen;
+    realtime e0h_ns;
+    realtime refetch_ns;
+    realtime request_ns;
+    string label;
+    label = $sformatf("window_hits refetch_behind_requests %0d", trial);
+    row = 24'h051a12;
+    plane = plane_of_row(2, row);
+    program_row = make_row(1, 3990, trial);
+    latency = (trial == 0) ? 27 : 32;
+    case (trial)
+      0: begin
+        dies = '{3, 0, 1};
+        commands = '{CMD_LAST_CACHE_READ, CMD_LAST_CACHE_READ, CMD_LAST_CACHE_READ};
+      end
+      1: begin
+        dies = '{0, 1, 3};
+        commands = '{CMD_CACHE_READ, CMD_LAST_CACHE_READ, CMD_CACHE_READ};
+      end
+      2: dies = '{3, 0, 1};
+      3: begin
+        dies = '{3, 0};
+        commands = '{CMD_LAST_CACHE_READ, CMD_LAST_CACHE_READ};
+      end
+      default: begin
+        dies = '{3, 0};
+        commands = '{CMD_LAST_CACHE_READ, CMD_CACHE_READ};
+      end
+    endcase
+    foreach (dies[k]) begin
+      group_row[dies[k]][0] = make_row(dies[k], 3960 + 4 * trial, 40 + trial);
+      group_row[dies[k]][1] = make_row(dies[k], 3961 + 4 * trial, 40 + trial);
+    end
+
+    // Two-plane cache reads after their first 31h, then the stream of die 2
+    dram.round_robin = 1;
+    for (int d = 0; d < 4; d++) wait_array_ready(d);
+    if (trial != 2) begin
+      foreach (dies[k]) page_read(dies[k], group_row[dies[k]][0], 0, CMD_MULTI_PLANE_READ);
+      foreach (dies[k]) wait_ready(dies[k]);
+      foreach (dies[k]) page_read(dies[k], group_row[dies[k]][1], 0, CMD_READ_CONFIRM);
+      foreach (dies[k]) wait_ready(dies[k]);
+      foreach (dies[k]) host.command(dies[k], CMD_CACHE_READ);
+      foreach (dies[k]) wait_ready(dies[k]);
+    end
+    page_read(2, row, 2768, CMD_READ_CONFIRM);
+    wait_ready(2);
+    back_to_data(2);
+    read_check(2, 2, row[19:0], 2768, 126, {label, ": lead"});
+    apb.write(REG_NAND_FLAGS, 32'h1);
+    dram.read_latency = latency;
+    dram.round_robin = 0;
+    dram.hold_b = 1;
+    wait_axi_quiet(400);
+
+    // Beats of other planes still out at the E0h
+    first = dram.read_log.size();
+    e0h_seen = 0;
+    fork
+      begin
+        do @(posedge nand_clk);
+        while (!(phy_wr_valid && phy_cle && !phy_ce_n[2] && phy_dq_in[7:0] == CMD_COLUMN_CONFIRM));
+        e0h_ns = $realtime;
+        outstanding = 0;
+        for (int id = 0; id < 16; id++) if (id != plane) outstanding += dram.outstanding_beats[id];
+        e0h_seen = 1;
+      end
+    join_none
+
+    case (trial)
+      1: foreach (dies[k]) host.command(dies[k], commands[k]);
+      2: begin
+        foreach (dies[k]) begin
+          page_read(dies[k], group_row[dies[k]][0], 0, CMD_MULTI_PLANE_READ);
+          page_read(dies[k], group_row[dies[k]][1], 0, CMD_READ_CONFIRM);
+        end
+      end
+      4: begin
+        foreach (dies[k]) host.command(dies[k], commands[k]);
+        program_page(1, program_row, 0, 4, 2300 + trial, CMD_PROGRAM_CONFIRM);
+      end
+      default: begin
+        if (trial == 3) program_page(1, program_row, 0, 16, 2300 + trial, CMD_PROGRAM_CONFIRM);
+        foreach (dies[k]) begin
+          host.command(dies[k], commands[k]);
+          host.idle(dies[k], 1);
+        end
+      end
+    endcase
+    if (trial inside {1, 2}) change_column_enhanced(2, row, 340);
+    else change_column(2, 340);
+    read_check(2, 2, row[19:0], 340, CHECKED_WORDS, {label, ": from the new column"}, 0, 1);
+    wait (e0h_seen);
+    refetch_ns = 0;
+    crossing_beats = 0;
+    foreach (dram.read_log[k]) begin
+      if (k < first) continue;
+      request_ns = dram.read_log[k].time_ns - e0h_ns;
+      if (dram.read_log[k].id == plane) begin
+        if (refetch_ns == 0) refetch_ns = dram.read_log[k].time_ns;
+      end else if (refetch_ns == 0 && request_ns > 0) begin
+        if (request_ns <= CROSSING_NS) begin
+          crossing_beats += dram.read_log[k].length;
+        end else begin
+          fail($sformatf("%s: burst of plane %0d requested %0.0f ns after the E0h, ahead of the refetch", label,
+                         dram.read_log[k].id, request_ns));
+        end
+      end
+    end
+    note($sformatf("%s: refetch AR %0.0f ns after the E0h, %0d beats of other planes out at the E0h and %0d requested in the next %0.0f ns",
+                   label, refetch_ns - e0h_ns, outstanding, crossing_beats, CROSSING_NS));
+    if (latency * core_period + 25.0 * (outstanding + crossing_beats) > 400.0) begin
+      fail($sformatf("%s: %0d beats of other planes out or requested at the E0h, so the case does not apply", label,
+                     outstanding + crossing_beats));
+    end
+    if (last_dead > 0) begin
+      fail($sformatf("%s: refetch AR %0.0f ns after the E0h at %0.0f ns of read latency, %0d DEADh words from column %0d",
+                     label, refetch_ns - e0h_ns, latency * core_period, last_dead, last_first_dead));
+    end
+    apb.read(REG_NAND_FLAGS, flags);
+    if (flags[NAND_FLAG_UNDERRUN]) fail({label, ": underrun flag set"});
+    if (last_dead > 0) log_drain();
+    apb.write(REG_NAND_FLAGS, 32'h1);
+
+    // The other dies serve their new pages, and a program completes once its responses come
+    dram.round_robin = 1;
+    dram.hold_b = 0;
+    foreach (dies[k]) begin
+      wait_ready(dies[k]);
+      for (int q = 0; q < 2; q++) begin
+        page_row = group_row[dies[k]][q][19:0] + ((trial == 2) ? 20'd0 : 20'd1);
+        change_column_enhanced(dies[k], group_row[dies[k]][q], 0);
+        read_check(dies[k], dies[k], page_row, 0, 16, {label, $sformatf(": die %0d plane %0d", dies[k], q)});
+      end
+    end
+    foreach (dies[k]) wait_array_ready(dies[k]);
+    if (trial >= 3) begin
+      wait_array_ready(1);
+      if (last_status[STATUS_FAIL]) fail($sformatf("%s: program on die 1 failed, status %h", label, last_status));
+      check_row_done(1, program_row, {label, ": program on die 1"});
+    end
+    dram.round_robin = 0;
   endtask
 
   // Programs whose data-in comes at the bus rate while the core still has requests to serve, and
