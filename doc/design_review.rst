@@ -30,7 +30,8 @@ region for the free branch's sinks, both made for idle power before the
 RTL change went in. P1 to P8 are faults found at the block's ports on the
 RTL of ``315b408`` with inputs that the interface allows, P9 to P11 on
 the RTL of ``375cfef``, P12 and P13 on the RTL of ``b3af346``, P14 on
-the RTL of ``40170a3`` and P15 on the RTL of ``8f89ef3``. Their cases are
+the RTL of ``40170a3``, P15 on the RTL of ``8f89ef3`` and P16 on the RTL
+of ``d672dde``. Their cases are
 the bench runs ``ready_log``, ``window_hits``, ``program_din``, ``status`` and ``program_wait``, and each fails on that RTL
 and passes after the repair, except where the row says otherwise. A serious finding stays open until the run that covers it
 passes.
@@ -760,6 +761,23 @@ passes.
        dies behind the waiting request still wait for it (README).
      - program_wait (k0 to k3); the trials c0 to c8 and t0 to t2 pass
        before and after
+   * - P16
+     - A refetch after ``05h`` to a column that the window no longer held
+       came 443 ns after its ``E0h`` and its first 65 words were DEADh at
+       338 ns of read latency, when ``3Fh`` on three other dies came right
+       before it. Its request waited at the dispatcher behind their six
+       requests, about 4 core cycles each, and a fill burst of one of their
+       new pages went out 368 ns after the ``E0h``, ahead of it.
+     - serious
+     - The decoder sends the stream's read slot ahead of aborts and other
+       reads, and lets a read that does not move the stream into the
+       request FIFO only while it is empty, so at most three such reads
+       are ahead of a restart. Other planes request no fill burst while a
+       request waits in the core. A burst requested before the restart
+       reaches the core, in the first 150 ns after the ``E0h``, can still
+       go first, and the interface counts its beats against the bound.
+     - window_hits (refetch_behind_requests 0 to 4; 2 passes before and
+       after)
 
 The program and column runs pass at the drain rate and refetch latency
 given above, so R1 and R4 are closed. R13 stays open until a clock tree

@@ -477,11 +477,13 @@ k (k even) carries byte k on ``phy_dq_out[7:0]`` and byte k+1 on
 * Any other column is refetched from DRAM. The refetch is in time when the
   DRAM read latency is at most 400 ns and the plane has no older read beats
   in flight, since AXI returns the beats of one ID in order. Each read beat
-  of another plane still outstanding at the ``E0h`` takes about 25 ns of
-  that bound, because the fabric may return it first and the block takes
-  beats of one ID every other cycle. The first ``05h`` or ``06h`` of a plane
-  after a write of those registers also computes the page base, which takes
-  about 225 ns of the bound.
+  of another plane still outstanding at the ``E0h``, or requested in the
+  first 150 ns after it, takes about 25 ns of that bound, because the
+  fabric may return it first and the block takes beats of one ID every
+  other cycle. Commands of other dies right before the column change (page
+  reads, ``31h``, ``3Fh``, programs) take nothing from the bound. The first
+  ``05h`` or ``06h`` of a plane after a write of those registers also
+  computes the page base, which takes about 225 ns of the bound.
 * After an underrun, correct data resumes once the refetch has caught up
   with the stream position. No count of correct words is promised before
   then.
@@ -679,9 +681,13 @@ Reads
   injected.
 * The stream plane has priority for AR. Other planes request no fill
   burst while the stream plane's window has room for a 16-beat burst or
-  its burst address is still being formed. The other planes together have
-  at most ``FILL_CTRL`` read beats outstanding (0 means no cap). Stale beats
-  still to be dropped count as outstanding. A burst is 16 beats except at a
+  its burst address is still being formed. Because any request of the NAND
+  side may restart the stream, they also request none while one (a read,
+  move or column change, a program segment or confirm, an abort) waits in
+  the core to be applied, unless it waits behind a program segment that is
+  held for its window. The other planes together have at most
+  ``FILL_CTRL`` read beats outstanding (0 means no cap). Stale beats still
+  to be dropped count as outstanding. A burst is 16 beats except at a
   boundary or the page end, so a cap from 1 to 15 stops the other planes'
   fills and must not be written.
 * A window that restarts with read beats in flight drops exactly that many
@@ -1173,3 +1179,8 @@ Where requests meet
        idle before. For example, ``31h`` on CE0 and ``31h`` or ``3Fh`` on CE1
        in the next cycle move both dies, each with its own command, and the
        data-out stream returns the moved page from column 0.
+   * - Column change right after commands of other dies
+     - The refetch keeps the bound of Data-out stream. Reads and moves of
+       the other dies may be applied after the column change, and their
+       fills wait behind the stream plane's (see Reads), so their RDY can
+       come later than it would alone.

@@ -603,7 +603,12 @@ has no lead, and a few such bursts make the stream underrun. With the
 hold, the other planes wait until the stream plane has requested its whole
 ring, 16 bursts in about 320 core cycles (4 us). In steady reading they
 wait only the few cycles until the stream plane's next burst is requested.
-Copy reads are not held.
+They also wait while a request is at the head of the request FIFO or in
+the dispatcher, because any request may restart the stream, and a burst
+that went out just before the restart reached the host engine would come
+back ahead of the refetch. A head that waits behind a parked request and
+the retries of parked requests do not hold them, since those can last as
+long as a ``WREADY`` hold. Copy reads are not held.
 
 FIFO depths
 -----------
@@ -667,10 +672,11 @@ cycles each) come before it. It is therefore applied at most
 brings one word every 2 cycles (24 ns), which is at most 19 words, and
 the data-in FIFO's own crossing adds about 3. That is 22 of the 32
 entries, which leaves 10 (20 bus cycles) of margin. For
-example, two-plane reads of new pages on the three other dies right
-before an ``80h`` put six fills ahead of it, and ``31h`` on the three
-dies in consecutive cycles puts six moves ahead with the FIFO full, and
-in both the program's words pass after at most 5 dispatches.
+example, two-plane reads of new pages on the three other dies, or ``31h``
+on the three dies in consecutive cycles, right before an ``80h`` leave at
+most four requests ahead of it, because a read that does not move the
+stream enters only an empty request FIFO (see Restart latency). The
+program's words then pass after at most 4 dispatches.
 
 A request that has to wait for its window is parked, and the dispatcher
 goes on with the next request. Each plane has one slot. Three kinds of
@@ -849,12 +855,36 @@ first, because AXI returns one ID in order, and they are dropped as stale.
 Beats of other planes that the fabric returns ahead of the refetch also
 count against the 400 ns. The host engine takes consecutive beats of one
 ID every other cycle, so a 16-beat burst of another plane holds R for
-about 30 core cycles, or 25 ns a beat. The restart needs about 14 core
-cycles to reach the AR arbiter, and more while requests of other dies are
-ahead of it at the dispatcher (4 core cycles each). A burst of another
-plane requested in that time can still go out ahead of the refetch. From
-the restart on, the stream plane's AR priority keeps new bursts of other
-planes behind its own (see Fill cap), but beats already issued are not
+about 30 core cycles, or 25 ns a beat.
+
+The restart needs about 14 core cycles to reach the AR arbiter when no
+other request is ahead of it. The dispatcher takes about 4 core cycles for
+each request, and ``3Fh`` on three two-plane dies right before the ``E0h``
+can make six requests, whose 24 core cycles would make the refetch late.
+So the decoder sends the stream's read slot ahead of aborts and of every
+other read, and lets a read that does not move the stream into the request
+FIFO only while the FIFO's rows and the decoder's output register are
+empty. At most three such reads are then ahead of a restart (one in the
+rows, one in the core's output register and one in the dispatcher), and
+the dispatcher works through most of them while the restart crosses. The
+other reads reach the core one at a time, about 8 cycles apart, which
+costs their RDY little beside the wait of their fills behind a stream
+restart (see Fill cap). Program segments and confirms still go first,
+since their words cannot wait (see FIFO depths). In the window_hits run
+the refetch AR comes 198 to 224 ns after the ``E0h`` behind ``31h``,
+``3Fh``, page reads and programs of other dies.
+
+Other planes' fill bursts are held from the moment a request waits in the
+core, because it may be a stream restart (see Fill cap). A burst that
+another plane requests before then can still go out ahead of the refetch.
+The restart is in the core's output register about 7 ``nand_clk`` cycles
+after the ``E0h``, the hold takes one more core cycle, and a burst that the
+AR engine picked in that cycle raises ``ARVALID`` two cycles later, about
+130 ns after the ``E0h``. The interface counts the beats of bursts
+requested in the first 150 ns against the bound. An earlier warning would
+need a crossing of its own, because the request FIFO shows the core only
+its head. From the restart on, the stream plane's AR priority keeps new
+bursts of other planes behind its own, but beats already issued are not
 recalled. In the column run, one such burst
 outstanding left the refetch in time at 200 ns of DRAM latency, and four
 refetches at 400 ns with 34 to 59 beats of another plane outstanding were

@@ -766,6 +766,9 @@ module nfe_cmd_decoder
   logic [NUM_PLANES-1:0]               read_grant;
   logic                                load;
   logic                                spare_row;
+  logic                                stream_waiting;
+  logic                                aborts_open;
+  logic                                reads_open;
   logic                                out_valid;
   logic                                out_segment;
   logic                                out_program;
@@ -1288,7 +1291,8 @@ module nfe_cmd_decoder
     end
   end
 
-  // Arbiter: program channel, then aborts, then reads, lowest plane first.
+  // Arbiter: program channel, then the stream's read slot, then aborts, then
+  // the other reads, lowest plane first.
   // A read slot waits a cycle after it is made (three after a move), so
   // that the plane's output page holds the page of the request and the
   // stream has left the old epoch. A stream request carries the consumed
@@ -1296,10 +1300,18 @@ module nfe_cmd_decoder
   // consumed before the core has it.
   // A program queued by 11h is copied only after the final confirm of its
   // die, which this slot reports as REQ_RELEASE. An abort replaces it.
-  assign abort_ready = abort_pending | release_pending;
+  // The core takes about 4 core cycles for every request, and a column
+  // change cannot wait out several of them within tCCS. So no abort or read
+  // passes a waiting stream slot, and a read that does not move the stream
+  // enters only an empty request FIFO. A stream restart then finds at most
+  // one such read in the rows, one in the core's output register and one in
+  // dispatch.
+  assign stream_waiting = |(read_pending & read_stream & ~abort_pending);
+  assign abort_ready = (abort_pending | release_pending) & {NUM_PLANES{aborts_open}};
   // A slot also waits while its plane still holds a read or move strobe,
   // which after a closed gate is taken a cycle late.
-  assign read_ready = read_pending & ~read_young & ~abort_pending & ~plane_read & ~plane_move;
+  assign read_ready = read_pending & ~read_young & ~abort_pending & ~plane_read & ~plane_move
+                    & (read_stream | {NUM_PLANES{reads_open}});
   // The choice is made from registers only, and the FIFO's full flag
   // only enables the load, to keep it off the field muxes. Reads, aborts
   // and releases leave the last row to the program channel, so a segment
@@ -1323,6 +1335,18 @@ module nfe_cmd_decoder
       if ((send_abort && abort_first[i]) || (!send_abort && read_first[i])) begin
         send_plane = 4'(i);
       end
+    end
+  end
+
+  // Both opens are registered to keep the choice on flops. They see a new
+  // stream slot a cycle late, while it is still young and cannot go.
+  always_ff @(posedge clk) begin
+    if (!rst_n || crossing_reset) begin
+      aborts_open <= 1'b0;
+      reads_open <= 1'b0;
+    end else begin
+      aborts_open <= !stream_waiting;
+      reads_open <= !stream_waiting && req_used == '0 && !out_valid && !(load && request_ready);
     end
   end
 

@@ -71,6 +71,7 @@ module nfe_core
   logic [NUM_PLANES-1:0]               copy_hold_clear;
   logic                                stream_valid;
   logic [3:0]                          stream_plane;
+  logic                                request_waiting;
   logic [NUM_PLANES-1:0][4:0]          fetch_room;
   logic [NUM_PLANES-1:0]               fetch_top_off;
   logic                                fetch_commit;
@@ -146,6 +147,7 @@ module nfe_core
     .copy_hold_clear(copy_hold_clear),
     .stream_valid(stream_valid),
     .stream_plane(stream_plane),
+    .request_waiting(request_waiting),
     .fetch_room(fetch_room),
     .fetch_top_off(fetch_top_off),
     .fetch_commit(fetch_commit),
@@ -235,6 +237,7 @@ module nfe_core
     .copy_hold_clear(copy_hold_clear),
     .stream_valid(stream_valid),
     .stream_plane(stream_plane),
+    .request_waiting(request_waiting),
     .fetch_room(fetch_room),
     .fetch_top_off(fetch_top_off),
     .fetch_commit(fetch_commit),

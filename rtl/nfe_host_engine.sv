@@ -62,6 +62,7 @@ module nfe_host_engine
   // Fill side of the windows
   input  logic                                  stream_valid,
   input  logic [3:0]                            stream_plane,
+  input  logic                                  request_waiting,
   input  logic [NUM_PLANES-1:0][4:0]            fetch_room,
   input  logic [NUM_PLANES-1:0]                 fetch_top_off,
   output logic                                  fetch_commit,
@@ -939,7 +940,8 @@ module nfe_host_engine
   // its address is being formed or while it has room for a burst and only
   // its pace holds it. Their bursts would otherwise slip in between the
   // stream's, the fabric may return them first, and a refetched window,
-  // which has no lead, underruns.
+  // which has no lead, underruns. They also wait while the page cache has a
+  // request to apply, since it may be a stream restart.
   logic [NUM_PLANES-1:0] address_pending;
   logic                  stream_due;
 
@@ -956,9 +958,10 @@ module nfe_host_engine
     if (!rst_n) begin
       stream_due <= 1'b0;
     end else begin
-      stream_due <= stream_valid && stream_plane < 4'(NUM_PLANES)
-                    && (address_pending[stream_plane]
-                        || (address_valid[stream_plane] && fetch_room[stream_plane] == 5'd16));
+      stream_due <= (stream_valid && stream_plane < 4'(NUM_PLANES)
+                     && (address_pending[stream_plane]
+                         || (address_valid[stream_plane] && fetch_room[stream_plane] == 5'd16)))
+                    || request_waiting;
     end
   end
 

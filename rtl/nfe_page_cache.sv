@@ -47,6 +47,7 @@ module nfe_page_cache
   // Fill side
   output logic                                  stream_valid,
   output logic [3:0]                            stream_plane,
+  output logic                                  request_waiting,
   output logic [NUM_PLANES-1:0][4:0]            fetch_room,
   output logic [NUM_PLANES-1:0]                 fetch_top_off,
   input  logic                                  fetch_commit,
@@ -599,6 +600,12 @@ module nfe_page_cache
       end
     end
   end
+
+  // Any request from the FIFO may restart the stream, so the host engine
+  // holds other planes' fills while one waits at the head or is dispatched.
+  // A blocked head and retries of parked requests can wait long and do not
+  // count.
+  assign request_waiting = (req_valid && !head_blocked) || (dispatch_state != DISPATCH_IDLE && !request_from_park);
 
   assign apply_fire = dispatch_state == DISPATCH_APPLY && !crossing_reset;
   assign req_pop = dispatch_state == DISPATCH_IDLE && take_head && !crossing_reset;

@@ -15,22 +15,24 @@ Release 1.0 is commit `513c74b` (`doc/release.rst`, which with
 made: it must come from one `make signoff` of one commit of the present
 main line, from a clean clone, that the sign-off command passes.
 
-**Main's RTL is not laid out yet.** Since the twelfth pass, four more
+**Main's RTL is not laid out yet.** Since the twelfth pass, five more
 faults found at the block's ports have been repaired, each with bench
-cases that fail before and pass after (design review P12 to P15): a page
+cases that fail before and pass after (design review P12 to P16): a page
 read of a plane whose program was cut under a `WREADY` hold held every
 later request, so another die's program lost its data-in (`dd5dd1e`,
 `program_din` h0 to h5); a column change's refetch waited behind other
 dies' page-base multiplies (`4e4636c`, `window_hits`
 `refetch_under_misses`); a column change right after `31h`, `3Fh`, `FFh`
 or a program of its plane was multiplied in full (`878f6a1`,
-`window_hits` `refetch_after_move`); and a program whose third segment
+`window_hits` `refetch_after_move`); a program whose third segment
 waited for its window under a `WREADY` hold held another die's program
 until that program's data-in overran (`6bbc4fa`, `program_wait` k0 to
-k3). The thirteenth full pass (RTL with P12 to P14) was stopped in its
-first repair round when P15 was found. The fourteenth full pass, `make
-signoff` of `84f242a` (the RTL and flow of main; later commits change
-documents and records only), was started from a clean clone in
+k3); and a column change's refetch waited at the dispatcher behind other
+dies' requests while their fills went out ahead of it (P16, `window_hits`
+`refetch_behind_requests`). The thirteenth full pass (RTL with P12 to
+P14) was stopped in its first repair round when P15 was found. The
+fourteenth full pass, `make signoff` of `84f242a` (the RTL and flow of
+main before P16), was started from a clean clone in
 `/var/cache/sapote-nfe/release22` at 23:01 UTC on 2026-12-31 and has not
 ended (`runs/fourteenth_full_pass.rst`). Its global routing overflowed on
 193 edges and its repair left setup at -0.197 ns on the estimate after
@@ -146,11 +148,11 @@ findings L1 to L8 (from `f77cbb9` to `3b3fc68`), the idle-power bank gates
 (design review I1, `0b8436c` to `db074a7`) and the decoder's own clock
 gate (`fc317f3`, for the failing idle-power target; its review is I2 to
 I6), and the repairs P1 to P8 (`7395578` to `e3424c0`), P9 to P11
-(`130e44f`, `892b928`, `da6e6d1`) and P12 to P15 (`dd5dd1e`, `4e4636c`,
-`878f6a1`, `6bbc4fa`). The bench run `program_cuts` holds a
+(`130e44f`, `892b928`, `da6e6d1`) and P12 to P16 (`dd5dd1e`, `4e4636c`,
+`878f6a1`, `6bbc4fa` and the commit after `057c3a5`). The bench run `program_cuts` holds a
 case for each of L1 to L7, and L5 and L7 are limits stated in the
 interface document. The runs `ready_log`, `window_hits`, `program_din`,
-`status` and `program_wait` hold the cases of P1 to P15. On the RTL of `54aee67`, sign-off's
+`status` and `program_wait` hold the cases of P1 to P16. On the RTL of `54aee67`, sign-off's
 lock, design, bench, coverage and mutants checks passed (bench 18 of 18,
 throughput 1000, status latency 4, lines 98.7% and branches 97.9% by the
 design's own bench, mutants 93.3% with the two survivors below), and
@@ -165,7 +167,11 @@ latency 4, lines 98.7% and branches 98.0%), and the mutants check on
 93.3%. Every bench run passes in Verilator except the root gate check on
 the `axi` run (listed below), and the four-state reset check, the
 controller pulse check and the root gate checks passed, each rejecting
-its failing case.
+its failing case. On the RTL with P16 (the commit after `057c3a5`), all
+12 bench runs pass in Verilator (throughput 1000, status latency 4), and
+`signoff run --only lock,design,bench` passed design and bench (18 of 18
+items; the lock was not compared in that checkout). Coverage, mutants,
+the four-state, pulse and root gate checks were not run on it.
 
 Open, each miss with its figure in `signoff/pending` under a key without
 a colon (our own scripts; the sign-off command had no open item on the
@@ -206,9 +212,20 @@ fifth pass):
     interface's Reads section states it).
   * A stream refetch that needs a full page-base multiply (the first
     `05h` or `06h` of a plane after a register write) still waits behind
-    other planes' multiplies, and each request of another die ahead of the
-    stream's request in the request FIFO adds 4 core cycles. The cases
-    `refetch_under_misses` check the refetch's first 64 words.
+    other planes' multiplies. The cases `refetch_under_misses` check the
+    refetch's first 64 words.
+  * A burst that another plane requests in the first 150 ns after a column
+    change's `E0h`, before the restart reaches the core, can still come
+    back ahead of the refetch, and the interface counts its beats against
+    the 400 ns bound. Only a crossing of its own could tell the core
+    sooner. In a sweep of the gap between other dies' commands and the
+    column change (0 to 39 cycles, five mixes of `31h`, `3Fh`, `85h` and
+    `10h`, not kept in the bench), every late refetch had such a burst or
+    beats out at the `E0h`.
+  * Program segments and confirms of other dies still go ahead of the
+    stream's request, 4 core cycles each, and reads that do not move the
+    stream reach the core one at a time, about 8 cycles apart. In that
+    sweep the refetch AR came at most 242 ns after the `E0h`.
   * A confirm followed at once by an `80h` on another die relies on one
     request FIFO pop within about six bus cycles. This was read from the
     RTL and no case drives it.
