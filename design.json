@@ -89,11 +89,11 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=status,starvation",
+   "+test=status,starvation,program_short",
    "+test=program",
-   "+test=column,window_hits",
+   "+test=window_hits",
    "+test=axi,program_wait",
-   "+test=idle,injector,program_short",
+   "+test=idle,injector,column",
    "+test=resets",
    "+test=reset_random",
    "+test=gating",

@@ -680,9 +680,13 @@ Reads
   injected.
 * The stream plane has priority for AR. Other planes request no fill
   burst while the stream plane's window has room for a 16-beat burst or
-  its burst address is still being formed. The other planes together have
-  at most ``FILL_CTRL`` read beats outstanding (0 means no cap). Stale beats
-  still to be dropped count as outstanding. A burst is 16 beats except at a
+  its burst address is still being formed. Because any request of the NAND
+  side may restart the stream, they also request none while one (a read,
+  move or column change, a program segment or confirm, an abort) waits in
+  the core to be applied, unless it waits behind a program segment that is
+  held for its window. The other planes together have at most
+  ``FILL_CTRL`` read beats outstanding (0 means no cap). Stale beats still
+  to be dropped count as outstanding. A burst is 16 beats except at a
   boundary or the page end, so a cap from 1 to 15 stops the other planes'
   fills and must not be written.
 * A window that restarts with read beats in flight drops exactly that many
@@ -1178,3 +1182,8 @@ Where requests meet
        idle before. For example, ``31h`` on CE0 and ``31h`` or ``3Fh`` on CE1
        in the next cycle move both dies, each with its own command, and the
        data-out stream returns the moved page from column 0.
+   * - Column change right after commands of other dies
+     - The refetch keeps the bound of Data-out stream. Reads and moves of
+       the other dies may be applied after the column change, and their
+       fills wait behind the stream plane's (see Reads), so their RDY can
+       come later than it would alone.

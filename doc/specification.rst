@@ -603,7 +603,12 @@ has no lead, and a few such bursts make the stream underrun. With the
 hold, the other planes wait until the stream plane has requested its whole
 ring, 16 bursts in about 320 core cycles (4 us). In steady reading they
 wait only the few cycles until the stream plane's next burst is requested.
-Copy reads are not held.
+They also wait while a request is at the head of the request FIFO or in
+the dispatcher, because any request may restart the stream, and a burst
+that went out just before the restart reached the host engine would come
+back ahead of the refetch. A head that waits behind a parked request and
+the retries of parked requests do not hold them, since those can last as
+long as a ``WREADY`` hold. Copy reads are not held.
 
 FIFO depths
 -----------
@@ -667,10 +672,11 @@ cycles each) come before it. It is therefore applied at most
 brings one word every 2 cycles (24 ns), which is at most 19 words, and
 the data-in FIFO's own crossing adds about 3. That is 22 of the 32
 entries, which leaves 10 (20 bus cycles) of margin. For
-example, two-plane reads of new pages on the three other dies right
-before an ``80h`` put six fills ahead of it, and ``31h`` on the three
-dies in consecutive cycles puts six moves ahead with the FIFO full, and
-in both the program's words pass after at most 5 dispatches.
+example, two-plane reads of new pages on the three other dies, or ``31h``
+on the three dies in consecutive cycles, right before an ``80h`` leave at
+most four requests ahead of it, because a read that does not move the
+stream enters only an empty request FIFO (see Restart latency). The
+program's words then pass after at most 4 dispatches.
 
 A request that has to wait for its window is parked, and the dispatcher
 goes on with the next request. Each plane has one slot. Three kinds of
@@ -855,12 +861,36 @@ first, because AXI returns one ID in order, and they are dropped as stale.
 Beats of other planes that the fabric returns ahead of the refetch also
 count against the 400 ns. The host engine takes consecutive beats of one
 ID every other cycle, so a 16-beat burst of another plane holds R for
-about 30 core cycles, or 25 ns a beat. The restart needs about 14 core
-cycles to reach the AR arbiter, and more while requests of other dies are
-ahead of it at the dispatcher (4 core cycles each). A burst of another
-plane requested in that time can still go out ahead of the refetch. From
-the restart on, the stream plane's AR priority keeps new bursts of other
-planes behind its own (see Fill cap), but beats already issued are not
+about 30 core cycles, or 25 ns a beat.
+
+The restart needs about 14 core cycles to reach the AR arbiter when no
+other request is ahead of it. The dispatcher takes about 4 core cycles for
+each request, and ``3Fh`` on three two-plane dies right before the ``E0h``
+can make six requests, whose 24 core cycles would make the refetch late.
+So the decoder sends the stream's read slot ahead of aborts and of every
+other read, and lets a read that does not move the stream into the request
+FIFO only while the FIFO's rows and the decoder's output register are
+empty. At most three such reads are then ahead of a restart (one in the
+rows, one in the core's output register and one in the dispatcher), and
+the dispatcher works through most of them while the restart crosses. The
+other reads reach the core one at a time, about 8 cycles apart, which
+costs their RDY little beside the wait of their fills behind a stream
+restart (see Fill cap). Program segments and confirms still go first,
+since their words cannot wait (see FIFO depths). In the window_hits run
+the refetch AR comes 198 to 224 ns after the ``E0h`` behind ``31h``,
+``3Fh``, page reads and programs of other dies.
+
+Other planes' fill bursts are held from the moment a request waits in the
+core, because it may be a stream restart (see Fill cap). A burst that
+another plane requests before then can still go out ahead of the refetch.
+The restart is in the core's output register about 7 ``nand_clk`` cycles
+after the ``E0h``, the hold takes one more core cycle, and a burst that the
+AR engine picked in that cycle raises ``ARVALID`` two cycles later, about
+130 ns after the ``E0h``. Such a burst can make the refetch late against
+the interface's bound, which counts only beats outstanding at the
+``E0h``, and this is not mended. An earlier warning would need a crossing
+of its own, because the request FIFO shows the core only its head. From the restart on, the stream plane's AR priority keeps new
+bursts of other planes behind its own, but beats already issued are not
 recalled. In the column run, one such burst
 outstanding left the refetch in time at 200 ns of DRAM latency, and four
 refetches at 400 ns with 34 to 59 beats of another plane outstanding were
@@ -1746,7 +1776,8 @@ mutants.
    * - column
      - Column changes held and refetched, refetch at the 400 ns bound,
        underrun and recovery, back-to-back restarts, ``31h`` on two dies
-       in consecutive cycles
+       in consecutive cycles (one bench entry with idle and the injector,
+       ``+test=idle,injector,column``)
    * - injector
      - Error positions per die, repeatability, subset across offsets, vectors
    * - axi
@@ -1754,8 +1785,8 @@ mutants.
        protocol
    * - idle
      - Channel idle with APB polls, activity for idle power (one bench
-       entry with the injector, ``+test=idle,injector``, idle first so that
-       its figures keep their times)
+       entry with the injector and column, ``+test=idle,injector,column``,
+       idle first so that its figures keep their times)
    * - resets
      - Each reset alone in mid-traffic, access in the first cycle after
    * - reset_random
@@ -1770,8 +1801,8 @@ mutants.
      - ID, features, ``FFh``, erase and log, registers, PSLVERR
    * - starvation
      - Die 0 read out while three other dies fill (one bench entry with
-       status, ``+test=status,starvation``, since sign-off takes at most
-       twelve)
+       status and program_short, ``+test=status,starvation,program_short``,
+       since sign-off takes at most twelve)
    * - staging
      - Rows unchanged after a program cut by ``FFh``, a new ``80h`` or
        each reset alone, cache programs whose ready waits for the copy,
@@ -1800,8 +1831,11 @@ mutants.
        the window does not hold on a page that ``31h`` or ``3Fh`` has
        reached through the fill of the row before, on a single plane and
        on the plane of a two-plane group that the stream has left, at 400
-       and 300 ns of read latency with no other traffic (one bench entry
-       with column, ``+test=column,window_hits``)
+       and 300 ns of read latency with no other traffic, and ``05h`` or
+       ``06h`` to a column that the window does not hold right behind
+       ``31h``, ``3Fh``, two-plane page reads or a program's ``10h`` on
+       other dies, at 338 and 400 ns, with no burst of another plane
+       ahead of the refetch after the first 150 ns
    * - program_din
      - Programs at the bus rate with short segments, after another die's
        two-plane move, with seven empty ``85h`` at the stated gap, after
@@ -1819,6 +1853,19 @@ mutants.
        erases around the next ``D0h`` and one between ``D1h`` and ``D0h``,
        an erase that finds the log full (one bench entry with misc,
        ``+test=misc,ready_log``)
+   * - program_wait
+     - Programs whose segment waits for its window under a 10 us
+       ``WREADY`` hold, with a confirm and another die's ``80h`` right
+       behind, and a third segment with another die's program behind it
+       (one bench entry with axi, ``+test=axi,program_wait``)
+   * - program_short
+     - Programs of eight segments of 1 to 60 words at the bus rate with AXI
+       always ready, none of which may fail, at 8 planes in the sign-off
+       bench and at 10 planes in ``make bench-planes``
+   * - program_overlap
+     - The same programs sent to the dies in turn, each as soon as its die
+       is ready. It fails at 10 planes (README), so it runs in neither the
+       sign-off bench nor CI
 
 The cache protocol and the window pipeline are model-checked in Murphi by
 ``make model`` at the smallest size at which requests collide. Both pass.
