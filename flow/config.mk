@@ -60,7 +60,11 @@ export POST_PDN_TCL = $(FLOW_DIR)/scripts/supply_pins.tcl
 # The I/O step places the pins again under the constraints kept in the database, so it gets
 # the same spacing as the floorplan.
 export PLACE_PINS_ARGS = -min_distance 1 -corner_avoidance 20
-export PLACE_DENSITY = 0.50
+# The RTL of the fourteenth pass and later overflowed in global routing at 0.50 (169 to 193
+# edges, each one track over a capacity of 12 to 17) in one patch of the page cache's window
+# muxes, about 400 by 300 um in the middle of the die, where the thirteenth pass had routed
+# with none. 0.45 spreads that logic by a tenth (runs/fifteenth_full_pass.rst).
+export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
 export HOLD_SLACK_MARGIN = 0.15
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_hooks.tcl
