@@ -9,12 +9,17 @@ runs=("${@:-program_short}")
 work="build/bench_planes/${planes}_$(echo "$rtl" | tr '/' '_')"
 cells="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 sram="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
-design=$(python3 -c "import json; print(' '.join(f.replace('rtl/', '$rtl/', 1) for f in json.load(open('design.json'))['files']))")
-mkdir -p "$work"
+mkdir -p "$work/rtl"
+
+# The bench sets no parameter of the block, so a copy of its RTL takes the plane count as default
+cp "$rtl"/*.sv "$work/rtl/"
+sed -i "s/parameter int NUM_PLANES = 8$/parameter int NUM_PLANES = $planes/" "$work/rtl/sapote_nfe.sv"
+grep -q "parameter int NUM_PLANES = $planes$" "$work/rtl/sapote_nfe.sv" || { echo "NUM_PLANES not set in the copy"; exit 1; }
+design=$(python3 -c "import json; print(' '.join(f.replace('rtl/', '$work/rtl/', 1) for f in json.load(open('design.json'))['files']))")
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
   -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps -j "${NUM_CORES:-8}" --Mdir "$work/obj" --top-module sapote_nfe_tb \
-  -GNUM_PLANES="$planes" -o bench -I"$rtl" -Itb "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram" $design \
+  -GNUM_PLANES="$planes" -o bench -I"$work/rtl" -Itb "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram" $design \
   tb/nfe_tb_pkg.sv tb/nfe_tb_apb.sv tb/nfe_tb_dram.sv tb/nfe_tb_nand.sv tb/sapote_nfe_tb.sv > "$work/build.log" 2>&1 \
   || { tail -20 "$work/build.log"; exit 1; }
 

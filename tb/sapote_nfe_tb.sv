@@ -1,6 +1,7 @@
 `timescale 1ns / 1ps
 
 // Top-level testbench of sapote_nfe
+// NUM_PLANES must equal the block's own plane count, which the bench leaves at its default
 module sapote_nfe_tb #(
   parameter int NUM_PLANES = 8
 );
@@ -102,9 +103,7 @@ module sapote_nfe_tb #(
   logic        apb_pslverr;
   logic        apb_irq;
 
-  sapote_nfe #(
-    .NUM_PLANES(NUM_PLANES)
-  ) dut (
+  sapote_nfe dut (
     .core_clk         (core_clk),
     .nand_clk         (nand_clk),
     .apb_clk          (apb_clk),

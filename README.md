@@ -15,32 +15,34 @@ Release 1.0 is commit `513c74b` (`doc/release.rst`, which with
 made: it must come from one `make signoff` of one commit of the present
 main line, from a clean clone, that the sign-off command passes.
 
-**Main's RTL is not laid out yet.** Since the twelfth pass, five more
+**Main's RTL is not laid out yet.** Since the twelfth pass, six more
 faults found at the block's ports have been repaired, each with bench
 cases that fail before and pass after (design review P12 to P17): a page
 read of a plane whose program was cut under a `WREADY` hold held every
-later request, so another die's program lost its data-in (`dd5dd1e`,
-`program_din` h0 to h5); a column change's refetch waited behind other
-dies' page-base multiplies (`4e4636c`, `window_hits`
+later request, so another die's program lost its data-in (P12,
+`dd5dd1e`, `program_din` h0 to h5); a column change's refetch waited
+behind other dies' page-base multiplies (P13, `4e4636c`, `window_hits`
 `refetch_under_misses`); a column change right after `31h`, `3Fh`, `FFh`
-or a program of its plane was multiplied in full (`878f6a1`,
+or a program of its plane was multiplied in full (P14, `878f6a1`,
 `window_hits` `refetch_after_move`); a program whose third segment
 waited for its window under a `WREADY` hold held another die's program
-until that program's data-in overran (`6bbc4fa`, `program_wait` k0 to
-k3); and a column change's refetch waited at the dispatcher behind other
-dies' requests while their fills went out ahead of it (P17, `window_hits`
-`refetch_behind_requests`). The thirteenth full pass (RTL with P12 to
-P14) was stopped in its first repair round when P15 was found. The
-fourteenth full pass, `make signoff` of `84f242a` (the RTL and flow of
-main before P16), was started from a clean clone in
-`/var/cache/sapote-nfe/release22` at 23:01 UTC on 2026-12-31 and has not
-ended (`runs/fourteenth_full_pass.rst`). Its global routing overflowed on
-193 edges and its repair left setup at -0.197 ns on the estimate after
-95 minutes; the data-in route's hold decision, which crosses the die
-from the windows to the page cache and back in one cycle, is its worst
-path and was the thirteenth pass's worst routed path (-1.189 ns). Until it passes, the figures
-below are those of the twelfth pass, which is a layout of the RTL of
-`54aee67` and not of main's RTL.
+until that program's data-in overran (P15, `6bbc4fa`, `program_wait` k0
+to k3); P15's drop of such a program also took programs that no hold kept
+waiting, with AXI always ready (P16, `5144a4c`, `program_short` at 10
+planes); and a column change's refetch waited at the dispatcher behind
+other dies' requests while their fills went out ahead of it (P17,
+`f35a626`, `window_hits` `refetch_behind_requests`).
+
+The fifteenth full pass, `make signoff` of `a4f1511` (main's RTL and
+flow; later commits change documents, records and the bench lists only)
+from a clean clone in `/var/cache/sapote-nfe/release23` at twelve
+threads, started at 08:22 UTC on 2027-01-01 and had not ended when this
+was written (`runs/fifteenth_full_pass.rst` gives how far it got). The
+thirteenth and fourteenth passes, of earlier RTL, were stopped before
+their end. So no layout of main's RTL is finished or signed off, and the
+figures below are those of the twelfth pass, a layout of the RTL of
+`54aee67`, which still has the faults P12 to P15 and P17 above (P16 is a
+fault of `6bbc4fa` alone).
 
 **The last signed-off layout** is the twelfth full pass
 (`runs/twelfth_full_pass.rst`), the first layout of the RTL with every
@@ -136,7 +138,7 @@ runs the whole sign-off beside our own scripts and the hand-off views
 (`make handoff`), and then idle power and the release bars. The flow's stages
 all run at the one thread count pinned in `mk/flow.mk` (twelve from
 `6a56faa`). CI (`.ci/run` with an empty HOME) passed in full on a clean
-checkout of `1bad85e`, the RTL with P1 to P11 (52 minutes).
+checkout of `d672dde`, the RTL with P1 to P15 (58 minutes).
 
 **RTL freeze** was declared at commit `7ad366c`. RTL changes after it, each
 with its reason in the commit message: `0b87560` (idle power report and
@@ -148,7 +150,7 @@ findings L1 to L8 (from `f77cbb9` to `3b3fc68`), the idle-power bank gates
 (design review I1, `0b8436c` to `db074a7`) and the decoder's own clock
 gate (`fc317f3`, for the failing idle-power target; its review is I2 to
 I6), and the repairs P1 to P8 (`7395578` to `e3424c0`), P9 to P11
-(`130e44f`, `892b928`, `da6e6d1`) and P12 to P16 (`dd5dd1e`, `4e4636c`,
+(`130e44f`, `892b928`, `da6e6d1`), P12 to P15 (`dd5dd1e`, `4e4636c`,
 `878f6a1`, `6bbc4fa`), P16 (`5144a4c`) and P17 (`f35a626`). The bench run `program_cuts` holds a
 case for each of L1 to L7, and L5 and L7 are limits stated in the
 interface document. The runs `ready_log`, `window_hits`, `program_din`,
@@ -177,10 +179,11 @@ Open, each miss with its figure in `signoff/pending` under a key without
 a colon (our own scripts; the sign-off command had no open item on the
 fifth pass):
 
-* **Layout and sign-off of main's RTL** (repairs P12 to P15): the
-  fourteenth pass (`make signoff` of `84f242a`) was started at 23:01 UTC
-  on 2026-12-31 and had not ended when this was written; see
-  `runs/fourteenth_full_pass.rst` for how far it got.
+* **Layout and sign-off of main's RTL** (repairs P12 to P17): the
+  fifteenth pass (`make signoff` of `a4f1511`) was started at 08:22 UTC
+  on 2027-01-01 and had not ended when this was written; see
+  `runs/fifteenth_full_pass.rst` for how far it got. The last finished
+  and signed-off layout is the twelfth pass (RTL `54aee67`).
 * **The twelfth pass's first record run** failed only its RTL comparison
   (2,006 of 20,632 registers' next states reported different, 538
   unmatched) while the idle-power step's netlist build ran beside it; the
