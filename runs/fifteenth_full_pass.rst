@@ -1,0 +1,52 @@
+Fifteenth full pass
+===================
+
+The fifteenth full pass is ``make signoff`` of ``a4f1511`` in a fresh
+clone under ``/var/cache/sapote-nfe/release23`` with an empty ``build/``,
+at twelve threads, started at 08:22 UTC on 2027-01-01. It lays out the
+RTL with every repair from P1 to P17 (design review). Against the
+fourteenth pass it adds P16 (a waiting segment's program is dropped only
+while the slave holds the write channels) and P17 (the stream's read
+slot goes ahead of other dies' reads in the decoder, and other planes'
+fills wait while a request waits in the core), and the placement density
+goes from 0.50 to 0.45.
+
+Global-route trial before the pass
+----------------------------------
+
+Before the pass we took ``5144a4c`` (P16, not P17) through synthesis,
+placement, the tree stage and global routing in a copy of the tree at
+eight threads, with the flow of the fourteenth pass. It was a trial, not
+a ``make signoff``. Synthesis gave 3,180,390 um2 with the SRAMs, global
+placement took 17.7 minutes and the tree stage 20.7, and the tree
+stage's report read ``worst slack max 0.001`` and ``worst slack min
+0.150``. Global routing then ran all 30 extra iterations and ended with
+overflow, as the fourteenth pass had:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            641583        301975           47.07%             1 /  0 /  3
+   met2            714673        336600           47.10%             0 /  1 / 12
+   met3            764569        346141           45.27%             2 /  1 / 88
+   met4            486032        151923           31.26%             1 /  2 / 63
+   met5             91216         29669           32.53%             1 /  0 /  3
+   Total          2698073       1166308           43.23%             5 /  4 / 169
+
+Every overflowing edge is one or two tracks over a capacity of 12 to 17.
+Of the 41 congestion regions in ``congestion.rpt``, 37 lie between x =
+1,500 and 1,900 um and y = 1,100 and 1,450 um, in the middle of the die,
+and the nets named there are the page cache's window selects and the
+windows' own logic (``window_page_end``, ``window_read_position``,
+``window_write_position``, ``g_window[2]`` to ``g_window[7]``). The
+thirteenth pass, whose logic differs from this only by P15 and P16,
+routed with no overflow at 41.07% usage and the same density, so the
+block sits at the edge of that patch's capacity. Its edges are over by 6
+to 8%, so the pass places at a density of 0.45, which spreads that logic
+by about a tenth. The trial was stopped after global routing, before its
+repair, to free the cores for the pass.
+
+State at the landing
+--------------------
+
+To be completed from the pass's logs.

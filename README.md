@@ -160,20 +160,17 @@ throughput 1000, status latency 4, lines 98.7% and branches 97.9% by the
 design's own bench, mutants 93.3% with the two survivors below), and
 every bench run passes in Verilator. On the same RTL the four-state
 reset check, the controller pulse check and the root gate checks passed,
-and each rejected its failing case. On main's RTL and bench (`84f242a` with the bench list of `dc9aaac`
-and later, repairs P1 to P15), `signoff run --only
-lock,design,bench,coverage` passed (bench 18 of 18 items with
-`program_wait` in the `axi` run's process, throughput 1000, status
-latency 4, lines 98.7% and branches 98.0%), and the mutants check on
-`84f242a`, before `program_wait` joined the sign-off bench, passed at
-93.3%. Every bench run passes in Verilator except the root gate check on
-the `axi` run (listed below), and the four-state reset check, the
-controller pulse check and the root gate checks passed, each rejecting
-its failing case. On the RTL with P17 (`f35a626`, before P16), all
-12 bench runs pass in Verilator (throughput 1000, status latency 4), and
-`signoff run --only lock,design,bench` passed design and bench (18 of 18
-items; the lock was not compared in that checkout). Coverage, mutants,
-the four-state, pulse and root gate checks were not run on it.
+and each rejected its failing case. On main's RTL and bench (`949f61d`,
+repairs P1 to P17), `signoff run --only
+lock,design,bench,coverage,mutants` passed (bench 18 of 18 items,
+throughput 1000, status latency 4, lines 98.7% and branches 98.1%,
+mutants 93.3% with the two survivors below, control 80.0%), every bench
+run passes in Verilator at 8 planes, `program_short` and `window_hits`
+pass at 10 planes and `program_overlap` fails there (below), and the
+four-state reset check, the controller pulse check, the root gate checks
+(`gating`, `reset_random`) and the 10-plane bench's failing case passed.
+An own `signoff run --early` on the fifteenth pass's placement passed
+(lock, constrained, exceptions, sdc, placement).
 
 Open, each miss with its figure in `signoff/pending` under a key without
 a colon (our own scripts; the sign-off command had no open item on the
