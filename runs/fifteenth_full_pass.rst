@@ -46,6 +46,35 @@ to 8%, so the pass places at a density of 0.45, which spreads that logic
 by about a tenth. The trial was stopped after global routing, before its
 repair, to free the cores for the pass.
 
+Synthesis to global routing
+---------------------------
+
+Synthesis gave 3,181,175 um2 with the SRAMs (trial 3,180,390; P17 adds
+two flops in the decoder). Global placement took 19.0 minutes, partly
+beside our own sign-off function checks at three jobs, and the tree stage
+18.9 minutes, whose report reads ``worst slack max 0.086`` and ``worst
+slack min 0.150`` (trial at 0.50: +0.001; fourteenth pass -0.011). An own
+``signoff run --early`` on the pass's ``3_place.odb`` passed lock,
+constrained, exceptions, sdc and placement, and ``flow/check_modes.py``
+found nothing in any mode.
+
+Global routing, from about 09:33 UTC, ended with no overflow after 21
+extra iterations, in 7.3 minutes:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            641116        317217           49.48%             0 /  0 /  0
+   met2            714673        330538           46.25%             0 /  0 /  0
+   met3            764569        335262           43.85%             0 /  0 /  0
+   met4            486032        129198           26.58%             0 /  0 /  0
+   met5             91216         25664           28.14%             0 /  0 /  0
+   Total          2697606       1137879           42.18%             0 /  0 /  0
+
+Total wirelength fell from 10,966,549 um in the trial to 10,701,113 um,
+and met4 usage from 31.26% to 26.58%, since the router no longer detours
+round the page cache's patch.
+
 State at the landing
 --------------------
 
