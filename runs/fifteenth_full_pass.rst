@@ -75,6 +75,26 @@ Total wirelength fell from 10,966,549 um in the trial to 10,701,113 um,
 and met4 usage from 31.26% to 26.58%, since the router no longer detours
 round the page cache's patch.
 
+The stage's repairs then took 39 minutes in all (46.2 for the stage,
+against well over 95 on the fourteenth pass): repair_design 16.2 minutes
+(815 slew and 32 capacitance violations, 698 cells resized, 316 buffers
+in 822 nets), and timing repair 6.7 minutes from -0.936 ns on 207
+endpoints (fourteenth pass -3.208 ns on 510) to +0.035 ns with none left,
+hold at +0.150 ns. The worst endpoints were again window 6's and 7's
+``written_count`` behind the data-in route's hold decision, and a window
+clock-gate copy's enable:
+
+.. code-block:: text
+
+          0* |  0 |   0 |   0 | 0 |  0 | +0.0% | -0.936 | -16.6 | -59.3 | 207 | u_core.u_page_cache/g_window\[6\].u_window/_4552__copy2/GATE
+       final |  8 |  97 |  31 | 1 | 11 | +0.0% |  0.035 |  -9.5 |   0.0 |   0 | u_nand_side/_26215__copy13/GATE
+
+The antenna repair inserted 5,147 diodes in five rounds (3,697, 809,
+313, 191 and 137; 40 of them on 35 clock nets) and left 8 nets over the
+ratio, and its incremental global routes took seconds each, where the
+fourteenth pass's first one had not ended after 64 minutes on its
+congested route. Detailed routing started at 10:19 UTC.
+
 State at the landing
 --------------------
 
