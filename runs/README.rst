@@ -462,3 +462,13 @@ without the SRAMs (2,276,308 um2 for eight).
      - n/a
      - n/a
      - ``fourteenth_full_pass.rst``
+   * - pass-15
+     - ``a4f1511`` (``make signoff`` of ``a4f1511``, repairs P1 to P17, density 0.45)
+     - started 08:22 UTC on 2027-01-01, stopped by the landing in the first repair round
+     - +0.086 at the tree stage, +0.035 on the global-route estimate, -0.383 routed
+     - n/a
+     - +0.041 routed (fast)
+     - 0 at global routing (42.18%)
+     - 0 after detailed routing, 329 antenna nets
+     - n/a
+     - ``fifteenth_full_pass.rst``

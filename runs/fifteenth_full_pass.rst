@@ -95,7 +95,50 @@ ratio, and its incremental global routes took seconds each, where the
 fourteenth pass's first one had not ended after 64 minutes on its
 congested route. Detailed routing started at 10:19 UTC.
 
+Detailed routing
+----------------
+
+Detailed routing took 93.1 minutes at twelve threads (twelfth pass 56.0)
+and ended with 0 violations after 14 iterations. Its first iterations
+were slow: 99,423 violations after the first (most of them met1 shorts),
+50,110 after the second, 46,542 after the third (27,483 met1 shorts and
+9,697 met1 spacing), then 239, 89 and down to 0 in minutes. The density
+of 0.45 raised met1 usage in global routing from 47.07% to 49.48%, which
+may be why the first iterations found more to mend than on the twelfth
+pass; this was not measured. ``5_route.odb`` was written at about 11:52
+UTC, 3 hours 30 minutes in (twelfth pass 2 hours 3 minutes).
+
+The extraction of ``5_route`` took 3.1 minutes, and the first repair
+round's func session read, before its repairs:
+
+.. code-block:: text
+
+   Before repair in func
+   mode     corner  setup_ns   hold_ns setup_ep    slew     cap  fanout
+   func     slow     -0.383     0.204       94    3931      13       0
+   func     fast      4.296     0.041        0     135       1       0
+
+So the routed layout misses setup by 0.383 ns on 94 endpoints at ss
+(thirteenth pass -1.189 ns, twelfth -0.631 ns before the same round), and
+329 nets break the antenna ratio before the antenna stage (twelfth pass
+442). The session's timing repair started at -0.591 ns on 490 endpoints
+after its repair_design (1,586 cells resized, 671 buffers in 1,092 nets),
+with a host-engine clock-gate copy's enable the worst.
+
 State at the landing
 --------------------
 
-To be completed from the pass's logs.
+The session had to land at 12:31 UTC, which stops the pass in the first
+repair round's func session; nothing after ``5_route.odb`` is written.
+``make signoff`` in the same clone takes it up again from there. The
+stages still to run are the rest of the two repair rounds, the antenna
+stage, the trim round, the two slew rounds, the final stage, the sign-off
+record run and our own scripts, about five more hours at the twelfth
+pass's pace. So no layout of main's RTL is finished or signed off.
+
+The clone was brought from ``a4f1511`` to the landing's commit before the
+stop. The commits between change the bench (the block's instance without
+a parameter override, which sign-off's design check rejects), the bench
+script for 10 planes, documents and records, none of which a layout stage
+reads, so that a resumed pass's record run reads a bench that passes the
+design check.

@@ -36,8 +36,14 @@ other dies' requests while their fills went out ahead of it (P17,
 The fifteenth full pass, `make signoff` of `a4f1511` (main's RTL and
 flow; later commits change documents, records and the bench lists only)
 from a clean clone in `/var/cache/sapote-nfe/release23` at twelve
-threads, started at 08:22 UTC on 2027-01-01 and had not ended when this
-was written (`runs/fifteenth_full_pass.rst` gives how far it got). The
+threads, started at 08:22 UTC on 2027-01-01 and was stopped at 12:31 UTC
+in its first repair round (`runs/fifteenth_full_pass.rst`). It is the
+first layout of main's RTL to route cleanly: with the placement density
+at 0.45, global routing had no overflow (42.18% usage), the global-route
+repair left setup at +0.035 ns, and detailed routing ended with 0
+violations, setup at -0.383 ns on 94 endpoints at ss and hold at +0.041
+ns at ff before the repair rounds. The repair rounds, the antenna, trim
+and slew stages, the final stage and the sign-off run have not run. The
 thirteenth and fourteenth passes, of earlier RTL, were stopped before
 their end. So no layout of main's RTL is finished or signed off, and the
 figures below are those of the twelfth pass, a layout of the RTL of
@@ -178,9 +184,11 @@ fifth pass):
 
 * **Layout and sign-off of main's RTL** (repairs P12 to P17): the
   fifteenth pass (`make signoff` of `a4f1511`) was started at 08:22 UTC
-  on 2027-01-01 and had not ended when this was written; see
-  `runs/fifteenth_full_pass.rst` for how far it got. The last finished
-  and signed-off layout is the twelfth pass (RTL `54aee67`).
+  on 2027-01-01 and stopped by the landing at 12:31 UTC in its first
+  repair round, after a clean detailed route (-0.383 ns routed at ss);
+  `make signoff` in `/var/cache/sapote-nfe/release23` takes it up again.
+  The last finished and signed-off layout is the twelfth pass (RTL
+  `54aee67`).
 * **The twelfth pass's first record run** failed only its RTL comparison
   (2,006 of 20,632 registers' next states reported different, 538
   unmatched) while the idle-power step's netlist build ran beside it; the
