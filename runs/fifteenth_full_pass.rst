@@ -128,7 +128,7 @@ with a host-engine clock-gate copy's enable the worst.
 State at the landing
 --------------------
 
-The session had to land at 12:31 UTC, which stops the pass in the first
+The session had to land at about 12:25 UTC, which stops the pass in the first
 repair round's func session; nothing after ``5_route.odb`` is written.
 ``make signoff`` in the same clone takes it up again from there. The
 stages still to run are the rest of the two repair rounds, the antenna

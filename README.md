@@ -36,8 +36,8 @@ other dies' requests while their fills went out ahead of it (P17,
 The fifteenth full pass, `make signoff` of `a4f1511` (main's RTL and
 flow; later commits change documents, records and the bench lists only)
 from a clean clone in `/var/cache/sapote-nfe/release23` at twelve
-threads, started at 08:22 UTC on 2027-01-01 and was stopped at 12:31 UTC
-in its first repair round (`runs/fifteenth_full_pass.rst`). It is the
+threads, started at 08:22 UTC on 2027-01-01 and was stopped by the landing at about
+12:25 UTC in its first repair round (`runs/fifteenth_full_pass.rst`). It is the
 first layout of main's RTL to route cleanly: with the placement density
 at 0.45, global routing had no overflow (42.18% usage), the global-route
 repair left setup at +0.035 ns, and detailed routing ended with 0
@@ -184,8 +184,8 @@ fifth pass):
 
 * **Layout and sign-off of main's RTL** (repairs P12 to P17): the
   fifteenth pass (`make signoff` of `a4f1511`) was started at 08:22 UTC
-  on 2027-01-01 and stopped by the landing at 12:31 UTC in its first
-  repair round, after a clean detailed route (-0.383 ns routed at ss);
+  on 2027-01-01 and stopped by the landing at about 12:25 UTC in its
+  first repair round, after a clean detailed route (-0.383 ns routed at ss);
   `make signoff` in `/var/cache/sapote-nfe/release23` takes it up again.
   The last finished and signed-off layout is the twelfth pass (RTL
   `54aee67`).
@@ -396,7 +396,8 @@ fifth pass):
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: sign-off's lock, design, bench, coverage and mutants checks, the model self-test, the clock controller pulse check, the four-state reset check and the root clock gate checks with their failing cases, the flow through placement, every mode's constraints on the placed design, the floorplan target check and its failing case, and sign-off's early run |
+| `make test` | the CI checks: sign-off's lock, design, bench, coverage and mutants checks, the `program_short` run at 10 planes and its failing case, the model self-test, the clock controller pulse check, the four-state reset check and the root clock gate checks with their failing cases, the flow through placement, every mode's constraints on the placed design, the floorplan target check and its failing case, and sign-off's early run |
+| `make bench-planes` | the `program_short` run at 10 planes (`scripts/bench_planes.sh PLANES [RTL] run ...` builds the bench at any plane count) |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make finish` | the rest of the flow: clock trees, routing, the repair stage, the antenna stage, the trim round and the two slew rounds with their antenna stages, the final database, netlist, SPEF and GDS |
 | `make repair` | the repair stage on the routed database: two rounds by default (`REPAIR_ROUNDS`), each with design rules, setup and hold in func, shift and capture in turn and a reroute of the changed nets (antenna rounds in the last reroute only with `REPAIR_ANTENNA_ROUNDS`), the second round also mending routed slew, test outputs and SRAM pins from the extraction with the rules for routed databases, and every mode's figures at ss and ff after each round |
@@ -437,4 +438,4 @@ sky130A PDK with its SRAM macros in `$PDK_ROOT`.
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the runs table and a record of each run that decided something |
-| `scripts/` | the CI driver, `make signoff`'s driver, and our own checks: floorplan targets, pulses, resets, scan shift, clock figures, idle power |
+| `scripts/` | the CI driver, `make signoff`'s driver, the bench at another plane count, and our own checks: floorplan targets, pulses, resets, scan shift, clock figures, idle power |
