@@ -123,13 +123,25 @@ So the routed layout misses setup by 0.383 ns on 94 endpoints at ss
 329 nets break the antenna ratio before the antenna stage (twelfth pass
 442). The session's timing repair started at -0.591 ns on 490 endpoints
 after its repair_design (1,586 cells resized, 671 buffers in 1,092 nets),
-with a host-engine clock-gate copy's enable the worst.
+with a host-engine clock-gate copy's enable the worst. It ended in 8.1
+minutes with setup at +0.432 ns at ss in the session, before the reroute,
+and hold at +0.051 ns at ff (twelfth pass +0.458 ns in the same session):
+
+.. code-block:: text
+
+   After repair in func, before the reroute
+   mode     corner  setup_ns   hold_ns setup_ep    slew     cap  fanout
+   func     slow      0.432     0.247        0      50       0       0
+   func     fast      4.301     0.051        0       9       0       0
+
+The shift session followed.
 
 State at the landing
 --------------------
 
 The session had to land at about 12:25 UTC, which stops the pass in the first
-repair round's func session; nothing after ``5_route.odb`` is written.
+repair round's shift session, before its reroute; nothing after
+``5_route.odb`` is written.
 ``make signoff`` in the same clone takes it up again from there. The
 stages still to run are the rest of the two repair rounds, the antenna
 stage, the trim round, the two slew rounds, the final stage, the sign-off
